@@ -224,12 +224,15 @@ Symbol data
 -----------
 
 The top level requests one group of one symbol at a time with
-``data_req_addr = {symbol, group}`` and a valid/ready handshake. The symbol
+``data_req_addr = {symbol, group}`` and a valid/ready handshake. A request is
+offered for one cycle at a time and is high in at most every other cycle.
+When ``data_req_ready`` is low in that cycle, the request is not taken and is
+offered again later, so ``data_req_valid`` may fall without a handshake. The symbol
 buffer answers every request with exactly two beats on ``data_rsp_valid``, in
 request order. The first beat carries subcarriers 0 and 1 of the group, the
 second subcarriers 2 and 3. Beats may be separated by idle cycles, and the
-second beat of a request arrives at most 32 cycles after the request's
-handshake. There is no backpressure on responses, so the top level never has
+first beat comes no earlier than the cycle after the request's handshake, and
+the second beat of a request arrives at most 32 cycles after the handshake. There is no backpressure on responses, so the top level never has
 more requests outstanding than it can take.
 
 In a beat, subcarrier ``s`` (0 or 1) and antenna ``a`` form the element
@@ -321,7 +324,9 @@ Registers in the ``reg_clk`` domain answer at once. An access to a ``clk``
 register is performed only while the core is up: during a core reset, and
 until the core is up again, its ``reg_ack`` is withheld, and the access is
 performed afterwards. A write to a ``clk`` register therefore either takes
-effect or is still waiting, and is never acknowledged and lost. ``STATUS`` can
+effect or is still waiting, and is never acknowledged and lost while the
+core is in reset. A core reset after a write has been acknowledged returns
+that register to its reset value, as it does every core register. ``STATUS`` can
 be read at any time to see whether the core is up.
 
 Resets

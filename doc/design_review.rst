@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+with the requirements and the plan alone. Each worked concrete cases through
+the plan and reported only faults it could show. A second reading of the plan
+and the requirements found three more cases (S1 to S3). Every finding below
+held for the plan, and the plan or the specification was changed. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every estimate word rewrote the Doppler state. Within one resource
+       block a later word read the reference that an earlier word of the
+       same block had just written, so it correlated at lag 0, and a gap in
+       ``pilot_valid`` did the same. Every symbol's coefficients were then
+       wrong at 500 km/h.
+     - high
+     - The reference is read once on the block's first word and held, all
+       three words are correlated against it, and one write follows the
+       third word. A block's three estimate words are consecutive.
+     - bench run with ``pilot_valid`` gaps inside blocks, compared with the model
+   * - R2
+     - The slot deadline was not guarded. 14 x 165 x 106 cycles left 900
+       cycles for the solve, first fetch, fill, merge and 13 symbol
+       changes, while single-buffered coefficients cost about 118 cycles
+       per change.
+     - high
+     - Limits of 104 cycles per group-symbol, 300 to the first result and
+       20 per symbol change, double-buffered coefficients, and a locked
+       goal on their combination (245,760 cycles).
+     - workload run figures and the full-slot run
+   * - R3
+     - The merge latency rule failed in normal traffic, and a lane with one
+       group of result buffering stalled every round (about 143 cycles per
+       group-symbol).
+     - high
+     - Latency counted from when a result is next in group order, and six
+       result words buffered behind each lane's output register.
+     - merge-latency assertion in the RTL and the workload figure
+   * - R4
+     - The intake could not be paced: registered ready paths left words in
+       flight when a destination filled, and read-modify-write of the
+       exponent store and the Doppler state halved the intake rate.
+     - high
+     - Intake FIFO of at least 8 words with credits per destination, and the
+       exponent store laid out per pilot store and block, written once.
+     - full-rate pilot run with stalls, no word lost or repeated
+   * - R5
+     - A gated register missed its synchronous reset because its clock gate
+       was closed during reset, leaving a stale valid flag.
+     - high
+     - Every clock gate is forced open by ``test_mode`` or its local reset.
+     - four-state simulation after reset, reset-in-traffic run
+   * - R6
+     - Ports accepted transfers while the logic behind them was in reset, at
+       the falling edge and while the reset pipeline was still releasing.
+     - high
+     - ``pilot_ready`` and ``data_req_valid`` are gated at the pins by a
+       core-up flag, cleared asynchronously and set after the last partition
+       leaves reset.
+     - core reset in mid-traffic with ``pilot_valid`` high across the edge
+   * - R7
+     - The first slot after a core reset mixed pilots from before and after
+       the reset, or unknown store contents after power-up.
+     - medium-high
+     - The intake drops words until a slot start, and the tracker keeps a
+       reference-valid flag.
+     - mid-slot core reset run, compared with the model
+   * - R8
+     - A register-port reset one edge after a request could clear the
+       holding registers while the core captured them, writing a mixed value.
+     - medium
+     - Only the request line is reset in the register domain, and the
+       holding registers stay stable until the acknowledge.
+     - register-port reset in each cycle of a write
+   * - R9
+     - Hold buffers exceeded 10% of the cell area at a two-sided skew of
+       70 ps on about 1,450 SRAM and boundary inputs per lane.
+     - high
+     - One-sided skew where hold binds (SRAM clock pins early, partition
+       input registers no later than the launching top registers).
+     - hold-buffer share per level and flat after routing (not yet run)
+   * - R10
+     - The top level's IR share was too small for bumps fed at one point
+       each (2.7% at 1.6 W/mm2).
+     - medium
+     - Bumps modelled as 16 um pad footprints on the M9 straps, pads over
+       each lane's pilot stores, and a split of 2.5% top and 0.5% per
+       partition.
+     - IR at each level and the flat sum (not yet run)
+   * - R11
+     - The clock trunk from a pin east of the keep-out to the farthest lane
+       was over budget, and the tracker's padded branch drifted against the
+       lanes between SS and FF.
+     - medium
+     - ``clk`` pin at the row channel, root between the lane rows, lane clock
+       pins in the middle of each lane's south edge, matching checked at SS
+       and FF.
+     - clock report per partition and macro class (not yet run)
+   * - S1
+     - Configuration registers live in the core domain. A register write
+       during a core reset, or just after it, was acknowledged while its
+       target was held in reset, so the write was lost and a later status
+       read showed nothing wrong.
+     - high
+     - An access to a core register withholds ``reg_ack`` until the core is
+       up and is then performed. ``ID`` and ``STATUS`` live in the register
+       domain, so the core's reset state can be read at any time.
+     - register write during a core reset, then read back
+   * - S2
+     - The number, order and DMRS symbols of the residual words were not
+       defined. A different reading by the estimator's designer left the
+       inverse built from the wrong vectors, with no storage for residuals
+       of the first two DMRS symbols.
+     - high
+     - Residuals come in DMRS index 2 only, three per resource block, each
+       block's three residual words right after its three estimate words.
+       The covariance builder is paced by the tracker's credits.
+     - workload run compared with the model
+   * - S3
+     - After a core reset a residual word with DMRS index 0 and group 0
+       could open the intake in the middle of a symbol, so lane 0 missed
+       block 0's estimates.
+     - medium
+     - Only an estimate word (kind 0) with DMRS index 0 and group 0 opens
+       the intake.
+     - core reset run with a residual of DMRS index 0 and group 0 first
