@@ -1,0 +1,1062 @@
+"""Bit-exact model of the tracker partition (eq_tracker).
+
+The whole-block model feeds every pilot word of a slot to Tracker.feed(), in
+the order the channel estimator sends them, and then reads the slot's 14
+coefficient sets with slot_sets() and each resource block's covariance inverse
+with covariance(rb).  The integer arithmetic here is the definition that the
+RTL matches bit for bit.
+
+Two sequencers do the arithmetic, in the RTL and here alike: the coefficient
+solver and the covariance builder.  Each runs a short program of
+multiply-accumulate instructions (SOLVER_PROGRAM, BUILDER_PROGRAM below) on a
+complex register file.  The model executes the same instruction list, so the
+program text is the algorithm.
+
+Run `python3 model/tracker.py --selftest` for the accuracy checks and
+`python3 model/tracker.py --write-rtl` to regenerate the program and table
+modules in rtl/.
+"""
+
+import math
+import os
+import sys
+
+try:
+    from .fixed import recip, sat, wrap
+except ImportError:
+    from fixed import recip, sat, wrap
+
+
+BLOCKS = 217
+GROUPS = 651
+SYMBOLS = 14
+DMRS_SYMBOLS = (2, 7, 11)
+LAG_OF_INDEX = (5, 5, 4)
+THETA_STEPS = 64
+THETA_MAX = 0.363
+WIDE_BITS = 48
+ACC_BITS = 56
+REG_BITS = 24
+
+
+# pilot word fields
+
+def word_fields(word):
+    """Split a 144-bit pilot word into (kind, dmrs, group, exponent, payload)."""
+    return ((word >> 143) & 1, (word >> 141) & 3, (word >> 131) & 0x3FF,
+            (word >> 128) & 7, word & ((1 << 128) - 1))
+
+
+def estimate_elements(payload):
+    """Element [layer][antenna] of an estimate payload as (re, im) mantissas."""
+    elements = [[None] * 4 for _ in range(2)]
+    for layer in range(2):
+        for antenna in range(4):
+            k = 4 * layer + antenna
+            elements[layer][antenna] = (wrap(payload >> (16 * k), 8),
+                                        wrap(payload >> (16 * k + 8), 8))
+    return elements
+
+
+def residual_elements(payload):
+    """Antenna a of a residual payload as (re, im), 16-bit two's complement."""
+    return [(wrap(payload >> (32 * a), 16), wrap(payload >> (32 * a + 16), 16))
+            for a in range(4)]
+
+
+# doppler reference format
+
+def quantize_reference(sums):
+    """Quantize a block's summed estimate to the stored reference.
+
+    sums[layer][antenna] are (re, im) sums of mantissa << exponent over the
+    block's three words.  Each layer keeps 7-bit mantissas and a shift E
+    (0 to 10) chosen as the smallest that fits every part of the layer.
+    """
+    mantissas = []
+    shifts = []
+    for layer in range(2):
+        merged = 0
+        for value in sums[layer]:
+            for part in value:
+                merged |= part if part >= 0 else ~part
+        shift = max(0, merged.bit_length() - 6)
+        shifts.append(shift)
+        mantissas.append([(v[0] >> shift, v[1] >> shift) for v in sums[layer]])
+    return mantissas, shifts
+
+
+def reference_power(mantissas, shifts, layer):
+    return sum((re * re + im * im) << (2 * shifts[layer])
+               for re, im in mantissas[layer])
+
+
+def pack_reference(mantissas, shifts):
+    """128-bit Doppler state word: per layer l, bits 64l+55:64l hold the
+    antennas' 7-bit (re, im) at 14a, and bits 64l+59:64l+56 hold E."""
+    word = 0
+    for layer in range(2):
+        for antenna in range(4):
+            re, im = mantissas[layer][antenna]
+            base = 64 * layer + 14 * antenna
+            word |= (re & 0x7F) << base
+            word |= (im & 0x7F) << (base + 7)
+        word |= shifts[layer] << (64 * layer + 56)
+    return word
+
+
+def unpack_reference(word):
+    mantissas = []
+    shifts = []
+    for layer in range(2):
+        row = []
+        for antenna in range(4):
+            base = 64 * layer + 14 * antenna
+            row.append((wrap(word >> base, 7), wrap(word >> (base + 7), 7)))
+        mantissas.append(row)
+        shifts.append((word >> (64 * layer + 56)) & 0xF)
+    return mantissas, shifts
+
+
+# theta tables
+
+def theta_value(index):
+    return index * THETA_MAX / (THETA_STEPS - 1)
+
+
+def _q20(value):
+    return int(math.floor(value * (1 << 20) + 0.5))
+
+
+THETA_ROTATION = [(_q20(math.cos(theta_value(k))), _q20(math.sin(theta_value(k))))
+                  for k in range(THETA_STEPS)]
+
+
+def _ratio(k):
+    theta = theta_value(k)
+    return math.cos(5 * theta) / math.cos(4 * theta)
+
+
+THETA_BOUNDARY = [_q20((_ratio(j) + _ratio(j + 1)) / 2) for j in range(THETA_STEPS - 1)]
+
+
+def theta_index(ratio, real4):
+    """Candidate index from q = Re rho5 / Re rho4 (Q3.20): the number of
+    boundaries above q, or the last candidate when Re rho4 is not positive."""
+    if real4 <= 0:
+        return THETA_STEPS - 1
+    return sum(1 for boundary in THETA_BOUNDARY if ratio < boundary)
+
+
+# sequencer instruction set
+
+class Instr:
+    """One sequencer instruction.  See doc/tracker.rst, Sequencer."""
+
+    __slots__ = ('op', 'shape', 'signs', 'acc', 'a', 'b', 'write', 'dst', 'shift',
+                 'var', 'shreg', 'satw', 'real', 'est', 'wait', 'event', 'drain',
+                 'tclr', 'loop', 'jump', 'target', 'label')
+
+    def __init__(self, **fields):
+        self.op = 'ctl'
+        self.shape = 0
+        self.signs = (0, 0, 0, 0)
+        self.acc = 'set'
+        self.a = 0
+        self.b = 0
+        self.write = 'none'
+        self.dst = 0
+        self.shift = 0
+        self.var = False
+        self.shreg = 0
+        self.satw = 24
+        self.real = False
+        self.est = False
+        self.wait = 0
+        self.event = 0
+        self.drain = False
+        self.tclr = False
+        self.loop = False
+        self.jump = False
+        self.target = 0
+        self.label = None
+        for key, value in fields.items():
+            setattr(self, key, value)
+
+
+# product shapes: complex, element-wise, cross, add
+SHAPE_COMPLEX, SHAPE_ELEMENT, SHAPE_CROSS, SHAPE_ADD = range(4)
+
+MODES = {
+    'ab': (SHAPE_COMPLEX, (1, -1, 1, 1)),
+    'abc': (SHAPE_COMPLEX, (1, 1, -1, 1)),      # a * conj(b)
+    'acb': (SHAPE_COMPLEX, (1, 1, 1, -1)),      # conj(a) * b
+    'acbc': (SHAPE_COMPLEX, (1, -1, -1, -1)),   # conj(a) * conj(b)
+    'areal': (SHAPE_COMPLEX, (1, 0, 0, 1)),     # a * re(b)
+    'rr': (SHAPE_COMPLEX, (1, 0, 0, 0)),        # re(a) * re(b), real
+    'dot': (SHAPE_COMPLEX, (1, 1, 0, 0)),       # re(a conj(b)), real
+    'elem': (SHAPE_ELEMENT, (1, 1, 0, 0)),      # (re a re b, im a im b)
+    'cross': (SHAPE_CROSS, (1, 1, 0, 0)),       # (re a im b, im a re b)
+    'add': (SHAPE_ADD, (1, 1, 0, 0)),           # a + b
+    'sub': (SHAPE_ADD, (1, -1, 0, 0)),          # a - b
+}
+
+
+class Assembler:
+    def __init__(self):
+        self.code = []
+        self.labels = {}
+
+    def label(self, name):
+        self.labels[name] = len(self.code)
+
+    def mac(self, mode, a, b, acc='set', dst=None, shift=0, var=None, satw=24,
+            real=False, est=False, rcp=None):
+        shape, signs = MODES[mode]
+        instr = Instr(op='mac', shape=shape, signs=signs, acc=acc, a=a, b=b,
+                      satw=satw, real=real, est=est)
+        self._write(instr, dst, shift, var, rcp)
+        self.code.append(instr)
+
+    def wide(self, index, acc='set', dst=None, shift=0, var=None, rcp=None):
+        instr = Instr(op='ldw', a=index, acc=acc)
+        self._write(instr, dst, shift, var, rcp)
+        self.code.append(instr)
+
+    def theta(self, ratio, real4, layer):
+        self.code.append(Instr(op='theta', a=ratio, b=real4, dst=layer, est=True))
+
+    def ctl(self, wait=0, event=0, drain=False, tclr=False, loop=None, jump=None):
+        instr = Instr(op='ctl', wait=wait, event=event, drain=drain, tclr=tclr)
+        if loop is not None:
+            instr.loop = True
+            instr.target = loop
+        if jump is not None:
+            instr.jump = True
+            instr.target = jump
+        self.code.append(instr)
+
+    @staticmethod
+    def _write(instr, dst, shift, var, rcp):
+        if rcp is not None:
+            instr.write = 'rcp'
+            instr.dst = dst
+            instr.shreg = rcp
+        elif dst is not None:
+            instr.write = 'store'
+            instr.dst = dst
+            instr.shift = shift
+            if var is not None:
+                instr.var = True
+                instr.shreg = var
+
+    def resolve(self):
+        for instr in self.code:
+            if isinstance(instr.target, str):
+                instr.target = self.labels[instr.target]
+        return self.code
+
+
+def store_value(acc, shift, satw):
+    """Round half up, shift right (left when negative) and saturate."""
+    if shift > 0:
+        shift = min(shift, 56)
+        value = (acc + (1 << (shift - 1))) >> shift
+    else:
+        value = acc << min(-shift, 24)
+    return sat(value, satw)
+
+
+def reciprocal_of(value):
+    """Normalized reciprocal of a positive accumulator value.
+
+    Returns (m, z) with 1/value close to m * 2**(z - 71); (0, 0) when the
+    value is not positive.  z is the count of leading zeros in 56 bits.
+    """
+    if value <= 0:
+        return 0, 0
+    zeros = ACC_BITS - value.bit_length()
+    mantissa, _ = recip(((value << zeros) >> 24) & 0xFFFFFFFF)
+    return mantissa, zeros
+
+
+LAG_OPERAND = 96
+SOLVER_WAIT_SLOT, SOLVER_WAIT_ROOM = 1, 2
+SOLVER_EVENT_RELEASE, SOLVER_EVENT_SET = 1, 2
+BUILDER_WAIT_RESIDUAL, BUILDER_WAIT_COVARIANCE = 1, 2
+BUILDER_EVENT_CONSUME, BUILDER_EVENT_COVARIANCE = 1, 2
+
+
+class Sequencer:
+    """Executes a program in order.  The RTL's scoreboard makes its timing
+    invisible, so in-order execution gives the same values."""
+
+    def __init__(self, program, registers, special, wide=None, lag_base=(0, 32)):
+        self.program = program
+        self.reg = [(0, 0)] * registers
+        self.special = special
+        self.wide = wide
+        self.lag_base = lag_base
+        self.acc = (0, 0)
+        self.shreg = [0] * 4
+        self.index = [0, 0]
+        self.count = 0
+        self.pc = 0
+        self.frozen = False
+        self.outputs = {}
+
+    def operand(self, source):
+        """Returns ((re, im), conj) for a source index."""
+        if source < 64:
+            return self.reg[source], False
+        if source >= LAG_OPERAND:
+            layer = (source >> 2) & 1
+            lag = self.count - DMRS_SYMBOLS[source & 3]
+            return self.reg[self.lag_base[layer] + abs(lag)], lag < 0
+        return self.special(self, source), False
+
+    def run(self, handler):
+        """Runs until handler returns False for a wait or event."""
+        while True:
+            instr = self.program[self.pc]
+            if instr.op == 'ctl':
+                if instr.wait and not handler('wait', instr.wait):
+                    return
+                if instr.event:
+                    handler('event', instr.event)
+                if instr.tclr:
+                    self.count = 0
+                if instr.loop:
+                    self.count += 1
+                    if self.count < SYMBOLS:
+                        self.pc = instr.target
+                        continue
+                if instr.jump:
+                    self.pc = instr.target
+                    continue
+                self.pc += 1
+                continue
+            self.execute(instr)
+            self.pc += 1
+
+    def execute(self, instr):
+        if instr.op == 'theta':
+            ratio, _ = self.operand(instr.a)
+            real4, _ = self.operand(instr.b)
+            if not (instr.est and self.frozen):
+                self.index[instr.dst] = theta_index(ratio[0], real4[0])
+            return
+        if instr.op == 'ldw':
+            product = self.wide(instr.a)
+        else:
+            a, conj_a = self.operand(instr.a)
+            b, conj_b = self.operand(instr.b)
+            assert not conj_a
+            signs = list(instr.signs)
+            if conj_b:
+                signs[1] = -signs[1]
+                signs[2] = -signs[2]
+            if instr.shape == SHAPE_COMPLEX:
+                product = (signs[0] * a[0] * b[0] + signs[1] * a[1] * b[1],
+                           signs[2] * a[0] * b[1] + signs[3] * a[1] * b[0])
+            elif instr.shape == SHAPE_ELEMENT:
+                product = (signs[0] * a[0] * b[0], signs[1] * a[1] * b[1])
+            elif instr.shape == SHAPE_CROSS:
+                product = (signs[0] * a[0] * b[1], signs[1] * a[1] * b[0])
+            else:
+                product = (a[0] + signs[1] * b[0], a[1] + signs[1] * b[1])
+        if instr.acc == 'set':
+            acc = product
+        elif instr.acc == 'add':
+            acc = (self.acc[0] + product[0], self.acc[1] + product[1])
+        else:
+            acc = (self.acc[0] - product[0], self.acc[1] - product[1])
+        self.acc = (wrap(acc[0], ACC_BITS), wrap(acc[1], ACC_BITS))
+        if instr.write == 'rcp':
+            mantissa, zeros = reciprocal_of(self.acc[0])
+            self.reg[instr.dst] = (mantissa, 0)
+            self.shreg[instr.shreg] = zeros
+        elif instr.write == 'store':
+            if instr.est and self.frozen:
+                return
+            shift = instr.shift - (self.shreg[instr.shreg] if instr.var else 0)
+            value = (store_value(self.acc[0], shift, instr.satw),
+                     0 if instr.real else store_value(self.acc[1], shift, instr.satw))
+            if instr.dst < 64:
+                self.reg[instr.dst] = value
+            else:
+                self.outputs[instr.dst] = value
+
+
+# coefficient solver program
+
+ONE20 = 64          # (2**20, 0)
+NOISE20 = 65        # (cfg_wiener_noise << 6, 0)
+ZERO = 66
+ROTATION0 = 67      # (cos, sin) of the layer's theta candidate
+ROTATION1 = 68
+SOLVER_OUT = 64     # coefficient staging, element 3l + k
+
+# wide inputs per layer l at 4l + n
+WIDE_C5, WIDE_C4, WIDE_N5, WIDE_N4 = range(4)
+
+# solver registers, layer l at 32l + n
+R_TAB = 0           # r(0) .. r(11)
+R_A00, R_A11, R_A22, R_A01, R_A02, R_A12 = 12, 13, 14, 15, 16, 17
+R_WEIGHT = 18       # (1, beta), kept across slots
+R_MDET = 19
+R_POWER = 20        # z**2 .. z**11 at 18 + tau
+R_Q = 30            # 1 + noise, layer 0 bank only
+
+
+def _lag(layer, index):
+    return LAG_OPERAND + 4 * layer + index
+
+
+def build_solver():
+    asm = Assembler()
+    g = lambda layer, n: 32 * layer + n
+    for layer in range(2):
+        asm.mac('add', ONE20, ZERO, dst=g(layer, R_WEIGHT))
+        asm.mac('add', ONE20, ZERO, dst=g(layer, R_TAB))
+    asm.label('slot')
+    asm.ctl(wait=SOLVER_WAIT_SLOT)
+
+    # normalized correlations, temporaries in the adjugate slots
+    rho5 = lambda l: g(l, R_A00)
+    rho4 = lambda l: g(l, R_A11)
+    m5 = lambda l: g(l, R_A22)
+    m4 = lambda l: g(l, R_A01)
+    scaled5 = lambda l: g(l, R_POWER)
+    scaled4 = lambda l: g(l, R_POWER + 1)
+    for layer in range(2):
+        asm.wide(4 * layer + WIDE_N5, dst=m5(layer), rcp=2 * layer)
+        asm.wide(4 * layer + WIDE_N4, dst=m4(layer), rcp=2 * layer + 1)
+    for layer in range(2):
+        asm.wide(4 * layer + WIDE_C5, dst=scaled5(layer), shift=33, var=2 * layer)
+        asm.wide(4 * layer + WIDE_C4, dst=scaled4(layer), shift=33, var=2 * layer + 1)
+    for layer in range(2):
+        asm.mac('areal', scaled5(layer), m5(layer), dst=rho5(layer), shift=17)
+        asm.mac('areal', scaled4(layer), m4(layer), dst=rho4(layer), shift=17)
+    asm.ctl(event=SOLVER_EVENT_RELEASE, drain=True)
+
+    # theta candidate from the ratio of the real parts
+    minv = lambda l: g(l, R_A12)
+    ratio = lambda l: g(l, R_A01)
+    for layer in range(2):
+        asm.mac('add', rho4(layer), ZERO, dst=minv(layer), rcp=2 * layer)
+    for layer in range(2):
+        asm.mac('rr', rho5(layer), minv(layer), dst=ratio(layer), shift=51, var=2 * layer)
+    for layer in range(2):
+        asm.theta(ratio(layer), rho4(layer), layer)
+
+    # rotation powers
+    z = lambda l, tau: (ROTATION0 + l) if tau == 1 else g(l, R_POWER - 2 + tau)
+    tree = ((2, 1, 1), (3, 2, 1), (4, 2, 2), (5, 4, 1), (6, 3, 3), (7, 4, 3),
+            (8, 4, 4), (9, 8, 1), (10, 5, 5), (11, 8, 3))
+    for tau, left, right in tree:
+        for layer in range(2):
+            asm.mac('ab', z(layer, left), z(layer, right), dst=z(layer, tau), shift=20)
+
+    # beta by least squares, with the common scale of the real parts removed
+    xa = lambda l: g(l, 1)
+    cs = lambda l: g(l, 2)
+    dn = lambda l: g(l, 3)
+    mb = lambda l: g(l, 4)
+    bt = lambda l: g(l, 5)
+    for layer in range(2):
+        asm.mac('elem', rho4(layer), z(layer, 4))
+        asm.mac('elem', rho5(layer), z(layer, 5), acc='add', dst=xa(layer), shift=20)
+        asm.mac('elem', z(layer, 4), z(layer, 4))
+        asm.mac('elem', z(layer, 5), z(layer, 5), acc='add', dst=cs(layer), shift=20)
+    for layer in range(2):
+        asm.mac('cross', xa(layer), cs(layer), dst=dn(layer), shift=20)
+    for layer in range(2):
+        asm.mac('add', dn(layer), ZERO, dst=mb(layer), rcp=2 * layer)
+    for layer in range(2):
+        asm.mac('cross', dn(layer), mb(layer), dst=bt(layer), shift=51, var=2 * layer,
+                satw=21, est=True)
+    for layer in range(2):
+        asm.mac('add', ONE20, bt(layer), dst=g(layer, R_WEIGHT), est=True)
+
+    # r(tau) = (cos tau theta, beta sin tau theta)
+    for tau in range(1, 12):
+        for layer in range(2):
+            asm.mac('elem', z(layer, tau), g(layer, R_WEIGHT), dst=g(layer, R_TAB + tau),
+                    shift=20)
+
+    # adjugate and determinant of Rpp + noise
+    asm.mac('add', ONE20, NOISE20, dst=R_Q)
+    b = lambda l: g(l, R_TAB + 5)
+    c = lambda l: g(l, R_TAB + 9)
+    e = lambda l: g(l, R_TAB + 4)
+    for layer in range(2):
+        for target, vector in ((R_A00, e), (R_A11, c), (R_A22, b)):
+            asm.mac('rr', R_Q, R_Q)
+            asm.mac('dot', vector(layer), vector(layer), acc='sub', dst=g(layer, target),
+                    shift=20, real=True)
+    for layer in range(2):
+        asm.mac('abc', c(layer), e(layer))
+        asm.mac('areal', b(layer), R_Q, acc='sub', dst=g(layer, R_A01), shift=20)
+        asm.mac('ab', b(layer), e(layer))
+        asm.mac('areal', c(layer), R_Q, acc='sub', dst=g(layer, R_A02), shift=20)
+        asm.mac('abc', c(layer), b(layer))
+        asm.mac('areal', e(layer), R_Q, acc='sub', dst=g(layer, R_A12), shift=20)
+    for layer in range(2):
+        asm.mac('rr', R_Q, g(layer, R_A00))
+        asm.mac('dot', b(layer), g(layer, R_A01), acc='add')
+        asm.mac('dot', c(layer), g(layer, R_A02), acc='add', dst=g(layer, R_MDET),
+                rcp=2 * layer)
+
+    # coefficient sets, one per symbol
+    asm.ctl(tclr=True)
+    asm.label('symbol')
+    adjugate = ((R_A00, R_A01, R_A02), (R_A01, R_A11, R_A12), (R_A02, R_A12, R_A22))
+    partial = lambda l, k: g(l, R_POWER + k)
+    for layer in range(2):
+        for k in range(3):
+            for j in range(3):
+                mode = 'acb' if j < k else 'ab'
+                last = j == 2
+                asm.mac(mode, g(layer, adjugate[k][j]), _lag(layer, j),
+                        acc='set' if j == 0 else 'add',
+                        dst=partial(layer, k) if last else None,
+                        shift=35, var=2 * layer if last else None)
+    for layer in range(2):
+        for k in range(3):
+            asm.mac('areal', partial(layer, k), g(layer, R_MDET),
+                    dst=SOLVER_OUT + 3 * layer + k, shift=22, satw=16)
+    asm.ctl(wait=SOLVER_WAIT_ROOM, event=SOLVER_EVENT_SET, drain=True)
+    asm.ctl(loop='symbol')
+    asm.ctl(jump='slot')
+    return asm.resolve()
+
+
+# covariance builder program
+
+B_ONE20 = 64        # (2**20, 0)
+B_ZERO = 65
+B_REGULARIZATION = 66
+B_RESIDUAL = 68     # antenna a at 68 + a
+BUILDER_OUT = 64    # diagonal at 64 + i, upper elements at 68 + m
+
+B_DIAG = 0          # B[i][i] at i
+B_UPPER = 4         # B[i][j], i < j, at 4 + m in the order of the format
+B_U = 10
+B_V = 14
+B_T = 18
+B_INIT = 28
+B_MINV = 30
+
+PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
+
+
+def _b_reg(i, j):
+    if i == j:
+        return B_DIAG + i
+    return B_UPPER + PAIRS.index((min(i, j), max(i, j)))
+
+
+def build_builder():
+    asm = Assembler()
+    asm.label('block')
+    for step in range(3):
+        asm.ctl(wait=BUILDER_WAIT_RESIDUAL)
+
+        # B0 = I / d at 2**29 per unit squared
+        if step == 0:
+            asm.mac('add', B_REGULARIZATION, B_ZERO, dst=B_MINV, rcp=3)
+            asm.mac('add', B_MINV, B_ZERO, dst=B_INIT, shift=42, var=3)
+
+        # u = B e', at 2**19
+        for i in range(4):
+            if step == 0:
+                asm.mac('areal', B_RESIDUAL + i, B_INIT, dst=B_U + i, shift=11)
+                continue
+            for j in range(4):
+                last = j == 3
+                kwargs = dict(acc='set' if j == 0 else 'add',
+                              dst=B_U + i if last else None, shift=11)
+                if i == j:
+                    asm.mac('areal', B_RESIDUAL + j, _b_reg(i, i), **kwargs)
+                elif i < j:
+                    asm.mac('ab', _b_reg(i, j), B_RESIDUAL + j, **kwargs)
+                else:
+                    asm.mac('acb', _b_reg(i, j), B_RESIDUAL + j, **kwargs)
+
+        # alpha = 1 + e'^H u at 2**20, then its reciprocal
+        asm.mac('add', B_ONE20, B_ZERO)
+        for j in range(4):
+            asm.mac('dot', B_U + j, B_RESIDUAL + j, acc='add',
+                    dst=B_MINV if j == 3 else None, rcp=0 if j == 3 else None)
+        asm.ctl(event=BUILDER_EVENT_CONSUME)
+
+        # v' = u m / 2**16, a block-floating copy of u / alpha
+        for i in range(4):
+            asm.mac('areal', B_U + i, B_MINV, dst=B_V + i, shift=16)
+
+        # B <- B - v u^H, the correction scaled back by the exponent of alpha
+        final = step == 2
+        for i in range(4):
+            for j in range(i, 4):
+                diagonal = i == j
+                target = B_T + PAIRS.index((i, j)) if not diagonal else B_T + 6 + i
+                asm.mac('dot' if diagonal else 'abc', B_V + i, B_U + j, dst=target,
+                        shift=44, var=0, real=diagonal)
+        for i in range(4):
+            for j in range(i, 4):
+                diagonal = i == j
+                target = B_T + PAIRS.index((i, j)) if not diagonal else B_T + 6 + i
+                old = B_INIT if (step == 0 and diagonal) else (
+                    B_ZERO if step == 0 else _b_reg(i, j))
+                if final:
+                    out = BUILDER_OUT + i if diagonal else BUILDER_OUT + 4 + PAIRS.index((i, j))
+                    asm.mac('sub', old, target, dst=out, shift=8, satw=16, real=diagonal)
+                else:
+                    asm.mac('sub', old, target, dst=_b_reg(i, j), real=diagonal)
+
+    asm.ctl(wait=BUILDER_WAIT_COVARIANCE, event=BUILDER_EVENT_COVARIANCE, drain=True)
+    asm.ctl(jump='block')
+    return asm.resolve()
+
+
+SOLVER_PROGRAM = build_solver()
+BUILDER_PROGRAM = build_builder()
+
+
+# partition model
+
+def pack_coefficients(outputs):
+    word = 0
+    for index in range(6):
+        re, im = outputs[SOLVER_OUT + index]
+        word |= ((re & 0xFFFF) | ((im & 0xFFFF) << 16)) << (32 * index)
+    return word
+
+
+def pack_covariance(outputs):
+    word = 0
+    for i in range(4):
+        word |= (outputs[BUILDER_OUT + i][0] & 0xFFFF) << (16 * i)
+    for m in range(6):
+        re, im = outputs[BUILDER_OUT + 4 + m]
+        word |= ((re & 0xFFFF) | ((im & 0xFFFF) << 16)) << (64 + 32 * m)
+    return word
+
+
+class Tracker:
+    """Model of eq_tracker from reset.
+
+    Configuration (the registers REGULARIZATION, WIENER_NOISE and bit 0 of
+    TRACK_CONTROL) is taken from the attributes regularization, wiener_noise
+    and freeze.  Change them only between slots: the solver samples them at
+    the slot's last estimate word and the builder at each resource block's
+    first residual.
+    """
+
+    def __init__(self, regularization=128, wiener_noise=164, freeze=False):
+        self.regularization = regularization
+        self.wiener_noise = wiener_noise
+        self.freeze = freeze
+        self.references = [0] * BLOCKS
+        self.reference_valid = False
+        self.sums = None
+        self.held = None
+        self.correlation = [[(0, 0), (0, 0)] for _ in range(2)]
+        self.power = [[0, 0] for _ in range(2)]
+        self.pending_sets = []
+        self.sets = []
+        self.covariances = {}
+        self.pending_covariances = {}
+        self.residuals = []
+        self.block = 0
+        self.slot_ready = False
+        self.snapshot = None
+        self.solver = Sequencer(SOLVER_PROGRAM, 64, self._solver_special, self._solver_wide)
+        self.builder = Sequencer(BUILDER_PROGRAM, 32, self._builder_special)
+        self.solver.run(self._solver_handler)
+        self.builder.run(self._builder_handler)
+
+    # specials
+
+    def _solver_special(self, sequencer, source):
+        if source == ONE20:
+            return (1 << 20, 0)
+        if source == NOISE20:
+            return (self.wiener_noise << 6, 0)
+        if source == ZERO:
+            return (0, 0)
+        if source in (ROTATION0, ROTATION1):
+            return THETA_ROTATION[sequencer.index[source - ROTATION0]]
+        raise ValueError(source)
+
+    def _solver_wide(self, index):
+        layer, kind = divmod(index, 4)
+        if kind == WIDE_C5:
+            return self.snapshot[0][layer][0]
+        if kind == WIDE_C4:
+            return self.snapshot[0][layer][1]
+        if kind == WIDE_N5:
+            return (self.snapshot[1][layer][0], 0)
+        return (self.snapshot[1][layer][1], 0)
+
+    def _builder_special(self, sequencer, source):
+        if source == B_ONE20:
+            return (1 << 20, 0)
+        if source == B_ZERO:
+            return (0, 0)
+        if source == B_REGULARIZATION:
+            return (self.regularization, 0)
+        if B_RESIDUAL <= source < B_RESIDUAL + 4:
+            return self.residuals[0][source - B_RESIDUAL]
+        raise ValueError(source)
+
+    def _solver_handler(self, kind, code):
+        if kind == 'wait':
+            if code == SOLVER_WAIT_SLOT:
+                if not self.slot_ready:
+                    return False
+                self.slot_ready = False
+                self.solver.frozen = self.freeze
+                self.pending_sets = []
+                return True
+            return True
+        if code == SOLVER_EVENT_SET:
+            self.pending_sets.append(pack_coefficients(self.solver.outputs))
+            if len(self.pending_sets) == SYMBOLS:
+                self.sets = self.pending_sets
+        return True
+
+    def _builder_handler(self, kind, code):
+        if kind == 'wait':
+            if code == BUILDER_WAIT_RESIDUAL:
+                return bool(self.residuals)
+            return True
+        if code == BUILDER_EVENT_CONSUME:
+            self.residuals.pop(0)
+        elif code == BUILDER_EVENT_COVARIANCE:
+            self.last_covariance = pack_covariance(self.builder.outputs)
+            self.pending_covariances[self.block] = self.last_covariance
+            self.block += 1
+            if self.block == BLOCKS:
+                self.block = 0
+                self.covariances = self.pending_covariances
+                self.pending_covariances = {}
+        return True
+
+    # pilot intake
+
+    def feed(self, word):
+        """Takes one 144-bit pilot word, estimate or residual, in slot order."""
+        kind, dmrs, group, exponent, payload = word_fields(word)
+        if kind == 1:
+            self.residuals.append(residual_elements(payload))
+            self.builder.run(self._builder_handler)
+            return
+        self._correlate(dmrs, group, exponent, payload)
+
+    def _correlate(self, dmrs, group, exponent, payload):
+        block, member = divmod(group, 3)
+        if dmrs == 0 and group == 0:
+            self.correlation = [[(0, 0), (0, 0)] for _ in range(2)]
+            self.power = [[0, 0] for _ in range(2)]
+        lag = 0 if LAG_OF_INDEX[dmrs] == 5 else 1
+        if member == 0:
+            self.held = unpack_reference(self.references[block])
+            self.sums = [[(0, 0)] * 4 for _ in range(2)]
+        elements = estimate_elements(payload)
+        mantissas, shifts = self.held
+        for layer in range(2):
+            total_re = 0
+            total_im = 0
+            for antenna in range(4):
+                xr, xi = elements[layer][antenna]
+                rr, ri = mantissas[layer][antenna]
+                total_re += xr * rr + xi * ri
+                total_im += xi * rr - xr * ri
+                sr, si = self.sums[layer][antenna]
+                self.sums[layer][antenna] = (sr + (xr << exponent), si + (xi << exponent))
+            if self.reference_valid:
+                shift = exponent + shifts[layer]
+                cr, ci = self.correlation[layer][lag]
+                self.correlation[layer][lag] = (wrap(cr + (total_re << shift), WIDE_BITS),
+                                                wrap(ci + (total_im << shift), WIDE_BITS))
+        if member != 2:
+            return
+        new_mantissas, new_shifts = quantize_reference(self.sums)
+        if self.reference_valid:
+            for layer in range(2):
+                total = (reference_power(new_mantissas, new_shifts, layer)
+                         + reference_power(mantissas, shifts, layer))
+                self.power[layer][lag] = wrap(self.power[layer][lag] + total, WIDE_BITS)
+        self.references[block] = pack_reference(new_mantissas, new_shifts)
+        if block == BLOCKS - 1:
+            self.reference_valid = True
+            if dmrs == 2:
+                self.snapshot = ([list(row) for row in self.correlation],
+                                 [list(row) for row in self.power])
+                self.slot_ready = True
+                self.solver.run(self._solver_handler)
+
+    # results
+
+    def slot_sets(self):
+        """The 14 coefficient sets (192-bit ints, symbol 0 first) of the last
+        slot whose estimates are complete."""
+        return list(self.sets)
+
+    def covariance(self, rb):
+        """The 256-bit covariance inverse of resource block rb (0 to 216) from
+        the last slot whose residuals are complete."""
+        return self.covariances[rb]
+
+    def doppler(self):
+        """(theta index, beta in Q1.20) per layer, as used by the last solve."""
+        return [(self.solver.index[layer], self.solver.reg[32 * layer + R_WEIGHT][1])
+                for layer in range(2)]
+
+
+# rtl generation
+
+OPCODES = {'ctl': 0, 'mac': 1, 'ldw': 2, 'theta': 3}
+ACC_CODES = {'set': 0, 'add': 1, 'sub': 2}
+WRITE_CODES = {'none': 0, 'store': 1, 'rcp': 2}
+SATW_CODES = {24: 0, 21: 1, 16: 2}
+INSTR_BITS = 69
+
+
+def encode(instr):
+    """Instruction word; the field layout is in doc/tracker.rst, Sequencer."""
+    sign = lambda value: {0: 0, 1: 1, -1: 3}[value]
+    fields = (
+        (0, 3, OPCODES[instr.op]),
+        (3, 2, instr.shape),
+        (5, 2, sign(instr.signs[0])), (7, 2, sign(instr.signs[1])),
+        (9, 2, sign(instr.signs[2])), (11, 2, sign(instr.signs[3])),
+        (13, 2, ACC_CODES[instr.acc]),
+        (15, 7, instr.a), (22, 7, instr.b),
+        (29, 2, WRITE_CODES[instr.write]),
+        (31, 7, instr.dst or 0),
+        (38, 7, instr.shift),
+        (45, 1, int(instr.var)), (46, 2, instr.shreg),
+        (48, 2, SATW_CODES[instr.satw]),
+        (50, 1, int(instr.real)), (51, 1, int(instr.est)),
+        (52, 2, instr.wait), (54, 2, instr.event), (56, 1, int(instr.drain)),
+        (57, 1, int(instr.tclr)), (58, 1, int(instr.loop)), (59, 1, int(instr.jump)),
+        (60, 9, instr.target),
+    )
+    word = 0
+    for low, width, value in fields:
+        assert 0 <= value < (1 << width), (instr.op, low, value)
+        word |= value << low
+    return word
+
+
+def _rom_module(name, address_bits, data_bits, words, note):
+    lines = [f'// generated by model/tracker.py --write-rtl ({note}); do not edit',
+             f'module {name} (',
+             f'  input  logic [{address_bits - 1}:0] address,',
+             f'  output logic [{data_bits - 1}:0] data',
+             ');', '', '  always_comb begin', '    case (address)']
+    digits = (data_bits + 3) // 4
+    for index, value in enumerate(words):
+        lines.append(f"      {address_bits}'d{index}: data = {data_bits}'h{value:0{digits}x};")
+    lines += [f"      default: data = {data_bits}'h0;", '    endcase', '  end', '',
+              'endmodule', '']
+    return '\n'.join(lines)
+
+
+def write_rtl(directory):
+    """Writes the program and table modules that the RTL instantiates."""
+    modules = {
+        'eq_trk_solver_program': (8, INSTR_BITS, [encode(i) for i in SOLVER_PROGRAM],
+                                  'coefficient solver program'),
+        'eq_trk_builder_program': (8, INSTR_BITS, [encode(i) for i in BUILDER_PROGRAM],
+                                   'covariance builder program'),
+        'eq_trk_rotation_rom': (6, 48, [((c & 0xFFFFFF) | ((s & 0xFFFFFF) << 24))
+                                        for c, s in THETA_ROTATION],
+                                'cos and sin of each theta candidate, Q3.20'),
+    }
+    for name, (address_bits, data_bits, words, note) in modules.items():
+        with open(os.path.join(directory, name + '.sv'), 'w') as handle:
+            handle.write(_rom_module(name, address_bits, data_bits, words, note))
+    count = len(THETA_BOUNDARY)
+    lines = ['// generated by model/tracker.py --write-rtl (theta candidate boundaries, Q3.20); do not edit',
+             'module eq_trk_theta_table (',
+             f'  output logic [{count - 1}:0][23:0] boundary',
+             ');', '']
+    for index, value in enumerate(THETA_BOUNDARY):
+        lines.append(f"  assign boundary[{index}] = 24'h{value & 0xFFFFFF:06x};")
+    lines += ['', 'endmodule', '']
+    with open(os.path.join(directory, 'eq_trk_theta_table.sv'), 'w') as handle:
+        handle.write('\n'.join(lines))
+
+
+# synthetic pilots for the self-test and the unit testbench
+
+def make_estimate_word(dmrs, group, values):
+    """Estimate word from complex values [layer][antenna] in sample units,
+    quantized to 8-bit mantissas with the smallest exponent that fits."""
+    exponent = 0
+    while exponent < 7 and any(abs(round(part / (1 << exponent))) > 127
+                               for row in values for v in row for part in (v.real, v.imag)):
+        exponent += 1
+    payload = 0
+    for layer in range(2):
+        for antenna in range(4):
+            v = values[layer][antenna]
+            re = sat(int(round(v.real / (1 << exponent))), 8)
+            im = sat(int(round(v.imag / (1 << exponent))), 8)
+            k = 4 * layer + antenna
+            payload |= ((re & 0xFF) | ((im & 0xFF) << 8)) << (16 * k)
+    return (dmrs << 141) | (group << 131) | (exponent << 128) | payload
+
+
+def make_residual_word(group, values):
+    payload = 0
+    for antenna in range(4):
+        re = sat(int(round(values[antenna].real)), 16)
+        im = sat(int(round(values[antenna].imag)), 16)
+        payload |= ((re & 0xFFFF) | ((im & 0xFFFF) << 16)) << (32 * antenna)
+    return (1 << 143) | (group << 131) | payload
+
+
+def synthetic_slots(slots, theta, beta, seed=1, level=300.0, noise=4.0,
+                    residual_levels=(16.0, 1024.0)):
+    """Pilot words of consecutive slots for a two-path channel.
+
+    Each (group, antenna, layer) has a path at +theta and one at -theta per
+    symbol with powers (1 + beta) / 2 and (1 - beta) / 2, gains that vary
+    smoothly over the carrier, estimate noise of the given level, and
+    residual vectors whose level is drawn log-uniformly from residual_levels.
+    """
+    import numpy as np
+    rng = np.random.default_rng(seed)
+    shape = (2, 4)
+    taps = 12
+    tap_gain = [(rng.normal(size=shape + (taps,)) + 1j * rng.normal(size=shape + (taps,)))
+                / math.sqrt(2 * taps) for _ in range(2)]
+    delays = [rng.uniform(0, 0.05, size=taps) for _ in range(2)]
+    powers = (math.sqrt((1 + beta) / 2), math.sqrt((1 - beta) / 2))
+    words = []
+    for slot in range(slots):
+        for index, symbol in enumerate(DMRS_SYMBOLS):
+            t = slot * SYMBOLS + symbol
+            for block in range(BLOCKS):
+                for member in range(3):
+                    group = 3 * block + member
+                    phase = [np.exp(-2j * math.pi * delays[path] * group) for path in range(2)]
+                    values = [[0j] * 4 for _ in range(2)]
+                    for layer in range(2):
+                        for antenna in range(4):
+                            h = 0j
+                            for path, sign in ((0, 1), (1, -1)):
+                                h += (powers[path] * np.exp(1j * sign * theta * t)
+                                      * np.sum(tap_gain[path][layer, antenna] * phase[path]))
+                            h = level * h + noise * (rng.normal() + 1j * rng.normal())
+                            values[layer][antenna] = complex(h)
+                    words.append(make_estimate_word(index, group, values))
+                if index == 2:
+                    for member in range(3):
+                        scale = math.exp(rng.uniform(math.log(residual_levels[0]),
+                                                     math.log(residual_levels[1])))
+                        vector = scale * (rng.normal(size=4) + 1j * rng.normal(size=4)) / math.sqrt(2)
+                        words.append(make_residual_word(3 * block + member, list(vector)))
+    return words
+
+
+# self-test
+
+def unpack_coefficients(word):
+    values = []
+    for index in range(6):
+        part = word >> (32 * index)
+        values.append(complex(wrap(part, 16), wrap(part >> 16, 16)) / (1 << 14))
+    return [values[0:3], values[3:6]]
+
+
+def unpack_covariance(word):
+    import numpy as np
+    matrix = np.zeros((4, 4), dtype=complex)
+    for i in range(4):
+        matrix[i, i] = wrap(word >> (16 * i), 16)
+    for m, (i, j) in enumerate(PAIRS):
+        part = word >> (64 + 32 * m)
+        matrix[i, j] = complex(wrap(part, 16), wrap(part >> 16, 16))
+        matrix[j, i] = matrix[i, j].conjugate()
+    return matrix
+
+
+def float_coefficients(theta, beta, noise):
+    import numpy as np
+    r = lambda tau: math.cos(theta * tau) + 1j * beta * math.sin(theta * tau)
+    matrix = np.array([[r(sk - si) for sk in DMRS_SYMBOLS] for si in DMRS_SYMBOLS])
+    matrix += noise * np.eye(3)
+    inverse = np.linalg.inv(matrix)
+    return [inverse @ np.array([r(t - sk) for sk in DMRS_SYMBOLS]) for t in range(SYMBOLS)]
+
+
+def selftest():
+    import numpy as np
+    failures = 0
+
+    # covariance inverse against a floating-point inverse
+    rng = np.random.default_rng(7)
+    tracker = Tracker()
+    worst = 0
+    cases = 300
+    for case in range(cases):
+        vectors = []
+        for member in range(3):
+            scale = 2 ** rng.uniform(4, 10)
+            vectors.append(scale * (rng.normal(size=4) + 1j * rng.normal(size=4)) / math.sqrt(2))
+        words = [make_residual_word(member, list(v)) for member, v in enumerate(vectors)]
+        for word in words:
+            tracker.feed(word)
+        result = unpack_covariance(tracker.last_covariance)
+        exact = 128 * np.eye(4, dtype=complex)
+        for word in words:
+            e = np.array([complex(re, im) for re, im in residual_elements(word & ((1 << 128) - 1))])
+            exact += np.outer(e, e.conj()) / 4
+        expected = np.linalg.inv(exact) * (1 << 21)
+        worst = max(worst, np.max(np.abs(result.real - expected.real)),
+                    np.max(np.abs(result.imag - expected.imag)))
+    print(f'covariance: {cases} blocks, residuals 2**4 to 2**10, '
+          f'worst error {worst:.2f} LSB against a floating-point inverse')
+    if worst > 4:
+        print('FAIL covariance error above 4 LSB')
+        failures += 1
+
+    # doppler estimate and coefficients on a two-path channel
+    for theta, beta in ((0.30, 0.4), (0.12, -0.7), (0.02, 0.0)):
+        tracker = Tracker()
+        for word in synthetic_slots(2, theta, beta, seed=3):
+            tracker.feed(word)
+        (index0, weight0), (index1, weight1) = tracker.doppler()
+        theta_hat = theta_value(index0)
+        beta_hat = weight0 / (1 << 20)
+        sets = [unpack_coefficients(word) for word in tracker.slot_sets()]
+        reference = float_coefficients(theta_hat, beta_hat, tracker.wiener_noise / (1 << 14))
+        error = sum(abs(sets[t][0][k] - reference[t][k]) ** 2 for t in range(SYMBOLS) for k in range(3))
+        energy = sum(abs(reference[t][k]) ** 2 for t in range(SYMBOLS) for k in range(3))
+        error_db = 10 * math.log10(max(error, 1e-30) / energy)
+        print(f'theta {theta:.3f} beta {beta:+.2f}: estimate theta {theta_hat:.4f} '
+              f'(layers {index0}, {index1}), beta {beta_hat:+.3f} '
+              f'{weight1 / (1 << 20):+.3f}; coefficients {error_db:.1f} dB against floating point')
+        if abs(theta_hat - theta) > 0.03 or (theta > 0.1 and abs(beta_hat - beta) > 0.2):
+            print('FAIL doppler estimate off')
+            failures += 1
+        if error_db > -40:
+            print('FAIL coefficient error above -40 dB')
+            failures += 1
+    print('SELFTEST ' + ('PASS' if failures == 0 else 'FAIL'))
+    return failures == 0
+
+
+if __name__ == '__main__':
+    if '--selftest' in sys.argv:
+        sys.exit(0 if selftest() else 1)
+    if '--write-rtl' in sys.argv:
+        write_rtl(os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl'))
+        sys.exit(0)
+    print(__doc__)

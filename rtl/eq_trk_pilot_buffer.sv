@@ -1,0 +1,53 @@
+module eq_trk_pilot_buffer (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          in_valid,
+  input  logic [143:0]  in_data,
+  output logic          credit,
+
+  output logic          estimate_valid,
+  input  logic          estimate_ready,
+  output logic          residual_valid,
+  input  logic          residual_ready,
+  output logic [143:0]  head,
+  output logic          last_residual
+);
+
+  logic [143:0] entries [8];
+  logic [2:0]   read_pointer;
+  logic [2:0]   write_pointer;
+  logic [3:0]   fill;
+  logic         pop;
+  logic         head_valid;
+
+  assign head_valid = fill != 4'd0;
+  assign head = entries[read_pointer];
+  assign estimate_valid = head_valid && !head[143];
+  assign residual_valid = head_valid && head[143];
+  assign pop = (estimate_valid && estimate_ready) || (residual_valid && residual_ready);
+
+  // the sender holds 8 credits, so a word never arrives to a full buffer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= 3'd0;
+      write_pointer <= 3'd0;
+      fill <= 4'd0;
+      credit <= 1'b0;
+      last_residual <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      fill <= fill + 4'(in_valid) - 4'(pop);
+      credit <= pop;
+      last_residual <= pop && head[143] && head[140:131] == 10'd650;
+    end
+    if (in_valid) begin
+      entries[write_pointer] <= in_data;
+    end
+  end
+
+endmodule

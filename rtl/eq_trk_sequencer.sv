@@ -1,0 +1,94 @@
+module eq_trk_sequencer (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          set_push,
+  input  logic [3:0]    set_symbol,
+  input  logic [191:0]  set_coef,
+  output logic          set_room,
+
+  input  logic          coef_free,
+  input  logic          slot_done,
+  input  logic          covariance_complete,
+  input  logic          last_residual,
+  output logic          covariance_allowed,
+
+  output logic          bc_valid,
+  output logic [3:0]    bc_symbol,
+  output logic [191:0]  bc_coef
+);
+
+  // two computed sets wait here
+  logic [195:0] sets [2];
+  logic         write_slot;
+  logic         read_slot;
+  logic [1:0]   stored;
+  logic [195:0] next_set;
+  logic         send;
+
+  assign set_room = stored != 2'd2;
+  assign next_set = sets[read_slot];
+
+  // lane credits for coefficient sets and slots not yet done
+  logic [1:0] credit;
+  logic [1:0] open_slots;
+  logic       covariance_ready;
+  logic [3:0] quiet;
+  logic       start_ready;
+
+  assign covariance_allowed = open_slots == 2'd0;
+  assign start_ready = stored == 2'd2 && credit == 2'd2 && covariance_ready && covariance_allowed
+                       && quiet == 4'd0;
+  assign send = stored != 2'd0 && credit != 2'd0
+                && (next_set[195:192] != 4'd0 || start_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      stored <= 2'd0;
+      credit <= 2'd2;
+      open_slots <= 2'd0;
+      covariance_ready <= 1'b0;
+      quiet <= 4'd0;
+      bc_valid <= 1'b0;
+    end else begin
+      if (set_push) begin
+        write_slot <= !write_slot;
+      end
+      if (send) begin
+        read_slot <= !read_slot;
+      end
+      stored <= stored + 2'(set_push) - 2'(send);
+      if (send && !coef_free) begin
+        credit <= credit - 2'd1;
+      end else if (coef_free && !send && credit != 2'd2) begin
+        credit <= credit + 2'd1;
+      end
+      if (send && next_set[195:192] == 4'd0 && !slot_done) begin
+        open_slots <= open_slots + 2'd1;
+      end else if (slot_done && !(send && next_set[195:192] == 4'd0) && open_slots != 2'd0) begin
+        open_slots <= open_slots - 2'd1;
+      end
+      if (covariance_complete) begin
+        covariance_ready <= 1'b1;
+      end else if (send && next_set[195:192] == 4'd0) begin
+        covariance_ready <= 1'b0;
+      end
+      if (last_residual) begin
+        quiet <= 4'd8;
+      end else if (quiet != 4'd0) begin
+        quiet <= quiet - 4'd1;
+      end
+      bc_valid <= send;
+    end
+    if (set_push) begin
+      sets[write_slot] <= {set_symbol, set_coef};
+    end
+    if (send) begin
+      bc_symbol <= next_set[195:192];
+      bc_coef <= next_set[191:0];
+    end
+  end
+
+endmodule
