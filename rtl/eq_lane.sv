@@ -1,5 +1,5 @@
 module eq_lane #(
-  parameter int CMAC_ENGINES = 2
+  parameter int CMAC_ENGINES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
