@@ -63,7 +63,9 @@ is an estimate and to the builder's holding register when it is a residual,
 so words leave in arrival order and one pulse of ``pil_credit`` is returned
 per word taken out of the buffer. A word waits at the head while its unit
 cannot take it. The top level holds 8 credits, so the buffer never
-overflows.
+overflows. The resource block and the member of a word's group (``g div 3``,
+``g mod 3``) are worked out as the word is written and kept with it, to keep
+the division off the path from the buffer head to the Doppler state address.
 
 Doppler correlator
 ------------------
@@ -124,9 +126,12 @@ index 0, group 0. The normalized correlation at lag ``tau`` is
 ``rho = 2 C / N``, whose magnitude is at most 1 by the Cauchy-Schwarz
 inequality.
 
-After the last estimate word of DMRS index 2 has been accumulated the
+The correlator pipeline has six stages: state read, products and square sums,
+alignment and quantization of the new reference, reference write and
+correlation accumulation, the scaled block powers, and power accumulation.
+After the last estimate word of DMRS index 2 has left the sixth stage the
 correlator signals the solver. The first word of the next slot waits at the
-input until the solver has loaded the accumulators (event ``RELEASE``), which
+input until the pipeline is empty and the solver has loaded the accumulators (event ``RELEASE``), which
 is its first step.
 
 Sequencers
@@ -227,17 +232,44 @@ Instruction word
 Pipeline
 ~~~~~~~~
 
-Issue reads the operands, stage 1 forms eight 24 x 12-bit partial products
-(each product is split at bit 12 of its second operand), stage 2 adds them
-into the signed products, stage 3 accumulates, and stage 4 shifts, saturates
-and writes. A dependent instruction can issue five cycles after its producer,
-and a reciprocal result about eleven cycles after its request. A scoreboard
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - issue
+     - scoreboard check, register file read, choice of the four real
+       multiplications by shape (the add shape multiplies by one)
+   * - 1
+     - four 24 x 24 products, each reduced to a sum and a carry word
+   * - 2
+     - signed sum of two products per part, or a correlator accumulator for a
+       load
+   * - 3
+     - accumulate
+   * - 4
+     - store shift, rounding bit, saturation test, reciprocal normalization
+   * - 5
+     - round, saturate, write
+
+Each product is formed from the 25 rows of the modified Baugh-Wooley form
+(constant ``2**24 - 2**47``) by a carry-save tree, modulo ``2**50``. A negated
+product adds the inverted sum and carry words and 2. The store shifts
+``acc * 2**24`` right by ``24 + k`` and keeps the last bit shifted out, because
+``floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]``, so the rounding
+add is a 24-bit increment after the saturation test.
+
+A dependent instruction can issue six cycles after its producer, and a
+reciprocal result about eleven cycles after its request. A scoreboard
 holds an instruction while one of its registers, its shift register or its
 theta index is still being written, so the schedule in the program affects
 only speed. The sequencers therefore give the same values as the in-order
-execution of the model. Issue also waits for the wait condition of a control
-instruction. At most three reciprocals of the solver are in flight, and the
-builder has one at a time.
+execution of the model. A lag operand waits while any entry of its layer's
+``r`` table is pending, and the lag addresses come from a table that is
+registered from the symbol count, so issue stops for one cycle after an
+instruction that changes the count. Issue also waits for the wait condition
+of a control instruction. At most three reciprocals of the solver are in
+flight, and the builder has one at a time.
 
 The reciprocal is shared. A solver request is always taken at once, and a
 builder request waits for a cycle without a solver request. Results return
@@ -258,8 +290,11 @@ carrier with 35.7 us symbols. The search works on the ratio
 and frequency decorrelation put on every lag. The ratio
 ``t_k = cos(5 theta_k) / cos(4 theta_k)`` falls monotonically from 1 to about
 -2.0 over the candidates, so the chosen index is the number of boundaries
-``b_j = (t_j + t_j+1) / 2`` (Q3.20, ``eq_trk_theta_table``) above ``q``. A
-layer with ``re rho4`` at or below 0 takes candidate 63.
+``b_j = (t_j + t_j+1) / 2`` (Q3.20, ``eq_trk_theta_table``) above ``q``. The
+boundaries fall strictly (the model asserts it), so the solver compares ``q``
+with all 63 in one cycle and takes the position of the first boundary at or
+below ``q`` in the next. A layer with ``re rho4`` at or below 0 takes
+candidate 63.
 
 Beta is the least-squares fit to the imaginary parts, with the scale ``g`` of
 the real parts taken out: with ``x = (re rho4, re rho5)``,
@@ -404,34 +439,137 @@ Doppler parameters are kept until its sets are done.
 Cycle counts
 ------------
 
-Measured in the unit testbench (below) with pilot words at full rate:
+Measured by ``tb/unit/eq_tracker/run.sh`` (``FIGURE`` lines, the same in every
+slot of the base run without gaps, and within two cycles in the other runs).
+The earlier column is the previous RTL run on the same bench and stimulus.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - cycles
+     - earlier
+     - now
    * - builder, between covariance outputs of a slot
-     - 178 per resource block
-   * - solver, slot's last estimate word to set 0 queued
-     - 204
-   * - solver, slot's last estimate word to set 1 queued
-     - 235
+     - 178
+     - 186
+   * - slot's last estimate word at the pin to set 0 queued
+     - 387
+     - 409
+   * - slot's last estimate word at the pin to set 1 queued
+     - 418
+     - 441
    * - last residual out of the input buffer to the last covariance inverse
-     - 94
+     - 95
+     - 98
    * - slot's last pilot word at the pin to ``bc_valid`` of symbol 0
-     - 394 to 396
+     - 396
+     - 413
    * - slot's last estimate word at the pin to ``bc_valid`` of symbol 0
-     - 449 to 451
+     - 451
+     - 470
 
-The builder sets the pace of DMRS index 2. Its 178 cycles a block are above
-the design aim of about 100, and with 8 words of credit ahead of it the last
-pilot word reaches the tracker while about one and a half blocks of work are
-queued, so the first set comes about 396 cycles after the last pilot word,
-against an aim of 120 cycles. The solver alone needs 235 cycles, also above
-the aim. Both sequencers issue one complex multiply-accumulate per cycle and
-wait on five-cycle dependencies. A second issue slot, or a schedule that
-overlaps the steps of consecutive blocks, is the planned remedy.
+The builder sets the pace of DMRS index 2 and of the slot's end. It needs
+about 60 cycles per residual, so the 8-word input buffer fills, and the last
+pilot word is taken in while about two blocks of residuals are still queued.
+The slot's last estimate words wait behind the residuals of the block before
+them, so the solver starts only about 200 cycles after they arrive. Set 1 is
+queued 28 cycles before the last covariance inverse leaves, and the first set
+then waits for that inverse. Both sequencers issue one complex
+multiply-accumulate per cycle and wait on six-cycle dependencies, and the
+builder's steps are serial through its reciprocal.
+
+The first set therefore comes 413 cycles after the last pilot word, against
+an aim of 120. The pipelining for the clock (one more stage in the engine,
+two in the correlator, a bubble after each change of the symbol count) added
+17 cycles to the 396 of the earlier design and 8 cycles to each block.
+Reaching the aim needs the builder to keep up with about one residual every
+15 cycles at the slot's end, or the first set to be released before the
+last inverses are sent, which changes the rule of the Interface chapter.
+
+Synthesis and timing
+--------------------
+
+The earlier flat synthesis stopped in ABC after 28 minutes. Its generic
+netlist held 131,613 cells, with the engines' 24 x 12 partial products, an
+81-bit variable shift and saturation and a 56-bit priority chain for the
+leading zeros in every engine, a 63-input popcount after the theta compare,
+and a constant multiply by 683 on the path from the input buffer to the
+Doppler state address. The RTL now has the engine pipeline above, a byte-wise
+leading-zero count, a first-zero search in place of the popcount, the
+division done at the buffer's write side, and a six-stage correlator. The
+hierarchy is kept, as in the flow's own synthesis, so that ABC maps one module
+at a time.
+
+The runs below used Yosys with ``read_slang --keep-hierarchy``,
+``synth -noabc``, the ASAP7 LVT SS libraries and ABC with the flow's speed or
+area script and a 1017 ps target. Timing was then taken with OpenROAD on an
+empty 30% floorplan after global placement and ``repair_design``, with
+``set_wire_rc`` on M3, 30 ps setup uncertainty and a 5% late derate, 650 ps
+port budgets and no resizing or timing repair. These are rough figures for
+the RTL structure, not sign-off results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - run time
+     - cells
+     - worst setup slack
+   * - flow synthesis (speed script, all threshold voltages), intermediate RTL
+     - 11 min
+     - 160,673
+     - not timed
+   * - quick synthesis, speed script, final RTL
+     - 8.7 min
+     - 147,982 (18,700 um2)
+     - -140 ps (TNS -4.4 ns)
+   * - quick synthesis, area script, intermediate RTL
+     - 3.1 min
+     - 158,597
+     - not placed
+
+Worst paths per unit after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - slack, ps
+     - path
+   * - correlator
+     - -140
+     - held reference to the stage 2 product sums (29 cells)
+   * - solver engine
+     - -38
+     - stage 2 signs to the stage 3 product (23 cells)
+   * - shared reciprocal (``eq_reciprocal``)
+     - -14
+     - stage 2 to the stage 3 partial products
+   * - builder engine
+     - 4
+     -
+   * - slot sequencer
+     - 9
+     -
+   * - input buffer
+     - 222
+     -
+
+The correlator needs one more stage between the products and their sums, and
+the solver engine's product sum needs sizing or a split of its carry-propagate
+add. Neither was done, and no run with resizing, clock tree or routing was
+made.
+
+The cell count is far above the plan's 23,000 and above the locked limit of
+69,000. Each engine's register file (64 or 32 entries of 48 bits, two read
+ports and two write ports in flops) and its four 24 x 24 multipliers take
+most of it (solver engine about 48,000 cells, of which about 20,000 are the
+read multiplexers and write enables), and the correlator's 32 products and
+32 squares a word take about 39,000. Reaching the limit needs a change of
+architecture, not of coding. Candidates are one engine shared by the solver
+and the builder, a complex multiply over two cycles on two multipliers, a
+32-entry solver register file that takes the layers in turn, and correlator
+products over two cycles. Each of them lengthens the latency above.
 
 Verification
 ------------
@@ -467,7 +605,11 @@ because the kit's model ORs each write into the old word.
      - 2 slots at theta 0.363, beta 0
      - 28 sets and 434 covariance words match
 
+The ``FIGURE`` lines of the cycle counts above come from the same runs, two of
+them from the partition's internal set and residual strobes.
+
 Not covered by this testbench: a reset in the middle of a slot, configuration
-changes while a unit is busy, ``cfg_wiener_noise`` other than 164, residuals
-above ``2**10`` sample units, and timing at the slow corner. The partition is
+changes while a unit is busy, ``cfg_wiener_noise`` other than 164, and
+residuals above ``2**10`` sample units. Timing is covered only by the rough
+runs of the previous section. The partition is
 tested where it stands by the top-level testbench.

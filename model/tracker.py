@@ -139,6 +139,10 @@ def _ratio(k):
 
 THETA_BOUNDARY = [_q20((_ratio(j) + _ratio(j + 1)) / 2) for j in range(THETA_STEPS - 1)]
 
+# the RTL finds the first boundary at or below the ratio instead of counting,
+# which gives the same index only while the boundaries fall strictly.
+assert all(high > low for high, low in zip(THETA_BOUNDARY, THETA_BOUNDARY[1:]))
+
 
 def theta_index(ratio, real4):
     """Candidate index from q = Re rho5 / Re rho4 (Q3.20): the number of

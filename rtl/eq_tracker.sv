@@ -70,6 +70,8 @@ module eq_tracker (
   logic         residual_valid;
   logic         residual_ready;
   logic [143:0] head;
+  logic [7:0]   head_block;
+  logic [1:0]   head_member;
   logic         last_residual;
 
   eq_trk_pilot_buffer u_pilot_buffer (
@@ -83,6 +85,8 @@ module eq_tracker (
     .residual_valid (residual_valid),
     .residual_ready (residual_ready),
     .head           (head),
+    .head_block     (head_block),
+    .head_member    (head_member),
     .last_residual  (last_residual)
   );
 
@@ -99,6 +103,8 @@ module eq_tracker (
     .word_valid     (estimate_valid),
     .word_ready     (estimate_ready),
     .word           (head),
+    .word_block     (head_block),
+    .word_member    (head_member),
     .slot_ready     (slot_ready),
     .slot_release   (slot_release),
     .correlation_re (correlation_re),

@@ -5,6 +5,8 @@ module eq_trk_correlator (
   input  logic          word_valid,
   output logic          word_ready,
   input  logic [143:0]  word,
+  input  logic [7:0]    word_block,
+  input  logic [1:0]    word_member,
 
   output logic          slot_ready,
   input  logic          slot_release,
@@ -22,8 +24,8 @@ module eq_trk_correlator (
 
   assign offered_dmrs = word[142:141];
   assign offered_group = word[140:131];
-  assign offered_block = 8'((offered_group * 20'd683) >> 11);
-  assign offered_member = 2'(offered_group - 10'(offered_block) * 10'd3);
+  assign offered_block = word_block;
+  assign offered_member = word_member;
   assign offered_start = offered_dmrs == 2'd0 && offered_group == 10'd0;
 
   // pipeline valid flags and the doppler state write of stage 4
@@ -31,6 +33,8 @@ module eq_trk_correlator (
   logic valid_2;
   logic valid_3;
   logic valid_4;
+  logic valid_5;
+  logic valid_6;
   logic member2_4;
   logic last_ahead;
   logic referenced_1;
@@ -45,7 +49,8 @@ module eq_trk_correlator (
 
   // a new slot waits until the solver has read the previous one
   assign word_ready = !(read_needed && valid_4 && member2_4)
-                      && !(offered_start && (slot_ready || valid_1 || valid_2 || valid_3 || valid_4));
+                      && !(offered_start && (slot_ready || valid_1 || valid_2 || valid_3 || valid_4 || valid_5
+                                             || valid_6));
   assign accept = word_valid && word_ready;
 
   // doppler state
@@ -110,22 +115,17 @@ module eq_trk_correlator (
 
   // stage 2: products with the held reference, block sums
   function automatic logic signed [17:0] multiply(input logic signed [7:0] x, input logic signed [6:0] y);
-    logic signed [17:0] wide_x;
-    logic signed [17:0] wide_y;
-    wide_x = 18'(x);
-    wide_y = 18'(y);
-    return wide_x * wide_y;
+    logic signed [14:0] product;
+    product = x * y;
+    return 18'(product);
   endfunction
 
-  function automatic logic [35:0] magnitude(input logic signed [6:0] x, input logic signed [6:0] y,
-                                            input logic [3:0] shift);
-    logic signed [14:0] wide_x;
-    logic signed [14:0] wide_y;
-    logic signed [14:0] square;
-    wide_x = 15'(x);
-    wide_y = 15'(y);
-    square = wide_x * wide_x + wide_y * wide_y;
-    return 36'(square) << (2 * shift);
+  function automatic logic [14:0] magnitude(input logic signed [6:0] x, input logic signed [6:0] y);
+    logic signed [13:0] square_x;
+    logic signed [13:0] square_y;
+    square_x = x * x;
+    square_y = y * y;
+    return 15'(square_x) + 15'(square_y);
   endfunction
 
   logic signed [7:0]  element_re [2][4];
@@ -133,9 +133,9 @@ module eq_trk_correlator (
   logic signed [6:0]  reference_re [2][4];
   logic signed [6:0]  reference_im [2][4];
   logic [3:0]         reference_shift [2];
-  logic signed [17:0] product_re [2];
-  logic signed [17:0] product_im [2];
-  logic [35:0]        reference_power [2];
+  logic signed [17:0] product_re [2][2];
+  logic signed [17:0] product_im [2][2];
+  logic [16:0]        reference_power [2][2];
 
   logic [127:0] payload_2;
   logic [2:0]   exponent_2;
@@ -159,26 +159,29 @@ module eq_trk_correlator (
     referenced_2 <= referenced_1;
   end
 
+  // sums over antennas 0 and 1 and over antennas 2 and 3
   always_comb begin
     for (int layer = 0; layer < 2; layer++) begin
       reference_shift[layer] = reference[64*layer + 56 +: 4];
-      product_re[layer] = 18'sd0;
-      product_im[layer] = 18'sd0;
-      reference_power[layer] = 36'd0;
+      for (int half = 0; half < 2; half++) begin
+        product_re[layer][half] = 18'sd0;
+        product_im[layer][half] = 18'sd0;
+        reference_power[layer][half] = 17'd0;
+      end
       for (int antenna = 0; antenna < 4; antenna++) begin
         element_re[layer][antenna] = payload_2[16*(4*layer + antenna) +: 8];
         element_im[layer][antenna] = payload_2[16*(4*layer + antenna) + 8 +: 8];
         reference_re[layer][antenna] = reference[64*layer + 14*antenna +: 7];
         reference_im[layer][antenna] = reference[64*layer + 14*antenna + 7 +: 7];
-        product_re[layer] = product_re[layer]
-                            + multiply(element_re[layer][antenna], reference_re[layer][antenna])
-                            + multiply(element_im[layer][antenna], reference_im[layer][antenna]);
-        product_im[layer] = product_im[layer]
-                            + multiply(element_im[layer][antenna], reference_re[layer][antenna])
-                            - multiply(element_re[layer][antenna], reference_im[layer][antenna]);
-        reference_power[layer] = reference_power[layer]
-                                 + magnitude(reference_re[layer][antenna], reference_im[layer][antenna],
-                                             reference_shift[layer]);
+        product_re[layer][antenna / 2] = product_re[layer][antenna / 2]
+                                         + multiply(element_re[layer][antenna], reference_re[layer][antenna])
+                                         + multiply(element_im[layer][antenna], reference_im[layer][antenna]);
+        product_im[layer][antenna / 2] = product_im[layer][antenna / 2]
+                                         + multiply(element_im[layer][antenna], reference_re[layer][antenna])
+                                         - multiply(element_re[layer][antenna], reference_im[layer][antenna]);
+        reference_power[layer][antenna / 2] = reference_power[layer][antenna / 2]
+                                              + 17'(magnitude(reference_re[layer][antenna],
+                                                              reference_im[layer][antenna]));
       end
     end
   end
@@ -187,10 +190,11 @@ module eq_trk_correlator (
   logic signed [16:0] sum_re [2][4];
   logic signed [16:0] sum_im [2][4];
 
-  logic signed [17:0] product_re_3 [2];
-  logic signed [17:0] product_im_3 [2];
+  logic signed [17:0] product_re_3 [2][2];
+  logic signed [17:0] product_im_3 [2][2];
   logic [4:0]         product_shift_3 [2];
-  logic [35:0]        reference_power_3 [2];
+  logic [16:0]        reference_power_3 [2][2];
+  logic [3:0]         reference_shift_3 [2];
   logic [1:0]         dmrs_3;
   logic [7:0]         block_3;
   logic [1:0]         member_3;
@@ -207,6 +211,7 @@ module eq_trk_correlator (
       product_im_3[layer] <= product_im[layer];
       product_shift_3[layer] <= 5'(exponent_2) + 5'(reference_shift[layer]);
       reference_power_3[layer] <= reference_power[layer];
+      reference_shift_3[layer] <= reference_shift[layer];
       if (valid_2) begin
         for (int antenna = 0; antenna < 4; antenna++) begin
           sum_re[layer][antenna] <= (member_2 == 2'd0 ? 17'sd0 : sum_re[layer][antenna])
@@ -223,28 +228,23 @@ module eq_trk_correlator (
     referenced_3 <= referenced_2;
   end
 
-  // stage 3: accumulate correlations, quantize the new reference
-  logic lag4_3;
+  // stage 3: add the halves, align the products, quantize the new reference
+  logic signed [17:0] sum_product_re [2];
+  logic signed [17:0] sum_product_im [2];
+  logic signed [47:0] term_re_4 [2];
+  logic signed [47:0] term_im_4 [2];
 
-  assign lag4_3 = dmrs_3 == 2'd2;
-
-  logic signed [47:0] correlation_re_acc [2][2];
-  logic signed [47:0] correlation_im_acc [2][2];
+  always_comb begin
+    for (int layer = 0; layer < 2; layer++) begin
+      sum_product_re[layer] = product_re_3[layer][0] + product_re_3[layer][1];
+      sum_product_im[layer] = product_im_3[layer][0] + product_im_3[layer][1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 2; layer++) begin
-      for (int lag = 0; lag < 2; lag++) begin
-        if (valid_3 && start_3) begin
-          correlation_re_acc[layer][lag] <= 48'sd0;
-          correlation_im_acc[layer][lag] <= 48'sd0;
-        end
-        if (valid_3 && referenced_3 && 1'(lag) == lag4_3) begin
-          correlation_re_acc[layer][lag] <= (start_3 ? 48'sd0 : correlation_re_acc[layer][lag])
-                                            + (48'(product_re_3[layer]) <<< product_shift_3[layer]);
-          correlation_im_acc[layer][lag] <= (start_3 ? 48'sd0 : correlation_im_acc[layer][lag])
-                                            + (48'(product_im_3[layer]) <<< product_shift_3[layer]);
-        end
-      end
+      term_re_4[layer] <= 48'(sum_product_re[layer]) <<< product_shift_3[layer];
+      term_im_4[layer] <= 48'(sum_product_im[layer]) <<< product_shift_3[layer];
     end
   end
 
@@ -271,7 +271,8 @@ module eq_trk_correlator (
   logic signed [6:0] new_re [2][4];
   logic signed [6:0] new_im [2][4];
   logic [3:0]        new_shift_4 [2];
-  logic [35:0]       reference_power_4 [2];
+  logic [16:0]       reference_power_4 [2];
+  logic [3:0]        reference_shift_4 [2];
   logic [1:0]        dmrs_4;
 
   always_ff @(posedge clk) begin
@@ -286,7 +287,8 @@ module eq_trk_correlator (
         new_im[layer][antenna] <= 7'(sum_im[layer][antenna] >>> new_shift[layer]);
       end
       new_shift_4[layer] <= new_shift[layer];
-      reference_power_4[layer] <= reference_power_3[layer];
+      reference_power_4[layer] <= reference_power_3[layer][0] + reference_power_3[layer][1];
+      reference_shift_4[layer] <= reference_shift_3[layer];
     end
     member2_4 <= member_3 == 2'd2;
     block_4 <= block_3;
@@ -300,36 +302,92 @@ module eq_trk_correlator (
                       || (valid_3 && member_3 == 2'd2 && block_3 == 8'd216)
                       || (valid_4 && member2_4 && block_4 == 8'd216);
 
-  // stage 4: write the new reference, accumulate powers
-  logic [35:0] new_power [2];
+  // stage 4: write the new reference, accumulate correlations
+  logic [16:0] new_power [2][2];
 
   always_comb begin
     reference_word_4 = '0;
     for (int layer = 0; layer < 2; layer++) begin
-      new_power[layer] = 36'd0;
+      new_power[layer][0] = 17'd0;
+      new_power[layer][1] = 17'd0;
       for (int antenna = 0; antenna < 4; antenna++) begin
         reference_word_4[64*layer + 14*antenna +: 7] = new_re[layer][antenna];
         reference_word_4[64*layer + 14*antenna + 7 +: 7] = new_im[layer][antenna];
-        new_power[layer] = new_power[layer]
-                           + magnitude(new_re[layer][antenna], new_im[layer][antenna], new_shift_4[layer]);
+        new_power[layer][antenna / 2] = new_power[layer][antenna / 2]
+                                        + 17'(magnitude(new_re[layer][antenna], new_im[layer][antenna]));
       end
       reference_word_4[64*layer + 56 +: 4] = new_shift_4[layer];
     end
   end
 
-  logic [47:0] power_acc [2][2];
   logic        lag4_4;
 
   assign lag4_4 = dmrs_4 == 2'd2;
+
+  logic signed [47:0] correlation_re_acc [2][2];
+  logic signed [47:0] correlation_im_acc [2][2];
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < 2; layer++) begin
+      for (int lag = 0; lag < 2; lag++) begin
+        if (valid_3 && start_3) begin
+          correlation_re_acc[layer][lag] <= 48'sd0;
+          correlation_im_acc[layer][lag] <= 48'sd0;
+        end else if (valid_4 && referenced_4 && 1'(lag) == lag4_4) begin
+          correlation_re_acc[layer][lag] <= correlation_re_acc[layer][lag] + term_re_4[layer];
+          correlation_im_acc[layer][lag] <= correlation_im_acc[layer][lag] + term_im_4[layer];
+        end
+      end
+    end
+  end
+
+  // stages 5 and 6: block powers, scaled by 2**(2E), into the power accumulators
+  logic [16:0] new_power_5 [2][2];
+  logic [16:0] reference_power_5 [2];
+  logic [3:0]  new_shift_5 [2];
+  logic [3:0]  reference_shift_5 [2];
+  logic        accumulate_5;
+  logic        lag4_5;
+  logic        last_5;
+  logic [47:0] new_power_6 [2];
+  logic [47:0] reference_power_6 [2];
+  logic        accumulate_6;
+  logic        lag4_6;
+  logic        last_6;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
+    end else begin
+      valid_5 <= valid_4;
+      valid_6 <= valid_5;
+    end
+    for (int layer = 0; layer < 2; layer++) begin
+      new_power_5[layer] <= new_power[layer];
+      reference_power_5[layer] <= reference_power_4[layer];
+      new_shift_5[layer] <= new_shift_4[layer];
+      reference_shift_5[layer] <= reference_shift_4[layer];
+      new_power_6[layer] <= 48'(new_power_5[layer][0] + new_power_5[layer][1]) << (2 * new_shift_5[layer]);
+      reference_power_6[layer] <= 48'(reference_power_5[layer]) << (2 * reference_shift_5[layer]);
+    end
+    accumulate_5 <= valid_4 && member2_4 && referenced_4;
+    lag4_5 <= lag4_4;
+    last_5 <= valid_4 && member2_4 && block_4 == 8'd216 && dmrs_4 == 2'd2;
+    accumulate_6 <= valid_5 && accumulate_5;
+    lag4_6 <= lag4_5;
+    last_6 <= valid_5 && last_5;
+  end
+
+  logic [47:0] power_acc [2][2];
 
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 2; layer++) begin
       for (int lag = 0; lag < 2; lag++) begin
         if (valid_3 && start_3) begin
           power_acc[layer][lag] <= 48'd0;
-        end else if (valid_4 && member2_4 && referenced_4 && 1'(lag) == lag4_4) begin
-          power_acc[layer][lag] <= power_acc[layer][lag] + 48'(new_power[layer])
-                                   + 48'(reference_power_4[layer]);
+        end else if (valid_6 && accumulate_6 && 1'(lag) == lag4_6) begin
+          power_acc[layer][lag] <= power_acc[layer][lag] + new_power_6[layer] + reference_power_6[layer];
         end
       end
     end
@@ -343,7 +401,7 @@ module eq_trk_correlator (
       if (valid_4 && member2_4 && block_4 == 8'd216) begin
         reference_valid <= 1'b1;
       end
-      if (valid_4 && member2_4 && block_4 == 8'd216 && dmrs_4 == 2'd2) begin
+      if (valid_6 && last_6) begin
         slot_ready <= 1'b1;
       end else if (slot_release) begin
         slot_ready <= 1'b0;

@@ -10,10 +10,16 @@ module eq_trk_pilot_buffer (
   output logic          residual_valid,
   input  logic          residual_ready,
   output logic [143:0]  head,
+  output logic [7:0]    head_block,
+  output logic [1:0]    head_member,
   output logic          last_residual
 );
 
   logic [143:0] entries [8];
+  logic [7:0]   blocks [8];
+  logic [1:0]   members [8];
+  logic [7:0]   in_block;
+  logic [1:0]   in_member;
   logic [2:0]   read_pointer;
   logic [2:0]   write_pointer;
   logic [3:0]   fill;
@@ -22,6 +28,12 @@ module eq_trk_pilot_buffer (
 
   assign head_valid = fill != 4'd0;
   assign head = entries[read_pointer];
+  assign head_block = blocks[read_pointer];
+  assign head_member = members[read_pointer];
+
+  // resource block and member of the group, taken as the word is written
+  assign in_block = 8'((in_data[140:131] * 20'd683) >> 11);
+  assign in_member = 2'(in_data[140:131] - 10'(in_block) * 10'd3);
   assign estimate_valid = head_valid && !head[143];
   assign residual_valid = head_valid && head[143];
   assign pop = (estimate_valid && estimate_ready) || (residual_valid && residual_ready);
@@ -47,6 +59,8 @@ module eq_trk_pilot_buffer (
     end
     if (in_valid) begin
       entries[write_pointer] <= in_data;
+      blocks[write_pointer] <= in_block;
+      members[write_pointer] <= in_member;
     end
   end
 

@@ -115,12 +115,16 @@ module eq_trk_solver (
     search_below <= below;
   end
 
+  // the boundaries fall monotonically, so the count of boundaries above the
+  // ratio is the position of the first one at or below it
   logic [5:0] below_count;
 
   always_comb begin
-    below_count = 6'd0;
-    for (int index = 0; index < 63; index++) begin
-      below_count = below_count + 6'(search_below[index]);
+    below_count = 6'd63;
+    for (int index = 62; index >= 0; index--) begin
+      if (!search_below[index]) begin
+        below_count = 6'(index);
+      end
     end
   end
 

@@ -221,6 +221,29 @@ module eq_tracker_tb;
     end
   end
 
+  // solver and builder timing, from the partition's internal strobes
+  longint set0_queued_cycle [SLOTS];
+  longint set1_queued_cycle [SLOTS];
+  longint last_residual_out_cycle [SLOTS];
+  longint last_covariance_cycle [SLOTS];
+  int     sets_queued = 0;
+  int     residual_slots = 0;
+
+  always @(posedge clk) begin
+    if (dut.set_push) begin
+      if (dut.set_symbol == 4'd0) set0_queued_cycle[sets_queued / 14] = cycle;
+      if (dut.set_symbol == 4'd1) set1_queued_cycle[sets_queued / 14] = cycle;
+      sets_queued++;
+    end
+    if (dut.last_residual) begin
+      last_residual_out_cycle[residual_slots] = cycle;
+      residual_slots++;
+    end
+    if (cov_valid && cov_rb == 8'd216 && cov_seen < COVARIANCES) begin
+      last_covariance_cycle[cov_seen / 217] = cycle;
+    end
+  end
+
   initial begin
     int slot;
     wait (sets_seen == SETS && cov_seen == COVARIANCES);
@@ -230,6 +253,12 @@ module eq_tracker_tb;
                first_set_cycle[slot] - last_residual_cycle[slot]);
       $display("FIGURE slot%0d_first_set_after_last_estimate_cycles %0d", slot,
                first_set_cycle[slot] - last_estimate_cycle[slot]);
+      $display("FIGURE slot%0d_set0_queued_after_last_estimate_cycles %0d", slot,
+               set0_queued_cycle[slot] - last_estimate_cycle[slot]);
+      $display("FIGURE slot%0d_set1_queued_after_last_estimate_cycles %0d", slot,
+               set1_queued_cycle[slot] - last_estimate_cycle[slot]);
+      $display("FIGURE slot%0d_last_covariance_after_last_residual_out_cycles %0d", slot,
+               last_covariance_cycle[slot] - last_residual_out_cycle[slot]);
     end
     $display("FIGURE covariance_block_cycles %0d", cov_gap_total / cov_gaps);
     if (errors == 0) begin
