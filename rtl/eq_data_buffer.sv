@@ -54,8 +54,18 @@ module eq_data_buffer (
     end
   end
 
+  // checks start once this block has seen its reset, so that a random
+  // power-up state before the first reset raises no false failure
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(in_valid && count == 4'd8))
         else $error("data beat without credit");
     end

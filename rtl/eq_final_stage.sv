@@ -115,10 +115,14 @@ module eq_final_stage (
 
   assign element = result_tag[7:6];
 
+  // each element is written under a constant index: a variable part-select
+  // here came out of read_slang and write_verilog with a negative base
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      res_word[32*element +: 16] <= scale(result_re, result_tag[5:0]);
-      res_word[32*element+16 +: 16] <= scale(result_im, result_tag[5:0]);
+    for (int index = 0; index < 4; index++) begin
+      if (result_valid && element == 2'(index)) begin
+        res_word[32*index +: 16] <= scale(result_re, result_tag[5:0]);
+        res_word[32*index+16 +: 16] <= scale(result_im, result_tag[5:0]);
+      end
     end
   end
 

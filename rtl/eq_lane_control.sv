@@ -76,8 +76,18 @@ module eq_lane_control (
     end
   end
 
+  // checks start once this block has seen its reset, so that a random
+  // power-up state before the first reset raises no false failure
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(slot_start && slot_active))
         else $error("coefficient set for symbol 0 while a slot is active");
     end

@@ -317,8 +317,18 @@ module eq_pilot_store (
 
   // a fill never meets a read on one store, because the slot being read
   // holds its three stores busy
+  // checks start once this block has seen its reset, so that a random
+  // power-up state before the first reset raises no false failure
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(pop && read_now && head_store == read_store))
         else $error("pilot fill and read on store %0d", head_store);
       assert (!(word_valid && count == 3'd4))

@@ -123,8 +123,18 @@ module eq_top_broadcast (
     end
   end
 
+  // checks start once this block has seen its reset, so that a random
+  // power-up state before the first reset raises no false failure
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       broadcast_same_cycle: assert (lanes_agree);
       broadcast_order: assert (!lanes_take || (check_count != 3'd0 && {lane_bc_symbol[0], lane_bc_coef[0]} == check_set[check_head]));
       broadcast_latency: assert (check_count == 3'd0 || 8'(check_time - check_birth[check_head]) <= 8'd3);

@@ -240,8 +240,18 @@ module eq_top_fetch (
   end
 
   // checks
+  // checks start once this block has seen its reset, so that a random
+  // power-up state before the first reset raises no false failure
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       pending_overflow: assert (!(taken && pending_count == 5'd16));
       data_credit_overflow: assert (lane_credit[0] <= 3'(LANE_CREDITS) && lane_credit[1] <= 3'(LANE_CREDITS) && lane_credit[2] <= 3'(LANE_CREDITS) && lane_credit[3] <= 3'(LANE_CREDITS));
     end

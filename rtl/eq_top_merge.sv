@@ -197,8 +197,18 @@ module eq_top_merge (
     end
   end
 
+  // checks start once this block has seen its reset, so that a random
+  // power-up state before the first reset raises no false failure
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && core_up) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n && core_up) begin
       merge_latency: assert (!check_tracking || check_age <= 3'd4);
       pop_spacing: assert ((lane_res_pop & check_pop_delay) == 4'd0);
     end

@@ -60,8 +60,18 @@ module eq_top_status (
     assign count_overflow[l] = (coef_free_in[l] && coef_free_count[l] == 2'd3 && !coef_free_all) || (slot_done_in[l] && slot_done_count[l] == 2'd3 && !slot_done_all);
   end
 
+  // checks start once this block has seen its reset, so that a random
+  // power-up state before the first reset raises no false failure
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       status_count_overflow: assert (count_overflow == 4'd0);
     end
   end

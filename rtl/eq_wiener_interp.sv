@@ -117,10 +117,14 @@ module eq_wiener_interp (
 
   assign write_last = result_valid && result_element == 3'd7;
 
+  // each element is written under a constant index: a variable part-select
+  // here came out of read_slang and write_verilog with a negative base
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      channel[32*result_element +: 16] <= saturate(result_re);
-      channel[32*result_element+16 +: 16] <= saturate(result_im);
+    for (int element = 0; element < 8; element++) begin
+      if (result_valid && result_element == 3'(element)) begin
+        channel[32*element +: 16] <= saturate(result_re);
+        channel[32*element+16 +: 16] <= saturate(result_im);
+      end
     end
   end
 

@@ -1,0 +1,252 @@
+Verification
+============
+
+The top-level testbench (``tb/birjand_eq_tb.sv``) drives ``birjand_eq`` only
+through its ports and compares every result word with the whole-block model.
+It was written from the Interface chapter and the numerics of the unit
+chapters, not from the RTL. The lanes and the tracker are tested where they
+stand, by this bench, so their design files (``designs/eq_lane.json`` and
+``designs/eq_tracker.json``) name it with the instances ``dut.u_lane0`` and
+``dut.u_tracker``. The three design files are written by
+``scripts/design_json.py`` from the module hierarchy in ``rtl/``, and
+``--check`` reports a file that is out of date.
+
+Testbench
+---------
+
+The bench holds the design once, as ``dut``, with three models of its neighbours and a result checker around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - file
+     - function
+   * - pilot source
+     - ``tb/birjand_eq_tb.sv``
+     - offers a queue of pilot words on ``pilot_valid``, holds a word until it is taken, and adds random gaps and pauses when a run asks for them
+   * - symbol buffer
+     - ``tb/eq_tb_symbol_buffer.sv``
+     - takes requests with random ``data_req_ready`` and stall stretches, checks that the addresses follow result order, and answers with two beats at a random latency within the 32-cycle bound
+   * - register host
+     - ``tb/eq_tb_register_host.sv``
+     - four-phase accesses on ``reg_clk``, with the fields changed to random values once ``reg_ack`` has risen
+   * - result checker
+     - ``tb/birjand_eq_tb.sv``
+     - compares ``dmp_data``, ``dmp_symbol`` and ``dmp_last`` with the expected stream and records the cycle of each word
+
+``clk`` runs at the period given by ``+period_ns`` and ``reg_clk`` at
+4.069 ns, with an offset so that their edges drift against each other. Every
+part samples the design's outputs on the rising edge and drives its inputs
+on the falling edge, so no result depends on the order of processes inside
+one time step. Both resets are driven asynchronously, at a random point of
+the clock period, and held for exactly the stated number of periods when a
+run tests the minimum length. A watchdog ends each run with ``BENCH FAIL`` if
+its expected words have not all arrived by a run-specific cycle count, and
+the bench stops early after 200 errors.
+
+Checks made in every run:
+
+- Every result word equals the model's, in symbol and group order, with
+  ``dmp_symbol`` and ``dmp_last`` as the word's position gives them.
+- A result word with none expected fails the run. Words that follow a
+  partial check (a run that stops before the slot's end) are not compared.
+- ``pilot_ready`` and ``data_req_valid`` are low at every rising edge while
+  ``rst_n`` is low, and no transfer is taken then.
+- After ``rst_n`` rises, ``pilot_ready`` is high by the 25th rising edge,
+  which is the core being up within 24 cycles.
+- Data requests are consecutive in (symbol, group) order from symbol 0 and
+  group 0 after each core reset.
+- ``reg_ack`` rises only while ``reg_req`` is high, is low when a request is
+  raised, and is low from the third ``reg_clk`` edge of a register-port reset.
+
+Vectors and model
+-----------------
+
+``model/generate.py`` draws one carrier (217 resource blocks, 30 kHz
+spacing, 4 receive antennas, 2 layers) with a fixed seed and writes the files
+in ``tests/cases/``. The channel has two opposite Doppler paths of a
+two-sided track at 500 km/h and an assumed carrier of 3.5 GHz (Doppler
++-1,621 Hz), each a small cluster of delayed taps, plus one interferer with
+its own Doppler and white noise. Channel estimates are the true channel of
+each group, with estimation noise, quantized to 8-bit mantissas with the
+smallest block exponent that fits. Residuals are interference plus noise at
+one DMRS resource element per group, as 16-bit integers. Data symbols are
+16-QAM on layer 0 and QPSK on layer 1, and the received samples are rounded
+and clipped to 12 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value (sample units)
+   * - channel element, rms
+     - 256
+   * - interferer element, rms
+     - 80
+   * - noise per antenna, rms
+     - 14
+   * - estimation noise, rms
+     - 7
+
+``model/birjand_eq.py`` is the whole-block model. It applies the intake rule
+(words are dropped until an estimate word with DMRS index 0 and group 0),
+feeds every word of a slot to the tracker model (``model/tracker.py``), and
+after the slot's 2,604th word runs the lane model (``model/lane.py``) on each
+group and symbol with that symbol's coefficient set and the group's
+covariance inverse. The words come out in symbol order and then group order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``pilots.hex``
+     - two slots of pilot words, channel continuing from slot 0 to slot 1
+   * - ``data.hex``
+     - one slot of symbol-buffer beats, served for every slot
+   * - ``expect_slot0.hex``
+     - slot 0 after a core reset, default registers
+   * - ``expect_slot1.hex``
+     - slot 1 following slot 0
+   * - ``expect_regularization.hex``
+     - symbol 0 of slot 0 after a core reset with ``REGULARIZATION`` = 2048
+   * - ``evm.txt``
+     - the model's EVM against the sent symbols, for information
+
+The symbol buffer is the same for both slots, so slot 1's results are exact
+but its EVM is meaningless. The expected files follow the models, so they
+must be regenerated whenever ``model/lane.py`` or ``model/tracker.py``
+changes. The model's EVM on slot 0 is -15.5 dB (16-QAM) and -15.6 dB (QPSK).
+The limit is the covariance estimate from three residuals per resource block:
+the same filter with the true interference covariance gives about -24 dB.
+
+Runs
+----
+
+The runs are listed in ``design.json`` and named by their plusargs. Each
+sets its own seed. ``+words=N`` changes how many result words a run checks,
+and ``+cases=DIR`` reads the vectors from another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks
+   * - ``test=workload``
+     - one slot of pilots at full rate, no stalls, response latency 4
+     - symbols 0 and 1 (2,604 words) against the model, and the throughput figures
+   * - ``test=gaps``
+     - ``pilot_valid`` low in 40% of cycles and pauses of 10 to 60 cycles, inside and between resource blocks
+     - the first 600 words of symbol 0, which depend on every coefficient set and inverse
+   * - ``test=stalls``
+     - slot 0 and then slot 1 at full rate, ``data_req_ready`` high 60% of the time with stalls up to 80 cycles, latency 1 to 30
+     - 1,422 words of slot 0 across the first symbol change; the intake takes all of slot 1's DMRS index 0 words, then holds (no word taken for 1,500 cycles, at most 80 more than DMRS index 0)
+   * - ``test=power_up``
+     - both resets together at their minimum lengths (16 ``clk`` and 8 ``reg_clk`` cycles) from a random start, ``pilot_valid`` high across the release
+     - first read after ``reg_rst_n`` rises, core up within 24 cycles, register reset values, the first 200 words of the slot
+   * - ``test=resets``
+     - both resets together at their minimum lengths, then ``reg_rst_n`` alone during intake with a core register read in flight, and ``rst_n`` alone (16 cycles) during results while data requests are stalled, with ``pilot_valid`` high across every edge
+     - first read after ``reg_rst_n`` rises; a ``REGULARIZATION`` write issued during the core reset is acknowledged only after ``rst_n`` rises and reads back; the rest of slot 1 is dropped; the next slot matches the model with the new register value; ``DROP_COUNT`` equals the words dropped
+   * - ``test=register_reset``
+     - a write to ``REGULARIZATION`` cut by ``reg_rst_n`` (8 cycles) in each ``reg_clk`` cycle of the transfer; a 200-cycle core reset with register traffic
+     - the register reads either the old or the sent value, never a mix, and the same again later; ``STATUS`` bit 0 is 1 during the core reset; ``ID`` answers; a ``WIENER_NOISE`` write waits for the core and then reads back
+   * - ``test=intake``
+     - estimate and residual words of other DMRS indices, a residual with DMRS index 0 and group 0, an estimate of group 1, then a slot
+     - the residual does not open the intake (the slot matches the model) and ``DROP_COUNT`` is 8
+   * - ``test=backpressure``
+     - ``data_req_ready`` high 35% of the time with stalls up to 250 cycles, latency 20 to 30 with idle cycles between beats up to the bound, register accesses throughout
+     - 400 result words; reset values of every register, unused bits and addresses read 0, writes to read-only registers and unused addresses have no effect
+
+A run that fails stands in ``tb/pending`` with its cause until it passes.
+
+Full slot
+---------
+
+``scripts/run_slot.sh`` builds the same bench with Verilator (three threads)
+and runs ``+test=slot``: two whole slots of pilots at full rate, every result
+word of both slots compared with the model, and ``SLOT_COUNT`` read after
+each slot. It prints the slot time, from the slot's last pilot word taken to
+its last result word, and fails above 245,760 cycles. Other plusargs run
+another test with the same build.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - definition
+   * - ``group_symbol_cycles``
+     - 91.00
+     - ``test=workload``
+     - lane 0's groups of symbol 1 on ``dmp``: cycles from group 0 to group 650, divided by 164
+   * - ``first_result_cycles``
+     - 1,228
+     - ``test=workload``
+     - slot's last pilot word taken to its first result word
+   * - ``symbol_change_cycles``
+     - 0
+     - ``test=workload``
+     - gap from group 650 of symbol 0 to group 0 of symbol 1, less ``group_symbol_cycles``, not below 0
+   * - ``pilot_cycles``
+     - 66,428
+     - ``test=workload``
+     - slot's first to last pilot word taken (DMRS index 0 and 1 take about 750 cycles each, index 2 about 64,900)
+   * - ``slot_cycles``
+     - 211,370
+     - ``scripts/run_slot.sh``
+     - slot's last pilot word taken to its last result word (both slots)
+
+The slot goal gives 1,228 + 2,309 x 91 + 13 x 0 = 211,347 cycles against
+245,760, and the full-slot run measures 211,370. Note that the slot time
+counts from the last pilot word taken, so it leaves out the intake of DMRS
+index 2, which the design paces at about 50 cycles a word.
+
+Readings of the specification
+-----------------------------
+
+Where the Interface chapter gives no number, the bench uses these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - bench
+   * - core up within 24 cycles of ``rst_n`` rising
+     - ``pilot_ready`` high at the 25th rising edge at the latest
+   * - a core reset ends the slot without further results
+     - a word within 8 cycles of ``rst_n`` falling is accepted if it is the expected next word
+   * - ``STATUS`` during a core reset
+     - first read raised 3 ``reg_clk`` cycles after ``rst_n`` falls
+   * - ``reg_ack`` in a register-port reset
+     - low from the third ``reg_clk`` edge
+   * - requests outstanding at a core reset
+     - the symbol buffer still delivers their beats
+   * - moment ``SLOT_COUNT`` counts a slot
+     - read 300 cycles after the slot's last result word
+
+Not checked
+-----------
+
+- The merge and broadcast latencies (4 cycles) are not visible at the ports.
+  Assertions in the RTL check them.
+- ``dmp_data``, ``dmp_symbol``, ``dmp_last`` and ``reg_rdata`` are not
+  judged while their valid signal is low, since the specification gives no
+  value for them.
+- The signoff runs stop after a partial slot, so words of a second slot are
+  compared only in the full-slot run, and the stalls run checks slot 1 only
+  by the count of words taken.
+- ``TRACK_CONTROL`` (freezing the Doppler estimate) is written and read but
+  its effect on results is not compared.
+- ``DROP_COUNT`` saturation and ``SLOT_COUNT`` wrapping need more than 65,000
+  words or slots and are not reached.
+- A request for symbol data is not checked to stay stable while
+  ``data_req_ready`` is low, because the specification does not state that
+  rule. Requests are checked for order only.
+- The EVM is for information and is not a pass criterion.
+- The scan ports are held at 0 and ``scan_out`` is not checked.
