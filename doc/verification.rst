@@ -159,7 +159,7 @@ and ``+cases=DIR`` reads the vectors from another folder.
      - ``data_req_ready`` high 35% of the time with stalls up to 250 cycles, latency 20 to 30 with idle cycles between beats up to the bound, register accesses throughout
      - 400 result words; reset values of every register, unused bits and addresses read 0, writes to read-only registers and unused addresses have no effect
 
-A run that fails stands in ``tb/pending`` with its cause until it passes.
+A run that fails stands in ``signoff/pending`` with its cause until it passes.
 
 Full slot
 ---------

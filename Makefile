@@ -1,0 +1,44 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+MAKEFLAGS += --no-builtin-rules --no-print-directory
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES ?= 4
+export FLOW_HOME PYTHON_EXE NUM_CORES
+
+PARTITIONS = eq_lane eq_tracker
+STAGES = synth floorplan pdn scan place repair detail check abstract
+LEVEL ?= eq_lane
+
+.DEFAULT_GOAL := partitions
+
+# partitions, one stage at a time: make eq_lane-place, eq_tracker-detail
+define partition_rules
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	$$(MAKE) -f flow/common/stages.mk LEVEL=$(1) $(2)
+endef
+$(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES) run,$(eval $(call partition_rules,$(level),$(stage)))))
+
+.PHONY: partitions abstracts early
+partitions: $(foreach level,$(PARTITIONS),$(level)-detail)
+abstracts: $(foreach level,$(PARTITIONS),$(level)-abstract)
+
+# sign-off's constraint and tap checks on each placed partition
+early: $(foreach level,$(PARTITIONS),$(level)-place)
+	for level in $(PARTITIONS); do \
+	  signoff run signoff/$$level.toml --early build/$$level/5_place.odb || exit 1; \
+	done
+
+# continuous integration
+.PHONY: ci ci-synth ci-place
+ci:
+	scripts/ci.sh
+
+ci-synth: $(foreach level,$(PARTITIONS),$(level)-synth) top-synth
+
+ci-place:
+	$(MAKE) -f flow/common/stages.mk LEVEL=$(LEVEL) check
+
+include flow/birjand_eq/rules.mk

@@ -1,0 +1,174 @@
+source $::env(FLOW_DIR)/views.tcl
+open_top_stage 3_pdn
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# one tie cell per load
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# Scan flops. scan_replace fails on ASAP7, so each DFFHQN becomes the SDFH
+# of its drive strength, keeping its name, connections and QN polarity. The
+# reset synchronizers' DFFASRHQN have no scan twin; test mode bypasses them.
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no scan_en net"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    error "no SDFHx${drive}_ASAP7_75t_$vt"
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+global_connect
+set left [get_cells -quiet -filter "ref_name =~ DFF* && ref_name !~ DFFASRHQN*"]
+if {[llength $left] > 0} {
+  error "[llength $left] flops without a scan twin"
+}
+puts "swapped $swapped flops for scan flops"
+
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$::env(GLOBAL_PLACEMENT_ARGS)
+
+# Position along a Hilbert curve over an n x n grid, so that a chain walks
+# through neighbouring flops.
+proc hilbert {n x y} {
+  set d 0
+  for {set s [expr {$n / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
+    set rx [expr {($x & $s) > 0}]
+    set ry [expr {($y & $s) > 0}]
+    set d [expr {$d + $s * $s * ((3 * $rx) ^ $ry)}]
+    if {$ry == 0} {
+      if {$rx == 1} {
+        set x [expr {$n - 1 - $x}]
+        set y [expr {$n - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $d
+}
+
+# Two chains that never cross clock domains: chain 0 on clk, chain 1 on
+# reg_clk. A chain must not end on a synchronizer's first stage, so the last
+# flop that is not one moves to the end.
+set die [$block getDieArea]
+set grid 256
+set report [open $build/reports/scan_chains.txt w]
+foreach {chain clock} {0 clk 1 reg_clk} {
+  set ordered {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {min($grid - 1, int(double($x - [$die xMin]) / [$die dx] * $grid))}]
+    set row [expr {min($grid - 1, int(double($y - [$die yMin]) / [$die dy] * $grid))}]
+    lappend ordered [list [hilbert $grid $column $row] [$inst getName] $inst]
+  }
+  if {[llength $ordered] == 0} {
+    error "no scan flops on $clock"
+  }
+  set insts {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $ordered]] {
+    lappend insts [lindex $item 2]
+  }
+  set end [expr {[llength $insts] - 1}]
+  while {$end >= 0 && [string match $::env(SCAN_AVOID_LAST) [[lindex $insts $end] getName]]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    error "chain $chain holds only synchronizer stages"
+  }
+  set tail [lindex $insts $end]
+  set insts [lreplace $insts $end $end]
+  lappend insts $tail
+
+  # stitch: scan_in, SI through QN, scan_out
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    error "no scan ports for chain $chain"
+  }
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $net
+  }
+  foreach inst $insts {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  # scan_out was tied low in the netlist; the tie cell goes once it drives
+  # nothing else
+  set tie [$output getNet]
+  $output disconnect
+  $output connect $net
+  if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } else {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {$loads == 0} {
+      foreach inst $drivers {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbNet_destroy $tie
+    }
+  }
+  puts $report "chain $chain clock $clock length [llength $insts] first [[lindex $insts 0] getName] last [[lindex $insts end] getName]"
+}
+close $report
+report_stage 4_global
+
+# every port switches through a buffer next to its pin
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# Gain buffering gives the high-fanout scan_en and reset nets trees rather
+# than the chains that slew repair alone leaves.
+repair_design -buffer_gain 4.0
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+detailed_placement
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+
+save_stage 5_place
+report_stage 5_place
+report_worst_slack -min -digits 1

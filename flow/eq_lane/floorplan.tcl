@@ -1,0 +1,115 @@
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set site 0.054
+
+# Memories sit on the site grid in x, so that the rows cut around them leave
+# no slivers, and on a 2.16 um grid in y, which is the row grid and puts
+# their M4 pins on the M4 tracks.
+set pitch 2.16
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Memories stand in one row along the north edge, all in the R0 family so
+# that the M5 straps cross their M4 supply pins. Their pins are on the west
+# edge in R0 and on the east edge in MY, so the row pairs them back to back
+# around three channels: pilot stores 0 and 1, pilot stores 2 and 3, and the
+# exponent store facing the covariance store on the east edge.
+set pilot [instances_of fakeram_256x128]
+set exponent [instances_of fakeram7_256x32]
+set covariance [instances_of fakeram7_64x256]
+if {[llength $pilot] != 4 || [llength $exponent] != 1 || [llength $covariance] != 1} {
+  error "expected 4 + 1 + 1 memories, found [llength $pilot] + [llength $exponent] + [llength $covariance]"
+}
+
+set row_order [list \
+  [lindex $pilot 0] MY channel - \
+  [lindex $pilot 1] R0 [lindex $pilot 2] MY channel - \
+  [lindex $pilot 3] R0 [lindex $exponent 0] MY channel - \
+  [lindex $covariance 0] R0]
+
+set macro_width 0.0
+foreach name [concat $pilot $exponent $covariance] {
+  set master [[$block findInst $name] getMaster]
+  set macro_width [expr {$macro_width + [$master getWidth] / double($dbu)}]
+}
+set channel [expr {$site * floor(($core_width - $macro_width) / 3 / $site)}]
+if {$channel < 12} {
+  error "channels of [format %.1f $channel] um between the memories, 12 needed"
+}
+
+set x $core_left
+foreach {item orient} $row_order {
+  if {$item eq "channel"} {
+    set x [expr {$x + $channel}]
+    continue
+  }
+  set inst [$block findInst $item]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set y [expr {$pitch * floor(($core_top - $height) / $pitch)}]
+  if {$item eq [lindex $covariance 0]} {
+    set x [expr {$core_left + $site * floor(($core_width - $width) / $site)}]
+  }
+  place_macro -macro_name $item -location [list $x $y] -orientation $orient -exact
+  set x [expr {$core_left + $site * ceil(($x + $width - $core_left) / $site)}]
+}
+
+# Pins on the south edge, grouped by interface in the order the top level's
+# buses arrive: pilot and data from the west, broadcast and covariance from
+# the tracker, results towards the merge in the east. The clock pin is at the
+# middle of the edge, where the top level's branch ends.
+set edge_left $margin
+set edge_right [expr {$margin + $core_width}]
+set middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $middle 0] -pin_size {0.048 0.4}
+
+set west_groups {
+  {rst_n lane_id* scan_en test_mode scan_in* scan_out*}
+  {pil_*}
+  {dat_*}
+}
+set east_groups {
+  {bc_*}
+  {cov_*}
+  {sts_*}
+  {res_*}
+}
+
+proc pins_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc spread_groups {groups from to} {
+  set total 0
+  foreach group $groups {
+    incr total [llength [pins_of $group]]
+  }
+  set x $from
+  foreach group $groups {
+    set names [pins_of $group]
+    set span [expr {($to - $from) * [llength $names] / double($total)}]
+    set_io_pin_constraint -region bottom:[format %.3f $x]-[format %.3f [expr {$x + $span}]] \
+      -pin_names $names
+    set x [expr {$x + $span}]
+  }
+}
+
+spread_groups $west_groups $edge_left [expr {$middle - 1}]
+spread_groups $east_groups [expr {$middle + 1}] $edge_right
+place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYER) -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,17 @@
+export DESIGN_NAME = eq_tracker
+export DESIGN_NICKNAME = eq_tracker
+include flow/common/settings.mk
+
+export VERILOG_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/eq_tracker.json"))["files"]))')
+export SDC_FILE = flow/eq_tracker/func.sdc
+
+# floorplan
+export CORE_UTILIZATION = 0.54
+export CORE_ASPECT_RATIO = 1.0
+export PIN_LAYER = M5
+
+# power
+export SUPPLY_PIN_LAYER = M7
+
+# routing
+export MAX_ROUTING_LAYER = M6

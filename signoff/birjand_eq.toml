@@ -1,0 +1,116 @@
+include = ["signoff/birjand_eq.limits.toml", "flow/birjand_eq/bumps.toml"]
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/birjand_eq/synth.v"
+odb = "build/birjand_eq/final.odb"
+gds = "build/birjand_eq/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/birjand_eq/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/birjand_eq/shift.sdc"]
+
+[routing]
+top_supply_layer = "M9"
+
+# Port budgets beyond the specification's: test ports in the functional
+# mode, every port in the shift mode, and the drive and load at every pin.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# partitions, by their placed abstracts
+[[macro]]
+name = "eq_lane"
+lef = "build/eq_lane/abstract/eq_lane.lef"
+gds = "build/eq_lane/final.gds"
+lib = { slow = "build/eq_lane/abstract/eq_lane_ss.lib", fast = "build/eq_lane/abstract/eq_lane_ff.lib" }
+
+[[macro]]
+name = "eq_tracker"
+lef = "build/eq_tracker/abstract/eq_tracker.lef"
+gds = "build/eq_tracker/final.gds"
+lib = { slow = "build/eq_tracker/abstract/eq_tracker_ss.lib", fast = "build/eq_tracker/abstract/eq_tracker_ff.lib" }
+
+# memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top level's two chains are stitched after placement, and the partitions' chains pass through"
+
+# crossings, as the top level's chapter lists them
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous resets at the pins; each reaches only its two-stage reset synchronizer and the core-up flag, which rst_n clears at once"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "both resets are held released by case analysis while the chains shift, and test mode bypasses the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+to = ["u_config.u_sync_request.stage1"]
+reason = "four-phase request level, held for at least one reg_clk period"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge", "u_config.u_sync_request.stage2"]
+to = ["u_reg_port.u_sync_acknowledge.stage1", "u_reg_port.u_sync_request_seen.stage1"]
+reason = "four-phase acknowledge and request echo, levels that change once per access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_core_up.u_stage2"]
+to = ["u_reg_port.u_sync_core_up.stage1"]
+reason = "core-up flag for STATUS bit 0, a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr", "u_reg_port.hold_write", "u_reg_port.hold_wdata"]
+gated_by = ["u_config.u_sync_request.stage2"]
+reason = "the holding registers load only in the idle state with the core side closed, so they are stable whenever the synchronized request enables a core access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.core_rdata"]
+gated_by = ["u_reg_port.u_sync_acknowledge.stage2"]
+reason = "read data loads when the access is performed, one edge before acknowledge rises, and holds until the next access, which needs acknowledge low"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held by case analysis in each mode; it opens the clock gates and bypasses the reset synchronizers in both domains"
