@@ -31,9 +31,9 @@
     "rtl/eq_top_reset.sv",
     "rtl/eq_top_status.sv",
     "rtl/eq_trk_builder_program.sv",
-    "rtl/eq_trk_engine.sv",
     "rtl/eq_trk_builder.sv",
     "rtl/eq_trk_correlator.sv",
+    "rtl/eq_trk_engine.sv",
     "rtl/eq_trk_pilot_buffer.sv",
     "rtl/eq_trk_recip_share.sv",
     "rtl/eq_trk_sequencer.sv",

@@ -2,10 +2,10 @@
   "top": "eq_tracker",
   "files": [
     "rtl/eq_trk_builder_program.sv",
-    "rtl/eq_trk_engine.sv",
     "rtl/eq_trk_builder.sv",
     "rtl/eq_sram_256x128.sv",
     "rtl/eq_trk_correlator.sv",
+    "rtl/eq_trk_engine.sv",
     "rtl/eq_trk_pilot_buffer.sv",
     "rtl/eq_reciprocal.sv",
     "rtl/eq_trk_recip_share.sv",

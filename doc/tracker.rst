@@ -31,19 +31,20 @@ Structure
      - Doppler state (``eq_sram_256x128``), lag correlations and powers per layer
    * - coefficient solver
      - ``eq_trk_solver``
-     - sequencer running the solver program, theta search, set staging
+     - solver program, special operands, theta search, set staging
    * - covariance builder
      - ``eq_trk_builder``
-     - sequencer running the builder program, residual holding register
-   * - shared reciprocal
+     - builder program, special operands, residual holding register
+   * - engine
+     - ``eq_trk_engine``
+     - one complex multiply-accumulate pipeline with a scoreboard, running
+       the solver program as thread 0 and the builder program as thread 1
+   * - reciprocal
      - ``eq_trk_recip_share``
-     - one ``eq_reciprocal`` for both sequencers
+     - one ``eq_reciprocal``, shared by the two threads
    * - slot sequencer
      - ``eq_trk_sequencer``
      - set queue, coefficient credits, slot and covariance ordering
-   * - sequencer core
-     - ``eq_trk_engine``
-     - complex multiply-accumulate pipeline with a scoreboard
    * - generated tables
      - ``eq_trk_solver_program``, ``eq_trk_builder_program``,
        ``eq_trk_rotation_rom``, ``eq_trk_theta_table``
@@ -98,7 +99,7 @@ the layer's four sums, shifted right by ``E[l]`` (floor), fits in 7 bits.
 
 The reference is read once, on the block's first estimate word, and held in a
 register. All three words are correlated against the held reference, and the
-new reference is written once, four cycles after the third word entered. Reads
+new reference is written once, five cycles after the third word entered. Reads
 and writes always address different blocks, so a block never reads a reference
 that its own words have rewritten. When the write of one block meets the read
 of the next block's first word in the same cycle, the read waits one cycle.
@@ -126,31 +127,60 @@ index 0, group 0. The normalized correlation at lag ``tau`` is
 ``rho = 2 C / N``, whose magnitude is at most 1 by the Cauchy-Schwarz
 inequality.
 
-The correlator pipeline has six stages: state read, products and square sums,
-alignment and quantization of the new reference, reference write and
-correlation accumulation, the scaled block powers, and power accumulation.
-After the last estimate word of DMRS index 2 has left the sixth stage the
-correlator signals the solver. The first word of the next slot waits at the
+The correlator takes at most one word every two cycles. A word passes the
+state read in one cycle and every later stage as two beats, layer 0 and then
+layer 1, so one set of sixteen products, sixteen squares and one accumulator
+adder per kind serves both layers. The stages after the state read are: products
+and square sums, alignment and quantization of the layer's new reference,
+correlation accumulation, the scaled block powers, their sum, and power
+accumulation.
+The new reference is written after the second beat of the block's third word
+has been quantized. After the last estimate word of DMRS index 2 has left the
+last stage the correlator signals the solver. The first word of the next slot waits at the
 input until the pipeline is empty and the solver has loaded the accumulators (event ``RELEASE``), which
 is its first step.
 
 Sequencers
 ----------
 
-The solver and the builder each run a fixed program on an ``eq_trk_engine``.
-The program is the arithmetic: ``model/tracker.py`` builds both programs
-(``build_solver``, ``build_builder``), executes them in order, and writes them
-into the ROM modules.
+The solver and the builder each run a fixed program on one shared
+``eq_trk_engine``, as its threads 0 and 1. The program is the arithmetic:
+``model/tracker.py`` builds both programs (``build_solver``,
+``build_builder``), executes each in order, and writes them into the ROM
+modules. Each thread has its own program counter, instruction register,
+symbol count, accumulator, shift registers and wait conditions. The threads
+share the register file, the multipliers and the store path, and neither can
+see the other's registers, so the interleaving changes no value.
 
 Datapath
 ~~~~~~~~
 
-The register file holds complex values with 24-bit two's complement parts
-(64 entries in the solver, 32 in the builder). Operands 64 to 95 are special
-values of each unit (constants, configuration, residual, rotation table), and
-operands 96 and up address ``r(|t - s_k|)`` of a layer for the current symbol
+The register file holds complex values with 24-bit two's complement parts. It
+has 72 entries, one read port and one write port. The solver has 48 registers
+in two banks of 24, one per layer (layer ``l`` at ``24 l + n``), and the
+builder 24. In the engine, entries 0 to 47 are the solver's registers and 48
+to 71 the builder's. Operands 64 to 95 are special values of each unit
+(constants, configuration, residual, rotation table), and operands 96 and up
+(solver only) address ``r(|t - s_k|)`` of a layer for the current symbol
 ``t`` and flip the sign of the imaginary part of the operand for a negative
-lag. The accumulator has two 56-bit parts.
+lag. Each thread has an accumulator with two 56-bit parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - solver register (per layer)
+     - contents
+   * - 0 to 11
+     - ``r(0)`` to ``r(11)``, holding ``z**tau`` until ``r(tau)`` replaces it
+   * - 12 to 17
+     - adjugate ``A00``, ``A11``, ``A22``, ``A01``, ``A02``, ``A12``, and
+       temporaries before it is formed
+   * - 18, 19
+     - weight ``(1, beta)``, kept across slots, and the determinant's mantissa
+   * - 20 to 22
+     - partial sums of the symbol loop, and temporaries before it
+   * - 23
+     - ``1 + noise`` (layer 0 bank only)
 
 An instruction forms four products ``P1 = re a re b``, ``P2 = im a im b``,
 ``P3 = re a im b``, ``P4 = im a re b`` and combines them by shape:
@@ -232,25 +262,33 @@ Instruction word
 Pipeline
 ~~~~~~~~
 
+An instruction takes two cycles to issue and travels the datapath as two
+halves, the real part and then the imaginary part one cycle later, so each
+stage after stage 0 holds one half.
+
 .. list-table::
    :header-rows: 1
 
    * - stage
      - work
    * - issue
-     - scoreboard check, register file read, choice of the four real
+     - choice of the thread, scoreboard check, read of operand ``a``
+   * - 0
+     - read of operand ``b`` through the same port, choice of the four real
        multiplications by shape (the add shape multiplies by one)
    * - 1
-     - four 24 x 24 products, each reduced to a sum and a carry word
+     - two 24 x 24 products of the half, each reduced to a sum and a carry
+       word
    * - 2
-     - signed sum of two products per part, or a correlator accumulator for a
-       load
+     - signed sum of the two products, or a correlator accumulator for a load
    * - 3
-     - accumulate
+     - accumulate into the half's part of the thread's accumulator
    * - 4
      - store shift, rounding bit, saturation test, reciprocal normalization
+       (real half)
    * - 5
-     - round, saturate, write
+     - round and saturate; the real half is held, the imaginary half writes
+       both
 
 Each product is formed from the 25 rows of the modified Baugh-Wooley form
 (constant ``2**24 - 2**47``) by a carry-save tree, modulo ``2**50``. A negated
@@ -259,21 +297,32 @@ product adds the inverted sum and carry words and 2. The store shifts
 ``floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]``, so the rounding
 add is a 24-bit increment after the saturation test.
 
-A dependent instruction can issue six cycles after its producer, and a
-reciprocal result about eleven cycles after its request. A scoreboard
-holds an instruction while one of its registers, its shift register or its
-theta index is still being written, so the schedule in the program affects
-only speed. The sequencers therefore give the same values as the in-order
-execution of the model. A lag operand waits while any entry of its layer's
-``r`` table is pending, and the lag addresses come from a table that is
-registered from the symbol count, so issue stops for one cycle after an
-instruction that changes the count. Issue also waits for the wait condition
-of a control instruction. At most three reciprocals of the solver are in
-flight, and the builder has one at a time.
+The issue slot alternates between the threads whenever both have an
+instruction that is not waiting on a wait condition. The choice is registered
+one cycle ahead, so a thread held by its scoreboard loses its slot and the
+other thread gets the next one. A dependent instruction can issue eight
+cycles after its producer, and a reciprocal result about eleven cycles after
+its request. A scoreboard holds an instruction while one of its registers, its
+shift register or its theta index is still being written, so the schedule in
+the program affects only speed. The engine therefore gives the same values as
+the in-order execution of each program in the model. Events leave the engine
+one cycle after their control instruction. A lag operand waits
+while any entry of its layer's ``r`` table is pending, and the lag addresses
+come from a table that is registered from the solver's symbol count, so the
+solver's issue stops for one cycle after an instruction that changes the
+count. Issue also waits for the wait condition of a control instruction, and
+a drain waits only for the thread's own instructions. At most three
+reciprocals of the solver and one of the builder are in flight, which fills
+the four-entry result queue at most.
 
-The reciprocal is shared. A solver request is always taken at once, and a
-builder request waits for a cycle without a solver request. Results return
-in request order and are written when they arrive.
+Results return in request order. A reciprocal result that meets a store
+waits one cycle in a holding register. Stores and results each come at least
+two cycles apart, so the holding register is free again before the next
+result.
+
+The theta search takes one boundary a cycle (six cycles). A theta
+instruction waits while another search runs, and a rotation operand waits
+until the search of its layer has finished.
 
 Doppler estimate
 ----------------
@@ -291,9 +340,9 @@ and frequency decorrelation put on every lag. The ratio
 ``t_k = cos(5 theta_k) / cos(4 theta_k)`` falls monotonically from 1 to about
 -2.0 over the candidates, so the chosen index is the number of boundaries
 ``b_j = (t_j + t_j+1) / 2`` (Q3.20, ``eq_trk_theta_table``) above ``q``. The
-boundaries fall strictly (the model asserts it), so the solver compares ``q``
-with all 63 in one cycle and takes the position of the first boundary at or
-below ``q`` in the next. A layer with ``re rho4`` at or below 0 takes
+boundaries fall strictly (the model asserts it), so the solver finds that
+count by a binary search, one comparison a cycle from the most significant
+bit of the index. A layer with ``re rho4`` at or below 0 takes
 candidate 63.
 
 Beta is the least-squares fit to the imaginary parts, with the scale ``g`` of
@@ -389,6 +438,8 @@ values saturate in the 16-bit output anyway).
      - the last step's ``B - T`` with ``k = 8``, 16 bits, rounded
      - ``2**21``
 
+Each element's ``T`` goes to one of four registers in turn and is used four
+instructions after it is formed, which is the engine's dependency distance.
 Diagonal elements are stored real. The block's inverse is sent once the
 previous slot's ``sts_slot_done`` allows it (event ``COV``). The block number
 on ``cov_rb`` counts from 0 to 216 and wraps.
@@ -440,8 +491,9 @@ Cycle counts
 ------------
 
 Measured by ``tb/unit/eq_tracker/run.sh`` (``FIGURE`` lines, the same in every
-slot of the base run without gaps, and within two cycles in the other runs).
-The earlier column is the previous RTL run on the same bench and stimulus.
+slot of the base run without gaps, and within three cycles in the other runs).
+The earlier column is the RTL with two engines, four multipliers each and a
+one-word-a-cycle correlator, on the same bench and stimulus.
 
 .. list-table::
    :header-rows: 1
@@ -450,126 +502,170 @@ The earlier column is the previous RTL run on the same bench and stimulus.
      - earlier
      - now
    * - builder, between covariance outputs of a slot
-     - 178
      - 186
+     - 305
    * - slot's last estimate word at the pin to set 0 queued
-     - 387
      - 409
+     - 871
    * - slot's last estimate word at the pin to set 1 queued
-     - 418
      - 441
+     - 980
    * - last residual out of the input buffer to the last covariance inverse
-     - 95
      - 98
+     - 267
    * - slot's last pilot word at the pin to ``bc_valid`` of symbol 0
-     - 396
      - 413
+     - 1,014
    * - slot's last estimate word at the pin to ``bc_valid`` of symbol 0
-     - 451
      - 470
+     - 1,113
 
 The builder sets the pace of DMRS index 2 and of the slot's end. It needs
-about 60 cycles per residual, so the 8-word input buffer fills, and the last
-pilot word is taken in while about two blocks of residuals are still queued.
+about 100 cycles per residual, so the 8-word input buffer fills, and the 651
+residuals of a slot take about 66,000 cycles to enter (about 40,000 before).
 The slot's last estimate words wait behind the residuals of the block before
-them, so the solver starts only about 200 cycles after they arrive. Set 1 is
-queued 28 cycles before the last covariance inverse leaves, and the first set
-then waits for that inverse. Both sequencers issue one complex
-multiply-accumulate per cycle and wait on six-cycle dependencies, and the
-builder's steps are serial through its reciprocal.
+them, and the solver then shares the engine with the builder's last blocks.
+Each instruction takes two issue cycles, a dependent instruction waits eight
+cycles, and the builder's steps are serial through the reciprocal.
 
-The first set therefore comes 413 cycles after the last pilot word, against
-an aim of 120. The pipelining for the clock (one more stage in the engine,
-two in the correlator, a bubble after each change of the symbol count) added
-17 cycles to the 396 of the earlier design and 8 cycles to each block.
-Reaching the aim needs the builder to keep up with about one residual every
-15 cycles at the slot's end, or the first set to be released before the
-last inverses are sent, which changes the rule of the Interface chapter.
+The first set comes 1,014 cycles after the last pilot word. The slot's cycle
+budget absorbs this, since the lanes' 2,310 group-symbols at the design aim of
+96 cycles leave about 24,000 cycles, but it is far from the earlier aim of
+120. A faster slot end needs the builder to keep up with the
+residuals, or the first set to be released before the last inverses are
+sent, which changes the rule of the Interface chapter.
 
 Synthesis and timing
 --------------------
 
-The earlier flat synthesis stopped in ABC after 28 minutes. Its generic
-netlist held 131,613 cells, with the engines' 24 x 12 partial products, an
-81-bit variable shift and saturation and a 56-bit priority chain for the
-leading zeros in every engine, a 63-input popcount after the theta compare,
-and a constant multiply by 683 on the path from the input buffer to the
-Doppler state address. The RTL now has the engine pipeline above, a byte-wise
-leading-zero count, a first-zero search in place of the popcount, the
-division done at the buffer's write side, and a six-stage correlator. The
-hierarchy is kept, as in the flow's own synthesis, so that ABC maps one module
-at a time.
-
 The runs below used Yosys with ``read_slang --keep-hierarchy``,
-``synth -noabc``, the ASAP7 LVT SS libraries and ABC with the flow's speed or
-area script and a 1017 ps target. Timing was then taken with OpenROAD on an
-empty 30% floorplan after global placement and ``repair_design``, with
-``set_wire_rc`` on M3, 30 ps setup uncertainty and a 5% late derate, 650 ps
-port budgets and no resizing or timing repair. These are rough figures for
-the RTL structure, not sign-off results.
+``synth -noabc``, the ASAP7 LVT SS libraries and ABC with the flow's speed
+script and a 1017 ps target, on the files of the flow's design list. Timing
+was then taken with OpenROAD on an empty 30% floorplan after global placement
+and ``repair_design``, with ``set_wire_rc`` on M3, 30 ps setup uncertainty, a
+5% late derate, 650 ps port budgets and no resizing or timing repair. These
+are rough figures for the RTL structure, not sign-off results, and the
+Doppler state is an abstract SRAM model.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - run time
+     - RTL
      - cells
-     - worst setup slack
-   * - flow synthesis (speed script, all threshold voltages), intermediate RTL
-     - 11 min
-     - 160,673
-     - not timed
-   * - quick synthesis, speed script, final RTL
-     - 8.7 min
-     - 147,982 (18,700 um2)
+     - area, um2
+     - worst setup slack after placement
+   * - before
+     - two engines (two read and two write ports, four multipliers each),
+       one-word-a-cycle correlator, 63 theta comparators
+     - 147,982
+     - 18,725
      - -140 ps (TNS -4.4 ns)
-   * - quick synthesis, area script, intermediate RTL
-     - 3.1 min
-     - 158,597
+   * - 1
+     - engine with one read and one write port, two multipliers, real and
+       imaginary halves in turn
+     - 116,415
+     - 15,415
      - not placed
+   * - 2
+     - and the two-beat correlator and the binary theta search
+     - 96,584
+     - 13,068
+     - not placed
+   * - 3
+     - and one engine for both programs (96 entries)
+     - 87,039
+     - 11,710
+     - -202 ps (TNS -85 ns)
+   * - 5
+     - and 72 entries, registered events, power sum stage in the correlator
+     - 79,270
+     - 10,760
+     - -118 ps (TNS -3.6 ns)
+   * - 7
+     - and the correlation accumulator read one stage early
+     - 79,008
+     - 10,766
+     - -70 ps (TNS -1.1 ns)
+   * - 8
+     - and per-antenna products, block sums and power accumulator read one
+       cycle early (the RTL described here)
+     - 79,422
+     - 10,893
+     - -29 ps (TNS -0.74 ns)
 
-Worst paths per unit after placement:
+Cells per unit in run 8: engine 34,132 (before: 48,377 and 34,472 in two
+engines), Doppler correlator 22,644 (39,048), input buffer 6,522, reciprocal
+5,371, builder 2,532, slot sequencer 2,425, solver 2,221 (6,022), program and
+table ROMs 2,409, partition top 1,165. The engine's RTL is the same in runs 7
+and 8, and its count differs by 281 cells between them, which shows the
+spread of the mapping.
+
+In run 3 the worst paths ran from the engine's issue decision through its
+event pulses into the 256-bit covariance register and the set queue, and from
+the correlator's layer tag through the power accumulator select. Both were
+cut by a register (the events leave one cycle after their instruction, and the
+block power is summed one stage before it is accumulated). In runs 5 and 7
+the remaining violations were all in the correlator: the layer select in
+front of its accumulators and block sums, and the sum of four products in
+stage 2. Each accumulator and block sum is now read one cycle before its
+update, which is safe because two updates of one layer's value are always at
+least two cycles apart, and stage 2 forms one complex product per antenna,
+with the antennas summed in stage 3.
+
+Worst slack per unit after placement in run 8:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - slack, ps
-     - path
-   * - correlator
-     - -140
-     - held reference to the stage 2 product sums (29 cells)
-   * - solver engine
-     - -38
-     - stage 2 signs to the stage 3 product (23 cells)
-   * - shared reciprocal (``eq_reciprocal``)
-     - -14
-     - stage 2 to the stage 3 partial products
-   * - builder engine
-     - 4
+     - worst path
+   * - engine
+     - -29
+     - stage 0 valid flag (fan-out 158) through the issue decision to the
+       instruction register load (24 cells)
+   * - reciprocal (``eq_reciprocal``)
+     - 54
      -
-   * - slot sequencer
-     - 9
+   * - correlator
+     - 65
+     -
+   * - solver
+     - 184
      -
    * - input buffer
-     - 222
+     - 214
+     -
+   * - builder
+     - 277
+     -
+   * - slot sequencer
+     - 578
      -
 
-The correlator needs one more stage between the products and their sums, and
-the solver engine's product sum needs sizing or a split of its carry-propagate
-add. Neither was done, and no run with resizing, clock tree or routing was
-made.
+The 41 failing endpoints are all instruction register and program counter
+bits of the engine, within 30 ps of the period (TNS -0.74 ns), and they were not repaired (no resizing,
+no clock tree, no routing). A register on the read port's address select, or
+a copy of the stage 0 flag for the fetch, would take this path apart.
 
-The cell count is far above the plan's 23,000 and above the locked limit of
-69,000. Each engine's register file (64 or 32 entries of 48 bits, two read
-ports and two write ports in flops) and its four 24 x 24 multipliers take
-most of it (solver engine about 48,000 cells, of which about 20,000 are the
-read multiplexers and write enables), and the correlator's 32 products and
-32 squares a word take about 39,000. Reaching the limit needs a change of
-architecture, not of coding. Candidates are one engine shared by the solver
-and the builder, a complex multiply over two cycles on two multipliers, a
-32-entry solver register file that takes the layers in turn, and correlator
-products over two cycles. Each of them lengthens the latency above.
+The register file is the largest part of the engine. Its 72 entries of 48
+bits take about 19,000 cells, most of them in the write enables and the read
+multiplexer, since the kit has no flop with an enable. A trial on the RTL of run 5 with one clock
+gate per entry (``eq_clock_gate``, forced open by ``test_mode`` and by the
+engine's reset) gave 71,287 cells and 10,024 um2 against 79,270 cells and
+10,760 um2 without the gates. It was synthesized only, not simulated. It is not in the RTL, because the flow's design list does not yet
+contain ``eq_clock_gate.sv``.
+
+The partition therefore still misses its size. 79,422 cells are above the
+limit of 69,000 and far above the plan's 23,000 to 46,000, and 10,893 um2 of
+cells need about 20,000 um2 of core at 54%, against the 86 x 85 um of the
+floorplan. Further steps, in order of their expected effect, are the clock
+gates on the register file (about 8,000 cells), clock gates on the input
+buffer, fewer engine registers through a program that keeps fewer
+temporaries, and narrower arithmetic where the accuracy limits of the
+self-tests allow it (24-bit registers and 56-bit accumulators in the engine,
+48-bit correlation accumulators). The last changes the model.
 
 Verification
 ------------
@@ -609,7 +705,10 @@ The ``FIGURE`` lines of the cycle counts above come from the same runs, two of
 them from the partition's internal set and residual strobes.
 
 Not covered by this testbench: a reset in the middle of a slot, configuration
-changes while a unit is busy, ``cfg_wiener_noise`` other than 164, and
-residuals above ``2**10`` sample units. Timing is covered only by the rough
+changes while a unit is busy, ``cfg_wiener_noise`` other than 164, residuals
+above ``2**10`` sample units, and a layer with ``re rho4`` at or below 0
+(candidate 63 without a search), which none of the stimuli is known to reach.
+The two threads meet in the engine only around the end of each slot, when the
+solver starts while the builder finishes its last blocks. Timing is covered only by the rough
 runs of the previous section. The partition is
 tested where it stands by the top-level testbench.

@@ -6,11 +6,11 @@ coefficient sets with slot_sets() and each resource block's covariance inverse
 with covariance(rb).  The integer arithmetic here is the definition that the
 RTL matches bit for bit.
 
-Two sequencers do the arithmetic, in the RTL and here alike: the coefficient
-solver and the covariance builder.  Each runs a short program of
-multiply-accumulate instructions (SOLVER_PROGRAM, BUILDER_PROGRAM below) on a
-complex register file.  The model executes the same instruction list, so the
-program text is the algorithm.
+Two programs do the arithmetic: the coefficient solver and the covariance
+builder.  Each is a short list of multiply-accumulate instructions
+(SOLVER_PROGRAM, BUILDER_PROGRAM below) on a complex register file.  The RTL
+runs both on one engine as two threads with separate registers, and the model
+executes each list in order, so the program text is the algorithm.
 
 Run `python3 model/tracker.py --selftest` for the accuracy checks and
 `python3 model/tracker.py --write-rtl` to regenerate the program and table
@@ -139,8 +139,8 @@ def _ratio(k):
 
 THETA_BOUNDARY = [_q20((_ratio(j) + _ratio(j + 1)) / 2) for j in range(THETA_STEPS - 1)]
 
-# the RTL finds the first boundary at or below the ratio instead of counting,
-# which gives the same index only while the boundaries fall strictly.
+# the RTL finds the count by a binary search over the boundaries, which gives
+# the same index only while the boundaries fall strictly.
 assert all(high > low for high, low in zip(THETA_BOUNDARY, THETA_BOUNDARY[1:]))
 
 
@@ -295,7 +295,7 @@ class Sequencer:
     """Executes a program in order.  The RTL's scoreboard makes its timing
     invisible, so in-order execution gives the same values."""
 
-    def __init__(self, program, registers, special, wide=None, lag_base=(0, 32)):
+    def __init__(self, program, registers, special, wide=None, lag_base=(0, 0)):
         self.program = program
         self.reg = [(0, 0)] * registers
         self.special = special
@@ -404,13 +404,14 @@ SOLVER_OUT = 64     # coefficient staging, element 3l + k
 # wide inputs per layer l at 4l + n
 WIDE_C5, WIDE_C4, WIDE_N5, WIDE_N4 = range(4)
 
-# solver registers, layer l at 32l + n
+# solver registers, layer l at SOLVER_BANK * l + n
 R_TAB = 0           # r(0) .. r(11)
 R_A00, R_A11, R_A22, R_A01, R_A02, R_A12 = 12, 13, 14, 15, 16, 17
 R_WEIGHT = 18       # (1, beta), kept across slots
 R_MDET = 19
-R_POWER = 20        # z**2 .. z**11 at 18 + tau
-R_Q = 30            # 1 + noise, layer 0 bank only
+R_PARTIAL = 20      # three partial sums, and temporaries before the symbol loop
+R_Q = 23            # 1 + noise, layer 0 bank only
+SOLVER_BANK = 24
 
 
 def _lag(layer, index):
@@ -419,7 +420,7 @@ def _lag(layer, index):
 
 def build_solver():
     asm = Assembler()
-    g = lambda layer, n: 32 * layer + n
+    g = lambda layer, n: SOLVER_BANK * layer + n
     for layer in range(2):
         asm.mac('add', ONE20, ZERO, dst=g(layer, R_WEIGHT))
         asm.mac('add', ONE20, ZERO, dst=g(layer, R_TAB))
@@ -431,8 +432,8 @@ def build_solver():
     rho4 = lambda l: g(l, R_A11)
     m5 = lambda l: g(l, R_A22)
     m4 = lambda l: g(l, R_A01)
-    scaled5 = lambda l: g(l, R_POWER)
-    scaled4 = lambda l: g(l, R_POWER + 1)
+    scaled5 = lambda l: g(l, R_PARTIAL)
+    scaled4 = lambda l: g(l, R_PARTIAL + 1)
     for layer in range(2):
         asm.wide(4 * layer + WIDE_N5, dst=m5(layer), rcp=2 * layer)
         asm.wide(4 * layer + WIDE_N4, dst=m4(layer), rcp=2 * layer + 1)
@@ -454,8 +455,8 @@ def build_solver():
     for layer in range(2):
         asm.theta(ratio(layer), rho4(layer), layer)
 
-    # rotation powers
-    z = lambda l, tau: (ROTATION0 + l) if tau == 1 else g(l, R_POWER - 2 + tau)
+    # rotation powers, in the r table until r(tau) replaces them
+    z = lambda l, tau: (ROTATION0 + l) if tau == 1 else g(l, R_TAB + tau)
     tree = ((2, 1, 1), (3, 2, 1), (4, 2, 2), (5, 4, 1), (6, 3, 3), (7, 4, 3),
             (8, 4, 4), (9, 8, 1), (10, 5, 5), (11, 8, 3))
     for tau, left, right in tree:
@@ -463,11 +464,11 @@ def build_solver():
             asm.mac('ab', z(layer, left), z(layer, right), dst=z(layer, tau), shift=20)
 
     # beta by least squares, with the common scale of the real parts removed
-    xa = lambda l: g(l, 1)
-    cs = lambda l: g(l, 2)
-    dn = lambda l: g(l, 3)
-    mb = lambda l: g(l, 4)
-    bt = lambda l: g(l, 5)
+    xa = lambda l: g(l, R_PARTIAL)
+    cs = lambda l: g(l, R_PARTIAL + 1)
+    dn = lambda l: g(l, R_PARTIAL + 2)
+    mb = lambda l: g(l, R_A01)
+    bt = lambda l: g(l, R_A12)
     for layer in range(2):
         asm.mac('elem', rho4(layer), z(layer, 4))
         asm.mac('elem', rho5(layer), z(layer, 5), acc='add', dst=xa(layer), shift=20)
@@ -516,7 +517,7 @@ def build_solver():
     asm.ctl(tclr=True)
     asm.label('symbol')
     adjugate = ((R_A00, R_A01, R_A02), (R_A01, R_A11, R_A12), (R_A02, R_A12, R_A22))
-    partial = lambda l, k: g(l, R_POWER + k)
+    partial = lambda l, k: g(l, R_PARTIAL + k)
     for layer in range(2):
         for k in range(3):
             for j in range(3):
@@ -548,9 +549,10 @@ B_DIAG = 0          # B[i][i] at i
 B_UPPER = 4         # B[i][j], i < j, at 4 + m in the order of the format
 B_U = 10
 B_V = 14
-B_T = 18
-B_INIT = 28
-B_MINV = 30
+B_T = 18            # four correction registers, used in turn
+B_INIT = 22
+B_MINV = 23
+BUILDER_REGISTERS = 24
 
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
@@ -600,24 +602,32 @@ def build_builder():
             asm.mac('areal', B_U + i, B_MINV, dst=B_V + i, shift=16)
 
         # B <- B - v u^H, the correction scaled back by the exponent of alpha
+        # each correction is taken four instructions after it is formed
         final = step == 2
-        for i in range(4):
-            for j in range(i, 4):
-                diagonal = i == j
-                target = B_T + PAIRS.index((i, j)) if not diagonal else B_T + 6 + i
-                asm.mac('dot' if diagonal else 'abc', B_V + i, B_U + j, dst=target,
-                        shift=44, var=0, real=diagonal)
-        for i in range(4):
-            for j in range(i, 4):
-                diagonal = i == j
-                target = B_T + PAIRS.index((i, j)) if not diagonal else B_T + 6 + i
-                old = B_INIT if (step == 0 and diagonal) else (
-                    B_ZERO if step == 0 else _b_reg(i, j))
-                if final:
-                    out = BUILDER_OUT + i if diagonal else BUILDER_OUT + 4 + PAIRS.index((i, j))
-                    asm.mac('sub', old, target, dst=out, shift=8, satw=16, real=diagonal)
-                else:
-                    asm.mac('sub', old, target, dst=_b_reg(i, j), real=diagonal)
+        elements = [(i, j) for i in range(4) for j in range(i, 4)]
+
+        def correction(n):
+            i, j = elements[n]
+            asm.mac('dot' if i == j else 'abc', B_V + i, B_U + j, dst=B_T + n % 4,
+                    shift=44, var=0, real=i == j)
+
+        def update(n):
+            i, j = elements[n]
+            diagonal = i == j
+            old = B_INIT if (step == 0 and diagonal) else (
+                B_ZERO if step == 0 else _b_reg(i, j))
+            if final:
+                out = BUILDER_OUT + i if diagonal else BUILDER_OUT + 4 + PAIRS.index((i, j))
+                asm.mac('sub', old, B_T + n % 4, dst=out, shift=8, satw=16, real=diagonal)
+            else:
+                asm.mac('sub', old, B_T + n % 4, dst=_b_reg(i, j), real=diagonal)
+
+        for n in range(4):
+            correction(n)
+        for n in range(len(elements)):
+            update(n)
+            if n + 4 < len(elements):
+                correction(n + 4)
 
     asm.ctl(wait=BUILDER_WAIT_COVARIANCE, event=BUILDER_EVENT_COVARIANCE, drain=True)
     asm.ctl(jump='block')
@@ -676,8 +686,9 @@ class Tracker:
         self.block = 0
         self.slot_ready = False
         self.snapshot = None
-        self.solver = Sequencer(SOLVER_PROGRAM, 64, self._solver_special, self._solver_wide)
-        self.builder = Sequencer(BUILDER_PROGRAM, 32, self._builder_special)
+        self.solver = Sequencer(SOLVER_PROGRAM, 2 * SOLVER_BANK, self._solver_special, self._solver_wide,
+                                (0, SOLVER_BANK))
+        self.builder = Sequencer(BUILDER_PROGRAM, BUILDER_REGISTERS, self._builder_special)
         self.solver.run(self._solver_handler)
         self.builder.run(self._builder_handler)
 
@@ -816,7 +827,7 @@ class Tracker:
 
     def doppler(self):
         """(theta index, beta in Q1.20) per layer, as used by the last solve."""
-        return [(self.solver.index[layer], self.solver.reg[32 * layer + R_WEIGHT][1])
+        return [(self.solver.index[layer], self.solver.reg[SOLVER_BANK * layer + R_WEIGHT][1])
                 for layer in range(2)]
 
 
@@ -880,20 +891,12 @@ def write_rtl(directory):
         'eq_trk_rotation_rom': (6, 48, [((c & 0xFFFFFF) | ((s & 0xFFFFFF) << 24))
                                         for c, s in THETA_ROTATION],
                                 'cos and sin of each theta candidate, Q3.20'),
+        'eq_trk_theta_table': (6, 24, [value & 0xFFFFFF for value in THETA_BOUNDARY],
+                               'theta candidate boundaries, Q3.20'),
     }
     for name, (address_bits, data_bits, words, note) in modules.items():
         with open(os.path.join(directory, name + '.sv'), 'w') as handle:
             handle.write(_rom_module(name, address_bits, data_bits, words, note))
-    count = len(THETA_BOUNDARY)
-    lines = ['// generated by model/tracker.py --write-rtl (theta candidate boundaries, Q3.20); do not edit',
-             'module eq_trk_theta_table (',
-             f'  output logic [{count - 1}:0][23:0] boundary',
-             ');', '']
-    for index, value in enumerate(THETA_BOUNDARY):
-        lines.append(f"  assign boundary[{index}] = 24'h{value & 0xFFFFFF:06x};")
-    lines += ['', 'endmodule', '']
-    with open(os.path.join(directory, 'eq_trk_theta_table.sv'), 'w') as handle:
-        handle.write('\n'.join(lines))
 
 
 # synthetic pilots for the self-test and the unit testbench

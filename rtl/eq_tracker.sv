@@ -117,31 +117,68 @@ module eq_tracker (
   logic         set_push;
   logic [3:0]   set_symbol;
   logic [191:0] set_coef;
-  logic         solver_request;
-  logic [31:0]  solver_value;
-  logic         solver_grant;
-  logic         solver_result_valid;
-  logic [15:0]  result_mantissa;
+
+  // engine ports, thread 0 the solver and thread 1 the builder
+  logic [7:0]   fetch_address [2];
+  logic [68:0]  fetch_data [2];
+  logic [2:1]   wait_ready [2];
+  logic [2:1]   event_pulse [2];
+  logic [6:0]   special_a_index;
+  logic [6:0]   special_b_index;
+  logic [47:0]  special_a_value [2];
+  logic [47:0]  special_b_value [2];
+  logic [2:0]   wide_index;
+  logic [47:0]  wide_re;
+  logic [47:0]  wide_im;
+  logic         theta_valid;
+  logic         theta_layer;
+  logic [23:0]  theta_ratio;
+  logic [23:0]  theta_real;
+  logic         theta_busy;
+  logic [1:0]   out_write;
+  logic [3:0]   out_index;
+  logic [23:0]  out_re;
+  logic [23:0]  out_im;
+  logic [3:0]   count;
+  logic         rcp_request;
+  logic [31:0]  rcp_value;
+  logic         rcp_result_valid;
+  logic [15:0]  rcp_result_mantissa;
 
   eq_trk_solver u_solver (
-    .clk                 (clk),
-    .rst                 (rst),
-    .cfg_wiener_noise    (wiener_noise_pin),
-    .cfg_freeze          (freeze_pin),
-    .slot_ready          (slot_ready),
-    .slot_release        (slot_release),
-    .correlation_re      (correlation_re),
-    .correlation_im      (correlation_im),
-    .power               (power),
-    .set_room            (set_room),
-    .set_push            (set_push),
-    .set_symbol          (set_symbol),
-    .set_coef            (set_coef),
-    .rcp_request         (solver_request),
-    .rcp_value           (solver_value),
-    .rcp_grant           (solver_grant),
-    .rcp_result_valid    (solver_result_valid),
-    .rcp_result_mantissa (result_mantissa)
+    .clk              (clk),
+    .rst              (rst),
+    .cfg_wiener_noise (wiener_noise_pin),
+    .slot_ready       (slot_ready),
+    .slot_release     (slot_release),
+    .correlation_re   (correlation_re),
+    .correlation_im   (correlation_im),
+    .power            (power),
+    .set_room         (set_room),
+    .set_push         (set_push),
+    .set_symbol       (set_symbol),
+    .set_coef         (set_coef),
+    .wait_ready       (wait_ready[0]),
+    .event_pulse      (event_pulse[0]),
+    .fetch_address    (fetch_address[0]),
+    .fetch_data       (fetch_data[0]),
+    .special_a_index  (special_a_index),
+    .special_b_index  (special_b_index),
+    .special_a_value  (special_a_value[0]),
+    .special_b_value  (special_b_value[0]),
+    .wide_index       (wide_index),
+    .wide_re          (wide_re),
+    .wide_im          (wide_im),
+    .theta_valid      (theta_valid),
+    .theta_layer      (theta_layer),
+    .theta_ratio      (theta_ratio),
+    .theta_real       (theta_real),
+    .searching        (theta_busy),
+    .out_write        (out_write[0]),
+    .out_index        (out_index),
+    .out_re           (out_re),
+    .out_im           (out_im),
+    .count            (count)
   );
 
   // covariance builder
@@ -150,42 +187,72 @@ module eq_tracker (
   logic [7:0]   covariance_rb;
   logic [255:0] covariance_data;
   logic         covariance_complete;
-  logic         builder_request;
-  logic [31:0]  builder_value;
-  logic         builder_grant;
-  logic         builder_result_valid;
 
   eq_trk_builder u_builder (
+    .clk                (clk),
+    .rst                (rst),
+    .cfg_regularization (regularization_pin),
+    .residual_valid     (residual_valid),
+    .residual_ready     (residual_ready),
+    .residual_data      (head[127:0]),
+    .covariance_allowed (covariance_allowed),
+    .covariance_valid   (covariance_valid),
+    .covariance_rb      (covariance_rb),
+    .covariance_data    (covariance_data),
+    .slot_complete      (covariance_complete),
+    .wait_ready         (wait_ready[1]),
+    .event_pulse        (event_pulse[1]),
+    .fetch_address      (fetch_address[1]),
+    .fetch_data         (fetch_data[1]),
+    .special_a_index    (special_a_index),
+    .special_b_index    (special_b_index),
+    .special_a_value    (special_a_value[1]),
+    .special_b_value    (special_b_value[1]),
+    .out_write          (out_write[1]),
+    .out_index          (out_index),
+    .out_re             (out_re),
+    .out_im             (out_im)
+  );
+
+  // one engine for both programs
+  eq_trk_engine u_engine (
     .clk                 (clk),
     .rst                 (rst),
-    .cfg_regularization  (regularization_pin),
-    .residual_valid      (residual_valid),
-    .residual_ready      (residual_ready),
-    .residual_data       (head[127:0]),
-    .covariance_allowed  (covariance_allowed),
-    .covariance_valid    (covariance_valid),
-    .covariance_rb       (covariance_rb),
-    .covariance_data     (covariance_data),
-    .slot_complete       (covariance_complete),
-    .rcp_request         (builder_request),
-    .rcp_value           (builder_value),
-    .rcp_grant           (builder_grant),
-    .rcp_result_valid    (builder_result_valid),
-    .rcp_result_mantissa (result_mantissa)
+    .freeze_input        (freeze_pin),
+    .theta_busy          (theta_busy),
+    .fetch_address       (fetch_address),
+    .fetch_data          (fetch_data),
+    .wait_ready          (wait_ready),
+    .event_pulse         (event_pulse),
+    .special_a_index     (special_a_index),
+    .special_b_index     (special_b_index),
+    .special_a_value     (special_a_value),
+    .special_b_value     (special_b_value),
+    .wide_index          (wide_index),
+    .wide_re             (wide_re),
+    .wide_im             (wide_im),
+    .theta_valid         (theta_valid),
+    .theta_layer         (theta_layer),
+    .theta_ratio         (theta_ratio),
+    .theta_real          (theta_real),
+    .out_write           (out_write),
+    .out_index           (out_index),
+    .out_re              (out_re),
+    .out_im              (out_im),
+    .rcp_request         (rcp_request),
+    .rcp_value           (rcp_value),
+    .rcp_result_valid    (rcp_result_valid),
+    .rcp_result_mantissa (rcp_result_mantissa),
+    .count               (count)
   );
 
   eq_trk_recip_share u_recip_share (
-    .clk                  (clk),
-    .rst                  (rst),
-    .solver_request       (solver_request),
-    .solver_value         (solver_value),
-    .solver_grant         (solver_grant),
-    .solver_result_valid  (solver_result_valid),
-    .builder_request      (builder_request),
-    .builder_value        (builder_value),
-    .builder_grant        (builder_grant),
-    .builder_result_valid (builder_result_valid),
-    .result_mantissa      (result_mantissa)
+    .clk             (clk),
+    .rst             (rst),
+    .request         (rcp_request),
+    .value           (rcp_value),
+    .result_valid    (rcp_result_valid),
+    .result_mantissa (rcp_result_mantissa)
   );
 
   // slot sequencer

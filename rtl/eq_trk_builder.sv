@@ -13,30 +13,19 @@ module eq_trk_builder (
   output logic [255:0]  covariance_data,
   output logic          slot_complete,
 
-  output logic          rcp_request,
-  output logic [31:0]   rcp_value,
-  input  logic          rcp_grant,
-  input  logic          rcp_result_valid,
-  input  logic [15:0]   rcp_result_mantissa
+  output logic [2:1]    wait_ready,
+  input  logic [2:1]    event_pulse,
+  input  logic [7:0]    fetch_address,
+  output logic [68:0]   fetch_data,
+  input  logic [6:0]    special_a_index,
+  input  logic [6:0]    special_b_index,
+  output logic [47:0]   special_a_value,
+  output logic [47:0]   special_b_value,
+  input  logic          out_write,
+  input  logic [3:0]    out_index,
+  input  logic [23:0]   out_re,
+  input  logic [23:0]   out_im
 );
-
-  logic [7:0]  fetch_address;
-  logic [68:0] fetch_data;
-  logic [2:1]  event_pulse;
-  logic [6:0]  special_a_index;
-  logic [6:0]  special_b_index;
-  logic [47:0] special_a_value;
-  logic [47:0] special_b_value;
-  logic [2:0]  wide_index;
-  logic        theta_valid;
-  logic        theta_layer;
-  logic [23:0] theta_ratio;
-  logic [23:0] theta_real;
-  logic        out_write;
-  logic [3:0]  out_index;
-  logic [23:0] out_re;
-  logic [23:0] out_im;
-  logic [3:0]  count;
 
   // residual held until the program has used it
   logic         held_valid;
@@ -62,41 +51,7 @@ module eq_trk_builder (
     .data    (fetch_data)
   );
 
-  eq_trk_engine #(
-    .REGISTERS       (32),
-    .ADDRESS_BITS    (5),
-    .PRIORITY        (1'b0),
-    .ROTATION_SOURCE (127)
-  ) u_engine (
-    .clk                 (clk),
-    .rst                 (rst),
-    .freeze_input        (1'b0),
-    .fetch_address       (fetch_address),
-    .fetch_data          (fetch_data),
-    .wait_ready          ({covariance_allowed, held_valid}),
-    .event_pulse         (event_pulse),
-    .special_a_index     (special_a_index),
-    .special_b_index     (special_b_index),
-    .special_a_value     (special_a_value),
-    .special_b_value     (special_b_value),
-    .wide_index          (wide_index),
-    .wide_re             (48'd0),
-    .wide_im             (48'd0),
-    .theta_valid         (theta_valid),
-    .theta_layer         (theta_layer),
-    .theta_ratio         (theta_ratio),
-    .theta_real          (theta_real),
-    .out_write           (out_write),
-    .out_index           (out_index),
-    .out_re              (out_re),
-    .out_im              (out_im),
-    .rcp_request         (rcp_request),
-    .rcp_value           (rcp_value),
-    .rcp_grant           (rcp_grant),
-    .rcp_result_valid    (rcp_result_valid),
-    .rcp_result_mantissa (rcp_result_mantissa),
-    .count               (count)
-  );
+  assign wait_ready = {covariance_allowed, held_valid};
 
   // special operands
   function automatic logic [47:0] special(input logic [6:0] index, input logic [15:0] regularization,

@@ -1,23 +1,19 @@
-module eq_trk_engine #(
-  parameter int REGISTERS = 64,
-  parameter int ADDRESS_BITS = 6,
-  parameter bit PRIORITY = 1'b0,
-  parameter int ROTATION_SOURCE = 67
-) (
+module eq_trk_engine (
   input  logic        clk,
   input  logic        rst,
   input  logic        freeze_input,
+  input  logic        theta_busy,
 
-  output logic [7:0]  fetch_address,
-  input  logic [68:0] fetch_data,
+  output logic [7:0]  fetch_address [2],
+  input  logic [68:0] fetch_data [2],
 
-  input  logic [2:1]  wait_ready,
-  output logic [2:1]  event_pulse,
+  input  logic [2:1]  wait_ready [2],
+  output logic [2:1]  event_pulse [2],
 
   output logic [6:0]  special_a_index,
   output logic [6:0]  special_b_index,
-  input  logic [47:0] special_a_value,
-  input  logic [47:0] special_b_value,
+  input  logic [47:0] special_a_value [2],
+  input  logic [47:0] special_b_value [2],
 
   output logic [2:0]  wide_index,
   input  logic [47:0] wide_re,
@@ -28,19 +24,25 @@ module eq_trk_engine #(
   output logic [23:0] theta_ratio,
   output logic [23:0] theta_real,
 
-  output logic        out_write,
+  output logic [1:0]  out_write,
   output logic [3:0]  out_index,
   output logic [23:0] out_re,
   output logic [23:0] out_im,
 
   output logic        rcp_request,
   output logic [31:0] rcp_value,
-  input  logic        rcp_grant,
   input  logic        rcp_result_valid,
   input  logic [15:0] rcp_result_mantissa,
 
   output logic [3:0]  count
 );
+
+  // thread 0 runs the solver program and thread 1 the builder program
+  // entries 0 to 47 are the solver's registers and 48 to 71 the builder's;
+  // lag operands, wide loads, the theta search and freeze are the solver's
+  localparam int REGISTERS = 72;
+  localparam int LAYER_BANK = 24;
+  localparam int ROTATION_SOURCE = 67;
 
   localparam logic [2:0] OP_CTL = 3'd0;
   localparam logic [2:0] OP_MAC = 3'd1;
@@ -54,31 +56,59 @@ module eq_trk_engine #(
   localparam logic [1:0] WRITE_RCP = 2'd2;
 
   // fetch
-  logic        ir_valid;
-  logic [68:0] ir;
-  logic [7:0]  pc;
+  logic        ir_valid [2];
+  logic [68:0] ir_thread [2];
+  logic [7:0]  pc [2];
   logic        issue;
   logic        take_jump;
+  logic        thread;
+  logic [68:0] ir;
+  logic        s0_valid;
 
-  assign fetch_address = ir_valid ? pc + 8'd1 : pc;
+  for (genvar t = 0; t < 2; t++) begin : g_fetch
+    assign fetch_address[t] = ir_valid[t] ? pc[t] + 8'd1 : pc[t];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pc <= 8'd0;
-      ir_valid <= 1'b0;
-    end else if (!ir_valid) begin
-      ir <= fetch_data;
-      ir_valid <= 1'b1;
-    end else if (issue) begin
-      if (take_jump) begin
-        pc <= ir[67:60];
-        ir_valid <= 1'b0;
-      end else begin
-        pc <= pc + 8'd1;
-        ir <= fetch_data;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pc[t] <= 8'd0;
+        ir_valid[t] <= 1'b0;
+      end else if (!ir_valid[t]) begin
+        ir_thread[t] <= fetch_data[t];
+        ir_valid[t] <= 1'b1;
+      end else if (issue && thread == 1'(t)) begin
+        if (take_jump) begin
+          pc[t] <= ir_thread[t][67:60];
+          ir_valid[t] <= 1'b0;
+        end else begin
+          pc[t] <= pc[t] + 8'd1;
+          ir_thread[t] <= fetch_data[t];
+        end
       end
     end
   end
+
+  // the issue slot alternates between the threads; the choice is a register
+  // so that it stays off the path from the scoreboard to the read port
+  logic [1:0] offered;
+
+  for (genvar t = 0; t < 2; t++) begin : g_offered
+    always_comb begin
+      offered[t] = ir_valid[t];
+      if (ir_thread[t][2:0] == 3'd0 && ir_thread[t][53:52] != 2'd0 && !wait_ready[t][ir_thread[t][53:52]]) begin
+        offered[t] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      thread <= 1'b0;
+    end else if (!s0_valid && offered[!thread]) begin
+      thread <= !thread;
+    end
+  end
+
+  assign ir = ir_thread[thread];
 
   // decode
   logic [2:0] op;
@@ -130,68 +160,82 @@ module eq_trk_engine #(
   logic [23:0] file_re [REGISTERS];
   logic [23:0] file_im [REGISTERS];
   logic [REGISTERS-1:0] pending;
-  logic [3:0]  shift_pending;
+  logic [3:0]  shift_pending [2];
   logic [1:0]  theta_pending;
-  logic [5:0]  shift_value [4];
+  logic [5:0]  shift_value [2][4];
+  logic [3:0]  thread_count [2];
+  logic [1:0]  count_changed;
 
-  // lag table, one cycle behind the symbol count
-  logic [3:0] lag_magnitude [8];
+  // lag table, one cycle behind the symbol count, holding the entry of r(|t - s_k|)
+  logic [6:0] lag_address [8];
   logic       lag_conjugate [8];
-  logic       count_changed;
+
+  function automatic logic [3:0] lag_of(input logic [3:0] symbol, input logic [3:0] pilot);
+    return symbol < pilot ? pilot - symbol : symbol - pilot;
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
       case (index % 4)
         0: begin
-          lag_magnitude[index] <= count < 4'd2 ? 4'd2 - count : count - 4'd2;
+          lag_address[index] <= 7'(LAYER_BANK * (index / 4)) + {3'b000, lag_of(count, 4'd2)};
           lag_conjugate[index] <= count < 4'd2;
         end
         1: begin
-          lag_magnitude[index] <= count < 4'd7 ? 4'd7 - count : count - 4'd7;
+          lag_address[index] <= 7'(LAYER_BANK * (index / 4)) + {3'b000, lag_of(count, 4'd7)};
           lag_conjugate[index] <= count < 4'd7;
         end
         default: begin
-          lag_magnitude[index] <= count < 4'd11 ? 4'd11 - count : count - 4'd11;
+          lag_address[index] <= 7'(LAYER_BANK * (index / 4)) + {3'b000, lag_of(count, 4'd11)};
           lag_conjugate[index] <= count < 4'd11;
         end
       endcase
     end
   end
 
+  function automatic logic [6:0] file_index(input logic owner, input logic [5:0] source);
+    return owner ? {source[4] ? 3'b100 : 3'b011, source[3:0]} : {1'b0, source};
+  endfunction
+
+  // operand a is read at issue and operand b one cycle later in stage 0,
+  // both through the one read port
+  logic [6:0]  s0_source_b;
+  logic        s0_thread;
+  logic [47:0] s0_a_value;
+
   logic       a_is_register;
   logic       b_is_register;
   logic       a_is_lag;
   logic       b_is_lag;
-  logic [ADDRESS_BITS-1:0] a_address;
-  logic [ADDRESS_BITS-1:0] b_address;
-  logic       b_conjugate;
+  logic       s0_b_is_lag;
+  logic       s0_b_is_register;
+  logic [6:0]  a_address;
+  logic [6:0]  s0_b_address;
+  logic [6:0]  read_address;
+  logic        b_conjugate;
+  logic [47:0] read_value;
   logic [47:0] a_value;
   logic [47:0] b_value;
 
-  assign a_is_lag = source_a[6:5] == 2'b11;
-  assign b_is_lag = source_b[6:5] == 2'b11;
+  assign a_is_lag = !thread && source_a[6:5] == 2'b11;
+  assign b_is_lag = !thread && source_b[6:5] == 2'b11;
   assign a_is_register = !source_a[6] || a_is_lag;
   assign b_is_register = !source_b[6] || b_is_lag;
-  assign a_address = a_is_lag ? ADDRESS_BITS'({source_a[2], 1'b0, lag_magnitude[source_a[2:0]]})
-                              : source_a[ADDRESS_BITS-1:0];
-  assign b_address = b_is_lag ? ADDRESS_BITS'({source_b[2], 1'b0, lag_magnitude[source_b[2:0]]})
-                              : source_b[ADDRESS_BITS-1:0];
-  assign b_conjugate = b_is_lag && lag_conjugate[source_b[2:0]];
-  assign special_a_index = source_a;
-  assign special_b_index = source_b;
+  assign a_address = a_is_lag ? lag_address[source_a[2:0]]
+                              : file_index(thread, source_a[5:0]);
 
-  always_comb begin
-    if (a_is_register) begin
-      a_value = {file_im[a_address], file_re[a_address]};
-    end else begin
-      a_value = special_a_value;
-    end
-    if (b_is_register) begin
-      b_value = {file_im[b_address], file_re[b_address]};
-    end else begin
-      b_value = special_b_value;
-    end
-  end
+  assign s0_b_is_lag = !s0_thread && s0_source_b[6:5] == 2'b11;
+  assign s0_b_is_register = !s0_source_b[6] || s0_b_is_lag;
+  assign s0_b_address = s0_b_is_lag ? lag_address[s0_source_b[2:0]]
+                                    : file_index(s0_thread, s0_source_b[5:0]);
+  assign b_conjugate = s0_b_is_lag && lag_conjugate[s0_source_b[2:0]];
+  assign special_a_index = source_a;
+  assign special_b_index = s0_source_b;
+
+  assign read_address = s0_valid ? s0_b_address : a_address;
+  assign read_value = {file_im[read_address], file_re[read_address]};
+  assign a_value = a_is_register ? read_value : special_a_value[thread];
+  assign b_value = s0_b_is_register ? read_value : special_b_value[s0_thread];
 
   // lag operands wait on the whole r table of their layer, which keeps the
   // scoreboard independent of the symbol count
@@ -201,9 +245,7 @@ module eq_trk_engine #(
     table_busy = 2'b00;
     for (int index = 0; index < 12; index++) begin
       table_busy[0] = table_busy[0] | pending[index];
-      if (REGISTERS > 32 + index) begin
-        table_busy[1] = table_busy[1] | pending[(32 + index) % REGISTERS];
-      end
+      table_busy[1] = table_busy[1] | pending[LAYER_BANK + index];
     end
   end
 
@@ -214,18 +256,31 @@ module eq_trk_engine #(
   logic dst_busy;
   logic shift_busy;
   logic rcp_busy;
+  logic search_busy;
   logic drained;
   logic wait_ok;
+  logic half_valid;
   logic s1_valid;
   logic s2_valid;
   logic s3_valid;
   logic s4_valid;
   logic s5_valid;
+  logic s0_rcp;
+  logic half_thread;
+  logic s1_thread;
+  logic s2_thread;
+  logic s3_thread;
+  logic s4_thread;
+  logic s5_thread;
+  logic hold_thread;
+  logic request_thread;
   logic s1_rcp;
   logic s2_rcp;
   logic s3_rcp;
   logic s4_rcp;
-  logic [2:0] outstanding;
+  logic hold_valid;
+  logic [2:0] outstanding [2];
+  logic [1:0] thread_drained;
 
   assign uses_sources = op == OP_MAC || op == OP_THETA;
 
@@ -236,84 +291,105 @@ module eq_trk_engine #(
       if (a_is_lag) begin
         a_busy = table_busy[source_a[2]];
       end else if (a_is_register) begin
-        a_busy = pending[source_a[ADDRESS_BITS-1:0]];
-      end else if (source_a == 7'(ROTATION_SOURCE)) begin
-        a_busy = theta_pending[0];
-      end else if (source_a == 7'(ROTATION_SOURCE + 1)) begin
-        a_busy = theta_pending[1];
+        a_busy = pending[a_address];
+      end else if (!thread && source_a == 7'(ROTATION_SOURCE)) begin
+        a_busy = theta_pending[0] || theta_busy;
+      end else if (!thread && source_a == 7'(ROTATION_SOURCE + 1)) begin
+        a_busy = theta_pending[1] || theta_busy;
       end
       if (b_is_lag) begin
         b_busy = table_busy[source_b[2]];
       end else if (b_is_register) begin
-        b_busy = pending[source_b[ADDRESS_BITS-1:0]];
-      end else if (source_b == 7'(ROTATION_SOURCE)) begin
-        b_busy = theta_pending[0];
-      end else if (source_b == 7'(ROTATION_SOURCE + 1)) begin
-        b_busy = theta_pending[1];
+        b_busy = pending[file_index(thread, source_b[5:0])];
+      end else if (!thread && source_b == 7'(ROTATION_SOURCE)) begin
+        b_busy = theta_pending[0] || theta_busy;
+      end else if (!thread && source_b == 7'(ROTATION_SOURCE + 1)) begin
+        b_busy = theta_pending[1] || theta_busy;
       end
     end
   end
 
+  // one theta search at a time
+  assign search_busy = !thread && op == OP_THETA && (theta_pending != 2'b00 || theta_busy);
+
   assign dst_busy = (op == OP_MAC || op == OP_LDW) && write_mode != 2'd0 && !dst[6]
-                    && pending[dst[ADDRESS_BITS-1:0]];
+                    && pending[file_index(thread, dst[5:0])];
   assign shift_busy = (op == OP_MAC || op == OP_LDW)
                       && ((variable && write_mode == WRITE_STORE) || write_mode == WRITE_RCP)
-                      && shift_pending[shift_register];
+                      && shift_pending[thread][shift_register];
 
-  logic [2:0] rcp_in_flight;
+  // the solver keeps up to three reciprocals in flight, the builder one, so
+  // the result queue of four never overflows
+  logic [2:0] rcp_in_flight [2];
 
-  assign rcp_in_flight = 3'(s1_rcp) + 3'(s2_rcp) + 3'(s3_rcp) + 3'(s4_rcp);
+  for (genvar t = 0; t < 2; t++) begin : g_in_flight
+    assign rcp_in_flight[t] = 3'(s0_rcp && s0_thread == 1'(t)) + 3'(s1_rcp && s1_thread == 1'(t))
+                              + 3'(s2_rcp && s2_thread == 1'(t)) + 3'(s3_rcp && s3_thread == 1'(t))
+                              + 3'(s4_rcp && s4_thread == 1'(t));
+    assign thread_drained[t] = !(s0_valid && s0_thread == 1'(t)) && !(half_valid && half_thread == 1'(t))
+                               && !(s1_valid && s1_thread == 1'(t)) && !(s2_valid && s2_thread == 1'(t))
+                               && !(s3_valid && s3_thread == 1'(t)) && !(s4_valid && s4_thread == 1'(t))
+                               && !(s5_valid && s5_thread == 1'(t)) && outstanding[t] == 3'd0
+                               && !(rcp_request && request_thread == 1'(t))
+                               && !(hold_valid && hold_thread == 1'(t));
+  end
 
   always_comb begin
     rcp_busy = 1'b0;
     if ((op == OP_MAC || op == OP_LDW) && write_mode == WRITE_RCP) begin
-      if (rcp_in_flight + outstanding >= 3'd3) begin
-        rcp_busy = 1'b1;
-      end
-      if (!PRIORITY && (rcp_in_flight != 3'd0 || rcp_request)) begin
-        rcp_busy = 1'b1;
+      if (!thread) begin
+        rcp_busy = rcp_in_flight[0] + outstanding[0] >= 3'd3;
+      end else begin
+        rcp_busy = rcp_in_flight[1] + outstanding[1] != 3'd0;
       end
     end
   end
 
-  assign drained = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && outstanding == 3'd0
-                   && !rcp_request;
-  assign wait_ok = wait_code == 2'd0 || wait_ready[wait_code];
+  assign drained = thread_drained[thread];
+  assign wait_ok = wait_code == 2'd0 || wait_ready[thread][wait_code];
 
+  // stage 0 holds the read port, so nothing issues behind it
   always_comb begin
-    if (!ir_valid || count_changed) begin
+    if (!ir_valid[thread] || count_changed[thread] || s0_valid) begin
       issue = 1'b0;
     end else if (op == OP_CTL) begin
       issue = wait_ok && (!drain || drained);
     end else begin
-      issue = !a_busy && !b_busy && !dst_busy && !shift_busy && !rcp_busy;
+      issue = !a_busy && !b_busy && !dst_busy && !shift_busy && !rcp_busy && !search_busy;
     end
   end
 
   logic [3:0] next_count;
 
   always_comb begin
-    next_count = count_clear ? 4'd0 : count;
+    next_count = count_clear ? 4'd0 : thread_count[thread];
     if (loop) begin
-      next_count = count + 4'd1;
+      next_count = thread_count[thread] + 4'd1;
     end
   end
 
   assign take_jump = op == OP_CTL && (jump || (loop && next_count < 4'd14));
-  assign event_pulse[1] = issue && op == OP_CTL && event_code == 2'd1;
-  assign event_pulse[2] = issue && op == OP_CTL && event_code == 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count <= 4'd0;
-      count_changed <= 1'b0;
-    end else begin
-      if (issue && op == OP_CTL) begin
-        count <= next_count;
+  for (genvar t = 0; t < 2; t++) begin : g_count
+    // events leave one cycle after their instruction, to keep the issue
+    // decision off the wide enables of the set queue and the staging
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        event_pulse[t] <= 2'b00;
+        thread_count[t] <= 4'd0;
+        count_changed[t] <= 1'b0;
+      end else begin
+        event_pulse[t][1] <= issue && thread == 1'(t) && op == OP_CTL && event_code == 2'd1;
+        event_pulse[t][2] <= issue && thread == 1'(t) && op == OP_CTL && event_code == 2'd2;
+        if (issue && thread == 1'(t) && op == OP_CTL) begin
+          thread_count[t] <= next_count;
+        end
+        count_changed[t] <= issue && thread == 1'(t) && op == OP_CTL && (count_clear || loop);
       end
-      count_changed <= issue && op == OP_CTL && (count_clear || loop);
     end
   end
+
+  assign count = thread_count[0];
 
   // freeze is sampled as a wait on condition 1 is passed
   logic freeze;
@@ -321,7 +397,7 @@ module eq_trk_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       freeze <= 1'b0;
-    end else if (issue && op == OP_CTL && wait_code == 2'd1) begin
+    end else if (issue && !thread && op == OP_CTL && wait_code == 2'd1) begin
       freeze <= freeze_input;
     end
   end
@@ -331,13 +407,54 @@ module eq_trk_engine #(
   logic [6:0]  distance;
 
   always_comb begin
-    amount = $signed({2'b00, shift}) - (variable ? $signed({3'b000, shift_value[shift_register]}) : 9'sd0);
+    amount = $signed({2'b00, shift}) - (variable ? $signed({3'b000, shift_value[thread][shift_register]}) : 9'sd0);
     if (amount > 9'sd56) begin
       distance = 7'd80;
     end else if (amount < -9'sd24) begin
       distance = 7'd0;
     end else begin
       distance = 7'(amount + 9'sd24);
+    end
+  end
+
+  // stage 0
+  logic [2:0]  s0_op;
+  logic [1:0]  s0_shape;
+  logic [1:0]  s0_sign [4];
+  logic [1:0]  s0_acc_mode;
+  logic [1:0]  s0_write;
+  logic [6:0]  s0_dst;
+  logic [6:0]  s0_distance;
+  logic [1:0]  s0_width;
+  logic        s0_real;
+  logic        s0_suppress;
+  logic [1:0]  s0_shift_register;
+  logic [2:0]  s0_wide;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+      s0_rcp <= 1'b0;
+    end else begin
+      s0_valid <= issue && op != OP_CTL;
+      s0_rcp <= issue && op != OP_CTL && write_mode == WRITE_RCP;
+    end
+    if (issue) begin
+      s0_thread <= thread;
+      s0_source_b <= source_b;
+      s0_a_value <= a_value;
+      s0_op <= op;
+      s0_shape <= shape;
+      s0_sign <= sign;
+      s0_acc_mode <= acc_mode;
+      s0_write <= write_mode;
+      s0_dst <= dst;
+      s0_distance <= distance;
+      s0_width <= saturate_width;
+      s0_real <= real_only;
+      s0_suppress <= estimate && freeze;
+      s0_shift_register <= shift_register;
+      s0_wide <= source_a[2:0];
     end
   end
 
@@ -349,65 +466,66 @@ module eq_trk_engine #(
     return code;
   endfunction
 
-  // stage 1: four real multiplications chosen by the shape
+  // four real multiplications chosen by the shape, the first two for the
+  // real part and the last two for the imaginary part one cycle later
   // the add shape multiplies both operands by one
   logic [23:0] multiplicand [4];
   logic [23:0] multiplier [4];
   logic [1:0]  term_sign [4];
   logic [1:0]  add_sign;
 
-  assign add_sign = sign[1] == 2'd3 ? 2'd3 : 2'd1;
+  assign add_sign = s0_sign[1] == 2'd3 ? 2'd3 : 2'd1;
 
   always_comb begin
-    case (shape)
+    case (s0_shape)
       SHAPE_COMPLEX: begin
-        multiplicand[0] = a_value[23:0];
+        multiplicand[0] = s0_a_value[23:0];
         multiplier[0] = b_value[23:0];
-        multiplicand[1] = a_value[47:24];
+        multiplicand[1] = s0_a_value[47:24];
         multiplier[1] = b_value[47:24];
-        multiplicand[2] = a_value[23:0];
+        multiplicand[2] = s0_a_value[23:0];
         multiplier[2] = b_value[47:24];
-        multiplicand[3] = a_value[47:24];
+        multiplicand[3] = s0_a_value[47:24];
         multiplier[3] = b_value[23:0];
-        term_sign[0] = sign[0];
-        term_sign[1] = flip(sign[1], b_conjugate);
-        term_sign[2] = flip(sign[2], b_conjugate);
-        term_sign[3] = sign[3];
+        term_sign[0] = s0_sign[0];
+        term_sign[1] = flip(s0_sign[1], b_conjugate);
+        term_sign[2] = flip(s0_sign[2], b_conjugate);
+        term_sign[3] = s0_sign[3];
       end
       SHAPE_ELEMENT: begin
-        multiplicand[0] = a_value[23:0];
+        multiplicand[0] = s0_a_value[23:0];
         multiplier[0] = b_value[23:0];
-        multiplicand[1] = a_value[47:24];
+        multiplicand[1] = s0_a_value[47:24];
         multiplier[1] = b_value[47:24];
-        multiplicand[2] = a_value[47:24];
+        multiplicand[2] = s0_a_value[47:24];
         multiplier[2] = b_value[47:24];
-        multiplicand[3] = a_value[47:24];
+        multiplicand[3] = s0_a_value[47:24];
         multiplier[3] = b_value[23:0];
-        term_sign[0] = sign[0];
+        term_sign[0] = s0_sign[0];
         term_sign[1] = 2'd0;
-        term_sign[2] = sign[1];
+        term_sign[2] = s0_sign[1];
         term_sign[3] = 2'd0;
       end
       SHAPE_CROSS: begin
-        multiplicand[0] = a_value[23:0];
+        multiplicand[0] = s0_a_value[23:0];
         multiplier[0] = b_value[47:24];
-        multiplicand[1] = a_value[47:24];
+        multiplicand[1] = s0_a_value[47:24];
         multiplier[1] = b_value[47:24];
-        multiplicand[2] = a_value[47:24];
+        multiplicand[2] = s0_a_value[47:24];
         multiplier[2] = b_value[23:0];
-        multiplicand[3] = a_value[47:24];
+        multiplicand[3] = s0_a_value[47:24];
         multiplier[3] = b_value[23:0];
-        term_sign[0] = sign[0];
+        term_sign[0] = s0_sign[0];
         term_sign[1] = 2'd0;
-        term_sign[2] = sign[1];
+        term_sign[2] = s0_sign[1];
         term_sign[3] = 2'd0;
       end
       SHAPE_ADD: begin
-        multiplicand[0] = a_value[23:0];
+        multiplicand[0] = s0_a_value[23:0];
         multiplier[0] = 24'd1;
         multiplicand[1] = b_value[23:0];
         multiplier[1] = 24'd1;
-        multiplicand[2] = a_value[47:24];
+        multiplicand[2] = s0_a_value[47:24];
         multiplier[2] = 24'd1;
         multiplicand[3] = b_value[47:24];
         multiplier[3] = 24'd1;
@@ -419,8 +537,31 @@ module eq_trk_engine #(
     endcase
   end
 
+  // imaginary half, waiting one cycle behind the real half
+  logic [23:0] half_multiplicand [2];
+  logic [23:0] half_multiplier [2];
+  logic [1:0]  half_sign [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= s0_valid && s0_op != OP_THETA;
+    end
+    half_thread <= s0_thread;
+    half_multiplicand[0] <= multiplicand[2];
+    half_multiplicand[1] <= multiplicand[3];
+    half_multiplier[0] <= multiplier[2];
+    half_multiplier[1] <= multiplier[3];
+    half_sign[0] <= term_sign[2];
+    half_sign[1] <= term_sign[3];
+  end
+
+  // stage 1: one half of an instruction, its control fields loaded with the
+  // real half and kept for the imaginary half
+  logic        s1_half;
   logic [2:0]  s1_op;
-  logic [1:0]  s1_sign [4];
+  logic [1:0]  s1_sign [2];
   logic [1:0]  s1_acc_mode;
   logic [1:0]  s1_write;
   logic [6:0]  s1_dst;
@@ -429,8 +570,8 @@ module eq_trk_engine #(
   logic        s1_real;
   logic        s1_suppress;
   logic [1:0]  s1_shift_register;
-  logic [23:0] s1_multiplicand [4];
-  logic [23:0] s1_multiplier [4];
+  logic [23:0] s1_multiplicand [2];
+  logic [23:0] s1_multiplier [2];
   logic [23:0] s1_a_re;
   logic [23:0] s1_b_re;
   logic [2:0]  s1_wide;
@@ -440,27 +581,38 @@ module eq_trk_engine #(
       s1_valid <= 1'b0;
       s1_rcp <= 1'b0;
     end else begin
-      s1_valid <= issue && op != OP_CTL;
-      s1_rcp <= issue && op != OP_CTL && write_mode == WRITE_RCP;
+      s1_valid <= s0_valid || half_valid;
+      s1_rcp <= s0_rcp;
     end
-    s1_op <= op;
-    s1_sign <= term_sign;
-    s1_acc_mode <= acc_mode;
-    s1_write <= write_mode;
-    s1_dst <= dst;
-    s1_distance <= distance;
-    s1_width <= saturate_width;
-    s1_real <= real_only;
-    s1_suppress <= estimate && freeze;
-    s1_shift_register <= shift_register;
-    s1_multiplicand <= multiplicand;
-    s1_multiplier <= multiplier;
-    s1_a_re <= a_value[23:0];
-    s1_b_re <= b_value[23:0];
-    s1_wide <= source_a[2:0];
+    s1_half <= !s0_valid;
+    if (s0_valid) begin
+      s1_thread <= s0_thread;
+      s1_op <= s0_op;
+      s1_sign[0] <= term_sign[0];
+      s1_sign[1] <= term_sign[1];
+      s1_acc_mode <= s0_acc_mode;
+      s1_write <= s0_write;
+      s1_dst <= s0_dst;
+      s1_distance <= s0_distance;
+      s1_width <= s0_width;
+      s1_real <= s0_real;
+      s1_suppress <= s0_suppress;
+      s1_shift_register <= s0_shift_register;
+      s1_multiplicand[0] <= multiplicand[0];
+      s1_multiplicand[1] <= multiplicand[1];
+      s1_multiplier[0] <= multiplier[0];
+      s1_multiplier[1] <= multiplier[1];
+      s1_a_re <= s0_a_value[23:0];
+      s1_b_re <= b_value[23:0];
+      s1_wide <= s0_wide;
+    end else begin
+      s1_sign <= half_sign;
+      s1_multiplicand <= half_multiplicand;
+      s1_multiplier <= half_multiplier;
+    end
   end
 
-  assign theta_valid = s1_valid && s1_op == OP_THETA && !s1_suppress;
+  assign theta_valid = s1_valid && !s1_half && s1_op == OP_THETA && !s1_suppress;
   assign theta_layer = s1_dst[0];
   assign theta_ratio = s1_a_re;
   assign theta_real = s1_b_re;
@@ -506,9 +658,10 @@ module eq_trk_engine #(
     return {level[1], level[0]};
   endfunction
 
-  logic [99:0] s2_product [4];
+  logic [99:0] s2_product [2];
+  logic        s2_half;
   logic [2:0]  s2_op;
-  logic [1:0]  s2_sign [4];
+  logic [1:0]  s2_sign [2];
   logic [1:0]  s2_acc_mode;
   logic [1:0]  s2_write;
   logic [6:0]  s2_dst;
@@ -527,9 +680,11 @@ module eq_trk_engine #(
       s2_valid <= s1_valid;
       s2_rcp <= s1_rcp;
     end
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 2; index++) begin
       s2_product[index] <= carry_save_product(s1_multiplicand[index], s1_multiplier[index]);
     end
+    s2_half <= s1_half;
+    s2_thread <= s1_thread;
     s2_op <= s1_op;
     s2_sign <= s1_sign;
     s2_acc_mode <= s1_acc_mode;
@@ -545,7 +700,7 @@ module eq_trk_engine #(
 
   assign wide_index = s2_wide;
 
-  // stage 3: signed sum of two products
+  // stage 3: signed sum of the two products
   // a negated product adds its inverted sum and carry words and 2
   function automatic logic [49:0] term_word(input logic [49:0] word, input logic [1:0] code);
     case (code)
@@ -563,8 +718,8 @@ module eq_trk_engine #(
            + term_word(second[49:0], second_code) + term_word(second[99:50], second_code) + correction;
   endfunction
 
-  logic signed [55:0] s3_product_re;
-  logic signed [55:0] s3_product_im;
+  logic signed [55:0] s3_product;
+  logic        s3_half;
   logic        s3_keep;
   logic        s3_subtract;
   logic [2:0]  s3_op;
@@ -585,12 +740,12 @@ module eq_trk_engine #(
       s3_rcp <= s2_rcp;
     end
     if (s2_op == OP_LDW) begin
-      s3_product_re <= 56'($signed(wide_re)) ^ {56{s2_acc_mode == 2'd2}};
-      s3_product_im <= 56'($signed(wide_im)) ^ {56{s2_acc_mode == 2'd2}};
+      s3_product <= 56'($signed(s2_half ? wide_im : wide_re)) ^ {56{s2_acc_mode == 2'd2}};
     end else begin
-      s3_product_re <= 56'(combine(s2_product[0], s2_sign[0], s2_product[1], s2_sign[1])) ^ {56{s2_acc_mode == 2'd2}};
-      s3_product_im <= 56'(combine(s2_product[2], s2_sign[2], s2_product[3], s2_sign[3])) ^ {56{s2_acc_mode == 2'd2}};
+      s3_product <= 56'(combine(s2_product[0], s2_sign[0], s2_product[1], s2_sign[1])) ^ {56{s2_acc_mode == 2'd2}};
     end
+    s3_half <= s2_half;
+    s3_thread <= s2_thread;
     s3_keep <= s2_acc_mode != 2'd0;
     s3_subtract <= s2_acc_mode == 2'd2;
     s3_op <= s2_op;
@@ -603,16 +758,17 @@ module eq_trk_engine #(
     s3_shift_register <= s2_shift_register;
   end
 
-  // stage 4: accumulate
+  // stage 4: accumulate into the part of the half
   // a subtracted product arrives inverted from stage 3 and takes a carry in here
-  logic signed [55:0] acc_re;
-  logic signed [55:0] acc_im;
-  logic signed [55:0] base_re;
-  logic signed [55:0] base_im;
+  logic signed [55:0] acc_re [2];
+  logic signed [55:0] acc_im [2];
+  logic signed [55:0] base;
+  logic signed [55:0] sum;
 
-  assign base_re = acc_re & {56{s3_keep}};
-  assign base_im = acc_im & {56{s3_keep}};
+  assign base = (s3_half ? acc_im[s3_thread] : acc_re[s3_thread]) & {56{s3_keep}};
+  assign sum = base + s3_product + 56'(s3_subtract);
 
+  logic        s4_half;
   logic [1:0]  s4_write;
   logic [6:0]  s4_dst;
   logic [6:0]  s4_distance;
@@ -629,10 +785,14 @@ module eq_trk_engine #(
       s4_valid <= s3_valid && s3_op != OP_THETA;
       s4_rcp <= s3_rcp;
     end
-    if (s3_valid && s3_op != OP_THETA) begin
-      acc_re <= base_re + s3_product_re + 56'(s3_subtract);
-      acc_im <= base_im + s3_product_im + 56'(s3_subtract);
+    if (s3_valid && s3_op != OP_THETA && !s3_half) begin
+      acc_re[s3_thread] <= sum;
     end
+    if (s3_valid && s3_op != OP_THETA && s3_half) begin
+      acc_im[s3_thread] <= sum;
+    end
+    s4_half <= s3_half;
+    s4_thread <= s3_thread;
     s4_write <= s3_write;
     s4_dst <= s3_dst;
     s4_distance <= s3_distance;
@@ -660,8 +820,8 @@ module eq_trk_engine #(
     return {fits, shifted[80], shifted[24:0]};
   endfunction
 
-  logic [26:0] s5_store_re;
-  logic [26:0] s5_store_im;
+  logic [26:0] s5_store;
+  logic        s5_half;
   logic [1:0]  s5_write;
   logic [6:0]  s5_dst;
   logic [1:0]  s5_width;
@@ -674,8 +834,9 @@ module eq_trk_engine #(
     end else begin
       s5_valid <= s4_valid;
     end
-    s5_store_re <= shift_store(acc_re, s4_distance, s4_width);
-    s5_store_im <= shift_store(acc_im, s4_distance, s4_width);
+    s5_store <= shift_store(s4_half ? acc_im[s4_thread] : acc_re[s4_thread], s4_distance, s4_width);
+    s5_half <= s4_half;
+    s5_thread <= s4_thread;
     s5_write <= s4_write;
     s5_dst <= s4_dst;
     s5_width <= s4_width;
@@ -683,7 +844,7 @@ module eq_trk_engine #(
     s5_suppress <= s4_suppress;
   end
 
-  // stage 6: round, saturate, write
+  // stage 6: round and saturate each half, write with the imaginary half
   function automatic logic [23:0] saturate(input logic [26:0] stored, input logic [1:0] width);
     logic [23:0] high;
     logic [23:0] value;
@@ -703,21 +864,33 @@ module eq_trk_engine #(
     return value + 24'(round);
   endfunction
 
+  logic [23:0] rounded;
   logic [23:0] store_re;
   logic [23:0] store_im;
   logic        store_write;
   logic        file_write;
+  logic        store_write_slot;
 
-  assign store_re = saturate(s5_store_re, s5_width);
-  assign store_im = s5_real ? 24'd0 : saturate(s5_store_im, s5_width);
-  assign store_write = s5_valid && s5_write == WRITE_STORE && !s5_suppress;
+  assign rounded = saturate(s5_store, s5_width);
+
+  always_ff @(posedge clk) begin
+    if (s5_valid && !s5_half) begin
+      store_re <= rounded;
+    end
+  end
+
+  assign store_im = s5_real ? 24'd0 : rounded;
+  assign store_write = s5_valid && s5_half && s5_write == WRITE_STORE && !s5_suppress;
   assign file_write = store_write && !s5_dst[6];
-  assign out_write = store_write && s5_dst[6];
+  assign store_write_slot = s5_valid && s5_half && s5_write == WRITE_STORE && !s5_dst[6];
+  assign out_write[0] = store_write && s5_dst[6] && !s5_thread;
+  assign out_write[1] = store_write && s5_dst[6] && s5_thread;
   assign out_index = s5_dst[3:0];
   assign out_re = store_re;
   assign out_im = store_im;
 
   // reciprocal request: normalize the accumulator to [2**31, 2**32)
+  logic [55:0] rcp_acc;
   logic [5:0]  zeros;
   logic        positive;
   logic [55:0] normal;
@@ -726,9 +899,11 @@ module eq_trk_engine #(
   logic [7:0]  top_value;
   logic [2:0]  byte_zeros;
 
+  assign rcp_acc = acc_re[s4_thread];
+
   always_comb begin
     for (int index = 0; index < 7; index++) begin
-      byte_nonzero[index] = |acc_re[8*index +: 8];
+      byte_nonzero[index] = |rcp_acc[8*index +: 8];
     end
     casez (byte_nonzero)
       7'b1??????: top_byte = 3'd6;
@@ -739,7 +914,7 @@ module eq_trk_engine #(
       7'b000001?: top_byte = 3'd1;
       default: top_byte = 3'd0;
     endcase
-    top_value = acc_re[8*top_byte +: 8];
+    top_value = rcp_acc[8*top_byte +: 8];
     casez (top_value)
       8'b1???????: byte_zeros = 3'd0;
       8'b01??????: byte_zeros = 3'd1;
@@ -751,12 +926,13 @@ module eq_trk_engine #(
       default: byte_zeros = 3'd7;
     endcase
     zeros = 6'(8 * (6 - 32'(top_byte)) + 32'(byte_zeros));
-    positive = !acc_re[55] && acc_re != 56'sd0;
-    normal = 56'(acc_re) << zeros;
+    positive = !rcp_acc[55] && rcp_acc != 56'd0;
+    normal = rcp_acc << zeros;
   end
 
   // outstanding requests, oldest first
   logic [6:0] queue_dst [4];
+  logic       queue_thread [4];
   logic [1:0] queue_shift_register [4];
   logic [5:0] queue_zeros [4];
   logic       queue_positive [4];
@@ -764,30 +940,34 @@ module eq_trk_engine #(
   logic [1:0] queue_tail;
   logic       rcp_push;
 
-  assign rcp_push = s4_valid && s4_write == WRITE_RCP;
+  // only the real half of a reciprocal instruction reaches stage 4 with s4_rcp
+  assign rcp_push = s4_rcp;
 
+  // the reciprocal takes a request in every cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       rcp_request <= 1'b0;
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
-      outstanding <= 3'd0;
+      outstanding[0] <= 3'd0;
+      outstanding[1] <= 3'd0;
     end else begin
-      if (rcp_push) begin
-        rcp_request <= 1'b1;
-      end else if (rcp_grant) begin
-        rcp_request <= 1'b0;
-      end
+      rcp_request <= rcp_push;
       if (rcp_push) begin
         queue_tail <= queue_tail + 2'd1;
       end
       if (rcp_result_valid) begin
         queue_head <= queue_head + 2'd1;
       end
-      outstanding <= outstanding + 3'(rcp_push) - 3'(rcp_result_valid);
+      for (int t = 0; t < 2; t++) begin
+        outstanding[t] <= outstanding[t] + 3'(rcp_push && s4_thread == 1'(t))
+                          - 3'(rcp_result_valid && queue_thread[queue_head] == 1'(t));
+      end
     end
     if (rcp_push) begin
       rcp_value <= normal[55:24];
+      request_thread <= s4_thread;
+      queue_thread[queue_tail] <= s4_thread;
       queue_dst[queue_tail] <= s4_dst;
       queue_shift_register[queue_tail] <= s4_shift_register;
       queue_zeros[queue_tail] <= zeros;
@@ -795,48 +975,97 @@ module eq_trk_engine #(
     end
   end
 
-  // register file writes and scoreboard
-  logic [6:0] result_dst;
-  logic [1:0] result_shift_register;
+  // reciprocal results share the write port with stores
+  // a result that meets a store waits one cycle in the hold register; stores
+  // and results each come at least two cycles apart, so the hold register is
+  // always free again before the next result
+  logic        result_thread;
+  logic [6:0]  result_dst;
+  logic [1:0]  result_shift_register;
+  logic [23:0] result_value;
+  logic [5:0]  result_zeros;
+  logic [6:0]  hold_dst;
+  logic [1:0]  hold_shift_register;
+  logic [23:0] hold_value;
+  logic [5:0]  hold_zeros;
+  logic        rcp_write;
+  logic        rcp_write_thread;
+  logic [6:0]  rcp_write_dst;
+  logic [1:0]  rcp_write_shift_register;
+  logic [23:0] rcp_write_value;
+  logic [5:0]  rcp_write_zeros;
 
+  assign result_thread = queue_thread[queue_head];
   assign result_dst = queue_dst[queue_head];
   assign result_shift_register = queue_shift_register[queue_head];
+  assign result_value = queue_positive[queue_head] ? {8'd0, rcp_result_mantissa} : 24'd0;
+  assign result_zeros = queue_positive[queue_head] ? queue_zeros[queue_head] : 6'd0;
+
+  assign rcp_write = !file_write && (hold_valid || rcp_result_valid);
+  assign rcp_write_thread = hold_valid ? hold_thread : result_thread;
+  assign rcp_write_dst = hold_valid ? hold_dst : result_dst;
+  assign rcp_write_shift_register = hold_valid ? hold_shift_register : result_shift_register;
+  assign rcp_write_value = hold_valid ? hold_value : result_value;
+  assign rcp_write_zeros = hold_valid ? hold_zeros : result_zeros;
 
   always_ff @(posedge clk) begin
-    if (file_write) begin
-      file_re[s5_dst[ADDRESS_BITS-1:0]] <= store_re;
-      file_im[s5_dst[ADDRESS_BITS-1:0]] <= store_im;
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= (hold_valid && file_write) || (rcp_result_valid && (file_write || hold_valid));
     end
-    if (rcp_result_valid) begin
-      file_re[result_dst[ADDRESS_BITS-1:0]] <= queue_positive[queue_head] ? {8'd0, rcp_result_mantissa} : 24'd0;
-      file_im[result_dst[ADDRESS_BITS-1:0]] <= 24'd0;
-      shift_value[result_shift_register] <= queue_positive[queue_head] ? queue_zeros[queue_head] : 6'd0;
+    if (rcp_result_valid && (file_write || hold_valid)) begin
+      hold_thread <= result_thread;
+      hold_dst <= result_dst;
+      hold_shift_register <= result_shift_register;
+      hold_value <= result_value;
+      hold_zeros <= result_zeros;
+    end
+  end
+
+  // register file write port
+  logic [6:0]              write_address;
+  logic [23:0]             write_re;
+  logic [23:0]             write_im;
+
+  assign write_address = file_write ? file_index(s5_thread, s5_dst[5:0]) : file_index(rcp_write_thread, rcp_write_dst[5:0]);
+  assign write_re = file_write ? store_re : rcp_write_value;
+  assign write_im = file_write ? store_im : 24'd0;
+
+  always_ff @(posedge clk) begin
+    if (file_write || rcp_write) begin
+      file_re[write_address] <= write_re;
+      file_im[write_address] <= write_im;
+    end
+    if (rcp_write) begin
+      shift_value[rcp_write_thread][rcp_write_shift_register] <= rcp_write_zeros;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
-      shift_pending <= 4'd0;
+      shift_pending[0] <= 4'd0;
+      shift_pending[1] <= 4'd0;
       theta_pending <= 2'd0;
     end else begin
-      if (s5_valid && s5_write == WRITE_STORE && !s5_dst[6]) begin
-        pending[s5_dst[ADDRESS_BITS-1:0]] <= 1'b0;
+      if (store_write_slot) begin
+        pending[file_index(s5_thread, s5_dst[5:0])] <= 1'b0;
       end
-      if (rcp_result_valid) begin
-        pending[result_dst[ADDRESS_BITS-1:0]] <= 1'b0;
-        shift_pending[result_shift_register] <= 1'b0;
+      if (rcp_write) begin
+        pending[file_index(rcp_write_thread, rcp_write_dst[5:0])] <= 1'b0;
+        shift_pending[rcp_write_thread][rcp_write_shift_register] <= 1'b0;
       end
       if (s2_valid && s2_op == OP_THETA) begin
         theta_pending[s2_dst[0]] <= 1'b0;
       end
       if (issue && (op == OP_MAC || op == OP_LDW) && write_mode != 2'd0 && !dst[6]) begin
-        pending[dst[ADDRESS_BITS-1:0]] <= 1'b1;
+        pending[file_index(thread, dst[5:0])] <= 1'b1;
       end
       if (issue && (op == OP_MAC || op == OP_LDW) && write_mode == WRITE_RCP) begin
-        shift_pending[shift_register] <= 1'b1;
+        shift_pending[thread][shift_register] <= 1'b1;
       end
-      if (issue && op == OP_THETA) begin
+      if (issue && !thread && op == OP_THETA) begin
         theta_pending[dst[0]] <= 1'b1;
       end
     end

@@ -2,7 +2,6 @@ module eq_trk_solver (
   input  logic          clk,
   input  logic          rst,
   input  logic [15:0]   cfg_wiener_noise,
-  input  logic          cfg_freeze,
 
   input  logic          slot_ready,
   output logic          slot_release,
@@ -15,125 +14,82 @@ module eq_trk_solver (
   output logic [3:0]    set_symbol,
   output logic [191:0]  set_coef,
 
-  output logic          rcp_request,
-  output logic [31:0]   rcp_value,
-  input  logic          rcp_grant,
-  input  logic          rcp_result_valid,
-  input  logic [15:0]   rcp_result_mantissa
+  output logic [2:1]    wait_ready,
+  input  logic [2:1]    event_pulse,
+  input  logic [7:0]    fetch_address,
+  output logic [68:0]   fetch_data,
+  input  logic [6:0]    special_a_index,
+  input  logic [6:0]    special_b_index,
+  output logic [47:0]   special_a_value,
+  output logic [47:0]   special_b_value,
+  input  logic [2:0]    wide_index,
+  output logic [47:0]   wide_re,
+  output logic [47:0]   wide_im,
+  input  logic          theta_valid,
+  input  logic          theta_layer,
+  input  logic [23:0]   theta_ratio,
+  input  logic [23:0]   theta_real,
+  output logic          searching,
+  input  logic          out_write,
+  input  logic [3:0]    out_index,
+  input  logic [23:0]   out_re,
+  input  logic [23:0]   out_im,
+  input  logic [3:0]    count
 );
-
-  logic [7:0]  fetch_address;
-  logic [68:0] fetch_data;
-  logic [2:1]  event_pulse;
-  logic [6:0]  special_a_index;
-  logic [6:0]  special_b_index;
-  logic [47:0] special_a_value;
-  logic [47:0] special_b_value;
-  logic [2:0]  wide_index;
-  logic [47:0] wide_re;
-  logic [47:0] wide_im;
-  logic        theta_valid;
-  logic        theta_layer;
-  logic [23:0] theta_ratio;
-  logic [23:0] theta_real;
-  logic        out_write;
-  logic [3:0]  out_index;
-  logic [23:0] out_re;
-  logic [23:0] out_im;
-  logic [3:0]  count;
 
   eq_trk_solver_program u_program (
     .address (fetch_address),
     .data    (fetch_data)
   );
 
-  eq_trk_engine #(
-    .REGISTERS       (64),
-    .ADDRESS_BITS    (6),
-    .PRIORITY        (1'b1),
-    .ROTATION_SOURCE (67)
-  ) u_engine (
-    .clk                 (clk),
-    .rst                 (rst),
-    .freeze_input        (cfg_freeze),
-    .fetch_address       (fetch_address),
-    .fetch_data          (fetch_data),
-    .wait_ready          ({set_room, slot_ready}),
-    .event_pulse         (event_pulse),
-    .special_a_index     (special_a_index),
-    .special_b_index     (special_b_index),
-    .special_a_value     (special_a_value),
-    .special_b_value     (special_b_value),
-    .wide_index          (wide_index),
-    .wide_re             (wide_re),
-    .wide_im             (wide_im),
-    .theta_valid         (theta_valid),
-    .theta_layer         (theta_layer),
-    .theta_ratio         (theta_ratio),
-    .theta_real          (theta_real),
-    .out_write           (out_write),
-    .out_index           (out_index),
-    .out_re              (out_re),
-    .out_im              (out_im),
-    .rcp_request         (rcp_request),
-    .rcp_value           (rcp_value),
-    .rcp_grant           (rcp_grant),
-    .rcp_result_valid    (rcp_result_valid),
-    .rcp_result_mantissa (rcp_result_mantissa),
-    .count               (count)
-  );
-
+  assign wait_ready = {set_room, slot_ready};
   assign slot_release = event_pulse[1];
 
-  // theta candidate search
-  logic [62:0][23:0] boundary;
-  logic [62:0] below;
-  logic        search_valid;
+  // theta candidate search, one boundary a cycle
+  // the boundaries fall monotonically, so the count of boundaries above the
+  // ratio is found by a binary search from the most significant bit
+  logic [23:0] boundary;
   logic        search_layer;
-  logic        search_positive;
-  logic [62:0] search_below;
+  logic [23:0] search_ratio;
+  logic [5:0]  step;
+  logic [5:0]  found;
+  logic [5:0]  probe;
   logic [5:0]  theta_index [2];
 
+  assign probe = found | step;
+
   eq_trk_theta_table u_theta_table (
-    .boundary (boundary)
+    .address (probe - 6'd1),
+    .data    (boundary)
   );
 
-  always_comb begin
-    for (int index = 0; index < 63; index++) begin
-      below[index] = $signed(theta_ratio) < $signed(boundary[index]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      search_valid <= 1'b0;
-    end else begin
-      search_valid <= theta_valid;
-    end
-    search_layer <= theta_layer;
-    search_positive <= !theta_real[23] && theta_real != 24'd0;
-    search_below <= below;
-  end
-
-  // the boundaries fall monotonically, so the count of boundaries above the
-  // ratio is the position of the first one at or below it
-  logic [5:0] below_count;
-
-  always_comb begin
-    below_count = 6'd63;
-    for (int index = 62; index >= 0; index--) begin
-      if (!search_below[index]) begin
-        below_count = 6'(index);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
+      searching <= 1'b0;
       theta_index[0] <= 6'd0;
       theta_index[1] <= 6'd0;
-    end else if (search_valid) begin
-      theta_index[search_layer] <= search_positive ? below_count : 6'd63;
+    end else if (theta_valid) begin
+      if (!theta_real[23] && theta_real != 24'd0) begin
+        searching <= 1'b1;
+      end else begin
+        theta_index[theta_layer] <= 6'd63;
+      end
+    end else if (searching) begin
+      if (step == 6'd1) begin
+        searching <= 1'b0;
+        theta_index[search_layer] <= $signed(search_ratio) < $signed(boundary) ? probe : found;
+      end
+    end
+    if (theta_valid) begin
+      search_layer <= theta_layer;
+      search_ratio <= theta_ratio;
+      step <= 6'd32;
+      found <= 6'd0;
+    end else if (searching) begin
+      step <= step >> 1;
+      if ($signed(search_ratio) < $signed(boundary)) begin
+        found <= probe;
+      end
     end
   end
 
