@@ -1,0 +1,57 @@
+Bench and mutants at the top level
+==================================
+
+``signoff run signoff/birjand_eq.toml --only lock,design,bench,mutants -j 6``
+(run ``fn_top_1``, commit 8612940; its output is in ``fn_top_1/signoff.txt``).
+
+The bench passed every run but the power-up run, whose RTL checks fired at the
+first clock edges from a random start, before the reset pipeline had reached
+their blocks. The checks now start only once their block has seen its reset
+(a declaration-initialized flag used by the checks alone), and the power-up
+run passes (run ``fn_top_2``, commit f83791c).
+
+Mutants passed, 26 of 30 over all modules and 14 of 20 in control logic, in
+858 s. The control bar is 70%, so 14 of 20 passes with nothing to spare. The
+survivors need better tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - place and change
+     - what a test would need
+   * - 9
+     - ``eq_coef_buffer`` select compare inverted on release
+     - a slot whose symbol changes reload both coefficient sets in turn, checked word by word after symbol 2
+   * - 13
+     - ``eq_final_stage`` saturation constant bit 1
+     - a data word that saturates a result element
+   * - 27
+     - ``eq_lane`` credit pulse not blocked in reset
+     - a pilot word taken in the cycle a core reset begins
+   * - 29
+     - ``eq_top_status`` slot-done count not cleared
+     - two slots with a core reset between them
+   * - 92
+     - tracker engine issue held
+     - a builder and solver program overlapping
+   * - 93
+     - ``eq_final_stage`` start condition
+     - back-to-back groups at full rate into the final stage
+   * - 97
+     - ``eq_pilot_store`` input buffer gate always open
+     - a random power-up state with a pilot word in the input buffer before reset
+   * - 101
+     - tracker engine destination busy bit
+     - a program whose dependent instruction issues early
+   * - 108
+     - ``eq_pilot_store`` slot release not counted
+     - three slots in one run
+   * - 109
+     - tracker correlator layer select in the write
+     - a channel whose two layers differ in the Doppler state
+
+Before the fix of the part-selects written with a variable index, the
+unmutated workload failed on the RTL as Yosys writes it. The interpolator's
+and final stage's element writes now use constant indices, and the mutants run
+starts from a passing bench.
