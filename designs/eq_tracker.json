@@ -5,6 +5,7 @@
     "rtl/eq_trk_builder.sv",
     "rtl/eq_sram_256x128.sv",
     "rtl/eq_trk_correlator.sv",
+    "rtl/eq_clock_gate.sv",
     "rtl/eq_trk_engine.sv",
     "rtl/eq_trk_pilot_buffer.sv",
     "rtl/eq_reciprocal.sv",
@@ -32,7 +33,6 @@
   "bench": {
     "top": "birjand_eq_tb",
     "files": [
-      "rtl/eq_clock_gate.sv",
       "rtl/eq_coef_buffer.sv",
       "rtl/eq_sram_64x256.sv",
       "rtl/eq_cov_store.sv",

@@ -54,7 +54,15 @@ Structure
 is ready two cycles after ``rst_n`` rises, within the four allowed. Every input
 is captured in a register next to its pin and every output leaves from one.
 All outputs are low during reset. ``scan_out`` is tied low, since the chains
-are stitched after placement. The partition has no clock gate.
+are stitched after placement.
+
+The partition has 80 clock gates (``eq_clock_gate``), one on each entry of the
+engine's register file and one on each entry of the input buffer, in place of
+a write enable on every flop. Each gate is opened by its entry's write, by the
+partition's reset and by ``test_mode``, so a gated entry is clocked in every
+reset cycle and in scan. The entries themselves have no reset, so they load
+whatever is on their write data during reset and are undefined after it, as
+an ungated entry without reset would be.
 
 Pilot interface
 ---------------
@@ -67,6 +75,7 @@ cannot take it. The top level holds 8 credits, so the buffer never
 overflows. The resource block and the member of a word's group (``g div 3``,
 ``g mod 3``) are worked out as the word is written and kept with it, to keep
 the division off the path from the buffer head to the Doppler state address.
+Each of the 8 entries is written through its own clock gate.
 
 Doppler correlator
 ------------------
@@ -156,7 +165,8 @@ Datapath
 ~~~~~~~~
 
 The register file holds complex values with 24-bit two's complement parts. It
-has 72 entries, one read port and one write port. The solver has 48 registers
+has 72 entries, one read port and one write port, and each entry is written
+through its own clock gate. The solver has 48 registers
 in two banks of 24, one per layer (layer ``l`` at ``24 l + n``), and the
 builder 24. In the engine, entries 0 to 47 are the solver's registers and 48
 to 71 the builder's. Operands 64 to 95 are special values of each unit
@@ -289,6 +299,11 @@ stage after stage 0 holds one half.
    * - 5
      - round and saturate; the real half is held, the imaginary half writes
        both
+
+Operand ``b``'s entry and the read port's select are registered at issue,
+so stage 0 drives the port straight from flops. The lag table cannot change
+between issue and stage 0, because the solver's issue stops for one cycle
+after a count change.
 
 Each product is formed from the 25 rows of the modified Baugh-Wooley form
 (constant ``2**24 - 2**47``) by a carry-save tree, modulo ``2**50``. A negated
@@ -589,17 +604,28 @@ Doppler state is an abstract SRAM model.
      - -70 ps (TNS -1.1 ns)
    * - 8
      - and per-antenna products, block sums and power accumulator read one
-       cycle early (the RTL described here)
+       cycle early
      - 79,422
      - 10,893
      - -29 ps (TNS -0.74 ns)
+   * - 9
+     - and a clock gate on each register file and input buffer entry, operand
+       ``b`` address and read select registered at issue (the RTL described
+       here)
+     - 68,702
+     - 9,937
+     - +4.7 ps (TNS 0)
 
-Cells per unit in run 8: engine 34,132 (before: 48,377 and 34,472 in two
-engines), Doppler correlator 22,644 (39,048), input buffer 6,522, reciprocal
-5,371, builder 2,532, slot sequencer 2,425, solver 2,221 (6,022), program and
-table ROMs 2,409, partition top 1,165. The engine's RTL is the same in runs 7
-and 8, and its count differs by 281 cells between them, which shows the
-spread of the mapping.
+The limit of 69,000 cells counts logic cells, without buffers and ties. Run
+8 has 4,572 of those and 74,850 logic cells, and run 9 has 2,899 and 65,803
+logic cells, 80 of them clock gates.
+
+Cells per unit in run 9: engine 25,972 (34,132 in run 8), Doppler
+correlator 22,703, input buffer 3,818 (6,522), reciprocal 5,371, builder
+2,532, slot sequencer 2,425, solver 2,221, program and table ROMs 2,414,
+partition top 1,165. The correlator's RTL is the same in runs 8 and 9, and
+its count differs by 59 cells between them, which shows the spread of the
+mapping.
 
 In run 3 the worst paths ran from the engine's issue decision through its
 event pulses into the 256-bit covariance register and the set queue, and from
@@ -611,9 +637,13 @@ front of its accumulators and block sums, and the sum of four products in
 stage 2. Each accumulator and block sum is now read one cycle before its
 update, which is safe because two updates of one layer's value are always at
 least two cycles apart, and stage 2 forms one complex product per antenna,
-with the antennas summed in stage 3.
+with the antennas summed in stage 3. In run 8 the last violation (-29 ps, 41
+endpoints) ran from the engine's stage 0 valid flag (fan-out 158) through the
+read port and the issue decision to the instruction registers. In run 9 the
+read port takes its select and operand ``b``'s entry from registers loaded at
+issue, and the clock gates remove the write enables from the register file.
 
-Worst slack per unit after placement in run 8:
+Worst slack per unit after placement in run 9:
 
 .. list-table::
    :header-rows: 1
@@ -621,51 +651,46 @@ Worst slack per unit after placement in run 8:
    * - unit
      - slack, ps
      - worst path
+   * - correlator
+     - 4.7
+     - stage 3 layer flag (fan-out 101) through the quantization of the new
+       reference (26 cells)
    * - engine
-     - -29
-     - stage 0 valid flag (fan-out 158) through the issue decision to the
-       instruction register load (24 cells)
+     - 14.8
+     - a flop of fan-out 111 that selects thread 1's instruction fields,
+       through the issue decision to the instruction register load (24 cells)
    * - reciprocal (``eq_reciprocal``)
      - 54
      -
-   * - correlator
-     - 65
+   * - input buffer
+     - 224
      -
    * - solver
-     - 184
-     -
-   * - input buffer
-     - 214
+     - 229
      -
    * - builder
-     - 277
+     - 325
      -
    * - slot sequencer
-     - 578
+     - 564
      -
 
-The 41 failing endpoints are all instruction register and program counter
-bits of the engine, within 30 ps of the period (TNS -0.74 ns), and they were not repaired (no resizing,
-no clock tree, no routing). A register on the read port's address select, or
-a copy of the stage 0 flag for the fetch, would take this path apart.
+No endpoint fails, but the correlator and the engine keep less than 15 ps,
+and the correlator fell from 65 ps in run 8 with unchanged RTL. These figures
+have no clock tree, no routing and no timing repair, and the clock gates are
+timed with an ideal clock, so a routed run can still fail here.
 
-The register file is the largest part of the engine. Its 72 entries of 48
-bits take about 19,000 cells, most of them in the write enables and the read
-multiplexer, since the kit has no flop with an enable. A trial on the RTL of run 5 with one clock
-gate per entry (``eq_clock_gate``, forced open by ``test_mode`` and by the
-engine's reset) gave 71,287 cells and 10,024 um2 against 79,270 cells and
-10,760 um2 without the gates. It was synthesized only, not simulated. It is not in the RTL, because the flow's design list does not yet
-contain ``eq_clock_gate.sv``.
-
-The partition therefore still misses its size. 79,422 cells are above the
-limit of 69,000 and far above the plan's 23,000 to 46,000, and 10,893 um2 of
-cells need about 20,000 um2 of core at 54%, against the 86 x 85 um of the
-floorplan. Further steps, in order of their expected effect, are the clock
-gates on the register file (about 8,000 cells), clock gates on the input
-buffer, fewer engine registers through a program that keeps fewer
-temporaries, and narrower arithmetic where the accuracy limits of the
-self-tests allow it (24-bit registers and 56-bit accumulators in the engine,
-48-bit correlation accumulators). The last changes the model.
+The register file is still the largest part of the engine. A clock gate per
+entry removes the write enables (about 8,200 cells), and the 72-way read
+multiplexer of 48 bits remains. The 8 gates on the input buffer save about
+2,700 cells. The partition meets the limit of 69,000 cells with about 3,200
+logic cells to spare, but is far above the plan's 23,000 to 46,000, and 9,937
+um2 of cells need about 18,400 um2 of core at 54%, against the 86 x 85 um of
+the floorplan. Further steps, in order of their expected effect, are fewer
+engine registers through a program that keeps fewer temporaries, and narrower
+arithmetic where the accuracy limits of the self-tests allow it (24-bit
+registers and 56-bit accumulators in the engine, 48-bit correlation
+accumulators). The last changes the model.
 
 Verification
 ------------
@@ -680,7 +705,10 @@ symbol, ``sts_coef_free`` and ``sts_slot_done``) and compares every
 coefficient set and covariance word with the model. It also checks the order
 rules of the slot sequence above and that no set arrives while both lane
 buffers are in use. It uses its own ``fakeram_256x128`` with a plain write,
-because the kit's model ORs each write into the old word.
+because the kit's model ORs each write into the old word, and its own
+behavioural ``ICGx2_ASAP7_75t_L`` (a latch open while the clock is low, ANDed
+with the clock). The bench holds ``test_mode`` low, so the gates' test enable
+is not exercised, and it runs in two-state Verilator only.
 
 .. list-table::
    :header-rows: 1

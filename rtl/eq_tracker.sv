@@ -77,6 +77,7 @@ module eq_tracker (
   eq_trk_pilot_buffer u_pilot_buffer (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .in_valid       (pil_valid_pin),
     .in_data        (pil_data_pin),
     .credit         (credit),
@@ -218,6 +219,7 @@ module eq_tracker (
   eq_trk_engine u_engine (
     .clk                 (clk),
     .rst                 (rst),
+    .test_mode           (test_mode),
     .freeze_input        (freeze_pin),
     .theta_busy          (theta_busy),
     .fetch_address       (fetch_address),

@@ -1,6 +1,7 @@
 module eq_trk_engine (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        freeze_input,
   input  logic        theta_busy,
 
@@ -210,7 +211,9 @@ module eq_trk_engine (
   logic       s0_b_is_lag;
   logic       s0_b_is_register;
   logic [6:0]  a_address;
+  logic [6:0]  b_address;
   logic [6:0]  s0_b_address;
+  logic        read_b;
   logic [6:0]  read_address;
   logic        b_conjugate;
   logic [47:0] read_value;
@@ -223,16 +226,19 @@ module eq_trk_engine (
   assign b_is_register = !source_b[6] || b_is_lag;
   assign a_address = a_is_lag ? lag_address[source_a[2:0]]
                               : file_index(thread, source_a[5:0]);
+  assign b_address = b_is_lag ? lag_address[source_b[2:0]]
+                              : file_index(thread, source_b[5:0]);
 
   assign s0_b_is_lag = !s0_thread && s0_source_b[6:5] == 2'b11;
   assign s0_b_is_register = !s0_source_b[6] || s0_b_is_lag;
-  assign s0_b_address = s0_b_is_lag ? lag_address[s0_source_b[2:0]]
-                                    : file_index(s0_thread, s0_source_b[5:0]);
   assign b_conjugate = s0_b_is_lag && lag_conjugate[s0_source_b[2:0]];
   assign special_a_index = source_a;
   assign special_b_index = s0_source_b;
 
-  assign read_address = s0_valid ? s0_b_address : a_address;
+  // the b address and the port select are registered at issue to keep the
+  // wide fan-out of s0_valid off the read port, and the lag table cannot
+  // move in between because a count change holds thread 0 for a cycle
+  assign read_address = read_b ? s0_b_address : a_address;
   assign read_value = {file_im[read_address], file_re[read_address]};
   assign a_value = a_is_register ? read_value : special_a_value[thread];
   assign b_value = s0_b_is_register ? read_value : special_b_value[s0_thread];
@@ -435,13 +441,16 @@ module eq_trk_engine (
     if (rst) begin
       s0_valid <= 1'b0;
       s0_rcp <= 1'b0;
+      read_b <= 1'b0;
     end else begin
       s0_valid <= issue && op != OP_CTL;
+      read_b <= issue && op != OP_CTL && b_is_register;
       s0_rcp <= issue && op != OP_CTL && write_mode == WRITE_RCP;
     end
     if (issue) begin
       s0_thread <= thread;
       s0_source_b <= source_b;
+      s0_b_address <= b_address;
       s0_a_value <= a_value;
       s0_op <= op;
       s0_shape <= shape;
@@ -1032,11 +1041,29 @@ module eq_trk_engine (
   assign write_re = file_write ? store_re : rcp_write_value;
   assign write_im = file_write ? store_im : 24'd0;
 
-  always_ff @(posedge clk) begin
-    if (file_write || rcp_write) begin
-      file_re[write_address] <= write_re;
-      file_im[write_address] <= write_im;
+  // one clock gate per entry in place of a write enable on every flop
+  for (genvar entry = 0; entry < REGISTERS; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [23:0] entry_re;
+    logic [23:0] entry_im;
+
+    eq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (((file_write || rcp_write) && write_address == 7'(entry)) | rst),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_re <= write_re;
+      entry_im <= write_im;
     end
+
+    assign file_re[entry] = entry_re;
+    assign file_im[entry] = entry_im;
+  end
+
+  always_ff @(posedge clk) begin
     if (rcp_write) begin
       shift_value[rcp_write_thread][rcp_write_shift_register] <= rcp_write_zeros;
     end

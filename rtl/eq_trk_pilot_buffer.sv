@@ -1,6 +1,7 @@
 module eq_trk_pilot_buffer (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_mode,
   input  logic          in_valid,
   input  logic [143:0]  in_data,
   output logic          credit,
@@ -57,11 +58,31 @@ module eq_trk_pilot_buffer (
       credit <= pop;
       last_residual <= pop && head[143] && head[140:131] == 10'd650;
     end
-    if (in_valid) begin
-      entries[write_pointer] <= in_data;
-      blocks[write_pointer] <= in_block;
-      members[write_pointer] <= in_member;
+  end
+
+  // entries written through one clock gate each
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [143:0] entry_data;
+    logic [7:0]   entry_block;
+    logic [1:0]   entry_member;
+
+    eq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((in_valid && write_pointer == 3'(entry)) | rst),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= in_data;
+      entry_block <= in_block;
+      entry_member <= in_member;
     end
+
+    assign entries[entry] = entry_data;
+    assign blocks[entry] = entry_block;
+    assign members[entry] = entry_member;
   end
 
 endmodule

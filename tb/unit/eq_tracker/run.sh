@@ -22,7 +22,8 @@ for case in base:0 base:40 freeze:25 fast:10; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
     --top-module eq_tracker_tb -I"$build/$name" -Mdir "$out" \
     "$root"/rtl/eq_tracker.sv "$root"/rtl/eq_trk_*.sv "$root/rtl/eq_reciprocal.sv" \
-    "$root/rtl/eq_sram_256x128.sv" "$bench/fakeram_256x128.sv" "$bench/eq_tracker_tb.sv" \
+    "$root/rtl/eq_sram_256x128.sv" "$root/rtl/eq_clock_gate.sv" "$bench/fakeram_256x128.sv" \
+    "$bench/ICGx2_ASAP7_75t_L.sv" "$bench/eq_tracker_tb.sv" \
     > "$out.build.log" 2>&1 || { echo "FAIL build $name (see $out.build.log)"; status=1; continue; }
   log=$build/$name.gaps$gaps.log
   "$out/Veq_tracker_tb" +cases="$build/$name" +gaps="$gaps" > "$log" 2>&1 || true
