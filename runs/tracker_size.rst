@@ -52,6 +52,11 @@ timing (OpenROAD global placement and buffering, no repair):
      - 79,422
      - 10,893
      - -29 ps
+   * - 9
+     - clock gate per register-file and input-buffer entry, registered operand select
+     - 68,702 (65,803 logic)
+     - 9,937
+     - +4.7 ps
 
 The arithmetic did not change, so the model's self-test and the unit bench
 give the same coefficient sets and covariance words as before, and the
@@ -61,6 +66,8 @@ instead of 413, and the builder takes 305 cycles a resource block. The locked
 slot goal still holds (211,688 of 245,760 cycles), while the plan's budget of
 300 cycles to the first result is missed.
 
-The tracker is still above its locked size (1.5 x 46,000 logic cells). The
-next step is clock gates on the register-file entries, which removed about
-8,000 cells in a synthesis-only trial.
+After step 9 the tracker's 65,803 logic cells lie within its locked size
+(1.5 x 46,000), with 5% to spare, while the plan's 23,000 is far off. Its
+cells need about 18,400 um2 of core at 54%, against the plan's 86 x 85 um, so
+the top level's floorplan is packed again from the placed tracker's size. The
+rough placed slack leaves under 15 ps in the correlator and the engine.
