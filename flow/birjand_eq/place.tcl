@@ -3,6 +3,7 @@ open_top_stage 3_pdn
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # one tie cell per load
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
@@ -168,6 +169,27 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   error "$violations placement violations"
 }
+
+# the clock stage needs the trunk's reservations nearly empty
+set file [open $build/reports/clock_reservation.txt w]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set inside 0
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$cell xMin] < [$box xMax] && [$box xMin] < [$cell xMax] && [$cell yMin] < [$box yMax] && [$box yMin] < [$cell yMax]} {
+      incr inside
+    }
+  }
+  puts $file "reservation [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] cells $inside"
+}
+close $file
 
 save_stage 5_place
 report_stage 5_place

@@ -17,7 +17,7 @@ export NUM_CORES
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 LOGS = $(BUILD_DIR)/logs
-SETTINGS = flow/common/settings.mk flow/common/stages.mk flow/common/stage.tcl \
+SETTINGS = flow/common/settings.mk flow/common/stage.tcl \
   flow/$(LEVEL)/config.mk flow/$(LEVEL)/func.sdc
 
 # synthesis by ORFS
@@ -38,9 +38,17 @@ $(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(wildcard designs/$(LEVEL).json) flow/co
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v flow/common/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(SETTINGS)
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/common/pdn.tcl
 $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/3_pdn.odb flow/common/scan.tcl
-$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb flow/common/place.tcl
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb flow/common/place.tcl $(BUILD_DIR)/place_settings.txt
 $(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/5_place.odb flow/common/repair.tcl
 $(BUILD_DIR)/7_detail.odb: $(BUILD_DIR)/6_repair.odb flow/common/detail.tcl
+
+# Placement settings may come from the command line (ci-place), so they are
+# kept in a file that changes only with them and reruns the stage.
+.PHONY: FORCE
+$(BUILD_DIR)/place_settings.txt: FORCE
+	@mkdir -p $(BUILD_DIR)
+	@echo "GLOBAL_PLACEMENT_ARGS=$(GLOBAL_PLACEMENT_ARGS) PLACE_DENSITY=$(PLACE_DENSITY)" | cmp -s - $@ \
+	  || echo "GLOBAL_PLACEMENT_ARGS=$(GLOBAL_PLACEMENT_ARGS) PLACE_DENSITY=$(PLACE_DENSITY)" > $@
 
 $(BUILD_DIR)/%.odb:
 	mkdir -p $(LOGS)

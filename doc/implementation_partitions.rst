@@ -1,0 +1,348 @@
+Partition implementation
+========================
+
+The lane (``eq_lane``) and the tracker (``eq_tracker``) are hardened as
+blocks of their own and placed at the top level as macros, the lane four
+times and the tracker once. Both go through the same flow. Synthesis is
+OpenROAD-flow-scripts (ORFS), and every later stage is a Tcl script of the
+project run by OpenROAD, which reads the database of the stage before and
+saves its own. The level's settings are in ``flow/LEVEL/config.mk``, the
+shared ones in ``flow/common/settings.mk``, and make rebuilds a stage only
+when its input database, script or settings changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+     - work
+   * - synthesis
+     - ORFS ``synth``
+     - ``synth.v``
+     - Yosys with the slang front end, hierarchical, ABC speed script, SS libraries
+   * - floorplan
+     - ``floorplan.tcl``
+     - ``2_floorplan``
+     - core from the synthesized area, memories and pins by query, halos, taps
+   * - power grid
+     - ``pdn.tcl``
+     - ``3_pdn``
+     - rails, straps, supply pins, grid check
+   * - scan
+     - ``scan.tcl``
+     - ``4_scan``
+     - every flop replaced by its scan twin, scan enable connected
+   * - global placement
+     - ``place.tcl``
+     - ``5_place``
+     - timing-driven placement, then the chains stitched by location
+   * - repair
+     - ``repair.tcl``
+     - ``6_repair``
+     - port buffers, slew and capacitance repair, setup repair
+   * - detailed placement
+     - ``detail.tcl``
+     - ``7_detail``
+     - legalization, grid check, timing at SS and FF
+   * - abstract
+     - ``abstract.tcl``
+     - ``abstract/``
+     - LEF and one Liberty file per corner for the top level
+
+Each stage is a make target, for example ``make eq_lane-place`` or
+``make eq_tracker-detail``, and ``make abstracts`` writes both partitions'
+views. Logs are in ``build/LEVEL/logs`` and reports in
+``build/LEVEL/reports``.
+
+Synthesis
+---------
+
+Synthesis runs at the slow corner (``CORNER = WC``) with LVT, RVT and SLVT
+libraries, LVT first, so that flops and clock buffers are LVT. The adder map
+is left empty and Yosys's own ABC pass is skipped (``-noabc``), so that ABC
+maps the arithmetic for delay at the 1017.25 ps period. ``DFFHQx4`` is
+excluded on make's command line, because it has no scan twin and the
+platform overwrites ``DONT_USE_CELLS``. Hierarchy is kept
+(``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 0``), which keeps
+the unit names in every cell and path. The reciprocal's seed table and the
+tracker's program ROMs are inferred as memories of up to 15,616 bits, so
+``SYNTH_MEMORY_MAX_BITS`` is 16,384. They map to logic like any ROM.
+
+Sizes
+-----
+
+The core area is derived from the synthesized netlist. The floorplan stage
+adds the area of every standard cell, counting each flop as its scan twin,
+and the area of the memories, and divides by the starting utilization. The
+core then takes the level's aspect ratio (height over width) and is rounded
+to 0.432 um in x and two rows (0.54 um) in y. The die adds a margin of
+1.08 um on each side. Utilization here is cells and memories over the core,
+as sign-off measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - tracker
+   * - starting utilization
+     - 52%
+     - 54%
+   * - aspect ratio (height / width)
+     - 0.63, the plan's 111 / 176
+     - 1.0
+   * - memory area
+     - 4 x 1,404.5 + 351.1 + 1,556.1 = 7,525.1 um2
+     - 1,404.5 um2
+   * - cell area with scan flops
+     - 7,436.2 um2
+     - not yet derived from committed RTL
+   * - core
+     - (7,436.2 + 7,525.1) / 0.52 = 28,772 um2, 213.84 x 134.46 um
+     -
+   * - die
+     - 216.00 x 136.62 um
+     -
+
+The lane figures come from run ``eq_lane_place`` (see ``runs/``). The plan's
+first cut assumed 21,000 cells and 2,615 um2 of cells for a lane. The RTL at
+``CMAC_ENGINES = 1`` synthesizes to 53,445 cells (8,015 flops) and
+6,852 um2 before the scan swap, so the lane is 216 x 137 um instead of
+176 x 111 um.
+
+Lane floorplan
+--------------
+
+The six memories stand in one row along the north edge. They are all in the
+R0 family, so that their M4 supply pins run horizontally under the M5
+straps. A memory's pins are on its west edge in R0 and on its east edge in
+MY, so the row pairs them back to back around three channels of equal width
+(31.9 um in ``eq_lane_place``): pilot stores 0 and 1 face each other, pilot
+stores 2 and 3 face each other, and the exponent store faces the covariance
+store, which stands on the east edge. The script finds the memories by
+master name and orders the pilot stores by instance name, so no instance is
+named in it. Each memory sits on the site grid in x, so that the rows cut
+around it leave no slivers, and on a 2.16 um grid in y, which is the row
+grid and puts its M4 pins on the M4 tracks. Below the row, 49.7 um of the
+core's height holds the pin registers and most of the datapath.
+
+A halo of 2.16 um around each memory is kept free of cells twice: the taps
+cut the rows there, and a placement blockage keeps the global placer out.
+The fakeram pins need hold buffers at every corner, which the channels leave
+room for.
+
+Every lane pin is on the south edge on M5, with two tracks between pins, in
+groups whose order follows the top level's buses. The clock pin is at the
+middle of the edge, where the top level's branch ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the south edge
+     - ports
+   * - west end
+     - ``rst_n``, ``lane_id``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - west half
+     - ``pil_*``, then ``dat_*``
+   * - middle
+     - ``clk``
+   * - east half
+     - ``bc_*``, ``cov_*``, ``sts_*``, then ``res_*``
+
+Each group takes a share of its half proportional to its pin count.
+
+Tracker floorplan
+-----------------
+
+The Doppler state stands on the north edge in R0, its west edge at 60% of
+the core width and its pins facing west, towards the correlator. The strip
+east of it holds the output registers next to the broadcast and covariance
+pins. The tracker's pins face the top level's south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``pil_*``, from the intake
+   * - east
+     - ``bc_*``, ``cov_*``, towards the broadcast launch
+   * - north
+     - ``clk`` at 30% of the width, ``sts_*``, ``cfg_*`` west of the memory
+   * - south
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+Power grid
+----------
+
+Both partitions have M1 and M2 rails at the row pitch, M5 straps
+(0.12 um wide, 2.7 um pitch) across the whole core, memories included, and
+M6 straps (0.288 um, 5.4 um pitch). The memories' M4 supply pins connect to
+the M5 straps that cross them. The lane's supply pins are its M6 straps. The
+tracker adds M7 straps (0.288 um, 5.4 um pitch), which are its pins, and its
+M6 to M7 vias take a cut pitch of 0.078 um, because the default arrays break
+the V6 spacing rule. The top level's mesh on M8 and M9 reaches these pins by
+stacked vias. The stage ends with ``check_power_grid`` on both nets, and the
+detailed placement stage repeats it with every cell placed. Static IR drop
+has not been analysed yet.
+
+Scan
+----
+
+OpenROAD's ``scan_replace`` fails on ASAP7, so ``scan.tcl`` replaces each
+``DFFHQNx1`` to ``x3`` by the ``SDFHx1`` to ``x3`` of the same flavour, with
+the same instance name and connections, and ties its scan enable to
+``scan_en``. ``SDFH`` has only ``QN``, as ``DFFHQN`` does, so the function is
+unchanged and the chains invert at every stage. No flop in either partition
+has an asynchronous reset.
+
+After global placement each level's flops are cut into four vertical strips
+of equal count, one chain per strip. Within a strip the flops follow a
+Hilbert curve over the strip, which starts in its south-west corner and ends
+in its south-east one, so every chain starts and ends near the pin edge.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the tie cell that
+held ``scan_out[i]`` low in the netlist is removed. A chain never ends on a
+synchronizer's first stage (an instance matching ``SCAN_AVOID_LAST``): the
+last flop that is not one is moved to the end. In ``eq_lane_place`` the lane's
+chains hold 2,003 to 2,004 flops, with a mean distance of 1.8 um between
+neighbours.
+
+The functional SDC leaves ``scan_en`` and ``test_mode`` free in the flow, so
+the shift paths are timed and get hold repair. Sign-off holds both by case
+analysis in each mode. The flow bounds the paths from ``scan_en`` by
+``set_max_delay 4000``, below the 5 ns shift period, instead of the
+functional cycle (run ``eq_lane_scan_enable``).
+
+Port budgets
+------------
+
+Every partition port is captured in, or driven from, a register next to its
+pin, and a transfer between the top level and a partition takes one cycle.
+The budgets count from the mean clock arrival at the partition's registers
+(sign-off's ``at_mean_arrival``). Each input and output gets a maximum delay
+of 650 ps in ``func``, 64% of the period, and a minimum of 0 ps. The
+``shift`` mode keeps the same share of its 5 ns period (3.2 ns). The entries are in
+``signoff/eq_lane.toml`` and ``signoff/eq_tracker.toml``, with the pin drive
+(``BUFx4_ASAP7_75t_L``) and load (4 fF).
+
+The partition's share is 1017.25 - 650 = 367 ps. After 30 ps of setup
+uncertainty, 337 ps remain for the port buffer, the wire to the register
+and its setup time, or for clock-to-output and the wire to the pin. The
+lane's SS view from ``eq_lane_place`` (ideal clock, placed parasitics) needs
+at most 141 ps at an input (``cov_data``) and 239 ps at an output
+(``res_data`` into 11.5 fF), which leaves 196 ps and 98 ps for the
+register's clock offset from the mean once the tree is built. The plan's
+offset inside a partition is 40 ps.
+
+The top level's share is 650 ps for its register's clock-to-output and its
+wire to a lane input, or its wire from a lane output and its register's
+setup time, plus the offset between the two partitions' mean arrivals (20 ps
+in the clock plan). The lanes differ only in that wire. With the lane at
+216 x 137 um, 12 um channels and the lanes standing above a south band, the
+longest top-level wire runs from a register at the top of the band to the
+far end of an upper lane's pin row: about 149 um up (one lane and two
+channels) and up to 108 um along the edge, some 260 um in all. Repeated on
+M6 and M7 at roughly 0.6 ps per um at SS (an estimate, not measured yet),
+that is about 155 ps, so the top level needs about 80 + 155 + 20 = 255 ps
+of its 650 ps in the farthest lane position, and less in the lower lanes,
+whose pins face the band across one channel. The same 650 ps therefore
+holds in all four positions. This must be confirmed by the top level's flat
+timing once its floorplan is packed.
+
+Placed timing
+-------------
+
+Timing is reported at the end of each stage at SS with scan flops, clock
+gates, 5% OCV on cells and nets, 10% on the typical-only memories, 30 ps of
+setup uncertainty and ideal clocks. The target before the clock tree is a
+worst setup slack no worse than -51 ps, 5% of the period. Hold is reported
+at SS and FF but not repaired before the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - cells
+     - cell area (um2)
+     - SLVT
+   * - lane, ``eq_lane_place``
+     - global placement
+     - -87.6
+     - -1,063
+     - -10.0
+     -
+     -
+     -
+   * - lane, ``eq_lane_place``
+     - repair
+     - +0.5
+     - 0
+     - +17.0 (SS)
+     -
+     -
+     -
+   * - lane, ``eq_lane_place``
+     - detailed placement
+     - +2.5
+     - 0
+     - -12.7 (FF)
+     - 53,553
+     - 7,520.1
+     - 19.7%
+
+The lane's worst path after detailed placement runs inside the update
+engine's multiply-accumulate engine, from
+``u_datapath/u_update/g_engine[0].u_cmac/acc_stage_tag[8]`` to
+``u_datapath/u_update/g_engine[0].u_cmac/out_im[38]``, through 27 cells (an
+operand select, then the accumulate and rounding), at +2.5 ps. It is well
+beyond the aim of 12 to 16 levels and will lose its slack to the clock tree's
+skew and OCV unless the stage is split. The next paths are in the same
+engine and in the reciprocal's ``part_low_3``.
+
+Abstracts
+---------
+
+``make eq_lane-abstract`` and ``make eq_tracker-abstract`` write
+``build/LEVEL/abstract/LEVEL.lef`` and ``LEVEL_ss.lib`` and ``LEVEL_ff.lib``
+from the detailed placement, one corner per OpenROAD session, because with
+several corners loaded the fast view takes the slow clock-to-output. The
+session sets ``abstract_view`` before reading the SDC, which then leaves out
+``set_driving_cell``, so that the views do not count the clock port's driver
+into every arc. The views are written before the clock tree, with an ideal
+clock: the top level must add the partition's insertion delay once it is
+built. Figures that rest on them are estimates.
+
+Checks
+------
+
+``make ci-place`` runs the lane through global placement and then two
+checks, both of which stop on the first failure and fail when an input is
+missing.
+
+``check.tcl`` reads the placed database and the SDC in a fresh session. A
+query in the constraints that matches nothing stops it, as does any output of
+``check_setup`` (unconstrained endpoints, missing input or output delays,
+loops). Each memory must be fixed, inside the core, on the manufacturing grid
+and in R0, MY, MX or R180, and no two may overlap. Every cell's supply pins
+must be on ``VDD`` and ``VSS``, and each grid must pass
+``check_power_grid``. For speed, this target places without the timing
+drive, since the checks do not judge slack.
+
+``scripts/check_layout.py LEVEL`` holds the placed DEF and the flow settings
+to ``flow/LEVEL/targets.json`` and the locked limits: the routing and supply
+pin layers in the settings, the utilization between the start value less its
+tolerance and the maximum, the edge of every pin (and the clock pin's place
+on it), the memories' count, orientation, distance to a core edge, the free
+channel in front of their pins and, once the cells are legalized, their
+halos, the keep-outs (cells, pins and wires up to the named layer), and the
+scan chains traced through the netlist from ``scan_in`` to ``scan_out``:
+every scan flop in exactly one chain, the enable reaching every flop from
+``scan_en`` through buffers, balanced lengths, a short mean hop, and no
+chain ending on a synchronizer's first stage. The top level's keep-out and
+partitions are held by its own targets file through the same script.

@@ -1,0 +1,9 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
+eq_lane_scan_enable,2026-12-22,eq_lane,global placement,-1775.7,-6904011.0,-10.0,0.16,,7509,,06d346a
+eq_lane_scan_enable,2026-12-22,eq_lane,detailed placement,0.3,0.0,-12.2,,,7493.7,53239,06d346a
+eq_lane_place,2026-12-22,eq_lane,synthesis,,,,,,6851.9,53439,8612940
+eq_lane_place,2026-12-22,eq_lane,global placement,-87.6,-1063.3,-10.0,0.16,,7528,,8612940
+eq_lane_place,2026-12-22,eq_lane,repair,0.5,0.0,17.0,,,,,8612940
+eq_lane_place,2026-12-22,eq_lane,detailed placement,2.5,0.0,-12.7,,,7520.1,53553,8612940
+eq_lane_ci_place,2026-12-22,eq_lane,global placement,-31402.0,-190160383.5,-10.0,0.19,,7549,,8612940
+eq_lane_ci_place,2026-12-22,eq_lane,detailed placement,-3.1,-4.2,-12.6,,,7657.8,55110,8612940
