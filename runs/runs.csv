@@ -7,3 +7,5 @@ eq_lane_place,2026-12-22,eq_lane,repair,0.5,0.0,17.0,,,,,8612940
 eq_lane_place,2026-12-22,eq_lane,detailed placement,2.5,0.0,-12.7,,,7520.1,53553,8612940
 eq_lane_ci_place,2026-12-22,eq_lane,global placement,-31402.0,-190160383.5,-10.0,0.19,,7549,,8612940
 eq_lane_ci_place,2026-12-22,eq_lane,detailed placement,-3.1,-4.2,-12.6,,,7657.8,55110,8612940
+eq_tracker_place,2026-12-23,eq_tracker,global placement,-8.7,-42.8,-11.9,,,10248.0,71704,1a325a9
+eq_tracker_place,2026-12-23,eq_tracker,detailed placement,4.6,0.0,-12.5,,,10314.7,72357,1a325a9
