@@ -7,7 +7,7 @@ times and the tracker once. Both go through the same flow. Synthesis is
 OpenROAD-flow-scripts (ORFS), and every later stage is a Tcl script of the
 project run by OpenROAD, which reads the database of the stage before and
 saves its own. The level's settings are in ``flow/LEVEL/config.mk``, the
-shared ones in ``flow/common/settings.mk``, and make rebuilds a stage only
+common ones in ``flow/common/settings.mk``, and make rebuilds a stage only
 when its input database, script or settings changed.
 
 .. list-table::
@@ -95,21 +95,25 @@ as sign-off measures it.
    * - memory area
      - 4 x 1,404.5 + 351.1 + 1,556.1 = 7,525.1 um2
      - 1,404.5 um2
+   * - cells at synthesis, memories included
+     - 53,445 (8,015 flops)
+     - 73,865 (10,856 flops)
    * - cell area with scan flops
      - 7,436.2 um2
-     - not yet derived from committed RTL
+     - 10,299.4 um2
    * - core
      - (7,436.2 + 7,525.1) / 0.52 = 28,772 um2, 213.84 x 134.46 um
-     -
+     - (10,299.4 + 1,404.5) / 0.54 = 21,674 um2, 147.31 x 146.88 um
    * - die
      - 216.00 x 136.62 um
-     -
+     - 149.47 x 149.04 um
 
-The lane figures come from run ``eq_lane_place`` (see ``runs/``). The plan's
-first cut assumed 21,000 cells and 2,615 um2 of cells for a lane. The RTL at
-``CMAC_ENGINES = 1`` synthesizes to 53,445 cells (8,015 flops) and
-6,852 um2 before the scan swap, so the lane is 216 x 137 um instead of
-176 x 111 um.
+The lane figures come from run ``eq_lane_place`` and the tracker's from
+``eq_tracker_place`` (see ``runs/``). The plan's first cut assumed 21,000
+cells (2,615 um2) for a lane and 23,000 for the tracker. The lane's RTL at
+``CMAC_ENGINES = 1`` synthesizes to 2.5 times that, so the lane is
+216 x 137 um instead of 176 x 111 um, and the tracker is 149 x 149 um instead
+of 86 x 85 um.
 
 Lane floorplan
 --------------
@@ -118,13 +122,13 @@ The six memories stand in one row along the north edge. They are all in the
 R0 family, so that their M4 supply pins run horizontally under the M5
 straps. A memory's pins are on its west edge in R0 and on its east edge in
 MY, so the row pairs them back to back around three channels of equal width
-(31.9 um in ``eq_lane_place``): pilot stores 0 and 1 face each other, pilot
+(35.1 um in ``eq_lane_place``): pilot stores 0 and 1 face each other, pilot
 stores 2 and 3 face each other, and the exponent store faces the covariance
 store, which stands on the east edge. The script finds the memories by
 master name and orders the pilot stores by instance name, so no instance is
 named in it. Each memory sits on the site grid in x, so that the rows cut
 around it leave no slivers, and on a 2.16 um grid in y, which is the row
-grid and puts its M4 pins on the M4 tracks. Below the row, 49.7 um of the
+grid and puts its M4 pins on the M4 tracks. Below the row, 48.6 um of the
 core's height holds the pin registers and most of the datapath.
 
 A halo of 2.16 um around each memory is kept free of cells twice: the taps
@@ -233,8 +237,10 @@ and its setup time, or for clock-to-output and the wire to the pin. The
 lane's SS view from ``eq_lane_place`` (ideal clock, placed parasitics) needs
 at most 141 ps at an input (``cov_data``) and 239 ps at an output
 (``res_data`` into 11.5 fF), which leaves 196 ps and 98 ps for the
-register's clock offset from the mean once the tree is built. The plan's
-offset inside a partition is 40 ps.
+register's clock offset from the mean once the tree is built. The
+tracker's SS view from ``eq_tracker_place`` needs at most 149 ps at an input
+(``sts_coef_free``) and 195 ps at an output (``bc_coef``). The plan's offset
+inside a partition is 40 ps.
 
 The top level's share is 650 ps for its register's clock-to-output and its
 wire to a lane input, or its wire from a lane output and its register's
@@ -295,6 +301,22 @@ at SS and FF but not repaired before the tree.
      - 53,553
      - 7,520.1
      - 19.7%
+   * - tracker, ``eq_tracker_place``
+     - global placement
+     - -8.7
+     - -43
+     - -11.9
+     - 71,704
+     -
+     - 16.7%
+   * - tracker, ``eq_tracker_place``
+     - detailed placement
+     - +4.6
+     - 0
+     - -12.5 (FF)
+     - 72,357
+     - 10,314.7
+     - 16.6%
 
 The lane's worst path after detailed placement runs inside the update
 engine's multiply-accumulate engine, from
@@ -304,6 +326,11 @@ operand select, then the accumulate and rounding), at +2.5 ps. It is well
 beyond the aim of 12 to 16 levels and will lose its slack to the clock tree's
 skew and OCV unless the stage is split. The next paths are in the same
 engine and in the reciprocal's ``part_low_3``.
+
+The tracker's worst path runs in the shared engine, from
+``u_engine/ir_thread[1][15]`` to ``u_engine/s1_multiplicand[16]``, through
+21 cells at +4.6 ps, and the next one ends in the correlator's
+``reference_power_3``.
 
 Abstracts
 ---------

@@ -33,7 +33,7 @@ hold 2,003 to 2,004 flops with a mean hop of 1.8 um.
      -
      -
    * - floorplan, power grid, scan
-     - 2 min 31 s
+     - 2 min 29 s
      -
      -
      -

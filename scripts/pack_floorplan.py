@@ -189,7 +189,9 @@ def snapped(result, blocks):
     that leaves a channel of at most 12 um: x on the sites and M5 tracks
     (0.432 um), y on the rows. Lane pins lie on the south edge only. The
     tracker also has M4 pins on its west and east edges, so its y is on the
-    2.16 um grid of rows and M4 tracks.
+    2.16 um grid of rows and M4 tracks. It moves left and down to the grid,
+    or one step up where moving down would widen its channel to the lanes
+    beyond 12 um.
     """
     boxes = placed(result, blocks)
     lane = blocks["lane0"]
@@ -201,9 +203,14 @@ def snapped(result, blocks):
         x = x0 + column * pitch_x
         y = y0 + row * pitch_y
         boxes[name] = (x, y, x + lane.width, y + lane.height)
+    tracker = blocks["tracker"]
     x = snap(boxes["tracker"][0], X_GRID)
     y = snap(boxes["tracker"][1], TRACKER_Y_GRID)
-    boxes["tracker"] = (x, y, x + blocks["tracker"].width, y + blocks["tracker"].height)
+    above = [boxes[lane][1] for lane in LANES
+             if boxes[lane][0] < x + tracker.width and x < boxes[lane][2] and boxes[lane][1] >= y + tracker.height]
+    if above and min(above) - (y + tracker.height) > CHANNEL:
+        y += TRACKER_Y_GRID
+    boxes["tracker"] = (x, y, x + tracker.width, y + tracker.height)
     return boxes
 
 
@@ -469,6 +476,13 @@ def main():
     if not (boxes["lane0"][2] <= boxes["lane1"][0] and boxes["lane2"][2] <= boxes["lane3"][0]
             and boxes["lane0"][3] <= boxes["lane2"][1] and boxes["lane1"][3] <= boxes["lane3"][1]):
         failures.append("lanes are not one 2 x 2 array")
+    tracker = boxes["tracker"]
+    for lane in ("lane0", "lane1"):
+        box = boxes[lane]
+        if box[0] < tracker[2] and tracker[0] < box[2]:
+            channels[f"tracker-{lane}"] = box[1] - tracker[3]
+            if box[1] - tracker[3] > CHANNEL + 1e-6:
+                failures.append(f"tracker to {lane} channel {box[1] - tracker[3]:.3f} um")
     band_top = min(boxes[lane][1] for lane in ("lane0", "lane1"))
     for name in ("tracker", "keepout", *SOFT_BITS):
         if boxes[name][3] > band_top + 1e-6:

@@ -62,8 +62,8 @@ set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # Test ports carry nothing in this mode and are timed in shift.sdc. Chain 1
 # is on reg_clk, the others on clk. scan_en counts from clk, and its paths
 # to reg_clk flops are bounded with the register port's crossing below. A
-# zero budget leaves the period to the wires between the north pins and
-# the partitions' scan pins.
+# budget of 200 ps leaves most of the period to the wires between the north
+# pins and the partitions' scan pins.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 22} {incr chain} {
@@ -72,15 +72,15 @@ for {set chain 0} {$chain < 22} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
   }
 }
-set_input_delay {*}$core -max 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$register_side -max 0 [get_ports {scan_in[1]}]
+set_input_delay {*}$register_side -max 200 [get_ports {scan_in[1]}]
 set_input_delay {*}$register_side -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$register_side -max 0 [get_ports {scan_out[1]}]
+set_output_delay {*}$register_side -max 200 [get_ports {scan_out[1]}]
 set_output_delay {*}$register_side -min 0 [get_ports {scan_out[1]}]
-set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -max 200 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Both resets are asynchronous at their pins and reach only the reset

@@ -11,9 +11,9 @@ It is built in ASAP7 at 983.04 MHz as a top level (`birjand_eq`) over four
 copies of the lane partition (`eq_lane`) and one tracker partition
 (`eq_tracker`), with 25 SRAMs.
 
-![eq_lane after detailed placement, memories along the north edge, pins on the south edge](runs/pictures/eq_lane_place.png)
+![birjand_eq placed: four lanes in a 2 x 2 array above a south band holding the keep-out, the tracker and the top level's logic](runs/pictures/birjand_eq_place.png)
 
-*`eq_lane` after detailed placement (run `eq_lane_place`, commit 8612940).*
+*`birjand_eq` placed with the partitions' abstracts, 456 x 458 um (run `birjand_eq_place`). The small square in the south band is the keep-out.*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the plan
 with its floorplan and clocking, `doc/interface.rst` gives every port and
@@ -23,7 +23,8 @@ register, and each unit has its chapter.
 
 The design is not signed off. The RTL, the reference model and the top-level
 testbench are complete at full size, and every bench run matches the model
-word for word. The lane is placed within the placed-timing target. Clock
+word for word. Both partitions and the top level are placed within the
+placed-timing target (5% of the period). Clock
 trees, routing, GDS and the sign-off runs of layout and timing have not been
 run yet, so no layout or timing target below is measured; `signoff/pending`
 lists every open item with its figure.
@@ -38,8 +39,8 @@ lists every open item with its figure.
 | broadcast latency | 4 cycles | 3 cycles (RTL assertion) | top-level bench, 1a325a9 |
 | merge latency | 4 cycles | 2 cycles (RTL assertion) | top-level bench, 1a325a9 |
 | lane placed setup slack, SS, 5% OCV, 30 ps | -51 ps | +2.5 ps | `eq_lane_place`, 8612940 |
-| tracker placed setup slack | -51 ps | TRACKER_WNS | TRACKER_RUN |
-| top placed setup slack | -51 ps | TOP_WNS | TOP_RUN |
+| tracker placed setup slack | -51 ps | +4.6 ps | `eq_tracker_place`, 1a325a9 |
+| top placed setup slack (partition abstracts before the clock tree, an estimate) | -51 ps | +18.5 ps | `birjand_eq_place` |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 26 / 14 | `fn_top_1`, 8612940 |
 | setup and hold, flat, extracted | 0 ps | not run | |
 | skew, insertion delay | 100 ps, 595 ps | not run | |
@@ -63,6 +64,7 @@ lists every open item with its figure.
 - Ten mutant survivors need better tests (`runs/bench_mutants.rst`).
 - The project's own scripts for the four-state reset run, the scan shift simulation, flat timing and the clock, hold-buffer, SLVT and flat IR targets are not written yet.
 - Coverage is not yet measured; RTL freeze is not declared.
+- The tracker's change to one shared engine with half-rate pilot intake has not had a design review of its own.
 - CI takes about 40 minutes, over the 20-minute aim, mostly the top level's mutants (858 s) and the lane's placement.
 
 ## Test command
