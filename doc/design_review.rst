@@ -27,7 +27,7 @@ requirement was eased.
      - The reference is read once on the block's first word and held, all
        three words are correlated against it, and one write follows the
        third word. A block's three estimate words are consecutive.
-     - bench run with ``pilot_valid`` gaps inside blocks, compared with the model
+     - bench run ``test=gaps``, compared with the model
    * - R2
      - The slot deadline was not guarded. 14 x 165 x 106 cycles left 900
        cycles for the solve, first fetch, fill, merge and 13 symbol
@@ -37,7 +37,7 @@ requirement was eased.
      - Limits of 104 cycles per group-symbol, 300 to the first result and
        20 per symbol change, double-buffered coefficients, and a locked
        goal on their combination (245,760 cycles).
-     - workload run figures and the full-slot run
+     - ``test=workload`` figures and ``scripts/run_slot.sh``
    * - R3
      - The merge latency rule failed in normal traffic, and a lane with one
        group of result buffering stalled every round (about 143 cycles per
@@ -45,7 +45,7 @@ requirement was eased.
      - high
      - Latency counted from when a result is next in group order, and six
        result words buffered behind each lane's output register.
-     - merge-latency assertion in the RTL and the workload figure
+     - ``merge_latency`` assertion in the RTL (every run) and ``test=workload``
    * - R4
      - The intake could not be paced: registered ready paths left words in
        flight when a destination filled, and read-modify-write of the
@@ -53,13 +53,13 @@ requirement was eased.
      - high
      - Intake FIFO of at least 8 words with credits per destination, and the
        exponent store laid out per pilot store and block, written once.
-     - full-rate pilot run with stalls, no word lost or repeated
+     - ``test=stalls``, no word lost or repeated
    * - R5
      - A gated register missed its synchronous reset because its clock gate
        was closed during reset, leaving a stale valid flag.
      - high
      - Every clock gate is forced open by ``test_mode`` or its local reset.
-     - four-state simulation after reset, reset-in-traffic run
+     - ``test=power_up`` from a random start and ``test=resets``; the four-state run is not written yet
    * - R6
      - Ports accepted transfers while the logic behind them was in reset, at
        the falling edge and while the reset pipeline was still releasing.
@@ -67,21 +67,21 @@ requirement was eased.
      - ``pilot_ready`` and ``data_req_valid`` are gated at the pins by a
        core-up flag, cleared asynchronously and set after the last partition
        leaves reset.
-     - core reset in mid-traffic with ``pilot_valid`` high across the edge
+     - ``test=resets``, ``pilot_valid`` high across the edge
    * - R7
      - The first slot after a core reset mixed pilots from before and after
        the reset, or unknown store contents after power-up.
      - medium-high
      - The intake drops words until a slot start, and the tracker keeps a
        reference-valid flag.
-     - mid-slot core reset run, compared with the model
+     - ``test=resets``, compared with the model
    * - R8
      - A register-port reset one edge after a request could clear the
        holding registers while the core captured them, writing a mixed value.
      - medium
      - Only the request line is reset in the register domain, and the
        holding registers stay stable until the acknowledge.
-     - register-port reset in each cycle of a write
+     - ``test=register_reset``
    * - R9
      - Hold buffers exceeded 10% of the cell area at a two-sided skew of
        70 ps on about 1,450 SRAM and boundary inputs per lane.
@@ -115,7 +115,7 @@ requirement was eased.
      - An access to a core register withholds ``reg_ack`` until the core is
        up and is then performed. ``ID`` and ``STATUS`` live in the register
        domain, so the core's reset state can be read at any time.
-     - register write during a core reset, then read back
+     - ``test=resets`` and ``test=register_reset``
    * - S2
      - The number, order and DMRS symbols of the residual words were not
        defined. A different reading by the estimator's designer left the
@@ -125,7 +125,7 @@ requirement was eased.
      - Residuals come in DMRS index 2 only, three per resource block, each
        block's three residual words right after its three estimate words.
        The covariance builder is paced by the tracker's credits.
-     - workload run compared with the model
+     - ``test=workload``, compared with the model
    * - S3
      - After a core reset a residual word with DMRS index 0 and group 0
        could open the intake in the middle of a symbol, so lane 0 missed
@@ -133,4 +133,4 @@ requirement was eased.
      - medium
      - Only an estimate word (kind 0) with DMRS index 0 and group 0 opens
        the intake.
-     - core reset run with a residual of DMRS index 0 and group 0 first
+     - ``test=intake``
