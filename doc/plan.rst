@@ -143,7 +143,9 @@ The first cut sizes are derived from the memories and the planned cell area.
 
 The final packing is derived by the sequence-pair method, with its
 constraint graphs, and the keep-out as a fixed block (see the chapter on the
-top level's implementation). Holes in the lane were rejected, because the
+top level's implementation). The partitions came out larger than the first
+cut (lane 216.0 x 136.6 um, tracker 149.5 x 149.0 um), and the packing on
+their placed sizes gives a die of 456.2 x 458.5 um (run ``birjand_eq_place``). Holes in the lane were rejected, because the
 lane is one macro and all four copies would carry them. The keep-out costs
 top-level whitespace in the band.
 
