@@ -65,7 +65,7 @@ lists every open item with its figure.
 - The project's own scripts for the four-state reset run, the scan shift simulation, flat timing and the clock, hold-buffer, SLVT and flat IR targets are not written yet.
 - Coverage is not yet measured; RTL freeze is not declared.
 - The tracker's change to one shared engine with half-rate pilot intake has not had a design review of its own.
-- CI takes about 40 minutes, over the 20-minute aim, mostly the top level's mutants (858 s) and the lane's placement.
+- CI takes about 25 minutes (a clean clone with an empty HOME passed 9 of 9 steps, commit c16f260), over the 20-minute aim, mostly the top level's mutants (about 14 minutes).
 
 ## Test command
 
