@@ -1,85 +1,485 @@
-Top level implementation
+Top-level implementation
 ========================
 
-The top level ``birjand_eq`` places the four lanes and the tracker as hard
-macros, with the keep-out for the thermal sensor and process monitor as a
-fixed block, and fills the rest of the south band with its own logic.
+The top level ``birjand_eq`` is a die of 456.192 x 458.460 um that holds the
+four lanes in a 2 x 2 array, all in R0, above a south band with the tracker,
+the keep-out and the top level's own logic. The partitions are placed as
+macros from their placed abstracts, and the top level's 15,300 cells fill the
+band and the channels. Synthesis is OpenROAD-flow-scripts with the partitions
+as black boxes. The floorplan, power grid and placement are the project's
+Tcl stages in ``flow/birjand_eq/``, run by ``make top-floorplan``,
+``make top-pdn`` and ``make top-place``. The clock tree and routing are later
+stages and have not been written yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - instance
+     - lower-left corner (um)
+     - size (um)
+   * - lane
+     - ``u_lane0``
+     - 5.616, 166.860
+     - 216.000 x 136.620
+   * - lane
+     - ``u_lane1``
+     - 233.280, 166.860
+     - 216.000 x 136.620
+   * - lane
+     - ``u_lane2``
+     - 5.616, 315.360
+     - 216.000 x 136.620
+   * - lane
+     - ``u_lane3``
+     - 233.280, 315.360
+     - 216.000 x 136.620
+   * - tracker
+     - ``u_tracker``
+     - 177.984, 6.480
+     - 149.472 x 149.040
+   * - keep-out
+     -
+     - 132.064, 80.000
+     - 40.000 x 40.000
 
 Packing
 -------
 
-``scripts/pack_floorplan.py`` derives the floorplan with the sequence-pair
-method of Murata, Fujiyoshi, Nakatake and Kajitani, packing by longest paths
-in the horizontal and vertical constraint graphs (the constraint-graph
-reference, sections on the horizontal and vertical graphs and their longest
-paths). The blocks are the four lanes and the tracker at their placed sizes
-(read from their abstracts), the keep-out, and soft blocks for the top level's
-pin registers, intake, broadcast launch, merge and register port. An
-annealing over sequence pairs from eight seeds keeps the lanes in a 2 x 2
-array in orientation R0 and the channels at most 12 um wide. The script writes
-``flow/birjand_eq/floorplan_blocks.tcl`` and the bump list
-``flow/birjand_eq/bumps.toml``, both marked as generated.
+The floorplan is derived by the sequence-pair method of Murata, Fujiyoshi,
+Nakatake and Kajitani ("VLSI module placement based on rectangle-packing by
+the sequence-pair", IEEE TCAD 15(12), 1996, the sections on the constraint
+graphs and on the packing by longest paths). A pair of block orders fixes,
+for every two blocks, whether one lies left of or below the other. The
+horizontal and vertical constraint graphs of the pair are decoded by longest
+paths, which give the least packing that keeps those relations (Kahng,
+Lienig, Markov and Hu, "VLSI Physical Design", chapter 3, Chip Planning).
+``scripts/pack_floorplan.py`` does the packing and writes
+``flow/birjand_eq/floorplan_blocks.tcl``, which the floorplan stage reads,
+and ``flow/birjand_eq/bumps.toml``, which the sign-off configuration
+includes. Both files are generated and must not be edited. ``make top-pack``
+writes them again from the partitions' abstracts and the lane's memory
+placement.
 
-On the partitions placed at commit 1a325a9 (lane 216.0 x 136.6 um, tracker
-149.5 x 149.0 um) the packing gives the following (run ``birjand_eq_place``).
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - kind
+     - size
+     - halo
+   * - four lanes
+     - hard, R0
+     - from ``eq_lane.lef``
+     - 6 um
+   * - tracker
+     - hard, R0
+     - from ``eq_tracker.lef``
+     - 6 um
+   * - keep-out
+     - fixed
+     - 40 x 40 um
+     - none
+   * - pilot and data pin registers
+     - soft
+     - 355 flops, 362 um2
+     - none
+   * - intake FIFO, dealing and fetch
+     - soft
+     - 1,212 flops, 1,236 um2
+     - none
+   * - broadcast launch and status
+     - soft
+     - 964 flops, 983 um2
+     - none
+   * - register port, configuration and resets
+     - soft
+     - 235 flops, 240 um2
+     - none
+   * - merge with the demapper pins
+     - soft
+     - 680 flops, 694 um2
+     - none
+
+A hard block carries a halo of half the 12 um channel, so two facing
+partitions stand exactly one channel apart and a partition stands 6 um from
+the die edge. A soft block's area is its register bits at 0.505 um2 each
+(an SDFHx1 and 0.14 um2 of logic), at 50% utilization. The five add up to
+3,480 um2, against 1,780 um2 of synthesized cells (3,560 um2 at 50%).
+
+The keep-out's centre lies one third of the die width from the west edge
+and 100 um from the south edge. Its corner is bounded from below by source
+edges of weight x* = W/3 - 20 and y* = 80 in the two graphs. The upper
+bounds x <= x* and y <= y* are checked after the longest paths, since a
+violation is the positive cycle that the upper-bound edges would close
+(Cormen, Leiserson, Rivest and Stein, "Introduction to Algorithms", section
+22.4, difference constraints). x* depends on the width W, so the packing is
+repeated until W settles.
+
+The search is an annealing over the pair in the manner of Murata et al.:
+a swap of two blocks in the first sequence, a swap in both, a move of one
+block within one sequence, and a new aspect ratio (1/4 to 4) for a soft
+block. The lanes lead the first sequence and close the second in a fixed
+order, so every pair searched holds them in one 2 x 2 array with every other
+block below them. The cost is the die area, raised by four times the
+aspect ratio's excess over 1.05, plus 0.05 um2 per bit and um of bus length
+(pin-to-register wires counted twice, because they spend the port budgets),
+plus a large penalty for a misplaced keep-out or a lane channel over 12 um.
+Eight annealing runs of 20,000 moves (seeds 1 to 8) take 28 s, and the best
+is kept. After the search the tracker moves to its latest start in the
+vertical graph, the critical-path slack, so that it stands against the
+lower lanes.
+
+.. code-block:: text
+
+   plus  (lane2 lane3 lane0 lane1 pins intake keepout tracker broadcast merge register)
+   minus (keepout pins intake tracker register merge broadcast lane0 lane1 lane2 lane3)
+   width critical path: s lane2 lane3 t
+   height critical path: s tracker lane0 lane2 t
+
+The width is the lane array's and the height is the tracker's column. The
+positions are then moved to the placement grid: the lanes as one array on
+0.432 um in x (sites and M5 tracks) and the row height in y, at the largest
+pitch that keeps the channels at or below 12 um, and the tracker on 0.432 um
+and 2.16 um (rows and M4 tracks), one step up where moving down would widen
+its channel to the lanes.
+
+Die and channel sizes
+---------------------
+
+The width is the lane array plus its halos, 2 x (216 + 12) = 456 um, which
+rounds up to 456.192 um on the 0.432 um grid. The band is the tracker's
+height plus two halos, 149.04 + 12 = 161.04 um. It also covers the keep-out,
+whose top edge is at 120 um. The lane rows add 2 x (136.62 + 12) = 297.24 um,
+so the height is 458.28 um, which rounds up to 458.46 um on the row grid.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
+     - figure
    * - die
-     - 456.2 x 458.5 um, aspect 1.005
+     - 456.192 x 458.460 um, 209,146 um2, aspect 1.005
+   * - core
+     - inset 1.08 um from the die edge
    * - partitions
-     - 140,317 um2 (67.1% of the die)
+     - 140,317 um2, 67.1% of the die
+   * - whitespace outside the partitions and the keep-out
+     - 67,229 um2, 32.1% of the die
+   * - channel between the lane columns
+     - 11.664 um
+   * - channel between the lane rows
+     - 11.880 um
+   * - channel between the tracker and the lower lanes
+     - 11.340 um
    * - keep-out
-     - x 132.1 to 172.1 um, y 80 to 120 um
-   * - lanes
-     - lower row at y 166.9 um, upper row at y 315.4 um, columns at x 5.6 and 233.3 um
-   * - tracker
-     - x 178.0 to 327.5 um, y 6.5 to 155.5 um
-   * - channels
-     - 11.7 um between lane rows, 11.9 um between lane columns, 11.3 um above the tracker
+     - 132.064 to 172.064 um in x, 80 to 120 um in y
 
-The die grew from the plan's first cut of 368 x 372 um, because both
-partitions came out larger than planned (see the run records on the lane's
-engine count and the tracker's size).
+The whitespace is the cost of the keep-out and of the tracker in the band.
+A tracker of the same area at half its height (211.68 x 105.3 um) was packed
+once: the band falls to the keep-out's 126 um and the die to
+456.2 x 435.0 um, but the tracker then stands 27 um below the lanes, beyond
+the 12 um channel.
+
+The keep-out is a placement blockage and a routing obstruction on each of M1
+to M7, and the rows that cross it are cut at its edges before the taps go
+in. The floorplan stage stops if any instance stands in it, and the
+placement check repeats the test.
 
 Pins
 ----
 
-The pilot and data interfaces and ``clk`` are on the west edge, ``clk`` at the
-channel between the two lane rows. The demapper outputs are on the east edge.
-The register port, ``reg_clk``, ``reg_rst_n`` and the test pins are on the
-north edge. Signals route on M1 to M7; the keep-out carries a placement
-blockage and routing blockages on M1 to M7.
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - span (um)
+   * - clock
+     - ``clk``
+     - west
+     - M4
+     - 309.96, level with the trunk in the row channel
+   * - pilot intake
+     - ``pilot_*``
+     - west
+     - M4
+     - 6 to 69.5
+   * - symbol data and core reset
+     - ``data_*``, ``rst_n``
+     - west
+     - M4
+     - 69.5 to 160.9
+   * - demapper
+     - ``dmp_*``
+     - east
+     - M4
+     - 6 to 160.9
+   * - register port, test
+     - ``reg_*``, ``scan_*``, ``test_mode``
+     - north
+     - M5
+     - 179.8 to 275.1, centred on the channel between the upper lanes
+
+The west and east spans are the band's, below the lower lanes. The pilot
+span takes the share of the band that its port count gives. The north span
+is centred on the channel between the upper lanes, which leads down to the
+band. The top level's signals route on M2 to M7. The lanes' abstracts
+obstruct M1 to M6 and the tracker's M1 to M7, so buses to the upper lanes
+cross the lower lanes on M7 only.
 
 Power grid
 ----------
 
-The mesh is on M8 and M9 over the whole die. The M9 straps lie under the bump
-pads, which are modelled as 16 um footprints, each rail on a 50 um pitch, and
-``power.sources`` lists five feed points along each pad's strap. The top
-level's own rows get M1 and M2 rails and M5 to M7 straps. The lanes' supply
-pins are on M6 and the tracker's on M7, reached from the mesh by stacked vias
-through macro grids. The V6 and V8 via arrays carry explicit cut pitches
-(0.078 and 0.114 um) to keep the cut spacing rules. IR drop has not been
-analysed on this grid yet; the top level's share is 2.5%.
+The mesh is on M8 and M9 over the whole die and is fed from the chip's bumps.
+Each bump is a 16 um pad on an M9 strap of its own net. VDD straps stand at
+x = 8 + 50 i and VSS straps halfway between, so each rail's straps and pads
+are on a 50 um pitch, and the VSS rows stand 25 um above the VDD rows. The
+offset (8, 8) um is chosen on a 1 um grid so that every lane's pilot-store
+group holds the most whole pads of each rail. The group lies at
+(1.08, 49.68) to (138.22, 133.68) um in the lane, and each of the four holds at
+least two whole pads of each rail. The die carries 81 pads of each rail.
 
-Clocking
---------
+.. list-table::
+   :header-rows: 1
 
-The clock trunk is not built yet. The placement reserves its path: from the
-``clk`` pin on the west edge along the channel between the lane rows to a
-root in the vertical channel between the lanes, midway between the upper and
-lower lanes' clock pins. The tree, its padding of the tracker's branch to the
-lanes' insertion delay, and the clock report per partition and macro class
-are the next stage.
+   * - layer
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rows of the top level
+   * - M5
+     - 0.12
+     - 10.8
+     - top level's rows
+   * - M6
+     - 0.288
+     - 10.8
+     - top level's rows
+   * - M7
+     - 0.544
+     - 10.8
+     - top level's rows and over the lanes
+   * - M8
+     - 1.6
+     - 12.5
+     - whole die
+   * - M9
+     - 1.6
+     - 50
+     - whole die, under the pads
 
-Timing
-------
+The lanes' supply pins are on M6. The M7 straps that cross them join them by
+V6 arrays and reach M8 by V7. The tracker's pins are on M7, under the M8
+straps, which join them by V7. The M6 to M7 vias take a cut pitch of
+0.078 um and the M8 to M9 vias 0.114 um, because pdngen's default arrays
+break the cut spacing rules. The power stage stops unless every pad lies on
+an M9 strap of its net. For sign-off, ``bumps.toml`` gives each pad as five
+points along its strap, 4 um apart.
 
-Placed at SS with 5% OCV and 30 ps setup uncertainty, ideal clocks, and the
-partitions' Liberty views written from their placed databases before their
-clock trees (so the figures are estimates), the worst setup slack is
-+18.5 ps and the worst hold slack +11.0 ps (run ``birjand_eq_place``).
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 2.5% for the top level and 0.5% inside each partition. An
+estimate with OpenROAD's own analysis (one source point per bump on a 50 um
+grid, M8 and M9 at 8.4e-3 and 8.9e-3 ohm/um) read 2.16% on VDD and 2.10% on
+VSS. It assumed 40 mW per lane and 30 mW for the tracker, and the top
+level's cells at default activity, 204 mW in all. The worst points are the
+east lanes' pins. This is an estimate. Sign-off's ``ir``, which takes the
+workload's power and the pads' five points, has not run.
+
+Clock plan
+----------
+
+One tree from ``clk`` reaches every flop and SRAM clock pin in the die. The
+pin is on the west edge at the row channel, 309.96 um up, so the trunk never
+meets the keep-out. The trunk runs east along the row channel for 227 um to
+x = 227.448 um, the middle of the channel between the lower lanes, and down
+that channel for 69 um to the root at (227.448, 241.110) um. The root lies
+midway in height between the lower lanes' clock pins (166.86 um) and the
+upper lanes' (315.36 um). Each lane's clock pin is at the middle of its south
+edge, so the four branches are 188.1 um each (113.8 um across and 74.3 um up
+or down). The tracker's clock pin is on its north edge at (223.2, 155.5) um,
+a branch of 89.8 um, which is padded to the lanes' arrival. The top level's
+own registers are padded to the same arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - limit
+     - design aim
+   * - insertion delay, SS
+     - 595 ps
+     - 500 ps: trunk and branch 200 ps for 484 um, partition 280 ps, margin 20 ps
+   * - skew over all core flops and SRAM clock pins, SS and FF
+     - 100 ps
+     - 70 ps: 40 ps inside a partition, 20 ps between partition means, 10 ps trunk
+   * - tracker branch against a lane branch
+     - in the skew budget
+     - padded to within 10 ps at SS and at FF
+
+With the lanes at 216 um, the path from the pin to a lane's clock pin is
+484 um, against about 395 um in the first cut. The trunk's 200 ps then need
+0.41 ps/um of buffered M5 wire. Wire delay does not scale with the corner
+while cell delay does, so the branch matching is checked at SS and FF.
+
+The trunk's path is reserved by soft placement blockages: a 2.16 um strip
+along the row channel from the west edge to the root, a 2.16 um strip down
+the channel between the lower lanes, and an 8.64 um box at the root. They
+keep global placement out. Buffering and legalization put 10, 34 and 4 cells
+into them, which the clock stage moves when it removes the blockages and
+places the trunk buffers.
+
+Constraints
+-----------
+
+``func.sdc`` and ``shift.sdc`` are in ps and fF. Both clocks take 30 ps of
+setup and 10 ps of hold uncertainty, and every cell and net is derated by 5%
+early and late. Inputs are driven by a BUFx4 and outputs load 4 fF. Port
+budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), with minimum delays of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+   * - ``pilot_*``
+     - clk, 1017.25 ps
+     - 460
+     - 460
+   * - ``data_*``
+     - clk
+     - 510
+     - 510
+   * - ``dmp_*``
+     - clk
+     -
+     - 410
+   * - ``reg_*``
+     - reg_clk, 4069 ps
+     - 1800
+     - 1800
+   * - ``scan_*`` (chain 1 on reg_clk)
+     - clk
+     - 0
+     - 0
+   * - every port in ``shift``
+     - both at 5000 ps
+     - 2500
+     - 2500
+
+The exceptions, each with its reason in the file:
+
+* ``test_mode`` is held at 0 in the functional mode and at 1 in shift.
+* ``scan_en`` is held at 0 in sign-off's functional mode and at 1 in shift.
+  The flow leaves it free so that the shift paths get hold repair, and takes
+  its setup out, since it switches only between shift and capture, at the
+  shift clock.
+* The resets are asynchronous at the pins. Each is referred to its own
+  clock, its release is bounded by one core period with
+  ``set_max_delay -ignore_clock_latency``, and it has no hold check.
+* The register port's crossing is bounded by one core period in each
+  direction with ``set_max_delay -ignore_clock_latency`` and has no hold
+  check (``set_false_path -hold``), without clock groups. The held address,
+  data and read registers stay stable from request to acknowledge, and the
+  synchronized request or acknowledge arrives at least one core cycle after
+  them.
+* In shift the resets are held released, and the crossing keeps a bound of
+  one shift period.
+
+The crossings for sign-off's check are those of the top level's chapter:
+the two resets into their synchronizers, the request, acknowledge, request
+echo and core-up flag through two-flop synchronizers, the holding registers
+and the read data as qualified by the synchronized request and acknowledge,
+and ``test_mode`` as static.
+
+Placement
+---------
+
+The placement stage swaps every DFFHQN for the SDFH of its drive by an odb
+script (the reset synchronizers' DFFASRHQN have no scan twin and are
+bypassed in test mode), places at a target density of 0.55 with timing-driven
+global placement, and stitches the two chains along a Hilbert curve
+over the die: chain 0 through the 3,884 flops on ``clk`` and chain 1
+through the 72 on ``reg_clk``, neither ending on a synchronizer's first
+stage. It then buffers the ports, repairs slew and capacitance with gain
+buffering (so that ``scan_en`` gets a tree rather than a chain), repairs
+setup and legalizes. Timing is at SS with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - cells
+     - cell area (um2)
+   * - synthesis
+     -
+     -
+     -
+     - 12,243
+     - 1,780
+   * - global placement
+     - -334.2
+     - -409.4
+     - -9.9
+     -
+     - 2,585
+   * - detailed placement
+     - +18.5
+     - 0
+     - +11.0
+     - 15,318
+     - 3,011
+
+The target for this stage is a WNS no worse than -51 ps. The worst path runs
+from the core-up flag through the gate that holds ``dmp_valid`` low while the
+core is not up, to the pin with its 410 ps budget:
+
+.. code-block:: text
+
+   u_reset/u_core_up/u_stage2/QN (DFFASRHQNx1_ASAP7_75t_R)    80.4   80.4 v
+   u_reset/u_core_up/_5_/Y (AO21x2_ASAP7_75t_SL)              65.7  146.0 v
+   place9273/Y (BUFx24_ASAP7_75t_L)                          111.3  257.3 v
+   place9272/Y (BUFx10_ASAP7_75t_L)                           71.7  329.0 v
+   u_merge/_2978_/Y (AND2x4_ASAP7_75t_R)                      76.4  405.4 v
+   ...
+   dmp_valid (out)                                                   554.8 v
+   data required time                                                577.2
+
+After placement the top level holds 15,318 cells and 12,820 taps and end caps
+at 69.4% utilization of the core, partitions included. 59% of the cells are
+RVT, 40% LVT and 0.6% SLVT. The placement check (``make top-check``) passed:
+constraints with nothing unconstrained, the partitions fixed in R0 where the
+packing put them, the keep-out empty and obstructed on M1 to M7, every
+supply pin on its net, and the CI layout check on pin sides, macros, the
+keep-out and the chains. ``signoff run --early`` on the placed database,
+with typical views of the partitions made in the top level's own folder,
+passed lock, placement, sdc, constrained and exceptions.
+
+Open items
+----------
+
+* The partitions' abstracts are written with every occupied layer bloated,
+  so the lanes obstruct M6 and the tracker M7, although those layers carry
+  only their supply pins. The plan routes the top level over the lanes on M6
+  and M7. Global routing has not been run to show the cost.
+* Sign-off needs a typical view of each partition, which the partitions'
+  abstract target does not write yet.
+* Chain 0 holds 3,884 flops, more than any partition chain, so it sets the
+  shift time. The interface fixes two chains at the top level.
+* ``dmp_valid`` is gated after its register, which the interface does not
+  list as an exception to registered outputs, and it is the worst path.
+* ``scan_en`` is a constant in both sign-off modes and has its setup taken
+  out in the flow, so its settling from shift to capture is timed nowhere.
+* The soft blocks of the packing are estimates and are not fences. The
+  clock stage, routing, sign-off's IR analysis and flat timing have not run.

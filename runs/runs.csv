@@ -10,4 +10,6 @@ eq_lane_ci_place,2026-12-22,eq_lane,detailed placement,-3.1,-4.2,-12.6,,,7657.8,
 eq_tracker_place,2026-12-23,eq_tracker,global placement,-8.7,-42.8,-11.9,,,10248.0,71704,1a325a9
 eq_tracker_place,2026-12-23,eq_tracker,detailed placement,4.6,0.0,-12.5,,,10314.7,72357,1a325a9
 synth_memory_limit,2026-12-22,eq_lane,synthesis,,,,,,,,06d346a
-birjand_eq_place,2026-12-23,birjand_eq,placement,18.5,0.0,11.0,,,,,see record
+birjand_eq_place,2026-12-23,birjand_eq,synthesis,,,,,,1780.0,12243,c16f260
+birjand_eq_place,2026-12-23,birjand_eq,global placement,-334.2,-409.4,-9.9,0.10,,2585.3,,c16f260
+birjand_eq_place,2026-12-23,birjand_eq,detailed placement,18.5,0.0,11.0,,,3010.8,15318,c16f260

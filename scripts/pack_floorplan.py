@@ -23,7 +23,6 @@ HALO = 6.0
 CHANNEL = 2 * HALO
 KEEP_OUT = 40.0
 KEEP_OUT_CENTRE_Y = 100.0
-SITE = 0.054
 X_GRID = 0.432
 Y_GRID = 0.27
 TRACKER_Y_GRID = 2.16
@@ -33,7 +32,9 @@ PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 LANES = ("lane0", "lane1", "lane2", "lane3")
 
-# top-level logic regions, sized from their register bits
+# top-level logic regions, sized from their register bits: pin registers,
+# intake FIFO and fetch, broadcast and covariance stages, register port,
+# merge
 FLOP_AREA = 0.365
 LOGIC_PER_FLOP = 0.14
 TOP_UTILIZATION = 0.5
@@ -137,7 +138,7 @@ def critical_path(via, start, size):
 
 
 def pack(plus, minus, blocks, raise_blocks=()):
-    """Packing of the padded blocks with the keep-out fixed; returns None if infeasible.
+    """Packing of the padded blocks with the keep-out fixed, or None if the width never settles.
 
     The keep-out's lower-left corner is bounded from below by source edges of
     weight x* and y*, and its upper bounds x <= x*, y <= y* are checked after
@@ -302,7 +303,7 @@ def search(blocks, seed, steps):
     cost, _ = evaluate(plus, minus, blocks)
     best = (cost, list(plus), list(minus), dict(shapes))
     temperature = 0.02 * cost
-    for step in range(steps):
+    for _ in range(steps):
         trial_plus, trial_minus, trial_shapes = list(plus), list(minus), dict(shapes)
         move = rng.random()
         if move < 0.3:
@@ -368,6 +369,11 @@ def read_pilot_group(path, master):
     if len(found) != 4:
         sys.exit(f"pack_floorplan: expected 4 placed {master} in {path}, found {len(found)}")
     return [(int(x) / scale, int(y) / scale) for x, y, _ in found]
+
+
+def read_size_lef_macro(name):
+    path = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef", name + ".lef")
+    return read_size(path)
 
 
 def snap(value, grid):
@@ -584,11 +590,6 @@ def main():
             for net in ("VDD", "VSS"):
                 points = [f'["M9", {x:.3f}, {y + d:.3f}]' for x, y in array[net] for d in PAD_POINTS]
                 handle.write(f"sources.{net} = [\n  " + ",\n  ".join(points) + ",\n]\n")
-
-
-def read_size_lef_macro(name):
-    path = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef", name + ".lef")
-    return read_size(path)
 
 
 if __name__ == "__main__":

@@ -2,6 +2,12 @@ include = ["signoff/birjand_eq.limits.toml", "flow/birjand_eq/bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The partitions' views come from their abstract targets. A run may point
+# at another folder with -D.
+[vars]
+lane_views = "build/eq_lane/abstract"
+tracker_views = "build/eq_tracker/abstract"
+
 [files]
 synth = "build/birjand_eq/synth.v"
 odb = "build/birjand_eq/final.odb"
@@ -40,15 +46,15 @@ load_ff = 4
 # partitions, by their placed abstracts
 [[macro]]
 name = "eq_lane"
-lef = "build/eq_lane/abstract/eq_lane.lef"
+lef = "$lane_views/eq_lane.lef"
 gds = "build/eq_lane/final.gds"
-lib = { slow = "build/eq_lane/abstract/eq_lane_ss.lib", fast = "build/eq_lane/abstract/eq_lane_ff.lib" }
+lib = { slow = "$lane_views/eq_lane_ss.lib", typical = "$lane_views/eq_lane_tt.lib", fast = "$lane_views/eq_lane_ff.lib" }
 
 [[macro]]
 name = "eq_tracker"
-lef = "build/eq_tracker/abstract/eq_tracker.lef"
+lef = "$tracker_views/eq_tracker.lef"
 gds = "build/eq_tracker/final.gds"
-lib = { slow = "build/eq_tracker/abstract/eq_tracker_ss.lib", fast = "build/eq_tracker/abstract/eq_tracker_ff.lib" }
+lib = { slow = "$tracker_views/eq_tracker_ss.lib", typical = "$tracker_views/eq_tracker_tt.lib", fast = "$tracker_views/eq_tracker_ff.lib" }
 
 # memories inside the partitions
 [[macro]]
@@ -72,7 +78,7 @@ reason = "the top level's two chains are stitched after placement, and the parti
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
-reason = "asynchronous resets at the pins; each reaches only its two-stage reset synchronizer and the core-up flag, which rst_n clears at once"
+reason = "asynchronous resets at the pins, each reaching only its two-stage reset synchronizer and the core-up flag, which rst_n clears at once"
 
 [[crossing]]
 scheme = "other"
@@ -113,4 +119,4 @@ reason = "read data loads when the access is performed, one edge before acknowle
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
-reason = "held by case analysis in each mode; it opens the clock gates and bypasses the reset synchronizers in both domains"
+reason = "held by case analysis in each mode, where it opens the clock gates and bypasses the reset synchronizers in both domains"

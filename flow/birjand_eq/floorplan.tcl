@@ -24,8 +24,7 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# partitions, all in R0; a lane's slot in the packing is its instance's
-# number
+# partitions, all in R0, each lane in the slot of its instance's number
 set lanes [instances_of eq_lane]
 set trackers [instances_of eq_tracker]
 if {[llength $lanes] != 4 || [llength $trackers] != 1} {

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Mesh: M8 and M9 over the whole die, with the M9 straps under the bump
 # pads (VDD at the pads' x, VSS halfway between). Offsets count from the
 # core's corner. Below them the top level's
-# own rows get M5, M6 and M7 straps; pdngen leaves those out over the
+# own rows get M5, M6 and M7 straps. pdngen leaves those out over the
 # partitions, whose pins take the mesh directly.
 lassign $bump_offset bump_x bump_y
 set strap 1.6

@@ -11,7 +11,8 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # Scan flops. scan_replace fails on ASAP7, so each DFFHQN becomes the SDFH
 # of its drive strength, keeping its name, connections and QN polarity. The
-# reset synchronizers' DFFASRHQN have no scan twin; test mode bypasses them.
+# reset synchronizers' DFFASRHQN have no scan twin, and test mode bypasses
+# them.
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "no scan_en net"
@@ -125,8 +126,8 @@ foreach {chain clock} {0 clk 1 reg_clk} {
     }
   }
 
-  # scan_out was tied low in the netlist; the tie cell goes once it drives
-  # nothing else
+  # scan_out was tied low in the netlist, and its tie cell goes once it
+  # drives nothing else
   set tie [$output getNet]
   $output disconnect
   $output connect $net

@@ -1,5 +1,5 @@
 # Top level birjand_eq. The Makefile includes this file for the targets
-# below; each one runs this file again as its own make, with the level's
+# below, and each one runs this file again as its own make with the level's
 # settings, so that they never mix with the partitions'.
 
 ifneq ($(TOP_STAGES),1)
@@ -56,7 +56,7 @@ LOGS = $(BUILD_DIR)/logs
 SETTINGS = flow/common/settings.mk flow/common/stage.tcl flow/birjand_eq/views.tcl \
   flow/birjand_eq/config.mk flow/birjand_eq/func.sdc
 
-# The packing is committed; this target derives it again from the
+# The packing is committed. This target derives it again from the
 # partitions' abstracts and the lane's memory placement.
 .PHONY: pack check
 pack:
