@@ -55,3 +55,36 @@ Before the fix of the part-selects written with a variable index, the
 unmutated workload failed on the RTL as Yosys writes it. The interpolator's
 and final stage's element writes now use constant indices, and the mutants run
 starts from a passing bench.
+
+Later bench runs
+----------------
+
+``signoff run signoff/birjand_eq.toml --only lock,design,bench -j 6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - bench
+     - group-symbol cycles
+     - first result
+     - symbol change
+   * - ``fn_top_2``
+     - f83791c
+     - 12 of 12
+     - 91
+     - 1,569
+     - 0
+   * - ``fn_top_3``
+     - 1a325a9
+     - 12 of 12
+     - 91
+     - 1,569
+     - 0
+
+``fn_top_2`` ran on the tracker with one shared engine, ``fn_top_3`` after its
+register-file clock gates. The first result moved from 1,227 cycles
+(``fn_top_1``) to 1,569 with the shared engine. ``scripts/run_slot.sh`` at
+1a325a9 measured two whole slots of 211,711 cycles each, both matching the
+model word for word.

@@ -13,7 +13,7 @@ copies of the lane partition (`eq_lane`) and one tracker partition
 
 ![birjand_eq placed: four lanes in a 2 x 2 array above a south band holding the keep-out, the tracker and the top level's logic](runs/pictures/birjand_eq_place.png)
 
-*`birjand_eq` placed with the partitions' abstracts, 456 x 458 um (run `birjand_eq_place`). The small square in the south band is the keep-out.*
+*`birjand_eq` placed with the partitions' abstracts, 456 x 458 um (run `birjand_eq_place`, commit c16f260). The small square in the south band is the keep-out.*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the plan
 with its floorplan and clocking, `doc/interface.rst` gives every port and
@@ -40,7 +40,7 @@ lists every open item with its figure.
 | merge latency | 4 cycles | 2 cycles (RTL assertion) | top-level bench, 1a325a9 |
 | lane placed setup slack, SS, 5% OCV, 30 ps | -51 ps | +2.5 ps | `eq_lane_place`, 8612940 |
 | tracker placed setup slack | -51 ps | +4.6 ps | `eq_tracker_place`, 1a325a9 |
-| top placed setup slack (partition abstracts before the clock tree, an estimate) | -51 ps | +18.5 ps | `birjand_eq_place` |
+| top placed setup slack (partition abstracts before the clock tree, an estimate) | -51 ps | +18.5 ps | `birjand_eq_place`, c16f260 |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 26 / 14 | `fn_top_1`, 8612940 |
 | setup and hold, flat, extracted | 0 ps | not run | |
 | skew, insertion delay | 100 ps, 595 ps | not run | |
@@ -50,21 +50,22 @@ lists every open item with its figure.
 
 ### Closed
 
-- Specification (`doc/`), interface with every port and register, design review with the plan's eleven findings and three later cases.
-- Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`).
+- Specification (`doc/`), interface with every port and register, design review with the plan's eleven findings and three later cases, each with its covering bench run (commit d3535fc).
+- Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`); the model's self-tests and the unit benches pass (commit 1a325a9).
 - Full RTL of all three levels, with `CMAC_ENGINES` = 1 chosen from the first synthesis (`runs/cmac_engines.rst`).
-- Top-level bench: twelve items pass on the RTL in `signoff run --only lock,design,bench` at every level; mutants pass at the top level.
-- Flow through detailed placement for the partitions and placement of the top level, with SDC by mode, power grids, scan chains and the layout check.
+- Top-level bench: twelve items pass on the RTL in `signoff run --only lock,design,bench` at every level (run `fn_top_3` and the clean-clone CI run, commit c16f260); mutants pass at the top level (run `fn_top_1`, commit 8612940, and again in the CI run at c16f260).
+- Flow through detailed placement for the partitions (runs `eq_lane_place` at 8612940, `eq_tracker_place` at 1a325a9) and placement of the top level (run `birjand_eq_place`, c16f260), with SDC by mode, power grids, scan chains and the layout check.
 
 ### Open
 
 - Clock trees, routing, GDS and every layout, timing and deck check (`signoff/pending`).
-- First result 1,569 cycles after the last pilot word against the plan's 300: the tracker's single shared engine. The locked slot goal holds.
-- Partition sizes: the lane is 53,445 cells and the tracker 73,865 against the plan's 21,000 and 23,000 (`runs/cmac_engines.rst`, `runs/tracker_size.rst`); both are within the locked sizes, but the floorplan grew.
-- Ten mutant survivors need better tests (`runs/bench_mutants.rst`).
+- First result 1,569 cycles after the last pilot word against the plan's 300 (run `fn_top_3`, 1a325a9): the tracker's single shared engine. The locked slot goal holds.
+- Partition sizes: the lane is 53,445 cells (run `eq_lane_place`, 8612940) and the tracker 73,865 (run `eq_tracker_place`, 1a325a9) against the plan's 21,000 and 23,000 (`runs/cmac_engines.rst`, `runs/tracker_size.rst`); both are within the locked sizes, but the floorplan grew.
+- Ten mutant survivors need better tests (run `fn_top_1`, 8612940; `runs/bench_mutants.rst`).
 - The project's own scripts for the four-state reset run, the scan shift simulation, flat timing and the clock, hold-buffer, SLVT and flat IR targets are not written yet.
 - Coverage is not yet measured; RTL freeze is not declared.
 - The tracker's change to one shared engine with half-rate pilot intake has not had a design review of its own.
+- From the top level's placement (run `birjand_eq_place`, c16f260): the partitions' abstract target writes no typical view, their abstracts block M6 over the lanes and M7 over the tracker, `scan_en` settling is timed nowhere, and the top's chain 0 (3,884 flops) sets the shift time.
 - CI takes about 25 minutes (a clean clone with an empty HOME passed 9 of 9 steps, commit c16f260), over the 20-minute aim, mostly the top level's mutants (about 14 minutes).
 
 ## Test command
