@@ -66,7 +66,7 @@ lists every open item with its figure.
 - Coverage is not yet measured; RTL freeze is not declared.
 - The tracker's change to one shared engine with half-rate pilot intake has not had a design review of its own.
 - From the top level's placement (run `birjand_eq_place`, c16f260): the partitions' abstract target writes no typical view, their abstracts block M6 over the lanes and M7 over the tracker, `scan_en` settling is timed nowhere, and the top's chain 0 (3,884 flops) sets the shift time.
-- CI takes about 25 minutes (a clean clone with an empty HOME passed 9 of 9 steps, commit c16f260), over the 20-minute aim, mostly the top level's mutants (about 14 minutes).
+- CI takes about 25 minutes (a clean clone with an empty HOME passed 9 of 9 steps, commit cd6878b), over the 20-minute aim, mostly the top level's mutants (about 14 minutes).
 
 ## Test command
 
