@@ -115,7 +115,7 @@ module eq_pilot_store (
       store_busy <= 4'b0;
       process_base <= 2'd0;
     end else begin
-      store_busy <= (store_busy & ~(process_mask & {4{slot_release}})) | ({3'b0, pop} << head_store);
+      store_busy <= (store_busy & ~(process_mask & {4{slot_release}})) | ({4{pop}} & (4'b0001 << head_store));
       process_base <= process_base - {1'b0, slot_release};
     end
   end

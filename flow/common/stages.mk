@@ -7,6 +7,7 @@ ifeq ($(LEVEL),)
 $(error LEVEL is not set)
 endif
 include flow/$(LEVEL)/config.mk
+include flow/common/closure.mk
 
 export LEVEL
 export FLOW_DIR = flow/$(LEVEL)
@@ -41,10 +42,49 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/3_pdn.odb flow/common/scan.tcl
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb flow/common/place.tcl $(BUILD_DIR)/place_settings.txt
 $(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/5_place.odb flow/common/repair.tcl
 $(BUILD_DIR)/7_detail.odb: $(BUILD_DIR)/6_repair.odb flow/common/detail.tcl
+$(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_detail.odb flow/common/cts.tcl flow/common/clocked.tcl $(BUILD_DIR)/cts_settings.txt
+$(BUILD_DIR)/9_grt.odb: $(BUILD_DIR)/8_cts.odb flow/common/grt.tcl $(BUILD_DIR)/grt_settings.txt
+$(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_grt.odb flow/common/route.tcl
+
+# extraction, fill and the hand-off netlist
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/10_route.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/common/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# GDS from the final DEF; the technology file finds the LEFs relative to
+# the DEF's folder, or the stream loses its vias
+KLAYOUT_DIR = $(BUILD_DIR)/klayout
+CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	mkdir -p $(KLAYOUT_DIR)
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KLAYOUT_DIR)/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(KLAYOUT_DIR)/klayout.lyt \
+	  --lef-files $(KLAYOUT_DIR)/tech.lef $(CELL_LEFS) $(ADDITIONAL_LEFS) $(PARTITION_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(KLAYOUT_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	mv $@.tmp $@
 
 # Placement settings may come from the command line (ci-place), so they are
 # kept in a file that changes only with them and reruns the stage.
 .PHONY: FORCE
+# The later stages' settings (flow/common/closure.mk) are kept the same
+# way, one file a stage, so that a change reruns only the stages it reaches.
+define settings_file
+$$(BUILD_DIR)/$(1)_settings.txt: FORCE
+	@mkdir -p $$(BUILD_DIR)
+	@echo "$(foreach name,$(2),$(name)=$$($(name)))" | cmp -s - $$@ \
+	  || echo "$(foreach name,$(2),$(name)=$$($(name)))" > $$@
+endef
+$(eval $(call settings_file,cts,CTS_BUFFER CLOCK_PAD_BUFFER CLOCK_INSERTION_TARGET SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call settings_file,grt,ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call settings_file,final,FILL_CELLS))
+
 $(BUILD_DIR)/place_settings.txt: FORCE
 	@mkdir -p $(BUILD_DIR)
 	@echo "GLOBAL_PLACEMENT_ARGS=$(GLOBAL_PLACEMENT_ARGS) PLACE_DENSITY=$(PLACE_DENSITY)" | cmp -s - $@ \
@@ -54,7 +94,7 @@ $(BUILD_DIR)/%.odb:
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS)/$*.log
 
-.PHONY: synth floorplan pdn scan place repair detail check abstract
+.PHONY: synth floorplan pdn scan place repair detail cts grt route final gds check abstract
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -62,23 +102,29 @@ scan: $(BUILD_DIR)/4_scan.odb
 place: $(BUILD_DIR)/5_place.odb
 repair: $(BUILD_DIR)/6_repair.odb
 detail: $(BUILD_DIR)/7_detail.odb
+cts: $(BUILD_DIR)/8_cts.odb
+grt: $(BUILD_DIR)/9_grt.odb
+route: $(BUILD_DIR)/10_route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # constraints, macros and supplies of a placed database
 check: $(BUILD_DIR)/5_place.odb flow/common/check.tcl
 	$(OPENROAD) flow/common/check.tcl 2>&1 | tee $(LOGS)/check.log
 	$(PYTHON_EXE) scripts/check_layout.py $(LEVEL) --def $(BUILD_DIR)/5_place.def
 
-# timing views for the top level, one corner a session
+# timing views for the top level, one corner a session, from the routed
+# and extracted database
 ABSTRACT = $(BUILD_DIR)/abstract
-abstract: $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_ss.lib $(ABSTRACT)/$(LEVEL)_ff.lib
+abstract: $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_ss.lib $(ABSTRACT)/$(LEVEL)_tt.lib $(ABSTRACT)/$(LEVEL)_ff.lib
 
-$(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_ss.lib: $(BUILD_DIR)/7_detail.odb flow/common/abstract.tcl
+$(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_ss.lib: $(BUILD_DIR)/final.odb flow/common/abstract.tcl
 	mkdir -p $(ABSTRACT)
 	ABSTRACT_CORNER=ss $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract_ss.log
 
-$(ABSTRACT)/$(LEVEL)_ff.lib: $(BUILD_DIR)/7_detail.odb flow/common/abstract.tcl
+$(ABSTRACT)/$(LEVEL)_%.lib: $(BUILD_DIR)/final.odb flow/common/abstract.tcl
 	mkdir -p $(ABSTRACT)
-	ABSTRACT_CORNER=ff $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract_ff.log
+	ABSTRACT_CORNER=$* $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract_$*.log
 
 # any script in the level's environment, for inspection
 .PHONY: run

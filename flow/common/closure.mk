@@ -1,0 +1,14 @@
+# clock tree
+export CTS_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+CLOCK_INSERTION_TARGET ?= 325
+export CLOCK_INSERTION_TARGET
+
+# timing repair after the tree and after global routing
+export SETUP_MARGIN = 5
+export HOLD_MARGIN = 5
+
+# routing
+export ROUTE_ADJUSTMENT = 0.25
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

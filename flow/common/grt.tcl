@@ -1,0 +1,34 @@
+source $::env(FLOW_COMMON)/clocked.tcl
+open_clocked_stage 8_cts
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/9_congestion.rpt -verbose
+
+# repair against the routes, then route the changed nets again
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt
+
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+
+save_stage 9_grt
+estimate_parasitics -global_routing
+report_stage 9_grt
+
+# slack against the global routes, beside the placement estimate above
+estimate_parasitics -global_routing
+set file [open $build/reports/9_grt_routes.metrics w]
+puts $file "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $file "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $file "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+close $file
