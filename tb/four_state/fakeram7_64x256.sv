@@ -1,0 +1,25 @@
+`timescale 1ns/1ps
+
+module fakeram7_64x256 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [5:0]     addr_in,
+  input  logic [255:0]   wd_in,
+  output logic [255:0]   rd_out
+);
+
+  four_state_ram #(
+    .WORDS        (64),
+    .BITS         (256),
+    .ADDRESS_BITS (6)
+  ) u_model (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule
