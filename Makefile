@@ -34,6 +34,15 @@ early: $(foreach level,$(PARTITIONS),$(level)-place)
 	  signoff run signoff/$$level.toml --early build/$$level/5_place.odb || exit 1; \
 	done
 
+# the project's own checks beside sign-off
+STAGE ?= final
+.PHONY: scan-shift four-state
+scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift.py build/$(LEVEL)/$(STAGE).odb --jobs 2
+
+four-state:
+	python3 scripts/four_state.py
+
 # continuous integration
 .PHONY: ci ci-synth ci-place
 ci:

@@ -9,6 +9,14 @@ proc open_clocked_stage {input {corners {ss ff}}} {
   read_constraints
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
+  hold_test_mode
+}
+
+# test_mode is static in both of sign-off's modes, so repair leaves its
+# paths to the clock gates' test enables alone. scan_en stays free, so
+# that shift paths keep their hold repair.
+proc hold_test_mode {} {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # latest clock arrival at a pin, ps

@@ -99,6 +99,14 @@ while {[llength $nets] > 0} {
 }
 puts "[llength $candidates] buffers in the ungated tree"
 
+# The memory's buffer stands beside its source, so that the source net
+# gains only a short stub and the long wire hangs on the new buffer.
+proc place_beside {inst source} {
+  lassign [$source getLocation] x y
+  $inst setLocation [expr {$x + 2 * [[$source getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+}
+
 set buffer_delay 20.0
 set memory_links {}
 foreach inst $memories {
@@ -132,14 +140,7 @@ foreach inst $memories {
   [$driver findITerm A] connect $source_net
   [$driver findITerm Y] connect $net
   $clock_pin connect $net
-  set box [$inst getBBox]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set side -4.0
-  } else {
-    set side 4.0
-  }
-  $driver setLocation [expr {round($x + $side * $dbu)}] [expr {round($y)}]
-  $driver setPlacementStatus PLACED
+  place_beside $driver $best
   lappend memory_links [list $inst $best $drivers_mean $count]
 }
 global_connect
@@ -168,6 +169,10 @@ foreach link $memory_links {
     set upper [[$parent findITerm A] getNet]
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $upper
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver ne "NULL"} {
+      place_beside $driver [$upper_driver getInst]
+    }
     estimate_parasitics -placement
   }
   set source [[[$driver findITerm A] getNet] getFirstOutput]
@@ -184,6 +189,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+hold_test_mode
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
