@@ -75,7 +75,11 @@ proc memory_target {inst} {
     error "no registers drive $name"
   }
   lassign [arrival_summary $drivers] count low mean high
-  return [list $mean $count]
+  set early 0.0
+  foreach pin $drivers {
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  return [list $mean $count [expr {$early / $count}]]
 }
 
 # buffers of the ungated tree, found by walking from the clock port
@@ -99,38 +103,37 @@ while {[llength $nets] > 0} {
 }
 puts "[llength $candidates] buffers in the ungated tree"
 
-# The memory's buffer stands beside its source, so that the source net
-# gains only a short stub and the long wire hangs on the new buffer.
-proc place_beside {inst source} {
-  lassign [$source getLocation] x y
-  $inst setLocation [expr {$x + 2 * [[$source getMaster] getWidth]}] $y
-  $inst setPlacementStatus PLACED
-}
-
+# A memory's own buffer stands next to its clock pin, so its output wire is
+# short and its delay scales with the corner as the flops' tree does. Its
+# source is a buffer of the ungated tree within reach of the memory.
 set buffer_delay 20.0
+set reach 60.0
 set memory_links {}
 foreach inst $memories {
-  lassign [memory_target $inst] drivers_mean count
-  set wanted [expr {$drivers_mean - 25 - $buffer_delay}]
+  lassign [memory_target $inst] drivers_mean count drivers_early
+  set wanted [expr {$drivers_mean - 40 - $buffer_delay}]
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found x y
   set best ""
   set best_cost 1e9
   foreach buffer_inst $candidates {
+    lassign [$buffer_inst getLocation] bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+    if {$distance > $reach} {
+      continue
+    }
     set arrival [clock_arrival [get_pins [$buffer_inst getName]/Y]]
     if {$arrival eq ""} {
       continue
     }
-    lassign [$buffer_inst getLocation] bx by
-    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-    set cost [expr {abs($arrival + 0.2 * $distance - $wanted) + 0.2 * $distance}]
+    set cost [expr {abs($arrival - $wanted)}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $buffer_inst
     }
   }
   if {$best eq ""} {
-    error "no clock net for [$inst getName]"
+    error "no clock buffer within $reach um of [$inst getName]"
   }
   set index [llength $memory_links]
   set source_net [[$best findITerm Y] getNet]
@@ -140,22 +143,31 @@ foreach inst $memories {
   [$driver findITerm A] connect $source_net
   [$driver findITerm Y] connect $net
   $clock_pin connect $net
-  place_beside $driver $best
-  lappend memory_links [list $inst $best $drivers_mean $count]
+  set box [$inst getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set side -4.0
+  } else {
+    set side 4.0
+  }
+  $driver setLocation [expr {round($x + $side * $dbu)}] [expr {round($y)}]
+  $driver setPlacementStatus PLACED
+  lappend memory_links [list $inst $best $drivers_mean $count $drivers_early]
 }
 global_connect
 
-# The estimate leaves out most of the wire to the memory, so each source
-# moves up the tree, one buffer at a time, until the measured lead is 20 ps.
+# Where the lead falls short of 30 ps, the source moves up the tree one
+# buffer at a time. The lead is aimed at 40 ps at SS, which leaves about
+# 15 ps at FF, where the cells speed up and the wires do not. It is
+# reported at the latest (SS) and earliest (FF) arrivals.
 estimate_parasitics -placement
 puts $report "memories: clock arrival against the mean of the flops that drive them, SS"
 foreach link $memory_links {
-  lassign $link inst buffer_inst drivers_mean count
+  lassign $link inst buffer_inst drivers_mean count drivers_early
   set driver [[[$inst findITerm clk] getNet] getFirstOutput]
   set driver [$driver getInst]
   for {set step 0} {$step < 8} {incr step} {
     set arrival [clock_arrival [get_pins [$inst getName]/clk]]
-    if {$drivers_mean - $arrival >= 20} {
+    if {$drivers_mean - $arrival >= 30} {
       break
     }
     set output [[[$driver findITerm A] getNet] getFirstOutput]
@@ -169,16 +181,13 @@ foreach link $memory_links {
     set upper [[$parent findITerm A] getNet]
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $upper
-    set upper_driver [$upper getFirstOutput]
-    if {$upper_driver ne "NULL"} {
-      place_beside $driver [$upper_driver getInst]
-    }
     estimate_parasitics -placement
   }
   set source [[[$driver findITerm A] getNet] getFirstOutput]
   set source [expr {$source eq "NULL" ? "clk" : [[$source getInst] getName]}]
-  puts $report [format "%-40s %-28s %8.1f ps, drivers %8.1f ps (%d), lead %6.1f ps" [$inst getName] \
-    $source $arrival $drivers_mean $count [expr {$drivers_mean - $arrival}]]
+  set early [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+  puts $report [format "%-40s %-24s latest %6.1f ps, lead %5.1f ps; earliest %6.1f ps, lead %5.1f ps; %d drivers" \
+    [$inst getName] $source $arrival [expr {$drivers_mean - $arrival}] $early [expr {$drivers_early - $early}] $count]
 }
 
 # legalise the tree
@@ -193,7 +202,10 @@ hold_test_mode
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+# Scan paths between neighbours on different branches of the tree take most
+# of the hold buffers. Their count is bounded by the share of the cell area
+# that the hold-buffer target allows, not by the tool's count of 10%.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 
 detailed_placement
 set violations [check_placement -verbose]
