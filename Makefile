@@ -43,6 +43,15 @@ scan-shift:
 four-state:
 	python3 scripts/four_state.py
 
+# flat timing of both levels and the clock report, from each level's final
+# netlist and parasitics
+.PHONY: flat-timing clock-report
+flat-timing:
+	$(PYTHON_EXE) scripts/flat_timing.py timing --jobs 2 --threads 2
+
+clock-report:
+	$(PYTHON_EXE) scripts/flat_timing.py clocks --jobs 2 --threads 2
+
 # continuous integration
 .PHONY: ci ci-synth ci-place
 ci:
