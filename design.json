@@ -82,7 +82,11 @@
       "tests/cases/data.hex",
       "tests/cases/expect_slot0.hex",
       "tests/cases/expect_slot1.hex",
-      "tests/cases/expect_regularization.hex"
+      "tests/cases/expect_regularization.hex",
+      "tests/cases/doppler_pilots.hex",
+      "tests/cases/doppler_data.hex",
+      "tests/cases/doppler_expect.hex",
+      "tests/cases/doppler_settings.hex"
     ],
     "plusargs": [
       "+test=workload",
@@ -92,7 +96,8 @@
       "+test=resets +seed=4",
       "+test=register_reset +seed=5",
       "+test=intake +seed=6",
-      "+test=backpressure +seed=7"
+      "+test=backpressure +seed=7",
+      "+test=doppler +first=0 +slots=3 +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,7 +70,11 @@
       "tests/cases/data.hex",
       "tests/cases/expect_slot0.hex",
       "tests/cases/expect_slot1.hex",
-      "tests/cases/expect_regularization.hex"
+      "tests/cases/expect_regularization.hex",
+      "tests/cases/doppler_pilots.hex",
+      "tests/cases/doppler_data.hex",
+      "tests/cases/doppler_expect.hex",
+      "tests/cases/doppler_settings.hex"
     ],
     "instance": "dut.u_lane0",
     "plusargs": [

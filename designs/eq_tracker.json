@@ -70,11 +70,19 @@
       "tests/cases/data.hex",
       "tests/cases/expect_slot0.hex",
       "tests/cases/expect_slot1.hex",
-      "tests/cases/expect_regularization.hex"
+      "tests/cases/expect_regularization.hex",
+      "tests/cases/doppler_pilots.hex",
+      "tests/cases/doppler_data.hex",
+      "tests/cases/doppler_expect.hex",
+      "tests/cases/doppler_settings.hex"
     ],
     "instance": "dut.u_tracker",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=doppler +first=0 +slots=3 +seed=9",
+      "+test=doppler +first=3 +slots=3 +seed=10",
+      "+test=doppler +first=6 +slots=3 +seed=11",
+      "+test=doppler +first=9 +slots=4 +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -121,12 +121,96 @@ changes. The model's EVM on slot 0 is -15.5 dB (16-QAM) and -15.6 dB (QPSK).
 The limit is the covariance estimate from three residuals per resource block:
 the same filter with the true interference covariance gives about -24 dB.
 
+Doppler sweep
+~~~~~~~~~~~~~
+
+The same generator writes 13 further slots, each drawn with its own channel
+from a second seed and processed by the model from a core reset. Each layer
+has its own Doppler, as from two transmission points seen at different
+angles to the track, and keeps both path clusters, mirrored on layer 1 so
+that its stronger path comes from the other direction. The slots cover the
+tracker's candidates from a train at a standstill to 115% of the 500 km/h
+Doppler, beyond the last candidate, where ``re rho4`` falls below zero and
+the tracker takes candidate 63 without a search. The registers are set per
+slot. Slots 1 and 2 also carry an interference burst (rms 2,500) on the
+data of groups 12 to 59 that their residuals do not show, so that every part
+of a result word saturates at both bounds in every lane (335 parts of the
+checked words). Slot 12 is processed with the Doppler estimate frozen, which
+after a reset is candidate 0 with ``beta`` = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - Doppler, layer 0 and 1 (Hz)
+     - ``REGULARIZATION``
+     - ``WIENER_NOISE``
+     - ``TRACK_CONTROL``
+     - candidates chosen
+   * - 0
+     - 97, 1,508
+     - 128
+     - 164
+     - 0
+     - 4, 59
+   * - 1
+     - 568, 1,865
+     - 512
+     - 82
+     - 0
+     - 22, 63 (no search)
+   * - 2
+     - 0, 1,005
+     - 128
+     - 400
+     - 0
+     - 1, 39
+   * - 3 to 11
+     - 73 to 1,573
+     - 64 to 2,048
+     - 120 to 1,000
+     - 0
+     - 18 further candidates from 3 to 61
+   * - 12
+     - 195, 324
+     - 128
+     - 164
+     - 1
+     - 0, 0 (frozen)
+
+``doppler.txt`` lists every slot with its candidates, ``beta`` and EVM on
+symbol 0. The 13 slots reach 25 of the 64 candidates and 54 of the 63
+boundaries. A sweep that reached every candidate would need at least 31
+slots, about 2.2 million cycles, which is far beyond the time the sign-off
+runs may take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``doppler_pilots.hex``
+     - the 13 slots of pilot words, 2,604 each
+   * - ``doppler_data.hex``
+     - each slot's symbol-buffer beats of groups 0 to 59 of symbol 0
+   * - ``doppler_expect.hex``
+     - each slot's first 120 result words
+   * - ``doppler_settings.hex``
+     - each slot's ``REGULARIZATION``, ``WIENER_NOISE`` and ``TRACK_CONTROL``
+   * - ``doppler.txt``
+     - the slots' settings and the model's candidates, ``beta`` and EVM, for information
+
 Runs
 ----
 
 The runs are listed in ``design.json`` and named by their plusargs. Each
 sets its own seed. ``+words=N`` changes how many result words a run checks,
-and ``+cases=DIR`` reads the vectors from another folder.
+and ``+cases=DIR`` reads the vectors from another folder. The partition
+design files list the workload, and the tracker's also lists the whole
+Doppler sweep in four runs, so that its own tables are covered (see
+Coverage). The times are processor seconds of the Verilator build on a
+shared machine. All runs of the top level take 24 to 26 s together, those
+of the tracker 28 to 31 s and the lane's workload 6.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +219,8 @@ and ``+cases=DIR`` reads the vectors from another folder.
      - stimulus
      - checks
    * - ``test=workload``
-     - one slot of pilots at full rate, no stalls, response latency 4
-     - symbols 0 and 1 (2,604 words) against the model, and the throughput figures
+     - one slot of pilots at full rate, no stalls, response latency 4 (279,624 cycles, 6.8 s)
+     - the whole slot (18,228 words) against the model, no word after it, the slot time against 245,760 cycles, ``SLOT_COUNT`` = 1, and the throughput figures
    * - ``test=gaps``
      - ``pilot_valid`` low in 40% of cycles and pauses of 10 to 60 cycles, inside and between resource blocks
      - the first 600 words of symbol 0, which depend on every coefficient set and inverse
@@ -158,6 +242,9 @@ and ``+cases=DIR`` reads the vectors from another folder.
    * - ``test=backpressure``
      - ``data_req_ready`` high 35% of the time with stalls up to 250 cycles, latency 20 to 30 with idle cycles between beats up to the bound, register accesses throughout
      - 400 result words; reset values of every register, unused bits and addresses read 0, writes to read-only registers and unused addresses have no effect
+   * - ``test=doppler``, ``+first=F +slots=N``
+     - sweep slots F to F+N-1; before each slot after the first, 200 to 600 of its words stream in at full rate and a core reset of 16 cycles cuts them, the rest are dropped after it, and the slot follows whole; registers written once the core is up; the first of the last block's three residuals held 0 to 1,000 cycles and the others 0 to 400, which moves the builder's last steps against the solver's start in the shared engine (3 slots: about 212,600 cycles, 4.8 to 5.1 s; 4 slots: 283,758 cycles, 7.5 s)
+     - ``WIENER_NOISE`` reads back; each slot's first 120 words against the model; no word from a slot after the reset that ends it; ``DROP_COUNT`` equals the words dropped
 
 A run that fails stands in ``signoff/pending`` with its cause until it passes.
 
@@ -186,7 +273,7 @@ Figures
      - ``test=workload``
      - lane 0's groups of symbol 1 on ``dmp``: cycles from group 0 to group 650, divided by 164
    * - ``first_result_cycles``
-     - 1,228
+     - 1,569
      - ``test=workload``
      - slot's last pilot word taken to its first result word
    * - ``symbol_change_cycles``
@@ -194,16 +281,16 @@ Figures
      - ``test=workload``
      - gap from group 650 of symbol 0 to group 0 of symbol 1, less ``group_symbol_cycles``, not below 0
    * - ``pilot_cycles``
-     - 66,428
+     - 67,518
      - ``test=workload``
      - slot's first to last pilot word taken (DMRS index 0 and 1 take about 750 cycles each, index 2 about 64,900)
    * - ``slot_cycles``
-     - 211,370
-     - ``scripts/run_slot.sh``
-     - slot's last pilot word taken to its last result word (both slots)
+     - 211,711
+     - ``scripts/run_slot.sh``, ``test=workload``
+     - slot's last pilot word taken to its last result word (both slots of the full-slot run; the workload prints it without ``FIGURE``)
 
-The slot goal gives 1,228 + 2,309 x 91 + 13 x 0 = 211,347 cycles against
-245,760, and the full-slot run measures 211,370. Note that the slot time
+The slot goal gives 1,569 + 2,309 x 91 + 13 x 0 = 211,688 cycles against
+245,760, and the workload run measures 211,711. Note that the slot time
 counts from the last pilot word taken, so it leaves out the intake of DMRS
 index 2, which the design paces at about 50 cycles a word.
 
@@ -238,11 +325,12 @@ Not checked
 - ``dmp_data``, ``dmp_symbol``, ``dmp_last`` and ``reg_rdata`` are not
   judged while their valid signal is low, since the specification gives no
   value for them.
-- The signoff runs stop after a partial slot, so words of a second slot are
-  compared only in the full-slot run, and the stalls run checks slot 1 only
-  by the count of words taken.
-- ``TRACK_CONTROL`` (freezing the Doppler estimate) is written and read but
-  its effect on results is not compared.
+- Words of a second slot in sequence are compared only in the full-slot run,
+  and the stalls run checks slot 1 only by the count of words taken. The
+  Doppler sweep reaches each slot through a core reset.
+- ``TRACK_CONTROL`` is compared only in sweep slot 12, freezing the estimate
+  left by a reset, which only the tracker's run list holds. Freezing the
+  estimate of a previous slot needs two whole slots.
 - ``DROP_COUNT`` saturation and ``SLOT_COUNT`` wrapping need more than 65,000
   words or slots and are not reached.
 - A request for symbol data is not checked to stay stable while
@@ -250,3 +338,71 @@ Not checked
   rule. Requests are checked for order only.
 - The EVM is for information and is not a pass criterion.
 - The scan ports are held at 0 and ``scan_out`` is not checked.
+
+Coverage
+--------
+
+``signoff run signoff/NAME.toml --only coverage`` runs every run of a level
+with line coverage. The top level lists the nine runs above (the sweep's
+slots 0 to 2), the tracker the workload and the sweep's four runs, and the
+lane the workload. The figures below were measured with these lists and the
+exclusions that follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines before
+     - lines after
+     - branches before
+     - branches after
+   * - ``birjand_eq``
+     - 94.4% (2,465 of 2,611)
+     - 95.9% (2,494 of 2,600)
+     - 88.8% (1,090 of 1,228)
+     - 91.5% (1,117 of 1,221)
+   * - ``eq_tracker``
+     - 89.4% (1,170 of 1,309)
+     - 95.7% (1,243 of 1,299)
+     - 81.0% (575 of 710)
+     - 92.2% (649 of 704)
+   * - ``eq_lane``
+     - 98.7% (859 of 870)
+     - 99.0% (861 of 870)
+     - 97.4% (336 of 345)
+     - 98.0% (338 of 345)
+
+Points that no input can reach are excluded, each with its reason in the
+level's configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - point
+     - reason
+   * - ``eq_top_config``
+     - ``default`` of the read select
+     - the register port launches a core access only for addresses 2 to 6
+   * - ``eq_trk_engine``
+     - operand a as a lag
+     - both programs name a lag operand only as operand b
+   * - ``eq_trk_engine``
+     - the two clamps of the store shift
+     - the programs' shifts keep the amount within -22 to 51, inside both clamps
+
+The points still missed at the top level are these:
+
+- 95 entries of the two theta tables, which the three sweep slots of the
+  top-level run do not select (the tracker's list reaches all but 48).
+- The test-mode arm of the reset synchronizers. A functional run cannot hold
+  ``test_mode`` high, because it opens every clock gate and the gated
+  register files then load on every cycle.
+- The engine's holding register for a reciprocal result that meets a store.
+  No run has produced that collision, including 13 slots with the builder's
+  last steps moved against the solver by random delays, and none is proven
+  impossible.
+- The saturation of the update engine's scalars ``s`` and ``t`` at a
+  negative shift (``eq_ue_writeback``), which needs a covariance word that
+  is not positive semidefinite. No run's residuals lead the tracker to one,
+  and only the lane-datapath unit bench reaches it, with random words.

@@ -52,6 +52,34 @@ REGULARIZATION_VARIANT = 2048
 
 SLOTS = 2
 
+# Doppler sweep, one slot after each core reset. Each layer has its own
+# Doppler, as from two transmission points seen at different angles to the
+# track, given as a fraction of the 500 km/h figure, and the registers
+# REGULARIZATION, WIENER_NOISE and TRACK_CONTROL are written before the slot.
+# The first slots spread widely, because the top level's bench runs only
+# those; 1.15 is beyond the tracker's range and 0 is a train at a standstill.
+# The last field is the rms of an interference burst on the data of groups
+# 12 to 59 that the residuals do not show. The bursts of slots 1 and 2 make
+# every part of a result word saturate at both bounds in every lane.
+SWEEP_SEED = 20261
+SWEEP_RESULTS = 120
+BURST_GROUPS = (12, 60)
+SWEEP = (
+    ((0.06, 0.93), 128, 164, 0, 0),
+    ((0.35, 1.15), 512, 82, 0, 2500),
+    ((0.0, 0.62), 128, 400, 0, 2500),
+    ((0.14, 0.78), 128, 164, 0, 0),
+    ((0.27, 0.52), 2048, 1000, 0, 0),
+    ((0.40, 0.86), 128, 164, 0, 0),
+    ((0.21, 0.68), 64, 164, 0, 0),
+    ((0.46, 0.97), 128, 300, 0, 0),
+    ((0.045, 0.57), 128, 164, 0, 0),
+    ((0.36, 0.74), 256, 120, 0, 0),
+    ((0.17, 0.90), 128, 164, 0, 0),
+    ((0.30, 0.49), 128, 164, 0, 0),
+    ((0.12, 0.20), 128, 164, 1, 0),
+)
+
 
 def complex_gaussian(rng, shape, rms):
     return (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) * rms / np.sqrt(2)
@@ -64,12 +92,34 @@ def draw_channel(rng):
         for delay, power in cluster:
             amplitude = np.sqrt(10 ** (power / 10) / total)
             taps.append((doppler, delay, complex_gaussian(rng, (ANTENNAS, LAYERS), amplitude)))
+    return taps, draw_interferer(rng)
+
+
+def draw_interferer(rng):
     interferer = []
     total = sum(10 ** (power / 10) for _, _, power in INTERFERER_TAPS)
     for doppler, delay, power in INTERFERER_TAPS:
         amplitude = np.sqrt(10 ** (power / 10) / total)
         interferer.append((doppler, delay, complex_gaussian(rng, (ANTENNAS, 1), amplitude)))
-    return taps, interferer
+    return interferer
+
+
+def draw_layer_channel(rng, fractions):
+    """Taps of a channel whose layer l has its own Doppler, fractions[l] x DOPPLER_HZ.
+
+    Each layer keeps both path clusters. Layer 1 has them mirrored, so its
+    stronger path comes from the other direction.
+    """
+    taps = []
+    total = sum(10 ** (power / 10) for _, cluster in PATHS for _, power in cluster)
+    for layer, fraction in enumerate(fractions):
+        for doppler, cluster in PATHS:
+            doppler = doppler * fraction * (1 if layer == 0 else -1)
+            for delay, power in cluster:
+                gain = complex_gaussian(rng, (ANTENNAS, LAYERS), np.sqrt(10 ** (power / 10) / total))
+                gain[:, 1 - layer] = 0
+                taps.append((doppler, delay, gain))
+    return taps, draw_interferer(rng)
 
 
 def frequency_response(taps, symbol, scale):
@@ -150,11 +200,15 @@ def slot_pilots(rng, taps, interferer, slot):
     return words
 
 
-def slot_data(rng, taps, interferer, slot):
-    """Symbol buffer contents: beats[symbol][group] = (beat0, beat1), and the sent symbols."""
+def slot_data(rng, taps, interferer, slot, symbols=SYMBOLS, burst=None):
+    """Symbol buffer contents: beats[symbol][group] = (beat0, beat1), and the sent symbols.
+
+    burst is (taps, rms, groups, rng): a further interferer on the data of a
+    range of groups, drawn from its own generator.
+    """
     beats = []
     sent = np.zeros((SYMBOLS, SUBCARRIERS, LAYERS), dtype=complex)
-    for symbol in range(SYMBOLS):
+    for symbol in range(symbols):
         absolute = slot * SYMBOLS + symbol
         channel = frequency_response(taps, absolute, CHANNEL_RMS)
         sent[symbol, :, 0] = qam16(rng, SUBCARRIERS)
@@ -163,6 +217,11 @@ def slot_data(rng, taps, interferer, slot):
         interference = frequency_response(interferer, absolute, INTERFERER_RMS)[:, :, 0]
         received += interference * qpsk(rng, SUBCARRIERS)[:, None]
         received += complex_gaussian(rng, received.shape, NOISE_RMS)
+        if burst is not None:
+            burst_taps, burst_rms, groups, burst_rng = burst
+            span = slice(4 * groups[0], 4 * groups[1])
+            response = frequency_response(burst_taps, absolute, burst_rms)[span, :, 0]
+            received[span] += response * qpsk(burst_rng, span.stop - span.start)[:, None]
         real = to_int(received.real, 12)
         imag = to_int(received.imag, 12)
         row = []
@@ -271,6 +330,47 @@ def write(out):
     ]
     (out / "evm.txt").write_text("\n".join([origin] + lines) + "\n")
     print("\n".join(lines))
+    write_sweep(out, origin)
+
+
+def write_sweep(out, origin):
+    rng = np.random.default_rng(SWEEP_SEED)
+    pilots = []
+    beats = []
+    expected = []
+    settings = []
+    burst_rng = np.random.default_rng(SWEEP_SEED + 1)
+    lines = [origin, f"Doppler sweep, seed {SWEEP_SEED}: one slot after each core reset, symbol 0 checked",
+             "slot  Doppler Hz (layer 0, 1)  REGULARIZATION  WIENER_NOISE  TRACK_CONTROL  burst  theta index  beta  EVM dB (symbol 0)"]
+    for slot, (fractions, regularization, wiener_noise, track_control, burst_rms) in enumerate(SWEEP):
+        taps, interferer = draw_layer_channel(rng, fractions)
+        words = slot_pilots(rng, taps, interferer, 0)
+        burst = (draw_interferer(burst_rng), burst_rms, BURST_GROUPS, burst_rng) if burst_rms else None
+        symbol0, sent = slot_data(rng, taps, interferer, 0, symbols=1, burst=burst)
+        block = birjand_eq.BirjandEq(regularization=regularization, wiener_noise=wiener_noise, freeze=track_control)
+        for word in words:
+            block.feed(word)
+        doppler = block.tracker.doppler()
+        results = block.results(symbol0, symbols=1)
+        pilots += words
+        beats += [beat for pair in symbol0[0][:SWEEP_RESULTS // 2] for beat in pair]
+        expected += [word for word, _, _ in results[:SWEEP_RESULTS]]
+        settings.append(regularization << 32 | wiener_noise << 16 | track_control)
+        layers = evm(results, sent)
+        lines.append(f"{slot:4d}  {fractions[0] * DOPPLER_HZ:6.0f} {fractions[1] * DOPPLER_HZ:6.0f}"
+                     f"  {regularization:6d}  {wiener_noise:6d}  {track_control}  {burst_rms:4d}"
+                     f"  {doppler[0][0]:2d} {doppler[1][0]:2d}"
+                     f"  {doppler[0][1] / (1 << 20):+.2f} {doppler[1][1] / (1 << 20):+.2f}"
+                     f"  {layers[0]:.1f} {layers[1]:.1f}")
+
+    write_hex(out / "doppler_pilots.hex", [origin, f"{len(SWEEP)} slots of the Doppler sweep, {len(words)} words a slot"], pilots, 36)
+    write_hex(out / "doppler_data.hex", [origin, f"symbol 0 of each sweep slot, groups 0 to {SWEEP_RESULTS // 2 - 1}, beat (slot x {SWEEP_RESULTS // 2} + group) x 2 + beat"], beats, 48)
+    write_hex(out / "doppler_expect.hex", [origin, f"first {SWEEP_RESULTS} dmp words of each sweep slot"], expected, 32)
+    write_hex(out / "doppler_settings.hex",
+              [origin, "per sweep slot: REGULARIZATION in bits 47:32, WIENER_NOISE in 31:16, TRACK_CONTROL in 15:0"],
+              settings, 12)
+    (out / "doppler.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[1:]))
 
 
 if __name__ == "__main__":

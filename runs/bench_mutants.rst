@@ -88,3 +88,18 @@ register-file clock gates. The first result moved from 1,227 cycles
 (``fn_top_1``) to 1,569 with the shared engine. ``scripts/run_slot.sh`` at
 1a325a9 measured two whole slots of 211,711 cycles each, both matching the
 model word for word.
+
+Doppler sweep
+-------------
+
+The bench gained ``+test=doppler``: 13 generated slots from standstill to
+115% of the 500 km/h Doppler, each after a 16-cycle core reset, one frozen by
+``TRACK_CONTROL`` and two with interference bursts that saturate every result
+part. ``+test=workload`` now checks the whole slot (18,228 words, slot time
+211,711 of 245,760 cycles). Two whole mutant draws at the top level with these
+runs (build folder ``build/cov``, commit after e281ce1) caught 27 of 30 and 16 of
+20. Survivor 13 (the final stage's saturation constant) is caught since the
+bursts. Survivors 26, 29, 92, 97, 105 and 106 remain: 26 and 97 need a lane
+input buffer that backs up across a core reset, 29 and 105 need slots in a
+row, which only ``scripts/run_slot.sh`` runs, 92 needs back-to-back groups at
+the full data rate, and 106 probably changes only the intake's pacing.

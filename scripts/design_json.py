@@ -24,6 +24,16 @@ BENCH_DATA = [
     "tests/cases/expect_slot0.hex",
     "tests/cases/expect_slot1.hex",
     "tests/cases/expect_regularization.hex",
+    "tests/cases/doppler_pilots.hex",
+    "tests/cases/doppler_data.hex",
+    "tests/cases/doppler_expect.hex",
+    "tests/cases/doppler_settings.hex",
+]
+SWEEP_RUNS = [
+    "+test=doppler +first=0 +slots=3 +seed=9",
+    "+test=doppler +first=3 +slots=3 +seed=10",
+    "+test=doppler +first=6 +slots=3 +seed=11",
+    "+test=doppler +first=9 +slots=4 +seed=12",
 ]
 RUNS = [
     "+test=workload",
@@ -34,6 +44,7 @@ RUNS = [
     "+test=register_reset +seed=5",
     "+test=intake +seed=6",
     "+test=backpressure +seed=7",
+    SWEEP_RUNS[0],
 ]
 CORE_CLOCK = {"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725}
 REGISTER_CLOCK = {"port": "reg_clk", "period_ns": 4.069, "target_ns": 4.069}
@@ -123,7 +134,7 @@ def partition(found, top, instance):
             "inc": [],
             "data": BENCH_DATA,
             "instance": instance,
-            "plusargs": ["+test=workload"],
+            "plusargs": ["+test=workload"] + (SWEEP_RUNS if top == "eq_tracker" else []),
         },
         "spec": "doc/interface.rst",
         "model": "model/lane.py" if top == "eq_lane" else "model/tracker.py",

@@ -34,9 +34,14 @@ module birjand_eq_tb;
   // must equal REGULARIZATION_VARIANT in model/generate.py
   localparam logic [31:0] REGULARIZATION_VARIANT = 32'd2048;
 
+  // must equal len(SWEEP) and SWEEP_RESULTS in model/generate.py
+  localparam int SWEEP_SLOTS = 13;
+  localparam int SWEEP_RESULTS = 120;
+
   localparam int SOURCE_SLOT0 = 0;
   localparam int SOURCE_SLOT1 = 1;
   localparam int SOURCE_REGULARIZATION = 2;
+  localparam int SOURCE_SWEEP = 3;
 
   typedef struct packed {
     logic [143:0] word;
@@ -217,6 +222,34 @@ module birjand_eq_tb;
     end
   endtask
 
+  // doppler sweep vectors, read only by the doppler run
+  logic [143:0] sweep_pilots [0:SWEEP_SLOTS*SLOT_WORDS-1];
+  logic [191:0] sweep_data [0:SWEEP_SLOTS*SWEEP_RESULTS-1];
+  logic [127:0] sweep_expect [0:SWEEP_SLOTS*SWEEP_RESULTS-1];
+  logic [47:0]  sweep_settings [0:SWEEP_SLOTS-1];
+  int sweep_slot = 0;
+
+  task automatic load_sweep();
+    for (int index = 0; index < SWEEP_SLOTS * SLOT_WORDS; index++) begin
+      sweep_pilots[index] = '1;
+    end
+    for (int index = 0; index < SWEEP_SLOTS * SWEEP_RESULTS; index++) begin
+      sweep_data[index] = '1;
+      sweep_expect[index] = '1;
+    end
+    for (int index = 0; index < SWEEP_SLOTS; index++) begin
+      sweep_settings[index] = '1;
+    end
+    $readmemh({cases, "/doppler_pilots.hex"}, sweep_pilots);
+    $readmemh({cases, "/doppler_data.hex"}, sweep_data);
+    $readmemh({cases, "/doppler_expect.hex"}, sweep_expect);
+    $readmemh({cases, "/doppler_settings.hex"}, sweep_settings);
+    if (sweep_pilots[SWEEP_SLOTS*SLOT_WORDS-1][143:131] != {1'b1, 2'd2, 10'd650} || sweep_data[SWEEP_SLOTS*SWEEP_RESULTS-1] === '1
+        || sweep_expect[SWEEP_SLOTS*SWEEP_RESULTS-1] === '1 || sweep_settings[SWEEP_SLOTS-1] === '1) begin
+      fail($sformatf("a doppler file in %s is missing or short", cases));
+    end
+  endtask
+
   // pilot source
   pilot_entry_t pilot_queue [$];
   int pilot_gap_percent = 0;
@@ -293,6 +326,7 @@ module birjand_eq_tb;
     case (source)
       SOURCE_SLOT0: return expect_slot0[index];
       SOURCE_SLOT1: return expect_slot1[index];
+      SOURCE_SWEEP: return sweep_expect[sweep_slot * SWEEP_RESULTS + index];
       default: return expect_regularization[index];
     endcase
   endfunction
@@ -465,11 +499,19 @@ module birjand_eq_tb;
     longint change;
     real group_cycles;
     real change_cycles;
-    watchdog = 250000;
+    longint slot_cycles;
+    watchdog = 300000;
     push_slot(0, 1'b0);
-    expect_results(SOURCE_SLOT0, 0, 2 * SYMBOL_RESULTS);
+    expect_results(SOURCE_SLOT0, 0, SLOT_RESULTS);
     power_up(1'b0);
     wait_results();
+    slot_cycles = segment_end_cycle[0] - slot_end_cycle[0];
+    $display("slot: %0d cycles from the last pilot word to the last result word, limit %0d", slot_cycles, SLOT_LIMIT_CYCLES);
+    if (slot_cycles > SLOT_LIMIT_CYCLES) begin
+      fail($sformatf("the slot took %0d cycles, limit %0d", slot_cycles, SLOT_LIMIT_CYCLES));
+    end
+    repeat (300) @(posedge clk);
+    expect_register(ADDRESS_SLOT_COUNT, 32'd1, "SLOT_COUNT after the slot");
 
     // lane 0 holds blocks 0, 4, ... 216, so groups 0 and 650 are both its own
     first = word_cycle[SYMBOL_RESULTS + 1];
@@ -750,6 +792,75 @@ module birjand_eq_tb;
     wait_results();
   endtask
 
+  // Each sweep slot follows a core reset, so that its symbol 0 is checked
+  // without waiting for the previous slot's 14 symbols. Each of the last
+  // block's residuals waits a random time, which moves the builder's last
+  // three steps against the solver's start in the shared engine.
+  task automatic run_doppler();
+    int first;
+    int slots;
+    int pause;
+    int words;
+    logic [47:0] settings;
+    first = 0;
+    slots = SWEEP_SLOTS;
+    void'($value$plusargs("first=%d", first));
+    void'($value$plusargs("slots=%d", slots));
+    if (first < 0 || slots < 1 || first + slots > SWEEP_SLOTS) begin
+      fail($sformatf("+first=%0d +slots=%0d is outside the %0d sweep slots", first, slots, SWEEP_SLOTS));
+      return;
+    end
+    watchdog = 80000 * slots;
+    load_sweep();
+    if (total_errors() > 0) begin
+      return;
+    end
+    power_up(1'b0);
+    for (int slot = first; slot < first + slots; slot++) begin
+
+      // the slot's first words stream in while a core reset begins, those not
+      // yet taken are offered after it and dropped, and the slot follows whole
+      if (slot != first) begin
+        words = 200 + random_below(400);
+        for (int index = 0; index < words; index++) begin
+          push_word(sweep_pilots[slot * SLOT_WORDS + index], 1'b1);
+        end
+        repeat (20 + random_below(150)) @(posedge clk);
+        core_reset(CORE_RESET_CYCLES);
+      end
+      wait_core_up();
+
+      // registers of the slot, which the core reset returned to their defaults
+      settings = sweep_settings[slot];
+      u_host.write_register(ADDRESS_REGULARIZATION, {16'd0, settings[47:32]});
+      u_host.write_register(ADDRESS_WIENER_NOISE, {16'd0, settings[31:16]});
+      u_host.write_register(ADDRESS_TRACK_CONTROL, {16'd0, settings[15:0]});
+      expect_register(ADDRESS_WIENER_NOISE, {16'd0, settings[31:16]}, "WIENER_NOISE of the sweep slot");
+
+      for (int index = 0; index < SWEEP_RESULTS; index++) begin
+        u_buffer.memory[index] = sweep_data[slot * SWEEP_RESULTS + index];
+      end
+      sweep_slot = slot;
+      pause = random_below(1000);
+      $display("cycle %0d: sweep slot %0d", cycle, slot);
+      for (int index = 0; index < SLOT_WORDS - 3; index++) begin
+        push_word(sweep_pilots[slot * SLOT_WORDS + index], 1'b0);
+      end
+      expect_results(SOURCE_SWEEP, 0, SWEEP_RESULTS);
+      for (int index = SLOT_WORDS - 3; index < SLOT_WORDS; index++) begin
+        while (pilot_queue.size() > 0) begin
+          @(posedge clk);
+        end
+        repeat (pause) @(posedge clk);
+        pilot_queue.push_back('{sweep_pilots[slot * SLOT_WORDS + index], index == SLOT_WORDS - 1, 1'b0});
+        pause = random_below(400);
+      end
+      wait_results();
+      expect_register(ADDRESS_DROP_COUNT, 32'(drops_since_reset), "DROP_COUNT after the words cut by the reset");
+      $display("cycle %0d: sweep slot %0d checked, %0d pilot words dropped after the core reset", cycle, slot, drops_since_reset);
+    end
+  endtask
+
   // two whole slots, outside the signoff runs
   task automatic run_slot();
     longint slot_cycles [2];
@@ -818,6 +929,7 @@ module birjand_eq_tb;
       "register_reset": run_register_reset();
       "intake": run_intake();
       "backpressure": run_backpressure();
+      "doppler": run_doppler();
       "slot": run_slot();
       default: fail($sformatf("unknown test %s", test));
     endcase

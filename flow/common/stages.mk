@@ -25,7 +25,13 @@ SETTINGS = flow/common/settings.mk flow/common/stage.tcl \
 ORFS_WORK = $(CURDIR)/$(BUILD_DIR)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 
-$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(wildcard designs/$(LEVEL).json) flow/common/settings.mk flow/$(LEVEL)/config.mk
+# The RTL list is kept in a file that changes only with it, so that the
+# bench's part of designs/LEVEL.json does not rerun synthesis.
+$(BUILD_DIR)/synth_files.txt: FORCE
+	@mkdir -p $(BUILD_DIR)
+	@echo "$(VERILOG_FILES)" | cmp -s - $@ || echo "$(VERILOG_FILES)" > $@
+
+$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(BUILD_DIR)/synth_files.txt flow/common/settings.mk flow/$(LEVEL)/config.mk
 	@test -n "$(VERILOG_FILES)" || { echo "designs/$(LEVEL).json lists no RTL"; exit 1; }
 	mkdir -p $(LOGS)
 	rm -f $(ORFS_RESULTS)/1_*
