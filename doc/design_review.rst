@@ -4,9 +4,16 @@ Design review
 The plan was reviewed before design work by readers who had no part in it,
 with the requirements and the plan alone. Each worked concrete cases through
 the plan and reported only faults it could show. A second reading of the plan
-and the requirements found three more cases (S1 to S3). Every finding below
-held for the plan, and the plan or the specification was changed. No
+and the requirements found three more cases (S1 to S3). Every finding up to
+S3 held for the plan, and the plan or the specification was changed. No
 requirement was eased.
+
+Two later changes had a review of their own in the same way: the tracker's
+rebuild around one shared engine (``runs/tracker_size.rst``) and the clock
+trees as built, with the lane padded to the tracker's insertion and the
+memories clocked early (``doc/implementation_partitions.rst``, Clock tree).
+Its findings are T1 to T9. Those marked open are not fixed in the design
+yet and stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +66,7 @@ requirement was eased.
        was closed during reset, leaving a stale valid flag.
      - high
      - Every clock gate is forced open by ``test_mode`` or its local reset.
-     - ``test=power_up`` from a random start and ``test=resets``; the four-state run is not written yet
+     - ``test=power_up`` from a random start and ``test=resets``; the four-state run (``make four-state``)
    * - R6
      - Ports accepted transfers while the logic behind them was in reset, at
        the falling edge and while the reset pipeline was still releasing.
@@ -134,3 +141,81 @@ requirement was eased.
      - Only an estimate word (kind 0) with DMRS index 0 and group 0 opens
        the intake.
      - ``test=intake``
+   * - T1
+     - The covariance builder paces DMRS index 2 at about 299 cycles per
+       resource block (64,900 cycles for the symbol). An estimator that
+       offers DMRS index 2 at full rate waits about 63,600 cycles for its
+       last word to be taken, so the slot ends about 275,300 cycles after
+       that word was first offered, 29,500 over 245,760. The bench counts
+       from the last word taken and does not show it.
+     - high
+     - Open. DMRS index 2 must be taken within about 35,350 cycles (at most
+       162 cycles a block), and the slot time counted from the first offer
+       of the last pilot word.
+     - not covered yet
+   * - T2
+     - The correlator takes at most one word every two cycles, so DMRS
+       indexes 0 and 1 take at least 1,301 cycles each, and R4's full-rate
+       intake no longer holds.
+     - medium
+     - Open, with T1.
+     - not covered yet
+   * - T3
+     - Of the 1,569 cycles to the first result, about 555 come after the
+       tracker's first coefficient, so even an instant tracker misses the
+       plan's 300 cycles.
+     - low
+     - Open. The first-result budget is restated with T1's fix; the locked
+       slot goal holds (1,569 + 2,309 x 104 + 13 x 20 = 241,965).
+     - ``test=workload`` figures
+   * - T4
+     - With each memory's buffer placed beside its source, a 150 um wire
+       without a buffer reached the memory. Wire delay does not scale with
+       the corner, so at FF the memories were clocked up to 100 ps after
+       their drivers, and hold at their inputs failed by 97.7 ps.
+     - high
+     - Fixed. The memory's buffer stands at its clock pin and is fed from a
+       tree buffer within 60 um; the lead is aimed at 40 ps at SS and
+       reported at SS and FF (9 to 24 ps at FF in ``eq_lane_route``).
+     - ``8_cts_clock.txt`` of each partition; the flat clock report
+   * - T5
+     - Inside one lane the flops spread over 87 ps at SS after repair, and
+       the memories are 45 to 77 ps ahead of the latest flop, so the skew
+       over flops and memory clock pins exceeds 100 ps before the trunk and
+       the other partitions are added. The plan's share is 40 ps.
+     - high
+     - Open. A tighter leaf tree, and memory leads bounded at both corners.
+     - flat clock report (``make clock-report``)
+   * - T6
+     - The one-sided skew at the partition boundary is not built. Most of
+       the lane's input registers are later than its flop mean and most of
+       its output registers earlier, the reverse of the plan, and 532 input
+       registers failed hold before repair.
+     - high
+     - Open. Port registers need their own tree levels, early for inputs
+       and late for outputs.
+     - flat timing (``make flat-timing``)
+   * - T7
+     - The lane's padding leaves 22 ps of the 595 ps insertion limit once a
+       200 ps trunk is added, while the tracker's top-level branch is about
+       98 um shorter than a lane's, which already offsets most of its 33 ps
+       longer tree.
+     - medium
+     - Open. The top level's branches can absorb the difference without
+       padding a partition.
+     - flat clock report
+   * - T8
+     - The memory-lead loop has no upper bound, gives up without an error
+       at the root or after eight steps, and writes its report only at the
+       end, so a failed stage leaves it empty.
+     - low
+     - Open.
+     - not covered yet
+   * - T9
+     - The top level took a partition's arrival as the middle of its view's
+       clock arrivals, where the memories set the minimum, so its registers
+       were padded about 11 ps early.
+     - medium
+     - Open in the top level's clock script; the flop mean is the right
+       reference.
+     - flat clock report

@@ -332,18 +332,106 @@ The tracker's worst path runs in the shared engine, from
 21 cells at +4.6 ps, and the next one ends in the correlator's
 ``reference_power_3``.
 
+Clock tree
+----------
+
+The clock tree stage (``flow/common/cts.tcl``) starts from the detailed
+placement with both corners loaded and clock wires estimated on M5
+(19 ohm/um, against the platform's default of 51). The memories' clock pins
+are taken off the clock net first, because the tree builder would otherwise
+give them a macro tree of their own with an insertion unrelated to the
+flops'. The tree is then built from ``BUFx12_ASAP7_75t_L`` with sink
+clustering (20 sinks, 40 um), and each clock gate's output gets a tree of
+its own.
+
+Both partitions are padded at the root to a common insertion target
+(``CLOCK_INSERTION_TARGET`` in ``flow/common/closure.mk``, 325 ps at SS):
+while the mean flop arrival is more than 12 ps short of it, a
+``BUFx4_ASAP7_75t_L`` is inserted next to the clock pin. The plan expected
+the tracker to be the shallow partition, padded to the lane. After the
+tracker's change to one engine with a 72-entry register file behind
+per-entry clock gates, its own tree is the deeper one (323 ps at SS), so the
+target follows the tracker and the lane takes the padding (one buffer).
+
+Each memory then gets a ``BUFx12_ASAP7_75t_L`` of its own next to its clock
+pin, fed from a buffer of the ungated tree within 60 um. The source is
+chosen so that the memory is clocked about 40 ps at SS ahead of the mean
+arrival of the flops that drive its inputs. Where the measured lead is under
+30 ps, the source moves up the tree one buffer at a time. Wire delay does
+not scale with the corner and cell delay does, so a 40 ps lead at SS leaves
+10 to 25 ps at FF. A first version placed the memory's buffer beside its
+source, which left a 150 um unbuffered wire to the memory: at FF the memory
+was then clocked 100 ps after its drivers, and hold repair ran out of
+buffers (run ``eq_lane_route``).
+
+Timing is then repaired against the built tree with the SDC read again
+(``clock_tree_built`` set, so that port budgets count from the mean register
+arrival, and clocks propagated): ``repair_design``, setup repair with a 5 ps
+margin and hold repair with a 5 ps margin, at SS and FF together.
+``test_mode`` is held at 0 during repair, as both of sign-off's modes hold
+it, so that repair does not chase the paths to the clock gates' test
+enables. ``scan_en`` stays free, so the shift paths keep their hold repair.
+Hold repair may insert buffers up to 25% of the cell count, since most of
+them sit on short scan paths between neighbours on different branches.
+
+.. list-table:: Clock tree at SS (reports ``8_cts_clock.txt``)
+   :header-rows: 1
+
+   * - level, run
+     - flops: min / mean / max (ps)
+     - clock gates, mean (ps)
+     - memories: min / max (ps)
+     - memory lead at SS / FF (ps)
+     - hold buffers
+   * - lane, ``eq_lane_route``
+     - 306 / 342 / 393
+     - 198
+     - 265 / 297
+     - 42 to 55 / 9 to 24
+     - 6,224
+   * - tracker, ``eq_tracker_route``
+     - 299 / 324 / 349
+     - 222
+     - 274
+     - 37 / not reported
+     - 3,498 + 201
+
+The tracker's tree was built by the first version of the memory connection
+(commit d10e441), which placed the memory's buffer beside its source; its
+one memory is near the clock pin, and its lead at FF was not reported by that
+version. Hold inside the lane is the larger cost: the lane's flops spread
+over 87 ps at SS after repair, mostly from the memories' buffers and the
+root pad loading the upper tree. The plan's share inside a partition is
+40 ps, so the flat skew must be read from the clock report
+(``make clock-report``).
+
+Routing
+-------
+
+Global routing (``flow/common/grt.tcl``) runs pin access and FastRoute with
+a layer adjustment of 0.25 from M2 up, then repairs design rules, setup and
+hold against the global routes inside an incremental global route. Detailed
+routing (``flow/common/route.tcl``) runs up to 64 iterations and then checks
+antennas. The final stage (``flow/common/final.tcl``) places fill and decap
+cells, extracts parasitics with the platform's OpenRCX rules (one set, which
+serves every corner), reads them into both corners, and writes
+``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and ``final.sdc``
+with a timing report. ``make LEVEL-gds`` streams ``final.def`` with the cell
+GDS through KLayout; the memories have no GDS of their own in the platform,
+so their cells stay empty.
+
 Abstracts
 ---------
 
 ``make eq_lane-abstract`` and ``make eq_tracker-abstract`` write
-``build/LEVEL/abstract/LEVEL.lef`` and ``LEVEL_ss.lib`` and ``LEVEL_ff.lib``
-from the detailed placement, one corner per OpenROAD session, because with
-several corners loaded the fast view takes the slow clock-to-output. The
-session sets ``abstract_view`` before reading the SDC, which then leaves out
+``build/LEVEL/abstract/LEVEL.lef`` and ``LEVEL_ss.lib``, ``LEVEL_tt.lib``
+and ``LEVEL_ff.lib`` from the final database and its extracted parasitics,
+one OpenROAD session per corner, because with several corners loaded the
+fast view takes the slow clock-to-output. The session sets
+``abstract_view`` before reading the SDC, which then leaves out
 ``set_driving_cell``, so that the views do not count the clock port's driver
-into every arc. The views are written before the clock tree, with an ideal
-clock: the top level must add the partition's insertion delay once it is
-built. Figures that rest on them are estimates.
+into every arc. Clocks are propagated, so each view carries its partition's
+own insertion delay.
 
 Checks
 ------

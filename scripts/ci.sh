@@ -44,10 +44,10 @@ make ci-synth NUM_CORES=4 >"$out/synthesis.log" 2>&1 &
 synthesis=$!
 
 # the top level's draw of mutants spans every module of the design
-step function_birjand_eq signoff_partial signoff/birjand_eq.toml "$out/function_birjand_eq" --only lock,design,bench,mutants -j 8
-step function_eq_lane signoff_partial signoff/eq_lane.toml "$out/function_eq_lane" --only lock,design,bench -j 4
+step function_birjand_eq signoff_partial signoff/birjand_eq.toml "$out/function_birjand_eq" --only lock,design,bench,coverage,mutants -j 8
+step function_eq_lane signoff_partial signoff/eq_lane.toml "$out/function_eq_lane" --only lock,design,bench,coverage -j 4
 step four_state make four-state
-step function_eq_tracker signoff_partial signoff/eq_tracker.toml "$out/function_eq_tracker" --only lock,design,bench -j 4
+step function_eq_tracker signoff_partial signoff/eq_tracker.toml "$out/function_eq_tracker" --only lock,design,bench,coverage -j 4
 
 step synthesis wait "$synthesis"
 step place_eq_lane make ci-place LEVEL=eq_lane NUM_CORES=8

@@ -9,6 +9,12 @@ export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
 
 # routing
+# The lane's memory channels are 12 um wide and each takes the pins of two
+# memories, so the lane routes with less reserve than the stock 0.25.
+ifeq ($(LEVEL),eq_lane)
+export ROUTE_ADJUSTMENT = 0.10
+else
 export ROUTE_ADJUSTMENT = 0.25
+endif
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

@@ -3,7 +3,10 @@ open_clocked_stage 8_cts
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/9_congestion.rpt -verbose
+# Overflow left after the congestion iterations is reported and left to the
+# detailed router, which stops the flow if it cannot clear it.
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/9_congestion.rpt \
+  -allow_congestion -verbose
 
 # repair against the routes, then route the changed nets again
 estimate_parasitics -global_routing
@@ -17,7 +20,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 # that the hold-buffer target allows, not by the tool's count of 10%.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt -allow_congestion
 
 set violations [check_placement -verbose]
 if {$violations > 0} {
