@@ -52,6 +52,21 @@ flat-timing:
 clock-report:
 	$(PYTHON_EXE) scripts/flat_timing.py clocks --jobs 2 --threads 2
 
+# hold-buffer and SLVT shares and utilization per level and flat, and the
+# flat IR drop per rail from each level's sign-off run
+.PHONY: shares ir-sum
+shares:
+	python3 scripts/design_shares.py
+
+ir-sum:
+	python3 scripts/ir_sum.py build/signoff/birjand_eq build/signoff/eq_lane build/signoff/eq_tracker
+
+# every level from its sources to GDS, sign-off at every level and the
+# project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # continuous integration
 .PHONY: ci ci-synth ci-place
 ci:

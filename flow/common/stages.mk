@@ -71,10 +71,10 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(KLAYOUT_DIR)/klayout.lyt \
 	  --lef-files $(KLAYOUT_DIR)/tech.lef $(CELL_LEFS) $(ADDITIONAL_LEFS) $(PARTITION_LEFS) --reference-dir $(BUILD_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def \
-	  -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.tmp.gds \
 	  -rd tech_file=$(KLAYOUT_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
-	mv $@.tmp $@
+	mv $(BUILD_DIR)/final.tmp.gds $@
 
 # Placement settings may come from the command line (ci-place), so they are
 # kept in a file that changes only with them and reruns the stage.
