@@ -8,8 +8,9 @@ macros from their placed abstracts, and the top level's 15,300 cells fill the
 band and the channels. Synthesis is OpenROAD-flow-scripts with the partitions
 as black boxes. The floorplan, power grid and placement are the project's
 Tcl stages in ``flow/birjand_eq/``, run by ``make top-floorplan``,
-``make top-pdn`` and ``make top-place``. The clock tree and routing are later
-stages and have not been written yet.
+``make top-pdn`` and ``make top-place``. The clock tree, routing,
+extraction and GDS follow as ``6_cts``, ``7_grt``, ``8_route``, ``final`` and
+``final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -291,48 +292,173 @@ level's cells at default activity, 204 mW in all. The worst points are the
 east lanes' pins. This is an estimate. Sign-off's ``ir``, which takes the
 workload's power and the pads' five points, has not run.
 
-Clock plan
+Clock tree
 ----------
 
-One tree from ``clk`` reaches every flop and SRAM clock pin in the die. The
-pin is on the west edge at the row channel, 309.96 um up, so the trunk never
-meets the keep-out. The trunk runs east along the row channel for 227 um to
-x = 227.448 um, the middle of the channel between the lower lanes, and down
-that channel for 69 um to the root at (227.448, 241.110) um. The root lies
-midway in height between the lower lanes' clock pins (166.86 um) and the
-upper lanes' (315.36 um). Each lane's clock pin is at the middle of its south
-edge, so the four branches are 188.1 um each (113.8 um across and 74.3 um up
-or down). The tracker's clock pin is on its north edge at (223.2, 155.5) um,
-a branch of 89.8 um, which is padded to the lanes' arrival. The top level's
-own registers are padded to the same arrival.
+One tree from ``clk`` reaches every flop and memory clock pin in the die.
+The pin is on the west edge at the row channel, 309.96 um up, so the trunk
+never meets the keep-out. ``flow/birjand_eq/cts.tcl`` places the trunk and
+its branches by coordinates taken from the packing (``clock_root``, the lane
+boxes and the channels) and finds every sink by query: the partitions' clock
+pins by their master, the top level's registers as the rest of the clock
+net. The trunk runs east along the row channel and down the channel between
+the lower lanes to a root buffer at (227.448, 241.110) um, midway in height
+between the lower and upper lanes' clock pins. Every branch starts with a
+driver at the root.
 
 .. list-table::
    :header-rows: 1
 
-   * - budget
-     - limit
-     - design aim
-   * - insertion delay, SS
-     - 595 ps
-     - 500 ps: trunk and branch 200 ps for 484 um, partition 280 ps, margin 20 ps
-   * - skew over all core flops and SRAM clock pins, SS and FF
-     - 100 ps
-     - 70 ps: 40 ps inside a partition, 20 ps between partition means, 10 ps trunk
-   * - tracker branch against a lane branch
-     - in the skew budget
-     - padded to within 10 ps at SS and at FF
+   * - part
+     - path
+     - buffers
+   * - trunk
+     - pin to root, 295 um
+     - 3, and the root buffer
+   * - lane branch, four alike
+     - root to 3.5 um below the pin, 188 um, then up to the pin
+     - 3
+   * - tracker branch
+     - root to 3.5 um above the pin on the tracker's north edge, 90 um
+     - 2
+   * - register group branch
+     - root to the centre of the group, by the channels
+     - 1 to 5
+   * - register group tree
+     - ``clock_tree_synthesis -clk_nets`` below the branch's last buffer
+     - builder's
+   * - ``reg_clk``
+     - ``clock_tree_synthesis -clk_nets`` from its pin
+     - builder's
 
-With the lanes at 216 um, the path from the pin to a lane's clock pin is
-484 um, against about 395 um in the first cut. The trunk's 200 ps then need
-0.41 ps/um of buffered M5 wire. Wire delay does not scale with the corner
-while cell delay does, so the branch matching is checked at SS and FF.
+Trunk and branch buffers are ``BUFx16f_ASAP7_75t_SL``, one at most every
+100 um. Of BUFx12, BUFx16f and BUFx24 in LVT and SLVT at spacings of 60 to
+160 um, this reached the lane pins first at SS, 39 ps ahead of the same
+tree in LVT. The eight clock gates of the intake FIFO and every gated net are
+listed for the builder, which otherwise leaves the gated registers
+unbuffered. The top level's registers lie in five groups (the band west and
+east of the tracker, the channel over the tracker, the channel between the
+lower lanes, and the channel between the lane rows). One tree over all of
+them left the channel registers up to 200 ps behind the band's, as the
+builder's branches run around the lanes, so each group has its own branch
+and tree.
 
-The trunk's path is reserved by soft placement blockages: a 2.16 um strip
-along the row channel from the west edge to the root, a 2.16 um strip down
-the channel between the lower lanes, and an 8.64 um box at the root. They
-keep global placement out. Buffering and legalization put 10, 34 and 4 cells
-into them, which the clock stage moves when it removes the blockages and
-places the trunk buffers.
+The target arrival follows from the one-sided skew of the plan. Let
+:math:`A_p` be the arrival at partition p's clock pin and :math:`I_p` its
+insertion, which the partition's timing view gives as a minimum and a
+maximum clock tree path. Its registers are clocked at :math:`A_p + I_p`. A
+top-level register that launches into the partition must be clocked no
+earlier than the partition's input registers, :math:`T \ge A_p + I_p`, and
+one that captures from it no later than its output registers,
+:math:`T \le A_p + I_p`. The broadcast, merge, status and credit registers
+do both, between every partition, so both bounds hold only at
+
+.. math::
+
+   T = A_\mathrm{lane} + I_\mathrm{lane} = A_\mathrm{tracker} + I_\mathrm{tracker},
+
+with the midpoint of the view's minimum and maximum standing for
+:math:`I_p`. The margin for a partition's own spread then comes from the
+clock-to-output delay and the wire. The clock stage measures, at SS, the
+lanes' mean of :math:`A_p + I_p`, the tracker's, and the mean arrival of
+each register group, takes the latest as the target and pads every other
+branch with ``BUFx4_ASAP7_75t_L`` buffers at the root, ahead of its driver.
+The pads spread out when legalized, so the padding goes in rounds, each
+legalized before it is measured.
+
+``make -f flow/birjand_eq/rules.mk TOP_STAGES=1 build/birjand_eq/reports/clock_tree.txt``
+writes the clock report, one OpenROAD session per corner: the arrival at
+each partition clock pin, the partition registers' range from the view, the
+top level's registers by group and the flat insertion and skew.
+
+The partitions' views so far come from their placed databases with an
+ideal clock. Their clock pins load 2.0 pF (lane) and 3.0 pF (tracker), which
+puts the pins' arrival at about 1.2 and 1.6 ns, and their clock tree paths
+run from 0 to 312 ps. On these
+views the clock stage stops by design: the target became 1,729 ps, and the
+first round of padding wanted 285 pads, beyond the limit of 200.
+
+The figures below are from a run on copies of those views in which the
+clock pin loads 5 fF, the clock tree paths are 260 to 300 ps at SS and 150
+to 175 ps at FF for the lane (235 to 275 and 135 to 160 for the tracker),
+and every arc is moved by the midpoint, as a routed view would have it.
+They are estimates from placement parasitics and must be measured again on
+the routed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - lane clock pins
+     - 307.1 to 312.9 ps
+     - 241.9 to 247.1 ps
+   * - tracker clock pin
+     - 332.8 ps
+     - 245.0 ps
+   * - partition registers, from the views
+     - 567 to 613 ps
+     - 380 to 422 ps
+   * - top-level registers on ``clk``, min / mean / max
+     - 552.0 / 571.4 / 611.0 ps
+     - 379.0 / 411.5 / 451.2 ps
+   * - ``reg_clk`` registers
+     - 138.2 to 172.3 ps
+     - 82.9 to 112.8 ps
+   * - insertion to any ``clk`` sink
+     - 612.9 ps, limit 595 ps
+     - 451.2 ps
+   * - flat skew on ``clk``
+     - 60.9 ps
+     - 72.2 ps, limit 100 ps
+   * - padding
+     - 31 pads in three rounds, branches within 606 to 618 ps (late arrival)
+     -
+
+The trunk and a lane branch take 310 ps at SS against the plan's 200 ps.
+The path is 483 um, and with the clock wire estimated on M5 each 100 um
+stage takes 55 to 60 ps. With a partition insertion of about 300 ps the
+insertion limit of 595 ps is missed by about 20 ps. The tracker's branch
+and the register groups were padded at SS, and at FF the register groups
+spread from 381 to 419 ps in their means, 38 ps. Hold repair after the tree
+reached its cap of 10% of the cells (2,882 buffers) with about 210 endpoints still
+failing by up to 21 ps, nearly all at the pilot and data input registers:
+their budgets count from a reference register in another group, with no
+common clock path after the root to take back the 5% derates.
+
+Routing
+-------
+
+``flow/birjand_eq/grt.tcl`` routes globally on M2 to M7 with the layer
+adjustment of the partitions' flow, repairs against the routes and routes
+the changed nets again. ``route.tcl`` routes in detail, ``final.tcl`` fills,
+extracts with ``rcx_patterns.rules`` after giving M8 and M9 the rules'
+resistance (8.4e-3 and 8.9e-3), and writes ``final.odb``, ``.def``, ``.v``,
+``.spef`` and ``.sdc``, and the ``final.gds`` target merges the partitions'
+own GDS.
+
+Global routing does not converge on this floorplan. On the database of the
+run above, three rounds left an overflow of 431,951 (M3 286,929, M2 73,685,
+M4 32,271, M5 31,310, M6 7,390, M7 366), with M7 at 3% usage. The overflow
+lies where the capacity is zero: horizontally over the tracker, which
+obstructs M1 to M7, and vertically over the lanes, where the global router
+gives M7 no capacity either. A net from the band to a lower and an upper
+lane's pins at the same x (``dat_data``, ``bc_coef``, ``cov_data``) must
+cross a lower lane, and west-east traffic past the tracker has only the
+11.3 um channel above it and 6.5 um below it. Taking the lanes'
+obstructions off in a trial session did not change the global router's
+capacities, so the blockage over the lanes does not come from the
+abstract's M6 obstruction alone and is still open. Detailed routing,
+fill and extraction have not run. The GDS target has run once, on the
+placed DEF with the partitions allowed to stay empty for that run only: it
+streamed without orphan cells. It needs ``build/eq_lane/final.gds`` and
+``build/eq_tracker/final.gds``, which do not exist yet.
+
+The detailed router's pin access also fails on three partition pins
+(``u_lane0/bc_coef[0]``, ``u_lane2/bc_coef[0]``, ``u_tracker/cfg_freeze``,
+DRT-0073), already on ``5_place.odb``. Each is the last pin of a row at
+0.096 um pitch on M5, 0.024 x 0.084 um, inside the abstract's obstruction.
 
 Constraints
 -----------

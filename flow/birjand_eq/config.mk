@@ -31,3 +31,18 @@ export MAX_ROUTING_LAYER = M7
 # scan: one chain on clk and one on reg_clk
 export SCAN_CHAINS = 2
 export PLACE_DENSITY = 0.55
+
+# clock tree: the trunk and branches are placed by flow/birjand_eq/cts.tcl,
+# a buffer at most every TRUNK_SEGMENT um along the channels. In SLVT the
+# lane pins are reached 39 ps sooner at SS than in LVT.
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TRUNK_SEGMENT = 100
+export BRANCH_PIN_OFFSET = 3.5
+
+# padding of the branches to a common arrival at the registers: the first
+# guess of a pad's delay, and the most pads in all
+export CLOCK_PAD_STEP = 25
+export CLOCK_PAD_LIMIT = 200
+
+# GDS: the partitions' memories are abstract cells without layout
+GDS_ALLOW_EMPTY = fakeram.*

@@ -30,6 +30,27 @@ top-place: top-pdn
 top-check: top-place
 	$(TOP_MAKE) check
 
+.PHONY: top-cts top-grt top-route top-final top-gds top-clock-report
+top-cts: top-place
+	$(TOP_MAKE) build/birjand_eq/6_cts.odb
+
+top-grt: top-cts
+	$(TOP_MAKE) build/birjand_eq/7_grt.odb
+
+top-route: top-grt
+	$(TOP_MAKE) build/birjand_eq/8_route.odb
+
+top-final: top-route
+	$(TOP_MAKE) build/birjand_eq/final.odb
+
+top-gds: top-final
+	$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=eq_lane gds
+	$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=eq_tracker gds
+	$(TOP_MAKE) build/birjand_eq/final.gds
+
+top-clock-report: top-cts
+	$(TOP_MAKE) build/birjand_eq/reports/clock_tree.txt
+
 top-early: top-synth
 	signoff run signoff/birjand_eq.toml --early build/birjand_eq/synth.v
 
@@ -42,6 +63,7 @@ MAKEFLAGS += --no-builtin-rules
 
 LEVEL = birjand_eq
 include flow/birjand_eq/config.mk
+include flow/common/closure.mk
 
 export LEVEL
 export FLOW_DIR = flow/birjand_eq
@@ -73,6 +95,52 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(FLOORPLAN_BLOCKS) flow/birj
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/birjand_eq/pdn.tcl
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/3_pdn.odb flow/birjand_eq/place.tcl
 
+# clock tree and routing, each stage from the database of the one before
+CLOCKING = flow/birjand_eq/clocking.tcl $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF)
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/birjand_eq/cts.tcl $(CLOCKING) flow/common/closure.mk
+$(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb flow/birjand_eq/grt.tcl
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb flow/birjand_eq/route.tcl
+
+# fill, extraction and the hand-off netlist
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/final.tcl
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/birjand_eq/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# Clock figures, one corner per session: after the tree from placement
+# estimates, and after extraction.
+$(BUILD_DIR)/reports/clock_tree.txt: $(BUILD_DIR)/6_cts.odb flow/birjand_eq/clock_report.tcl $(CLOCKING)
+	for corner in ss ff; do \
+	  CLOCK_STAGE=6_cts CLOCK_CORNER=$$corner $(OPENROAD) flow/birjand_eq/clock_report.tcl \
+	    > $(LOGS)/clock_tree_$$corner.log 2>&1 || { tail $(LOGS)/clock_tree_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD_DIR)/reports/clock_tree_6_cts_ss.txt $(BUILD_DIR)/reports/clock_tree_6_cts_ff.txt > $@
+
+$(BUILD_DIR)/reports/clock_tree_final.txt: $(BUILD_DIR)/final.odb flow/birjand_eq/clock_report.tcl $(CLOCKING)
+	for corner in ss ff; do \
+	  CLOCK_STAGE=final CLOCK_CORNER=$$corner $(OPENROAD) flow/birjand_eq/clock_report.tcl \
+	    > $(LOGS)/clock_tree_final_$$corner.log 2>&1 || { tail $(LOGS)/clock_tree_final_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD_DIR)/reports/clock_tree_final_ss.txt $(BUILD_DIR)/reports/clock_tree_final_ff.txt > $@
+
+# GDS from the final DEF with the partitions' own GDS merged in. The
+# technology file finds the LEFs relative to the DEF's folder, or the
+# stream loses its vias.
+PARTITION_GDS = $(foreach name,$(PARTITIONS),build/$(name)/final.gds)
+KLAYOUT_DIR = $(BUILD_DIR)/klayout
+CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(PARTITION_GDS)
+	mkdir -p $(KLAYOUT_DIR)
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(KLAYOUT_DIR)/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(KLAYOUT_DIR)/klayout.lyt \
+	  --lef-files $(KLAYOUT_DIR)/tech.lef $(CELL_LEFS) $(ADDITIONAL_LEFS) $(PARTITION_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.tmp.gds \
+	  -rd tech_file=$(KLAYOUT_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	mv $(BUILD_DIR)/final.tmp.gds $@
+
 $(BUILD_DIR)/%.odb:
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/birjand_eq/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS)/$*.log
@@ -80,5 +148,10 @@ $(BUILD_DIR)/%.odb:
 check: $(BUILD_DIR)/5_place.odb flow/birjand_eq/check.tcl
 	$(OPENROAD) flow/birjand_eq/check.tcl 2>&1 | tee $(LOGS)/check.log
 	$(PYTHON_EXE) scripts/check_layout.py birjand_eq --def $(BUILD_DIR)/5_place.def
+
+# any script in the level's environment, for inspection
+.PHONY: run
+run:
+	$(OPENROAD) $(SCRIPT)
 
 endif
