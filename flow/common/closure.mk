@@ -9,6 +9,15 @@ export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
 
 # routing
+# Setup repair against the global routes is skipped in the lane: its first
+# global route left paths 450 ps short through long detours, more than
+# repair can recover, and the cause is the floorplan (runs/eq_lane_route.rst).
+ifeq ($(LEVEL),eq_lane)
+export GRT_SETUP_REPAIR = 0
+else
+export GRT_SETUP_REPAIR = 1
+endif
+export ROUTE_ITERATIONS = 24
 # The lane's memory channels are 12 um wide and each takes the pins of two
 # memories, so the lane routes with less reserve than the stock 0.25.
 ifeq ($(LEVEL),eq_lane)

@@ -14,7 +14,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+if {$::env(GRT_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+}
 # Scan paths between neighbours on different branches of the tree take most
 # of the hold buffers. Their count is bounded by the share of the cell area
 # that the hold-buffer target allows, not by the tool's count of 10%.

@@ -50,7 +50,7 @@ $(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/5_place.odb flow/common/repair.tcl
 $(BUILD_DIR)/7_detail.odb: $(BUILD_DIR)/6_repair.odb flow/common/detail.tcl
 $(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_detail.odb flow/common/cts.tcl flow/common/clocked.tcl $(BUILD_DIR)/cts_settings.txt
 $(BUILD_DIR)/9_grt.odb: $(BUILD_DIR)/8_cts.odb flow/common/grt.tcl $(BUILD_DIR)/grt_settings.txt
-$(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_grt.odb flow/common/route.tcl
+$(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_grt.odb flow/common/route.tcl $(BUILD_DIR)/route_settings.txt
 
 # extraction, fill and the hand-off netlist
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/10_route.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
@@ -88,7 +88,8 @@ $$(BUILD_DIR)/$(1)_settings.txt: FORCE
 	  || echo "$(foreach name,$(2),$(name)=$$($(name)))" > $$@
 endef
 $(eval $(call settings_file,cts,CTS_BUFFER CLOCK_PAD_BUFFER CLOCK_INSERTION_TARGET SETUP_MARGIN HOLD_MARGIN))
-$(eval $(call settings_file,grt,ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call settings_file,grt,ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN GRT_SETUP_REPAIR))
+$(eval $(call settings_file,route,ROUTE_ITERATIONS))
 $(eval $(call settings_file,final,FILL_CELLS))
 
 $(BUILD_DIR)/place_settings.txt: FORCE
