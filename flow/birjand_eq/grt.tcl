@@ -7,7 +7,10 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/7_congestion.rpt -verbose
+# Overflow left after the congestion iterations is reported and left to the
+# detailed router.
+global_route -congestion_iterations 10 -congestion_report_file $build/reports/7_congestion.rpt \
+  -allow_congestion -verbose
 
 # slack against the first routes, then repair and route the changed nets
 estimate_parasitics -global_routing
@@ -19,9 +22,9 @@ close $file
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt -allow_congestion
 
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -4,9 +4,7 @@ set ::clock_tree_built 1
 open_top_stage 7_grt ss
 set_propagated_clock [all_clocks]
 
-detailed_route -output_drc $build/reports/8_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 set antennas [check_antennas -report_file $build/reports/8_antennas.txt]
 puts "antenna violations: $antennas"

@@ -97,7 +97,7 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/3_pdn.odb flow/birjand_eq/place.tcl
 
 # clock tree and routing, each stage from the database of the one before
 CLOCKING = flow/birjand_eq/clocking.tcl $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF)
-$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/birjand_eq/cts.tcl $(CLOCKING) flow/common/closure.mk
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/birjand_eq/cts.tcl $(CLOCKING)
 $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb flow/birjand_eq/grt.tcl
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb flow/birjand_eq/route.tcl
 

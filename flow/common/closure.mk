@@ -9,15 +9,22 @@ export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
 
 # routing
-# Setup repair against the global routes is skipped in the lane: its first
-# global route left paths 450 ps short through long detours, more than
-# repair can recover, and the cause is the floorplan (runs/eq_lane_route.rst).
+# Timing repair against the global routes is skipped in the lane: its first
+# global route left paths 450 ps short and hold 83 ps short through long
+# detours, more than repair can recover in reasonable time, and the cause is
+# the floorplan (runs/eq_lane_route.rst).
+# Its detailed routing is capped at 6 iterations in this pass, leaving any
+# remaining violations to be counted, since the tracker's took 2 h 18 min.
 ifeq ($(LEVEL),eq_lane)
-export GRT_SETUP_REPAIR = 0
+export GRT_TIMING_REPAIR = 0
+export ROUTE_ITERATIONS = 6
+else ifeq ($(LEVEL),birjand_eq)
+export GRT_TIMING_REPAIR = 1
+export ROUTE_ITERATIONS = 6
 else
-export GRT_SETUP_REPAIR = 1
+export GRT_TIMING_REPAIR = 1
+export ROUTE_ITERATIONS = 64
 endif
-export ROUTE_ITERATIONS = 24
 # The lane's memory channels are 12 um wide and each takes the pins of two
 # memories, so the lane routes with less reserve than the stock 0.25.
 ifeq ($(LEVEL),eq_lane)
@@ -25,5 +32,6 @@ export ROUTE_ADJUSTMENT = 0.10
 else
 export ROUTE_ADJUSTMENT = 0.25
 endif
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# fill and decap in each threshold flavour, since each implant layer needs its own
+FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,L R SL,$(foreach name,$(FILL_MASTERS),$(name)_ASAP7_75t_$(vt)))

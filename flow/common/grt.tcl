@@ -14,13 +14,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-if {$::env(GRT_SETUP_REPAIR)} {
+if {$::env(GRT_TIMING_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 }
-# Scan paths between neighbours on different branches of the tree take most
-# of the hold buffers. Their count is bounded by the share of the cell area
-# that the hold-buffer target allows, not by the tool's count of 10%.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt -allow_congestion
 
