@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 # Overflow left after the congestion iterations is reported and left to the
 # detailed router.
-global_route -congestion_iterations 10 -congestion_report_file $build/reports/7_congestion.rpt \
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $build/reports/7_congestion.rpt \
   -allow_congestion -verbose
 
 # slack against the first routes, then repair and route the changed nets
@@ -21,8 +21,10 @@ puts $file "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min
 close $file
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
+if {$::env(GRT_TIMING_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt -allow_congestion
 

@@ -19,7 +19,7 @@ ifeq ($(LEVEL),eq_lane)
 export GRT_TIMING_REPAIR = 0
 export ROUTE_ITERATIONS = 6
 else ifeq ($(LEVEL),birjand_eq)
-export GRT_TIMING_REPAIR = 1
+export GRT_TIMING_REPAIR = 0
 export ROUTE_ITERATIONS = 6
 else
 export GRT_TIMING_REPAIR = 1
@@ -31,6 +31,15 @@ ifeq ($(LEVEL),eq_lane)
 export ROUTE_ADJUSTMENT = 0.10
 else
 export ROUTE_ADJUSTMENT = 0.25
+endif
+
+# The top level's first global route ran three rounds of ten extra
+# iterations in 40 min with overflow left, so it takes one round and leaves
+# the rest to the detailed router in this pass.
+ifeq ($(LEVEL),birjand_eq)
+export GRT_CONGESTION_ITERATIONS = 1
+else
+export GRT_CONGESTION_ITERATIONS = 30
 endif
 # fill and decap in each threshold flavour, since each implant layer needs its own
 FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

@@ -5,7 +5,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 pin_access
 # Overflow left after the congestion iterations is reported and left to the
 # detailed router, which stops the flow if it cannot clear it.
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/9_congestion.rpt \
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $build/reports/9_congestion.rpt \
   -allow_congestion -verbose
 
 # repair against the routes, then route the changed nets again
