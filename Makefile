@@ -25,7 +25,7 @@ endef
 $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES) run,$(eval $(call partition_rules,$(level),$(stage)))))
 
 .PHONY: partitions abstracts early
-partitions: $(foreach level,$(PARTITIONS),$(level)-detail)
+partitions: $(foreach level,$(PARTITIONS),$(level)-gds)
 abstracts: $(foreach level,$(PARTITIONS),$(level)-abstract)
 
 # sign-off's constraint and tap checks on each placed partition

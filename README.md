@@ -21,52 +21,64 @@ register, and each unit has its chapter.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the top-level
-testbench are complete at full size, and every bench run matches the model
-word for word. Both partitions and the top level are placed within the
-placed-timing target (5% of the period). Clock
-trees, routing, GDS and the sign-off runs of layout and timing have not been
-run yet, so no layout or timing target below is measured; `signoff/pending`
-lists every open item with its figure.
+The design is not signed off. This is the first full pass through the flow:
+the RTL is frozen (below), the tracker is routed to GDS and has had a whole
+sign-off run, the lane is in detailed routing and the top level in global
+routing with overflow. Timing is not closed at any level, and the top level's
+clock insertion is over its limit. `signoff/pending` lists every open item
+with its figure; `doc/design_review.rst` holds the review of the tracker's
+shared engine and of the clock trees as built (T1 to T9).
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | cycles per group-symbol, busiest lane | 104 | 91 | `fn_top_3` workload, 1a325a9 |
 | slot time, locked goal formula | 245,760 | 211,688 | `fn_top_3` workload, 1a325a9 |
-| slot time, full-slot RTL run | 245,760 | 211,711 | `scripts/run_slot.sh`, 1a325a9 |
+| slot time, whole slot in the workload run | 245,760 | 211,711 | workload run, 1ff7668 |
+| slot time with DMRS index 2 offered at full rate (review T1) | 245,760 | about 275,300 (open) | reasoning from the builder's pacing, 1ff7668 |
 | last pilot to first result (plan budget) | 300 | 1,569 (open) | `fn_top_3` workload, 1a325a9 |
 | symbol change gap | 20 | 0 | `fn_top_3` workload, 1a325a9 |
-| broadcast latency | 4 cycles | 3 cycles (RTL assertion) | top-level bench, 1a325a9 |
-| merge latency | 4 cycles | 2 cycles (RTL assertion) | top-level bench, 1a325a9 |
-| lane placed setup slack, SS, 5% OCV, 30 ps | -51 ps | +2.5 ps | `eq_lane_place`, 8612940 |
-| tracker placed setup slack | -51 ps | +4.6 ps | `eq_tracker_place`, 1a325a9 |
-| top placed setup slack (partition abstracts before the clock tree, an estimate) | -51 ps | +18.5 ps | `birjand_eq_place`, c16f260 |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 26 / 14 | `fn_top_1`, 8612940 |
-| setup and hold, flat, extracted | 0 ps | not run | |
-| skew, insertion delay | 100 ps, 595 ps | not run | |
-| hold buffers, SLVT share | 10%, 35% | not run | |
-| static IR drop per rail | 3% | not run | |
+| coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% | `signoff --only coverage`, 1ff7668 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 / 16 | two draws at the top level, 1ff7668 |
+| tracker setup / hold, routed, extracted, SS and FF, both modes | 0 ps | -46.7 ps (9 endpoints) / -0.016 ps (1) | `signoff_eq_tracker`, fb7bfeb |
+| lane setup, placement estimate after the tree / against global routes | 0 ps | -37.4 ps / -451.6 ps | `eq_lane_route`, 5ad4893 |
+| tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
+| lane clock: flop arrivals at SS, placement estimate | | 306 to 393 ps (87 ps spread) | `eq_lane_route`, 5ad4893 |
+| insertion delay to any sink, SS | 595 ps | about 670 ps at the top registers (open, an estimate) | top `6_cts`, db779ae |
+| skew over all core flops and memory pins, flat | 100 ps | not measured flat yet | |
+| hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
+| SLVT cells, flat | 35% | 15.29% | the same run |
+| static IR drop per rail | 3% | tracker's own run in `runs/signoff_eq_tracker.txt`; flat sum not run | |
+| setup and hold, flat across both levels | 0 ps | not run (needs the routed lane and top) | |
 
+### RTL freeze
+
+The RTL is frozen at commit d10e441, whose last change made the pilot
+store's busy flags stay known in the four-state run without changing the
+logic. Every later RTL change needs a reason from a report, a review or a
+failing test. Review findings T1 and T2 (the covariance builder's and the
+correlator's intake pacing) are such reasons and are open.
 
 ### Closed
 
-- Specification (`doc/`), interface with every port and register, design review with the plan's eleven findings and three later cases, each with its covering bench run (commit d3535fc).
-- Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`); the model's self-tests and the unit benches pass (commit 1a325a9).
-- Full RTL of all three levels, with `CMAC_ENGINES` = 1 chosen from the first synthesis (`runs/cmac_engines.rst`).
-- Top-level bench: twelve items pass on the RTL in `signoff run --only lock,design,bench` at every level (run `fn_top_3` and the clean-clone CI run, commit c16f260); mutants pass at the top level (run `fn_top_1`, commit 8612940, and again in the CI run at c16f260).
-- Flow through detailed placement for the partitions (runs `eq_lane_place` at 8612940, `eq_tracker_place` at 1a325a9) and placement of the top level (run `birjand_eq_place`, c16f260), with SDC by mode, power grids, scan chains and the layout check.
+- Specification (`doc/`), interface with every port and register, design review with the plan's eleven findings, three later cases and the review of the shared tracker engine and the clock trees (T1 to T9).
+- Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`), including a Doppler sweep of 13 slots from standstill to 115% of the 500 km/h Doppler (commit 1ff7668).
+- Full RTL of all three levels, frozen at d10e441.
+- Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
+- The project's own checks, each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the lane and tracker after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on placed data only), hold-buffer and SLVT shares and utilization (`make shares`, passes), flat IR sum (`make ir-sum`, not run on real output yet).
+- Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, fill, extraction, GDS, and views from the routed database one corner a session.
+- Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb), and its whole sign-off run (`runs/signoff_eq_tracker.txt`).
 
 ### Open
 
-- Clock trees, routing, GDS and every layout, timing and deck check (`signoff/pending`).
-- First result 1,569 cycles after the last pilot word against the plan's 300 (run `fn_top_3`, 1a325a9): the tracker's single shared engine. The locked slot goal holds.
-- Partition sizes: the lane is 53,445 cells (run `eq_lane_place`, 8612940) and the tracker 73,865 (run `eq_tracker_place`, 1a325a9) against the plan's 21,000 and 23,000 (`runs/cmac_engines.rst`, `runs/tracker_size.rst`); both are within the locked sizes, but the floorplan grew.
-- Ten mutant survivors need better tests (run `fn_top_1`, 8612940; `runs/bench_mutants.rst`).
-- The project's own scripts for the four-state reset run, the scan shift simulation, flat timing and the clock, hold-buffer, SLVT and flat IR targets are not written yet.
-- Coverage is not yet measured; RTL freeze is not declared.
-- The tracker's change to one shared engine with half-rate pilot intake has not had a design review of its own.
-- From the top level's placement (run `birjand_eq_place`, c16f260): the partitions' abstract target writes no typical view, their abstracts block M6 over the lanes and M7 over the tracker, `scan_en` settling is timed nowhere, and the top's chain 0 (3,884 flops) sets the shift time.
-- CI takes about 25 minutes (a clean clone with an empty HOME passed 9 of 9 steps, commit cd6878b), over the 20-minute aim, mostly the top level's mutants (about 14 minutes).
+- Lane: detailed routing in progress; its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`).
+- Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker); detailed routing, extraction, GDS and its sign-off run are not done. Three partition pins have no access point for the router.
+- Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9).
+- Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300.
+- Timing: the tracker misses setup by 46.7 ps in the correlator's product registers; no ECO has run.
+- The tracker's GDS lacks 20 short M2 wire pieces that the KLayout stream drops from the DEF (sign-off's LVS item `gds/wires`).
+- Flat timing, the flat clock report and the flat IR sum need the routed lane and top level.
+- Seven mutant survivors need better tests (`runs/bench_mutants.rst`).
+- CI takes about 28 minutes (the top level's mutants about 14), over the 20-minute aim.
 
 ## Test command
 
@@ -74,8 +86,8 @@ lists every open item with its figure.
 make ci
 ```
 
-`make ci` (run by `.ci/run`) runs `signoff run --only lock,design,bench,mutants`
-at every level, synthesizes every level, takes `eq_lane` through global
+`make ci` (run by `.ci/run`) runs `signoff run --only lock,design,bench,coverage`
+at every level (with the mutants at the top level), the four-state run, synthesizes every level, takes `eq_lane` through global
 placement with the flow's checks (no unconstrained endpoint, no constraint
 that matches nothing, no illegal macro, no unconnected supply), runs
 `signoff run --early` on every level and holds the placed lane and the flow's
@@ -86,10 +98,12 @@ ends with a line `N passed, N failed`.
 
 | command | result |
 | --- | --- |
-| `make synth LEVEL=eq_lane` | synthesized netlist in `build/eq_lane/` |
-| `make place LEVEL=eq_lane` | floorplan, power grid, scan, placement, each saved as a database |
-| `make abstract LEVEL=eq_lane` | LEF and Liberty of the placed partition for the top level |
-| `make place LEVEL=birjand_eq` | the top level placed with the partitions' abstracts |
+| `make eq_lane-synth` | synthesized netlist in `build/eq_lane/` |
+| `make eq_lane-place` | floorplan, power grid, scan, placement, each saved as a database |
+| `make eq_lane-gds` | clock tree, routing, fill, extraction and GDS of the lane (stages `cts`, `grt`, `route`, `final`, `gds`) |
+| `make eq_lane-abstract` | LEF and SS, TT and FF Liberty of the routed partition, one corner a session |
+| `make top-gds` | the top level from placement to GDS, with the partitions' GDS merged |
+| `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks |
 | `scripts/run_slot.sh` | a full-slot RTL run measuring the slot time |
 
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt
