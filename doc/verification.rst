@@ -406,3 +406,55 @@ The points still missed at the top level are these:
   negative shift (``eq_ue_writeback``), which needs a covariance word that
   is not positive semidefinite. No run's residuals lead the tracker to one,
   and only the lane-datapath unit bench reaches it, with random words.
+
+Checks beside the bench
+-----------------------
+
+Four checks of the project's own cover what the sign-off command does not
+trace. Each fails when a tool, file or section is missing, and each has been
+seen failing on a bad input in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - what it runs
+     - bad inputs
+   * - four-state reset
+     - ``make four-state``
+     - Icarus on a Yosys netlist of ``birjand_eq`` (Icarus does not read the
+       RTL's array copies), every flop and memory unknown at the start, both
+       resets at their minimum lengths, then 1,000 idle cycles in which every
+       control output and 247 internal control signals must be 0 or 1
+     - a valid flag without its reset, a clock gate closed during reset
+   * - scan shift
+     - ``make scan-shift LEVEL=... STAGE=...``
+     - Verilator on the netlist of a stage's database, with ``test_mode`` and
+       ``scan_en`` high, a pseudo-random stream through every chain at once,
+       compared at each ``scan_out`` with the chain's length and inversions
+     - one scan link moved, a wrong clock in the chain report, an unparsed
+       report line
+   * - flat timing and clocks
+     - ``make flat-timing``, ``make clock-report``
+     - ``sta`` over every level's final netlist and parasitics (each lane
+       copy by its own path), ``func`` and ``shift`` at SS and FF, and the
+       clock arrival at every flop and memory pin of the die
+     - a missing or empty SPEF, a SPEF read under the wrong path, a netlist
+       that does not link, an SDC without ``reg_clk``
+   * - shares and IR
+     - ``make shares``, ``make ir-sum``
+     - hold-buffer share of cell area and SLVT share of cells per level and
+       flat (a lane counted four times), utilization per partition, and the
+       top level's worst IR drop plus the worst partition's per rail
+     - a DEF with too many hold buffers, an unknown master, a truncated DEF,
+       IR reports over their share or without a rail
+
+The four-state run is on a Yosys netlist, whose multiplexers spread unknowns
+more faithfully than the RTL's ``if`` statements, while its ``case``
+statements are as optimistic as the RTL's. It runs one reset sequence
+without traffic. The scan shift run is zero-delay and two-state, so shift
+timing is left to static timing, and it shifts only, without a capture
+cycle. At the top level the partitions' chains are modelled by their
+lengths, and the top-level run checks the top's own two chains and the
+wiring of the partitions' scan ports.
