@@ -20,8 +20,8 @@ puts $file "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_sla
 puts $file "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 close $file
 global_route -start_incremental
-repair_design
 if {$::env(GRT_TIMING_REPAIR)} {
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 }
