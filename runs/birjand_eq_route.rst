@@ -91,3 +91,24 @@ Not done in this pass: timing repair at global route (skipped for time), a
 floorplan change for the overflow, and the three partition pins for which
 the router found no access point in an earlier trial
 (``u_lane0/bc_coef[0]``, ``u_lane2/bc_coef[0]``, ``u_tracker/cfg_freeze``).
+
+Detailed routing
+----------------
+
+With the global route saved after one round (and no repair), detailed
+routing stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_tracker/cfg_freeze (eq_tracker).
+
+The pin is an M5 rectangle of 0.024 x 0.084 um at (254.352, 155.436) on the
+tracker's north edge, 76.38 um from the tracker's origin, which puts it a
+quarter pitch off the top level's M5 tracks (0.048 um), while the pins that
+have access sit on them. The two lane pins that failed in an earlier trial
+(``bc_coef[0]`` of ``u_lane0`` and ``u_lane2``) have the top level's M6
+supply straps within 0.1 to 2.7 um below them. The fix is in the partitions'
+pin placement (every pin on the track grid that the top level sees, given the
+partition's origin) and in keeping the top level's straps clear of the
+partitions' pin edges. The top level therefore has no routed database, no
+extraction, no GDS and no sign-off run in this pass.
