@@ -13,3 +13,12 @@ synth_memory_limit,2026-12-22,eq_lane,synthesis,,,,,,,,06d346a
 birjand_eq_place,2026-12-23,birjand_eq,synthesis,,,,,,1780.0,12243,c16f260
 birjand_eq_place,2026-12-23,birjand_eq,global placement,-334.2,-409.4,-9.9,0.10,,2585.3,,c16f260
 birjand_eq_place,2026-12-23,birjand_eq,detailed placement,18.5,0.0,11.0,,,3010.8,15318,c16f260
+eq_lane_route,2026-12-23,eq_lane,detailed placement,-14.7,-34.0,-13.2,,,7599.7,54519,d10e441
+eq_lane_route,2026-12-23,eq_lane,clock tree and repair,-37.4,-146.8,4.8,,,8278.8,61903,a8e63b6
+eq_lane_route,2026-12-23,eq_lane,global route (routes),-451.6,,-83.0,0,,8342.0,62221,5ad4893
+eq_tracker_route,2026-12-23,eq_tracker,clock tree and repair,5.3,0.0,4.3,,,10814.6,77095,d10e441
+eq_tracker_route,2026-12-23,eq_tracker,global route (routes),-6.2,-8.2,4.6,0,,10831.5,77299,d10e441
+eq_tracker_route,2026-12-23,eq_tracker,detailed route,,,,,0,,,a8e63b6
+eq_tracker_route,2026-12-23,eq_tracker,extracted (SS and FF),-46.7,-233.8,-0.0,,0,,,fb7bfeb
+birjand_eq_route,2026-12-23,birjand_eq,clock tree and repair,10.0,0.0,-25.9,,,3393.2,18936,db779ae
+birjand_eq_route,2026-12-23,birjand_eq,global route (routes),-90.1,-140.4,-38.6,105937,,,,a5551ac
