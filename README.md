@@ -22,9 +22,11 @@ register, and each unit has its chapter.
 ## Status
 
 The design is not signed off. This is the first full pass through the flow:
-the RTL is frozen (below), the tracker is routed to GDS and has had a whole
-sign-off run, the lane is in detailed routing and the top level in global
-routing with overflow. Timing is not closed at any level, and the top level's
+the RTL is frozen (below) and the tracker is routed to GDS with its whole
+sign-off run under way. The lane was still in detailed routing when this
+was written. The top level has its clock tree and a global route with
+overflow, and its detailed routing stopped in pin access on a tracker pin
+that is off the top level's track grid (`runs/birjand_eq_route.rst`). Timing is not closed at any level, and the top level's
 clock insertion is over its limit. `signoff/pending` lists every open item
 with its figure; `doc/design_review.rst` holds the review of the tracker's
 shared engine and of the clock trees as built (T1 to T9).
@@ -47,7 +49,7 @@ shared engine and of the clock trees as built (T1 to T9).
 | skew over all core flops and memory pins, flat | 100 ps | not measured flat yet | |
 | hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
 | SLVT cells, flat | 35% | 15.29% | the same run |
-| static IR drop per rail | 3% | tracker's own run in `runs/signoff_eq_tracker.txt`; flat sum not run | |
+| static IR drop per rail | 3% | not measured yet (the tracker's run had not reached it) | |
 | setup and hold, flat across both levels | 0 ps | not run (needs the routed lane and top) | |
 
 ### RTL freeze
@@ -66,12 +68,12 @@ correlator's intake pacing) are such reasons and are open.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
 - The project's own checks, each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the lane and tracker after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on placed data only), hold-buffer and SLVT shares and utilization (`make shares`, passes), flat IR sum (`make ir-sum`, not run on real output yet).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, fill, extraction, GDS, and views from the routed database one corner a session.
-- Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb), and its whole sign-off run (`runs/signoff_eq_tracker.txt`).
+- Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb). Its whole sign-off run in both modes passed lock, design, size, coverage, antenna, placement, grid, structure, equivalence, macros, crossings, electrical, parasitics and corners, and found setup and hold as in the table; the rest of that run had not ended when this was written.
 
 ### Open
 
 - Lane: detailed routing in progress; its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`).
-- Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker); detailed routing, extraction, GDS and its sign-off run are not done. Three partition pins have no access point for the router.
+- Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker, which blocks M1 to M6); detailed routing stops with DRT-0073 on `u_tracker/cfg_freeze`, an M5 pin a quarter pitch off the top level's tracks, so the top level has no routed database, GDS or sign-off run yet.
 - Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300.
 - Timing: the tracker misses setup by 46.7 ps in the correlator's product registers; no ECO has run.
