@@ -420,6 +420,20 @@ with a timing report. ``make LEVEL-gds`` streams ``final.def`` with the cell
 GDS through KLayout; the memories have no GDS of their own in the platform,
 so their cells stay empty.
 
+The tracker routed without a violation in 2 h 18 min at 7 threads (run
+``eq_tracker_route``). After extraction it misses setup at SS by 46.7 ps in
+the correlator's product registers and hold at FF by 0.016 ps on one scan
+path. Its routed clock reaches the flops between 265 and 302 ps at SS, about
+40 ps earlier than the placement estimate on M5, so the common insertion
+target of 325 ps rests on an estimate that the routed trees do not keep.
+
+The lane's first global route at the stock reserve of 0.25 did not
+converge, and at 0.10 it converged but left paths 451 ps short on long
+detours through the memory channels (run ``eq_lane_route``). Its
+floorplan needs wider memory channels or a lower starting utilization. For
+this pass the lane takes no timing repair at global route and at most six
+detailed-routing iterations (``flow/common/closure.mk``).
+
 Abstracts
 ---------
 
@@ -431,7 +445,13 @@ fast view takes the slow clock-to-output. The session sets
 ``abstract_view`` before reading the SDC, which then leaves out
 ``set_driving_cell``, so that the views do not count the clock port's driver
 into every arc. Clocks are propagated, so each view carries its partition's
-own insertion delay.
+own insertion delay. The LEF keeps the blanket obstruction that
+``write_abstract_lef -bloat_occupied_layers`` writes on every layer the
+partition uses, except the supply pin layer (M6 in a lane, M7 in the
+tracker), which carries only the straps and which the LEF has as pins, so
+the top level can route there between them. With ``ABSTRACT_SOURCE`` set to
+an earlier stage (``8_cts``, ``9_grt``) the views come from placement
+estimates, as the top level's first pass used them.
 
 Checks
 ------
