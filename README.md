@@ -49,7 +49,7 @@ shared engine and of the clock trees as built (T1 to T9).
 | skew over all core flops and memory pins, flat | 100 ps | not measured flat yet | |
 | hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
 | SLVT cells, flat | 35% | 15.29% | the same run |
-| static IR drop per rail | 3% | not measured yet (the tracker's run had not reached it) | |
+| static IR drop per rail, tracker's own share (0.5%) | 3% flat | VDD 0.22%, VSS 0.21% (flat sum not run) | `signoff_eq_tracker`, fb7bfeb |
 | setup and hold, flat across both levels | 0 ps | not run (needs the routed lane and top) | |
 
 ### RTL freeze
@@ -68,7 +68,7 @@ correlator's intake pacing) are such reasons and are open.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
 - The project's own checks, each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the lane and tracker after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on placed data only), hold-buffer and SLVT shares and utilization (`make shares`, passes), flat IR sum (`make ir-sum`, not run on real output yet).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, fill, extraction, GDS, and views from the routed database one corner a session.
-- Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb). Its whole sign-off run in both modes passed lock, design, size, coverage, antenna, placement, grid, structure, equivalence, macros, crossings, electrical, parasitics and corners, and found setup and hold as in the table; the rest of that run had not ended when this was written.
+- Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb). Its whole sign-off run in both modes passed lock, design, size, coverage, bench, antenna, placement, grid, structure, equivalence, macros, crossings, electrical, parasitics, corners, clocks, sdc, power and IR, and found setup and hold as in the table and 20 M2 pieces missing from the GDS; the rest of that run (drc, routing, rtl, gatesim, mutants) had not ended when this was written.
 
 ### Open
 
@@ -80,7 +80,7 @@ correlator's intake pacing) are such reasons and are open.
 - The tracker's GDS lacks 20 short M2 wire pieces that the KLayout stream drops from the DEF (sign-off's LVS item `gds/wires`).
 - Flat timing, the flat clock report and the flat IR sum need the routed lane and top level.
 - Seven mutant survivors need better tests (`runs/bench_mutants.rst`).
-- CI takes about 28 minutes (the top level's mutants about 14), over the 20-minute aim.
+- CI takes about 34 minutes on a loaded machine (the top level's bench, coverage and mutants about 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e.
 
 ## Test command
 
