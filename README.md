@@ -68,7 +68,7 @@ correlator's intake pacing) are such reasons and are open.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
 - The project's own checks, each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker, on the lane after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on placed data only), hold-buffer and SLVT shares and utilization (`make shares`, passes), flat IR sum (`make ir-sum`, not run on real output yet).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, fill, extraction, GDS, and views from the routed database one corner a session.
-- Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb). Its whole sign-off run in both modes passed lock, design, size, coverage, bench, antenna, placement, grid, structure, equivalence, macros, crossings, electrical, parasitics, corners, clocks, sdc, power and IR, and found setup and hold as in the table and 20 M2 pieces missing from the GDS; the rest of that run (drc, routing, rtl, gatesim, mutants) had not ended when this was written.
+- Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb). Its whole sign-off run in both modes passed lock, design, size, coverage, bench, antenna, placement, grid, structure, equivalence, macros, crossings, electrical, parasitics, corners, clocks, sdc, power and IR, and found setup and hold as in the table and 20 M2 pieces missing from the GDS; gatesim passed too, DRC failed (below), and routing, rtl and mutants had not ended when this was written.
 
 ### Open
 
@@ -77,7 +77,7 @@ correlator's intake pacing) are such reasons and are open.
 - Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300.
 - Timing: the tracker misses setup by 46.7 ps in the correlator's product registers; no ECO has run.
-- The tracker's GDS lacks 20 short M2 wire pieces that the KLayout stream drops from the DEF (sign-off's LVS item `gds/wires`).
+- The tracker's GDS lacks 20 short M2 wire pieces that the KLayout stream drops from the DEF (sign-off's item `gds/wires`), and sign-off's DRC on 45 of its 225 windows finds 14,733 V1 enclosures by M2, 979 M3 and 136 M2 corner spacings and a few more, where the router reported none; the stream of the DEF is the first suspect.
 - Flat timing, the flat clock report and the flat IR sum need the routed lane and top level.
 - Seven mutant survivors need better tests (`runs/bench_mutants.rst`).
 - CI takes about 34 minutes on a loaded machine (the top level's bench, coverage and mutants about 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e.
