@@ -95,3 +95,31 @@ and hold repair in the lane (``GRT_SETUP_REPAIR = 0``), and detailed
 routing is capped at 24 iterations. The next pass needs a lower starting
 utilization or wider memory channels, and a placement that is judged at
 global route before the tree is built.
+
+Detailed routing and final figures
+----------------------------------
+
+Detailed routing ran its 6 iterations in 1 h 36 min at 10 threads and left
+735 violations (24,152 after the first pass, 6,081, then 1,285), with no
+antenna violation. After fill and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS / TNS, SS
+     - -522.5 ps / -197,407 ps (539 endpoints in sign-off)
+   * - hold WNS / TNS
+     - -91.5 ps / -5,223.8 ps (327 endpoints at FF, scan paths)
+   * - flop clock arrivals, routed
+     - 294 to 479 ps (mean 332)
+   * - memory clock arrivals
+     - 242 to 288 ps
+   * - scan shift on ``final``
+     - 4 chains, 8,015 flops, no mismatch
+
+The worst path starts at the CMAC output ``g_engine[0].u_cmac/out_re[39]``
+and ends in the update engine's ``u2_re``. The lane is routed and has a GDS,
+but it is far from timing and its floorplan must change before the next pass.
+The sign-off run's results so far are in ``runs/signoff_eq_lane.txt``.

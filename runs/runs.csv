@@ -22,3 +22,5 @@ eq_tracker_route,2026-12-23,eq_tracker,detailed route,,,,,0,,,a8e63b6
 eq_tracker_route,2026-12-23,eq_tracker,extracted (SS and FF),-46.7,-233.8,-0.0,,0,,,fb7bfeb
 birjand_eq_route,2026-12-23,birjand_eq,clock tree and repair,10.0,0.0,-25.9,,,3393.2,18936,db779ae
 birjand_eq_route,2026-12-23,birjand_eq,global route (routes),-90.1,-140.4,-38.6,105937,,,,a5551ac
+eq_lane_route,2026-12-23,eq_lane,detailed route,,,,,735,,,5ad4893
+eq_lane_route,2026-12-23,eq_lane,extracted (SS and FF),-522.5,-197407.0,-91.5,,735,,,5ad4893

@@ -22,9 +22,10 @@ register, and each unit has its chapter.
 ## Status
 
 The design is not signed off. This is the first full pass through the flow:
-the RTL is frozen (below) and the tracker is routed to GDS with its whole
-sign-off run under way. The lane was still in detailed routing when this
-was written. The top level has its clock tree and a global route with
+the RTL is frozen (below), and the tracker and the lane are routed to GDS.
+The tracker has had a whole sign-off run; the lane's was still running at
+this landing (`runs/signoff_eq_lane.txt` holds what it had printed). The lane
+misses setup by 522 ps and hold by 91.5 ps. The top level has its clock tree and a global route with
 overflow, and its detailed routing stopped in pin access on a tracker pin
 that is off the top level's track grid (`runs/birjand_eq_route.rst`). Timing is not closed at any level, and the top level's
 clock insertion is over its limit. `signoff/pending` lists every open item
@@ -43,6 +44,7 @@ shared engine and of the clock trees as built (T1 to T9).
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 27 / 16 | two draws at the top level, 1ff7668 |
 | tracker setup / hold, routed, extracted, SS and FF, both modes | 0 ps | -46.7 ps (9 endpoints) / -0.016 ps (1) | `signoff_eq_tracker`, fb7bfeb |
 | lane setup, placement estimate after the tree / against global routes | 0 ps | -37.4 ps / -451.6 ps | `eq_lane_route`, 5ad4893 |
+| lane setup / hold, routed, extracted (sign-off, both modes) | 0 ps | -522 ps (539 endpoints) / -91.5 ps (327) | `eq_lane_route`, `signoff_eq_lane`, 5ad4893 |
 | tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
 | lane clock: flop arrivals at SS, placement estimate | | 306 to 393 ps (87 ps spread) | `eq_lane_route`, 5ad4893 |
 | insertion delay to any sink, SS | 595 ps | about 670 ps at the top registers (open, an estimate) | top `6_cts`, db779ae |
@@ -68,11 +70,12 @@ correlator's intake pacing) are such reasons and are open.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
 - The project's own checks, each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker, on the lane after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on placed data only), hold-buffer and SLVT shares and utilization (`make shares`, passes), flat IR sum (`make ir-sum`, not run on real output yet).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, fill, extraction, GDS, and views from the routed database one corner a session.
+- Lane routed to GDS (run `eq_lane_route`); scan shift passes on its final database.
 - Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb). Its whole sign-off run in both modes passed lock, design, size, coverage, bench, antenna, placement, grid, structure, equivalence, macros, crossings, electrical, parasitics, corners, clocks, sdc, power and IR, and found setup and hold as in the table and 20 M2 pieces missing from the GDS; gatesim passed too; DRC, routing (corner spacings the router did not report), the RTL comparison (4,449 registers differ, not yet diagnosed) and the tracker's own mutant draw (25 of 30) are open (`runs/signoff_eq_tracker.txt`). Its verdict was SIGNOFF FAIL, from pending rows that had gone stale; they are removed.
 
 ### Open
 
-- Lane: detailed routing in progress; its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`).
+- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off); its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`). Its sign-off run had not ended at the landing.
 - Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker, which blocks M1 to M6); detailed routing stops with DRT-0073 on `u_tracker/cfg_freeze`, an M5 pin a quarter pitch off the top level's tracks, so the top level has no routed database, GDS or sign-off run yet.
 - Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300.
