@@ -23,8 +23,8 @@ register, and each unit has its chapter.
 
 The design is not signed off. This is the first full pass through the flow:
 the RTL is frozen (below), and the tracker and the lane are routed to GDS.
-The tracker has had a whole sign-off run; the lane's was still running at
-this landing (`runs/signoff_eq_lane.txt` holds what it had printed). The lane
+Both have had a whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`,
+`runs/signoff_eq_lane.txt`). The lane
 misses setup by 522 ps and hold by 91.5 ps. The top level has its clock tree and a global route with
 overflow, and its detailed routing stopped in pin access on a tracker pin
 that is off the top level's track grid (`runs/birjand_eq_route.rst`). Timing is not closed at any level, and the top level's
@@ -51,7 +51,7 @@ shared engine and of the clock trees as built (T1 to T9).
 | skew over all core flops and memory pins, flat | 100 ps | not measured flat yet | |
 | hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
 | SLVT cells, flat | 35% | 15.29% | the same run |
-| static IR drop per rail, tracker's own share (0.5%) | 3% flat | VDD 0.22%, VSS 0.21% (flat sum not run) | `signoff_eq_tracker`, fb7bfeb |
+| static IR drop per rail, partitions' own share (0.5%) | 3% flat | tracker 0.22% / 0.21%, lane 0.31% / 0.32% (flat sum not run) | `signoff_eq_tracker`, fb7bfeb; `signoff_eq_lane`, 5ad4893 |
 | setup and hold, flat across both levels | 0 ps | not run (needs the routed lane and top) | |
 
 ### RTL freeze
@@ -75,7 +75,7 @@ correlator's intake pacing) are such reasons and are open.
 
 ### Open
 
-- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off); its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`). Its sign-off run had not ended at the landing.
+- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off); its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`). Its sign-off run passes bench, coverage, gatesim, equivalence, the RTL comparison, crossings, clocks' tree checks aside, power and IR (0.31% and 0.32%), and leaves slack, electrical, clock slew, routing, DRC, LVS shorts and its own mutant draw (20 of 30) open.
 - Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker, which blocks M1 to M6); detailed routing stops with DRT-0073 on `u_tracker/cfg_freeze`, an M5 pin a quarter pitch off the top level's tracks, so the top level has no routed database, GDS or sign-off run yet.
 - Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300.
