@@ -75,7 +75,7 @@ correlator's intake pacing) are such reasons and are open.
 
 ### Open
 
-- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off); its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`). Its sign-off run passes bench, coverage, gatesim, equivalence, the RTL comparison, crossings, clocks' tree checks aside, power and IR (0.31% and 0.32%), and leaves slack, electrical, clock slew, routing, DRC, LVS shorts and its own mutant draw (20 of 30) open.
+- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off); its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`). Its sign-off run passes bench, coverage, gatesim, equivalence, the RTL comparison, crossings, power and IR (0.31% and 0.32%), and leaves slack, electrical, clock slew, routing, DRC, LVS shorts and its own mutant draw (20 of 30) open.
 - Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker, which blocks M1 to M6); detailed routing stops with DRT-0073 on `u_tracker/cfg_freeze`, an M5 pin a quarter pitch off the top level's tracks, so the top level has no routed database, GDS or sign-off run yet.
 - Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300.
