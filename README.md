@@ -13,7 +13,7 @@ copies of the lane partition (`eq_lane`) and one tracker partition
 
 ![birjand_eq placed: four lanes in a 2 x 2 array above a south band holding the keep-out, the tracker and the top level's logic](runs/pictures/birjand_eq_place.png)
 
-*`birjand_eq` placed with the partitions' abstracts, 456 x 458 um (run `birjand_eq_place`, commit c16f260). The small square in the south band is the keep-out.*
+*`birjand_eq` placed with the partitions' abstracts, 456 x 458 um (run `birjand_eq_place`, commit c16f260). The small square in the south band is the keep-out. The routed partitions are in `runs/pictures/eq_lane_route.png` (run `eq_lane_route`, 5ad4893) and `runs/pictures/eq_tracker_route.png` (run `eq_tracker_route`, fb7bfeb); the top level is not routed yet.*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the plan
 with its floorplan and clocking, `doc/interface.rst` gives every port and
@@ -46,13 +46,13 @@ shared engine and of the clock trees as built (T1 to T9).
 | lane setup, placement estimate after the tree / against global routes | 0 ps | -37.4 ps / -451.6 ps | `eq_lane_route`, 5ad4893 |
 | lane setup / hold, routed, extracted (sign-off, both modes) | 0 ps | -522 ps (539 endpoints) / -91.5 ps (327) | `eq_lane_route`, `signoff_eq_lane`, 5ad4893 |
 | tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
-| lane clock: flop arrivals at SS, placement estimate | | 306 to 393 ps (87 ps spread) | `eq_lane_route`, 5ad4893 |
+| lane clock: flop arrivals at SS, placement estimate / routed | | 306 to 393 ps (87 ps spread) / 294 to 479 ps | `eq_lane_route`, a8e63b6 / 5ad4893 |
 | insertion delay to any sink, SS | 595 ps | about 670 ps at the top registers (open, an estimate) | top `6_cts`, db779ae |
-| skew over all core flops and memory pins, flat | 100 ps | not measured flat yet | |
+| skew over all core flops and memory pins, flat | 100 ps | not measured flat (the top level is not routed) | |
 | hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
 | SLVT cells, flat | 35% | 15.29% | the same run |
 | static IR drop per rail, partitions' own share (0.5%) | 3% flat | tracker 0.22% / 0.21%, lane 0.31% / 0.32% (flat sum not run) | `signoff_eq_tracker`, fb7bfeb; `signoff_eq_lane`, 5ad4893 |
-| setup and hold, flat across both levels | 0 ps | not run (needs the routed lane and top) | |
+| setup and hold, flat across both levels | 0 ps | placed data only, ideal clocks: +2.5 ps / -12.7 ps; not run routed (the top level is not routed) | `make flat-timing` on placed data, e281ce1 |
 
 ### RTL freeze
 
@@ -64,25 +64,25 @@ correlator's intake pacing) are such reasons and are open.
 
 ### Closed
 
-- Specification (`doc/`), interface with every port and register, design review with the plan's eleven findings, three later cases and the review of the shared tracker engine and the clock trees (T1 to T9).
+- Specification (`doc/`), interface with every port and register, design review with the plan's eleven findings, three later cases (commit d3535fc) and the review of the shared tracker engine and the clock trees (T1 to T9, commit 96a4e92).
 - Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`), including a Doppler sweep of 13 slots from standstill to 115% of the 500 km/h Doppler (commit 1ff7668).
 - Full RTL of all three levels, frozen at d10e441.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
-- The project's own checks, each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker, on the lane after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on placed data only), hold-buffer and SLVT shares and utilization (`make shares`, passes), flat IR sum (`make ir-sum`, not run on real output yet).
-- Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, fill, extraction, GDS, and views from the routed database one corner a session.
-- Lane routed to GDS (run `eq_lane_route`); scan shift passes on its final database.
+- The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on placed data only), hold-buffer and SLVT shares and utilization (`make shares`, passes at a5551ac), flat IR sum (`make ir-sum`, not run on real output yet).
+- Flow stages to GDS at every level (commits d10e441 to a5551ac): clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, fill, extraction, GDS, and views from the routed database one corner a session.
+- Lane routed to GDS (run `eq_lane_route`, 5ad4893); scan shift passes on its final database (`make scan-shift`, bd8714e).
 - Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb). Its whole sign-off run in both modes passed lock, design, size, coverage, bench, antenna, placement, grid, structure, equivalence, macros, crossings, electrical, parasitics, corners, clocks, sdc, power and IR, and found setup and hold as in the table and 20 M2 pieces missing from the GDS; gatesim passed too; DRC, routing (corner spacings the router did not report), the RTL comparison (4,449 registers differ, not yet diagnosed) and the tracker's own mutant draw (25 of 30) are open (`runs/signoff_eq_tracker.txt`). Its verdict was SIGNOFF FAIL, from pending rows that had gone stale; they are removed.
 
 ### Open
 
-- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off); its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (`runs/eq_lane_route.rst`). Its sign-off run passes bench, coverage, gatesim, equivalence, the RTL comparison, crossings, power and IR (0.31% and 0.32%), and leaves slack, electrical, clock slew, routing, DRC, LVS shorts and its own mutant draw (20 of 30) open.
-- Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker, which blocks M1 to M6); detailed routing stops with DRT-0073 on `u_tracker/cfg_freeze`, an M5 pin a quarter pitch off the top level's tracks, so the top level has no routed database, GDS or sign-off run yet.
-- Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9).
-- Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300.
-- Timing: the tracker misses setup by 46.7 ps in the correlator's product registers; no ECO has run.
-- The tracker's GDS lacks 20 short M2 wire pieces that the KLayout stream drops from the DEF (sign-off's item `gds/wires`), and sign-off's DRC on 45 of its 225 windows finds 14,733 V1 enclosures by M2, 979 M3 and 136 M2 corner spacings and a few more, where the router reported none; the stream of the DEF is the first suspect.
-- Flat timing, the flat clock report and the flat IR sum need the routed lane and top level.
-- Seven mutant survivors need better tests (`runs/bench_mutants.rst`).
+- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off); its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (run `eq_lane_route`, 5ad4893). Its sign-off run (`runs/signoff_eq_lane.txt`, bd8714e) passes bench, coverage, gatesim, equivalence, the RTL comparison, crossings, power and IR (0.31% and 0.32%), and leaves slack, electrical, clock slew, routing, DRC, LVS shorts and its own mutant draw (20 of 30) open.
+- Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker, which blocks M1 to M6); detailed routing stops with DRT-0073 on `u_tracker/cfg_freeze`, an M5 pin a quarter pitch off the top level's tracks, so the top level has no routed database, GDS or sign-off run yet (run `birjand_eq_route`, a5551ac).
+- Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9; top `6_cts` at db779ae, `eq_lane_route` at 5ad4893).
+- Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
+- Timing: the tracker misses setup by 46.7 ps in the correlator's product registers (`signoff_eq_tracker`, fb7bfeb); no ECO has run.
+- The tracker's GDS lacks 20 short M2 wire pieces that the KLayout stream drops from the DEF (sign-off's item `gds/wires`), and sign-off's DRC on 45 of its 225 windows finds 14,733 V1 enclosures by M2, 979 M3 and 136 M2 corner spacings and a few more, where the router reported none; the stream of the DEF is the first suspect (`signoff_eq_tracker`, fb7bfeb; the lane's run at bd8714e shows the same kinds).
+- Flat timing, the flat clock report, flat skew and the flat IR sum need the routed top level.
+- Seven mutant survivors at the top level need better tests (two draws at 1ff7668, `runs/bench_mutants.rst`); the partitions' own draws catch 25 of 30 (tracker, fb7bfeb) and 20 of 30 (lane, bd8714e) against 85%.
 - CI takes about 34 minutes on a loaded machine (the top level's bench, coverage and mutants about 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e.
 
 ## Test command
