@@ -83,7 +83,7 @@ correlator's intake pacing) are such reasons and are open.
 - The tracker's GDS lacks 20 short M2 wire pieces that the KLayout stream drops from the DEF (sign-off's item `gds/wires`), and sign-off's DRC on 45 of its 225 windows finds 14,733 V1 enclosures by M2, 979 M3 and 136 M2 corner spacings and a few more, where the router reported none; the stream of the DEF is the first suspect (`signoff_eq_tracker`, fb7bfeb; the lane's run at bd8714e shows the same kinds).
 - Flat timing, the flat clock report, flat skew and the flat IR sum need the routed top level.
 - Seven mutant survivors at the top level need better tests (two draws at 1ff7668, `runs/bench_mutants.rst`); the partitions' own draws catch 25 of 30 (tracker, fb7bfeb) and 20 of 30 (lane, bd8714e) against 85%.
-- CI takes about 34 minutes on a loaded machine (the top level's bench, coverage and mutants about 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e and again at b01917f (about 25 minutes); later commits change only the README, `signoff/pending` texts and `runs/`.
+- CI takes 22 to 34 minutes depending on the machine's load (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e and again at b01917f (about 25 minutes); later commits change only the README, `signoff/pending` texts and `runs/`.
 
 ## Test command
 
