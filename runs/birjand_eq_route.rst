@@ -112,3 +112,24 @@ pin placement (every pin on the track grid that the top level sees, given the
 partition's origin) and in keeping the top level's straps clear of the
 partitions' pin edges. The top level therefore has no routed database, no
 extraction, no GDS and no sign-off run in this pass.
+
+Pin access after the first pass
+-------------------------------
+
+The pin that stopped detailed routing is on the tracker's grid after all:
+its rectangle spans 76.368 to 76.392 um in the tracker, so its centre lies
+on an M5 track (12 nm + 48 nm steps), and the tracker's origin is a multiple
+of 48 nm. The cause is the abstract's obstruction. write_abstract_lef draws
+each layer's obstruction over the block's bounding box, and the clock pin
+stands 0.2 um out of the die (the tracker's at its north edge, the lane's
+at its south edge), so the obstruction ran 0.2 um past the edge and covered
+every edge pin on that side on its own layer.
+
+``flow/common/abstract.tcl`` now clips the obstructions to the die. Pin
+access alone (OpenROAD ``pin_access`` on the top level's global-route DEF,
+4 threads, 3.6 min) before and after:
+
+.. code-block:: text
+
+   old abstracts:  [ERROR DRT-0073] No access point for u_tracker/cfg_freeze (eq_tracker).
+   clipped:        #macroGenAp = 11576  #macroValidPlanarAp = 11504  #macroValidViaAp = 7572  #macroNoAp = 0

@@ -26,6 +26,10 @@ write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$co
 # The supply pin layer carries only the grid's straps, which the LEF has as
 # pins, so its blanket obstruction goes and the top level can route there
 # between the straps.
+proc clip {value low high} {
+  return [expr {min(max($value, $low), $high)}]
+}
+
 if {$corner eq "ss"} {
   set lef $build/abstract/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
@@ -33,6 +37,9 @@ if {$corner eq "ss"} {
   set file [open $lef]
   set lines [split [read $file] \n]
   close $file
+  set die_x [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+  set die_y [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+  set clipped 0
   set kept {}
   set in_obs 0
   set skip 0
@@ -47,9 +54,21 @@ if {$corner eq "ss"} {
       set skip [expr {$name eq $layer}]
       incr removed $skip
     }
+    # The clock pin stands 0.2 um out of the die, so the obstructions that
+    # write_abstract_lef draws over the bounding box reach past the edge and
+    # cover every edge pin on its layer: the top level's router then finds
+    # no access to them (DRT-0073). They are clipped to the die.
+    if {$in_obs && !$skip && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]} {
+      set line [format "%s%s %s %s %s ;" $lead [clip $x0 0 $die_x] [clip $y0 0 $die_y] \
+        [clip $x1 0 $die_x] [clip $y1 0 $die_y]]
+      incr clipped
+    }
     if {!$skip || !$in_obs} {
       lappend kept $line
     }
+  }
+  if {$clipped == 0} {
+    error "no obstruction rectangle found to clip in $lef"
   }
   if {$removed != 1} {
     error "expected one obstruction on $layer in $lef, found $removed"
