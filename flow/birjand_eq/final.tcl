@@ -16,6 +16,12 @@ if {$violations > 0} {
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Extraction reorders the routed wires and drops the router's patches, so
+# the database and the DEF are written ahead of it.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
 # one set of extraction rules serves every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -24,9 +30,6 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef
 }
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 
 set file $build/reports/final.txt

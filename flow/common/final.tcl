@@ -8,6 +8,12 @@ if {$violations > 0} {
   error "$violations placement violations"
 }
 
+# Extraction reorders the routed wires and drops the router's patches, so
+# the database and the DEF are written ahead of it.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
 # one set of extraction rules serves every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -16,9 +22,6 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef
 }
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 
 set file $build/reports/final.txt

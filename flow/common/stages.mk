@@ -74,6 +74,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	  -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/final.tmp.gds \
 	  -rd tech_file=$(KLAYOUT_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	! grep 'Joining path' $(LOGS)/gds.log
 	mv $(BUILD_DIR)/final.tmp.gds $@
 
 # Placement settings may come from the command line (ci-place), so they are
