@@ -21,6 +21,12 @@ import sys
 
 HALO = 6.0
 CHANNEL = 2 * HALO
+# The channel over the tracker carries the band's west-east traffic, since
+# the tracker blocks M1 to M6: 418 nets of the band alone crossed its middle
+# in the placed top level, against about 27 horizontal tracks per um of
+# channel on M4 and M6 at the stock reserve. 12 um overflowed; 30 um gives
+# those nets 16 um of their own beside the lane pins' drops.
+TRACKER_CHANNEL = 30.0
 KEEP_OUT = 40.0
 KEEP_OUT_CENTRE_Y = 100.0
 X_GRID = 0.432
@@ -62,8 +68,9 @@ PORT_WEIGHT = 2.0
 
 
 class Block:
-    def __init__(self, name, width, height, halo=0.0, soft_area=None):
+    def __init__(self, name, width, height, halo=0.0, soft_area=None, north=0.0):
         self.name = name
+        self.north = north
         self.width = width
         self.height = height
         self.halo = halo
@@ -75,7 +82,7 @@ class Block:
 
     @property
     def outer_height(self):
-        return self.height + 2 * self.halo
+        return self.height + 2 * self.halo + self.north
 
 
 def constraint_graphs(plus, minus):
@@ -192,7 +199,7 @@ def snapped(result, blocks):
     tracker also has M4 pins on its west and east edges, so its y is on the
     2.16 um grid of rows and M4 tracks. It moves left and down to the grid,
     or one step up where moving down would widen its channel to the lanes
-    beyond 12 um.
+    beyond TRACKER_CHANNEL.
     """
     boxes = placed(result, blocks)
     lane = blocks["lane0"]
@@ -209,7 +216,7 @@ def snapped(result, blocks):
     y = snap(boxes["tracker"][1], TRACKER_Y_GRID)
     above = [boxes[lane][1] for lane in LANES
              if boxes[lane][0] < x + tracker.width and x < boxes[lane][2] and boxes[lane][1] >= y + tracker.height]
-    if above and min(above) - (y + tracker.height) > CHANNEL:
+    if above and min(above) - (y + tracker.height) > TRACKER_CHANNEL:
         y += TRACKER_Y_GRID
     boxes["tracker"] = (x, y, x + tracker.width, y + tracker.height)
     return boxes
@@ -433,7 +440,8 @@ def main():
 
     # blocks
     blocks = {name: Block(name, lane_width, lane_height, HALO) for name in LANES}
-    blocks["tracker"] = Block("tracker", tracker_width, tracker_height, HALO)
+    blocks["tracker"] = Block("tracker", tracker_width, tracker_height, HALO,
+                              north=TRACKER_CHANNEL - CHANNEL)
     blocks["keepout"] = Block("keepout", KEEP_OUT, KEEP_OUT)
     for name, bits in SOFT_BITS.items():
         area = bits * (FLOP_AREA + LOGIC_PER_FLOP) / TOP_UTILIZATION
@@ -487,8 +495,9 @@ def main():
         box = boxes[lane]
         if box[0] < tracker[2] and tracker[0] < box[2]:
             channels[f"tracker-{lane}"] = box[1] - tracker[3]
-            if box[1] - tracker[3] > CHANNEL + 1e-6:
-                failures.append(f"tracker to {lane} channel {box[1] - tracker[3]:.3f} um")
+            gap = box[1] - tracker[3]
+            if gap > TRACKER_CHANNEL + 1e-6 or gap < TRACKER_CHANNEL - TRACKER_Y_GRID:
+                failures.append(f"tracker to {lane} channel {gap:.3f} um")
     band_top = min(boxes[lane][1] for lane in ("lane0", "lane1"))
     for name in ("tracker", "keepout", *SOFT_BITS):
         if boxes[name][3] > band_top + 1e-6:

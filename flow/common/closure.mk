@@ -18,9 +18,6 @@ export HOLD_MARGIN = 5
 ifeq ($(LEVEL),eq_lane)
 export GRT_TIMING_REPAIR = 0
 export ROUTE_ITERATIONS = 6
-else ifeq ($(LEVEL),birjand_eq)
-export GRT_TIMING_REPAIR = 0
-export ROUTE_ITERATIONS = 6
 else
 export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 64
@@ -33,11 +30,10 @@ else
 export ROUTE_ADJUSTMENT = 0.25
 endif
 
-# The top level's first global route ran three rounds of ten extra
-# iterations in 40 min with overflow left, so it takes one round and leaves
-# the rest to the detailed router in this pass.
+# The top level's congestion rounds take minutes each while the band's
+# channels overflow, so a floorplan that needs many has failed already.
 ifeq ($(LEVEL),birjand_eq)
-export GRT_CONGESTION_ITERATIONS = 1
+export GRT_CONGESTION_ITERATIONS = 10
 else
 export GRT_CONGESTION_ITERATIONS = 30
 endif

@@ -1,5 +1,5 @@
 source $::env(FLOW_COMMON)/clocked.tcl
-open_clocked_stage 10_route
+open_clocked_stage 11_eco
 
 filler_placement $::env(FILL_CELLS)
 global_connect

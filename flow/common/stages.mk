@@ -52,8 +52,17 @@ $(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_detail.odb flow/common/cts.tcl flow/commo
 $(BUILD_DIR)/9_grt.odb: $(BUILD_DIR)/8_cts.odb flow/common/grt.tcl $(BUILD_DIR)/grt_settings.txt
 $(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_grt.odb flow/common/route.tcl $(BUILD_DIR)/route_settings.txt
 
+# Timing ECO by threshold swaps on the routed database, then its check
+# against the routed one, one mode and corner a session
+$(BUILD_DIR)/11_eco.odb: $(BUILD_DIR)/10_route.odb flow/common/eco.tcl
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+	for check in extract func_ss shift_ss func_ff shift_ff; do \
+	  ECO_CHECK=$$check $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(LOGS)/11_eco_$$check.log || exit 1; \
+	done
+
 # extraction, fill and the hand-off netlist
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/10_route.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/11_eco.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/final.tcl 2>&1 | tee $(LOGS)/final.log
 
@@ -102,7 +111,7 @@ $(BUILD_DIR)/%.odb:
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS)/$*.log
 
-.PHONY: synth floorplan pdn scan place repair detail cts grt route final gds check abstract
+.PHONY: synth floorplan pdn scan place repair detail cts grt route eco final gds check abstract
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -113,6 +122,7 @@ detail: $(BUILD_DIR)/7_detail.odb
 cts: $(BUILD_DIR)/8_cts.odb
 grt: $(BUILD_DIR)/9_grt.odb
 route: $(BUILD_DIR)/10_route.odb
+eco: $(BUILD_DIR)/11_eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
