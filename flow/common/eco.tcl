@@ -1,0 +1,422 @@
+source $::env(FLOW_COMMON)/clocked.tcl
+
+# The stage runs in roles: without ECO_CHECK it repairs, with ECO_CHECK set
+# to extract it extracts the repaired database, and with MODE_CORNER (such as
+# func_ss) it checks one mode at one corner in a session of its own.
+set role [expr {[info exists ::env(ECO_CHECK)] ? $::env(ECO_CHECK) : "repair"}]
+set spef $build/11_eco.spef
+set edit_file $build/11_eco_edits.txt
+
+# endpoints below zero are repaired until they reach this slack, ps
+set guard 2.0
+set minutes 10
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+proc require_file {path what} {
+  if {![file exists $path] || [file size $path] == 0} {
+    error "eco: $what $path is missing or empty"
+  }
+}
+
+proc read_parasitics {corners} {
+  require_file $::spef parasitics
+  foreach corner $corners {
+    read_spef -corner $corner $::spef
+  }
+}
+
+# Nets without wires (ties, abutted pins) go unannotated too, so the check
+# allows up to 1% of the nets before it calls the parasitics missing.
+proc check_parasitics {} {
+  sta::with_output_to_variable text { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "eco: unreadable parasitic annotation report: $text"
+  }
+  set nets [llength [[ord::get_db_block] getNets]]
+  puts "eco: $missing unannotated and $partial partially annotated drivers of $nets nets"
+  if {$missing + $partial > 0.01 * $nets} {
+    error "eco: parasitics missing for [expr {$missing + $partial}] of $nets nets"
+  }
+}
+
+# Vt flavours, fastest first
+set flavours {SL L R}
+
+proc flavour_of {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+# A swap must keep the outline and every pin and routing obstruction, so that
+# the routed wires still land; only the implant layers may differ.
+proc same_footprint {old new} {
+  set db [ord::get_db]
+  set a [$db findMaster $old]
+  set b [$db findMaster $new]
+  if {$b eq "NULL" || [$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  return [expr {[master_shapes $a] eq [master_shapes $b]}]
+}
+
+proc master_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc allowed {master} {
+  foreach pattern $::env(STAGE_DONT_USE) {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return [expr {[llength [get_lib_cells -quiet */$master]] > 0}]
+}
+
+# other flavours of a master, toward faster cells for setup and slower for hold
+proc swap_targets {master check} {
+  set parts [flavour_of $master]
+  if {$parts eq ""} {
+    return {}
+  }
+  lassign $parts base flavour
+  set index [lsearch $::flavours $flavour]
+  if {$check eq "max"} {
+    set others [lrange $::flavours 0 [expr {$index - 1}]]
+  } else {
+    set others [lrange $::flavours [expr {$index + 1}] end]
+  }
+  set targets {}
+  foreach other $others {
+    set name ${base}_ASAP7_75t_$other
+    if {![dict exists $::footprints $master $name]} {
+      dict set ::footprints $master $name [expr {[allowed $name] && [same_footprint $master $name]}]
+    }
+    if {[dict get $::footprints $master $name]} {
+      lappend targets $name
+    }
+  }
+  return $targets
+}
+set footprints {}
+
+proc endpoint_slack {pin check} {
+  return [get_property $pin slack_$check]
+}
+
+# instances on the worst path to an endpoint, launch and capture registers
+# included, each with the last of its pins on the path
+proc path_cells {pin check} {
+  set path [lindex [find_timing_paths -path_delay $check -to $pin] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {![$point_pin is_top_level_port]} {
+      dict set cells [$point_pin instance] $point_pin
+    }
+  }
+  return $cells
+}
+
+proc slack_through {through pin check} {
+  set path [lindex [find_timing_paths -path_delay $check -through $through -to $pin] 0]
+  return [get_property $path slack]
+}
+
+# A later search frees the path ends of an earlier one, so their slack and
+# endpoint are copied out at once.
+proc violators {check} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $check -group_path_count 1000 -slack_max 0] {
+    lappend found [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  return $found
+}
+
+proc totals {} {
+  return [list [ps [sta::worst_slack_cmd max]] [ps [sta::total_negative_slack_cmd max]] \
+    [ps [sta::worst_slack_cmd min]] [ps [sta::total_negative_slack_cmd min]]]
+}
+
+# A trial swap is kept only if the endpoint gains and neither check gets
+# worse anywhere: worst and total slack of the repaired check may not fall,
+# and the other check may not fall below the guard where it was above it.
+proc acceptable {check before after} {
+  lassign $before setup_wns setup_tns hold_wns hold_tns
+  lassign $after new_setup_wns new_setup_tns new_hold_wns new_hold_tns
+  set eps 0.01
+  if {$check eq "max"} {
+    return [expr {$new_setup_wns >= $setup_wns - $eps && $new_setup_tns >= $setup_tns - $eps
+      && $new_hold_wns >= min($hold_wns, $::guard) - $eps && $new_hold_tns >= $hold_tns - $eps}]
+  }
+  return [expr {$new_hold_wns >= $hold_wns - $eps && $new_hold_tns >= $hold_tns - $eps
+    && $new_setup_wns >= min($setup_wns, $::guard) - $eps && $new_setup_tns >= $setup_tns - $eps}]
+}
+
+# The swap that gains most at the endpoint, or failing that on the
+# endpoint's worst path, since a parallel path within a few ps can hold the
+# endpoint's slack where it was. Nothing if no swap gains.
+proc best_swap {pin check} {
+  set start [endpoint_slack $pin $check]
+  set before [totals]
+  set best {}
+  set best_gain 0.05
+  set best_on_path {}
+  set best_path_gain 0.05
+  dict for {inst through} [path_cells $pin $check] {
+    set master [get_property $inst ref_name]
+    foreach target [swap_targets $master $check] {
+      replace_cell $inst $target
+      set gain [expr {[endpoint_slack $pin $check] - $start}]
+      set path_gain [expr {[slack_through $through $pin $check] - $start}]
+      if {($gain > $best_gain || $path_gain > $best_path_gain) && $gain >= -0.01
+          && [acceptable $check $before [totals]]} {
+        if {$gain > $best_gain} {
+          set best [list $inst $master $target]
+          set best_gain $gain
+        }
+        if {$path_gain > $best_path_gain} {
+          set best_on_path [list $inst $master $target]
+          set best_path_gain $path_gain
+        }
+      }
+      replace_cell $inst $master
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  return $best_on_path
+}
+
+# Endpoints below zero are taken worst first; each gets swaps on its worst
+# path until it reaches the guard or no swap helps.
+proc repair_check {check deadline} {
+  set given_up {}
+  while {[clock seconds] < $deadline} {
+    set pin ""
+    foreach path [find_timing_paths -path_delay $check -group_path_count 200 -slack_max 0] {
+      set candidate [get_property $path endpoint]
+      if {[get_full_name $candidate] ni $given_up} {
+        set pin $candidate
+        break
+      }
+    }
+    if {$pin eq ""} {
+      break
+    }
+    set name [get_full_name $pin]
+    while {[endpoint_slack $pin $check] < $::guard && [clock seconds] < $deadline} {
+      set slack [endpoint_slack $pin $check]
+      set swap [best_swap $pin $check]
+      if {$swap eq ""} {
+        break
+      }
+      lassign $swap inst old new
+      replace_cell $inst $new
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {[[$db_inst getMaster] getName] ne $new} {
+        error "eco: [get_full_name $inst] did not take $new"
+      }
+      set after [endpoint_slack $pin $check]
+      lappend ::edits [list [get_full_name $inst] $old $new $check $name $slack $after]
+      puts [format "eco: %s %s -> %s, %s %s %.1f -> %.1f ps" [get_full_name $inst] $old $new \
+        $check $name $slack $after]
+    }
+    lappend given_up $name
+  }
+}
+
+# slack of every constrained endpoint, ps
+proc endpoint_slacks {check} {
+  set slacks {}
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_$check]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      dict set slacks [get_full_name $pin] $slack
+    }
+  }
+  return $slacks
+}
+
+proc count_below {values} {
+  set count 0
+  foreach value $values {
+    if {$value < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc read_edits {} {
+  if {![file exists $::edit_file]} {
+    error "eco: edit list $::edit_file is missing"
+  }
+  set file [open $::edit_file]
+  set edits {}
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "eco: unreadable edit line: $line"
+    }
+    lappend edits $line
+  }
+  close $file
+  return $edits
+}
+
+if {$role eq "repair"} {
+  require_file $build/10_route.odb "routed database"
+  open_clocked_stage 10_route
+
+  # parasitics as in the final stage
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/10_route.spef
+  write_spef $spef
+  read_parasitics {ss ff}
+  check_parasitics
+
+  set start [totals]
+  set started [clock seconds]
+  set edits {}
+  repair_check max [expr {$started + 8 * 60}]
+  repair_check min [expr {$started + $minutes * 60}]
+  set finish [totals]
+  set setup_left [violators max]
+  set hold_left [violators min]
+
+  set file [open $edit_file w]
+  foreach edit $edits {
+    puts $file [list {*}[lrange $edit 0 2]]
+  }
+  close $file
+
+  # edit report
+  set file [open $build/reports/11_eco.txt w]
+  puts $file "Vt swaps on the routed database, flow constraints, SS and FF loaded, extracted parasitics"
+  puts $file [format "%-12s %10s %10s %10s %10s" "" setup_wns setup_tns hold_wns hold_tns]
+  puts $file [format "%-12s %10.1f %10.1f %10.2f %10.2f" before {*}$start]
+  puts $file [format "%-12s %10.1f %10.1f %10.2f %10.2f" after {*}$finish]
+  puts $file "\n[llength $edits] swaps in [expr {[clock seconds] - $started}] s\n"
+  puts $file [format "%-44s %-24s %-24s %-5s %9s %9s  %s" instance old_master new_master check before after endpoint]
+  foreach edit $edits {
+    lassign $edit inst old new check endpoint before after
+    puts $file [format "%-44s %-24s %-24s %-5s %9.1f %9.1f  %s" $inst $old $new \
+      [dict get {max setup min hold} $check] $before $after $endpoint]
+  }
+  puts $file "\nendpoints left below zero: setup [llength $setup_left], hold [llength $hold_left] (first 1,000 counted)"
+  foreach violator [concat [lrange $setup_left 0 19] [lrange $hold_left 0 19]] {
+    puts $file [format "  %9.1f  %s" {*}$violator]
+  }
+  close $file
+  puts [format "eco: %d swaps, setup %.1f -> %.1f ps, hold %.2f -> %.2f ps" [llength $edits] \
+    [lindex $start 0] [lindex $finish 0] [lindex $start 2] [lindex $finish 2]]
+
+  save_stage 11_eco
+  file delete $build/10_route.spef
+} elseif {$role eq "extract"} {
+  require_file $build/11_eco.odb "repaired database"
+  read_db $build/11_eco.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+} elseif {[regexp {^(func|shift)_(ss|ff)$} $role -> mode corner]} {
+  require_file $build/11_eco.odb "repaired database"
+  set check [dict get {ss max ff min} $corner]
+  read_libraries $corner
+  read_db $build/11_eco.odb
+  read_parasitics $corner
+  check_parasitics
+
+  # constraints of the sign-off mode, clocks propagated
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_DIR)/$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  # OpenSTA passes no clock edge through a clock gate whose test enable is
+  # held at 1, which would leave the gated registers untimed in shift mode.
+  # test_mode is held at 0 instead, and the gates' enables stay free.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  read_parasitics $corner
+
+  # after, then before with the swaps taken back
+  set after [endpoint_slacks $check]
+  set edits [read_edits]
+  foreach edit [lreverse $edits] {
+    lassign $edit name old new
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || $inst eq "" || [get_property $inst ref_name] ne $new} {
+      error "eco: edit $edit does not match the database"
+    }
+    replace_cell $inst $old
+  }
+  set before [endpoint_slacks $check]
+
+  set drops {}
+  set failures {}
+  dict for {pin slack} $after {
+    if {![dict exists $before $pin]} {
+      error "eco: endpoint $pin is timed only after the edits"
+    }
+    set change [expr {$slack - [dict get $before $pin]}]
+    if {$change < -0.01} {
+      lappend drops [list $pin [dict get $before $pin] $slack]
+      if {$slack < 0} {
+        lappend failures $pin
+      }
+    }
+  }
+  if {[dict size $before] != [dict size $after]} {
+    error "eco: [dict size $before] endpoints timed before the edits, [dict size $after] after"
+  }
+  set worst_before [tcl::mathfunc::min {*}[dict values $before]]
+  set worst_after [tcl::mathfunc::min {*}[dict values $after]]
+  set below_before [count_below [dict values $before]]
+  set below_after [count_below [dict values $after]]
+
+  set file [open $build/reports/11_eco_${mode}_$corner.txt w]
+  puts $file "[dict get {max setup min hold} $check] at [string toupper $corner], $mode mode, [dict size $after] endpoints, [llength $edits] swaps"
+  puts $file [format "worst slack before %.2f ps, after %.2f ps" $worst_before $worst_after]
+  puts $file "endpoints below zero before $below_before, after $below_after"
+  puts $file "endpoints worse by more than 0.01 ps: [llength $drops], of them below zero: [llength $failures]"
+  foreach drop [lrange [lsort -real -index 2 $drops] 0 19] {
+    puts $file [format "  %9.2f -> %9.2f  %s" [lindex $drop 1] [lindex $drop 2] [lindex $drop 0]]
+  }
+  close $file
+  puts [format "eco check %s %s: worst %.2f -> %.2f ps, %d below zero -> %d, %d endpoints worse" \
+    $mode $corner $worst_before $worst_after $below_before $below_after [llength $drops]]
+
+  if {[llength $failures] > 0 || ($worst_after < $worst_before - 0.01 && $worst_after < 0)} {
+    error "eco: $mode at $corner got worse: [llength $failures] endpoints below zero lost slack"
+  }
+} else {
+  error "eco: unknown role $role"
+}
