@@ -20,12 +20,11 @@ puts $file "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_sla
 puts $file "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 close $file
 global_route -start_incremental
-# repair_design against the global routes had not finished its first pass
-# after 30 min on the top level's long band nets, so design rules rest on
-# the repair after the tree.
+# repair_design and hold repair against the global routes had not finished
+# their first pass after 30 and 20 min on the top level's long band nets, so
+# design rules and hold rest on the repair after the tree.
 if {$::env(GRT_TIMING_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt -allow_congestion
