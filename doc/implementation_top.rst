@@ -1,7 +1,7 @@
 Top-level implementation
 ========================
 
-The top level ``birjand_eq`` is a die of 456.192 x 458.460 um that holds the
+The top level ``birjand_eq`` is a die of 456.192 x 476.280 um that holds the
 four lanes in a 2 x 2 array, all in R0, above a south band with the tracker,
 the keep-out and the top level's own logic. The partitions are placed as
 macros from their placed abstracts, and the top level's 15,300 cells fill the
@@ -150,9 +150,18 @@ Die and channel sizes
 
 The width is the lane array plus its halos, 2 x (216 + 12) = 456 um, which
 rounds up to 456.192 um on the 0.432 um grid. The band is the tracker's
-height plus two halos, 149.04 + 12 = 161.04 um. It also covers the keep-out,
-whose top edge is at 120 um. The lane rows add 2 x (136.62 + 12) = 297.24 um,
-so the height is 458.28 um, which rounds up to 458.46 um on the row grid.
+height plus its south halo and the 30 um channel over it, 149.04 + 6 + 30 =
+185.04 um. It also covers the keep-out, whose top edge is at 120 um. The
+lane rows add 2 x (136.62 + 12) - 6 = 291.24 um, so the height is
+476.28 um on the row grid.
+
+The tracker obstructs M1 to M6, so the band's west-east traffic passes it
+only in the channels above and below it. In the placed top level 418 nets
+of the band alone, and 724 more that reach the lower lanes, cross the
+vertical line through the tracker's middle. At about 27 horizontal tracks
+per um on M4 and M6 at the stock reserve, the 11.3 um channel of the first
+packing could not carry them, and global routing overflowed there (below).
+The packer therefore gives the tracker a channel of 30 um to the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -160,19 +169,19 @@ so the height is 458.28 um, which rounds up to 458.46 um on the row grid.
    * - item
      - figure
    * - die
-     - 456.192 x 458.460 um, 209,146 um2, aspect 1.005
+     - 456.192 x 476.280 um, 217,275 um2, aspect 1.044
    * - core
      - inset 1.08 um from the die edge
    * - partitions
-     - 140,317 um2, 67.1% of the die
+     - 140,317 um2, 64.6% of the die
    * - whitespace outside the partitions and the keep-out
-     - 67,229 um2, 32.1% of the die
+     - 75,358 um2, 34.7% of the die
    * - channel between the lane columns
      - 11.664 um
    * - channel between the lane rows
      - 11.880 um
    * - channel between the tracker and the lower lanes
-     - 11.340 um
+     - 29.430 um
    * - keep-out
      - 132.064 to 172.064 um in x, 80 to 120 um in y
 
@@ -431,34 +440,26 @@ Routing
 -------
 
 ``flow/birjand_eq/grt.tcl`` routes globally on M2 to M7 with the layer
-adjustment of the partitions' flow, repairs against the routes and routes
+adjustment of the partitions' flow, repairs setup against the routes and routes
 the changed nets again. ``route.tcl`` routes in detail, ``final.tcl`` fills,
 extracts with ``rcx_patterns.rules`` after giving M8 and M9 the rules'
 resistance (8.4e-3 and 8.9e-3), and writes ``final.odb``, ``.def``, ``.v``,
 ``.spef`` and ``.sdc``, and the ``final.gds`` target merges the partitions'
-own GDS.
+own GDS. The database and DEF are written before extraction, which
+reorders the routed wires and drops the router's patches.
 
-Global routing does not converge on this floorplan. On the database of the
-run above, three rounds left an overflow of 431,951 (M3 286,929, M2 73,685,
-M4 32,271, M5 31,310, M6 7,390, M7 366), with M7 at 3% usage. The overflow
-lies where the capacity is zero: horizontally over the tracker, which
-obstructs M1 to M7, and vertically over the lanes, where the global router
-gives M7 no capacity either. A net from the band to a lower and an upper
-lane's pins at the same x (``dat_data``, ``bc_coef``, ``cov_data``) must
-cross a lower lane, and west-east traffic past the tracker has only the
-11.3 um channel above it and 6.5 um below it. Taking the lanes'
-obstructions off in a trial session did not change the global router's
-capacities, so the blockage over the lanes does not come from the
-abstract's M6 obstruction alone and is still open. Detailed routing,
-fill and extraction have not run. The GDS target has run once, on the
-placed DEF with the partitions allowed to stay empty for that run only: it
-streamed without orphan cells. It needs ``build/eq_lane/final.gds`` and
-``build/eq_tracker/final.gds``, which do not exist yet.
+The partitions' abstracts obstruct every layer below their supply pin
+layer, M1 to M5 over a lane and M1 to M6 over the tracker, so the top level
+crosses a lane on M6 and M7 and the tracker on M7 only. The obstructions are
+clipped to the die: ``write_abstract_lef`` draws them over the bounding box,
+which the clock pin's 0.2 um overhang extends, and they then covered the
+edge pins on that side (DRT-0073 on ``u_tracker/cfg_freeze``).
 
-The detailed router's pin access also fails on three partition pins
-(``u_lane0/bc_coef[0]``, ``u_lane2/bc_coef[0]``, ``u_tracker/cfg_freeze``,
-DRT-0073), already on ``5_place.odb``. Each is the last pin of a row at
-0.096 um pitch on M5, 0.024 x 0.084 um, inside the abstract's obstruction.
+With the 11.3 um channel over the tracker, global routing left 105,937
+overflow after one round. With the 30 um channel it leaves 1,305 on M3
+after ten rounds, at most one track a cell (``runs/birjand_eq_route2.rst``).
+Timing repair against the global routes is limited to setup, since design
+rule and hold repair did not finish their first pass there.
 
 Constraints
 -----------

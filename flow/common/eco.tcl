@@ -336,8 +336,40 @@ if {$role eq "repair"} {
   puts [format "eco: %d swaps, setup %.1f -> %.1f ps, hold %.2f -> %.2f ps" [llength $edits] \
     [lindex $start 0] [lindex $finish 0] [lindex $start 2] [lindex $finish 2]]
 
-  save_stage 11_eco
   file delete $build/10_route.spef
+} elseif {$role eq "apply"} {
+  # Extraction drops the router's patches, so the swaps found on the
+  # extracted database go onto the routed one as it was written.
+  require_file $build/10_route.odb "routed database"
+  open_clocked_stage 10_route
+  set edits [read_edits]
+  set wanted {}
+  foreach edit $edits {
+    dict set wanted [lindex $edit 0] 1
+  }
+  # the database escapes brackets in instance names, timing names do not
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $wanted $name]} {
+      dict set found $name $inst
+    }
+  }
+  foreach edit $edits {
+    lassign $edit name old new
+    if {![dict exists $found $name]} {
+      error "eco: no instance $name"
+    }
+    set inst [dict get $found $name]
+    if {[[$inst getMaster] getName] ne $old} {
+      error "eco: $name is [[$inst getMaster] getName], not $old"
+    }
+    set master [[ord::get_db] findMaster $new]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      error "eco: $name did not take $new"
+    }
+  }
+  save_stage 11_eco
 } elseif {$role eq "extract"} {
   require_file $build/11_eco.odb "repaired database"
   read_db $build/11_eco.odb

@@ -57,7 +57,7 @@ $(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_grt.odb flow/common/route.tcl $(BUILD_
 $(BUILD_DIR)/11_eco.odb: $(BUILD_DIR)/10_route.odb flow/common/eco.tcl
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
-	for check in extract func_ss shift_ss func_ff shift_ff; do \
+	for check in apply extract func_ss shift_ss func_ff shift_ff; do \
 	  ECO_CHECK=$$check $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(LOGS)/11_eco_$$check.log || exit 1; \
 	done
 
