@@ -20,8 +20,8 @@ export GRT_TIMING_REPAIR = 0
 export ROUTE_ITERATIONS = 6
 else ifeq ($(LEVEL),birjand_eq)
 # The top level's first detailed-routing pass took 26 min at 8 threads and
-# left 8,721 violations, and its second pass was on course for 35 min, so
-# this pass stops after the first to leave time for sign-off.
+# left 8,721 violations, so this pass stops after the second (iterations
+# count from 0) to leave time for sign-off.
 export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 1
 else
