@@ -49,8 +49,9 @@ four-state:
 flat-timing:
 	$(PYTHON_EXE) scripts/flat_timing.py timing --jobs 2 --threads 2
 
+# each in its own folder, since a session clears its mode and corner's reports
 clock-report:
-	$(PYTHON_EXE) scripts/flat_timing.py clocks --jobs 2 --threads 2
+	$(PYTHON_EXE) scripts/flat_timing.py clocks --jobs 2 --threads 2 --out build/flat_clocks
 
 # hold-buffer and SLVT shares and utilization per level and flat, and the
 # flat IR drop per rail from each level's sign-off run
