@@ -57,3 +57,83 @@ only, and design rules and hold rest on the repair after the tree, which
 stopped at its hold-buffer limit with -32.6 ps left (2,991 buffers). The
 worst hold paths are the lanes' result outputs into the merge registers
 (``u_merge/result_data``) and the data pins into their registers.
+
+Detailed routing, fill and extraction
+-------------------------------------
+
+Pin access found every partition pin. The first pass of detailed routing
+took 26 min at 8 threads and left 8,721 violations; the second was on
+course for 35 min. With no time left for more passes and the sign-off run
+in this session, the run was started again at 11 threads and capped at two
+passes (``ROUTE_ITERATIONS = 1``, counted from 0), 39 min 46 s and 16.2 GB
+at peak:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8721.
+   [INFO DRT-0199]   Number of violations = 1431.
+   antenna violations: 0
+
+Of the 1,431 left, the router's report lists 385 end-of-line keep-outs,
+354 shorts, 293 rechecks, 166 metal spacings and 121 cut spacings. Fill,
+extraction and the GDS with the partitions merged ran in 5 min; the stream
+joined no DEF path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (OpenROAD, partition views)
+     - global route, after repair
+     - routed, extracted
+   * - setup WNS
+     - +34.4 ps
+     - +25.4 ps
+   * - hold WNS / TNS
+     - -38.8 / -4,730 ps
+     - -28.8 / -2,630 ps
+
+Sign-off and flat figures
+-------------------------
+
+The whole sign-off run (both modes, 12 cores, ``runs/signoff_birjand_eq.txt``)
+found setup met, hold -25.5 ps at SS and -28.8 ps at FF (the lanes'
+``res_data`` into ``u_merge/result_data`` and one scan path), static IR
+drop of 4.95% and 5.00% against 2.5%, worst at (103.9, 182.3) um in the
+widened channel under lane 0, slew of 2.67 ns at the intake clock gates'
+test enables on the unbuffered ``test_mode`` net, port skew 54.9 ps against
+50.9, and the router's violations in its routing item. Its mutant draw and
+bench passed.
+
+Flat timing over every netlist and SPEF of both levels
+(``runs/flat_timing_route.txt``) and the flat clock report
+(``runs/flat_clocks_route.txt``) ran on the same databases. The clock
+report was first started into the same folder while flat timing was
+running and cleared the func reports on disk; flat timing had read them by
+then, so its summary stands, and the clock report was run again into its
+own folder (the Makefile now gives it one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat figure
+     - SS
+     - FF
+   * - setup WNS, func
+     - -522.5 ps (the lane's own paths)
+     - -17.1 ps
+   * - hold WNS
+     - -62.5 ps
+     - -91.5 ps
+   * - hold across partition boundaries
+     - -24.4 ps (lane 0 to top)
+     - -34.8 ps (lane 2 to top)
+   * - insertion, latest arrival
+     - 732.3 ps
+     - 520.5 ps
+   * - skew, flops and memory clock pins
+     - 260.8 ps
+     - 197.8 ps
+
+Not done in this pass: further detailed-routing passes, hold repair at the
+top level after routing, buffering of ``test_mode``, and the IR drop's
+analysis.

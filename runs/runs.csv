@@ -24,3 +24,8 @@ birjand_eq_route,2026-12-23,birjand_eq,clock tree and repair,10.0,0.0,-25.9,,,33
 birjand_eq_route,2026-12-23,birjand_eq,global route (routes),-90.1,-140.4,-38.6,105937,,,,a5551ac
 eq_lane_route,2026-12-23,eq_lane,detailed route,,,,,735,,,5ad4893
 eq_lane_route,2026-12-23,eq_lane,extracted (SS and FF),-522.5,-197407.0,-91.5,,735,,,5ad4893
+birjand_eq_route2,2026-12-23,birjand_eq,global route (routes) after setup repair,34.4,0.0,-38.8,1305,,,19308,593ab19
+birjand_eq_route2,2026-12-23,birjand_eq,detailed route (two passes),,,,,1431,,,5676209
+birjand_eq_route2,2026-12-23,birjand_eq,extracted (SS and FF),25.4,0.0,-28.8,,1431,,,5676209
+eq_tracker_eco,2026-12-23,eq_tracker,ECO and extraction (sign-off),0.76,0.0,0.65,,0,,,9ea1ad8
+eq_lane_route2,2026-12-23,eq_lane,global route (routes) after repair,-99.5,-461.0,4.0,0,,,61307,336f389

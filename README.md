@@ -11,9 +11,9 @@ It is built in ASAP7 at 983.04 MHz as a top level (`birjand_eq`) over four
 copies of the lane partition (`eq_lane`) and one tracker partition
 (`eq_tracker`), with 25 SRAMs.
 
-![birjand_eq placed: four lanes in a 2 x 2 array above a south band holding the keep-out, the tracker and the top level's logic](runs/pictures/birjand_eq_place.png)
+![birjand_eq routed: four lanes in a 2 x 2 array above a south band holding the keep-out, the tracker and the top level's logic](runs/pictures/birjand_eq_route.png)
 
-*`birjand_eq` placed with the partitions' abstracts, 456 x 458 um (run `birjand_eq_place`, commit c16f260). The small square in the south band is the keep-out. The routed partitions are in `runs/pictures/eq_lane_route.png` (run `eq_lane_route`, 5ad4893) and `runs/pictures/eq_tracker_route.png` (run `eq_tracker_route`, fb7bfeb); the top level is not routed yet.*
+*`birjand_eq` routed with the partitions' abstracts, 456 x 476 um (run `birjand_eq_route2`, commit 5676209). The small square in the south band is the keep-out; the tracker stands below a 30 um channel. The routed partitions are in `runs/pictures/eq_lane_route.png` (run `eq_lane_route`, 5ad4893) and `runs/pictures/eq_tracker_route.png` (run `eq_tracker_route`, fb7bfeb).*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the plan
 with its floorplan and clocking, `doc/interface.rst` gives every port and
@@ -22,15 +22,20 @@ register, and each unit has its chapter.
 ## Status
 
 The design is not signed off. This is the first full pass through the flow:
-the RTL is frozen (below), and the tracker and the lane are routed to GDS.
-Both have had a whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`,
-`runs/signoff_eq_lane.txt`). The lane
-misses setup by 522 ps and hold by 91.5 ps. The top level has its clock tree and a global route with
-overflow, and its detailed routing stopped in pin access on a tracker pin
-that is off the top level's track grid (`runs/birjand_eq_route.rst`). Timing is not closed at any level, and the top level's
-clock insertion is over its limit. `signoff/pending` lists every open item
-with its figure; `doc/design_review.rst` holds the review of the tracker's
-shared engine and of the clock trees as built (T1 to T9).
+the RTL is frozen (below), and every level is routed to GDS. The tracker
+meets setup and hold at sign-off after a timing ECO by threshold swaps, and
+its routing, DRC and LVS items pass since the database is written before
+extraction. The lane misses setup by 522 ps and hold by 91.5 ps on its
+first floorplan; a second floorplan, judged at global route, cuts the miss
+on the routes from 452 to 100 ps and is not routed yet. The top level is
+routed on a floorplan with a 30 um channel over the tracker, with 1,431
+detailed-routing violations left after the two passes this session allowed,
+and misses hold by 28.8 ps at the lanes' result outputs. Every level has
+had a whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`,
+`runs/signoff_eq_lane.txt`, `runs/signoff_birjand_eq.txt`). `signoff/pending`
+lists every open item with its figure; `doc/design_review.rst` holds the
+review of the tracker's shared engine and of the clock trees as built (T1 to
+T9).
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -42,17 +47,20 @@ shared engine and of the clock trees as built (T1 to T9).
 | symbol change gap | 20 | 0 | `fn_top_3` workload, 1a325a9 |
 | coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% | `signoff --only coverage`, 1ff7668 |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 27 / 16 | two draws at the top level, 1ff7668 |
-| tracker setup / hold, routed, extracted, SS and FF, both modes | 0 ps | -46.7 ps (9 endpoints) / -0.016 ps (1) | `signoff_eq_tracker`, fb7bfeb |
+| tracker setup / hold, routed, extracted, SS and FF, both modes | 0 ps | +0.76 ps / +0.65 ps after 15 threshold swaps (before: -46.7 ps, 9 endpoints / -0.016 ps) | `signoff --only slack,lvs` after the ECO stage, 9ea1ad8 (`runs/signoff_eq_tracker_eco.txt`) |
 | lane setup, placement estimate after the tree / against global routes | 0 ps | -37.4 ps / -451.6 ps | `eq_lane_route`, 5ad4893 |
 | lane setup / hold, routed, extracted (sign-off, both modes) | 0 ps | -522 ps (539 endpoints) / -91.5 ps (327) | `eq_lane_route`, `signoff_eq_lane`, 5ad4893 |
 | tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
 | lane clock: flop arrivals at SS, placement estimate / routed | | 306 to 393 ps (87 ps spread) / 294 to 479 ps | `eq_lane_route`, a8e63b6 / 5ad4893 |
-| insertion delay to any sink, SS | 595 ps | about 670 ps at the top registers (open, an estimate) | top `6_cts`, db779ae |
-| skew over all core flops and memory pins, flat | 100 ps | not measured flat (the top level is not routed) | |
+| top level setup / hold, routed, extracted, partition views, both modes | 0 ps | setup met / -28.8 ps at FF (258 endpoints), -25.5 ps at SS | `signoff_birjand_eq`, 5676209 |
+| top level detailed-routing violations | 0 | 1,431 after two passes (354 shorts) | `birjand_eq_route2`, 5676209 |
+| static IR drop per rail, top level with the partitions' views | 2.5% | 4.95% VDD / 5.00% VSS | `signoff_birjand_eq`, 5676209 |
+| insertion delay to any sink, SS, flat | 595 ps | 732.3 ps | `make clock-report` on the routed levels, 5676209 (`runs/flat_clocks_route.txt`) |
+| skew over all core flops and memory pins, flat | 100 ps | 260.8 ps at SS, 197.8 ps at FF | the same run |
 | hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
 | SLVT cells, flat | 35% | 15.29% | the same run |
 | static IR drop per rail, partitions' own share (0.5%) | 3% flat | tracker 0.22% / 0.21%, lane 0.31% / 0.32% (flat sum not run) | `signoff_eq_tracker`, fb7bfeb; `signoff_eq_lane`, 5ad4893 |
-| setup and hold, flat across both levels | 0 ps | placed data only, ideal clocks: +2.5 ps / -12.7 ps; not run routed (the top level is not routed) | `make flat-timing` on placed data, e281ce1 |
+| setup and hold, flat across both levels, routed | 0 ps | func SS setup -522.5 ps (the lane's own paths), hold -62.5 ps at SS and -91.5 ps at FF; across partition boundaries setup met, hold -24.4 ps (SS) / -34.8 ps (FF) | `make flat-timing` on the routed levels, 5676209 (`runs/flat_timing_route.txt`) |
 
 ### RTL freeze
 
@@ -68,22 +76,22 @@ correlator's intake pacing) are such reasons and are open.
 - Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`), including a Doppler sweep of 13 slots from standstill to 115% of the 500 km/h Doppler (commit 1ff7668).
 - Full RTL of all three levels, frozen at d10e441.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
-- The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on placed data only), hold-buffer and SLVT shares and utilization (`make shares`, passes at a5551ac), flat IR sum (`make ir-sum`, not run on real output yet).
-- Flow stages to GDS at every level (commits d10e441 to a5551ac): clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, fill, extraction, GDS, and views from the routed database one corner a session.
+- The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement and on the top level's placement), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on the routed levels at 5676209, results under Open), hold-buffer and SLVT shares and utilization (`make shares`, passes at a5551ac), flat IR sum (`make ir-sum`, not run on real output yet).
+- Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, a timing ECO by threshold swaps on the routed database (`11_eco`, 5860ee7 and 9ea1ad8), fill, the database and DEF written before extraction (f478215), extraction, GDS that fails if KLayout joins DEF paths, and views from the routed database one corner a session, with the obstructions clipped to the die (da615da).
 - Lane routed to GDS (run `eq_lane_route`, 5ad4893); scan shift passes on its final database (`make scan-shift`, bd8714e).
-- Tracker routed to GDS with no routing violation and no antenna violation (run `eq_tracker_route`, fb7bfeb). Its whole sign-off run in both modes passed lock, design, size, coverage, bench, antenna, placement, grid, structure, equivalence, macros, crossings, electrical, parasitics, corners, clocks, sdc, power and IR, and found setup and hold as in the table and 20 M2 pieces missing from the GDS; gatesim passed too; DRC, routing (corner spacings the router did not report), the RTL comparison (4,449 registers differ, not yet diagnosed) and the tracker's own mutant draw (25 of 30) are open (`runs/signoff_eq_tracker.txt`). Its verdict was SIGNOFF FAIL, from pending rows that had gone stale; they are removed.
+- Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb). Its second whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`, ba01b9e) passes routing, DRC and LVS as well as every item the first passed; after the ECO its slack item passes (`runs/signoff_eq_tracker_eco.txt`). Open: the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`) and its own mutant draw (25 of 30).
+- Top level routed to GDS on a floorplan with a 30 um channel over the tracker (run `birjand_eq_route2`, 5676209): global route overflow 1,305 from 105,937, every partition pin reached. Its whole sign-off run in both modes (`runs/signoff_birjand_eq.txt`) passes lock, size, design, bench, coverage, exceptions, constrained, sdc and mutants, and the placement, equivalence, grid, macros, parasitics, corners, power and RTL comparison items apart from stale pending rows, now removed.
 
 ### Open
 
-- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off); its first global route left paths 451 ps short on long detours around the memory channels, so its floorplan needs wider channels or a lower utilization (run `eq_lane_route`, 5ad4893). Its sign-off run (`runs/signoff_eq_lane.txt`, bd8714e) passes bench, coverage, gatesim, equivalence, the RTL comparison, crossings, power and IR (0.31% and 0.32%), and leaves slack, electrical, clock slew, routing, DRC, LVS shorts and its own mutant draw (20 of 30) open.
-- Top level: global route leaves 105,937 overflow after one round (west-east traffic through the channels beside the tracker, which blocks M1 to M6); detailed routing stops with DRT-0073 on `u_tracker/cfg_freeze`, an M5 pin a quarter pitch off the top level's tracks, so the top level has no routed database, GDS or sign-off run yet (run `birjand_eq_route`, a5551ac).
-- Clock: insertion about 670 ps against 595 at the top (trunk and branch about 330 ps, partitions about 340 ps); the lane's flops spread 87 ps; the partitions' port registers are not clocked one-sided (review T5 to T7, T9; top `6_cts` at db779ae, `eq_lane_route` at 5ad4893).
+- Top level: hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers; 1,431 detailed-routing violations after the two passes this session allowed; static IR drop 4.95% and 5.00% against 2.5%; slew on the unbuffered test_mode net (2.67 ns); port skew 54.9 ps against 50.9 and clock slew at the merge registers; one crossing unlisted after synthesis renamed a synchronizer stage; gatesim on its synthesized netlist stops on a lane assertion at 5 ns (the routed netlist passes). Its sign-off run ended before routing, DRC and LVS were judged. Each has its row in `signoff/pending`.
+- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off), setup -522 ps and hold -91.5 ps (run `eq_lane_route`, 5ad4893; sign-off `runs/signoff_eq_lane.txt`, bd8714e). A second floorplan with 21.6 um pilot-store channels and an open middle for the update engine cuts the miss against the global routes from 451.6 to 99.5 ps with the same outline and pins (`runs/eq_lane_route2.rst`); it stands on the branch `lane-floorplan` and is not routed in detail yet. The remaining 99.5 ps is the CMAC output register's logic depth.
+- Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9).
+- Flat timing across the routed levels: func SS setup -522.5 ps (the lane's own paths) and hold -62.5 ps at SS and -91.5 ps at FF (the lane's scan paths); across partition boundaries hold is -24.4 ps at SS and -34.8 ps at FF (`runs/flat_timing_route.txt`).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
-- Timing: the tracker misses setup by 46.7 ps in the correlator's product registers (`signoff_eq_tracker`, fb7bfeb); no ECO has run.
-- The tracker's GDS lacks 20 short M2 wire pieces that the KLayout stream drops from the DEF (sign-off's item `gds/wires`), and sign-off's DRC on 45 of its 225 windows finds 14,733 V1 enclosures by M2, 979 M3 and 136 M2 corner spacings and a few more, where the router reported none; the stream of the DEF is the first suspect (`signoff_eq_tracker`, fb7bfeb; the lane's run at bd8714e shows the same kinds).
-- Flat timing, the flat clock report, flat skew and the flat IR sum need the routed top level.
-- Seven mutant survivors at the top level need better tests (two draws at 1ff7668, `runs/bench_mutants.rst`); the partitions' own draws catch 25 of 30 (tracker, fb7bfeb) and 20 of 30 (lane, bd8714e) against 85%.
-- CI takes 22 to 34 minutes depending on the machine's load (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e and again at b01917f (about 25 minutes); later commits change only the README, `signoff/pending` texts and `runs/`.
+- The tracker's RTL comparison fails on 184 flops that Yosys's memory passes renumber; the fix (register arrays mapped before those passes) needs the tracker's next synthesis (`runs/eq_tracker_rtl.rst`).
+- Seven mutant survivors at the top level need better tests (two draws at 1ff7668, `runs/bench_mutants.rst`); the partitions' own draws catch 25 of 30 (tracker) and 20 of 30 (lane) against 85%.
+- CI takes 22 to 34 minutes depending on the machine's load (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e and again at b01917f (about 25 minutes). CI has not run on this session's commits, which change the flow's stages after placement (routing, ECO, final, GDS), the abstracts, the packer and the top level's floorplan.
 
 ## Test command
 
