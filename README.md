@@ -30,9 +30,11 @@ first floorplan; a second floorplan, judged at global route, cuts the miss
 on the routes from 452 to 100 ps and is not routed yet. The top level is
 routed on a floorplan with a 30 um channel over the tracker, with 1,431
 detailed-routing violations left after the two passes this session allowed,
-and misses hold by 28.8 ps at the lanes' result outputs. Every level has
-had a whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`,
-`runs/signoff_eq_lane.txt`, `runs/signoff_birjand_eq.txt`). `signoff/pending`
+and misses hold by 28.8 ps at the lanes' result outputs. The partitions have
+had whole sign-off runs in both modes (`runs/signoff_eq_tracker.txt`,
+`runs/signoff_eq_lane.txt`); the top level's whole run
+(`runs/signoff_birjand_eq.txt`) was stopped after 55 min, with DRC, LVS and
+the levels item not yet judged, to land this pass. `signoff/pending`
 lists every open item with its figure; `doc/design_review.rst` holds the
 review of the tracker's shared engine and of the clock trees as built (T1 to
 T9).
@@ -80,7 +82,7 @@ correlator's intake pacing) are such reasons and are open.
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, a timing ECO by threshold swaps on the routed database (`11_eco`, 5860ee7 and 9ea1ad8), fill, the database and DEF written before extraction (f478215), extraction, GDS that fails if KLayout joins DEF paths, and views from the routed database one corner a session, with the obstructions clipped to the die (da615da).
 - Lane routed to GDS (run `eq_lane_route`, 5ad4893); scan shift passes on its final database (`make scan-shift`, bd8714e).
 - Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb). Its second whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`, ba01b9e) passes routing, DRC and LVS as well as every item the first passed; after the ECO its slack item passes (`runs/signoff_eq_tracker_eco.txt`). Open: the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`) and its own mutant draw (25 of 30).
-- Top level routed to GDS on a floorplan with a 30 um channel over the tracker (run `birjand_eq_route2`, 5676209): global route overflow 1,305 from 105,937, every partition pin reached. Its whole sign-off run in both modes (`runs/signoff_birjand_eq.txt`) passes lock, size, design, bench, coverage, exceptions, constrained, sdc and mutants, and the placement, equivalence, grid, macros, parasitics, corners, power and RTL comparison items apart from stale pending rows, now removed.
+- Top level routed to GDS on a floorplan with a 30 um channel over the tracker (run `birjand_eq_route2`, 5676209): global route overflow 1,305 from 105,937, every partition pin reached. Its whole sign-off run in both modes (`runs/signoff_birjand_eq.txt`, stopped before DRC, LVS and the levels item reported) passes lock, size, design, bench, coverage, exceptions, constrained, sdc and mutants, and the placement, equivalence, grid, macros, parasitics, corners, power and RTL comparison items apart from stale pending rows, now removed.
 
 ### Open
 
