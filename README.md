@@ -61,7 +61,7 @@ T9).
 | skew over all core flops and memory pins, flat | 100 ps | 260.8 ps at SS, 197.8 ps at FF | the same run |
 | hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
 | SLVT cells, flat | 35% | 15.29% | the same run |
-| static IR drop per rail, partitions' own share (0.5%) | 3% flat | tracker 0.22% / 0.21%, lane 0.31% / 0.32% (flat sum not run) | `signoff_eq_tracker`, fb7bfeb; `signoff_eq_lane`, 5ad4893 |
+| static IR drop per rail, partitions' own share (0.5%) | 3% flat | tracker 0.22% / 0.21%, lane 0.31% / 0.32% (flat sum not run) | `signoff_eq_tracker` at fb7bfeb (its ir item passed again at ba01b9e); `signoff_eq_lane`, 5ad4893 |
 | setup and hold, flat across both levels, routed | 0 ps | func SS setup -522.5 ps (the lane's own paths), hold -62.5 ps at SS and -91.5 ps at FF; across partition boundaries setup met, hold -24.4 ps (SS) / -34.8 ps (FF) | `make flat-timing` on the routed levels, 5676209 (`runs/flat_timing_route.txt`) |
 
 ### RTL freeze
@@ -86,13 +86,13 @@ correlator's intake pacing) are such reasons and are open.
 
 ### Open
 
-- Top level: hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers; 1,431 detailed-routing violations after the two passes this session allowed; static IR drop 4.95% and 5.00% against 2.5%; slew on the unbuffered test_mode net (2.67 ns); port skew 54.9 ps against 50.9 and clock slew at the merge registers; one crossing unlisted after synthesis renamed a synchronizer stage; gatesim on its synthesized netlist stops on a lane assertion at 5 ns (the routed netlist passes). Its sign-off run ended before routing, DRC and LVS were judged. Each has its row in `signoff/pending`.
-- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off), setup -522 ps and hold -91.5 ps (run `eq_lane_route`, 5ad4893; sign-off `runs/signoff_eq_lane.txt`, bd8714e). A second floorplan with 21.6 um pilot-store channels and an open middle for the update engine cuts the miss against the global routes from 451.6 to 99.5 ps with the same outline and pins (`runs/eq_lane_route2.rst`); it stands on the branch `lane-floorplan` and is not routed in detail yet. The remaining 99.5 ps is the CMAC output register's logic depth.
-- Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9).
-- Flat timing across the routed levels: func SS setup -522.5 ps (the lane's own paths) and hold -62.5 ps at SS and -91.5 ps at FF (the lane's scan paths); across partition boundaries hold is -24.4 ps at SS and -34.8 ps at FF (`runs/flat_timing_route.txt`).
+- Top level: hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers; 1,431 detailed-routing violations after the two passes this session allowed; static IR drop 4.95% and 5.00% against 2.5%; slew on the unbuffered test_mode net (2.67 ns); port skew 54.9 ps against 50.9 and clock slew at the merge registers; one crossing unlisted after synthesis renamed a synchronizer stage; gatesim on its synthesized netlist stops on a lane assertion at 5 ns (the routed netlist passes). Its sign-off run was stopped before DRC, LVS and the levels item were judged. Each has its row in `signoff/pending` (runs `birjand_eq_route2` and `signoff_birjand_eq`, 5676209).
+- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off), setup -522 ps and hold -91.5 ps (run `eq_lane_route`, 5ad4893; sign-off `runs/signoff_eq_lane.txt`, bd8714e). A second floorplan with 21.6 um pilot-store channels and an open middle for the update engine cuts the miss against the global routes from 451.6 to 99.5 ps with the same outline and pins (`runs/eq_lane_route2.rst`); it stands on the branch `lane-floorplan` (336f389) and is not routed in detail yet. The remaining 99.5 ps is the CMAC output register's logic depth.
+- Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9; `make clock-report` on the routed levels, 5676209).
+- Flat timing across the routed levels: func SS setup -522.5 ps (the lane's own paths) and hold -62.5 ps at SS and -91.5 ps at FF (the lane's scan paths); across partition boundaries hold is -24.4 ps at SS and -34.8 ps at FF (`make flat-timing` on the routed levels, 5676209, `runs/flat_timing_route.txt`).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
-- The tracker's RTL comparison fails on 184 flops that Yosys's memory passes renumber; the fix (register arrays mapped before those passes) needs the tracker's next synthesis (`runs/eq_tracker_rtl.rst`).
-- Seven mutant survivors at the top level need better tests (two draws at 1ff7668, `runs/bench_mutants.rst`); the partitions' own draws catch 25 of 30 (tracker) and 20 of 30 (lane) against 85%.
+- The tracker's RTL comparison fails on 184 flops that Yosys's memory passes renumber; the fix (register arrays mapped before those passes) needs the tracker's next synthesis (sign-off's rtl item run alone on the routed tracker at 2462cb3, `runs/eq_tracker_rtl.rst`).
+- Mutant survivors at the top level need better tests: 7 in two draws at 1ff7668 (`runs/bench_mutants.rst`), 6 in the draw of `signoff_birjand_eq` at 5676209, which passes its bars; the partitions' own draws catch 25 of 30 (tracker) and 20 of 30 (lane) against 85%.
 - CI takes 22 to 34 minutes depending on the machine's load (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e and again at b01917f (about 25 minutes). CI has not run on this session's commits, which change the flow's stages after placement (routing, ECO, final, GDS), the abstracts, the packer and the top level's floorplan.
 
 ## Test command
