@@ -55,5 +55,5 @@ The patches raise M4.S.5 from 73 to 331 and M5.S.5 from 6 to 14, both in
 the rules that sign-off does not judge. The fix is in ``flow/common/final.tcl``
 and ``flow/birjand_eq/final.tcl`` (f478215); the ECO stage applies its
 swaps to the routed database for the same reason (9ea1ad8). The tracker's
-second whole run (ba01b9e) passes routing, DRC and LVS on all of its
-windows.
+second whole run (ba01b9e) passes its routing, DRC and LVS items, apart
+from the pending rows it found stale.
