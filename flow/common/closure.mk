@@ -9,15 +9,12 @@ export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
 
 # routing
-# Timing repair against the global routes is skipped in the lane: its first
-# global route left paths 450 ps short and hold 83 ps short through long
-# detours, more than repair can recover in reasonable time, and the cause is
-# the floorplan (runs/eq_lane_route.rst).
-# Its detailed routing is capped at 6 iterations in this pass, leaving any
-# remaining violations to be counted, since the tracker's took 2 h 18 min.
+# The lane's detailed routing is capped at 10 iterations, leaving any
+# remaining violations to be counted, since its first floorplan took
+# 1 h 36 min for 6 (runs/eq_lane_route.rst).
 ifeq ($(LEVEL),eq_lane)
-export GRT_TIMING_REPAIR = 0
-export ROUTE_ITERATIONS = 6
+export GRT_TIMING_REPAIR = 1
+export ROUTE_ITERATIONS = 10
 else ifeq ($(LEVEL),birjand_eq)
 # The top level's first detailed-routing pass took 26 min at 8 threads and
 # left 8,721 violations, so this pass stops after the second (iterations
@@ -28,10 +25,12 @@ else
 export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 64
 endif
-# The lane's memory channels are 12 um wide and each takes the pins of two
-# memories, so the lane routes with less reserve than the stock 0.25.
+# At the stock reserve of 0.25 the lane's global route keeps 34 gcells of
+# overflow at the dense run of pins beside its clock pin, and design-rule
+# repair against those routes stalls; at 0.15 it converges
+# (runs/eq_lane_route2.rst).
 ifeq ($(LEVEL),eq_lane)
-export ROUTE_ADJUSTMENT = 0.10
+export ROUTE_ADJUSTMENT = 0.15
 else
 export ROUTE_ADJUSTMENT = 0.25
 endif

@@ -23,7 +23,11 @@ proc instances_of {master} {
 # that the M5 straps cross their M4 supply pins. Their pins are on the west
 # edge in R0 and on the east edge in MY, so the row pairs them back to back
 # around three channels: pilot stores 0 and 1, pilot stores 2 and 3, and the
-# exponent store facing the covariance store on the east edge.
+# exponent store facing the covariance store on the east edge. The two pilot
+# channels are cut to what the pins of two memories need (534 signals on M3
+# and M5 at 70% of the tracks left after the reserve and the M5 straps), and
+# the width saved goes to the third channel, which holds the update engine
+# beside the covariance store that it reads (runs/eq_lane_route2.rst).
 set pilot [instances_of fakeram_256x128]
 set exponent [instances_of fakeram7_256x32]
 set covariance [instances_of fakeram7_64x256]
@@ -32,8 +36,8 @@ if {[llength $pilot] != 4 || [llength $exponent] != 1 || [llength $covariance] !
 }
 
 set row_order [list \
-  [lindex $pilot 0] MY channel - \
-  [lindex $pilot 1] R0 [lindex $pilot 2] MY channel - \
+  [lindex $pilot 0] MY channel_pilot - \
+  [lindex $pilot 1] R0 [lindex $pilot 2] MY channel_pilot - \
   [lindex $pilot 3] R0 [lindex $exponent 0] MY channel - \
   [lindex $covariance 0] R0]
 
@@ -42,15 +46,20 @@ foreach name [concat $pilot $exponent $covariance] {
   set master [[$block findInst $name] getMaster]
   set macro_width [expr {$macro_width + [$master getWidth] / double($dbu)}]
 }
-set channel [expr {$site * floor(($core_width - $macro_width) / 3 / $site)}]
-if {$channel < 12} {
-  error "channels of [format %.1f $channel] um between the memories, 12 needed"
+set pilot_channel 21.6
+set channel [expr {$site * floor(($core_width - $macro_width - 2 * $pilot_channel) / $site)}]
+if {$channel < 2 * $pilot_channel} {
+  error "middle channel of [format %.1f $channel] um between the memories, [expr {2 * $pilot_channel}] needed"
 }
 
 set x $core_left
 foreach {item orient} $row_order {
   if {$item eq "channel"} {
     set x [expr {$x + $channel}]
+    continue
+  }
+  if {$item eq "channel_pilot"} {
+    set x [expr {$x + $pilot_channel}]
     continue
   }
   set inst [$block findInst $item]
