@@ -67,6 +67,17 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# register port bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[17]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "the registers are 16 bits wide and the ID value has these upper bits at 0, so they read 0 from every register"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the registers are 16 bits wide, so the upper half of the write data is ignored"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -81,20 +92,15 @@ from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous resets at the pins, each reaching only its two-stage reset synchronizer and the core-up flag, which rst_n clears at once"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "reg_rst_n"]
-reason = "both resets are held released by case analysis while the chains shift, and test mode bypasses the synchronizers"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request"]
 to = ["u_config.u_sync_request.stage1"]
 reason = "four-phase request level, held for at least one reg_clk period"
 
+# synthesis names a synchronizer's second stage by the module's output
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.acknowledge", "u_config.u_sync_request.stage2"]
+from = ["u_config.acknowledge", "u_config.u_sync_request.sync_out"]
 to = ["u_reg_port.u_sync_acknowledge.stage1", "u_reg_port.u_sync_request_seen.stage1"]
 reason = "four-phase acknowledge and request echo, levels that change once per access"
 
@@ -107,7 +113,7 @@ reason = "core-up flag for STATUS bit 0, a level"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_addr", "u_reg_port.hold_write", "u_reg_port.hold_wdata"]
-gated_by = ["u_config.u_sync_request.stage2"]
+gated_by = ["u_config.u_sync_request.sync_out"]
 reason = "the holding registers load only in the idle state with the core side closed, so they are stable whenever the synchronized request enables a core access"
 
 [[crossing]]

@@ -48,3 +48,9 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# pilot-word fields that only the top level's intake reads
+[[allow]]
+what = "unread_input"
+names = ["pil_data[143]", "pil_data[131]", "pil_data[132]", "pil_data[133]", "pil_data[134]", "pil_data[135]", "pil_data[136]", "pil_data[137]", "pil_data[138]", "pil_data[139]", "pil_data[140]"]
+reason = "the intake sends a lane only estimate words, in group order, so the lane needs neither the word's kind nor its group index"
