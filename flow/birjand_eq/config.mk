@@ -9,10 +9,16 @@ export SDC_FILE = flow/birjand_eq/func.sdc
 # keeps them as black boxes and its stages read their abstracts.
 export SYNTH_BLACKBOXES = eq_lane eq_tracker
 export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/birjand_eq/synth_blackboxes.tcl
+# The top level is placed and routed against the partitions' early views
+# (from their clock-tree databases), so it need not wait for their routing.
+# Its final report, GDS and sign-off read the routed views.
 PARTITIONS = eq_lane eq_tracker
-PARTITION_LEFS = $(foreach name,$(PARTITIONS),build/$(name)/abstract/$(name).lef)
-export PARTITION_LIBS_SS = $(foreach name,$(PARTITIONS),build/$(name)/abstract/$(name)_ss.lib)
-export PARTITION_LIBS_FF = $(foreach name,$(PARTITIONS),build/$(name)/abstract/$(name)_ff.lib)
+PARTITION_VIEWS = abstract_8_cts
+PARTITION_LEFS = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name).lef)
+export PARTITION_LIBS_SS = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name)_ss.lib)
+export PARTITION_LIBS_FF = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name)_ff.lib)
+ROUTED_LIBS_SS = $(foreach name,$(PARTITIONS),build/$(name)/abstract/$(name)_ss.lib)
+ROUTED_LIBS_FF = $(foreach name,$(PARTITIONS),build/$(name)/abstract/$(name)_ff.lib)
 
 # floorplan
 export FLOORPLAN_BLOCKS = flow/birjand_eq/floorplan_blocks.tcl

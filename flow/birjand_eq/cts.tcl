@@ -340,9 +340,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-# Hold buffers stop at 10% of the cells, the specification's share. What
-# is left is reported, and global routing repairs again.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10} message]} {
+# At 10% the hold buffers (2,991, 6.2% of the level's cell area) ran out
+# with 32.6 ps left on the lanes' result outputs, so they may reach 15%,
+# which stays under the specification's 10% of cell area.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 15} message]} {
   puts "hold repair stopped: $message"
 }
 

@@ -157,11 +157,17 @@ report_stage 4_global
 
 # every port switches through a buffer next to its pin
 estimate_parasitics -placement
+# test_mode is held by case analysis in both modes, and buffer_ports and
+# repair_design leave such a net alone, which left the intake's clock gates
+# on the bare port with 2.67 ns of slew. The case is lifted until its net
+# is buffered.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Gain buffering gives the high-fanout scan_en and reset nets trees rather
 # than the chains that slew repair alone leaves.
 repair_design -buffer_gain 4.0
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
 detailed_placement

@@ -6,19 +6,23 @@ ifneq ($(TOP_STAGES),1)
 
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/birjand_eq/rules.mk TOP_STAGES=1
 
-.PHONY: top-abstracts top-synth top-pack top-floorplan top-pdn top-place top-check top-early
+.PHONY: top-abstracts top-early-abstracts top-synth top-pack top-floorplan top-pdn top-place top-check top-early
 
 top-abstracts:
 	$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=eq_lane abstract
 	$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=eq_tracker abstract
 
+top-early-abstracts:
+	$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=eq_lane abstract-early
+	$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=eq_tracker abstract-early
+
 top-synth:
 	$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=birjand_eq synth
 
-top-pack: top-abstracts
+top-pack: top-early-abstracts
 	$(TOP_MAKE) pack
 
-top-floorplan: top-abstracts top-synth
+top-floorplan: top-early-abstracts top-synth
 	$(TOP_MAKE) build/birjand_eq/2_floorplan.odb
 
 top-pdn: top-floorplan
@@ -40,7 +44,7 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_MAKE) build/birjand_eq/8_route.odb
 
-top-final: top-route
+top-final: top-route top-abstracts
 	$(TOP_MAKE) build/birjand_eq/final.odb
 
 top-gds: top-final
@@ -84,8 +88,8 @@ SETTINGS = flow/common/settings.mk flow/common/stage.tcl flow/birjand_eq/views.t
 pack:
 	mkdir -p $(LOGS)
 	$(PYTHON_EXE) scripts/pack_floorplan.py \
-	  --lane build/eq_lane/abstract/eq_lane.lef \
-	  --tracker build/eq_tracker/abstract/eq_tracker.lef \
+	  --lane build/eq_lane/$(PARTITION_VIEWS)/eq_lane.lef \
+	  --tracker build/eq_tracker/$(PARTITION_VIEWS)/eq_tracker.lef \
 	  --lane-def build/eq_lane/2_floorplan.def \
 	  --out flow/birjand_eq/floorplan_blocks.tcl \
 	  --bumps flow/birjand_eq/bumps.toml 2>&1 | tee $(LOGS)/pack.log
@@ -102,9 +106,10 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb flow/birjand_eq/grt.tcl
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb flow/birjand_eq/route.tcl
 
 # fill, extraction and the hand-off netlist
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/final.tcl
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/final.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
 	mkdir -p $(LOGS)
-	$(OPENROAD) flow/birjand_eq/final.tcl 2>&1 | tee $(LOGS)/final.log
+	PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" \
+	  $(OPENROAD) flow/birjand_eq/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 # Clock figures, one corner per session: after the tree from placement
 # estimates, and after extraction.

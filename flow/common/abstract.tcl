@@ -21,8 +21,12 @@ if {$source eq "final"} {
   estimate_parasitics -placement
 }
 
-file mkdir $build/abstract
-write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
+set folder $build/abstract
+if {$source ne "final"} {
+  set folder $build/abstract_$source
+}
+file mkdir $folder
+write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 # The supply pin layer carries only the grid's straps, which the LEF has as
 # pins, so its blanket obstruction goes and the top level can route there
 # between the straps.
@@ -31,7 +35,7 @@ proc clip {value low high} {
 }
 
 if {$corner eq "ss"} {
-  set lef $build/abstract/$design.lef
+  set lef $folder/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
   set layer $::env(SUPPLY_PIN_LAYER)
   set file [open $lef]

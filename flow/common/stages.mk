@@ -111,7 +111,7 @@ $(BUILD_DIR)/%.odb:
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS)/$*.log
 
-.PHONY: synth floorplan pdn scan place repair detail cts grt route eco final gds check abstract
+.PHONY: synth floorplan pdn scan place repair detail cts grt route eco final gds check abstract abstract-early
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -143,6 +143,19 @@ $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_ss.lib: $(BUILD_DIR)/final.odb flo
 $(ABSTRACT)/$(LEVEL)_%.lib: $(BUILD_DIR)/final.odb flow/common/abstract.tcl
 	mkdir -p $(ABSTRACT)
 	ABSTRACT_CORNER=$* $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract_$*.log
+
+# Early views from the clock-tree database and placement estimates, on
+# which the top level is placed and routed while the partitions route.
+EARLY = $(BUILD_DIR)/abstract_8_cts
+abstract-early: $(EARLY)/$(LEVEL).lef $(EARLY)/$(LEVEL)_ss.lib $(EARLY)/$(LEVEL)_tt.lib $(EARLY)/$(LEVEL)_ff.lib
+
+$(EARLY)/$(LEVEL).lef $(EARLY)/$(LEVEL)_ss.lib: $(BUILD_DIR)/8_cts.odb flow/common/abstract.tcl
+	mkdir -p $(EARLY) $(LOGS)
+	ABSTRACT_SOURCE=8_cts ABSTRACT_CORNER=ss $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract_early_ss.log
+
+$(EARLY)/$(LEVEL)_%.lib: $(BUILD_DIR)/8_cts.odb flow/common/abstract.tcl
+	mkdir -p $(EARLY) $(LOGS)
+	ABSTRACT_SOURCE=8_cts ABSTRACT_CORNER=$* $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract_early_$*.log
 
 # any script in the level's environment, for inspection
 .PHONY: run
