@@ -10,11 +10,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Mesh: M8 and M9 over the whole die, with the M9 straps under the bump
-# pads (VDD at the pads' x, VSS halfway between). Offsets count from the
-# core's corner. Below them the top level's
-# own rows get M5, M6 and M7 straps. pdngen leaves those out over the
-# partitions, whose pins take the mesh directly.
+# Mesh: M8 and M9 over the whole die, with M9 straps under the bump pads
+# (VDD at the pads' x, VSS halfway between) and four more pairs between
+# each two pads. Offsets count from the core's corner. Below them the top
+# level's own rows get M5, M6 and M7 straps. pdngen leaves those out over
+# the partitions, whose pins take the mesh directly.
+# M8 and M9 are thin in the extraction rules and may be at most 2 um wide,
+# so the mesh gets its width by pitch: with one M9 pair a pad pitch and M8
+# pairs at 12.5 um, static drop reached 5% between the pads.
 lassign $bump_offset bump_x bump_y
 set strap 1.6
 set m9_offset [expr {$bump_x - $strap / 2 - $::env(CORE_MARGIN)}]
@@ -24,8 +27,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $strap -spacing [expr {6.25 - $strap}] -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width $strap -spacing [expr {$bump_pitch / 2 - $strap}] -pitch $bump_pitch \
+add_pdn_stripe -grid top -layer M8 -width $strap -spacing [expr {3.125 - $strap}] -pitch 6.25 -offset 3.0
+set m9_pitch [expr {$bump_pitch / 5}]
+add_pdn_stripe -grid top -layer M9 -width $strap -spacing [expr {$m9_pitch / 2 - $strap}] -pitch $m9_pitch \
   -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -17,10 +17,10 @@ export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 10
 else ifeq ($(LEVEL),birjand_eq)
 # The top level's first detailed-routing pass took 26 min at 8 threads and
-# left 8,721 violations, so this pass stops after the second (iterations
-# count from 0) to leave time for sign-off.
+# left 8,721 violations, and two passes left 1,431. It now routes while the
+# partitions do, so it has time for nine (iterations count from 0).
 export GRT_TIMING_REPAIR = 1
-export ROUTE_ITERATIONS = 1
+export ROUTE_ITERATIONS = 8
 else
 export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 64
