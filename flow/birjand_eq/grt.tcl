@@ -19,15 +19,17 @@ puts $file "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd ma
 puts $file "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $file "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 close $file
-global_route -start_incremental
-# repair_design and hold repair against the global routes had not finished
-# their first pass after 30 and 20 min on the top level's long band nets, so
-# design rules and hold rest on the repair after the tree.
+# Repair runs against the first routes without incremental routing. With
+# it, each move was routed again through the congestion rounds, and neither
+# setup repair (40 min) nor hold repair (20 min) finished its first pass.
+# Every net is then routed again.
 if {$::env(GRT_TIMING_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 5
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt -allow_congestion
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $build/reports/7_congestion_repair.rpt \
+  -allow_congestion -verbose
 
 set violations [check_placement -verbose]
 if {$violations > 0} {

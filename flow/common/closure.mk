@@ -17,10 +17,12 @@ export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 10
 else ifeq ($(LEVEL),birjand_eq)
 # The top level's first detailed-routing pass took 26 min at 8 threads and
-# left 8,721 violations, and two passes left 1,431. It now routes while the
-# partitions do, so it has time for nine (iterations count from 0).
+# left 8,721 violations, and two passes left 1,431. The router takes 16 GB,
+# which with both partitions routing the machine does not have, so the top
+# routes after them and stops after the second pass (iterations count from
+# 0) to leave time for sign-off.
 export GRT_TIMING_REPAIR = 1
-export ROUTE_ITERATIONS = 8
+export ROUTE_ITERATIONS = 1
 else
 export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 64
