@@ -249,8 +249,8 @@ x = 8 + 50 i and VSS straps halfway between, so each rail's straps and pads
 are on a 50 um pitch, and the VSS rows stand 25 um above the VDD rows. The
 offset (8, 8) um is chosen on a 1 um grid so that every lane's pilot-store
 group holds the most whole pads of each rail. The group lies at
-(1.08, 49.68) to (138.22, 133.68) um in the lane, and each of the four holds at
-least two whole pads of each rail. The die carries 81 pads of each rail.
+(1.08, 49.68) to (111.22, 133.68) um in the lane, and each of the four holds at
+least two whole pads of each rail. The die carries 90 VDD and 81 VSS pads.
 
 .. list-table::
    :header-rows: 1
@@ -277,12 +277,12 @@ least two whole pads of each rail. The die carries 81 pads of each rail.
      - top level's rows and over the lanes
    * - M8
      - 1.6
-     - 12.5
+     - 6.25
      - whole die
    * - M9
      - 1.6
-     - 50
-     - whole die, under the pads
+     - 10
+     - whole die, a pair under each pad and four between
 
 The lanes' supply pins are on M6. The M7 straps that cross them join them by
 V6 arrays and reach M8 by V7. The tracker's pins are on M7, under the M8
@@ -299,7 +299,11 @@ grid, M8 and M9 at 8.4e-3 and 8.9e-3 ohm/um) read 2.16% on VDD and 2.10% on
 VSS. It assumed 40 mW per lane and 30 mW for the tracker, and the top
 level's cells at default activity, 204 mW in all. The worst points are the
 east lanes' pins. This is an estimate. Sign-off's ``ir``, which takes the
-workload's power and the pads' five points, has not run.
+workload's power and the pads' five points, then read 4.95% on VDD and
+5.00% on VSS on a mesh with M8 pairs every 12.5 um and one M9 pair a pad
+pitch, worst between the pads under lane 0 (``runs/signoff_birjand_eq.txt``).
+M8 and M9 may be at most 2 um wide, so the mesh now takes its width from the
+pitch, with twice the M8 and five times the M9 straps.
 
 Clock tree
 ----------
