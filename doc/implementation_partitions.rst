@@ -121,10 +121,16 @@ Lane floorplan
 The six memories stand in one row along the north edge. They are all in the
 R0 family, so that their M4 supply pins run horizontally under the M5
 straps. A memory's pins are on its west edge in R0 and on its east edge in
-MY, so the row pairs them back to back around three channels of equal width
-(35.1 um in ``eq_lane_place``): pilot stores 0 and 1 face each other, pilot
-stores 2 and 3 face each other, and the exponent store faces the covariance
-store, which stands on the east edge. The script finds the memories by
+MY, so the row pairs them back to back around three channels: pilot stores
+0 and 1 face each other, pilot stores 2 and 3 face each other, and the
+exponent store faces the covariance store, which stands on the east edge.
+The two pilot channels are 21.6 um wide, which the pins of two memories
+(534 signals) need on M3 and M5 at 70% of the tracks left after the reserve
+and the M5 straps. The third channel takes the rest of the width, 62 um, and
+holds the update engine beside the covariance store that it reads. With
+three channels of 35.1 um the placer had spread the update engine over the
+third channel and the south of the second, and its routes detoured around
+the pilot stores (``runs/eq_lane_route2.rst``). The script finds the memories by
 master name and orders the pilot stores by instance name, so no instance is
 named in it. Each memory sits on the site grid in x, so that the rows cut
 around it leave no slivers, and on a 2.16 um grid in y, which is the row
@@ -429,10 +435,10 @@ target of 325 ps rests on an estimate that the routed trees do not keep.
 
 The lane's first global route at the stock reserve of 0.25 did not
 converge, and at 0.10 it converged but left paths 451 ps short on long
-detours through the memory channels (run ``eq_lane_route``). Its
-floorplan needs wider memory channels or a lower starting utilization. For
-this pass the lane takes no timing repair at global route and at most six
-detailed-routing iterations (``flow/common/closure.mk``).
+detours through the memory channels (run ``eq_lane_route``). On the second
+floorplan above, the lane routes globally at a reserve of 0.15, with timing
+repair against the routes, and takes at most ten detailed-routing iterations
+(``flow/common/closure.mk``).
 
 Abstracts
 ---------
@@ -450,8 +456,11 @@ own insertion delay. The LEF keeps the blanket obstruction that
 partition uses, except the supply pin layer (M6 in a lane, M7 in the
 tracker), which carries only the straps and which the LEF has as pins, so
 the top level can route there between them. With ``ABSTRACT_SOURCE`` set to
-an earlier stage (``8_cts``, ``9_grt``) the views come from placement
-estimates, as the top level's first pass used them.
+an earlier stage the views come from placement estimates. ``make
+LEVEL-abstract-early`` writes them from the clock-tree database into
+``build/LEVEL/abstract_8_cts``, and the top level is placed and routed on
+them while the partitions route. The top level's final report, GDS and
+sign-off read the routed views.
 
 Checks
 ------
