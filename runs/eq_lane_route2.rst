@@ -125,23 +125,76 @@ within 37 ps of the tree's estimate of -63.0 ps. Timing repair stopped at
 -99.5 ps on ``g_engine[0].u_cmac/out_re[35]``, the same path that the tree's
 estimate already misses, and hold repair left +4.0 ps with 9 buffers.
 
-Not run or not checked
-----------------------
+A first trial of detailed routing from this global route, at 4 threads
+(pin access 8 min 19 s), was stopped 30 minutes into its first iteration
+with 13,386 violations at 70%. The abstract LEF was written from the
+clock-tree database to compare its pins, supply straps, size and
+obstructions with the current abstract, and all 948 pins and every
+obstruction match.
 
-Detailed routing started from this global route at 4 threads (pin access
-8 min 19 s) and was stopped 30 minutes into its first iteration, so there is
-no routed database, fill, extraction, GDS or sign-off from this floorplan.
-Its convergence is not known. The CMAC output path misses setup by 99.5 ps
-against the routes. That miss comes from its logic depth, which no
-floorplan can fix. The hold of -155 ps against the 0.25 routes was not
-analysed. The abstract LEF was written from the clock-tree database only to
-compare its pins, supply straps, size and obstructions with the current
-abstract, and all 948 pins and every obstruction match.
+Detailed routing
+----------------
+
+The floorplan and settings came into the main line (commit f175e3f), and the
+lane was built again from synthesis at 6 threads to the tree and 4 to
+global route. Every figure up to global route repeated: -63.0 / +4.9 ps
+after the tree and -99.5 / +4.0 ps against the routes after repair, with
+61,307 cells. Detailed routing ran at 5 threads, capped at ten iterations,
+beside the tracker's routing at 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time (min)
+   * - 0
+     - 28,501
+     - 38 (pin access 7 more)
+   * - 1
+     - 10,800
+     - 45
+   * - 2
+     - 10,707
+     - 36
+   * - 3
+     - 7,134
+     - 35
+
+The router took 19 to 22 GB. The violations stay spread over M2 to M4
+(after iteration 3: shorts 740 on M2, 670 on M3, 533 on M4; end-of-line
+keep-outs 741, 827 and 1,142), not gathered in the pilot channels' M5.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    367      0    186      0
+   EOL                  0    165      0    256      0    154      0     54
+   Metal Spacing        0    164      0    459      0    146      0     57
+   Short                0    740     72    670     19    533     18     89
+   eolKeepOut           0    741      0    827      0   1142      0    225
+
+The run was stopped 20 minutes into iteration 4 (6,959 violations at 40%),
+2 h 50 min after it started. Seven more iterations at this pace would
+have outlasted the session, and without the lane's routed views and GDS
+the top level could not reach its final stage either. The first floorplan
+stood at 24,152 after its first iteration and 735 after six (1 h 36 min at
+10 threads), so this one converges more slowly from the second iteration
+on, and whether it ends below 735 is not known.
 
 Status in the repository
 ------------------------
 
-The routed lane that sign-off and the top level read is still the one of
-``eq_lane_route``. This floorplan and its settings stand on the branch
-``lane-floorplan`` until a lane routed with them to GDS replaces it, so
-that ``make`` on the main line rebuilds the results it reports.
+The main line builds this floorplan. No routed database, GDS or sign-off
+of it exists. The lane figures in the README that rest on a routed lane are
+from ``eq_lane_route`` (the first floorplan, commit 5ad4893), which the main
+line no longer builds.
+
+Not run or not checked
+----------------------
+
+The hold of -155 ps against the 0.25 routes was not analysed. The cause of
+the slow convergence was not found: the violations' locations were not
+read, since the router writes its report only at the end. The CMAC output
+path misses setup by 99.5 ps against the routes; that miss comes from its
+logic depth, which no floorplan can fix.
