@@ -46,8 +46,8 @@ across the die to the merge in the east:
 
 Each move was routed again through the congestion rounds. The stage now
 repairs setup and hold on the first routes' parasitics, legalizes, and
-routes every net again with the same congestion rounds. Setup repair then
-took under a minute.
+routes every net again with the same congestion rounds. The whole stage
+then took 17 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +59,10 @@ took under a minute.
      - 15,318 / 18,936
      - 15,660 / 19,994
    * - hold buffers after the tree
-     - 2,991 (stopped at 10%), -32.6 ps left
-     - 3,695, +4.6 ps
+     - 2,991 (stopped at 10%)
+     - 3,695
    * - setup / hold after the tree, placement estimate
-     - +10.0 / -25.9 ps
+     - not recorded / -32.6 ps
      - -29.4 / +4.6 ps
    * - setup / hold against the first routes
      - -51.4 / -38.8 ps
