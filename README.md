@@ -22,22 +22,22 @@ register, and each unit has its chapter.
 ## Status
 
 The design is not signed off. This is the first full pass through the flow:
-the RTL is frozen (below), and every level is routed to GDS. The tracker
-meets setup and hold at sign-off after a timing ECO by threshold swaps, and
-its routing, DRC and LVS items pass since the database is written before
-extraction. The lane misses setup by 522 ps and hold by 91.5 ps on its
-first floorplan; a second floorplan, judged at global route, cuts the miss
-on the routes from 452 to 100 ps and is not routed yet. The top level is
-routed on a floorplan with a 30 um channel over the tracker, with 1,431
-detailed-routing violations left after the two passes this session allowed,
-and misses hold by 28.8 ps at the lanes' result outputs. The partitions have
-had whole sign-off runs in both modes (`runs/signoff_eq_tracker.txt`,
-`runs/signoff_eq_lane.txt`); the top level's whole run
-(`runs/signoff_birjand_eq.txt`) was stopped after 55 min, with DRC, LVS and
-the levels item not yet judged, to land this pass. `signoff/pending`
-lists every open item with its figure; `doc/design_review.rst` holds the
-review of the tracker's shared engine and of the clock trees as built (T1 to
-T9).
+the RTL is frozen (below), and every level has been routed to GDS. The
+tracker meets setup and hold at sign-off after a timing ECO by threshold
+swaps, and its routing, DRC and LVS items pass. The lane's first floorplan
+was routed and missed setup by 522 ps and hold by 91.5 ps. The main line now
+builds its second floorplan, which cuts the miss against the global routes
+to 99.5 ps, but whose detailed routing was stopped after four iterations
+with 7,134 violations, so there is no routed lane from it yet. The top level
+was routed once, with 1,431 violations and hold missed by 28.8 ps, and its
+whole sign-off run was stopped before DRC, LVS and the levels item. The
+latest pass rebuilt every level from synthesis on a new machine: the
+tracker routed again with no violation, and the top level, now placed and
+routed on the partitions' early views with a denser M8 and M9 mesh and a
+buffered test_mode, stopped at global route for want of a routed lane.
+`signoff/pending` lists every open item with its figure;
+`doc/design_review.rst` holds the review of the tracker's shared engine and
+of the clock trees as built (T1 to T9).
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -51,12 +51,16 @@ T9).
 | mutants, all modules / control | 26 of 30 / 14 of 20 | 27 / 16 | two draws at the top level, 1ff7668 |
 | tracker setup / hold, routed, extracted, SS and FF, both modes | 0 ps | +0.76 ps / +0.65 ps after 15 threshold swaps (before: -46.7 ps, 9 endpoints / -0.016 ps) | `signoff --only slack,lvs` after the ECO stage, 9ea1ad8 (`runs/signoff_eq_tracker_eco.txt`) |
 | lane setup, placement estimate after the tree / against global routes | 0 ps | -37.4 ps / -451.6 ps | `eq_lane_route`, 5ad4893 |
-| lane setup / hold, routed, extracted (sign-off, both modes) | 0 ps | -522 ps (539 endpoints) / -91.5 ps (327) | `eq_lane_route`, `signoff_eq_lane`, 5ad4893 |
+| lane setup / hold, routed, extracted (sign-off, both modes), first floorplan | 0 ps | -522 ps (539 endpoints) / -91.5 ps (327) | `eq_lane_route`, `signoff_eq_lane`, 5ad4893 |
+| lane, second floorplan: setup / hold against the global routes after repair | 0 ps | -99.5 ps / +4.0 ps | `eq_lane_route2`, f175e3f (repeated at 2619b1d) |
+| lane, second floorplan: detailed-routing violations | 0 | 7,134 after four iterations (stopped) | `eq_lane_route2`, 2619b1d |
+| tracker, rebuilt: detailed routing / ECO | 0 violations / 0 ps | 0 violations in 2 h 39 min at 6 threads; 14 swaps, setup -47.9 to +0.2 ps, hold +0.01 ps (the ECO's own check) | tracker rebuild, 2619b1d |
+| top level on early views: setup / hold against the global routes after repair | 0 ps | -42.0 ps / -16.7 ps | `birjand_eq_route3`, 2d64272 |
 | tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
 | lane clock: flop arrivals at SS, placement estimate / routed | | 306 to 393 ps (87 ps spread) / 294 to 479 ps | `eq_lane_route`, a8e63b6 / 5ad4893 |
 | top level setup / hold, routed, extracted, partition views, both modes | 0 ps | setup met / -28.8 ps at FF (258 endpoints), -25.5 ps at SS | `signoff_birjand_eq`, 5676209 |
 | top level detailed-routing violations | 0 | 1,431 after two passes (354 shorts) | `birjand_eq_route2`, 5676209 |
-| static IR drop per rail, top level with the partitions' views | 2.5% | 4.95% VDD / 5.00% VSS | `signoff_birjand_eq`, 5676209 |
+| static IR drop per rail, top level with the partitions' views (mesh before 02713ff) | 2.5% | 4.95% VDD / 5.00% VSS | `signoff_birjand_eq`, 5676209 |
 | insertion delay to any sink, SS, flat | 595 ps | 732.3 ps | `make clock-report` on the routed levels, 5676209 (`runs/flat_clocks_route.txt`) |
 | skew over all core flops and memory pins, flat | 100 ps | 260.8 ps at SS, 197.8 ps at FF | the same run |
 | hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
@@ -80,14 +84,16 @@ correlator's intake pacing) are such reasons and are open.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
 - The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement, and on the routed top level at 5676209 through all 22 chains of both levels, 129,656 bits), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on the routed levels at 5676209, results under Open), hold-buffer and SLVT shares and utilization (`make shares`, passes at a5551ac), flat IR sum (`make ir-sum`, not run on real output yet).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, a timing ECO by threshold swaps on the routed database (`11_eco`, 5860ee7 and 9ea1ad8), fill, the database and DEF written before extraction (f478215), extraction, GDS that fails if KLayout joins DEF paths, and views from the routed database one corner a session, with the obstructions clipped to the die (da615da).
-- Lane routed to GDS (run `eq_lane_route`, 5ad4893); scan shift passes on its final database (`make scan-shift`, bd8714e).
-- Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb). Its second whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`, ba01b9e) passes routing, DRC and LVS as well as every item the first passed; after the ECO its slack item passes (`runs/signoff_eq_tracker_eco.txt`). Open: the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`) and its own mutant draw (25 of 30).
+- Lane routed to GDS on its first floorplan (run `eq_lane_route`, 5ad4893), which the main line no longer builds; scan shift passes on its final database (`make scan-shift`, bd8714e).
+- Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb), and again from synthesis on a new machine (2619b1d, 0 violations, every figure to global route repeated). Its second whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`, ba01b9e) passes routing, DRC and LVS as well as every item the first passed; after the ECO its slack item passes (`runs/signoff_eq_tracker_eco.txt`). Open: the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`) and its own mutant draw (25 of 30).
 - Top level routed to GDS on a floorplan with a 30 um channel over the tracker (run `birjand_eq_route2`, 5676209): global route overflow 1,305 from 105,937, every partition pin reached. Its whole sign-off run in both modes (`runs/signoff_birjand_eq.txt`, stopped before DRC, LVS and the levels item reported) passes lock, size, design, bench, coverage, exceptions, constrained, sdc and mutants, and the placement, equivalence, grid, macros, parasitics, corners, power and RTL comparison items apart from stale pending rows, now removed.
 
 ### Open
 
-- Top level: hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers; 1,431 detailed-routing violations after the two passes this session allowed; static IR drop 4.95% and 5.00% against 2.5%; slew on the unbuffered test_mode net (2.67 ns); port skew 54.9 ps against 50.9 and clock slew at the merge registers; one crossing unlisted after synthesis renamed a synchronizer stage; gatesim on its synthesized netlist stops on a lane assertion at 5 ns (the routed netlist passes). Its sign-off run was stopped before DRC, LVS and the levels item were judged. Each has its row in `signoff/pending` (runs `birjand_eq_route2` and `signoff_birjand_eq`, 5676209).
-- Lane: routed with 735 router violations left after 6 iterations (76 shorts in sign-off), setup -522 ps and hold -91.5 ps (run `eq_lane_route`, 5ad4893; sign-off `runs/signoff_eq_lane.txt`, bd8714e). A second floorplan with 21.6 um pilot-store channels and an open middle for the update engine cuts the miss against the global routes from 451.6 to 99.5 ps with the same outline and pins (`runs/eq_lane_route2.rst`); it stands on the branch `lane-floorplan` (336f389) and is not routed in detail yet. The remaining 99.5 ps is the CMAC output register's logic depth.
+- Top level: the routed pass (runs `birjand_eq_route2` and `signoff_birjand_eq`, 5676209) left hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers, 1,431 detailed-routing violations after two passes, static IR drop 4.95% and 5.00% against 2.5%, 2.67 ns of slew on the unbuffered test_mode net, port skew 54.9 ps against 50.9 and clock slew at the merge registers; its sign-off run was stopped before DRC, LVS and the levels item were judged. The latest pass (`birjand_eq_route3`, 2d64272) buffers test_mode, doubles the M8 and quintuples the M9 straps, lists the register port's unused bits under `[[allow]]`, names the synchronizer stage as synthesis does, and repairs on the first global routes without incremental routing (-42.0 ps setup and -16.7 ps hold against the routes); none of this has been judged by sign-off, since the pass stopped at global route. A hold ECO stage with buffers on the routed database was tried only on a global-routed copy and is not in the flow.
+- Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`).
+- Lane: the main line builds the second floorplan (21.6 um pilot-store channels, 62 um middle for the update engine, reserve 0.15, repair at global route), which misses setup by 99.5 ps against the global routes (the CMAC output register's logic depth). Its detailed routing went 28,501, 10,800, 10,707 and 7,134 violations in four iterations of 35 to 45 minutes at 5 threads and was stopped (`runs/eq_lane_route2.rst`), so it has no routed database, GDS or sign-off. The first floorplan's routed figures (-522 ps, -91.5 ps, 735 violations; run `eq_lane_route`, 5ad4893) are no longer built.
+- Build time: from synthesis, the partitions' detailed routing took 2 h 39 min (tracker, 6 threads) and over 2 h 50 min (lane, 5 threads, unfinished) side by side at 22 GB each, which leaves no memory for the top level's router (16 GB) until one ends. A whole rebuild and sign-off of all three levels does not fit in one working session as the flow stands.
 - Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9; `make clock-report` on the routed levels, 5676209).
 - Flat timing across the routed levels: func SS setup -522.5 ps (the lane's own paths) and hold -62.5 ps at SS and -91.5 ps at FF (the lane's scan paths); across partition boundaries hold is -24.4 ps at SS and -34.8 ps at FF (`make flat-timing` on the routed levels, 5676209, `runs/flat_timing_route.txt`).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
@@ -117,6 +123,7 @@ ends with a line `N passed, N failed`.
 | `make eq_lane-place` | floorplan, power grid, scan, placement, each saved as a database |
 | `make eq_lane-gds` | clock tree, routing, fill, extraction and GDS of the lane (stages `cts`, `grt`, `route`, `final`, `gds`) |
 | `make eq_lane-abstract` | LEF and SS, TT and FF Liberty of the routed partition, one corner a session |
+| `make eq_lane-abstract-early` | the same views from the clock-tree database, on which the top level is placed and routed |
 | `make top-gds` | the top level from placement to GDS, with the partitions' GDS merged |
 | `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks |
 | `scripts/run_slot.sh` | a full-slot RTL run measuring the slot time |
