@@ -54,7 +54,7 @@ of the clock trees as built (T1 to T9).
 | lane setup / hold, routed, extracted (sign-off, both modes), first floorplan | 0 ps | -522 ps (539 endpoints) / -91.5 ps (327) | `eq_lane_route`, `signoff_eq_lane`, 5ad4893 |
 | lane, second floorplan: setup / hold against the global routes after repair | 0 ps | -99.5 ps / +4.0 ps | `eq_lane_route2`, f175e3f (repeated at 2619b1d) |
 | lane, second floorplan: detailed-routing violations | 0 | 7,134 after four iterations (stopped) | `eq_lane_route2`, 2619b1d |
-| tracker, rebuilt: detailed routing / ECO | 0 violations / 0 ps | 0 violations in 2 h 39 min at 6 threads; 14 swaps, setup -47.9 to +0.2 ps, hold +0.01 ps (the ECO's own check) | tracker rebuild, 2619b1d |
+| tracker, rebuilt: detailed routing / ECO | 0 violations / 0 ps | 0 violations in 2 h 39 min at 6 threads; 14 swaps, setup -47.88 to +0.15 ps at func SS, hold +0.01 ps at FF (the ECO stage's own checks, one mode and corner a session) | tracker rebuild, 2619b1d |
 | top level on early views: setup / hold against the global routes after repair | 0 ps | -42.0 ps / -16.7 ps | `birjand_eq_route3`, 2d64272 |
 | tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
 | lane clock: flop arrivals at SS, placement estimate / routed | | 306 to 393 ps (87 ps spread) / 294 to 479 ps | `eq_lane_route`, a8e63b6 / 5ad4893 |
