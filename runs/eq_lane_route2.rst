@@ -174,6 +174,13 @@ keep-outs 741, 827 and 1,142), not gathered in the pilot channels' M5.
    Short                0    740     72    670     19    533     18     89
    eolKeepOut           0    741      0    827      0   1142      0    225
 
+The placed lane (``runs/pictures/eq_lane_floorplan2.png``, from the global
+route's DEF) has its cells packed along the south edge, where every pin
+is, and in the middle channel, while the upper parts of the two pilot
+channels stay nearly empty. That dense south strip is a likely place for
+the violations on M2 to M4, but the router's report, which would show
+where they are, is written only at the end.
+
 The run was stopped 20 minutes into iteration 4 (6,959 violations at 40%),
 2 h 50 min after it started. Seven more iterations at this pace would
 have outlasted the session, and without the lane's routed views and GDS
@@ -194,7 +201,7 @@ Not run or not checked
 ----------------------
 
 The hold of -155 ps against the 0.25 routes was not analysed. The cause of
-the slow convergence was not found: the violations' locations were not
-read, since the router writes its report only at the end. The CMAC output
+the slow convergence was not confirmed, since the violations' locations
+were not read. The CMAC output
 path misses setup by 99.5 ps against the routes; that miss comes from its
 logic depth, which no floorplan can fix.
