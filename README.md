@@ -99,7 +99,7 @@ correlator's intake pacing) are such reasons and are open.
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
 - The tracker's RTL comparison fails on 184 flops that Yosys's memory passes renumber; the fix (register arrays mapped before those passes) needs the tracker's next synthesis (sign-off's rtl item run alone on the routed tracker at 2462cb3, `runs/eq_tracker_rtl.rst`).
 - Mutant survivors at the top level need better tests: 7 in two draws at 1ff7668 (`runs/bench_mutants.rst`), 6 in the draw of `signoff_birjand_eq` at 5676209, which passes its bars; the partitions' own draws catch 25 of 30 (tracker) and 20 of 30 (lane) against 85%.
-- CI takes 22 to 34 minutes depending on the machine's load (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at commit 0a3e84e and again at b01917f (about 25 minutes). A clean clone at ea00395 passed all 10 steps with an empty HOME in 32 minutes; the later commits change only the README, `signoff/pending` and `runs/`.
+- CI takes 22 to 34 minutes depending on the machine's load (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at 2619b1d in 31 minutes, beside the tracker's ECO and the top level's routing; a first attempt at that commit lost its top-level bench step to the machine's memory while both partitions routed. The later commits change only the README, `signoff/pending` and `runs/`.
 
 ## Test command
 
