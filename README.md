@@ -85,7 +85,7 @@ correlator's intake pacing) are such reasons and are open.
 - The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement, and on the routed top level at 5676209 through all 22 chains of both levels, 129,656 bits), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on the routed levels at 5676209, results under Open), hold-buffer and SLVT shares and utilization (`make shares`, passes at a5551ac), flat IR sum (`make ir-sum`, not run on real output yet).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, a timing ECO by threshold swaps on the routed database (`11_eco`, 5860ee7 and 9ea1ad8), fill, the database and DEF written before extraction (f478215), extraction, GDS that fails if KLayout joins DEF paths, and views from the routed database one corner a session, with the obstructions clipped to the die (da615da).
 - Lane routed to GDS on its first floorplan (run `eq_lane_route`, 5ad4893), which the main line no longer builds; scan shift passes on its final database (`make scan-shift`, bd8714e).
-- Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb), and again from synthesis on a new machine (2619b1d, 0 violations, every figure to global route repeated). Its second whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`, ba01b9e) passes routing, DRC and LVS as well as every item the first passed; after the ECO its slack item passes (`runs/signoff_eq_tracker_eco.txt`). Open: the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`) and its own mutant draw (25 of 30).
+- Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb), and again from synthesis on a new machine (2619b1d, 0 violations, every figure to global route repeated); on the rebuilt tracker sign-off's slack, LVS, routing, DRC and IR items pass (`runs/signoff_eq_tracker_rebuild.txt`). Its second whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`, ba01b9e) passes routing, DRC and LVS as well as every item the first passed; after the ECO its slack item passes (`runs/signoff_eq_tracker_eco.txt`). Open: the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`) and its own mutant draw (25 of 30).
 - Top level routed to GDS on a floorplan with a 30 um channel over the tracker (run `birjand_eq_route2`, 5676209): global route overflow 1,305 from 105,937, every partition pin reached. Its whole sign-off run in both modes (`runs/signoff_birjand_eq.txt`, stopped before DRC, LVS and the levels item reported) passes lock, size, design, bench, coverage, exceptions, constrained, sdc and mutants, and the placement, equivalence, grid, macros, parasitics, corners, power and RTL comparison items apart from stale pending rows, now removed.
 
 ### Open
