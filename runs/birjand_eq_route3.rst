@@ -82,10 +82,21 @@ buffers before it gave up (RSZ-0066); the full route after it still moved
 hold from -62.1 to -16.7 ps. The remaining hold misses are the lanes'
 ``res_data`` into ``u_merge/result_data`` and scan paths in the intake.
 
+Detailed routing
+----------------
+
+Once the lane's routing had been stopped, the top level's detailed routing
+ran at 6 threads beside CI and the tracker's last stages. Its first pass
+left 9,493 violations (8,721 in ``birjand_eq_route2``), and it was stopped
+30% into the second pass (6,892) to land the pass, since no final stage
+could follow without a routed lane. The picture
+``runs/pictures/birjand_eq_grt3.png`` is drawn from the global route's DEF
+with the early views' LEFs and shows the denser M8 and M9 straps.
+
 Not run
 -------
 
-Detailed routing, fill, extraction, GDS and sign-off of this pass. A hold
+Fill, extraction, GDS and sign-off of this pass. A hold
 ECO stage with buffers on the routed database was written outside the
 repository and tried only on a global-routed copy (hold -61.8 to +3.5 ps
 with 317 buffers, 8.42% of the level's cell area); it has not run on a

@@ -32,3 +32,4 @@ eq_lane_route2,2026-12-23,eq_lane,global route (routes) after repair,-99.5,-461.
 eq_lane_route2,2026-12-24,eq_lane,detailed route (stopped in iteration 4),,,,,7134,,,2619b1d
 birjand_eq_route3,2026-12-24,birjand_eq,clock tree and repair (early views),-29.4,-93.5,4.6,,,3451.1,19994,02713ff
 birjand_eq_route3,2026-12-24,birjand_eq,global route (routes) after repair,-42.0,-153.5,-16.7,1305,,3457.6,20079,2d64272
+birjand_eq_route3,2026-12-24,birjand_eq,detailed route (first pass; second stopped),,,,,9493,,,2619b1d
