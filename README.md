@@ -34,7 +34,7 @@ whole sign-off run was stopped before DRC, LVS and the levels item. The
 latest pass rebuilt every level from synthesis on a new machine: the
 tracker routed again with no violation, and the top level, now placed and
 routed on the partitions' early views with a denser M8 and M9 mesh and a
-buffered test_mode, stopped at global route for want of a routed lane.
+buffered test_mode, was stopped in detailed routing for want of a routed lane.
 `signoff/pending` lists every open item with its figure;
 `doc/design_review.rst` holds the review of the tracker's shared engine and
 of the clock trees as built (T1 to T9).
@@ -90,7 +90,7 @@ correlator's intake pacing) are such reasons and are open.
 
 ### Open
 
-- Top level: the routed pass (runs `birjand_eq_route2` and `signoff_birjand_eq`, 5676209) left hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers, 1,431 detailed-routing violations after two passes, static IR drop 4.95% and 5.00% against 2.5%, 2.67 ns of slew on the unbuffered test_mode net, port skew 54.9 ps against 50.9 and clock slew at the merge registers; its sign-off run was stopped before DRC, LVS and the levels item were judged. The latest pass (`birjand_eq_route3`, 2d64272) buffers test_mode, doubles the M8 and quintuples the M9 straps, lists the register port's unused bits under `[[allow]]`, names the synchronizer stage as synthesis does, and repairs on the first global routes without incremental routing (-42.0 ps setup and -16.7 ps hold against the routes); none of this has been judged by sign-off, since the pass stopped at global route. A hold ECO stage with buffers on the routed database was tried only on a global-routed copy and is not in the flow.
+- Top level: the routed pass (runs `birjand_eq_route2` and `signoff_birjand_eq`, 5676209) left hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers, 1,431 detailed-routing violations after two passes, static IR drop 4.95% and 5.00% against 2.5%, 2.67 ns of slew on the unbuffered test_mode net, port skew 54.9 ps against 50.9 and clock slew at the merge registers; its sign-off run was stopped before DRC, LVS and the levels item were judged. The latest pass (`birjand_eq_route3`, 2d64272) buffers test_mode, doubles the M8 and quintuples the M9 straps, lists the register port's unused bits under `[[allow]]`, names the synchronizer stage as synthesis does, and repairs on the first global routes without incremental routing (-42.0 ps setup and -16.7 ps hold against the routes); none of this has been judged by sign-off, since the pass's detailed routing was stopped in its second pass (9,493 violations after the first) with no routed lane for a final stage. A hold ECO stage with buffers on the routed database was tried only on a global-routed copy and is not in the flow.
 - Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`).
 - Lane: the main line builds the second floorplan (21.6 um pilot-store channels, 62 um middle for the update engine, reserve 0.15, repair at global route), which misses setup by 99.5 ps against the global routes (the CMAC output register's logic depth). Its detailed routing went 28,501, 10,800, 10,707 and 7,134 violations in four iterations of 35 to 45 minutes at 5 threads and was stopped (`runs/eq_lane_route2.rst`), so it has no routed database, GDS or sign-off. The first floorplan's routed figures (-522 ps, -91.5 ps, 735 violations; run `eq_lane_route`, 5ad4893) are no longer built.
 - Build time: from synthesis, the partitions' detailed routing took 2 h 39 min (tracker, 6 threads) and over 2 h 50 min (lane, 5 threads, unfinished) side by side at 22 GB each, which leaves no memory for the top level's router (16 GB) until one ends. A whole rebuild and sign-off of all three levels does not fit in one working session as the flow stands.
