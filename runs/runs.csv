@@ -33,3 +33,5 @@ eq_lane_route2,2026-12-24,eq_lane,detailed route (stopped in iteration 4),,,,,71
 birjand_eq_route3,2026-12-24,birjand_eq,clock tree and repair (early views),-29.4,-93.5,4.6,,,3451.1,19994,02713ff
 birjand_eq_route3,2026-12-24,birjand_eq,global route (routes) after repair,-42.0,-153.5,-16.7,1305,,3457.6,20079,2d64272
 birjand_eq_route3,2026-12-24,birjand_eq,detailed route (first pass; second stopped),,,,,9493,,,2619b1d
+tracker_rebuild,2026-12-24,eq_tracker,detailed route,,,,,0,,,2619b1d
+tracker_rebuild,2026-12-24,eq_tracker,ECO (own checks) and sign-off layout items,0.15,0.0,0.01,,0,,,2619b1d

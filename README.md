@@ -54,7 +54,7 @@ of the clock trees as built (T1 to T9).
 | lane setup / hold, routed, extracted (sign-off, both modes), first floorplan | 0 ps | -522 ps (539 endpoints) / -91.5 ps (327) | `eq_lane_route`, `signoff_eq_lane`, 5ad4893 |
 | lane, second floorplan: setup / hold against the global routes after repair | 0 ps | -99.5 ps / +4.0 ps | `eq_lane_route2`, f175e3f (repeated at 2619b1d) |
 | lane, second floorplan: detailed-routing violations | 0 | 7,134 after four iterations (stopped) | `eq_lane_route2`, 2619b1d |
-| tracker, rebuilt: detailed routing / ECO | 0 violations / 0 ps | 0 violations in 2 h 39 min at 6 threads; 14 swaps, setup -47.88 to +0.15 ps at func SS, hold +0.01 ps at FF (the ECO stage's own checks, one mode and corner a session) | tracker rebuild, 2619b1d |
+| tracker, rebuilt: detailed routing / ECO | 0 violations / 0 ps | 0 violations in 2 h 39 min at 6 threads; 14 swaps, setup -47.88 to +0.15 ps at func SS, hold +0.01 ps at FF (the ECO stage's own checks, one mode and corner a session); sign-off's slack, LVS, routing, DRC and IR items pass | tracker rebuilt at 2619b1d, `signoff_eq_tracker_rebuild` |
 | top level on early views: setup / hold against the global routes after repair | 0 ps | -42.0 ps / -16.7 ps | `birjand_eq_route3`, 2d64272 |
 | tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
 | lane clock: flop arrivals at SS, placement estimate / routed | | 306 to 393 ps (87 ps spread) / 294 to 479 ps | `eq_lane_route`, a8e63b6 / 5ad4893 |
@@ -91,7 +91,7 @@ correlator's intake pacing) are such reasons and are open.
 ### Open
 
 - Top level: the routed pass (runs `birjand_eq_route2` and `signoff_birjand_eq`, 5676209) left hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers, 1,431 detailed-routing violations after two passes, static IR drop 4.95% and 5.00% against 2.5%, 2.67 ns of slew on the unbuffered test_mode net, port skew 54.9 ps against 50.9 and clock slew at the merge registers; its sign-off run was stopped before DRC, LVS and the levels item were judged. The latest pass (`birjand_eq_route3`, 2d64272) buffers test_mode, doubles the M8 and quintuples the M9 straps, lists the register port's unused bits under `[[allow]]`, names the synchronizer stage as synthesis does, and repairs on the first global routes without incremental routing (-42.0 ps setup and -16.7 ps hold against the routes); none of this has been judged by sign-off, since the pass's detailed routing was stopped in its second pass (9,493 violations after the first) with no routed lane for a final stage. A hold ECO stage with buffers on the routed database was tried only on a global-routed copy and is not in the flow.
-- Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`).
+- Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
 - Lane: the main line builds the second floorplan (21.6 um pilot-store channels, 62 um middle for the update engine, reserve 0.15, repair at global route), which misses setup by 99.5 ps against the global routes (the CMAC output register's logic depth). Its detailed routing went 28,501, 10,800, 10,707 and 7,134 violations in four iterations of 35 to 45 minutes at 5 threads and was stopped (`runs/eq_lane_route2.rst`), so it has no routed database, GDS or sign-off. The first floorplan's routed figures (-522 ps, -91.5 ps, 735 violations; run `eq_lane_route`, 5ad4893) are no longer built.
 - Build time: from synthesis, the partitions' detailed routing took 2 h 39 min (tracker, 6 threads) and over 2 h 50 min (lane, 5 threads, unfinished) side by side at 22 GB each, which leaves no memory for the top level's router (16 GB) until one ends. A whole rebuild and sign-off of all three levels does not fit in one working session as the flow stands.
 - Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9; `make clock-report` on the routed levels, 5676209).
