@@ -74,11 +74,16 @@
       "tests/cases/doppler_pilots.hex",
       "tests/cases/doppler_data.hex",
       "tests/cases/doppler_expect.hex",
-      "tests/cases/doppler_settings.hex"
+      "tests/cases/doppler_settings.hex",
+      "tests/cases/range_pilots.hex",
+      "tests/cases/range_data.hex",
+      "tests/cases/range_expect.hex"
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=3",
+      "+test=range +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

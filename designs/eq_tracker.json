@@ -74,7 +74,10 @@
       "tests/cases/doppler_pilots.hex",
       "tests/cases/doppler_data.hex",
       "tests/cases/doppler_expect.hex",
-      "tests/cases/doppler_settings.hex"
+      "tests/cases/doppler_settings.hex",
+      "tests/cases/range_pilots.hex",
+      "tests/cases/range_data.hex",
+      "tests/cases/range_expect.hex"
     ],
     "instance": "dut.u_tracker",
     "plusargs": [
@@ -82,7 +85,8 @@
       "+test=doppler +first=0 +slots=3 +seed=9",
       "+test=doppler +first=3 +slots=3 +seed=10",
       "+test=doppler +first=6 +slots=3 +seed=11",
-      "+test=doppler +first=9 +slots=4 +seed=12"
+      "+test=doppler +first=9 +slots=4 +seed=12",
+      "+test=range +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -206,7 +206,8 @@ Runs
 The runs are listed in ``design.json`` and named by their plusargs. Each
 sets its own seed. ``+words=N`` changes how many result words a run checks,
 and ``+cases=DIR`` reads the vectors from another folder. The partition
-design files list the workload, and the tracker's also lists the whole
+design files list the workload and the range run. The lane's also lists
+the stall run, which brings a second slot, and the tracker's the whole
 Doppler sweep in four runs, so that its own tables are covered (see
 Coverage). The times are processor seconds of the Verilator build on a
 shared machine. All runs of the top level take 24 to 26 s together, those
@@ -246,7 +247,20 @@ of the tracker 28 to 31 s and the lane's workload 6.3 s.
      - sweep slots F to F+N-1; before each slot after the first, 200 to 600 of its words stream in at full rate and a core reset of 16 cycles cuts them, the rest are dropped after it, and the slot follows whole; registers written once the core is up; the first of the last block's three residuals held 0 to 1,000 cycles and the others 0 to 400, which moves the builder's last steps against the solver's start in the shared engine (3 slots: about 212,600 cycles, 4.8 to 5.1 s; 4 slots: 283,758 cycles, 7.5 s)
      - ``WIENER_NOISE`` reads back; each slot's first 120 words against the model; no word from a slot after the reset that ends it; ``DROP_COUNT`` equals the words dropped
 
+   * - ``test=range``
+     - one slot from ``tests/cases/range_*.hex``, in which each layer of each group has its own gain, from about one LSB to beyond full scale; each layer sees the paths from one direction of the track only
+     - all 1,302 words of symbol 0 against the model; the vectors cover channel exponents 0 to 12 on both layers, 247 saturations of the interpolated channel and a saturated ``beta`` on layer 0
+
 A run that fails stands in ``signoff/pending`` with its cause until it passes.
+
+The lane has a second, short bench at its own pins (``tb/eq_lane_port_tb.sv``,
+an ``[[extra_bench]]`` of ``signoff/eq_lane.toml``, about 0.5 s) for what the
+top level never sends: the second coefficient set held back until the first
+symbol is done, covariance writes in bursts of 200 cycles while a symbol
+reads the store (the symbol must repeat the previous one word for word),
+and ``test_mode`` raised over held data beats whose groups must then give
+zero words. An extra bench does not count at a release, so these three
+cases count only for the partition's own draw of mutants.
 
 Full slot
 ---------

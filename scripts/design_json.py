@@ -29,6 +29,11 @@ BENCH_DATA = [
     "tests/cases/doppler_expect.hex",
     "tests/cases/doppler_settings.hex",
 ]
+RANGE_DATA = [
+    "tests/cases/range_pilots.hex",
+    "tests/cases/range_data.hex",
+    "tests/cases/range_expect.hex",
+]
 SWEEP_RUNS = [
     "+test=doppler +first=0 +slots=3 +seed=9",
     "+test=doppler +first=3 +slots=3 +seed=10",
@@ -46,6 +51,11 @@ RUNS = [
     "+test=backpressure +seed=7",
     SWEEP_RUNS[0],
 ]
+# the partitions' own draws of mutants also need the stall and range runs
+PARTITION_RUNS = {
+    "eq_lane": ["+test=workload", "+test=stalls +seed=3", "+test=range +seed=13"],
+    "eq_tracker": ["+test=workload"] + SWEEP_RUNS + ["+test=range +seed=13"],
+}
 CORE_CLOCK = {"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725}
 REGISTER_CLOCK = {"port": "reg_clk", "period_ns": 4.069, "target_ns": 4.069}
 
@@ -132,9 +142,9 @@ def partition(found, top, instance):
             "top": "birjand_eq_tb",
             "files": files_of(found, rest) + BENCH_FILES,
             "inc": [],
-            "data": BENCH_DATA,
+            "data": BENCH_DATA + RANGE_DATA,
             "instance": instance,
-            "plusargs": ["+test=workload"] + (SWEEP_RUNS if top == "eq_tracker" else []),
+            "plusargs": PARTITION_RUNS[top],
         },
         "spec": "doc/interface.rst",
         "model": "model/lane.py" if top == "eq_lane" else "model/tracker.py",

@@ -42,6 +42,7 @@ module birjand_eq_tb;
   localparam int SOURCE_SLOT1 = 1;
   localparam int SOURCE_REGULARIZATION = 2;
   localparam int SOURCE_SWEEP = 3;
+  localparam int SOURCE_RANGE = 4;
 
   typedef struct packed {
     logic [143:0] word;
@@ -250,6 +251,28 @@ module birjand_eq_tb;
     end
   endtask
 
+  // range vectors, read only by the range run
+  logic [143:0] range_pilots [0:SLOT_WORDS-1];
+  logic [191:0] range_data [0:SYMBOL_RESULTS-1];
+  logic [127:0] range_expect [0:SYMBOL_RESULTS-1];
+
+  task automatic load_range();
+    for (int index = 0; index < SLOT_WORDS; index++) begin
+      range_pilots[index] = '1;
+    end
+    for (int index = 0; index < SYMBOL_RESULTS; index++) begin
+      range_data[index] = '1;
+      range_expect[index] = '1;
+    end
+    $readmemh({cases, "/range_pilots.hex"}, range_pilots);
+    $readmemh({cases, "/range_data.hex"}, range_data);
+    $readmemh({cases, "/range_expect.hex"}, range_expect);
+    if (range_pilots[SLOT_WORDS-1][143:131] != {1'b1, 2'd2, 10'd650} || range_data[SYMBOL_RESULTS-1] === '1
+        || range_expect[SYMBOL_RESULTS-1] === '1) begin
+      fail($sformatf("a range file in %s is missing or short", cases));
+    end
+  endtask
+
   // pilot source
   pilot_entry_t pilot_queue [$];
   int pilot_gap_percent = 0;
@@ -327,6 +350,7 @@ module birjand_eq_tb;
       SOURCE_SLOT0: return expect_slot0[index];
       SOURCE_SLOT1: return expect_slot1[index];
       SOURCE_SWEEP: return sweep_expect[sweep_slot * SWEEP_RESULTS + index];
+      SOURCE_RANGE: return range_expect[index];
       default: return expect_regularization[index];
     endcase
   endfunction
@@ -861,6 +885,25 @@ module birjand_eq_tb;
     end
   endtask
 
+  // one slot whose layers span every gain from one LSB to beyond full scale,
+  // so the interpolated channel takes every headroom and saturates both ways
+  task automatic run_range();
+    watchdog = 150000;
+    load_range();
+    if (total_errors() > 0) begin
+      return;
+    end
+    for (int index = 0; index < SYMBOL_RESULTS; index++) begin
+      u_buffer.memory[index] = range_data[index];
+    end
+    for (int index = 0; index < SLOT_WORDS; index++) begin
+      pilot_queue.push_back('{range_pilots[index], index == SLOT_WORDS - 1, 1'b0});
+    end
+    expect_results(SOURCE_RANGE, 0, check_words > 0 ? check_words : SYMBOL_RESULTS);
+    power_up(1'b0);
+    wait_results();
+  endtask
+
   // two whole slots, outside the signoff runs
   task automatic run_slot();
     longint slot_cycles [2];
@@ -930,6 +973,7 @@ module birjand_eq_tb;
       "intake": run_intake();
       "backpressure": run_backpressure();
       "doppler": run_doppler();
+      "range": run_range();
       "slot": run_slot();
       default: fail($sformatf("unknown test %s", test));
     endcase
