@@ -142,8 +142,8 @@ cut the rows there, and a placement blockage keeps the global placer out.
 The fakeram pins need hold buffers at every corner, which the channels leave
 room for.
 
-Every lane pin is on the south edge on M5, with two tracks between pins, in
-groups whose order follows the top level's buses. The clock pin is at the
+Every lane pin is on the south edge on M5, in groups whose order follows
+the top level's buses. The clock pin is at the
 middle of the edge, where the top level's branch ends.
 
 .. list-table::
@@ -161,6 +161,11 @@ middle of the edge, where the top level's branch ends.
      - ``bc_*``, ``cov_*``, ``sts_*``, then ``res_*``
 
 Each group takes a share of its half proportional to its pin count.
+``place_pins`` chooses the order within a group, and the pins are then
+spread evenly over the group's share on the M5 tracks, about six tracks a
+pin in the west half and four in the east half. Packed at two tracks a pin,
+as ``place_pins`` leaves them, the data and broadcast groups made the
+densest routing of the lane (``runs/eq_lane_route3.rst``).
 
 Tracker floorplan
 -----------------

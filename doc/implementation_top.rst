@@ -544,6 +544,16 @@ stage. It then buffers the ports, repairs slew and capacitance with gain
 buffering (so that ``scan_en`` gets a tree rather than a chain), repairs
 setup and legalizes. Timing is at SS with ideal clocks.
 
+The tracker's reset and test pins (``rst_n``, ``scan_en``, ``test_mode``,
+``scan_in``, ``scan_out``) are on its south edge, facing the die's edge
+across a band of 6.48 um. Global routing treats the tracker as blocked up
+to M7, so a net from such a pin to the logic north of the tracker has no
+legal path over it, and five of them were routed through it on M3
+(``runs/birjand_eq_route4.rst``). Each of these pins therefore gets a
+buffer in the band at the tracker's west or east corner, whichever is
+nearer the rest of its net, and the net between pin and buffer is held
+from repair.
+
 .. list-table::
    :header-rows: 1
 

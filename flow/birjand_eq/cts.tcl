@@ -216,7 +216,7 @@ foreach inst [$block getInsts] {
     dict set wanted [$inst getName] [$inst getLocation]
   }
 }
-detailed_placement
+legalize
 dict for {name location} $wanted {
   set inst [$block findInst $name]
   lassign $location x0 y0
@@ -321,7 +321,7 @@ for {set round 1} {1} {incr round} {
     close $report
     error "padding did not settle: $pads pads in $round rounds"
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   puts $report "round $round: [dict map {branch arrival} [register_arrivals] {format %.1f $arrival}]"
 }
@@ -347,7 +347,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_per
   puts "hold repair stopped: $message"
 }
 
-detailed_placement
+legalize
 set violations [check_placement -verbose]
 if {$violations > 0} {
   error "$violations placement violations"

@@ -62,30 +62,43 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 
 # Rows stop at the partitions' halo and at the keep-out. tapcell cuts them
 # around the partitions only, so the keep-out's rows are cut here first.
-lassign [list [micron $x0] [micron $y0] [micron $x1] [micron $y1]] keep_x0 keep_y0 keep_x1 keep_y1
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1} {
-    continue
-  }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set pitch [$row getSpacing]
-  set origin_x [$box xMin]
-  set origin_y [$box yMin]
-  set end_x [$box xMax]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($keep_x0 - $origin_x) / $pitch}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $pitch
-  }
-  set east_x [expr {$origin_x + $pitch * int(ceil(double($keep_x1 - $origin_x) / $pitch))}]
-  set east_sites [expr {($end_x - $east_x) / $pitch}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $pitch
+proc cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set pitch [$row getSpacing]
+    set origin_x [$box xMin]
+    set origin_y [$box yMin]
+    set end_x [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $origin_x) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x [expr {$origin_x + $pitch * int(ceil(double($x1 - $origin_x) / $pitch))}]
+    set east_sites [expr {($end_x - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $pitch
+    }
   }
 }
+lassign [list [micron $x0] [micron $y0] [micron $x1] [micron $y1]] keep_x0 keep_y0 keep_x1 keep_y1
+cut_rows $keep_x0 $keep_y0 $keep_x1 $keep_y1
+
+# The band under the tracker holds no cells. Global routing sees the tracker
+# as blocked up to M7, so a net from a cell there to the north had no legal
+# route, and wire buffers that repair put there crossed the tracker on M3
+# (run birjand_eq_route4). Its rows go, and a blockage keeps the placer out.
+lassign [dict get $block_boxes tracker] tracker_x0 tracker_y0 tracker_x1 tracker_y1
+set halo $::env(PARTITION_HALO)
+cut_rows [micron [expr {$tracker_x0 - $halo}]] 0 [micron [expr {$tracker_x1 + $halo}]] [micron $tracker_y0]
+create_blockage -region [list [expr {$tracker_x0 - $halo}] $margin [expr {$tracker_x1 + $halo}] $tracker_y0]
 
 # Clock reservation: rows along the trunk's path (the row channel from the
 # west edge to the root, then down the channel between the lower lanes) and

@@ -27,7 +27,7 @@ if {$::env(GRT_TIMING_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 5
 }
-detailed_placement
+legalize
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $build/reports/7_congestion_repair.rpt \
   -allow_congestion -verbose
 

@@ -153,6 +153,7 @@ foreach {chain clock} {0 clk 1 reg_clk} {
   puts $report "chain $chain clock $clock length [llength $insts] first [[lindex $insts 0] getName] last [[lindex $insts end] getName]"
 }
 close $report
+
 report_stage 4_global
 
 # every port switches through a buffer next to its pin
@@ -168,9 +169,75 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # than the chains that slew repair alone leaves.
 repair_design -buffer_gain 4.0
 set_case_analysis 0 [get_ports test_mode]
+
+# The tracker's reset and test pins stand on its south edge, which faces the
+# die's edge across a band of 6.48 um, while the logic that drives and reads
+# them is north of the tracker. Global route treats the tracker as blocked on
+# every layer up to its supply pins' M7, so it took five of these nets
+# straight through it on M3 (1,305 gcells of overflow in run
+# birjand_eq_route3), and a buffer under each pin changed nothing. Each pin
+# gets a buffer in the band at the tracker's west or east corner, whichever
+# is nearer the rest of its net, so the net runs along the band and up the
+# channel beside the tracker. The net between pin and buffer is dont_touch,
+# so that repair neither removes the buffer nor buffers that net. The
+# buffer itself stays free, since global_connect skips a dont_touch instance.
+set halo $::env(PARTITION_HALO)
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set south_buffers 0
+foreach inst [instances_of eq_tracker] {
+  set box [$inst getBBox]
+  set band_y [expr {($core_y0 + [$box yMin] / double($dbu) - $halo) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getBBox] yMin] != [$box yMin]} {
+      continue
+    }
+    set others {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend others [lindex [[$other getInst] getLocation] 0]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend others [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+    }
+    if {[llength $others] == 0} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] connects to nothing"
+    }
+    if {[tcl::mathop::+ {*}$others] / double([llength $others]) < ([$box xMin] + [$box xMax]) / 2.0} {
+      set x [expr {[$box xMin] / double($dbu) - $halo - 1.5}]
+    } else {
+      set x [expr {[$box xMax] / double($dbu) + $halo + 0.5}]
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    set tag [string map {[ _ ] {}} $pin_name]
+    set buffer_name south_${tag}
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$inst getName]/$pin_name]] \
+        -location [list $x $band_y] -buffer_name $buffer_name -net_name ${buffer_name}_out
+    } else {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$pin_name] \
+        -location [list $x $band_y] -buffer_name $buffer_name -net_name ${buffer_name}_in
+    }
+    incr south_buffers
+  }
+}
+if {$south_buffers == 0} {
+  error "no pin found on the tracker's south edge"
+}
+foreach net [$block getNets] {
+  if {[string match south_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "buffered $south_buffers pins on the tracker's south edge"
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
-detailed_placement
+legalize
 optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {

@@ -34,7 +34,7 @@ top-place: top-pdn
 top-check: top-place
 	$(TOP_MAKE) check
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-clock-report
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-clock-report
 top-cts: top-place
 	$(TOP_MAKE) build/birjand_eq/6_cts.odb
 
@@ -44,7 +44,10 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_MAKE) build/birjand_eq/8_route.odb
 
-top-final: top-route top-abstracts
+top-eco: top-route top-abstracts
+	$(TOP_MAKE) build/birjand_eq/9_eco.odb
+
+top-final: top-eco top-abstracts
 	$(TOP_MAKE) build/birjand_eq/final.odb
 
 top-gds: top-final
@@ -105,8 +108,17 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/birjand_eq/cts.tcl $(CLOCK
 $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb flow/birjand_eq/grt.tcl
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb flow/birjand_eq/route.tcl
 
+# Hold repair on the routed database. It is judged against the routed
+# partitions' views, as the final stage and sign-off read them, and the
+# routed database is extracted in a session of its own.
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/eco.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
+	mkdir -p $(LOGS)
+	ECO_ROLE=extract $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_extract.log
+	PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" \
+	  $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+
 # fill, extraction and the hand-off netlist
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/final.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_eco.odb flow/birjand_eq/final.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
 	mkdir -p $(LOGS)
 	PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" \
 	  $(OPENROAD) flow/birjand_eq/final.tcl 2>&1 | tee $(LOGS)/final.log

@@ -37,3 +37,34 @@ proc instances_of {master} {
   }
   return $found
 }
+
+# The band under the tracker has no rows, and the detailed placer moves a
+# cell only a short way, so cells that repair puts there are first moved to
+# the band's end nearer them.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set halo [micron $::env(PARTITION_HALO)]
+  set moved 0
+  foreach tracker [instances_of eq_tracker] {
+    set box [$tracker getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell yMin] >= [$box yMin] || [$cell xMax] <= [$box xMin] - $halo || [$cell xMin] >= [$box xMax] + $halo} {
+        continue
+      }
+      if {([$cell xMin] + [$cell xMax]) / 2 < $middle} {
+        set x [expr {[$box xMin] - $halo - [$cell dx]}]
+      } else {
+        set x [expr {[$box xMax] + $halo}]
+      }
+      $inst setLocation $x [$cell yMin]
+      incr moved
+    }
+  }
+  puts "legalize: $moved cells moved out of the band under the tracker"
+  detailed_placement
+}

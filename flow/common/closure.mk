@@ -13,16 +13,15 @@ export HOLD_MARGIN = 5
 # remaining violations to be counted, since its first floorplan took
 # 1 h 36 min for 6 (runs/eq_lane_route.rst).
 ifeq ($(LEVEL),eq_lane)
-export GRT_TIMING_REPAIR = 1
+export GRT_TIMING_REPAIR = 2
 export ROUTE_ITERATIONS = 10
 else ifeq ($(LEVEL),birjand_eq)
-# The top level's first detailed-routing pass took 26 min at 8 threads and
-# left 8,721 violations, and two passes left 1,431. The router takes 16 GB,
-# which with both partitions routing the machine does not have, so the top
-# routes after them and stops after the second pass (iterations count from
-# 0) to leave time for sign-off.
+# The top level's detailed routing was capped at two passes while five nets
+# crossed the tracker in its global routes and left 1,431 violations
+# (runs/birjand_eq_route2.rst). With those nets buffered round the tracker
+# it runs until it converges, up to 16 passes.
 export GRT_TIMING_REPAIR = 1
-export ROUTE_ITERATIONS = 1
+export ROUTE_ITERATIONS = 15
 else
 export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 64

@@ -12,14 +12,27 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestio
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-if {$::env(GRT_TIMING_REPAIR)} {
+# GRT_TIMING_REPAIR 2 repairs on the first routes without incremental
+# routing and then routes every net again. In the lane, hold repair with
+# incremental routing took ten minutes a round for about 300 buffers, and
+# the lane's whole global route takes two.
+if {$::env(GRT_TIMING_REPAIR) == 2} {
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
+  detailed_placement
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $build/reports/9_congestion_repair.rpt -allow_congestion -verbose
+} else {
+  global_route -start_incremental
+  repair_design
+  if {$::env(GRT_TIMING_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt -allow_congestion
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt -allow_congestion
 
 set violations [check_placement -verbose]
 if {$violations > 0} {

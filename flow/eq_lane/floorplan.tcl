@@ -104,6 +104,7 @@ proc pins_of {patterns} {
   return [lsort -dictionary $names]
 }
 
+set group_regions {}
 proc spread_groups {groups from to} {
   set total 0
   foreach group $groups {
@@ -115,6 +116,7 @@ proc spread_groups {groups from to} {
     set span [expr {($to - $from) * [llength $names] / double($total)}]
     set_io_pin_constraint -region bottom:[format %.3f $x]-[format %.3f [expr {$x + $span}]] \
       -pin_names $names
+    lappend ::group_regions [list $names $x [expr {$x + $span}]]
     set x [expr {$x + $span}]
   }
 }
@@ -122,3 +124,38 @@ proc spread_groups {groups from to} {
 spread_groups $west_groups $edge_left [expr {$middle - 1}]
 spread_groups $east_groups [expr {$middle + 1}] $edge_right
 place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYER) -min_distance 2 -min_distance_in_tracks
+
+# place_pins packs each group at two tracks a pin at the end of its region
+# nearest its logic: the data and broadcast pins stood on every second M5
+# track over 18.5 um each, and a global route at a reserve of 0.45 found its
+# overflow there (runs/eq_lane_route3.rst), while the covariance pins, at
+# about five tracks a pin, had none. Each group is spread evenly over its
+# whole region in the order that place_pins chose, on the M5 tracks.
+set pin_layer [[ord::get_db_tech] findLayer $::env(PIN_LAYER)]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+set spread 0
+foreach region $group_regions {
+  lassign $region names from to
+  set placed {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] $name [$box dx] [$box dy]]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set count [llength $placed]
+  set step [expr {($to - $from) / double($count)}]
+  set last -1
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $placed $index] old_x name width height
+    set x [expr {round(($from + ($index + 0.5) * $step) * $dbu)}]
+    set track [expr {max($last + 1, round(double($x - $track_origin) / $track_step))}]
+    set last $track
+    set x [expr {$track_origin + $track * $track_step}]
+    place_pin -pin_name $name -layer $::env(PIN_LAYER) \
+      -location [list [expr {$x / double($dbu)}] [expr {$height / 2.0 / $dbu}]] \
+      -pin_size [list [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
+    incr spread
+  }
+}
+puts "spread $spread pins over their groups' regions"
