@@ -444,8 +444,15 @@ Routing
 -------
 
 ``flow/birjand_eq/grt.tcl`` routes globally on M2 to M7 with the layer
-adjustment of the partitions' flow, repairs setup against the routes and routes
-the changed nets again. ``route.tcl`` routes in detail, ``final.tcl`` fills,
+adjustment of the partitions' flow, repairs setup and hold (at most 5% hold
+buffers) on the parasitics of those routes and routes every net again.
+``route.tcl`` routes in detail, up to 16 passes. ``eco.tcl`` then repairs
+hold on the routed database against the partitions' routed views, at SS and
+FF with extracted parasitics, keeping the level's hold buffers under 9.5% of
+its cell area. Only the new buffers move when legalized, the nets on them
+are routed again, and a pin that the router then finds without access
+(DRT-1231) has its net's wires removed and routed again as well.
+``final.tcl`` fills,
 extracts with ``rcx_patterns.rules`` after giving M8 and M9 the rules'
 resistance (8.4e-3 and 8.9e-3), and writes ``final.odb``, ``.def``, ``.v``,
 ``.spef`` and ``.sdc``, and the ``final.gds`` target merges the partitions'
@@ -460,10 +467,15 @@ which the clock pin's 0.2 um overhang extends, and they then covered the
 edge pins on that side (DRT-0073 on ``u_tracker/cfg_freeze``).
 
 With the 11.3 um channel over the tracker, global routing left 105,937
-overflow after one round. With the 30 um channel it leaves 1,305 on M3
-after ten rounds, at most one track a cell (``runs/birjand_eq_route2.rst``).
-Timing repair against the global routes is limited to setup, since design
-rule and hold repair did not finish their first pass there.
+overflow after one round. With the 30 um channel it left 1,305 on M3, all
+of it five nets from the tracker's south pins straight through the
+tracker (``runs/birjand_eq_route4.rst``). Global routing takes the tracker
+as blocked up to M7, its supply pins' layer, so a net with a pin under the
+tracker and one north of it has no path within its bounding box. The band
+under the tracker therefore holds no rows and no cells: the south pins are
+buffered at the tracker's corners (Placement), and every legalization first
+moves cells that repair put there to the band's nearer end. Global routing
+then ends without overflow.
 
 Constraints
 -----------

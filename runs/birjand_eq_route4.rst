@@ -109,3 +109,45 @@ mode stays open.
    * - overflow, first routes / after repair
      - 1,306 / 1,305
      - 0 / 0
+
+Detailed routing
+----------------
+
+Run C's global route went to detailed routing at 6 threads, beside the
+lane's router at 8, with up to 16 passes. It ended clean after eight passes
+in 1 h 56 min (peak 14.6 GB), with no antenna violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 5,909
+     - 1,023
+     - 897
+     - 141
+     - 38
+     - 36
+     - 36
+     - 0
+
+``birjand_eq_route2`` stood at 8,721 and 1,431 after its two passes, and
+``birjand_eq_route3`` at 9,493 after its first. The picture
+``runs/pictures/birjand_eq_route4.png`` is drawn from the routed DEF with
+the early views' LEFs.
+
+Not run
+-------
+
+The hold ECO, fill, extraction, GDS and sign-off of this pass wait for the
+lane's routed views (``runs/eq_lane_route3.rst``). The setup miss on the
+tracker's chain outputs in the functional mode (-74.7 ps against the global
+routes) is not repaired, and the routed database has not been timed.

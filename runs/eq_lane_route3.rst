@@ -40,3 +40,105 @@ status and results). The closest pins are now three tracks apart
 
 The lane's abstract changes with its pins, so the top level was placed
 again from its floorplan on the new early views.
+
+A global route of the new placement after the tree at the same reserve of
+0.45 left 7,345 overflow against 11,703, and the south strip's share fell
+from about 8,200 to 1,020. What remains is the pattern over the second
+pilot-store pair, which was there before and is gone at the flow's reserve
+of 0.15.
+
+.. code-block:: text
+
+   y (um)  x 24-36  36-48  84-96  96-108  108-120  120-132  132-144
+   0-12          0      2      0       0      107      324      364
+
+Repair at global route
+----------------------
+
+The first global route of the new placement converged without overflow in
+1 min 36 s, and read -54.7 ps setup and -51.8 ps hold against its routes.
+Hold repair then ran with incremental routing, as in ``eq_lane_route2``, but
+found 976 endpoints (-53.8 ps at the pilot stores' write-data pins, after
+setup repair) and took about ten minutes a round of some 300 buffers, each
+round routed and legalized again. It was stopped after 40 minutes. Without
+incremental routing the same repair had not ended its first pass after 50
+minutes on the routes' parasitics and was stopped as well. The stage
+(``GRT_TIMING_REPAIR = 2``) now repairs setup on the first routes without
+incremental routing, hold on placement estimates as after the tree, and then
+routes every net again. Hold repair there found 21 endpoints and inserted
+21 buffers, and the whole stage took 31 minutes at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eq_lane_route2``
+     - this run
+   * - global placement, setup (ps)
+     - not recorded
+     - -272.3
+   * - detailed placement, setup / hold (ps)
+     - -33.0 / -12.7
+     - -26.8 / -13.7
+   * - clock tree, setup / hold (ps)
+     - -63.0 / +4.9
+     - -18.1 / +4.8
+   * - hold buffers at the tree
+     - 5,911
+     - 6,985
+   * - setup / hold against the first routes (ps)
+     - -240.7 / -25.7 (reserve 0.15)
+     - -54.7 / -51.8
+   * - setup / hold against the routes after repair (ps)
+     - -99.5 / +4.0
+     - -48.9 / -33.4
+   * - cells after global route
+     - 61,307
+     - 62,908
+
+The setup miss is still the update engine's CMAC output register
+(``g_engine[0].u_cmac/out_re[35]``). The hold misses against the routes are
+left to the routed database, since this stage repairs hold on placement
+estimates.
+
+Detailed routing
+----------------
+
+Detailed routing ran at 8 threads, capped at ten iterations, beside the
+top level's router at 6. It ended clean after eight iterations in 1 h 30 min
+of routing (1 h 37 min with pin access), peak 22.2 GB, with no antenna
+violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - this run
+     - 21,218
+     - 3,499
+     - 2,499
+     - 115
+     - 9
+     - 8
+     - 8
+     - 0
+   * - ``eq_lane_route2``
+     - 28,501
+     - 10,800
+     - 10,707
+     - 7,134
+     - stopped
+     -
+     -
+     -
+
+The picture ``runs/pictures/eq_lane_route3.png`` is drawn from the routed
+DEF.

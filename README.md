@@ -11,9 +11,9 @@ It is built in ASAP7 at 983.04 MHz as a top level (`birjand_eq`) over four
 copies of the lane partition (`eq_lane`) and one tracker partition
 (`eq_tracker`), with 25 SRAMs.
 
-![birjand_eq routed: four lanes in a 2 x 2 array above a south band holding the keep-out, the tracker and the top level's logic](runs/pictures/birjand_eq_route.png)
+![birjand_eq routed on the partitions' early views: four lanes in a 2 x 2 array above a south band holding the keep-out, the tracker and the top level's logic](runs/pictures/birjand_eq_route4.png)
 
-*`birjand_eq` routed with the partitions' abstracts, 456 x 476 um (run `birjand_eq_route2`, commit 5676209). The small square in the south band is the keep-out; the tracker stands below a 30 um channel. The routed partitions are in `runs/pictures/eq_lane_route.png` (run `eq_lane_route`, 5ad4893) and `runs/pictures/eq_tracker_route.png` (run `eq_tracker_route`, fb7bfeb).*
+*`birjand_eq` after detailed routing on the partitions' early views, 456 x 476 um (run `birjand_eq_route4`, commit 97f05db). The hatched square in the south band is the keep-out, and the tracker stands below a 30 um channel. The routed lane is in `runs/pictures/eq_lane_route3.png` (run `eq_lane_route3`, 97f05db) and the tracker in `runs/pictures/eq_tracker_route.png` (run `eq_tracker_route`, fb7bfeb).*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the plan
 with its floorplan and clocking, `doc/interface.rst` gives every port and
@@ -22,19 +22,21 @@ register, and each unit has its chapter.
 ## Status
 
 The design is not signed off. This is the first full pass through the flow:
-the RTL is frozen (below), and every level has been routed to GDS. The
-tracker meets setup and hold at sign-off after a timing ECO by threshold
-swaps, and its routing, DRC and LVS items pass. The lane's first floorplan
-was routed and missed setup by 522 ps and hold by 91.5 ps. The main line now
-builds its second floorplan, which cuts the miss against the global routes
-to 99.5 ps, but whose detailed routing was stopped after four iterations
-with 7,134 violations, so there is no routed lane from it yet. The top level
-was routed once, with 1,431 violations and hold missed by 28.8 ps, and its
-whole sign-off run was stopped before DRC, LVS and the levels item. The
-latest pass rebuilt every level from synthesis on a new machine: the
-tracker routed again with no violation, and the top level, now placed and
-routed on the partitions' early views with a denser M8 and M9 mesh and a
-buffered test_mode, was stopped in detailed routing for want of a routed lane.
+the RTL is frozen (below). The tracker is routed to GDS and its whole
+sign-off run in both modes ends OPEN with 25 checks passed; its mutant
+draw, one of the two open checks there, has since reached 26 of 30 with the
+bench's new range run. The lane's pins are now spread over their groups'
+regions, which took most of the routing congestion out of its south strip:
+its global routes read -48.9 ps setup and -33.4 ps hold, and its detailed
+routing ended with no violation after eight iterations (1 h 37 min at 8
+threads), where the second floorplan still had 7,134 after four. The
+top level's global route is free of overflow for the first time, since the
+band under the tracker now holds no cells and the tracker's south pins are
+buffered at its corners; its detailed routing on the partitions' early views
+ended with no violation after eight passes (1 h 56 min at 6 threads). No
+level from this pass has yet been through its final
+stage with the routed lane, so the top level's DRC, LVS and levels items are
+still not judged.
 `signoff/pending` lists every open item with its figure;
 `doc/design_review.rst` holds the review of the tracker's shared engine and
 of the clock trees as built (T1 to T9).
@@ -56,6 +58,14 @@ of the clock trees as built (T1 to T9).
 | lane, second floorplan: detailed-routing violations | 0 | 7,134 after four iterations (stopped) | `eq_lane_route2`, 2619b1d |
 | tracker, rebuilt: detailed routing / ECO | 0 violations / 0 ps | 0 violations in 2 h 39 min at 6 threads; 14 swaps, setup -47.88 to +0.15 ps at func SS, hold +0.01 ps at FF (the ECO stage's own checks, one mode and corner a session); sign-off's slack, LVS, routing, DRC and IR items pass | tracker rebuilt at 2619b1d, `signoff_eq_tracker_rebuild` |
 | top level on early views: setup / hold against the global routes after repair | 0 ps | -42.0 ps / -16.7 ps | `birjand_eq_route3`, 2d64272 |
+| lane, pins spread: setup / hold after the tree, placement estimate | 0 ps | -18.1 ps / +4.8 ps (6,985 hold buffers) | `eq_lane_route3`, 97f05db |
+| lane, pins spread: setup / hold against the global routes after repair | 0 ps | -48.9 ps / -33.4 ps (hold repaired on placement estimates) | `eq_lane_route3`, 97f05db |
+| lane, pins spread: detailed-routing violations | 0 | 0 after eight iterations (21,218 after the first), no antenna violation | `eq_lane_route3`, 97f05db |
+| top level, global route overflow, first routes / after repair | 0 | 0 / 0 (1,305 before) | `birjand_eq_route4` run C, 97f05db |
+| top level on early views: setup / hold against the global routes after repair | 0 ps | -74.7 ps (the tracker's chain outputs) / -30.6 ps | `birjand_eq_route4` run C, 97f05db |
+| top level on early views: detailed-routing violations | 0 | 0 after eight passes (5,909 after the first), no antenna violation | `birjand_eq_route4`, 97f05db |
+| tracker, whole sign-off run in both modes | SIGNOFF PASS | OPEN: 25 checks pass, mutants (25 of 30) and rtl open | `signoff_eq_tracker`, 7a32dbf |
+| partitions' own mutant draws, all modules | 26 of 30 | lane 26 (20 before), tracker 26 (25 before) | `signoff --only mutants` on the bench of 8bb0f24 |
 | tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
 | lane clock: flop arrivals at SS, placement estimate / routed | | 306 to 393 ps (87 ps spread) / 294 to 479 ps | `eq_lane_route`, a8e63b6 / 5ad4893 |
 | top level setup / hold, routed, extracted, partition views, both modes | 0 ps | setup met / -28.8 ps at FF (258 endpoints), -25.5 ps at SS | `signoff_birjand_eq`, 5676209 |
@@ -85,21 +95,21 @@ correlator's intake pacing) are such reasons and are open.
 - The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement, and on the routed top level at 5676209 through all 22 chains of both levels, 129,656 bits), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on the routed levels at 5676209, results under Open), hold-buffer and SLVT shares and utilization (`make shares`, passes at a5551ac), flat IR sum (`make ir-sum`, not run on real output yet).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, a timing ECO by threshold swaps on the routed database (`11_eco`, 5860ee7 and 9ea1ad8), fill, the database and DEF written before extraction (f478215), extraction, GDS that fails if KLayout joins DEF paths, and views from the routed database one corner a session, with the obstructions clipped to the die (da615da).
 - Lane routed to GDS on its first floorplan (run `eq_lane_route`, 5ad4893), which the main line no longer builds; scan shift passes on its final database (`make scan-shift`, bd8714e).
-- Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb), and again from synthesis on a new machine (2619b1d, 0 violations, every figure to global route repeated); on the rebuilt tracker sign-off's slack, LVS, routing, DRC and IR items pass (`runs/signoff_eq_tracker_rebuild.txt`). Its second whole sign-off run in both modes (`runs/signoff_eq_tracker.txt`, ba01b9e) passes routing, DRC and LVS as well as every item the first passed; after the ECO its slack item passes (`runs/signoff_eq_tracker_eco.txt`). Open: the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`) and its own mutant draw (25 of 30).
+- Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb), and again from synthesis on a new machine (2619b1d, 0 violations, every figure to global route repeated). Its whole sign-off run in both modes on the rebuilt tracker (`runs/signoff_eq_tracker.txt`, 7a32dbf) passes 25 checks, among them slack, LVS, routing, DRC, IR, gatesim, equivalence, crossings, bench and coverage. Open there: its own mutant draw (25 of 30 in that run, 26 of 30 with the bench of 8bb0f24) and the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`).
 - Top level routed to GDS on a floorplan with a 30 um channel over the tracker (run `birjand_eq_route2`, 5676209): global route overflow 1,305 from 105,937, every partition pin reached. Its whole sign-off run in both modes (`runs/signoff_birjand_eq.txt`, stopped before DRC, LVS and the levels item reported) passes lock, size, design, bench, coverage, exceptions, constrained, sdc and mutants, and the placement, equivalence, grid, macros, parasitics, corners, power and RTL comparison items apart from stale pending rows, now removed.
 
 ### Open
 
-- Top level: the routed pass (runs `birjand_eq_route2` and `signoff_birjand_eq`, 5676209) left hold -28.8 ps at FF and -25.5 ps at SS at the lanes' result outputs into the merge registers, 1,431 detailed-routing violations after two passes, static IR drop 4.95% and 5.00% against 2.5%, 2.67 ns of slew on the unbuffered test_mode net, port skew 54.9 ps against 50.9 and clock slew at the merge registers; its sign-off run was stopped before DRC, LVS and the levels item were judged. The latest pass (`birjand_eq_route3`, 2d64272) buffers test_mode, doubles the M8 and quintuples the M9 straps, lists the register port's unused bits under `[[allow]]`, names the synchronizer stage as synthesis does, and repairs on the first global routes without incremental routing (-42.0 ps setup and -16.7 ps hold against the routes); none of this has been judged by sign-off, since the pass's detailed routing was stopped in its second pass (9,493 violations after the first) with no routed lane for a final stage. A hold ECO stage with buffers on the routed database was tried only on a global-routed copy and is not in the flow.
+- Top level: the routed pass at 5676209 (runs `birjand_eq_route2` and `signoff_birjand_eq`) left hold -28.8 ps at FF and -25.5 ps at SS, static IR drop 4.95% and 5.00% against 2.5%, port skew 54.9 ps against 50.9 and clock slew at the merge registers, and its sign-off run was stopped before DRC, LVS and the levels item were judged. This pass (`birjand_eq_route4`, 97f05db) routes without a violation on the partitions' early views, but reads -74.7 ps setup (the tracker's chain outputs to the north-edge scan ports in the functional mode) and -30.6 ps hold against its global routes. Its hold ECO (`flow/birjand_eq/eco.tcl`), final stage, GDS and sign-off need the lane's routed views and had not run when this was written; the denser mesh, the buffered test_mode, the `[[allow]]` entries and the synchronizer names are still not judged by sign-off.
 - Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
-- Lane: the main line builds the second floorplan (21.6 um pilot-store channels, 62 um middle for the update engine, reserve 0.15, repair at global route), which misses setup by 99.5 ps against the global routes (the CMAC output register's logic depth). Its detailed routing went 28,501, 10,800, 10,707 and 7,134 violations in four iterations of 35 to 45 minutes at 5 threads and was stopped (`runs/eq_lane_route2.rst`), so it has no routed database, GDS or sign-off. The first floorplan's routed figures (-522 ps, -91.5 ps, 735 violations; run `eq_lane_route`, 5ad4893) are no longer built.
-- Build time: from synthesis, the partitions' detailed routing took 2 h 39 min (tracker, 6 threads) and over 2 h 50 min (lane, 5 threads, unfinished) side by side at 22 GB each, which leaves no memory for the top level's router (16 GB) until one ends. A whole rebuild and sign-off of all three levels does not fit in one working session as the flow stands.
+- Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its ECO, final stage, views and whole sign-off run had not ended when this was written.
+- Build time: the lane's router (8 threads, 22.2 GB) and the top level's (6 threads, 14.6 GB) now run side by side, and both end in about two hours. A whole rebuild and sign-off of all three levels still does not fit in one working session.
 - Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9; `make clock-report` on the routed levels, 5676209).
 - Flat timing across the routed levels: func SS setup -522.5 ps (the lane's own paths) and hold -62.5 ps at SS and -91.5 ps at FF (the lane's scan paths); across partition boundaries hold is -24.4 ps at SS and -34.8 ps at FF (`make flat-timing` on the routed levels, 5676209, `runs/flat_timing_route.txt`).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
 - The tracker's RTL comparison fails on 184 flops that Yosys's memory passes renumber; the fix (register arrays mapped before those passes) needs the tracker's next synthesis (sign-off's rtl item run alone on the routed tracker at 2462cb3, `runs/eq_tracker_rtl.rst`).
-- Mutant survivors at the top level need better tests: 7 in two draws at 1ff7668 (`runs/bench_mutants.rst`), 6 in the draw of `signoff_birjand_eq` at 5676209, which passes its bars; the partitions' own draws catch 25 of 30 (tracker) and 20 of 30 (lane) against 85%.
-- CI takes 22 to 34 minutes depending on the machine's load (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at 2619b1d in 31 minutes, beside the tracker's ECO and the top level's routing; a first attempt at that commit lost its top-level bench step to the machine's memory while both partitions routed. The later commits change only the README, `signoff/pending` and `runs/`.
+- Mutant survivors at the top level need better tests: 7 in two draws at 1ff7668 (`runs/bench_mutants.rst`), 6 in the draw of `signoff_birjand_eq` at 5676209, which passes its bars. The partitions' own draws catch 26 of 30 each with the range run, the stall run in the lane's list and the lane's port bench (8bb0f24); three of the lane's catches come only from the port bench, an extra bench, which does not count at a release (76.7% by the design's own bench).
+- CI takes 22 to 34 minutes on a quiet machine (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at 97f05db in 68 minutes, niced beside the lane's and the top level's routers (the top level's function step alone 41 minutes).
 
 ## Test command
 
@@ -124,7 +134,8 @@ ends with a line `N passed, N failed`.
 | `make eq_lane-gds` | clock tree, routing, fill, extraction and GDS of the lane (stages `cts`, `grt`, `route`, `final`, `gds`) |
 | `make eq_lane-abstract` | LEF and SS, TT and FF Liberty of the routed partition, one corner a session |
 | `make eq_lane-abstract-early` | the same views from the clock-tree database, on which the top level is placed and routed |
-| `make top-gds` | the top level from placement to GDS, with the partitions' GDS merged |
+| `make top-eco` | hold repair with buffers on the top level's routed database, against the partitions' routed views |
+| `make top-gds` | the top level from placement to GDS (through `top-eco`), with the partitions' GDS merged |
 | `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks |
 | `scripts/run_slot.sh` | a full-slot RTL run measuring the slot time |
 
