@@ -12,13 +12,17 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestio
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# GRT_TIMING_REPAIR 2 repairs on the first routes without incremental
+# GRT_TIMING_REPAIR 2 repairs setup on the first routes without incremental
 # routing and then routes every net again. In the lane, hold repair with
 # incremental routing took ten minutes a round for about 300 buffers, and
 # the lane's whole global route takes two.
 if {$::env(GRT_TIMING_REPAIR) == 2} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  # Hold repair against the routes' parasitics had not ended its first pass
+  # after 50 minutes (976 endpoints, -53.8 ps at the pilot stores' inputs),
+  # so it runs on placement estimates, as after the tree.
+  estimate_parasitics -placement
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
   detailed_placement
   global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
