@@ -65,7 +65,7 @@ incremental routing the same repair had not ended its first pass after 50
 minutes on the routes' parasitics and was stopped as well. The stage
 (``GRT_TIMING_REPAIR = 2``) now repairs setup on the first routes without
 incremental routing, hold on placement estimates as after the tree, and then
-routes every net again. Hold repair there found 21 endpoints and inserted
+routes every net again (commit 1a5f43a). Hold repair there found 21 endpoints and inserted
 21 buffers, and the whole stage took 31 minutes at 8 threads.
 
 .. list-table::

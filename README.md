@@ -13,7 +13,7 @@ copies of the lane partition (`eq_lane`) and one tracker partition
 
 ![birjand_eq routed on the partitions' early views: four lanes in a 2 x 2 array above a south band holding the keep-out, the tracker and the top level's logic](runs/pictures/birjand_eq_route4.png)
 
-*`birjand_eq` after detailed routing on the partitions' early views, 456 x 476 um (run `birjand_eq_route4`, commit 97f05db). The hatched square in the south band is the keep-out, and the tracker stands below a 30 um channel. The routed lane is in `runs/pictures/eq_lane_route3.png` (run `eq_lane_route3`, 97f05db) and the tracker in `runs/pictures/eq_tracker_route.png` (run `eq_tracker_route`, fb7bfeb).*
+*`birjand_eq` after detailed routing on the partitions' early views, 456 x 476 um (run `birjand_eq_route4`, commit 97f05db). The hatched square in the south band is the keep-out, and the tracker stands below a 30 um channel. The routed lane is in `runs/pictures/eq_lane_route3.png` (run `eq_lane_route3`, 1a5f43a) and the tracker in `runs/pictures/eq_tracker_route.png` (run `eq_tracker_route`, fb7bfeb).*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the plan
 with its floorplan and clocking, `doc/interface.rst` gives every port and
@@ -59,8 +59,8 @@ of the clock trees as built (T1 to T9).
 | tracker, rebuilt: detailed routing / ECO | 0 violations / 0 ps | 0 violations in 2 h 39 min at 6 threads; 14 swaps, setup -47.88 to +0.15 ps at func SS, hold +0.01 ps at FF (the ECO stage's own checks, one mode and corner a session); sign-off's slack, LVS, routing, DRC and IR items pass | tracker rebuilt at 2619b1d, `signoff_eq_tracker_rebuild` |
 | top level on early views: setup / hold against the global routes after repair | 0 ps | -42.0 ps / -16.7 ps | `birjand_eq_route3`, 2d64272 |
 | lane, pins spread: setup / hold after the tree, placement estimate | 0 ps | -18.1 ps / +4.8 ps (6,985 hold buffers) | `eq_lane_route3`, 97f05db |
-| lane, pins spread: setup / hold against the global routes after repair | 0 ps | -48.9 ps / -33.4 ps (hold repaired on placement estimates) | `eq_lane_route3`, 97f05db |
-| lane, pins spread: detailed-routing violations | 0 | 0 after eight iterations (21,218 after the first), no antenna violation | `eq_lane_route3`, 97f05db |
+| lane, pins spread: setup / hold against the global routes after repair | 0 ps | -48.9 ps / -33.4 ps (hold repaired on placement estimates) | `eq_lane_route3`, 1a5f43a |
+| lane, pins spread: detailed-routing violations | 0 | 0 after eight iterations (21,218 after the first), no antenna violation | `eq_lane_route3`, 1a5f43a |
 | top level, global route overflow, first routes / after repair | 0 | 0 / 0 (1,305 before) | `birjand_eq_route4` run C, 97f05db |
 | top level on early views: setup / hold against the global routes after repair | 0 ps | -74.7 ps (the tracker's chain outputs) / -30.6 ps | `birjand_eq_route4` run C, 97f05db |
 | top level on early views: detailed-routing violations | 0 | 0 after eight passes (5,909 after the first), no antenna violation | `birjand_eq_route4`, 97f05db |
@@ -102,7 +102,7 @@ correlator's intake pacing) are such reasons and are open.
 
 - Top level: the routed pass at 5676209 (runs `birjand_eq_route2` and `signoff_birjand_eq`) left hold -28.8 ps at FF and -25.5 ps at SS, static IR drop 4.95% and 5.00% against 2.5%, port skew 54.9 ps against 50.9 and clock slew at the merge registers, and its sign-off run was stopped before DRC, LVS and the levels item were judged. This pass (`birjand_eq_route4`, 97f05db) routes without a violation on the partitions' early views, but reads -74.7 ps setup (the tracker's chain outputs to the north-edge scan ports in the functional mode) and -30.6 ps hold against its global routes. Its hold ECO (`flow/birjand_eq/eco.tcl`), final stage, GDS and sign-off need the lane's routed views and had not run when this was written; the denser mesh, the buffered test_mode, the `[[allow]]` entries and the synchronizer names are still not judged by sign-off.
 - Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
-- Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its ECO, final stage, views and whole sign-off run had not ended when this was written.
+- Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its ECO, final stage, views and whole sign-off run had not ended when this was written.
 - Build time: the lane's router (8 threads, 22.2 GB) and the top level's (6 threads, 14.6 GB) now run side by side, and both end in about two hours. A whole rebuild and sign-off of all three levels still does not fit in one working session.
 - Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9; `make clock-report` on the routed levels, 5676209).
 - Flat timing across the routed levels: func SS setup -522.5 ps (the lane's own paths) and hold -62.5 ps at SS and -91.5 ps at FF (the lane's scan paths); across partition boundaries hold is -24.4 ps at SS and -34.8 ps at FF (`make flat-timing` on the routed levels, 5676209, `runs/flat_timing_route.txt`).
