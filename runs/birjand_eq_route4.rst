@@ -144,10 +144,29 @@ in 1 h 56 min (peak 14.6 GB), with no antenna violation:
 ``runs/pictures/birjand_eq_route4.png`` is drawn from the routed DEF with
 the early views' LEFs.
 
+Hold ECO
+--------
+
+Once the lane's routed views existed, ``make top-gds`` started the hold ECO
+on the routed database (``flow/birjand_eq/eco.tcl``), against the
+partitions' routed views at SS and FF with the database's own extraction:
+
+.. code-block:: text
+
+   eco before: setup -4.5 ps, hold -45.4 ps (SS -43.8, FF -45.4), hold TNS -19596.5 ps, 852 hold endpoints below zero
+   eco: 3904 hold buffers, 284.6 of 3483.3 um2 (8.17%)
+   eco: room for 702 BUFx2_ASAP7_75t_R under 9.5% of cell area
+   [INFO RSZ-0032] Inserted 703 hold buffers.
+   eco: hold repair stopped: RSZ-0060
+   eco repaired, new nets unextracted: setup -4.5 ps, hold -32.5 ps (SS -20.0, FF -32.5), hold TNS -11623.7 ps, 769 hold endpoints below zero
+   eco: 703 cells added, 4607 hold buffers, 9.50% of cell area
+
+Against the routed views, setup is within 4.5 ps, so the early views'
+-74.7 ps on the tracker's chain outputs did not hold. Hold buffers reach the
+cap of 9.5% of the level's cell area with 769 endpoints still below zero.
+
 Not run
 -------
 
-The hold ECO, fill, extraction, GDS and sign-off of this pass wait for the
-lane's routed views (``runs/eq_lane_route3.rst``). The setup miss on the
-tracker's chain outputs in the functional mode (-74.7 ps against the global
-routes) is not repaired, and the routed database has not been timed.
+The ECO's routing of its 1,406 changed nets was under way when this record
+was written; its fill, extraction, GDS and sign-off had not run. 

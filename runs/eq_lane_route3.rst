@@ -142,3 +142,39 @@ violation:
 
 The picture ``runs/pictures/eq_lane_route3.png`` is drawn from the routed
 DEF.
+
+Timing ECO
+----------
+
+The ECO stage (threshold swaps on the routed database, SS and FF loaded,
+extracted parasitics) made 84 swaps in 255 s. Its checks, one mode and
+corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (ps)
+     - after (ps)
+     - endpoints below zero, before / after
+   * - setup, func, SS
+     - -27.86
+     - -21.97
+     - 12 / 5
+   * - hold, func, FF
+     - -35.30
+     - -24.96
+     - 78 / 35
+   * - setup, shift, SS
+     - +1456.91
+     - +1456.91
+     - 0 / 0
+   * - hold, shift, FF
+     - -35.30
+     - -24.96
+     - 78 / 35
+
+The first floorplan's routed lane read -522 ps setup and -91.5 ps hold at
+sign-off. The hold misses left are scan paths in the pilot store
+(``store_write_data`` into ``pilot0`` and ``pilot2``), which the swaps
+alone cannot close; the flow has no hold buffering on the routed lane.
