@@ -35,10 +35,13 @@ band under the tracker now holds no cells and the tracker's south pins are
 buffered at its corners; its detailed routing on the partitions' early views
 ended with no violation after eight passes (1 h 56 min at 6 threads). The
 routed lane went through its ECO, final stage, GDS and views, and its
-whole sign-off run in both modes was under way when this was written: its
-LVS passes, and its slack item reads -22.0 ps setup (5 endpoints) and
--25.0 ps hold at FF (35 scan paths in the pilot store), against -522 ps
-and -91.5 ps on the first floorplan. The top level's hold ECO on the routed
+whole sign-off run in both modes (`runs/signoff_eq_lane.txt`, fb082fe)
+passes LVS, DRC, routing, structure, IR, gatesim, RTL comparison, mutants
+and 14 more checks. It ended SIGNOFF FAIL only because five pending rows no
+longer had anything failing under them (now removed), and leaves slack
+(-22.0 ps setup on 5 endpoints, -25.0 ps hold at FF on 35 scan paths in
+the pilot store, against -522 ps and -91.5 ps on the first floorplan),
+clock slew and pin slew open. The top level's hold ECO on the routed
 database hit its buffer budget (9.5% of the level's cell area) with about
 -32 ps of hold left; its final stage, GDS and sign-off had not run, so its
 DRC, LVS and levels items are still not judged.
@@ -67,6 +70,7 @@ of the clock trees as built (T1 to T9).
 | lane, pins spread: setup / hold against the global routes after repair | 0 ps | -48.9 ps / -33.4 ps (hold repaired on placement estimates) | `eq_lane_route3`, 1a5f43a |
 | lane, pins spread: detailed-routing violations | 0 | 0 after eight iterations (21,218 after the first), no antenna violation | `eq_lane_route3`, 1a5f43a |
 | lane, pins spread: setup / hold, routed and extracted, SS and FF, both modes (the ECO stage's own checks) | 0 ps | -22.0 ps / -25.0 ps after 84 threshold swaps (before: -27.9 ps / -35.3 ps) | `eq_lane_route3`, 2b22278 |
+| lane, whole sign-off run in both modes | SIGNOFF PASS | 20 checks pass (LVS, DRC, routing, IR, mutants among them); open: slack, clocks, electrical; five stale pending rows failed the run and are removed | `signoff_eq_lane`, fb082fe |
 | top level, global route overflow, first routes / after repair | 0 | 0 / 0 (1,305 before) | `birjand_eq_route4` run C, 97f05db |
 | top level on early views: setup / hold against the global routes after repair | 0 ps | -74.7 ps (the tracker's chain outputs) / -30.6 ps | `birjand_eq_route4` run C, 97f05db |
 | top level on early views: detailed-routing violations | 0 | 0 after eight passes (5,909 after the first), no antenna violation | `birjand_eq_route4`, 97f05db |
@@ -108,7 +112,7 @@ correlator's intake pacing) are such reasons and are open.
 
 - Top level: the routed pass at 5676209 (runs `birjand_eq_route2` and `signoff_birjand_eq`) left hold -28.8 ps at FF and -25.5 ps at SS, static IR drop 4.95% and 5.00% against 2.5%, port skew 54.9 ps against 50.9 and clock slew at the merge registers, and its sign-off run was stopped before DRC, LVS and the levels item were judged. This pass (`birjand_eq_route4`, 97f05db) routes without a violation on the partitions' early views, and reads -4.5 ps setup and -45.4 ps hold on the routed database against the partitions' routed views. Its hold ECO (`flow/birjand_eq/eco.tcl`) stopped at the 9.5% buffer cap with -32.5 ps left (769 endpoints, before its nets were routed again), and its final stage, GDS and sign-off had not run when this was written; the denser mesh, the buffered test_mode, the `[[allow]]` entries and the synchronizer names are still not judged by sign-off.
 - Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
-- Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its ECO, final stage, views and whole sign-off run had not ended when this was written.
+- Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its whole sign-off run (`runs/signoff_eq_lane.txt`, fb082fe) leaves slack (-22.0 ps setup, -25.0 ps hold at FF), 81 clock pins over the 60 ps slew limit at TT and 78 pins over the 320 ps slew limit at SS open.
 - Build time: the lane's router (8 threads, 22.2 GB) and the top level's (6 threads, 14.6 GB) now run side by side, and both end in about two hours. A whole rebuild and sign-off of all three levels still does not fit in one working session.
 - Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9; `make clock-report` on the routed levels, 5676209).
 - Flat timing across the routed levels: func SS setup -522.5 ps (the lane's own paths) and hold -62.5 ps at SS and -91.5 ps at FF (the lane's scan paths); across partition boundaries hold is -24.4 ps at SS and -34.8 ps at FF (`make flat-timing` on the routed levels, 5676209, `runs/flat_timing_route.txt`).
