@@ -168,5 +168,10 @@ cap of 9.5% of the level's cell area with 769 endpoints still below zero.
 Not run
 -------
 
-The ECO's routing of its 1,406 changed nets was under way when this record
-was written; its fill, extraction, GDS and sign-off had not run. 
+The ECO's routing of its 1,406 changed nets went 1,398, 172 and 1,577
+violations in its first three passes and was stopped at the end of the
+session, so the stage saved no database. Fill, extraction, GDS and sign-off
+of this pass have not run. Hold buffering alone at the 9.5% cap does not
+close the level's hold, so the next pass needs the hold misses at their
+cause (the lanes' result outputs and the merge's clock arrival) rather than
+more buffers. 

@@ -110,7 +110,7 @@ correlator's intake pacing) are such reasons and are open.
 
 ### Open
 
-- Top level: the routed pass at 5676209 (runs `birjand_eq_route2` and `signoff_birjand_eq`) left hold -28.8 ps at FF and -25.5 ps at SS, static IR drop 4.95% and 5.00% against 2.5%, port skew 54.9 ps against 50.9 and clock slew at the merge registers, and its sign-off run was stopped before DRC, LVS and the levels item were judged. This pass (`birjand_eq_route4`, 97f05db) routes without a violation on the partitions' early views, and reads -4.5 ps setup and -45.4 ps hold on the routed database against the partitions' routed views. Its hold ECO (`flow/birjand_eq/eco.tcl`) stopped at the 9.5% buffer cap with -32.5 ps left (769 endpoints, before its nets were routed again), and its final stage, GDS and sign-off had not run when this was written; the denser mesh, the buffered test_mode, the `[[allow]]` entries and the synchronizer names are still not judged by sign-off.
+- Top level: the routed pass at 5676209 (runs `birjand_eq_route2` and `signoff_birjand_eq`) left hold -28.8 ps at FF and -25.5 ps at SS, static IR drop 4.95% and 5.00% against 2.5%, port skew 54.9 ps against 50.9 and clock slew at the merge registers, and its sign-off run was stopped before DRC, LVS and the levels item were judged. This pass (`birjand_eq_route4`, 97f05db) routes without a violation on the partitions' early views, and reads -4.5 ps setup and -45.4 ps hold on the routed database against the partitions' routed views. Its hold ECO (`flow/birjand_eq/eco.tcl`) stopped at the 9.5% buffer cap with -32.5 ps left (769 endpoints, before its nets were routed again), and its routing was stopped at the end of the session, and its final stage, GDS and sign-off have not run; the denser mesh, the buffered test_mode, the `[[allow]]` entries and the synchronizer names are still not judged by sign-off.
 - Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
 - Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its whole sign-off run (`runs/signoff_eq_lane.txt`, fb082fe) leaves slack (-22.0 ps setup, -25.0 ps hold at FF), 81 clock pins over the 60 ps slew limit at TT and 78 pins over the 320 ps slew limit at SS open.
 - Build time: the lane's router (8 threads, 22.2 GB) and the top level's (6 threads, 14.6 GB) now run side by side, and both end in about two hours. A whole rebuild and sign-off of all three levels still does not fit in one working session.
