@@ -107,7 +107,7 @@ correlator's intake pacing) are such reasons and are open.
 - Lane routed to GDS on its first floorplan (run `eq_lane_route`, 5ad4893), which the main line no longer builds; scan shift passes on its final database (`make scan-shift`, bd8714e).
 - Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb), and again from synthesis on a new machine (2619b1d, 0 violations, every figure to global route repeated). Its whole sign-off run in both modes on the rebuilt tracker (`runs/signoff_eq_tracker.txt`, 7a32dbf) passes 25 checks, among them slack, LVS, routing, DRC, IR, gatesim, equivalence, crossings, bench and coverage. Open there: its own mutant draw (25 of 30 in that run, 26 of 30 with the bench of 8bb0f24) and the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`).
 - Top level routed to GDS on a floorplan with a 30 um channel over the tracker (run `birjand_eq_route2`, 5676209): global route overflow 1,305 from 105,937, every partition pin reached. Its whole sign-off run in both modes (`runs/signoff_birjand_eq.txt`, stopped before DRC, LVS and the levels item reported) passes lock, size, design, bench, coverage, exceptions, constrained, sdc and mutants, and the placement, equivalence, grid, macros, parasitics, corners, power and RTL comparison items apart from stale pending rows, now removed.
-- Bench additions (commit 8bb0f24): a range run with generated vectors (`tests/cases/generate_range.py`), the stall run in the lane's list and the lane's port bench; the bench passes at all three levels (`signoff --only bench` on the working tree of 8bb0f24, and the bench item of `signoff_eq_lane` at fb082fe), and the partitions' own mutant draws catch 26 of 30 each (`signoff --only mutants` at 8bb0f24; the mutants item of `signoff_eq_lane` passes).
+- Bench additions (commit 8bb0f24): a range run with generated vectors (`tests/cases/generate_range.py`), the stall run in the lane's list and the lane's port bench; the bench passes at all three levels (`signoff --only bench` on the working tree of 8bb0f24, and the bench item of `signoff_eq_lane` at fb082fe), and the partitions' own mutant draws catch 26 of 30 each (`runs/bench_partition_mutants.rst`, 8bb0f24; the mutants item of `signoff_eq_lane` passes).
 - Lane on the main line's floorplan, pins spread, routed to GDS with no router or antenna violation (run `eq_lane_route3`, 1a5f43a); its whole sign-off run in both modes passes LVS, DRC, routing, structure, IR, gatesim, equivalence, RTL comparison and mutants (`runs/signoff_eq_lane.txt`, fb082fe).
 - Top level detailed-routed with no violation on the partitions' early views, global route free of overflow (run `birjand_eq_route4`, 97f05db).
 
