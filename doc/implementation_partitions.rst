@@ -463,9 +463,15 @@ tracker), which carries only the straps and which the LEF has as pins, so
 the top level can route there between them. With ``ABSTRACT_SOURCE`` set to
 an earlier stage the views come from placement estimates. ``make
 LEVEL-abstract-early`` writes them from the clock-tree database into
-``build/LEVEL/abstract_8_cts``, and the top level is placed and routed on
-them while the partitions route. The top level's final report, GDS and
-sign-off read the routed views.
+``build/LEVEL/abstract_8_cts``, from which the top level can be placed
+while the partitions route. They put the lane's clock tree paths 58 to
+113 ps later at SS than its routed views do (the tracker's 77 to 96 ps),
+so a top-level tree balanced to them clocks the registers that face the
+partitions too late, and that top level read -45.4 ps of hold against the
+routed views (``runs/birjand_eq_route4.rst``). The top level is therefore
+floorplanned, clocked and routed on the routed views
+(``PARTITION_VIEWS = abstract`` in ``flow/birjand_eq/config.mk``), as are
+its final report, GDS and sign-off (``runs/birjand_eq_route5.rst``).
 
 Checks
 ------

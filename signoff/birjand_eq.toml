@@ -2,16 +2,17 @@ include = ["signoff/birjand_eq.limits.toml", "flow/birjand_eq/bumps.toml"]
 design = "design.json"
 patience = 4
 
-# The partitions' views come from their abstract targets. A run may point
-# at another folder with -D.
+# The partitions' views come from their abstract targets, the level's own
+# files from its build folder. A run may point at other folders with -D.
 [vars]
 lane_views = "build/eq_lane/abstract"
 tracker_views = "build/eq_tracker/abstract"
+top = "build/birjand_eq"
 
 [files]
-synth = "build/birjand_eq/synth.v"
-odb = "build/birjand_eq/final.odb"
-gds = "build/birjand_eq/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"

@@ -9,11 +9,16 @@ export SDC_FILE = flow/birjand_eq/func.sdc
 # keeps them as black boxes and its stages read their abstracts.
 export SYNTH_BLACKBOXES = eq_lane eq_tracker
 export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/birjand_eq/synth_blackboxes.tcl
-# The top level is placed and routed against the partitions' early views
-# (from their clock-tree databases), so it need not wait for their routing.
-# Its final report, GDS and sign-off read the routed views.
+# The top level is placed, clocked and routed against the partitions'
+# routed views. The early views (abstract_8_cts, from the clock-tree
+# databases) put the lane's clock tree paths 58 to 113 ps later at SS than
+# routing did, and a top level balanced to them clocked its merge and
+# broadcast registers about 85 ps too late: hold -45.4 ps at the routed
+# database (runs/birjand_eq_route5.rst). A start before the partitions are
+# routed can still use the early views: make top-early-abstracts, then the
+# top's stages with PARTITION_VIEWS=abstract_8_cts on the command line.
 PARTITIONS = eq_lane eq_tracker
-PARTITION_VIEWS = abstract_8_cts
+PARTITION_VIEWS = abstract
 PARTITION_LEFS = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name).lef)
 export PARTITION_LIBS_SS = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name)_ss.lib)
 export PARTITION_LIBS_FF = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name)_ff.lib)

@@ -19,10 +19,10 @@ top-early-abstracts:
 top-synth:
 	$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=birjand_eq synth
 
-top-pack: top-early-abstracts
+top-pack: top-abstracts
 	$(TOP_MAKE) pack
 
-top-floorplan: top-early-abstracts top-synth
+top-floorplan: top-abstracts top-synth
 	$(TOP_MAKE) build/birjand_eq/2_floorplan.odb
 
 top-pdn: top-floorplan

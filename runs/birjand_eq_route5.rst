@@ -1,0 +1,103 @@
+birjand_eq_route5
+=================
+
+The top level from its floorplan on the partitions' routed views, eight
+threads to the end of detailed routing.
+
+Cause
+-----
+
+``birjand_eq_route4`` was floorplanned, clocked and routed on the
+partitions' early views (written from their clock-tree databases). On its
+routed database, read against the routed views with its own extraction,
+hold was -45.4 ps at FF and -43.8 ps at SS on 852 endpoints, nearly all of
+them top-level registers that capture a partition's outputs:
+
+.. code-block:: text
+
+   HOLDGRP   191 worst   -45.4  u_tracker/bc_coef[] -> u_broadcast/first_coef[]$_DFF_P_/D
+   HOLDGRP   119 worst   -43.8  u_lane0/res_data[] -> u_merge/result_data[]$_DFF_P_/D
+   HOLDGRP   250 worst   -43.7  u_tracker/cov_data[] -> u_broadcast/cov_first_data[]$_DFF_P_/D
+   HOLDGRP     7 worst   -42.9  u_tracker/cov_rb[] -> u_broadcast/cov_first_rb[]$_DFF_P_/D
+   HOLDGRP   128 worst   -42.1  u_lane2/res_data[] -> u_merge/result_data[]$_DFF_P_/D
+   HOLDGRP   126 worst   -27.2  u_lane3/res_data[] -> u_merge/result_data[]$_DFF_P_/D
+
+In the worst lane path the lane's clock pin is reached at 217 ps (SS) and
+its output changes 395 ps later, while the merge register's clock comes
+through twelve pad buffers of the top's tree at 664 ps. The tree script
+pads the top's registers to each partition's clock pin plus the midpoint
+of its view's clock tree paths. The views' clock tree paths at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - lane min / max (ps)
+     - tracker min / max (ps)
+   * - early (``abstract_8_cts``)
+     - 277.6 / 498.0
+     - 264.6 / 356.7
+   * - routed (``abstract``)
+     - 219.8 / 385.1
+     - 187.2 / 260.4
+
+The early views were written from placement estimates of the partitions'
+trees, and put their insertion 58 to 113 ps later than the routed ones
+(the lane 58 / 113, the tracker 77 / 96 ps at SS).
+Between the two, every input's hold requirement fell by 17 to 80 ps and
+its setup requirement rose by as much, while the outputs' clock-to-output
+arcs stayed within 2 ps. The padding target fell accordingly: 720.3 ps at
+SS on the early views, 635.0 ps on the routed views, with 3,430 hold
+buffers after the tree against 3,691.
+
+Fix
+---
+
+``PARTITION_VIEWS = abstract`` in ``flow/birjand_eq/config.mk``: the top
+level is floorplanned, clocked and routed on the routed views, which the
+ECO, final stage and sign-off read as well. The scripts are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``birjand_eq_route4`` (early views)
+     - ``birjand_eq_route5`` (routed views)
+   * - padding target at SS (ps)
+     - 720.3
+     - 635.0
+   * - setup / hold after the tree, placement estimate (ps)
+     - -43.9 / +5.0
+     - -80.0 / +3.7
+   * - hold buffers after the tree
+     - 3,691
+     - 3,430
+   * - setup / hold against the routes after repair (ps)
+     - -74.7 / -30.6
+     - -82.8 / -3.0
+   * - overflow after repair
+     - 0
+     - 0
+
+The setup miss at global route is again the tracker's chain outputs to
+the north ports in the functional mode (``scan_out[21]`` -82.8 ps,
+``scan_out[20]`` -3.8 ps), five buffers with 93 to 195 ps of estimated
+wire each; the routed ``birjand_eq_route4`` read -4.5 ps on the same
+paths.
+
+Probe of the earlier layout
+---------------------------
+
+While this run routed, ``birjand_eq_route4``'s routed database went through
+the final stage and GDS without its hold ECO, in a scratch folder, and
+``signoff run --only`` judged the layout items on it. Routing, LVS, grid,
+placement, structure and crossings passed; their only failures were the
+pending rows with nothing left to fail. ``macros`` failed on the lane's
+LEF, since that layout was made with the early view's LEF and sign-off
+compares against the routed one; this run uses the routed LEF. ``levels``
+stays open, as neither partition has passed a whole run. These are probes
+of a layout that is not the hand-off and do not count as sign-off.
+
+The committed packing (``flow/birjand_eq/floorplan_blocks.tcl``) was
+derived from the early views' LEFs. ``scripts/pack_floorplan.py`` run on the
+routed LEFs gives the same file but for its header line, so it stands.
