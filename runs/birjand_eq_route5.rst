@@ -101,3 +101,50 @@ of a layout that is not the hand-off and do not count as sign-off.
 The committed packing (``flow/birjand_eq/floorplan_blocks.tcl``) was
 derived from the early views' LEFs. ``scripts/pack_floorplan.py`` run on the
 routed LEFs gives the same file but for its header line, so it stands.
+
+Detailed routing
+----------------
+
+Eight threads, alone on the machine but for the probes above. Clean after
+five passes in 1 h 17 min (peak 15.8 GB), with no antenna violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations
+     - 5,948
+     - 951
+     - 857
+     - 41
+     - 6
+     - 0
+
+Hold ECO
+--------
+
+``make top-eco`` at ten threads, against the routed views with the
+database's own extraction:
+
+.. code-block:: text
+
+   eco before: setup -87.4 ps, hold -7.7 ps (SS -7.7, FF -6.3), hold TNS -48.4 ps, 27 hold endpoints below zero
+   eco: 3549 hold buffers, 258.7 of 3448.4 um2 (7.50%)
+   eco repaired, new nets unextracted: setup -87.4 ps, hold 5.0 ps (SS 6.7, FF 5.0), hold TNS 0.0 ps, 0 hold endpoints below zero
+   eco: 136 cells added, 3685 hold buffers, 7.77% of cell area
+   eco: 271 nets to route again
+
+So the hold that ``birjand_eq_route4`` could not close with 703 buffers at
+its cap needs 136 here. The router's passes over the 271 nets took about
+25 minutes each (450, then 126 violations after two), as long as a pass
+of the whole level's first routing, so the stage had not ended when the
+final stage had to start. The final stage of this pass therefore reads the
+routed database as it is (``make ... FINAL_INPUT=8_route``, a setting added
+for this), and its hold misses stand in the sign-off run below. The ECO
+went on at the lowest priority beside sign-off.

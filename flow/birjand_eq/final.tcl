@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/views.tcl
 
 set ::clock_tree_built 1
-open_top_stage 9_eco {ss ff}
+open_top_stage $::env(FINAL_INPUT) {ss ff}
 set_propagated_clock [all_clocks]
 
 filler_placement $::env(FILL_CELLS)

@@ -117,8 +117,13 @@ $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/eco.tcl $(ROUTE
 	PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" \
 	  $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 
-# fill, extraction and the hand-off netlist
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_eco.odb flow/birjand_eq/final.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
+# fill, extraction and the hand-off netlist, from the hold ECO's database.
+# FINAL_INPUT=8_route on the command line takes the routed database as it
+# is, without the ECO, for a pass whose ECO routing does not end in time;
+# the run's record then says so.
+FINAL_INPUT ?= 9_eco
+export FINAL_INPUT
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_INPUT).odb flow/birjand_eq/final.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
 	mkdir -p $(LOGS)
 	PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" \
 	  $(OPENROAD) flow/birjand_eq/final.tcl 2>&1 | tee $(LOGS)/final.log
