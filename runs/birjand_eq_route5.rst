@@ -147,4 +147,62 @@ of the whole level's first routing, so the stage had not ended when the
 final stage had to start. The final stage of this pass therefore reads the
 routed database as it is (``make ... FINAL_INPUT=8_route``, a setting added
 for this), and its hold misses stand in the sign-off run below. The ECO
-went on at the lowest priority beside sign-off.
+went on at the lowest priority beside sign-off, and was stopped in its third
+pass (126 violations after the second) to give sign-off the cores; it saved
+no database. The cause of its slow passes was not looked into in this
+pass.
+
+Final stage and sign-off
+------------------------
+
+The final stage (fill, extraction, hand-off netlist) read ``8_route`` and
+reported setup -87.4 ps and hold -7.7 ps. ``signoff run
+signoff/birjand_eq.toml -j 13 --record`` on it, both modes; the whole
+report is ``runs/signoff_birjand_eq.txt``. Among the items that differ
+from the previous layout:
+
+- slack: setup -87.4 ps at func SS on 54 endpoints, all inside the merge
+  (``u_merge/order_lane[0]`` to ``u_merge/dmp_data[73]``). The launch
+  register hangs on the south branch (clock at 579 ps), the capture
+  register on the band_east branch (472 ps), and the
+  data goes through a chain of fan-out buffers of which one net
+  (``place11724``) takes 272 ps of wire. The tree script balanced the two
+  branches at 624 and 643 ps on placement estimates; after routing the two
+  registers are clocked 107 ps apart. Hold -7.75 ps (SS) and -6.3 ps (FF) on 8 and
+  23 scan paths of the broadcast and merge registers.
+- clocks: port skew passes (54.9 ps against 50.9 before); 42 clock pins
+  over 60 ps of slew at TT, worst 149.8 ps.
+- electrical: 64 pins over 320 ps at SS, worst 623.7 ps at the input of
+  the test_mode buffer by the tracker and 520 ps on the loads of
+  ``place11724``.
+- ir: 3.52% on VDD and 3.53% on VSS against 2.5%, worst at (83, 182) um,
+  west of the tracker (4.95% and 5.00% on the earlier mesh).
+- macros: passes, since the layout is made with the routed LEFs.
+
+Project checks on every level's final database
+----------------------------------------------
+
+- ``make flat-timing`` (``runs/flat_timing_route5.txt``): func SS setup
+  -87.4 ps (74 endpoints), hold -9.7 ps at SS and -25.0 ps at FF (the
+  lane's pilot-store scan paths); across partition boundaries setup met
+  and hold +22.6 ps at SS, -11.3 ps at FF on 60 endpoints from lane 2
+  into the top level, where the partitions' views read -6.3 ps.
+- ``make clock-report`` (``runs/flat_clocks_route5.txt``): insertion
+  667.1 ps at SS against 595, flat skew 204.4 ps at SS and 151.7 ps at
+  FF against 100 (732.3, 260.8 and 197.8 at 5676209).
+- ``make shares`` (``runs/shares_route5.txt``): all 11 targets met; hold
+  buffers 5.37% of cell area flat (top 7.50%), SLVT 15.59%.
+
+- ``make scan-shift LEVEL=birjand_eq`` on the final database: 22 chains
+  of both levels, 3,956 of the top level's scan flops and the partitions'
+  chains traced, 129,656 bits compared, no mismatch (92 s), PASS.
+
+Next
+----
+
+- Setup repair on the routed database in the ECO stage (the merge's
+  fan-out chain and the south against band_east branches), and slew
+  repair there, since the flow repairs slew only at global route.
+- The ECO's routing: find why a pass over 271 nets takes as long as one
+  over the whole level.
+- The M5.W.3 markers at lane 2's clock pin, if the whole run shows them.

@@ -22,29 +22,26 @@ register, and each unit has its chapter.
 ## Status
 
 The design is not signed off. This is the first full pass through the flow:
-the RTL is frozen (below). The tracker is routed to GDS and its whole
-sign-off run in both modes ends OPEN with 25 checks passed; its mutant
-draw, one of the two open checks there, has since reached 26 of 30 with the
-bench's new range run. The lane's pins are now spread over their groups'
-regions, which took most of the routing congestion out of its south strip:
-its global routes read -48.9 ps setup and -33.4 ps hold, and its detailed
-routing ended with no violation after eight iterations (1 h 37 min at 8
-threads), where the second floorplan still had 7,134 after four. The
-top level's global route is free of overflow for the first time, since the
-band under the tracker now holds no cells and the tracker's south pins are
-buffered at its corners; its detailed routing on the partitions' early views
-ended with no violation after eight passes (1 h 56 min at 6 threads). The
-routed lane went through its ECO, final stage, GDS and views, and its
-whole sign-off run in both modes (`runs/signoff_eq_lane.txt`, fb082fe)
-passes LVS, DRC, routing, structure, IR, gatesim, RTL comparison, mutants
-and 14 more checks. It ended SIGNOFF FAIL only because five pending rows no
-longer had anything failing under them (now removed), and leaves slack
-(-22.0 ps setup on 5 endpoints, -25.0 ps hold at FF on 35 scan paths in
-the pilot store, against -522 ps and -91.5 ps on the first floorplan),
-clock slew and pin slew open. The top level's hold ECO on the routed
-database hit its buffer budget (9.5% of the level's cell area) with about
--32 ps of hold left; its final stage, GDS and sign-off had not run, so its
-DRC, LVS and levels items are still not judged.
+the RTL is frozen (below). Every level now has a routed database, GDS and a
+whole sign-off run in both modes. The tracker's run ends OPEN with 25 checks
+passed (`runs/signoff_eq_tracker.txt`, 7a32dbf), the lane's passes 20
+checks, LVS and DRC among them, and leaves slack, clock slew and pin slew
+open (`runs/signoff_eq_lane.txt`, fb082fe). The top level is now
+floorplanned, clocked and routed on the partitions' routed views, since the
+early views had put the partitions' insertion 58 to 113 ps late and the top
+level's tree then clocked its merge and broadcast registers too late (hold
+-45.4 ps on the routed database of `birjand_eq_route4`). On the routed views
+its global route reads -3.0 ps of hold with no overflow, and detailed
+routing ends with no violation after five passes (1 h 17 min at 8 threads).
+The hold ECO needs 136 buffers (703 at its cap did not close the earlier
+layout), but its routing took about 25 minutes a pass and had not ended,
+so this pass's final database comes from the routed one without it. The top
+level's whole sign-off run (`runs/signoff_birjand_eq.txt`, see the table)
+was still in its DRC item when this landed. It had passed LVS, routing,
+macros, grid, structure, crossings, equivalence, RTL comparison, mutants,
+bench and coverage among others, and left slack
+(-87.4 ps setup inside the merge, -7.75 ps hold on scan paths), clock
+slew, pin slew, IR drop (3.52% against 2.5%) and gatesim open.
 `signoff/pending` lists every open item with its figure;
 `doc/design_review.rst` holds the review of the tracker's shared engine and
 of the clock trees as built (T1 to T9).
@@ -74,6 +71,11 @@ of the clock trees as built (T1 to T9).
 | top level, global route overflow, first routes / after repair | 0 | 0 / 0 (1,305 before) | `birjand_eq_route4` run C, 97f05db |
 | top level on early views: setup / hold against the global routes after repair | 0 ps | -74.7 ps (the tracker's chain outputs) / -30.6 ps | `birjand_eq_route4` run C, 97f05db |
 | top level on early views: detailed-routing violations | 0 | 0 after eight passes (5,909 after the first), no antenna violation | `birjand_eq_route4`, 97f05db |
+| top level on the routed views: setup / hold against the global routes after repair, overflow | 0 ps, 0 | -82.8 ps (the tracker's chain outputs, an estimate) / -3.0 ps, 0 | `birjand_eq_route5`, 3ffa254 |
+| top level on the routed views: detailed-routing violations | 0 | 0 after five passes (5,948 after the first), no antenna violation, 1 h 17 min at 8 threads | `birjand_eq_route5`, 3ffa254 |
+| top level on the routed views: setup / hold, routed, own extraction, before / after the hold ECO's placement | 0 ps | -87.4 / -7.7 ps (27 endpoints), then +5.0 ps hold with 136 buffers before rerouting (not in the final database) | `birjand_eq_route5`, 3ffa254 |
+| top level, whole sign-off run in both modes | SIGNOFF PASS | not ended when this landed: 21 checks pass, LVS, routing, macros, grid, structure, crossings, equivalence, RTL comparison, mutants, bench and coverage among them; open: slack, clocks, electrical, ir, gatesim; DRC, levels, goals, faults and record not yet reported | `signoff_birjand_eq`, 1b55769 |
+| static IR drop per rail, top level with the partitions' views | 2.5% | 3.52% VDD / 3.53% VSS (4.95% / 5.00% on the earlier mesh) | `signoff_birjand_eq`, 1b55769 |
 | tracker, whole sign-off run in both modes | SIGNOFF PASS | OPEN: 25 checks pass, mutants (25 of 30) and rtl open | `signoff_eq_tracker`, 7a32dbf |
 | partitions' own mutant draws, all modules | 26 of 30 | lane 26 (20 before), tracker 26 (25 before) | `signoff --only mutants` on the bench of 8bb0f24 |
 | tracker clock: flop arrivals at SS, routed | | 265 to 302 ps (37 ps spread) | `eq_tracker_route`, fb7bfeb |
@@ -81,12 +83,12 @@ of the clock trees as built (T1 to T9).
 | top level setup / hold, routed, extracted, partition views, both modes | 0 ps | setup met / -28.8 ps at FF (258 endpoints), -25.5 ps at SS | `signoff_birjand_eq`, 5676209 |
 | top level detailed-routing violations | 0 | 1,431 after two passes (354 shorts) | `birjand_eq_route2`, 5676209 |
 | static IR drop per rail, top level with the partitions' views (mesh before 02713ff) | 2.5% | 4.95% VDD / 5.00% VSS | `signoff_birjand_eq`, 5676209 |
-| insertion delay to any sink, SS, flat | 595 ps | 732.3 ps | `make clock-report` on the routed levels, 5676209 (`runs/flat_clocks_route.txt`) |
-| skew over all core flops and memory pins, flat | 100 ps | 260.8 ps at SS, 197.8 ps at FF | the same run |
-| hold buffers, share of cell area, flat | 10% | 4.82% (lane 5.44%, tracker 2.49%, top 6.21%) | `make shares` on lane `9_grt`, tracker `final`, top `6_cts`, a5551ac |
-| SLVT cells, flat | 35% | 15.29% | the same run |
+| insertion delay to any sink, SS, flat | 595 ps | 667.1 ps (732.3 at 5676209) | `make clock-report` on the final databases, `birjand_eq_route5`, 1b55769 (`runs/flat_clocks_route5.txt`) |
+| skew over all core flops and memory pins, flat | 100 ps | 204.4 ps at SS, 151.7 ps at FF (260.8 / 197.8 at 5676209) | the same run |
+| hold buffers, share of cell area, flat | 10% | 5.37% (lane 6.08%, tracker 2.49%, top 7.50%) | `make shares` on every level's final database, `birjand_eq_route5`, 1b55769 (`runs/shares_route5.txt`) |
+| SLVT cells, flat | 35% | 15.59% | the same run |
 | static IR drop per rail, partitions' own share (0.5%) | 3% flat | tracker 0.22% / 0.21%, lane 0.31% / 0.32% (flat sum not run) | `signoff_eq_tracker` at fb7bfeb (its ir item passed again at ba01b9e); `signoff_eq_lane`, 5ad4893 |
-| setup and hold, flat across both levels, routed | 0 ps | func SS setup -522.5 ps (the lane's own paths), hold -62.5 ps at SS and -91.5 ps at FF; across partition boundaries setup met, hold -24.4 ps (SS) / -34.8 ps (FF) | `make flat-timing` on the routed levels, 5676209 (`runs/flat_timing_route.txt`) |
+| setup and hold, flat across both levels, routed | 0 ps | func SS setup -87.4 ps (the top level's merge), hold -9.7 ps at SS and -25.0 ps at FF (the lane's scan paths); across partition boundaries setup met, hold +22.6 ps (SS) / -11.3 ps (FF) (at 5676209: -522.5, -62.5, -91.5; boundaries -24.4 / -34.8) | `make flat-timing` on the final databases, `birjand_eq_route5`, 1b55769 (`runs/flat_timing_route5.txt`) |
 
 ### RTL freeze
 
@@ -102,7 +104,7 @@ correlator's intake pacing) are such reasons and are open.
 - Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`), including a Doppler sweep of 13 slots from standstill to 115% of the 500 km/h Doppler (commit 1ff7668).
 - Full RTL of all three levels, frozen at d10e441.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
-- The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement, and on the routed top level at 5676209 through all 22 chains of both levels, 129,656 bits), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on the routed levels at 5676209, results under Open), hold-buffer and SLVT shares and utilization (`make shares`, passes at a5551ac), flat IR sum (`make ir-sum`, not run on real output yet).
+- The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement, and on the routed top level through all 22 chains of both levels, 129,656 bits, at 5676209 and on the final database of `birjand_eq_route5` at 1b55769), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on every level's final database at 1b55769, results under Open), hold-buffer and SLVT shares and utilization (`make shares`, passes on every level's final database at 1b55769), flat IR sum (`make ir-sum`, not run on real output yet).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, a timing ECO by threshold swaps on the routed database (`11_eco`, 5860ee7 and 9ea1ad8), fill, the database and DEF written before extraction (f478215), extraction, GDS that fails if KLayout joins DEF paths, and views from the routed database one corner a session, with the obstructions clipped to the die (da615da).
 - Lane routed to GDS on its first floorplan (run `eq_lane_route`, 5ad4893), which the main line no longer builds; scan shift passes on its final database (`make scan-shift`, bd8714e).
 - Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb), and again from synthesis on a new machine (2619b1d, 0 violations, every figure to global route repeated). Its whole sign-off run in both modes on the rebuilt tracker (`runs/signoff_eq_tracker.txt`, 7a32dbf) passes 25 checks, among them slack, LVS, routing, DRC, IR, gatesim, equivalence, crossings, bench and coverage. Open there: its own mutant draw (25 of 30 in that run, 26 of 30 with the bench of 8bb0f24) and the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`).
@@ -110,15 +112,16 @@ correlator's intake pacing) are such reasons and are open.
 - Bench additions (commit 8bb0f24): a range run with generated vectors (`tests/cases/generate_range.py`), the stall run in the lane's list and the lane's port bench; the bench passes at all three levels (`signoff --only bench` on the working tree of 8bb0f24, and the bench item of `signoff_eq_lane` at fb082fe), and the partitions' own mutant draws catch 26 of 30 each (`runs/bench_partition_mutants.rst`, 8bb0f24; the mutants item of `signoff_eq_lane` passes).
 - Lane on the main line's floorplan, pins spread, routed to GDS with no router or antenna violation (run `eq_lane_route3`, 1a5f43a); its whole sign-off run in both modes passes LVS, DRC, routing, structure, IR, gatesim, equivalence, RTL comparison and mutants (`runs/signoff_eq_lane.txt`, fb082fe).
 - Top level detailed-routed with no violation on the partitions' early views, global route free of overflow (run `birjand_eq_route4`, 97f05db).
+- Top level floorplanned, clocked and routed on the partitions' routed views, routed with no violation and streamed to GDS (run `birjand_eq_route5`, 3ffa254 and 1b55769); its whole sign-off run in both modes is in `runs/signoff_birjand_eq.txt`. Flat timing, the flat clock report and the shares ran on every level's final database (1b55769); the shares meet all 11 targets.
 
 ### Open
 
-- Top level: the routed pass at 5676209 (runs `birjand_eq_route2` and `signoff_birjand_eq`) left hold -28.8 ps at FF and -25.5 ps at SS, static IR drop 4.95% and 5.00% against 2.5%, port skew 54.9 ps against 50.9 and clock slew at the merge registers, and its sign-off run was stopped before DRC, LVS and the levels item were judged. This pass (`birjand_eq_route4`, 97f05db) routes without a violation on the partitions' early views, and reads -4.5 ps setup and -45.4 ps hold on the routed database against the partitions' routed views. Its hold ECO (`flow/birjand_eq/eco.tcl`) stopped at the 9.5% buffer cap with -32.5 ps left (769 endpoints, before its nets were routed again), and its routing was stopped at the end of the session, and its final stage, GDS and sign-off have not run; the denser mesh, the buffered test_mode, the `[[allow]]` entries and the synchronizer names are still not judged by sign-off.
+- Top level (`birjand_eq_route5`, on the partitions' routed views): setup -87.4 ps at SS on 54 endpoints inside the merge, launched from the south branch about 107 ps after the band_east branch clocks the capture and through a 272 ps wire that detailed routing made; hold -7.75 ps (SS) and -6.3 ps (FF) on scan paths of the broadcast and merge registers, which the hold ECO's 136 buffers close before routing, but its routing took about 25 minutes a pass and is not in this final database; 64 pins over the slew limit (worst 624 ps at the test_mode buffer by the tracker), 42 clock pins over 60 ps of slew at TT, static IR drop 3.52% and 3.53% against 2.5% (worst west of the tracker). A probe of the earlier layout (`birjand_eq_route4`) found one DRC rule beyond the stock ones, M5.W.3 twice where the tree's branch drops onto lane 2's clock pin (`runs/birjand_eq_route5.rst`).
 - Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
 - Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its whole sign-off run (`runs/signoff_eq_lane.txt`, fb082fe) leaves slack (-22.0 ps setup, -25.0 ps hold at FF), 81 clock pins over the 60 ps slew limit at TT and 78 pins over the 320 ps slew limit at SS open.
-- Build time: the lane's router (8 threads, 22.2 GB) and the top level's (6 threads, 14.6 GB) now run side by side, and both end in about two hours. A whole rebuild and sign-off of all three levels still does not fit in one working session.
-- Clock: flat insertion 732.3 ps at SS against 595 and flat skew 260.8 ps at SS and 197.8 ps at FF against 100 (`runs/flat_clocks_route.txt`); the tracker arrives 54 ps after the lanes; memories lead their input flops by 41 to 121 ps (review T5 to T9; `make clock-report` on the routed levels, 5676209).
-- Flat timing across the routed levels: func SS setup -522.5 ps (the lane's own paths) and hold -62.5 ps at SS and -91.5 ps at FF (the lane's scan paths); across partition boundaries hold is -24.4 ps at SS and -34.8 ps at FF (`make flat-timing` on the routed levels, 5676209, `runs/flat_timing_route.txt`).
+- Build time: the top level from its floorplan to the end of detailed routing takes about 1 h 40 min at 8 threads, and its whole sign-off run over an hour (DRC most of it); the lane's router needs about two hours at 8 threads (22.2 GB). A whole rebuild and sign-off of all three levels still does not fit in one working session.
+- Clock: flat insertion 667.1 ps at SS against 595 and flat skew 204.4 ps at SS and 151.7 ps at FF against 100; level means lie within 27 ps of the lanes' mean at SS; memories lead their input flops by 39 to 101 ps (aim 20 to 30) (review T5 to T9; `make clock-report` on the final databases, 1b55769, `runs/flat_clocks_route5.txt`).
+- Flat timing across the final databases: func SS setup -87.4 ps (the top level's merge) and hold -9.7 ps at SS and -25.0 ps at FF (the lane's pilot-store scan paths); across partition boundaries hold is -11.3 ps at FF on 60 endpoints from lane 2 into the top level, where the partitions' views read -6.3 ps (`make flat-timing`, 1b55769, `runs/flat_timing_route5.txt`).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
 - The tracker's RTL comparison fails on 184 flops that Yosys's memory passes renumber; the fix (register arrays mapped before those passes) needs the tracker's next synthesis (sign-off's rtl item run alone on the routed tracker at 2462cb3, `runs/eq_tracker_rtl.rst`).
 - Mutant survivors at the top level need better tests: 7 in two draws at 1ff7668 (`runs/bench_mutants.rst`), 6 in the draw of `signoff_birjand_eq` at 5676209, which passes its bars. The partitions' own draws catch 26 of 30 each with the range run, the stall run in the lane's list and the lane's port bench (8bb0f24); three of the lane's catches come only from the port bench, an extra bench, which does not count at a release (76.7% by the design's own bench).
