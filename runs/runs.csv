@@ -35,3 +35,7 @@ birjand_eq_route3,2026-12-24,birjand_eq,global route (routes) after repair,-42.0
 birjand_eq_route3,2026-12-24,birjand_eq,detailed route (first pass; second stopped),,,,,9493,,,2619b1d
 tracker_rebuild,2026-12-24,eq_tracker,detailed route,,,,,0,,,2619b1d
 tracker_rebuild,2026-12-24,eq_tracker,ECO (own checks) and sign-off layout items,0.15,0.0,0.01,,0,,,2619b1d
+birjand_eq_route5,2026-12-24,birjand_eq,clock tree (placement estimate),-80.0,-81.0,3.7,,,,,3ffa254
+birjand_eq_route5,2026-12-24,birjand_eq,global route after repair,-82.8,-86.6,-3.0,0,,3448.4,19838,3ffa254
+birjand_eq_route5,2026-12-24,birjand_eq,detailed route,,,,,0,,,3ffa254
+birjand_eq_route5,2026-12-24,birjand_eq,final from the routed database without the hold ECO,-87.4,-1850.1,-7.7,,0,,,1b55769
