@@ -178,6 +178,18 @@ from the previous layout:
 - ir: 3.52% on VDD and 3.53% on VSS against 2.5%, worst at (83, 182) um,
   west of the tracker (4.95% and 5.00% on the earlier mesh).
 - macros: passes, since the layout is made with the routed LEFs.
+- drc (442 of 2,208 windows, 1 h 48 min): one rule beyond the stock ones,
+  M5.W.3, four markers at x 113.62 um (y 184.75, 185.15, 333.25 and
+  333.65 um), where the tree's branches drop onto the lanes' clock pins
+  through M5; 374,873 markers lie in the 18 rules that stock blocks break
+  too.
+- lvs, routing, grid, structure, crossings, equiv, rtl, mutants, bench,
+  coverage, power, sdc, constrained, exceptions and goals pass; levels
+  stays open, since neither partition has passed a whole run.
+
+Verdict: SIGNOFF OPEN, 22 checks passed; open: gatesim, ir, drc, slack,
+clocks, electrical, levels. ``make ir-sum`` on the three whole runs gives
+3.74% on VDD and 3.75% on VSS flat against 3% (``runs/ir_sum_route5.txt``).
 
 Project checks on every level's final database
 ----------------------------------------------
@@ -205,4 +217,5 @@ Next
   repair there, since the flow repairs slew only at global route.
 - The ECO's routing: find why a pass over 271 nets takes as long as one
   over the whole level.
-- The M5.W.3 markers at lane 2's clock pin, if the whole run shows them.
+- The M5.W.3 markers where the tree's branches reach the lanes' clock
+  pins: the branch nets carry the tree's non-default rule.

@@ -1,4 +1,22 @@
 name,figure,value
+birjand_eq,bench_first_result_cycles,1569
+birjand_eq,bench_group_symbol_cycles,91
+birjand_eq,bench_pilot_cycles,67518
+birjand_eq,bench_symbol_change_cycles,0
+birjand_eq,cell_area_um2,3448.39
+birjand_eq,core_area_um2,215266
+birjand_eq,die_area_um2,217275
+birjand_eq,excepted_endpoints,292
+birjand_eq,exceptions,16
+birjand_eq,hold_slack_ns,-0.00775
+birjand_eq,max_delays_ns,6.01725
+birjand_eq,period_ns,1.01725
+birjand_eq,power_mw,222.904
+birjand_eq,setup_slack_ns,-0.087401
+birjand_eq,slot_cycles,211688
+birjand_eq,synth_cells,12238
+birjand_eq,timed_endpoints,22956
+birjand_eq,wire_length_um,777266
 eq_lane,bench_first_result_cycles,1569
 eq_lane,bench_group_symbol_cycles,91
 eq_lane,bench_pilot_cycles,67518

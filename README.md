@@ -36,10 +36,12 @@ routing ends with no violation after five passes (1 h 17 min at 8 threads).
 The hold ECO needs 136 buffers (703 at its cap did not close the earlier
 layout), but its routing took about 25 minutes a pass and had not ended,
 so this pass's final database comes from the routed one without it. The top
-level's whole sign-off run (`runs/signoff_birjand_eq.txt`, see the table)
-was still in its DRC item when this landed. It had passed LVS, routing,
-macros, grid, structure, crossings, equivalence, RTL comparison, mutants,
-bench and coverage among others, and left slack
+level's whole sign-off run (`runs/signoff_birjand_eq.txt`) ends SIGNOFF
+OPEN with 22 checks passed, LVS, routing, macros, grid, structure,
+crossings, equivalence, RTL comparison, mutants, bench and coverage among
+them. It leaves DRC (one rule, M5.W.3, four times where the tree's branches
+drop onto the lanes' clock pins), levels (neither partition has passed),
+slack
 (-87.4 ps setup inside the merge, -7.75 ps hold on scan paths), clock
 slew, pin slew, IR drop (3.52% against 2.5%) and gatesim open.
 `signoff/pending` lists every open item with its figure;
@@ -74,7 +76,7 @@ of the clock trees as built (T1 to T9).
 | top level on the routed views: setup / hold against the global routes after repair, overflow | 0 ps, 0 | -82.8 ps (the tracker's chain outputs, an estimate) / -3.0 ps, 0 | `birjand_eq_route5`, 3ffa254 |
 | top level on the routed views: detailed-routing violations | 0 | 0 after five passes (5,948 after the first), no antenna violation, 1 h 17 min at 8 threads | `birjand_eq_route5`, 3ffa254 |
 | top level on the routed views: setup / hold, routed, own extraction, before / after the hold ECO's placement | 0 ps | -87.4 / -7.7 ps (27 endpoints), then +5.0 ps hold with 136 buffers before rerouting (not in the final database) | `birjand_eq_route5`, 3ffa254 |
-| top level, whole sign-off run in both modes | SIGNOFF PASS | not ended when this landed: 21 checks pass, LVS, routing, macros, grid, structure, crossings, equivalence, RTL comparison, mutants, bench and coverage among them; open: slack, clocks, electrical, ir, gatesim; DRC, levels, goals, faults and record not yet reported | `signoff_birjand_eq`, 1b55769 |
+| top level, whole sign-off run in both modes | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, LVS, routing, macros, grid, structure, crossings, equivalence, RTL comparison, mutants, bench and coverage among them; open: drc (M5.W.3, 4 markers), levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
 | static IR drop per rail, top level with the partitions' views | 2.5% | 3.52% VDD / 3.53% VSS (4.95% / 5.00% on the earlier mesh) | `signoff_birjand_eq`, 1b55769 |
 | tracker, whole sign-off run in both modes | SIGNOFF PASS | OPEN: 25 checks pass, mutants (25 of 30) and rtl open | `signoff_eq_tracker`, 7a32dbf |
 | partitions' own mutant draws, all modules | 26 of 30 | lane 26 (20 before), tracker 26 (25 before) | `signoff --only mutants` on the bench of 8bb0f24 |
@@ -87,7 +89,8 @@ of the clock trees as built (T1 to T9).
 | skew over all core flops and memory pins, flat | 100 ps | 204.4 ps at SS, 151.7 ps at FF (260.8 / 197.8 at 5676209) | the same run |
 | hold buffers, share of cell area, flat | 10% | 5.37% (lane 6.08%, tracker 2.49%, top 7.50%) | `make shares` on every level's final database, `birjand_eq_route5`, 1b55769 (`runs/shares_route5.txt`) |
 | SLVT cells, flat | 35% | 15.59% | the same run |
-| static IR drop per rail, partitions' own share (0.5%) | 3% flat | tracker 0.22% / 0.21%, lane 0.31% / 0.32% (flat sum not run) | `signoff_eq_tracker` at fb7bfeb (its ir item passed again at ba01b9e); `signoff_eq_lane`, 5ad4893 |
+| static IR drop per rail, flat sum (top plus the worst partition) | 3% | 3.74% VDD / 3.75% VSS | `make ir-sum` on the three whole runs, 1b55769 (`runs/ir_sum_route5.txt`) |
+| static IR drop per rail, partitions' own share (0.5%) | 0.5% | tracker 0.22% / 0.21%, lane 0.20% / 0.21% | `signoff_eq_tracker`, 7a32dbf; `signoff_eq_lane`, fb082fe (read by `make ir-sum`) |
 | setup and hold, flat across both levels, routed | 0 ps | func SS setup -87.4 ps (the top level's merge), hold -9.7 ps at SS and -25.0 ps at FF (the lane's scan paths); across partition boundaries setup met, hold +22.6 ps (SS) / -11.3 ps (FF) (at 5676209: -522.5, -62.5, -91.5; boundaries -24.4 / -34.8) | `make flat-timing` on the final databases, `birjand_eq_route5`, 1b55769 (`runs/flat_timing_route5.txt`) |
 
 ### RTL freeze
@@ -104,7 +107,7 @@ correlator's intake pacing) are such reasons and are open.
 - Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`), including a Doppler sweep of 13 slots from standstill to 115% of the 500 km/h Doppler (commit 1ff7668).
 - Full RTL of all three levels, frozen at d10e441.
 - Bench: every run passes at every level; coverage 95.9% of lines and 91.5% of branches at the top level, above 90% at the lane and the tracker, with three reasoned exclusions (commit 1ff7668); coverage and the four-state run are in CI.
-- The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement, and on the routed top level through all 22 chains of both levels, 129,656 bits, at 5676209 and on the final database of `birjand_eq_route5` at 1b55769), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on every level's final database at 1b55769, results under Open), hold-buffer and SLVT shares and utilization (`make shares`, passes on every level's final database at 1b55769), flat IR sum (`make ir-sum`, not run on real output yet).
+- The project's own checks (commits 89a5bba to 2fbf9fa), each seen failing on a bad input: scan shift simulation through every chain (`make scan-shift`, passes on the routed tracker at bd8714e, on the lane after detailed placement, and on the routed top level through all 22 chains of both levels, 129,656 bits, at 5676209 and on the final database of `birjand_eq_route5` at 1b55769), four-state Icarus run after reset (`make four-state`, passes at 89a5bba and in the CI run at 0a3e84e), flat timing and the flat clock report (`make flat-timing`, `make clock-report`, run on every level's final database at 1b55769, results under Open), hold-buffer and SLVT shares and utilization (`make shares`, passes on every level's final database at 1b55769), flat IR sum (`make ir-sum`, run on the three whole sign-off runs at 1b55769: 3.74% / 3.75% against 3%, under Open).
 - Flow stages to GDS at every level: clock tree with memories clocked ahead of their drivers and root padding to a common insertion target, repair with the SDC read again, global and detailed routing, a timing ECO by threshold swaps on the routed database (`11_eco`, 5860ee7 and 9ea1ad8), fill, the database and DEF written before extraction (f478215), extraction, GDS that fails if KLayout joins DEF paths, and views from the routed database one corner a session, with the obstructions clipped to the die (da615da).
 - Lane routed to GDS on its first floorplan (run `eq_lane_route`, 5ad4893), which the main line no longer builds; scan shift passes on its final database (`make scan-shift`, bd8714e).
 - Tracker routed to GDS with no routing or antenna violation (run `eq_tracker_route`, fb7bfeb), and again from synthesis on a new machine (2619b1d, 0 violations, every figure to global route repeated). Its whole sign-off run in both modes on the rebuilt tracker (`runs/signoff_eq_tracker.txt`, 7a32dbf) passes 25 checks, among them slack, LVS, routing, DRC, IR, gatesim, equivalence, crossings, bench and coverage. Open there: its own mutant draw (25 of 30 in that run, 26 of 30 with the bench of 8bb0f24) and the RTL comparison (diagnosed, `runs/eq_tracker_rtl.rst`).
@@ -112,11 +115,11 @@ correlator's intake pacing) are such reasons and are open.
 - Bench additions (commit 8bb0f24): a range run with generated vectors (`tests/cases/generate_range.py`), the stall run in the lane's list and the lane's port bench; the bench passes at all three levels (`signoff --only bench` on the working tree of 8bb0f24, and the bench item of `signoff_eq_lane` at fb082fe), and the partitions' own mutant draws catch 26 of 30 each (`runs/bench_partition_mutants.rst`, 8bb0f24; the mutants item of `signoff_eq_lane` passes).
 - Lane on the main line's floorplan, pins spread, routed to GDS with no router or antenna violation (run `eq_lane_route3`, 1a5f43a); its whole sign-off run in both modes passes LVS, DRC, routing, structure, IR, gatesim, equivalence, RTL comparison and mutants (`runs/signoff_eq_lane.txt`, fb082fe).
 - Top level detailed-routed with no violation on the partitions' early views, global route free of overflow (run `birjand_eq_route4`, 97f05db).
-- Top level floorplanned, clocked and routed on the partitions' routed views, routed with no violation and streamed to GDS (run `birjand_eq_route5`, 3ffa254 and 1b55769); its whole sign-off run in both modes is in `runs/signoff_birjand_eq.txt`. Flat timing, the flat clock report and the shares ran on every level's final database (1b55769); the shares meet all 11 targets.
+- Top level floorplanned, clocked and routed on the partitions' routed views, routed with no violation and streamed to GDS (run `birjand_eq_route5`, 3ffa254 and 1b55769); its whole sign-off run in both modes ends OPEN with 22 checks passed, LVS, routing and macros among them (`runs/signoff_birjand_eq.txt`). Flat timing, the flat clock report and the shares ran on every level's final database (1b55769); the shares meet all 11 targets.
 
 ### Open
 
-- Top level (`birjand_eq_route5`, on the partitions' routed views): setup -87.4 ps at SS on 54 endpoints inside the merge, launched from the south branch about 107 ps after the band_east branch clocks the capture and through a 272 ps wire that detailed routing made; hold -7.75 ps (SS) and -6.3 ps (FF) on scan paths of the broadcast and merge registers, which the hold ECO's 136 buffers close before routing, but its routing took about 25 minutes a pass and is not in this final database; 64 pins over the slew limit (worst 624 ps at the test_mode buffer by the tracker), 42 clock pins over 60 ps of slew at TT, static IR drop 3.52% and 3.53% against 2.5% (worst west of the tracker). A probe of the earlier layout (`birjand_eq_route4`) found one DRC rule beyond the stock ones, M5.W.3 twice where the tree's branch drops onto lane 2's clock pin (`runs/birjand_eq_route5.rst`).
+- Top level (`birjand_eq_route5`, on the partitions' routed views): setup -87.4 ps at SS on 54 endpoints inside the merge, launched from the south branch about 107 ps after the band_east branch clocks the capture and through a 272 ps wire that detailed routing made; hold -7.75 ps (SS) and -6.3 ps (FF) on scan paths of the broadcast and merge registers, which the hold ECO's 136 buffers close before routing, but its routing took about 25 minutes a pass and is not in this final database; 64 pins over the slew limit (worst 624 ps at the test_mode buffer by the tracker), 42 clock pins over 60 ps of slew at TT, static IR drop 3.52% and 3.53% against 2.5% (worst west of the tracker). DRC finds one rule beyond the stock ones on its 442 sampled windows, M5.W.3 four times at x 113.62 um where the tree's branches drop onto the lanes' clock pins through M5, and the flat IR sum is 3.74% / 3.75% against 3% (`runs/birjand_eq_route5.rst`, `runs/signoff_birjand_eq.txt`, `runs/ir_sum_route5.txt`). The levels item stays open until a partition passes a whole run.
 - Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
 - Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its whole sign-off run (`runs/signoff_eq_lane.txt`, fb082fe) leaves slack (-22.0 ps setup, -25.0 ps hold at FF), 81 clock pins over the 60 ps slew limit at TT and 78 pins over the 320 ps slew limit at SS open.
 - Build time: the top level from its floorplan to the end of detailed routing takes about 1 h 40 min at 8 threads, and its whole sign-off run over an hour (DRC most of it); the lane's router needs about two hours at 8 threads (22.2 GB). A whole rebuild and sign-off of all three levels still does not fit in one working session.
