@@ -180,8 +180,8 @@ from the previous layout:
 - macros: passes, since the layout is made with the routed LEFs.
 - drc (442 of 2,208 windows, 1 h 48 min): one rule beyond the stock ones,
   M5.W.3, four markers at x 113.62 um (y 184.75, 185.15, 333.25 and
-  333.65 um), where the tree's branches drop onto the lanes' clock pins
-  through M5; 374,873 markers lie in the 18 rules that stock blocks break
+  333.65 um), where the last branch nets to lanes 0 and 2 end on the
+  lanes' clock pins in M5; 374,873 markers lie in the 18 rules that stock blocks break
   too.
 - lvs, routing, grid, structure, crossings, equiv, rtl, mutants, bench,
   coverage, power, sdc, constrained, exceptions and goals pass; levels
@@ -217,5 +217,7 @@ Next
   repair there, since the flow repairs slew only at global route.
 - The ECO's routing: find why a pass over 271 nets takes as long as one
   over the whole level.
-- The M5.W.3 markers where the tree's branches reach the lanes' clock
-  pins: the branch nets carry the tree's non-default rule.
+- The M5.W.3 markers: the last branch nets to lanes 0 and 2
+  (``clock_u_lane0_2_net``, ``clock_u_lane2_2_net``, no non-default rule)
+  end on the lanes' clock pins in an M5 piece whose width the deck
+  rejects; lanes 1 and 3 may hold the same in windows not drawn.

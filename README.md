@@ -39,8 +39,8 @@ so this pass's final database comes from the routed one without it. The top
 level's whole sign-off run (`runs/signoff_birjand_eq.txt`) ends SIGNOFF
 OPEN with 22 checks passed, LVS, routing, macros, grid, structure,
 crossings, equivalence, RTL comparison, mutants, bench and coverage among
-them. It leaves DRC (one rule, M5.W.3, four times where the tree's branches
-drop onto the lanes' clock pins), levels (neither partition has passed),
+them. It leaves DRC (one rule, M5.W.3, four times where the tree's last
+branches end on lanes 0 and 2's clock pins), levels (neither partition has passed),
 slack
 (-87.4 ps setup inside the merge, -7.75 ps hold on scan paths), clock
 slew, pin slew, IR drop (3.52% against 2.5%) and gatesim open.
@@ -76,7 +76,7 @@ of the clock trees as built (T1 to T9).
 | top level on the routed views: setup / hold against the global routes after repair, overflow | 0 ps, 0 | -82.8 ps (the tracker's chain outputs, an estimate) / -3.0 ps, 0 | `birjand_eq_route5`, 3ffa254 |
 | top level on the routed views: detailed-routing violations | 0 | 0 after five passes (5,948 after the first), no antenna violation, 1 h 17 min at 8 threads | `birjand_eq_route5`, 3ffa254 |
 | top level on the routed views: setup / hold, routed, own extraction, before / after the hold ECO's placement | 0 ps | -87.4 / -7.7 ps (27 endpoints), then +5.0 ps hold with 136 buffers before rerouting (not in the final database) | `birjand_eq_route5`, 3ffa254 |
-| top level, whole sign-off run in both modes | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, LVS, routing, macros, grid, structure, crossings, equivalence, RTL comparison, mutants, bench and coverage among them; open: drc (M5.W.3, 4 markers), levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
+| top level, whole sign-off run in both modes | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, LVS, routing, macros, grid, structure, crossings, equivalence, RTL comparison, mutants, bench and coverage among them; open: drc (M5.W.3, 4 markers at lanes 0 and 2's clock pins), levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
 | static IR drop per rail, top level with the partitions' views | 2.5% | 3.52% VDD / 3.53% VSS (4.95% / 5.00% on the earlier mesh) | `signoff_birjand_eq`, 1b55769 |
 | tracker, whole sign-off run in both modes | SIGNOFF PASS | OPEN: 25 checks pass, mutants (25 of 30) and rtl open | `signoff_eq_tracker`, 7a32dbf |
 | partitions' own mutant draws, all modules | 26 of 30 | lane 26 (20 before), tracker 26 (25 before) | `signoff --only mutants` on the bench of 8bb0f24 |
@@ -119,7 +119,7 @@ correlator's intake pacing) are such reasons and are open.
 
 ### Open
 
-- Top level (`birjand_eq_route5`, on the partitions' routed views): setup -87.4 ps at SS on 54 endpoints inside the merge, launched from the south branch about 107 ps after the band_east branch clocks the capture and through a 272 ps wire that detailed routing made; hold -7.75 ps (SS) and -6.3 ps (FF) on scan paths of the broadcast and merge registers, which the hold ECO's 136 buffers close before routing, but its routing took about 25 minutes a pass and is not in this final database; 64 pins over the slew limit (worst 624 ps at the test_mode buffer by the tracker), 42 clock pins over 60 ps of slew at TT, static IR drop 3.52% and 3.53% against 2.5% (worst west of the tracker). DRC finds one rule beyond the stock ones on its 442 sampled windows, M5.W.3 four times at x 113.62 um where the tree's branches drop onto the lanes' clock pins through M5, and the flat IR sum is 3.74% / 3.75% against 3% (`runs/birjand_eq_route5.rst`, `runs/signoff_birjand_eq.txt`, `runs/ir_sum_route5.txt`). The levels item stays open until a partition passes a whole run.
+- Top level (`birjand_eq_route5`, on the partitions' routed views): setup -87.4 ps at SS on 54 endpoints inside the merge, launched from the south branch about 107 ps after the band_east branch clocks the capture and through a 272 ps wire that detailed routing made; hold -7.75 ps (SS) and -6.3 ps (FF) on scan paths of the broadcast and merge registers, which the hold ECO's 136 buffers close before routing, but its routing took about 25 minutes a pass and is not in this final database; 64 pins over the slew limit (worst 624 ps at the test_mode buffer by the tracker), 42 clock pins over 60 ps of slew at TT, static IR drop 3.52% and 3.53% against 2.5% (worst west of the tracker). DRC finds one rule beyond the stock ones on its 442 sampled windows, M5.W.3 four times at x 113.62 um where the tree's last branch nets end on lanes 0 and 2's clock pins in M5, and the flat IR sum is 3.74% / 3.75% against 3% (`runs/birjand_eq_route5.rst`, `runs/signoff_birjand_eq.txt`, `runs/ir_sum_route5.txt`). The levels item stays open until a partition passes a whole run.
 - Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
 - Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its whole sign-off run (`runs/signoff_eq_lane.txt`, fb082fe) leaves slack (-22.0 ps setup, -25.0 ps hold at FF), 81 clock pins over the 60 ps slew limit at TT and 78 pins over the 320 ps slew limit at SS open.
 - Build time: the top level from its floorplan to the end of detailed routing takes about 1 h 40 min at 8 threads, and its whole sign-off run over an hour (DRC most of it); the lane's router needs about two hours at 8 threads (22.2 GB). A whole rebuild and sign-off of all three levels still does not fit in one working session.
