@@ -30,20 +30,22 @@ open (`runs/signoff_eq_lane.txt`, fb082fe). The top level is now
 floorplanned, clocked and routed on the partitions' routed views, since the
 early views had put the partitions' insertion 58 to 113 ps late and the top
 level's tree then clocked its merge and broadcast registers too late (hold
--45.4 ps on the routed database of `birjand_eq_route4`). On the routed views
-its global route reads -3.0 ps of hold with no overflow, and detailed
-routing ends with no violation after five passes (1 h 17 min at 8 threads).
-The hold ECO needs 136 buffers (703 at its cap did not close the earlier
-layout), but its routing took about 25 minutes a pass and had not ended,
-so this pass's final database comes from the routed one without it. The top
-level's whole sign-off run (`runs/signoff_birjand_eq.txt`) ends SIGNOFF
-OPEN with 22 checks passed, LVS, routing, macros, grid, structure,
-crossings, equivalence, RTL comparison, mutants, bench and coverage among
-them. It leaves DRC (one rule, M5.W.3, four times where the tree's last
-branches end on lanes 0 and 2's clock pins), levels (neither partition has passed),
-slack
-(-87.4 ps setup inside the merge, -7.75 ps hold on scan paths), clock
-slew, pin slew, IR drop (3.52% against 2.5%) and gatesim open.
+-45.4 ps on the routed database of `birjand_eq_route4`, 97f05db, probed at
+3ffa254). On the routed views (run `birjand_eq_route5`, 3ffa254) its
+global route reads -3.0 ps of hold with no overflow, and detailed routing
+ends with no violation after five passes (1 h 17 min at 8 threads). The
+hold ECO of that run needs 136 buffers (703 at its cap did not close the
+earlier layout), but its routing took about 25 minutes a pass and was
+stopped, so the final database (1b55769, `FINAL_INPUT=8_route`) comes from
+the routed one without it. The top level's whole sign-off run on it
+(`runs/signoff_birjand_eq.txt`, 1b55769) ends SIGNOFF OPEN with 22 checks
+passed, LVS, routing, macros, grid, structure, crossings, equivalence, RTL
+comparison, mutants, bench and coverage among them. It leaves DRC (one
+rule, M5.W.3, four times where the tree's last branches end on lanes 0 and
+2's clock pins), levels (neither partition has passed), slack (-87.4 ps
+setup inside the merge, -7.75 ps hold on scan paths), clock slew, pin
+slew, IR drop (3.52% against 2.5%) and gatesim open. This pass ended at
+16:47, about half an hour past the session's six-hour mark.
 `signoff/pending` lists every open item with its figure;
 `doc/design_review.rst` holds the review of the tracker's shared engine and
 of the clock trees as built (T1 to T9).
@@ -77,6 +79,7 @@ of the clock trees as built (T1 to T9).
 | top level on the routed views: detailed-routing violations | 0 | 0 after five passes (5,948 after the first), no antenna violation, 1 h 17 min at 8 threads | `birjand_eq_route5`, 3ffa254 |
 | top level on the routed views: setup / hold, routed, own extraction, before / after the hold ECO's placement | 0 ps | -87.4 / -7.7 ps (27 endpoints), then +5.0 ps hold with 136 buffers before rerouting (not in the final database) | `birjand_eq_route5`, 3ffa254 |
 | top level, whole sign-off run in both modes | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, LVS, routing, macros, grid, structure, crossings, equivalence, RTL comparison, mutants, bench and coverage among them; open: drc (M5.W.3, 4 markers at lanes 0 and 2's clock pins), levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
+| top level setup / hold at sign-off on the routed views, both modes, final database without the hold ECO | 0 ps | setup -87.4 ps at SS (54 endpoints in the merge) / hold -7.75 ps at SS (8), -6.3 ps at FF (23) | `signoff_birjand_eq`, 1b55769 |
 | static IR drop per rail, top level with the partitions' views | 2.5% | 3.52% VDD / 3.53% VSS (4.95% / 5.00% on the earlier mesh) | `signoff_birjand_eq`, 1b55769 |
 | tracker, whole sign-off run in both modes | SIGNOFF PASS | OPEN: 25 checks pass, mutants (25 of 30) and rtl open | `signoff_eq_tracker`, 7a32dbf |
 | partitions' own mutant draws, all modules | 26 of 30 | lane 26 (20 before), tracker 26 (25 before) | `signoff --only mutants` on the bench of 8bb0f24 |
@@ -119,8 +122,8 @@ correlator's intake pacing) are such reasons and are open.
 
 ### Open
 
-- Top level (`birjand_eq_route5`, on the partitions' routed views): setup -87.4 ps at SS on 54 endpoints inside the merge, launched from the south branch about 107 ps after the band_east branch clocks the capture and through a 272 ps wire that detailed routing made; hold -7.75 ps (SS) and -6.3 ps (FF) on scan paths of the broadcast and merge registers, which the hold ECO's 136 buffers close before routing, but its routing took about 25 minutes a pass and is not in this final database; 64 pins over the slew limit (worst 624 ps at the test_mode buffer by the tracker), 42 clock pins over 60 ps of slew at TT, static IR drop 3.52% and 3.53% against 2.5% (worst west of the tracker). DRC finds one rule beyond the stock ones on its 442 sampled windows, M5.W.3 four times at x 113.62 um where the tree's last branch nets end on lanes 0 and 2's clock pins in M5, and the flat IR sum is 3.74% / 3.75% against 3% (`runs/birjand_eq_route5.rst`, `runs/signoff_birjand_eq.txt`, `runs/ir_sum_route5.txt`). The levels item stays open until a partition passes a whole run.
-- Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails at 5 ns; the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
+- Top level (`birjand_eq_route5`, on the partitions' routed views; final database and whole sign-off run at 1b55769, `runs/signoff_birjand_eq.txt`): setup -87.4 ps at SS on 54 endpoints inside the merge, launched from the south branch about 107 ps after the band_east branch clocks the capture and through a 272 ps wire that detailed routing made; hold -7.75 ps (SS) and -6.3 ps (FF) on scan paths of the broadcast and merge registers, which the hold ECO's 136 buffers close before routing (3ffa254), but its routing took about 25 minutes a pass and is not in this final database; 64 pins over the slew limit (worst 624 ps at the test_mode buffer by the tracker), 42 clock pins over 60 ps of slew at TT, static IR drop 3.52% and 3.53% against 2.5% (worst west of the tracker). DRC finds one rule beyond the stock ones on its 442 sampled windows, M5.W.3 four times at x 113.62 um where the tree's last branch nets end on lanes 0 and 2's clock pins in M5, and the flat IR sum is 3.74% / 3.75% against 3% (`runs/birjand_eq_route5.rst`, `runs/signoff_birjand_eq.txt`, `runs/ir_sum_route5.txt`). The levels item stays open until a partition passes a whole run.
+- Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails (all 9 synthesized-netlist runs fail and all 9 final-netlist runs pass in `signoff_birjand_eq` at 1b55769); the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
 - Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its whole sign-off run (`runs/signoff_eq_lane.txt`, fb082fe) leaves slack (-22.0 ps setup, -25.0 ps hold at FF), 81 clock pins over the 60 ps slew limit at TT and 78 pins over the 320 ps slew limit at SS open.
 - Build time: the top level from its floorplan to the end of detailed routing takes about 1 h 40 min at 8 threads, and its whole sign-off run over an hour (DRC most of it); the lane's router needs about two hours at 8 threads (22.2 GB). A whole rebuild and sign-off of all three levels still does not fit in one working session.
 - Clock: flat insertion 667.1 ps at SS against 595 and flat skew 204.4 ps at SS and 151.7 ps at FF against 100; level means lie within 27 ps of the lanes' mean at SS; memories lead their input flops by 39 to 101 ps (aim 20 to 30) (review T5 to T9; `make clock-report` on the final databases, 1b55769, `runs/flat_clocks_route5.txt`).
