@@ -131,7 +131,7 @@ correlator's intake pacing) are such reasons and are open.
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
 - The tracker's RTL comparison fails on 184 flops that Yosys's memory passes renumber; the fix (register arrays mapped before those passes) needs the tracker's next synthesis (sign-off's rtl item run alone on the routed tracker at 2462cb3, `runs/eq_tracker_rtl.rst`).
 - Mutant survivors at the top level need better tests: 7 in two draws at 1ff7668 (`runs/bench_mutants.rst`), 6 in the draw of `signoff_birjand_eq` at 5676209, which passes its bars. The partitions' own draws catch 26 of 30 each with the range run, the stall run in the lane's list and the lane's port bench (8bb0f24); three of the lane's catches come only from the port bench, an extra bench, which does not count at a release (76.7% by the design's own bench).
-- CI takes 22 to 34 minutes on a quiet machine (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at 1b55769 in 31 minutes, beside the top level's sign-off run (15:37 to 16:08), and at 53cc11b in 29 minutes on a quiet machine; the commits after 1b55769 change only the README, runs/ and signoff/pending.
+- CI takes 22 to 34 minutes on a quiet machine (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at 057f5ce in 27 minutes on a quiet machine (16:52 to 17:19), at 1b55769 in 31 minutes beside the top level's sign-off run, and at 53cc11b in 29 minutes; the commits after 057f5ce change only the README.
 
 ## Test command
 
