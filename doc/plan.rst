@@ -210,8 +210,8 @@ pitch and pads over each lane's pilot-store group. Each partition has M1 and
 M2 rails, M5 straps over its memories' supply pins and pins on its highest
 supply layer (M6 for the lanes, M7 for the tracker), which the mesh reaches
 by stacked vias. The static IR-drop limit of 3% per rail is shared between
-the levels, since their drops add: 2.5% for the top level and 0.5% inside
-each partition. The per-macro powers for IR analysis are estimates: 3 mW for
+the levels, since their drops add: 2.7% for the top level and 0.3% inside
+each partition (first 2.5% and 0.5%; see the revision below). The per-macro powers for IR analysis are estimates: 3 mW for
 a 256x128, 2 mW for a 64x256 and 1 mW for a 256x32.
 
 Test
@@ -258,3 +258,36 @@ Targets
      - lane results reach the output port within 4 cycles, without contention
    * - port budgets
      - pilot 460 ps, data 510 ps, demapper 410 ps, register port 1.8 ns
+
+Revision after the first full pass
+----------------------------------
+
+The first full pass (commit 1b55769) measured the design, and these figures
+replace the plan's estimates where they differ. No target of the
+requirements changes; three locked limits follow the measurements.
+
+- Sizes. With ``CMAC_ENGINES`` at 1 the flow's synthesis gives 53,445 cells
+  a lane, 73,865 in the tracker and 12,238 at the top level, against the
+  plan's 21,000 and 23,000. These are now the planned sizes. The tracker's
+  cell ceiling rises from 46,000 to 56,000 so that the covariance builder
+  can get the intake rate that review T1 asks for, with an engine of its
+  own if that is the right design; the lane's and the top level's ceilings
+  stand.
+- Outline. At the requirements' starting utilization a lane takes about
+  31,600 um2 and the tracker about 23,500 um2. With the top level's own
+  cells, the keep-out, 12 um channels and a south band little taller than
+  the keep-out, the near-square outline is about 195,000 um2. The die is held
+  to at most 200,000 um2 (goal ``die_area_um2``); the first pass's die was
+  456 x 476 um (217,275 um2), mostly empty band beside a square tracker
+  under a 30 um channel. The tracker may take any aspect ratio.
+- IR split. The partitions measured 0.20% to 0.22% of their 0.5% share and
+  the top level 3.52%, so the 3% per rail is now shared as 2.7% for the top
+  level and 0.3% inside each partition.
+- Broadcast and merge. The sign-off bench sees only the ports, so the
+  4-cycle bounds are counted by the project: register stages on every path
+  from the tracker's broadcast outputs to each lane's inputs and from each
+  lane's result outputs to the ``dmp_*`` pins, on the final netlist, and a
+  unit bench of the merge without contention.
+- Slot time. The slot time counts from the first offer of the slot's last
+  pilot word, with pilots offered at full rate, so that pacing inside the
+  tracker shows in ``first_result_cycles`` and in the slot goal.

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.7
 
 [routing]
 top_layer = "M7"
@@ -72,3 +72,7 @@ max = 104
 figure = "slot_cycles"
 value = "bench_first_result_cycles + 2309 * bench_group_symbol_cycles + 13 * bench_symbol_change_cycles"
 max = 245760
+
+[[goal]]
+figure = "die_area_um2"
+max = 200000

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 42000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M5"

@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 46000
+cells = 56000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M6"
