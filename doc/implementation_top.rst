@@ -293,7 +293,7 @@ an M9 strap of its net. For sign-off, ``bumps.toml`` gives each pad as five
 points along its strap, 4 um apart.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
-their drops add: 2.7% for the top level and 0.3% inside each partition (2.5% and 0.5% before the revision after the first full pass; doc/plan.rst). An
+their drops add: 2.7% for the top level and 0.3% inside each partition (2.5% and 0.5% before the plan's revision after the first full pass). An
 estimate with OpenROAD's own analysis (one source point per bump on a 50 um
 grid, M8 and M9 at 8.4e-3 and 8.9e-3 ohm/um) read 2.16% on VDD and 2.10% on
 VSS. It assumed 40 mW per lane and 30 mW for the tracker, and the top
