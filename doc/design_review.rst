@@ -151,22 +151,41 @@ yet and stand in ``signoff/pending``.
      - high
      - Open. DMRS index 2 must be taken within about 35,350 cycles (at most
        162 cycles a block), and the slot time counted from the first offer
-       of the last pilot word.
-     - not covered yet
+       of the last pilot word. The workload run measures 64,915 cycles for
+       DMRS index 2 (299.2 a block) and 275,324 cycles from that offer to the
+       slot's last result. An issue model of the builder program puts only
+       an engine of the builder's own with a full complex product a cycle and
+       two blocks in flight under 162 (about 150 to 157 cycles a block), at
+       an estimated 16,000 cells more, beyond the ceiling of 84,000
+       (Tracker chapter, Builder throughput).
+     - ``test=workload``: intake time of DMRS index 2 and ``pilot_cycles``
+       with the slot time (tracker's and top level's bench items)
    * - T2
      - The correlator takes at most one word every two cycles, so DMRS
        indexes 0 and 1 take at least 1,301 cycles each, and R4's full-rate
        intake no longer holds.
      - medium
-     - Open, with T1.
-     - not covered yet
+     - Fixed. The correlator takes one word a cycle. Each word is added into
+       the block sums, and the block's correlation is formed once from the
+       sums and the held reference in two beats, which equals the sum of
+       the words' terms. DMRS indexes 0 and 1 are taken in 650 cycles each.
+       The correlator grew from 24,223 to 31,816 cells (tracker 82,060).
+     - ``test=workload`` intake times; unit bench ``tb/unit/eq_tracker/run.sh``
+       (four runs, 40% gaps among them) and the tracker's and top level's
+       bench items, compared with the model
    * - T3
      - Of the 1,569 cycles to the first result, about 555 come after the
        tracker's first coefficient, so even an instant tracker misses the
        plan's 300 cycles.
      - low
-     - Open. The first-result budget is restated with T1's fix; the locked
-       slot goal holds (1,569 + 2,309 x 104 + 13 x 20 = 241,965).
+     - Open. The first-result budget is restated from the workload run with the
+       full-rate correlator: 1,568 cycles from the last pilot word taken, of
+       which 1,012 to the tracker's first set in the unit bench and about 556
+       from there to the first result at the pins. The locked slot goal holds
+       on that count (1,568 + 2,309 x 104 + 13 x 20 = 241,964). Counted from
+       the first offer of the last pilot word, as the slot time now is, the
+       63,614 cycles that the word waits behind the builder come first (65,182
+       in all), until T1 is fixed.
      - ``test=workload`` figures
    * - T4
      - With each memory's buffer placed beside its source, a 150 um wire

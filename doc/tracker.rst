@@ -106,20 +106,21 @@ the layer's four sums, shifted right by ``E[l]`` (floor), fits in 7 bits.
    * - ``64l + 63 : 64l + 60``
      - zero
 
-The reference is read once, on the block's first estimate word, and held in a
-register. All three words are correlated against the held reference, and the
-new reference is written once, five cycles after the third word entered. Reads
-and writes always address different blocks, so a block never reads a reference
-that its own words have rewritten. When the write of one block meets the read
-of the next block's first word in the same cycle, the read waits one cycle.
-Gaps in ``pil_valid`` change no result.
+The reference of a block is read once, with the block's third estimate word,
+and held in a register while the block's two beats use it. The new reference
+is written once, four cycles after the third word entered. Reads and writes
+always address different blocks, so a block never reads a reference that its
+own words have rewritten. When the write of one block meets the read of a
+later block's third word in the same cycle, that word waits one cycle, which
+happens only after a gap of one cycle in the block's words. Gaps in
+``pil_valid`` change no result.
 
 Correlations
 ~~~~~~~~~~~~
 
-A global reference-valid flag, cleared by reset, is set once block 216 of the
-first DMRS symbol after reset has written its reference. Words ahead of that
-point only write references. For every later estimate word with mantissas
+A global reference-valid flag, cleared by reset, is set as block 216 of the
+first DMRS symbol after reset enters its beats. Blocks up to that one only
+write references. For every later estimate word with mantissas
 ``x[l][a]`` and exponent ``e`` the correlator adds, per layer,
 
 ``C[l] += (sum over a of x[l][a] * conj(ref[l][a])) << (e + E[l])``
@@ -136,18 +137,29 @@ index 0, group 0. The normalized correlation at lag ``tau`` is
 ``rho = 2 C / N``, whose magnitude is at most 1 by the Cauchy-Schwarz
 inequality.
 
-The correlator takes at most one word every two cycles. A word passes the
-state read in one cycle and every later stage as two beats, layer 0 and then
-layer 1, so one set of sixteen products, sixteen squares and one accumulator
-adder per kind serves both layers. The stages after the state read are: products
-and square sums, alignment and quantization of the layer's new reference,
-correlation accumulation, the scaled block powers, their sum, and power
-accumulation.
-The new reference is written after the second beat of the block's third word
-has been quantized. After the last estimate word of DMRS index 2 has left the
-last stage the correlator signals the solver. The first word of the next slot waits at the
-input until the pipeline is empty and the solver has loaded the accumulators (event ``RELEASE``), which
-is its first step.
+The correlator takes one word a cycle. Stage 1 adds each word into the block
+sums ``S[l][a]`` of both layers. The block's third word then sends the block
+through the later stages as two beats, layer 0 and then layer 1, and a block
+takes at least three cycles to arrive, so the beats of two blocks never
+overlap. The correlation of the block is formed from its sums,
+
+``C[l] += (sum over a of S[l][a] * conj(ref[l][a])) << E[l]``,
+
+which equals the sum of the three words' terms above, since each word's
+``x << e`` enters ``S`` without rounding and the accumulators wrap modulo
+``2**48`` either way. One set of sixteen 17 x 7-bit products, sixteen
+squares and one accumulator adder per kind serves both beats. The stages
+after the block sums are the products, square sums and quantization of the
+layer's new reference, the sum over the antennas with the alignment by
+``E[l]`` and the write of the new reference after the second beat,
+correlation accumulation, the scaled block powers with their sum, and power
+accumulation. Each accumulator is read one cycle before its update, which is
+safe because the same layer's beats of two blocks are at least three cycles
+apart. After the last block of DMRS index 2 has left the last stage the
+correlator signals the solver. The first word of the next slot waits at the
+input until the pipeline is empty and the solver has loaded the accumulators
+(event ``RELEASE``), which is its first step, and it clears the accumulators
+as it enters stage 1.
 
 Sequencers
 ----------
@@ -463,6 +475,10 @@ The self-test builds 300 blocks with residual parts drawn log-uniformly from
 ``2**4`` to ``2**10`` sample units and compares each element with a
 floating-point inverse scaled by ``2**21``. The worst error is 1.75 LSB.
 
+On the shared engine the builder takes about 299 cycles a block, which sets
+the pace of DMRS index 2. What a faster builder needs is in Cycle counts,
+Builder throughput.
+
 Configuration sampling
 ----------------------
 
@@ -506,49 +522,140 @@ Cycle counts
 ------------
 
 Measured by ``tb/unit/eq_tracker/run.sh`` (``FIGURE`` lines, the same in every
-slot of the base run without gaps, and within three cycles in the other runs).
-The earlier column is the RTL with two engines, four multipliers each and a
-one-word-a-cycle correlator, on the same bench and stimulus.
+slot of the base run without gaps, and within three cycles in the other runs
+but for the frozen slot, whose sets are queued up to 12 cycles sooner).
+The first column is the RTL with two engines, four multipliers each and a
+correlator that took each word whole, the second the shared engine with the
+correlator taking one word every two cycles, and the third the RTL described
+here, on the same bench and stimulus.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - earlier
+     - two engines
+     - two-beat correlator
      - now
    * - builder, between covariance outputs of a slot
      - 186
      - 305
+     - 305
    * - slot's last estimate word at the pin to set 0 queued
      - 409
      - 871
+     - 861
    * - slot's last estimate word at the pin to set 1 queued
      - 441
      - 980
+     - 970
    * - last residual out of the input buffer to the last covariance inverse
      - 98
      - 267
+     - 259
    * - slot's last pilot word at the pin to ``bc_valid`` of symbol 0
      - 413
      - 1,014
+     - 1,012
    * - slot's last estimate word at the pin to ``bc_valid`` of symbol 0
      - 470
      - 1,113
+     - 1,111
+
+The top-level testbench (``+test=workload``, pilots offered whenever the
+intake has a credit, no gaps) gives the intake time of each DMRS symbol and
+the slot time. The slot time from the first offer of the slot's last pilot
+word adds to the bench's slot time the cycles that this word waited, the
+intake time of the slot less the 2,603 cycles of a slot offered at full rate.
+The full-slot run (``scripts/run_slot.sh``, ``+test=slot``) gives the same
+211,710 cycles now for both of its slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (workload run)
+     - two-beat correlator
+     - now
+   * - DMRS index 0 taken in, cycles
+     - 1,280
+     - 650
+   * - DMRS index 1 taken in, cycles
+     - 1,300
+     - 650
+   * - DMRS index 2 taken in, cycles
+     - 64,934
+     - 64,915
+   * - DMRS index 2, cycles per resource block
+     - 299.2
+     - 299.2
+   * - slot time from the last pilot word taken
+     - 211,711
+     - 211,710
+   * - slot time from the first offer of the last pilot word
+     - 276,626
+     - 275,324
+   * - ``first_result_cycles``, from the last pilot word taken
+     - 1,569
+     - 1,568
 
 The builder sets the pace of DMRS index 2 and of the slot's end. It needs
 about 100 cycles per residual, so the 8-word input buffer fills, and the 651
-residuals of a slot take about 66,000 cycles to enter (about 40,000 before).
-The slot's last estimate words wait behind the residuals of the block before
-them, and the solver then shares the engine with the builder's last blocks.
-Each instruction takes two issue cycles, a dependent instruction waits eight
+residuals of a slot take about 65,000 cycles to enter. The slot's last
+estimate words wait behind the residuals of the block before them, and the
+solver then shares the engine with the builder's last blocks. Each
+instruction takes two issue cycles, a dependent instruction waits eight
 cycles, and the builder's steps are serial through the reciprocal.
 
-The first set comes 1,014 cycles after the last pilot word. The slot's cycle
-budget absorbs this, since the lanes' 2,310 group-symbols at the design aim of
-96 cycles leave about 24,000 cycles, but it is far from the earlier aim of
-120. A faster slot end needs the builder to keep up with the
-residuals, or the first set to be released before the last inverses are
-sent, which changes the rule of the Interface chapter.
+With pilots offered at full rate the slot ends 275,324 cycles after the first
+offer of its last word, over the 245,760 of the slot. The slot time from the
+last word taken leaves 34,050 cycles, so DMRS index 2 must be taken within
+about 35,350 cycles, at most 162 cycles a block. The builder does not meet
+this yet.
+
+Builder throughput
+~~~~~~~~~~~~~~~~~~
+
+The builder program runs 132 instructions (and a jump) and 264 real
+products of up to 24 x 24 bits per block, so 162 cycles a block need 1.63 products a cycle on
+average. The shared engine forms two products a cycle but issues one
+instruction every two cycles, which bounds the builder at 257 cycles a block
+(125 arithmetic instructions and 7 control instructions) whatever the
+schedule. An issue model of the builder program (in-order issue
+per block, the engine's latencies of eight cycles to a dependent instruction
+and about nineteen to a reciprocal's user) gives these estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine for the builder
+     - one block in flight
+     - two blocks in flight
+   * - shared engine as now (two cycles an instruction)
+     - 328 (measured 299)
+     - 271
+   * - two multipliers, one cycle for an instruction of two products or an addition
+     - 286
+     - 197
+   * - four multipliers, one instruction a cycle
+     - 256
+     - 157
+   * - four multipliers, one a cycle, latencies 6 and 16
+     - 215
+     - 151
+
+Only a datapath that forms a full complex product every cycle and keeps two
+blocks in flight comes under 162. With one block in flight the chain of
+each Sherman-Morrison step (``u``, ``alpha``, its reciprocal, ``v``, ``T`` and
+the update of ``B``, which the next step's ``u`` reads) is longer than the 54
+cycles a residual may take. The design for the builder is therefore an
+engine of its own that issues one instruction a cycle with four multipliers,
+two read ports and two register banks of 24 entries, one per block in
+flight, and that shares the reciprocal with the solver. Its size is
+estimated at about 20,000 cells (four 24 x 24-bit products with their final
+adders at about 3,260 cells each in a quick mapping, the two banks, their
+read ports and the store path), less about 4,000 cells that the shared engine
+loses with the builder's bank and thread. With the full-rate correlator at
+82,060 cells that is about 98,000, over the ceiling of 84,000, so the builder
+is not rebuilt in this revision.
 
 Synthesis and timing
 --------------------
@@ -626,6 +733,42 @@ correlator 22,703, input buffer 3,818 (6,522), reciprocal 5,371, builder
 partition top 1,165. The correlator's RTL is the same in runs 8 and 9, and
 its count differs by 59 cells between them, which shows the spread of the
 mapping.
+
+The flow's synthesis (``make eq_tracker-synth``, ``synth_stat.txt``) counts
+every cell, buffers included, against the ceiling of 84,000 (1.5 x 56,000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - two-beat correlator
+     - full-rate correlator
+   * - partition
+     - 73,865
+     - 82,060
+   * - Doppler correlator
+     - 24,223
+     - 31,816
+   * - engine
+     - 27,033
+     - 27,638
+
+The full-rate correlator costs 7,593 cells, most of them in its sixteen
+17 x 7-bit products, which replace sixteen 8 x 7-bit ones. Forming each
+complex product from three real products would save about 215 cells each in
+a quick mapping, about 1,700 in all, at the cost of an adder in front of the
+products, and was not taken. The engine's RTL is unchanged, and its 605 more cells
+show the spread of the mapping.
+
+The correlator was not placed in this revision. A static timing check of the
+synthesized netlist without wires (OpenSTA, the LVT, RVT and SLVT SS
+libraries, an ideal clock, 30 ps setup uncertainty, a 5% late derate and
+650 ps port budgets) gives a worst setup slack of +27.6 ps, from the
+registered beat operands through the products into stage 3, against +123 ps
+for the partition before the change. With the beat operands chosen by a
+multiplexer in front of the products the same check read -44.6 ps, so the
+operands of both beats are registers. After placement this margin may not
+hold.
 
 In run 3 the worst paths ran from the engine's issue decision through its
 event pulses into the 256-bit covariance register and the set queue, and from
@@ -730,7 +873,10 @@ is not exercised, and it runs in two-state Verilator only.
      - 28 sets and 434 covariance words match
 
 The ``FIGURE`` lines of the cycle counts above come from the same runs, two of
-them from the partition's internal set and residual strobes.
+them from the partition's internal set and residual strobes. With the full-rate
+correlator all four runs match, and the tracker's and the top level's
+sign-off bench items (``signoff run ... --only bench``, 9 and 13 items) and
+the full-slot run pass.
 
 Not covered by this testbench: a reset in the middle of a slot, configuration
 changes while a unit is busy, ``cfg_wiener_noise`` other than 164, residuals

@@ -28,86 +28,76 @@ module eq_trk_correlator (
   assign offered_member = word_member;
   assign offered_start = offered_dmrs == 2'd0 && offered_group == 10'd0;
 
-  // pipeline valid flags and the doppler state write of stage 4
-  // a word passes stage 1 in one cycle and every later stage as two beats,
-  // layer 0 and then layer 1
+  // pipeline valid flags
+  // words pass stage 1 one a cycle and build the block sums; a block's
+  // third word sends the block through stages 2 to 6 as two beats, layer 0
+  // and then layer 1
   logic valid_1;
   logic valid_2;
   logic valid_3;
   logic valid_4;
   logic valid_5;
   logic valid_6;
-  logic valid_7;
   logic layer_2;
   logic layer_3;
   logic layer_4;
   logic layer_5;
   logic layer_6;
-  logic layer_7;
-  logic member2_4;
-  logic write_4;
-  logic last_ahead;
-  logic referenced_1;
-  logic referenced_2;
-  logic referenced_3;
-  logic referenced_4;
+  logic write_3;
   logic reference_valid;
-  logic read_needed;
   logic accept;
+  logic enter;
 
-  assign read_needed = offered_member == 2'd0;
-  assign write_4 = valid_4 && member2_4 && layer_4;
+  assign write_3 = valid_3 && layer_3;
 
-  // one word every two cycles; a new slot waits until the solver has read
-  // the previous one
-  assign word_ready = !valid_1
-                      && !(read_needed && write_4)
-                      && !(offered_start && (slot_ready || valid_2 || valid_3 || valid_4 || valid_5 || valid_6
-                                             || valid_7));
+  // the state is read with a block's third word, and waits for a write in
+  // the same cycle; a new slot waits until the solver has read the previous one
+  assign word_ready = !(offered_member == 2'd2 && write_3)
+                      && !(offered_start && (slot_ready || valid_1 || valid_2 || valid_3 || valid_4 || valid_5
+                                             || valid_6));
   assign accept = word_valid && word_ready;
 
   // doppler state
   logic         sram_enable;
   logic         sram_write;
   logic [7:0]   sram_address;
-  logic [127:0] sram_write_data;
   logic [127:0] sram_read_data;
-  logic [7:0]   block_4;
-  logic [127:0] reference_word_4;
+  logic [7:0]   block_3;
+  logic [127:0] reference_word_3;
 
   always_comb begin
     sram_enable = 1'b0;
     sram_write = 1'b0;
     sram_address = offered_block;
-    if (write_4) begin
+    if (write_3) begin
       sram_enable = 1'b1;
       sram_write = 1'b1;
-      sram_address = block_4;
-    end else if (accept && read_needed) begin
+      sram_address = block_3;
+    end else if (accept && offered_member == 2'd2) begin
       sram_enable = 1'b1;
     end
   end
-
-  assign sram_write_data = reference_word_4;
 
   eq_sram_256x128 u_state (
     .clk        (clk),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),
-    .write_data (sram_write_data),
+    .write_data (reference_word_3),
     .read_data  (sram_read_data)
   );
 
-  // stage 1: state read data arrives
+  // stage 1: block sums of mantissa << exponent, 17 bits each
   logic [127:0] payload_1;
   logic [2:0]   exponent_1;
   logic [1:0]   dmrs_1;
   logic [7:0]   block_1;
   logic [1:0]   member_1;
   logic         start_1;
-  logic [127:0] reference;
-  logic [127:0] reference_1;
+  logic signed [16:0] sum_re [2][4];
+  logic signed [16:0] sum_im [2][4];
+  logic signed [16:0] next_re [2][4];
+  logic signed [16:0] next_im [2][4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,65 +111,74 @@ module eq_trk_correlator (
     block_1 <= offered_block;
     member_1 <= offered_member;
     start_1 <= offered_start;
-    referenced_1 <= reference_valid || last_ahead;
-    if (valid_1 && member_1 == 2'd0) begin
-      reference <= sram_read_data;
+  end
+
+  always_comb begin
+    for (int layer = 0; layer < 2; layer++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        next_re[layer][antenna] = (member_1 == 2'd0 ? 17'sd0 : sum_re[layer][antenna])
+                                  + (17'($signed(payload_1[64*layer + 16*antenna +: 8])) <<< exponent_1);
+        next_im[layer][antenna] = (member_1 == 2'd0 ? 17'sd0 : sum_im[layer][antenna])
+                                  + (17'($signed(payload_1[64*layer + 16*antenna + 8 +: 8])) <<< exponent_1);
+      end
     end
   end
 
-  assign reference_1 = member_1 == 2'd0 ? sram_read_data : reference;
+  always_ff @(posedge clk) begin
+    if (valid_1) begin
+      sum_re <= next_re;
+      sum_im <= next_im;
+    end
+  end
 
-  // stage 2: one layer's elements and reference, taken in turn
-  logic [63:0]  payload_2;
+  assign enter = valid_1 && member_1 == 2'd2;
+
+  // stage 2: one beat per layer with the block's sums and its old reference,
+  // layer 1's kept for the second beat
+  logic signed [16:0] beat_sum_re [4];
+  logic signed [16:0] beat_sum_im [4];
+  logic signed [16:0] kept_re [4];
+  logic signed [16:0] kept_im [4];
   logic [63:0]  reference_2;
-  logic [63:0]  payload_next;
-  logic signed [16:0] sum_re [2][4];
-  logic signed [16:0] sum_im [2][4];
-  logic signed [16:0] base_re [4];
-  logic signed [16:0] base_im [4];
-  logic [2:0]   exponent_2;
+  logic [63:0]  kept_reference;
   logic [1:0]   dmrs_2;
   logic [7:0]   block_2;
-  logic [1:0]   member_2;
-  logic         start_2;
+  logic         referenced_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_2 <= 1'b0;
+      reference_valid <= 1'b0;
     end else begin
-      valid_2 <= valid_1 || (valid_2 && !layer_2);
-    end
-    if (valid_1) begin
-      layer_2 <= 1'b0;
-      payload_2 <= payload_1[63:0];
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        base_re[antenna] <= member_1 == 2'd0 ? 17'sd0 : sum_re[0][antenna];
-        base_im[antenna] <= member_1 == 2'd0 ? 17'sd0 : sum_im[0][antenna];
+      valid_2 <= enter || (valid_2 && !layer_2);
+      if (enter && block_1 == 8'd216) begin
+        reference_valid <= 1'b1;
       end
-      payload_next <= payload_1[127:64];
-      reference_2 <= reference_1[63:0];
-      exponent_2 <= exponent_1;
+    end
+    layer_2 <= !enter;
+    if (enter) begin
+      beat_sum_re <= next_re[0];
+      beat_sum_im <= next_im[0];
+      kept_re <= next_re[1];
+      kept_im <= next_im[1];
+      reference_2 <= sram_read_data[63:0];
+      kept_reference <= sram_read_data[127:64];
       dmrs_2 <= dmrs_1;
       block_2 <= block_1;
-      member_2 <= member_1;
-      start_2 <= start_1;
-      referenced_2 <= referenced_1;
-    end else begin
-      layer_2 <= 1'b1;
-      payload_2 <= payload_next;
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        base_re[antenna] <= member_2 == 2'd0 ? 17'sd0 : sum_re[1][antenna];
-        base_im[antenna] <= member_2 == 2'd0 ? 17'sd0 : sum_im[1][antenna];
-      end
-      reference_2 <= reference[127:64];
+      referenced_2 <= reference_valid;
+    end else if (valid_2 && !layer_2) begin
+      beat_sum_re <= kept_re;
+      beat_sum_im <= kept_im;
+      reference_2 <= kept_reference;
     end
   end
 
-  // products with the held reference, block sums
-  function automatic logic signed [17:0] multiply(input logic signed [7:0] x, input logic signed [6:0] y);
-    logic signed [14:0] product;
+  // products of the sums with the held reference
+  // over a block, sum of (x << e) conj(ref) equals (sum of x << e) conj(ref)
+  function automatic logic signed [23:0] multiply(input logic signed [16:0] x, input logic signed [6:0] y);
+    logic signed [23:0] product;
     product = x * y;
-    return 18'(product);
+    return product;
   endfunction
 
   function automatic logic [14:0] magnitude(input logic signed [6:0] x, input logic signed [6:0] y);
@@ -190,83 +189,27 @@ module eq_trk_correlator (
     return 15'(square_x) + 15'(square_y);
   endfunction
 
-  logic signed [7:0]  element_re [4];
-  logic signed [7:0]  element_im [4];
   logic signed [6:0]  reference_re [4];
   logic signed [6:0]  reference_im [4];
   logic [3:0]         reference_shift;
-  logic signed [17:0] product_re [4];
-  logic signed [17:0] product_im [4];
+  logic signed [23:0] product_re [4];
+  logic signed [23:0] product_im [4];
   logic [14:0]        reference_power [4];
 
-  // one complex product per antenna
   always_comb begin
     reference_shift = reference_2[56 +: 4];
     for (int antenna = 0; antenna < 4; antenna++) begin
-      element_re[antenna] = payload_2[16*antenna +: 8];
-      element_im[antenna] = payload_2[16*antenna + 8 +: 8];
       reference_re[antenna] = reference_2[14*antenna +: 7];
       reference_im[antenna] = reference_2[14*antenna + 7 +: 7];
-      product_re[antenna] = multiply(element_re[antenna], reference_re[antenna])
-                            + multiply(element_im[antenna], reference_im[antenna]);
-      product_im[antenna] = multiply(element_im[antenna], reference_re[antenna])
-                            - multiply(element_re[antenna], reference_im[antenna]);
+      product_re[antenna] = multiply(beat_sum_re[antenna], reference_re[antenna])
+                            + multiply(beat_sum_im[antenna], reference_im[antenna]);
+      product_im[antenna] = multiply(beat_sum_im[antenna], reference_re[antenna])
+                            - multiply(beat_sum_re[antenna], reference_im[antenna]);
       reference_power[antenna] = magnitude(reference_re[antenna], reference_im[antenna]);
     end
   end
 
-  // block sums of mantissa << exponent, 17 bits each, added to a base read
-  // one cycle ahead (the beat before always belongs to the other layer)
-
-  logic signed [17:0] product_re_3 [4];
-  logic signed [17:0] product_im_3 [4];
-  logic [4:0]         product_shift_3;
-  logic [14:0]        reference_power_3 [4];
-  logic [3:0]         reference_shift_3;
-  logic [1:0]         dmrs_3;
-  logic [7:0]         block_3;
-  logic [1:0]         member_3;
-  logic               start_3;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_3 <= 1'b0;
-    end else begin
-      valid_3 <= valid_2;
-    end
-    product_re_3 <= product_re;
-    product_im_3 <= product_im;
-    product_shift_3 <= 5'(exponent_2) + 5'(reference_shift);
-    reference_power_3 <= reference_power;
-    reference_shift_3 <= reference_shift;
-    if (valid_2) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        sum_re[layer_2][antenna] <= base_re[antenna] + (17'(element_re[antenna]) <<< exponent_2);
-        sum_im[layer_2][antenna] <= base_im[antenna] + (17'(element_im[antenna]) <<< exponent_2);
-      end
-    end
-    layer_3 <= layer_2;
-    dmrs_3 <= dmrs_2;
-    block_3 <= block_2;
-    member_3 <= member_2;
-    start_3 <= start_2;
-    referenced_3 <= referenced_2;
-  end
-
-  // stage 3: add the antennas, align the products, quantize the new reference
-  logic signed [17:0] sum_product_re;
-  logic signed [17:0] sum_product_im;
-  logic signed [47:0] term_re_4;
-  logic signed [47:0] term_im_4;
-
-  assign sum_product_re = product_re_3[0] + product_re_3[1] + product_re_3[2] + product_re_3[3];
-  assign sum_product_im = product_im_3[0] + product_im_3[1] + product_im_3[2] + product_im_3[3];
-
-  always_ff @(posedge clk) begin
-    term_re_4 <= 48'(sum_product_re) <<< product_shift_3;
-    term_im_4 <= 48'(sum_product_im) <<< product_shift_3;
-  end
-
+  // quantization of the layer's new reference
   logic [16:0] merged;
   logic [3:0]  new_shift;
 
@@ -274,8 +217,8 @@ module eq_trk_correlator (
     merged = 17'd0;
     for (int antenna = 0; antenna < 4; antenna++) begin
       merged = merged
-               | (sum_re[layer_3][antenna][16] ? ~sum_re[layer_3][antenna] : sum_re[layer_3][antenna])
-               | (sum_im[layer_3][antenna][16] ? ~sum_im[layer_3][antenna] : sum_im[layer_3][antenna]);
+               | (beat_sum_re[antenna][16] ? ~beat_sum_re[antenna] : beat_sum_re[antenna])
+               | (beat_sum_im[antenna][16] ? ~beat_sum_im[antenna] : beat_sum_im[antenna]);
     end
     new_shift = 4'd0;
     for (int index = 6; index < 17; index++) begin
@@ -285,90 +228,107 @@ module eq_trk_correlator (
     end
   end
 
-  logic signed [6:0] new_re [2][4];
-  logic signed [6:0] new_im [2][4];
-  logic signed [6:0] beat_re [4];
-  logic signed [6:0] beat_im [4];
+  logic signed [23:0] product_re_3 [4];
+  logic signed [23:0] product_im_3 [4];
+  logic [3:0]         reference_shift_3;
+  logic [14:0]        reference_power_3 [4];
+  logic signed [6:0]  new_re [2][4];
+  logic signed [6:0]  new_im [2][4];
+  logic signed [6:0]  beat_re [4];
+  logic signed [6:0]  beat_im [4];
+  logic [3:0]         new_shift_3 [2];
+  logic [1:0]         dmrs_3;
+  logic               referenced_3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+    product_re_3 <= product_re;
+    product_im_3 <= product_im;
+    reference_shift_3 <= reference_shift;
+    reference_power_3 <= reference_power;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      new_re[layer_2][antenna] <= 7'(beat_sum_re[antenna] >>> new_shift);
+      new_im[layer_2][antenna] <= 7'(beat_sum_im[antenna] >>> new_shift);
+      beat_re[antenna] <= 7'(beat_sum_re[antenna] >>> new_shift);
+      beat_im[antenna] <= 7'(beat_sum_im[antenna] >>> new_shift);
+    end
+    new_shift_3[layer_2] <= new_shift;
+    layer_3 <= layer_2;
+    dmrs_3 <= dmrs_2;
+    block_3 <= block_2;
+    referenced_3 <= referenced_2;
+  end
+
+  // stage 3: write the new reference after the second beat, add the
+  // antennas and align by the old reference's shift
+  logic signed [25:0] sum_product_re;
+  logic signed [25:0] sum_product_im;
+  logic [16:0]        new_power [2];
+
+  always_comb begin
+    reference_word_3 = '0;
+    for (int layer = 0; layer < 2; layer++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        reference_word_3[64*layer + 14*antenna +: 7] = new_re[layer][antenna];
+        reference_word_3[64*layer + 14*antenna + 7 +: 7] = new_im[layer][antenna];
+      end
+      reference_word_3[64*layer + 56 +: 4] = new_shift_3[layer];
+    end
+    sum_product_re = 26'(product_re_3[0]) + 26'(product_re_3[1]) + 26'(product_re_3[2]) + 26'(product_re_3[3]);
+    sum_product_im = 26'(product_im_3[0]) + 26'(product_im_3[1]) + 26'(product_im_3[2]) + 26'(product_im_3[3]);
+    new_power[0] = 17'd0;
+    new_power[1] = 17'd0;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      new_power[antenna / 2] = new_power[antenna / 2] + 17'(magnitude(beat_re[antenna], beat_im[antenna]));
+    end
+  end
+
+  logic signed [47:0] term_re_4;
+  logic signed [47:0] term_im_4;
   logic signed [47:0] correlation_re_4;
   logic signed [47:0] correlation_im_4;
-  logic [3:0]        new_shift_4 [2];
-  logic [16:0]       reference_power_4;
-  logic [3:0]        reference_shift_4;
-  logic [1:0]        dmrs_4;
+  logic signed [47:0] correlation_re_acc [2][2];
+  logic signed [47:0] correlation_im_acc [2][2];
+  logic [16:0]        new_power_4 [2];
+  logic [16:0]        reference_power_4;
+  logic [3:0]         new_shift_4;
+  logic [3:0]         reference_shift_4;
+  logic               lag4_4;
+  logic               last_4;
+  logic               referenced_4;
 
+  // the accumulator of a beat is read in stage 3, after the update by the
+  // same layer's beat of the block before, which is at least three cycles ahead
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_4 <= 1'b0;
     end else begin
       valid_4 <= valid_3;
     end
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      new_re[layer_3][antenna] <= 7'(sum_re[layer_3][antenna] >>> new_shift);
-      new_im[layer_3][antenna] <= 7'(sum_im[layer_3][antenna] >>> new_shift);
-      beat_re[antenna] <= 7'(sum_re[layer_3][antenna] >>> new_shift);
-      beat_im[antenna] <= 7'(sum_im[layer_3][antenna] >>> new_shift);
-    end
-    new_shift_4[layer_3] <= new_shift;
+    term_re_4 <= 48'(sum_product_re) <<< reference_shift_3;
+    term_im_4 <= 48'(sum_product_im) <<< reference_shift_3;
+    correlation_re_4 <= correlation_re_acc[layer_3][dmrs_3 == 2'd2];
+    correlation_im_4 <= correlation_im_acc[layer_3][dmrs_3 == 2'd2];
+    new_power_4 <= new_power;
     reference_power_4 <= 17'(reference_power_3[0]) + 17'(reference_power_3[1]) + 17'(reference_power_3[2])
                          + 17'(reference_power_3[3]);
+    new_shift_4 <= new_shift_3[layer_3];
     reference_shift_4 <= reference_shift_3;
     layer_4 <= layer_3;
-    member2_4 <= member_3 == 2'd2;
-    block_4 <= block_3;
-    dmrs_4 <= dmrs_3;
+    lag4_4 <= dmrs_3 == 2'd2;
+    last_4 <= layer_3 && block_3 == 8'd216 && dmrs_3 == 2'd2;
     referenced_4 <= referenced_3;
   end
 
-  // a word has a reference once the last block of the first symbol is ahead of it
-  assign last_ahead = (valid_1 && member_1 == 2'd2 && block_1 == 8'd216)
-                      || (valid_2 && member_2 == 2'd2 && block_2 == 8'd216)
-                      || (valid_3 && member_3 == 2'd2 && block_3 == 8'd216)
-                      || (valid_4 && member2_4 && block_4 == 8'd216);
-
-  // stage 4: write the new reference after the second beat, accumulate correlations
-  logic [16:0] new_power [2];
-
-  always_comb begin
-    reference_word_4 = '0;
-    for (int layer = 0; layer < 2; layer++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        reference_word_4[64*layer + 14*antenna +: 7] = new_re[layer][antenna];
-        reference_word_4[64*layer + 14*antenna + 7 +: 7] = new_im[layer][antenna];
-      end
-      reference_word_4[64*layer + 56 +: 4] = new_shift_4[layer];
-    end
-    new_power[0] = 17'd0;
-    new_power[1] = 17'd0;
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      new_power[antenna / 2] = new_power[antenna / 2]
-                               + 17'(magnitude(beat_re[antenna], beat_im[antenna]));
-    end
-  end
-
-  logic lag4_4;
-
-  assign lag4_4 = dmrs_4 == 2'd2;
-
-  logic signed [47:0] correlation_re_acc [2][2];
-  logic signed [47:0] correlation_im_acc [2][2];
-
-  // the accumulator of a beat is read in stage 3, after the update by the
-  // beat two cycles ahead (the same layer) and never before the next update
-  // of that accumulator; the first beat of a slot reads zero
+  // stage 4: accumulate correlations
+  // the accumulators are cleared by the slot's first word, which enters
+  // stage 1 with the pipeline otherwise empty
   always_ff @(posedge clk) begin
-    if (start_3 && !layer_3) begin
-      correlation_re_4 <= 48'sd0;
-      correlation_im_4 <= 48'sd0;
-    end else begin
-      correlation_re_4 <= correlation_re_acc[layer_3][dmrs_3 == 2'd2];
-      correlation_im_4 <= correlation_im_acc[layer_3][dmrs_3 == 2'd2];
-    end
-  end
-
-  // the accumulators are cleared by the first beat of the slot's first word,
-  // which reaches stage 3 with the pipeline otherwise empty
-  always_ff @(posedge clk) begin
-    if (valid_3 && start_3 && !layer_3) begin
+    if (valid_1 && start_1) begin
       for (int layer = 0; layer < 2; layer++) begin
         for (int lag = 0; lag < 2; lag++) begin
           correlation_re_acc[layer][lag] <= 48'sd0;
@@ -381,79 +341,59 @@ module eq_trk_correlator (
     end
   end
 
-  // stages 5 to 7: block powers, scaled by 2**(2E), summed, into the power accumulators
-  logic [16:0] new_power_5 [2];
-  logic [16:0] reference_power_5;
-  logic [3:0]  new_shift_5;
-  logic [3:0]  reference_shift_5;
+  // stages 5 and 6: block powers, scaled by 2**(2E), summed, into the power accumulators
+  logic [47:0] new_power_5;
+  logic [47:0] reference_power_5;
   logic        accumulate_5;
   logic        lag4_5;
   logic        last_5;
-  logic [47:0] new_power_6;
-  logic [47:0] reference_power_6;
+  logic [47:0] block_power_6;
+  logic [47:0] power_6;
+  logic [47:0] power_acc [2][2];
   logic        accumulate_6;
   logic        lag4_6;
   logic        last_6;
-  logic [47:0] block_power_7;
-  logic [47:0] power_7;
-  logic [47:0] power_acc [2][2];
-  logic        accumulate_7;
-  logic        lag4_7;
-  logic        last_7;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_5 <= 1'b0;
       valid_6 <= 1'b0;
-      valid_7 <= 1'b0;
     end else begin
       valid_5 <= valid_4;
       valid_6 <= valid_5;
-      valid_7 <= valid_6;
     end
-    new_power_5 <= new_power;
-    reference_power_5 <= reference_power_4;
-    new_shift_5 <= new_shift_4[layer_4];
-    reference_shift_5 <= reference_shift_4;
-    new_power_6 <= 48'(new_power_5[0] + new_power_5[1]) << (2 * new_shift_5);
-    reference_power_6 <= 48'(reference_power_5) << (2 * reference_shift_5);
+    new_power_5 <= 48'(new_power_4[0] + new_power_4[1]) << (2 * new_shift_4);
+    reference_power_5 <= 48'(reference_power_4) << (2 * reference_shift_4);
     layer_5 <= layer_4;
-    layer_6 <= layer_5;
-    accumulate_5 <= valid_4 && member2_4 && referenced_4;
+    accumulate_5 <= valid_4 && referenced_4;
     lag4_5 <= lag4_4;
-    last_5 <= write_4 && block_4 == 8'd216 && dmrs_4 == 2'd2;
+    last_5 <= valid_4 && last_4;
+    block_power_6 <= new_power_5 + reference_power_5;
+    power_6 <= power_acc[layer_5][lag4_5];
+    layer_6 <= layer_5;
     accumulate_6 <= valid_5 && accumulate_5;
     lag4_6 <= lag4_5;
     last_6 <= valid_5 && last_5;
-    block_power_7 <= new_power_6 + reference_power_6;
-    power_7 <= power_acc[layer_6][lag4_6];
-    layer_7 <= layer_6;
-    accumulate_7 <= valid_6 && accumulate_6;
-    lag4_7 <= lag4_6;
-    last_7 <= valid_6 && last_6;
   end
 
   always_ff @(posedge clk) begin
-    if (valid_3 && start_3 && !layer_3) begin
+    if (valid_1 && start_1) begin
       for (int layer = 0; layer < 2; layer++) begin
         for (int lag = 0; lag < 2; lag++) begin
           power_acc[layer][lag] <= 48'd0;
         end
       end
-    end else if (valid_7 && accumulate_7) begin
-      power_acc[layer_7][lag4_7] <= power_7 + block_power_7;
+    end else if (valid_6 && accumulate_6) begin
+      power_acc[layer_6][lag4_6] <= power_6 + block_power_6;
     end
   end
 
+  // the solver is signalled once the last block of DMRS index 2 is in the accumulators
   always_ff @(posedge clk) begin
     if (rst) begin
-      reference_valid <= 1'b0;
       slot_ready <= 1'b0;
     end else begin
-      if (write_4 && block_4 == 8'd216) begin
-        reference_valid <= 1'b1;
-      end
-      if (valid_7 && last_7) begin
+      if (valid_6 && last_6) begin
         slot_ready <= 1'b1;
       end else if (slot_release) begin
         slot_ready <= 1'b0;
