@@ -97,7 +97,10 @@
       "+test=register_reset +seed=5",
       "+test=intake +seed=6",
       "+test=backpressure +seed=7",
-      "+test=doppler +first=0 +slots=3 +seed=9"
+      "+test=doppler +first=0 +slots=3 +seed=9",
+      "+test=random_register_first +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=random_core_first +seed=15 +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=crossing_resets +seed=16 +verilator+rand+reset+2 +verilator+seed+16"
     ]
   },
   "spec": "doc/interface.rst",

@@ -146,27 +146,31 @@ yet and stand in ``signoff/pending``.
        resource block (64,900 cycles for the symbol). An estimator that
        offers DMRS index 2 at full rate waits about 63,600 cycles for its
        last word to be taken, so the slot ends about 275,300 cycles after
-       that word was first offered, 29,500 over 245,760. The bench counts
-       from the last word taken and does not show it.
+       that word was first offered, 29,500 over 245,760. Counted from the
+       last word taken, the bench did not show it.
      - high
      - Open. DMRS index 2 must be taken within about 35,350 cycles (at most
-       162 cycles a block), and the slot time counted from the first offer
-       of the last pilot word.
-     - not covered yet
+       162 cycles a block). The slot time now counts from the cycle in which
+       the last pilot word is due at full rate.
+     - ``test=workload`` and the locked slot goal (275,322 cycles),
+       ``scripts/run_slot.sh`` (275,345 cycles), both failing
    * - T2
      - The correlator takes at most one word every two cycles, so DMRS
        indexes 0 and 1 take at least 1,301 cycles each, and R4's full-rate
        intake no longer holds.
      - medium
      - Open, with T1.
-     - not covered yet
+     - ``test=workload``, which prints the cycles of each DMRS index (1,280
+       and 1,300 for indexes 0 and 1)
    * - T3
      - Of the 1,569 cycles to the first result, about 555 come after the
        tracker's first coefficient, so even an instant tracker misses the
        plan's 300 cycles.
      - low
      - Open. The first-result budget is restated with T1's fix; the locked
-       slot goal holds (1,569 + 2,309 x 104 + 13 x 20 = 241,965).
+       slot goal held (1,569 + 2,309 x 104 + 13 x 20 = 241,965) while it
+       counted from the last pilot word taken. Counted from T1's full-rate
+       offer it includes the intake of DMRS index 2.
      - ``test=workload`` figures
    * - T4
      - With each memory's buffer placed beside its source, a 150 um wire

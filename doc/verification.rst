@@ -24,7 +24,7 @@ The bench holds the design once, as ``dut``, with three models of its neighbours
      - function
    * - pilot source
      - ``tb/birjand_eq_tb.sv``
-     - offers a queue of pilot words on ``pilot_valid``, holds a word until it is taken, and adds random gaps and pauses when a run asks for them
+     - offers a queue of pilot words on ``pilot_valid``, holds a word until it is taken, and adds random gaps and pauses when a run asks for them; without gaps ``pilot_valid`` is high whenever the queue holds a word
    * - symbol buffer
      - ``tb/eq_tb_symbol_buffer.sv``
      - takes requests with random ``data_req_ready`` and stall stretches, checks that the addresses follow result order, and answers with two beats at a random latency within the 32-cycle bound
@@ -210,8 +210,10 @@ design files list the workload and the range run. The lane's also lists
 the stall run, which brings a second slot, and the tracker's the whole
 Doppler sweep in four runs, so that its own tables are covered (see
 Coverage). The times are processor seconds of the Verilator build on a
-shared machine. All runs of the top level take 24 to 26 s together, those
-of the tracker 28 to 31 s and the lane's workload 6.3 s.
+shared machine. All twelve runs of the top level took 38.1 s together in
+sign-off's bench check (two at a time, figure ``rtl_simulation_s``), close
+to the 40 s that the check allows. Those of the tracker take 28 to 31 s and
+the lane's workload 6.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +223,7 @@ of the tracker 28 to 31 s and the lane's workload 6.3 s.
      - checks
    * - ``test=workload``
      - one slot of pilots at full rate, no stalls, response latency 4 (279,624 cycles, 6.8 s)
-     - the whole slot (18,228 words) against the model, no word after it, the slot time against 245,760 cycles, ``SLOT_COUNT`` = 1, and the throughput figures
+     - the whole slot (18,228 words) against the model, no word after it, ``SLOT_COUNT`` = 1, and the figures of the slot time, which the locked slot goal judges
    * - ``test=gaps``
      - ``pilot_valid`` low in 40% of cycles and pauses of 10 to 60 cycles, inside and between resource blocks
      - the first 600 words of symbol 0, which depend on every coefficient set and inverse
@@ -246,12 +248,47 @@ of the tracker 28 to 31 s and the lane's workload 6.3 s.
    * - ``test=doppler``, ``+first=F +slots=N``
      - sweep slots F to F+N-1; before each slot after the first, 200 to 600 of its words stream in at full rate and a core reset of 16 cycles cuts them, the rest are dropped after it, and the slot follows whole; registers written once the core is up; the first of the last block's three residuals held 0 to 1,000 cycles and the others 0 to 400, which moves the builder's last steps against the solver's start in the shared engine (3 slots: about 212,600 cycles, 4.8 to 5.1 s; 4 slots: 283,758 cycles, 7.5 s)
      - ``WIENER_NOISE`` reads back; each slot's first 120 words against the model; no word from a slot after the reset that ends it; ``DROP_COUNT`` equals the words dropped
-
    * - ``test=range``
      - one slot from ``tests/cases/range_*.hex``, in which each layer of each group has its own gain, from about one LSB to beyond full scale; each layer sees the paths from one direction of the track only
      - all 1,302 words of symbol 0 against the model; the vectors cover channel exponents 0 to 12 on both layers, 247 saturations of the interpolated channel and a saturated ``beta`` on layer 0
+   * - ``test=random_register_first``
+     - random start (``+verilator+rand+reset+2``); ``reg_rst_n`` alone for 8 ``reg_clk`` cycles while the core domain is still unreset, a write to ``REGULARIZATION``, then ``rst_n`` alone for 16 cycles with the slot offered from its fall; a ``REGULARIZATION`` read raised before the first ``reg_clk`` edge after ``rst_n`` rises (1.9 s)
+     - first read after ``reg_rst_n`` rises; the read after ``rst_n`` waits for the core and returns 128; core up within 24 cycles; the first 200 words of the slot; ``DROP_COUNT`` = 0
+   * - ``test=random_core_first``
+     - random start; ``rst_n`` alone for 16 cycles while the register domain is still unreset, the slot offered from its fall, then ``reg_rst_n`` alone for 8 cycles during intake and the three settings written again (1.9 s)
+     - first read after ``reg_rst_n`` rises; ``STATUS`` = 0; the first 200 words of the slot; ``DROP_COUNT`` = 0
+   * - ``test=crossing_resets``
+     - random start and both resets at their minimum lengths, then a ``REGULARIZATION`` write cut by ``rst_n`` alone (16 cycles), and again by both resets together, with the fall in each ``clk`` cycle from the first ``clk`` edge that sees ``reg_req`` to 2 cycles after ``reg_ack`` falls (43 cycles each, 0.5 s)
+     - the write completes and the register reads either 128 or the sent value, never a mix, and the same again; with ``rst_n`` alone in the first 6 cycles, the sent value; after ``reg_ack`` has risen, and with both resets, 128; a fall in every cycle of the write
 
 A run that fails stands in ``signoff/pending`` with its cause until it passes.
+
+The reset cases of the requirements are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - runs
+   * - each reset alone in mid-traffic
+     - ``resets`` (``reg_rst_n`` during intake with a read in flight, ``rst_n`` during results), ``doppler`` (``rst_n`` during intake)
+   * - an access in the first cycle after each reset
+     - ``power_up``, ``resets`` and ``random_core_first`` after ``reg_rst_n``; ``random_register_first`` after ``rst_n`` (a core register read), and ``pilot_valid`` high across every release of ``rst_n``
+   * - minimum lengths, alone, from a random start
+     - ``random_register_first``, ``random_core_first``
+   * - minimum lengths, together, from a random start
+     - ``power_up``, ``crossing_resets``
+   * - in each cycle of a transfer between clocks
+     - ``register_reset`` (``reg_rst_n`` alone, each ``reg_clk`` cycle), ``crossing_resets`` (``rst_n`` alone and both together, each ``clk`` cycle)
+
+The random starts are drawn by Verilator's seed (``+verilator+seed+N``) so
+that a run repeats. The embedded checks arm on the first reset cycle they
+see, and a short false reset from the unreset reset pipeline can arm them.
+Of 36 further random starts of the three new runs (seeds 1 to 12), five
+failed that way and no other way: ``random_register_first`` at seeds 2, 10
+and 11 (``tracker_credit_overflow``, ``lane_credit_overflow``, ``result pop
+while empty``) and the other two runs at seed 11 (``result pop while
+empty``). The listed seeds pass.
 
 The lane has a second, short bench at its own pins (``tb/eq_lane_port_tb.sv``,
 an ``[[extra_bench]]`` of ``signoff/eq_lane.toml``, about 0.5 s) for what the
@@ -265,12 +302,20 @@ cases count only for the partition's own draw of mutants.
 Full slot
 ---------
 
-``scripts/run_slot.sh`` builds the same bench with Verilator (three threads)
-and runs ``+test=slot``: two whole slots of pilots at full rate, every result
-word of both slots compared with the model, and ``SLOT_COUNT`` read after
-each slot. It prints the slot time, from the slot's last pilot word taken to
-its last result word, and fails above 245,760 cycles. Other plusargs run
-another test with the same build.
+``scripts/run_slot.sh`` builds the same bench with Verilator (three threads,
+or ``THREADS``) and runs ``+test=slot``: two whole slots of pilots at full
+rate, every result word of both slots compared with the model, and
+``SLOT_COUNT`` read after each slot. It prints the slot time of each slot
+and fails above 245,760 cycles. Other plusargs run another test with the
+same build.
+
+The slot time counts from the cycle in which the slot's last pilot word is
+due at full rate. The bench takes the estimator to have DMRS index 2 one
+word a cycle from the first offer of its first word, so the last word is due
+1,301 cycles later. The pilot source offers the words in order and holds
+each until it is taken, so a word that the intake paces is offered late.
+Counted from its first offer or from its handshake, the last word follows
+its predecessor by one cycle and the pacing of DMRS index 2 does not show.
 
 Figures
 -------
@@ -287,9 +332,9 @@ Figures
      - ``test=workload``
      - lane 0's groups of symbol 1 on ``dmp``: cycles from group 0 to group 650, divided by 164
    * - ``first_result_cycles``
-     - 1,569
+     - 65,203
      - ``test=workload``
-     - slot's last pilot word taken to its first result word
+     - slot's last pilot word due at full rate to its first result word (1,570 from the word taken)
    * - ``symbol_change_cycles``
      - 0
      - ``test=workload``
@@ -297,16 +342,19 @@ Figures
    * - ``pilot_cycles``
      - 67,518
      - ``test=workload``
-     - slot's first to last pilot word taken (DMRS index 0 and 1 take about 750 cycles each, index 2 about 64,900)
+     - slot's first to last pilot word taken (DMRS index 0 and 1 take 1,280 and 1,300 cycles, index 2 64,934)
    * - ``slot_cycles``
-     - 211,711
+     - 275,345
      - ``scripts/run_slot.sh``, ``test=workload``
-     - slot's last pilot word taken to its last result word (both slots of the full-slot run; the workload prints it without ``FIGURE``)
+     - slot's last pilot word due at full rate to its last result word (both slots of the full-slot run; the workload prints it without ``FIGURE``)
 
-The slot goal gives 1,569 + 2,309 x 91 + 13 x 0 = 211,688 cycles against
-245,760, and the workload run measures 211,711. Note that the slot time
-counts from the last pilot word taken, so it leaves out the intake of DMRS
-index 2, which the design paces at about 50 cycles a word.
+The slot goal gives 65,203 + 2,309 x 91 + 13 x 0 = 275,322 cycles against
+245,760, and fails, as the workload run's and the full-slot run's 275,345
+do. The last pilot word is due at cycle 3,919 of the workload run and taken
+at cycle 67,553, because the design takes DMRS index 2 at about 50 cycles a
+word. Counted from that word taken, the slot takes 211,711 cycles. The
+workload run does not fail on its slot time itself, since a failing run
+would also stop the mutant and gate-level checks; the goal judges it.
 
 Readings of the specification
 -----------------------------
@@ -330,12 +378,17 @@ Where the Interface chapter gives no number, the bench uses these.
      - the symbol buffer still delivers their beats
    * - moment ``SLOT_COUNT`` counts a slot
      - read 300 cycles after the slot's last result word
+   * - when a core register write cut by ``rst_n`` alone must be performed
+     - when ``rst_n`` falls within 6 cycles of the first ``clk`` edge that sees ``reg_req``, before ``request`` can rise (R2 is at least 10 ns after ``reg_req``)
+   * - when the last pilot word of a slot is due
+     - 1,301 cycles after the first offer of the first word of DMRS index 2
 
 Not checked
 -----------
 
 - The merge and broadcast latencies (4 cycles) are not visible at the ports.
-  Assertions in the RTL check them.
+  Assertions in the RTL check them, and the merge's unit bench measures
+  the merge alone (see below).
 - ``dmp_data``, ``dmp_symbol``, ``dmp_last`` and ``reg_rdata`` are not
   judged while their valid signal is low, since the specification gives no
   value for them.
@@ -357,10 +410,11 @@ Coverage
 --------
 
 ``signoff run signoff/NAME.toml --only coverage`` runs every run of a level
-with line coverage. The top level lists the nine runs above (the sweep's
+with line coverage. The top level lists the twelve runs above (the sweep's
 slots 0 to 2), the tracker the workload and the sweep's four runs, and the
 lane the workload. The figures below were measured with these lists and the
-exclusions that follow.
+exclusions that follow, the top level's before its three random-start runs
+were added.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +474,42 @@ The points still missed at the top level are these:
   negative shift (``eq_ue_writeback``), which needs a covariance word that
   is not positive semidefinite. No run's residuals lead the tracker to one,
   and only the lane-datapath unit bench reaches it, with random words.
+
+Merge unit bench
+----------------
+
+``tb/unit/merge/run.sh`` builds ``eq_top_merge`` alone with
+``tb/unit/merge/eq_top_merge_tb.sv`` and runs one whole slot (18,228 words
+of random data) three times. Four lane models follow the lane's result port:
+each shows its oldest word once it is made, keeps the old word for one cycle
+after ``res_pop`` and shows the next from the second cycle. A word's latency
+counts from the later of the cycle in which its lane first shows it and the
+cycle in which the word before it is on ``dmp_data``, to its own cycle on
+``dmp_data``, and fails above 4. Every word is checked for data, symbol and
+``dmp_last``, a pop of a lane that shows no word fails, ``slot_count`` must
+read 1, and ``dmp_valid`` must stay low while ``core_up`` is low. ``MERGE``
+names another source of the module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - worst latency
+   * - ``isolated``, seed 1
+     - each word made 1 to 6 cycles after the word before it is out, so no word waits for another
+     - 2 cycles
+   * - ``stream``, seeds 2 and 3
+     - each lane makes its words at its own random rate, 30% of them at once
+     - 2 cycles
+
+The latency without contention is therefore 2 cycles against the 4 of the
+requirements. Copies of the module in the build folder with extra register
+stages on the ``dmp_*`` outputs and the module's own checks removed read 3
+cycles with one stage (the bench passes) and 5 cycles with three stages,
+where the bench fails every run. The bench does not see register stages
+between the lanes and the merge at the top level, which are counted on the
+final netlist.
 
 Checks beside the bench
 -----------------------

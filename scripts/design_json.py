@@ -50,6 +50,9 @@ RUNS = [
     "+test=intake +seed=6",
     "+test=backpressure +seed=7",
     SWEEP_RUNS[0],
+    "+test=random_register_first +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
+    "+test=random_core_first +seed=15 +verilator+rand+reset+2 +verilator+seed+15",
+    "+test=crossing_resets +seed=16 +verilator+rand+reset+2 +verilator+seed+16",
 ]
 # the partitions' own draws of mutants also need the stall and range runs
 PARTITION_RUNS = {

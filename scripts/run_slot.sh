@@ -2,13 +2,14 @@
 # Full-slot run of the top-level testbench, outside the signoff runs.
 # Usage, from the repository root: scripts/run_slot.sh [plusargs...]
 # With no arguments it runs +test=slot: two whole slots compared with the
-# model, and the slot time from the last pilot word to the last result.
+# model, and the slot time from the first offer of each slot's last pilot
+# word to the slot's last result word.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=build/tb/slot
-threads=3
+threads=${THREADS:-3}
 mkdir -p "$build"
 
 for tool in verilator python3 make; do

@@ -281,6 +281,11 @@ module birjand_eq_tb;
   longint pilots_taken = 0;
   longint last_pilot_cycle = 0;
   longint slot_end_cycle [$];
+  longint slot_end_offer_cycle [$];
+  longint slot_end_due_cycle [$];
+  longint symbol_offer_cycle = 0;
+  bit slot_end_offered = 1'b0;
+  bit symbol_offered = 1'b0;
   longint pilot_cycle [0:FILE_SLOTS*SLOT_WORDS-1];
   int drops_since_reset = 0;
   logic pilot_valid_next = 1'b0;
@@ -292,6 +297,21 @@ module birjand_eq_tb;
     if (!rst_n && pilot_ready) begin
       fail("pilot_ready high while rst_n is low");
     end
+
+    // The estimator is taken to have DMRS index 2 one word a cycle from the
+    // first offer of its first word. A word held behind its predecessors is
+    // offered late, so the slot time counts from when the last word is due.
+    if (pilot_valid && pilot_queue.size() > 0) begin
+      if (pilot_queue[0].word[143:131] == {1'b0, 2'd2, 10'd0} && !symbol_offered) begin
+        symbol_offer_cycle = cycle;
+        symbol_offered = 1'b1;
+      end
+      if (pilot_queue[0].slot_end && !slot_end_offered) begin
+        slot_end_offer_cycle.push_back(cycle);
+        slot_end_offered = 1'b1;
+      end
+    end
+
     if (taken) begin
       pilot_entry_t entry;
       entry = pilot_queue.pop_front();
@@ -300,8 +320,13 @@ module birjand_eq_tb;
       end
       pilots_taken++;
       last_pilot_cycle = cycle;
+      if (entry.word[143:131] == {1'b0, 2'd2, 10'd0}) begin
+        symbol_offered = 1'b0;
+      end
       if (entry.slot_end) begin
         slot_end_cycle.push_back(cycle);
+        slot_end_due_cycle.push_back(symbol_offer_cycle + SLOT_WORDS - 2 * GROUPS - 1);
+        slot_end_offered = 1'b0;
       end
       if (entry.droppable) begin
         drops_since_reset++;
@@ -468,10 +493,13 @@ module birjand_eq_tb;
     join
   endtask
 
+  // a run that steps a reset through a transfer sets a fixed point in the period
+  real reset_fraction = 0.0;
+
   task automatic core_reset(input int cycles);
     real offset;
     @(posedge clk);
-    offset = period_ns * random_fraction();
+    offset = period_ns * (reset_fraction > 0.0 ? reset_fraction : random_fraction());
     #(offset);
     rst_n = 1'b0;
     reset_fall_cycle = cycle;
@@ -529,11 +557,14 @@ module birjand_eq_tb;
     expect_results(SOURCE_SLOT0, 0, SLOT_RESULTS);
     power_up(1'b0);
     wait_results();
-    slot_cycles = segment_end_cycle[0] - slot_end_cycle[0];
-    $display("slot: %0d cycles from the last pilot word to the last result word, limit %0d", slot_cycles, SLOT_LIMIT_CYCLES);
-    if (slot_cycles > SLOT_LIMIT_CYCLES) begin
-      fail($sformatf("the slot took %0d cycles, limit %0d", slot_cycles, SLOT_LIMIT_CYCLES));
-    end
+
+    // The locked slot goal judges the slot from this run's figures. Failing
+    // the run here as well would stop the mutant and gate-level checks.
+    slot_cycles = segment_end_cycle[0] - slot_end_due_cycle[0];
+    $display("slot: %0d cycles from the last pilot word at full rate to the last result word, limit %0d",
+             slot_cycles, SLOT_LIMIT_CYCLES);
+    $display("slot: last pilot word due at cycle %0d, first offered at cycle %0d, taken at cycle %0d, last result word at cycle %0d",
+             slot_end_due_cycle[0], slot_end_offer_cycle[0], slot_end_cycle[0], segment_end_cycle[0]);
     repeat (300) @(posedge clk);
     expect_register(ADDRESS_SLOT_COUNT, 32'd1, "SLOT_COUNT after the slot");
 
@@ -550,13 +581,13 @@ module birjand_eq_tb;
              (word_cycle[SYMBOL_RESULTS - 1] - word_cycle[1]) / (LANE0_GROUPS - 1));
     $display("symbol change: %0d cycles from group 650 of symbol 0 to group 0 of symbol 1", change);
     $display("slot estimate %0.0f cycles, limit %0d",
-             real'(word_cycle[0] - slot_end_cycle[0]) + 2309.0 * group_cycles + 13.0 * change_cycles, SLOT_LIMIT_CYCLES);
+             real'(word_cycle[0] - slot_end_due_cycle[0]) + 2309.0 * group_cycles + 13.0 * change_cycles, SLOT_LIMIT_CYCLES);
     $display("pilot words: DMRS index 0 in %0d cycles, index 1 in %0d, index 2 in %0d",
              pilot_cycle[GROUPS - 1] - pilot_cycle[0], pilot_cycle[2 * GROUPS - 1] - pilot_cycle[GROUPS],
              pilot_cycle[SLOT_WORDS - 1] - pilot_cycle[2 * GROUPS]);
     $display("FIGURE pilot_cycles %0d", pilot_cycle[SLOT_WORDS - 1] - pilot_cycle[0]);
     $display("FIGURE group_symbol_cycles %0.2f", group_cycles);
-    $display("FIGURE first_result_cycles %0d", word_cycle[0] - slot_end_cycle[0]);
+    $display("FIGURE first_result_cycles %0d", word_cycle[0] - slot_end_due_cycle[0]);
     $display("FIGURE symbol_change_cycles %0.2f", change_cycles);
   endtask
 
@@ -904,6 +935,179 @@ module birjand_eq_tb;
     wait_results();
   endtask
 
+  // From a random start the register port is reset alone at its minimum
+  // length, the core domain still unreset, then the core is reset alone with
+  // the slot offered across it. The core side is judged from its reset on.
+  task automatic run_random_register_first();
+    logic [31:0] data;
+    watchdog = 150000;
+    ignore_results = 1'b1;
+    u_buffer.ready_percent = 0;
+    #0.1;
+    reg_rst_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #(REG_PERIOD_NS * random_fraction());
+    reg_rst_n = 1'b1;
+    first_access_after_register_reset(ADDRESS_ID, ID_VALUE);
+    u_host.write_register(ADDRESS_REGULARIZATION, 32'h0000_0f0f, 1000);
+
+    repeat (random_below(40)) @(posedge clk);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait (rst_n == 1'b0);
+        u_buffer.ready_percent = 100;
+        push_slot(0, 1'b0);
+      end
+    join
+
+    // a core register read raised before the first reg_clk edge after rst_n rises
+    u_host.access(1'b0, ADDRESS_REGULARIZATION, '0, data, 400, 1'b1);
+    if (data !== REGULARIZATION_DEFAULT) begin
+      fail($sformatf("first read after rst_n rose: REGULARIZATION reads %08h, expected its reset value", data));
+    end
+    $display("cycle %0d: read raised as rst_n rose acknowledged %0d cycles later", cycle, reg_ack_cycle - core_release_cycle);
+    wait_core_up();
+    expect_register(ADDRESS_STATUS, 32'd0, "STATUS once the core is up");
+    expect_results(SOURCE_SLOT0, 0, check_words > 0 ? check_words : 200);
+    wait_results();
+    expect_register(ADDRESS_DROP_COUNT, 32'd0, "DROP_COUNT after a core reset with the slot offered");
+  endtask
+
+  // From a random start the core is reset alone at its minimum length, the
+  // register domain still unreset, then the register port is reset alone
+  // during intake. An unreset register domain may perform one stray write,
+  // so the slot's registers are written once the port is reset.
+  task automatic run_random_core_first();
+    watchdog = 150000;
+    ignore_results = 1'b1;
+    u_host.judge_ack = 1'b0;
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait (rst_n == 1'b0);
+        push_slot(0, 1'b0);
+      end
+    join
+    wait_core_up();
+    expect_results(SOURCE_SLOT0, 0, check_words > 0 ? check_words : 200);
+
+    while (pilots_taken < 400) begin
+      @(posedge clk);
+    end
+    register_reset(REG_RESET_CYCLES);
+    u_host.judge_ack = 1'b1;
+    first_access_after_register_reset(ADDRESS_ID, ID_VALUE);
+    u_host.write_register(ADDRESS_REGULARIZATION, REGULARIZATION_DEFAULT);
+    u_host.write_register(ADDRESS_WIENER_NOISE, WIENER_NOISE_DEFAULT);
+    u_host.write_register(ADDRESS_TRACK_CONTROL, 32'd0);
+    expect_register(ADDRESS_STATUS, 32'd0, "STATUS after the register-port reset");
+    if (pilots_taken >= 2 * GROUPS) begin
+      fail($sformatf("registers written only after %0d pilot words, in DMRS index 2", pilots_taken));
+    end
+    wait_results();
+    expect_register(ADDRESS_DROP_COUNT, 32'd0, "DROP_COUNT after a core reset with the slot offered");
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait (rst_n == 1'b0);
+        reg_rst_n = 1'b0;
+        $display("cycle %0d: reg_rst_n low for %0d reg_clk cycles", cycle, REG_RESET_CYCLES);
+        repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+        #(REG_PERIOD_NS * random_fraction());
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // A core register write cut by rst_n alone, and by both resets together,
+  // at their minimum lengths in each clk cycle of its crossing.
+  task automatic run_crossing_resets();
+    logic [31:0] sent;
+    logic [31:0] read_back;
+    logic [31:0] data;
+    longint start;
+    longint request_cycle;
+    longint fall;
+    int length;
+    bit both;
+    bit acknowledged_before;
+    bit cut [0:127];
+    watchdog = 200000;
+    power_up(1'b1);
+    wait_core_up();
+    reset_fraction = 0.3;
+
+    // length of a plain write, reg_req rising to reg_ack falling
+    start = cycle;
+    u_host.write_register(ADDRESS_REGULARIZATION, 32'h0000_0f0f);
+    length = int'(cycle - start);
+    $display("a core register write takes %0d clk cycles", length);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      both = pass == 1;
+      for (int index = 0; index < 128; index++) begin
+        cut[index] = 1'b0;
+      end
+      for (int delay = 0; delay <= length + 2; delay++) begin
+        sent = {16'd0, 16'h4000 | 16'(random_word() & 32'h3fff)};
+        reg_ack_cycle = 0;
+        fork
+          u_host.write_register(ADDRESS_REGULARIZATION, sent, 1000);
+          begin
+            wait (reg_req == 1'b1);
+            @(posedge clk);
+            request_cycle = cycle;
+            repeat (delay) @(posedge clk);
+            if (both) begin
+              both_resets();
+            end else begin
+              core_reset(CORE_RESET_CYCLES);
+            end
+          end
+        join
+        wait_core_up();
+        while (!reg_rst_n) begin
+          @(posedge clk);
+        end
+        fall = reset_fall_cycle - request_cycle;
+        if (fall >= 0 && fall < 128) begin
+          cut[fall] = 1'b1;
+        end
+        acknowledged_before = reg_ack_cycle > 0 && reg_ack_cycle < reset_fall_cycle;
+        u_host.read_register(ADDRESS_REGULARIZATION, read_back);
+        u_host.read_register(ADDRESS_REGULARIZATION, data);
+        $display("%0s in cycle %0d of the write: REGULARIZATION reads %08h (sent %08h)",
+                 both ? "both resets" : "rst_n", fall, read_back, sent);
+        if (data !== read_back) begin
+          fail($sformatf("REGULARIZATION changed from %08h to %08h", read_back, data));
+        end
+        if (read_back !== REGULARIZATION_DEFAULT && read_back !== sent) begin
+          fail($sformatf("reset %0d cycles into a write: REGULARIZATION reads %08h, neither the reset value nor %08h",
+                         fall, read_back, sent));
+        end
+
+        // before the request crosses, the write waits for the core; once
+        // acknowledged, the reset clears it; a register-port reset drops it
+        if (!both && fall <= 6 && read_back !== sent) begin
+          fail($sformatf("rst_n in cycle %0d of the write: the write was lost", fall));
+        end
+        if ((both || acknowledged_before) && read_back !== REGULARIZATION_DEFAULT) begin
+          fail($sformatf("reset %0d cycles into a write: REGULARIZATION reads %08h after the core reset", fall, read_back));
+        end
+      end
+      for (int index = 1; index <= length; index++) begin
+        if (!cut[index]) begin
+          fail($sformatf("bench fault: no reset fell %0d cycles into a write", index));
+        end
+      end
+    end
+    expect_register(ADDRESS_STATUS, 32'd0, "STATUS after the resets");
+  endtask
+
   // two whole slots, outside the signoff runs
   task automatic run_slot();
     longint slot_cycles [2];
@@ -922,9 +1126,9 @@ module birjand_eq_tb;
     repeat (300) @(posedge clk);
     expect_register(ADDRESS_SLOT_COUNT, 32'd2, "SLOT_COUNT after slot 1");
     for (int slot = 0; slot < 2; slot++) begin
-      slot_cycles[slot] = segment_end_cycle[slot] - slot_end_cycle[slot];
-      $display("slot %0d: last pilot word at cycle %0d, last result at cycle %0d, %0d cycles",
-               slot, slot_end_cycle[slot], segment_end_cycle[slot], slot_cycles[slot]);
+      slot_cycles[slot] = segment_end_cycle[slot] - slot_end_due_cycle[slot];
+      $display("slot %0d: last pilot word due at cycle %0d, first offered at cycle %0d, taken at cycle %0d, last result at cycle %0d, %0d cycles",
+               slot, slot_end_due_cycle[slot], slot_end_offer_cycle[slot], slot_end_cycle[slot], segment_end_cycle[slot], slot_cycles[slot]);
       if (slot_cycles[slot] > SLOT_LIMIT_CYCLES) begin
         fail($sformatf("slot %0d took %0d cycles, limit %0d", slot, slot_cycles[slot], SLOT_LIMIT_CYCLES));
       end
@@ -974,6 +1178,9 @@ module birjand_eq_tb;
       "backpressure": run_backpressure();
       "doppler": run_doppler();
       "range": run_range();
+      "random_register_first": run_random_register_first();
+      "random_core_first": run_random_core_first();
+      "crossing_resets": run_crossing_resets();
       "slot": run_slot();
       default: fail($sformatf("unknown test %s", test));
     endcase
