@@ -146,20 +146,22 @@ yet and stand in ``signoff/pending``.
        resource block (64,900 cycles for the symbol). An estimator that
        offers DMRS index 2 at full rate waits about 63,600 cycles for its
        last word to be taken, so the slot ends about 275,300 cycles after
-       that word was first offered, 29,500 over 245,760. The bench counts
-       from the last word taken and does not show it.
+       that word was first offered, 29,500 over 245,760. Counted from the
+       last word taken, the bench did not show it.
      - high
      - Open. DMRS index 2 must be taken within about 35,350 cycles (at most
        162 cycles a block), and the slot time counted from the first offer
        of the last pilot word. The workload run measures 64,915 cycles for
        DMRS index 2 (299.2 a block) and 275,324 cycles from that offer to the
-       slot's last result. An issue model of the builder program puts only
+       slot's last result. The slot time now counts from the cycle in which
+       the last pilot word is due at full rate. An issue model of the builder program puts only
        an engine of the builder's own with a full complex product a cycle and
        two blocks in flight under 162 (about 150 to 157 cycles a block), at
        an estimated 16,000 cells more, beyond the ceiling of 84,000
        (Tracker chapter, Builder throughput).
-     - ``test=workload``: intake time of DMRS index 2 and ``pilot_cycles``
-       with the slot time (tracker's and top level's bench items)
+     - ``test=workload`` and the locked slot goal (275,322 cycles),
+       ``scripts/run_slot.sh`` (275,345 cycles), both failing on the RTL
+       before the full-rate correlator
    * - T2
      - The correlator takes at most one word every two cycles, so DMRS
        indexes 0 and 1 take at least 1,301 cycles each, and R4's full-rate
@@ -183,7 +185,7 @@ yet and stand in ``signoff/pending``.
        which 1,012 to the tracker's first set in the unit bench and about 556
        from there to the first result at the pins. The locked slot goal holds
        on that count (1,568 + 2,309 x 104 + 13 x 20 = 241,964). Counted from
-       the first offer of the last pilot word, as the slot time now is, the
+       the cycle in which the last pilot word is due at full rate, as the slot time now is, the
        63,614 cycles that the word waits behind the builder come first (65,182
        in all), until T1 is fixed.
      - ``test=workload`` figures
