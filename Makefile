@@ -80,4 +80,11 @@ ci-synth: $(foreach level,$(PARTITIONS),$(level)-synth) top-synth
 ci-place:
 	$(MAKE) -f flow/common/stages.mk LEVEL=$(LEVEL) GLOBAL_PLACEMENT_ARGS= check
 
+# Hand-off views of every level from its final database and the partitions'
+# routed abstracts, each read back by the tool that uses it, and a manifest,
+# in build/handoff. It rebuilds nothing: run it after top-gds and abstracts.
+.PHONY: handoff
+handoff:
+	$(PYTHON_EXE) scripts/handoff.py --threads $(NUM_CORES) $(HANDOFF_ARGS)
+
 include flow/birjand_eq/rules.mk

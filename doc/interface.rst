@@ -243,6 +243,12 @@ sample units.
 The top level requests symbol data in result order (symbol, then group), and
 only for a group whose lane holds free data buffer space.
 
+A core reset ends every request in flight. The symbol buffer may still send
+the beats of requests taken before the reset, within the 32-cycle bound, and
+the top level drops every beat that arrives while it has no request
+outstanding. After the core reset ends, the top level offers no request for
+32 cycles of ``clk``, so a late beat never meets a new request.
+
 Results
 -------
 
@@ -329,6 +335,26 @@ core is in reset. A core reset after a write has been acknowledged returns
 that register to its reset value, as it does every core register. ``STATUS`` can
 be read at any time to see whether the core is up.
 
+``STATUS`` bit 0 follows the core's state through a two-stage synchronizer
+on ``reg_clk``, so it changes two to three ``reg_clk`` edges after the core
+enters reset or comes up. A read in that window may return either value.
+
+A read of ``SLOT_COUNT`` or ``DROP_COUNT`` returns the count held in the
+``clk`` cycle in which the access is performed. A slot or a dropped word
+counted in that same cycle shows in the next read.
+
+The tracker reads the three configuration registers while it works on a
+slot: ``REGULARIZATION`` as it starts each resource block's covariance
+inverse (during DMRS index 2), ``WIENER_NOISE`` while it solves the slot's
+coefficients, and ``TRACK_CONTROL`` as that solve starts, after the slot's
+last estimate word. A written value reaches the tracker two ``clk`` cycles
+after the write is performed. A write has a defined effect on a slot only
+when it is performed between slots: after the previous slot's last result
+word (``dmp_last`` in symbol 13) and before the slot's first pilot word is
+offered, or while the core is in reset. A write performed while the tracker
+works on a slot may meet any of its steps, the order is free, and the
+results of that slot and the next are then not specified.
+
 Resets
 ------
 
@@ -361,7 +387,27 @@ are not, and stay stable. A write whose request reached the core before the
 reset is performed once, with the value that was sent; one that had not
 reached it is not performed. A core register never receives a mixed or
 corrupted value. After ``reg_rst_n`` rises, the port accepts a new request
-only once the core side has closed any handshake in flight.
+only once the core side has closed any handshake in flight. A ``reg_req``
+that is still high when ``reg_rst_n`` rises is taken as a new request.
+
+Both resets take effect on their own clock's edges after the asynchronous
+assertion, so ``clk`` must run for the whole of a core reset and ``reg_clk``
+for the whole of a register-port reset. The minimum lengths count those
+clocks' cycles. Within that, the two resets may be asserted and released in
+any order and may overlap in any way. Each domain then behaves as its own
+reset alone gives: when both are low together, an access not yet performed is
+ended without being performed, every core register returns to its reset
+value, and the first access after both are released is answered as after a
+power-up.
+
+The minimum lengths cover every stage that a reset must clear. ``rst_n``
+reaches the top level's units and the partitions through a two-stage
+synchronizer and three pipeline registers, and each partition takes it at
+its pin and through one fan-out register. The top level needs 5 cycles of
+the 16 and the partitions' distribution the rest. ``reg_rst_n`` resets the
+register domain on the second ``reg_clk`` edge, and the core side closes the
+handshake in flight within 6 ``reg_clk`` cycles of the assertion, before the
+release.
 
 Partition ports
 ---------------

@@ -8,11 +8,12 @@ set insertion_limit 595.0
 set skew_limit 100.0
 set partition_mean_aim 20.0
 set sram_early_aim {-30.0 -20.0}
+set memory_classes {256x128 256x32 64x256}
 
 proc class_of {cell} {
   set master [get_property $cell ref_name]
-  if {[string match fakeram* $master]} {
-    return sram
+  if {[regexp {^fakeram7?_(\d+x\d+)$} $master -> size]} {
+    return $size
   }
   if {[string match ICG* $master]} {
     return gate
@@ -55,7 +56,11 @@ foreach pin $clock_pins {
     error "no clock arrival at $name"
   }
   set cell [get_cells -of_objects $pin]
-  dict set arrival $name [list [level_of $name] [class_of $cell] [expr {($early_time + $late_time) / 2.0}]]
+  set class [class_of $cell]
+  if {$class ni [concat flop gate $memory_classes]} {
+    error "unknown memory class $class at $name"
+  }
+  dict set arrival $name [list [level_of $name] $class [expr {($early_time + $late_time) / 2.0}]]
   dict set late $name $late_time
 }
 result clock_sinks [dict size $arrival]
@@ -90,28 +95,106 @@ set report [open $out/clocks.txt w]
 puts $report "clock arrivals on clk, mode $::env(FLAT_MODE), corner $::env(FLAT_CORNER), ps"
 puts $report ""
 
-# insertion by level and class
-set classes {flop gate sram}
-puts $report [format "%-10s %-6s %7s %9s %9s %9s" level class sinks min mean max]
+# Insertion by level and class: arrivals, and the latest late arrival,
+# which the insertion limit binds.
+set classes [concat flop gate $memory_classes]
+puts $report [format "%-10s %-7s %7s %9s %9s %9s %9s" level class sinks min mean max late]
 foreach level [concat top $partitions] {
   foreach class $classes {
     set values {}
+    set latest {}
     dict for {name entry} $arrival {
       if {[lindex $entry 0] eq $level && [lindex $entry 1] eq $class} {
         lappend values [lindex $entry 2]
+        lappend latest [dict get $late $name]
       }
     }
     if {[llength $values]} {
       lassign [statistics $values] count low average high
-      puts $report [format "%-10s %-6s %7d %9.1f %9.1f %9.1f" $level $class $count $low $average $high]
-      result clock_level $level $class $count [format "%.1f %.1f %.1f" $low $average $high]
+      set last [tcl::mathfunc::max {*}$latest]
+      puts $report [format "%-10s %-7s %7d %9.1f %9.1f %9.1f %9.1f" $level $class $count $low $average $high $last]
+      result clock_level $level $class $count [format "%.1f %.1f %.1f %.1f" $low $average $high $last]
     }
   }
   if {$level ne "top"} {
     lassign [statistics [dict get $port_arrival $level]] count low average high
-    puts $report [format "%-10s %-6s %7d %9.1f %9.1f %9.1f" $level port $count $low $average $high]
-    result clock_level $level port $count [format "%.1f %.1f %.1f" $low $average $high]
+    puts $report [format "%-10s %-7s %7d %9.1f %9.1f %9.1f" $level port $count $low $average $high]
+    result clock_level $level port $count [format "%.1f %.1f %.1f %.1f" $low $average $high $high]
   }
+}
+puts $report ""
+
+# each memory class over the die
+puts $report [format "%-18s %7s %9s %9s %9s %9s" "memory clock pins" sinks min mean max late]
+foreach class $memory_classes {
+  set values {}
+  set latest {}
+  dict for {name entry} $arrival {
+    if {[lindex $entry 1] eq $class} {
+      lappend values [lindex $entry 2]
+      lappend latest [dict get $late $name]
+    }
+  }
+  if {![llength $values]} {
+    error "no $class memory clock pin on clk"
+  }
+  lassign [statistics $values] count low average high
+  set last [tcl::mathfunc::max {*}$latest]
+  puts $report [format "%-18s %7d %9.1f %9.1f %9.1f %9.1f" $class $count $low $average $high $last]
+  result clock_class $class $count [format "%.1f %.1f %.1f %.1f" $low $average $high $last]
+}
+puts $report ""
+
+# The top level's trunk runs from the pin to the root buffer, the last of
+# clock_trunk_*. A partition's branch ends at the first cells behind its
+# clock pin, so it holds the partition's own wire from the pin; a group of
+# top-level registers' branch ends at its last branch buffer, where the
+# group's own tree starts.
+proc output_arrival {instance} {
+  set pin [get_pins -quiet $instance/Y]
+  if {$pin eq ""} {
+    error "no clock buffer $instance"
+  }
+  set times [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  foreach time $times {
+    if {![string is double -strict $time]} {
+      error "no clock arrival at $instance/Y"
+    }
+  }
+  return $times
+}
+
+proc last_buffer {prefix} {
+  set last -1
+  foreach cell [get_cells -quiet ${prefix}_*] {
+    if {[regexp "^${prefix}_(\\d+)\$" [get_full_name $cell] -> index]} {
+      set last [expr {max($last, $index)}]
+    }
+  }
+  if {$last < 0} {
+    error "no buffer ${prefix}_N in the top level"
+  }
+  return ${prefix}_$last
+}
+
+set root [last_buffer clock_trunk]
+lassign [output_arrival $root] early_root late_root
+set root_arrival [expr {($early_root + $late_root) / 2.0}]
+puts $report [format "trunk, clk to the root buffer %s: %.1f (late %.1f)" $root $root_arrival $late_root]
+result clock_trunk $root [format "%.1f %.1f" $root_arrival $late_root]
+puts $report [format "%-12s %9s %9s  %s" branch delay late end]
+foreach instance $partitions {
+  lassign [statistics [dict get $port_arrival $instance]] count low average high
+  set delay [expr {$average - $root_arrival}]
+  puts $report [format "%-12s %9.1f %9.1f  first cells behind %s/clk" $instance $delay [expr {$high - $root_arrival}] $instance]
+  result clock_branch $instance [format "%.1f" $delay]
+}
+foreach group {band_west band_east south column rows} {
+  set buffer [last_buffer clock_$group]
+  lassign [output_arrival $buffer] early_time late_time
+  set delay [expr {($early_time + $late_time) / 2.0 - $root_arrival}]
+  puts $report [format "%-12s %9.1f %9.1f  %s" $group $delay [expr {$late_time - $root_arrival}] $buffer]
+  result clock_branch $group [format "%.1f" $delay]
 }
 puts $report ""
 
@@ -120,7 +203,7 @@ set sinks {}
 set latest 0.0
 set latest_pin ""
 dict for {name entry} $arrival {
-  if {[lindex $entry 1] in {flop sram}} {
+  if {[lindex $entry 1] ne "gate"} {
     lappend sinks [lindex $entry 2]
     if {[dict get $late $name] > $latest} {
       set latest [dict get $late $name]
@@ -144,7 +227,7 @@ set level_means {}
 foreach level [concat top $partitions] {
   set values {}
   dict for {name entry} $arrival {
-    if {[lindex $entry 0] eq $level && [lindex $entry 1] in {flop sram}} {
+    if {[lindex $entry 0] eq $level && [lindex $entry 1] ne "gate"} {
       lappend values [lindex $entry 2]
     }
   }
@@ -171,7 +254,7 @@ result clock_level_spread [format %.1f $spread]
 puts $report ""
 puts $report [format "%-40s %9s %9s %9s %6s  aim %.0f to %.0f" sram clock drivers offset flops {*}$sram_early_aim]
 dict for {name entry} $arrival {
-  if {[lindex $entry 1] ne "sram"} {
+  if {[lindex $entry 1] ni $memory_classes} {
     continue
   }
   set cell [get_cells -of_objects [get_pins $name]]

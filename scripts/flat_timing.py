@@ -9,6 +9,7 @@ run.
 import argparse
 import concurrent.futures
 import gzip
+import hashlib
 import os
 import pathlib
 import re
@@ -234,7 +235,30 @@ def read_results(folder, timing, clocks):
         figures["sram_offset"] = {words[0]: float(words[1]) for words in results.get("sram_offset", [])}
         if len(figures["sram_offset"]) == 0:
             raise Failure(f"{path}: no SRAM offsets")
+        try:
+            figures["clock_level"] = {(words[0], words[1]): [int(words[2])] + [float(word) for word in words[3:7]]
+                                      for words in results.get("clock_level", [])}
+            figures["clock_class"] = {words[0]: [int(words[1])] + [float(word) for word in words[2:6]]
+                                      for words in results.get("clock_class", [])}
+            figures["clock_branch"] = {words[0]: float(words[1]) for words in results.get("clock_branch", [])}
+            trunk = one("clock_trunk")
+            figures["clock_trunk"] = (trunk[0], float(trunk[1]), float(trunk[2]))
+        except (ValueError, IndexError):
+            raise Failure(f"{path}: unreadable clock_level, clock_class, clock_branch or clock_trunk line") from None
+        for key, size in (("clock_level", 6), ("clock_class", 3), ("clock_branch", 10)):
+            if len(figures[key]) < size:
+                raise Failure(f"{path}: {len(figures[key])} {key} lines, expected at least {size}")
     return figures
+
+
+def provenance():
+    """The commit of the scripts, and whether the working tree differs."""
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, cwd=ROOT)
+    if commit.returncode != 0:
+        return "unknown (not a git checkout)"
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                             text=True, cwd=ROOT).stdout.strip()
+    return commit.stdout.strip() + (" with local changes" if changed else "")
 
 
 def main():
@@ -320,8 +344,12 @@ def main():
     lines = [f"flat timing of {TOP}, {'ideal' if args.ideal_clocks else 'propagated'} clocks, ps"]
     if args.label:
         lines.append(args.label)
+    lines.append(f"scripts at commit {provenance()}")
     for level in LEVELS:
-        lines.append(f"{level}: {files[level]['netlist']}, " +
+        netlist = files[level]["netlist"]
+        written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(netlist.stat().st_mtime))
+        digest = hashlib.sha256(netlist.read_bytes()).hexdigest()[:16]
+        lines.append(f"{level}: {netlist} (written {written}, sha256 {digest}...), " +
                      ", ".join(str(files[level][c]) for c in args.corners))
     lines.append("constraints: " + ", ".join(str(args.sdcs[mode]) for mode in args.modes))
     lines.append("")
@@ -378,6 +406,18 @@ def main():
                      ", ".join(f"{level} {offset:+.1f}" for level, offset in figures["clock_level_offset"].items()))
         offsets = figures["sram_offset"].values()
         lines.append(f"  SRAM clock minus its input flops' mean: {min(offsets):+.1f} to {max(offsets):+.1f} (aim -30 to -20)")
+        lines.append(f"  {'insertion':28}{'sinks':>7}{'min':>9}{'mean':>9}{'max':>9}{'late':>9}")
+        for (level, kind), (count, low, mean, high, late) in figures["clock_level"].items():
+            if kind != "gate":
+                label = f"{level} {'partition clock pin' if kind == 'port' else kind}"
+                lines.append(f"  {label:28}{count:7d}{low:9.1f}{mean:9.1f}{high:9.1f}{late:9.1f}")
+        for kind, (count, low, mean, high, late) in figures["clock_class"].items():
+            label = f"all {kind} clock pins"
+            lines.append(f"  {label:28}{count:7d}{low:9.1f}{mean:9.1f}{high:9.1f}{late:9.1f}")
+        root, trunk, trunk_late = figures["clock_trunk"]
+        lines.append(f"  trunk, clk to the root buffer {root}: {trunk:.1f} (late {trunk_late:.1f})")
+        lines.append("  branches from the root: " +
+                     ", ".join(f"{name} {delay:.1f}" for name, delay in figures["clock_branch"].items()))
         if figures["clock_unclocked_sinks"]:
             misses.append(f"{mode} {corner} {figures['clock_unclocked_sinks']:.0f} unclocked clock sinks")
         if figures["clock_skew"] > SKEW_LIMIT:
