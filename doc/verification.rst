@@ -263,7 +263,9 @@ the lane's workload 6.3 s.
 
 A run that fails stands in ``signoff/pending`` with its cause until it passes.
 
-The reset cases of the requirements are covered as follows.
+The reset cases of the requirements are covered as follows. The minimum
+lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for
+``reg_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -298,50 +300,6 @@ reads the store (the symbol must repeat the previous one word for word),
 and ``test_mode`` raised over held data beats whose groups must then give
 zero words. An extra bench does not count at a release, so these three
 cases count only for the partition's own draw of mutants.
-
-Reset tests
------------
-
-The requirements ask for the reset tests below. Each is listed with the run
-that covers it today, or as not covered. The minimum lengths are 16 ``clk``
-cycles for ``rst_n`` and 8 ``reg_clk`` cycles for ``reg_rst_n``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - test
-     - run
-     - status
-   * - ``rst_n`` alone in mid-traffic
-     - ``test=resets`` (during results, data requests stalled, ``pilot_valid`` high), ``test=doppler`` (during pilot intake)
-     - covered
-   * - ``reg_rst_n`` alone in mid-traffic
-     - ``test=resets`` (during intake, with a core register read in flight)
-     - covered
-   * - an access in the first cycle after ``rst_n`` ends
-     - ``test=power_up``, ``test=resets`` and ``test=doppler`` hold ``pilot_valid`` high across the release, and ``test=resets`` holds a ``REGULARIZATION`` write waiting across it
-     - covered on the pilot port and for a write raised during the reset; a register access raised exactly in the first ``clk`` cycle after the release is not covered
-   * - an access in the first cycle after ``reg_rst_n`` ends
-     - a read raised in the first ``reg_clk`` cycle after the release, in ``test=power_up``, ``test=resets`` and ``test=register_reset``
-     - covered
-   * - ``rst_n`` alone at its minimum length from a random start state
-     - none: ``test=resets`` and ``test=doppler`` give 16 cycles, but from a state reached by traffic
-     - not covered
-   * - ``reg_rst_n`` alone at its minimum length from a random start state
-     - none: ``test=resets`` and ``test=register_reset`` give 8 cycles from a state reached by traffic
-     - not covered
-   * - both resets together at their minimum lengths from a random start state
-     - ``test=power_up``, and the first reset of ``test=resets``
-     - covered, but from a random power-up state the bench's checks fail 7 of 40 starts (open item ``bench_random_starts``)
-   * - ``rst_n`` alone at its minimum length in each cycle of a transfer between the clocks
-     - none: ``test=register_reset`` gives one 200-cycle core reset during register traffic
-     - not covered
-   * - ``reg_rst_n`` alone at its minimum length in each cycle of a transfer between the clocks
-     - ``test=register_reset``, a write to ``REGULARIZATION`` cut in each ``reg_clk`` cycle from the rise of ``reg_req`` to one cycle past the end of the write
-     - covered
-   * - both resets together at their minimum lengths in each cycle of a transfer between the clocks
-     - none
-     - not covered
 
 Full slot
 ---------
