@@ -20,6 +20,7 @@ of the lane partition ``eq_lane`` and one tracker partition ``eq_tracker``.
    verification
    implementation_partitions
    implementation_top
+   integration
    design_review
 
 Data flow
