@@ -91,7 +91,7 @@ as sign-off measures it.
      - 54%
    * - aspect ratio (height / width)
      - 0.63, the plan's 111 / 176
-     - 1.0
+     - 0.51, to fit the top level's south band
    * - memory area
      - 4 x 1,404.5 + 351.1 + 1,556.1 = 7,525.1 um2
      - 1,404.5 um2
@@ -103,17 +103,68 @@ as sign-off measures it.
      - 10,299.4 um2
    * - core
      - (7,436.2 + 7,525.1) / 0.52 = 28,772 um2, 213.84 x 134.46 um
-     - (10,299.4 + 1,404.5) / 0.54 = 21,674 um2, 147.31 x 146.88 um
+     - (10,299.4 + 1,404.5) / 0.54 = 21,674 um2, 206.06 x 105.30 um
    * - die
      - 216.00 x 136.62 um
-     - 149.47 x 149.04 um
+     - 208.22 x 107.46 um
 
 The lane figures come from run ``eq_lane_place`` and the tracker's from
 ``eq_tracker_place`` (see ``runs/``). The plan's first cut assumed 21,000
 cells (2,615 um2) for a lane and 23,000 for the tracker. The lane's RTL at
 ``CMAC_ENGINES = 1`` synthesizes to 2.5 times that, so the lane is
-216 x 137 um instead of 176 x 111 um, and the tracker is 149 x 149 um instead
-of 86 x 85 um.
+216 x 137 um instead of 176 x 111 um, and the tracker is 208 x 107 um instead
+of 86 x 85 um. The tracker's figures other than its outline are those of
+the run on its earlier, square outline (149.47 x 149.04 um at an aspect
+ratio of 1.0).
+
+Tracker outline
+---------------
+
+The tracker stands in the top level's south band, east of the keep-out and
+below the lower lanes. The keep-out's top edge is 120 um above the die's
+south edge, so with the lanes' 6 um halo the band is 126 um tall. The
+tracker stands 6.48 um above the die edge (6 um on the 2.16 um grid) and
+12 um below the lanes, so it fits the band as it is when its die is at most
+126 - 6 - 12 = 108 um tall. The aspect ratio of 0.51 gives the present
+netlist a core of 206.06 x 105.30 um and a die of 208.22 x 107.46 um,
+0.54 um under that height, and a 11.88 um channel to the lanes on the row
+grid.
+
+The outline is derived from the netlist at every floorplan, so a larger
+tracker is taller and wider at the same aspect ratio, and the packing of the
+top level is derived again (``make top-pack``). The tracker's RTL may grow
+by up to about 10,000 synthesized cells, to the locked ceiling of 84,000.
+At the present 0.1394 um2 of cell area per synthesized cell (scan flops
+counted) the ceiling gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells and memory (um2)
+     - core (um2)
+     - die (um)
+     - top-level die (um)
+   * - present, 73,865 cells
+     - 10,299.4 + 1,404.5
+     - 21,674
+     - 208.22 x 107.46
+     - 456.192 x 417.420, 190,424 um2
+   * - locked ceiling, 84,000 cells
+     - 11,712.6 + 1,404.5
+     - 24,291
+     - 220.32 x 113.40
+     - 456.192 x 422.820, 192,887 um2
+
+At the ceiling the band grows by 5.4 um, the tracker's height beyond the
+108 um that the keep-out allows, and the die stays 3.6% under its limit of
+200,000 um2. The die reaches the limit with a tracker die 129.0 um tall,
+which at this aspect ratio is a core of about 31,500 um2, or about 112,000
+synthesized cells. At the ceiling the tracker ends at x 398.30 um and the
+broadcast and merge regions keep their areas, 26 and 23 um wide, in the
+band east of it. The ceiling's tracker outline is computed from the
+floorplan stage's rounding, and its packing is a run of the packer on that
+size, not a run of the flow.
 
 Lane floorplan
 --------------
@@ -173,7 +224,9 @@ Tracker floorplan
 The Doppler state stands on the north edge in R0, its west edge at 60% of
 the core width and its pins facing west, towards the correlator. The strip
 east of it holds the output registers next to the broadcast and covariance
-pins. The tracker's pins face the top level's south band.
+pins. The tracker's pins face the top level's south band. The keep-out
+stands west of the tracker's upper half, so the pilot pins take the lower
+half of the west edge, where the intake's wires pass under the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +234,7 @@ pins. The tracker's pins face the top level's south band.
    * - edge
      - ports
    * - west
-     - ``pil_*``, from the intake
+     - ``pil_*``, from the intake, lower half
    * - east
      - ``bc_*``, ``cov_*``, towards the broadcast launch
    * - north

@@ -1,7 +1,7 @@
 Top-level implementation
 ========================
 
-The top level ``birjand_eq`` is a die of 456.192 x 476.280 um that holds the
+The top level ``birjand_eq`` is a die of 456.192 x 417.420 um that holds the
 four lanes in a 2 x 2 array, all in R0, above a south band with the tracker,
 the keep-out and the top level's own logic. The partitions are placed as
 macros from their placed abstracts, and the top level's 15,300 cells fill the
@@ -21,24 +21,24 @@ extraction and GDS follow as ``6_cts``, ``7_grt``, ``8_route``, ``final`` and
      - size (um)
    * - lane
      - ``u_lane0``
-     - 5.616, 166.860
+     - 5.616, 125.820
      - 216.000 x 136.620
    * - lane
      - ``u_lane1``
-     - 233.280, 166.860
+     - 233.280, 125.820
      - 216.000 x 136.620
    * - lane
      - ``u_lane2``
-     - 5.616, 315.360
+     - 5.616, 274.320
      - 216.000 x 136.620
    * - lane
      - ``u_lane3``
-     - 233.280, 315.360
+     - 233.280, 274.320
      - 216.000 x 136.620
    * - tracker
      - ``u_tracker``
      - 177.984, 6.480
-     - 149.472 x 149.040
+     - 208.224 x 107.460
    * - keep-out
      -
      - 132.064, 80.000
@@ -81,32 +81,35 @@ placement.
      - fixed
      - 40 x 40 um
      - none
-   * - pilot and data pin registers
+   * - intake: pilot pins, FIFO and dealing
      - soft
-     - 355 flops, 362 um2
+     - 737.0 um2 synthesized, 2,493 um2
      - none
-   * - intake FIFO, dealing and fetch
+   * - fetch: data pins and sequencer
      - soft
-     - 1,212 flops, 1,236 um2
+     - 220.7 um2, 747 um2
      - none
-   * - broadcast launch and status
+   * - broadcast launch
      - soft
-     - 964 flops, 983 um2
-     - none
-   * - register port, configuration and resets
-     - soft
-     - 235 flops, 240 um2
+     - 411.4 um2, 1,392 um2
      - none
    * - merge with the demapper pins
      - soft
-     - 680 flops, 694 um2
+     - 306.1 um2, 1,036 um2
+     - none
+   * - register port, configuration, status and resets
+     - soft
+     - 102.3 um2, 346 um2
      - none
 
 A hard block carries a halo of half the 12 um channel, so two facing
 partitions stand exactly one channel apart and a partition stands 6 um from
-the die edge. A soft block's area is its register bits at 0.505 um2 each
-(an SDFHx1 and 0.14 um2 of logic), at 50% utilization. The five add up to
-3,480 um2, against 1,780 um2 of synthesized cells (3,560 um2 at 50%).
+the die edge. A soft block, or logic region, is sized from the synthesized
+area of its modules. Placement grew the top level's cells from 1,780 to
+3,011 um2 (scan flops, port buffers and repair, run
+``birjand_eq_route5``), so each region takes its module's area times
+3,011 / 1,780 at 50% utilization. The five add up to 6,014 um2. Their
+aspect ratios lie between 1/2 and 2, so that no region is a thin strip.
 
 The keep-out's centre lies one third of the die width from the west edge
 and 100 um from the south edge. Its corner is bounded from below by source
@@ -117,28 +120,65 @@ violation is the positive cycle that the upper-bound edges would close
 22.4, difference constraints). x* depends on the width W, so the packing is
 repeated until W settles.
 
+The longest-path packing pushes every block left and down, so a region ends
+against its western and southern neighbours however far its pins are. The
+first packing left the merge in a 13 um strip against the tracker, 100 um
+from the demapper pins, and its fan-out net was routed as a 272 ps wire
+(``runs/birjand_eq_route5.rst``). Each region therefore moves within its
+slack in the two constraint graphs: between the right edge of the blocks
+that the pair puts left of it and the left edge of those right of it, and
+the same in y, so that every relation of the pair still holds. Its bus
+length alone is a sum of weighted distances in each direction, which is
+least at the weighted median of its connections, so the region moves to
+that median, or to the nearer end of its slack. The connections follow the
+data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - connections, weighted by bus width
+   * - intake
+     - pilot pins on the west edge (145 bits, twice), the tracker's ``pil_*``
+       pins and each lane's ``pil_*`` pins
+   * - fetch
+     - data pins on the west edge (209 bits, twice) and each lane's
+       ``dat_*`` pins
+   * - broadcast
+     - the tracker's ``bc_*`` and ``cov_*`` pins and each lane's
+   * - merge
+     - each lane's ``res_*`` pins and the demapper pins on the east edge
+       (134 bits, twice)
+   * - register
+     - the north pins and the tracker's ``cfg_*`` pins
+
+Partition pins are the centroids of their groups in the abstracts. Pins on
+the die edge slide along it, so only the distance across the die counts for
+them.
+
 The search is an annealing over the pair in the manner of Murata et al.:
 a swap of two blocks in the first sequence, a swap in both, a move of one
-block within one sequence, and a new aspect ratio (1/4 to 4) for a soft
+block within one sequence, and a new aspect ratio (1/2 to 2) for a soft
 block. The lanes lead the first sequence and close the second in a fixed
 order, so every pair searched holds them in one 2 x 2 array with every other
-block below them. The cost is the die area, raised by four times the
-aspect ratio's excess over 1.05, plus 0.05 um2 per bit and um of bus length
-(pin-to-register wires counted twice, because they spend the port budgets),
-plus a large penalty for a misplaced keep-out or a lane channel over 12 um.
-Eight annealing runs of 20,000 moves (seeds 1 to 8) take 28 s, and the best
-is kept. After the search the tracker moves to its latest start in the
-vertical graph, the critical-path slack, so that it stands against the
-lower lanes.
+block below them. Every pair is evaluated with its regions moved within
+their slack. The cost is the die area, raised by four times the aspect
+ratio's excess over 1.05, plus 0.05 um2 per bit and um of bus length, plus a
+large penalty for a misplaced keep-out, for a channel over 12 um between
+two partitions (the tracker and the lower lanes included), and for a south
+band taller than the keep-out or the tracker needs. Eight annealing runs of
+20,000 moves (seeds 1 to 8) take 60 s, and the best is kept. After the
+search the tracker moves to its latest start in the vertical graph, the
+critical-path slack, so that it stands 12 um below the lower lanes.
 
 .. code-block:: text
 
-   plus  (lane2 lane3 lane0 lane1 pins intake keepout tracker broadcast merge register)
-   minus (keepout pins intake tracker register merge broadcast lane0 lane1 lane2 lane3)
+   plus  (lane2 lane3 lane0 lane1 intake fetch register keepout tracker broadcast merge)
+   minus (intake fetch register keepout tracker broadcast merge lane0 lane1 lane2 lane3)
    width critical path: s lane2 lane3 t
-   height critical path: s tracker lane0 lane2 t
+   height critical path: s keepout lane0 lane2 t
 
-The width is the lane array's and the height is the tracker's column. The
+The width is the lane array's and the height is the keep-out's column. The
 positions are then moved to the placement grid: the lanes as one array on
 0.432 um in x (sites and M5 tracks) and the row height in y, at the largest
 pitch that keeps the channels at or below 12 um, and the tracker on 0.432 um
@@ -149,19 +189,13 @@ Die and channel sizes
 ---------------------
 
 The width is the lane array plus its halos, 2 x (216 + 12) = 456 um, which
-rounds up to 456.192 um on the 0.432 um grid. The band is the tracker's
-height plus its south halo and the 30 um channel over it, 149.04 + 6 + 30 =
-185.04 um. It also covers the keep-out, whose top edge is at 120 um. The
-lane rows add 2 x (136.62 + 12) - 6 = 291.24 um, so the height is
-476.28 um on the row grid.
-
-The tracker obstructs M1 to M6, so the band's west-east traffic passes it
-only in the channels above and below it. In the placed top level 418 nets
-of the band alone, and 724 more that reach the lower lanes, cross the
-vertical line through the tracker's middle. At about 27 horizontal tracks
-per um on M4 and M6 at the stock reserve, the 11.3 um channel of the first
-packing could not carry them, and global routing overflowed there (below).
-The packer therefore gives the tracker a channel of 30 um to the lanes.
+rounds up to 456.192 um on the 0.432 um grid. The south band's height is
+set by the keep-out: its top edge is at 120 um and the lanes keep their
+6 um halo from it, so the lanes stand at 126 um, 125.82 um on the row grid.
+The tracker (107.46 um tall) fits below them with 6.48 um to the die edge
+and an 11.88 um channel to the lanes. The lane rows add
+2 x (136.62 + 12) - 6 = 291.24 um, and the height is 417.42 um on the row
+grid.
 
 .. list-table::
    :header-rows: 1
@@ -169,27 +203,39 @@ The packer therefore gives the tracker a channel of 30 um to the lanes.
    * - item
      - figure
    * - die
-     - 456.192 x 476.280 um, 217,275 um2, aspect 1.044
+     - 456.192 x 417.420 um, 190,424 um2, aspect 1.093
    * - core
      - inset 1.08 um from the die edge
    * - partitions
-     - 140,317 um2, 64.6% of the die
+     - 140,415 um2, 73.7% of the die
    * - whitespace outside the partitions and the keep-out
-     - 75,358 um2, 34.7% of the die
+     - 48,408 um2, 25.4% of the die
    * - channel between the lane columns
      - 11.664 um
    * - channel between the lane rows
      - 11.880 um
    * - channel between the tracker and the lower lanes
-     - 29.430 um
+     - 11.880 um
    * - keep-out
      - 132.064 to 172.064 um in x, 80 to 120 um in y
 
-The whitespace is the cost of the keep-out and of the tracker in the band.
-A tracker of the same area at half its height (211.68 x 105.3 um) was packed
-once: the band falls to the keep-out's 126 um and the die to
-456.2 x 435.0 um, but the tracker then stands 27 um below the lanes, beyond
-the 12 um channel.
+The first pass's die was 456.192 x 476.280 um (217,275 um2). Its tracker was
+square (149.47 x 149.04 um) and stood under a 30 um channel, so the band was
+185 um tall, 59 um more than the keep-out needs. The tracker now has an
+aspect ratio of 0.51 and is as tall as the band allows (Partition
+implementation, Tracker outline). The tracker may take up to 0.54 um more
+height before it, rather than the keep-out, sets the band, and the die
+reaches its limit of 200,000 um2 with a tracker 129.0 um tall. The packer
+prints both figures.
+
+The 30 um channel carried the band's west-east traffic past the tracker,
+which obstructs M1 to M6: 418 nets of the band alone and 724 more to the
+lower lanes crossed the tracker's middle in the first pass. The channel is
+now 11.88 um, as the requirements allow no more, so that traffic must
+share it with the lanes' pin drops, or cross the lower lanes on M6. The
+tracker now ends 70 um from the east edge and the regions that its east
+side feeds (broadcast and merge) stand there, so fewer nets cross it than
+before. Global routing has not been run on this outline.
 
 The keep-out is a placement blockage and a routing obstruction on each of M1
 to M7, and the rows that cross it are cut at its edges before the taps go
@@ -211,30 +257,35 @@ Pins
      - ``clk``
      - west
      - M4
-     - 309.96, level with the trunk in the row channel
+     - 268.92, level with the trunk in the row channel
    * - pilot intake
      - ``pilot_*``
      - west
      - M4
-     - 6 to 69.5
+     - 67.4 to 81.3, in a region of 54.5 to 82.4
    * - symbol data and core reset
      - ``data_*``, ``rst_n``
      - west
      - M4
-     - 69.5 to 160.9
+     - 99.7 to 119.8, in a region of 82.4 to 119.8
    * - demapper
      - ``dmp_*``
      - east
      - M4
-     - 6 to 160.9
+     - 107.0 to 119.8, in a region of 87.6 to 119.8
    * - register port, test
      - ``reg_*``, ``scan_*``, ``test_mode``
      - north
      - M5
      - 179.8 to 275.1, centred on the channel between the upper lanes
 
-The west and east spans are the band's, below the lower lanes. The pilot
-span takes the share of the band that its port count gives. The north span
+The west pins stand beside the intake and fetch regions, which lie at the
+band's top, towards the lanes' pins. Their span reaches 30 um below the
+lower of the two regions, since 356 pins at two M4 tracks each need about
+34 um, and the pilot pins take the lower share that their port count
+gives. The demapper pins stand beside the merge region, from its lower
+edge to the band's top. The spans are the regions given to the pin placer,
+which puts the pins nearest their logic. The north span
 is centred on the channel between the upper lanes, which leads down to the
 band. The top level's signals route on M2 to M7. The lanes' abstracts
 obstruct M1 to M6 and the tracker's M1 to M7, so buses to the upper lanes
@@ -250,7 +301,7 @@ are on a 50 um pitch, and the VSS rows stand 25 um above the VDD rows. The
 offset (8, 8) um is chosen on a 1 um grid so that every lane's pilot-store
 group holds the most whole pads of each rail. The group lies at
 (1.08, 49.68) to (111.22, 133.68) um in the lane, and each of the four holds at
-least two whole pads of each rail. The die carries 90 VDD and 81 VSS pads.
+least two whole pads of each rail. The die carries 81 VDD and 72 VSS pads.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +316,7 @@ least two whole pads of each rail. The die carries 90 VDD and 81 VSS pads.
      - rows of the top level
    * - M5
      - 0.12
-     - 10.8
+     - 2.7
      - top level's rows
    * - M6
      - 0.288
@@ -305,17 +356,62 @@ pitch, worst between the pads under lane 0 (``runs/signoff_birjand_eq.txt``).
 M8 and M9 may be at most 2 um wide, so the mesh now takes its width from the
 pitch, with twice the M8 and five times the M9 straps.
 
+On that mesh sign-off read 3.52% on VDD and 3.53% on VSS in the first pass
+(``runs/birjand_eq_route5.rst``), worst at the top level's own cells at
+(83, 182) um, in the band's top row under lane 0, where repair had placed
+a dense run of buffers. The path from a bump to those cells is M9, M8, the
+M7 and M6 straps of the top level's rows, M5, and the M1 and M2 rails. The
+rails are 18 nm wide, about 28 ohm per um for the M1 and M2 pair, and the
+top level's M5 pairs stood 10.8 um apart, so a cell could be 5.4 um of rail
+from the nearest via stack down from M5. The partitions have M5 pairs every
+2.7 um. The top level's rows now have them at 2.7 um as well, which cuts
+the longest rail run to 1.35 um and gives four times the via stacks. M6 and
+M7 keep their pitch of 10.8 um, since they carry the band's west-east and
+the lanes' north-south traffic.
+
+An estimate with OpenROAD's ``analyze_power_grid`` on the placed database
+takes each pad as five points along its M9 strap, M8 and M9 at 8.4e-3 and
+8.9e-3 ohm/um, 47.4 mW for each lane and 19.8 mW for the tracker (the
+workload's figures from sign-off's power run) and the top level's cells at
+the default activity, 224 mW in all. It is an estimate: the power of the
+top level's cells is not the workload's, and a partition's power enters at
+one point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, VDD
+     - worst drop
+     - worst drop at a top-level cell
+   * - first pass, placed (456 x 476 um, M5 pairs at 10.8 um)
+     - 1.36%
+     - 1.01%, at (286.2, 182.3) um, the band's top row under lane 1
+   * - this outline, placed, M5 pairs at 10.8 um
+     - 1.37%
+     - 1.11%, at (429.0, 264.9) um, a merge buffer in the channel between the lane rows
+   * - this outline, placed, M5 pairs at 2.7 um
+     - 1.37%
+     - 0.40%, at (35.0, 102.3) um, the intake's clock gates
+
+The worst drop in all three is at the lanes' single points of power, so
+the partitions' own grids, not the top level's rows, set it in this
+estimate. At the top level's own cells the denser M5 cuts the worst drop
+from 1.11% to 0.40% on the same placement, and the mean from 0.22% to
+0.10%. The estimate reads about a third of sign-off's figure at the top
+level's cells on the first pass, and sign-off's ``ir`` has not been run on
+this outline.
+
 Clock tree
 ----------
 
 One tree from ``clk`` reaches every flop and memory clock pin in the die.
-The pin is on the west edge at the row channel, 309.96 um up, so the trunk
+The pin is on the west edge at the row channel, 268.92 um up, so the trunk
 never meets the keep-out. ``flow/birjand_eq/cts.tcl`` places the trunk and
 its branches by coordinates taken from the packing (``clock_root``, the lane
 boxes and the channels) and finds every sink by query: the partitions' clock
 pins by their master, the top level's registers as the rest of the clock
 net. The trunk runs east along the row channel and down the channel between
-the lower lanes to a root buffer at (227.448, 241.110) um, midway in height
+the lower lanes to a root buffer at (227.448, 200.070) um, midway in height
 between the lower and upper lanes' clock pins. Every branch starts with a
 driver at the root.
 
@@ -391,7 +487,7 @@ run from 0 to 312 ps. On these
 views the clock stage stops by design: the target became 1,729 ps, and the
 first round of padding wanted 285 pads, beyond the limit of 200.
 
-The figures below are from a run on copies of those views in which the
+The figures below are from a run on the first pass's outline, on copies of those views in which the
 clock pin loads 5 fF, the clock tree paths are 260 to 300 ps at SS and 150
 to 175 ps at FF for the lane (235 to 275 and 135 to 160 for the tracker),
 and every arc is moved by the midpoint, as a routed view would have it.
@@ -466,10 +562,12 @@ clipped to the die: ``write_abstract_lef`` draws them over the bounding box,
 which the clock pin's 0.2 um overhang extends, and they then covered the
 edge pins on that side (DRT-0073 on ``u_tracker/cfg_freeze``).
 
-With the 11.3 um channel over the tracker, global routing left 105,937
-overflow after one round. With the 30 um channel it left 1,305 on M3, all
-of it five nets from the tracker's south pins straight through the
-tracker (``runs/birjand_eq_route4.rst``). Global routing takes the tracker
+With an 11.3 um channel over the square tracker, global routing left
+105,937 overflow after one round. With a 30 um channel it left 1,305 on M3,
+all of it five nets from the tracker's south pins straight through the
+tracker (``runs/birjand_eq_route4.rst``). The present outline has an
+11.88 um channel over a wider, lower tracker, with the broadcast and merge
+regions east of it, and has not been routed. Global routing takes the tracker
 as blocked up to M7, its supply pins' layer, so a net with a pin under the
 tracker and one north of it has no path within its bounding box. The band
 under the tracker therefore holds no rows and no cells: the south pins are
@@ -582,42 +680,78 @@ from repair.
      - 12,243
      - 1,780
    * - global placement
-     - -334.2
-     - -409.4
+     - -353.6
+     - -1,131.4
      - -9.9
      -
-     - 2,585
+     -
    * - detailed placement
-     - +18.5
+     - +9.7
      - 0
-     - +11.0
-     - 15,318
-     - 3,011
+     - +10.7
+     - 15,325
+     - 3,027
 
-The target for this stage is a WNS no worse than -51 ps. The worst path runs
-from the core-up flag through the gate that holds ``dmp_valid`` low while the
-core is not up, to the pin with its 410 ps budget:
+The figures are from run ``birjand_eq_outline`` on the lane's routed view
+and a tracker view with the new outline's LEF and the routed square
+tracker's timing (``runs/birjand_eq_outline.rst``). The target for this
+stage is a WNS no worse than -51 ps. The worst paths are the tracker's
+chain output ``scan_out[21]`` to its north pin (+9.7 ps) and ``dmp_valid``,
+which is gated after its register by the core-up flag (+11.2 ps). Inside
+the merge the worst path, ``order_lane[0]`` through its fan-out buffers to
+``dmp_data[103]``, has +196.9 ps with ideal clocks (+175.5 ps on the first
+pass's placement, which then failed by 87.4 ps after routing, from 107 ps
+of clock skew and a 272 ps wire).
 
-.. code-block:: text
+After placement the top level holds 15,325 cells and 10,703 taps and end
+caps at 76.2% utilization of the core, partitions included. The logic
+regions are planning figures and not fences, and the placer follows the
+connections:
 
-   u_reset/u_core_up/u_stage2/QN (DFFASRHQNx1_ASAP7_75t_R)    80.4   80.4 v
-   u_reset/u_core_up/_5_/Y (AO21x2_ASAP7_75t_SL)              65.7  146.0 v
-   place9273/Y (BUFx24_ASAP7_75t_L)                          111.3  257.3 v
-   place9272/Y (BUFx10_ASAP7_75t_L)                           71.7  329.0 v
-   u_merge/_2978_/Y (AND2x4_ASAP7_75t_R)                      76.4  405.4 v
-   ...
-   dmp_valid (out)                                                   554.8 v
-   data required time                                                577.2
+.. list-table::
+   :header-rows: 1
 
-After placement the top level holds 15,318 cells and 12,820 taps and end caps
-at 69.4% utilization of the core, partitions included. 59% of the cells are
-RVT, 40% LVT and 0.6% SLVT. The placement check (``make top-check``) passed:
-constraints with nothing unconstrained, the partitions fixed in R0 where the
-packing put them, the keep-out empty and obstructed on M1 to M7, every
-supply pin on its net, and the CI layout check on pin sides, macros, the
-keep-out and the chains. ``signoff run --early`` on the placed database,
-with typical views of the partitions made in the top level's own folder,
-passed lock, placement, sdc, constrained and exceptions.
+   * - region
+     - box (um)
+     - cells inside (um2, share of the box)
+     - module's cells inside the box
+     - module's centroid (um)
+   * - intake
+     - 70.6 x 35.3 at (0.0, 84.5)
+     - 783, 31%
+     - 45% of 919 um2
+     - (25.8, 85.3)
+   * - fetch
+     - 38.6 x 19.3 at (70.6, 100.5)
+     - 12, 2%
+     - 3% of 303 um2
+     - (38.0, 112.3)
+   * - broadcast
+     - 26.4 x 52.8 at (392.2, 67.1)
+     - 151, 11%
+     - 25% of 474 um2
+     - (387.2, 91.6)
+   * - merge
+     - 32.2 x 32.2 at (420.5, 87.6)
+     - 73, 7%
+     - 13% of 540 um2
+     - (346.2, 187.4)
+   * - register
+     - 22.1 x 15.7 at (110.0, 104.2)
+     - 1, 0%
+     - 0% of 125 um2
+     - (222.0, 227.8)
+
+The fetch logic stands with the intake by the west pins, the broadcast
+against the tracker's east edge, and the merge's input registers by each
+lane's result pins, two of them in the channel between the lane rows, so
+its centroid falls between the rows. The register logic stands in the
+channel between the lanes that leads to the north pins.
+
+The level's placement check (``flow/birjand_eq/check.tcl``) passed:
+constraints, the five partitions, the keep-out and the supplies. The CI
+layout check fails on two targets that describe the first pass's outline
+(Open items) and passes every item once they are changed.
 
 Open items
 ----------
@@ -634,5 +768,11 @@ Open items
   list as an exception to registered outputs, and it is the worst path.
 * ``scan_en`` is a constant in both sign-off modes and has its setup taken
   out in the flow, so its settling from shift to capture is timed nowhere.
-* The soft blocks of the packing are estimates and are not fences. The
-  clock stage, routing, sign-off's IR analysis and flat timing have not run.
+* The soft blocks of the packing are estimates and are not fences; the
+  placed cells follow them only in part (Placement). On the present
+  outline the clock stage, routing, sign-off's IR analysis and flat timing
+  have not run.
+* The CI layout targets in ``flow/birjand_eq/targets.json`` follow the
+  present outline: utilization 0.73 to 0.80 with the partitions counted
+  (0.762 placed) and the clock pin at 0.643 of the west edge (0.63 to 0.72
+  and 0.688 on the first pass's outline).

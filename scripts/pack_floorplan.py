@@ -21,12 +21,6 @@ import sys
 
 HALO = 6.0
 CHANNEL = 2 * HALO
-# The channel over the tracker carries the band's west-east traffic, since
-# the tracker blocks M1 to M6: 418 nets of the band alone crossed its middle
-# in the placed top level, against about 27 horizontal tracks per um of
-# channel on M4 and M6 at the stock reserve. 12 um overflowed; 30 um gives
-# those nets 16 um of their own beside the lane pins' drops.
-TRACKER_CHANNEL = 30.0
 KEEP_OUT = 40.0
 KEEP_OUT_CENTRE_Y = 100.0
 X_GRID = 0.432
@@ -38,27 +32,29 @@ PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 LANES = ("lane0", "lane1", "lane2", "lane3")
 
-# top-level logic regions, sized from their register bits: pin registers,
-# intake FIFO and fetch, broadcast and covariance stages, register port,
-# merge
-FLOP_AREA = 0.365
-LOGIC_PER_FLOP = 0.14
-TOP_UTILIZATION = 0.5
-SOFT_BITS = {
-    "pins": 146 + 194 + 15,
-    "intake": 8 * 144 + 60,
-    "broadcast": 2 * 197 + 2 * 265 + 40,
-    "register": 71 + 37 + 32 + 33 + 32 + 30,
-    "merge": 134 + 4 * 129 + 30,
+# Top-level logic regions, sized from the synthesized area of their modules
+# (um2). The register region holds the register port, configuration, status
+# and resets. Placement grew the top level's cells from 1,780 to 3,011 um2
+# (scan flops, port buffers and repair), and each region is sized for its
+# grown cells at half utilization.
+SYNTH_AREA = {
+    "intake": 737.0,
+    "fetch": 220.7,
+    "broadcast": 411.4,
+    "merge": 306.1,
+    "register": 34.5 + 41.0 + 17.8 + 3.0 + 4 * 0.73 + 3 * 1.04,
 }
-SOFT_ASPECTS = (0.25, 0.5, 1.0, 2.0, 4.0)
+PLACED_GROWTH = 3011.0 / 1780.0
+TOP_UTILIZATION = 0.5
+SOFT_ASPECTS = (0.5, 0.71, 1.0, 1.41, 2.0)
 
 # bus widths between blocks, for the wire length of the search
 PILOT_BITS = 145
 DATA_BITS = 193
 BROADCAST_BITS = 197 + 265
 RESULT_BITS = 132
-WEST_PIN_BITS = 146 + 209
+PILOT_PIN_BITS = 146
+DATA_PIN_BITS = 209
 EAST_PIN_BITS = 134
 NORTH_PIN_BITS = 71
 CONFIG_BITS = 33
@@ -66,11 +62,12 @@ CONFIG_BITS = 33
 # a pin-to-register wire spends the port budget, not a whole cycle
 PORT_WEIGHT = 2.0
 
+DIE_AREA_LIMIT = 200000.0
+
 
 class Block:
-    def __init__(self, name, width, height, halo=0.0, soft_area=None, north=0.0):
+    def __init__(self, name, width, height, halo=0.0, soft_area=None):
         self.name = name
-        self.north = north
         self.width = width
         self.height = height
         self.halo = halo
@@ -82,7 +79,7 @@ class Block:
 
     @property
     def outer_height(self):
-        return self.height + 2 * self.halo + self.north
+        return self.height + 2 * self.halo
 
 
 def constraint_graphs(plus, minus):
@@ -199,7 +196,7 @@ def snapped(result, blocks):
     tracker also has M4 pins on its west and east edges, so its y is on the
     2.16 um grid of rows and M4 tracks. It moves left and down to the grid,
     or one step up where moving down would widen its channel to the lanes
-    beyond TRACKER_CHANNEL.
+    beyond CHANNEL.
     """
     boxes = placed(result, blocks)
     lane = blocks["lane0"]
@@ -216,7 +213,7 @@ def snapped(result, blocks):
     y = snap(boxes["tracker"][1], TRACKER_Y_GRID)
     above = [boxes[lane][1] for lane in LANES
              if boxes[lane][0] < x + tracker.width and x < boxes[lane][2] and boxes[lane][1] >= y + tracker.height]
-    if above and min(above) - (y + tracker.height) > TRACKER_CHANNEL:
+    if above and min(above) - (y + tracker.height) > CHANNEL:
         y += TRACKER_Y_GRID
     boxes["tracker"] = (x, y, x + tracker.width, y + tracker.height)
     return boxes
@@ -226,41 +223,91 @@ def centre(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def wire_length(boxes, width, height):
-    """Bus bits times Manhattan distance between the blocks' pin sides.
+def anchors(name, boxes, width, height, pins):
+    """Points that a logic region connects to, each with its bus width.
 
-    Lane pins lie on the lane's south edge, pilot and data in the west half
-    and broadcast, covariance and results in the east half. The tracker takes
-    pilot words on its west edge and drives the broadcast from its east edge.
-    Top-level pins slide along their die edge, so only the distance across
-    the die counts for them, twice for the pilot, data and demapper pins.
+    A point is (x, y, bits), where None stands for a coordinate that does not
+    count: top-level pins slide along their die edge, so only the distance
+    across the die counts for them, twice for the pilot, data and demapper
+    pins, since those wires spend the port budgets. Partition pins are the
+    centroids of their groups in the abstracts.
     """
-    def distance(a, b):
-        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+    def at(block, group):
+        box = boxes[block]
+        offset = pins[block.rstrip("0123456789")][group]
+        return (box[0] + offset[0], box[1] + offset[1])
 
-    pins = centre(boxes["pins"])
-    intake = centre(boxes["intake"])
-    broadcast = centre(boxes["broadcast"])
-    register = centre(boxes["register"])
-    merge = centre(boxes["merge"])
-    tracker = boxes["tracker"]
-    tracker_west = (tracker[0], (tracker[1] + tracker[3]) / 2)
-    tracker_east = (tracker[2], (tracker[1] + tracker[3]) / 2)
-    tracker_north = ((tracker[0] + tracker[2]) / 2, tracker[3])
-    total = WEST_PIN_BITS * (PORT_WEIGHT * pins[0] + distance(pins, intake))
-    total += EAST_PIN_BITS * PORT_WEIGHT * (width - merge[0])
-    total += NORTH_PIN_BITS * (height - register[1])
-    total += PILOT_BITS * distance(intake, tracker_west)
-    total += BROADCAST_BITS * distance(tracker_east, broadcast)
-    total += CONFIG_BITS * distance(register, tracker_north)
-    for lane in LANES:
-        box = boxes[lane]
-        pilot_pins = (box[0] + 0.25 * (box[2] - box[0]), box[1])
-        result_pins = (box[0] + 0.75 * (box[2] - box[0]), box[1])
-        total += (PILOT_BITS + DATA_BITS) * distance(intake, pilot_pins)
-        total += BROADCAST_BITS * distance(broadcast, result_pins)
-        total += RESULT_BITS * distance(result_pins, merge)
+    points = []
+    if name == "intake":
+        points.append((0.0, None, PORT_WEIGHT * PILOT_PIN_BITS))
+        points.append((*at("tracker", "pilot"), PILOT_BITS))
+        points += [(*at(lane, "pilot"), PILOT_BITS) for lane in LANES]
+    elif name == "fetch":
+        points.append((0.0, None, PORT_WEIGHT * DATA_PIN_BITS))
+        points += [(*at(lane, "data"), DATA_BITS) for lane in LANES]
+    elif name == "broadcast":
+        points.append((*at("tracker", "broadcast"), BROADCAST_BITS))
+        points += [(*at(lane, "broadcast"), BROADCAST_BITS) for lane in LANES]
+    elif name == "merge":
+        points.append((width, None, PORT_WEIGHT * EAST_PIN_BITS))
+        points += [(*at(lane, "result"), RESULT_BITS) for lane in LANES]
+    elif name == "register":
+        points.append((None, height, NORTH_PIN_BITS))
+        points.append((*at("tracker", "config"), CONFIG_BITS))
+    return points
+
+
+def wire_length(boxes, width, height, pins):
+    """Bus bits times Manhattan distance from each logic region's centre."""
+    total = 0.0
+    for name in SYNTH_AREA:
+        x, y = centre(boxes[name])
+        for ax, ay, bits in anchors(name, boxes, width, height, pins):
+            if ax is not None:
+                total += bits * abs(x - ax)
+            if ay is not None:
+                total += bits * abs(y - ay)
     return total
+
+
+def weighted_median(points):
+    points = sorted(points)
+    half = sum(w for _, w in points) / 2
+    running = 0.0
+    for value, weight in points:
+        running += weight
+        if running >= half:
+            return value
+    return points[-1][0]
+
+
+def place_soft(boxes, blocks, left, below, width, height, pins):
+    """Each logic region moves within its slack towards its connections.
+
+    The packing pushes every block left and down, so a region ends against
+    its neighbours however far its pins are. A region may stand anywhere
+    between the blocks that the sequence pair puts on either side of it (its
+    slack in the constraint graphs), and the wire length of a region alone is
+    least at the weighted median of its connections in each direction, so it
+    moves there or to the nearer end of its slack. The partitions stay.
+    """
+    def outer(name):
+        box = boxes[name]
+        halo = blocks[name].halo
+        return (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+
+    for name in SYNTH_AREA:
+        box = boxes[name]
+        size = (box[2] - box[0], box[3] - box[1])
+        points = anchors(name, boxes, width, height, pins)
+        corner = []
+        for axis, edges, extent in ((0, left, width), (1, below, height)):
+            low = max([outer(a)[axis + 2] for a, b in edges if b == name] + [0.0])
+            high = min([outer(b)[axis] for a, b in edges if a == name] + [extent]) - size[axis]
+            target = weighted_median([(p[axis], p[2]) for p in points if p[axis] is not None]) - size[axis] / 2
+            corner.append(box[axis] if low > high else min(max(target, low), high))
+        boxes[name] = (corner[0], corner[1], corner[0] + size[0], corner[1] + size[1])
+    return boxes
 
 
 def lane_channels(boxes):
@@ -268,21 +315,40 @@ def lane_channels(boxes):
     upper = boxes["lane3"][0] - boxes["lane2"][2]
     west = boxes["lane2"][1] - boxes["lane0"][3]
     east = boxes["lane3"][1] - boxes["lane1"][3]
-    return {"lower": lower, "upper": upper, "west": west, "east": east}
+    channels = {"lower": lower, "upper": upper, "west": west, "east": east}
+    tracker = boxes["tracker"]
+    for lane in ("lane0", "lane1"):
+        box = boxes[lane]
+        if box[0] < tracker[2] and tracker[0] < box[2]:
+            channels[f"tracker-{lane}"] = box[1] - tracker[3]
+    return channels
 
 
-def evaluate(plus, minus, blocks):
+def evaluate(plus, minus, blocks, pins):
     result = pack(plus, minus, blocks, raise_blocks=("tracker",))
     if result is None:
         return math.inf, None
-    boxes = placed(result, blocks)
+    boxes = place_soft(placed(result, blocks), blocks, result["left"], result["below"],
+                       result["width"], result["height"], pins)
     area = result["width"] * result["height"]
     aspect = max(result["width"], result["height"]) / min(result["width"], result["height"])
     channel_excess = sum(max(0.0, c - CHANNEL) for c in lane_channels(boxes).values())
+    band_excess = max(0.0, min(boxes[lane][1] for lane in ("lane0", "lane1")) - least_band(blocks))
     cost = area * (1 + 4 * max(0.0, aspect - 1.05))
-    cost += 0.05 * wire_length(boxes, result["width"], result["height"])
-    cost += 1e4 * (result["overshoot"] + channel_excess)
+    cost += 0.05 * wire_length(boxes, result["width"], result["height"], pins)
+    cost += 1e4 * (result["overshoot"] + channel_excess + band_excess)
     return cost, result
+
+
+def least_band(blocks):
+    """Height of the south band that the keep-out or the tracker needs.
+
+    The logic regions must fit beside them: a band raised for a region costs
+    the whole die's width.
+    """
+    keep_out = KEEP_OUT_CENTRE_Y + KEEP_OUT / 2 + HALO
+    tracker = blocks["tracker"]
+    return max(keep_out, tracker.outer_height + HALO)
 
 
 def reshape(block, aspect):
@@ -290,7 +356,7 @@ def reshape(block, aspect):
     block.height = block.soft_area / block.width
 
 
-def search(blocks, seed, steps):
+def search(blocks, pins, seed, steps):
     """Annealing over the pair and the soft blocks' shapes.
 
     The lanes lead the first sequence and close the second, in a fixed
@@ -307,7 +373,7 @@ def search(blocks, seed, steps):
     shapes = {b: 1.0 for b in blocks if blocks[b].soft_area}
     for name, aspect in shapes.items():
         reshape(blocks[name], aspect)
-    cost, _ = evaluate(plus, minus, blocks)
+    cost, _ = evaluate(plus, minus, blocks, pins)
     best = (cost, list(plus), list(minus), dict(shapes))
     temperature = 0.02 * cost
     for _ in range(steps):
@@ -335,7 +401,7 @@ def search(blocks, seed, steps):
             trial_shapes[name] = rng.choice(SOFT_ASPECTS)
         for name, aspect in trial_shapes.items():
             reshape(blocks[name], aspect)
-        trial_cost, _ = evaluate(trial_plus, trial_minus, blocks)
+        trial_cost, _ = evaluate(trial_plus, trial_minus, blocks, pins)
         if trial_cost < cost or rng.random() < math.exp(-(trial_cost - cost) / max(temperature, 1e-9)):
             plus, minus, shapes, cost = trial_plus, trial_minus, trial_shapes, trial_cost
             if cost < best[0]:
@@ -360,6 +426,46 @@ def read_size(text):
     if not match:
         sys.exit(f"pack_floorplan: no size in {text}")
     return float(match.group(1)), float(match.group(2))
+
+
+# pin groups of the partitions, by port prefix, and where a size without a
+# LEF puts them (fractions of the width and height)
+PIN_GROUPS = {
+    "lane": {"pilot": ("pil_",), "data": ("dat_",), "broadcast": ("bc_", "cov_"), "result": ("res_",)},
+    "tracker": {"pilot": ("pil_",), "broadcast": ("bc_", "cov_"), "config": ("cfg_",)},
+}
+PIN_DEFAULTS = {
+    "lane": {"pilot": (0.12, 0.0), "data": (0.36, 0.0), "broadcast": (0.69, 0.0), "result": (0.94, 0.0)},
+    "tracker": {"pilot": (0.0, 0.25), "broadcast": (1.0, 0.5), "config": (0.25, 1.0)},
+}
+
+
+def read_pins(text, kind, width, height):
+    """Centroid of each pin group in a LEF, or the default places for a bare size."""
+    groups = PIN_GROUPS[kind]
+    found = {group: [] for group in groups}
+    if os.path.isfile(text):
+        with open(text) as handle:
+            content = handle.read()
+        for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", content, re.S | re.M):
+            rect = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", match.group(2))
+            if not rect:
+                continue
+            x0, y0, x1, y1 = (float(v) for v in rect.groups())
+            for group, prefixes in groups.items():
+                if match.group(1).startswith(prefixes):
+                    found[group].append(((x0 + x1) / 2, (y0 + y1) / 2))
+    pins = {}
+    for group in groups:
+        points = found[group]
+        if points:
+            pins[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        elif os.path.isfile(text) and re.search(r"^\s*PIN\s", content, re.M):
+            sys.exit(f"pack_floorplan: no {group} pins in {text}")
+        else:
+            fx, fy = PIN_DEFAULTS[kind][group]
+            pins[group] = (fx * width, fy * height)
+    return pins
 
 
 def read_pilot_group(path, master):
@@ -437,21 +543,21 @@ def main():
 
     lane_width, lane_height = read_size(args.lane)
     tracker_width, tracker_height = read_size(args.tracker)
+    pins = {"lane": read_pins(args.lane, "lane", lane_width, lane_height),
+            "tracker": read_pins(args.tracker, "tracker", tracker_width, tracker_height)}
 
     # blocks
     blocks = {name: Block(name, lane_width, lane_height, HALO) for name in LANES}
-    blocks["tracker"] = Block("tracker", tracker_width, tracker_height, HALO,
-                              north=TRACKER_CHANNEL - CHANNEL)
+    blocks["tracker"] = Block("tracker", tracker_width, tracker_height, HALO)
     blocks["keepout"] = Block("keepout", KEEP_OUT, KEEP_OUT)
-    for name, bits in SOFT_BITS.items():
-        area = bits * (FLOP_AREA + LOGIC_PER_FLOP) / TOP_UTILIZATION
-        blocks[name] = Block(name, 1.0, 1.0, 0.0, soft_area=area)
+    for name, area in SYNTH_AREA.items():
+        blocks[name] = Block(name, 1.0, 1.0, 0.0, soft_area=area * PLACED_GROWTH / TOP_UTILIZATION)
 
     # search, keeping the best of several annealing runs
     best = None
     for seed in range(args.seed, args.seed + args.restarts):
-        plus, minus, shapes = search(blocks, seed, args.steps)
-        cost, _ = evaluate(plus, minus, blocks)
+        plus, minus, shapes = search(blocks, pins, seed, args.steps)
+        cost, _ = evaluate(plus, minus, blocks, pins)
         print(f"annealing seed {seed}: cost {cost:.0f}")
         if best is None or cost < best[0]:
             best = (cost, plus, minus, shapes)
@@ -469,12 +575,13 @@ def main():
     keep_x = width / 3 - KEEP_OUT / 2
     boxes["keepout"] = (keep_x, KEEP_OUT_CENTRE_Y - KEEP_OUT / 2,
                         keep_x + KEEP_OUT, KEEP_OUT_CENTRE_Y + KEEP_OUT / 2)
+    boxes = place_soft(boxes, blocks, result["left"], result["below"], width, height, pins)
 
     # checks
     channels = lane_channels(boxes)
     failures = []
     for side, gap in channels.items():
-        if gap > CHANNEL + 1e-6 or gap < CHANNEL - 0.5:
+        if not side.startswith("tracker") and (gap > CHANNEL + 1e-6 or gap < CHANNEL - 0.5):
             failures.append(f"{side} lane channel {gap:.3f} um")
     hard = [n for n in blocks if not blocks[n].soft_area]
     for i, a in enumerate(hard):
@@ -490,16 +597,11 @@ def main():
     if not (boxes["lane0"][2] <= boxes["lane1"][0] and boxes["lane2"][2] <= boxes["lane3"][0]
             and boxes["lane0"][3] <= boxes["lane2"][1] and boxes["lane1"][3] <= boxes["lane3"][1]):
         failures.append("lanes are not one 2 x 2 array")
-    tracker = boxes["tracker"]
-    for lane in ("lane0", "lane1"):
-        box = boxes[lane]
-        if box[0] < tracker[2] and tracker[0] < box[2]:
-            channels[f"tracker-{lane}"] = box[1] - tracker[3]
-            gap = box[1] - tracker[3]
-            if gap > TRACKER_CHANNEL + 1e-6 or gap < TRACKER_CHANNEL - TRACKER_Y_GRID:
-                failures.append(f"tracker to {lane} channel {gap:.3f} um")
+    for side, gap in channels.items():
+        if side.startswith("tracker") and (gap > CHANNEL + 1e-6 or gap < CHANNEL - TRACKER_Y_GRID):
+            failures.append(f"{side} channel {gap:.3f} um")
     band_top = min(boxes[lane][1] for lane in ("lane0", "lane1"))
-    for name in ("tracker", "keepout", *SOFT_BITS):
+    for name in ("tracker", "keepout", *SYNTH_AREA):
         if boxes[name][3] > band_top + 1e-6:
             failures.append(f"{name} is not in the south band")
 
@@ -517,7 +619,7 @@ def main():
     partition_area = sum((boxes[n][2] - boxes[n][0]) * (boxes[n][3] - boxes[n][1])
                          for n in (*LANES, "tracker"))
     keep_area = KEEP_OUT * KEEP_OUT
-    soft_area = sum(blocks[n].soft_area for n in SOFT_BITS)
+    soft_area = sum(blocks[n].soft_area for n in SYNTH_AREA)
     whitespace = die_area - partition_area - keep_area
     branches = {lane: abs(root[0] - (boxes[lane][0] + boxes[lane][2]) / 2) + abs(root[1] - boxes[lane][1])
                 for lane in LANES}
@@ -532,11 +634,22 @@ def main():
     print(f"whitespace outside the partitions and keep-out {whitespace:.0f} um2 ({100 * whitespace / die_area:.1f}%),"
           f" {whitespace - soft_area:.0f} um2 beyond the logic regions")
     print("lane channels " + ", ".join(f"{k} {v:.3f}" for k, v in channels.items()) + " um")
-    print(f"wire length {wire_length(boxes, width, height) / 1e3:.0f} mm x bit (bus bits x Manhattan distance)")
+    print(f"wire length {wire_length(boxes, width, height, pins) / 1e3:.0f} mm x bit (bus bits x Manhattan distance)")
     for name in blocks:
         box = boxes[name]
         shape = f" aspect {shapes[name]}" if name in shapes else ""
         print(f"  {name:10s} {box[0]:8.3f} {box[1]:8.3f} {box[2]:8.3f} {box[3]:8.3f}{shape}")
+    # Headroom for the tracker: the tallest tracker for which the keep-out
+    # still sets the band, and the height at which the die reaches its area
+    # limit, as a taller tracker raises the lanes by as much.
+    band_top = min(boxes[lane][1] for lane in ("lane0", "lane1"))
+    tracker = blocks["tracker"]
+    keep_out_limit = KEEP_OUT_CENTRE_Y + KEEP_OUT / 2 + HALO - CHANNEL - HALO
+    area_limit = max(keep_out_limit, tracker.height) + DIE_AREA_LIMIT / width - height
+    setter = "keep-out" if "keepout" in result["height_path"] else "tracker"
+    print(f"band {band_top:.3f} um tall, set by the {setter}; the keep-out sets it for a tracker up to"
+          f" {keep_out_limit:.3f} um tall (now {tracker.height:.3f}), and the die reaches {DIE_AREA_LIMIT:.0f} um2"
+          f" with a tracker {area_limit:.3f} um tall")
     print(f"clock pin y {clock_pin_y:.3f}, root ({root[0]:.3f}, {root[1]:.3f}), branches "
           + ", ".join(f"{k} {v:.1f}" for k, v in branches.items()) + " um")
 
@@ -556,6 +669,9 @@ def main():
         if worst < 1:
             failures.append("a lane's pilot-store group has no pad of some rail")
 
+    if die_area > DIE_AREA_LIMIT:
+        failures.append(f"die {die_area:.0f} um2, over {DIE_AREA_LIMIT:.0f}")
+
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -573,7 +689,7 @@ def main():
             handle.write("}\n")
             handle.write(f"set keep_out {{{' '.join(f'{v:.3f}' for v in boxes['keepout'])}}}\n")
             handle.write("set logic_regions {\n")
-            for name in SOFT_BITS:
+            for name in SYNTH_AREA:
                 handle.write(f"  {name} {{{' '.join(f'{v:.3f}' for v in boxes[name])}}}\n")
             handle.write("}\n")
             handle.write(f"set row_channel {{{' '.join(f'{v:.3f}' for v in row_channel)}}}\n")

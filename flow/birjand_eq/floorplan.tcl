@@ -129,18 +129,22 @@ proc pins_of {patterns} {
 place_pin -pin_name clk -layer $::env(PIN_LAYER_HORIZONTAL) \
   -location [list 0 [expr {$trunk_y + $strip / 2}]] -pin_size {0.4 0.048}
 
-# Pilot and data pins take the west edge of the south band, pilot words
-# lowest, then the core reset.
-set band_low 6
+# Pilot and data pins take the west edge of the south band beside the
+# intake and fetch regions, pilot words lowest, then the core reset. The
+# regions stand at the band's top, towards the lanes' pins, and their span
+# is too short for the pins at two tracks each, so the pins reach 30 um
+# below them.
 set band_high [expr {[lindex [dict get $block_boxes lane0] 1] - 6}]
+set band_low [expr {max(6.0, min([lindex [dict get $logic_regions intake] 1], [lindex [dict get $logic_regions fetch] 1]) - 30)}]
 set pilot [pins_of {pilot_*}]
 set data [pins_of {data_*}]
 set split [expr {$band_low + ($band_high - $band_low) * [llength $pilot] / double([llength $pilot] + [llength $data] + 1)}]
-set_io_pin_constraint -region left:$band_low-[format %.3f $split] -pin_names $pilot
-set_io_pin_constraint -region left:[format %.3f $split]-$band_high -pin_names [concat $data rst_n]
+set_io_pin_constraint -region left:[format %.3f $band_low]-[format %.3f $split] -pin_names $pilot
+set_io_pin_constraint -region left:[format %.3f $split]-[format %.3f $band_high] -pin_names [concat $data rst_n]
 
-# demapper pins on the east edge of the band
-set_io_pin_constraint -region right:$band_low-[format %.3f $band_high] -pin_names [pins_of {dmp_*}]
+# demapper pins on the east edge beside the merge region
+set merge_low [lindex [dict get $logic_regions merge] 1]
+set_io_pin_constraint -region right:[format %.3f $merge_low]-[format %.3f $band_high] -pin_names [pins_of {dmp_*}]
 
 # Register port and test pins on the north edge, centred on the channel
 # between the upper lanes, which leads down to the band.

@@ -18,13 +18,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 are thin in the extraction rules and may be at most 2 um wide,
 # so the mesh gets its width by pitch: with one M9 pair a pad pitch and M8
 # pairs at 12.5 um, static drop reached 5% between the pads.
+# The top level's rows take M5 pairs every 2.7 um, as the partitions do.
+# The rails are 18 nm wide, and with M5 pairs every 10.8 um the rail
+# between two via stacks set the worst drop of the level, at the dense
+# buffers under the lower lanes (3.5% at sign-off).
 lassign $bump_offset bump_x bump_y
 set strap 1.6
 set m9_offset [expr {$bump_x - $strap / 2 - $::env(CORE_MARGIN)}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $strap -spacing [expr {3.125 - $strap}] -pitch 6.25 -offset 3.0

@@ -6,8 +6,12 @@ export VERILOG_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(jso
 export SDC_FILE = flow/eq_tracker/func.sdc
 
 # floorplan
+# The tracker stands in the top level's south band beside the keep-out, so
+# it is wide and low. At 0.51 (height over width) the present netlist gives
+# a tracker as tall as the band that the keep-out sets, less the band's
+# channel and edge gap.
 export CORE_UTILIZATION = 0.54
-export CORE_ASPECT_RATIO = 1.0
+export CORE_ASPECT_RATIO = 0.51
 export PIN_LAYER = M5
 
 # power

@@ -33,7 +33,9 @@ place_macro -macro_name [$state getName] -location [list $x $y] -orientation R0 
 # Pins face the top level's south band: pilot words from the intake in the
 # west, broadcast and covariance towards the broadcast launch in the east,
 # the clock, status and registers from the north, test and reset from the
-# south.
+# south. The keep-out stands west of the tracker's upper half, so the pilot
+# pins take the lower half of the west edge, which the intake reaches under
+# the keep-out.
 proc pins_of {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -50,7 +52,8 @@ set high_y [expr {$margin + $core_height}]
 set clock_x [expr {$margin + $site * round(0.3 * $core_width / $site)}]
 place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $clock_x $die_height] -pin_size {0.048 0.4}
 
-set_io_pin_constraint -region left:$low-$high_y -pin_names [pins_of {pil_*}]
+set pilot_high [expr {$margin + 0.5 * $core_height}]
+set_io_pin_constraint -region left:$low-$pilot_high -pin_names [pins_of {pil_*}]
 set_io_pin_constraint -region right:$low-$high_y -pin_names [pins_of {bc_* cov_*}]
 set_io_pin_constraint -region top:$low-[expr {$x - $::env(MACRO_HALO)}] -pin_names [pins_of {sts_* cfg_*}]
 set_io_pin_constraint -region bottom:$low-$high_x -pin_names [pins_of {rst_n scan_en test_mode scan_in* scan_out*}]
