@@ -60,6 +60,30 @@ Checks made in every run:
 - ``reg_ack`` rises only while ``reg_req`` is high, is low when a request is
   raised, and is low from the third ``reg_clk`` edge of a register-port reset.
 
+Embedded checks
+~~~~~~~~~~~~~~~
+
+Nine units carry assertions of their own, which every run of every bench
+evaluates: ``eq_data_buffer``, ``eq_lane_control``, ``eq_pilot_store`` and
+``eq_result_buffer`` in each lane, and ``eq_top_broadcast``, ``eq_top_fetch``,
+``eq_top_intake``, ``eq_top_merge`` and ``eq_top_status`` at the top level.
+The tracker has none. A failed assertion fails the run.
+
+A unit's checks are armed once its reset has been asserted for five
+consecutive cycles, and from then on they are evaluated in every cycle
+outside reset. The top level's reset pipeline and the lanes' two reset
+stages have no reset of their own, so from a random power-up state a unit
+can see a reset pulse of up to two cycles (top level) or four cycles (lane)
+before the real reset arrives. A check armed by such a pulse would judge
+registers that still hold their power-up values. A real core reset lasts at
+least 16 cycles, so it always arms the checks.
+
+Synthesis ignores the assertions (``--ignore-assertions``). The arming
+registers and the check-only registers of ``eq_top_broadcast`` and
+``eq_top_merge`` drive nothing else, so Yosys removes them and no check
+reaches a netlist. Yosys still numbers their cells, however, so a change to
+a check can change the synthesized netlist of its unit.
+
 Vectors and model
 -----------------
 

@@ -266,7 +266,7 @@ def process_group(pilots, exponents, coef_set, cov, beats):
 
 LATENCY = 6
 RECIP_LATENCY = 11
-PRELOAD_STAGE = 4
+PRELOAD_STAGE = 3
 WRITE_STAGE = 5
 
 A_SOURCES = ["h1[0]", "h1[1]", "h1[2]", "h1[3]", "h2[0]", "h2[1]", "h2[2]", "h2[3]",

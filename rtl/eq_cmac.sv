@@ -3,7 +3,8 @@ module eq_cmac #(
   parameter int B_BITS     = 16,
   parameter int SHIFT_BITS = 1,
   parameter int ACC_BITS   = 40,
-  parameter int TAG_BITS   = 1
+  parameter int TAG_BITS   = 1,
+  parameter bit PRELOAD    = 1'b1
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -18,7 +19,7 @@ module eq_cmac #(
   input  logic                        in_subtract,
   input  logic [SHIFT_BITS-1:0]       in_shift,
   input  logic [TAG_BITS-1:0]         in_tag,
-  output logic [TAG_BITS-1:0]         acc_stage_tag,
+  output logic [TAG_BITS-1:0]         preload_tag,
   input  logic signed [ACC_BITS-1:0]  preload_re,
   input  logic signed [ACC_BITS-1:0]  preload_im,
   output logic                        out_valid,
@@ -162,10 +163,18 @@ module eq_cmac #(
     term_im = term_im <<< control_2.shift;
   end
 
+  // the preload is selected by this stage's tag and registered with the
+  // terms, so that its selection stays off the accumulator's path; its
+  // sources must therefore be ready a cycle before the accumulator stage
+  // (PRELOAD_STAGE in the model's scheduler)
+  assign preload_tag = control_2.tag;
+
   logic                       valid_3;
   control_t                   control_3;
   logic signed [ACC_BITS-1:0] term_re_3;
   logic signed [ACC_BITS-1:0] term_im_3;
+  logic signed [ACC_BITS-1:0] preload_re_3;
+  logic signed [ACC_BITS-1:0] preload_im_3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -178,14 +187,23 @@ module eq_cmac #(
     term_im_3 <= term_im;
   end
 
-  assign acc_stage_tag = control_3.tag;
+  // preload register, absent where every chain starts from zero
+  if (PRELOAD) begin : g_preload
+    always_ff @(posedge clk) begin
+      preload_re_3 <= preload_re;
+      preload_im_3 <= preload_im;
+    end
+  end else begin : g_no_preload
+    assign preload_re_3 = '0;
+    assign preload_im_3 = '0;
+  end
 
   // accumulate
   logic signed [ACC_BITS-1:0] base_re;
   logic signed [ACC_BITS-1:0] base_im;
 
-  assign base_re = control_3.first ? preload_re : out_re;
-  assign base_im = control_3.first ? preload_im : out_im;
+  assign base_re = control_3.first ? preload_re_3 : out_re;
+  assign base_im = control_3.first ? preload_im_3 : out_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -172,7 +172,8 @@ module eq_lane_datapath #(
     .B_BITS     (12),
     .SHIFT_BITS (3),
     .ACC_BITS   (34),
-    .TAG_BITS   (10)
+    .TAG_BITS   (10),
+    .PRELOAD    (1'b0)
   ) u_cmac (
     .clk           (clk),
     .rst           (rst),
@@ -187,7 +188,7 @@ module eq_lane_datapath #(
     .in_subtract   (1'b0),
     .in_shift      (pick_final ? 3'd0 : interp_shift),
     .in_tag        (pick_final ? {1'b1, final_last, final_tag} : {1'b0, interp_last, 5'd0, interp_element}),
-    .acc_stage_tag (),
+    .preload_tag   (),
     .preload_re    (34'sd0),
     .preload_im    (34'sd0),
     .out_valid     (result_valid),

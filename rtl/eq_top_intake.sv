@@ -238,12 +238,18 @@ module eq_top_intake (
   end
 
   // checks
-  // checks start once this block has seen its reset, so that a random
-  // power-up state before the first reset raises no false failure
-  bit checks_armed = 1'b0;
+  // checks arm only after five reset cycles in a row, because the unreset
+  // reset pipeline can pulse reset for up to four cycles at power-up
+  bit       checks_armed = 1'b0;
+  bit [2:0] reset_cycles = 3'd0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd5) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd5) begin
       checks_armed <= 1'b1;
     end
   end

@@ -60,12 +60,18 @@ module eq_top_status (
     assign count_overflow[l] = (coef_free_in[l] && coef_free_count[l] == 2'd3 && !coef_free_all) || (slot_done_in[l] && slot_done_count[l] == 2'd3 && !slot_done_all);
   end
 
-  // checks start once this block has seen its reset, so that a random
-  // power-up state before the first reset raises no false failure
-  bit checks_armed = 1'b0;
+  // checks arm only after five reset cycles in a row, because the unreset
+  // reset pipeline can pulse reset for up to four cycles at power-up
+  bit       checks_armed = 1'b0;
+  bit [2:0] reset_cycles = 3'd0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd5) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd5) begin
       checks_armed <= 1'b1;
     end
   end

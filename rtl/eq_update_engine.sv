@@ -275,7 +275,7 @@ module eq_update_engine #(
   end
 
   // engines
-  logic [12:0]          acc_tag [ENGINES];
+  logic [12:0]          preload_tag [ENGINES];
   logic signed [39:0]   preload_re [ENGINES];
   logic signed [39:0]   preload_im [ENGINES];
   logic                 result_valid [ENGINES];
@@ -309,7 +309,7 @@ module eq_update_engine #(
       .in_subtract     (control[engine][12]),
       .in_shift        (1'b0),
       .in_tag          ({control[engine][13], control[engine][11:0]}),
-      .acc_stage_tag   (acc_tag[engine]),
+      .preload_tag     (preload_tag[engine]),
       .preload_re      (preload_re[engine]),
       .preload_im      (preload_im[engine]),
       .out_valid       (result_valid[engine]),
@@ -319,7 +319,7 @@ module eq_update_engine #(
     );
 
     always_comb begin
-      case (acc_tag[engine][11:9])
+      case (preload_tag[engine][11:9])
         3'd1: begin
           preload_re[engine] = one[0];
           preload_im[engine] = 40'sd0;
@@ -329,12 +329,12 @@ module eq_update_engine #(
           preload_im[engine] = 40'sd0;
         end
         3'd3: begin
-          preload_re[engine] = 40'(u2_re[acc_tag[engine][8:7]]) <<< 9;
-          preload_im[engine] = 40'(u2_im[acc_tag[engine][8:7]]) <<< 9;
+          preload_re[engine] = 40'(u2_re[preload_tag[engine][8:7]]) <<< 9;
+          preload_im[engine] = 40'(u2_im[preload_tag[engine][8:7]]) <<< 9;
         end
         3'd4: begin
-          preload_re[engine] = 40'(u1_re[acc_tag[engine][8:7]]) <<< 9;
-          preload_im[engine] = 40'(u1_im[acc_tag[engine][8:7]]) <<< 9;
+          preload_re[engine] = 40'(u1_re[preload_tag[engine][8:7]]) <<< 9;
+          preload_im[engine] = 40'(u1_im[preload_tag[engine][8:7]]) <<< 9;
         end
         default: begin
           preload_re[engine] = 40'sd0;

@@ -93,3 +93,72 @@ checkout), its coverage and mutant groups on it, and the four-state run.
 Sign-off's gatesim group needs the partitions' Liberty views even though it
 simulates the lanes and the tracker from RTL, so it was run with views made
 from the netlists' port lists.
+
+Applied
+-------
+
+The arming block above is now in all nine units (the tracker has no
+embedded check). The Verification chapter states the rule under Embedded
+checks.
+
+Random starts were run as sign-off's gatesim runs them, with the bench
+built by ``signoff run signoff/birjand_eq.toml --only bench`` and each run
+repeated with ``+verilator+rand+reset+2 +verilator+seed+N`` added after its
+own plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs from random starts
+     - failed
+   * - before, ``test=gaps``, seeds 1 to 40
+     - 40
+     - 6 (``eq_result_buffer.sv:99`` in lane 0 or lane 3, at 3 to 5 ns)
+   * - after, ``test=gaps``, seeds 1 to 40
+     - 40
+     - 0
+   * - after, the other eight runs, seeds 1 to 40 each
+     - 320
+     - 0
+
+The armed checks still catch a fault after a real reset. With the lane's
+result pops also raised by every data beat (``eq_lane.sv``, in a copy of
+the tree), ``--only bench`` failed 8 of its 9 runs on
+``eq_result_buffer.sv:105``, result pop while empty.
+
+The nine runs of ``--only bench`` pass before and after (13 of 13 items),
+with the same figures (``group_symbol_cycles`` 91, ``first_result_cycles``
+1,569).
+
+The checks reach no netlist. ``read_slang`` drops the assertions, and
+``opt_clean`` removes the arming registers and the check-only registers of
+the merge and the broadcast because they drive nothing. Their cells still
+take Yosys's automatic numbers, so two units came out of ``make
+eq_lane-synth`` and ``make top-synth`` with other logic than before, with
+every flop and its name the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells before
+     - cells after
+     - flops
+   * - ``eq_data_buffer`` (lane)
+     - 4,367
+     - 4,795
+     - 1,546, same names
+   * - ``eq_top_intake`` (top level)
+     - 4,861
+     - 4,764
+     - 1,665, same names
+
+The other seven units, and every other module, came out identical. No form
+of the arming logic was found that leaves Yosys's numbering alone, short of
+a tool switch in the RTL, which sign-off forbids. The lane and the top level
+therefore take the change with their next synthesis and layout.
+
+Not run: sign-off's gatesim group. The failing check was in the lane's RTL,
+which the top level's gatesim simulates as RTL, so the fix should reach the
+synthesized-netlist runs before the next synthesis, but that is not shown.

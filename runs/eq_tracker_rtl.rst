@@ -59,3 +59,56 @@ removed by synthesis as constants or duplicates. On the trial netlist the
 item failed with its default seed (1,035 unmatched, none differing) and
 passed with ``--seed 7``; its matching of removed registers depends on the
 draw. The equivalence item was not run on a renamed netlist.
+
+Fix applied
+-----------
+
+The tracker's synthesis now maps every memory with a write port to flops
+right after reading the RTL (``memory_collect`` and ``memory_map
+r:WR_PORTS>0`` in ``flow/eq_tracker/synth_registers.tcl``, through
+``SYNTH_CANONICALIZE_TCL``). The five tables without a write port (the
+reciprocal's seed table, both programs, the rotation and theta tables) stay
+memories and are mapped to logic as before. The hook lives in the flow, so
+it follows any change of the tracker's RTL without an edit there.
+
+``make eq_tracker-synth`` on this tree gave flops named as in the RTL
+(``u_engine/s2_product[0][57]$_DFF_P_`` holds ``s2_product[0][57]``, and
+``outstanding[0][0]`` to ``outstanding[1][2]`` exist), 10,926 um2 against
+10,884 um2 before and 290 cells more, the same increase as the trial.
+
+The item needs ``final.odb``. It was run on a database that holds only the
+linked synthesized netlist (no scan, no layout), written by a scratch
+OpenROAD script into the build folder:
+
+.. code-block:: text
+
+   signoff run signoff/eq_tracker.toml --only rtl --out build/so_trk_rtl
+   fail registers: 1035 of 10830 registers' next states differ from the RTL
+   note: 107 registers of the RTL have no partner: u_engine.lag_address[7][5] ...
+
+   signoff run signoff/eq_tracker.toml --only rtl --seed 7 --out build/so_trk_rtl_seed7
+   PASS  rtl          7 of 7 items passed, 822 s
+   note: not a full proof: 76 of 33382 compare points rest on 20000 random cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - registers differing or unmatched
+     - result
+   * - routed tracker, before (default seed)
+     - 4,449 of 10,903
+     - fail
+   * - synthesized with the hook, default seed
+     - 1,035 of 10,830, none in ``s2_product`` or ``outstanding``
+     - fail
+   * - synthesized with the hook, ``--seed 7``
+     - none
+     - 7 of 7 pass
+
+The failure with the default seed is the item's matching of the 107 RTL
+registers that synthesis removes as constants or duplicates (11 bits of
+each ``s2_product`` word, ``lag_address``, ``hold_value`` and others), as in
+the trial. It rests on the draw and not on the netlist. The routed tracker
+needs a new layout from this synthesis before the item can judge it, so the
+pending row stays until then.

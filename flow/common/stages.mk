@@ -31,7 +31,7 @@ $(BUILD_DIR)/synth_files.txt: FORCE
 	@mkdir -p $(BUILD_DIR)
 	@echo "$(VERILOG_FILES)" | cmp -s - $@ || echo "$(VERILOG_FILES)" > $@
 
-$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(BUILD_DIR)/synth_files.txt flow/common/settings.mk flow/$(LEVEL)/config.mk
+$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(BUILD_DIR)/synth_files.txt flow/common/settings.mk flow/$(LEVEL)/config.mk $(SYNTH_CANONICALIZE_TCL)
 	@test -n "$(VERILOG_FILES)" || { echo "designs/$(LEVEL).json lists no RTL"; exit 1; }
 	mkdir -p $(LOGS)
 	rm -f $(ORFS_RESULTS)/1_*

@@ -5,6 +5,9 @@ include flow/common/settings.mk
 export VERILOG_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/eq_tracker.json"))["files"]))')
 export SDC_FILE = flow/eq_tracker/func.sdc
 
+# synthesis
+export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/eq_tracker/synth_registers.tcl
+
 # floorplan
 export CORE_UTILIZATION = 0.54
 export CORE_ASPECT_RATIO = 1.0

@@ -123,13 +123,13 @@ correlator's intake pacing) are such reasons and are open.
 ### Open
 
 - Top level (`birjand_eq_route5`, on the partitions' routed views; final database and whole sign-off run at 1b55769, `runs/signoff_birjand_eq.txt`): setup -87.4 ps at SS on 54 endpoints inside the merge, launched from the south branch about 107 ps after the band_east branch clocks the capture and through a 272 ps wire that detailed routing made; hold -7.75 ps (SS) and -6.3 ps (FF) on scan paths of the broadcast and merge registers, which the hold ECO's 136 buffers close before routing (3ffa254), but its routing took about 25 minutes a pass and is not in this final database; 64 pins over the slew limit (worst 624 ps at the test_mode buffer by the tracker), 42 clock pins over 60 ps of slew at TT, static IR drop 3.52% and 3.53% against 2.5% (worst west of the tracker). DRC finds one rule beyond the stock ones on its 442 sampled windows, M5.W.3 four times at x 113.62 um where the tree's last branch nets end on lanes 0 and 2's clock pins in M5, and the flat IR sum is 3.74% / 3.75% against 3% (`runs/birjand_eq_route5.rst`, `runs/signoff_birjand_eq.txt`, `runs/ir_sum_route5.txt`). The levels item stays open until a partition passes a whole run.
-- Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails (all 9 synthesized-netlist runs fail and all 9 final-netlist runs pass in `signoff_birjand_eq` at 1b55769); the RTL bench fails 7 of 40 random starts the same way. The fix (arm after five cycles of reset) changes the synthesized netlist, so it waits for the next synthesis (`runs/birjand_eq_gatesim.rst`, netlists of 959ea4b).
+- Gatesim on the top level's synthesized netlist: the embedded checks arm on a reset pulse that the unreset reset pipeline can give at power-up, so sign-off's first random start fails (all 9 synthesized-netlist runs fail and all 9 final-netlist runs pass in `signoff_birjand_eq` at 1b55769); the RTL bench failed 7 of 40 random starts the same way. The checks now arm after five cycles of reset, and the RTL bench passes all nine runs from 40 random starts each; the gatesim group has not been run since, and the lane and the top level take the change with their next synthesis (`runs/birjand_eq_gatesim.rst`).
 - Lane: the main line builds the second floorplan with its pins spread over their groups' regions (`eq_lane_route3`, 1a5f43a; its placement and tree as at 97f05db). It reads -48.9 ps setup (the CMAC output register's logic depth) and -33.4 ps hold against its global routes, since hold is repaired there on placement estimates (repair on the routes' parasitics had not ended its first pass in 50 minutes), and it routes with no violation. Its whole sign-off run (`runs/signoff_eq_lane.txt`, fb082fe) leaves slack (-22.0 ps setup, -25.0 ps hold at FF), 81 clock pins over the 60 ps slew limit at TT and 78 pins over the 320 ps slew limit at SS open.
 - Build time: the top level from its floorplan to the end of detailed routing takes about 1 h 40 min at 8 threads, and its whole sign-off run over an hour (DRC most of it); the lane's router needs about two hours at 8 threads (22.2 GB). A whole rebuild and sign-off of all three levels still does not fit in one working session.
 - Clock: flat insertion 667.1 ps at SS against 595 and flat skew 204.4 ps at SS and 151.7 ps at FF against 100; level means lie within 27 ps of the lanes' mean at SS; memories lead their input flops by 39 to 101 ps (aim 20 to 30) (review T5 to T9; `make clock-report` on the final databases, 1b55769, `runs/flat_clocks_route5.txt`).
 - Flat timing across the final databases: func SS setup -87.4 ps (the top level's merge) and hold -9.7 ps at SS and -25.0 ps at FF (the lane's pilot-store scan paths); across partition boundaries hold is -11.3 ps at FF on 60 endpoints from lane 2 into the top level, where the partitions' views read -6.3 ps (`make flat-timing`, 1b55769, `runs/flat_timing_route5.txt`).
 - Slot pacing with DMRS index 2 offered at full rate (review T1) and the correlator's half rate (T2); first result 1,569 cycles against the plan's 300 (review at 96a4e92; `fn_top_3` workload, 1a325a9).
-- The tracker's RTL comparison fails on 184 flops that Yosys's memory passes renumber; the fix (register arrays mapped before those passes) needs the tracker's next synthesis (sign-off's rtl item run alone on the routed tracker at 2462cb3, `runs/eq_tracker_rtl.rst`).
+- The tracker's RTL comparison fails on the routed tracker (2462cb3) on 184 flops that Yosys's memory passes renumbered. The tracker's synthesis now maps register arrays before those passes; on that synthesized netlist alone the item passes 7 of 7 with `--seed 7` and fails with the default draw through the 107 registers that synthesis removes. The tracker needs a layout from this synthesis (`runs/eq_tracker_rtl.rst`).
 - Mutant survivors at the top level need better tests: 7 in two draws at 1ff7668 (`runs/bench_mutants.rst`), 6 in the draw of `signoff_birjand_eq` at 5676209, which passes its bars. The partitions' own draws catch 26 of 30 each with the range run, the stall run in the lane's list and the lane's port bench (8bb0f24); three of the lane's catches come only from the port bench, an extra bench, which does not count at a release (76.7% by the design's own bench).
 - CI takes 22 to 34 minutes on a quiet machine (the top level's bench, coverage and mutants 12 to 18), over the 20-minute aim. A clean clone with an empty HOME passed all 10 steps at 057f5ce in 27 minutes on a quiet machine (16:52 to 17:19), at 1b55769 in 31 minutes beside the top level's sign-off run, and at 53cc11b in 29 minutes; the commits after 057f5ce change only the README.
 
