@@ -5,6 +5,9 @@ include flow/common/settings.mk
 export VERILOG_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/eq_tracker.json"))["files"]))')
 export SDC_FILE = flow/eq_tracker/func.sdc
 
+# synthesis
+export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/eq_tracker/synth_registers.tcl
+
 # floorplan
 # The tracker stands in the top level's south band beside the keep-out, so
 # it is wide and low. At 0.51 (height over width) the present netlist gives
