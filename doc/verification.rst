@@ -308,13 +308,12 @@ lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for
      - ``register_reset`` (``reg_rst_n`` alone, each ``reg_clk`` cycle), ``crossing_resets`` (``rst_n`` alone and both together, each ``clk`` cycle)
 
 The random starts are drawn by Verilator's seed (``+verilator+seed+N``) so
-that a run repeats. The embedded checks arm on the first reset cycle they
-see, and a short false reset from the unreset reset pipeline can arm them.
-Of 36 further random starts of the three new runs (seeds 1 to 12), five
-failed that way and no other way: ``random_register_first`` at seeds 2, 10
-and 11 (``tracker_credit_overflow``, ``lane_credit_overflow``, ``result pop
-while empty``) and the other two runs at seed 11 (``result pop while
-empty``). The listed seeds pass.
+that a run repeats. The embedded checks arm only after five reset cycles in
+a row, so a short false reset from the unreset reset pipeline at power-up
+cannot arm them (Embedded checks). While they armed on the first reset
+cycle, 5 of 36 further random starts of the three new runs (seeds 1 to 12)
+failed that way and no other way. With the arming rule all 36 pass
+(commit 1ffe291, the bench binary of ``signoff run --only design,bench``).
 
 The lane has a second, short bench at its own pins (``tb/eq_lane_port_tb.sv``,
 an ``[[extra_bench]]`` of ``signoff/eq_lane.toml``, about 0.5 s) for what the
