@@ -174,9 +174,11 @@ yet and stand in ``signoff/pending``.
        the corner, so at FF the memories were clocked up to 100 ps after
        their drivers, and hold at their inputs failed by 97.7 ps.
      - high
-     - Fixed. The memory's buffer stands at its clock pin and is fed from a
-       tree buffer within 60 um; the lead is aimed at 40 ps at SS and
-       reported at SS and FF (9 to 24 ps at FF in ``eq_lane_route``).
+     - Fixed. The memory's buffer stands at its clock pin and a source
+       farther than 60 um feeds it through repeaters at most 60 um apart.
+       The lead is aimed at 25 to 40 ps at SS and 15 to 30 ps at FF, which
+       the lane's clock tree stage reaches (26.2 to 39.6 and 17.6 to
+       25.1 ps, ``runs/clock_budget.rst``).
      - ``8_cts_clock.txt`` of each partition; the flat clock report
    * - T5
      - Inside one lane the flops spread over 87 ps at SS after repair, and
@@ -184,38 +186,52 @@ yet and stand in ``signoff/pending``.
        over flops and memory clock pins exceeds 100 ps before the trunk and
        the other partitions are added. The plan's share is 40 ps.
      - high
-     - Open. A tighter leaf tree, and memory leads bounded at both corners.
-     - flat clock report (``make clock-report``)
+     - Open. The leaves are balanced after the tree is built and the memory
+       leads are bounded at both corners. On placement estimates the lane's
+       flops spread over 53.5 ps at SS (120.4 before) and its flops and
+       memories over 77.7 ps (164.7 before), against a share of 50 ps.
+     - ``8_cts_clock.txt``; flat clock report (``make clock-report``) after
+       routing, not run yet
    * - T6
      - The one-sided skew at the partition boundary is not built. Most of
        the lane's input registers are later than its flop mean and most of
        its output registers earlier, the reverse of the plan, and 532 input
        registers failed hold before repair.
      - high
-     - Open. Port registers need their own tree levels, early for inputs
-       and late for outputs.
-     - flat timing (``make flat-timing``)
+     - Open. Port registers have leaves of their own, input registers fed
+       one level up and padded to 15 ps before the target, output registers
+       padded to 5 ps after it. In the lane the inputs' mean is 9.9 ps
+       before the core flops' mean at SS, while the outputs' mean stayed
+       3.7 ps before it.
+     - ``8_cts_clock.txt``; flat timing (``make flat-timing``) after
+       routing, not run yet
    * - T7
      - The lane's padding leaves 22 ps of the 595 ps insertion limit once a
        200 ps trunk is added, while the tracker's top-level branch is about
        98 um shorter than a lane's, which already offsets most of its 33 ps
        longer tree.
      - medium
-     - Open. The top level's branches can absorb the difference without
-       padding a partition.
+     - Fixed in the partitions' clock script, which no longer pads a
+       partition at its root. The top level's branches take up the
+       difference between partitions. The top level's tree is not yet
+       built again on that basis.
      - flat clock report
    * - T8
      - The memory-lead loop has no upper bound, gives up without an error
        at the root or after eight steps, and writes its report only at the
        end, so a failed stage leaves it empty.
      - low
-     - Open.
-     - not covered yet
+     - Fixed. At most eight attempts for each memory, an aim at SS and FF,
+       an error that stops the stage when a memory misses it, and a report
+       line written for every attempt.
+     - the lane's clock tree stage; seen to fail on its first aim of 20 to
+       30 ps at both corners (``runs/clock_budget.rst``)
    * - T9
      - The top level took a partition's arrival as the middle of its view's
        clock arrivals, where the memories set the minimum, so its registers
        were padded about 11 ps early.
      - medium
-     - Open in the top level's clock script; the flop mean is the right
-       reference.
+     - Fixed in the top level's clock script, which reads the partition's
+       flop mean from the clock report of its view's database and stops
+       when it is missing. The top level's tree is not yet built again.
      - flat clock report

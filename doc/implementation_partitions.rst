@@ -346,34 +346,133 @@ The tracker's worst path runs in the shared engine, from
 Clock tree
 ----------
 
+Clock budget
+~~~~~~~~~~~~
+
+The specification allows 595 ps of insertion to any sink at SS and 100 ps
+of skew over every core flop and memory clock pin in the die, at SS and at
+FF. Both are shared between the partitions' own trees and the top level's
+trunk and branches as follows.
+
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - share
+     - SS
+     - FF
+   * - partition leaf spread, flops and memory clock pins
+     - 50 ps
+     - 35 ps
+   * - flops of one partition about their mean (within the spread)
+     - 20 ps
+     - 12 ps
+   * - input registers before the partition's flop mean
+     - 5 to 20 ps
+     - 3 to 12 ps
+   * - output registers after the partition's flop mean
+     - 0 to 15 ps
+     - 0 to 10 ps
+   * - memory lead over the flops that drive its inputs
+     - 25 to 40 ps
+     - 15 to 30 ps
+   * - level means (top registers, each partition's flops) apart
+     - 20 ps
+     - 20 ps
+   * - branch drift between the corners
+     - 10 ps
+     - 10 ps
+   * - flat skew, sum of the three above
+     - 80 ps
+     - 65 ps
+   * - margin for extraction against placement estimates
+     - 20 ps
+     - 35 ps
+   * - partition insertion, clock pin to its latest sink
+     - 335 ps
+     -
+   * - trunk and branch, top clock pin to a partition's clock pin
+     - 215 ps
+     -
+   * - insertion aim, sum of the two above
+     - 550 ps
+     -
+
+The memory lead sets the partition's spread. Hold at a memory's inputs
+binds at FF, where a flop's clock-to-output is 36 ps against the memory's
+hold of 55 ps after derating, so the lead at FF must be at least 15 ps
+with the data path's own wire making up the rest. The memory's link is a
+buffer, sometimes behind repeaters, and its delay is cell delay, which
+scales by about 1.9 between SS and FF. The lead at FF is therefore 0.5 to
+0.7 times the lead at SS, and a lead of 20 to 30 ps at both corners cannot
+be built from buffers. In the lane's trials the closest pairs were 30.4 ps
+at SS with 14.5 ps at FF and 36.7 ps with 17.8 ps. A lead of at least 15 ps
+at FF thus takes 25 to 40 ps at SS, which the SS spread carries with 10 ps
+of flops above their mean. The top level's three shares (20 ps between
+means, 10 ps of drift, the rest margin) are those of the plan.
+
+Insertion counts from the partition's flop mean. The lane's tree needs
+eight buffer levels to reach 8,015 flops among six memories, about 300 ps at
+SS, and the balancing below pads its leaves to the 95th percentile, so its
+flop mean is about 320 ps and its latest sink 15 ps later. The trunk and a
+lane branch are 480 um of wire, which at one buffer every 100 um on M5 took
+310 ps on placement estimates and 193 to 241 ps after routing. The share of
+215 ps leaves 45 ps of margin to the limit.
+
+Tree construction
+~~~~~~~~~~~~~~~~~
+
 The clock tree stage (``flow/common/cts.tcl``) starts from the detailed
 placement with both corners loaded and clock wires estimated on M5
 (19 ohm/um, against the platform's default of 51). The memories' clock pins
 are taken off the clock net first, because the tree builder would otherwise
 give them a macro tree of their own with an insertion unrelated to the
-flops'. The tree is then built from ``BUFx12_ASAP7_75t_L`` with sink
-clustering (20 sinks, 40 um), and each clock gate's output gets a tree of
-its own.
+flops'. The partition's port registers are found by query: the flops whose
+D input is reached from a data input port, and the flops that reach an
+output port, test ports aside. The tree is then built from
+``BUFx12_ASAP7_75t_L`` with sink clustering of 12 sinks within 25 um and
+level balancing across the clock gates, and each clock gate's output gets a
+tree of its own.
 
-Both partitions are padded at the root to a common insertion target
-(``CLOCK_INSERTION_TARGET`` in ``flow/common/closure.mk``, 325 ps at SS):
-while the mean flop arrival is more than 12 ps short of it, a
-``BUFx4_ASAP7_75t_L`` is inserted next to the clock pin. The plan expected
-the tracker to be the shallow partition, padded to the lane. After the
-tracker's change to one engine with a 72-entry register file behind
-per-entry clock gates, its own tree is the deeper one (323 ps at SS), so the
-target follows the tracker and the lane takes the padding (one buffer).
+The routed lane's flops spread from 266 to 381 ps behind its clock pin at
+SS (``eq_lane_route3``). In the clock tree database the builder's own tree
+spread from 276 to 365 ps at SS. The leaves' inputs were 60 ps apart, from
+240 to 299 ps, because the bottom level of the H-tree drives leaves up to
+90 um apart where the memories leave only channels (for example
+``clkbuf_4_5_0_clk_regs`` with nine leaves from x 34 to 122 um). The
+latest flops were the pilot store's control registers and the lane
+control's at the end of that net. Clusters of 20 sinks within 40 um gave
+leaf stages of 26 to 65 ps, and the result buffer's registers behind two
+levels of gated tree came 20 ps after the rest. The root pad and each
+memory's link, moved up the tree with a long wire, then loaded the upper
+nets, and after repair the flops spread from 303 to 423 ps. Tighter
+clusters and level balancing alone left 67 to 92 ps, so the stage balances
+the leaves itself.
 
-Each memory then gets a ``BUFx12_ASAP7_75t_L`` of its own next to its clock
-pin, fed from a buffer of the ungated tree within 60 um. The source is
-chosen so that the memory is clocked about 40 ps at SS ahead of the mean
-arrival of the flops that drive its inputs. Where the measured lead is under
-30 ps, the source moves up the tree one buffer at a time. Wire delay does
-not scale with the corner and cell delay does, so a 40 ps lead at SS leaves
-10 to 25 ps at FF. A first version placed the memory's buffer beside its
-source, which left a 150 um unbuffered wire to the memory: at FF the memory
-was then clocked 100 ps after its drivers, and hold repair ran out of
-buffers (run ``eq_lane_route``).
+Port registers get leaves of their own. An input register's new leaf is
+fed from its old leaf's parent net, one level up, so that it can be
+clocked early, and an output register's from its old leaf's net. Leaves
+more than 10 ps after the target (the sink-weighted 95th percentile of the
+leaves' mean arrival) are fed one level up. Every other leaf is padded with
+``BUFx4_ASAP7_75t_L`` buffers ahead of it: the core leaves to the target,
+the input registers' to 15 ps before it and the output registers' to 5 ps
+after it. The first round adds one pad to each short leaf and measures a
+pad (22 to 26 ps at SS), and later rounds pad by the shortfall. No
+partition is padded at its root to another's insertion. The top level's
+branches take up the difference between partitions.
+
+Each memory then gets a buffer of its own next to its clock pin, fed from
+the ungated tree. A source farther than 60 um feeds it through
+``BUFx12_ASAP7_75t_L`` repeaters at most 60 um apart, so no long
+unbuffered wire reaches the memory. A first version placed the memory's
+buffer beside its source and left a 150 um wire to the memory, which at FF
+clocked the memory 100 ps after its drivers (run ``eq_lane_route``). The
+lead loop times three drive strengths (``BUFx12`` and ``BUFx4`` in LVT,
+``BUFx2`` in RVT) on every link, then for each memory predicts the lead at
+SS and FF of every source within 180 um with every drive strength, builds
+the best, measures it, and corrects later predictions by the error. A
+memory whose lead is outside the aim at either corner after eight attempts
+stops the stage with an error, and the report holds a line for every
+attempt.
 
 Timing is then repaired against the built tree with the SDC read again
 (``clock_tree_built`` set, so that port budgets count from the mean register
@@ -385,36 +484,87 @@ enables. ``scan_en`` stays free, so the shift paths keep their hold repair.
 Hold repair may insert buffers up to 25% of the cell count, since most of
 them sit on short scan paths between neighbours on different branches.
 
-.. list-table:: Clock tree at SS (reports ``8_cts_clock.txt``)
+The stage's report (``8_cts_clock.txt``) gives each sink class at SS and
+FF after each step: all flops, the core flops, the input and output
+registers, the clock gates and the memories, and the spread over flops and
+memories.
+
+.. list-table:: Lane clock tree, placement estimates (``8_cts_clock.txt`` after repair)
    :header-rows: 1
 
-   * - level, run
-     - flops: min / mean / max (ps)
-     - clock gates, mean (ps)
-     - memories: min / max (ps)
-     - memory lead at SS / FF (ps)
-     - hold buffers
-   * - lane, ``eq_lane_route``
-     - 306 / 342 / 393
-     - 198
-     - 265 / 297
-     - 42 to 55 / 9 to 24
-     - 6,224
-   * - tracker, ``eq_tracker_route``
-     - 299 / 324 / 349
-     - 222
-     - 274
-     - 37 / not reported
-     - 3,498 + 201
+   * - figure
+     - before (``eq_lane_route3``)
+     - after (``runs/clock_budget.rst``)
+   * - flops at SS, min / mean / max
+     - 302.7 / 335.4 / 423.1 ps
+     - 308.4 / 336.5 / 361.9 ps
+   * - flops at FF, min / mean / max
+     - 154.2 / 174.7 / 241.0 ps
+     - 159.2 / 174.8 / 197.8 ps
+   * - input registers, mean at SS
+     - 353.8 ps (port registers)
+     - 327.7 ps
+   * - output registers, mean at SS
+     - as above
+     - 333.9 ps
+   * - memories at SS
+     - 258.4 to 308.7 ps
+     - 284.2 to 310.5 ps
+   * - memory leads, SS / FF
+     - 30.8 to 61.9 / 11.9 to 43.9 ps
+     - 26.2 to 39.6 / 17.6 to 25.1 ps
+   * - spread over flops and memories, SS / FF
+     - 164.7 / 93.9 ps
+     - 77.7 / 50.6 ps
+   * - hold buffers
+     - 6,985
+     - 5,666
+   * - setup after repair
+     - -18.1 ps
+     - -22.6 ps
 
-The tracker's tree was built by the first version of the memory connection
-(commit d10e441), which placed the memory's buffer beside its source; its
-one memory is near the clock pin, and its lead at FF was not reported by that
-version. Hold inside the lane is the larger cost: the lane's flops spread
-over 87 ps at SS after repair, mostly from the memories' buffers and the
-root pad loading the upper tree. The plan's share inside a partition is
-40 ps, so the flat skew must be read from the clock report
-(``make clock-report``).
+.. list-table:: Tracker clock tree, placement estimates (``8_cts_clock.txt`` after repair)
+   :header-rows: 1
+
+   * - figure
+     - before (``eq_tracker_route``)
+     - after (``runs/clock_budget.rst``)
+   * - flops at SS, min / mean / max
+     - 299.2 / 324.3 / 348.8 ps
+     - 319.0 / 346.0 / 365.7 ps
+   * - flops at FF, min / mean / max
+     - 157.2 / 171.5 / 188.4 ps
+     - 169.3 / 182.7 / 193.0 ps
+   * - input registers, mean at SS
+     - 328.7 ps
+     - 330.9 ps
+   * - output registers, mean at SS
+     - 331.4 ps
+     - 348.1 ps
+   * - memory lead, SS / FF
+     - 37.4 / 17.7 ps
+     - 38.5 / 18.5 ps
+   * - spread over flops and memories, SS / FF
+     - 74.6 / 41.3 ps
+     - 59.1 / 29.5 ps
+   * - hold buffers
+     - 3,498
+     - 4,792
+   * - setup after repair
+     - +5.3 ps
+     - +5.0 ps
+
+The lane's spread is still over its share, and the tracker's tree is
+22 ps deeper with 1,294 more hold buffers. The tracker's own tree was
+already within 50 ps, so padding its leaves to the 95th percentile added
+insertion and moved its output registers 17 ps late without narrowing it
+much; a target at the middle of the share would suit it better. Its core flops reach 362 ps at
+SS where the target was 332 ps, because a memory's link tapped from a leaf
+adds its load to that leaf after the leaf was balanced, and a pad of 22 to
+26 ps leaves up to 12 ps of rounding. The output registers stayed near the
+flop mean, since their leaves were within half a pad of the target before
+padding. Every figure here is an estimate from placement parasitics with
+the memories' typical-only views.
 
 Routing
 -------

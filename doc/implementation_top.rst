@@ -370,12 +370,23 @@ do both, between every partition, so both bounds hold only at
 
    T = A_\mathrm{lane} + I_\mathrm{lane} = A_\mathrm{tracker} + I_\mathrm{tracker},
 
-with the midpoint of the view's minimum and maximum standing for
-:math:`I_p`. The margin for a partition's own spread then comes from the
-clock-to-output delay and the wire. The clock stage measures, at SS, the
-lanes' mean of :math:`A_p + I_p`, the tracker's, and the mean arrival of
-each register group, takes the latest as the target and pads every other
-branch with ``BUFx4_ASAP7_75t_L`` buffers at the root, ahead of its driver.
+with the mean insertion of the partition's flops standing for :math:`I_p`.
+It is read from the clock report of the database that the view was written
+from (``final_clock.txt`` for the routed views, ``8_cts_clock.txt`` for the
+early ones), and the stage stops when that report or its flop row is
+missing. The midpoint of the view's minimum and maximum clock tree path,
+used before, was about 11 ps early, because the memories set the minimum.
+Each partition clocks its input registers 5 to 20 ps before its flop mean
+and its output registers 0 to 15 ps after it (Clock tree in the
+partitions' implementation), so a top register at :math:`T` launches into
+inputs that are clocked earlier and captures from outputs that are clocked
+later, and the margin for the rest of a partition's spread comes from the
+clock-to-output delay and the wire. No partition is padded to another's
+insertion. The clock stage measures, at SS, the lanes' mean of
+:math:`A_p + I_p`, the tracker's, and the mean arrival of each register
+group, takes the latest as the target and pads every other branch with
+``BUFx4_ASAP7_75t_L`` buffers at the root, ahead of its driver, so the
+top level's branches take up the difference between the partitions.
 The pads spread out when legalized, so the padding goes in rounds, each
 legalized before it is measured.
 
@@ -429,7 +440,10 @@ the routed views.
      - 31 pads in three rounds, branches within 606 to 618 ps (late arrival)
      -
 
-The trunk and a lane branch take 310 ps at SS against the plan's 200 ps.
+The clock budget (Clock tree in the partitions' implementation) gives the
+trunk and a branch 215 ps at SS to a partition's clock pin. The trunk and a
+lane branch take 310 ps at SS against it on placement estimates and 193 to
+241 ps after routing (``birjand_eq_route5``).
 The path is 483 um, and with the clock wire estimated on M5 each 100 um
 stage takes 55 to 60 ps. With a partition insertion of about 300 ps the
 insertion limit of 595 ps is missed by about 20 ps. The tracker's branch

@@ -48,6 +48,46 @@ proc view_insertion {master corner} {
   error "no view of $master in $variable"
 }
 
+# Mean insertion of a partition's flops at a corner, ps, from the clock
+# report beside its view: final_clock.txt for the routed views and the
+# clock-tree stage's report for the early ones. The last table counts.
+proc view_flop_mean {master corner} {
+  set variable PARTITION_LIBS_[string toupper $corner]
+  foreach lib $::env($variable) {
+    if {[file tail $lib] ne "${master}_${corner}.lib"} {
+      continue
+    }
+    set view [file dirname $lib]
+    set level [file dirname $view]
+    set name [expr {[file tail $view] eq "abstract" ? "final_clock.txt" : "8_cts_clock.txt"}]
+    set path [file join $level reports $name]
+    if {![file exists $path]} {
+      error "no clock report $path for the view $lib"
+    }
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set mean ""
+    set column ""
+    foreach line $lines {
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words 0] eq "class"} {
+        set column [lsearch -exact $words ${corner}_mean]
+        if {$column < 0 && $corner eq "ss"} {
+          set column [lsearch -exact $words mean_ps]
+        }
+      } elseif {[lindex $words 0] eq "flops" && $column > 0} {
+        set mean [lindex $words $column]
+      }
+    }
+    if {![string is double -strict $mean]} {
+      error "no mean flop insertion at $corner in $path"
+    }
+    return $mean
+  }
+  error "no view of $master in $variable"
+}
+
 # clk's sinks: partition clock pins by master, the rest top-level registers
 # and clock gates
 proc clock_sinks {} {

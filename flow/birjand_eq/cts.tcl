@@ -242,13 +242,14 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $cts_buffer -buf_list
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
 estimate_parasitics -placement
 
-# Arrival at the partitions' registers is their clock pin's plus the
-# midpoint of their view's insertion. A group of the top level's registers
-# counts by their mean.
-set lane_view [view_insertion eq_lane ss]
-set tracker_view [view_insertion eq_tracker ss]
-set lane_insertion [expr {([dict get $lane_view min] + [dict get $lane_view max]) / 2}]
-set tracker_insertion [expr {([dict get $tracker_view min] + [dict get $tracker_view max]) / 2}]
+# Arrival at the partitions' registers is their clock pin's plus the mean
+# insertion of their flops, from the clock report of the database that the
+# view was written from. The midpoint of the view's own clock tree paths
+# was about 11 ps early, because the memories set its minimum. A group of
+# the top level's registers counts by their mean. No partition is padded
+# to another's insertion; the branches here take up the difference.
+set lane_insertion [view_flop_mean eq_lane ss]
+set tracker_insertion [view_flop_mean eq_tracker ss]
 proc register_arrivals {} {
   sta::worst_slack_cmd max
   set arrivals {}

@@ -24,45 +24,205 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port registers are found before the tree is built, since they get leaves
+# of their own below.
+set boundary [boundary_registers]
+
+# Clusters of 12 sinks within 25 um keep the slowest leaf stage at 56 ps
+# at SS, against 65 ps for clusters of 20 within 40 um.
 set buffer $::env(CTS_BUFFER)
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+  -sink_clustering_size 12 -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets
 
 write_db $build/8_cts_tree.odb
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set report [open $build/reports/8_cts_clock.txt w]
-report_clock_classes $report "tree as built, SS"
+report_clock_classes $report "tree as built"
 
-# pad the root to the common insertion target with buffers next to the pin
-set target $::env(CLOCK_INSERTION_TARGET)
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pad_x [expr {[$pin_box xCenter] / double($dbu)}]
-set pad_y [expr {[$pin_box yCenter] / double($dbu) + 2.0}]
-set pads 0
-while {1} {
-  lassign [arrival_summary [dict get [clock_sinks] flops]] count low mean high
-  set short [expr {$target - $mean}]
-  if {$short < 12} {
+# new buffer of the given master on a new clock net, driven from net
+proc clock_buffer {master name net x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc driver_of {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc is_buffer {inst} {
+  expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+# Port registers get leaf buffers of their own. An input register's leaf
+# is fed one level up the tree, so that it can be clocked early; an output
+# register's leaf is fed where its old leaf was, so that it can be padded
+# late.
+set leaf_class {}
+set split 0
+foreach class {inputs outputs} {
+  set groups {}
+  dict for {name pin} [dict get $boundary $class] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [driver_of $iterm]
+    if {[is_buffer $driver]} {
+      dict lappend groups [$driver getName] $iterm
+    }
+  }
+  dict for {name iterms} $groups {
+    set driver [$block findInst $name]
+    set source [[$driver findITerm A] getNet]
+    set parent [driver_of [$driver findITerm A]]
+    if {$class eq "inputs" && [is_buffer $parent]} {
+      set source [[$parent findITerm A] getNet]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set leaf [clock_buffer [[$driver getMaster] getName] clock_${class}_$split $source \
+      [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm Y] getNet]
+    }
+    dict set leaf_class [$leaf getName] $class
+    incr split
+  }
+}
+puts $report "port registers: $split leaves of their own"
+
+# Leaf balancing. The tree builder's H-tree leaves the leaves' inputs
+# about 60 ps apart at SS, mostly on long bottom-level nets that reach into
+# the channels between the memories. Leaves more than 10 ps past the
+# target are fed one level up; the others are padded to it, the input
+# registers' leaves to 15 ps before it and the output registers' to 5 ps
+# after it, which with a pad's 12 ps of rounding puts them 5 to 15 ps late.
+proc leaf_arrivals {} {
+  set leaves {}
+  foreach pin [dict get [clock_sinks] flops] {
+    set driver [driver_of [sta::sta_to_db_pin $pin]]
+    if {[is_buffer $driver]} {
+      dict lappend leaves [$driver getName] [clock_arrival $pin]
+    }
+  }
+  dict map {name values} $leaves {
+    list [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+
+proc leaf_target {arrivals} {
+  set weighted {}
+  dict for {name entry} $arrivals {
+    if {![dict exists $::leaf_class $name]} {
+      lappend weighted $entry
+    }
+  }
+  set weighted [lsort -real -index 1 $weighted]
+  set total [tcl::mathop::+ {*}[lmap entry $weighted {lindex $entry 0}]]
+  set count 0
+  foreach entry $weighted {
+    incr count [lindex $entry 0]
+    if {$count >= 0.95 * $total} {
+      return [lindex $entry 1]
+    }
+  }
+}
+
+set offsets {core 0.0 inputs -15.0 outputs 5.0}
+set arrivals [leaf_arrivals]
+set target [leaf_target $arrivals]
+set raised 0
+dict for {name entry} $arrivals {
+  if {[dict exists $leaf_class $name]} {
+    continue
+  }
+  set leaf [$block findInst $name]
+  set parent [driver_of [$leaf findITerm A]]
+  if {[lindex $entry 1] > $target + 10 && [is_buffer $parent]} {
+    set upper [[$parent findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $upper
+    incr raised
+  }
+}
+estimate_parasitics -placement
+set arrivals [leaf_arrivals]
+set target [leaf_target $arrivals]
+puts $report [format "leaf balancing: %d leaves fed one level up, target %.1f ps at SS" $raised $target]
+
+# The first round adds one pad to every leaf that is short and measures
+# the delay of a pad; each later round pads a leaf by its shortfall over
+# that delay.
+set pad_cell $::env(CLOCK_PAD_BUFFER)
+set pad_count 0
+set step 16.0
+for {set round 1} {$round <= 5} {incr round} {
+  set padded {}
+  dict for {name entry} $arrivals {
+    set class [expr {[dict exists $leaf_class $name] ? [dict get $leaf_class $name] : "core"}]
+    set short [expr {$target + [dict get $offsets $class] - [lindex $entry 1]}]
+    if {$short < $step / 2} {
+      continue
+    }
+    set count [expr {$round == 1 ? 1 : max(1, int($short / $step + 0.5))}]
+    set leaf [$block findInst $name]
+    lassign [$leaf getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set input [$leaf findITerm A]
+      set pad [clock_buffer $pad_cell clock_leaf_pad_$pad_count [$input getNet] $x [expr {$y + $dbu}]]
+      $input disconnect
+      $input connect [[$pad findITerm Y] getNet]
+      set leaf $pad
+      incr pad_count
+    }
+    dict set padded $name $count
+  }
+  if {[dict size $padded] == 0} {
     break
   }
-  incr pads
-  if {$pads > 24} {
-    error "root padding did not reach $target ps (mean $mean ps)"
-  }
-  set root [[$block findBTerm clk] getNet]
-  insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -net [$root getName] \
-    -location [list $pad_x $pad_y] -buffer_name clock_pad_$pads -net_name clk_pad_$pads
+  set before $arrivals
   estimate_parasitics -placement
+  set arrivals [leaf_arrivals]
+  set gains {}
+  dict for {name count} $padded {
+    lappend gains [expr {([lindex [dict get $arrivals $name] 1] - [lindex [dict get $before $name] 1]) / $count}]
+  }
+  set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  puts $report [format "round %d: %d leaves padded, %.1f ps a pad" $round [dict size $padded] $step]
 }
-puts $report "root padding: $pads buffers, mean flop arrival [format %.1f $mean] ps against $target ps"
+set means [lmap entry [dict values $arrivals] {lindex $entry 1}]
+puts $report [format "leaf balancing: %d pads, leaf means %.1f to %.1f ps at SS" $pad_count \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+report_clock_classes $report "after leaf balancing"
 
 # Each memory gets a buffer of its own next to its clock pin, fed from the
-# ungated tree at the point whose arrival puts the memory 20 to 30 ps ahead
-# of the flops that drive its inputs. That lead keeps hold at the memory
-# inputs from taking thousands of buffers.
-proc memory_target {inst} {
+# ungated tree, so that it is clocked ahead of the flops that drive its
+# inputs. That lead keeps hold at the memory inputs from taking thousands
+# of buffers. The link's delay is mostly cell delay, which scales about
+# 1.9 to 1 between SS and FF, so the lead at FF is about half the lead at
+# SS and the aim differs by corner.
+set lead_aims {late {25.0 40.0} early {15.0 30.0}}
+set reach 60.0
+set link_masters {BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set repeater_delay {20.0 10.0}
+
+# mean arrival at SS and FF of the flops that drive a memory's inputs
+proc memory_drivers {inst} {
   set name [$inst getName]
   set drivers {}
   foreach start [get_fanin -to [get_pins -quiet $name/*_in*] -flat -startpoints_only -only_cells] {
@@ -74,12 +234,9 @@ proc memory_target {inst} {
   if {[llength $drivers] == 0} {
     error "no registers drive $name"
   }
-  lassign [arrival_summary $drivers] count low mean high
-  set early 0.0
-  foreach pin $drivers {
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
-  }
-  return [list $mean $count [expr {$early / $count}]]
+  lassign [arrival_summary $drivers] count low late
+  lassign [arrival_summary $drivers early] count low early
+  return [list $late $early $count]
 }
 
 # buffers of the ungated tree, found by walking from the clock port
@@ -90,7 +247,7 @@ while {[llength $nets] > 0} {
   set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal] || ![is_buffer $inst]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -103,92 +260,176 @@ while {[llength $nets] > 0} {
 }
 puts "[llength $candidates] buffers in the ungated tree"
 
-# A memory's own buffer stands next to its clock pin, so its output wire is
-# short and its delay scales with the corner as the flops' tree does. Its
-# source is a buffer of the ungated tree within reach of the memory.
-set buffer_delay 20.0
-set reach 60.0
-set memory_links {}
+# A source farther than the reach feeds the memory's buffer through
+# repeaters spaced at most the reach apart. Returns the repeaters.
+proc link_source {link source x y} {
+  lassign [$source getLocation] sx sy
+  set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($::dbu)}]
+  set count [expr {max(0, int(ceil($distance / $::reach)) - 1)}]
+  set net [[$source findITerm Y] getNet]
+  set repeaters {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set t [expr {double($i) / ($count + 1)}]
+    set repeater [clock_buffer $::env(CTS_BUFFER) [$link getName]_repeater_$i $net \
+      [expr {$sx + $t * ($x - $sx)}] [expr {$sy + $t * ($y - $sy)}]]
+    set net [[$repeater findITerm Y] getNet]
+    lappend repeaters $repeater
+  }
+  [$link findITerm A] disconnect
+  [$link findITerm A] connect $net
+  return $repeaters
+}
+
+proc remove_buffers {insts} {
+  foreach inst $insts {
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# every memory linked to its nearest source, and each drive strength timed
+set links {}
+set index 0
 foreach inst $memories {
-  lassign [memory_target $inst] drivers_mean count drivers_early
-  set wanted [expr {$drivers_mean - 40 - $buffer_delay}]
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found x y
-  set best ""
-  set best_cost 1e9
+  set box [$inst getBBox]
+  set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -4.0 : 4.0}]
+  set nearest ""
+  set nearest_distance 1e9
+  set sources {}
   foreach buffer_inst $candidates {
     lassign [$buffer_inst getLocation] bx by
     set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-    if {$distance > $reach} {
+    if {$distance <= 3 * $reach} {
+      lappend sources [list $buffer_inst [expr {max(0, int(ceil($distance / $reach)) - 1)}]]
+    }
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $buffer_inst
+    }
+  }
+  set link [clock_buffer [lindex $link_masters 0] clock_memory_$index [[$nearest findITerm Y] getNet] \
+    [expr {$x + $side * $dbu}] $y]
+  $clock_pin connect [[$link findITerm Y] getNet]
+  dict set links $inst [dict create link $link sources $sources repeaters {} tried {} \
+    corrections {} stages {} done 0]
+  incr index
+}
+foreach master $link_masters {
+  dict for {inst entry} $links {
+    [dict get $entry link] swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  dict for {inst entry} $links {
+    set link_pin [sta::find_pin [[dict get $entry link] getName]/A]
+    set memory_pin [get_pins [$inst getName]/clk]
+    dict set links $inst stages $master [list [expr {[clock_arrival $memory_pin] - [clock_arrival $link_pin]}] \
+      [expr {[early_arrival $memory_pin] - [early_arrival $link_pin]}]]
+  }
+}
+dict for {inst entry} $links {
+  dict set links $inst drivers [memory_drivers $inst]
+}
+
+# Each attempt predicts every untried source and drive strength from the
+# timed stages, builds the best, measures, and corrects later predictions
+# with the same number of repeaters by the error. A memory that misses the
+# aim at either corner after eight attempts stops the stage.
+puts $report [format "memory leads against the mean of the flops that drive them, aim %.0f to %.0f ps at SS and %.0f to %.0f ps at FF" \
+  {*}[dict get $lead_aims late] {*}[dict get $lead_aims early]]
+flush $report
+for {set attempt 1} {$attempt <= 8} {incr attempt} {
+  set open 0
+  dict for {inst entry} $links {
+    if {[dict get $entry done]} {
       continue
     }
-    set arrival [clock_arrival [get_pins [$buffer_inst getName]/Y]]
-    if {$arrival eq ""} {
+    incr open
+    lassign [dict get $entry drivers] drivers_late drivers_early count
+    set best ""
+    set best_cost 1e9
+    foreach item [dict get $entry sources] {
+      lassign $item source repeaters
+      set times [list [clock_arrival [sta::find_pin [$source getName]/Y]] [early_arrival [sta::find_pin [$source getName]/Y]]]
+      foreach master $link_masters {
+        if {[list $source $master] in [dict get $entry tried]} {
+          continue
+        }
+        set cost [expr {0.5 * $repeaters}]
+        set leads {}
+        foreach corner {late early} drivers [list $drivers_late $drivers_early] arrival $times \
+          stage [dict get $entry stages $master] repeater $repeater_delay \
+          offset [expr {[dict exists $entry corrections $repeaters] ? [dict get $entry corrections $repeaters] : {0.0 0.0}}] {
+          lassign [dict get $lead_aims $corner] low high
+          set lead [expr {$drivers - $arrival - $stage - $repeaters * $repeater - $offset}]
+          set cost [expr {$cost + max(0.0, $low - $lead, $lead - $high) + 0.01 * abs($lead - ($low + $high) / 2)}]
+          lappend leads $lead
+        }
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $source $master $leads $repeaters]
+        }
+      }
+    }
+    lassign $best source master predicted repeaters
+    dict lappend links $inst tried [list $source $master]
+    remove_buffers [dict get $entry repeaters]
+    lassign [[dict get $entry link] getLocation] x y
+    dict set links $inst repeaters [link_source [dict get $entry link] $source $x $y]
+    [dict get $entry link] swapMaster [[ord::get_db] findMaster $master]
+    dict set links $inst predicted $predicted
+    dict set links $inst repeater_count $repeaters
+    dict set links $inst source [$source getName]
+    dict set links $inst master $master
+  }
+  if {$open == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {inst entry} $links {
+    if {[dict get $entry done]} {
       continue
     }
-    set cost [expr {abs($arrival - $wanted)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $buffer_inst
-    }
+    lassign [dict get $entry drivers] drivers_late drivers_early count
+    set memory_pin [get_pins [$inst getName]/clk]
+    set lead_late [expr {$drivers_late - [clock_arrival $memory_pin]}]
+    set lead_early [expr {$drivers_early - [early_arrival $memory_pin]}]
+    lassign [dict get $entry predicted] predicted_late predicted_early
+    set repeaters [dict get $entry repeater_count]
+    set offset [expr {[dict exists $entry corrections $repeaters] ? [dict get $entry corrections $repeaters] : {0.0 0.0}}]
+    dict set links $inst corrections $repeaters [list [expr {[lindex $offset 0] + $predicted_late - $lead_late}] \
+      [expr {[lindex $offset 1] + $predicted_early - $lead_early}]]
+    lassign [dict get $lead_aims late] late_low late_high
+    lassign [dict get $lead_aims early] early_low early_high
+    set hit [expr {$lead_late >= $late_low && $lead_late <= $late_high \
+      && $lead_early >= $early_low && $lead_early <= $early_high}]
+    dict set links $inst done $hit
+    dict set links $inst leads [list $lead_late $lead_early]
+    puts $report [format "%-40s %-28s %d repeaters, %-20s SS lead %5.1f ps, FF lead %5.1f ps, %d drivers%s" \
+      [$inst getName] [dict get $entry source] [llength [dict get $links $inst repeaters]] [dict get $entry master] \
+      $lead_late $lead_early $count [expr {$hit ? "" : ", outside the aim"}]]
   }
-  if {$best eq ""} {
-    error "no clock buffer within $reach um of [$inst getName]"
-  }
-  set index [llength $memory_links]
-  set source_net [[$best findITerm Y] getNet]
-  set net [odb::dbNet_create $block clk_memory_$index]
-  $net setSigType CLOCK
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] clock_memory_$index]
-  [$driver findITerm A] connect $source_net
-  [$driver findITerm Y] connect $net
-  $clock_pin connect $net
-  set box [$inst getBBox]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set side -4.0
-  } else {
-    set side 4.0
-  }
-  $driver setLocation [expr {round($x + $side * $dbu)}] [expr {round($y)}]
-  $driver setPlacementStatus PLACED
-  lappend memory_links [list $inst $best $drivers_mean $count $drivers_early]
+  flush $report
 }
 global_connect
-
-# Where the lead falls short of 30 ps, the source moves up the tree one
-# buffer at a time. The lead is aimed at 40 ps at SS, which leaves about
-# 15 ps at FF, where the cells speed up and the wires do not. It is
-# reported at the latest (SS) and earliest (FF) arrivals.
-estimate_parasitics -placement
-puts $report "memories: clock arrival against the mean of the flops that drive them, SS"
-foreach link $memory_links {
-  lassign $link inst buffer_inst drivers_mean count drivers_early
-  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-  set driver [$driver getInst]
-  for {set step 0} {$step < 8} {incr step} {
-    set arrival [clock_arrival [get_pins [$inst getName]/clk]]
-    if {$drivers_mean - $arrival >= 30} {
-      break
-    }
-    set output [[[$driver findITerm A] getNet] getFirstOutput]
-    if {$output eq "NULL"} {
-      break
-    }
-    set parent [$output getInst]
-    if {![string match BUF* [[$parent getMaster] getName]]} {
-      break
-    }
-    set upper [[$parent findITerm A] getNet]
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $upper
-    estimate_parasitics -placement
+set misses {}
+dict for {inst entry} $links {
+  if {![dict get $entry done]} {
+    lappend misses [$inst getName]
   }
-  set source [[[$driver findITerm A] getNet] getFirstOutput]
-  set source [expr {$source eq "NULL" ? "clk" : [[$source getInst] getName]}]
-  set early [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
-  puts $report [format "%-40s %-24s latest %6.1f ps, lead %5.1f ps; earliest %6.1f ps, lead %5.1f ps; %d drivers" \
-    [$inst getName] $source $arrival [expr {$drivers_mean - $arrival}] $early [expr {$drivers_early - $early}] $count]
 }
+if {[llength $misses] > 0} {
+  close $report
+  error "memory lead outside its aim at SS or FF after eight attempts: $misses"
+}
+report_clock_classes $report "memories joined"
 
 # legalise the tree
 detailed_placement

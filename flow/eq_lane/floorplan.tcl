@@ -80,7 +80,11 @@ foreach {item orient} $row_order {
 set edge_left $margin
 set edge_right [expr {$margin + $core_width}]
 set middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $middle 0] -pin_size {0.048 0.4}
+
+# The clock pin is one minimum M5 width wide. At twice that width, the
+# branch's wire ending on it formed an M5 piece of an even multiple of the
+# minimum width, which the deck rejects (M5.W.3).
+place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $middle 0] -pin_size {0.024 0.4}
 
 set west_groups {
   {rst_n lane_id* scan_en test_mode scan_in* scan_out*}
