@@ -1,19 +1,100 @@
 source $::env(FLOW_DIR)/views.tcl
+set eco_procedures_only 1
+source $::env(FLOW_COMMON)/eco.tcl
 
-set spef $build/8_route.spef
+# The stage runs in roles, one session each: extract writes the parasitics
+# of ECO_INPUT, repair edits and routes the routed database, and a mode and
+# corner such as func_ff checks the repaired one.
+set role [expr {[info exists ::env(ECO_ROLE)] ? $::env(ECO_ROLE) : "repair"}]
 
 # Extraction reorders the routed wires and drops the router's patches, so
-# the routed database is extracted in a session of its own and the repair
-# session reads it as the router wrote it.
-if {[info exists ::env(ECO_ROLE)] && $::env(ECO_ROLE) eq "extract"} {
-  read_db $build/8_route.odb
+# each database is extracted in a session of its own and the others read
+# it as the router wrote it.
+if {$role eq "extract"} {
+  set input $::env(ECO_INPUT)
+  read_db $build/$input.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  write_spef $build/$input.spef
   exit
 }
-if {![file exists $spef]} {
-  error "eco: no parasitics $spef, run with ECO_ROLE=extract first"
+
+proc read_extracted {input corners} {
+  set spef $::build/$input.spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "eco: no parasitics $spef, run with ECO_ROLE=extract first"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc electrical_counts {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+if {[regexp {^(func|shift)_(ss|ff)$} $role -> mode corner]} {
+  read_libraries $corner
+  read_partition_libraries $corner
+  read_db $build/9_eco.odb
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_DIR)/$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  # OpenSTA passes no clock edge through a clock gate whose test enable is
+  # held at 1, which would leave the gated registers untimed in shift mode.
+  # test_mode is held at 0 instead, and the gates' enables stay free.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  read_extracted 9_eco $corner
+
+  set hold [ps [sta::worst_slack_cmd min]]
+  set setup [ps [sta::worst_slack_cmd max]]
+  lassign [electrical_counts] slew capacitance
+
+  # Setup may not fall below the routed database's figure in the functional
+  # mode, whose miss is left to the floorplan, and must be met in shift.
+  set setup_aim 0.0
+  if {$mode eq "func"} {
+    set file [open $build/reports/9_eco.metrics]
+    if {![regexp -line {^before_setup_wns_ps (\S+)$} [read $file] -> before]} {
+      error "eco: no setup figure of the routed database in 9_eco.metrics"
+    }
+    close $file
+    set setup_aim [expr {min(0.0, $before - 0.5)}]
+  }
+  set failures {}
+  if {$hold < 0} {
+    lappend failures [format "hold %.2f ps below zero" $hold]
+  }
+  if {$corner eq "ss" && $setup < $setup_aim} {
+    lappend failures [format "setup %.2f ps below %.2f ps" $setup $setup_aim]
+  }
+  if {$slew > 0 || $capacitance > 0} {
+    lappend failures "$slew slew and $capacitance capacitance violations"
+  }
+
+  set file [open $build/reports/9_eco_${mode}_$corner.txt w]
+  puts $file "$mode mode at [string toupper $corner], extracted parasitics of the repaired database"
+  puts $file [format "setup %.2f ps (aim %.2f ps), hold %.2f ps, slew violations %d, capacitance violations %d" \
+    $setup $setup_aim $hold $slew $capacitance]
+  puts $file "failures: [llength $failures]"
+  close $file
+  report_checks -path_delay min -group_path_count 5 -format end >> $build/reports/9_eco_${mode}_$corner.txt
+  report_checks -path_delay max -group_path_count 5 -format end >> $build/reports/9_eco_${mode}_$corner.txt
+  report_check_types -max_slew -max_capacitance -violators >> $build/reports/9_eco_${mode}_$corner.txt
+  puts [format "eco check %s %s: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" \
+    $mode $corner $setup $hold $slew $capacitance]
+  if {[llength $failures] > 0} {
+    error "eco: $mode at $corner misses its aims: [join $failures {, }]"
+  }
+  exit
+}
+if {$role ne "repair"} {
+  error "eco: unknown role $role"
 }
 
 set started [clock seconds]
@@ -22,10 +103,7 @@ open_top_stage 8_route {ss ff}
 set_propagated_clock [all_clocks]
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
-file delete $spef
+read_extracted 8_route {ss ff}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,6 +120,9 @@ proc timing_figures {} {
   }
   set failing [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000]
   dict set figures hold_failing_endpoints [llength $failing]
+  lassign [electrical_counts] slew capacitance
+  dict set figures slew_violations $slew
+  dict set figures cap_violations $capacitance
   return $figures
 }
 
@@ -50,6 +131,8 @@ proc print_figures {label figures} {
     $label [dict get $figures setup_wns_ps] [dict get $figures hold_wns_ps] \
     [dict get $figures hold_wns_ss_ps] [dict get $figures hold_wns_ff_ps] \
     [dict get $figures hold_tns_ps] [dict get $figures hold_failing_endpoints]]
+  puts [format "eco %s: %d slew and %d capacitance violations" $label \
+    [dict get $figures slew_violations] [dict get $figures cap_violations]]
 }
 
 # Hold buffers and cell area as the level's share is counted: taps, fill,
@@ -98,185 +181,87 @@ set room [expr {int(floor(($share_cap * $cell_area - $held_area) / ($buffer_area
 set instances [llength [$block getInsts]]
 puts "eco: room for $room $hold_cell under [expr {100 * $share_cap}]% of cell area"
 
-set existing {}
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
-
+set states [instance_states]
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
+
+# Slew and capacitance. test_mode is constant in both modes, so timing
+# gives its net no slew, yet sign-off's electrical check reads one; its
+# case is lifted while the design is repaired.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 0 -cap_margin 0
+set_case_analysis 0 [get_ports test_mode]
+set designed [timing_figures]
+print_figures "slew and capacitance repaired" $designed
+
+# setup by sizing only; the merge's miss is the floorplan's
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -skip_last_gasp -max_passes $::env(ECO_SETUP_PASSES)
+set sized [timing_figures]
+print_figures "setup sized" $sized
+
 if {$room > 0} {
   set percent [format %.3f [expr {100.0 * $room / $instances}]]
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
-      -max_buffer_percent $percent} message]} {
-    puts "eco: hold repair stopped: $message"
-  }
-}
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    lappend added $inst
-  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+    -max_buffer_percent $percent
 }
 set repaired [timing_figures]
-print_figures "repaired, new nets unextracted" $repaired
+print_figures "hold repaired, new nets unextracted" $repaired
 
 # repair_timing counts a chain of buffers on one pin as one, so the share
 # is measured again on the cells themselves
 lassign [hold_share] held held_area cell_area
 set share [expr {100.0 * $held_area / $cell_area}]
-puts [format "eco: %d cells added, %d hold buffers, %.2f%% of cell area" [llength $added] $held $share]
+puts [format "eco: %d hold buffers, %.2f%% of cell area" $held $share]
 if {$share >= 10.0} {
   error "eco: hold buffers reach [format %.2f $share]% of cell area"
 }
 
-# Only the new buffers may move when legalized, so that no routed cell
-# loses its wires.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-legalize
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set violations [check_placement -verbose]
-if {$violations > 0} {
-  error "eco: $violations placement violations"
-}
-
-# every net on a new buffer is routed again
-set changed {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets to route again"
+set changed [place_changed $states legalize]
+set nets [nets_of $changed]
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again"
+clear_wires $nets
 global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt -allow_congestion
 
-# Nets on pins next to the new cells, though untouched, can stop the router
-# with DRT-1231 (a pin without access point). Their wires are removed as
-# well and the router runs again.
-proc access_nets {log} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach line [split $log \n] {
-    if {![string match *DRT-1231* $line]} {
-      continue
-    }
-    foreach token [regexp -all -inline {[^\s(),]+} $line] {
-      set token [string trimright $token .:]
-      set net [$block findNet $token]
-      if {$net eq "NULL" && [string first / $token] > 0} {
-        set iterm [$block findITerm $token]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-
-set drc_report $build/reports/9_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  set command [list detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-  set code [catch {tee -variable route_log $command} message]
-  if {$code == 0} {
-    break
-  }
-  set nets [access_nets $route_log]
-  set cleared 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  if {$cleared == 0 || $attempt == 3} {
-    error "eco: detailed routing stopped: $message"
-  }
-  puts "eco: routing again after DRT-1231, $cleared more nets cleared: [dict keys $nets]"
-}
-set route_violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set route_violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
-
+lassign [route_changed $nets $build/reports/9_eco_drc.rpt $::env(ECO_ROUTE_ITERATIONS)] route_violations route_seconds
 set antennas [check_antennas -report_file $build/reports/9_eco_antennas.txt]
-set violations [check_placement -verbose]
-if {$violations > 0} {
-  error "eco: $violations placement violations after routing"
-}
-
-save_stage 9_eco
-
-# slack on the written database, extracted again
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/9_eco.spef
-}
-file delete $build/9_eco.spef
-set after [timing_figures]
-lassign [hold_share] held_after held_area cell_area
+set placement [check_placement -verbose]
 set minutes [expr {([clock seconds] - $started) / 60.0}]
 
 set file [open $build/reports/9_eco.txt w]
-puts $file "hold repair on the routed database, SS and FF, extracted parasitics"
-puts $file [format "%-26s %10s %10s %10s %10s %10s %10s" "" setup_wns setup_tns hold_wns hold_tns hold_ss hold_ff]
-foreach {label figures} [list before $before "repaired, unextracted" $repaired "routed, extracted" $after] {
-  puts $file [format "%-26s %10s %10s %10s %10s %10s %10s" $label {*}[lmap key \
-    {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps hold_wns_ss_ps hold_wns_ff_ps} {dict get $figures $key}]]
+puts $file "repair of the routed database, func flow constraints, SS and FF, extracted parasitics before, estimates on new nets"
+puts $file [format "%-28s %9s %9s %9s %9s %9s %9s %6s %6s" "" setup_wns setup_tns hold_wns hold_tns hold_ss hold_ff slew cap]
+foreach {label figures} [list "routed" $before "slew and capacitance" $designed "setup sized" $sized \
+    "hold repaired" $repaired] {
+  puts $file [format "%-28s %9s %9s %9s %9s %9s %9s %6s %6s" $label {*}[lmap key \
+    {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps hold_wns_ss_ps hold_wns_ff_ps slew_violations cap_violations} \
+    {dict get $figures $key}]]
 }
 puts $file ""
-puts $file [format "hold buffers %d to %d, %.2f%% of %.1f um2 cell area" $held_before $held_after \
-  [expr {100.0 * $held_area / $cell_area}] $cell_area]
-puts $file "nets routed again [dict size $changed], router violations $route_violations, antenna violations $antennas"
+puts $file [format "hold buffers %d to %d, %.2f%% of %.1f um2 cell area" $held_before $held $share $cell_area]
+puts $file "cells changed [llength $changed], nets routed again [dict size $nets] in $route_seconds s"
+puts $file "router violations $route_violations, antenna violations $antennas, placement violations $placement"
 puts $file [format "run time %.1f min" $minutes]
-puts $file ""
 close $file
-report_checks -path_delay min -group_path_count 20 -format end >> $build/reports/9_eco.txt
-report_checks -path_delay max -group_path_count 10 -format end >> $build/reports/9_eco.txt
-report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $build/reports/9_eco.txt
 
 set metrics [open $build/reports/9_eco.metrics w]
-dict for {key value} $after {
-  puts $metrics "$key $value"
-}
 foreach key {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} {
   puts $metrics "before_$key [dict get $before $key]"
+  puts $metrics "repaired_$key [dict get $repaired $key]"
 }
-puts $metrics "hold_buffers_added [expr {$held_after - $held_before}]"
-puts $metrics "hold_buffers $held_after"
-puts $metrics "hold_buffer_pct [format %.2f [expr {100.0 * $held_area / $cell_area}]]"
-puts $metrics "cell_area_um2 [format %.1f $cell_area]"
+puts $metrics "hold_buffers $held"
+puts $metrics "hold_buffer_pct [format %.2f $share]"
+puts $metrics "changed_cells [llength $changed]"
+puts $metrics "routed_nets [dict size $nets]"
+puts $metrics "route_seconds $route_seconds"
 puts $metrics "route_violations $route_violations"
 puts $metrics "antenna_violations $antennas"
 puts $metrics "minutes [format %.1f $minutes]"
 close $metrics
 
-print_figures before $before
-print_figures after $after
-puts [format "eco: %d hold buffers added, %d router violations, %d antenna violations, %.1f min" \
-  [expr {$held_after - $held_before}] $route_violations $antennas $minutes]
+if {$route_violations > 0 || $antennas > 0 || $placement > 0} {
+  error "eco: $route_violations router, $antennas antenna and $placement placement violations after routing"
+}
+save_stage 9_eco
+puts [format "eco: %d cells changed, %d nets routed in %d s, %.1f min" [llength $changed] [dict size $nets] \
+  $route_seconds $minutes]

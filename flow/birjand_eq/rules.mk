@@ -108,14 +108,21 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/birjand_eq/cts.tcl $(CLOCK
 $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb flow/birjand_eq/grt.tcl
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb flow/birjand_eq/route.tcl
 
-# Hold repair on the routed database. It is judged against the routed
-# partitions' views, as the final stage and sign-off read them, and the
-# routed database is extracted in a session of its own.
-$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/eco.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
+# Repair of the routed database: slew and capacitance, setup by sizing and
+# hold by buffers, against the routed partitions' views as the final stage
+# and sign-off read them. Each database is extracted in a session of its
+# own, and the repaired one is checked one mode and corner a session; a
+# miss removes 9_eco.odb.
+ECO_OPENROAD = PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" $(OPENROAD)
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/eco.tcl flow/common/eco.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
 	mkdir -p $(LOGS)
-	ECO_ROLE=extract $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_extract.log
-	PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" \
-	  $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	ECO_ROLE=extract ECO_INPUT=8_route $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_extract.log
+	$(ECO_OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	ECO_ROLE=extract ECO_INPUT=9_eco $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_extract_repaired.log
+	for check in func_ss func_ff shift_ss shift_ff; do \
+	  ECO_ROLE=$$check $(ECO_OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$$check.log || exit 1; \
+	done
+	rm -f $(BUILD_DIR)/8_route.spef $(BUILD_DIR)/9_eco.spef
 
 # fill, extraction and the hand-off netlist, from the hold ECO's database.
 # FINAL_INPUT=8_route on the command line takes the routed database as it

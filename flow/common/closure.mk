@@ -46,3 +46,10 @@ endif
 # fill and decap in each threshold flavour, since each implant layer needs its own
 FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach name,$(FILL_MASTERS),$(name)_ASAP7_75t_$(vt)))
+
+# Repair of the routed database. Setup is sized for at most this many
+# passes, and the changed nets get at most this many router passes. A
+# pass over the changed nets alone took 4 to 14 minutes at the top level
+# on four threads.
+export ECO_SETUP_PASSES = 5
+export ECO_ROUTE_ITERATIONS = 8

@@ -288,6 +288,166 @@ proc read_edits {} {
   return $edits
 }
 
+# Routed-database repair with new or resized cells: the changed cells are
+# legalized alone, their nets lose their wires, global routing updates
+# those nets only, and the detailed router routes them while every other
+# net stays as it is.
+
+proc instance_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  }
+  return $states
+}
+
+proc changed_instances {states} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {![dict exists $states $name]
+        || [dict get $states $name] ne [list [[$inst getMaster] getName] $x $y]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Only new and resized cells may move when legalized, so that no routed
+# cell loses its wires; a cell that moves anyway joins the changed ones.
+proc place_changed {states legalize_command} {
+  set free {}
+  foreach inst [changed_instances $states] {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  {*}$legalize_command
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set violations [check_placement -verbose]
+  if {$violations > 0} {
+    error "eco: $violations placement violations"
+  }
+  return [changed_instances $states]
+}
+
+proc nets_of {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc clear_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# The detailed router has no incremental mode: every call rips up and
+# routes again every net in every window of the die, which took 25 min a
+# pass at the top level for 271 changed nets. The nets left as they are
+# are therefore marked special for the call, so that the router reads
+# their wires as fixed shapes and routes only the changed nets; their
+# guides are dropped, as the router rejects guides of special nets. The
+# access points stored by the first routing are cleared, as the router
+# crashed writing access points over them when nets were held.
+proc route_changed {nets drc_report passes} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $nets] {
+    if {[llength [[dict get $nets $name] getGuides]] == 0} {
+      error "eco: changed net $name has no global route"
+    }
+  }
+  set held {}
+  set before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lappend held $net
+    lappend before [[$net getWire] length]
+  }
+  set started [clock seconds]
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  foreach net $held {
+    $net clearGuides
+    $net setSpecial
+  }
+  puts "eco: routing [dict size $nets] nets, [llength $held] routed nets held"
+
+  file delete $drc_report
+  set code [catch {detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1} message]
+  foreach net $held {
+    $net clearSpecial
+  }
+  if {$code} {
+    error "eco: detailed routing stopped: $message"
+  }
+  set seconds [expr {[clock seconds] - $started}]
+
+  # the held nets must come back unchanged and every changed net routed
+  set after {}
+  foreach net $held {
+    set wire [$net getWire]
+    lappend after [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+  }
+  set lost 0
+  set altered 0
+  foreach old $before new $after {
+    if {$new == 0} {
+      incr lost
+    } elseif {$new != $old} {
+      incr altered
+    }
+  }
+  if {$lost + $altered > 0} {
+    error "eco: the router removed the wires of $lost held nets and changed $altered"
+  }
+  set unrouted {}
+  dict for {name net} $nets {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] changed nets left without wires: [lrange $unrouted 0 9]"
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  puts "eco: [dict size $nets] nets routed in $seconds s, $violations violations"
+  return [list $violations $seconds]
+}
+
+# the top level reads the procedures above and runs its own stage
+if {[info exists eco_procedures_only]} {
+  return
+}
+
 if {$role eq "repair"} {
   require_file $build/10_route.odb "routed database"
   open_clocked_stage 10_route
