@@ -1,8 +1,6 @@
 # clock tree
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
-CLOCK_INSERTION_TARGET ?= 325
-export CLOCK_INSERTION_TARGET
 
 # timing repair after the tree and after global routing
 export SETUP_MARGIN = 5
