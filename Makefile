@@ -53,6 +53,16 @@ flat-timing:
 clock-report:
 	$(PYTHON_EXE) scripts/flat_timing.py clocks --jobs 2 --threads 2 --out build/flat_clocks
 
+# each partition's port budgets against the flat design, in every position,
+# and the register stages of the broadcast and the merge on the final
+# netlists
+.PHONY: budgets stage-count
+budgets:
+	$(PYTHON_EXE) scripts/budgets.py --jobs 2 --threads 1
+
+stage-count:
+	python3 scripts/stage_count.py
+
 # hold-buffer and SLVT shares and utilization per level and flat, and the
 # flat IR drop per rail from each level's sign-off run
 .PHONY: shares ir-sum

@@ -521,10 +521,12 @@ budgets count from the mean clock arrival at the registers
 The exceptions, each with its reason in the file:
 
 * ``test_mode`` is held at 0 in the functional mode and at 1 in shift.
-* ``scan_en`` is held at 0 in sign-off's functional mode and at 1 in shift.
-  The flow leaves it free so that the shift paths get hold repair, and takes
-  its setup out, since it switches only between shift and capture, at the
-  shift clock.
+* ``scan_en`` is held at 0 in sign-off's functional mode. The flow leaves
+  it free so that the shift paths get hold repair, and takes its setup out,
+  since it switches only between shift and capture. In ``shift`` it is not
+  held at any level: it takes the input budget of the other pins (2500 ps at
+  the top level, 3200 ps at a partition's pin), so that its fall from shift
+  to capture is timed at the shift clock.
 * The resets are asynchronous at the pins. Each is referred to its own
   clock, its release is bounded by one core period with
   ``set_max_delay -ignore_clock_latency``, and it has no hold check.
@@ -552,9 +554,11 @@ bypassed in test mode), places at a target density of 0.55 with timing-driven
 global placement, and stitches the two chains along a Hilbert curve
 over the die: chain 0 through the 3,884 flops on ``clk`` and chain 1
 through the 72 on ``reg_clk``, neither ending on a synchronizer's first
-stage. It then buffers the ports, repairs slew and capacitance with gain
-buffering (so that ``scan_en`` gets a tree rather than a chain), repairs
-setup and legalizes. Timing is at SS with ideal clocks.
+stage. It then buffers the ports, gives ``scan_en`` and ``test_mode`` a
+two-level buffer tree (one buffer per 20 um bin of loads, one per 100 um bin
+of those buffers) in place of the chain that placement's repair hangs on
+them, repairs slew and capacitance with gain buffering, repairs setup and
+legalizes. Timing is at SS with ideal clocks.
 
 The tracker's reset and test pins (``rst_n``, ``scan_en``, ``test_mode``,
 ``scan_in``, ``scan_out``) are on its south edge, facing the die's edge
@@ -619,6 +623,87 @@ keep-out and the chains. ``signoff run --early`` on the placed database,
 with typical views of the partitions made in the top level's own folder,
 passed lock, placement, sdc, constrained and exceptions.
 
+Partition budgets and stage counts
+----------------------------------
+
+Each partition is closed against its own SDC, whose input and output delays
+are counted from the partition's mean clock arrival. ``make budgets``
+(``scripts/budgets.py``) checks that one budget holds in all four lane
+positions and for the tracker. It reads each partition's budgets as
+OpenSTA reads its SDC, and then times the flat design with extracted
+parasitics in both modes at SS and FF, in the sessions of flat timing. For
+every port bit it turns the flat arrival at the partition's first cells (an
+input) or the flat required time at its driver (an output) into the delay
+that the partition sees, counted from the partition's own mean clock
+arrival in the flat design, and holds it against the ``-max`` and ``-min``
+of the budget. It fails on a figure outside its budget and on any file,
+session or line that it cannot read. A copy of the lane's functional SDC
+with a budget of 450 ps gave 349 further misses, as expected.
+
+The run on the final databases of ``birjand_eq_route5``, ``eq_lane_route3``
+and the rebuilt tracker (``runs/budgets_route5.txt``) found every setup
+figure within its budget except these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget (ps)
+     - worst seen (ps)
+     - cause
+   * - lane 3 ``pil_data[19]``, func SS
+     - 650
+     - 674.1
+     - not yet traced
+   * - tracker ``scan_out``, func SS
+     - 650
+     - 807.1
+     - not yet traced
+   * - ``scan_en`` at lanes 0, 1, 2 and the tracker, shift SS
+     - 3200
+     - 4212.4 (lane 0)
+     - the top level's buffer chain, about 1.7 ns
+
+The hold figures of the outputs miss their ``-min`` of 0 by up to 42.8 ps
+(``res_data`` of lanes 0 and 2 at SS, ``bc_coef`` and ``cov_data`` of the
+tracker at FF): the top level's capture registers are clocked later than
+the partitions' mean, which the budget does not allow for. Inputs miss
+their ``-min`` by at most 9.3 ps (lane 1 ``pil_valid`` at FF). Flat,
+``scan_en`` has a setup slack of -3051.9 ps at SS and -2871.3 ps at FF in
+the shift mode, and a hold slack of at least +323.4 ps.
+
+``make stage-count`` (``scripts/stage_count.py``) counts the register
+stages of the broadcast and the merge on the final netlists of every level,
+or on the synthesized netlist of a level whose final netlist is missing, and
+names which. It follows functional pins only (no scan or asynchronous set
+and reset pins) and fails on more than 4 cycles and on any statement,
+module or cell that it cannot read. Inside the partitions it checks that
+every tracker ``bc_*`` output and every lane ``res_*`` output is driven from
+registers alone, and that every lane ``bc_*`` input is captured by a
+register, which adds one cycle to the broadcast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - top-level registers
+     - cycles
+   * - tracker ``bc_*`` to each lane's ``bc_*``, then its input register
+     - 2 on every path
+     - 3
+   * - each lane's ``res_data`` to ``dmp_data``
+     - 2 on every path
+     - 2
+   * - each lane's ``res_valid`` to ``dmp_*``
+     - 2 or 3 at the least
+     - 3
+
+Paths from ``res_valid`` pass the merge's order state, a loop of several
+registers, so their count is the least number of registers between the two
+pins. A copy of the top-level netlist with two flops in series on lane 2's
+``bc_valid`` made the check fail at 5 cycles (``runs/stage_count_route5.txt``
+holds the run on the final netlists).
+
 Open items
 ----------
 
@@ -632,7 +717,14 @@ Open items
   shift time. The interface fixes two chains at the top level.
 * ``dmp_valid`` is gated after its register, which the interface does not
   list as an exception to registered outputs, and it is the worst path.
-* ``scan_en`` is a constant in both sign-off modes and has its setup taken
-  out in the flow, so its settling from shift to capture is timed nowhere.
+* ``scan_en`` misses its shift-mode budget at every level (see the
+  partition budgets above). Alone with its shift SDC and parasitics, the
+  final lane has a setup slack of -834.3 ps from ``scan_en`` at SS and the
+  tracker -1267.1 ps, because each partition's own fan-out of ``scan_en``
+  is still a chain of buffers. The top level's tree was placed but not
+  routed: at placement, with estimated parasitics, ``scan_en`` reaches the
+  partitions' pins 492 to 696 ps after the top pin (299 to 1579 ps with the
+  chain), and the worst slew on ``test_mode`` is 320.5 ps (622.5 ps at the
+  tracker's south buffer before), against a limit of 320 ps.
 * The soft blocks of the packing are estimates and are not fences. The
   clock stage, routing, sign-off's IR analysis and flat timing have not run.

@@ -133,7 +133,7 @@ def views(args):
     return found
 
 
-def session(args, files, libs, instances, mode, corner, timing, clocks, out):
+def session(args, files, libs, instances, mode, corner, timing, clocks, out, extra=None):
     folder = out / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("*.txt"):
@@ -154,7 +154,8 @@ def session(args, files, libs, instances, mode, corner, timing, clocks, out):
                        FLAT_IDEAL="1" if args.ideal_clocks else "0",
                        FLAT_TIMING="1" if timing else "0",
                        FLAT_CLOCKS="1" if clocks else "0",
-                       FLAT_PATHS=str(args.paths))
+                       FLAT_PATHS=str(args.paths),
+                       **(extra or {}))
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                str(ROOT / "scripts/flat_timing.tcl")]
     log = folder / "session.log"

@@ -235,6 +235,10 @@ if {$::env(FLAT_CLOCKS)} {
   source $scripts/clock_report.tcl
 }
 
+if {[info exists ::env(FLAT_BUDGETS)]} {
+  source $scripts/budgets.tcl
+}
+
 result seconds [expr {[clock seconds] - $started}]
 result complete 1
 close $results

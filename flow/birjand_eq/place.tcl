@@ -165,11 +165,6 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
-# Gain buffering gives the high-fanout scan_en and reset nets trees rather
-# than the chains that slew repair alone leaves.
-repair_design -buffer_gain 4.0
-set_case_analysis 0 [get_ports test_mode]
-
 # The tracker's reset and test pins stand on its south edge, which faces the
 # die's edge across a band of 6.48 um, while the logic that drives and reads
 # them is north of the tracker. Global route treats the tracker as blocked on
@@ -234,6 +229,104 @@ foreach net [$block getNets] {
   }
 }
 puts "buffered $south_buffers pins on the tracker's south edge"
+
+# scan_en and test_mode reach every scan flop and clock gate and all five
+# partitions. Repair alone left each a chain of buffers in series: scan_en
+# settled 1.7 ns after its pin at SS before reaching a lane, and the tail of
+# test_mode reached 624 ps of slew at the tracker's south buffer, which was
+# added after repair. Each gets a two-level tree after the south buffers:
+# one buffer per 20 um bin of loads and one per 100 um bin of those buffers,
+# each at the load nearest the bin's centre of gravity so that it lands
+# beside a row or a partition pin.
+proc buffer_tree {port} {
+  set inputs [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  if {[llength $inputs] != 1} {
+    error "$port does not end on one input buffer"
+  }
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $inputs] -filter "direction == output"]]
+  set root [sta::sta_to_db_net $net]
+
+  # Timing-driven placement has already hung a chain of buffers on the net.
+  # They go first, so that the tree starts from every load. A buffer whose
+  # output net is dont_touch (a south-edge buffer) counts as a load.
+  set loads {}
+  set chain {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![$output isDoNotTouch]} {
+          lappend chain $inst
+          lappend pending $output
+          continue
+        }
+      }
+      if {$current ne $root} {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach {level bin cell} {1 20 BUFx12f_ASAP7_75t_L 2 100 BUFx24_ASAP7_75t_L} {
+    set groups {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        error "[get_full_name $pin] has no location"
+      }
+      dict lappend groups "[expr {$x / [micron $bin]}] [expr {$y / [micron $bin]}]" [list $pin $x $y]
+    }
+    dict for {key members} $groups {
+      if {[llength $members] < 2} {
+        continue
+      }
+      set x_sum 0
+      set y_sum 0
+      foreach member $members {
+        lassign $member pin x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+      set x_mean [expr {double($x_sum) / [llength $members]}]
+      set y_mean [expr {double($y_sum) / [llength $members]}]
+      set nearest [lindex [lsort -real -index 0 [lmap member $members {
+        lassign $member pin x y
+        list [expr {hypot($x - $x_mean, $y - $y_mean)}] $x $y
+      }]] 0]
+      insert_buffer -buffer_cell $cell -load_pins [lmap member $members {lindex $member 0}] \
+        -location [list [expr {[lindex $nearest 1] / double($dbu)}] [expr {[lindex $nearest 2] / double($dbu)}]] \
+        -buffer_name ${port}_tree${level}_$count -net_name ${port}_tree${level}_${count}_net
+      incr count
+    }
+  }
+  puts "$port: [llength $chain] buffers removed, $count tree buffers"
+}
+buffer_tree scan_en
+buffer_tree test_mode
+
+# Gain buffering gives the other high-fanout nets, the resets among them,
+# trees rather than the chains that slew repair alone leaves.
+repair_design -buffer_gain 4.0
+set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 

@@ -12,13 +12,15 @@ set_clock_uncertainty -hold 10 [get_clocks reg_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Shift mode: every flop loads its scan input, every clock gate is open and
-# the reset synchronizers are bypassed. Both resets stay released while the
-# chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every clock gate is open and the reset synchronizers are
+# bypassed. Both resets stay released while the chains shift.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports reg_rst_n]
+
+# scan_en is not held here. Its fall from shift to capture must reach every
+# scan flop within one shift period, so it is timed as an input on clk like
+# the other pins, and each flop's D and SI paths are both timed.
 
 # pin drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -34,7 +36,7 @@ set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[1]}]
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  if {![string match reg_* $name] && $name ni {scan_in[1] scan_en test_mode rst_n}} {
+  if {![string match reg_* $name] && $name ni {scan_in[1] test_mode rst_n}} {
     lappend core_inputs $port
   }
 }

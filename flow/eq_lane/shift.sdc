@@ -14,9 +14,12 @@ set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x2
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# Shift mode: every flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every clock gate is open.
 set_case_analysis 1 [get_ports test_mode]
+
+# scan_en is not held here. Its fall from shift to capture must reach every
+# scan flop within one shift period, so it takes the budget of the other
+# inputs below, and each flop's D and SI paths are both timed.
 
 # pin drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

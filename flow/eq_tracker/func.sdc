@@ -21,9 +21,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Scan enable is static in both of sign-off's modes, which hold it by case
-# analysis. The flow bounds its fan-out by the shift period instead of the
-# functional cycle, so that the enable's buffer tree is not built for 983 MHz.
+# Scan enable is held low in sign-off's functional mode and timed at the
+# shift clock in shift.sdc. The flow bounds its fan-out by the shift period
+# instead of the functional cycle, so that the enable's buffer tree is not
+# built for 983 MHz.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_max_delay 4000 -from [get_ports scan_en]
 }
