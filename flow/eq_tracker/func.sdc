@@ -22,11 +22,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Scan enable is held low in sign-off's functional mode and timed at the
-# shift clock in shift.sdc. The flow bounds its fan-out by the shift period
-# instead of the functional cycle, so that the enable's buffer tree is not
-# built for 983 MHz.
+# shift clock in shift.sdc, where 3200 ps of the 5 ns period lie outside the
+# partition. The flow bounds its fan-out to 1750 ps inside, on top of the
+# functional input budget that the bound counts from, so that the enable
+# gets a tree for the shift clock and not for 983 MHz.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_max_delay 4000 -from [get_ports scan_en]
+  set_max_delay 2400 -from [get_ports scan_en]
 }
 
 # pin drive and load; the abstract leaves the drive to the top level's cells
