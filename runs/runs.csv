@@ -39,3 +39,8 @@ birjand_eq_route5,2026-12-24,birjand_eq,clock tree (placement estimate),-80.0,-8
 birjand_eq_route5,2026-12-24,birjand_eq,global route after repair,-82.8,-86.6,-3.0,0,,3448.4,19838,3ffa254
 birjand_eq_route5,2026-12-24,birjand_eq,detailed route,,,,,0,,,3ffa254
 birjand_eq_route5,2026-12-24,birjand_eq,final from the routed database without the hold ECO,-87.4,-1850.1,-7.7,,0,,,1b55769
+birjand_eq_outline,2026-12-24,eq_tracker,detailed placement (aspect 0.51),-46.4,-1190.0,-11.9,,,,,e09ca1c
+birjand_eq_outline,2026-12-24,birjand_eq,detailed placement (456.192 x 417.420 um),9.7,,10.7,,,,15325,e09ca1c
+clock_budget,2026-12-24,eq_lane,clock tree after repair (own leaf balancing),-22.6,,,,,,,963ea74
+clock_budget,2026-12-24,eq_tracker,clock tree after repair (own leaf balancing),5.0,,,,,,,963ea74
+routed_repair,2026-12-24,birjand_eq,routed repair before routing (route5 copy),12.9,,5.0,,,,,5116b5d
