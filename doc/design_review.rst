@@ -197,7 +197,7 @@ yet and stand in ``signoff/pending``.
      - high
      - Fixed. The memory's buffer stands at its clock pin and a source
        farther than 60 um feeds it through repeaters at most 60 um apart.
-       The lead is aimed at 25 to 40 ps at SS and 15 to 30 ps at FF, which
+       The lead is aimed at 20 to 40 ps at SS and 15 to 30 ps at FF, which
        the lane's clock tree stage reaches (26.2 to 39.6 and 17.6 to
        25.1 ps, ``runs/clock_budget.rst``).
      - ``8_cts_clock.txt`` of each partition; the flat clock report

@@ -426,7 +426,7 @@ trunk and branches as follows.
      - 0 to 15 ps
      - 0 to 10 ps
    * - memory lead over the flops that drive its inputs
-     - 25 to 40 ps
+     - 20 to 40 ps
      - 15 to 30 ps
    * - level means (top registers, each partition's flops) apart
      - 20 ps
@@ -456,11 +456,14 @@ hold of 55 ps after derating, so the lead at FF must be at least 15 ps
 with the data path's own wire making up the rest. The memory's link is a
 buffer, sometimes behind repeaters, and its delay is cell delay, which
 scales by about 1.9 between SS and FF. The lead at FF is therefore 0.5 to
-0.7 times the lead at SS, and a lead of 20 to 30 ps at both corners cannot
+0.75 times the lead at SS, and a lead of 20 to 30 ps at both corners cannot
 be built from buffers. In the lane's trials the closest pairs were 30.4 ps
-at SS with 14.5 ps at FF and 36.7 ps with 17.8 ps. A lead of at least 15 ps
-at FF thus takes 25 to 40 ps at SS, which the SS spread carries with 10 ps
-of flops above their mean. The top level's three shares (20 ps between
+at SS with 14.5 ps at FF and 36.7 ps with 17.8 ps, and on the second pass's
+placement 22.6 ps with 16.7 ps. A lead of at least 15 ps at FF thus takes
+20 to 40 ps at SS, which the SS spread carries with 10 ps of flops above
+their mean. The SS floor has no hold of its own to protect, and at 25 ps
+it stopped the lane's clock stage on the second pass's placement, where
+the exponent memory's best link read 22.6 ps at SS and 16.7 ps at FF. The top level's three shares (20 ps between
 means, 10 ps of drift, the rest margin) are those of the plan.
 
 Insertion counts from the partition's flop mean. The lane's tree needs

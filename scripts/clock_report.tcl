@@ -10,7 +10,7 @@ set partition_mean_aim 20.0
 
 # A memory's link is cell delay, which scales by about 1.9 between SS and
 # FF, so its lead is aimed per corner.
-set sram_early_aim [expr {$::env(FLAT_CORNER) eq "ss" ? {-40.0 -25.0} : {-30.0 -15.0}}]
+set sram_early_aim [expr {$::env(FLAT_CORNER) eq "ss" ? {-40.0 -20.0} : {-30.0 -15.0}}]
 set memory_classes {256x128 256x32 64x256}
 
 proc class_of {cell} {

@@ -406,7 +406,7 @@ def main():
         lines.append("  level means against the lanes' mean: " +
                      ", ".join(f"{level} {offset:+.1f}" for level, offset in figures["clock_level_offset"].items()))
         offsets = figures["sram_offset"].values()
-        lines.append(f"  SRAM clock minus its input flops' mean: {min(offsets):+.1f} to {max(offsets):+.1f} (aim {'-40 to -25' if corner == 'ss' else '-30 to -15'})")
+        lines.append(f"  SRAM clock minus its input flops' mean: {min(offsets):+.1f} to {max(offsets):+.1f} (aim {'-40 to -20' if corner == 'ss' else '-30 to -15'})")
         lines.append(f"  {'insertion':28}{'sinks':>7}{'min':>9}{'mean':>9}{'max':>9}{'late':>9}")
         for (level, kind), (count, low, mean, high, late) in figures["clock_level"].items():
             if kind != "gate":

@@ -216,7 +216,7 @@ report_clock_classes $report "after leaf balancing"
 # of buffers. The link's delay is mostly cell delay, which scales about
 # 1.9 to 1 between SS and FF, so the lead at FF is about half the lead at
 # SS and the aim differs by corner.
-set lead_aims {late {25.0 40.0} early {15.0 30.0}}
+set lead_aims {late {20.0 40.0} early {15.0 30.0}}
 set reach 60.0
 set link_masters {BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set repeater_delay {20.0 10.0}
