@@ -47,7 +47,6 @@
       "rtl/eq_reset_sync.sv",
       "rtl/eq_top_reset.sv",
       "rtl/eq_top_status.sv",
-      "rtl/eq_trk_builder_program.sv",
       "rtl/eq_trk_builder.sv",
       "rtl/eq_trk_correlator.sv",
       "rtl/eq_trk_engine.sv",

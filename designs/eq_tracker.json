@@ -1,7 +1,6 @@
 {
   "top": "eq_tracker",
   "files": [
-    "rtl/eq_trk_builder_program.sv",
     "rtl/eq_trk_builder.sv",
     "rtl/eq_sram_256x128.sv",
     "rtl/eq_trk_correlator.sv",

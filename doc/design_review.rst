@@ -149,17 +149,21 @@ yet and stand in ``signoff/pending``.
        that word was first offered, 29,500 over 245,760. The bench counts
        from the last word taken and does not show it.
      - high
-     - Open. DMRS index 2 must be taken within about 35,350 cycles (at most
-       162 cycles a block), and the slot time counted from the first offer
-       of the last pilot word. The workload run measures 64,915 cycles for
-       DMRS index 2 (299.2 a block) and 275,324 cycles from that offer to the
-       slot's last result. An issue model of the builder program puts only
-       an engine of the builder's own with a full complex product a cycle and
-       two blocks in flight under 162 (about 150 to 157 cycles a block), at
-       an estimated 16,000 cells more, beyond the ceiling of 84,000
-       (Tracker chapter, Builder throughput).
+     - Fixed. The builder has a datapath of its own that issues the
+       program's operations in a fixed slot order, one complex product a
+       cycle from three real products, two of them on the solver engine's
+       multipliers in the cycles the solver leaves free, with ``B - T`` and
+       the output rounding as stages behind each correction. One block in
+       flight is enough at 120 cycles a block. DMRS index 2 is taken in
+       25,862 cycles (119.2 a block, 299.2 before), and the slot ends 235,633
+       cycles after the first offer of its last pilot word (275,324 before).
+       The tracker is 88,656 cells at the flow's synthesis (82,060
+       before) and 82,269 logic cells at sign-off's size check (75,951
+       before), within 84,000 (Tracker chapter, Builder throughput).
      - ``test=workload``: intake time of DMRS index 2 and ``pilot_cycles``
-       with the slot time (tracker's and top level's bench items)
+       with the slot time (tracker's and top level's bench items); unit bench
+       ``tb/unit/eq_tracker/run.sh`` (four runs) and ``+test=slot``, compared
+       with the model
    * - T2
      - The correlator takes at most one word every two cycles, so DMRS
        indexes 0 and 1 take at least 1,301 cycles each, and R4's full-rate
@@ -178,14 +182,13 @@ yet and stand in ``signoff/pending``.
        tracker's first coefficient, so even an instant tracker misses the
        plan's 300 cycles.
      - low
-     - Open. The first-result budget is restated from the workload run with the
-       full-rate correlator: 1,568 cycles from the last pilot word taken, of
-       which 1,012 to the tracker's first set in the unit bench and about 556
-       from there to the first result at the pins. The locked slot goal holds
-       on that count (1,568 + 2,309 x 104 + 13 x 20 = 241,964). Counted from
-       the first offer of the last pilot word, as the slot time now is, the
-       63,614 cycles that the word waits behind the builder come first (65,182
-       in all), until T1 is fixed.
+     - Open. The first-result budget is restated from the workload run with
+       the builder's own datapath: 930 cycles from the last pilot word taken
+       (1,568 before), of which the unit bench puts 613 before the tracker's
+       first set. The locked slot goal holds on that count (930 + 2,309 x
+       104 + 13 x 20 = 241,326). Counted from the first offer of the last
+       pilot word, as the slot time now is, the 24,561 cycles that the word
+       waits while the builder takes DMRS index 2 come first (25,491 in all).
      - ``test=workload`` figures
    * - T4
      - With each memory's buffer placed beside its source, a 150 um wire

@@ -34,20 +34,23 @@ Structure
      - solver program, special operands, theta search, set staging
    * - covariance builder
      - ``eq_trk_builder``
-     - builder program, special operands, residual holding register
+     - residual holding register, the block's state, slot sequence and
+       scoreboard, one complex product a cycle with the engine's two
+       multipliers, store and update path, covariance staging
    * - engine
      - ``eq_trk_engine``
      - one complex multiply-accumulate pipeline with a scoreboard, running
-       the solver program as thread 0 and the builder program as thread 1
+       the solver program, its two multipliers lent to the builder in the
+       cycles that the solver leaves free
    * - reciprocal
      - ``eq_trk_recip_share``
-     - one ``eq_reciprocal``, shared by the two threads
+     - one ``eq_reciprocal``, shared by the engine and the builder
    * - slot sequencer
      - ``eq_trk_sequencer``
      - set queue, coefficient credits, slot and covariance ordering
    * - generated tables
-     - ``eq_trk_solver_program``, ``eq_trk_builder_program``,
-       ``eq_trk_rotation_rom``, ``eq_trk_theta_table``
+     - ``eq_trk_solver_program``, ``eq_trk_rotation_rom``,
+       ``eq_trk_theta_table``
      - written by ``python3 model/tracker.py --write-rtl``
 
 ``rst_n`` is registered at the pin and once more for fan-out, so the partition
@@ -56,9 +59,10 @@ is captured in a register next to its pin and every output leaves from one.
 All outputs are low during reset. ``scan_out`` is tied low, since the chains
 are stitched after placement.
 
-The partition has 80 clock gates (``eq_clock_gate``), one on each entry of the
-engine's register file and one on each entry of the input buffer, in place of
-a write enable on every flop. Each gate is opened by its entry's write, by the
+The partition has 86 clock gates (``eq_clock_gate``), one on each entry of the
+engine's register file (48) and of the input buffer (8), and 30 in the
+builder (its ``B``, ``u`` and ``v`` registers, covariance staging, residual
+register and accumulator), in place of a write enable on every flop. Each gate is opened by its entry's write, by the
 partition's reset and by ``test_mode``, so a gated entry is clocked in every
 reset cycle and in scan. The entries themselves have no reset, so they load
 whatever is on their write data during reset and are undefined after it, as
@@ -161,31 +165,27 @@ input until the pipeline is empty and the solver has loaded the accumulators
 (event ``RELEASE``), which is its first step, and it clears the accumulators
 as it enters stage 1.
 
-Sequencers
-----------
+Solver engine
+-------------
 
-The solver and the builder each run a fixed program on one shared
-``eq_trk_engine``, as its threads 0 and 1. The program is the arithmetic:
-``model/tracker.py`` builds both programs (``build_solver``,
-``build_builder``), executes each in order, and writes them into the ROM
-modules. Each thread has its own program counter, instruction register,
-symbol count, accumulator, shift registers and wait conditions. The threads
-share the register file, the multipliers and the store path, and neither can
-see the other's registers, so the interleaving changes no value.
+The solver runs a fixed program on ``eq_trk_engine``. The program is the
+arithmetic: ``model/tracker.py`` builds it (``build_solver``), executes it in
+order, and writes it into the ROM module. The builder's arithmetic is also
+written as a program in the model (``build_builder``), which the model
+executes in order. The RTL carries it out on a datapath of the builder's own
+(Covariance builder), which borrows the engine's two multipliers.
 
 Datapath
 ~~~~~~~~
 
 The register file holds complex values with 24-bit two's complement parts. It
-has 72 entries, one read port and one write port, and each entry is written
-through its own clock gate. The solver has 48 registers
-in two banks of 24, one per layer (layer ``l`` at ``24 l + n``), and the
-builder 24. In the engine, entries 0 to 47 are the solver's registers and 48
-to 71 the builder's. Operands 64 to 95 are special values of each unit
-(constants, configuration, residual, rotation table), and operands 96 and up
-(solver only) address ``r(|t - s_k|)`` of a layer for the current symbol
-``t`` and flip the sign of the imaginary part of the operand for a negative
-lag. Each thread has an accumulator with two 56-bit parts.
+has 48 entries, one read port and one write port, and each entry is written
+through its own clock gate. The registers form two banks of 24, one per layer
+(layer ``l`` at ``24 l + n``). Operands 64 to 95 are special values
+(constants, configuration, rotation table), and operands 96 and up address
+``r(|t - s_k|)`` of a layer for the current symbol ``t`` and flip the sign of
+the imaginary part of the operand for a negative lag. The accumulator has two
+56-bit parts.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,7 @@ stage after stage 0 holds one half.
    * - stage
      - work
    * - issue
-     - choice of the thread, scoreboard check, read of operand ``a``
+     - scoreboard check, read of operand ``a``
    * - 0
      - read of operand ``b`` through the same port, choice of the four real
        multiplications by shape (the add shape multiplies by one)
@@ -304,13 +304,18 @@ stage after stage 0 holds one half.
    * - 2
      - signed sum of the two products, or a correlator accumulator for a load
    * - 3
-     - accumulate into the half's part of the thread's accumulator
+     - accumulate into the half's part of the accumulator
    * - 4
      - store shift, rounding bit, saturation test, reciprocal normalization
        (real half)
    * - 5
      - round and saturate; the real half is held, the imaginary half writes
        both
+
+In every cycle in which neither stage 0 nor the held imaginary half needs
+them, the two multipliers of stage 1 take the builder's operands, and the
+builder reads their carry-save products one cycle later (Covariance
+builder). The solver therefore never waits for the builder.
 
 Operand ``b``'s entry and the read port's select are registered at issue,
 so stage 0 drives the port straight from flops. The lag table cannot change
@@ -324,23 +329,18 @@ product adds the inverted sum and carry words and 2. The store shifts
 ``floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]``, so the rounding
 add is a 24-bit increment after the saturation test.
 
-The issue slot alternates between the threads whenever both have an
-instruction that is not waiting on a wait condition. The choice is registered
-one cycle ahead, so a thread held by its scoreboard loses its slot and the
-other thread gets the next one. A dependent instruction can issue eight
-cycles after its producer, and a reciprocal result about eleven cycles after
-its request. A scoreboard holds an instruction while one of its registers, its
+A dependent instruction can issue eight cycles after its producer, and a
+reciprocal result about eleven cycles after its request. A scoreboard holds an instruction while one of its registers, its
 shift register or its theta index is still being written, so the schedule in
 the program affects only speed. The engine therefore gives the same values as
-the in-order execution of each program in the model. Events leave the engine
+the in-order execution of the program in the model. Events leave the engine
 one cycle after their control instruction. A lag operand waits
 while any entry of its layer's ``r`` table is pending, and the lag addresses
-come from a table that is registered from the solver's symbol count, so the
-solver's issue stops for one cycle after an instruction that changes the
-count. Issue also waits for the wait condition of a control instruction, and
-a drain waits only for the thread's own instructions. At most three
-reciprocals of the solver and one of the builder are in flight, which fills
-the four-entry result queue at most.
+come from a table that is registered from the symbol count, so issue stops
+for one cycle after an instruction that changes the count. Issue also waits
+for the wait condition of a control instruction, and a drain waits for every
+instruction in flight. At most three reciprocals are in flight, within the
+four-entry result queue.
 
 Results return in request order. A reciprocal result that meets a store
 waits one cycle in a holding register. Stores and results each come at least
@@ -465,19 +465,128 @@ values saturate in the 16-bit output anyway).
      - the last step's ``B - T`` with ``k = 8``, 16 bits, rounded
      - ``2**21``
 
-Each element's ``T`` goes to one of four registers in turn and is used four
-instructions after it is formed, which is the engine's dependency distance.
 Diagonal elements are stored real. The block's inverse is sent once the
-previous slot's ``sts_slot_done`` allows it (event ``COV``). The block number
-on ``cov_rb`` counts from 0 to 216 and wraps.
+previous slot's ``sts_slot_done`` allows it. The block number on ``cov_rb``
+counts from 0 to 216 and wraps.
+
+Datapath
+~~~~~~~~
+
+The builder holds one block's state: ``B`` (four real diagonal and six
+complex upper elements), ``u``, ``v``, ``B0``, and the mantissa ``m`` and
+leading-zero count ``z`` of the last reciprocal, with 24-bit parts. Each
+register of ``B``, ``u`` and ``v`` is written through its own clock gate. The
+program's operations are issued as slots, one complex product a cycle, in a
+fixed order for each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - operation
+     - product form
+   * - 0 to 15, ``4i + j``
+     - ``u[i]``: sum over ``j`` of ``B[i][j] e[j]``, stored after ``j = 3``
+       (for a block's first residual ``B0 e[i]``, in slots 0, 5, 10 and 15
+       only)
+     - ``a b``, or ``conj(a) b`` below the diagonal
+   * - 16 to 19
+     - ``alpha``: ``2**20`` plus ``re(u[j] conj(e[j]))``, then the reciprocal
+     - dot
+   * - 20 to 23
+     - ``v[i] = u[i] m``
+     - ``a b``
+   * - 24 to 33
+     - ``T`` of the ten elements in row order, then ``B - T``
+     - ``a conj(b)``, dot on the diagonal
+   * - 34, 35
+     - at a block's start, reciprocal of ``d`` and ``B0``
+     - dot
+
+A complex product is formed from three real products, ``P1 = re a re b`` and
+``P2 = im a im b`` on the engine's two 24 x 24-bit multipliers and
+``P3 = (re a +- im a)(re b + im b)`` on the builder's own 25 x 25-bit
+multiplier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - ``P3`` from
+     - real part
+     - imaginary part
+   * - ``a b``
+     - ``re a + im a``
+     - ``P1 - P2``
+     - ``P3 - P1 - P2``
+   * - ``conj(a) b``
+     - ``re a - im a``
+     - ``P1 + P2``
+     - ``P3 - P1 + P2``
+   * - ``a conj(b)``
+     - ``re a - im a``
+     - ``P1 + P2``
+     - ``P1 - P2 - P3``
+   * - dot
+     - (unused)
+     - ``P1 + P2``
+     - 0
+
+The sums are exact integers, so the result equals the model's sum of four
+products. The three products stay in carry-save form, modulo ``2**50``, until
+one carry-propagate adder per part adds them to the accumulator, and every
+value that the program forms fits in 50 bits (``T`` at most ``2**47``), so
+the modular sum is exact. A slot passes these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - issue
+     - scoreboard check, operand reads, sums for ``P3``
+   * - 1
+     - ``P1`` and ``P2`` in the engine's stage 1, ``P3`` here, each reduced to
+       a sum and a carry word
+   * - 2
+     - combination by form and accumulation
+   * - 3
+     - store shift with the rounding bit and the saturation test, or the
+       normalization of a reciprocal request
+   * - 4
+     - round and saturate to 24 bits, write ``u``, ``v`` or ``B0``
+   * - 5
+     - ``B - T`` saturated to 24 bits, or in the block's last step rounded by
+       ``2**8`` and saturated to 16 bits into the covariance staging
+
+The store is ``sat(round(acc / 2**k))`` as in the engine, with ``k`` from
+-13 to 44 (``42 - z`` for ``B0`` and ``44 - z`` for ``T``). A scoreboard
+holds a slot while a register that it reads is still being written, so a
+dependent slot issues five cycles after its producer (six after a ``T``) and
+``v`` nine cycles after the last dot product. The builder issues only in the
+cycles in which the engine's multipliers are free. Every register receives
+the same operations in the same order as in the model's program, so the
+builder gives the model's values.
+
+The residual is released to the input buffer as the step's last dot product
+issues, so the next residual is held before the step's corrections end. The
+next step's first slots wait only for the row of ``B`` that they read. The
+three steps of a block take about 32, 44 and 44 cycles.
+``B0`` depends only on ``cfg_regularization``, so it is formed again (slots 34
+and 35) only when that value differs from the one it was formed from, which
+gives the model's ``B0`` of every block.
+
+The covariance staging is taken by a block's first final correction and freed
+when the block is sent. While the previous slot's ``sts_slot_done`` is
+awaited, the builder goes on with the next block up to that block's final
+corrections and then holds its residual register full.
 
 The self-test builds 300 blocks with residual parts drawn log-uniformly from
 ``2**4`` to ``2**10`` sample units and compares each element with a
 floating-point inverse scaled by ``2**21``. The worst error is 1.75 LSB.
 
-On the shared engine the builder takes about 299 cycles a block, which sets
-the pace of DMRS index 2. What a faster builder needs is in Cycle counts,
-Builder throughput.
+With the slot order above the builder takes about 120 cycles a block (Cycle
+counts, Builder throughput).
 
 Configuration sampling
 ----------------------
@@ -488,7 +597,7 @@ Configuration sampling
    * - register
      - sampled
    * - ``cfg_regularization``
-     - by the builder as a block's first residual is processed
+     - by the builder as a block's first residual is held
    * - ``cfg_wiener_noise``
      - by the solver while it builds the adjugate of a slot
    * - ``cfg_freeze``
@@ -523,43 +632,52 @@ Cycle counts
 
 Measured by ``tb/unit/eq_tracker/run.sh`` (``FIGURE`` lines, the same in every
 slot of the base run without gaps, and within three cycles in the other runs
-but for the frozen slot, whose sets are queued up to 12 cycles sooner).
+but for the frozen slot, whose sets are queued up to 12 cycles sooner and
+whose last covariance inverse comes 43 cycles sooner).
 The first column is the RTL with two engines, four multipliers each and a
-correlator that took each word whole, the second the shared engine with the
-correlator taking one word every two cycles, and the third the RTL described
-here, on the same bench and stimulus.
+correlator that took each word whole, the second the shared engine running
+both programs with the correlator taking one word every two cycles, the third
+the shared engine with the full-rate correlator, and the last the RTL
+described here, on the same bench and stimulus.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - two engines
-     - two-beat correlator
+     - shared, two-beat correlator
+     - shared, full-rate correlator
      - now
    * - builder, between covariance outputs of a slot
      - 186
      - 305
      - 305
+     - 122
    * - slot's last estimate word at the pin to set 0 queued
      - 409
      - 871
      - 861
+     - 480
    * - slot's last estimate word at the pin to set 1 queued
      - 441
      - 980
      - 970
+     - 537
    * - last residual out of the input buffer to the last covariance inverse
      - 98
      - 267
      - 259
+     - 116
    * - slot's last pilot word at the pin to ``bc_valid`` of symbol 0
      - 413
      - 1,014
      - 1,012
+     - 613
    * - slot's last estimate word at the pin to ``bc_valid`` of symbol 0
      - 470
      - 1,113
      - 1,111
+     - 656
 
 The top-level testbench (``+test=workload``, pilots offered whenever the
 intake has a credit, no gaps) gives the intake time of each DMRS symbol and
@@ -567,95 +685,104 @@ the slot time. The slot time from the first offer of the slot's last pilot
 word adds to the bench's slot time the cycles that this word waited, the
 intake time of the slot less the 2,603 cycles of a slot offered at full rate.
 The full-slot run (``scripts/run_slot.sh``, ``+test=slot``) gives the same
-211,710 cycles now for both of its slots.
+211,072 cycles now for both of its slots (211,710 before the builder's own
+datapath).
 
 .. list-table::
    :header-rows: 1
 
    * - figure (workload run)
-     - two-beat correlator
+     - shared, two-beat correlator
+     - shared, full-rate correlator
      - now
    * - DMRS index 0 taken in, cycles
      - 1,280
      - 650
+     - 650
    * - DMRS index 1 taken in, cycles
      - 1,300
+     - 650
      - 650
    * - DMRS index 2 taken in, cycles
      - 64,934
      - 64,915
+     - 25,862
    * - DMRS index 2, cycles per resource block
      - 299.2
      - 299.2
+     - 119.2
    * - slot time from the last pilot word taken
      - 211,711
      - 211,710
+     - 211,072
    * - slot time from the first offer of the last pilot word
      - 276,626
      - 275,324
+     - 235,633
    * - ``first_result_cycles``, from the last pilot word taken
      - 1,569
      - 1,568
+     - 930
 
-The builder sets the pace of DMRS index 2 and of the slot's end. It needs
-about 100 cycles per residual, so the 8-word input buffer fills, and the 651
-residuals of a slot take about 65,000 cycles to enter. The slot's last
-estimate words wait behind the residuals of the block before them, and the
-solver then shares the engine with the builder's last blocks. Each
-instruction takes two issue cycles, a dependent instruction waits eight
-cycles, and the builder's steps are serial through the reciprocal.
+On the shared engine the builder set the pace of DMRS index 2 and of the
+slot's end. It needed about 100 cycles per residual, so the 8-word input
+buffer filled, and the 651 residuals of a slot took about 65,000 cycles to
+enter. With pilots offered at full rate the slot ended 275,324 cycles after
+the first offer of its last word, over the 245,760 of the slot. The slot time
+from the last word taken left 34,050 cycles, so DMRS index 2 had to be taken
+within about 35,350 cycles, at most 162 cycles a block.
 
-With pilots offered at full rate the slot ends 275,324 cycles after the first
-offer of its last word, over the 245,760 of the slot. The slot time from the
-last word taken leaves 34,050 cycles, so DMRS index 2 must be taken within
-about 35,350 cycles, at most 162 cycles a block. The builder does not meet
-this yet.
+With the builder's own datapath DMRS index 2 is taken in 25,862 cycles (119.2
+a block), and the slot ends 235,633 cycles after the first offer of its last
+word, 10,127 cycles inside the slot. The input buffer no longer stays full,
+so a residual waits at most for the step before it.
 
 Builder throughput
 ~~~~~~~~~~~~~~~~~~
 
-The builder program runs 132 instructions (and a jump) and 264 real
-products of up to 24 x 24 bits per block, so 162 cycles a block need 1.63 products a cycle on
-average. The shared engine forms two products a cycle but issues one
-instruction every two cycles, which bounds the builder at 257 cycles a block
-(125 arithmetic instructions and 7 control instructions) whatever the
-schedule. An issue model of the builder program (in-order issue
-per block, the engine's latencies of eight cycles to a dependent instruction
-and about nineteen to a reciprocal's user) gives these estimates:
+The builder program runs 132 instructions (and a jump) and 264 real products
+of up to 24 x 24 bits per block. On the shared engine, which issues one
+instruction every two cycles, it cannot go below 257 cycles a block. An issue
+model of the program on an engine of its own with four multipliers, one
+instruction a cycle, eight cycles to a dependent instruction and nineteen to
+a reciprocal's user gave 256 cycles with one block in flight and 157 with
+two, so an engine with four multipliers and two register banks was
+estimated at about 16,000 cells more than the shared engine, beyond the
+ceiling of 84,000.
 
-.. list-table::
-   :header-rows: 1
+The datapath described under Covariance builder reaches 120 cycles a block
+with one block in flight and one complex product a cycle. Four choices make
+it fit:
 
-   * - engine for the builder
-     - one block in flight
-     - two blocks in flight
-   * - shared engine as now (two cycles an instruction)
-     - 328 (measured 299)
-     - 271
-   * - two multipliers, one cycle for an instruction of two products or an addition
-     - 286
-     - 197
-   * - four multipliers, one instruction a cycle
-     - 256
-     - 157
-   * - four multipliers, one a cycle, latencies 6 and 16
-     - 215
-     - 151
+- The program is hardwired as a fixed slot order, so there is no instruction
+  ROM, decoder or general register file. The subtraction ``B - T`` and the
+  output rounding are a stage behind each correction, and the ``2**20`` that
+  starts ``alpha`` is an accumulator preset, so a block's second or third
+  step takes 34 slots in place of 45 instructions of two issue cycles each.
+  A dependent slot issues five cycles after its producer and ``v`` nine
+  cycles after the last dot product, so such a step takes 34 slots and
+  about 10 cycles of waiting. Its 44 cycles are within the 54 that a
+  residual may take at 162 cycles a block, so one block in flight is
+  enough.
+- Each complex product is formed from three real products instead of four.
+- Two of the three are formed on the solver engine's multipliers. The
+  solver is idle while DMRS index 2 is built: its slot starts only after the
+  slot's last estimate word, and the previous slot's sets are queued long
+  before. The builder takes the multipliers in every cycle that the solver
+  leaves them, so at the end of a slot, when the solver starts, the builder's
+  last block slows and the solver does not. The correlator's sixteen
+  17 x 7-bit multipliers were not used. They are busy two cycles of every
+  block of DMRS index 2, and a 24 x 24-bit product would need several of
+  them with alignment adders in front of the correlator's pipeline.
+- B0 is formed again only when ``cfg_regularization`` has changed, which
+  takes the reciprocal of ``d`` out of the block's chain.
 
-Only a datapath that forms a full complex product every cycle and keeps two
-blocks in flight comes under 162. With one block in flight the chain of
-each Sherman-Morrison step (``u``, ``alpha``, its reciprocal, ``v``, ``T`` and
-the update of ``B``, which the next step's ``u`` reads) is longer than the 54
-cycles a residual may take. The design for the builder is therefore an
-engine of its own that issues one instruction a cycle with four multipliers,
-two read ports and two register banks of 24 entries, one per block in
-flight, and that shares the reciprocal with the solver. Its size is
-estimated at about 20,000 cells (four 24 x 24-bit products with their final
-adders at about 3,260 cells each in a quick mapping, the two banks, their
-read ports and the store path), less about 4,000 cells that the shared engine
-loses with the builder's bank and thread. With the full-rate correlator at
-82,060 cells that is about 98,000, over the ceiling of 84,000, so the builder
-is not rebuilt in this revision.
+A narrower multiplier was also weighed. The products of the residual and of
+the mantissa need only 16-bit operands, but ``T = v conj(u)`` needs both
+operands at 24 bits, since the model keeps ``v`` and ``u`` at 24 bits. Splitting
+``u`` into two 16-bit halves would make the multipliers 24 x 17 bits and save
+about 2,800 cells, but every ``T`` would take two slots, and a step 44 slots
+(about 165 cycles a block), so the operands stay at 24 bits.
 
 Synthesis and timing
 --------------------
@@ -743,15 +870,23 @@ every cell, buffers included, against the ceiling of 84,000 (1.5 x 56,000).
    * - unit
      - two-beat correlator
      - full-rate correlator
+     - builder's own datapath
    * - partition
      - 73,865
      - 82,060
+     - 88,656
    * - Doppler correlator
      - 24,223
      - 31,816
+     - 31,503
    * - engine
      - 27,033
      - 27,638
+     - 21,632
+   * - covariance builder
+     -
+     -
+     - 16,273
 
 The full-rate correlator costs 7,593 cells, most of them in its sixteen
 17 x 7-bit products, which replace sixteen 8 x 7-bit ones. Forming each
@@ -759,6 +894,23 @@ complex product from three real products would save about 215 cells each in
 a quick mapping, about 1,700 in all, at the cost of an adder in front of the
 products, and was not taken. The engine's RTL is unchanged, and its 605 more cells
 show the spread of the mapping.
+
+The builder's own datapath costs 6,596 cells at the flow's synthesis. The
+builder has 16,273 cells, the engine loses 6,006 with the builder's register
+bank and thread, and the builder's program ROM is gone. Sign-off's size check counts 82,269 logic cells, buffers
+and ties aside (75,951 before), against 84,000. A first version with a
+covariance output register and write enables in place of the clock gates on
+the staging, residual and accumulator registers read 84,384 and failed that
+check.
+
+The same static timing check (below) of the partition with the builder's own
+datapath gives +111.9 ps in the builder, from the engine's product registers
+through the combination of the three products into the accumulator, and
++148.7 ps in the engine. The worst path of the partition is the
+correlator's, at -17.3 ps from the registered beat operands through the
+products into stage 3, with unchanged RTL (+27.6 ps in the mapping of the
+full-rate correlator's run), so the spread of the mapping alone moves that
+path by some 45 ps. These are estimates without wires or a clock tree.
 
 The correlator was not placed in this revision. A static timing check of the
 synthesized netlist without wires (OpenSTA, the LVT, RVT and SLVT SS
@@ -873,16 +1025,19 @@ is not exercised, and it runs in two-state Verilator only.
      - 28 sets and 434 covariance words match
 
 The ``FIGURE`` lines of the cycle counts above come from the same runs, two of
-them from the partition's internal set and residual strobes. With the full-rate
-correlator all four runs match, and the tracker's and the top level's
-sign-off bench items (``signoff run ... --only bench``, 9 and 13 items) and
-the full-slot run pass.
+them from the partition's internal set and residual strobes. With the
+builder's own datapath all four runs match, and the tracker's and the top
+level's sign-off bench items (``signoff run ... --only bench``, 9 and 13
+items) and the full-slot run pass. The runs were seen to fail with the
+builder's output rounding constant changed from 128 to 127 (block 6 of the
+first slot differs in one element by one LSB).
 
 Not covered by this testbench: a reset in the middle of a slot, configuration
 changes while a unit is busy, ``cfg_wiener_noise`` other than 164, residuals
 above ``2**10`` sample units, and a layer with ``re rho4`` at or below 0
 (candidate 63 without a search), which none of the stimuli is known to reach.
-The two threads meet in the engine only around the end of each slot, when the
-solver starts while the builder finishes its last blocks. Timing is covered only by the rough
-runs of the previous section. The partition is
-tested where it stands by the top-level testbench.
+The builder and the solver share the engine's multipliers and the reciprocal
+only around the end of each slot, when the solver starts while the builder
+finishes its last blocks. Timing is covered only by the rough runs of the
+previous section. The partition is tested where it stands by the top-level
+testbench.

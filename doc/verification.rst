@@ -244,7 +244,7 @@ of the tracker 28 to 31 s and the lane's workload 6.3 s.
      - ``data_req_ready`` high 35% of the time with stalls up to 250 cycles, latency 20 to 30 with idle cycles between beats up to the bound, register accesses throughout
      - 400 result words; reset values of every register, unused bits and addresses read 0, writes to read-only registers and unused addresses have no effect
    * - ``test=doppler``, ``+first=F +slots=N``
-     - sweep slots F to F+N-1; before each slot after the first, 200 to 600 of its words stream in at full rate and a core reset of 16 cycles cuts them, the rest are dropped after it, and the slot follows whole; registers written once the core is up; the first of the last block's three residuals held 0 to 1,000 cycles and the others 0 to 400, which moves the builder's last steps against the solver's start in the shared engine (3 slots: about 212,600 cycles, 4.8 to 5.1 s; 4 slots: 283,758 cycles, 7.5 s)
+     - sweep slots F to F+N-1; before each slot after the first, 200 to 600 of its words stream in at full rate and a core reset of 16 cycles cuts them, the rest are dropped after it, and the slot follows whole; registers written once the core is up; the first of the last block's three residuals held 0 to 1,000 cycles and the others 0 to 400, which moves the builder's last steps against the solver's start, when the two share the engine's multipliers (3 slots: about 212,600 cycles, 4.8 to 5.1 s; 4 slots: 283,758 cycles, 7.5 s)
      - ``WIENER_NOISE`` reads back; each slot's first 120 words against the model; no word from a slot after the reset that ends it; ``DROP_COUNT`` equals the words dropped
 
    * - ``test=range``
@@ -287,7 +287,7 @@ Figures
      - ``test=workload``
      - lane 0's groups of symbol 1 on ``dmp``: cycles from group 0 to group 650, divided by 164
    * - ``first_result_cycles``
-     - 1,569
+     - 930
      - ``test=workload``
      - slot's last pilot word taken to its first result word
    * - ``symbol_change_cycles``
@@ -295,18 +295,18 @@ Figures
      - ``test=workload``
      - gap from group 650 of symbol 0 to group 0 of symbol 1, less ``group_symbol_cycles``, not below 0
    * - ``pilot_cycles``
-     - 67,518
+     - 27,164
      - ``test=workload``
-     - slot's first to last pilot word taken (DMRS index 0 and 1 take about 750 cycles each, index 2 about 64,900)
+     - slot's first to last pilot word taken (DMRS index 0 and 1 take 650 cycles each, index 2 25,862)
    * - ``slot_cycles``
-     - 211,711
+     - 211,072
      - ``scripts/run_slot.sh``, ``test=workload``
      - slot's last pilot word taken to its last result word (both slots of the full-slot run; the workload prints it without ``FIGURE``)
 
-The slot goal gives 1,569 + 2,309 x 91 + 13 x 0 = 211,688 cycles against
-245,760, and the workload run measures 211,711. Note that the slot time
+The slot goal gives 930 + 2,309 x 91 + 13 x 0 = 211,049 cycles against
+245,760, and the workload run measures 211,072. Note that the slot time
 counts from the last pilot word taken, so it leaves out the intake of DMRS
-index 2, which the design paces at about 50 cycles a word.
+index 2, which the covariance builder paces at about 20 cycles a word.
 
 Readings of the specification
 -----------------------------
@@ -386,6 +386,13 @@ exclusions that follow.
      - 97.4% (336 of 345)
      - 98.0% (338 of 345)
 
+With the covariance builder's own datapath the top level reads 96.1% of lines
+(2,698 of 2,808) and 91.0% of branches (1,112 of 1,222), and the tracker
+96.2% (1,450 of 1,507) and 91.9% (648 of 705). No run reaches the builder's
+wait for the covariance staging, which needs a covariance inverse held back
+by ``sts_slot_done`` for longer than a block, or a reciprocal of a value that
+is not positive.
+
 Points that no input can reach are excluded, each with its reason in the
 level's configuration.
 
@@ -413,9 +420,10 @@ The points still missed at the top level are these:
   ``test_mode`` high, because it opens every clock gate and the gated
   register files then load on every cycle.
 - The engine's holding register for a reciprocal result that meets a store.
-  No run has produced that collision, including 13 slots with the builder's
-  last steps moved against the solver by random delays, and none is proven
-  impossible.
+  No run has produced that collision, and none is proven impossible. The
+  one-cycle wait of a builder reciprocal request that meets the solver's
+  (``eq_trk_recip_share``) can happen only at the end of a slot, and no
+  coverage run has been made since it was added.
 - The saturation of the update engine's scalars ``s`` and ``t`` at a
   negative shift (``eq_ue_writeback``), which needs a covariance word that
   is not positive semidefinite. No run's residuals lead the tracker to one,

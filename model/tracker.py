@@ -9,8 +9,9 @@ RTL matches bit for bit.
 Two programs do the arithmetic: the coefficient solver and the covariance
 builder.  Each is a short list of multiply-accumulate instructions
 (SOLVER_PROGRAM, BUILDER_PROGRAM below) on a complex register file.  The RTL
-runs both on one engine as two threads with separate registers, and the model
-executes each list in order, so the program text is the algorithm.
+runs the solver program on an engine and the builder program's operations on
+a datapath of the builder's own, and the model executes each list in order,
+so the program text is the algorithm.
 
 Run `python3 model/tracker.py --selftest` for the accuracy checks and
 `python3 model/tracker.py --write-rtl` to regenerate the program and table
@@ -886,8 +887,6 @@ def write_rtl(directory):
     modules = {
         'eq_trk_solver_program': (8, INSTR_BITS, [encode(i) for i in SOLVER_PROGRAM],
                                   'coefficient solver program'),
-        'eq_trk_builder_program': (8, INSTR_BITS, [encode(i) for i in BUILDER_PROGRAM],
-                                   'covariance builder program'),
         'eq_trk_rotation_rom': (6, 48, [((c & 0xFFFFFF) | ((s & 0xFFFFFF) << 24))
                                         for c, s in THETA_ROTATION],
                                 'cos and sin of each theta candidate, Q3.20'),

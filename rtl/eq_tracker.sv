@@ -119,15 +119,15 @@ module eq_tracker (
   logic [3:0]   set_symbol;
   logic [191:0] set_coef;
 
-  // engine ports, thread 0 the solver and thread 1 the builder
-  logic [7:0]   fetch_address [2];
-  logic [68:0]  fetch_data [2];
-  logic [2:1]   wait_ready [2];
-  logic [2:1]   event_pulse [2];
+  // engine ports
+  logic [7:0]   fetch_address;
+  logic [68:0]  fetch_data;
+  logic [2:1]   wait_ready;
+  logic [2:1]   event_pulse;
   logic [6:0]   special_a_index;
   logic [6:0]   special_b_index;
-  logic [47:0]  special_a_value [2];
-  logic [47:0]  special_b_value [2];
+  logic [47:0]  special_a_value;
+  logic [47:0]  special_b_value;
   logic [2:0]   wide_index;
   logic [47:0]  wide_re;
   logic [47:0]  wide_im;
@@ -136,7 +136,7 @@ module eq_tracker (
   logic [23:0]  theta_ratio;
   logic [23:0]  theta_real;
   logic         theta_busy;
-  logic [1:0]   out_write;
+  logic         out_write;
   logic [3:0]   out_index;
   logic [23:0]  out_re;
   logic [23:0]  out_im;
@@ -145,6 +145,10 @@ module eq_tracker (
   logic [31:0]  rcp_value;
   logic         rcp_result_valid;
   logic [15:0]  rcp_result_mantissa;
+  logic         product_free;
+  logic [23:0]  product_multiplicand [2];
+  logic [23:0]  product_multiplier [2];
+  logic [99:0]  product [2];
 
   eq_trk_solver u_solver (
     .clk              (clk),
@@ -159,14 +163,14 @@ module eq_tracker (
     .set_push         (set_push),
     .set_symbol       (set_symbol),
     .set_coef         (set_coef),
-    .wait_ready       (wait_ready[0]),
-    .event_pulse      (event_pulse[0]),
-    .fetch_address    (fetch_address[0]),
-    .fetch_data       (fetch_data[0]),
+    .wait_ready       (wait_ready),
+    .event_pulse      (event_pulse),
+    .fetch_address    (fetch_address),
+    .fetch_data       (fetch_data),
     .special_a_index  (special_a_index),
     .special_b_index  (special_b_index),
-    .special_a_value  (special_a_value[0]),
-    .special_b_value  (special_b_value[0]),
+    .special_a_value  (special_a_value),
+    .special_b_value  (special_b_value),
     .wide_index       (wide_index),
     .wide_re          (wide_re),
     .wide_im          (wide_im),
@@ -175,7 +179,7 @@ module eq_tracker (
     .theta_ratio      (theta_ratio),
     .theta_real       (theta_real),
     .searching        (theta_busy),
-    .out_write        (out_write[0]),
+    .out_write        (out_write),
     .out_index        (out_index),
     .out_re           (out_re),
     .out_im           (out_im),
@@ -189,72 +193,80 @@ module eq_tracker (
   logic [255:0] covariance_data;
   logic         covariance_complete;
 
+  logic         builder_rcp_request;
+  logic [31:0]  builder_rcp_value;
+  logic         builder_rcp_result_valid;
+
   eq_trk_builder u_builder (
-    .clk                (clk),
-    .rst                (rst),
-    .cfg_regularization (regularization_pin),
-    .residual_valid     (residual_valid),
-    .residual_ready     (residual_ready),
-    .residual_data      (head[127:0]),
-    .covariance_allowed (covariance_allowed),
-    .covariance_valid   (covariance_valid),
-    .covariance_rb      (covariance_rb),
-    .covariance_data    (covariance_data),
-    .slot_complete      (covariance_complete),
-    .wait_ready         (wait_ready[1]),
-    .event_pulse        (event_pulse[1]),
-    .fetch_address      (fetch_address[1]),
-    .fetch_data         (fetch_data[1]),
-    .special_a_index    (special_a_index),
-    .special_b_index    (special_b_index),
-    .special_a_value    (special_a_value[1]),
-    .special_b_value    (special_b_value[1]),
-    .out_write          (out_write[1]),
-    .out_index          (out_index),
-    .out_re             (out_re),
-    .out_im             (out_im)
+    .clk                  (clk),
+    .rst                  (rst),
+    .test_mode            (test_mode),
+    .cfg_regularization   (regularization_pin),
+    .residual_valid       (residual_valid),
+    .residual_ready       (residual_ready),
+    .residual_data        (head[127:0]),
+    .covariance_allowed   (covariance_allowed),
+    .covariance_valid     (covariance_valid),
+    .covariance_rb        (covariance_rb),
+    .covariance_data      (covariance_data),
+    .slot_complete        (covariance_complete),
+    .product_free         (product_free),
+    .product_multiplicand (product_multiplicand),
+    .product_multiplier   (product_multiplier),
+    .product              (product),
+    .rcp_request          (builder_rcp_request),
+    .rcp_value            (builder_rcp_value),
+    .rcp_result_valid     (builder_rcp_result_valid),
+    .rcp_result_mantissa  (rcp_result_mantissa)
   );
 
-  // one engine for both programs
+  // engine of the solver program
   eq_trk_engine u_engine (
-    .clk                 (clk),
-    .rst                 (rst),
-    .test_mode           (test_mode),
-    .freeze_input        (freeze_pin),
-    .theta_busy          (theta_busy),
-    .fetch_address       (fetch_address),
-    .fetch_data          (fetch_data),
-    .wait_ready          (wait_ready),
-    .event_pulse         (event_pulse),
-    .special_a_index     (special_a_index),
-    .special_b_index     (special_b_index),
-    .special_a_value     (special_a_value),
-    .special_b_value     (special_b_value),
-    .wide_index          (wide_index),
-    .wide_re             (wide_re),
-    .wide_im             (wide_im),
-    .theta_valid         (theta_valid),
-    .theta_layer         (theta_layer),
-    .theta_ratio         (theta_ratio),
-    .theta_real          (theta_real),
-    .out_write           (out_write),
-    .out_index           (out_index),
-    .out_re              (out_re),
-    .out_im              (out_im),
-    .rcp_request         (rcp_request),
-    .rcp_value           (rcp_value),
-    .rcp_result_valid    (rcp_result_valid),
-    .rcp_result_mantissa (rcp_result_mantissa),
-    .count               (count)
+    .clk                  (clk),
+    .rst                  (rst),
+    .test_mode            (test_mode),
+    .freeze_input         (freeze_pin),
+    .theta_busy           (theta_busy),
+    .fetch_address        (fetch_address),
+    .fetch_data           (fetch_data),
+    .wait_ready           (wait_ready),
+    .event_pulse          (event_pulse),
+    .special_a_index      (special_a_index),
+    .special_b_index      (special_b_index),
+    .special_a_value      (special_a_value),
+    .special_b_value      (special_b_value),
+    .wide_index           (wide_index),
+    .wide_re              (wide_re),
+    .wide_im              (wide_im),
+    .theta_valid          (theta_valid),
+    .theta_layer          (theta_layer),
+    .theta_ratio          (theta_ratio),
+    .theta_real           (theta_real),
+    .out_write            (out_write),
+    .out_index            (out_index),
+    .out_re               (out_re),
+    .out_im               (out_im),
+    .rcp_request          (rcp_request),
+    .rcp_value            (rcp_value),
+    .rcp_result_valid     (rcp_result_valid),
+    .rcp_result_mantissa  (rcp_result_mantissa),
+    .count                (count),
+    .product_free         (product_free),
+    .product_multiplicand (product_multiplicand),
+    .product_multiplier   (product_multiplier),
+    .product              (product)
   );
 
   eq_trk_recip_share u_recip_share (
-    .clk             (clk),
-    .rst             (rst),
-    .request         (rcp_request),
-    .value           (rcp_value),
-    .result_valid    (rcp_result_valid),
-    .result_mantissa (rcp_result_mantissa)
+    .clk                  (clk),
+    .rst                  (rst),
+    .engine_request       (rcp_request),
+    .engine_value         (rcp_value),
+    .engine_result_valid  (rcp_result_valid),
+    .builder_request      (builder_rcp_request),
+    .builder_value        (builder_rcp_value),
+    .builder_result_valid (builder_rcp_result_valid),
+    .result_mantissa      (rcp_result_mantissa)
   );
 
   // slot sequencer

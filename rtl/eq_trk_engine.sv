@@ -5,16 +5,16 @@ module eq_trk_engine (
   input  logic        freeze_input,
   input  logic        theta_busy,
 
-  output logic [7:0]  fetch_address [2],
-  input  logic [68:0] fetch_data [2],
+  output logic [7:0]  fetch_address,
+  input  logic [68:0] fetch_data,
 
-  input  logic [2:1]  wait_ready [2],
-  output logic [2:1]  event_pulse [2],
+  input  logic [2:1]  wait_ready,
+  output logic [2:1]  event_pulse,
 
   output logic [6:0]  special_a_index,
   output logic [6:0]  special_b_index,
-  input  logic [47:0] special_a_value [2],
-  input  logic [47:0] special_b_value [2],
+  input  logic [47:0] special_a_value,
+  input  logic [47:0] special_b_value,
 
   output logic [2:0]  wide_index,
   input  logic [47:0] wide_re,
@@ -25,7 +25,7 @@ module eq_trk_engine (
   output logic [23:0] theta_ratio,
   output logic [23:0] theta_real,
 
-  output logic [1:0]  out_write,
+  output logic        out_write,
   output logic [3:0]  out_index,
   output logic [23:0] out_re,
   output logic [23:0] out_im,
@@ -35,13 +35,15 @@ module eq_trk_engine (
   input  logic        rcp_result_valid,
   input  logic [15:0] rcp_result_mantissa,
 
-  output logic [3:0]  count
+  output logic [3:0]  count,
+
+  output logic        product_free,
+  input  logic [23:0] product_multiplicand [2],
+  input  logic [23:0] product_multiplier [2],
+  output logic [99:0] product [2]
 );
 
-  // thread 0 runs the solver program and thread 1 the builder program
-  // entries 0 to 47 are the solver's registers and 48 to 71 the builder's;
-  // lag operands, wide loads, the theta search and freeze are the solver's
-  localparam int REGISTERS = 72;
+  localparam int REGISTERS = 48;
   localparam int LAYER_BANK = 24;
   localparam int ROTATION_SOURCE = 67;
 
@@ -57,59 +59,32 @@ module eq_trk_engine (
   localparam logic [1:0] WRITE_RCP = 2'd2;
 
   // fetch
-  logic        ir_valid [2];
-  logic [68:0] ir_thread [2];
-  logic [7:0]  pc [2];
+  logic        ir_valid;
+  logic [68:0] ir;
+  logic [7:0]  pc;
   logic        issue;
   logic        take_jump;
-  logic        thread;
-  logic [68:0] ir;
   logic        s0_valid;
 
-  for (genvar t = 0; t < 2; t++) begin : g_fetch
-    assign fetch_address[t] = ir_valid[t] ? pc[t] + 8'd1 : pc[t];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        pc[t] <= 8'd0;
-        ir_valid[t] <= 1'b0;
-      end else if (!ir_valid[t]) begin
-        ir_thread[t] <= fetch_data[t];
-        ir_valid[t] <= 1'b1;
-      end else if (issue && thread == 1'(t)) begin
-        if (take_jump) begin
-          pc[t] <= ir_thread[t][67:60];
-          ir_valid[t] <= 1'b0;
-        end else begin
-          pc[t] <= pc[t] + 8'd1;
-          ir_thread[t] <= fetch_data[t];
-        end
-      end
-    end
-  end
-
-  // the issue slot alternates between the threads; the choice is a register
-  // so that it stays off the path from the scoreboard to the read port
-  logic [1:0] offered;
-
-  for (genvar t = 0; t < 2; t++) begin : g_offered
-    always_comb begin
-      offered[t] = ir_valid[t];
-      if (ir_thread[t][2:0] == 3'd0 && ir_thread[t][53:52] != 2'd0 && !wait_ready[t][ir_thread[t][53:52]]) begin
-        offered[t] = 1'b0;
-      end
-    end
-  end
+  assign fetch_address = ir_valid ? pc + 8'd1 : pc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      thread <= 1'b0;
-    end else if (!s0_valid && offered[!thread]) begin
-      thread <= !thread;
+      pc <= 8'd0;
+      ir_valid <= 1'b0;
+    end else if (!ir_valid) begin
+      ir <= fetch_data;
+      ir_valid <= 1'b1;
+    end else if (issue) begin
+      if (take_jump) begin
+        pc <= ir[67:60];
+        ir_valid <= 1'b0;
+      end else begin
+        pc <= pc + 8'd1;
+        ir <= fetch_data;
+      end
     end
   end
-
-  assign ir = ir_thread[thread];
 
   // decode
   logic [2:0] op;
@@ -161,11 +136,11 @@ module eq_trk_engine (
   logic [23:0] file_re [REGISTERS];
   logic [23:0] file_im [REGISTERS];
   logic [REGISTERS-1:0] pending;
-  logic [3:0]  shift_pending [2];
+  logic [3:0]  shift_pending;
   logic [1:0]  theta_pending;
-  logic [5:0]  shift_value [2][4];
-  logic [3:0]  thread_count [2];
-  logic [1:0]  count_changed;
+  logic [5:0]  shift_value [4];
+  logic [3:0]  symbol_count;
+  logic        count_changed;
 
   // lag table, one cycle behind the symbol count, holding the entry of r(|t - s_k|)
   logic [6:0] lag_address [8];
@@ -194,14 +169,9 @@ module eq_trk_engine (
     end
   end
 
-  function automatic logic [6:0] file_index(input logic owner, input logic [5:0] source);
-    return owner ? {source[4] ? 3'b100 : 3'b011, source[3:0]} : {1'b0, source};
-  endfunction
-
   // operand a is read at issue and operand b one cycle later in stage 0,
   // both through the one read port
   logic [6:0]  s0_source_b;
-  logic        s0_thread;
   logic [47:0] s0_a_value;
 
   logic       a_is_register;
@@ -220,16 +190,16 @@ module eq_trk_engine (
   logic [47:0] a_value;
   logic [47:0] b_value;
 
-  assign a_is_lag = !thread && source_a[6:5] == 2'b11;
-  assign b_is_lag = !thread && source_b[6:5] == 2'b11;
+  assign a_is_lag = source_a[6:5] == 2'b11;
+  assign b_is_lag = source_b[6:5] == 2'b11;
   assign a_is_register = !source_a[6] || a_is_lag;
   assign b_is_register = !source_b[6] || b_is_lag;
   assign a_address = a_is_lag ? lag_address[source_a[2:0]]
-                              : file_index(thread, source_a[5:0]);
+                              : {1'b0, source_a[5:0]};
   assign b_address = b_is_lag ? lag_address[source_b[2:0]]
-                              : file_index(thread, source_b[5:0]);
+                              : {1'b0, source_b[5:0]};
 
-  assign s0_b_is_lag = !s0_thread && s0_source_b[6:5] == 2'b11;
+  assign s0_b_is_lag = s0_source_b[6:5] == 2'b11;
   assign s0_b_is_register = !s0_source_b[6] || s0_b_is_lag;
   assign b_conjugate = s0_b_is_lag && lag_conjugate[s0_source_b[2:0]];
   assign special_a_index = source_a;
@@ -237,11 +207,11 @@ module eq_trk_engine (
 
   // the b address and the port select are registered at issue to keep the
   // wide fan-out of s0_valid off the read port, and the lag table cannot
-  // move in between because a count change holds thread 0 for a cycle
+  // move in between because a count change holds issue for a cycle
   assign read_address = read_b ? s0_b_address : a_address;
-  assign read_value = {file_im[read_address], file_re[read_address]};
-  assign a_value = a_is_register ? read_value : special_a_value[thread];
-  assign b_value = s0_b_is_register ? read_value : special_b_value[s0_thread];
+  assign read_value = {file_im[read_address[5:0]], file_re[read_address[5:0]]};
+  assign a_value = a_is_register ? read_value : special_a_value;
+  assign b_value = s0_b_is_register ? read_value : special_b_value;
 
   // lag operands wait on the whole r table of their layer, which keeps the
   // scoreboard independent of the symbol count
@@ -272,21 +242,12 @@ module eq_trk_engine (
   logic s4_valid;
   logic s5_valid;
   logic s0_rcp;
-  logic half_thread;
-  logic s1_thread;
-  logic s2_thread;
-  logic s3_thread;
-  logic s4_thread;
-  logic s5_thread;
-  logic hold_thread;
-  logic request_thread;
   logic s1_rcp;
   logic s2_rcp;
   logic s3_rcp;
   logic s4_rcp;
   logic hold_valid;
-  logic [2:0] outstanding [2];
-  logic [1:0] thread_drained;
+  logic [2:0] outstanding;
 
   assign uses_sources = op == OP_MAC || op == OP_THETA;
 
@@ -297,66 +258,47 @@ module eq_trk_engine (
       if (a_is_lag) begin
         a_busy = table_busy[source_a[2]];
       end else if (a_is_register) begin
-        a_busy = pending[a_address];
-      end else if (!thread && source_a == 7'(ROTATION_SOURCE)) begin
+        a_busy = pending[a_address[5:0]];
+      end else if (source_a == 7'(ROTATION_SOURCE)) begin
         a_busy = theta_pending[0] || theta_busy;
-      end else if (!thread && source_a == 7'(ROTATION_SOURCE + 1)) begin
+      end else if (source_a == 7'(ROTATION_SOURCE + 1)) begin
         a_busy = theta_pending[1] || theta_busy;
       end
       if (b_is_lag) begin
         b_busy = table_busy[source_b[2]];
       end else if (b_is_register) begin
-        b_busy = pending[file_index(thread, source_b[5:0])];
-      end else if (!thread && source_b == 7'(ROTATION_SOURCE)) begin
+        b_busy = pending[source_b[5:0]];
+      end else if (source_b == 7'(ROTATION_SOURCE)) begin
         b_busy = theta_pending[0] || theta_busy;
-      end else if (!thread && source_b == 7'(ROTATION_SOURCE + 1)) begin
+      end else if (source_b == 7'(ROTATION_SOURCE + 1)) begin
         b_busy = theta_pending[1] || theta_busy;
       end
     end
   end
 
   // one theta search at a time
-  assign search_busy = !thread && op == OP_THETA && (theta_pending != 2'b00 || theta_busy);
+  assign search_busy = op == OP_THETA && (theta_pending != 2'b00 || theta_busy);
 
   assign dst_busy = (op == OP_MAC || op == OP_LDW) && write_mode != 2'd0 && !dst[6]
-                    && pending[file_index(thread, dst[5:0])];
+                    && pending[dst[5:0]];
   assign shift_busy = (op == OP_MAC || op == OP_LDW)
                       && ((variable && write_mode == WRITE_STORE) || write_mode == WRITE_RCP)
-                      && shift_pending[thread][shift_register];
+                      && shift_pending[shift_register];
 
-  // the solver keeps up to three reciprocals in flight, the builder one, so
-  // the result queue of four never overflows
-  logic [2:0] rcp_in_flight [2];
+  // up to three reciprocals in flight, so the result queue of four never
+  // overflows
+  logic [2:0] rcp_in_flight;
 
-  for (genvar t = 0; t < 2; t++) begin : g_in_flight
-    assign rcp_in_flight[t] = 3'(s0_rcp && s0_thread == 1'(t)) + 3'(s1_rcp && s1_thread == 1'(t))
-                              + 3'(s2_rcp && s2_thread == 1'(t)) + 3'(s3_rcp && s3_thread == 1'(t))
-                              + 3'(s4_rcp && s4_thread == 1'(t));
-    assign thread_drained[t] = !(s0_valid && s0_thread == 1'(t)) && !(half_valid && half_thread == 1'(t))
-                               && !(s1_valid && s1_thread == 1'(t)) && !(s2_valid && s2_thread == 1'(t))
-                               && !(s3_valid && s3_thread == 1'(t)) && !(s4_valid && s4_thread == 1'(t))
-                               && !(s5_valid && s5_thread == 1'(t)) && outstanding[t] == 3'd0
-                               && !(rcp_request && request_thread == 1'(t))
-                               && !(hold_valid && hold_thread == 1'(t));
-  end
-
-  always_comb begin
-    rcp_busy = 1'b0;
-    if ((op == OP_MAC || op == OP_LDW) && write_mode == WRITE_RCP) begin
-      if (!thread) begin
-        rcp_busy = rcp_in_flight[0] + outstanding[0] >= 3'd3;
-      end else begin
-        rcp_busy = rcp_in_flight[1] + outstanding[1] != 3'd0;
-      end
-    end
-  end
-
-  assign drained = thread_drained[thread];
-  assign wait_ok = wait_code == 2'd0 || wait_ready[thread][wait_code];
+  assign rcp_in_flight = 3'(s0_rcp) + 3'(s1_rcp) + 3'(s2_rcp) + 3'(s3_rcp) + 3'(s4_rcp);
+  assign drained = !s0_valid && !half_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid
+                   && !s5_valid && outstanding == 3'd0 && !rcp_request && !hold_valid;
+  assign rcp_busy = (op == OP_MAC || op == OP_LDW) && write_mode == WRITE_RCP
+                    && rcp_in_flight + outstanding >= 3'd3;
+  assign wait_ok = wait_code == 2'd0 || wait_ready[wait_code];
 
   // stage 0 holds the read port, so nothing issues behind it
   always_comb begin
-    if (!ir_valid[thread] || count_changed[thread] || s0_valid) begin
+    if (!ir_valid || count_changed || s0_valid) begin
       issue = 1'b0;
     end else if (op == OP_CTL) begin
       issue = wait_ok && (!drain || drained);
@@ -368,34 +310,32 @@ module eq_trk_engine (
   logic [3:0] next_count;
 
   always_comb begin
-    next_count = count_clear ? 4'd0 : thread_count[thread];
+    next_count = count_clear ? 4'd0 : symbol_count;
     if (loop) begin
-      next_count = thread_count[thread] + 4'd1;
+      next_count = symbol_count + 4'd1;
     end
   end
 
   assign take_jump = op == OP_CTL && (jump || (loop && next_count < 4'd14));
 
-  for (genvar t = 0; t < 2; t++) begin : g_count
-    // events leave one cycle after their instruction, to keep the issue
-    // decision off the wide enables of the set queue and the staging
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        event_pulse[t] <= 2'b00;
-        thread_count[t] <= 4'd0;
-        count_changed[t] <= 1'b0;
-      end else begin
-        event_pulse[t][1] <= issue && thread == 1'(t) && op == OP_CTL && event_code == 2'd1;
-        event_pulse[t][2] <= issue && thread == 1'(t) && op == OP_CTL && event_code == 2'd2;
-        if (issue && thread == 1'(t) && op == OP_CTL) begin
-          thread_count[t] <= next_count;
-        end
-        count_changed[t] <= issue && thread == 1'(t) && op == OP_CTL && (count_clear || loop);
+  // events leave one cycle after their instruction, to keep the issue
+  // decision off the wide enables of the set queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_pulse <= 2'b00;
+      symbol_count <= 4'd0;
+      count_changed <= 1'b0;
+    end else begin
+      event_pulse[1] <= issue && op == OP_CTL && event_code == 2'd1;
+      event_pulse[2] <= issue && op == OP_CTL && event_code == 2'd2;
+      if (issue && op == OP_CTL) begin
+        symbol_count <= next_count;
       end
+      count_changed <= issue && op == OP_CTL && (count_clear || loop);
     end
   end
 
-  assign count = thread_count[0];
+  assign count = symbol_count;
 
   // freeze is sampled as a wait on condition 1 is passed
   logic freeze;
@@ -403,7 +343,7 @@ module eq_trk_engine (
   always_ff @(posedge clk) begin
     if (rst) begin
       freeze <= 1'b0;
-    end else if (issue && !thread && op == OP_CTL && wait_code == 2'd1) begin
+    end else if (issue && op == OP_CTL && wait_code == 2'd1) begin
       freeze <= freeze_input;
     end
   end
@@ -413,7 +353,7 @@ module eq_trk_engine (
   logic [6:0]  distance;
 
   always_comb begin
-    amount = $signed({2'b00, shift}) - (variable ? $signed({3'b000, shift_value[thread][shift_register]}) : 9'sd0);
+    amount = $signed({2'b00, shift}) - (variable ? $signed({3'b000, shift_value[shift_register]}) : 9'sd0);
     if (amount > 9'sd56) begin
       distance = 7'd80;
     end else if (amount < -9'sd24) begin
@@ -448,7 +388,6 @@ module eq_trk_engine (
       s0_rcp <= issue && op != OP_CTL && write_mode == WRITE_RCP;
     end
     if (issue) begin
-      s0_thread <= thread;
       s0_source_b <= source_b;
       s0_b_address <= b_address;
       s0_a_value <= a_value;
@@ -557,7 +496,6 @@ module eq_trk_engine (
     end else begin
       half_valid <= s0_valid && s0_op != OP_THETA;
     end
-    half_thread <= s0_thread;
     half_multiplicand[0] <= multiplicand[2];
     half_multiplicand[1] <= multiplicand[3];
     half_multiplier[0] <= multiplier[2];
@@ -595,7 +533,6 @@ module eq_trk_engine (
     end
     s1_half <= !s0_valid;
     if (s0_valid) begin
-      s1_thread <= s0_thread;
       s1_op <= s0_op;
       s1_sign[0] <= term_sign[0];
       s1_sign[1] <= term_sign[1];
@@ -614,12 +551,20 @@ module eq_trk_engine (
       s1_a_re <= s0_a_value[23:0];
       s1_b_re <= b_value[23:0];
       s1_wide <= s0_wide;
-    end else begin
+    end else if (half_valid) begin
       s1_sign <= half_sign;
       s1_multiplicand <= half_multiplicand;
       s1_multiplier <= half_multiplier;
+    end else begin
+      s1_multiplicand <= product_multiplicand;
+      s1_multiplier <= product_multiplier;
     end
   end
+
+  // the covariance builder takes the two multipliers in every cycle that
+  // neither half of an instruction needs them, and reads their products
+  // one cycle later
+  assign product_free = !s0_valid && !half_valid;
 
   assign theta_valid = s1_valid && !s1_half && s1_op == OP_THETA && !s1_suppress;
   assign theta_layer = s1_dst[0];
@@ -693,7 +638,6 @@ module eq_trk_engine (
       s2_product[index] <= carry_save_product(s1_multiplicand[index], s1_multiplier[index]);
     end
     s2_half <= s1_half;
-    s2_thread <= s1_thread;
     s2_op <= s1_op;
     s2_sign <= s1_sign;
     s2_acc_mode <= s1_acc_mode;
@@ -708,6 +652,7 @@ module eq_trk_engine (
   end
 
   assign wide_index = s2_wide;
+  assign product = s2_product;
 
   // stage 3: signed sum of the two products
   // a negated product adds its inverted sum and carry words and 2
@@ -754,7 +699,6 @@ module eq_trk_engine (
       s3_product <= 56'(combine(s2_product[0], s2_sign[0], s2_product[1], s2_sign[1])) ^ {56{s2_acc_mode == 2'd2}};
     end
     s3_half <= s2_half;
-    s3_thread <= s2_thread;
     s3_keep <= s2_acc_mode != 2'd0;
     s3_subtract <= s2_acc_mode == 2'd2;
     s3_op <= s2_op;
@@ -769,12 +713,12 @@ module eq_trk_engine (
 
   // stage 4: accumulate into the part of the half
   // a subtracted product arrives inverted from stage 3 and takes a carry in here
-  logic signed [55:0] acc_re [2];
-  logic signed [55:0] acc_im [2];
+  logic signed [55:0] acc_re;
+  logic signed [55:0] acc_im;
   logic signed [55:0] base;
   logic signed [55:0] sum;
 
-  assign base = (s3_half ? acc_im[s3_thread] : acc_re[s3_thread]) & {56{s3_keep}};
+  assign base = (s3_half ? acc_im : acc_re) & {56{s3_keep}};
   assign sum = base + s3_product + 56'(s3_subtract);
 
   logic        s4_half;
@@ -795,13 +739,12 @@ module eq_trk_engine (
       s4_rcp <= s3_rcp;
     end
     if (s3_valid && s3_op != OP_THETA && !s3_half) begin
-      acc_re[s3_thread] <= sum;
+      acc_re <= sum;
     end
     if (s3_valid && s3_op != OP_THETA && s3_half) begin
-      acc_im[s3_thread] <= sum;
+      acc_im <= sum;
     end
     s4_half <= s3_half;
-    s4_thread <= s3_thread;
     s4_write <= s3_write;
     s4_dst <= s3_dst;
     s4_distance <= s3_distance;
@@ -843,9 +786,8 @@ module eq_trk_engine (
     end else begin
       s5_valid <= s4_valid;
     end
-    s5_store <= shift_store(s4_half ? acc_im[s4_thread] : acc_re[s4_thread], s4_distance, s4_width);
+    s5_store <= shift_store(s4_half ? acc_im : acc_re, s4_distance, s4_width);
     s5_half <= s4_half;
-    s5_thread <= s4_thread;
     s5_write <= s4_write;
     s5_dst <= s4_dst;
     s5_width <= s4_width;
@@ -892,8 +834,7 @@ module eq_trk_engine (
   assign store_write = s5_valid && s5_half && s5_write == WRITE_STORE && !s5_suppress;
   assign file_write = store_write && !s5_dst[6];
   assign store_write_slot = s5_valid && s5_half && s5_write == WRITE_STORE && !s5_dst[6];
-  assign out_write[0] = store_write && s5_dst[6] && !s5_thread;
-  assign out_write[1] = store_write && s5_dst[6] && s5_thread;
+  assign out_write = store_write && s5_dst[6];
   assign out_index = s5_dst[3:0];
   assign out_re = store_re;
   assign out_im = store_im;
@@ -908,7 +849,7 @@ module eq_trk_engine (
   logic [7:0]  top_value;
   logic [2:0]  byte_zeros;
 
-  assign rcp_acc = acc_re[s4_thread];
+  assign rcp_acc = acc_re;
 
   always_comb begin
     for (int index = 0; index < 7; index++) begin
@@ -941,7 +882,6 @@ module eq_trk_engine (
 
   // outstanding requests, oldest first
   logic [6:0] queue_dst [4];
-  logic       queue_thread [4];
   logic [1:0] queue_shift_register [4];
   logic [5:0] queue_zeros [4];
   logic       queue_positive [4];
@@ -958,8 +898,7 @@ module eq_trk_engine (
       rcp_request <= 1'b0;
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
-      outstanding[0] <= 3'd0;
-      outstanding[1] <= 3'd0;
+      outstanding <= 3'd0;
     end else begin
       rcp_request <= rcp_push;
       if (rcp_push) begin
@@ -968,15 +907,10 @@ module eq_trk_engine (
       if (rcp_result_valid) begin
         queue_head <= queue_head + 2'd1;
       end
-      for (int t = 0; t < 2; t++) begin
-        outstanding[t] <= outstanding[t] + 3'(rcp_push && s4_thread == 1'(t))
-                          - 3'(rcp_result_valid && queue_thread[queue_head] == 1'(t));
-      end
+      outstanding <= outstanding + 3'(rcp_push) - 3'(rcp_result_valid);
     end
     if (rcp_push) begin
       rcp_value <= normal[55:24];
-      request_thread <= s4_thread;
-      queue_thread[queue_tail] <= s4_thread;
       queue_dst[queue_tail] <= s4_dst;
       queue_shift_register[queue_tail] <= s4_shift_register;
       queue_zeros[queue_tail] <= zeros;
@@ -988,7 +922,6 @@ module eq_trk_engine (
   // a result that meets a store waits one cycle in the hold register; stores
   // and results each come at least two cycles apart, so the hold register is
   // always free again before the next result
-  logic        result_thread;
   logic [6:0]  result_dst;
   logic [1:0]  result_shift_register;
   logic [23:0] result_value;
@@ -998,20 +931,17 @@ module eq_trk_engine (
   logic [23:0] hold_value;
   logic [5:0]  hold_zeros;
   logic        rcp_write;
-  logic        rcp_write_thread;
   logic [6:0]  rcp_write_dst;
   logic [1:0]  rcp_write_shift_register;
   logic [23:0] rcp_write_value;
   logic [5:0]  rcp_write_zeros;
 
-  assign result_thread = queue_thread[queue_head];
   assign result_dst = queue_dst[queue_head];
   assign result_shift_register = queue_shift_register[queue_head];
   assign result_value = queue_positive[queue_head] ? {8'd0, rcp_result_mantissa} : 24'd0;
   assign result_zeros = queue_positive[queue_head] ? queue_zeros[queue_head] : 6'd0;
 
   assign rcp_write = !file_write && (hold_valid || rcp_result_valid);
-  assign rcp_write_thread = hold_valid ? hold_thread : result_thread;
   assign rcp_write_dst = hold_valid ? hold_dst : result_dst;
   assign rcp_write_shift_register = hold_valid ? hold_shift_register : result_shift_register;
   assign rcp_write_value = hold_valid ? hold_value : result_value;
@@ -1024,7 +954,6 @@ module eq_trk_engine (
       hold_valid <= (hold_valid && file_write) || (rcp_result_valid && (file_write || hold_valid));
     end
     if (rcp_result_valid && (file_write || hold_valid)) begin
-      hold_thread <= result_thread;
       hold_dst <= result_dst;
       hold_shift_register <= result_shift_register;
       hold_value <= result_value;
@@ -1037,7 +966,7 @@ module eq_trk_engine (
   logic [23:0]             write_re;
   logic [23:0]             write_im;
 
-  assign write_address = file_write ? file_index(s5_thread, s5_dst[5:0]) : file_index(rcp_write_thread, rcp_write_dst[5:0]);
+  assign write_address = file_write ? s5_dst : rcp_write_dst;
   assign write_re = file_write ? store_re : rcp_write_value;
   assign write_im = file_write ? store_im : 24'd0;
 
@@ -1065,34 +994,33 @@ module eq_trk_engine (
 
   always_ff @(posedge clk) begin
     if (rcp_write) begin
-      shift_value[rcp_write_thread][rcp_write_shift_register] <= rcp_write_zeros;
+      shift_value[rcp_write_shift_register] <= rcp_write_zeros;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
-      shift_pending[0] <= 4'd0;
-      shift_pending[1] <= 4'd0;
+      shift_pending <= 4'd0;
       theta_pending <= 2'd0;
     end else begin
       if (store_write_slot) begin
-        pending[file_index(s5_thread, s5_dst[5:0])] <= 1'b0;
+        pending[s5_dst[5:0]] <= 1'b0;
       end
       if (rcp_write) begin
-        pending[file_index(rcp_write_thread, rcp_write_dst[5:0])] <= 1'b0;
-        shift_pending[rcp_write_thread][rcp_write_shift_register] <= 1'b0;
+        pending[rcp_write_dst[5:0]] <= 1'b0;
+        shift_pending[rcp_write_shift_register] <= 1'b0;
       end
       if (s2_valid && s2_op == OP_THETA) begin
         theta_pending[s2_dst[0]] <= 1'b0;
       end
       if (issue && (op == OP_MAC || op == OP_LDW) && write_mode != 2'd0 && !dst[6]) begin
-        pending[file_index(thread, dst[5:0])] <= 1'b1;
+        pending[dst[5:0]] <= 1'b1;
       end
       if (issue && (op == OP_MAC || op == OP_LDW) && write_mode == WRITE_RCP) begin
-        shift_pending[thread][shift_register] <= 1'b1;
+        shift_pending[shift_register] <= 1'b1;
       end
-      if (issue && !thread && op == OP_THETA) begin
+      if (issue && op == OP_THETA) begin
         theta_pending[dst[0]] <= 1'b1;
       end
     end

@@ -54,9 +54,9 @@ load_ff = 4
 [[coverage.exclude]]
 module = "eq_trk_engine"
 text = ["if (a_is_lag) begin", "assign a_address = a_is_lag ? lag_address[source_a[2:0]]"]
-reason = "the solver program names a lag operand only as operand b (build_solver in model/tracker.py), and the programs are constant tables, so operand a is never a lag"
+reason = "the solver program names a lag operand only as operand b (build_solver in model/tracker.py), and the program is a constant table, so operand a is never a lag"
 
 [[coverage.exclude]]
 module = "eq_trk_engine"
 text = ["if (amount > 9'sd56) begin", "end else if (amount < -9'sd24) begin"]
-reason = "the programs' fixed store shifts are 0 to 51 and a variable shift (33 to 51) loses at most 55 leading zeros, so the amount stays within -22 to 51; a shift register not yet written since power-up is read only while its instruction waits on the scoreboard"
+reason = "the solver program's fixed store shifts are 0 to 51 and a variable shift (33 to 51) loses at most 55 leading zeros, so the amount stays within -22 to 51; a shift register not yet written since power-up is read only while its instruction waits on the scoreboard"
