@@ -156,7 +156,7 @@ yet and stand in ``signoff/pending``.
        the output rounding as stages behind each correction. One block in
        flight is enough at 120 cycles a block. DMRS index 2 is taken in
        25,862 cycles (119.2 a block, 299.2 before), and the slot ends 235,633
-       cycles after the first offer of its last pilot word (275,324 before).
+       cycles after its last pilot word is due at full rate (275,325 before).
        The tracker is 88,656 cells at the flow's synthesis (82,060
        before) and 82,269 logic cells at sign-off's size check (75,951
        before), within 84,000 (Tracker chapter, Builder throughput).
@@ -186,9 +186,10 @@ yet and stand in ``signoff/pending``.
        the builder's own datapath: 930 cycles from the last pilot word taken
        (1,568 before), of which the unit bench puts 613 before the tracker's
        first set. The locked slot goal holds on that count (930 + 2,309 x
-       104 + 13 x 20 = 241,326). Counted from the first offer of the last
-       pilot word, as the slot time now is, the 24,561 cycles that the word
-       waits while the builder takes DMRS index 2 come first (25,491 in all).
+       104 + 13 x 20 = 241,326). Counted from the cycle in which the last
+       pilot word is due at full rate, as the slot time now is, the 24,561
+       cycles that the word waits while the builder takes DMRS index 2 come
+       first (25,491 in all, and the goal 235,610).
      - ``test=workload`` figures
    * - T4
      - With each memory's buffer placed beside its source, a 150 um wire

@@ -357,9 +357,9 @@ Figures
      - ``test=workload``
      - lane 0's groups of symbol 1 on ``dmp``: cycles from group 0 to group 650, divided by 164
    * - ``first_result_cycles``
-     - 930
+     - 25,491
      - ``test=workload``
-     - slot's last pilot word due at full rate to its first result word (1,570 from the word taken)
+     - slot's last pilot word due at full rate to its first result word (930 from the word taken)
    * - ``symbol_change_cycles``
      - 0
      - ``test=workload``
@@ -369,14 +369,17 @@ Figures
      - ``test=workload``
      - slot's first to last pilot word taken (DMRS index 0 and 1 take 650 cycles each, index 2 25,862)
    * - ``slot_cycles``
-     - 211,072
+     - 235,633
      - ``scripts/run_slot.sh``, ``test=workload``
      - slot's last pilot word due at full rate to its last result word (both slots of the full-slot run; the workload prints it without ``FIGURE``)
 
-The slot goal gives 930 + 2,309 x 91 + 13 x 0 = 211,049 cycles against
-245,760, and the workload run measures 211,072. Note that the slot time
-counts from the last pilot word taken, so it leaves out the intake of DMRS
-index 2, which the covariance builder paces at about 20 cycles a word.
+The slot goal gives 25,491 + 2,309 x 91 + 13 x 0 = 235,610 cycles against
+245,760, and the full-slot run measures 235,633 and 235,621 in its two
+slots (commit 0e0b1f5 and later). The last pilot word is due at cycle 2,638
+of the workload run and taken at cycle 27,199, because the covariance
+builder takes DMRS index 2 at about 40 cycles a word (119.2 a block).
+Before the builder had its own datapath the goal read 275,301 and the
+full-slot run 275,325, both failing.
 
 Readings of the specification
 -----------------------------
