@@ -375,7 +375,7 @@ Figures
 
 The slot goal gives 25,491 + 2,309 x 91 + 13 x 0 = 235,610 cycles against
 245,760, and the full-slot run measures 235,633 and 235,621 in its two
-slots (commit 0e0b1f5 and later). The last pilot word is due at cycle 2,638
+slots (commit 4db363c). The last pilot word is due at cycle 2,638
 of the workload run and taken at cycle 27,199, because the covariance
 builder takes DMRS index 2 at about 40 cycles a word (119.2 a block).
 Before the builder had its own datapath the goal read 275,301 and the
