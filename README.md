@@ -37,19 +37,21 @@ sign-off figures below still come from the first pass's databases, and the
 second pass's figures are from placement, the clock stage or the bench.
 
 RTL changes after the freeze at d10e441, each with its reason: the
-correlator takes one word a cycle (review T2), the embedded checks arm
-after five reset cycles in a row (random starts failed on a false reset
-pulse), and the CMAC selects its preload a stage earlier (the routed lane's
--22.0 ps at the CMAC output register). The covariance builder's pacing
-(review T1) is not fixed, so the slot time counted from the last pilot word
-due at full rate fails.
+covariance builder has a datapath of its own and takes DMRS index 2 at
+119.2 cycles a block instead of 299.2 (review T1), the correlator takes one
+word a cycle (review T2), the embedded checks arm after five reset cycles
+in a row (random starts failed on a false reset pulse), and the CMAC
+selects its preload a stage earlier (the routed lane's -22.0 ps at the CMAC
+output register). The slot time, now counted from the cycle in which the
+slot's last pilot word is due at full rate, meets its limit.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| cycles per group-symbol, busiest lane | 104 | 91 | `signoff --only design,bench`, 1ffe291 |
-| slot time from the last pilot word due at full rate (goal) | 245,760 | 275,301 (open, review T1) | the same run |
-| slot time, full-slot run | 245,760 | 275,325 (open) | `scripts/run_slot.sh`, 4ffaaba |
-| symbol change gap | 20 | 0 | `signoff --only design,bench`, 1ffe291 |
+| cycles per group-symbol, busiest lane | 104 | 91 | workload run, 4db363c |
+| slot time from the last pilot word due at full rate (goal) | 245,760 | 235,610 (275,301 before T1's fix) | workload run, 4db363c |
+| slot time, full-slot run | 245,760 | 235,633 / 235,621 (275,325 before) | `scripts/run_slot.sh`, 4db363c |
+| first result after the last pilot word taken (plan's budget) | 300 | 930 (open; 1,568 before) | workload run, 4db363c |
+| symbol change gap | 20 | 0 | workload run, 4db363c |
 | merge latency without contention | 4 cycles | 2 | merge unit bench, 4ffaaba |
 | register stages, broadcast / merge, final netlists | 4 | 3 / 3 | `make stage-count`, `birjand_eq_route5` databases, 73cf592 |
 | die area | 200,000 um2 | 217,275 routed; 190,424 placed (open) | `birjand_eq_route5`, 1b55769; `birjand_eq_outline`, e09ca1c |
@@ -63,7 +65,7 @@ due at full rate fails.
 | static IR drop inside a partition | 0.3% | tracker 0.22% / 0.21%, lane 0.20% / 0.21% | `signoff_eq_tracker`, 7a32dbf; `signoff_eq_lane`, fb082fe |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | the same run |
-| tracker cells, flow's synthesis | 84,000 | 81,101 | `make eq_tracker-synth`, 1ffe291 |
+| tracker logic cells, sign-off's size check | 84,000 | 82,269 | `signoff --only bench,size` on the builder's datapath (runs/tracker_builder.rst) |
 | coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% (before the second pass's RTL) | `signoff --only coverage`, 1ff7668 |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
@@ -73,7 +75,7 @@ due at full rate fails.
 
 - Specification, interface and integration notes (`doc/`), design review with findings R1 to R11, S1 to S3 and T1 to T9.
 - Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`).
-- RTL of all three levels; correlator at full rate (T2); checks armed after five reset cycles (random starts of the bench 360 of 360 and 36 of 36 pass).
+- RTL of all three levels; covariance builder on a datapath of its own (T1), correlator at full rate (T2), checks armed after five reset cycles (random starts of the bench 360 of 360 and 36 of 36 pass).
 - Bench at every level, with the slot time counted from the last pilot word due at full rate, reset runs from a random start (each reset alone, both together, in each cycle of a transfer between clocks) and a unit bench of the merge.
 - Project checks, each seen failing on a bad input: scan shift through every chain, the four-state run, flat timing, the flat clock report, shares, IR sum, partition budgets (`make budgets`), register stage count (`make stage-count`) and the hand-off views (`make handoff`, every view read back by its tool).
 - Flow stages to GDS at every level; the first pass routed every level to GDS and ran a whole sign-off in both modes (`runs/history.md`).
@@ -82,7 +84,7 @@ due at full rate fails.
 
 ### Open
 
-- Review T1: the covariance builder takes DMRS index 2 at 299.2 cycles a block against about 162; an engine of its own is estimated at about 16,000 cells (Tracker chapter, Builder throughput).
+- Review T3: 930 cycles from the last pilot word taken to the first result against the plan's 300; the locked slot goal holds.
 - Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures.
 - Routed repair (`runs/routed_repair.rst`): the top level's stage repairs hold, slew and setup and routes only the changed nets, but held nets lost wires in the router, so the stage fails by design and the final database has no ECO.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone); the partitions' flow bound is tightened to 1750 ps inside.
