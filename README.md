@@ -65,7 +65,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | static IR drop inside a partition | 0.3% | tracker 0.22% / 0.21%, lane 0.20% / 0.21% | `signoff_eq_tracker`, 7a32dbf; `signoff_eq_lane`, fb082fe |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | the same run |
-| tracker logic cells, sign-off's size check | 84,000 | 82,269 | `signoff --only bench,size` on the builder's datapath (runs/tracker_builder.rst) |
+| tracker logic cells, sign-off's size check | 84,000 | 82,269 | `signoff --only bench,size`, b7b6290 (runs/tracker_builder.rst) |
 | coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% (before the second pass's RTL) | `signoff --only coverage`, 1ff7668 |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
