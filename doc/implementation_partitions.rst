@@ -155,6 +155,11 @@ counted) the ceiling gives:
      - 24,291
      - 220.32 x 113.40
      - 456.192 x 422.820, 192,887 um2
+   * - the covariance builder's own datapath, 88,656 cells
+     - 11,943.1 + 1,404.5
+     - 24,747
+     - 222.48 x 114.48
+     - 457.056 x 424.980, 194,240 um2
 
 At the ceiling the band grows by 5.4 um, the tracker's height beyond the
 108 um that the keep-out allows, and the die stays 3.6% under its limit of
@@ -164,7 +169,11 @@ synthesized cells. At the ceiling the tracker ends at x 398.30 um and the
 broadcast and merge regions keep their areas, 26 and 23 um wide, in the
 band east of it. The ceiling's tracker outline is computed from the
 floorplan stage's rounding, and its packing is a run of the packer on that
-size, not a run of the flow.
+size, not a run of the flow. The committed packing is the packer's run on
+the tracker of the builder's own datapath (its LEF from the power-grid
+database at commit 4db363c) and the lane of the same commit (216.43 um
+wide), which the flow has not yet placed. The sign-off size check, not the
+flow's cell count, binds the tracker at 84,000.
 
 Lane floorplan
 --------------

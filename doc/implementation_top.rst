@@ -1,7 +1,7 @@
 Top-level implementation
 ========================
 
-The top level ``birjand_eq`` is a die of 456.192 x 417.420 um that holds the
+The top level ``birjand_eq`` is a die of 457.056 x 424.980 um that holds the
 four lanes in a 2 x 2 array, all in R0, above a south band with the tracker,
 the keep-out and the top level's own logic. The partitions are placed as
 macros from their placed abstracts, and the top level's 15,300 cells fill the
@@ -203,7 +203,11 @@ grid.
    * - item
      - figure
    * - die
-     - 456.192 x 417.420 um, 190,424 um2, aspect 1.093
+     - 456.192 x 417.420 um, 190,424 um2, aspect 1.093, placed in run
+       ``birjand_eq_outline``; the committed packing for the tracker of the
+       covariance builder's own datapath (222.48 x 114.48 um) and the lane
+       of the second pass is 457.056 x 424.980 um, 194,240 um2, not yet
+       placed
    * - core
      - inset 1.08 um from the die edge
    * - partitions
