@@ -44,3 +44,6 @@ birjand_eq_outline,2026-12-24,birjand_eq,detailed placement (456.192 x 417.420 u
 clock_budget,2026-12-24,eq_lane,clock tree after repair (own leaf balancing),-22.6,,,,,,,963ea74
 clock_budget,2026-12-24,eq_tracker,clock tree after repair (own leaf balancing),5.0,,,,,,,963ea74
 routed_repair,2026-12-24,birjand_eq,routed repair before routing (route5 copy),12.9,,5.0,,,,,5116b5d
+second_pass_partitions,2026-12-24,eq_lane,detailed placement,-5.4,,-13.6,,,,,9b0eff6
+second_pass_partitions,2026-12-24,eq_lane,clock tree after repair,6.8,0.0,-50.9,,,,,c0fc99a
+second_pass_partitions,2026-12-24,eq_lane,global route after repair,13.2,0.0,5.0,0,,16113,62440,c0fc99a
