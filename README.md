@@ -54,12 +54,13 @@ slot's last pilot word is due at full rate, meets its limit.
 | symbol change gap | 20 | 0 | workload run, 4db363c |
 | merge latency without contention | 4 cycles | 2 | merge unit bench, 4ffaaba |
 | register stages, broadcast / merge, final netlists | 4 | 3 / 3 | `make stage-count`, `birjand_eq_route5` databases, 73cf592 |
-| die area | 200,000 um2 | 217,275 routed; 190,424 placed (open) | `birjand_eq_route5`, 1b55769; `birjand_eq_outline`, e09ca1c |
+| die area | 200,000 um2 | 217,275 routed; 190,424 placed; 194,240 packed for the present tracker (open until routed) | `birjand_eq_route5`, 1b55769; `birjand_eq_outline`, e09ca1c; `scripts/pack_floorplan.py`, `second_pass_partitions` |
 | setup / hold, flat, routed, extracted | 0 ps | -87.4 ps (top level's merge) / -25.0 ps at FF (lane scan paths) | `make flat-timing`, `birjand_eq_route5`, 1b55769 |
 | partition budgets in the flat design | every port bit | 1,770 bits outside (open) | `make budgets`, `birjand_eq_route5`, 73cf592 |
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | the same run |
-| lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 77.7 / 50.6 ps, clock-stage estimate (164.7 / 93.9 before) | `clock_budget`, 963ea74 |
+| lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 133.4 / 76.6 ps, clock-stage estimate (77.7 / 50.6 in the stage's trials, 164.7 / 93.9 on the first pass) | `second_pass_partitions`, c0fc99a |
+| lane setup / hold against the global routes after repair | 0 ps | +13.2 / +5.0 ps, no overflow (-48.9 / -33.4 on the first pass) | `second_pass_partitions`, c0fc99a |
 | static IR drop, top level's own | 2.7% | 3.52% / 3.53% routed; 0.40% at the top's cells on the new grid, an OpenROAD estimate | `signoff_birjand_eq`, 1b55769; `birjand_eq_outline`, e09ca1c |
 | static IR drop, flat sum | 3% | 3.74% / 3.75% (open) | `make ir-sum`, 1b55769 |
 | static IR drop inside a partition | 0.3% | tracker 0.22% / 0.21%, lane 0.20% / 0.21% | `signoff_eq_tracker`, 7a32dbf; `signoff_eq_lane`, fb082fe |
@@ -88,7 +89,7 @@ slot's last pilot word is due at full rate, meets its limit.
 - Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures.
 - Routed repair (`runs/routed_repair.rst`): the top level's stage repairs hold, slew and setup and routes only the changed nets, but held nets lost wires in the router, so the stage fails by design and the final database has no ECO.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone); the partitions' flow bound is tightened to 1750 ps inside.
-- Clock: leaf spreads over the 50 ps budget (lane 77.7 ps), the lane's output registers are not yet late (T6), clock slew over 60 ps at TT on 34 lane pins (estimate).
+- Clock: the lane's tree spreads 133.4 ps at SS against its 50 ps share, set by seven late leaves of 12 flops each that the balancing cannot speed up (`runs/second_pass_partitions.rst`); the lane's output registers are not yet late (T6); clock slew over 60 ps at TT on 34 lane pins (estimate).
 - The lane's own mutant draw reaches 26 of 30 only with the lane's port bench, an extra bench (23 of 30 without); the tracker's RTL comparison waits for a layout from its new synthesis.
 - Every item with its figure is in `signoff/pending`.
 
