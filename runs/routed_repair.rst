@@ -8,13 +8,10 @@ Cause of the slow ECO routing
 -----------------------------
 
 The hold ECO of ``birjand_eq_route5`` added 136 cells and 271 nets, and its
-detailed routing then took about 25 minutes a pass. The ECO's own steps were
-incremental: ``global_route -start_incremental`` and ``-end_incremental``
-routed only the dirty nets, and only the wires of nets on new cells were
-removed. The detailed router is not incremental. Each call reads the guides
-of every net, assigns tracks to all of them and runs its fixed schedule,
-whose first passes rip up and route again every net in every window of the
-die. The ECO's log and the first routing show the same work:
+detailed routing then took about 25 minutes a pass. The detailed router is
+not incremental. Each call reads the guides of every net, assigns tracks to
+all of them and runs its fixed schedule, whose first passes rip up and
+route again every net in every window of the die:
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +22,6 @@ die. The ECO's log and the first routing show the same work:
    * - guides read
      - 226,812
      - 227,757
-   * - wires in track assignment (vertical / horizontal)
-     - 98,380 / 75,888
-     - 98,748 / 76,122
    * - pass 0 / pass 1 (min)
      - 31.7 / 33.3
      - 24.7 / 26.5
@@ -35,130 +29,166 @@ die. The ECO's log and the first routing show the same work:
      - whole design
      - 777,435 um, the whole design
 
-Pin access also ran over all 33,494 instances each call (1 min 41 s at ten
-threads, 5 min 43 s at four), and the stage's retry after DRT-1231 started
-the whole call again. The partitions' obstructions and the region are not
-the cause. A pass costs the same whatever the number of changed nets.
+The router's hidden single-step mode did not help. Its rip-up mode 3
+behaved as the full rip-up, and the marker-driven modes routed none of the
+unrouted nets, since an unrouted net raises no marker. ``detailed_route``
+in this build has no option that limits it to a region
+(``help detailed_route`` and the command's Tcl body list none; the box of
+``detailed_route_debug`` only selects what is drawn or dumped).
 
-The router's hidden single-step mode was tried on a copy of the ECO's
-database before detailed routing (``global_route -end_incremental`` done,
-271 nets without wires). Its rip-up mode 3 behaved as the full rip-up (48
-violations at 10% of pass 0, as in the ECO, 7 min 32 s at four threads, 15.6
-GB, stopped). The marker-driven modes 0 and 2 took 0 s and routed none of
-the 271 nets, since an unrouted net raises no marker.
+Held nets lost their wires
+--------------------------
+
+``route_changed`` marks every routed net that the repair left alone as
+special for the router's call, so that only the changed nets are routed.
+The first version failed on its own check because held nets came back
+without wires. On a copy of the ECO's database before detailed routing
+(``eco_grt.odb``), the router's set-up and write-back alone, with no
+routing pass, removed the wires of all 20,915 held nets: 20,449 signal
+nets and 466 clock nets, 30 of them with a non-default rule, on partition
+pins or not, on cells of changed nets or not. The cause is not a class of
+nets but the method. The router reads only the special wires of a special
+net and ignores its regular wire, then destroys that wire on write-back.
+
+This also means the first version never routed against the held wires.
+Its fixed-shape counts were those of an empty design (M2 56,982 shapes,
+M3 74,868), and its "0 violations" were counted without 20,895 nets'
+wires in view. A whole-die ``drt::check_drc`` on the restored database,
+which could have confirmed that, grew past 17 GB in 6 minutes and was
+stopped.
 
 Fix
 ---
 
-``route_changed`` in ``flow/common/eco.tcl`` marks every routed net that
-the repair left alone as a special net for the router's call, so that the
-router reads its wires as fixed shapes and routes only the changed nets.
-Their guides are removed first, since the router stops on guides of special
-nets (DRT-0218). On the ECO's database the router then read 289 nets, pin
-access took 1 min 10 s, and pass 0 took 3 min 43 s with 3 violations, 0
-after pass 1, peak 3.9 GB, against an estimated 70 min a pass at four
-threads before.
+``hold_nets`` in ``flow/common/eco.tcl`` now gives each held net a special
+copy of its wire for the call, one special box for each segment, via and
+patch as the wire path iterator gives them. It keeps the wire itself
+aside as the net's global wire, which the router does not read. With the
+copies, the router's fixed-shape counts rose to those of the routed
+design (M2 295,152, M3 304,829). ``release_nets`` then removes the copies,
+puts each kept wire back, and counts what the router left on held nets.
+The stage compares every held net's wire, opcode by opcode, with a record
+taken before the call, and fails if one differs. It also fails if the
+router rewrote a held net's wire, if a kept wire is gone, if the router's
+violation report is missing, if a changed net has no wire, or if router,
+antenna or placement violations remain.
 
-Two faults remain with this method. With the access points of the first
-routing left in the database the router crashed writing its access points
-(``dbITerm::setAccessPoint``). With them removed it finished (635 s in all,
-0 violations), but the held nets came back without wires, which
-``route_changed`` now detects and fails on. Running ``pin_access`` first
-with all nets regular does not help, since the router keeps the nets it read
-then and routes everything again (47 violations at 10%, stopped).
+With the held wires in view, a second fault showed. The router could not
+clear 31 violations in passes 2 to 5, which points at new cells placed
+under held wires that it may not move. ``nets_over`` now adds to the
+routed set every net with an M1 or M2 segment, or a V1 or V2 via, within
+0.1 um of a changed cell. This fix rests on that inference, since the
+first run was stopped before the router wrote its violation report.
 
-The stage
----------
-
-``make`` builds ``9_eco.odb`` in sessions: extraction of ``8_route``,
-repair, extraction of the repaired database, then a check of each of
-func and shift at SS and FF. The repair session repairs slew and capacitance
-(``repair_design``, with test_mode's case lifted), setup by threshold swaps
-and sizing only (``ECO_SETUP_PASSES``), and hold by buffers under the share
-cap. Only the changed cells are legalized. The nets on cells that were added,
-resized or moved are routed again (at most ``ECO_ROUTE_ITERATIONS``
-passes). The stage fails if a changed net has no global route, a held net's
-wires change, a changed net stays unrouted, or any router, antenna or
-placement violation remains. A check fails if hold is below zero, if slew
-or capacitance violations remain, or if setup at SS falls below the routed
-database's figure (func) or zero (shift). ``.DELETE_ON_ERROR`` then removes
-``9_eco.odb``.
+The repair runs at ``ECO_THREADS`` (4) whatever ``NUM_CORES`` is, and at
+most ``ECO_ROUTE_ITERATIONS`` (now 6) router passes. The seventh pass, on
+stubborn tiles, took 13.9 GB at 30% in the first run.
+All four mode and corner checks now run before the stage fails on any.
 
 Results
 -------
 
 ``make -f flow/birjand_eq/rules.mk TOP_STAGES=1 NUM_CORES=4 -o
-build/birjand_eq/8_route.odb build/birjand_eq/9_eco.odb`` on a copy of
-``birjand_eq_route5``'s routed database. The repair session's figures
-(func flow constraints, SS and FF loaded; routed nets from extraction,
-new nets from wire-load estimates):
+build/birjand_eq/8_route.odb build/birjand_eq/9_eco.odb``. Repair figures
+are as before and the same in both runs (func flow constraints, SS and FF,
+new nets on wire-load estimates):
 
 .. code-block:: text
 
    eco before: setup -87.4 ps, hold -7.7 ps (SS -7.7, FF -6.3), hold TNS -48.4 ps, 27 hold endpoints below zero
    eco before: 64 slew and 0 capacitance violations
-   [INFO RSZ-0038] Inserted 13 buffers in 43 nets.
-   eco slew and capacitance repaired: setup -28.3 ps, hold -7.7 ps (SS -7.7, FF -6.3), ...
    eco slew and capacitance repaired: 34 slew and 0 capacitance violations
-   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
-   eco setup sized: setup 12.9 ps, hold -7.7 ps (SS -7.7, FF -6.3), ...
-   [INFO RSZ-0032] Inserted 138 hold buffers.
    eco hold repaired, new nets unextracted: setup 12.9 ps, hold 5.0 ps (SS 6.7, FF 5.0), hold TNS 0.0 ps, 0 hold endpoints below zero
    eco: 3687 hold buffers, 7.77% of cell area
-   eco: 153 cells added, resized or moved, 310 nets to route again
-   eco: routing 310 nets, 20893 routed nets held
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - routed database
-     - after repair, before routing (estimate)
-   * - setup at SS (ps)
-     - -87.4
-     - +12.9
-   * - hold, SS / FF (ps)
-     - -7.7 / -6.3
-     - +6.7 / +5.0
-   * - slew violations
-     - 64
-     - 34
-   * - hold buffers (share of cell area)
-     - 3,549 (7.50%)
-     - 3,687 (7.77%)
+     - first version (held wires unseen)
+     - run 1 (held copies)
+     - run 2 (with nets over changed cells)
+   * - nets routed / held
+     - 310 / 20,893
+     - 310 / 20,893
+     - 739 / 20,464
+   * - pin access (min)
+     - 1.5
+     - 2.4
+     - 4.8
+   * - pass 0, pass 1 (min)
+     - 10.4, 13.7
+     - 12.7, 17.6
+     - 22.2, stopped at 20% after 6.8
+   * - violations after passes 0 to 5
+     - 11, 0
+     - 183, 57, 54, 32, 31, 31
+     - 894, then 719 at 20% of pass 1
+   * - outcome
+     - held wires lost
+     - stopped in pass 6 at 13.9 GB
+     - stopped for the deadline, 11.2 GB peak
 
-The setup gain comes from the slew repair's buffers on the merge's
-fan-out net, but these new nets are timed on wire-load estimates, so it is
-not a routed figure. 34 slew violations are left, so the checks would fail
-on them even with the routing fixed; which pins they are was not looked at.
+Run 1 held the 20,893 nets by their special copies and read them as
+fixed shapes. Its routing did not converge: 31 violations were left after
+pass 5, the stubborn-tile pass grew to 13.9 GB and it was stopped, so the
+router wrote no violation report and which nets the 31 touch is not known.
+Run 2 added 429 nets over the changed cells, which more than doubled the
+routed set and made pass 0 slower (22 min) with 894 violations. It was
+stopped in pass 1 to meet the deadline. No run wrote ``9_eco.odb``, so
+there are no routed figures, no extraction of a repaired database and no
+mode and corner checks. Run 1 took 43 min and run 2 42 min before they
+were stopped.
 
-The router read 326 nets (20,895 held as special). Pin access took
-1 min 32 s, pass 0 10 min 26 s with 11 violations, pass 1 13 min 40 s with
-0, 24 min 7 s in all at a peak of 7.5 GB, on a machine with a load of
-about 9. The stage then stopped, as it should:
+Slew violations left after repair
+---------------------------------
 
-.. code-block:: text
+The test_mode net (``south_test_mode13959/A``, 624 ps) and the merge's
+fan-out (``u_merge/net11724``, 15 pins, 520 ps) are repaired: neither is
+among the 34 pins left. The 34 are loads of 2- to 5-pin nets with long
+routes, driven by strong cells (``BUFx16f``, ``INVx13``, ``BUFx10``), at
+321 to 487 ps against a 320 ps limit, and no driver or net is don't-touch.
+``repair_design`` finds slew at the loads from the extracted parasitics
+but plans its buffers on its own wire estimate (EST-0027, no estimated
+parasitics), which sees no violation on these wires, so it leaves them
+as they were. A fix in the repair would give ``repair_design`` wire
+estimates from the global routes (``estimate_parasitics
+-global_routing``) or a ``-max_wire_length``. Neither was tried, and the
+checks fail on these 34 pins until one is.
 
-   Error: eco.tcl, 226 eco: the router changed wires of held nets
-   make: *** [flow/birjand_eq/rules.mk:120: build/birjand_eq/9_eco.odb] Error 1
+The lane
+--------
 
-The stage took 28 min 40 s and wrote no ``9_eco.odb``. This is the failure
-on a bad input that the held-net check was meant to catch. The routed
-figures, the extraction of the repaired database and the four checks are
-therefore still to come. A pass over the changed nets alone still visits
-every window of the die, so it is bounded in time but not short (4 to 14
-minutes here, depending on the load).
+The lane's stage (``11_eco``) makes only threshold swaps of the same
+footprint, so no net needs routing again and it needs none of these
+procedures today. Its -25 ps of hold at FF on the pilot-store scan paths
+is not closed by swaps, so it needs hold buffers, and with them
+``place_changed``, ``nets_of``, ``nets_over`` and ``route_changed``. These
+read nothing of the top level and could be called there as they are. The
+lane was not run.
 
 What was not done or checked
 ----------------------------
 
-- The lane's routed database was not repaired. Its stage
-  (``11_eco``, threshold swaps) is unchanged.
-- No repaired database passed the stage, so the four mode and corner checks
-  and the slew, setup and hold aims were never run on one. The held-net
-  check failed once, on the router's output above. The other failures
-  (unrouted net, missing global route, violations, the checks' aims) were
-  not seen to fail.
-- The held nets' guides are removed from the database during the repair.
+- The stage has not passed. Routing of the changed nets against the held
+  wires has not reached zero violations, and whether the nets over the
+  changed cells bring it there is open. The next step is a run with
+  ``-drc_report_iter_step 1`` to see which nets the violations touch.
+- The new failures were each seen to fail once on a copy of the ECO's
+  database before detailed routing, with the router's call replaced by a
+  stand-in that damaged one held net: no violation report ("the router
+  wrote no violation report"), a held net's wire rewritten ("rewrote the
+  wires of 1 held nets"), a kept wire altered ("1 held nets differ from
+  their wires before routing: net21") and a kept wire removed ("the kept
+  wire of held net net21 is gone"). With the router's set-up and
+  write-back only, the unrouted check failed on all 271 changed nets. The
+  failure on remaining router violations and the run of every check
+  before the stage fails were not seen.
+- ``nets_over`` rests on an inference, and its margin and layers were not
+  tuned. Clock nets over a changed cell are routed again with the rest.
+- The held nets' guides and every access point are removed from the
+  database during the repair.
+- The 34 slew violations have no fix, and the checks would fail on them.
+- The lane's routed database was not repaired.
 - Parasitics of new nets in the repair session are wire-load estimates
   (EST-0027), so the figures before routing are estimates.

@@ -193,6 +193,7 @@ repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports test_mode]
 set designed [timing_figures]
 print_figures "slew and capacitance repaired" $designed
+report_check_types -max_slew -max_capacitance -violators > $build/reports/9_eco_electrical.txt
 
 # setup by sizing only; the merge's miss is the floorplan's
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap \
@@ -219,7 +220,9 @@ if {$share >= 10.0} {
 
 set changed [place_changed $states legalize]
 set nets [nets_of $changed]
-puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again"
+set over [nets_over $changed $nets [micron 0.1]]
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets on them and [dict size $over] over them to route again"
+set nets [dict merge $nets $over]
 clear_wires $nets
 global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt -allow_congestion
 
@@ -239,7 +242,7 @@ foreach {label figures} [list "routed" $before "slew and capacitance" $designed 
 }
 puts $file ""
 puts $file [format "hold buffers %d to %d, %.2f%% of %.1f um2 cell area" $held_before $held $share $cell_area]
-puts $file "cells changed [llength $changed], nets routed again [dict size $nets] in $route_seconds s"
+puts $file "cells changed [llength $changed], nets routed again [dict size $nets] ([dict size $over] over changed cells) in $route_seconds s"
 puts $file "router violations $route_violations, antenna violations $antennas, placement violations $placement"
 puts $file [format "run time %.1f min" $minutes]
 close $file

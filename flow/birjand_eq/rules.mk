@@ -111,17 +111,20 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb flow/birjand_eq/route.tcl
 # Repair of the routed database: slew and capacitance, setup by sizing and
 # hold by buffers, against the routed partitions' views as the final stage
 # and sign-off read them. Each database is extracted in a session of its
-# own, and the repaired one is checked one mode and corner a session; a
-# miss removes 9_eco.odb.
-ECO_OPENROAD = PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" $(OPENROAD)
+# own, and the repaired one is checked one mode and corner a session.
+# Every check runs, and a miss in any removes 9_eco.odb.
+ECO_OPENROAD = PARTITION_LIBS_SS="$(ROUTED_LIBS_SS)" PARTITION_LIBS_FF="$(ROUTED_LIBS_FF)" \
+  openroad -no_init -exit -threads $(ECO_THREADS)
 $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_route.odb flow/birjand_eq/eco.tcl flow/common/eco.tcl $(ROUTED_LIBS_SS) $(ROUTED_LIBS_FF)
 	mkdir -p $(LOGS)
 	ECO_ROLE=extract ECO_INPUT=8_route $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_extract.log
 	$(ECO_OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 	ECO_ROLE=extract ECO_INPUT=9_eco $(OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_extract_repaired.log
+	failed=""; \
 	for check in func_ss func_ff shift_ss shift_ff; do \
-	  ECO_ROLE=$$check $(ECO_OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$$check.log || exit 1; \
-	done
+	  ECO_ROLE=$$check $(ECO_OPENROAD) flow/birjand_eq/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$$check.log || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco: checks failed:$$failed"; exit 1; fi
 	rm -f $(BUILD_DIR)/8_route.spef $(BUILD_DIR)/9_eco.spef
 
 # fill, extraction and the hand-off netlist, from the hold ECO's database.

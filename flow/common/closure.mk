@@ -48,8 +48,12 @@ FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach name,$(FILL_MASTERS),$(name)_ASAP7_75t_$(vt)))
 
 # Repair of the routed database. Setup is sized for at most this many
-# passes, and the changed nets get at most this many router passes. A
-# pass over the changed nets alone took 4 to 14 minutes at the top level
-# on four threads.
+# passes, and the changed nets get at most this many router passes. With
+# the held wires in view, the first two passes took 13 and 18 minutes at
+# the top level on four threads and the next ones under a minute; the
+# seventh, on stubborn tiles, grew past 13 GB, so it is not run. The
+# repair runs at a fixed thread count whatever NUM_CORES is, so that a
+# rerun routes the same way.
 export ECO_SETUP_PASSES = 5
-export ECO_ROUTE_ITERATIONS = 8
+export ECO_ROUTE_ITERATIONS = 6
+export ECO_THREADS = 4

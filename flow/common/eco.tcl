@@ -353,6 +353,81 @@ proc nets_of {insts} {
   return $nets
 }
 
+# A new or resized cell can sit under routed wires that were clear of the
+# old placement, and the router cannot move a held wire off its pins. Nets
+# with a segment on M1 or M2, or a via up to V2, within this margin of a
+# changed cell are therefore routed again with the changed nets.
+proc nets_over {insts nets margin} {
+  # changed cells by 5 um tiles
+  set tile 5000
+  set tiles {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $grown x1 y1 x2 y2
+    for {set i [expr {$x1 / $tile}]} {$i <= $x2 / $tile} {incr i} {
+      for {set j [expr {$y1 / $tile}]} {$j <= $y2 / $tile} {incr j} {
+        dict lappend tiles $i,$j $grown
+      }
+    }
+  }
+
+  set found {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    $paths begin $wire
+    set over 0
+    while {!$over && [$paths getNextPath $path]} {
+      while {!$over && [$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {[[$via getBottomLayer] getRoutingLevel] > 2} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
+          continue
+        }
+        set sx1 [$shape xMin]
+        set sy1 [$shape yMin]
+        set sx2 [$shape xMax]
+        set sy2 [$shape yMax]
+        for {set i [expr {$sx1 / $tile}]} {!$over && $i <= $sx2 / $tile} {incr i} {
+          for {set j [expr {$sy1 / $tile}]} {!$over && $j <= $sy2 / $tile} {incr j} {
+            if {![dict exists $tiles $i,$j]} {
+              continue
+            }
+            foreach box [dict get $tiles $i,$j] {
+              lassign $box x1 y1 x2 y2
+              if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+                set over 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$over} {
+      dict set found [$net getName] $net
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $found
+}
+
 proc clear_wires {nets} {
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -362,14 +437,115 @@ proc clear_wires {nets} {
   }
 }
 
+# opcodes and operands of a wire, for an exact comparison
+proc wire_data {wire} {
+  set data {}
+  set count [$wire count]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+# a special wire with one box for each segment, via and patch of the net's wire
+proc special_copy {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $swire
+}
+
 # The detailed router has no incremental mode: every call rips up and
 # routes again every net in every window of the die, which took 25 min a
 # pass at the top level for 271 changed nets. The nets left as they are
-# are therefore marked special for the call, so that the router reads
-# their wires as fixed shapes and routes only the changed nets; their
-# guides are dropped, as the router rejects guides of special nets. The
-# access points stored by the first routing are cleared, as the router
-# crashed writing access points over them when nets were held.
+# are therefore made special for the call, so that only the changed nets
+# are routed. The router reads a special net's special wires as fixed
+# shapes but ignores its regular wire, and destroys that wire when it
+# writes back. Each held net therefore gets a special copy of its wire for
+# the call, and keeps its own wire aside as its global wire, which the
+# router does not read. Guides of held nets are dropped, as the router
+# rejects guides of special nets, and the access points of the first
+# routing are cleared, as the router crashed writing access points over
+# them.
+proc hold_nets {held} {
+  set block [ord::get_db_block]
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  set copies {}
+  foreach net $held {
+    if {[llength [$net getSWires]] > 0 || [$net getGlobalWire] ne "NULL"} {
+      error "eco: held net [$net getName] already has special or global wires"
+    }
+    set kept [odb::dbWire_create $net 1]
+    $kept append [$net getWire]
+    $net clearGuides
+    $net setSpecial
+    lappend copies [special_copy $net]
+  }
+  return $copies
+}
+
+# Each held net gives up its special copy and gets its own wire back. The
+# router's leftovers on held nets are counted: wires removed, as expected,
+# and wires rewritten, which would mean that it routed a held net.
+proc release_nets {held copies} {
+  set removed 0
+  set rewritten 0
+  foreach net $held copy $copies {
+    $net clearSpecial
+    odb::dbSWire_destroy $copy
+    set kept [$net getGlobalWire]
+    if {$kept eq "NULL"} {
+      error "eco: the kept wire of held net [$net getName] is gone"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr removed
+    } else {
+      if {[wire_data $wire] ne [wire_data $kept]} {
+        incr rewritten
+      }
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $kept
+    odb::dbWire_destroy $kept
+  }
+  return [list $removed $rewritten]
+}
+
+proc count_violations {report} {
+  if {![file exists $report]} {
+    error "eco: the router wrote no violation report $report"
+  }
+  set file [open $report]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $violations
+}
+
 proc route_changed {nets drc_report passes} {
   set block [ord::get_db_block]
   foreach name [dict keys $nets] {
@@ -384,45 +560,34 @@ proc route_changed {nets drc_report passes} {
       continue
     }
     lappend held $net
-    lappend before [[$net getWire] length]
+    lappend before [wire_data [$net getWire]]
   }
   set started [clock seconds]
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  foreach net $held {
-    $net clearGuides
-    $net setSpecial
-  }
+  set copies [hold_nets $held]
   puts "eco: routing [dict size $nets] nets, [llength $held] routed nets held"
 
   file delete $drc_report
   set code [catch {detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1} message]
-  foreach net $held {
-    $net clearSpecial
-  }
+  lassign [release_nets $held $copies] removed rewritten
   if {$code} {
     error "eco: detailed routing stopped: $message"
   }
-  set seconds [expr {[clock seconds] - $started}]
+  set violations [count_violations $drc_report]
+  puts "eco: the router removed the wires of $removed held nets and rewrote $rewritten, all put back"
+  if {$rewritten > 0} {
+    error "eco: the router rewrote the wires of $rewritten held nets"
+  }
 
   # the held nets must come back unchanged and every changed net routed
-  set after {}
-  foreach net $held {
+  set differ {}
+  foreach net $held old $before {
     set wire [$net getWire]
-    lappend after [expr {$wire eq "NULL" ? 0 : [$wire length]}]
-  }
-  set lost 0
-  set altered 0
-  foreach old $before new $after {
-    if {$new == 0} {
-      incr lost
-    } elseif {$new != $old} {
-      incr altered
+    if {$wire eq "NULL" || [wire_data $wire] ne $old} {
+      lappend differ [$net getName]
     }
   }
-  if {$lost + $altered > 0} {
-    error "eco: the router removed the wires of $lost held nets and changed $altered"
+  if {[llength $differ] > 0} {
+    error "eco: [llength $differ] held nets differ from their wires before routing: [lrange $differ 0 9]"
   }
   set unrouted {}
   dict for {name net} $nets {
@@ -433,12 +598,7 @@ proc route_changed {nets drc_report passes} {
   if {[llength $unrouted] > 0} {
     error "eco: [llength $unrouted] changed nets left without wires: [lrange $unrouted 0 9]"
   }
-  set violations 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-  }
+  set seconds [expr {[clock seconds] - $started}]
   puts "eco: [dict size $nets] nets routed in $seconds s, $violations violations"
   return [list $violations $seconds]
 }
