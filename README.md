@@ -87,7 +87,7 @@ slot's last pilot word is due at full rate, meets its limit.
 
 - Review T3: 930 cycles from the last pilot word taken to the first result against the plan's 300; the locked slot goal holds.
 - Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures.
-- Routed repair (`runs/routed_repair.rst`): the top level's stage repairs hold, slew and setup and routes only the changed nets, but held nets lost wires in the router, so the stage fails by design and the final database has no ECO.
+- Routed repair (`runs/routed_repair.rst`): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup, +6.7 / +5.0 ps hold and 34 slew violations before routing) and routes only the changed nets against the other nets' wires, which it now keeps and compares; that routing left 31 violations after six passes in 43 minutes, so the stage fails by design and the final database has no ECO. The 34 slew violations are loads on long routes that the repair's own wire estimate does not see.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone); the partitions' flow bound is tightened to 1750 ps inside.
 - Clock: the lane's tree spreads 133.4 ps at SS against its 50 ps share, set by seven late leaves of 12 flops each that the balancing cannot speed up (`runs/second_pass_partitions.rst`); the lane's output registers are not yet late (T6); clock slew over 60 ps at TT on 34 lane pins (estimate).
 - The lane's own mutant draw reaches 26 of 30 only with the lane's port bench, an extra bench (23 of 30 without); the tracker's RTL comparison waits for a layout from its new synthesis.
