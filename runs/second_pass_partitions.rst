@@ -93,9 +93,23 @@ The tracker synthesized to 88,656 cells and a die of 222.48 x 114.48 um at
 aspect 0.51 (208.22 x 107.46 um for the netlist before the builder's
 datapath). Its figures by stage are in ``runs/runs.csv``.
 
+Top level on the committed packing
+----------------------------------
+
+The top level was placed on the committed packing (457.056 x 424.980 um,
+194,240 um2) at 6 threads from commit bc1f65f, with the lane's early view
+of this run and, for the tracker, a LEF and SS and FF Liberty written by
+``flow/common/abstract.tcl`` from its power-grid database, so the
+tracker's boundary timing has no clock tree and is an estimate. Placement
+reads +26.6 ps setup (``dmp_valid``, gated by the core-up flag after its
+register) and +11.4 ps hold with ideal clocks, 15,371 cells and 77%
+utilization of the core with the partitions counted. The merge's data path
+to ``dmp_data[58]`` has +104.7 ps. The picture is
+``runs/pictures/birjand_eq_pack2.png``.
+
 Not run
 -------
 
 Detailed routing, extraction and sign-off of either partition; the top
-level on these views. The committed top-level packing was derived from the
+level's clock tree and routing. The committed top-level packing was derived from the
 lane's early view and the tracker's power-grid LEF of this run.

@@ -11,13 +11,14 @@ It is built in ASAP7 at 983.04 MHz as a top level (`birjand_eq`) over four
 copies of the lane partition (`eq_lane`) and one tracker partition
 (`eq_tracker`), with 25 SRAMs.
 
-![birjand_eq placed on the outline of 456 x 417 um: four lanes in a 2 x 2 array above a south band that holds the keep-out, the top level's logic and the tracker](runs/pictures/birjand_eq_outline.png)
+![birjand_eq placed on its committed packing of 457 x 425 um: four lanes in a 2 x 2 array above a south band that holds the keep-out, the top level's logic and the tracker](runs/pictures/birjand_eq_pack2.png)
 
-*`birjand_eq` placed on its present outline, 456.192 x 417.420 um (run
-`birjand_eq_outline`, commit e09ca1c). The hatched square in the south band
-is the keep-out; the tracker stands east of it under 11.88 um channels. The
-last routed top level (`birjand_eq_route5`, 1b55769) had the first pass's
-outline of 456 x 476 um (`runs/pictures/birjand_eq_route5.png`).*
+*`birjand_eq` placed on its committed packing, 457.056 x 424.980 um (run
+`second_pass_partitions`, commit bc1f65f), with the tracker of the
+covariance builder's own datapath (222.48 x 114.48 um) east of the hatched
+keep-out under 11.88 um channels. The last routed top level
+(`birjand_eq_route5`, 1b55769) had the first pass's outline of 456 x 476 um
+(`runs/pictures/birjand_eq_route5.png`).*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the
 plan with its floorplan and clocking, `doc/interface.rst` gives every port
@@ -54,7 +55,8 @@ slot's last pilot word is due at full rate, meets its limit.
 | symbol change gap | 20 | 0 | workload run, 4db363c |
 | merge latency without contention | 4 cycles | 2 | merge unit bench, 4ffaaba |
 | register stages, broadcast / merge, final netlists | 4 | 3 / 3 | `make stage-count`, `birjand_eq_route5` databases, 73cf592 |
-| die area | 200,000 um2 | 217,275 routed; 190,424 placed; 194,240 packed for the present tracker (open until routed) | `birjand_eq_route5`, 1b55769; `birjand_eq_outline`, e09ca1c; `scripts/pack_floorplan.py`, `second_pass_partitions` |
+| die area | 200,000 um2 | 217,275 routed; 194,240 placed on the committed packing (open until routed) | `birjand_eq_route5`, 1b55769; `second_pass_partitions`, bc1f65f |
+| top level setup / hold at placement, committed packing | 0 ps | +26.6 / +11.4 ps, ideal clocks, tracker view an estimate | `second_pass_partitions`, bc1f65f |
 | setup / hold, flat, routed, extracted | 0 ps | -87.4 ps (top level's merge) / -25.0 ps at FF (lane scan paths) | `make flat-timing`, `birjand_eq_route5`, 1b55769 |
 | partition budgets in the flat design | every port bit | 1,770 bits outside (open) | `make budgets`, `birjand_eq_route5`, 73cf592 |
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
