@@ -82,7 +82,7 @@ slot's last pilot word is due at full rate, meets its limit.
 - Bench at every level, with the slot time counted from the last pilot word due at full rate, reset runs from a random start (each reset alone, both together, in each cycle of a transfer between clocks) and a unit bench of the merge.
 - Project checks, each seen failing on a bad input: scan shift through every chain, the four-state run, flat timing, the flat clock report, shares, IR sum, partition budgets (`make budgets`), register stage count (`make stage-count`) and the hand-off views (`make handoff`, every view read back by its tool).
 - Flow stages to GDS at every level; the first pass routed every level to GDS and ran a whole sign-off in both modes (`runs/history.md`).
-- Outline of 190,424 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`runs/birjand_eq_outline.rst`).
+- Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`runs/birjand_eq_outline.rst`, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`runs/second_pass_partitions.rst`).
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`runs/clock_budget.rst`).
 
 ### Open
