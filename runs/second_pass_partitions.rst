@@ -91,7 +91,15 @@ Tracker
 
 The tracker synthesized to 88,656 cells and a die of 222.48 x 114.48 um at
 aspect 0.51 (208.22 x 107.46 um for the netlist before the builder's
-datapath). Its figures by stage are in ``runs/runs.csv``.
+datapath). Placement read -157.4 ps setup, repair took it to -23.4 ps, and
+detailed placement left -28.1 ps setup (TNS -3,801.9 ps) and -11.6 ps hold
+with 93,303 cells at 56% utilization. The worst paths are the correlator's
+products (``product_im_3[71]``, -28.1 ps) and the builder's staging
+registers (-24.4 ps), both new in this pass; the first pass's square
+tracker read -8.7 ps at this stage (``runs/birjand_eq_outline.rst``). Its
+clock stage was still in setup repair (-78.3 ps before it, on
+``u_builder/acc_im[49]``) when this record was written, and its figures
+are not in it.
 
 Top level on the committed packing
 ----------------------------------

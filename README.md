@@ -63,6 +63,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | the same run |
 | lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 133.4 / 76.6 ps, clock-stage estimate (77.7 / 50.6 in the stage's trials, 164.7 / 93.9 on the first pass) | `second_pass_partitions`, c0fc99a |
 | lane setup / hold against the global routes after repair | 0 ps | +13.2 / +5.0 ps, no overflow (-48.9 / -33.4 on the first pass) | `second_pass_partitions`, c0fc99a |
+| tracker setup / hold after detailed placement | 0 ps | -28.1 / -11.6 ps (correlator products, builder staging) | `second_pass_partitions`, 4db363c |
 | static IR drop, top level's own | 2.7% | 3.52% / 3.53% routed; 0.40% at the top's cells on the new grid, an OpenROAD estimate | `signoff_birjand_eq`, 1b55769; `birjand_eq_outline`, e09ca1c |
 | static IR drop, flat sum | 3% | 3.74% / 3.75% (open) | `make ir-sum`, 1b55769 |
 | static IR drop inside a partition | 0.3% | tracker 0.22% / 0.21%, lane 0.20% / 0.21% | `signoff_eq_tracker`, 7a32dbf; `signoff_eq_lane`, fb082fe |
@@ -87,6 +88,7 @@ slot's last pilot word is due at full rate, meets its limit.
 
 ### Open
 
+- Tracker timing on the builder's datapath: -28.1 ps setup after detailed placement on the correlator's products and the builder's staging registers; its clock stage and routing have not run to the end.
 - Review T3: 930 cycles from the last pilot word taken to the first result against the plan's 300; the locked slot goal holds.
 - Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures.
 - Routed repair (`runs/routed_repair.rst`): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup, +6.7 / +5.0 ps hold and 34 slew violations before routing) and routes only the changed nets against the other nets' wires, which it now keeps and compares; that routing left 31 violations after six passes in 43 minutes, so the stage fails by design and the final database has no ECO. The 34 slew violations are loads on long routes that the repair's own wire estimate does not see.
