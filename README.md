@@ -109,6 +109,9 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
+A clean clone with an empty HOME passed all 10 steps at bc1f65f in 31
+minutes; the commits after it change only the README, `runs/`, the
+documents and the texts of `signoff/pending`.
 
 ## Building
 
