@@ -8,7 +8,7 @@ preload stage (lane), the tracker at aspect 0.51, the lane's clock pin one
 M5 width wide, the clock stage's own leaf balancing with bounded memory
 leads, and ``scan_en`` bounded to 1750 ps inside each partition. Each level
 ran at 4 threads from commit 4db363c (tracker) and 9b0eff6 to c0fc99a
-(lane, whose inputs did not change after that), beside the helpers' runs.
+(lane, whose inputs did not change after that), beside other runs.
 
 Lane
 ----
