@@ -77,24 +77,26 @@ slot's last pilot word is due at full rate, meets its limit.
 
 ### Closed
 
-- Specification, interface and integration notes (`doc/`), design review with findings R1 to R11, S1 to S3 and T1 to T9.
-- Bit-accurate model (`model/`), vector generator and committed cases (`tests/cases/`).
-- RTL of all three levels; covariance builder on a datapath of its own (T1), correlator at full rate (T2), checks armed after five reset cycles (random starts of the bench 360 of 360 and 36 of 36 pass).
-- Bench at every level, with the slot time counted from the last pilot word due at full rate, reset runs from a random start (each reset alone, both together, in each cycle of a transfer between clocks) and a unit bench of the merge.
-- Project checks, each seen failing on a bad input: scan shift through every chain, the four-state run, flat timing, the flat clock report, shares, IR sum, partition budgets (`make budgets`), register stage count (`make stage-count`) and the hand-off views (`make handoff`, every view read back by its tool).
-- Flow stages to GDS at every level; the first pass routed every level to GDS and ran a whole sign-off in both modes (`runs/history.md`).
-- Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`runs/birjand_eq_outline.rst`, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`runs/second_pass_partitions.rst`).
-- Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`runs/clock_budget.rst`).
+- Specification, interface and integration notes (`doc/`, integration notes and interface gaps at 60f158d), design review with findings R1 to R11, S1 to S3 and T1 to T9.
+- Bit-accurate model (`model/`, last changed at b7b6290 without a change of arithmetic), vector generator and committed cases (`tests/cases/`).
+- RTL of all three levels; covariance builder on a datapath of its own (T1, `runs/tracker_builder.rst`, b7b6290), correlator at full rate (T2, 03d8530), checks armed after five reset cycles (random starts 360 of 360 at 24d425b, `runs/birjand_eq_gatesim.rst`, and the three new reset runs 36 of 36 at 1ffe291); bench 16 of 16 at the top level (`signoff --only design,bench`, 1ffe291) and on the builder's datapath 13 of 13 top level, 9 of 9 tracker (b7b6290).
+- Bench at every level, with the slot time counted from the last pilot word due at full rate, reset runs from a random start (each reset alone, both together, in each cycle of a transfer between clocks) and a unit bench of the merge (`runs/bench_slot_time.rst`, 1c293bb).
+- Project checks, each seen failing on a bad input: scan shift through every chain, the four-state run (passes at bc1f65f in CI), flat timing, the flat clock report, shares, IR sum (first pass, `runs/history.md`), partition budgets (`make budgets`) and register stage count (`make stage-count`) (`runs/budgets_route5.txt`, `runs/stage_count_route5.txt`, 73cf592), and the hand-off views (`make handoff`, every view read back by its tool, run on the first pass's final databases at 60f158d).
+- Flow stages to GDS at every level; the first pass routed every level to GDS and ran a whole sign-off in both modes (`runs/history.md`, 1b55769).
+- Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`birjand_eq_outline`, e09ca1c, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`second_pass_partitions`, bc1f65f).
+- Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a).
 
 ### Open
 
-- Tracker timing on the builder's datapath: -28.1 ps setup after detailed placement on the correlator's products and the builder's staging registers; its clock stage and routing have not run to the end.
-- Review T3: 930 cycles from the last pilot word taken to the first result against the plan's 300; the locked slot goal holds.
-- Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures.
-- Routed repair (`runs/routed_repair.rst`): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup, +6.7 / +5.0 ps hold and 34 slew violations before routing) and routes only the changed nets against the other nets' wires, which it now keeps and compares; that routing left 31 violations after six passes in 43 minutes, so the stage fails by design and the final database has no ECO. The 34 slew violations are loads on long routes that the repair's own wire estimate does not see.
-- `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone); the partitions' flow bound is tightened to 1750 ps inside.
-- Clock: the lane's tree spreads 133.4 ps at SS against its 50 ps share, set by seven late leaves of 12 flops each that the balancing cannot speed up (`runs/second_pass_partitions.rst`); the lane's output registers are not yet late (T6); clock slew over 60 ps at TT on 34 lane pins (estimate).
-- The lane's own mutant draw reaches 26 of 30 only with the lane's port bench, an extra bench (23 of 30 without); the tracker's RTL comparison waits for a layout from its new synthesis.
+- Tracker timing on the builder's datapath: -28.1 ps setup and -11.6 ps hold after detailed placement on the correlator's products and the builder's staging registers (`second_pass_partitions`, 4db363c); its clock stage and routing have not run to the end.
+- Review T3: 930 cycles from the last pilot word taken to the first result against the plan's 300; the locked slot goal holds (workload run, 4db363c).
+- Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
+- Routed repair (`routed_repair`, a9912a4): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup, +6.7 / +5.0 ps hold and 34 slew violations before routing) and routes only the changed nets against the other nets' wires, which it now keeps and compares; that routing left 31 violations after six passes in 43 minutes, so the stage fails by design and the final database has no ECO. The 34 slew violations are loads on long routes that the repair's own wire estimate does not see.
+- `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and the lane's global route after repair meets setup with it (`second_pass_partitions`, c0fc99a).
+- Clock: the lane's tree spreads 133.4 ps at SS against its 50 ps share, set by seven late leaves of 12 flops each that the balancing cannot speed up (`second_pass_partitions`, c0fc99a); the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 34 lane pins (estimate, the same run).
+- The lane's own mutant draw reaches 26 of 30 only with the lane's port bench, an extra bench (23 of 30 without, `runs/bench_slot_time.rst`, 1c293bb); the tracker's RTL comparison waits for a layout from its new synthesis (`runs/eq_tracker_rtl.rst`, 24d425b).
+- Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
+- Build time of a clean rebuild and sign-off of all three levels has not been measured.
 - Every item with its figure is in `signoff/pending`.
 
 ## Test command
