@@ -60,7 +60,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | setup / hold, flat, routed, extracted | 0 ps | -87.4 ps (top level's merge) / -25.0 ps at FF (lane scan paths) | `make flat-timing`, `birjand_eq_route5`, 1b55769 |
 | partition budgets in the flat design | every port bit | 1,770 bits outside (open) | `make budgets`, `birjand_eq_route5`, 73cf592 |
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
-| clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | the same run |
+| clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 133.4 / 76.6 ps, clock-stage estimate (77.7 / 50.6 in the stage's trials, 164.7 / 93.9 on the first pass) | `second_pass_partitions`, c0fc99a |
 | lane setup / hold against the global routes after repair | 0 ps | +13.2 / +5.0 ps, no overflow (-48.9 / -33.4 on the first pass) | `second_pass_partitions`, c0fc99a |
 | tracker setup / hold after detailed placement | 0 ps | -28.1 / -11.6 ps (correlator products, builder staging) | `second_pass_partitions`, 4db363c |
@@ -68,7 +68,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | static IR drop, flat sum | 3% | 3.74% / 3.75% (open) | `make ir-sum`, 1b55769 |
 | static IR drop inside a partition | 0.3% | tracker 0.22% / 0.21%, lane 0.20% / 0.21% | `signoff_eq_tracker`, 7a32dbf; `signoff_eq_lane`, fb082fe |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
-| SLVT cells, flat | 35% | 15.59% | the same run |
+| SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
 | tracker logic cells, sign-off's size check | 84,000 | 82,269 | `signoff --only bench,size`, b7b6290 (runs/tracker_builder.rst) |
 | coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% (before the second pass's RTL) | `signoff --only coverage`, 1ff7668 |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
