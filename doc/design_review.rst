@@ -182,14 +182,15 @@ yet and stand in ``signoff/pending``.
        tracker's first coefficient, so even an instant tracker misses the
        plan's 300 cycles.
      - low
-     - Open. The first-result budget is restated from the workload run with
-       the builder's own datapath: 930 cycles from the last pilot word taken
-       (1,568 before), of which the unit bench puts 613 before the tracker's
-       first set. The locked slot goal holds on that count (930 + 2,309 x
-       104 + 13 x 20 = 241,326). Counted from the cycle in which the last
-       pilot word is due at full rate, as the slot time now is, the 24,561
-       cycles that the word waits while the builder takes DMRS index 2 come
-       first (25,491 in all, and the goal 235,610).
+     - Fixed by a restated budget. With the builder's own datapath the
+       first result comes 930 cycles after the last pilot word is taken
+       (1,568 before), of which the unit bench puts 613 before the
+       tracker's first set. Counted from the cycle in which the last pilot
+       word is due at full rate, as the slot time now is, the 24,561 cycles
+       that the word waits while the builder takes DMRS index 2 come first
+       (25,491 in all). The plan's revision restates the split as 26,000
+       cycles to the first result and 94 a group-symbol, 243,306 of the
+       245,760 cycles; the workload run reads 235,610.
      - ``test=workload`` figures
    * - T4
      - With each memory's buffer placed beside its source, a 150 um wire

@@ -292,3 +292,31 @@ requirements changes; three locked limits follow the measurements.
 - Slot time. The slot time counts from the first offer of the slot's last
   pilot word, with pilots offered at full rate, so that pacing inside the
   tracker shows in ``first_result_cycles`` and in the slot goal.
+- Slot budget. Counted that way, the first result comes 25,491 cycles after
+  the last pilot word is due, because that word waits 24,561 cycles while
+  the covariance builder takes DMRS index 2, and the result follows 930
+  cycles after the word is taken (613 of them before the tracker's first
+  coefficient set). The 300 cycles of the first budget cannot hold, so the
+  split is restated below. With the first result inside 26,000 cycles, a
+  group-symbol must take at most 94 cycles for the slot to fit, which is
+  tighter than the goal of 104 cycles. The workload run measures 91 cycles
+  and no cycles at a symbol change, 235,610 cycles a slot.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - item
+       - limit
+       - measured
+     * - last pilot word due to the first result
+       - 26,000
+       - 25,491
+     * - cycles per group-symbol, busiest lane
+       - 94
+       - 91
+     * - extra cycles at each of the 13 symbol changes
+       - 20
+       - 0
+     * - slot, ``first + 2309 x group + 13 x change``
+       - 243,306 of 245,760
+       - 235,610
