@@ -35,54 +35,30 @@
     "sync": true
   },
   "bench": {
-    "top": "birjand_eq_tb",
+    "top": "eq_lane_tb",
     "files": [
-      "rtl/eq_top_broadcast.sv",
-      "rtl/eq_sync.sv",
-      "rtl/eq_top_config.sv",
-      "rtl/eq_top_fetch.sv",
-      "rtl/eq_top_intake.sv",
-      "rtl/eq_top_merge.sv",
-      "rtl/eq_top_reg_port.sv",
-      "rtl/eq_reset_sync.sv",
-      "rtl/eq_top_reset.sv",
-      "rtl/eq_top_status.sv",
-      "rtl/eq_trk_builder.sv",
-      "rtl/eq_trk_correlator.sv",
-      "rtl/eq_trk_engine.sv",
-      "rtl/eq_trk_pilot_buffer.sv",
-      "rtl/eq_trk_recip_share.sv",
-      "rtl/eq_trk_sequencer.sv",
-      "rtl/eq_trk_rotation_rom.sv",
-      "rtl/eq_trk_solver_program.sv",
-      "rtl/eq_trk_theta_table.sv",
-      "rtl/eq_trk_solver.sv",
-      "rtl/eq_tracker.sv",
-      "rtl/birjand_eq.sv",
-      "tb/eq_tb_symbol_buffer.sv",
-      "tb/eq_tb_register_host.sv",
-      "tb/birjand_eq_tb.sv"
+      "tb/eq_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases/pilots.hex",
       "tests/cases/data.hex",
-      "tests/cases/expect_slot0.hex",
-      "tests/cases/expect_slot1.hex",
-      "tests/cases/expect_regularization.hex",
-      "tests/cases/doppler_pilots.hex",
-      "tests/cases/doppler_data.hex",
-      "tests/cases/doppler_expect.hex",
-      "tests/cases/doppler_settings.hex",
       "tests/cases/range_pilots.hex",
       "tests/cases/range_data.hex",
-      "tests/cases/range_expect.hex"
+      "tests/cases/lane_sets.hex",
+      "tests/cases/lane_inverses.hex",
+      "tests/cases/lane_expect_workload.hex",
+      "tests/cases/lane_expect_range.hex",
+      "tests/cases/lane_expect_loaded.hex",
+      "tests/cases/lane_expect_stalls.hex",
+      "tests/cases/lane_expect_reset.hex"
     ],
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
+      "+test=range +seed=13",
+      "+test=loaded +seed=14",
       "+test=stalls +seed=3",
-      "+test=range +seed=13"
+      "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,10 +4,11 @@ Verification
 The top-level testbench (``tb/birjand_eq_tb.sv``) drives ``birjand_eq`` only
 through its ports and compares every result word with the whole-block model.
 It was written from the Interface chapter and the numerics of the unit
-chapters, not from the RTL. The lanes and the tracker are tested where they
-stand, by this bench, so their design files (``designs/eq_lane.json`` and
-``designs/eq_tracker.json``) name it with the instances ``dut.u_lane0`` and
-``dut.u_tracker``. The three design files are written by
+chapters, not from the RTL. The tracker is tested where it stands, by this
+bench, so its design file (``designs/eq_tracker.json``) names it with the
+instance ``dut.u_tracker``. The lane has a bench of its own at its pins
+(Lane testbench), which ``designs/eq_lane.json`` names. The three design
+files are written by
 ``scripts/design_json.py`` from the module hierarchy in ``rtl/``, and
 ``--check`` reports a file that is out of date.
 
@@ -229,15 +230,13 @@ Runs
 
 The runs are listed in ``design.json`` and named by their plusargs. Each
 sets its own seed. ``+words=N`` changes how many result words a run checks,
-and ``+cases=DIR`` reads the vectors from another folder. The partition
-design files list the workload and the range run. The lane's also lists
-the stall run, which brings a second slot, and the tracker's the whole
-Doppler sweep in four runs, so that its own tables are covered (see
-Coverage). The times are processor seconds of the Verilator build on a
-shared machine. All twelve runs of the top level took 38.1 s together in
-sign-off's bench check (two at a time, figure ``rtl_simulation_s``), close
-to the 40 s that the check allows. Those of the tracker take 28 to 31 s and
-the lane's workload 6.3 s.
+and ``+cases=DIR`` reads the vectors from another folder. The tracker's
+design file lists the workload, the range run and the whole Doppler sweep
+in four runs, so that its own tables are covered (see Coverage). The times
+are processor seconds of the Verilator build on a shared machine. All twelve
+runs of the top level took 38.1 s together in sign-off's bench check (two at
+a time, figure ``rtl_simulation_s``), close to the 40 s that the check
+allows. Those of the tracker take 28 to 31 s.
 
 .. list-table::
    :header-rows: 1
@@ -315,14 +314,87 @@ cycle, 5 of 36 further random starts of the three new runs (seeds 1 to 12)
 failed that way and no other way. With the arming rule all 36 pass
 (commit 1ffe291, the bench binary of ``signoff run --only design,bench``).
 
-The lane has a second, short bench at its own pins (``tb/eq_lane_port_tb.sv``,
-an ``[[extra_bench]]`` of ``signoff/eq_lane.toml``, about 0.5 s) for what the
-top level never sends: the second coefficient set held back until the first
-symbol is done, covariance writes in bursts of 200 cycles while a symbol
-reads the store (the symbol must repeat the previous one word for word),
-and ``test_mode`` raised over held data beats whose groups must then give
-zero words. An extra bench does not count at a release, so these three
-cases count only for the partition's own draw of mutants.
+Lane testbench
+--------------
+
+``tb/eq_lane_tb.sv`` drives one ``eq_lane`` at its pins as the top level and
+the tracker would, following the Interface chapter (Partition ports) and the
+Lane control chapter, and compares every result word with the lane model.
+It deals the carrier as the top level does, so the lane receives the estimate
+words of its own resource blocks from ``pilots.hex`` or ``range_pilots.hex``
+and the beats of its own groups from ``data.hex`` or ``range_data.hex``, in
+processing order, against four pilot credits and four data credits. The
+coefficient sets and covariance inverses are those that the tracker model
+computes from the same pilot files, sent as the tracker sends them. The
+inverses come before the set for symbol 0, sets 0 and 1 follow back to back
+at least 8 cycles after the slot's last pilot word, and set t + 2 follows
+the ``sts_coef_free`` that releases set t. A result word is popped as soon
+as it shows, and the next is read in the second cycle after the pop, when
+the lane shows it. Inputs carry random data while their valid is low.
+
+``tests/cases/generate_lane.py`` writes the vectors that the bench adds to
+the carrier files, and ``--check`` reports a file that is out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``lane_sets.hex``
+     - the tracker model's 14 coefficient sets of slot 0, slot 1, the range slot and the range slot again with ``REGULARIZATION`` = 32768
+   * - ``lane_inverses.hex``
+     - the tracker model's 217 covariance inverses of the same four slots, by resource block
+   * - ``lane_expect_RUN.hex``
+     - the lane model's result words of each run, in the lane's output order
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lane
+     - stimulus
+     - checks
+   * - ``test=workload``
+     - 0
+     - slot 0 whole and the first two symbols of slot 1, at full rate; slot 1's pilot words follow slot 0's at once (241,605 cycles, 0.9 s)
+     - all 5,280 words; exactly 660 ``pil_credit`` pulses up to ``sts_slot_done`` (slot 0 and slot 1's DMRS index 0); ``sts_slot_done`` with the 14th ``sts_coef_free``; ``group_symbol_cycles`` and ``symbol_change_cycles`` over symbols 0 and 1
+   * - ``test=range``
+     - 1
+     - symbol 0 of the range slot, pilot words with 30% gaps and inverses with 50% gaps (15,968 cycles, 0.2 s)
+     - all 324 words, 652 of whose parts saturate
+   * - ``test=loaded``
+     - 0
+     - as the range run, with the inverses that ``REGULARIZATION`` = 32768 gives, so that 79 groups have a layer too weak (channel exponent 8 or more) for the full headroom of their small inverse (16,241 cycles, 0.1 s)
+     - all 330 words
+   * - ``test=stalls``
+     - 2
+     - four groups of random beats held in the data buffer while ``test_mode`` is high for two cycles over zeros at ``dat_data``; pilot gaps of 30% with pauses, data gaps of 40% with the two beats of a group apart and pauses of 300 to 700 cycles that empty the data buffer, pops paused up to 150 cycles; set 1 sent 50 to 300 cycles after symbol 0's ``sts_coef_free``; all inverses written again in bursts of 200 cycles while symbol 1 reads them (72,757 cycles, 0.3 s)
+     - 972 words of symbols 0 to 2, those of the four held groups zero
+   * - ``test=reset``
+     - 3
+     - random start; a lane reset of 16 cycles in symbol 0, after 60 to 260 words, while pops pause, symbol 1's beats arrive and slot 1's DMRS index 0 words are taken; random transfers at every input during the reset; slot 1 sent from the fourth cycle after ``rst_n`` rises (41,544 cycles, 0.2 s)
+     - the words before the reset, then symbols 0 and 1 of slot 1 and no other word; every output but ``scan_out`` low from the third cycle of the reset to the cycle after ``rst_n`` rises
+
+Every run also fails on a result word with none expected, a status pulse
+longer than one cycle, or a credit pulse with no word or group in the lane.
+Its last word is followed by 400 cycles in which no word may come out, every
+credit must be back and the ``sts_coef_free`` and ``sts_slot_done`` pulses
+must have their expected count. The five runs took 1.73 s together in
+sign-off's bench check (``rtl_simulation_s``), and the times above are
+each run's wall time in that check (run ``signoff_lane_bench``).
+
+The lane bench does not cover these cases:
+
+- A lane reset shorter than 16 cycles, which the top level never gives.
+- Covariance writes that change an inverse while the lane reads it. The
+  stall run writes the same inverses again, so a delayed read must return
+  the word already stored.
+- ``test_mode`` while pilot words, sets or results are held. The stall run
+  raises it only over held data beats, before any other transfer.
+- A second slot processed whole. Slot 1 is checked for its first two
+  symbols.
+- ``scan_out``, which follows the last flop of a chain once the chains are
+  stitched, and the scan inputs, which are held at 0.
 
 Full slot
 ---------
@@ -437,9 +509,11 @@ Coverage
 ``signoff run signoff/NAME.toml --only coverage`` runs every run of a level
 with line coverage. The top level lists the twelve runs above (the sweep's
 slots 0 to 2), the tracker the workload and the sweep's four runs, and the
-lane the workload. The figures below were measured with these lists and the
-exclusions that follow, the top level's before its three random-start runs
-were added.
+lane, until it had its own bench, the top level's workload. The figures below
+were measured with these lists and the exclusions that follow, the top
+level's before its three random-start runs were added. With the five runs
+of its own bench the lane reads 99.4% of lines (888 of 893) and 98.9% of
+branches (353 of 357) (run ``signoff_lane_bench``).
 
 .. list-table::
    :header-rows: 1

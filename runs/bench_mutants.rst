@@ -103,3 +103,116 @@ bursts. Survivors 26, 29, 92, 97, 105 and 106 remain: 26 and 97 need a lane
 input buffer that backs up across a core reset, 29 and 105 need slots in a
 row, which only ``scripts/run_slot.sh`` runs, 92 needs back-to-back groups at
 the full data rate, and 106 probably changes only the intake's pacing.
+
+Lane bench at its pins
+----------------------
+
+The lane's own draw caught 26 of 30 only with the port bench as an
+``[[extra_bench]]``, which does not count at a release. The top-level bench,
+which saw the lane as ``dut.u_lane0``, caught 23 of them alone, because the
+top level never holds a coefficient set back, never writes an inverse while
+a symbol reads it and never raises ``test_mode``. The lane now has a bench
+of its own, ``tb/eq_lane_tb.sv``, which drives it at its pins and compares
+every word with the lane model (Verification chapter, Lane testbench). The port
+bench's three cases are part of its stall run, so ``signoff/eq_lane.toml``
+no longer lists an extra bench. The workload run also checks that a new
+slot's DMRS index 0 words are taken while the previous slot is processed,
+and only those, which finds a broken new-slot detection without a second
+whole slot.
+
+A second draw (``--seed 7``) of the first version of the bench left two
+survivors that a test could reach. Arbitration of the shared multiplier
+went wrong only when the final stage starts late against the interpolator,
+so the stall run now pauses the data for 300 to 700 cycles at random, which
+empties the data buffer. The covariance exponent's limit for a weak channel
+was never reached, because no group of the committed slots has both a weak
+layer and a small inverse, so the loaded run sends the range slot's
+inverses for ``REGULARIZATION`` = 32768, where 79 of lane 0's groups have
+both.
+
+``signoff run signoff/eq_lane.toml --only design,bench,mutants,coverage -j 2
+--out build/signoff_lane_bench`` (run ``signoff_lane_bench``, 10 min) and
+``signoff run signoff/eq_lane.toml --only mutants --seed 7 -j 1 --out
+build/signoff_lane_seed7`` (run ``signoff_lane_seed7``, 15 min):
+
+.. code-block:: text
+
+   PASS  bench        8 of 8 items passed, 150 s
+   PASS  coverage     3 of 3 items passed, 120 s
+   PASS  mutants      2 of 2 items passed, 595 s
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+   PASS  mutants      2 of 2 items passed, 861 s
+   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-level bench and port bench (``runs/signoff_eq_lane.txt``)
+     - lane bench (``signoff_lane_bench``, ``signoff_lane_seed7``)
+   * - mutants, all modules, default draw
+     - 26 of 30, 23 by the design's own bench
+     - 26 of 30, all by the design's own bench
+   * - mutants, control, default draw
+     - 19 of 20
+     - 19 of 20
+   * - mutants, ``--seed 7``
+     - not run
+     - 28 of 30, 19 of 20 (26 and 19 before the data pauses and the loaded run)
+   * - coverage, lines and branches
+     - 99.0% and 98.0% (older RTL)
+     - 99.4% (888 of 893) and 98.9% (353 of 357)
+   * - simulation time of the runs
+     - 6.3 s (the top level's workload alone)
+     - 1.73 s (five runs, ``rtl_simulation_s``)
+
+No survivor of either draw changes an output under inputs that the
+specification allows, for the reasons below. Sign-off's proof did not finish
+for any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw and number
+     - place and change
+     - why no test reaches it
+   * - default 3
+     - ``eq_ue_writeback`` constant of a length below 16, bit 0 inverted
+     - the length is only compared with 15, and a 4-bit constant stays at or below 15
+   * - default 5
+     - ``eq_reciprocal`` partial product bit 1 inverted
+     - all 32,768 normalized inputs give the same reciprocal (``runs/bench_partition_mutants.rst``)
+   * - default 25
+     - ``eq_ue_writeback`` reciprocal input compare ``acc_re < 0`` read as ``acc_re < 1``
+     - at ``acc_re`` = 0 both arms give an input of 0
+   * - default 30
+     - ``eq_lane_datapath`` final stage's result valid stuck at 1, leaving the tag alone
+     - the multiplier's tag stages have no reset, so only a lane reset shorter than those five stages, falling as the final stage issues the last product of a word, leaves a final-stage tag without a product behind it. The top level's reset lasts at least 16 cycles, which flushes the tags.
+   * - default 107 (control)
+     - ``eq_update_engine`` setup flag without its reset
+     - the flag only loads the block exponents, which the next group's setup loads again before they are used
+   * - seed 7, 9
+     - ``eq_final_stage`` bit 8 stuck at 1 in the compare with -32768
+     - a value below -32768 with bit 8 clear lies below -33024, so adding 256 keeps it below the bound
+   * - seed 7, 27
+     - ``eq_wiener_interp`` bit 3 of the shifted value inverted in the compare with 32767
+     - inverting a bit below bit 15 cannot move a value across 32767
+   * - seed 7, 99 (control)
+     - ``eq_cov_store`` read request stuck at 1
+     - the store is read in every cycle without a write, and the captured inverse changes only when the next group's block is read, after the datapath has released it. A difference needs an inverse changed during its slot, which the tracker never sends.
+
+With one bit of word 200 of ``lane_expect_range.hex`` changed (a copy under
+``build/dev/bad_cases``), the range run ends with ``BENCH FAIL`` on that word
+(``error: cycle 9973: result 200: ...``). ``generate_lane.py --check`` reports
+a changed ``lane_sets.hex`` as out of date.
+
+Not run: gatesim (no synthesized or routed lane in this build folder), the
+power check, whose activity now comes from the lane bench's workload run,
+and the record check, for which the lane no longer prints
+``first_result_cycles`` and ``pilot_cycles``. The top level's design and
+bench checks still pass (``signoff run signoff/birjand_eq.toml --only
+design,bench``, run ``signoff_top_bench``, bench 16 of 16 items). The
+tracker's bench group was not run, since none of its files changed.

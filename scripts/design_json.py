@@ -14,7 +14,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TOP = "birjand_eq"
-PARTITIONS = {"eq_lane": "dut.u_lane0", "eq_tracker": "dut.u_tracker"}
+PARTITIONS = {"eq_lane": None, "eq_tracker": "dut.u_tracker"}
 MACROS = {"fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"}
 
 BENCH_FILES = ["tb/eq_tb_symbol_buffer.sv", "tb/eq_tb_register_host.sv", "tb/birjand_eq_tb.sv"]
@@ -54,10 +54,34 @@ RUNS = [
     "+test=random_core_first +seed=15 +verilator+rand+reset+2 +verilator+seed+15",
     "+test=crossing_resets +seed=16 +verilator+rand+reset+2 +verilator+seed+16",
 ]
-# the partitions' own draws of mutants also need the stall and range runs
-PARTITION_RUNS = {
-    "eq_lane": ["+test=workload", "+test=stalls +seed=3", "+test=range +seed=13"],
-    "eq_tracker": ["+test=workload"] + SWEEP_RUNS + ["+test=range +seed=13"],
+# the tracker's own draw of mutants also needs the sweep and range runs
+TRACKER_RUNS = ["+test=workload"] + SWEEP_RUNS + ["+test=range +seed=13"]
+
+# the lane has a bench of its own, at its pins
+LANE_BENCH = {
+    "top": "eq_lane_tb",
+    "files": ["tb/eq_lane_tb.sv"],
+    "inc": [],
+    "data": [
+        "tests/cases/pilots.hex",
+        "tests/cases/data.hex",
+        "tests/cases/range_pilots.hex",
+        "tests/cases/range_data.hex",
+        "tests/cases/lane_sets.hex",
+        "tests/cases/lane_inverses.hex",
+        "tests/cases/lane_expect_workload.hex",
+        "tests/cases/lane_expect_range.hex",
+        "tests/cases/lane_expect_loaded.hex",
+        "tests/cases/lane_expect_stalls.hex",
+        "tests/cases/lane_expect_reset.hex",
+    ],
+    "plusargs": [
+        "+test=workload",
+        "+test=range +seed=13",
+        "+test=loaded +seed=14",
+        "+test=stalls +seed=3",
+        "+test=reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+    ],
 }
 CORE_CLOCK = {"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725}
 REGISTER_CLOCK = {"port": "reg_clk", "period_ns": 4.069, "target_ns": 4.069}
@@ -135,20 +159,23 @@ def partition(found, top, instance):
     own = below(found, top)
     rest = [name for name in below(found, TOP) if name not in own]
     used = {child for name in own for child in found[name][1]}
+    bench = LANE_BENCH
+    if instance:
+        bench = {
+            "top": "birjand_eq_tb",
+            "files": files_of(found, rest) + BENCH_FILES,
+            "inc": [],
+            "data": BENCH_DATA + RANGE_DATA,
+            "instance": instance,
+            "plusargs": TRACKER_RUNS,
+        }
     return {
         "top": top,
         "files": files_of(found, own),
         "inc": [],
         "clocks": [CORE_CLOCK],
         "reset": {"port": "rst_n", "active": "low", "sync": True},
-        "bench": {
-            "top": "birjand_eq_tb",
-            "files": files_of(found, rest) + BENCH_FILES,
-            "inc": [],
-            "data": BENCH_DATA + RANGE_DATA,
-            "instance": instance,
-            "plusargs": PARTITION_RUNS[top],
-        },
+        "bench": bench,
         "spec": "doc/interface.rst",
         "model": "model/lane.py" if top == "eq_lane" else "model/tracker.py",
         "macros": sorted(MACROS & used),

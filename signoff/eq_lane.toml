@@ -54,10 +54,3 @@ load_ff = 4
 what = "unread_input"
 names = ["pil_data[143]", "pil_data[131]", "pil_data[132]", "pil_data[133]", "pil_data[134]", "pil_data[135]", "pil_data[136]", "pil_data[137]", "pil_data[138]", "pil_data[139]", "pil_data[140]"]
 reason = "the intake sends a lane only estimate words, in group order, so the lane needs neither the word's kind nor its group index"
-
-# the lane at its own pins, for what the top level never sends: a late set,
-# covariance writes meeting reads, and test_mode over held data beats
-[[extra_bench]]
-top = "eq_lane_port_tb"
-files = ["tb/eq_lane_port_tb.sv"]
-plusargs = ["+seed=1"]

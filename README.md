@@ -72,6 +72,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | tracker logic cells, sign-off's size check | 84,000 | 82,269 | `signoff --only bench,size`, b7b6290 (runs/tracker_builder.rst) |
 | coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% (before the second pass's RTL) | `signoff --only coverage`, 1ff7668 |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
+| mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench | `signoff --only design,bench,mutants,coverage`, `signoff_lane_bench` |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
 | whole sign-off run, lane / tracker | SIGNOFF PASS | 20 checks pass, open slack, clocks, electrical / 25 pass, open mutants, rtl | `signoff_eq_lane`, fb082fe; `signoff_eq_tracker`, 7a32dbf |
 
@@ -81,6 +82,7 @@ slot's last pilot word is due at full rate, meets its limit.
 - Bit-accurate model (`model/`, last changed at b7b6290 without a change of arithmetic), vector generator and committed cases (`tests/cases/`).
 - RTL of all three levels; covariance builder on a datapath of its own (T1, `runs/tracker_builder.rst`, b7b6290), correlator at full rate (T2, 03d8530), checks armed after five reset cycles (random starts 360 of 360 at 24d425b, `runs/birjand_eq_gatesim.rst`, and the three new reset runs 36 of 36 at 1ffe291); bench 16 of 16 at the top level (`signoff --only design,bench`, 1ffe291) and on the builder's datapath 13 of 13 top level, 9 of 9 tracker (b7b6290).
 - Bench at every level, with the slot time counted from the last pilot word due at full rate, reset runs from a random start (each reset alone, both together, in each cycle of a transfer between clocks) and a unit bench of the merge (`runs/bench_slot_time.rst`, 1c293bb).
+- A bench of the lane at its own pins (`tb/eq_lane_tb.sv`), checked word for word against the lane model, in place of the top-level bench and the lane's extra bench (`runs/bench_mutants.rst`, `signoff_lane_bench`).
 - Project checks, each seen failing on a bad input: scan shift through every chain, the four-state run (passes at bc1f65f in CI), flat timing, the flat clock report, shares, IR sum (first pass, `runs/history.md`), partition budgets (`make budgets`) and register stage count (`make stage-count`) (`runs/budgets_route5.txt`, `runs/stage_count_route5.txt`, 73cf592), and the hand-off views (`make handoff`, every view read back by its tool, run on the first pass's final databases at 60f158d).
 - Flow stages to GDS at every level; the first pass routed every level to GDS and ran a whole sign-off in both modes (`runs/history.md`, 1b55769).
 - Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`birjand_eq_outline`, e09ca1c, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`second_pass_partitions`, bc1f65f).
@@ -94,7 +96,7 @@ slot's last pilot word is due at full rate, meets its limit.
 - Routed repair (`routed_repair`, a9912a4): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup, +6.7 / +5.0 ps hold and 34 slew violations before routing) and routes only the changed nets against the other nets' wires, which it now keeps and compares; that routing left 31 violations after six passes in 43 minutes, so the stage fails by design and the final database has no ECO. The 34 slew violations are loads on long routes that the repair's own wire estimate does not see.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and the lane's global route after repair meets setup with it (`second_pass_partitions`, c0fc99a).
 - Clock: the lane's tree spreads 133.4 ps at SS against its 50 ps share, set by seven late leaves of 12 flops each that the balancing cannot speed up (`second_pass_partitions`, c0fc99a); the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 34 lane pins (estimate, the same run).
-- The lane's own mutant draw reaches 26 of 30 only with the lane's port bench, an extra bench (23 of 30 without, `runs/bench_slot_time.rst`, 1c293bb); the tracker's RTL comparison waits for a layout from its new synthesis (`runs/eq_tracker_rtl.rst`, 24d425b).
+- The tracker's RTL comparison waits for a layout from its new synthesis (`runs/eq_tracker_rtl.rst`, 24d425b).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
 - Build time of a clean rebuild and sign-off of all three levels has not been measured.
 - Every item with its figure is in `signoff/pending`.
