@@ -72,7 +72,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | tracker logic cells, sign-off's size check | 84,000 | 82,269 | `signoff --only bench,size`, b7b6290 (runs/tracker_builder.rst) |
 | coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% (before the second pass's RTL) | `signoff --only coverage`, 1ff7668 |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
-| mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench | `signoff --only design,bench,mutants,coverage`, `signoff_lane_bench` |
+| mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench | `signoff --only design,bench,mutants,coverage`, `signoff_lane_bench`, fde2257 |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
 | whole sign-off run, lane / tracker | SIGNOFF PASS | 20 checks pass, open slack, clocks, electrical / 25 pass, open mutants, rtl | `signoff_eq_lane`, fb082fe; `signoff_eq_tracker`, 7a32dbf |
 
