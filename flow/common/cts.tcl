@@ -106,6 +106,126 @@ foreach class {inputs outputs} {
 }
 puts $report "port registers: $split leaves of their own"
 
+# The builder leaves some flops on the output of a buffer that also drives
+# buffers of the level below. Counted as a leaf, such a buffer was padded
+# for its own flops and delayed every leaf below it: on the second pass's
+# lane two pads in front of one such buffer made its ten leaves 50 to 75 ps
+# late (runs/second_pass_partitions.rst). Its flops get a leaf of their own
+# here, so that every buffer that drives flops drives no buffer.
+proc is_flop {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match DFF* $master] || [string match SDF* $master]}
+}
+set mixed 0
+set tree {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $load]} {
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend tree $load
+        lappend nets $output
+      }
+    } elseif {[$iterm isInputSignal] && [string match ICG* [[$load getMaster] getName]]
+              && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$load findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+}
+foreach inst $tree {
+  set output [[$inst findITerm Y] getNet]
+  set flops {}
+  set buffers 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_buffer $load]} {
+      incr buffers
+    } elseif {[is_flop $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    }
+  }
+  if {$buffers == 0 || [llength $flops] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set leaf [clock_buffer $::env(CTS_BUFFER) clock_split_$mixed $output \
+    [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+  }
+  incr mixed
+}
+estimate_parasitics -placement
+puts $report "buffers driving flops and buffers: $mixed, their flops moved to leaves of their own"
+
+# Leaves at their sinks. The builder left some leaves of the gated trees
+# far from their flops: on the lane one stood 42 um east of its nine flops,
+# whose routed net then took 64 ps and a 193 ps slew at FF, where the
+# placement estimate saw a short leaf (runs/second_pass_partitions.rst).
+# Every buffer that drives only flops moves to their centre.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set only_flops 1
+  foreach iterm $sinks {
+    if {![is_flop [$iterm getInst]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set only_flops 0
+      break
+    }
+  }
+  if {!$only_flops} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / [llength $sinks])}]
+  set y [expr {round($sum_y / [llength $sinks])}]
+  lassign [$inst getLocation] x0 y0
+  if {abs($x - $x0) + abs($y - $y0) > 5 * $dbu} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+estimate_parasitics -placement
+puts $report "leaves moved to their flops' centre: $moved"
+
 # Leaf balancing. The tree builder's H-tree leaves the leaves' inputs
 # about 60 ps apart at SS, mostly on long bottom-level nets that reach into
 # the channels between the memories. Leaves more than 10 ps past the
@@ -146,7 +266,7 @@ proc leaf_target {arrivals} {
 set offsets {core 0.0 inputs -15.0 outputs 5.0}
 set arrivals [leaf_arrivals]
 set target [leaf_target $arrivals]
-set raised 0
+set raised {}
 dict for {name entry} $arrivals {
   if {[dict exists $leaf_class $name]} {
     continue
@@ -155,13 +275,31 @@ dict for {name entry} $arrivals {
   set parent [driver_of [$leaf findITerm A]]
   if {[lindex $entry 1] > $target + 10 && [is_buffer $parent]} {
     set upper [[$parent findITerm A] getNet]
+    dict set raised $name [list [[$leaf findITerm A] getNet] [lindex $entry 1]]
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $upper
-    incr raised
   }
 }
 estimate_parasitics -placement
+
+# A leaf far from the level above gets a long wire there, and on the
+# tracker some came 30 ps later than before: those go back.
 set arrivals [leaf_arrivals]
+set reverted 0
+dict for {name entry} $raised {
+  lassign $entry net before
+  if {[lindex [dict get $arrivals $name] 1] > $before} {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $net
+    incr reverted
+  }
+}
+if {$reverted > 0} {
+  estimate_parasitics -placement
+  set arrivals [leaf_arrivals]
+}
+set raised [expr {[dict size $raised] - $reverted}]
 set target [leaf_target $arrivals]
 puts $report [format "leaf balancing: %d leaves fed one level up, target %.1f ps at SS" $raised $target]
 
@@ -208,6 +346,12 @@ for {set round 1} {$round <= 5} {incr round} {
 set means [lmap entry [dict values $arrivals] {lindex $entry 1}]
 puts $report [format "leaf balancing: %d pads, leaf means %.1f to %.1f ps at SS" $pad_count \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+set latest [lrange [lsort -real -decreasing -stride 2 -index 1 [dict map {name entry} $arrivals {lindex $entry 1}]] 0 9]
+foreach {name arrival} $latest {
+  set parent [driver_of [[$block findInst $name] findITerm A]]
+  puts $report [format "late leaf %-36s %6.1f ps, fed by %s" $name $arrival \
+    [expr {$parent eq "NULL" ? "the port" : "[$parent getName] ([[$parent getMaster] getName])"}]]
+}
 report_clock_classes $report "after leaf balancing"
 
 # Each memory gets a buffer of its own next to its clock pin, fed from the
@@ -442,7 +586,15 @@ set_wire_rc -clock -layer M5
 hold_test_mode
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+
+# The tracker's setup repair ran 25 minutes without ending an iteration,
+# in the reconvergence credit of each check and in the slew estimates of
+# buffer removal. Setup is repaired without the credit, which is pessimistic
+# by at most the derates' share of the common clock path, and removes no
+# buffers.
+set sta_crpr_enabled 0
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+set sta_crpr_enabled 1
 # Scan paths between neighbours on different branches of the tree take most
 # of the hold buffers. Their count is bounded by the share of the cell area
 # that the hold-buffer target allows, not by the tool's count of 10%.

@@ -18,12 +18,15 @@ report_worst_slack -min -digits 1
 # the lane's whole global route takes two.
 if {$::env(GRT_TIMING_REPAIR) == 2} {
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-  # Hold repair against the routes' parasitics had not ended its first pass
-  # after 50 minutes (976 endpoints, -53.8 ps at the pilot stores' inputs),
-  # so it runs on placement estimates, as after the tree.
-  estimate_parasitics -placement
+
+  # Without the reconvergence credit, as after the tree. Hold is repaired
+  # against the routes too: on placement estimates the lane's tree read
+  # 56 ps of spread at FF and against the routes 95 ps, and hold at the
+  # pilot store's scan inputs -52 ps.
+  set sta_crpr_enabled 0
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
+  set sta_crpr_enabled 1
   detailed_placement
   global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $build/reports/9_congestion_repair.rpt -allow_congestion -verbose
