@@ -192,3 +192,173 @@ What was not done or checked
 - The lane's routed database was not repaired.
 - Parasitics of new nets in the repair session are wire-load estimates
   (EST-0027), so the figures before routing are estimates.
+
+Routing in rounds and the long routes
+-------------------------------------
+
+Same copy of ``birjand_eq_route5``'s ``8_route``, four threads for every
+OpenROAD session, one session at a time, on a machine shared with other
+work.
+
+Slew on the long routes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``repair_design``, 30 nets still had loads over 320 ps. Each spans
+130 to 173 um from its driver to its farthest load (the merge's
+``place88xx`` fan-out buffers, the fetch and intake inverters on
+``dat_data`` and ``pil_data``, and the ``wire138xx`` repeaters). The stage
+now gives each of them to the resizer's single-net repair
+(``rsz::repair_net_cmd``) with a wire limit of half that span and a 40%
+slew margin. That added 2 or 3 buffers a net, and the flow's own
+estimate then had setup at +12.9 ps without any sizing.
+
+Measured routing methods
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four methods start from the same repair: 215 cells added, resized or
+moved, 395 nets to route, 20,872 routed nets left as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - method
+     - measured
+     - outcome
+   * - plain incremental round, every wire kept
+     - ``birjand_eq_route5``'s hold ECO at ten threads: passes 0 and 1
+       took 24.7 and 26.5 min (450, then 126 violations)
+     - not bounded. Every pass of full rip-up routes the whole die again.
+       It was not run again at four threads
+   * - every wire destroyed, guides kept
+     - the level's own routing: 1 h 17 min at eight threads
+     - not run, since it is the first routing over again
+   * - held nets, router's single-step mode (one full pass, then passes
+       only where markers are)
+     - full pass 14.5 min, 266 violations. The first marker pass had
+       done 10% after 10.5 min at 17.4 GB
+     - stopped. In this mode the marker passes do not skip clean windows
+   * - held nets, the router's schedule to pass 5, in rounds
+     - see below
+     - round 1 left 39 shorts, round 2 stopped in set-up (DRT-0218)
+
+The plain round was not measured again at four threads, since its
+full-rip-up passes alone took over 50 minutes at ten threads on this
+database. The single-step mode is undocumented, and its marker passes
+behaved unlike those of the router's own schedule, so the stage does not
+use it.
+
+Rounds against the held nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every short that run 1 of the first version left paired a changed net
+with a held one, and the held net cannot move. ``nets_over``, which
+guessed those held nets from their distance to the changed cells, more
+than doubled the routed set and slowed the first pass to 22 min, so it is
+removed. ``route_changed`` now works in rounds instead. A round routes the
+routed set against the held nets with the router's schedule to pass
+``ECO_ROUTE_PASSES`` (5). If violations remain, every held net named as a
+source in the router's report joins the routed set, loses its wire, gets
+its guides back and is routed in the next round, up to
+``ECO_ROUTE_ROUNDS`` (3). Guides of held nets are recorded before the
+call and given back after it, so the database keeps them.
+
+``make -f flow/birjand_eq/rules.mk TOP_STAGES=1 NUM_CORES=4 ECO_THREADS=4
+-o build/birjand_eq/8_route.odb build/birjand_eq/9_eco.odb``, twice.
+Round 1 was the same in both runs:
+
+.. code-block:: text
+
+   eco: 215 cells added, resized or moved, 395 nets on them to route again
+   eco: round 1, routing 395 nets, 20872 routed nets held
+   eco: the router removed the wires of 20872 held nets and rewrote 0, all put back
+   eco: round 1 left 39 violations after 2021 s
+   eco: 33 held nets in the violations are routed again: {u_broadcast/first_coef\[166\]} net13837 net13839 ...
+   eco: round 2, routing 428 nets, 20839 routed nets held
+   [ERROR DRT-0218] Guide is not connected to design for net dat_data\[190\]
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations, round 1
+     - 266
+     - 68
+     - 61
+     - 40
+     - 39
+     - 39
+   * - minutes, second run
+     - 14.4
+     - 14.2
+     - 0.8
+     - 1.2
+     - 0.4
+     - 0.4
+
+Pin access took 1.9 min more. The 39 left are shorts, 37 on M2 and 2 on
+M3, each between a held net and a changed one (a cluster at x 222 um,
+y 330 um, in the channel between the upper lanes, holds several).
+
+Round 2 stopped as the router read its guides: for 21 of the 33 freed
+nets it reported pins not covered by a guide (DRT-0215) and then
+DRT-0218. The same guides served the level's first routing, and the ones
+given back are equal to them. In a scratch session, with the same 33 nets
+freed on the repaired database before any routing, the router's set-up
+passed in 188 s with no such warning. A second scratch session made
+two calls that stop after the router's set-up, the first with only the
+changed nets routed and the second with the 33 nets freed: the first
+passed in 109 s and the second failed with the same DRT-0215 and DRT-0218
+on ``dat_data[190]``. The router thus keeps something of its first call
+in the session, and the fix is one OpenROAD session a round, with the
+database written between them. That was not tried. Both runs failed loudly and wrote no ``9_eco.odb``,
+after 42 and 38 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first version, run 1
+     - rounds (second run)
+   * - cells changed / nets routed in round 1
+     - 153 / 310
+     - 215 / 395
+   * - slew pins left before routing, extraction of ``8_route``
+     - 34
+     - 30 nets repaired alone; not measured after routing
+   * - setup / hold, flow estimate before routing (ps)
+     - +12.9 / +5.0
+     - +12.9 / +5.0 (SS +6.7, FF +5.0)
+   * - hold buffers, share of cell area
+     - 3,687, 7.77%
+     - 3,687, 7.76%
+   * - violations after the last pass
+     - 31 after pass 5
+     - 39 after pass 5 of round 1
+   * - routing time
+     - 43 min, stopped in pass 6
+     - 33.7 min round 1, round 2 stopped in set-up
+
+The stage's checks changed too. Setup must now be met at SS and FF in
+both modes, since the repair no longer leaves the merge's miss; the
+functional mode's allowance down to the routed figure is gone. Each check
+also fails when more than 1% of the nets lack parasitics.
+
+Not done or checked
+~~~~~~~~~~~~~~~~~~~
+
+- The stage has not passed. No repaired database was routed clean,
+  extracted or checked, so slew, capacitance, setup and hold after the
+  repair are known only as the flow's estimates before routing.
+- Whether the 33 freed nets route clean in a second round is open. Next
+  is one OpenROAD session a round, with the database written between.
+- The residual slew repair has not been seen on extracted wires.
+- The plain round was not run at four threads, and destroying every wire
+  was not run at all.
+- The stage's time is far above 40 minutes: one round takes 34 to 37 min,
+  nearly all of it in the router's two full passes over the die.

@@ -50,28 +50,18 @@ if {[regexp {^(func|shift)_(ss|ff)$} $role -> mode corner]} {
     set_case_analysis 0 [get_ports test_mode]
   }
   read_extracted 9_eco $corner
+  check_parasitics
 
   set hold [ps [sta::worst_slack_cmd min]]
   set setup [ps [sta::worst_slack_cmd max]]
   lassign [electrical_counts] slew capacitance
 
-  # Setup may not fall below the routed database's figure in the functional
-  # mode, whose miss is left to the floorplan, and must be met in shift.
-  set setup_aim 0.0
-  if {$mode eq "func"} {
-    set file [open $build/reports/9_eco.metrics]
-    if {![regexp -line {^before_setup_wns_ps (\S+)$} [read $file] -> before]} {
-      error "eco: no setup figure of the routed database in 9_eco.metrics"
-    }
-    close $file
-    set setup_aim [expr {min(0.0, $before - 0.5)}]
-  }
   set failures {}
   if {$hold < 0} {
     lappend failures [format "hold %.2f ps below zero" $hold]
   }
-  if {$corner eq "ss" && $setup < $setup_aim} {
-    lappend failures [format "setup %.2f ps below %.2f ps" $setup $setup_aim]
+  if {$setup < 0} {
+    lappend failures [format "setup %.2f ps below zero" $setup]
   }
   if {$slew > 0 || $capacitance > 0} {
     lappend failures "$slew slew and $capacitance capacitance violations"
@@ -79,8 +69,8 @@ if {[regexp {^(func|shift)_(ss|ff)$} $role -> mode corner]} {
 
   set file [open $build/reports/9_eco_${mode}_$corner.txt w]
   puts $file "$mode mode at [string toupper $corner], extracted parasitics of the repaired database"
-  puts $file [format "setup %.2f ps (aim %.2f ps), hold %.2f ps, slew violations %d, capacitance violations %d" \
-    $setup $setup_aim $hold $slew $capacitance]
+  puts $file [format "setup %.2f ps, hold %.2f ps, slew violations %d, capacitance violations %d" \
+    $setup $hold $slew $capacitance]
   puts $file "failures: [llength $failures]"
   close $file
   report_checks -path_delay min -group_path_count 5 -format end >> $build/reports/9_eco_${mode}_$corner.txt
@@ -133,6 +123,21 @@ proc print_figures {label figures} {
     [dict get $figures hold_tns_ps] [dict get $figures hold_failing_endpoints]]
   puts [format "eco %s: %d slew and %d capacitance violations" $label \
     [dict get $figures slew_violations] [dict get $figures cap_violations]]
+}
+
+# nets with a pin over the slew limit
+proc slew_nets {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+      }
+    }
+  }
+  return [dict values $nets]
 }
 
 # Hold buffers and cell area as the level's share is counted: taps, fill,
@@ -191,11 +196,30 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports test_mode]
+
+# repair_design reads the slew of a routed net from its extraction but
+# plans buffers on its own wire estimate, which finds nothing wrong with
+# the 130 to 170 um routes that remain over the limit. Each such net is
+# repaired again alone, its wires cut to half its span from driver to
+# farthest load, with a 40% slew margin.
+foreach net [slew_nets] {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+  set span 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_inst [$load instance]] getLocation] load_x load_y
+    set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  rsz::repair_net_cmd $net [sta::distance_ui_sta [expr {max(20.0, 0.5 * $span / $dbu)}]] 40 0
+}
 set designed [timing_figures]
 print_figures "slew and capacitance repaired" $designed
 report_check_types -max_slew -max_capacitance -violators > $build/reports/9_eco_electrical.txt
 
-# setup by sizing only; the merge's miss is the floorplan's
+# setup by sizing only
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -skip_last_gasp -max_passes $::env(ECO_SETUP_PASSES)
 set sized [timing_figures]
@@ -220,13 +244,12 @@ if {$share >= 10.0} {
 
 set changed [place_changed $states legalize]
 set nets [nets_of $changed]
-set over [nets_over $changed $nets [micron 0.1]]
-puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets on them and [dict size $over] over them to route again"
-set nets [dict merge $nets $over]
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets on them to route again"
 clear_wires $nets
 global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt -allow_congestion
 
-lassign [route_changed $nets $build/reports/9_eco_drc.rpt $::env(ECO_ROUTE_ITERATIONS)] route_violations route_seconds
+lassign [route_changed $nets $build/reports/9_eco_drc.rpt $::env(ECO_ROUTE_PASSES) $::env(ECO_ROUTE_ROUNDS)] \
+  route_violations route_seconds freed rounds
 set antennas [check_antennas -report_file $build/reports/9_eco_antennas.txt]
 set placement [check_placement -verbose]
 set minutes [expr {([clock seconds] - $started) / 60.0}]
@@ -242,7 +265,12 @@ foreach {label figures} [list "routed" $before "slew and capacitance" $designed 
 }
 puts $file ""
 puts $file [format "hold buffers %d to %d, %.2f%% of %.1f um2 cell area" $held_before $held $share $cell_area]
-puts $file "cells changed [llength $changed], nets routed again [dict size $nets] ([dict size $over] over changed cells) in $route_seconds s"
+puts $file "cells changed [llength $changed], nets routed again [expr {[dict size $nets] + $freed}] ($freed held at first) in $route_seconds s"
+puts $file [format "%-8s %12s %12s %12s" round routed_nets violations seconds]
+set round 0
+foreach figures $rounds {
+  puts $file [format "%-8d %12d %12d %12d" [incr round] {*}$figures]
+}
 puts $file "router violations $route_violations, antenna violations $antennas, placement violations $placement"
 puts $file [format "run time %.1f min" $minutes]
 close $file
@@ -255,7 +283,8 @@ foreach key {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} {
 puts $metrics "hold_buffers $held"
 puts $metrics "hold_buffer_pct [format %.2f $share]"
 puts $metrics "changed_cells [llength $changed]"
-puts $metrics "routed_nets [dict size $nets]"
+puts $metrics "routed_nets [expr {[dict size $nets] + $freed}]"
+puts $metrics "route_rounds [llength $rounds]"
 puts $metrics "route_seconds $route_seconds"
 puts $metrics "route_violations $route_violations"
 puts $metrics "antenna_violations $antennas"
@@ -266,5 +295,5 @@ if {$route_violations > 0 || $antennas > 0 || $placement > 0} {
   error "eco: $route_violations router, $antennas antenna and $placement placement violations after routing"
 }
 save_stage 9_eco
-puts [format "eco: %d cells changed, %d nets routed in %d s, %.1f min" [llength $changed] [dict size $nets] \
-  $route_seconds $minutes]
+puts [format "eco: %d cells changed, %d nets routed in %d s, %.1f min" [llength $changed] \
+  [expr {[dict size $nets] + $freed}] $route_seconds $minutes]

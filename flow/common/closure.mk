@@ -46,12 +46,15 @@ FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach name,$(FILL_MASTERS),$(name)_ASAP7_75t_$(vt)))
 
 # Repair of the routed database. Setup is sized for at most this many
-# passes, and the changed nets get at most this many router passes. With
-# the held wires in view, the first two passes took 13 and 18 minutes at
-# the top level on four threads and the next ones under a minute; the
-# seventh, on stubborn tiles, grew past 13 GB, so it is not run. The
-# repair runs at a fixed thread count whatever NUM_CORES is, so that a
-# rerun routes the same way.
+# passes. Each routing round runs the router's own schedule up to pass
+# ECO_ROUTE_PASSES, counted from 0. Its first two passes rip up and route
+# every window of the die (13 and 18 minutes at the top level on four
+# threads, however few nets are routed), the rest work only where
+# violations are and take under two minutes each. Held nets in the
+# violations that a round leaves are routed again in the next, up to
+# ECO_ROUTE_ROUNDS rounds. The repair runs at a fixed thread count
+# whatever NUM_CORES is, so that a rerun routes the same way.
 export ECO_SETUP_PASSES = 5
-export ECO_ROUTE_ITERATIONS = 6
+export ECO_ROUTE_PASSES = 5
+export ECO_ROUTE_ROUNDS = 3
 export ECO_THREADS = 4

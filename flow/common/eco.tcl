@@ -353,81 +353,6 @@ proc nets_of {insts} {
   return $nets
 }
 
-# A new or resized cell can sit under routed wires that were clear of the
-# old placement, and the router cannot move a held wire off its pins. Nets
-# with a segment on M1 or M2, or a via up to V2, within this margin of a
-# changed cell are therefore routed again with the changed nets.
-proc nets_over {insts nets margin} {
-  # changed cells by 5 um tiles
-  set tile 5000
-  set tiles {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    lassign $grown x1 y1 x2 y2
-    for {set i [expr {$x1 / $tile}]} {$i <= $x2 / $tile} {incr i} {
-      for {set j [expr {$y1 / $tile}]} {$j <= $y2 / $tile} {incr j} {
-        dict lappend tiles $i,$j $grown
-      }
-    }
-  }
-
-  set found {}
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    $paths begin $wire
-    set over 0
-    while {!$over && [$paths getNextPath $path]} {
-      while {!$over && [$paths getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          if {[[$via getBottomLayer] getRoutingLevel] > 2} {
-            continue
-          }
-        } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
-          continue
-        }
-        set sx1 [$shape xMin]
-        set sy1 [$shape yMin]
-        set sx2 [$shape xMax]
-        set sy2 [$shape yMax]
-        for {set i [expr {$sx1 / $tile}]} {!$over && $i <= $sx2 / $tile} {incr i} {
-          for {set j [expr {$sy1 / $tile}]} {!$over && $j <= $sy2 / $tile} {incr j} {
-            if {![dict exists $tiles $i,$j]} {
-              continue
-            }
-            foreach box [dict get $tiles $i,$j] {
-              lassign $box x1 y1 x2 y2
-              if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
-                set over 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$over} {
-      dict set found [$net getName] $net
-    }
-  }
-  odb::delete_dbWirePathItr $paths
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $path_shape
-  return $found
-}
-
 proc clear_wires {nets} {
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -476,18 +401,18 @@ proc special_copy {net} {
   return $swire
 }
 
-# The detailed router has no incremental mode: every call rips up and
-# routes again every net in every window of the die, which took 25 min a
-# pass at the top level for 271 changed nets. The nets left as they are
-# are therefore made special for the call, so that only the changed nets
-# are routed. The router reads a special net's special wires as fixed
-# shapes but ignores its regular wire, and destroys that wire when it
-# writes back. Each held net therefore gets a special copy of its wire for
-# the call, and keeps its own wire aside as its global wire, which the
-# router does not read. Guides of held nets are dropped, as the router
-# rejects guides of special nets, and the access points of the first
-# routing are cleared, as the router crashed writing access points over
-# them.
+# The detailed router has no incremental mode: each pass of its own
+# schedule rips up and routes again every net in every window of the die,
+# which took 25 min a pass at the top level for 271 changed nets. The nets
+# left as they are are therefore made special for the call, so that only
+# the changed nets are routed. The router reads a special net's special
+# wires as fixed shapes but ignores its regular wire, and destroys that
+# wire when it writes back. Each held net therefore gets a special copy of
+# its wire for the call, and keeps its own wire aside as its global wire,
+# which the router does not read. Guides of held nets are removed for the
+# call, as the router rejects guides of special nets, and the access points
+# of the first routing are cleared, as the router crashed writing access
+# points over them.
 proc hold_nets {held} {
   set block [ord::get_db_block]
   foreach point [$block getAccessPoints] {
@@ -536,6 +461,33 @@ proc release_nets {held copies} {
   return [list $removed $rewritten]
 }
 
+# guides by layer name, to be given back after the call
+proc guide_records {net} {
+  set records {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend records [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $records
+}
+
+# a new guide goes to the head of the net's list, so the last comes first
+proc restore_guides {net records} {
+  set tech [ord::get_db_tech]
+  foreach record [lreverse $records] {
+    lassign $record layer via x1 y1 x2 y2 congested connected jumper
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    set box [odb::new_Rect $x1 $y1 $x2 $y2]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+    odb::delete_Rect $box
+    $guide setIsConnectedToTerm $connected
+    $guide setIsJumper $jumper
+  }
+}
+
 proc count_violations {report} {
   if {![file exists $report]} {
     error "eco: the router wrote no violation report $report"
@@ -546,61 +498,119 @@ proc count_violations {report} {
   return $violations
 }
 
-proc route_changed {nets drc_report passes} {
+# nets that the router's violation report gives as sources, by database name
+proc report_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# The changed nets are routed against the held ones. Where violations
+# remain, the held nets that the report names are routed again with the
+# changed ones in the next round, at most ROUNDS rounds in all. Note that
+# the router's second call in one session rejected the freed nets' guides
+# (DRT-0218), so a second round stops until each round has a session of
+# its own.
+proc route_changed {nets drc_report passes rounds} {
   set block [ord::get_db_block]
   foreach name [dict keys $nets] {
     if {[llength [[dict get $nets $name] getGuides]] == 0} {
       error "eco: changed net $name has no global route"
     }
   }
-  set held {}
   set before {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} {
       continue
     }
-    lappend held $net
-    lappend before [wire_data [$net getWire]]
+    dict set before [$net getName] [list $net [wire_data [$net getWire]] [guide_records $net]]
   }
   set started [clock seconds]
-  set copies [hold_nets $held]
-  puts "eco: routing [dict size $nets] nets, [llength $held] routed nets held"
+  set routed $nets
+  set freed {}
+  set history {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set held {}
+    dict for {name record} $before {
+      if {![dict exists $routed $name]} {
+        lappend held [lindex $record 0]
+      }
+    }
+    clear_wires $routed
+    set copies [hold_nets $held]
+    puts "eco: round $round, routing [dict size $routed] nets, [llength $held] routed nets held"
 
-  file delete $drc_report
-  set code [catch {detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1} message]
-  lassign [release_nets $held $copies] removed rewritten
-  if {$code} {
-    error "eco: detailed routing stopped: $message"
-  }
-  set violations [count_violations $drc_report]
-  puts "eco: the router removed the wires of $removed held nets and rewrote $rewritten, all put back"
-  if {$rewritten > 0} {
-    error "eco: the router rewrote the wires of $rewritten held nets"
+    file delete $drc_report
+    set round_started [clock seconds]
+    set code [catch {detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1} message]
+    lassign [release_nets $held $copies] removed rewritten
+    foreach net $held {
+      restore_guides $net [lindex [dict get $before [$net getName]] 2]
+    }
+    if {$code} {
+      error "eco: detailed routing stopped: $message"
+    }
+    puts "eco: the router removed the wires of $removed held nets and rewrote $rewritten, all put back"
+    if {$rewritten > 0} {
+      error "eco: the router rewrote the wires of $rewritten held nets"
+    }
+    set violations [count_violations $drc_report]
+    file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
+    lappend history [list [dict size $routed] $violations [expr {[clock seconds] - $round_started}]]
+    puts "eco: round $round left $violations violations after [expr {[clock seconds] - $round_started}] s"
+    if {$violations == 0 || $round == $rounds} {
+      break
+    }
+
+    set blockers {}
+    foreach name [report_nets $drc_report] {
+      if {[dict exists $before $name] && ![dict exists $routed $name]} {
+        dict set blockers $name [lindex [dict get $before $name] 0]
+      }
+    }
+    if {[dict size $blockers] == 0} {
+      break
+    }
+    puts "eco: [dict size $blockers] held nets in the violations are routed again: [lrange [dict keys $blockers] 0 9]"
+    set routed [dict merge $routed $blockers]
+    set freed [dict merge $freed $blockers]
   }
 
-  # the held nets must come back unchanged and every changed net routed
+  # the held nets must come back unchanged and every routed net have a wire
   set differ {}
-  foreach net $held old $before {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [wire_data $wire] ne $old} {
-      lappend differ [$net getName]
+  dict for {name record} $before {
+    if {[dict exists $routed $name]} {
+      continue
+    }
+    set wire [[lindex $record 0] getWire]
+    if {$wire eq "NULL" || [wire_data $wire] ne [lindex $record 1]} {
+      lappend differ $name
     }
   }
   if {[llength $differ] > 0} {
     error "eco: [llength $differ] held nets differ from their wires before routing: [lrange $differ 0 9]"
   }
   set unrouted {}
-  dict for {name net} $nets {
+  dict for {name net} $routed {
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend unrouted $name
     }
   }
   if {[llength $unrouted] > 0} {
-    error "eco: [llength $unrouted] changed nets left without wires: [lrange $unrouted 0 9]"
+    error "eco: [llength $unrouted] routed nets left without wires: [lrange $unrouted 0 9]"
   }
   set seconds [expr {[clock seconds] - $started}]
-  puts "eco: [dict size $nets] nets routed in $seconds s, $violations violations"
-  return [list $violations $seconds]
+  puts "eco: [dict size $routed] nets routed in $seconds s, [dict size $freed] of them held at first, $violations violations"
+  return [list $violations $seconds [dict size $freed] $history]
 }
 
 # the top level reads the procedures above and runs its own stage

@@ -91,7 +91,7 @@ slot's last pilot word is due at full rate, meets its limit.
 - Tracker timing on the builder's datapath: -28.1 ps setup and -11.6 ps hold after detailed placement on the correlator's products and the builder's staging registers (`second_pass_partitions`, 4db363c); its clock stage and routing have not run to the end.
 - Review T3: 930 cycles from the last pilot word taken to the first result against the plan's 300; the locked slot goal holds (workload run, 4db363c).
 - Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
-- Routed repair (`routed_repair`, a9912a4): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup, +6.7 / +5.0 ps hold and 34 slew violations before routing) and routes only the changed nets against the other nets' wires, which it now keeps and compares; that routing left 31 violations after six passes in 43 minutes, so the stage fails by design and the final database has no ECO. The 34 slew violations are loads on long routes that the repair's own wire estimate does not see.
+- Routed repair (`routed_repair`): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and the lane's global route after repair meets setup with it (`second_pass_partitions`, c0fc99a).
 - Clock: the lane's tree spreads 133.4 ps at SS against its 50 ps share, set by seven late leaves of 12 flops each that the balancing cannot speed up (`second_pass_partitions`, c0fc99a); the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 34 lane pins (estimate, the same run).
 - The lane's own mutant draw reaches 26 of 30 only with the lane's port bench, an extra bench (23 of 30 without, `runs/bench_slot_time.rst`, 1c293bb); the tracker's RTL comparison waits for a layout from its new synthesis (`runs/eq_tracker_rtl.rst`, 24d425b).
