@@ -49,3 +49,8 @@ second_pass_partitions,2026-12-24,eq_lane,clock tree after repair,6.8,0.0,-50.9,
 second_pass_partitions,2026-12-24,eq_lane,global route after repair,13.2,0.0,5.0,0,,16113,62440,c0fc99a
 second_pass_partitions,2026-12-24,birjand_eq,detailed placement (457.056 x 424.980 um),26.6,0.0,11.4,,,,15371,bc1f65f
 second_pass_partitions,2026-12-24,eq_tracker,detailed placement (222.48 x 114.48 um),-28.1,-3801.9,-11.6,,,13848,93303,4db363c
+second_pass_partitions,2026-12-25,eq_tracker,clock tree after repair,-53.8,-14904.5,4.1,,,13246.2,101911,c11af44
+second_pass_partitions,2026-12-25,eq_tracker,global route after repair (against the routes),-67.6,-23700.9,4.5,0,,13270.6,102209,c11af44
+second_pass_partitions,2026-12-25,eq_lane,clock tree after repair,17.1,0.0,4.4,,,,,c11af44
+second_pass_partitions,2026-12-25,birjand_eq,clock tree after repair (partition views from their clock stage),1.5,0.0,-36.4,,,3546.5,20062,c11af44
+second_pass_partitions,2026-12-25,birjand_eq,global route (first routes; stopped in hold repair),,,,7390,,,,c11af44

@@ -115,9 +115,144 @@ utilization of the core with the partitions counted. The merge's data path
 to ``dmp_data[58]`` has +104.7 ps. The picture is
 ``runs/pictures/birjand_eq_pack2.png``.
 
+Clock stage and global route again
+----------------------------------
+
+Both partitions ran their clock stage and global route again from the
+same placements, at 4 to 5 threads, with the fixes of commit c11af44.
+
+The lane's seven late leaves had one cause. The tree builder left a few
+flops on a buffer that also drove buffers of the level below, and the
+balancing counted that buffer as a leaf, padded it twice for its flops and
+so delayed its ten leaves by 50 to 75 ps. A probe of the chains from each
+late leaf to the root showed it:
+
+.. code-block:: text
+
+   clkbuf_leaf_22_clk_regs    in 358.1 out 394.4 fo 13
+   clkbuf_5_11__f_clk_regs    in 318.1 out 349.5 fo 10
+   clock_leaf_pad_772         in 290.8 out 317.9 fo  2
+   clock_leaf_pad_339         in 255.4 out 290.7 fo  2
+   clkbuf_4_5_0_clk_regs      in 211.8 out 246.1 fo  7
+
+Such flops now get a leaf of their own before balancing. On the tracker,
+leaves fed one level up sometimes came later than before, through a long
+wire to the upper buffer (366.6 ps before, 396.2 ps after), so a raised
+leaf that comes later goes back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spread over flops and memories, SS / FF (ps)
+     - c0fc99a (lane), 4db363c (tracker)
+     - c11af44
+   * - lane, after balancing
+     - 94.5 / 50.7
+     - 51.5 / 30.4
+   * - lane, after repair
+     - 133.4 / 76.6
+     - 85.6 / 56.4
+   * - tracker, after balancing
+     - 66.1 / 23.5
+     - 39.9 / 23.4
+   * - tracker, after repair
+     - not reached
+     - 45.1 / 27.9
+
+The lane's spread after repair still holds 44 ps of intent: the memories
+lead their drivers (283.9 to 297.7 ps against a flop mean of 335.0 ps) and
+the output registers' leaves are late by design (up to 369.4 ps). Joining
+the memories to the tree moved the flop mean from 324.0 to 334.6 ps.
+
+The tracker's setup repair after the tree had not ended one iteration in
+25 minutes in the first attempt. A stack trace showed it computing the
+reconvergence credit of each check (``CheckCrpr::findCrpr``) and then the
+slew estimates of buffer removal. Setup is now repaired without the credit
+and without buffer removal, which ended in about 5 minutes. Without the
+credit the tracker read -87.9 ps where it read -75.9 ps with it.
+
+Against the global routes the lane's tree read 119.9 ps at SS and 95.4 ps
+at FF, where placement estimates read 85.6 and 56.4 ps, and hold repair on
+placement estimates left -52.1 ps at the pilot store's scan inputs. Gated
+leaves in the pilot store came 59 to 88 ps later on the routes than
+estimated. One of them stood 42 um east of its nine flops:
+
+.. code-block:: text
+
+   LEAF clkbuf_4_7__f_u_pilot_store/pilot_clk[2]  loads 9 bbox 50.9 x 3.2
+        in 201.5 out 217.4 sink max 281.5 slew max 192.9   (FF, routes)
+   net guides M2 21 M1 10 M3 14 M4 2
+
+Every buffer that drives only flops now stands at its flops' centre (42
+leaves moved on the lane), and hold is repaired against the routes at
+global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - tracker
+   * - clock tree, setup / hold (ps, placement estimate)
+     - +17.1 / +4.4
+     - -53.8 / +4.1
+   * - global route, setup / hold against the routes (ps)
+     - LANE_GRT
+     - -67.6 / +4.5
+   * - global route overflow
+     - LANE_OVERFLOW
+     - 0
+   * - cells after global route
+     - LANE_CELLS
+     - 102,209
+
+The tracker's worst paths after global route are the builder's staging
+registers (``g_staging[*].staging_entry``, -57.6 ps on placement
+estimates), the correlator's products and the builder's accumulator, which
+the flow's repair cannot close. They are logic depth at the register
+stages and need a change in the RTL, so the tracker was not routed in this
+pass.
+
+Top level on the clock-stage views
+----------------------------------
+
+The top level's clock stage first stopped on its padding check, because
+the tracker's view from its power-grid database has no clock tree, so its
+clock pin carried every flop's clock pin and the branch to it read
+1,901 ps. With both partitions' views from their clock-stage databases of
+this pass (``abstract_8_cts``, whose LEFs equal those that the top level
+was placed on), the top level's tree was built on the placement of commit
+bc1f65f. Its registers arrive at about 695 ps at SS after padding, against
+the requirements' 595 ps, because the latest group of the top level's own
+registers (the rows between the lanes, 687.8 ps) sets the target of every
+branch:
+
+.. code-block:: text
+
+   SS arrival at the registers after padding and legalization
+   lanes           695.0 ps
+   u_tracker       692.9 ps
+   band_west       699.5 ps
+   band_east       684.1 ps
+   south           687.8 ps
+   column          693.1 ps
+   rows            683.4 ps
+
+Hold at FF then read -167.3 ps (the merge's ``result_data`` registers
+behind the lanes' outputs), and the repair stopped at its buffer limit
+with 4,043 buffers and -39.0 ps left (RSZ-0060). The pads balance the
+branches at SS only, and the top level's wire-heavy branches scale less
+from SS to FF than the partitions' trees. Global routing then left 7,390
+overflows, about 80% of them between x = 200 and 400 um and y = 100 and
+150 um, in the 11.88 um channel over the tracker where the broadcast and
+merge buses meet the hold buffers. Its hold repair against the routes had
+not ended one iteration after 20 minutes and was stopped. The top level
+waits for a tree that is balanced at both corners and shorter than the
+limit, and for its buses to cross the partitions on M6 and M7.
+
 Not run
 -------
 
 Detailed routing, extraction and sign-off of either partition; the top
-level's clock tree and routing. The committed top-level packing was derived from the
+level's detailed routing. The committed top-level packing was derived from the
 lane's early view and the tracker's power-grid LEF of this run.

@@ -8,7 +8,7 @@ proc open_clocked_stage {input {corners {ss ff}}} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   hold_test_mode
 }
 

@@ -1,6 +1,11 @@
 # clock tree
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+# Layer whose resistance the estimates before routing give clock wires.
+# Global routing puts the leaf nets on M2 and M3, but with M3 the lane took
+# 14,300 hold buffers and still missed hold by 40.4 ps on the routes, where
+# M5 took 3,152 and missed by 52.1 ps (runs/second_pass_partitions.rst).
+export CLOCK_WIRE_LAYER = M5
 
 # timing repair after the tree and after global routing
 export SETUP_MARGIN = 5

@@ -3,7 +3,7 @@ source $::env(FLOW_COMMON)/clocked.tcl
 read_libraries {ss ff}
 read_db $build/7_detail.odb
 read_constraints
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -582,7 +582,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 hold_test_mode
 estimate_parasitics -placement
 repair_design

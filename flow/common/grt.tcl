@@ -19,12 +19,13 @@ report_worst_slack -min -digits 1
 if {$::env(GRT_TIMING_REPAIR) == 2} {
   repair_design
 
-  # Without the reconvergence credit, as after the tree. Hold is repaired
-  # against the routes too: on placement estimates the lane's tree read
-  # 56 ps of spread at FF and against the routes 95 ps, and hold at the
-  # pilot store's scan inputs -52 ps.
+  # Without the reconvergence credit, as after the tree. Hold repair
+  # against the routes re-routes the changed nets after every buffer, and
+  # on the lane it had not ended one iteration after 15 minutes (7,924
+  # endpoints), so it runs on placement estimates.
   set sta_crpr_enabled 0
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+  estimate_parasitics -placement
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
   set sta_crpr_enabled 1
   detailed_placement
