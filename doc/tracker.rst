@@ -153,14 +153,37 @@ which equals the sum of the three words' terms above, since each word's
 ``x << e`` enters ``S`` without rounding and the accumulators wrap modulo
 ``2**48`` either way. One set of sixteen 17 x 7-bit products, sixteen
 squares and one accumulator adder per kind serves both beats. The stages
-after the block sums are the products, square sums and quantization of the
-layer's new reference, the sum over the antennas with the alignment by
-``E[l]`` and the write of the new reference after the second beat,
-correlation accumulation, the scaled block powers with their sum, and power
-accumulation. Each accumulator is read one cycle before its update, which is
-safe because the same layer's beats of two blocks are at least three cycles
-apart. After the last block of DMRS index 2 has left the last stage the
-correlator signals the solver. The first word of the next slot waits at the
+after the block sums are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - correlation
+     - power and reference
+   * - 2
+     - each antenna's two products per part, reduced to a sum and a carry
+       word modulo ``2**24``
+     - square sums of the old reference, from a copy of its register that
+       feeds nothing else; quantization of the new reference
+   * - 3
+     - sum and carry word added
+     - write of the new reference after the second beat; block power of each
+       reference
+   * - 4
+     - sum over the antennas, alignment by ``E[l]``
+     - both block powers scaled by ``2**(2E)``
+   * - 5
+     - correlation accumulation
+     - block powers added
+   * - 6
+     -
+     - power accumulation
+
+Each accumulator is read one cycle before its update, which is safe because
+the same layer's beats of two blocks are at least three cycles apart.
+After the last block of DMRS index 2 has left the last stage the correlator
+signals the solver. The first word of the next slot waits at the
 input until the pipeline is empty and the solver has loaded the accumulators
 (event ``RELEASE``), which is its first step, and it clears the accumulators
 as it enters stage 1.
@@ -535,8 +558,9 @@ multiplier:
 The sums are exact integers, so the result equals the model's sum of four
 products. The three products stay in carry-save form, modulo ``2**50``, until
 one carry-propagate adder per part adds them to the accumulator, and every
-value that the program forms fits in 50 bits (``T`` at most ``2**47``), so
-the modular sum is exact. A slot passes these stages:
+value that the program forms fits in 50 bits (``T`` at most ``2**47``, and
+the rounding constant below at most ``2**43``), so the modular sum is exact.
+A slot passes these stages:
 
 .. list-table::
    :header-rows: 1
@@ -549,24 +573,37 @@ the modular sum is exact. A slot passes these stages:
      - ``P1`` and ``P2`` in the engine's stage 1, ``P3`` here, each reduced to
        a sum and a carry word
    * - 2
-     - combination by form and accumulation
+     - combination by form into a sum and a carry word per part, with the
+       group's starting value (``2**(k-1)`` for a stored group, ``2**20`` for
+       ``alpha``)
    * - 3
-     - store shift with the rounding bit and the saturation test, or the
-       normalization of a reciprocal request
+     - accumulation, into the accumulator and into a copy of it that is the
+       next slot's base, cleared at a group's end
    * - 4
-     - round and saturate to 24 bits, write ``u``, ``v`` or ``B0``
+     - store shift, saturation to 24 bits, write of ``u``, ``v`` or ``B0``,
+       or the normalization of a reciprocal request; read of the old entry
+       of ``B`` for a ``T``
    * - 5
      - ``B - T`` saturated to 24 bits, or in the block's last step rounded by
        ``2**8`` and saturated to 16 bits into the covariance staging
 
-The store is ``sat(round(acc / 2**k))`` as in the engine, with ``k`` from
--13 to 44 (``42 - z`` for ``B0`` and ``44 - z`` for ``T``). A scoreboard
-holds a slot while a register that it reads is still being written, so a
-dependent slot issues five cycles after its producer (six after a ``T``) and
-``v`` nine cycles after the last dot product. The builder issues only in the
-cycles in which the engine's multipliers are free. Every register receives
-the same operations in the same order as in the model's program, so the
-builder gives the model's values.
+The store is ``sat(round(acc / 2**k))`` as in the engine, with ``k`` from -13
+to 44 (``42 - z`` for ``B0`` and ``44 - z`` for ``T``). The rounding constant
+enters with the group's first product, so the shift gives
+``floor(x/2**k)+x[k-1]`` without an increment, and saturating that sum gives
+the same value as saturating before the increment. In the same way the old
+entry of a final correction is read with the output's rounding constant 128
+already added. A scoreboard holds a slot while a register that it reads is
+still being written, so a dependent slot issues five cycles after its producer
+(six after a ``T``) and ``v`` nine cycles after the last dot product, since
+the slot that uses a reciprocal takes the result in the cycle in which it
+arrives. The old entry of ``B`` is read a stage before its correction. The
+next write of that entry comes from the next step's correction, after the next
+step's first slots have read the entry, so the read never meets a write of its
+own entry, which an assertion checks. The builder issues only in the cycles in
+which the engine's multipliers are free. Every register receives the same
+operations in the same order as in the model's program, so the builder gives
+the model's values.
 
 The residual is released to the input buffer as the step's last dot product
 issues, so the next residual is held before the step's corrections end. The

@@ -145,6 +145,8 @@ module eq_trk_builder (
   logic [23:0] init;
   logic [15:0] mantissa;
   logic [5:0]  zeros;
+  logic        rcp_positive_held;
+  logic [5:0]  rcp_zeros_held;
 
   logic [9:0]  b_pending;
   logic [3:0]  u_pending;
@@ -197,6 +199,17 @@ module eq_trk_builder (
   logic        init_fresh;
 
   assign init_fresh = init_valid && init_regularization == cfg_regularization;
+
+  // a slot that uses a reciprocal issues in the cycle in which the result
+  // arrives, which wins back the cycle that the accumulator's stage of its
+  // own adds in front of the request
+  logic [15:0] mantissa_now;
+  logic [5:0]  zeros_now;
+  logic        rcp_busy;
+
+  assign mantissa_now = rcp_result_valid ? (rcp_positive_held ? rcp_result_mantissa : 16'd0) : mantissa;
+  assign zeros_now = rcp_result_valid ? (rcp_positive_held ? rcp_zeros_held : 6'd0) : zeros;
+  assign rcp_busy = rcp_pending && !rcp_result_valid;
 
   // operand a: entries of B, u, v, B0, the regularization or the mantissa
   // operand b: residual, u, the mantissa or one
@@ -254,10 +267,10 @@ module eq_trk_builder (
     end else if (is_v) begin
       a_re = u_re[slot_i];
       a_im = u_im[slot_i];
-      b_value_re = {8'd0, mantissa};
+      b_value_re = {8'd0, mantissa_now};
       form = FORM_AB;
       group_end = END_V;
-      source_busy = u_pending[slot_i] || rcp_pending;
+      source_busy = u_pending[slot_i] || rcp_busy;
     end else if (is_t) begin
       a_re = v_re[slot_i];
       a_im = v_im[slot_i];
@@ -271,22 +284,27 @@ module eq_trk_builder (
       a_re = {8'd0, cfg_regularization};
       group_end = END_RCP;
     end else begin
-      a_re = {8'd0, mantissa};
+      a_re = {8'd0, mantissa_now};
       group_end = END_INIT;
-      source_busy = rcp_pending;
+      source_busy = rcp_busy;
     end
   end
 
-  // store shift of the group, as a right shift of acc * 2**13
+  // store shift of the group, as a right shift of acc * 2**13, carried by
+  // every slot of the group because the rounding constant enters with the
+  // group's first product
   logic [5:0] distance;
 
   always_comb begin
-    case (group_end)
-      END_U: distance = 6'd24;
-      END_V: distance = 6'd29;
-      END_T: distance = 6'd57 - zeros;
-      default: distance = 6'd55 - zeros;
-    endcase
+    if (is_u) begin
+      distance = 6'd24;
+    end else if (is_v) begin
+      distance = 6'd29;
+    end else if (is_t) begin
+      distance = 6'd57 - zeros_now;
+    end else begin
+      distance = 6'd55 - zeros_now;
+    end
   end
 
   // the covariance staging is taken by a block's final corrections and
@@ -460,8 +478,12 @@ module eq_trk_builder (
     s2_first <= s1_first;
   end
 
-  // stage 3: combine the three products by form and accumulate
-  // a negated product adds its inverted sum and carry words and 2
+  // stage 3: combine the three products by form into a sum and a carry word
+  // per part, with the group's starting value
+  // a negated product adds its inverted sum and carry words and 2, and a
+  // stored group starts from 2**(k-1), so that the store shift by k rounds
+  // without an increment, because floor((x + 2**(k-1)) / 2**k) equals
+  // floor(x / 2**k) + x[k-1]
   function automatic logic [99:0] compress(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
     return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
   endfunction
@@ -476,21 +498,19 @@ module eq_trk_builder (
 
   logic [1:0]  sign_re [2];
   logic [1:0]  sign_im [3];
-  logic [49:0] acc_re;
-  logic [49:0] acc_im;
-  logic [49:0] base_re;
-  logic [49:0] base_im;
-  logic [49:0] correction_re;
-  logic [49:0] correction_im;
+  logic [2:0]  correction_re;
+  logic [2:0]  correction_im;
+  logic [49:0] rounding;
+  logic [49:0] start_re;
+  logic [49:0] start_im;
   logic [99:0] re_1;
   logic [99:0] re_2;
+  logic [99:0] re_3;
   logic [99:0] im_1;
   logic [99:0] im_2;
   logic [99:0] im_3;
   logic [99:0] im_4;
   logic [99:0] im_5;
-  logic [49:0] sum_re;
-  logic [49:0] sum_im;
 
   // signs of P1 and P2 in the real part, and of P3, P1 and P2 in the imaginary part
   always_comb begin
@@ -527,45 +547,51 @@ module eq_trk_builder (
   end
 
   always_comb begin
+    rounding = 50'd0;
+    if (s2_end != END_RCP && s2_distance >= 6'd14) begin
+      rounding = 50'd1 << (s2_distance - 6'd14);
+    end
     case (s2_base)
-      BASE_ACC: begin
-        base_re = acc_re;
-        base_im = acc_im;
-      end
       BASE_ONE: begin
-        base_re = 50'h10_0000;
-        base_im = 50'd0;
+        start_re = 50'h10_0000;
+        start_im = 50'd0;
+      end
+      BASE_ZERO: begin
+        start_re = rounding;
+        start_im = rounding;
       end
       default: begin
-        base_re = 50'd0;
-        base_im = 50'd0;
+        start_re = 50'd0;
+        start_im = 50'd0;
       end
     endcase
-    correction_re = 50'({sign_re[1] == 2'd3, 1'b0});
-    correction_im = 50'({sign_im[0] == 2'd3, 1'b0}) + 50'({sign_im[1] == 2'd3, 1'b0})
-                    + 50'({sign_im[2] == 2'd3, 1'b0});
+    correction_re = {1'b0, sign_re[1] == 2'd3, 1'b0};
+    correction_im = 3'({sign_im[0] == 2'd3, 1'b0}) + 3'({sign_im[1] == 2'd3, 1'b0})
+                    + 3'({sign_im[2] == 2'd3, 1'b0});
     re_1 = compress(term(product[0][49:0], sign_re[0]), term(product[0][99:50], sign_re[0]),
                     term(product[1][49:0], sign_re[1]));
     re_2 = compress(re_1[49:0], re_1[99:50], term(product[1][99:50], sign_re[1]));
-    sum_re = re_2[49:0] + re_2[99:50] + base_re + correction_re;
+    re_3 = compress(re_2[49:0], re_2[99:50], start_re);
     im_1 = compress(term(s2_sum_product[49:0], sign_im[0]), term(s2_sum_product[99:50], sign_im[0]),
                     term(product[0][49:0], sign_im[1]));
     im_2 = compress(term(product[0][99:50], sign_im[1]), term(product[1][49:0], sign_im[2]),
                     term(product[1][99:50], sign_im[2]));
     im_3 = compress(im_1[49:0], im_1[99:50], im_2[49:0]);
     im_4 = compress(im_3[49:0], im_3[99:50], im_2[99:50]);
-    im_5 = compress(im_4[49:0], im_4[99:50], base_im);
-    sum_im = im_5[49:0] + im_5[99:50] + correction_im;
+    im_5 = compress(im_4[49:0], im_4[99:50], start_im);
   end
 
-  logic       s3_valid;
-  logic       acc_clk;
-  logic [2:0] s3_end;
-  logic [5:0] s3_distance;
-  logic [1:0] s3_index;
-  logic [3:0] s3_k;
-  logic       s3_final;
-  logic       s3_first;
+  logic        s3_valid;
+  logic [99:0] s3_re;
+  logic [99:0] s3_im;
+  logic [2:0]  s3_correction_re;
+  logic [2:0]  s3_correction_im;
+  logic [2:0]  s3_end;
+  logic [5:0]  s3_distance;
+  logic [1:0]  s3_index;
+  logic [3:0]  s3_k;
+  logic        s3_final;
+  logic        s3_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -573,6 +599,10 @@ module eq_trk_builder (
     end else begin
       s3_valid <= s2_valid;
     end
+    s3_re <= re_3;
+    s3_im <= im_5;
+    s3_correction_re <= correction_re;
+    s3_correction_im <= correction_im;
     s3_end <= s2_end;
     s3_distance <= s2_distance;
     s3_index <= s2_index;
@@ -581,10 +611,29 @@ module eq_trk_builder (
     s3_first <= s2_first;
   end
 
+  // stage 4: accumulate
+  // the slot after one that ends no group always continues that group, so
+  // the sum is kept a second time as the next slot's base, cleared at a
+  // group's end and in reset, which keeps the base select out of the loop
+  logic [49:0] acc_re;
+  logic [49:0] acc_im;
+  logic [49:0] base_re;
+  logic [49:0] base_im;
+  logic [99:0] im_6;
+  logic [49:0] sum_re;
+  logic [49:0] sum_im;
+  logic        acc_clk;
+
+  always_comb begin
+    sum_re = s3_re[49:0] + s3_re[99:50] + base_re + 50'(s3_correction_re);
+    im_6 = compress(s3_im[49:0], s3_im[99:50], base_im);
+    sum_im = im_6[49:0] + im_6[99:50] + 50'(s3_correction_im);
+  end
+
   // the accumulator holds while a group waits at issue
   eq_clock_gate u_acc_gate (
     .clk         (clk),
-    .enable      (s2_valid | rst),
+    .enable      (s3_valid | rst),
     .test_enable (test_mode),
     .gated_clk   (acc_clk)
   );
@@ -592,20 +641,46 @@ module eq_trk_builder (
   always_ff @(posedge acc_clk) begin
     acc_re <= sum_re;
     acc_im <= sum_im;
+    base_re <= s3_end == END_NONE && !rst ? sum_re : 50'd0;
+    base_im <= s3_end == END_NONE && !rst ? sum_im : 50'd0;
   end
 
-  // stage 4: store shift with the rounding bit and the saturation test, and
-  // the normalization of a reciprocal request
-  // the bit shifted out last is the rounding bit, because
-  // floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]
-  function automatic logic [25:0] shift_store(input logic [49:0] acc, input logic [5:0] right);
+  logic        s4_valid;
+  logic        s4_rcp;
+  logic [2:0]  s4_end;
+  logic [5:0]  s4_distance;
+  logic [1:0]  s4_index;
+  logic [3:0]  s4_k;
+  logic        s4_final;
+  logic        s4_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+      s4_rcp <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid && s3_end != END_NONE && s3_end != END_RCP;
+      s4_rcp <= s3_valid && s3_end == END_RCP;
+    end
+    s4_end <= s3_end;
+    s4_distance <= s3_distance;
+    s4_index <= s3_index;
+    s4_k <= s3_k;
+    s4_final <= s3_final;
+    s4_first <= s3_first;
+  end
+
+  // stage 5: store shift, already rounded, and saturation to 24 bits; write
+  // u, v or B0, hold T; normalization of a reciprocal request
+  function automatic logic [23:0] store(input logic [49:0] acc, input logic [5:0] right);
     logic signed [63:0] shifted;
     logic [62:0] value;
-    logic fits;
     shifted = $signed({acc, 14'd0}) >>> right;
     value = shifted[63:1];
-    fits = &value[62:23] || !(|value[62:23]);
-    return {fits, value[62], value[22:0], shifted[0]};
+    if (&value[62:23] || !(|value[62:23])) begin
+      return value[23:0];
+    end
+    return value[62] ? 24'h80_0000 : 24'h7f_ffff;
   endfunction
 
   logic [55:0] rcp_acc;
@@ -648,66 +723,39 @@ module eq_trk_builder (
     rcp_normal = rcp_acc << rcp_zeros;
   end
 
-  logic        s4_valid;
-  logic [25:0] s4_store_re;
-  logic [25:0] s4_store_im;
-  logic [2:0]  s4_end;
-  logic [1:0]  s4_index;
-  logic [3:0]  s4_k;
-  logic        s4_final;
-  logic        s4_first;
-  logic        rcp_positive_held;
-  logic [5:0]  rcp_zeros_held;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      s4_valid <= 1'b0;
       rcp_request <= 1'b0;
     end else begin
-      s4_valid <= s3_valid && s3_end != END_NONE && s3_end != END_RCP;
-      rcp_request <= s3_valid && s3_end == END_RCP;
+      rcp_request <= s4_rcp;
     end
-    s4_store_re <= shift_store(acc_re, s3_distance);
-    s4_store_im <= shift_store(acc_im, s3_distance);
-    s4_end <= s3_end;
-    s4_index <= s3_index;
-    s4_k <= s3_k;
-    s4_final <= s3_final;
-    s4_first <= s3_first;
-    if (s3_valid && s3_end == END_RCP) begin
+    if (s4_rcp) begin
       rcp_value <= rcp_normal[55:24];
       rcp_positive_held <= rcp_positive;
       rcp_zeros_held <= rcp_zeros;
     end
   end
 
-  // stage 5: round and saturate to 24 bits, write u, v or B0, hold T
-  function automatic logic [23:0] saturate(input logic [25:0] stored);
-    logic [23:0] value;
-    if (!stored[25]) begin
-      return stored[24] ? 24'h800000 : 24'h7fffff;
-    end
-    value = {stored[24], stored[23:1]};
-    if (stored[0] && value == 24'h7fffff) begin
-      return value;
-    end
-    return value + 24'(stored[0]);
-  endfunction
-
   logic [23:0] rounded_re;
   logic [23:0] rounded_im;
+  logic [3:0]  entry_4;
   logic        diagonal_4;
 
-  assign rounded_re = saturate(s4_store_re);
-  assign rounded_im = saturate(s4_store_im);
-  assign diagonal_4 = element_entry(s4_k) < 4'd4;
+  assign rounded_re = store(acc_re, s4_distance);
+  assign rounded_im = store(acc_im, s4_distance);
+  assign entry_4 = element_entry(s4_k);
+  assign diagonal_4 = entry_4 < 4'd4;
 
+  // the old entry of B is read one stage ahead of its correction; the
+  // scoreboard keeps the step's row reads between two writes of an entry,
+  // so no write of the same entry can fall between the read and its use
   logic        s5_valid;
   logic [23:0] t_re;
   logic [23:0] t_im;
+  logic [24:0] old_re;
+  logic [24:0] old_im;
   logic [3:0]  s5_entry;
   logic        s5_final;
-  logic        s5_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -717,15 +765,24 @@ module eq_trk_builder (
     end
     t_re <= rounded_re;
     t_im <= diagonal_4 ? 24'd0 : rounded_im;
-    s5_entry <= element_entry(s4_k);
+    if (s4_first) begin
+      old_re <= diagonal_4 ? 25'($signed(init)) : 25'd0;
+      old_im <= 25'd0;
+    end else if (s4_final) begin
+      old_re <= 25'($signed(b_re[entry_4])) + 25'd128;
+      old_im <= 25'($signed(b_im[entry_4])) + 25'd128;
+    end else begin
+      old_re <= 25'($signed(b_re[entry_4]));
+      old_im <= 25'($signed(b_im[entry_4]));
+    end
+    s5_entry <= entry_4;
     s5_final <= s4_final;
-    s5_first <= s4_first;
   end
 
   // stage 6: B - T, saturated to 24 bits, or for the block's final step
   // rounded by 2**8 and saturated to 16 bits for the covariance format
-  logic [23:0] old_re;
-  logic [23:0] old_im;
+  // in the final step the old entry already holds the rounding constant 128,
+  // added modulo 2**25 as the sum of B - T and 128 was
   logic [24:0] difference_re;
   logic [24:0] difference_im;
   logic [23:0] updated_re;
@@ -742,7 +799,7 @@ module eq_trk_builder (
 
   function automatic logic [15:0] round_output(input logic [24:0] value);
     logic [17:0] shifted;
-    shifted = 18'(($signed(value) + 25'sd128) >>> 8);
+    shifted = 18'($signed(value) >>> 8);
     if (shifted[17:15] != 3'b000 && shifted[17:15] != 3'b111) begin
       return shifted[17] ? 16'h8000 : 16'h7fff;
     end
@@ -750,15 +807,8 @@ module eq_trk_builder (
   endfunction
 
   always_comb begin
-    if (s5_first) begin
-      old_re = s5_entry < 4'd4 ? init : 24'd0;
-      old_im = 24'd0;
-    end else begin
-      old_re = b_re[s5_entry];
-      old_im = b_im[s5_entry];
-    end
-    difference_re = 25'($signed(old_re)) - 25'($signed(t_re));
-    difference_im = 25'($signed(old_im)) - 25'($signed(t_im));
+    difference_re = old_re - 25'($signed(t_re));
+    difference_im = old_im - 25'($signed(t_im));
     updated_re = saturate_difference(difference_re);
     updated_im = s5_entry < 4'd4 ? 24'd0 : saturate_difference(difference_im);
     output_re = round_output(difference_re);
@@ -903,6 +953,29 @@ module eq_trk_builder (
       end else if (rcp_result_valid) begin
         rcp_pending <= 1'b0;
       end
+    end
+  end
+
+  // checks arm only after five reset cycles in a row, because the unreset
+  // reset pipeline can pulse reset for up to four cycles at power-up
+  bit       checks_armed = 1'b0;
+  bit [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd5) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd5) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
+      assert (!(s4_valid && s4_end == END_T && !s4_first && b_write && s5_entry == entry_4))
+        else $error("entry of B read for a correction while it is written");
     end
   end
 

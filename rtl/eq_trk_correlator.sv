@@ -141,6 +141,9 @@ module eq_trk_correlator (
   logic signed [16:0] kept_im [4];
   logic [63:0]  reference_2;
   logic [63:0]  kept_reference;
+  // the old reference's power reads a copy of the reference, which keeps
+  // the products' fan-out off the path of the squares
+  logic [55:0]  power_reference_2;
   logic [1:0]   dmrs_2;
   logic [7:0]   block_2;
   logic         referenced_2;
@@ -162,6 +165,7 @@ module eq_trk_correlator (
       kept_re <= next_re[1];
       kept_im <= next_im[1];
       reference_2 <= sram_read_data[63:0];
+      power_reference_2 <= sram_read_data[55:0];
       kept_reference <= sram_read_data[127:64];
       dmrs_2 <= dmrs_1;
       block_2 <= block_1;
@@ -170,15 +174,56 @@ module eq_trk_correlator (
       beat_sum_re <= kept_re;
       beat_sum_im <= kept_im;
       reference_2 <= kept_reference;
+      power_reference_2 <= kept_reference[55:0];
     end
   end
 
   // products of the sums with the held reference
   // over a block, sum of (x << e) conj(ref) equals (sum of x << e) conj(ref)
-  function automatic logic signed [23:0] multiply(input logic signed [16:0] x, input logic signed [6:0] y);
-    logic signed [23:0] product;
-    product = x * y;
-    return product;
+  // each part of a complex product is the sum of two 17 x 7 signed products,
+  // kept modulo 2**24 as a sum and a carry word from the rows of the modified
+  // Baugh-Wooley form (constant 2**16 + 2**6 - 2**23 for each product)
+  localparam logic [23:0] PAIR_CONSTANT = 24'h02_0080;
+
+  function automatic logic [6:0][23:0] product_rows(input logic [16:0] x, input logic [6:0] y);
+    logic [6:0][23:0] rows;
+    for (int row = 0; row < 6; row++) begin
+      rows[row] = 24'({~(x[16] & y[row]), x[15:0] & {16{y[row]}}}) << row;
+    end
+    rows[6] = 24'({x[16] & y[6], ~(x[15:0] & {16{y[6]}})}) << 6;
+    return rows;
+  endfunction
+
+  function automatic logic [47:0] carry_save(input logic [15:0][23:0] rows, input int count);
+    logic [15:0][23:0] level;
+    logic [15:0][23:0] reduced;
+    int remaining;
+    int next;
+    level = rows;
+    remaining = count;
+    for (int step = 0; step < 6; step++) begin
+      if (remaining > 2) begin
+        next = 0;
+        reduced = '0;
+        for (int group = 0; group < 5; group++) begin
+          if (3 * group + 2 < remaining) begin
+            reduced[next] = level[3*group] ^ level[3*group + 1] ^ level[3*group + 2];
+            reduced[next + 1] = ((level[3*group] & level[3*group + 1]) | (level[3*group] & level[3*group + 2])
+                                 | (level[3*group + 1] & level[3*group + 2])) << 1;
+            next = next + 2;
+          end
+        end
+        for (int row = 0; row < 16; row++) begin
+          if (row >= remaining - remaining % 3 && row < remaining) begin
+            reduced[next] = level[row];
+            next = next + 1;
+          end
+        end
+        level = reduced;
+        remaining = next;
+      end
+    end
+    return {level[1], level[0]};
   endfunction
 
   function automatic logic [14:0] magnitude(input logic signed [6:0] x, input logic signed [6:0] y);
@@ -189,23 +234,34 @@ module eq_trk_correlator (
     return 15'(square_x) + 15'(square_y);
   endfunction
 
-  logic signed [6:0]  reference_re [4];
-  logic signed [6:0]  reference_im [4];
+  logic [6:0]         reference_re [4];
+  logic [6:0]         reference_im [4];
   logic [3:0]         reference_shift;
-  logic signed [23:0] product_re [4];
-  logic signed [23:0] product_im [4];
+  logic [15:0][23:0]  rows_re [4];
+  logic [15:0][23:0]  rows_im [4];
+  logic [47:0]        product_re [4];
+  logic [47:0]        product_im [4];
   logic [14:0]        reference_power [4];
 
+  // the imaginary part subtracts re(S) im(ref) as ~re(S) im(ref) + im(ref)
   always_comb begin
     reference_shift = reference_2[56 +: 4];
     for (int antenna = 0; antenna < 4; antenna++) begin
       reference_re[antenna] = reference_2[14*antenna +: 7];
       reference_im[antenna] = reference_2[14*antenna + 7 +: 7];
-      product_re[antenna] = multiply(beat_sum_re[antenna], reference_re[antenna])
-                            + multiply(beat_sum_im[antenna], reference_im[antenna]);
-      product_im[antenna] = multiply(beat_sum_im[antenna], reference_re[antenna])
-                            - multiply(beat_sum_re[antenna], reference_im[antenna]);
-      reference_power[antenna] = magnitude(reference_re[antenna], reference_im[antenna]);
+      rows_re[antenna] = '0;
+      rows_re[antenna][6:0] = product_rows(beat_sum_re[antenna], reference_re[antenna]);
+      rows_re[antenna][13:7] = product_rows(beat_sum_im[antenna], reference_im[antenna]);
+      rows_re[antenna][14] = PAIR_CONSTANT;
+      rows_im[antenna] = '0;
+      rows_im[antenna][6:0] = product_rows(beat_sum_im[antenna], reference_re[antenna]);
+      rows_im[antenna][13:7] = product_rows(~beat_sum_re[antenna], reference_im[antenna]);
+      rows_im[antenna][14] = 24'($signed(reference_im[antenna]));
+      rows_im[antenna][15] = PAIR_CONSTANT;
+      product_re[antenna] = carry_save(rows_re[antenna], 15);
+      product_im[antenna] = carry_save(rows_im[antenna], 16);
+      reference_power[antenna] = magnitude(power_reference_2[14*antenna +: 7],
+                                           power_reference_2[14*antenna + 7 +: 7]);
     end
   end
 
@@ -228,8 +284,8 @@ module eq_trk_correlator (
     end
   end
 
-  logic signed [23:0] product_re_3 [4];
-  logic signed [23:0] product_im_3 [4];
+  logic [47:0]        product_re_3 [4];
+  logic [47:0]        product_im_3 [4];
   logic [3:0]         reference_shift_3;
   logic [14:0]        reference_power_3 [4];
   logic signed [6:0]  new_re [2][4];
@@ -263,10 +319,10 @@ module eq_trk_correlator (
     referenced_3 <= referenced_2;
   end
 
-  // stage 3: write the new reference after the second beat, add the
-  // antennas and align by the old reference's shift
-  logic signed [25:0] sum_product_re;
-  logic signed [25:0] sum_product_im;
+  // stage 3: write the new reference after the second beat, and add the
+  // sum and carry words of each product
+  logic signed [23:0] product_re_4 [4];
+  logic signed [23:0] product_im_4 [4];
   logic [16:0]        new_power [2];
 
   always_comb begin
@@ -278,8 +334,6 @@ module eq_trk_correlator (
       end
       reference_word_3[64*layer + 56 +: 4] = new_shift_3[layer];
     end
-    sum_product_re = 26'(product_re_3[0]) + 26'(product_re_3[1]) + 26'(product_re_3[2]) + 26'(product_re_3[3]);
-    sum_product_im = 26'(product_im_3[0]) + 26'(product_im_3[1]) + 26'(product_im_3[2]) + 26'(product_im_3[3]);
     new_power[0] = 17'd0;
     new_power[1] = 17'd0;
     for (int antenna = 0; antenna < 4; antenna++) begin
@@ -287,10 +341,6 @@ module eq_trk_correlator (
     end
   end
 
-  logic signed [47:0] term_re_4;
-  logic signed [47:0] term_im_4;
-  logic signed [47:0] correlation_re_4;
-  logic signed [47:0] correlation_im_4;
   logic signed [47:0] correlation_re_acc [2][2];
   logic signed [47:0] correlation_im_acc [2][2];
   logic [16:0]        new_power_4 [2];
@@ -301,18 +351,16 @@ module eq_trk_correlator (
   logic               last_4;
   logic               referenced_4;
 
-  // the accumulator of a beat is read in stage 3, after the update by the
-  // same layer's beat of the block before, which is at least three cycles ahead
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_4 <= 1'b0;
     end else begin
       valid_4 <= valid_3;
     end
-    term_re_4 <= 48'(sum_product_re) <<< reference_shift_3;
-    term_im_4 <= 48'(sum_product_im) <<< reference_shift_3;
-    correlation_re_4 <= correlation_re_acc[layer_3][dmrs_3 == 2'd2];
-    correlation_im_4 <= correlation_im_acc[layer_3][dmrs_3 == 2'd2];
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      product_re_4[antenna] <= product_re_3[antenna][23:0] + product_re_3[antenna][47:24];
+      product_im_4[antenna] <= product_im_3[antenna][23:0] + product_im_3[antenna][47:24];
+    end
     new_power_4 <= new_power;
     reference_power_4 <= 17'(reference_power_3[0]) + 17'(reference_power_3[1]) + 17'(reference_power_3[2])
                          + 17'(reference_power_3[3]);
@@ -324,7 +372,29 @@ module eq_trk_correlator (
     referenced_4 <= referenced_3;
   end
 
-  // stage 4: accumulate correlations
+  // stage 4: add the antennas and align by the old reference's shift
+  logic signed [25:0] sum_product_re;
+  logic signed [25:0] sum_product_im;
+  logic signed [47:0] term_re_5;
+  logic signed [47:0] term_im_5;
+  logic signed [47:0] correlation_re_5;
+  logic signed [47:0] correlation_im_5;
+  logic               accumulate_5;
+  logic               lag4_5;
+
+  assign sum_product_re = 26'(product_re_4[0]) + 26'(product_re_4[1]) + 26'(product_re_4[2]) + 26'(product_re_4[3]);
+  assign sum_product_im = 26'(product_im_4[0]) + 26'(product_im_4[1]) + 26'(product_im_4[2]) + 26'(product_im_4[3]);
+
+  // the accumulator of a beat is read in stage 4, after the update by the
+  // same layer's beat of the block before, which is at least three cycles ahead
+  always_ff @(posedge clk) begin
+    term_re_5 <= 48'(sum_product_re) <<< reference_shift_4;
+    term_im_5 <= 48'(sum_product_im) <<< reference_shift_4;
+    correlation_re_5 <= correlation_re_acc[layer_4][lag4_4];
+    correlation_im_5 <= correlation_im_acc[layer_4][lag4_4];
+  end
+
+  // stage 5: accumulate correlations
   // the accumulators are cleared by the slot's first word, which enters
   // stage 1 with the pipeline otherwise empty
   always_ff @(posedge clk) begin
@@ -335,17 +405,15 @@ module eq_trk_correlator (
           correlation_im_acc[layer][lag] <= 48'sd0;
         end
       end
-    end else if (valid_4 && referenced_4) begin
-      correlation_re_acc[layer_4][lag4_4] <= correlation_re_4 + term_re_4;
-      correlation_im_acc[layer_4][lag4_4] <= correlation_im_4 + term_im_4;
+    end else if (valid_5 && accumulate_5) begin
+      correlation_re_acc[layer_5][lag4_5] <= correlation_re_5 + term_re_5;
+      correlation_im_acc[layer_5][lag4_5] <= correlation_im_5 + term_im_5;
     end
   end
 
   // stages 5 and 6: block powers, scaled by 2**(2E), summed, into the power accumulators
   logic [47:0] new_power_5;
   logic [47:0] reference_power_5;
-  logic        accumulate_5;
-  logic        lag4_5;
   logic        last_5;
   logic [47:0] block_power_6;
   logic [47:0] power_6;

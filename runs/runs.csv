@@ -49,3 +49,4 @@ second_pass_partitions,2026-12-24,eq_lane,clock tree after repair,6.8,0.0,-50.9,
 second_pass_partitions,2026-12-24,eq_lane,global route after repair,13.2,0.0,5.0,0,,16113,62440,c0fc99a
 second_pass_partitions,2026-12-24,birjand_eq,detailed placement (457.056 x 424.980 um),26.6,0.0,11.4,,,,15371,bc1f65f
 second_pass_partitions,2026-12-24,eq_tracker,detailed placement (222.48 x 114.48 um),-28.1,-3801.9,-11.6,,,13848,93303,4db363c
+tracker_pipeline,2026-12-25,eq_tracker,synthesis,,,,,,12528.0,87631,
