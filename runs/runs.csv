@@ -54,3 +54,4 @@ second_pass_partitions,2026-12-25,eq_tracker,global route after repair (against 
 second_pass_partitions,2026-12-25,eq_lane,clock tree after repair,17.1,0.0,4.4,,,,,c11af44
 second_pass_partitions,2026-12-25,birjand_eq,clock tree after repair (partition views from their clock stage),1.5,0.0,-36.4,,,3546.5,20062,c11af44
 second_pass_partitions,2026-12-25,birjand_eq,global route (first routes; stopped in hold repair),,,,7390,,,,c11af44
+tracker_pipeline,2026-12-25,eq_tracker,synthesis,,,,,,12528.0,87631,a6e0e2d
