@@ -55,3 +55,5 @@ second_pass_partitions,2026-12-25,eq_lane,clock tree after repair,17.1,0.0,4.4,,
 second_pass_partitions,2026-12-25,birjand_eq,clock tree after repair (partition views from their clock stage),1.5,0.0,-36.4,,,3546.5,20062,c11af44
 second_pass_partitions,2026-12-25,birjand_eq,global route (first routes; stopped in hold repair),,,,7390,,,,c11af44
 tracker_pipeline,2026-12-25,eq_tracker,synthesis,,,,,,12528.0,87631,a6e0e2d
+second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the routes; M5 estimates; split and revert of c11af44 without its leaf move),-65.7,-9126.5,-52.1,0,,8529.5,63077,3731eaf
+second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the routes; M3 estimates),-6.8,-13.8,-40.4,0,,9170.4,71839,72be2fd

@@ -184,8 +184,38 @@ estimated. One of them stood 42 um east of its nine flops:
    net guides M2 21 M1 10 M3 14 M4 2
 
 Every buffer that drives only flops now stands at its flops' centre (42
-leaves moved on the lane), and hold is repaired against the routes at
-global route.
+leaves moved on the lane). The same probe after that change still read
+-54.6 ps at FF at ``pilot2[55]``, and its full clock path showed the two
+causes on the routes: the net from ``clkbuf_leaf_1_clk`` to four clock
+gates (65.5 fF) took 71.8 ps to the gate of ``pilot_clk[2]``, and that
+tree's last leaf net 46.7 ps with a slew of 140.8 ps at the flop. Global
+routing gives the clock's layers (M4 and M5) only to nets that drive
+buffers (``GlobalRouter::isNonLeafClock``), so leaf nets and nets into the
+clock gates run on M2 and M3, where the estimates give every clock wire
+M5's resistance.
+
+.. list-table:: lane at global route, against the routes
+   :header-rows: 1
+
+   * - trial
+     - setup / hold (ps)
+     - hold buffers (tree + global route)
+   * - M5 estimates, hold repaired on them
+     - -65.7 / -52.1 (``scan_en`` bound, pilot store scan inputs)
+     - 2,356 + 796
+   * - hold repaired against the routes
+     - stopped after 15 minutes without one iteration; the repair
+       re-routes the changed nets after every buffer (stack trace in
+       ``RepairHold::makeHoldDelay``, ``updateDirtyRoutes``)
+     - not ended
+   * - M3's resistance for clock wires, leaves at their flops
+     - -6.8 / -40.4, cells 71,839
+     - 5,709 + 8,591
+
+None of them is near enough to route, so the lane was not routed in this
+pass. The estimates keep M5, and each clock gate now gets a buffer of its
+own beside it, so that the long net into the gates drives buffers and is
+routed on the clock's layers.
 
 .. list-table::
    :header-rows: 1
@@ -197,13 +227,13 @@ global route.
      - +17.1 / +4.4
      - -53.8 / +4.1
    * - global route, setup / hold against the routes (ps)
-     - LANE_GRT
+     - see the trials above
      - -67.6 / +4.5
    * - global route overflow
-     - LANE_OVERFLOW
+     - 0 in every trial
      - 0
    * - cells after global route
-     - LANE_CELLS
+     - 63,077 (M5), 71,839 (M3)
      - 102,209
 
 The tracker's worst paths after global route are the builder's staging
