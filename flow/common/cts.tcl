@@ -175,6 +175,30 @@ foreach inst $tree {
 estimate_parasitics -placement
 puts $report "buffers driving flops and buffers: $mixed, their flops moved to leaves of their own"
 
+# Clock gates behind a buffer of their own. Global routing gives the
+# clock's layers only to nets that drive buffers, so a net from a tree
+# buffer to the clock gates runs on M2 and M3 like a leaf: on the lane one
+# such net of 65.5 fF took 71.8 ps to a gate at FF on the routes. A buffer
+# beside each gate keeps the long net on the clock's layers.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found x y
+  set buffer [clock_buffer $::env(CTS_BUFFER) clock_gate_feed_$gate_buffers $net $x [expr {$y + $dbu}]]
+  $clock_pin disconnect
+  $clock_pin connect [[$buffer findITerm Y] getNet]
+  incr gate_buffers
+}
+estimate_parasitics -placement
+puts $report "clock gates fed by a buffer of their own: $gate_buffers"
+
 # Leaves at their sinks. The builder left some leaves of the gated trees
 # far from their flops: on the lane one stood 42 um east of its nine flops,
 # whose routed net then took 64 ps and a 193 ps slew at FF, where the
