@@ -203,7 +203,10 @@ puts $report "clock gates fed by a buffer of their own: $gate_buffers"
 # far from their flops: on the lane one stood 42 um east of its nine flops,
 # whose routed net then took 64 ps and a 193 ps slew at FF, where the
 # placement estimate saw a short leaf (runs/second_pass_partitions.rst).
-# Every buffer that drives only flops moves to their centre.
+# Every buffer that drives only flops moves to their centre, with the
+# builder's dummy loads on its net. One such leaf of the lane stood 45 um
+# from its flops beside its dummy load and read a 130.9 ps slew at FF on
+# the routes.
 set moved 0
 foreach inst [$block getInsts] {
   if {![is_buffer $inst]} {
@@ -223,15 +226,22 @@ foreach inst [$block getInsts] {
     continue
   }
   set only_flops 1
+  set flops {}
+  set dummies {}
   foreach iterm $sinks {
-    if {![is_flop [$iterm getInst]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } elseif {![is_flop [$iterm getInst]] || [[$iterm getMTerm] getName] ne "CLK"} {
       set only_flops 0
       break
+    } else {
+      lappend flops $iterm
     }
   }
-  if {!$only_flops} {
+  if {!$only_flops || [llength $flops] == 0} {
     continue
   }
+  set sinks $flops
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $sinks {
@@ -244,6 +254,9 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x0 y0
   if {abs($x - $x0) + abs($y - $y0) > 5 * $dbu} {
     $inst setLocation $x $y
+    foreach dummy $dummies {
+      $dummy setLocation $x [expr {$y + $dbu}]
+    }
     incr moved
   }
 }
