@@ -26,7 +26,9 @@ else ifeq ($(LEVEL),birjand_eq)
 export GRT_TIMING_REPAIR = 1
 export ROUTE_ITERATIONS = 15
 else
-export GRT_TIMING_REPAIR = 1
+# The tracker's incremental routing after repair stopped on GRT-0228 (an
+# edge usage of 65535) on the pipelined RTL, so it repairs like the lane.
+export GRT_TIMING_REPAIR = 2
 export ROUTE_ITERATIONS = 64
 endif
 # At the stock reserve of 0.25 the lane's global route keeps 34 gcells of
