@@ -211,9 +211,15 @@ yet and stand in ``signoff/pending``.
        the other partitions are added. The plan's share is 40 ps.
      - high
      - Open. The leaves are balanced after the tree is built and the memory
-       leads are bounded at both corners. On placement estimates the lane's
-       flops spread over 53.5 ps at SS (120.4 before) and its flops and
-       memories over 77.7 ps (164.7 before), against a share of 50 ps.
+       leads are bounded at both corners. Flops of a buffer that also
+       drives buffers get a leaf of their own, leaves stand at their flops
+       and each clock gate has a buffer beside it. On placement estimates
+       the lane's flops and memories spread over 51.5 ps at SS after
+       balancing and 85.6 ps after repair, 44 ps of which are the
+       memories' leads and the output registers' late leaves. Against the
+       global routes the spread was 119.9 ps at SS and 95.4 ps at FF,
+       because leaf nets and nets into the clock gates are routed on M2
+       and M3 (``runs/second_pass_partitions.rst``).
      - ``8_cts_clock.txt``; flat clock report (``make clock-report``) after
        routing, not run yet
    * - T6

@@ -57,3 +57,8 @@ second_pass_partitions,2026-12-25,birjand_eq,global route (first routes; stopped
 tracker_pipeline,2026-12-25,eq_tracker,synthesis,,,,,,12528.0,87631,a6e0e2d
 second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the routes; M5 estimates; split and revert of c11af44 without its leaf move),-65.7,-9126.5,-52.1,0,,8529.5,63077,3731eaf
 second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the routes; M3 estimates),-6.8,-13.8,-40.4,0,,9170.4,71839,72be2fd
+second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the routes; a buffer beside each clock gate),-9.7,-127.3,-32.6,0,,9039.2,70000,95dedb2
+second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the routes; leaves with dummy loads moved),-19.1,-318.1,-26.5,0,,9042.2,70033,8122abb
+second_pass_partitions,2026-12-25,eq_tracker,detailed placement (pipelined RTL),-20.0,-705.5,-12.5,,,12043.0,86445,a6e0e2d
+second_pass_partitions,2026-12-25,eq_tracker,clock tree after repair (pipelined RTL),4.9,0.0,4.7,,,12989.0,95575,8122abb
+second_pass_partitions,2026-12-25,eq_tracker,global route after repair (against the routes; pipelined RTL),-32.8,-2680.8,-0.0,0,,13753.3,105995,90db13b

@@ -211,11 +211,23 @@ M5's resistance.
    * - M3's resistance for clock wires, leaves at their flops
      - -6.8 / -40.4, cells 71,839
      - 5,709 + 8,591
+   * - M5 estimates, leaves at their flops, a buffer beside each clock
+       gate (95dedb2)
+     - -9.7 / -32.6, cells 70,000; tree 97.3 / 63.6 ps at SS / FF on the
+       routes
+     - 5,444 + 7,420
+   * - as above, leaves with dummy loads moved too (8122abb)
+     - -19.1 / -26.5, cells 70,033
+     - 5,566 + 7,433
 
 None of them is near enough to route, so the lane was not routed in this
 pass. The estimates keep M5, and each clock gate now gets a buffer of its
 own beside it, so that the long net into the gates drives buffers and is
-routed on the clock's layers.
+routed on the clock's layers. On the last trial the worst hold path still
+ended on a leaf 45 um from its eight flops: the builder had put a dummy
+load (``clkload116``) on its net, so the leaf was not counted as driving
+only flops and stayed beside the load at the tree's tap. Such leaves now
+move with their dummy loads.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +254,49 @@ estimates), the correlator's products and the builder's accumulator, which
 the flow's repair cannot close. They are logic depth at the register
 stages and need a change in the RTL, so the tracker was not routed in this
 pass.
+
+Tracker of the pipelined RTL
+----------------------------
+
+The tracker was built again from synthesis with the pipelined correlator
+and builder of commit a6e0e2d (``runs/tracker_pipeline.rst``) and the
+clock stage of commit 8122abb, at 6 to 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - builder's datapath (4db363c, c11af44)
+     - pipelined (a6e0e2d, 8122abb)
+   * - detailed placement, setup / hold (ps)
+     - -28.1 / -11.6 (correlator products)
+     - -20.0 / -12.5 (``scan_en``'s flow bound into ``bc_coef``)
+   * - detailed placement, TNS (ps)
+     - -3,801.9
+     - -705.5
+   * - clock stage, setup / hold (ps, placement estimate)
+     - -53.8 / +4.1
+     - +4.9 / +4.7
+   * - clock stage, spread over flops and memories, SS / FF (ps)
+     - 45.1 / 27.9
+     - 66.0 / 36.1
+   * - hold buffers at the clock stage
+     - not counted
+     - 5,896
+   * - cells after the clock stage
+     - 101,911
+     - 95,575
+
+Its global route first stopped in the incremental routing after repair on
+GRT-0228 (``Horizontal edge usage exceeds the maximum allowed ... usage=65535``),
+a fault of the router's counters, so the tracker now repairs at global
+route like the lane (setup on the first routes, hold on placement
+estimates, then every net routed again). Against the routes it then read
+-32.8 ps setup (TNS -2,680.8 ps) and -0.0 ps hold with no overflow and
+105,995 cells; setup repair on the first routes stopped at -21.3 ps in the
+shared reciprocal (``u_recip_share/u_reciprocal``), whose RTL did not
+change, and hold repair on placement estimates added 10,396 buffers to the
+clock stage's 5,896. The tracker was not routed in this pass.
 
 Top level on the clock-stage views
 ----------------------------------

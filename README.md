@@ -35,7 +35,11 @@ changed (die at most 200,000 um2, IR split 2.7% top and 0.3% per partition,
 tracker ceiling 56,000 cells), and the second pass has changed the RTL, the
 outline, the clock trees and the flow. None of these is routed yet: the
 sign-off figures below still come from the first pass's databases, and the
-second pass's figures are from placement, the clock stage or the bench.
+second pass's figures are from placement, the clock stage, global routing
+or the bench. Both partitions reached global routing in the second pass,
+and neither was near enough to route: the lane misses hold against the
+routes through its clock tree, and the tracker misses setup on paths that
+the RTL now pipelines (not yet placed).
 
 RTL changes after the freeze at d10e441, each with its reason: the
 covariance builder has a datapath of its own and takes DMRS index 2 at
@@ -43,7 +47,9 @@ covariance builder has a datapath of its own and takes DMRS index 2 at
 word a cycle (review T2), the embedded checks arm after five reset cycles
 in a row (random starts failed on a false reset pulse), and the CMAC
 selects its preload a stage earlier (the routed lane's -22.0 ps at the CMAC
-output register). The slot time, now counted from the cycle in which the
+output register), and the tracker's correlator products, builder
+accumulator and builder staging take an added register stage or a shorter
+path, bit-exact and without a change of any cycle figure (a6e0e2d). The slot time, now counted from the cycle in which the
 slot's last pilot word is due at full rate, meets its limit.
 
 | target | limit | measured | run, commit |
@@ -51,7 +57,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | cycles per group-symbol, busiest lane | 104 | 91 | workload run, 4db363c |
 | slot time from the last pilot word due at full rate (goal) | 245,760 | 235,610 (275,301 before T1's fix) | workload run, 4db363c |
 | slot time, full-slot run | 245,760 | 235,633 / 235,621 (275,325 before) | `scripts/run_slot.sh`, 4db363c |
-| first result after the last pilot word taken (plan's budget) | 300 | 930 (open; 1,568 before) | workload run, 4db363c |
+| first result after the last pilot word due (plan's restated budget, 29ed7ef) | 26,000 | 25,491 (930 after the word is taken) | workload run, 4db363c; unchanged at a6e0e2d |
 | symbol change gap | 20 | 0 | workload run, 4db363c |
 | merge latency without contention | 4 cycles | 2 | merge unit bench, 4ffaaba |
 | register stages, broadcast / merge, final netlists | 4 | 3 / 3 | `make stage-count`, `birjand_eq_route5` databases, 73cf592 |
@@ -61,15 +67,18 @@ slot's last pilot word is due at full rate, meets its limit.
 | partition budgets in the flat design | every port bit | 1,770 bits outside (open) | `make budgets`, `birjand_eq_route5`, 73cf592 |
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
-| lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 133.4 / 76.6 ps, clock-stage estimate (77.7 / 50.6 in the stage's trials, 164.7 / 93.9 on the first pass) | `second_pass_partitions`, c0fc99a |
-| lane setup / hold against the global routes after repair | 0 ps | +13.2 / +5.0 ps, no overflow (-48.9 / -33.4 on the first pass) | `second_pass_partitions`, c0fc99a |
-| tracker setup / hold after detailed placement | 0 ps | -28.1 / -11.6 ps (correlator products, builder staging) | `second_pass_partitions`, 4db363c |
+| lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 43.8 / 25.4 ps after balancing, 83.8 / 42.2 ps after repair with the memories' leads and the output registers' late leaves, clock-stage estimates (133.4 / 76.6 at c0fc99a) | `second_pass_partitions`, 8122abb |
+| lane setup / hold against the global routes after repair | 0 ps | -19.1 / -26.5 ps, no overflow, 12,999 hold buffers (open; -65.7 / -52.1 in the first trial) | `second_pass_partitions`, 8122abb |
+| tracker setup / hold at the clock stage | 0 ps | +4.9 / +4.7 ps on the pipelined RTL (-53.8 / +4.1 before) | `second_pass_partitions`, a6e0e2d and 8122abb (c11af44 before) |
+| tracker setup / hold against the global routes after repair | 0 ps | -32.8 / -0.0 ps, no overflow, on the pipelined RTL (-67.6 / +4.5 before) | `second_pass_partitions`, 90db13b (c11af44 before) |
+| tracker's pipelined paths, synthesized netlist, ideal clocks | 0 ps | +145.2 to +232.2 ps (+7.2 to +90.4 before), not yet placed | `tracker_pipeline`, a6e0e2d |
+| top level insertion at its clock stage, SS (partitions' clock-stage views) | 595 ps | about 695 ps; hold -167.3 ps at FF before repair, 7,390 overflows at global route | `second_pass_partitions`, c11af44 |
 | static IR drop, top level's own | 2.7% | 3.52% / 3.53% routed; 0.40% at the top's cells on the new grid, an OpenROAD estimate | `signoff_birjand_eq`, 1b55769; `birjand_eq_outline`, e09ca1c |
 | static IR drop, flat sum | 3% | 3.74% / 3.75% (open) | `make ir-sum`, 1b55769 |
 | static IR drop inside a partition | 0.3% | tracker 0.22% / 0.21%, lane 0.20% / 0.21% | `signoff_eq_tracker`, 7a32dbf; `signoff_eq_lane`, fb082fe |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
-| tracker logic cells, sign-off's size check | 84,000 | 82,269 | `signoff --only bench,size`, b7b6290 (runs/tracker_builder.rst) |
+| tracker logic cells, sign-off's size check | 84,000 | 81,449 | `signoff --only size`, a6e0e2d (runs/tracker_pipeline.rst) |
 | coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% (before the second pass's RTL) | `signoff --only coverage`, 1ff7668 |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench | `signoff --only design,bench,mutants,coverage`, `signoff_lane_bench`, fde2257 |
@@ -82,20 +91,23 @@ slot's last pilot word is due at full rate, meets its limit.
 - Bit-accurate model (`model/`, last changed at b7b6290 without a change of arithmetic), vector generator and committed cases (`tests/cases/`).
 - RTL of all three levels; covariance builder on a datapath of its own (T1, `runs/tracker_builder.rst`, b7b6290), correlator at full rate (T2, 03d8530), checks armed after five reset cycles (random starts 360 of 360 at 24d425b, `runs/birjand_eq_gatesim.rst`, and the three new reset runs 36 of 36 at 1ffe291); bench 16 of 16 at the top level (`signoff --only design,bench`, 1ffe291) and on the builder's datapath 13 of 13 top level, 9 of 9 tracker (b7b6290).
 - Bench at every level, with the slot time counted from the last pilot word due at full rate, reset runs from a random start (each reset alone, both together, in each cycle of a transfer between clocks) and a unit bench of the merge (`runs/bench_slot_time.rst`, 1c293bb).
-- A bench of the lane at its own pins (`tb/eq_lane_tb.sv`), checked word for word against the lane model, in place of the top-level bench and the lane's extra bench (`runs/bench_mutants.rst`, `signoff_lane_bench`).
+- A bench of the lane at its own pins (`tb/eq_lane_tb.sv`), checked word for word against the lane model, in place of the top-level bench and the lane's extra bench (`runs/bench_mutants.rst`, `signoff_lane_bench`, fde2257).
+- Review T3 closed by a restated slot budget in the plan: 26,000 cycles from the last pilot word due to the first result and 94 a group-symbol, 243,306 of 245,760 cycles (29ed7ef).
+- Tracker paths that the flow could not close are pipelined in the RTL (correlator products, builder accumulator and staging), bit-exact in every bench, unit and full-slot run (`tracker_pipeline`, a6e0e2d).
 - Project checks, each seen failing on a bad input: scan shift through every chain, the four-state run (passes at bc1f65f in CI), flat timing, the flat clock report, shares, IR sum (first pass, `runs/history.md`), partition budgets (`make budgets`) and register stage count (`make stage-count`) (`runs/budgets_route5.txt`, `runs/stage_count_route5.txt`, 73cf592), and the hand-off views (`make handoff`, every view read back by its tool, run on the first pass's final databases at 60f158d).
 - Flow stages to GDS at every level; the first pass routed every level to GDS and ran a whole sign-off in both modes (`runs/history.md`, 1b55769).
 - Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`birjand_eq_outline`, e09ca1c, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`second_pass_partitions`, bc1f65f).
-- Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a).
+- Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44).
 
 ### Open
 
-- Tracker timing on the builder's datapath: -28.1 ps setup and -11.6 ps hold after detailed placement on the correlator's products and the builder's staging registers (`second_pass_partitions`, 4db363c); its clock stage and routing have not run to the end.
-- Review T3: 930 cycles from the last pilot word taken to the first result against the plan's 300; the locked slot goal holds (workload run, 4db363c).
+- Tracker: the pipelined RTL meets setup after the clock stage (+4.9 ps, from -53.8, `second_pass_partitions`, 8122abb) but reads -32.8 ps setup against the global routes in the shared reciprocal, whose RTL did not change, and took 16,292 hold buffers (`second_pass_partitions`, 90db13b). Not routed.
+- Lane: -26.5 ps hold and -19.1 ps setup against the global routes after five trials, with about 13,000 hold buffers. Global routing puts leaf nets and nets into the clock gates on M2 and M3 while the estimates give clock wires M5's resistance, and the tree builder left leaves away from their flops; each fix so far narrowed the gap (`second_pass_partitions`, 8122abb). Not routed.
+- Top level: its tree's insertion is about 695 ps at its clock stage against 595, the pads balance its branches at SS only (hold -167.3 ps at FF before repair, 4,043 hold buffers at the limit), and global routing overflows 7,390 times in the channel over the tracker (`second_pass_partitions`, c11af44).
 - Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and the lane's global route after repair meets setup with it (`second_pass_partitions`, c0fc99a).
-- Clock: the lane's tree spreads 133.4 ps at SS against its 50 ps share, set by seven late leaves of 12 flops each that the balancing cannot speed up (`second_pass_partitions`, c0fc99a); the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 34 lane pins (estimate, the same run).
+- Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on the lane's pins (the first pass's 81; on the second pass's global routes a gated leaf read 140.8 ps at FF, `second_pass_partitions`).
 - The tracker's RTL comparison waits for a layout from its new synthesis (`runs/eq_tracker_rtl.rst`, 24d425b).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
 - Build time of a clean rebuild and sign-off of all three levels has not been measured.
@@ -113,9 +125,10 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at bc1f65f in 31
-minutes; the commits after it change only the README, `runs/`, the
-documents and the texts of `signoff/pending`.
+A clean clone with an empty HOME passed all 10 steps at 95dedb2 in 32.5
+minutes; the commits after it change the clock stage, the global-route
+settings of the tracker, the README, `runs/`, the documents and the texts
+of `signoff/pending`, none of which changes what the test command runs.
 
 ## Building
 
