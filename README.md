@@ -105,13 +105,13 @@ slot's last pilot word is due at full rate, meets its limit.
 - Lane: -26.5 ps hold and -19.1 ps setup against the global routes after five trials, with about 13,000 hold buffers. Global routing puts leaf nets and nets into the clock gates on M2 and M3 while the estimates give clock wires M5's resistance, and the tree builder left leaves away from their flops; each fix so far narrowed the gap (`second_pass_partitions`, 8122abb). Not routed.
 - Top level: its tree's insertion is about 695 ps at its clock stage against 595, the pads balance its branches at SS only (hold -167.3 ps at FF before repair, 4,043 hold buffers at the limit), and global routing overflows 7,390 times in the channel over the tracker (`second_pass_partitions`, c11af44).
 - Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
-- Routed repair (`routed_repair`): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
-- `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and the lane's global route after repair meets setup with it (`second_pass_partitions`, c0fc99a).
+- Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
+- `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
 - Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on the lane's pins (the first pass's 81; on the second pass's global routes a gated leaf read 140.8 ps at FF, `second_pass_partitions`).
 - The tracker's RTL comparison waits for a layout from its new synthesis (`runs/eq_tracker_rtl.rst`, 24d425b).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
 - Build time of a clean rebuild and sign-off of all three levels has not been measured.
-- Every item with its figure is in `signoff/pending`.
+- Every item with its figure, the bench's own gaps among them, is in `signoff/pending`.
 
 ## Test command
 
