@@ -125,10 +125,8 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at 95dedb2 in 32.5
-minutes; the commits after it change the clock stage, the global-route
-settings of the tracker, the README, `runs/`, the documents and the texts
-of `signoff/pending`, none of which changes what the test command runs.
+A clean clone with an empty HOME passed all 10 steps at 2ed0101 in 28
+minutes; the commit after it changes only this paragraph.
 
 ## Building
 
