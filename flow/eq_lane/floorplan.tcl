@@ -83,8 +83,21 @@ set middle [expr {$die_width / 2}]
 
 # The clock pin is one minimum M5 width wide. At twice that width, the
 # branch's wire ending on it formed an M5 piece of an even multiple of the
-# minimum width, which the deck rejects (M5.W.3).
-place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $middle 0] -pin_size {0.024 0.4}
+# minimum width, which the deck rejects (M5.W.3). At one width it must sit
+# on an M5 track: half a track off at the die's middle, the detailed router
+# found no access to it (DRT-0255 on net clk).
+set pin_layer [[ord::get_db_tech] findLayer $::env(PIN_LAYER)]
+set pin_tracks [[ord::get_db_block] findTrackGrid $pin_layer]
+set clock_x {}
+foreach x [$pin_tracks getGridX] {
+  if {$clock_x eq "" || abs($x - $middle * $dbu) < abs($clock_x - $middle * $dbu)} {
+    set clock_x $x
+  }
+}
+if {$clock_x eq ""} {
+  error "no $::env(PIN_LAYER) track for the clock pin"
+}
+place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list [expr {double($clock_x) / $dbu}] 0] -pin_size {0.024 0.4}
 
 set west_groups {
   {rst_n lane_id* scan_en test_mode scan_in* scan_out*}
