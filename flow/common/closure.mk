@@ -15,8 +15,10 @@ export HOLD_MARGIN = 5
 # The lane's detailed routing is capped at 10 iterations, leaving any
 # remaining violations to be counted, since its first floorplan took
 # 1 h 36 min for 6 (runs/eq_lane_route.rst).
+# The lane repairs hold at global route against the first routes'
+# parasitics read back as annotations (3, see flow/common/grt.tcl).
 ifeq ($(LEVEL),eq_lane)
-export GRT_TIMING_REPAIR = 2
+export GRT_TIMING_REPAIR = 3
 export ROUTE_ITERATIONS = 10
 else ifeq ($(LEVEL),birjand_eq)
 # The top level's detailed routing was capped at two passes while five nets
