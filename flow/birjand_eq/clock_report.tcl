@@ -14,7 +14,7 @@ if {$stage eq "final"} {
   read_spef $build/final.spef
   set parasitics "extracted"
 } else {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::env(TOP_CLOCK_WIRE_LAYER)
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

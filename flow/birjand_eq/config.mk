@@ -49,6 +49,14 @@ export PLACE_DENSITY = 0.55
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TRUNK_SEGMENT = 100
 export BRANCH_PIN_OFFSET = 3.5
+# The top level's clock nets that drive buffers run on M6 and M7, and the
+# estimates give its clock wires M6's resistance. On M4 to M7 with M5's
+# resistance in the estimates, each 100 um segment of the trunk took about
+# 57 ps at SS and the lanes' clock pins were reached at about 330 ps, of
+# the 595 ps that the whole insertion may take; M6 has 61% of M5's
+# resistance per um.
+export MIN_CLOCK_ROUTING_LAYER = M6
+export TOP_CLOCK_WIRE_LAYER = M6
 
 # padding of the branches to a common arrival at the registers: the first
 # guess of a pad's delay, and the most pads in all

@@ -4,7 +4,7 @@ source $::env(FLOORPLAN_BLOCKS)
 
 open_top_stage 5_place {ss ff}
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(TOP_CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,7 +44,10 @@ if {[llength $lane_pins] != 4 || [llength $tracker_pins] != 1} {
 
 # Each buffer drives the loads of the net it is put on (or the pins given)
 # and stands at x y in um. insert_buffer numbers its names, so the buffer
-# and its net are named again. Returns the output net.
+# and its net are named again. Returns the output net. The net is marked a
+# clock net: as a signal net it took the estimates' signal resistance (each
+# 100 um of trunk 57 ps at SS, the lanes' pins at 332 ps) and any routing
+# layer, and the clock's layers and resistance never applied to it.
 proc clock_buffer {cell net name x y {loads {}}} {
   set options [list -buffer_cell $cell -net $net -location [list $x $y] -buffer_name $name -net_name ${name}_net]
   if {[llength $loads] > 0} {
@@ -54,6 +57,7 @@ proc clock_buffer {cell net name x y {loads {}}} {
   $inst rename $name
   set output [[$inst findITerm Y] getNet]
   $output rename ${name}_net
+  $output setSigType CLOCK
   return ${name}_net
 }
 
@@ -111,6 +115,7 @@ set pin_x [expr {[$box xCenter] / double($dbu)}]
 set pin_y [expr {[$box yCenter] / double($dbu)}]
 lassign $clock_root root_x root_y
 set trunk_path [list [list [expr {$pin_x + 1.0}] $pin_y] [list $root_x $pin_y] [list $root_x $root_y]]
+[$clock_port getNet] setSigType CLOCK
 set root_net [branch clock_trunk [[$clock_port getNet] getName] $trunk_path {}]
 
 # Lane branches. Every lane's pin is at the middle of its south edge, so
@@ -140,17 +145,22 @@ dict set drivers $tracker clock_${tracker}_0
 # north pins' logic. One tree over all of them spans the lanes, and the
 # builder's detours around them left the channel registers 200 ps behind
 # the band's, so each group gets a branch from the root to its centre and
-# a tree of its own from there.
+# a tree of its own from there. The strips beside the lower lanes belong
+# to the band below them: counted with the row channel, the merge's
+# registers that placement put in the east strip just above the band got a
+# leaf net of some 375 um from the row channel's tree and were clocked at
+# 808 ps at SS (run second_pass_partitions).
 lassign [dict get $block_boxes lane0] lane_x0 band_top lane_x1 row_bottom
+set lanes_east [lindex [dict get $block_boxes lane1] 2]
 set row_top [lindex [dict get $block_boxes lane2] 1]
 lassign [dict get $block_boxes tracker] tracker_x0 tracker_y0 tracker_x1 tracker_y1
 lassign $root_channel column_x0 column_y0 column_x1 column_y1
 set groups {band_west {} band_east {} south {} column {} rows {}}
 foreach pin $register_pins {
   lassign [pin_location $pin] x y
-  if {$y < $band_top && $x < $tracker_x0} {
+  if {($y < $band_top || ($y < $row_bottom && $x < $lane_x0)) && $x < $tracker_x0} {
     dict lappend groups band_west $pin
-  } elseif {$y < $band_top && $x > $tracker_x1} {
+  } elseif {($y < $band_top || ($y < $row_bottom && $x > $lanes_east)) && $x > $tracker_x1} {
     dict lappend groups band_east $pin
   } elseif {$y < $band_top} {
     dict lappend groups south $pin
@@ -337,7 +347,7 @@ close $report
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(TOP_CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100

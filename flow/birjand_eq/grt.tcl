@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/views.tcl
 set ::clock_tree_built 1
 open_top_stage 6_cts {ss ff}
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(TOP_CLOCK_WIRE_LAYER)
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 # Overflow left after the congestion iterations is reported and left to the
