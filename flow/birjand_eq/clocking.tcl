@@ -49,18 +49,18 @@ proc view_insertion {master corner} {
 }
 
 # Mean insertion of a partition's flops at a corner, ps, from the clock
-# report beside its view: final_clock.txt for the routed views and the
-# clock-tree stage's report for the early ones. The last table counts.
+# report kept beside its view (clock.txt: the final stage's report for the
+# routed views and the clock-tree stage's for the early ones). The last
+# table counts.
 proc view_flop_mean {master corner} {
   set variable PARTITION_LIBS_[string toupper $corner]
   foreach lib $::env($variable) {
     if {[file tail $lib] ne "${master}_${corner}.lib"} {
       continue
     }
-    set view [file dirname $lib]
-    set level [file dirname $view]
-    set name [expr {[file tail $view] eq "abstract" ? "final_clock.txt" : "8_cts_clock.txt"}]
-    set path [file join $level reports $name]
+    # the report that the view's stage wrote, kept beside the view; the
+    # level's latest report can come from a later run than the view
+    set path [file join [file dirname $lib] clock.txt]
     if {![file exists $path]} {
       error "no clock report $path for the view $lib"
     }

@@ -136,9 +136,13 @@ check: $(BUILD_DIR)/5_place.odb flow/common/check.tcl
 ABSTRACT = $(BUILD_DIR)/abstract
 abstract: $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_ss.lib $(ABSTRACT)/$(LEVEL)_tt.lib $(ABSTRACT)/$(LEVEL)_ff.lib
 
+# Each view keeps the clock report of the database it was written from,
+# whose flop mean the top level's clock stage takes as the partition's
+# insertion.
 $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_ss.lib: $(BUILD_DIR)/final.odb flow/common/abstract.tcl
 	mkdir -p $(ABSTRACT)
 	ABSTRACT_CORNER=ss $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract_ss.log
+	cp $(BUILD_DIR)/reports/final_clock.txt $(ABSTRACT)/clock.txt
 
 $(ABSTRACT)/$(LEVEL)_%.lib: $(BUILD_DIR)/final.odb flow/common/abstract.tcl
 	mkdir -p $(ABSTRACT)
@@ -152,6 +156,7 @@ abstract-early: $(EARLY)/$(LEVEL).lef $(EARLY)/$(LEVEL)_ss.lib $(EARLY)/$(LEVEL)
 $(EARLY)/$(LEVEL).lef $(EARLY)/$(LEVEL)_ss.lib: $(BUILD_DIR)/8_cts.odb flow/common/abstract.tcl
 	mkdir -p $(EARLY) $(LOGS)
 	ABSTRACT_SOURCE=8_cts ABSTRACT_CORNER=ss $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract_early_ss.log
+	cp $(BUILD_DIR)/reports/8_cts_clock.txt $(EARLY)/clock.txt
 
 $(EARLY)/$(LEVEL)_%.lib: $(BUILD_DIR)/8_cts.odb flow/common/abstract.tcl
 	mkdir -p $(EARLY) $(LOGS)
