@@ -219,7 +219,12 @@ yet and stand in ``signoff/pending``.
        memories' leads and the output registers' late leaves. Against the
        global routes the spread was 119.9 ps at SS and 95.4 ps at FF,
        because leaf nets and nets into the clock gates are routed on M2
-       and M3 (``runs/second_pass_partitions.rst``).
+       and M3 (``runs/second_pass_partitions.rst``). Hold is now repaired
+       at global route against the routes' own parasitics (lane -17.8 ps
+       against the routes, from -26.5). The lane built again with its
+       clock pin on its track spreads 49.9 ps after balancing and 99.3 ps
+       after repair at SS, and at the top level's clock stage most of the
+       flat skew of 142.4 ps is the lane view's own spread.
      - ``8_cts_clock.txt``; flat clock report (``make clock-report``) after
        routing, not run yet
    * - T6
@@ -243,8 +248,11 @@ yet and stand in ``signoff/pending``.
      - medium
      - Fixed in the partitions' clock script, which no longer pads a
        partition at its root. The top level's branches take up the
-       difference between partitions. The top level's tree is not yet
-       built again on that basis.
+       difference between partitions. The top level's tree, built again on
+       that basis on the partitions' clock-stage views with its own clock
+       nets typed as such and on M6 and M7, reads 625.5 ps of insertion at
+       its clock stage (``runs/second_pass_partitions.rst``, e77a1a5); it
+       is not yet routed.
      - flat clock report
    * - T8
      - The memory-lead loop has no upper bound, gives up without an error
@@ -262,6 +270,8 @@ yet and stand in ``signoff/pending``.
        were padded about 11 ps early.
      - medium
      - Fixed in the top level's clock script, which reads the partition's
-       flop mean from the clock report of its view's database and stops
-       when it is missing. The top level's tree is not yet built again.
+       flop mean from the clock report kept beside its view and stops when
+       it is missing (it read the level's latest report before, which can
+       come from a later run than the view). The top level's tree was
+       built again at its clock stage only.
      - flat clock report

@@ -62,3 +62,9 @@ second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the
 second_pass_partitions,2026-12-25,eq_tracker,detailed placement (pipelined RTL),-20.0,-705.5,-12.5,,,12043.0,86445,a6e0e2d
 second_pass_partitions,2026-12-25,eq_tracker,clock tree after repair (pipelined RTL),4.9,0.0,4.7,,,12989.0,95575,8122abb
 second_pass_partitions,2026-12-25,eq_tracker,global route after repair (against the routes; pipelined RTL),-32.8,-2680.8,-0.0,0,,13753.3,105995,90db13b
+second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the routes; hold against the routes' parasitics read back; probe on 8122abb's clock stage),-5.6,-22.8,-8.3,0,,9139.3,71365,736fdc3
+second_pass_partitions,2026-12-25,eq_lane,clock tree after repair (clock pin on its M5 track),23.1,0.0,4.7,,,8391.1,62145,7e0f562
+second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the routes; mode 3; setup all on scan_en's flow bound),-64.8,-7189.6,-17.8,0,,9336.4,73997,736fdc3
+second_pass_partitions,2026-12-25,eq_tracker,detailed route (pipelined RTL; 8 threads; 2 h 25 min),,,,,0,,,90db13b
+second_pass_partitions,2026-12-25,eq_tracker,final (after 39 threshold swaps; setup on scan_en's flow bound),4.9,0.0,0.0,,0,,,e77a1a5
+second_pass_partitions,2026-12-25,birjand_eq,clock tree after repair (clock nets typed; M6 and M7; partitions' clock-stage views),6.8,0.0,5.0,,,3439.0,18592,e77a1a5

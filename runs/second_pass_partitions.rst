@@ -335,9 +335,186 @@ not ended one iteration after 20 minutes and was stopped. The top level
 waits for a tree that is balanced at both corners and shorter than the
 limit, and for its buses to cross the partitions on M6 and M7.
 
+Lane: the clock pin off its track
+---------------------------------
+
+The lane's first detailed routing of this pass, from the global route of
+8122abb at 6 threads, stopped in its first pass after 24 minutes:
+
+.. code-block:: text
+
+   Failed to find a path between pin clk and source aps:
+   ( 381 362 4 ) (Idx) / ( 108252 3990 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net clk in worker of routeBox ( 107730 0 ) ( 111720 3990 ).
+
+The clock pin had been made one M5 width wide (24 nm) for M5.W.3 and was
+placed at the die's middle, x = 108.216 um, while the M5 tracks lie at
+0.012 + 0.048 k um: the pin covered half a track, and the router found no
+access to it. At twice the width (the first pass) it covered a whole track.
+The floorplan now puts the pin on the nearest M5 track (108.204 um,
+7e0f562), and the lane was built again from its floorplan at 5 threads.
+The 12 nm shift changed the placement: after the clock stage the lane read
++23.1 ps setup and +4.7 ps hold with 1,927 hold buffers (5,566 before), its
+flops and memories spread 49.9 / 35.5 ps at SS / FF after balancing and
+99.3 / 58.2 ps after repair (43.8 / 25.4 and 83.8 / 42.2 before), flop mean
+364.3 ps at SS.
+
+Lane: hold repaired against the routes
+--------------------------------------
+
+Against the global routes the clock's leaf nets run on M2 and M3, while
+the estimates that hold repair used give clock wires M5's resistance, so
+hold met on the estimates and missed on the routes. Hold repair with the
+routes as the parasitics' source routes again after every buffer and did
+not end. Three probes on the lane's databases of 8122abb, each at 1 or 2
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair after the first global route
+     - hold buffers at global route
+     - setup / hold against the final routes
+   * - setup on the routes, hold on placement estimates (mode 2, the flow
+       until now)
+     - 7,433
+     - -19.1 / -26.5 ps
+   * - setup and hold against the first routes' parasitics written as SPEF
+       and read back, changed nets estimated from placement
+     - 8,750
+     - -278.3 / -19.0 ps (setup collapses on the pilot store's
+       ``fill_position`` paths, 300 ps wires after routing again)
+   * - setup on the routes as in mode 2, then hold against the routes'
+       parasitics read back (mode 3)
+     - 8,765
+     - -5.6 / -8.3 ps
+
+A fourth probe read the clock nets alone from the routes and the data nets
+from placement estimates: the model read -27.2 ps hold where the routes
+read -26.5, but hold repair in it put buffers on paths whose setup only the
+routes show (-46.9 ps after routing again). With the routes' parasitics
+read back, 386 drivers of 64,005 (nets without wires) stay unannotated; the
+stage fails above 1%. Mode 3 is the lane's global-route repair from
+736fdc3; the tracker keeps mode 2, whose hold met against its routes.
+
+Top level: clock nets and the merge's registers
+-----------------------------------------------
+
+Two causes of the top level's 695 ps showed in the clock stage's database
+of c11af44 (probes on ``6_cts``, one thread):
+
+- The trunk, branch and pad buffers are inserted by the flow's own script,
+  and their nets kept the signal type. The estimates then gave them the
+  signal resistance whatever ``set_wire_rc -clock`` said (M5, M6, M2 or
+  explicit values all left the lanes' clock pins at 332 to 337 ps), and
+  global routing gave them any layer. Each 100 um of trunk took about
+  57 ps at SS. These nets are now marked clock nets, the top level's clock
+  layers are M6 and M7 and its estimates use M6's resistance (61% of M5's
+  per um): the lanes' clock pins are reached at 226 to 229 ps.
+- The merge's registers that placement put in the strip east of the lower
+  lanes, just above the band, were counted with the row channel's group.
+  Its tree reached them over a leaf net of about 375 um, at 808 ps at SS.
+  The strips beside the lower lanes now belong to the band groups.
+
+On the same placement and the same partition views (``abstract_8_cts``,
+the lane's from its clock stage of 01:05 and the tracker's from before its
+pipelining), at one thread, e77a1a5:
+
+.. code-block:: text
+
+   SS arrival at the registers before padding, target 612.5 ps
+   lanes           612.5 ps   (701.9 with the nets untyped)
+   u_tracker       593.6 ps
+   band_west       468.4 ps
+   band_east       416.2 ps
+   south           367.2 ps
+   column          269.7 ps
+   rows            407.3 ps   (687.8 before)
+
+   insertion to any sink on clk: 625.5 ps (limit 595 at SS)
+   flat skew on clk: 142.4 ps (limit 100), from 483.1 to 625.5 ps
+   FF: insertion 439.3 ps, flat skew 113.9 ps
+
+The lanes' figure adds the lane's flop mean to its clock pin's arrival,
+and the flow reads that mean from the lane's latest clock report
+(364.3 ps, the rebuilt lane of 7e0f562), not from the report of the
+database that the view was written from; c11af44's 672.2 ps read an
+earlier report. A view must carry its own report (open). Hold then met at
+the clock stage with 2,565 buffers (+5.0 ps; before,
+4,043 buffers at the limit left -39.0 ps) and setup read +6.8 ps. The
+padding overshoots by up to 13 ps (25 ps pads), and most of the flat skew
+is the lane view's own spread, 257 to 385 ps at SS: the lane's tree must
+meet its share before the top level can meet 100 ps.
+
+A probe routed this tree globally (10 congestion rounds, no repair, two
+threads): 7,288 overflows remain (M2 2,110, M4 1,784, M6 2,500, mostly
+horizontal), 4,060 of them at x 350 to 400 um and y 100 to 150 um and
+2,734 in gcells of no capacity over the tracker's edge. There the
+tracker's outputs, the broadcast registers (x 406 to 433 um), the merge and
+lane 1's south pins meet in the 11.3 um channel over the tracker. The
+lanes' abstracts obstruct M1 to M5 over their whole area with their pins
+inside the obstruction, so no bus can reach a lane's pin from M6 above it,
+and the tracker is blocked to M7. Against these routes the lanes' clock
+pins read 253 to 316 ps at SS (226 to 229 ps estimated), and setup and
+hold read -154.3 and -142.4 ps before any repair.
+
+Tracker: routed and signed off
+------------------------------
+
+The tracker of the pipelined RTL was routed from its global route of
+90db13b at 8 threads in 2 h 25 min (07:03 to 09:28), with no violation and
+no antenna violation at the end:
+
+.. code-block:: text
+
+   pass         0       1      2     3   4   5   6   7
+   violations   27,720  4,373  3,076 67  12  10  10  0
+
+The routed repair stage (threshold swaps) took 39 swaps and its own checks
+against the extracted routes read, before and after:
+
+.. code-block:: text
+
+   eco: 39 swaps, setup -21.1 -> 4.9 ps, hold -6.00 -> 0.03 ps
+   eco check func ss: worst 7.20 -> 7.20 ps, 0 below zero -> 0
+   eco check shift ss: worst 32.44 -> 58.54 ps, 0 below zero -> 0
+   eco check func ff: worst -6.00 -> 0.03 ps, 36 below zero -> 0
+   eco check shift ff: worst -6.00 -> 0.03 ps, 36 below zero -> 0
+
+(the stage's -21.1 ps is the flow's own bound on ``scan_en``, which
+sign-off's modes replace). The final stage read +4.9 ps setup and 0.0 ps
+hold. Its first whole sign-off run in both modes (10:02 to 10:58, -j 6,
+e77a1a5) passed every check but one: the RTL comparison now passes, so its
+pending row had nothing left failing and the run ended FAIL on that row
+alone. The row was removed (276e0f6) and the run repeated; its report is
+``runs/signoff_eq_tracker_route2.txt``.
+
+Lane: routing the rebuilt lane
+------------------------------
+
+The rebuilt lane's global route with mode 3 (7 threads, 736fdc3) read
+-64.8 ps setup (TNS -7,189.6 ps) and -17.8 ps hold against the final
+routes, no overflow, 73,997 cells with 11,372 hold buffers added at global
+route. Every setup miss is a ``SE`` pin on ``scan_en``'s flow bound of
+2400 ps from the port, a chain of some 40 buffers of the enable's tree
+plus two hold buffers at the port; sign-off holds ``scan_en`` at 0 in its
+functional mode and times it at the 5 ns shift clock in shift mode. The
+first placement (8122abb, same script) read -5.6 / -8.3 ps: the 12 nm move
+of the clock pin changed the placement and tree enough to move these
+figures by tens of ps. Detailed routing then ran at 7 threads from 09:36:
+
+.. code-block:: text
+
+   pass         0       1      2
+   violations   25,627  6,587  5,265
+   minutes      40      ~45    ~26
+
+and had not finished when the session ended (LANE_ROUTE_END).
+
 Not run
 -------
 
-Detailed routing, extraction and sign-off of either partition; the top
-level's detailed routing. The committed top-level packing was derived from the
-lane's early view and the tracker's power-grid LEF of this run.
+Detailed routing of the rebuilt lane to the end, its repair, extraction
+and sign-off; the top level's global route with repair and everything
+after it. The committed top-level packing was derived from the lane's early
+view and the tracker's power-grid LEF of this run.

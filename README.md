@@ -33,13 +33,16 @@ The design is not signed off. After the first full pass (every level routed
 to GDS with a whole sign-off run, `runs/history.md`) the locked limits
 changed (die at most 200,000 um2, IR split 2.7% top and 0.3% per partition,
 tracker ceiling 56,000 cells), and the second pass has changed the RTL, the
-outline, the clock trees and the flow. None of these is routed yet: the
-sign-off figures below still come from the first pass's databases, and the
-second pass's figures are from placement, the clock stage, global routing
-or the bench. Both partitions reached global routing in the second pass,
-and neither was near enough to route: the lane misses hold against the
-routes through its clock tree, and the tracker misses setup on paths that
-the RTL now pipelines (not yet placed).
+outline, the clock trees and the flow. In the second pass the tracker of
+the pipelined RTL is routed, and its whole sign-off run in both modes ends
+SIGNOFF PASS (`signoff_eq_tracker_route2`, 276e0f6). The lane was built
+again with its clock pin on an M5 track (its first detailed routing of this
+pass stopped on the pin) and now repairs hold at global route against the
+routes' own parasitics; its detailed routing did not finish in this
+session. The top level's clock stage now reaches the lanes' clock pins in
+about 228 ps instead of 332 ps, but the top level is not routed: its global
+route overflows in the channel over the tracker's east end. The lane's and
+the top level's sign-off figures below are still the first pass's.
 
 RTL changes after the freeze at d10e441, each with its reason: the
 covariance builder has a datapath of its own and takes DMRS index 2 at
@@ -67,15 +70,16 @@ slot's last pilot word is due at full rate, meets its limit.
 | partition budgets in the flat design | every port bit | 1,770 bits outside (open) | `make budgets`, `birjand_eq_route5`, 73cf592 |
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
-| lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 43.8 / 25.4 ps after balancing, 83.8 / 42.2 ps after repair with the memories' leads and the output registers' late leaves, clock-stage estimates (133.4 / 76.6 at c0fc99a) | `second_pass_partitions`, 8122abb |
-| lane setup / hold against the global routes after repair | 0 ps | -19.1 / -26.5 ps, no overflow, 12,999 hold buffers (open; -65.7 / -52.1 in the first trial) | `second_pass_partitions`, 8122abb |
+| lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 49.9 / 35.5 ps after balancing, 99.3 / 58.2 ps after repair, clock-stage estimates of the lane rebuilt with its clock pin on its track (43.8 / 25.4 and 83.8 / 42.2 at 8122abb) | `second_pass_partitions`, 7e0f562 |
+| lane setup / hold against the global routes after repair | 0 ps | -64.8 / -17.8 ps with hold repaired against the routes' parasitics, no overflow, 11,372 hold buffers at global route; every setup miss is on `scan_en`'s flow bound of 2400 ps, which sign-off's modes replace (a probe of the same repair on 8122abb's clock stage: -5.6 / -8.3 ps; -19.1 / -26.5 with hold on placement estimates) | `second_pass_partitions`, 736fdc3 |
 | tracker setup / hold at the clock stage | 0 ps | +4.9 / +4.7 ps on the pipelined RTL (-53.8 / +4.1 before) | `second_pass_partitions`, a6e0e2d and 8122abb (c11af44 before) |
 | tracker setup / hold against the global routes after repair | 0 ps | -32.8 / -0.0 ps, no overflow, on the pipelined RTL (-67.6 / +4.5 before) | `second_pass_partitions`, 90db13b (c11af44 before) |
+| tracker setup / hold, routed, extracted, sign-off | 0 ps | +7.2 ps setup (func, SS) / +0.03 ps hold (FF), met in both modes at SS, TT and FF after 39 threshold swaps; detailed routing clean in 2 h 25 min at 8 threads; tracker skew 49.1 ps, clock slew 28.7 ps | `signoff_eq_tracker_route2`, 276e0f6 |
 | tracker's pipelined paths, synthesized netlist, ideal clocks | 0 ps | +145.2 to +232.2 ps (+7.2 to +90.4 before), not yet placed | `tracker_pipeline`, a6e0e2d |
-| top level insertion at its clock stage, SS (partitions' clock-stage views) | 595 ps | about 695 ps; hold -167.3 ps at FF before repair, 7,390 overflows at global route | `second_pass_partitions`, c11af44 |
+| top level insertion at its clock stage, SS (partitions' clock-stage views) | 595 ps | 625.5 ps, flat skew 142.4 / 113.9 ps at SS / FF, hold met with 2,565 buffers (about 695 ps, hold -167.3 ps at FF and 4,043 buffers at the limit at c11af44); global routing still overflows 7,288 times, 4,060 of them at x 350 to 400 um, y 100 to 150 um (probe, not repaired) | `second_pass_partitions`, e77a1a5 |
 | static IR drop, top level's own | 2.7% | 3.52% / 3.53% routed; 0.40% at the top's cells on the new grid, an OpenROAD estimate | `signoff_birjand_eq`, 1b55769; `birjand_eq_outline`, e09ca1c |
 | static IR drop, flat sum | 3% | 3.74% / 3.75% (open) | `make ir-sum`, 1b55769 |
-| static IR drop inside a partition | 0.3% | tracker 0.22% / 0.21%, lane 0.20% / 0.21% | `signoff_eq_tracker`, 7a32dbf; `signoff_eq_lane`, fb082fe |
+| static IR drop inside a partition | 0.3% | tracker 0.19% (pipelined RTL, routed), lane 0.20% / 0.21% (first pass) | `signoff_eq_tracker_route2`, 276e0f6; `signoff_eq_lane`, fb082fe |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
 | tracker logic cells, sign-off's size check | 84,000 | 81,449 | `signoff --only size`, a6e0e2d (runs/tracker_pipeline.rst) |
@@ -83,7 +87,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench | `signoff --only design,bench,mutants,coverage`, `signoff_lane_bench`, fde2257 |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
-| whole sign-off run, lane / tracker | SIGNOFF PASS | 20 checks pass, open slack, clocks, electrical / 25 pass, open mutants, rtl | `signoff_eq_lane`, fb082fe; `signoff_eq_tracker`, 7a32dbf |
+| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: 20 checks pass, open slack, clocks, electrical (first pass) / tracker: SIGNOFF PASS | `signoff_eq_lane`, fb082fe; `signoff_eq_tracker_route2`, 276e0f6 |
 
 ### Closed
 
@@ -97,18 +101,17 @@ slot's last pilot word is due at full rate, meets its limit.
 - Project checks, each seen failing on a bad input: scan shift through every chain, the four-state run (passes at bc1f65f in CI), flat timing, the flat clock report, shares, IR sum (first pass, `runs/history.md`), partition budgets (`make budgets`) and register stage count (`make stage-count`) (`runs/budgets_route5.txt`, `runs/stage_count_route5.txt`, 73cf592), and the hand-off views (`make handoff`, every view read back by its tool, run on the first pass's final databases at 60f158d).
 - Flow stages to GDS at every level; the first pass routed every level to GDS and ran a whole sign-off in both modes (`runs/history.md`, 1b55769).
 - Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`birjand_eq_outline`, e09ca1c, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`second_pass_partitions`, bc1f65f).
-- Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44).
+- Tracker of the pipelined RTL routed with no violation and signed off: SIGNOFF PASS in both modes, the RTL comparison among its checks (`signoff_eq_tracker_route2`, `second_pass_partitions`, 276e0f6).
+- Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
 
 ### Open
 
-- Tracker: the pipelined RTL meets setup after the clock stage (+4.9 ps, from -53.8, `second_pass_partitions`, 8122abb) but reads -32.8 ps setup against the global routes in the shared reciprocal, whose RTL did not change, and took 16,292 hold buffers (`second_pass_partitions`, 90db13b). Not routed.
-- Lane: -26.5 ps hold and -19.1 ps setup against the global routes after five trials, with about 13,000 hold buffers. Global routing puts leaf nets and nets into the clock gates on M2 and M3 while the estimates give clock wires M5's resistance, and the tree builder left leaves away from their flops; each fix so far narrowed the gap (`second_pass_partitions`, 8122abb). Not routed.
-- Top level: its tree's insertion is about 695 ps at its clock stage against 595, the pads balance its branches at SS only (hold -167.3 ps at FF before repair, 4,043 hold buffers at the limit), and global routing overflows 7,390 times in the channel over the tracker (`second_pass_partitions`, c11af44).
-- Nothing of the second pass is routed: die area, flat timing, clock insertion and skew, IR and the whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
+- Lane: rebuilt with its clock pin on an M5 track (7e0f562) and repaired at global route against the routes' parasitics (736fdc3): -17.8 ps hold and -64.8 ps setup, the latter only on `scan_en`'s flow bound, with 11,372 hold buffers at global route. Its detailed routing (7 threads) took 40 minutes for its first pass (25,627 violations) and did not finish in the session; the lane's tree spreads 99.3 / 58.2 ps after repair against 50 / 35 (`second_pass_partitions`).
+- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. Not routed.
+- The lane and top level of the second pass are not routed: die area, flat timing, clock insertion and skew, IR and their whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
 - Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on the lane's pins (the first pass's 81; on the second pass's global routes a gated leaf read 140.8 ps at FF, `second_pass_partitions`).
-- The tracker's RTL comparison waits for a layout from its new synthesis (`runs/eq_tracker_rtl.rst`, 24d425b).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
 - Build time of a clean rebuild and sign-off of all three levels has not been measured.
 - Every item with its figure, the bench's own gaps among them, is in `signoff/pending`.
