@@ -505,11 +505,17 @@ figures by tens of ps. Detailed routing then ran at 7 threads from 09:36:
 
 .. code-block:: text
 
-   pass         0       1      2
-   violations   25,627  6,587  5,265
-   minutes      40      ~45    ~26
+   pass         0       1      2      3      4      5      6
+   violations   25,627  6,587  5,265  2,026  1,687  1,469  1,351
+   minutes      40      35     38     26     22     ~18    ~12
 
-and had not finished when the session ended (LANE_ROUTE_END).
+It was stopped in pass 7 at 12:13, before the session's end, with no
+database written: at about 10% fewer violations a pass it would not have
+reached zero within its 10 passes. The first pass's lane went from 21,218
+to 0 in eight passes; this layout took 11,372 hold buffers at global
+route (73,997 cells) at the same reserve of 0.15. Where the remaining
+violations lie was not read. The minutes are from the router's log, pass 5 and 6 estimated
+from the log's times.
 
 Not run
 -------

@@ -106,7 +106,7 @@ slot's last pilot word is due at full rate, meets its limit.
 
 ### Open
 
-- Lane: rebuilt with its clock pin on an M5 track (7e0f562) and repaired at global route against the routes' parasitics (736fdc3): -17.8 ps hold and -64.8 ps setup, the latter only on `scan_en`'s flow bound, with 11,372 hold buffers at global route. Its detailed routing (7 threads) took 40 minutes for its first pass (25,627 violations) and did not finish in the session; the lane's tree spreads 99.3 / 58.2 ps after repair against 50 / 35 (`second_pass_partitions`).
+- Lane: rebuilt with its clock pin on an M5 track (7e0f562) and repaired at global route against the routes' parasitics (736fdc3): -17.8 ps hold and -64.8 ps setup, the latter only on `scan_en`'s flow bound, with 11,372 hold buffers at global route. Its detailed routing (7 threads) went 25,627, 6,587, 5,265, 2,026, 1,687, 1,469 and 1,351 violations in seven passes over 2 h 37 min and was stopped before the session's end with no database; the lane's tree spreads 99.3 / 58.2 ps after repair against 50 / 35 (`second_pass_partitions`).
 - Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. Not routed.
 - The lane and top level of the second pass are not routed: die area, flat timing, clock insertion and skew, IR and their whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
@@ -128,8 +128,9 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at 2ed0101 in 28
-minutes; the commit after it changes only this paragraph.
+A clean clone with an empty HOME passed all 10 steps at 276e0f6 in 37
+minutes, beside the lane's router and the tracker's sign-off run; later
+commits change only the README, records, documents and pending texts.
 
 ## Building
 
