@@ -487,7 +487,12 @@ hold. Its first whole sign-off run in both modes (10:02 to 10:58, -j 6,
 e77a1a5) passed every check but one: the RTL comparison now passes, so its
 pending row had nothing left failing and the run ended FAIL on that row
 alone. The row was removed (276e0f6) and the run repeated; its report is
-``runs/signoff_eq_tracker_route2.txt``.
+``runs/signoff_eq_tracker_route2.txt``. It ended SIGNOFF PASS with 27
+checks passed (11:00 to 12:02, 276e0f6): setup +7.2 ps at SS, hold
++0.03 ps at FF, IR 0.19%, skew 49.1 ps, clock slew 28.7 ps, DRC with no
+marker beyond the stock rules, mutants 86.7% / 80%. The routed layout is
+``runs/pictures/eq_tracker_route2.png`` (drawn from the final DEF, fill
+included).
 
 Lane: routing the rebuilt lane
 ------------------------------

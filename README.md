@@ -40,7 +40,7 @@ again with its clock pin on an M5 track (its first detailed routing of this
 pass stopped on the pin) and now repairs hold at global route against the
 routes' own parasitics; its detailed routing did not finish in this
 session. The top level's clock stage now reaches the lanes' clock pins in
-about 228 ps instead of 332 ps, but the top level is not routed: its global
+about 228 ps instead of 332 ps (`second_pass_partitions`, e77a1a5), but the top level is not routed: its global
 route overflows in the channel over the tracker's east end. The lane's and
 the top level's sign-off figures below are still the first pass's.
 
@@ -106,12 +106,12 @@ slot's last pilot word is due at full rate, meets its limit.
 
 ### Open
 
-- Lane: rebuilt with its clock pin on an M5 track (7e0f562) and repaired at global route against the routes' parasitics (736fdc3): -17.8 ps hold and -64.8 ps setup, the latter only on `scan_en`'s flow bound, with 11,372 hold buffers at global route. Its detailed routing (7 threads) went 25,627, 6,587, 5,265, 2,026, 1,687, 1,469 and 1,351 violations in seven passes over 2 h 37 min and was stopped before the session's end with no database; the lane's tree spreads 99.3 / 58.2 ps after repair against 50 / 35 (`second_pass_partitions`).
+- Lane: rebuilt with its clock pin on an M5 track (7e0f562) and repaired at global route against the routes' parasitics (736fdc3): -17.8 ps hold and -64.8 ps setup, the latter only on `scan_en`'s flow bound, with 11,372 hold buffers at global route. Its detailed routing (7 threads) went 25,627, 6,587, 5,265, 2,026, 1,687, 1,469 and 1,351 violations in seven passes over 2 h 37 min and was stopped before the session's end with no database; the lane's tree spreads 99.3 / 58.2 ps after repair against 50 / 35 (`second_pass_partitions`, 7e0f562 for the tree, 736fdc3 for global and detailed routing).
 - Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. Not routed.
 - The lane and top level of the second pass are not routed: die area, flat timing, clock insertion and skew, IR and their whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
-- Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on the lane's pins (the first pass's 81; on the second pass's global routes a gated leaf read 140.8 ps at FF, `second_pass_partitions`).
+- Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on the lane's pins (the first pass's 81; on the second pass's global routes a gated leaf read 140.8 ps at FF, `second_pass_partitions`, c11af44).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
 - Build time of a clean rebuild and sign-off of all three levels has not been measured.
 - Every item with its figure, the bench's own gaps among them, is in `signoff/pending`.
