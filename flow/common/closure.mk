@@ -12,14 +12,15 @@ export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
 
 # routing
-# The lane's detailed routing is capped at 10 iterations, leaving any
+# The lane's detailed routing is capped at 20 iterations, leaving any
 # remaining violations to be counted, since its first floorplan took
-# 1 h 36 min for 6 (runs/eq_lane_route.rst).
+# 1 h 36 min for 6 (runs/eq_lane_route.rst); the router stops earlier once
+# it reaches none, and passes past the sixth work only where violations are.
 # The lane repairs hold at global route against the first routes'
 # parasitics read back as annotations (3, see flow/common/grt.tcl).
 ifeq ($(LEVEL),eq_lane)
 export GRT_TIMING_REPAIR = 3
-export ROUTE_ITERATIONS = 10
+export ROUTE_ITERATIONS = 20
 else ifeq ($(LEVEL),birjand_eq)
 # The top level's detailed routing was capped at two passes while five nets
 # crossed the tracker in its global routes and left 1,431 violations

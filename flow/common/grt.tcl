@@ -36,6 +36,13 @@ report_worst_slack -min -digits 1
 # clock wires have the estimate layer's resistance while global routing
 # puts leaf nets on M2 and M3) read -19.1 and -26.5 with 7,433
 # (runs/second_pass_partitions.rst).
+# Setup repair runs without the reconvergence credit, which only makes it
+# faster and more cautious; hold repair runs with it, as sign-off does.
+# Without the credit every path pays the 5% derates on its common clock
+# path twice (about 19 ps at FF on a 190 ps tree): on the lane of 7e0f562
+# hold repair then found 8,500 violating endpoints and added 11,372 hold
+# buffers, 12,526 of the lane's 16,795 on scan-in pins, and its detailed
+# routing did not converge.
 if {$::env(GRT_TIMING_REPAIR) == 3} {
   repair_design
   set sta_crpr_enabled 0
@@ -47,8 +54,8 @@ if {$::env(GRT_TIMING_REPAIR) == 3} {
     read_spef -corner $corner $build/9_grt_routes_$corner.spef
   }
   check_annotation
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
   set sta_crpr_enabled 1
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
   foreach corner $corners {
     file delete $build/9_grt_routes_$corner.spef
   }
@@ -65,8 +72,8 @@ if {$::env(GRT_TIMING_REPAIR) == 3} {
   set sta_crpr_enabled 0
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
   set sta_crpr_enabled 1
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
   detailed_placement
   global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $build/reports/9_congestion_repair.rpt -allow_congestion -verbose
