@@ -441,18 +441,72 @@ while {[llength $nets] > 0} {
 }
 puts "[llength $candidates] buffers in the ungated tree"
 
+# A link runs along one of the two L-shaped paths from its source to the
+# memory's buffer that cross no macro. On the lane of 7e0f562 two pilot
+# memories were fed from buffers in another channel: their repeaters, put
+# on the straight line across the memories between, were legalised to the
+# far side, and the global routes went round the memories, so that a
+# memory's clock came 187 ps after its buffer at FF and its inputs missed
+# hold by 71 ps against those routes while the estimates read the lead as
+# met. Returns the path's corner, or an empty list when both cross a macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc segment_clear {x0 y0 x1 y1} {
+  set lx [expr {min($x0, $x1)}]
+  set hx [expr {max($x0, $x1)}]
+  set ly [expr {min($y0, $y1)}]
+  set hy [expr {max($y0, $y1)}]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$hx > $bx0 && $lx < $bx1 && $hy > $by0 && $ly < $by1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clear_corner {sx sy x y} {
+  foreach corner [list [list $x $sy] [list $sx $y]] {
+    lassign $corner cx cy
+    if {[segment_clear $sx $sy $cx $cy] && [segment_clear $cx $cy $x $y]} {
+      return $corner
+    }
+  }
+  return {}
+}
+
 # A source farther than the reach feeds the memory's buffer through
-# repeaters spaced at most the reach apart. Returns the repeaters.
+# repeaters spaced at most the reach apart along its clear path. Returns
+# the repeaters.
 proc link_source {link source x y} {
   lassign [$source getLocation] sx sy
   set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($::dbu)}]
   set count [expr {max(0, int(ceil($distance / $::reach)) - 1)}]
   set net [[$source findITerm Y] getNet]
   set repeaters {}
+  set corner [clear_corner $sx $sy $x $y]
+  if {$corner eq ""} {
+    error "no clear path from [$source getName] to [$link getName]"
+  }
+  lassign $corner cx cy
+  set first [expr {abs($cx - $sx) + abs($cy - $sy)}]
+  set total [expr {max(1.0, $first + abs($x - $cx) + abs($y - $cy))}]
   for {set i 1} {$i <= $count} {incr i} {
-    set t [expr {double($i) / ($count + 1)}]
-    set repeater [clock_buffer $::env(CTS_BUFFER) [$link getName]_repeater_$i $net \
-      [expr {$sx + $t * ($x - $sx)}] [expr {$sy + $t * ($y - $sy)}]]
+    set along [expr {double($i) / ($count + 1) * $total}]
+    if {$along <= $first} {
+      set t [expr {$first > 0 ? $along / $first : 0.0}]
+      set rx [expr {$sx + $t * ($cx - $sx)}]
+      set ry [expr {$sy + $t * ($cy - $sy)}]
+    } else {
+      set t [expr {($along - $first) / max(1.0, $total - $first)}]
+      set rx [expr {$cx + $t * ($x - $cx)}]
+      set ry [expr {$cy + $t * ($y - $cy)}]
+    }
+    set repeater [clock_buffer $::env(CTS_BUFFER) [$link getName]_repeater_$i $net $rx $ry]
     set net [[$repeater findITerm Y] getNet]
     lappend repeaters $repeater
   }
@@ -488,13 +542,16 @@ foreach inst $memories {
   foreach buffer_inst $candidates {
     lassign [$buffer_inst getLocation] bx by
     set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-    if {$distance <= 3 * $reach} {
+    if {$distance <= 3 * $reach && [llength [clear_corner $bx $by [expr {$x + $side * $dbu}] $y]] > 0} {
       lappend sources [list $buffer_inst [expr {max(0, int(ceil($distance / $reach)) - 1)}]]
     }
     if {$distance < $nearest_distance} {
       set nearest_distance $distance
       set nearest $buffer_inst
     }
+  }
+  if {[llength $sources] == 0} {
+    error "no buffer of the ungated tree within [expr {3 * $reach}] um of [$inst getName]'s clock pin on a path that crosses no macro"
   }
   set link [clock_buffer [lindex $link_masters 0] clock_memory_$index [[$nearest findITerm Y] getNet] \
     [expr {$x + $side * $dbu}] $y]
