@@ -522,6 +522,118 @@ route (73,997 cells) at the same reserve of 0.15. Where the remaining
 violations lie was not read. The minutes are from the router's log, pass 5 and 6 estimated
 from the log's times.
 
+Lane: where the hold buffers came from
+--------------------------------------
+
+A count of the stopped lane's 16,795 hold buffers by the pin that each
+chain ends on gave 12,526 on scan-in pins, 2,374 on data pins and 1,704
+on nets that fan out; 6,900 of them stood in the lowest 10 um of the lane,
+at its port registers. Global-route repair (mode 3) ran hold repair
+without the reconvergence credit, which had been turned off for setup
+repair only. Without it every flop-to-flop path pays the 5% derates over
+its common clock path twice, about 19 ps at FF on a 190 ps tree, so that
+8,500 endpoints read as hold misses (TNS -62,830 ps) and 11,372 buffers
+went in at global route. Hold repair now runs with the credit (e4929ab),
+as sign-off does. On the same clock stage it found 1,778 endpoints and
+added 2,953 buffers, 57% utilization against 59%.
+
+Against the new routes one pilot memory then read -71.1 ps of hold at FF
+on its address pins. Its clock came through two repeaters that the lead
+loop had put on the straight line from a buffer in another channel, across
+two memories; the legaliser pushed one to the far side, and the global
+route went round the memories (29 M2, 42 M4 and 14 M5 guides), so that
+the memory's clock arrived 187 ps after its buffer's input at FF while the
+estimates read the lead as met:
+
+.. code-block:: text
+
+   42.2  109.2 ^ clock_memory_2_repeater_1/Y (BUFx12_ASAP7_75t_L)
+   21.4  130.7 ^ clock_memory_2_repeater_2/Y (BUFx12_ASAP7_75t_L)
+  187.2  317.8 ^ clock_memory_2/Y (BUFx2_ASAP7_75t_R)
+   50.0  374.9   library hold time
+  -71.1   slack (VIOLATED)
+
+A memory's link now takes only sources with an L-shaped path that crosses
+no macro, and its repeaters stand on that path (a308022); a memory without
+such a source within reach stops the stage. The clock stage and global
+route were run again at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane, clock stage of 7e0f562's placement
+     - hold buffers at global route
+     - setup / hold against the final global routes
+     - flops and memories after repair, SS / FF
+   * - hold repair without the credit (736fdc3)
+     - 11,372
+     - -64.8 / -17.8 ps
+     - 102.9 / 58.9 ps
+   * - with the credit (e4929ab)
+     - 2,953
+     - -83.4 / -71.1 ps (the memory above)
+     - 102.9 / 58.9 ps
+   * - and memory links on clear paths (a308022)
+     - 1,766
+     - -56.1 / -18.2 ps
+     - 82.1 / 59.1 ps
+
+Every setup miss in the last row is again a ``SE`` pin on ``scan_en``'s
+flow bound; the hold misses (30 endpoints at FF, none at SS) are scan-in
+pins in the pilot store, whose repair read +5.0 ps against the first
+routes' parasitics before every net was routed again.
+
+Lane: routed, repaired and signed off
+-------------------------------------
+
+The lane of a308022 was routed at 8 threads in 1 h 10 min with no
+violation and no antenna violation (the stopped run of 736fdc3 had 1,351
+left after seven passes):
+
+.. code-block:: text
+
+   pass         0       1      2      3    4  5  6
+   violations   20,844  3,009  2,151  130  1  1  0
+   minutes      20      24     15     8    1  0  1
+
+The threshold swaps of the routed repair (37 swaps) read, against the
+extracted routes with the flow's constraints:
+
+.. code-block:: text
+
+                 setup_wns  setup_tns   hold_wns   hold_tns
+   before             -7.2      -76.7     -29.33    -131.65
+   after              17.7        0.0     -18.43     -21.57
+
+A whole sign-off run on that final database (15:24 to 15:58, -j 5, commit
+a308022 with the fix stage not yet written) passed 23 checks and left
+five:
+
+.. code-block:: text
+
+   slack    output_setup/func/SS -1.57 ps, scan_out[2] from u_result_buffer/out_word[49]
+            hold/func/FF and hold/shift/FF -18.43 ps, store_write_data[125] to pilot1[42]/SI, 3 endpoints
+   clocks   slew at TT 112.6 ps at pilot1[42]/CLK, 7 of 8,095 pins over 60 ps
+   electrical  slew over 320 ps on 84 pins at SS, worst 392.8 ps at u_pilot_store/_3943_/A2
+   ir       VSS 0.479% (at most 0.3%) at clkbuf_leaf_1_clk and clkbuf_2_1_0_clk_regs, (91.8, 59.4) um
+   record   figures of the first pass (cell area, power, endpoints, wire length, the top bench's cycles)
+
+The hold miss is the capture side: the last 36.8 ps of pilot1[42]'s clock
+is leaf wire, with 110.7 ps of slew at FF, the same pin as the clock-slew
+miss. The scan-out path runs 200 um from the chain's last register, in the
+result buffer, to its pin at the lane's west end. The IR hot spot is the
+end of a row beside a pilot memory, where two BUFx12 of the tree stand on
+the rail's last stretch.
+
+A routed repair stage (``12_fix``, flow/common/fix.tcl) now follows the
+swaps: the scan-out chains' buffers take the fastest flavour, register
+clock pins over 55 ps of slew at SS get a clock buffer beside them, clock
+buffers within 3 um of a macro's side move 6 um away from it, then slew,
+setup and hold are repaired and the changed nets routed again. On the
+lane it split 7 clock pins off their leaves, moved 26 clock buffers,
+swapped 10 scan-out buffers and read +5.01 ps hold on estimates for the
+new nets, with 297 cells changed and 577 nets to route again.
+
 Not run
 -------
 

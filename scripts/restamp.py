@@ -38,9 +38,11 @@ def main():
             updated[name] = seen
         else:
             updated[name] = [digest, os.path.getmtime(name)]
-    with open(record_path + ".new", "w") as handle:
+    # two makes started together each write their own copy
+    scratch = "%s.%d.new" % (record_path, os.getpid())
+    with open(scratch, "w") as handle:
         json.dump(updated, handle)
-    os.replace(record_path + ".new", record_path)
+    os.replace(scratch, record_path)
     return 0
 
 

@@ -65,6 +65,9 @@ export FILL_CELLS = $(foreach vt,L R SL,$(foreach name,$(FILL_MASTERS),$(name)_A
 # ECO_ROUTE_ROUNDS rounds. The repair runs at a fixed thread count
 # whatever NUM_CORES is, so that a rerun routes the same way.
 export ECO_SETUP_PASSES = 5
+# register clock pins over this slew at SS get a buffer of their own in the
+# routed repair, ps (sign-off's limit is 60 ps at TT)
+export FIX_CLOCK_SLEW = 55
 export ECO_ROUTE_PASSES = 5
 export ECO_ROUTE_ROUNDS = 3
 export ECO_THREADS = 4

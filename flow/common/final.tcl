@@ -1,5 +1,5 @@
 source $::env(FLOW_COMMON)/clocked.tcl
-open_clocked_stage 11_eco
+open_clocked_stage 12_fix
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,0 +1,169 @@
+source $::env(FLOW_COMMON)/clocked.tcl
+set eco_procedures_only 1
+source $::env(FLOW_COMMON)/eco.tcl
+
+# Threshold swaps leave a few endpoints that need a cell of their own: hold
+# on scan-in pins whose launch and capture sit on leaves far apart, and a
+# scan-out path of 200 um in the functional mode. Repair inserts and sizes
+# on the routed database and routes the changed nets again.
+open_clocked_stage 11_eco
+set spef $build/11_eco.spef
+read_parasitics {ss ff}
+check_parasitics
+
+proc figures {} {
+  set result {}
+  foreach check {max min} {
+    lappend result [ps [sta::worst_slack_cmd $check]] [ps [sta::total_negative_slack_cmd $check]]
+  }
+  return $result
+}
+set before [figures]
+puts [format "fix: before, setup %.1f ps (TNS %.1f), hold %.2f ps (TNS %.2f)" {*}$before]
+
+set states [instance_states]
+global_route -start_incremental
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan-out ports. A chain's last register can sit 200 um from its pin, and
+# the functional mode times that path against the 650 ps output budget, so
+# its buffers take the fastest flavour.
+set footprints {}
+set faster 0
+foreach port [get_ports scan_out*] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      break
+    }
+    set targets [swap_targets $master max]
+    if {[llength $targets] > 0} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $targets 0]]
+      incr faster
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+puts "fix: $faster scan-out buffers in a faster flavour"
+
+# Register clock pins whose leaf wire is long. A buffer beside them takes
+# the wire's load off their pins; the limit is 60 ps at TT, and SS reads
+# higher. The memories keep their own links, whose lead is set at the tree.
+set slow {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $::env(FIX_CLOCK_SLEW)} {
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+}
+set split 0
+dict for {name iterms} $slow {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set count [llength $iterms]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] clock_fix_$split]
+  set output [odb::dbNet_create $block clock_fix_${split}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  puts "fix: $count clock pins of $name moved to clock_fix_$split"
+  incr split
+}
+
+# Clock buffers at a row's end beside a macro draw their current through
+# the rail's last stretch, where the VSS drop reached 0.48% at two BUFx12
+# against the 0.3% share. They move inwards.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set margin [expr {round(3.0 * $dbu)}]
+set shift [expr {round(6.0 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^BUFx(12|16|24)} [$master getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $margin} {
+      $inst setLocation [expr {$x - $shift}] $y
+      incr moved
+      break
+    }
+    if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $margin} {
+      $inst setLocation [expr {$x + $shift}] $y
+      incr moved
+      break
+    }
+  }
+}
+puts "fix: $moved clock buffers moved away from a macro's side"
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -max_passes $::env(ECO_SETUP_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent 1
+set after [figures]
+puts [format "fix: after, estimates on new nets, setup %.1f ps (TNS %.1f), hold %.2f ps (TNS %.2f)" {*}$after]
+
+set changed [place_changed $states detailed_placement]
+set nets [nets_of $changed]
+puts "fix: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
+clear_wires $nets
+global_route -end_incremental -congestion_report_file $build/reports/12_fix_congestion.rpt
+
+set drc $build/reports/12_fix_drc.rpt
+file delete $drc
+detailed_route -output_drc $drc -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set violations [count_violations $drc]
+set antennas [check_antennas -report_file $build/reports/12_fix_antennas.txt]
+
+set file [open $build/reports/12_fix.txt w]
+puts $file "repair of the routed database, flow constraints, SS and FF, extracted parasitics before, estimates on new nets"
+puts $file [format "%-10s %10s %10s %10s %10s" "" setup_wns setup_tns hold_wns hold_tns]
+puts $file [format "%-10s %10.1f %10.1f %10.2f %10.2f" before {*}$before]
+puts $file [format "%-10s %10.1f %10.1f %10.2f %10.2f" after {*}$after]
+puts $file "cells changed [llength $changed], nets routed again [dict size $nets]"
+puts $file "router violations $violations, antenna violations $antennas"
+foreach inst $changed {
+  puts $file "  [$inst getName] [[$inst getMaster] getName]"
+}
+close $file
+if {$violations > 0 || $antennas > 0} {
+  error "fix: $violations router and $antennas antenna violations after routing"
+}
+save_stage 12_fix
