@@ -68,3 +68,8 @@ second_pass_partitions,2026-12-25,eq_lane,global route after repair (against the
 second_pass_partitions,2026-12-25,eq_tracker,detailed route (pipelined RTL; 8 threads; 2 h 25 min),,,,,0,,,90db13b
 second_pass_partitions,2026-12-25,eq_tracker,final (after 39 threshold swaps; setup on scan_en's flow bound),4.9,0.0,0.0,,0,,,e77a1a5
 second_pass_partitions,2026-12-25,birjand_eq,clock tree after repair (clock nets typed; M6 and M7; partitions' clock-stage views),6.8,0.0,5.0,,,3439.0,18592,e77a1a5
+second_pass_partitions,2026-12-25,eq_lane,global route after repair (hold repair with the reconvergence credit; against the routes),-83.4,-13166.7,-71.1,0,,8722.7,65578,e4929ab
+second_pass_partitions,2026-12-25,eq_lane,global route after repair (memory clock links on clear paths; against the routes),-56.1,-9024.8,-18.2,0,,8640.2,64444,a308022
+second_pass_partitions,2026-12-25,eq_lane,detailed route (8 threads; 1 h 10 min),,,,,0,,,a308022
+second_pass_partitions,2026-12-25,eq_lane,final (37 threshold swaps; sign-off figures),-1.6,,-18.4,,0,8640.2,,a308022
+second_pass_partitions,2026-12-25,eq_tracker,global route after repair (flow of a308022; against the routes),-84.6,-9353.3,-2.2,0,,12998.4,95633,a308022

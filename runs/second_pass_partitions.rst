@@ -632,7 +632,17 @@ buffers within 3 um of a macro's side move 6 um away from it, then slew,
 setup and hold are repaired and the changed nets routed again. On the
 lane it split 7 clock pins off their leaves, moved 26 clock buffers,
 swapped 10 scan-out buffers and read +5.01 ps hold on estimates for the
-new nets, with 297 cells changed and 577 nets to route again.
+new nets, with 297 cells changed and 577 nets to route again. Its routing
+went 1,670 and 303 violations in two passes (36 minutes at 6 threads) and
+stopped in the third:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_data_buffer/g_entry\[6\].stored\[153\]$_DFF_P_/D does not have access point
+
+The register beside a new cell kept its old wires while its pin's access
+changed. The stage now routes again the nets of every cell within 0.5 um
+of a changed one in its row as well (860 cells, 1,881 nets in all).
 
 Not run
 -------

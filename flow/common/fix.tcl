@@ -142,7 +142,34 @@ puts [format "fix: after, estimates on new nets, setup %.1f ps (TNS %.1f), hold 
 
 set changed [place_changed $states detailed_placement]
 set nets [nets_of $changed]
-puts "fix: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
+
+# A cell put beside a routed one can leave that cell's pins without an
+# access point, and the router then stops in a later pass (DRT-1231, on
+# the lane at a data-buffer register's D pin next to a new cell). The
+# neighbours' nets are routed again too.
+set reach [expr {round(0.5 * $dbu)}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach other [dict get $rows [$box yMin]] {
+    set near [$other getBBox]
+    if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach} {
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+set nets [dict merge $nets [nets_of [dict values $neighbours]]]
+puts "fix: [llength $changed] cells added, resized or moved, [dict size $neighbours] cells beside them, [dict size $nets] nets routed again"
 clear_wires $nets
 global_route -end_incremental -congestion_report_file $build/reports/12_fix_congestion.rpt
 
@@ -157,7 +184,7 @@ puts $file "repair of the routed database, flow constraints, SS and FF, extracte
 puts $file [format "%-10s %10s %10s %10s %10s" "" setup_wns setup_tns hold_wns hold_tns]
 puts $file [format "%-10s %10.1f %10.1f %10.2f %10.2f" before {*}$before]
 puts $file [format "%-10s %10.1f %10.1f %10.2f %10.2f" after {*}$after]
-puts $file "cells changed [llength $changed], nets routed again [dict size $nets]"
+puts $file "cells changed [llength $changed], cells beside them [dict size $neighbours], nets routed again [dict size $nets]"
 puts $file "router violations $violations, antenna violations $antennas"
 foreach inst $changed {
   puts $file "  [$inst getName] [[$inst getMaster] getName]"

@@ -35,11 +35,13 @@ changed (die at most 200,000 um2, IR split 2.7% top and 0.3% per partition,
 tracker ceiling 56,000 cells), and the second pass has changed the RTL, the
 outline, the clock trees and the flow. In the second pass the tracker of
 the pipelined RTL is routed, and its whole sign-off run in both modes ends
-SIGNOFF PASS (`signoff_eq_tracker_route2`, 276e0f6). The lane was built
-again with its clock pin on an M5 track (its first detailed routing of this
-pass stopped on the pin) and now repairs hold at global route against the
-routes' own parasitics; its detailed routing did not finish in this
-session. The top level's clock stage now reaches the lanes' clock pins in
+SIGNOFF PASS (`signoff_eq_tracker_route2`, 276e0f6). The lane of the second
+pass is routed with no violation in 1 h 10 min (a308022), after hold repair
+at global route took the reconvergence credit (11,372 hold buffers became
+1,766) and the memories' clock links stopped crossing other memories; its
+first whole sign-off run left setup, hold, clock slew, slew, IR and the
+record open (`signoff_eq_lane_route4_first`), and a routed repair stage
+now follows the threshold swaps. The top level's clock stage now reaches the lanes' clock pins in
 about 228 ps instead of 332 ps (`second_pass_partitions`, e77a1a5), but the top level is not routed: its global
 route overflows in the channel over the tracker's east end. The lane's and
 the top level's sign-off figures below are still the first pass's.
@@ -70,8 +72,9 @@ slot's last pilot word is due at full rate, meets its limit.
 | partition budgets in the flat design | every port bit | 1,770 bits outside (open) | `make budgets`, `birjand_eq_route5`, 73cf592 |
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
-| lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 49.9 / 35.5 ps after balancing, 99.3 / 58.2 ps after repair, clock-stage estimates of the lane rebuilt with its clock pin on its track (43.8 / 25.4 and 83.8 / 42.2 at 8122abb) | `second_pass_partitions`, 7e0f562 |
-| lane setup / hold against the global routes after repair | 0 ps | -64.8 / -17.8 ps with hold repaired against the routes' parasitics, no overflow, 11,372 hold buffers at global route; every setup miss is on `scan_en`'s flow bound of 2400 ps, which sign-off's modes replace (a probe of the same repair on 8122abb's clock stage: -5.6 / -8.3 ps; -19.1 / -26.5 with hold on placement estimates) | `second_pass_partitions`, 736fdc3 |
+| lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 49.9 / 35.5 ps after balancing, 82.1 / 59.1 ps after repair, clock-stage estimates (99.3 / 58.2 at 7e0f562) | `second_pass_partitions`, a308022 |
+| lane setup / hold against the global routes after repair | 0 ps | -56.1 / -18.2 ps, no overflow, 1,766 hold buffers at global route (11,372 without the reconvergence credit at 736fdc3); every setup miss is on `scan_en`'s flow bound of 2400 ps, which sign-off's modes replace | `second_pass_partitions`, a308022 |
+| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | -1.57 ps setup at SS (`scan_out[2]`, 200 um from its chain's last register) / -18.43 ps hold at FF on 3 scan-in pins, after 37 threshold swaps; detailed routing clean in 1 h 10 min at 8 threads | `signoff_eq_lane_route4_first`, a308022 |
 | tracker setup / hold at the clock stage | 0 ps | +4.9 / +4.7 ps on the pipelined RTL (-53.8 / +4.1 before) | `second_pass_partitions`, a6e0e2d and 8122abb (c11af44 before) |
 | tracker setup / hold against the global routes after repair | 0 ps | -32.8 / -0.0 ps, no overflow, on the pipelined RTL (-67.6 / +4.5 before) | `second_pass_partitions`, 90db13b (c11af44 before) |
 | tracker setup / hold, routed, extracted, sign-off | 0 ps | +7.2 ps setup (func, SS) / +0.03 ps hold (FF), met in both modes at SS, TT and FF after 39 threshold swaps; detailed routing clean in 2 h 25 min at 8 threads; tracker skew 49.1 ps, clock slew 28.7 ps | `signoff_eq_tracker_route2`, 276e0f6 |
@@ -79,7 +82,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | top level insertion at its clock stage, SS (partitions' clock-stage views) | 595 ps | 625.5 ps, flat skew 142.4 / 113.9 ps at SS / FF, hold met with 2,565 buffers (about 695 ps, hold -167.3 ps at FF and 4,043 buffers at the limit at c11af44); global routing still overflows 7,288 times, 4,060 of them at x 350 to 400 um, y 100 to 150 um (probe, not repaired) | `second_pass_partitions`, e77a1a5 |
 | static IR drop, top level's own | 2.7% | 3.52% / 3.53% routed; 0.40% at the top's cells on the new grid, an OpenROAD estimate | `signoff_birjand_eq`, 1b55769; `birjand_eq_outline`, e09ca1c |
 | static IR drop, flat sum | 3% | 3.74% / 3.75% (open) | `make ir-sum`, 1b55769 |
-| static IR drop inside a partition | 0.3% | tracker 0.19% (pipelined RTL, routed), lane 0.20% / 0.21% (first pass) | `signoff_eq_tracker_route2`, 276e0f6; `signoff_eq_lane`, fb082fe |
+| static IR drop inside a partition | 0.3% | tracker 0.19% (pipelined RTL, routed); lane VSS 0.479% at two clock buffers at a row's end beside a memory, VDD within (second pass; 0.20% / 0.21% in the first) | `signoff_eq_tracker_route2`, 276e0f6; `signoff_eq_lane_route4_first`, a308022 |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
 | tracker logic cells, sign-off's size check | 84,000 | 81,449 | `signoff --only size`, a6e0e2d (runs/tracker_pipeline.rst) |
@@ -87,7 +90,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench | `signoff --only design,bench,mutants,coverage`, `signoff_lane_bench`, fde2257 |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
-| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: 20 checks pass, open slack, clocks, electrical (first pass) / tracker: SIGNOFF PASS | `signoff_eq_lane`, fb082fe; `signoff_eq_tracker_route2`, 276e0f6 |
+| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: 23 checks pass; fail ir, record; open slack, clocks (7 pins over 60 ps at TT, worst 112.6 ps), electrical (84 pins over 320 ps at SS) / tracker: SIGNOFF PASS | `signoff_eq_lane_route4_first`, a308022; `signoff_eq_tracker_route2`, 276e0f6 |
 
 ### Closed
 
@@ -106,7 +109,8 @@ slot's last pilot word is due at full rate, meets its limit.
 
 ### Open
 
-- Lane: rebuilt with its clock pin on an M5 track (7e0f562) and repaired at global route against the routes' parasitics (736fdc3): -17.8 ps hold and -64.8 ps setup, the latter only on `scan_en`'s flow bound, with 11,372 hold buffers at global route. Its detailed routing (7 threads) went 25,627, 6,587, 5,265, 2,026, 1,687, 1,469 and 1,351 violations in seven passes over 2 h 37 min and was stopped before the session's end with no database; the lane's tree spreads 99.3 / 58.2 ps after repair against 50 / 35 (`second_pass_partitions`, 7e0f562 for the tree, 736fdc3 for global and detailed routing).
+- Lane: routed clean (a308022), but its whole sign-off run leaves -1.57 ps setup on `scan_out[2]`, -18.43 ps hold on 3 scan-in pins, clock slew over 60 ps at TT on 7 pins, 84 pins over the slew limit and 0.479% VSS drop, and its recorded figures are the first pass's (`signoff_eq_lane_route4_first`). The routed repair stage (`12_fix`, 49a4185) aims at each of them; its first run stopped in the router's third pass on a pin without access point (DRT-1231) next to a new cell. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5).
+- Tracker: its signed-off databases predate this pass's flow changes, so make rebuilds it from its clock stage; rebuilt, its global route takes 17 hold buffers instead of 10,396, but its detailed routing was stopped for memory beside the lane's repair and it has no routed database of the present flow.
 - Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. Not routed.
 - The lane and top level of the second pass are not routed: die area, flat timing, clock insertion and skew, IR and their whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
