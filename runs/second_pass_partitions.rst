@@ -644,6 +644,18 @@ The register beside a new cell kept its old wires while its pin's access
 changed. The stage now routes again the nets of every cell within 0.5 um
 of a changed one in its row as well (860 cells, 1,881 nets in all).
 
+Top level: more congestion rounds
+---------------------------------
+
+The top level's global route of e77a1a5's clock stage was run again with
+30 congestion rounds instead of 10 (one thread, 13:27 on). It did not end
+its rounds with the overflow gone: after 30 the router dropped the
+non-default rule of a south-band clock net and began another 30, and after
+those the same for a second one. It was still in its third set of rounds
+at 17:31 and was stopped with the session. More rounds do not move the
+buses out of the 11.3 um channel over the tracker, so the fix is in the
+floorplan or the abstracts (``top_channel_congestion``).
+
 Not run
 -------
 
