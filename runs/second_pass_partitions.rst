@@ -642,7 +642,10 @@ stopped in the third:
 
 The register beside a new cell kept its old wires while its pin's access
 changed. The stage now routes again the nets of every cell within 0.5 um
-of a changed one in its row as well (860 cells, 1,881 nets in all).
+of a changed one in its row as well (860 cells, 1,881 nets in all). That
+run went 5,503 and 476 violations in two passes (44 minutes at 8 threads)
+and stopped in the third on the same pin, so rerouting the neighbours'
+wires is not the cure, and the lane has no repaired database.
 
 Top level: more congestion rounds
 ---------------------------------

@@ -40,8 +40,9 @@ pass is routed with no violation in 1 h 10 min (a308022), after hold repair
 at global route took the reconvergence credit (11,372 hold buffers became
 1,766) and the memories' clock links stopped crossing other memories; its
 first whole sign-off run left setup, hold, clock slew, slew, IR and the
-record open (`signoff_eq_lane_route4_first`), and a routed repair stage
-now follows the threshold swaps. The top level's clock stage now reaches the lanes' clock pins in
+record open (`signoff_eq_lane_route4_first`); a routed repair stage now
+follows the threshold swaps, but its routing stops on a pin without access
+point. The top level's clock stage now reaches the lanes' clock pins in
 about 228 ps instead of 332 ps (`second_pass_partitions`, e77a1a5), but the top level is not routed: its global
 route overflows in the channel over the tracker's east end. The lane's and
 the top level's sign-off figures below are still the first pass's.
@@ -109,7 +110,7 @@ slot's last pilot word is due at full rate, meets its limit.
 
 ### Open
 
-- Lane: routed clean (a308022), but its whole sign-off run leaves -1.57 ps setup on `scan_out[2]`, -18.43 ps hold on 3 scan-in pins, clock slew over 60 ps at TT on 7 pins, 84 pins over the slew limit and 0.479% VSS drop, and its recorded figures are the first pass's (`signoff_eq_lane_route4_first`). The routed repair stage (`12_fix`, 49a4185) aims at each of them; its first run stopped in the router's third pass on a pin without access point (DRT-1231) next to a new cell. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5).
+- Lane: routed clean (a308022), but its whole sign-off run leaves -1.57 ps setup on `scan_out[2]`, -18.43 ps hold on 3 scan-in pins, clock slew over 60 ps at TT on 7 pins, 84 pins over the slew limit and 0.479% VSS drop, and its recorded figures are the first pass's (`signoff_eq_lane_route4_first`). The routed repair stage (`12_fix`, 49a4185 and 4caa15b) aims at each of them; both its runs stopped in the router's third pass on the same pin without access point (DRT-1231), the second with the neighbours' nets routed again, so the lane has no repaired database. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5).
 - Tracker: its signed-off databases predate this pass's flow changes, so make rebuilds it from its clock stage; rebuilt, its global route takes 17 hold buffers instead of 10,396, but its detailed routing was stopped for memory beside the lane's repair and it has no routed database of the present flow.
 - Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. Not routed.
 - The lane and top level of the second pass are not routed: die area, flat timing, clock insertion and skew, IR and their whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
