@@ -645,7 +645,14 @@ changed. The stage now routes again the nets of every cell within 0.5 um
 of a changed one in its row as well (860 cells, 1,881 nets in all). That
 run went 5,503 and 476 violations in two passes (44 minutes at 8 threads)
 and stopped in the third on the same pin, so rerouting the neighbours'
-wires is not the cure, and the lane has no repaired database.
+wires is not the cure, and the lane has no repaired database. A probe of
+the stage up to its placement found no changed cell within 2 um of that
+register (its row and the rows above and below), so the pin belongs to an
+untouched net that the router rips up in a later pass without having
+computed its access, as the kit's notes describe for ECO routing. The
+next attempt routes the named nets again in a session of their own, or
+destroys every wire and routes from the guides (the lane's whole routing
+took 70 minutes).
 
 Top level: more congestion rounds
 ---------------------------------
