@@ -224,7 +224,10 @@ yet and stand in ``signoff/pending``.
        against the routes, from -26.5). The lane built again with its
        clock pin on its track spreads 49.9 ps after balancing and 99.3 ps
        after repair at SS, and at the top level's clock stage most of the
-       flat skew of 142.4 ps is the lane view's own spread.
+       flat skew of 142.4 ps is the lane view's own spread. With the
+       memories' clock links on paths that cross no macro the lane spreads
+       82.1 / 59.1 ps at SS / FF after repair, the memories 304.9 to
+       322.5 ps ahead of flops at 336.5 to 390.4 ps at SS (a308022).
      - ``8_cts_clock.txt``; flat clock report (``make clock-report``) after
        routing, not run yet
    * - T6

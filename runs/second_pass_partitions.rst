@@ -618,6 +618,12 @@ five:
    ir       VSS 0.479% (at most 0.3%) at clkbuf_leaf_1_clk and clkbuf_2_1_0_clk_regs, (91.8, 59.4) um
    record   figures of the first pass (cell area, power, endpoints, wire length, the top bench's cycles)
 
+The routed lane is ``runs/pictures/eq_lane_route4.png`` (drawn from the
+final DEF of a308022, fill included): the four pilot memories and the
+exponent memory along the north edge west of centre, the covariance
+memory in the north-east corner, logic below them and along the south
+edge's pins.
+
 The hold miss is the capture side: the last 36.8 ps of pilot1[42]'s clock
 is leaf wire, with 110.7 ps of slew at FF, the same pin as the clock-slew
 miss. The scan-out path runs 200 um from the chain's last register, in the
