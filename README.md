@@ -112,7 +112,7 @@ slot's last pilot word is due at full rate, meets its limit.
 
 - Lane: routed clean (a308022), but its whole sign-off run leaves -1.57 ps setup on `scan_out[2]`, -18.43 ps hold on 3 scan-in pins, clock slew over 60 ps at TT on 7 pins, 84 pins over the slew limit and 0.479% VSS drop, and its recorded figures are the first pass's (`signoff_eq_lane_route4_first`). The routed repair stage (`12_fix`, 49a4185 and 4caa15b) aims at each of them; both its runs stopped in the router's third pass on the same pin without access point (DRT-1231), the second with the neighbours' nets routed again, so the lane has no repaired database. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5).
 - Tracker: its signed-off databases predate this pass's flow changes, so make rebuilds it from its clock stage; rebuilt, its global route takes 17 hold buffers instead of 10,396, but its detailed routing was stopped for memory beside the lane's repair and it has no routed database of the present flow.
-- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. Not routed.
+- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. A global route with 30 congestion rounds instead of 10 kept its overflow and was still adding rounds after four hours, so the channel needs a floorplan or abstract change. Not routed.
 - The lane and top level of the second pass are not routed: die area, flat timing, clock insertion and skew, IR and their whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
