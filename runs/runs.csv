@@ -73,3 +73,7 @@ second_pass_partitions,2026-12-25,eq_lane,global route after repair (memory cloc
 second_pass_partitions,2026-12-25,eq_lane,detailed route (8 threads; 1 h 10 min),,,,,0,,,a308022
 second_pass_partitions,2026-12-25,eq_lane,final (37 threshold swaps; sign-off figures),-1.6,,-18.4,,0,8640.2,,a308022
 second_pass_partitions,2026-12-25,eq_tracker,global route after repair (flow of a308022; against the routes),-84.6,-9353.3,-2.2,0,,12998.4,95633,a308022
+second_pass_partitions,2026-12-25,eq_lane,routed repair 12_fix (577 nets; stopped in pass 2 on DRT-1231 after 1670 and 303 violations),,,,,303,,,49a4185
+second_pass_partitions,2026-12-25,eq_lane,routed repair 12_fix (1881 nets with neighbours; stopped in pass 2 on DRT-1231 after 5503 and 476 violations),,,,,476,,,4caa15b
+second_pass_partitions,2026-12-25,eq_tracker,detailed route (7 threads; killed for memory in pass 0),,,,,,,,a308022
+second_pass_partitions,2026-12-25,birjand_eq,global route probe (30 congestion rounds; overflow kept; stopped after four hours),,,,,,,,e77a1a5

@@ -660,6 +660,20 @@ next attempt routes the named nets again in a session of their own, or
 destroys every wire and routes from the guides (the lane's whole routing
 took 70 minutes).
 
+Tracker: clock stage and global route on the present flow
+---------------------------------------------------------
+
+The tracker's clock stage and global route were run again with the flow
+of a308022 at 3 threads (from its placement of the pipelined RTL). The
+clock stage added 5,906 hold buffers as before; global-route repair,
+now with the reconvergence credit, found 17 endpoints and added 17 hold
+buffers where it had added 10,396 (95,633 cells, 12,998.4 um2, 59%).
+Against the final global routes it reads -84.6 ps setup (TNS -9,353.3 ps,
+not yet read) and -2.2 ps hold. Its detailed routing (7 threads, with a
+raised OOM score so that it would go first) was killed by the kernel at
+26 GB in its first pass, while the lane's repair stage routed beside it,
+so the tracker has no routed database of the present flow.
+
 Top level: more congestion rounds
 ---------------------------------
 

@@ -36,9 +36,11 @@ tracker ceiling 56,000 cells), and the second pass has changed the RTL, the
 outline, the clock trees and the flow. In the second pass the tracker of
 the pipelined RTL is routed, and its whole sign-off run in both modes ends
 SIGNOFF PASS (`signoff_eq_tracker_route2`, 276e0f6). The lane of the second
-pass is routed with no violation in 1 h 10 min (a308022), after hold repair
-at global route took the reconvergence credit (11,372 hold buffers became
-1,766) and the memories' clock links stopped crossing other memories; its
+pass is routed with no violation in 1 h 10 min (`second_pass_partitions`,
+a308022), after hold repair at global route took the reconvergence credit
+(e4929ab) and the memories' clock links stopped crossing other memories
+(a308022), so that its hold buffers at global route fell from 11,372 to
+1,766; its
 first whole sign-off run left setup, hold, clock slew, slew, IR and the
 record open (`signoff_eq_lane_route4_first`); a routed repair stage now
 follows the threshold swaps, but its routing stops on a pin without access
@@ -106,17 +108,18 @@ slot's last pilot word is due at full rate, meets its limit.
 - Flow stages to GDS at every level; the first pass routed every level to GDS and ran a whole sign-off in both modes (`runs/history.md`, 1b55769).
 - Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`birjand_eq_outline`, e09ca1c, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`second_pass_partitions`, bc1f65f).
 - Tracker of the pipelined RTL routed with no violation and signed off: SIGNOFF PASS in both modes, the RTL comparison among its checks (`signoff_eq_tracker_route2`, `second_pass_partitions`, 276e0f6).
+- Lane of the second pass routed with no violation and no antenna violation in 1 h 10 min at 8 threads, after hold repair at global route took the reconvergence credit (e4929ab) and the memories' clock links took paths that cross no macro (`second_pass_partitions`, a308022; picture `runs/pictures/eq_lane_route4.png`).
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
 
 ### Open
 
-- Lane: routed clean (a308022), but its whole sign-off run leaves -1.57 ps setup on `scan_out[2]`, -18.43 ps hold on 3 scan-in pins, clock slew over 60 ps at TT on 7 pins, 84 pins over the slew limit and 0.479% VSS drop, and its recorded figures are the first pass's (`signoff_eq_lane_route4_first`). The routed repair stage (`12_fix`, 49a4185 and 4caa15b) aims at each of them; both its runs stopped in the router's third pass on the same pin without access point (DRT-1231), the second with the neighbours' nets routed again, so the lane has no repaired database. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5).
-- Tracker: its signed-off databases predate this pass's flow changes, so make rebuilds it from its clock stage; rebuilt, its global route takes 17 hold buffers instead of 10,396, but its detailed routing was stopped for memory beside the lane's repair and it has no routed database of the present flow.
-- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. A global route with 30 congestion rounds instead of 10 kept its overflow and was still adding rounds after four hours, so the channel needs a floorplan or abstract change. Not routed.
-- The lane and top level of the second pass are not routed: die area, flat timing, clock insertion and skew, IR and their whole sign-off runs carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
+- Lane: routed clean (a308022), but its whole sign-off run leaves -1.57 ps setup on `scan_out[2]`, -18.43 ps hold on 3 scan-in pins, clock slew over 60 ps at TT on 7 pins, 84 pins over the slew limit and 0.479% VSS drop, and its recorded figures are the first pass's (`signoff_eq_lane_route4_first`). The routed repair stage (`12_fix`, 49a4185 and 4caa15b) aims at each of them; both its runs stopped in the router's third pass on the same pin without access point (DRT-1231), the second with the neighbours' nets routed again, so the lane has no repaired database (`second_pass_partitions`, 4caa15b). The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
+- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes, so make rebuilds it from its clock stage; rebuilt, its global route takes 17 hold buffers instead of 10,396 and reads -84.6 / -2.2 ps against its routes (`second_pass_partitions`, a308022), but its detailed routing was stopped by the kernel for memory beside the lane's repair and it has no routed database of the present flow.
+- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. A global route with 30 congestion rounds instead of 10 kept its overflow and was still adding rounds after four hours (probe on e77a1a5's clock stage, `second_pass_partitions`, 0d676f8), so the channel needs a floorplan or abstract change. Not routed.
+- The top level of the second pass is not routed and the lane has no repaired database: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
-- Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on the lane's pins (the first pass's 81; on the second pass's global routes a gated leaf read 140.8 ps at FF, `second_pass_partitions`, c11af44).
+- Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 7 of the routed lane's 8,095 register clock pins, worst 112.6 ps (`signoff_eq_lane_route4_first`, a308022; 81 in the first pass).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
 - Build time of a clean rebuild and sign-off of all three levels has not been measured.
 - Every item with its figure, the bench's own gaps among them, is in `signoff/pending`.
