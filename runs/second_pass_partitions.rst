@@ -665,7 +665,7 @@ Tracker: clock stage and global route on the present flow
 
 The tracker's clock stage and global route were run again with the flow
 of a308022 at 3 threads (from its placement of the pipelined RTL). The
-clock stage added 5,906 hold buffers as before; global-route repair,
+clock stage added 5,906 hold buffers (5,896 before); global-route repair,
 now with the reconvergence credit, found 17 endpoints and added 17 hold
 buffers where it had added 10,396 (95,633 cells, 12,998.4 um2, 59%).
 Against the final global routes it reads -84.6 ps setup (TNS -9,353.3 ps,
