@@ -136,9 +136,8 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at 49a4185 in 25
-minutes, beside the lane's routed repair; later commits change the flow's
-stages after routing, the README, records and pending texts.
+A clean clone with an empty HOME passed all 10 steps at 2db2bd6 in 24
+minutes; later commits change only the README.
 
 ## Building
 
