@@ -68,6 +68,15 @@ export ECO_SETUP_PASSES = 5
 # register clock pins over this slew at SS get a buffer of their own in the
 # routed repair, ps (sign-off's limit is 60 ps at TT)
 export FIX_CLOCK_SLEW = 55
+# Nets that the routed repair routes again: the changed ones and their
+# neighbours (incremental), or every net from the global routes (full),
+# since the lane's incremental routing stopped on DRT-1231 twice
+# (runs/second_pass_partitions.rst).
+ifeq ($(LEVEL),eq_lane)
+export FIX_ROUTE = full
+else
+export FIX_ROUTE = incremental
+endif
 export ECO_ROUTE_PASSES = 5
 export ECO_ROUTE_ROUNDS = 3
 export ECO_THREADS = 4

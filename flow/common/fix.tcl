@@ -170,8 +170,23 @@ foreach inst $changed {
 }
 set nets [dict merge $nets [nets_of [dict values $neighbours]]]
 puts "fix: [llength $changed] cells added, resized or moved, [dict size $neighbours] cells beside them, [dict size $nets] nets routed again"
-clear_wires $nets
 global_route -end_incremental -congestion_report_file $build/reports/12_fix_congestion.rpt
+# Incremental routing of those nets stopped twice on the lane in the
+# router's third pass (DRT-1231, a pin of an untouched register with no
+# access point computed), so the lane routes every net again from the
+# global routes (FIX_ROUTE full), as its routing stage does.
+if {$::env(FIX_ROUTE) eq "full"} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  puts "fix: every net's wires removed, [dict size $nets] nets routed again"
+} elseif {$::env(FIX_ROUTE) ne "incremental"} {
+  error "fix: FIX_ROUTE is $::env(FIX_ROUTE), not full or incremental"
+}
+clear_wires $nets
 
 set drc $build/reports/12_fix_drc.rpt
 file delete $drc
@@ -184,7 +199,7 @@ puts $file "repair of the routed database, flow constraints, SS and FF, extracte
 puts $file [format "%-10s %10s %10s %10s %10s" "" setup_wns setup_tns hold_wns hold_tns]
 puts $file [format "%-10s %10.1f %10.1f %10.2f %10.2f" before {*}$before]
 puts $file [format "%-10s %10.1f %10.1f %10.2f %10.2f" after {*}$after]
-puts $file "cells changed [llength $changed], cells beside them [dict size $neighbours], nets routed again [dict size $nets]"
+puts $file "cells changed [llength $changed], cells beside them [dict size $neighbours], nets routed again [dict size $nets] ($::env(FIX_ROUTE))"
 puts $file "router violations $violations, antenna violations $antennas"
 foreach inst $changed {
   puts $file "  [$inst getName] [[$inst getMaster] getName]"

@@ -62,7 +62,7 @@ $(BUILD_DIR)/11_eco.odb: $(BUILD_DIR)/10_route.odb flow/common/eco.tcl
 	done
 
 # buffers and sizing where swaps fall short, routed again
-$(BUILD_DIR)/12_fix.odb: $(BUILD_DIR)/11_eco.odb flow/common/fix.tcl flow/common/eco.tcl
+$(BUILD_DIR)/12_fix.odb: $(BUILD_DIR)/11_eco.odb flow/common/fix.tcl flow/common/eco.tcl $(BUILD_DIR)/fix_settings.txt
 
 # extraction, fill and the hand-off netlist
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/12_fix.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
@@ -103,6 +103,7 @@ endef
 $(eval $(call settings_file,cts,CTS_BUFFER CLOCK_PAD_BUFFER CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call settings_file,grt,ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN GRT_TIMING_REPAIR))
 $(eval $(call settings_file,route,ROUTE_ITERATIONS))
+$(eval $(call settings_file,fix,FIX_CLOCK_SLEW FIX_ROUTE ROUTE_ITERATIONS))
 $(eval $(call settings_file,final,FILL_CELLS))
 
 $(BUILD_DIR)/place_settings.txt: FORCE
