@@ -686,6 +686,70 @@ at 17:31 and was stopped with the session. More rounds do not move the
 buses out of the 11.3 um channel over the tracker, so the fix is in the
 floorplan or the abstracts (``top_channel_congestion``).
 
+Lane: the repair stage routes every net again
+--------------------------------------------
+
+Incremental routing of the repair stage's nets stopped twice on a pin
+without access points (above), so the stage now removes every signal net's
+wires after its changes and routes the whole lane from the global routes
+(``FIX_ROUTE`` full, commit 9a01d5b; the tracker keeps incremental
+routing). On the lane of a308022 (8 threads, 19:00 to 20:15) it made the
+same changes as before (7 clock pins split, 26 clock buffers moved, 10
+scan-out buffers, 12 slew buffers, 241 hold buffers; 297 cells changed) and
+routed 66,094 nets with no violation and no antenna violation in
+1 h 07 min (20,372 violations after pass 0, 4 before the last pass, 0).
+Final, GDS and the early and routed views followed.
+
+A whole sign-off run of that database (20:35 to 21:45, -j 6, ``--record``;
+``runs/signoff_eq_lane_fix_full.txt``) passed 23 checks. IR now passes: the
+VSS drop at the row end beside the pilot memory is gone with the clock
+buffers moved off the memory's side. Two pending rows (``eq_lane:ir`` and
+``eq_lane:record``) had nothing left to fail and the run failed on them;
+they were removed, and the run recorded the repaired lane's figures.
+Open:
+
+.. code-block:: text
+
+   slack      setup +9.5 ps; hold -73.8 ps at FF, 27 endpoints in either mode,
+              store_write_data[125] to pilot1[42]/SI worst
+   clocks     2 of 8,095 register clock pins over 60 ps at TT, 142.2 ps at
+              u_pilot_store/pilot0[44] (148.0 ps at SS)
+   electrical 68 pins over 320 ps at SS, worst 402.0 ps at
+              u_datapath/u_interp/_4014_/A1
+
+All three come from planning repairs on estimates and then routing every
+net again. The worst hold path's capture clock now runs through the buffer
+that the stage gave pilot1[42]'s clock pin: 86.7 ps from the leaf buffer's
+output to the pin, since the buffer stands beside the register at the end
+of the long leaf wire, where the estimate had the new net short. The two
+clock pins over the limit lie on a leaf that was within it before the
+routes changed.
+
+Lane: repair on the repaired database's extraction
+--------------------------------------------------
+
+A stage after the repair (``13_rework``, flow/common/rework.tcl) extracts
+the repaired database, splits register clock pins over 55 ps at SS off
+their leaves (the shared procedure ``split_slow_clock_pins``), repairs
+slew (repair_design, then each net still over the limit alone with its
+wires cut to half its span, as the top level's repair does) and hold with
+the extracted parasitics, legalizes the changed cells alone, computes
+every pin's access points (``pin_access``) and routes the changed nets
+with the other nets held. On the repaired lane it read, before and after
+its repairs (estimates on new nets):
+
+.. code-block:: text
+
+   before          setup +2.3 ps, hold -73.84 ps (TNS -424.39), 68 slew violations
+   slew repaired   hold -73.84 ps (TNS -583.10), 2 slew violations
+   hold repaired   setup +2.3 ps, hold +5.01 ps, 2 slew violations
+   228 cells added, resized or moved, 421 nets to route again
+
+(2 clock pins split onto ``clock_rework_0``, 173 hold buffers.) The first
+attempt stopped at ``pin_access -bottom_routing_layer``, which this
+OpenROAD rejects (DRT-0511); the stage now calls ``pin_access`` with the
+layers that ``set_routing_layers`` gave.
+
 Not run
 -------
 

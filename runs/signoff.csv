@@ -17,22 +17,20 @@ birjand_eq,slot_cycles,211688
 birjand_eq,synth_cells,12238
 birjand_eq,timed_endpoints,22956
 birjand_eq,wire_length_um,777266
-eq_lane,bench_first_result_cycles,1569
 eq_lane,bench_group_symbol_cycles,91
-eq_lane,bench_pilot_cycles,67518
 eq_lane,bench_symbol_change_cycles,0
-eq_lane,cell_area_um2,8399.3
-eq_lane,core_area_um2,28752.9
-eq_lane,die_area_um2,29509.9
+eq_lane,cell_area_um2,8660.59
+eq_lane,core_area_um2,28926.7
+eq_lane,die_area_um2,29685.8
 eq_lane,excepted_endpoints,0
-eq_lane,exceptions,4
-eq_lane,hold_slack_ns,-0.024959
+eq_lane,exceptions,3
+eq_lane,hold_slack_ns,-0.073836
 eq_lane,period_ns,1.01725
-eq_lane,power_mw,47.4206
-eq_lane,setup_slack_ns,-0.021974
-eq_lane,synth_cells,53473
-eq_lane,timed_endpoints,34048
-eq_lane,wire_length_um,386495
+eq_lane,power_mw,52.8449
+eq_lane,setup_slack_ns,0.009512
+eq_lane,synth_cells,54456
+eq_lane,timed_endpoints,42435
+eq_lane,wire_length_um,396454
 eq_tracker,bench_first_result_cycles,25491
 eq_tracker,bench_group_symbol_cycles,91
 eq_tracker,bench_pilot_cycles,27164

@@ -125,21 +125,6 @@ proc print_figures {label figures} {
     [dict get $figures slew_violations] [dict get $figures cap_violations]]
 }
 
-# nets with a pin over the slew limit
-proc slew_nets {} {
-  sta::with_output_to_variable text { report_check_types -max_slew -violators }
-  set nets {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        dict set nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
 # Hold buffers and cell area as the level's share is counted: taps, fill,
 # decap and the partitions aside, hold buffers by repair_timing's names.
 proc hold_share {} {

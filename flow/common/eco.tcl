@@ -353,6 +353,65 @@ proc nets_of {insts} {
   return $nets
 }
 
+# Register clock pins whose leaf wire is long. A buffer beside them takes
+# the wire's load off their pins; the limit is 60 ps at TT, and SS reads
+# higher. The memories keep their own links, whose lead is set at the tree.
+# The buffers are named PREFIX_N; returns how many were put in.
+proc split_slow_clock_pins {limit prefix} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $limit} {
+      dict lappend slow [[$iterm getNet] getName] $iterm
+    }
+  }
+  set split 0
+  dict for {name iterms} $slow {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set count [llength $iterms]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] ${prefix}_$split]
+    set output [odb::dbNet_create $block ${prefix}_${split}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    puts "$count clock pins of $name moved to ${prefix}_$split"
+    incr split
+  }
+  return $split
+}
+
+# nets with a pin over the slew limit
+proc slew_nets {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc clear_wires {nets} {
   dict for {name net} $nets {
     set wire [$net getWire]

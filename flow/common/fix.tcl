@@ -53,44 +53,8 @@ foreach port [get_ports scan_out*] {
 }
 puts "fix: $faster scan-out buffers in a faster flavour"
 
-# Register clock pins whose leaf wire is long. A buffer beside them takes
-# the wire's load off their pins; the limit is 60 ps at TT, and SS reads
-# higher. The memories keep their own links, whose lead is set at the tree.
-set slow {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set slew [get_property $pin slew_max_rise]
-  if {$slew > $::env(FIX_CLOCK_SLEW)} {
-    dict lappend slow [[$iterm getNet] getName] $iterm
-  }
-}
-set split 0
-dict for {name iterms} $slow {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
-  }
-  set count [llength $iterms]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] clock_fix_$split]
-  set output [odb::dbNet_create $block clock_fix_${split}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $name]
-  [$buffer findITerm Y] connect $output
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $buffer setPlacementStatus PLACED
-  puts "fix: $count clock pins of $name moved to clock_fix_$split"
-  incr split
-}
+# Register clock pins whose leaf wire is long get a buffer beside them.
+split_slow_clock_pins $::env(FIX_CLOCK_SLEW) clock_fix
 
 # Clock buffers at a row's end beside a macro draw their current through
 # the rail's last stretch, where the VSS drop reached 0.48% at two BUFx12

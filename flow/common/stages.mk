@@ -64,8 +64,12 @@ $(BUILD_DIR)/11_eco.odb: $(BUILD_DIR)/10_route.odb flow/common/eco.tcl
 # buffers and sizing where swaps fall short, routed again
 $(BUILD_DIR)/12_fix.odb: $(BUILD_DIR)/11_eco.odb flow/common/fix.tcl flow/common/eco.tcl $(BUILD_DIR)/fix_settings.txt
 
+# slew and hold against the repaired database's own extraction, the
+# changed nets routed again
+$(BUILD_DIR)/13_rework.odb: $(BUILD_DIR)/12_fix.odb flow/common/rework.tcl flow/common/eco.tcl
+
 # extraction, fill and the hand-off netlist
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/12_fix.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/13_rework.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/final.tcl 2>&1 | tee $(LOGS)/final.log
 
@@ -115,7 +119,7 @@ $(BUILD_DIR)/%.odb:
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS)/$*.log
 
-.PHONY: synth floorplan pdn scan place repair detail cts grt route eco fix final gds check abstract abstract-early
+.PHONY: synth floorplan pdn scan place repair detail cts grt route eco fix rework final gds check abstract abstract-early
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -128,6 +132,7 @@ grt: $(BUILD_DIR)/9_grt.odb
 route: $(BUILD_DIR)/10_route.odb
 eco: $(BUILD_DIR)/11_eco.odb
 fix: $(BUILD_DIR)/12_fix.odb
+rework: $(BUILD_DIR)/13_rework.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
