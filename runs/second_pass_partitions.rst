@@ -745,10 +745,45 @@ its repairs (estimates on new nets):
    hold repaired   setup +2.3 ps, hold +5.01 ps, 2 slew violations
    228 cells added, resized or moved, 421 nets to route again
 
-(2 clock pins split onto ``clock_rework_0``, 173 hold buffers.) The first
-attempt stopped at ``pin_access -bottom_routing_layer``, which this
-OpenROAD rejects (DRT-0511); the stage now calls ``pin_access`` with the
-layers that ``set_routing_layers`` gave.
+(2 clock pins split onto ``clock_rework_0``, 173 hold buffers.) Its
+routing went through four forms in this session (8 threads each):
+
+.. code-block:: text
+
+   pin_access, other nets held      869,303 violations at 30% of pass 0, stopped
+   pin_access, other nets free      1,869,884 at 90% of pass 0, stopped
+   other nets held, no pin_access   round 1: 421 nets, 38 -> 14 violations in 11 min
+   round 2 (own session)            the 23 nets in them: 4 violations in 6 min
+   round 3 (own session)            those 3 nets: 3 violations in 2 min
+   round 3, held nets whose global  107 nets: 743 -> 129 -> 73 -> 22 -> 22,
+     routes pass within 1.5 um too    3 left after 16 min
+   the same with 20 passes          ... 3, 3, 2, 2, 1 from the tenth pass on, 20 min
+   round 4 (20 passes)              109 nets: 736 ... 33, 5, 1 from the ninth pass
+                                    on, 18 min
+
+Computing every pin's access points before routing (``pin_access``) is
+what DRT-1231 seemed to ask for, but it made the router see violations
+everywhere, so the stage does without it and holds every unchanged net as
+a fixed copy of its wires instead (the top level's way), so that no
+unchanged net is ripped up. A second router call in one session rejects
+the freed nets' guides (DRT-0218, see ``routed_repair``), so each round is
+a session of its own: a round with violations saves its database
+(``13_rework_N``), and the next opens it and routes the nets of the
+violations again, with the held nets whose global routes pass within
+1.5 um of a violation. The violations that remain lie at the corners of the
+pilot memories (g_store[1] and g_store[2]): spacing between M2 or M4 wires
+and the memory's obstruction at (72.88, 52.1 to 52.7) um, where long nets
+of the slew repair run round the memory's lower corner, and one short
+beside it. No standard cell stands within 1.5 um of that corner, so moving
+cells (which round 2 on does for cells within 0.5 um of a memory's side on
+the violations' nets) found none to move. Round 3 with 20 passes left one
+M2 spacing violation at g_store[2]'s side (net11075, a slew-repair net from
+(80.1, 92.9) to (29.4, 55.4) um round the memory), and round 4 cleared it
+but left one at g_store[1]'s east side (net13517, (39.41, 58.59) um). The
+rounds were run with 5, 5, 20 and 20 passes; the committed setting
+(``REWORK_ROUTE_PASSES`` 20, ``REWORK_ROUNDS`` 4) has not been run from the
+first round. The lane has no final database of the present flow; its last
+signed figures are those of 9a01d5b.
 
 Not run
 -------

@@ -4,8 +4,9 @@ second_pass_top
 Why the top level's global route keeps its overflow on the second pass's
 outline, and what was tried. Every figure below comes from the clock-stage
 database of e77a1a5 (``6_cts``, on the partitions' early views) or from
-probes run on it with OpenROAD at one to six threads; none of the probes
-changed a committed file except where a commit is named.
+probes run on it with OpenROAD at one to six threads, on the flow of
+9a01d5b; the tracker on M1 to M5 and the channel without rows were tried
+with settings that were not committed, and both were set back.
 
 Where the overflow is
 ---------------------

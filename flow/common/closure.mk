@@ -80,3 +80,9 @@ endif
 export ECO_ROUTE_PASSES = 5
 export ECO_ROUTE_ROUNDS = 3
 export ECO_THREADS = 4
+# The partitions' rework after the routed repair routes in rounds of a
+# session each, each round up to this pass of the router. On the lane the
+# third round went 743 -> 22 violations in five passes and left 3, and with
+# 20 passes came down to 1 by the tenth (runs/second_pass_partitions.rst).
+export REWORK_ROUTE_PASSES = 20
+export REWORK_ROUNDS = 4

@@ -12,6 +12,146 @@ source $::env(FLOW_COMMON)/eco.tcl
 # database, repairs clock-pin slew, slew and hold on it, and routes the
 # changed nets alone (after the full routing the lane's worst clock pin read
 # 142.2 ps at TT, a pin that had been within the limit).
+# A round without violations gives the stage's database; one with
+# violations saves its own for the next round, and the last one fails.
+proc finish_round {round last violations antennas} {
+  if {$violations == 0 && $antennas == 0} {
+    save_stage 13_rework
+    return
+  }
+  save_stage 13_rework_$round
+  if {$round >= $last} {
+    error "rework: $violations router and $antennas antenna violations after round $round of $last"
+  }
+  puts "rework: round $round leaves $violations router and $antennas antenna violations, routed again in round [expr {$round + 1}]"
+}
+
+# The routing runs in rounds, each in a session of its own (a second call
+# of the router in one session rejects the freed nets' guides, DRT-0218):
+# round 1 repairs and routes the changed nets; a later round opens the
+# previous round's database and routes the nets in its violations again,
+# the held nets among them, up to REWORK_ROUNDS rounds.
+set round [expr {[info exists ::env(REWORK_ROUND)] ? $::env(REWORK_ROUND) : 1}]
+set last $::env(REWORK_ROUNDS)
+if {$round > 1} {
+  set previous $build/13_rework_[expr {$round - 1}]
+  if {![file exists $previous.odb]} {
+    error "rework: round $round without the database of round [expr {$round - 1}]"
+  }
+  open_clocked_stage 13_rework_[expr {$round - 1}]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [report_nets $build/reports/13_rework_drc_[expr {$round - 1}].rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "rework: net $name of the violations is not in the database"
+    }
+    dict set nets $name $net
+  }
+  # A cell that legalization put against a memory's side leaves its pins
+  # no route clear of the memory's obstruction (on the lane, the last four
+  # violations of round 2, all spacing to one pilot memory). Such cells on
+  # the violations' nets move 1 um away from the memory, and their nets are
+  # routed again with the rest.
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.5 * $dbu)}]
+  set shift [expr {round(1.0 * $dbu)}]
+  set states [instance_states]
+  set moved 0
+  global_route -start_incremental
+  set handle [open $build/reports/13_rework_drc_[expr {$round - 1}].rpt]
+  set text [read $handle]
+  close $handle
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set macro ""
+    set names {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set macro [$inst getBBox]
+        }
+      } elseif {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+    if {$macro eq ""} {
+      continue
+    }
+    foreach name $names {
+      foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+          continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $margin} {
+          $inst setLocation [expr {$x + $shift}] $y
+          incr moved
+        } elseif {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $margin} {
+          $inst setLocation [expr {$x - $shift}] $y
+          incr moved
+        }
+      }
+    }
+  }
+  # Held nets whose global routes pass within 1.5 um of a violation are
+  # routed again too, so that the router has room to move the nets in it
+  # (on the lane, three nets kept their spacing violations at a memory's
+  # corner in round 3 while their neighbours were held).
+  set reach [expr {round(1.5 * $dbu)}]
+  set windows {}
+  foreach {line x0 y0 x1 y1} [regexp -all -inline -line {^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+    lappend windows [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+  }
+  if {[llength $windows] == 0} {
+    error "rework: no violation box read from the last round's report"
+  }
+  set near 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set hit 0
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        dict set nets [$net getName] $net
+        incr near
+        break
+      }
+    }
+  }
+  puts "rework: $near held nets near the violations are routed again too"
+  if {$moved > 0} {
+    set changed [place_changed $states detailed_placement]
+    set nets [dict merge $nets [nets_of $changed]]
+    puts "rework: $moved cells moved off a memory's side, [llength $changed] cells changed"
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/13_rework_congestion.rpt
+  puts "rework: round $round routes the [dict size $nets] nets of the last round's violations again"
+  set drc $build/reports/13_rework_drc_$round.rpt
+  lassign [route_changed $nets $drc $::env(REWORK_ROUTE_PASSES) 1] violations seconds freed rounds
+  set antennas [check_antennas -report_file $build/reports/13_rework_antennas.txt]
+  set file [open $build/reports/13_rework.txt a]
+  puts $file "round $round: nets routed again [dict size $nets] in $seconds s, router violations $violations, antenna violations $antennas"
+  close $file
+  finish_round $round $last $violations $antennas
+  exit
+}
+
 open_clocked_stage 12_fix
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -71,19 +211,15 @@ set nets [nets_of $changed]
 puts "rework: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/13_rework_congestion.rpt
 
-# Access points for every pin: the repair stage's incremental routing
-# stopped twice on the lane at a pin of an unchanged register that had none
-# (DRT-1231). The changed nets are routed with the other nets' wires in
-# place; holding those as fixed copies (the top level's way) gave the lane
-# 869,303 violations at a third of the router's first pass.
-clear_wires $nets
-pin_access
-set drc $build/reports/13_rework_drc.rpt
-file delete $drc
-set started [clock seconds]
-detailed_route -output_drc $drc -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-set seconds [expr {[clock seconds] - $started}]
-set violations [count_violations $drc]
+# The changed nets are routed while every other net is held as a fixed
+# copy of its wires, so that the router rips up no unchanged net: the
+# repair stage's incremental routing stopped twice on the lane at a pin of
+# an unchanged register that it had ripped up and found without access
+# points (DRT-1231). Computing every pin's access first (pin_access) gave
+# the lane 869,303 violations at a third of the router's first pass with
+# the other nets held, and 1,869,884 at nine tenths with them free.
+lassign [route_changed $nets $build/reports/13_rework_drc_1.rpt $::env(REWORK_ROUTE_PASSES) 1] \
+  violations seconds freed rounds
 set antennas [check_antennas -report_file $build/reports/13_rework_antennas.txt]
 
 set file [open $build/reports/13_rework.txt w]
@@ -93,12 +229,9 @@ foreach {label values} [list before $before "slew repaired" $designed "hold repa
   puts $file [format "%-16s %10.1f %10.1f %10.2f %10.2f %6d" $label {*}$values]
 }
 puts $file "cells changed [llength $changed], nets routed again [dict size $nets] in $seconds s"
-puts $file "router violations $violations, antenna violations $antennas"
 foreach inst $changed {
   puts $file "  [$inst getName] [[$inst getMaster] getName]"
 }
+puts $file "round 1: router violations $violations, antenna violations $antennas"
 close $file
-if {$violations > 0 || $antennas > 0} {
-  error "rework: $violations router and $antennas antenna violations after routing"
-}
-save_stage 13_rework
+finish_round 1 $last $violations $antennas

@@ -66,7 +66,14 @@ $(BUILD_DIR)/12_fix.odb: $(BUILD_DIR)/11_eco.odb flow/common/fix.tcl flow/common
 
 # slew and hold against the repaired database's own extraction, the
 # changed nets routed again
-$(BUILD_DIR)/13_rework.odb: $(BUILD_DIR)/12_fix.odb flow/common/rework.tcl flow/common/eco.tcl
+$(BUILD_DIR)/13_rework.odb: $(BUILD_DIR)/12_fix.odb flow/common/rework.tcl flow/common/eco.tcl $(BUILD_DIR)/rework_settings.txt
+	mkdir -p $(LOGS)
+	rm -f $(BUILD_DIR)/13_rework_*.odb $(BUILD_DIR)/reports/13_rework.txt
+	for round in $$(seq 1 $(REWORK_ROUNDS)); do \
+	  REWORK_ROUND=$$round $(OPENROAD) flow/common/rework.tcl 2>&1 | tee $(LOGS)/13_rework_$$round.log || exit 1; \
+	  if [ -f $@ ]; then break; fi; \
+	done
+	test -f $@
 
 # extraction, fill and the hand-off netlist
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/13_rework.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
@@ -108,6 +115,7 @@ $(eval $(call settings_file,cts,CTS_BUFFER CLOCK_PAD_BUFFER CLOCK_WIRE_LAYER SET
 $(eval $(call settings_file,grt,ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN GRT_TIMING_REPAIR))
 $(eval $(call settings_file,route,ROUTE_ITERATIONS))
 $(eval $(call settings_file,fix,FIX_CLOCK_SLEW FIX_ROUTE ROUTE_ITERATIONS))
+$(eval $(call settings_file,rework,FIX_CLOCK_SLEW HOLD_MARGIN SETUP_MARGIN REWORK_ROUTE_PASSES REWORK_ROUNDS))
 $(eval $(call settings_file,final,FILL_CELLS))
 
 $(BUILD_DIR)/place_settings.txt: FORCE

@@ -35,19 +35,17 @@ changed (die at most 200,000 um2, IR split 2.7% top and 0.3% per partition,
 tracker ceiling 56,000 cells), and the second pass has changed the RTL, the
 outline, the clock trees and the flow. In the second pass the tracker of
 the pipelined RTL is routed, and its whole sign-off run in both modes ends
-SIGNOFF PASS (`signoff_eq_tracker_route2`, 276e0f6). The lane of the second
-pass is routed with no violation in 1 h 10 min (`second_pass_partitions`,
-a308022), after hold repair at global route took the reconvergence credit
-(e4929ab) and the memories' clock links stopped crossing other memories
-(a308022), so that its hold buffers at global route fell from 11,372 to
-1,766; its
-first whole sign-off run left setup, hold, clock slew, slew, IR and the
-record open (`signoff_eq_lane_route4_first`); a routed repair stage now
-follows the threshold swaps, but its routing stops on a pin without access
-point. The top level's clock stage now reaches the lanes' clock pins in
-about 228 ps instead of 332 ps (`second_pass_partitions`, e77a1a5), but the top level is not routed: its global
-route overflows in the channel over the tracker's east end. The lane's and
-the top level's sign-off figures below are still the first pass's.
+SIGNOFF PASS (`signoff_eq_tracker_route2`, 276e0f6); the flow has changed
+since, and the tracker is not yet routed on the present flow. The lane of
+the second pass is routed with no violation (`second_pass_partitions`,
+a308022), its routed repair stage now routes every net again and ends clean
+(9a01d5b), and its whole sign-off run on that database passes IR and leaves
+hold, clock-pin slew and slew open (`signoff_eq_lane_fix_full`); a rework
+stage repairs those on the repaired database's own extraction
+(`second_pass_partitions`, 2d87af5 on). The top level is not routed: its
+global route overflows in the 11.3 um channel over the tracker, where 1,543
+repeaters of the band's buses stand (`second_pass_top`). The top level's
+sign-off figures below are still the first pass's.
 
 RTL changes after the freeze at d10e441, each with its reason: the
 covariance builder has a datapath of its own and takes DMRS index 2 at
@@ -77,7 +75,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 49.9 / 35.5 ps after balancing, 82.1 / 59.1 ps after repair, clock-stage estimates (99.3 / 58.2 at 7e0f562) | `second_pass_partitions`, a308022 |
 | lane setup / hold against the global routes after repair | 0 ps | -56.1 / -18.2 ps, no overflow, 1,766 hold buffers at global route (11,372 without the reconvergence credit at 736fdc3); every setup miss is on `scan_en`'s flow bound of 2400 ps, which sign-off's modes replace | `second_pass_partitions`, a308022 |
-| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | -1.57 ps setup at SS (`scan_out[2]`, 200 um from its chain's last register) / -18.43 ps hold at FF on 3 scan-in pins, after 37 threshold swaps; detailed routing clean in 1 h 10 min at 8 threads | `signoff_eq_lane_route4_first`, a308022 |
+| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | +9.5 ps setup / -73.8 ps hold at FF on 27 scan-in endpoints after the repair stage routed every net again (its repairs planned on estimates); before it -1.57 / -18.43 ps | `signoff_eq_lane_fix_full`, 9a01d5b; `signoff_eq_lane_route4_first`, a308022 |
 | tracker setup / hold at the clock stage | 0 ps | +4.9 / +4.7 ps on the pipelined RTL (-53.8 / +4.1 before) | `second_pass_partitions`, a6e0e2d and 8122abb (c11af44 before) |
 | tracker setup / hold against the global routes after repair | 0 ps | -32.8 / -0.0 ps, no overflow, on the pipelined RTL (-67.6 / +4.5 before) | `second_pass_partitions`, 90db13b (c11af44 before) |
 | tracker setup / hold, routed, extracted, sign-off | 0 ps | +7.2 ps setup (func, SS) / +0.03 ps hold (FF), met in both modes at SS, TT and FF after 39 threshold swaps; detailed routing clean in 2 h 25 min at 8 threads; tracker skew 49.1 ps, clock slew 28.7 ps | `signoff_eq_tracker_route2`, 276e0f6 |
@@ -85,15 +83,15 @@ slot's last pilot word is due at full rate, meets its limit.
 | top level insertion at its clock stage, SS (partitions' clock-stage views) | 595 ps | 625.5 ps, flat skew 142.4 / 113.9 ps at SS / FF, hold met with 2,565 buffers (about 695 ps, hold -167.3 ps at FF and 4,043 buffers at the limit at c11af44); global routing still overflows 7,288 times, 4,060 of them at x 350 to 400 um, y 100 to 150 um (probe, not repaired) | `second_pass_partitions`, e77a1a5 |
 | static IR drop, top level's own | 2.7% | 3.52% / 3.53% routed; 0.40% at the top's cells on the new grid, an OpenROAD estimate | `signoff_birjand_eq`, 1b55769; `birjand_eq_outline`, e09ca1c |
 | static IR drop, flat sum | 3% | 3.74% / 3.75% (open) | `make ir-sum`, 1b55769 |
-| static IR drop inside a partition | 0.3% | tracker 0.19% (pipelined RTL, routed); lane VSS 0.479% at two clock buffers at a row's end beside a memory, VDD within (second pass; 0.20% / 0.21% in the first) | `signoff_eq_tracker_route2`, 276e0f6; `signoff_eq_lane_route4_first`, a308022 |
+| static IR drop inside a partition | 0.3% | tracker 0.19% (pipelined RTL, routed); lane 0.187% VDD / 0.196% VSS after the repair stage moved clock buffers off a memory's side (0.479% VSS before) | `signoff_eq_tracker_route2`, 276e0f6; `signoff_eq_lane_fix_full`, 9a01d5b |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
 | tracker logic cells, sign-off's size check | 84,000 | 81,449 | `signoff --only size`, a6e0e2d (runs/tracker_pipeline.rst) |
 | coverage, lines / branches, top level | 90% / 90% | 95.9% / 91.5% (before the second pass's RTL) | `signoff --only coverage`, 1ff7668 |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
-| mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench | `signoff --only design,bench,mutants,coverage`, `signoff_lane_bench`, fde2257 |
+| mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench (again 26 / 19 in the whole run of 9a01d5b) | `signoff_lane_bench`, fde2257; `signoff_eq_lane_fix_full`, 9a01d5b |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
-| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: 23 checks pass; fail ir, record; open slack, clocks (7 pins over 60 ps at TT, worst 112.6 ps), electrical (84 pins over 320 ps at SS) / tracker: SIGNOFF PASS | `signoff_eq_lane_route4_first`, a308022; `signoff_eq_tracker_route2`, 276e0f6 |
+| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: 23 checks pass, IR among them; open slack (hold), clocks (2 pins over 60 ps at TT, worst 142.2 ps), electrical (68 pins over 320 ps at SS); it failed only on two pending rows that had nothing left to fail, since removed / tracker: SIGNOFF PASS on the flow of 276e0f6 | `signoff_eq_lane_fix_full`, 9a01d5b; `signoff_eq_tracker_route2`, 276e0f6 |
 
 ### Closed
 
@@ -109,17 +107,18 @@ slot's last pilot word is due at full rate, meets its limit.
 - Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`birjand_eq_outline`, e09ca1c, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`second_pass_partitions`, bc1f65f).
 - Tracker of the pipelined RTL routed with no violation and signed off: SIGNOFF PASS in both modes, the RTL comparison among its checks (`signoff_eq_tracker_route2`, `second_pass_partitions`, 276e0f6).
 - Lane of the second pass routed with no violation and no antenna violation in 1 h 10 min at 8 threads, after hold repair at global route took the reconvergence credit (e4929ab) and the memories' clock links took paths that cross no macro (`second_pass_partitions`, a308022; picture `runs/pictures/eq_lane_route4.png`).
+- Lane's routed repair stage ends with no router or antenna violation, every net routed again from the global routes after its changes (1 h 07 min at 8 threads), and the lane's IR drop is within its 0.3% share (0.187% / 0.196%) with the clock buffers moved off a memory's side (`second_pass_partitions`, `signoff_eq_lane_fix_full`, 9a01d5b).
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
 
 ### Open
 
-- Lane: routed clean (a308022), but its whole sign-off run leaves -1.57 ps setup on `scan_out[2]`, -18.43 ps hold on 3 scan-in pins, clock slew over 60 ps at TT on 7 pins, 84 pins over the slew limit and 0.479% VSS drop, and its recorded figures are the first pass's (`signoff_eq_lane_route4_first`). The routed repair stage (`12_fix`, 49a4185 and 4caa15b) aims at each of them; both its runs stopped in the router's third pass on the same pin without access point (DRT-1231), the second with the neighbours' nets routed again, so the lane has no repaired database (`second_pass_partitions`, 4caa15b). The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
-- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes, so make rebuilds it from its clock stage; rebuilt, its global route takes 17 hold buffers instead of 10,396 and reads -84.6 / -2.2 ps against its routes (`second_pass_partitions`, a308022), but its detailed routing was stopped by the kernel for memory beside the lane's repair and it has no routed database of the present flow.
-- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100, most of it the lane view's own spread (e77a1a5). Global routing overflows 7,288 times, mostly where the tracker's outputs, the broadcast and merge buses and lane 1's pins meet in the 11.3 um channel over the tracker's east end; the partitions' abstracts block M5 over their whole area, pins included, so every bus reaches its pins through the channels. A global route with 30 congestion rounds instead of 10 kept its overflow and was still adding rounds after four hours (probe on e77a1a5's clock stage, `second_pass_partitions`, 0d676f8), so the channel needs a floorplan or abstract change. Not routed.
-- The top level of the second pass is not routed and the lane has no repaired database: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
-- Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO.
+- Lane: its routed repair stage routes every net again and ends clean (9a01d5b), but its repairs were planned on estimates: its whole sign-off run passes IR and leaves -73.8 ps hold at FF (27 scan-in endpoints; the worst through the clock buffer that the stage gave pilot1[42]'s clock pin), 2 clock pins over 60 ps at TT (142.2 ps) and 68 pins over 320 ps of slew at SS open (`signoff_eq_lane_fix_full`, 9a01d5b). The rework stage (`13_rework`) repairs them on the repaired database's extraction (hold -73.84 to +5.01 ps and 68 to 2 slew violations before routing) and routes its 421 nets with the rest held, in rounds of a session each: 14, 4, 1 and 1 violations, the last two M2 spacing to a pilot memory's side where long slew-repair nets run round the memories (`second_pass_partitions`). Until a round ends clean the lane has no final database of the present flow. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
+- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`).
+- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`). The cure needs more channel, repeater sites off the channel from which the buses can use M6 over the lanes, or fewer bus bits across the tracker. Not routed.
+- The top level of the second pass is not routed and the lane has no final database of the present flow: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
+- Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO. The partitions' rework stage now runs each routing round in a session of its own (`second_pass_partitions`).
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
-- Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 7 of the routed lane's 8,095 register clock pins, worst 112.6 ps (`signoff_eq_lane_route4_first`, a308022; 81 in the first pass).
+- Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 2 of the repaired lane's 8,095 register clock pins, worst 142.2 ps (`signoff_eq_lane_fix_full`, 9a01d5b; 7 at a308022, 81 in the first pass).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
 - Build time of a clean rebuild and sign-off of all three levels has not been measured.
 - Every item with its figure, the bench's own gaps among them, is in `signoff/pending`.
@@ -136,8 +135,8 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at 2db2bd6 in 24
-minutes; later commits change only the README.
+A clean clone with an empty HOME passed all 10 steps at 2d87af5 in 23
+minutes.
 
 ## Building
 
