@@ -81,8 +81,8 @@ second_pass_partitions,2026-12-25,eq_lane,routed repair 12_fix (every net routed
 second_pass_partitions,2026-12-25,eq_lane,whole sign-off of the repaired database (SS setup / FF hold),9.5,,-73.8,,,8660.6,,9a01d5b
 second_pass_partitions,2026-12-25,eq_lane,rework round 1 (421 nets; 5 passes; other nets held),,,,,14,,,2d87af5
 second_pass_partitions,2026-12-25,eq_lane,rework round 2 (23 nets of the violations; 5 passes),,,,,4,,,2d87af5
-second_pass_partitions,2026-12-25,eq_lane,rework round 3 (107 nets with the held nets near the violations; 20 passes; 3 at 5 passes),,,,,1,,,2d87af5
+second_pass_partitions,2026-12-25,eq_lane,rework round 3 (107 nets with the held nets near the violations; 20 passes; 3 at 5 passes),,,,,1,,,6fcd670
 second_pass_top,2026-12-25,birjand_eq,global route probe D (tracker view with M6 and M7 open; 10 rounds),,,,9148,,,,9a01d5b
 second_pass_top,2026-12-25,eq_tracker,global route on M2 to M5 (30 rounds; overflow kept; stopped),,,,,,,,9a01d5b
 second_pass_top,2026-12-25,birjand_eq,placement with the channel's rows cut (216 buffers without a site; stopped),,,,,,,,9a01d5b
-second_pass_partitions,2026-12-25,eq_lane,rework round 4 (109 nets with the held nets near the violation; 20 passes),,,,,1,,,2d87af5
+second_pass_partitions,2026-12-25,eq_lane,rework round 4 (109 nets with the held nets near the violation; 20 passes),,,,,1,,,6fcd670
