@@ -187,19 +187,7 @@ set_case_analysis 0 [get_ports test_mode]
 # the 130 to 170 um routes that remain over the limit. Each such net is
 # repaired again alone, its wires cut to half its span from driver to
 # farthest load, with a 40% slew margin.
-foreach net [slew_nets] {
-  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
-  set span 0
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    lassign [[sta::sta_to_db_inst [$load instance]] getLocation] load_x load_y
-    set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
-  }
-  rsz::repair_net_cmd $net [sta::distance_ui_sta [expr {max(20.0, 0.5 * $span / $dbu)}]] 40 0
-}
+repair_slew_nets
 set designed [timing_figures]
 print_figures "slew and capacitance repaired" $designed
 report_check_types -max_slew -max_capacitance -violators > $build/reports/9_eco_electrical.txt

@@ -412,6 +412,28 @@ proc slew_nets {} {
   return [dict values $nets]
 }
 
+# repair_design reads a routed net's slew from its extraction but plans
+# buffers on its own wire estimate, which finds nothing wrong with long
+# routes that remain over the limit. Each net still over it is repaired
+# again alone, its wires cut to half its span from driver to farthest load,
+# with a 40% slew margin.
+proc repair_slew_nets {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net [slew_nets] {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+    set span 0
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [[sta::sta_to_db_inst [$load instance]] getLocation] load_x load_y
+      set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    rsz::repair_net_cmd $net [sta::distance_ui_sta [expr {max(20.0, 0.5 * $span / $dbu)}]] 40 0
+  }
+}
+
 proc clear_wires {nets} {
   dict for {name net} $nets {
     set wire [$net getWire]

@@ -186,19 +186,7 @@ split_slow_clock_pins $::env(FIX_CLOCK_SLEW) clock_rework
 # again alone, its wires cut to half its span, with a 40% slew margin (as
 # the top level's repair does).
 repair_design -slew_margin 0 -cap_margin 0
-foreach net [slew_nets] {
-  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
-  set span 0
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    lassign [[sta::sta_to_db_inst [$load instance]] getLocation] load_x load_y
-    set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
-  }
-  rsz::repair_net_cmd $net [sta::distance_ui_sta [expr {max(20.0, 0.5 * $span / $dbu)}]] 40 0
-}
+repair_slew_nets
 set designed [figures]
 puts [format "rework: slew repaired, setup %.1f ps (TNS %.1f), hold %.2f ps (TNS %.2f), %d slew violations" {*}$designed]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
