@@ -112,9 +112,9 @@ slot's last pilot word is due at full rate, meets its limit.
 
 ### Open
 
-- Lane: its routed repair stage routes every net again and ends clean (9a01d5b), but its repairs were planned on estimates: its whole sign-off run passes IR and leaves -73.8 ps hold at FF (27 scan-in endpoints; the worst through the clock buffer that the stage gave pilot1[42]'s clock pin), 2 clock pins over 60 ps at TT (142.2 ps) and 68 pins over 320 ps of slew at SS open (`signoff_eq_lane_fix_full`, 9a01d5b). The rework stage (`13_rework`) repairs them on the repaired database's extraction (hold -73.84 to +5.01 ps and 68 to 2 slew violations before routing) and routes its 421 nets with the rest held, in rounds of a session each: 14, 4, 1 and 1 violations, the last two M2 spacing to a pilot memory's side where long slew-repair nets run round the memories (`second_pass_partitions`). Until a round ends clean the lane has no final database of the present flow. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
-- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`).
-- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`). The cure needs more channel, repeater sites off the channel from which the buses can use M6 over the lanes, or fewer bus bits across the tracker. Not routed.
+- Lane: its routed repair stage routes every net again and ends clean (9a01d5b), but its repairs were planned on estimates: its whole sign-off run passes IR and leaves -73.8 ps hold at FF (27 scan-in endpoints; the worst through the clock buffer that the stage gave pilot1[42]'s clock pin), 2 clock pins over 60 ps at TT (142.2 ps) and 68 pins over 320 ps of slew at SS open (`signoff_eq_lane_fix_full`, 9a01d5b). The rework stage (`13_rework`) repairs them on the repaired database's extraction (hold -73.84 to +5.01 ps and 68 to 2 slew violations before routing) and routes its 421 nets with the rest held, in rounds of a session each: 14, 4, 1 and 1 violations, the last two M2 spacing to a pilot memory's side where long slew-repair nets run round the memories (`second_pass_partitions`, 6fcd670). Until a round ends clean the lane has no final database of the present flow. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
+- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
+- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). The cure needs more channel, repeater sites off the channel from which the buses can use M6 over the lanes, or fewer bus bits across the tracker. Not routed.
 - The top level of the second pass is not routed and the lane has no final database of the present flow: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO. The partitions' rework stage now runs each routing round in a session of its own (`second_pass_partitions`).
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
@@ -135,8 +135,8 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at 2d87af5 in 23
-minutes.
+A clean clone with an empty HOME passed all 10 steps at c0ed7f8 in 22
+minutes; the commit after it changes only the README.
 
 ## Building
 
