@@ -698,7 +698,9 @@ same changes as before (7 clock pins split, 26 clock buffers moved, 10
 scan-out buffers, 12 slew buffers, 241 hold buffers; 297 cells changed) and
 routed 66,094 nets with no violation and no antenna violation in
 1 h 07 min (20,372 violations after pass 0, 4 before the last pass, 0).
-Final, GDS and the early and routed views followed.
+Final, GDS and the early and routed views followed; the repaired lane is
+``runs/pictures/eq_lane_fix_full.png`` (drawn from that final DEF with
+``scripts/layout_picture.py``).
 
 A whole sign-off run of that database (20:35 to 21:45, -j 6, ``--record``;
 ``runs/signoff_eq_lane_fix_full.txt``) passed 23 checks. IR now passes: the

@@ -107,7 +107,7 @@ slot's last pilot word is due at full rate, meets its limit.
 - Outline within 200,000 um2 with the tracker at aspect 0.51, band regions sized from the data flow, top rows on M5 pairs every 2.7 um (`birjand_eq_outline`, e09ca1c, placed at 190,424 um2); the committed packing for the present tracker, 194,240 um2, placed (`second_pass_partitions`, bc1f65f).
 - Tracker of the pipelined RTL routed with no violation and signed off: SIGNOFF PASS in both modes, the RTL comparison among its checks (`signoff_eq_tracker_route2`, `second_pass_partitions`, 276e0f6).
 - Lane of the second pass routed with no violation and no antenna violation in 1 h 10 min at 8 threads, after hold repair at global route took the reconvergence credit (e4929ab) and the memories' clock links took paths that cross no macro (`second_pass_partitions`, a308022; picture `runs/pictures/eq_lane_route4.png`).
-- Lane's routed repair stage ends with no router or antenna violation, every net routed again from the global routes after its changes (1 h 07 min at 8 threads), and the lane's IR drop is within its 0.3% share (0.187% / 0.196%) with the clock buffers moved off a memory's side (`second_pass_partitions`, `signoff_eq_lane_fix_full`, 9a01d5b).
+- Lane's routed repair stage ends with no router or antenna violation, every net routed again from the global routes after its changes (1 h 07 min at 8 threads), and the lane's IR drop is within its 0.3% share (0.187% / 0.196%) with the clock buffers moved off a memory's side (`second_pass_partitions`, `signoff_eq_lane_fix_full`, 9a01d5b; picture `runs/pictures/eq_lane_fix_full.png`).
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
 
 ### Open
@@ -121,7 +121,7 @@ slot's last pilot word is due at full rate, meets its limit.
 - Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 2 of the repaired lane's 8,095 register clock pins, worst 142.2 ps (`signoff_eq_lane_fix_full`, 9a01d5b; 7 at a308022, 81 in the first pass).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
 - Build time of a clean rebuild and sign-off of all three levels has not been measured.
-- Every item with its figure, the bench's own gaps among them, is in `signoff/pending`.
+- Every item with its figure, the bench's own gaps among them, is in `signoff/pending`; there is no `tb/pending`, because sign-off reads one pending list and refuses a second.
 
 ## Test command
 
