@@ -136,7 +136,8 @@ flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
 A clean clone with an empty HOME passed all 10 steps at c0ed7f8 in 20
-minutes; the commit after it changes only the README.
+minutes; the commits after it change only the README and the records in
+`runs/`.
 
 ## Building
 
