@@ -135,9 +135,8 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at c0ed7f8 in 20
-minutes; the commits after it change only the README and the records in
-`runs/`.
+A clean clone with an empty HOME passed all 10 steps at 259d75e in 21
+minutes; the commit after it changes only the README.
 
 ## Building
 
