@@ -787,6 +787,52 @@ rounds were run with 5, 5, 20 and 20 passes; the committed setting
 first round. The lane has no final database of the present flow; its last
 signed figures are those of 9a01d5b.
 
+The committed setting from the first round (session of 12-26)
+---------------------------------------------------------------
+
+The rework stage was run again from its first round with the committed
+setting (20 passes a round, 4 rounds), make's target for round 1 and one
+session a round after it, at 8 threads, from 12_fix of 9a01d5b. Two
+changes were tried with it and neither was kept:
+
+- round 1 with global routes kept one gcell clear of every memory
+  (``set_macro_extension 1``): 12 violations (14 without it in the run of
+  12-25), seven M2 shorts in the channel between pilot memories 0 and 1,
+  and again an M2 spacing 13 nm from g_store[2]'s east side, on a
+  slew-repair net from (36.9, 71.0) to (75.2, 71.5) um that runs under
+  memories 1 and 2;
+- round 4 with a strip of obstruction 0.1 um wide on M2 along each memory
+  side named in round 3's violations, for that round only: 274 nets routed
+  again, 1,476 -> 310 -> 144 -> 82 -> 69 violations by the sixth pass,
+  where each pass took 6.5 minutes on one worker, so it was stopped.
+
+.. code-block:: text
+
+   round  nets routed  violations  time
+   1          421          12      17 min (repair 228 cells; hold -73.84 -> +5.01 ps,
+                                   slew violations 68 -> 2 before routing)
+   2        1,062           1      45 min (the 17 nets in round 1's violations and
+                                   1,045 held nets within 1.5 um of them)
+   3           62           4      18 min
+   4          274          69      stopped in its sixth pass (strips, above)
+
+Every round leaves an M2 spacing violation 13 nm from a pilot memory's
+side (g_store[1] west at x = 39.41 um, g_store[2] east at x = 72.88 um),
+each time on another net of the slew repair that runs from one channel
+between the pilot memories to the next, under the memories. The violations
+follow the slew repair's long nets; the cure lies in the repair (nets kept
+within one channel between memories, or buffered at both ends of their way
+under the memories) rather than in the router's rounds. Round 2 with 1,062
+nets took 18.7 GB, beside the tracker's router (25.5 GB), so one of the two
+had to stop (the tracker, see below).
+
+The tracker's detailed routing on the present flow (7 threads, from its
+9_grt of a308022) was started beside the lane's rework and reached 25.5 GB
+in its first pass; with the lane's second round at 18.7 GB the two would
+not fit in 47 GB, and the tracker's run was stopped after 28 minutes, again
+without a routed database. Its routing needs the machine to itself for
+about two hours.
+
 Not run
 -------
 

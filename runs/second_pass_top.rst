@@ -104,3 +104,99 @@ repeater sites off the channel that let the routes use M6 over the lanes,
 or fewer bus bits crossing the tracker. Each is a floorplan or architecture
 change with its own run; ``top_channel_congestion`` in signoff/pending
 stays open with these figures.
+
+Capacity by gcell (session of 12-26)
+------------------------------------
+
+The congestion report of the baseline global route (``7_congestion.rpt``
+of the run of 12-25 03:00, 5,912 gcells listed) was read again by gcell,
+with their capacities. The top level's gcells are 0.57 um square.
+
+- 3,235 of the overflow lie in gcells of capacity 0 over the tracker:
+  about twenty nets that global route took straight through the tracker
+  (one of them 201 gcells, vertically at x = 250 to 275 um), because their
+  way round was full. They are a symptom of the channel's overflow, not a
+  cause of their own.
+- In the channel over the tracker (y = 121 to 132 um) a gcell row carries
+  15 to 26 horizontal tracks after the adjustment, and near the broadcast
+  region (x = 370 to 400 um) 25 to 31 were used. Over a lane, a gcell row
+  carries 0 to 3 (M6 only, between the lane's M6 supply straps), so the
+  137 um of a lower lane give about as many horizontal tracks as the
+  11.3 um channel: the lanes are a way round for some of the buses, not
+  for all of them.
+- The horizontal overflow near the broadcast region is at x = 375 to
+  400 um and y = 110 to 140 um, where every net from the broadcast region
+  to lane 0 and lane 2 and every result net from lane 0 and lane 2 to the
+  merge leaves or enters the channel.
+
+So the buses that cross the band westward must carry as few nets as
+possible, and the rest must leave the channel for the lanes' M6. Whether
+two-pin nets without repeaters do that by themselves was tried in E2
+below: they did not.
+
+Two placements on the partitions' clock-stage views (session of 12-26)
+----------------------------------------------------------------------
+
+``E1`` (settings not kept): the top level's signal estimate on M6 and M7
+(``set_wire_rc -signal -layers {M6 M7}``) and timing-driven placement
+without keeping its own buffers (``-keep_resize_below_overflow 0``). Its
+virtual repair had inserted 2,136 and 3,467 buffers; repair_design then
+inserted 2,016 in 8,156 nets. The channel over the tracker still held
+about 1,450 cells of the buses (747 ``wire`` BUFx16f, 222 slew buffers of
+the broadcast, 325 BUFx2 and 360 inverters of the broadcast, 155 + 60 of
+the broadcast's second-stage registers, 124 of the merge's result
+registers). Repeaters follow the buses' trees, and a tree that drives all
+four lanes from one register spans the band.
+
+``E2`` (not kept): E1's settings, and the broadcast's second stage in two
+copies in ``eq_top_broadcast``: the east copy drove lanes 1 and 3 as
+before, the west copy drove lanes 0 and 2 and stood in the rows between the
+keep-out and lane 0, each register below its lane 0 pin (placed by the
+place stage and held while the global placer ran; a placement region for
+the group made the global placer diverge, ``GPL-0305``). The west copy
+loaded only with a set or in reset, which kept synthesis from merging it
+with the east copy (with ``(* keep *)`` on the variables it still merged
+them); the lanes store coefficients only with ``bc_valid`` or in reset,
+and the top-level bench passed 16 of 16 with it (``signoff --only
+design,bench``). Placement census of the channel over the tracker, cells
+other than taps by 25 um column:
+
+.. code-block:: text
+
+   x (um)   175  200  225  250  275  300  325  350  375  400
+   cells    383  151  221    7   54  133  427  594  548   51
+
+The channel's middle, x = 250 to 300 um, was nearly empty, and the east
+copy, the first stage and their drivers stood at x = 325 to 400 um under
+lane 1's coefficient pins. Its clock stage ran on early views written again
+from the partitions' clock-stage databases of a308022 (with their clock
+reports; the lane's LEF of the earlier view was kept, the new one differing
+only by its clock pin 12 nm to the west). Global route (10 rounds,
+28.6 min) ended with 17,398 gcells of overflow, more than twice the
+baseline's 7,390 (M2 6,852, M6 5,724, M4 2,719), of which 6,987 in gcells
+of capacity 0 over the tracker; the horizontal overflow now runs along the
+whole channel (x = 150 to 400 um, y = 100 to 140 um), and setup against the
+first routes read -678.7 ps at the west copy's registers:
+
+.. code-block:: text
+
+   horizontal overflow by 20 um row and 50 um column (x from 0)
+   y 100   0 0 0  758  566 321 252 1907 0 0
+   y 120   0 0 0 1211 1693 799 553 1745 53 0
+   y 140   0 0 0  178  724 132 318  397  2 0
+
+The first stage's 460 two-pin nets to the west copy had both ends in the
+channel and global route kept them there, though they carried no
+repeater: a net whose pins all lie below the lanes' edge does not take M6
+over a lane however short its segments are, and unbuffered, 270 um on the
+channel's layers is far too slow. The RTL, the placement of the copy and
+E1's settings were set back; only a fault that the run found in the
+top level's legalization (``dx`` for ``getDX`` on a cell's box, in a
+branch no earlier run reached) is kept.
+
+What the two runs leave: registers that receive a crossing bus must stand
+where the bus's natural route is over a lane, that is at or above the
+lanes' edge (the root channel, x = 222 to 234 um, or the row channel), and
+the nets must then be held on M6 and M7 by the router, for which the flow
+has no per-net layer setting yet; or the buses that cross the band must
+carry fewer bits.

@@ -57,7 +57,7 @@ proc legalize {} {
         continue
       }
       if {([$cell xMin] + [$cell xMax]) / 2 < $middle} {
-        set x [expr {[$box xMin] - $halo - [$cell dx]}]
+        set x [expr {[$box xMin] - $halo - [$cell getDX]}]
       } else {
         set x [expr {[$box xMax] + $halo}]
       }
