@@ -86,3 +86,12 @@ export ECO_THREADS = 4
 # 20 passes came down to 1 by the tenth (runs/second_pass_partitions.rst).
 export REWORK_ROUTE_PASSES = 20
 export REWORK_ROUNDS = 4
+# Which nets the rework routes: the changed ones with the others held
+# (changed), or every signal net with only the unchanged clock nets held
+# (full), since on the lane every round of the first way left a spacing
+# violation at a pilot memory's side (runs/second_pass_partitions.rst).
+ifeq ($(LEVEL),eq_lane)
+export REWORK_ROUTE = full
+else
+export REWORK_ROUTE = changed
+endif

@@ -206,6 +206,38 @@ global_route -end_incremental -congestion_report_file $build/reports/13_rework_c
 # points (DRT-1231). Computing every pin's access first (pin_access) gave
 # the lane 869,303 violations at a third of the router's first pass with
 # the other nets held, and 1,869,884 at nine tenths with them free.
+#
+# With REWORK_ROUTE full, every signal net is routed again from its global
+# route, and only the clock nets that the stage did not change are held.
+# Routing the changed nets alone left an M2 spacing violation 13 nm from a
+# pilot memory's side in every round on the lane, each time on another of
+# the slew repair's long nets under the memories, while routing every net
+# from the global routes had ended clean in the repair stage
+# (runs/second_pass_partitions.rst). The clock nets keep their wires, so
+# that the clock pins' slew and arrival stay those that the repair read.
+if {$::env(REWORK_ROUTE) eq "full"} {
+  set clocks 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks
+      continue
+    }
+    # a net without a global route has nothing to route (one pin)
+    if {[llength [$net getGuides]] == 0} {
+      if {[$net getWire] ne "NULL"} {
+        error "rework: [$net getName] has wires but no global route"
+      }
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  puts "rework: every signal net routed again, [dict size $nets] nets, $clocks clock nets held"
+} elseif {$::env(REWORK_ROUTE) ne "changed"} {
+  error "rework: REWORK_ROUTE is $::env(REWORK_ROUTE), not full or changed"
+}
 lassign [route_changed $nets $build/reports/13_rework_drc_1.rpt $::env(REWORK_ROUTE_PASSES) 1] \
   violations seconds freed rounds
 set antennas [check_antennas -report_file $build/reports/13_rework_antennas.txt]
