@@ -833,6 +833,64 @@ not fit in 47 GB, and the tracker's run was stopped after 28 minutes, again
 without a routed database. Its routing needs the machine to itself for
 about two hours.
 
+Every signal net routed again in the rework (session of 12-26, 207cea5)
+-----------------------------------------------------------------------
+
+Since the violations followed the slew repair's long nets whatever the
+rounds did, and the repair stage's routing of every net from the global
+routes had ended clean, the rework stage now does the same on the lane
+(``REWORK_ROUTE`` full): after its repairs every signal net is routed
+again from its global route, and only the clock nets that the stage did
+not change are held, so that the clock pins keep the slew and arrival that
+the repair read. Run at 12 threads from 12_fix of 9a01d5b with make's
+target through the final database, GDS and views:
+
+.. code-block:: text
+
+   repair on 12_fix's extraction   228 cells; hold -73.84 -> +5.01 ps, slew
+                                   violations 68 -> 2 (estimates on new nets)
+   round 1                         64,362 nets routed, 1,768 clock nets held:
+                                   1 violation (an M2 short between a held
+                                   leaf clock net of the pilot store and a
+                                   new net at (33.7, 74.8) um), 40 min,
+                                   25.5 GB at its peak
+   round 2                         the 2 nets in it and 130 held nets within
+                                   1.5 um: 0 violations in 6 min
+
+Sign-off's slack, clocks and electrical checks on the final database
+(``signoff run --only slack,clocks,electrical``): slack passes in both
+modes at every corner (setup +5.6 ps, hold +1.27 ps), clocks pass (so the
+rows ``eq_lane:slack`` and ``eq_lane:clocks`` were removed), and
+electrical stays open with 30 pins over the 320 ps slew limit at SS (13 at
+TT, 17 at FF), worst 350.2 ps at ``u_pilot_store/_3829_/A2``, against 68 and
+402.0 ps before. The rework repaired slew to the limit itself on the
+repaired database's extraction, and routing every net again moved the
+nets' parasitics by up to about 10%; a slew margin in the rework's repair
+is the next change. The picture is
+``runs/pictures/eq_lane_rework_full.png``.
+
+The whole run on that database (``runs/signoff_eq_lane_rework_full.txt``,
+--record, 25 minutes at -j 12) passes 24 checks, IR, LVS, the RTL
+comparison, gatesim, the bench, coverage and mutants among them, leaves
+electrical open and fails routing and drc, which the repaired database of
+9a01d5b had passed: 5,941 Min_Area violations on M2 (253 on M3, 485 on M4)
+and 259 corner spacings, every one on a clock net or between a clock net
+and a signal net, and in the GDS V1.M2.EN.2 1,746 times. The held clock
+nets did not come back as they were: read from the saved databases, the
+root net ``clk`` has 112 wire opcodes in 12_fix and 20 in 13_rework_1,
+13_rework and final, and the DEF now writes its non-default rule's
+segments as one path with TAPER segments at the pins, while in 12_fix each
+segment stands alone. The stage's own comparison, in memory at the end of
+each round, found every held net's wire unchanged, and a session that only
+holds and releases ``clk`` and writes the database keeps its 112 opcodes,
+so the change comes with the router's run; where is not yet found. Every
+earlier round of the rework (changed nets routed, all other nets held) and
+the top level's routed repair hold nets the same way, so their databases
+may carry the same fault. Until it is found, the slack and clock figures of
+this run are those of clock wires that differ from the repair stage's,
+though LVS passes on them.
+
+
 Not run
 -------
 

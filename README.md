@@ -39,10 +39,11 @@ SIGNOFF PASS (`signoff_eq_tracker_route2`, 276e0f6); the flow has changed
 since, and the tracker is not yet routed on the present flow. The lane of
 the second pass is routed with no violation (`second_pass_partitions`,
 a308022), its routed repair stage now routes every net again and ends clean
-(9a01d5b), and its whole sign-off run on that database passes IR and leaves
-hold, clock-pin slew and slew open (`signoff_eq_lane_fix_full`); a rework
-stage repairs those on the repaired database's own extraction
-(`second_pass_partitions`, 2d87af5 on). The top level is not routed: its
+(9a01d5b), and its rework stage, which repairs hold and slew on that database's
+extraction and routes every signal net again, gives the lane its first
+final database of the present flow: its whole sign-off run passes slack
+and clocks, leaves slew open and fails routing and drc on the clock nets
+that the stage held (`signoff_eq_lane_rework_full`, 207cea5). The top level is not routed: its
 global route overflows in the 11.3 um channel over the tracker, where 1,543
 repeaters of the band's buses stand (`second_pass_top`). The top level's
 sign-off figures below are still the first pass's.
@@ -75,7 +76,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 49.9 / 35.5 ps after balancing, 82.1 / 59.1 ps after repair, clock-stage estimates (99.3 / 58.2 at 7e0f562) | `second_pass_partitions`, a308022 |
 | lane setup / hold against the global routes after repair | 0 ps | -56.1 / -18.2 ps, no overflow, 1,766 hold buffers at global route (11,372 without the reconvergence credit at 736fdc3); every setup miss is on `scan_en`'s flow bound of 2400 ps, which sign-off's modes replace | `second_pass_partitions`, a308022 |
-| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | +9.5 ps setup / -73.8 ps hold at FF on 27 scan-in endpoints after the repair stage routed every net again (its repairs planned on estimates); before it -1.57 / -18.43 ps | `signoff_eq_lane_fix_full`, 9a01d5b; `signoff_eq_lane_route4_first`, a308022 |
+| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | +5.6 ps setup / +1.27 ps hold, met in both modes at SS, TT and FF, on clock wires that the rework stage held and put back changed (open, see Open); +9.5 / -73.8 ps at 9a01d5b | `signoff_eq_lane_rework_full`, 207cea5; `signoff_eq_lane_fix_full`, 9a01d5b |
 | tracker setup / hold at the clock stage | 0 ps | +4.9 / +4.7 ps on the pipelined RTL (-53.8 / +4.1 before) | `second_pass_partitions`, a6e0e2d and 8122abb (c11af44 before) |
 | tracker setup / hold against the global routes after repair | 0 ps | -32.8 / -0.0 ps, no overflow, on the pipelined RTL (-67.6 / +4.5 before) | `second_pass_partitions`, 90db13b (c11af44 before) |
 | tracker setup / hold, routed, extracted, sign-off | 0 ps | +7.2 ps setup (func, SS) / +0.03 ps hold (FF), met in both modes at SS, TT and FF after 39 threshold swaps; detailed routing clean in 2 h 25 min at 8 threads; tracker skew 49.1 ps, clock slew 28.7 ps | `signoff_eq_tracker_route2`, 276e0f6 |
@@ -91,7 +92,7 @@ slot's last pilot word is due at full rate, meets its limit.
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 27 / 16 (before the second pass's RTL) | 1ff7668 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench (again 26 / 19 in the whole run of 9a01d5b) | `signoff_lane_bench`, fde2257; `signoff_eq_lane_fix_full`, 9a01d5b |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
-| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: 23 checks pass, IR among them; open slack (hold), clocks (2 pins over 60 ps at TT, worst 142.2 ps), electrical (68 pins over 320 ps at SS); it failed only on two pending rows that had nothing left to fail, since removed / tracker: SIGNOFF PASS on the flow of 276e0f6 | `signoff_eq_lane_fix_full`, 9a01d5b; `signoff_eq_tracker_route2`, 276e0f6 |
+| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: FAIL, 24 checks pass, slack, clocks and IR among them; open electrical (30 pins over 320 ps at SS, worst 350.2 ps); failed routing and drc on the clock nets that the rework held (see Open) / tracker: SIGNOFF PASS on the flow of 276e0f6 | `signoff_eq_lane_rework_full`, 207cea5; `signoff_eq_tracker_route2`, 276e0f6 |
 
 ### Closed
 
@@ -112,9 +113,9 @@ slot's last pilot word is due at full rate, meets its limit.
 
 ### Open
 
-- Lane: its routed repair stage routes every net again and ends clean (9a01d5b), but its repairs were planned on estimates: its whole sign-off run passes IR and leaves -73.8 ps hold at FF (27 scan-in endpoints; the worst through the clock buffer that the stage gave pilot1[42]'s clock pin), 2 clock pins over 60 ps at TT (142.2 ps) and 68 pins over 320 ps of slew at SS open (`signoff_eq_lane_fix_full`, 9a01d5b). The rework stage (`13_rework`) repairs them on the repaired database's extraction (hold -73.84 to +5.01 ps and 68 to 2 slew violations before routing) and routes its 421 nets with the rest held, in rounds of a session each: 14, 4, 1 and 1 violations, the last two M2 spacing to a pilot memory's side where long slew-repair nets run round the memories (`second_pass_partitions`, 6fcd670). Until a round ends clean the lane has no final database of the present flow. The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
-- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
-- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). The cure needs more channel, repeater sites off the channel from which the buses can use M6 over the lanes, or fewer bus bits across the tracker. Not routed.
+- Lane: the rework stage (`13_rework`) repairs hold and slew on the repaired database's extraction (hold -73.84 to +5.01 ps, slew violations 68 to 2 before routing). Routing only the changed nets left an M2 spacing 13 nm from a pilot memory's side in every round, each time on another of the slew repair's long nets under the memories (12, 1 and 4 violations with the committed 20 passes; two trial cures not kept). Since 207cea5 the lane's rework routes every signal net again with the unchanged clock nets held, and ends clean in two rounds; this gave the lane its first final database of the present flow. Its whole sign-off run (`signoff_eq_lane_rework_full`, 207cea5) passes 24 checks, slack and clocks among them (setup +5.6 ps, hold +1.27 ps). Electrical stays open: 30 pins over 320 ps at SS, worst 350.2 ps, because the rework repaired slew to the limit itself and routing every net again moved the parasitics; a slew margin is the next change. Routing and drc fail on the clock nets: the held clock nets' wires came back in another form in the saved database (clk: 112 wire opcodes before, 20 after; 5,941 Min_Area on M2 and 1,746 V1.M2.EN.2). The stage's own comparison in memory found them unchanged, and the cause is not yet found (`second_pass_partitions`; picture `runs/pictures/eq_lane_rework_full.png`). The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
+- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (96e0eda's flow) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
+- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, session of 12-26, 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. Not routed.
 - The top level of the second pass is not routed and the lane has no final database of the present flow: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO. The partitions' rework stage now runs each routing round in a session of its own (`second_pass_partitions`).
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
