@@ -86,3 +86,9 @@ second_pass_top,2026-12-25,birjand_eq,global route probe D (tracker view with M6
 second_pass_top,2026-12-25,eq_tracker,global route on M2 to M5 (30 rounds; overflow kept; stopped),,,,,,,,9a01d5b
 second_pass_top,2026-12-25,birjand_eq,placement with the channel's rows cut (216 buffers without a site; stopped),,,,,,,,9a01d5b
 second_pass_partitions,2026-12-25,eq_lane,rework round 4 (109 nets with the held nets near the violation; 20 passes),,,,,1,,,6fcd670
+second_pass_partitions,2026-12-26,eq_lane,rework round 1 with a macro extension of one gcell (421 nets; 20 passes; not kept),,,,,12,,,4ebaea4
+second_pass_partitions,2026-12-26,eq_lane,rework rounds 2 and 3 (1062 and 62 nets; 20 passes),,,,,4,,,4ebaea4
+second_pass_partitions,2026-12-26,eq_lane,rework round 4 with obstruction strips at memory sides (274 nets; stopped at pass 6; not kept),,,,,69,,,4ebaea4
+second_pass_partitions,2026-12-26,eq_lane,rework with every signal net routed again and clock nets held (two rounds),5.6,,1.27,,0,8677.1,,207cea5
+second_pass_top,2026-12-26,birjand_eq,placement E1 (signal estimate on M6 and M7; placer's buffers dropped; not kept),,,,,,,,4ebaea4
+second_pass_top,2026-12-26,birjand_eq,global route E2 (broadcast second stage in an east and a west copy; 10 rounds; not kept),-678.7,,,17398,,,,4ebaea4

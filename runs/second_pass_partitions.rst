@@ -883,11 +883,20 @@ segments as one path with TAPER segments at the pins, while in 12_fix each
 segment stands alone. The stage's own comparison, in memory at the end of
 each round, found every held net's wire unchanged, and a session that only
 holds and releases ``clk`` and writes the database keeps its 112 opcodes,
-so the change comes with the router's run; where is not yet found. Every
-earlier round of the rework (changed nets routed, all other nets held) and
-the top level's routed repair hold nets the same way, so their databases
-may carry the same fault. Until it is found, the slack and clock figures of
-this run are those of clock wires that differ from the repair stage's,
+as does a session that routes five nets with every other net held. The
+cause is the extraction: the rework's first round extracted 12_fix in the
+session that then saved the database, and ``extract_parasitics`` rewrites
+every net's wire in the database (``clk``: 112 opcodes before it, 20 after
+it, in a session that does nothing else), in a form in which segments of
+a clock net's non-default rule are partly written as TAPER, that is at the
+default width. Signal nets were routed again anyway; the held clock nets
+were saved so. The repair (11_eco) and final stages already extract in
+sessions that save nothing or after saving. The rework now extracts in a
+session of its own (``REWORK_ROUND`` extract, made by its target before
+the rounds); its first round then read the same figures from that file
+(setup +2.3 ps, hold -73.84 ps, 68 slew violations) and was stopped there,
+so the stage has not yet been run through with it. The slack and clock
+figures of this run are those of clock wires partly at the default width,
 though LVS passes on them.
 
 

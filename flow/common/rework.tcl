@@ -33,7 +33,7 @@ proc finish_round {round last violations antennas} {
 # the held nets among them, up to REWORK_ROUNDS rounds.
 set round [expr {[info exists ::env(REWORK_ROUND)] ? $::env(REWORK_ROUND) : 1}]
 set last $::env(REWORK_ROUNDS)
-if {$round > 1} {
+if {$round ne "extract" && $round > 1} {
   set previous $build/13_rework_[expr {$round - 1}]
   if {![file exists $previous.odb]} {
     error "rework: round $round without the database of round [expr {$round - 1}]"
@@ -152,11 +152,22 @@ if {$round > 1} {
   exit
 }
 
-open_clocked_stage 12_fix
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extraction runs in a session of its own (REWORK_ROUND extract),
+# because extract_parasitics rewrites every net's wire in the database into
+# another form, and in that form a clock net's segments of its non-default
+# rule partly lose the rule: the lane's rework of 207cea5, which extracted
+# and saved in one session, saved every held clock net so (clk: 112 wire
+# opcodes before, 20 after), and sign-off found 5,941 Min_Area violations
+# on M2 and 1,746 V1.M2.EN.2 at them (runs/second_pass_partitions.rst).
 set spef $build/12_fix.spef
-write_spef $spef
+if {$round eq "extract"} {
+  read_db $build/12_fix.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+open_clocked_stage 12_fix
 read_parasitics {ss ff}
 check_parasitics
 
