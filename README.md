@@ -136,8 +136,9 @@ synthesizes every level, takes `eq_lane` through global placement with the
 flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at 259d75e in 21
-minutes; the commit after it changes only the README.
+A clean clone with an empty HOME passed all 10 steps at 96e0eda and at
+f8ab210, in about 23 and 22 minutes; the commits after f8ab210 change the rework
+stage (which CI does not run) and the records.
 
 ## Building
 
