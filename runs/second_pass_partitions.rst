@@ -900,6 +900,15 @@ figures of this run are those of clock wires partly at the default width,
 though LVS passes on them.
 
 
+The fixed stage was started once through make's target (12 threads, from
+the separate extraction on): its first round again ended with one router
+violation (40 minutes), but the target's loop then stopped, because the
+stage's database of the earlier run was still there and the loop takes
+its presence as the end of the rounds; make then found the final database
+up to date. The target now removes its own database first. So the build
+folder holds 13_rework_1 of the fixed stage (one violation) beside the
+earlier run's 13_rework and final databases, which carry the fault above.
+
 Not run
 -------
 

@@ -68,7 +68,7 @@ $(BUILD_DIR)/12_fix.odb: $(BUILD_DIR)/11_eco.odb flow/common/fix.tcl flow/common
 # changed nets routed again
 $(BUILD_DIR)/13_rework.odb: $(BUILD_DIR)/12_fix.odb flow/common/rework.tcl flow/common/eco.tcl $(BUILD_DIR)/rework_settings.txt
 	mkdir -p $(LOGS)
-	rm -f $(BUILD_DIR)/13_rework_*.odb $(BUILD_DIR)/reports/13_rework.txt $(BUILD_DIR)/12_fix.spef
+	rm -f $@ $(BUILD_DIR)/13_rework_*.odb $(BUILD_DIR)/reports/13_rework.txt $(BUILD_DIR)/12_fix.spef
 	REWORK_ROUND=extract $(OPENROAD) flow/common/rework.tcl 2>&1 | tee $(LOGS)/13_rework_extract.log
 	for round in $$(seq 1 $(REWORK_ROUNDS)); do \
 	  REWORK_ROUND=$$round $(OPENROAD) flow/common/rework.tcl 2>&1 | tee $(LOGS)/13_rework_$$round.log || exit 1; \
