@@ -114,8 +114,8 @@ slot's last pilot word is due at full rate, meets its limit.
 ### Open
 
 - Lane: the rework stage (`13_rework`) repairs hold and slew on the repaired database's extraction (hold -73.84 to +5.01 ps, slew violations 68 to 2 before routing). Routing only the changed nets left an M2 spacing 13 nm from a pilot memory's side in every round, each time on another of the slew repair's long nets under the memories (12, 1 and 4 violations with the committed 20 passes; two trial cures not kept). Since 207cea5 the lane's rework routes every signal net again with the unchanged clock nets held, and ends clean in two rounds; this gave the lane its first final database of the present flow. Its whole sign-off run (`signoff_eq_lane_rework_full`, 207cea5) passes 24 checks, slack and clocks among them (setup +5.6 ps, hold +1.27 ps). Electrical stays open: 30 pins over 320 ps at SS, worst 350.2 ps, because the rework repaired slew to the limit itself and routing every net again moved the parasitics; a slew margin is the next change. Routing and drc fail on the clock nets: the held clock nets' wires came back in another form in the saved database (clk: 112 wire opcodes before, 20 after; 5,941 Min_Area on M2 and 1,746 V1.M2.EN.2). The cause is the rework's extraction in the session that saved the database: `extract_parasitics` rewrites every net's wire and partly writes a non-default rule's segments at the default width. The rework now extracts in a session of its own; that has not yet been run through (`second_pass_partitions`; picture `runs/pictures/eq_lane_rework_full.png`). The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
-- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (96e0eda's flow) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
-- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, session of 12-26, 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. Not routed.
+- Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (flow of 4ebaea4, session of 12-26, recorded in `second_pass_partitions` at 96e0eda) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
+- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. Not routed.
 - The top level of the second pass is not routed and the lane has no final database of the present flow: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO. The partitions' rework stage now runs each routing round in a session of its own (`second_pass_partitions`).
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
@@ -137,8 +137,9 @@ flow's checks, runs `signoff run --early` on every level and holds the placed
 lane and the flow's settings to the floorplan and scan targets
 (`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
 A clean clone with an empty HOME passed all 10 steps at 96e0eda and at
-f8ab210, in about 23 and 22 minutes; the commits after f8ab210 change the rework
-stage (which CI does not run) and the records.
+f8ab210, in about 23 and 22 minutes; the commits after f8ab210 change only the rework
+stage and its make target, which CI does not run (the makefile was read
+back with `make -n` at e4cd930), and the records.
 
 ## Building
 
