@@ -85,6 +85,12 @@ export ECO_THREADS = 4
 # third round went 743 -> 22 violations in five passes and left 3, and with
 # 20 passes came down to 1 by the tenth (runs/second_pass_partitions.rst).
 export REWORK_ROUTE_PASSES = 20
+# The slew limit of the libraries at SS (their default max_transition, which
+# sign-off's electrical check reads), and the share below it to which the
+# rework repairs slew, since its routing moves the slews it repaired against
+# by up to 9.4% (runs/second_pass_partitions.rst).
+export SLEW_LIMIT = 320
+export REWORK_SLEW_MARGIN = 15
 export REWORK_ROUNDS = 4
 # Which nets the rework routes: the changed ones with the others held
 # (changed), or every signal net with only the unchanged clock nets held

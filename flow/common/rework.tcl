@@ -196,8 +196,15 @@ split_slow_clock_pins $::env(FIX_CLOCK_SLEW) clock_rework
 # buffers on its own estimate, so each net still over the limit is repaired
 # again alone, its wires cut to half its span, with a 40% slew margin (as
 # the top level's repair does).
+# The limit here is SLEW_LIMIT less REWORK_SLEW_MARGIN percent: the routing
+# that follows moves each net's slew from the extraction that the repair
+# read. Repaired to the limit itself, the lane's first final database had 30
+# pins over 320 ps at SS after that routing, the worst at 350.2 ps, 9.4% over
+# (runs/second_pass_partitions.rst). The limit is set back before hold repair.
+set_max_transition [expr {(1.0 - $::env(REWORK_SLEW_MARGIN) / 100.0) * $::env(SLEW_LIMIT)}] [current_design]
 repair_design -slew_margin 0 -cap_margin 0
 repair_slew_nets
+set_max_transition $::env(SLEW_LIMIT) [current_design]
 set designed [figures]
 puts [format "rework: slew repaired, setup %.1f ps (TNS %.1f), hold %.2f ps (TNS %.2f), %d slew violations" {*}$designed]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \

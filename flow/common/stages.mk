@@ -116,7 +116,7 @@ $(eval $(call settings_file,cts,CTS_BUFFER CLOCK_PAD_BUFFER CLOCK_WIRE_LAYER SET
 $(eval $(call settings_file,grt,ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN GRT_TIMING_REPAIR))
 $(eval $(call settings_file,route,ROUTE_ITERATIONS))
 $(eval $(call settings_file,fix,FIX_CLOCK_SLEW FIX_ROUTE ROUTE_ITERATIONS))
-$(eval $(call settings_file,rework,FIX_CLOCK_SLEW HOLD_MARGIN SETUP_MARGIN REWORK_ROUTE_PASSES REWORK_ROUNDS REWORK_ROUTE))
+$(eval $(call settings_file,rework,FIX_CLOCK_SLEW HOLD_MARGIN SETUP_MARGIN REWORK_ROUTE_PASSES REWORK_ROUNDS REWORK_ROUTE SLEW_LIMIT REWORK_SLEW_MARGIN))
 $(eval $(call settings_file,final,FILL_CELLS))
 
 $(BUILD_DIR)/place_settings.txt: FORCE
