@@ -175,8 +175,8 @@ Clocks and modes
 
 Both clocks take 30 ps of setup and 10 ps of hold uncertainty, and the
 constraints derate every cell and net by 5% early and late. ``func`` holds
-``test_mode`` and ``scan_en`` at 0. ``shift`` holds ``test_mode``,
-``scan_en``, ``rst_n`` and ``reg_rst_n`` at 1.
+``test_mode`` and ``scan_en`` at 0. ``shift`` holds ``test_mode``, ``rst_n``
+and ``reg_rst_n`` at 1 and times ``scan_en`` as an ordinary input on ``clk``.
 
 ``clk`` enters at the west pin and runs east along the channel between the
 lane rows to a root buffer in the channel between the lower lanes. From the
@@ -326,12 +326,12 @@ the rebuilt tracker).
      - 2,714 each
 
 Chain 0 sets the shift time. The scan flops have only an inverted output, so
-each chain inverts at every stage. In shift mode both clocks run at 200 MHz,
-``test_mode`` is held at 1, which opens every clock gate and takes the reset
-synchronizers out of the path, and ``scan_en`` is held at 1. Both are
-static in each sign-off mode, so the chip must settle ``scan_en`` between shift and capture
-itself: its switching is timed nowhere in the block (open item
-``scan_enable_settling``). In functional operation both are held at 0.
+each chain inverts at every stage. In shift mode both clocks run at 200 MHz
+and ``test_mode`` is held at 1, which opens every clock gate and takes the
+reset synchronizers out of the path. ``scan_en`` is high while the chains
+shift and is timed in ``shift`` as an input on ``clk``, with the 2500 ps
+budget of the other ports (Port budgets). The block does not yet meet that
+budget (Open items). In functional operation both are held at 0.
 
 Registers
 ---------
@@ -405,12 +405,12 @@ These stand in ``signoff/pending`` and the README's status as of commit
    * - gate-level simulation of the synthesized netlist
      - 9 of 9 runs fail (bench checks armed by a power-up reset pulse); 9 of 9 on the final netlist pass
      - all pass
-   * - last pilot word to the first result
-     - 1,569 cycles
-     - 300 (plan's budget)
-   * - slot time with DMRS index 2 offered at full rate
-     - about 275,300 cycles
+   * - last pilot word due at full rate to the first result
+     - 25,491 cycles (workload run, 4db363c)
+     - 26,000 (Design plan, Revision after the first full pass)
+   * - slot time from the last pilot word due at full rate
+     - 235,610 cycles (workload run), 235,633 and 235,621 (``scripts/run_slot.sh``), at 4db363c
      - 245,760
-   * - ``scan_en`` from shift to capture
-     - not timed
-     - timed
+   * - ``scan_en`` setup in ``shift``
+     - -3051.9 ps flat at SS; alone, -834.3 ps in the lane and -1267.1 ps in the tracker, on the first pass's final databases (``make budgets``, 73cf592)
+     - 0 ps

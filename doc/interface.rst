@@ -11,9 +11,9 @@ Top-level ports
 ---------------
 
 Every top-level input is captured in a register next to its pin, and every
-output leaves from a register next to its pin. ``pilot_ready`` and
-``data_req_valid`` are the exception in that a gate after the register forces
-them low while the core is not up.
+output leaves from a register next to its pin. ``pilot_ready``,
+``data_req_valid`` and ``dmp_valid`` are the exception in that a gate after the
+register forces them low while the core is not up.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ them low while the core is not up.
      - out
      - 32
      - reg_clk
-     - read data, valid while ``reg_ack`` is high
+     - read data, valid while ``reg_ack`` is high after a read and not specified after a write
    * - ``scan_en``
      - in
      - 1
@@ -325,6 +325,10 @@ raises the next request only after ``reg_ack`` has fallen.
      - 0
      - bits 15:0: pilot words dropped while waiting for a slot start (saturates)
 
+``REGULARIZATION`` meets the accuracy figures of the unit chapters from 64
+up and ``WIENER_NOISE`` from 82 up. Below those values the results are not
+specified, and every slot still completes.
+
 Unused bits and other addresses read 0, and writes to them have no effect.
 Registers in the ``reg_clk`` domain answer at once. An access to a ``clk``
 register is performed only while the core is up: during a core reset, and
@@ -338,6 +342,9 @@ be read at any time to see whether the core is up.
 ``STATUS`` bit 0 follows the core's state through a two-stage synchronizer
 on ``reg_clk``, so it changes two to three ``reg_clk`` edges after the core
 enters reset or comes up. A read in that window may return either value.
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low. For three
+``reg_clk`` edges after it restarts, a read of ``STATUS`` may return the state
+from before the stop.
 
 A read of ``SLOT_COUNT`` or ``DROP_COUNT`` returns the count held in the
 ``clk`` cycle in which the access is performed. A slot or a dropped word
@@ -374,8 +381,8 @@ low for its minimum length:
      - 8 cycles of ``reg_clk``
      - the register domain's request state
 
-A core reset alone drops ``pilot_ready`` and ``data_req_valid`` at once, ends
-any slot in progress without further results, and leaves the register port
+A core reset alone drops ``pilot_ready``, ``data_req_valid`` and ``dmp_valid``
+at once, ends any slot in progress without further results, and leaves the register port
 running: ``reg_clk`` registers answer, and ``clk`` registers wait as above.
 The core is up again at most 24 cycles of ``clk`` after ``rst_n`` rises, when
 every partition has left reset. From then the intake drops words until a slot
@@ -388,7 +395,9 @@ reset is performed once, with the value that was sent; one that had not
 reached it is not performed. A core register never receives a mixed or
 corrupted value. After ``reg_rst_n`` rises, the port accepts a new request
 only once the core side has closed any handshake in flight. A ``reg_req``
-that is still high when ``reg_rst_n`` rises is taken as a new request.
+that is still high when ``reg_rst_n`` rises is taken as a new request. The
+port leaves reset on the third ``reg_clk`` edge after ``reg_rst_n`` rises,
+and a request captured before that edge is answered as if captured on it.
 
 Both resets take effect on their own clock's edges after the asynchronous
 assertion, so ``clk`` must run for the whole of a core reset and ``reg_clk``

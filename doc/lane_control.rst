@@ -30,7 +30,7 @@ datapath, and results through a six-word buffer to the output register.
    * - ``eq_lane_control``
      - symbol and group counters, group requests, ``sts_coef_free`` and ``sts_slot_done``
 
-``CMAC_ENGINES`` (default 2) is passed unchanged to the datapath.
+``CMAC_ENGINES`` (default 1) is passed unchanged to the datapath.
 
 Pins and reset
 --------------
@@ -212,7 +212,7 @@ Cycle n is the cycle in which the input is present at the lane's pin.
    * - port
      - timing at the lane
    * - ``pil_valid``
-     - pin register in n + 1, input buffer from n + 2, ``pil_credit`` from n + 3 (later while the store is busy), store written at the end of n + 3 at the earliest
+     - pin register in n + 1, input buffer from n + 2, ``pil_credit`` in n + 3 unless the word or a word ahead of it has waited for a busy store, store written at the end of n + 3 at the earliest
    * - ``dat_valid``
      - pin register in n + 1, offered to the datapath from n + 2
    * - ``dat_credit``

@@ -123,8 +123,8 @@ Correlations
 ~~~~~~~~~~~~
 
 A global reference-valid flag, cleared by reset, is set as block 216 of the
-first DMRS symbol after reset enters its beats. Blocks up to that one only
-write references. For every later estimate word with mantissas
+first DMRS symbol after reset enters its beats. Blocks up to and including
+that one only write references. For every later estimate word with mantissas
 ``x[l][a]`` and exponent ``e`` the correlator adds, per layer,
 
 ``C[l] += (sum over a of x[l][a] * conj(ref[l][a])) << (e + E[l])``
@@ -405,6 +405,11 @@ the denominator is not positive.
 
 With ``cfg_freeze`` set when the slot's solve starts, the theta index and
 beta of the previous slot are kept. After reset they are index 0 and 0.
+
+The first slot after a core reset has lag-5 correlations from DMRS index 1
+only, so its estimate can be far off (for example near 0.31 rad per symbol,
+where ``cos 5 theta`` is near 0). No accuracy of the estimate is promised
+beyond the self-test figures (Coefficient solver).
 
 Coefficient solver
 ------------------
