@@ -21,27 +21,27 @@ extraction and GDS follow as ``6_cts``, ``7_grt``, ``8_route``, ``final`` and
      - size (um)
    * - lane
      - ``u_lane0``
-     - 5.616, 125.820
-     - 216.000 x 136.620
+     - 5.616, 132.300
+     - 216.432 x 137.160
    * - lane
      - ``u_lane1``
-     - 233.280, 125.820
-     - 216.000 x 136.620
+     - 233.712, 132.300
+     - 216.432 x 137.160
    * - lane
      - ``u_lane2``
-     - 5.616, 274.320
-     - 216.000 x 136.620
+     - 5.616, 281.340
+     - 216.432 x 137.160
    * - lane
      - ``u_lane3``
-     - 233.280, 274.320
-     - 216.000 x 136.620
+     - 233.712, 281.340
+     - 216.432 x 137.160
    * - tracker
      - ``u_tracker``
      - 177.984, 6.480
-     - 208.224 x 107.460
+     - 222.480 x 114.480
    * - keep-out
      -
-     - 132.064, 80.000
+     - 132.352, 80.000
      - 40.000 x 40.000
 
 Packing
@@ -221,7 +221,7 @@ grid.
    * - channel between the tracker and the lower lanes
      - 11.880 um
    * - keep-out
-     - 132.064 to 172.064 um in x, 80 to 120 um in y
+     - 132.352 to 172.352 um in x, 80 to 120 um in y
 
 The first pass's die was 456.192 x 476.280 um (217,275 um2). Its tracker was
 square (149.47 x 149.04 um) and stood under a 30 um channel, so the band was
@@ -884,5 +884,6 @@ Open items
   have not run.
 * The CI layout targets in ``flow/birjand_eq/targets.json`` follow the
   present outline: utilization 0.73 to 0.80 with the partitions counted
-  (0.762 placed) and the clock pin at 0.643 of the west edge (0.63 to 0.72
-  and 0.688 on the first pass's outline).
+  (0.762 placed). The check reads the clock pin's place (within 1.08 um of
+  ``clock_pin_y``) and the keep-out from the floorplan file, so both follow
+  the packing.

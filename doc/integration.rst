@@ -99,7 +99,7 @@ Keep-out
 --------
 
 The keep-out for the modem's thermal sensor and process monitor is a 40 x
-40 um square from x 132.064 to 172.064 um and y 80 to 120 um, centred one
+40 um square from x 132.352 to 172.352 um and y 80 to 120 um, centred one
 third of the die width from the west edge and 100 um inside the south edge
 (``keep_out`` in ``flow/birjand_eq/floorplan_blocks.tcl``). The block places
 no cell in it and has a routing obstruction on each of M1 to M7 over it, so

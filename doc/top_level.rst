@@ -344,7 +344,7 @@ The crossings check needs these entries in ``signoff/birjand_eq.toml``:
    [[crossing]]
    scheme = "reset"
    from = ["rst_n", "reg_rst_n"]
-   reason = "asynchronous resets at the pins; each reaches only its two-stage eq_reset_sync (u_reset.u_core_sync, u_reset.u_reg_sync) and the core-up flag u_reset.u_core_up, which rst_n clears at once and which sets two clk edges after the reset pipeline has released the partitions"
+   reason = "asynchronous resets at the pins, each reaching only its two-stage reset synchronizer and the core-up flag, which rst_n clears at once and which reaches only the output gates and the STATUS synchronizer"
 
    [[crossing]]
    scheme = "synchroniser"
@@ -402,7 +402,13 @@ reset on the same edge. Four further registers delay the release by the 4
 cycles a partition needs before it is ready, and then a second
 ``eq_reset_sync`` sets the core-up flag. The flag is cleared asynchronously by
 ``rst_n`` and gates ``pilot_ready``, ``data_req_valid`` and ``dmp_valid`` after
-their registers.
+their registers, and ``STATUS`` reads it through a synchronizer. Every other
+``clk`` register takes a copy of the flag instead (``core_up_clk``), which
+rises on the same edge and falls on the second ``clk`` edge after ``rst_n``
+falls. A core register access is performed only while the copy is high, so
+``acknowledge`` and ``core_rdata`` always load on the same edge, and the pin
+registers of ``pilot_ready`` and ``data_req_valid`` never sample the flag's
+asynchronous fall.
 
 .. list-table::
    :header-rows: 1

@@ -582,6 +582,62 @@ The points still missed at the top level are these:
   is not positive semidefinite. No run's residuals lead the tracker to one,
   and only the lane-datapath unit bench reaches it, with random words.
 
+Tracker unit bench
+------------------
+
+Besides comparing every coefficient set and covariance word with the model
+bit for bit, the tracker's unit bench (Tracker chapter, Verification) judges
+their accuracy in every run. ``tb/unit/eq_tracker/generate.py`` writes a
+floating-point reference of each result, with 8 bits below the result's LSB
+and clipped to the 16-bit output as the result is. The reference set is the
+solve ``c = adj / det`` of ``Rpp + (q - 1) I`` for each layer, with the theta
+and beta of the model's solve. The reference covariance word is the inverse of
+``R = d I + (1/4) sum of e e**H`` over the block's residual words, at
+``2**21`` per unit squared. A slot fails when the error energy of its 14 sets
+over both layers is above -56.8 dB of the reference's energy, or when any
+part of a covariance word is more than 1.75 LSB from the reference. These
+bounds are the worst errors that the Tracker chapter gives for the solver
+and the builder. Each slot's set error, its worst covariance error and the
+number of its blocks beyond the bound are printed as ``FIGURE`` lines.
+
+Six further runs of one slot each take the registers and the residual
+format to their extremes. The registers are written before the slot's first
+pilot word, and those not listed keep their reset values. Each residual
+vector's elements have an rms drawn log-uniformly from the range given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - channel
+     - register
+     - residual elements (sample units)
+   * - ``noise31000``, no gaps
+     - theta 0.2, beta 0.5
+     - ``WIENER_NOISE`` = 31,000
+     - ``2**4`` to ``2**10``
+   * - ``noise40000``, 20% gaps
+     - theta 0.1, beta -0.8
+     - ``WIENER_NOISE`` = 40,000
+     - ``2**4`` to ``2**10``
+   * - ``noise65535``, no gaps
+     - theta 0.3, beta 0.8
+     - ``WIENER_NOISE`` = 65,535
+     - ``2**4`` to ``2**10``
+   * - ``clipped64``, no gaps
+     - theta 0.25, beta -0.3
+     - ``REGULARIZATION`` = 64
+     - ``2**10.5`` to ``2**11.5``, each part clipped to +-2,047, the symbol
+       buffer's range
+   * - ``strong64``, 20% gaps
+     - theta 0.15, beta 0.6
+     - ``REGULARIZATION`` = 64
+     - ``2**10.5`` to ``2**15.5``, parts saturated to 16 bits
+   * - ``strong128``, no gaps
+     - theta 0.3, beta -0.7
+     - ``REGULARIZATION`` = 128
+     - ``2**10.5`` to ``2**15.5``, parts saturated to 16 bits
+
 Merge unit bench
 ----------------
 
@@ -618,10 +674,33 @@ where the bench fails every run. The bench does not see register stages
 between the lanes and the merge at the top level, which are counted on the
 final netlist.
 
+Register access unit bench
+--------------------------
+
+``tb/unit/config/run.sh`` builds ``eq_top_reset``, ``eq_top_config`` and
+``eq_top_reg_port`` with ``tb/unit/config/eq_top_config_tb.sv`` and the
+bench's register host, and runs three seeds. Each seed reads ``SLOT_COUNT``
+58 times, from a stand-in count that changes every cycle, with ``rst_n``
+falling at a different offset from the ``clk`` edge that performs the read:
+ten offsets within 19 ps of the edge, eight spread over the cycle and 40 at
+random. Each read follows a write and read-back of ``WIENER_NOISE``, so
+``core_rdata`` holds a known earlier word. Two checks are made:
+
+- ``perform``, the configuration's reset, the synchronized request and the
+  read sources change only on a ``clk`` edge.
+- Where ``perform`` moves within 20 ps of an edge, the bench forces
+  ``acknowledge`` and each bit of ``core_rdata`` to either value at random,
+  as flops resolving an asynchronous change on their own would, and the
+  word that ``reg_ack`` returns must be a count held during the access.
+
+``RESET`` and ``CONFIG`` name other sources of the two modules. With the
+core-up flag's asynchronous fall in ``perform`` every seed fails (30 to 32
+changes between edges and 3 mixed words a seed). The bench runs in CI.
+
 Checks beside the bench
 -----------------------
 
-Four checks of the project's own cover what the sign-off command does not
+Five checks of the project's own cover what the sign-off command does not
 trace. Each fails when a tool, file or section is missing, and each has been
 seen failing on a bad input in ``tests/cases/``.
 
@@ -653,6 +732,13 @@ seen failing on a bad input in ``tests/cases/``.
        clock arrival at every flop and memory pin of the die
      - a missing or empty SPEF, a SPEF read under the wrong path, a netlist
        that does not link, an SDC without ``reg_clk``
+   * - layout targets
+     - ``scripts/check_layout.py``, cases by ``tests/cases/check_layout/run.sh``
+     - the placed design and the flow's settings against the floorplan and
+       scan targets, with the keep-out and the clock pin's place read from
+       the floorplan file that the floorplan stage reads
+     - a cell and an M3 wire in the keep-out's east strip, the clock pin one
+       strip off, a floorplan file without ``keep_out``
    * - shares and IR
      - ``make shares``, ``make ir-sum``
      - hold-buffer share of cell area and SLVT share of cells per level and

@@ -30,6 +30,7 @@ module birjand_eq (
   // resets
   logic core_rst_n;
   logic core_up;
+  logic core_up_clk;
   logic reg_port_rst_n;
 
   eq_top_reset u_reset (
@@ -40,6 +41,7 @@ module birjand_eq (
     .reg_rst_n      (reg_rst_n),
     .core_rst_n     (core_rst_n),
     .core_up        (core_up),
+    .core_up_clk    (core_up_clk),
     .reg_port_rst_n (reg_port_rst_n)
   );
 
@@ -89,6 +91,7 @@ module birjand_eq (
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .core_up            (core_up),
+    .core_up_clk        (core_up_clk),
     .pilot_valid        (pilot_valid),
     .pilot_data         (pilot_data),
     .pilot_ready        (pilot_ready),
@@ -105,6 +108,7 @@ module birjand_eq (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .core_up         (core_up),
+    .core_up_clk     (core_up_clk),
     .bc_valid        (seen_bc_valid),
     .bc_symbol       (seen_bc_symbol),
     .data_req_valid  (data_req_valid),
@@ -193,7 +197,7 @@ module birjand_eq (
   eq_top_config u_config (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .core_up            (core_up),
+    .core_up_clk        (core_up_clk),
     .request            (reg_request),
     .hold_addr          (hold_addr),
     .hold_write         (hold_write),

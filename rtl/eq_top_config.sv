@@ -1,7 +1,7 @@
 module eq_top_config (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_up,
+  input  logic        core_up_clk,
   input  logic        request,
   input  logic [2:0]  hold_addr,
   input  logic        hold_write,
@@ -31,10 +31,11 @@ module eq_top_config (
 
   // access
   // the holding registers are stable whenever request_sync is high, and
-  // an access waits for the core-up flag
+  // an access waits for the core-up flag's clk copy, so acknowledge and
+  // core_rdata always load on the same edge
   logic perform;
 
-  assign perform = request_sync & ~acknowledge & core_up;
+  assign perform = request_sync & ~acknowledge & core_up_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2,6 +2,7 @@ module eq_top_fetch (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_up,
+  input  logic         core_up_clk,
   input  logic         bc_valid,
   input  logic [3:0]   bc_symbol,
   output logic         data_req_valid,
@@ -26,7 +27,7 @@ module eq_top_fetch (
   logic         offer_q;
 
   always_ff @(posedge clk) begin
-    pin_offered <= data_req_valid;
+    pin_offered <= offer_q & core_up_clk;
     pin_ready <= data_req_ready;
     pin_rsp_valid <= data_rsp_valid;
     pin_rsp_data <= data_rsp_data;

@@ -3,6 +3,7 @@ module eq_top_intake (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         core_up,
+  input  logic         core_up_clk,
   input  logic         pilot_valid,
   input  logic [143:0] pilot_data,
   output logic         pilot_ready,
@@ -50,7 +51,7 @@ module eq_top_intake (
   always_ff @(posedge clk) begin
     pin_valid <= pilot_valid;
     pin_data <= pilot_data;
-    pin_ready <= pilot_ready;
+    pin_ready <= ready_q & core_up_clk;
   end
 
   assign pilot_ready = ready_q & core_up;

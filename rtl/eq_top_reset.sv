@@ -6,6 +6,7 @@ module eq_top_reset (
   input  logic reg_rst_n,
   output logic core_rst_n,
   output logic core_up,
+  output logic core_up_clk,
   output logic reg_port_rst_n
 );
 
@@ -54,6 +55,19 @@ module eq_top_reset (
     .data_in       (settle_n[3]),
     .sync_reset_n  (core_up)
   );
+
+  // core-up copy for clk logic
+  // registers other than synchronizers must not sample the flag's
+  // asynchronous fall, so they take this copy: it rises on the same edge as
+  // the flag and falls on the second clk edge after rst_n falls
+  logic [1:0] up_copy;
+
+  always_ff @(posedge clk) begin
+    up_copy[0] <= settle_n[3];
+    up_copy[1] <= up_copy[0];
+  end
+
+  assign core_up_clk = up_copy[1] & pipe_n[1];
 
   // register-port reset
   logic reg_stage_n;

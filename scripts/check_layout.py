@@ -46,6 +46,41 @@ def read_settings(path, seen=None):
     return seen
 
 
+class Floorplan:
+    def __init__(self, path):
+        self.path = path
+        self.values = None
+
+    def read(self):
+        need(self.path, "the settings name no FLOORPLAN_BLOCKS")
+        values = {}
+        lines = read_text(self.path).splitlines()
+        index = 0
+        while index < len(lines):
+            line = lines[index].strip()
+            index += 1
+            if not line or line.startswith("#"):
+                continue
+            match = re.match(r"^set\s+(\w+)\s+(.*)$", line)
+            need(match, f"{self.path}: unparsed line {line[:60]}")
+            name, value = match.groups()
+            while value.count("{") > value.count("}"):
+                need(index < len(lines), f"{self.path}: {name} is not closed")
+                value += " " + lines[index].strip()
+                index += 1
+            values[name] = value.strip()
+        return values
+
+    def numbers(self, name, count):
+        if self.values is None:
+            self.values = self.read()
+        need(name in self.values, f"{self.path} sets no {name}")
+        words = self.values[name].removeprefix("{").removesuffix("}").split()
+        need(len(words) == count and all(re.fullmatch(r"-?\d+(\.\d*)?", word) for word in words),
+             f"{self.path}: {name} is {self.values[name]}, not {count} numbers")
+        return tuple(float(word) for word in words)
+
+
 def read_lefs(paths):
     masters = {}
     for path in paths:
@@ -238,7 +273,7 @@ def check_utilization(design, masters, targets, report):
     report.append(f"utilization: {utilization:.3f} of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
 
 
-def check_pins(design, targets, report):
+def check_pins(design, targets, floorplan, report):
     die = design["die"]
     top = layer_number(targets["routing"]["top_layer"])
     supply = targets["routing"]["supply_pin_layer"]
@@ -261,7 +296,12 @@ def check_pins(design, targets, report):
                      if any(fnmatch.fnmatchcase(base, p) or fnmatch.fnmatchcase(name, p) for p in rule["ports"])), None)
         need(rule, f"no pin rule for {name}")
         need(edge == rule["edge"], f"pin {name} on the {edge} edge, the target is {rule['edge']}")
-        if "at" in rule:
+        if "floorplan" in rule:
+            along = y - die[1] if edge in ("west", "east") else x - die[0]
+            target = floorplan.numbers(rule["floorplan"], 1)[0]
+            need(abs(along - target) <= rule["within_um"] + 1e-6,
+                 f"pin {name} at {along:.3f} um along its edge, the floorplan's {rule['floorplan']} is {target:.3f}")
+        elif "at" in rule:
             span = (x - die[0]) / (die[2] - die[0]) if edge in ("south", "north") else (y - die[1]) / (die[3] - die[1])
             need(abs(span - rule["at"]) <= rule.get("within", 0.02),
                  f"pin {name} at {span:.3f} of its edge, the target is {rule['at']}")
@@ -332,9 +372,10 @@ def check_macros(design, masters, targets, report):
     report.append(f"memories: {len(blocks)} on the core edges, pins facing {rules['channel']} um or more, halos clear")
 
 
-def check_keepouts(design, masters, targets, report):
+def check_keepouts(design, masters, targets, floorplan, report):
     for keepout in targets.get("keepouts", []):
-        box = tuple(keepout["box"])
+        box = floorplan.numbers(keepout["floorplan"], 4)
+        need(box[0] < box[2] and box[1] < box[3], f"keep-out {keepout['name']} is empty: {box}")
         top = layer_number(keepout["max_layer"])
         for name, component in design["components"].items():
             if component["status"] != "UNPLACED":
@@ -346,7 +387,8 @@ def check_keepouts(design, masters, targets, report):
             if layer_number(layer) <= top:
                 need(not overlaps((x0, y0, x1 + 1e-6, y1 + 1e-6), box),
                      f"{layer} wire at ({x0:.2f}, {y0:.2f}) crosses keep-out {keepout['name']}")
-        report.append(f"keep-out {keepout['name']}: clear of cells, pins and wires up to {keepout['max_layer']}")
+        report.append(f"keep-out {keepout['name']} (x {box[0]:.3f} to {box[2]:.3f}, y {box[1]:.3f} to {box[3]:.3f} um, "
+                      f"{keepout['floorplan']} in {floorplan.path}): clear of cells, pins and wires up to {keepout['max_layer']}")
 
 
 def check_scan(design, masters, targets, report):
@@ -452,6 +494,8 @@ def main():
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/config.mk)")
     parser.add_argument("--targets", help="targets (default flow/LEVEL/targets.json)")
     parser.add_argument("--limits", help="locked limits (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--floorplan", help="floorplan figures (default FLOORPLAN_BLOCKS of the settings)")
+    parser.add_argument("--lefs", nargs="+", help="abstracts of the partitions and memories (default the targets' lefs)")
     args = parser.parse_args()
     level = args.level
     report = []
@@ -462,16 +506,17 @@ def main():
         settings = read_settings(args.settings or f"flow/{level}/config.mk")
         limits = tomllib.loads(read_text(args.limits or f"signoff/{level}.limits.toml"))
         check_settings(level, settings, targets, limits, report)
+        floorplan = Floorplan(args.floorplan or settings.get("FLOORPLAN_BLOCKS"))
 
         platform = "$FLOW_HOME/platforms/asap7/lef"
         lefs = [f"{platform}/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
-        masters = read_lefs(lefs + targets.get("lefs", []))
+        masters = read_lefs(lefs + (args.lefs or targets.get("lefs", [])))
         design = read_def(args.def_file or f"build/{level}/5_place.def")
         check_utilization(design, masters, targets, report)
-        check_pins(design, targets, report)
+        check_pins(design, targets, floorplan, report)
         if "macros" in targets:
             check_macros(design, masters, targets, report)
-        check_keepouts(design, masters, targets, report)
+        check_keepouts(design, masters, targets, floorplan, report)
         if "scan" in targets:
             check_scan(design, masters, targets, report)
     except KeyError as error:

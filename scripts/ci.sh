@@ -47,6 +47,8 @@ synthesis=$!
 step function_birjand_eq signoff_partial signoff/birjand_eq.toml "$out/function_birjand_eq" --only lock,design,bench,coverage,mutants -j 8
 step function_eq_lane signoff_partial signoff/eq_lane.toml "$out/function_eq_lane" --only lock,design,bench,coverage -j 4
 step four_state make four-state
+step unit_config env BUILD="$out/unit_config" tb/unit/config/run.sh
+step layout_check_cases tests/cases/check_layout/run.sh
 step function_eq_tracker signoff_partial signoff/eq_tracker.toml "$out/function_eq_tracker" --only lock,design,bench,coverage -j 4
 
 step synthesis wait "$synthesis"

@@ -90,7 +90,7 @@ reason = "the top level's two chains are stitched after placement, and the parti
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
-reason = "asynchronous resets at the pins, each reaching only its two-stage reset synchronizer and the core-up flag, which rst_n clears at once"
+reason = "asynchronous resets at the pins, each reaching only its two-stage reset synchronizer and the core-up flag, which rst_n clears at once and which reaches only the output gates and the STATUS synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -84,7 +84,8 @@ set_input_delay {*}$core -max 200 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Both resets are asynchronous at their pins and reach only the reset
-# synchronizers and the core-up flag. Each is referred to its own clock,
+# synchronizers and the core-up flag, whose fall reaches only the output
+# gates and the STATUS synchronizer. Each is referred to its own clock,
 # and its release must reach the synchronizers within one core period. The
 # synchronizers absorb any phase, so the pins have no hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]
