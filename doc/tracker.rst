@@ -225,7 +225,8 @@ the imaginary part of the operand for a negative lag. The accumulator has two
    * - 20 to 22
      - partial sums of the symbol loop, and temporaries before it
    * - 23
-     - ``1 + noise`` (layer 0 bank only)
+     - mantissa of ``1/q``, whose leading-zero count sets the scale of the
+       adjugate (layer 0 bank only)
 
 An instruction forms four products ``P1 = re a re b``, ``P2 = im a im b``,
 ``P3 = re a im b``, ``P4 = im a re b`` and combines them by shape:
@@ -429,15 +430,23 @@ The solver program, in Q3.20 unless stated, runs both layers interleaved:
    register ``(1, beta)`` is kept across slots.
 5. ``r(tau) = (cos tau theta, beta sin tau theta)`` as the element product of
    ``z**tau`` and the weight, tau 1 to 11, and ``r(0) = 1``.
-6. ``q = 1 + cfg_wiener_noise / 2**14``. With ``b = r(5)``, ``c = r(9)``,
-   ``e = r(4)`` (the entries above the diagonal of ``Rpp[i][k] = r(s_k - s_i)``
-   for ``s = (2, 7, 11)``), the adjugate is
+6. ``q = 1 + cfg_wiener_noise / 2**14`` (special operand 65, 1 to 4.99994).
+   With ``b = r(5)``, ``c = r(9)``, ``e = r(4)`` (the entries above the
+   diagonal of ``Rpp[i][k] = r(s_k - s_i)`` for ``s = (2, 7, 11)``), the
+   adjugate is
 
    ``A00 = q**2 - |e|**2``, ``A11 = q**2 - |c|**2``, ``A22 = q**2 - |b|**2``,
    ``A01 = c conj(e) - b q``, ``A02 = b e - c q``, ``A12 = conj(b) c - q e``
 
-   and ``det = q A00 + re(b conj(A01)) + re(c conj(A02))`` stays in the
-   accumulator (Q6.40) for its reciprocal.
+   Its elements are stored with ``k = 55 - z``, ``z`` being the leading-zero
+   count of a reciprocal of ``q``, which keeps them at ``2**(20 - E)`` with
+   ``E = floor(log2 q)`` (0 to 2) and so holds ``q**2`` up to 25 in 24 bits.
+   That reciprocal issues ahead of ``r(11)`` in step 5, so that its ``z`` is
+   back for the first store. The determinant
+   ``det = q A00 + re(b conj(A01)) + re(c conj(A02))`` stays in the
+   accumulator at ``2**(40 - E)`` for its reciprocal, whose ``z`` then
+   includes ``E``, so step 7 does not depend on ``E``. For
+   ``cfg_wiener_noise`` below 16,384 ``E`` is 0.
 7. For each symbol ``t`` from 0 to 13 and each layer and tap ``k``, the
    accumulator sums ``A[k][j] r(t - s_j)`` (conjugates below the diagonal and
    for negative lags), a variable store with ``k = 35 - z`` keeps 24 bits, and
@@ -448,8 +457,10 @@ The solver program, in Q3.20 unless stated, runs both layers interleaved:
 The self-test (``python3 model/tracker.py --selftest``) compares the
 coefficients with a floating-point solve of the same theta and beta and
 ``cfg_wiener_noise`` = 164: -78.0, -75.9 and -56.8 dB at theta 0.30, 0.12 and
-0.02. It also checks the estimate on a synthetic two-path channel: theta 0.30,
-0.12 and 0.02 were estimated as 0.2996, 0.1210 and 0.0115, and beta 0.4 and
+0.02. On a channel at theta 0.2 it gives -73.8 to -81.2 dB on both layers for
+``cfg_wiener_noise`` of 164, 16,384, 31,000, 40,000, 49,152 and 65,535. It
+also checks the estimate on a synthetic two-path channel: theta 0.30, 0.12
+and 0.02 were estimated as 0.2996, 0.1210 and 0.0115, and beta 0.4 and
 -0.7 as 0.44/0.37 and -0.68/-0.71 on the two layers. The adjugate loses
 precision as the matrix nears singularity. Below a noise term of about 0.005
 (82) the relative error of the determinant exceeds 1%.
@@ -641,7 +652,7 @@ Configuration sampling
    * - ``cfg_regularization``
      - by the builder as a block's first residual is held
    * - ``cfg_wiener_noise``
-     - by the solver while it builds the adjugate of a slot
+     - by the solver from ``r(11)`` to the determinant of a slot
    * - ``cfg_freeze``
      - as the solver starts the slot, after the slot's last estimate word
 
@@ -675,7 +686,7 @@ Cycle counts
 Measured by ``tb/unit/eq_tracker/run.sh`` (``FIGURE`` lines, the same in every
 slot of the base run without gaps, and within three cycles in the other runs
 but for the frozen slot, whose sets are queued up to 12 cycles sooner and
-whose last covariance inverse comes 43 cycles sooner).
+whose last covariance inverse comes 40 cycles sooner).
 The first column is the RTL with two engines, four multipliers each and a
 correlator that took each word whole, the second the shared engine running
 both programs with the correlator taking one word every two cycles, the third
@@ -699,27 +710,27 @@ described here, on the same bench and stimulus.
      - 409
      - 871
      - 861
-     - 480
+     - 477
    * - slot's last estimate word at the pin to set 1 queued
      - 441
      - 980
      - 970
-     - 537
+     - 534
    * - last residual out of the input buffer to the last covariance inverse
      - 98
      - 267
      - 259
-     - 116
+     - 113
    * - slot's last pilot word at the pin to ``bc_valid`` of symbol 0
      - 413
      - 1,014
      - 1,012
-     - 613
+     - 610
    * - slot's last estimate word at the pin to ``bc_valid`` of symbol 0
      - 470
      - 1,113
      - 1,111
-     - 656
+     - 653
 
 The top-level testbench (``+test=workload``, pilots offered whenever the
 intake has a credit, no gaps) gives the intake time of each DMRS symbol and

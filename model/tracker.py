@@ -396,7 +396,7 @@ class Sequencer:
 # coefficient solver program
 
 ONE20 = 64          # (2**20, 0)
-NOISE20 = 65        # (cfg_wiener_noise << 6, 0)
+Q20 = 65            # (2**20 + (cfg_wiener_noise << 6), 0), q in Q3.20
 ZERO = 66
 ROTATION0 = 67      # (cos, sin) of the layer's theta candidate
 ROTATION1 = 68
@@ -411,7 +411,7 @@ R_A00, R_A11, R_A22, R_A01, R_A02, R_A12 = 12, 13, 14, 15, 16, 17
 R_WEIGHT = 18       # (1, beta), kept across slots
 R_MDET = 19
 R_PARTIAL = 20      # three partial sums, and temporaries before the symbol loop
-R_Q = 23            # 1 + noise, layer 0 bank only
+R_QINV = 23         # mantissa of 1 / q, layer 0 bank only
 SOLVER_BANK = 24
 
 
@@ -486,30 +486,34 @@ def build_solver():
         asm.mac('add', ONE20, bt(layer), dst=g(layer, R_WEIGHT), est=True)
 
     # r(tau) = (cos tau theta, beta sin tau theta)
+    # the reciprocal of q issues ahead of r(11), so that SH[1] = 35 - E, with
+    # E the exponent of q, is written before the adjugate's first store
     for tau in range(1, 12):
+        if tau == 11:
+            asm.mac('add', Q20, ZERO, dst=R_QINV, rcp=1)
         for layer in range(2):
             asm.mac('elem', z(layer, tau), g(layer, R_WEIGHT), dst=g(layer, R_TAB + tau),
                     shift=20)
 
     # adjugate and determinant of Rpp + noise
-    asm.mac('add', ONE20, NOISE20, dst=R_Q)
+    # the adjugate is kept at 2**(20 - E), so that q**2 up to 25 fits in 24 bits
     b = lambda l: g(l, R_TAB + 5)
     c = lambda l: g(l, R_TAB + 9)
     e = lambda l: g(l, R_TAB + 4)
     for layer in range(2):
         for target, vector in ((R_A00, e), (R_A11, c), (R_A22, b)):
-            asm.mac('rr', R_Q, R_Q)
+            asm.mac('rr', Q20, Q20)
             asm.mac('dot', vector(layer), vector(layer), acc='sub', dst=g(layer, target),
-                    shift=20, real=True)
+                    shift=55, var=1, real=True)
     for layer in range(2):
         asm.mac('abc', c(layer), e(layer))
-        asm.mac('areal', b(layer), R_Q, acc='sub', dst=g(layer, R_A01), shift=20)
+        asm.mac('areal', b(layer), Q20, acc='sub', dst=g(layer, R_A01), shift=55, var=1)
         asm.mac('ab', b(layer), e(layer))
-        asm.mac('areal', c(layer), R_Q, acc='sub', dst=g(layer, R_A02), shift=20)
+        asm.mac('areal', c(layer), Q20, acc='sub', dst=g(layer, R_A02), shift=55, var=1)
         asm.mac('abc', c(layer), b(layer))
-        asm.mac('areal', e(layer), R_Q, acc='sub', dst=g(layer, R_A12), shift=20)
+        asm.mac('areal', e(layer), Q20, acc='sub', dst=g(layer, R_A12), shift=55, var=1)
     for layer in range(2):
-        asm.mac('rr', R_Q, g(layer, R_A00))
+        asm.mac('rr', Q20, g(layer, R_A00))
         asm.mac('dot', b(layer), g(layer, R_A01), acc='add')
         asm.mac('dot', c(layer), g(layer, R_A02), acc='add', dst=g(layer, R_MDET),
                 rcp=2 * layer)
@@ -698,8 +702,8 @@ class Tracker:
     def _solver_special(self, sequencer, source):
         if source == ONE20:
             return (1 << 20, 0)
-        if source == NOISE20:
-            return (self.wiener_noise << 6, 0)
+        if source == Q20:
+            return ((1 << 20) + (self.wiener_noise << 6), 0)
         if source == ZERO:
             return (0, 0)
         if source in (ROTATION0, ROTATION1):
@@ -1002,6 +1006,20 @@ def float_coefficients(theta, beta, noise):
     return [inverse @ np.array([r(t - sk) for sk in DMRS_SYMBOLS]) for t in range(SYMBOLS)]
 
 
+def coefficient_error_db(tracker, layer):
+    """Error of the last slot's coefficients of a layer against a
+    floating-point solve with the same theta and beta, relative to the
+    solve's energy."""
+    index, weight = tracker.doppler()[layer]
+    sets = [unpack_coefficients(word) for word in tracker.slot_sets()]
+    reference = float_coefficients(theta_value(index), weight / (1 << 20),
+                                   tracker.wiener_noise / (1 << 14))
+    error = sum(abs(sets[t][layer][k] - reference[t][k]) ** 2
+                for t in range(SYMBOLS) for k in range(3))
+    energy = sum(abs(reference[t][k]) ** 2 for t in range(SYMBOLS) for k in range(3))
+    return 10 * math.log10(max(error, 1e-30) / energy)
+
+
 def selftest():
     import numpy as np
     failures = 0
@@ -1041,11 +1059,7 @@ def selftest():
         (index0, weight0), (index1, weight1) = tracker.doppler()
         theta_hat = theta_value(index0)
         beta_hat = weight0 / (1 << 20)
-        sets = [unpack_coefficients(word) for word in tracker.slot_sets()]
-        reference = float_coefficients(theta_hat, beta_hat, tracker.wiener_noise / (1 << 14))
-        error = sum(abs(sets[t][0][k] - reference[t][k]) ** 2 for t in range(SYMBOLS) for k in range(3))
-        energy = sum(abs(reference[t][k]) ** 2 for t in range(SYMBOLS) for k in range(3))
-        error_db = 10 * math.log10(max(error, 1e-30) / energy)
+        error_db = coefficient_error_db(tracker, 0)
         print(f'theta {theta:.3f} beta {beta:+.2f}: estimate theta {theta_hat:.4f} '
               f'(layers {index0}, {index1}), beta {beta_hat:+.3f} '
               f'{weight1 / (1 << 20):+.3f}; coefficients {error_db:.1f} dB against floating point')
@@ -1053,6 +1067,19 @@ def selftest():
             print('FAIL doppler estimate off')
             failures += 1
         if error_db > -40:
+            print('FAIL coefficient error above -40 dB')
+            failures += 1
+
+    # coefficients over the range of WIENER_NOISE, where q**2 reaches 25
+    words = synthetic_slots(2, 0.2, 0.0, seed=3)
+    for noise in (164, 16384, 31000, 40000, 49152, 65535):
+        tracker = Tracker(wiener_noise=noise)
+        for word in words:
+            tracker.feed(word)
+        errors = [coefficient_error_db(tracker, layer) for layer in range(2)]
+        print(f'WIENER_NOISE {noise}: coefficients {errors[0]:.1f} and {errors[1]:.1f} dB '
+              f'(layers 0 and 1) against floating point')
+        if max(errors) > -40:
             print('FAIL coefficient error above -40 dB')
             failures += 1
     print('SELFTEST ' + ('PASS' if failures == 0 else 'FAIL'))

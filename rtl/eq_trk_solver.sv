@@ -106,19 +106,24 @@ module eq_trk_solver (
     .data    (rotation[1])
   );
 
-  function automatic logic [47:0] special(input logic [6:0] index, input logic [15:0] noise,
+  // q = 1 + cfg_wiener_noise / 2**14 in Q3.20
+  logic [23:0] q;
+
+  assign q = {1'b0, 3'(cfg_wiener_noise[15:14]) + 3'd1, cfg_wiener_noise[13:0], 6'b000000};
+
+  function automatic logic [47:0] special(input logic [6:0] index, input logic [23:0] q_value,
                                           input logic [47:0] rotation0, input logic [47:0] rotation1);
     case (index)
       7'd64: return {24'd0, 24'h100000};
-      7'd65: return {24'd0, 2'b00, noise, 6'b000000};
+      7'd65: return {24'd0, q_value};
       7'd67: return rotation0;
       7'd68: return rotation1;
       default: return 48'd0;
     endcase
   endfunction
 
-  assign special_a_value = special(special_a_index, cfg_wiener_noise, rotation[0], rotation[1]);
-  assign special_b_value = special(special_b_index, cfg_wiener_noise, rotation[0], rotation[1]);
+  assign special_a_value = special(special_a_index, q, rotation[0], rotation[1]);
+  assign special_b_value = special(special_b_index, q, rotation[0], rotation[1]);
 
   // wide inputs: layer, then c5, c4, n5, n4
   always_comb begin

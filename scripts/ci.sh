@@ -48,6 +48,7 @@ step function_birjand_eq signoff_partial signoff/birjand_eq.toml "$out/function_
 step function_eq_lane signoff_partial signoff/eq_lane.toml "$out/function_eq_lane" --only lock,design,bench,coverage -j 4
 step four_state make four-state
 step unit_config env BUILD="$out/unit_config" tb/unit/config/run.sh
+step unit_eq_tracker sh tb/unit/eq_tracker/run.sh "$out/unit_eq_tracker"
 step layout_check_cases tests/cases/check_layout/run.sh
 step function_eq_tracker signoff_partial signoff/eq_tracker.toml "$out/function_eq_tracker" --only lock,design,bench,coverage -j 4
 

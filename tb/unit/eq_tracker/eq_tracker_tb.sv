@@ -6,6 +6,10 @@ module eq_tracker_tb;
   localparam int COVARIANCES = SLOTS * 217;
   localparam int SYMBOL_CYCLES = 400;
 
+  // the worst errors stated for the solver and the builder
+  localparam real SET_ERROR_DB_MAX = -56.8;
+  localparam real COVARIANCE_ERROR_LSB_MAX = 1.75;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic [3:0]   scan_out;
@@ -53,6 +57,8 @@ module eq_tracker_tb;
   logic [195:0] sets [SETS];
   logic [263:0] covariances [COVARIANCES];
   logic [35:0]  config_words [SLOTS];
+  logic [387:0] set_reference [SETS];
+  logic [519:0] covariance_reference [COVARIANCES];
   int           gap_percent;
   int           errors = 0;
   int           cov_seen = 0;
@@ -72,10 +78,15 @@ module eq_tracker_tb;
     $readmemh({folder, "/sets.hex"}, sets);
     $readmemh({folder, "/covariances.hex"}, covariances);
     $readmemh({folder, "/config.hex"}, config_words);
+    $readmemh({folder, "/set_reference.hex"}, set_reference);
+    $readmemh({folder, "/covariance_reference.hex"}, covariance_reference);
     // the last word is a residual, the last set is symbol 13 and the last block is 216
     if ($isunknown(words[WORDS-1]) || $isunknown(sets[SETS-1]) || $isunknown(covariances[COVARIANCES-1])
+        || $isunknown(set_reference[SETS-1]) || $isunknown(covariance_reference[COVARIANCES-1])
         || words[WORDS-1][143] !== 1'b1 || sets[SETS-1][195:192] !== 4'd13
-        || covariances[COVARIANCES-1][263:256] !== 8'd216) begin
+        || covariances[COVARIANCES-1][263:256] !== 8'd216
+        || set_reference[SETS-1][387:384] !== 4'd13
+        || covariance_reference[COVARIANCES-1][519:512] !== 8'd216) begin
       $fatal(1, "stimulus files incomplete in %s", folder);
     end
   end
@@ -154,6 +165,82 @@ module eq_tracker_tb;
     end
   end
 
+  // accuracy against the floating-point reference, which has 8 bits below the LSB
+  real    set_error [SLOTS];
+  real    set_energy [SLOTS];
+  real    covariance_worst [SLOTS];
+  int     covariance_over [SLOTS];
+
+  initial begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_error[slot] = 0.0;
+      set_energy[slot] = 0.0;
+      covariance_worst[slot] = 0.0;
+      covariance_over[slot] = 0;
+    end
+  end
+
+  function automatic real reference_part(logic [31:0] part);
+    return $itor($signed(part)) / 256.0;
+  endfunction
+
+  task automatic check_set_accuracy(int index, logic [191:0] coef);
+    int  slot = index / 14;
+    real reference;
+    real difference;
+    real error_db;
+    for (int part = 0; part < 12; part++) begin
+      reference = reference_part(set_reference[index][32*part +: 32]);
+      difference = $itor($signed(coef[16*part +: 16])) - reference;
+      set_error[slot] += difference * difference;
+      set_energy[slot] += reference * reference;
+    end
+    if (index % 14 == 13) begin
+      error_db = set_error[slot] > 0.0 ? 10.0 * $log10(set_error[slot] / set_energy[slot]) : -200.0;
+      $display("FIGURE slot%0d_set_error_db %.1f", slot, error_db);
+      if (error_db > SET_ERROR_DB_MAX) begin
+        $display("ACCURACY slot %0d sets %.1f dB against the floating-point solve, above %.1f dB",
+                 slot, error_db, SET_ERROR_DB_MAX);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic check_covariance_accuracy(int index, logic [255:0] data);
+    int  slot = index / 217;
+    real reference;
+    real difference;
+    real worst = 0.0;
+    int  worst_part = 0;
+    for (int part = 0; part < 16; part++) begin
+      reference = reference_part(covariance_reference[index][32*part +: 32]);
+      difference = $itor($signed(data[16*part +: 16])) - reference;
+      if (difference < 0.0) difference = -difference;
+      if (difference > worst) begin
+        worst = difference;
+        worst_part = part;
+      end
+    end
+    if (worst > covariance_worst[slot]) covariance_worst[slot] = worst;
+    if (worst > COVARIANCE_ERROR_LSB_MAX) begin
+      if (covariance_over[slot] == 0) begin
+        $display("ACCURACY slot %0d block %0d part %0d is %0d against %.2f from the floating-point inverse",
+                 slot, index % 217, worst_part, $signed(data[16*worst_part +: 16]),
+                 reference_part(covariance_reference[index][32*worst_part +: 32]));
+      end
+      covariance_over[slot]++;
+    end
+    if (index % 217 == 216) begin
+      $display("FIGURE slot%0d_covariance_worst_lsb %.2f", slot, covariance_worst[slot]);
+      $display("FIGURE slot%0d_covariance_blocks_over_bound %0d", slot, covariance_over[slot]);
+      if (covariance_over[slot] > 0) begin
+        $display("ACCURACY slot %0d: %0d blocks off by more than %.2f LSB, worst %.2f LSB", slot,
+                 covariance_over[slot], COVARIANCE_ERROR_LSB_MAX, covariance_worst[slot]);
+        errors++;
+      end
+    end
+  endtask
+
   // coefficient sets against the model
   always @(posedge clk) begin
     if (bc_valid) begin
@@ -161,6 +248,7 @@ module eq_tracker_tb;
         $error("set %0d beyond the expected %0d", sets_seen, SETS);
         errors++;
       end else begin
+        check_set_accuracy(sets_seen, bc_coef);
         if ({bc_symbol, bc_coef} !== sets[sets_seen]) begin
           $error("set %0d (slot %0d symbol %0d) differs: %h expected %h", sets_seen, sets_seen / 14,
                  bc_symbol, {bc_symbol, bc_coef}, sets[sets_seen]);
@@ -202,6 +290,7 @@ module eq_tracker_tb;
         $error("covariance %0d beyond the expected %0d", cov_seen, COVARIANCES);
         errors++;
       end else begin
+        check_covariance_accuracy(cov_seen, cov_data);
         if ({cov_rb, cov_data} !== covariances[cov_seen]) begin
           $error("covariance %0d (slot %0d block %0d) differs:\n  got      %h\n  expected %h", cov_seen,
                  cov_seen / 217, cov_rb, {cov_rb, cov_data}, covariances[cov_seen]);
