@@ -477,7 +477,14 @@ For each resource block the builder starts from ``B = I / d`` with
 so that after three steps ``B`` is the inverse of
 ``R = d I + (1/4) sum of e e**H``. The builder program keeps ``B`` at
 ``2**29`` per unit squared (24 bits, enough for ``d`` of 64 and more; smaller
-values saturate in the 16-bit output anyway).
+values saturate in the 16-bit output anyway). Each element ``u[i]`` of
+``B e'`` is kept at ``2**(19 - s[i])`` with an exponent ``s[i]`` of its own,
+the smallest from 0 to 6 at which both parts fit 24 bits. Elements of
+``B e'`` below 16 have ``s = 0``. With 16-bit residual parts ``|B e'|`` stays
+below ``2**9.5`` at ``d`` of 64, so 6 is enough. ``v`` is no larger than
+``u``, and ``T`` no larger than ``B`` as long as ``alpha`` is accurate, so on
+independent residuals no 24-bit store of the program saturates at ``d`` of 64
+and more (aligned residuals, under Accuracy, are the exception).
 
 .. list-table::
    :header-rows: 1
@@ -490,15 +497,15 @@ values saturate in the 16-bit output anyway).
      - ``2**29``
    * - 1
      - ``u = B e`` (residual parts as they arrive)
-     - ``2**19``, ``k = 11``
+     - ``2**(19 - s)``, ``k = 11 + s``
    * - 2
-     - ``alpha = 1 + re(u . conj(e))`` in the accumulator, reciprocal
+     - ``alpha = 1 + re(u . conj(e 2**s))`` in the accumulator, reciprocal
      - ``2**20``
    * - 3
      - ``v = u m`` with ``k = 16``, a block-floating copy of ``u / alpha``
-     - ``2**(54 - z)``
+     - ``2**(54 - z - s)``
    * - 4
-     - ``T = v conj(u)`` with ``k = 44 - z``, then ``B = B - T``
+     - ``T = v conj(u)`` with ``k = 44 - z - s[i] - s[j]``, then ``B = B - T``
      - ``2**29``
    * - output
      - the last step's ``B - T`` with ``k = 8``, 16 bits, rounded
@@ -512,11 +519,11 @@ Datapath
 ~~~~~~~~
 
 The builder holds one block's state: ``B`` (four real diagonal and six
-complex upper elements), ``u``, ``v``, ``B0``, and the mantissa ``m`` and
-leading-zero count ``z`` of the last reciprocal, with 24-bit parts. Each
-register of ``B``, ``u`` and ``v`` is written through its own clock gate. The
-program's operations are issued as slots, one complex product a cycle, in a
-fixed order for each step:
+complex upper elements), ``u`` with a 3-bit exponent per element, ``v``,
+``B0``, and the mantissa ``m`` and leading-zero count ``z`` of the last
+reciprocal, with 24-bit parts. Each register of ``B``, ``u`` and ``v`` is
+written through its own clock gate. The program's operations are issued as
+slots, one complex product a cycle, in a fixed order for each step:
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +537,8 @@ fixed order for each step:
        only)
      - ``a b``, or ``conj(a) b`` below the diagonal
    * - 16 to 19
-     - ``alpha``: ``2**20`` plus ``re(u[j] conj(e[j]))``, then the reciprocal
+     - ``alpha``: ``2**20`` plus ``re(u[j] conj(e[j] 2**s[j]))``, then the
+       reciprocal
      - dot
    * - 20 to 23
      - ``v[i] = u[i] m``
@@ -574,8 +582,9 @@ multiplier:
 The sums are exact integers, so the result equals the model's sum of four
 products. The three products stay in carry-save form, modulo ``2**50``, until
 one carry-propagate adder per part adds them to the accumulator, and every
-value that the program forms fits in 50 bits (``T`` at most ``2**47``, and
-the rounding constant below at most ``2**43``), so the modular sum is exact.
+value that the program forms fits in 50 bits (``T`` at most ``2**47``,
+``alpha`` at most ``2**45`` at ``d`` of 64 and more, and the rounding
+constant below at most ``2**43``), so the modular sum is exact.
 A slot passes these stages:
 
 .. list-table::
@@ -584,10 +593,12 @@ A slot passes these stages:
    * - stage
      - work
    * - issue
-     - scoreboard check, operand reads, sums for ``P3``
+     - scoreboard check, operand reads, sums for ``P3``, the residual of a
+       dot product of ``alpha`` shifted left by ``s[j]`` after its sum
    * - 1
      - ``P1`` and ``P2`` in the engine's stage 1, ``P3`` here, each reduced to
-       a sum and a carry word
+       a sum and a carry word; the exponents ``s[i] + s[j]`` of a ``T`` taken
+       off its shift
    * - 2
      - combination by form into a sum and a carry word per part, with the
        group's starting value (``2**(k-1)`` for a stored group, ``2**20`` for
@@ -596,16 +607,18 @@ A slot passes these stages:
      - accumulation, into the accumulator and into a copy of it that is the
        next slot's base, cleared at a group's end
    * - 4
-     - store shift, saturation to 24 bits, write of ``u``, ``v`` or ``B0``,
-       or the normalization of a reciprocal request; read of the old entry
-       of ``B`` for a ``T``
+     - store shift, saturation to 24 bits, write of ``v`` or ``B0``, choice
+       of the exponent and write of ``u``, or the normalization of a
+       reciprocal request; read of the old entry of ``B`` for a ``T``
    * - 5
      - ``B - T`` saturated to 24 bits, or in the block's last step rounded by
        ``2**8`` and saturated to 16 bits into the covariance staging
 
 The store is ``sat(round(acc / 2**k))`` as in the engine, with ``k`` from -13
-to 44 (``42 - z`` for ``B0`` and ``44 - z`` for ``T``). The rounding constant
-enters with the group's first product, so the shift gives
+to 44 (``42 - z`` for ``B0`` and ``44 - z - s[i] - s[j]`` for ``T``). The
+store of ``u[i]`` adds only the rounding constant of ``k = 11``, so the
+further ``s[i]`` bits are truncated. The rounding constant enters with the
+group's first product, so the shift gives
 ``floor(x/2**k)+x[k-1]`` without an increment, and saturating that sum gives
 the same value as saturating before the increment. In the same way the old
 entry of a final correction is read with the output's rounding constant 128
@@ -634,12 +647,85 @@ when the block is sent. While the previous slot's ``sts_slot_done`` is
 awaited, the builder goes on with the next block up to that block's final
 corrections and then holds its residual register full.
 
-The self-test builds 300 blocks with residual parts drawn log-uniformly from
-``2**4`` to ``2**10`` sample units and compares each element with a
-floating-point inverse scaled by ``2**21``. The worst error is 1.75 LSB.
-
 With the slot order above the builder takes about 120 cycles a block (Cycle
 counts, Builder throughput).
+
+Accuracy
+~~~~~~~~
+
+The error of each output part is taken against a floating-point inverse of
+the same ``R`` scaled by ``2**21``, in LSB of the output. On independent
+residuals (complex Gaussian vectors whose amplitude is drawn log-uniformly
+over the range given, each part saturated to 16 bits in the residual word)
+the model gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - residual amplitude, sample units
+     - ``d``
+     - blocks
+     - 99% of blocks within, LSB
+     - 99.9% within, LSB
+     - worst, LSB
+   * - ``2**4`` to ``2**10``
+     - 128
+     - 20,000
+     - 1.08
+     - 2.29
+     - 6.57
+   * - ``2**4`` to ``2**10``
+     - 64
+     - 20,000
+     - 2.09
+     - 4.51
+     - 33.9
+   * - ``2**4`` to ``2**15.5``
+     - 128
+     - 20,000
+     - 1.42
+     - 3.39
+     - 50.6
+   * - ``2**4`` to ``2**15.5``
+     - 64
+     - 20,000
+     - 2.61
+     - 7.55
+     - 31.2
+   * - ``2**12`` to ``2**15.5``
+     - 128
+     - 20,000
+     - 1.81
+     - 4.93
+     - 29.6
+   * - ``2**12`` to ``2**15.5``
+     - 64
+     - 20,000
+     - 3.52
+     - 11.4
+     - 55.1
+
+The few large errors are in blocks with strong residuals that are partly
+aligned, a milder form of the case below. Of the twelve worst blocks of
+``2**4`` to ``2**15.5`` at ``d`` of 128, seven have two residuals with a
+correlation coefficient of 0.83 to 0.99, where the median over all blocks is
+0.64.
+
+Where the residuals of a block share one direction (an interferer, the case
+that IRC is for), the correction's denominator ``alpha = 1 + e'**H B e'``
+carries an error of about ``|e'|**2`` times the LSB of ``B``. Once ``B`` has
+lost the interferer's direction, that error is not small against ``alpha``,
+and the 16-bit mantissa of ``1 / alpha`` adds to it. On 200 blocks of one interferer direction with a random phase per residual
+and independent residuals of ``2**2`` to ``2**7`` added, the worst error is
+224 LSB at ``d`` of 64 and 34 LSB at 128 for an interferer of ``2**8`` to
+``2**9``, and 38,100 and 32,500 LSB for an interferer of ``2**8`` to
+``2**16``. In that case ``T`` can also exceed 24 bits. The builder states no
+bound for aligned residuals.
+
+The self-test (``python3 model/tracker.py --selftest``) builds 300 blocks of
+independent residuals of ``2**4`` to ``2**10`` at ``d`` of 128 and holds
+them to 2 LSB, and 150 blocks of ``2**4`` to ``2**15.5`` at each of ``d``
+64 and 128 and holds them to 8 LSB. Its blocks give 1.75, 3.48 and 1.48 LSB.
 
 Configuration sampling
 ----------------------
@@ -1076,6 +1162,16 @@ is not exercised, and it runs in two-state Verilator only.
    * - fast, 10% gaps
      - 2 slots at theta 0.363, beta 0
      - 28 sets and 434 covariance words match
+   * - clipped64, no gaps
+     - 1 slot, regularization 64, residuals of ``2**10.5`` to ``2**11.5``
+       with parts clipped to 2,047
+     - 217 covariance words match, worst error 2.92 LSB
+   * - strong64, 20% gaps
+     - 1 slot, regularization 64, residuals of ``2**10.5`` to ``2**15.5``
+     - 217 covariance words match, worst error 3.70 LSB
+   * - strong128, no gaps
+     - 1 slot, regularization 128, residuals of ``2**10.5`` to ``2**15.5``
+     - 217 covariance words match, worst error 2.69 LSB
 
 The ``FIGURE`` lines of the cycle counts above come from the same runs, two of
 them from the partition's internal set and residual strobes. With the
@@ -1085,9 +1181,17 @@ items) and the full-slot run pass. The runs were seen to fail with the
 builder's output rounding constant changed from 128 to 127 (block 6 of the
 first slot differs in one element by one LSB).
 
+The worst errors are taken against a floating-point inverse (Covariance
+builder, Accuracy). The bench holds each covariance word to 1.75 LSB, which
+base (4.59 LSB in its first slot), freeze (3.60 LSB in its second slot, at
+regularization 64), clipped64, strong64 and strong128 exceed in 1 to 14
+blocks of a slot, within the error distribution of that table. The runs were
+seen to fail with the store of ``u`` at ``s = 5`` taken one bit low in the
+RTL (block 2 of strong64 differs from the model).
+
 Not covered by this testbench: a reset in the middle of a slot, configuration
 changes while a unit is busy, ``cfg_wiener_noise`` other than 164, residuals
-above ``2**10`` sample units, and a layer with ``re rho4`` at or below 0
+that share one direction, and a layer with ``re rho4`` at or below 0
 (candidate 63 without a search), which none of the stimuli is known to reach.
 The builder and the solver share the engine's multipliers and the reciprocal
 only around the end of each slot, when the solver starts while the builder

@@ -160,7 +160,7 @@ class Instr:
 
     __slots__ = ('op', 'shape', 'signs', 'acc', 'a', 'b', 'write', 'dst', 'shift',
                  'var', 'shreg', 'satw', 'real', 'est', 'wait', 'event', 'drain',
-                 'tclr', 'loop', 'jump', 'target', 'label')
+                 'tclr', 'loop', 'jump', 'target', 'label', 'exponent')
 
     def __init__(self, **fields):
         self.op = 'ctl'
@@ -185,6 +185,7 @@ class Instr:
         self.jump = False
         self.target = 0
         self.label = None
+        self.exponent = None
         for key, value in fields.items():
             setattr(self, key, value)
 
@@ -216,10 +217,10 @@ class Assembler:
         self.labels[name] = len(self.code)
 
     def mac(self, mode, a, b, acc='set', dst=None, shift=0, var=None, satw=24,
-            real=False, est=False, rcp=None):
+            real=False, est=False, rcp=None, exponent=None):
         shape, signs = MODES[mode]
         instr = Instr(op='mac', shape=shape, signs=signs, acc=acc, a=a, b=b,
-                      satw=satw, real=real, est=est)
+                      satw=satw, real=real, est=est, exponent=exponent)
         self._write(instr, dst, shift, var, rcp)
         self.code.append(instr)
 
@@ -272,6 +273,22 @@ def store_value(acc, shift, satw):
     return sat(value, satw)
 
 
+EXPONENT_LIMIT = 6
+
+
+def normalized_store(acc, shift):
+    """Store with the smallest exponent s from 0 to EXPONENT_LIMIT for which
+    both parts fit 24 bits after a further right shift by s.  Only 2**(shift-1)
+    is added for rounding, so the further s bits are truncated.  Returns the
+    value and s."""
+    rounded = [part + (1 << (shift - 1)) for part in acc]
+    for exponent in range(EXPONENT_LIMIT + 1):
+        value = [part >> (shift + exponent) for part in rounded]
+        if all(sat(part, 24) == part for part in value):
+            break
+    return (sat(value[0], 24), sat(value[1], 24)), exponent
+
+
 def reciprocal_of(value):
     """Normalized reciprocal of a positive accumulator value.
 
@@ -309,6 +326,7 @@ class Sequencer:
         self.pc = 0
         self.frozen = False
         self.outputs = {}
+        self.exponent = [0] * registers
 
     def operand(self, source):
         """Returns ((re, im), conj) for a source index."""
@@ -370,6 +388,9 @@ class Sequencer:
                 product = (signs[0] * a[0] * b[1], signs[1] * a[1] * b[0])
             else:
                 product = (a[0] + signs[1] * b[0], a[1] + signs[1] * b[1])
+            if instr.exponent == 'align':
+                scale = 1 << self.exponent[instr.a]
+                product = (product[0] * scale, product[1] * scale)
         if instr.acc == 'set':
             acc = product
         elif instr.acc == 'add':
@@ -385,10 +406,19 @@ class Sequencer:
             if instr.est and self.frozen:
                 return
             shift = instr.shift - (self.shreg[instr.shreg] if instr.var else 0)
-            value = (store_value(self.acc[0], shift, instr.satw),
-                     0 if instr.real else store_value(self.acc[1], shift, instr.satw))
+            exponent = 0
+            if instr.exponent == 'remove':
+                shift -= self.exponent[instr.a] + self.exponent[instr.b]
+            elif instr.exponent == 'inherit':
+                exponent = self.exponent[instr.a]
+            if instr.exponent == 'normalize':
+                value, exponent = normalized_store(self.acc, shift)
+            else:
+                value = (store_value(self.acc[0], shift, instr.satw),
+                         0 if instr.real else store_value(self.acc[1], shift, instr.satw))
             if instr.dst < 64:
                 self.reg[instr.dst] = value
+                self.exponent[instr.dst] = exponent
             else:
                 self.outputs[instr.dst] = value
 
@@ -579,15 +609,17 @@ def build_builder():
             asm.mac('add', B_REGULARIZATION, B_ZERO, dst=B_MINV, rcp=3)
             asm.mac('add', B_MINV, B_ZERO, dst=B_INIT, shift=42, var=3)
 
-        # u = B e', at 2**19
+        # u = B e', each element at 2**(19 - s) with its own exponent s
         for i in range(4):
             if step == 0:
-                asm.mac('areal', B_RESIDUAL + i, B_INIT, dst=B_U + i, shift=11)
+                asm.mac('areal', B_RESIDUAL + i, B_INIT, dst=B_U + i, shift=11,
+                        exponent='normalize')
                 continue
             for j in range(4):
                 last = j == 3
                 kwargs = dict(acc='set' if j == 0 else 'add',
-                              dst=B_U + i if last else None, shift=11)
+                              dst=B_U + i if last else None, shift=11,
+                              exponent='normalize' if last else None)
                 if i == j:
                     asm.mac('areal', B_RESIDUAL + j, _b_reg(i, i), **kwargs)
                 elif i < j:
@@ -595,26 +627,29 @@ def build_builder():
                 else:
                     asm.mac('acb', _b_reg(i, j), B_RESIDUAL + j, **kwargs)
 
-        # alpha = 1 + e'^H u at 2**20, then its reciprocal
+        # alpha = 1 + e'^H u at 2**20, each product scaled up by the exponent
+        # of its u, then its reciprocal
         asm.mac('add', B_ONE20, B_ZERO)
         for j in range(4):
-            asm.mac('dot', B_U + j, B_RESIDUAL + j, acc='add',
+            asm.mac('dot', B_U + j, B_RESIDUAL + j, acc='add', exponent='align',
                     dst=B_MINV if j == 3 else None, rcp=0 if j == 3 else None)
         asm.ctl(event=BUILDER_EVENT_CONSUME)
 
-        # v' = u m / 2**16, a block-floating copy of u / alpha
+        # v' = u m / 2**16, a block-floating copy of u / alpha with the
+        # exponent of u
         for i in range(4):
-            asm.mac('areal', B_U + i, B_MINV, dst=B_V + i, shift=16)
+            asm.mac('areal', B_U + i, B_MINV, dst=B_V + i, shift=16, exponent='inherit')
 
-        # B <- B - v u^H, the correction scaled back by the exponent of alpha
-        # each correction is taken four instructions after it is formed
+        # B <- B - v u^H, the correction scaled back by the exponents of
+        # alpha, v and u; each correction is taken four instructions after it
+        # is formed
         final = step == 2
         elements = [(i, j) for i in range(4) for j in range(i, 4)]
 
         def correction(n):
             i, j = elements[n]
             asm.mac('dot' if i == j else 'abc', B_V + i, B_U + j, dst=B_T + n % 4,
-                    shift=44, var=0, real=i == j)
+                    shift=44, var=0, real=i == j, exponent='remove')
 
         def update(n):
             i, j = elements[n]
@@ -1020,36 +1055,47 @@ def coefficient_error_db(tracker, layer):
     return 10 * math.log10(max(error, 1e-30) / energy)
 
 
+def covariance_error(word, residual_words, regularization):
+    """Largest error of a covariance word's parts, in LSB, against a
+    floating-point inverse scaled by 2**21."""
+    import numpy as np
+    exact = regularization * np.eye(4, dtype=complex)
+    for residual in residual_words:
+        e = np.array([complex(re, im) for re, im in residual_elements(residual & ((1 << 128) - 1))])
+        exact += np.outer(e, e.conj()) / 4
+    expected = np.linalg.inv(exact) * (1 << 21)
+    result = unpack_covariance(word)
+    return max(np.max(np.abs(result.real - expected.real)),
+               np.max(np.abs(result.imag - expected.imag)))
+
+
 def selftest():
     import numpy as np
     failures = 0
 
-    # covariance inverse against a floating-point inverse
+    # covariance inverse against a floating-point inverse, on independent
+    # random residuals; parts beyond 16 bits saturate in the residual word
     rng = np.random.default_rng(7)
-    tracker = Tracker()
-    worst = 0
-    cases = 300
-    for case in range(cases):
-        vectors = []
-        for member in range(3):
-            scale = 2 ** rng.uniform(4, 10)
-            vectors.append(scale * (rng.normal(size=4) + 1j * rng.normal(size=4)) / math.sqrt(2))
-        words = [make_residual_word(member, list(v)) for member, v in enumerate(vectors)]
-        for word in words:
-            tracker.feed(word)
-        result = unpack_covariance(tracker.last_covariance)
-        exact = 128 * np.eye(4, dtype=complex)
-        for word in words:
-            e = np.array([complex(re, im) for re, im in residual_elements(word & ((1 << 128) - 1))])
-            exact += np.outer(e, e.conj()) / 4
-        expected = np.linalg.inv(exact) * (1 << 21)
-        worst = max(worst, np.max(np.abs(result.real - expected.real)),
-                    np.max(np.abs(result.imag - expected.imag)))
-    print(f'covariance: {cases} blocks, residuals 2**4 to 2**10, '
-          f'worst error {worst:.2f} LSB against a floating-point inverse')
-    if worst > 4:
-        print('FAIL covariance error above 4 LSB')
-        failures += 1
+    for regularization, levels, cases, bound in ((128, (4, 10), 300, 2),
+                                                 (64, (4, 15.5), 150, 8),
+                                                 (128, (4, 15.5), 150, 8)):
+        tracker = Tracker(regularization=regularization)
+        worst = 0
+        for case in range(cases):
+            vectors = []
+            for member in range(3):
+                scale = 2 ** rng.uniform(*levels)
+                vectors.append(scale * (rng.normal(size=4) + 1j * rng.normal(size=4)) / math.sqrt(2))
+            words = [make_residual_word(member, list(v)) for member, v in enumerate(vectors)]
+            for word in words:
+                tracker.feed(word)
+            worst = max(worst, covariance_error(tracker.last_covariance, words, regularization))
+        print(f'covariance: {cases} blocks, REGULARIZATION {regularization}, residuals '
+              f'2**{levels[0]} to 2**{levels[1]}, worst error {worst:.2f} LSB '
+              f'against a floating-point inverse')
+        if worst > bound:
+            print(f'FAIL covariance error above {bound} LSB')
+            failures += 1
 
     # doppler estimate and coefficients on a two-path channel
     for theta, beta in ((0.30, 0.4), (0.12, -0.7), (0.02, 0.0)):

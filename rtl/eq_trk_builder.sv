@@ -135,11 +135,13 @@ module eq_trk_builder (
     held <= residual_data;
   end
 
-  // state of the block: B, u, v, B0 and the reciprocal of the last alpha
+  // state of the block: B, u with the exponent of each element, v, B0 and
+  // the reciprocal of the last alpha
   logic [23:0] b_re [10];
   logic [23:0] b_im [10];
   logic [23:0] u_re [4];
   logic [23:0] u_im [4];
+  logic [2:0]  u_exponent [4];
   logic [23:0] v_re [4];
   logic [23:0] v_im [4];
   logic [23:0] init;
@@ -217,6 +219,7 @@ module eq_trk_builder (
   logic [23:0] a_im;
   logic [23:0] b_value_re;
   logic [23:0] b_value_im;
+  logic [2:0]  b_scale;
   logic [1:0]  form;
   logic [1:0]  base;
   logic [2:0]  group_end;
@@ -237,6 +240,7 @@ module eq_trk_builder (
     a_im = 24'd0;
     b_value_re = 24'd1;
     b_value_im = 24'd0;
+    b_scale = 3'd0;
     form = FORM_DOT;
     base = BASE_ZERO;
     group_end = END_NONE;
@@ -261,6 +265,7 @@ module eq_trk_builder (
       a_re = u_re[slot_j];
       a_im = u_im[slot_j];
       {b_value_im, b_value_re} = residual_element(held, slot_j);
+      b_scale = u_exponent[slot_j];
       base = slot_j == 2'd0 ? BASE_ONE : BASE_ACC;
       group_end = slot_j == 2'd3 ? END_RCP : END_NONE;
       source_busy = u_pending[slot_j];
@@ -306,6 +311,14 @@ module eq_trk_builder (
       distance = 6'd55 - zeros_now;
     end
   end
+
+  // the exponents of a correction's v and u come off its store shift in
+  // stage 2, which keeps them off the issue path; v[i] has the exponent of
+  // u[i], which the next step rewrites only after this step's last
+  // correction has issued
+  logic [3:0] exponent_sum;
+
+  assign exponent_sum = is_t ? 4'(u_exponent[slot_i]) + 4'(u_exponent[slot_j]) : 4'd0;
 
   // the covariance staging is taken by a block's final corrections and
   // released when the block is sent
@@ -373,10 +386,13 @@ module eq_trk_builder (
                               : 25'($signed(a_re)) + 25'($signed(a_im));
   assign sum_b = 25'($signed(b_value_re)) + 25'($signed(b_value_im));
 
+  // a dot product of alpha takes the residual scaled up by the exponent of its
+  // u; the dot form has no P3, so the sum for P3 is formed before the scaling,
+  // which keeps the shift off the path through that adder
   assign product_multiplicand[0] = a_re;
-  assign product_multiplier[0] = b_value_re;
+  assign product_multiplier[0] = b_value_re << b_scale;
   assign product_multiplicand[1] = a_im;
-  assign product_multiplier[1] = b_value_im;
+  assign product_multiplier[1] = b_value_im << b_scale;
 
   // stage 1: operands of P3 and the control of the slot
   logic        s1_valid;
@@ -386,6 +402,7 @@ module eq_trk_builder (
   logic [1:0]  s1_base;
   logic [2:0]  s1_end;
   logic [5:0]  s1_distance;
+  logic [3:0]  s1_exponent_sum;
   logic [1:0]  s1_index;
   logic [3:0]  s1_k;
   logic        s1_final;
@@ -403,6 +420,7 @@ module eq_trk_builder (
     s1_base <= base;
     s1_end <= group_end;
     s1_distance <= distance;
+    s1_exponent_sum <= exponent_sum;
     s1_index <= slot_i;
     s1_k <= slot_k;
     s1_final <= final_step;
@@ -471,7 +489,7 @@ module eq_trk_builder (
     s2_form <= s1_form;
     s2_base <= s1_base;
     s2_end <= s1_end;
-    s2_distance <= s1_distance;
+    s2_distance <= s1_distance - 6'(s1_exponent_sum);
     s2_index <= s1_index;
     s2_k <= s1_k;
     s2_final <= s1_final;
@@ -671,7 +689,7 @@ module eq_trk_builder (
   end
 
   // stage 5: store shift, already rounded, and saturation to 24 bits; write
-  // u, v or B0, hold T; normalization of a reciprocal request
+  // v or B0, hold T; normalization of u and of a reciprocal request
   function automatic logic [23:0] store(input logic [49:0] acc, input logic [5:0] right);
     logic signed [63:0] shifted;
     logic [62:0] value;
@@ -745,6 +763,54 @@ module eq_trk_builder (
   assign rounded_im = store(acc_im, s4_distance);
   assign entry_4 = element_entry(s4_k);
   assign diagonal_4 = entry_4 < 4'd4;
+
+  // u is stored at 2**(19 - s) with the smallest s from 0 to 6 at which both
+  // parts fit 24 bits; the accumulator holds only the rounding constant of
+  // the shift by 11, so the further s bits are truncated, as in the model
+  function automatic logic [6:0] fits(input logic [49:0] acc);
+    logic [49:0] top;
+    for (int exponent = 0; exponent < 7; exponent++) begin
+      top = $signed(acc) >>> (34 + exponent);
+      fits[exponent] = &top || !(|top);
+    end
+  endfunction
+
+  function automatic logic [23:0] normalize(input logic [49:0] acc, input logic [6:0] fit,
+                                            input logic [2:0] exponent);
+    if (!fit[6]) begin
+      return acc[49] ? 24'h80_0000 : 24'h7f_ffff;
+    end
+    case (exponent)
+      3'd0: return acc[34:11];
+      3'd1: return acc[35:12];
+      3'd2: return acc[36:13];
+      3'd3: return acc[37:14];
+      3'd4: return acc[38:15];
+      3'd5: return acc[39:16];
+      default: return acc[40:17];
+    endcase
+  endfunction
+
+  logic [6:0]  fit_re;
+  logic [6:0]  fit_im;
+  logic [6:0]  fit_both;
+  logic [2:0]  normal_exponent;
+  logic [23:0] normal_re;
+  logic [23:0] normal_im;
+
+  always_comb begin
+    fit_re = fits(acc_re);
+    fit_im = fits(acc_im);
+    fit_both = fit_re & fit_im;
+    normal_exponent = 3'd6;
+    for (int exponent = 5; exponent >= 0; exponent--) begin
+      if (fit_both[exponent]) begin
+        normal_exponent = 3'(exponent);
+      end
+    end
+    normal_re = normalize(acc_re, fit_re, normal_exponent);
+    normal_im = normalize(acc_im, fit_im, normal_exponent);
+  end
 
   // the old entry of B is read one stage ahead of its correction; the
   // scoreboard keeps the step's row reads between two writes of an entry,
@@ -852,6 +918,7 @@ module eq_trk_builder (
     logic        v_clk;
     logic [23:0] entry_u_re;
     logic [23:0] entry_u_im;
+    logic [2:0]  entry_u_exponent;
     logic [23:0] entry_v_re;
     logic [23:0] entry_v_im;
 
@@ -870,8 +937,9 @@ module eq_trk_builder (
     );
 
     always_ff @(posedge u_clk) begin
-      entry_u_re <= rounded_re;
-      entry_u_im <= rounded_im;
+      entry_u_re <= normal_re;
+      entry_u_im <= normal_im;
+      entry_u_exponent <= normal_exponent;
     end
 
     always_ff @(posedge v_clk) begin
@@ -881,6 +949,7 @@ module eq_trk_builder (
 
     assign u_re[entry] = entry_u_re;
     assign u_im[entry] = entry_u_im;
+    assign u_exponent[entry] = entry_u_exponent;
     assign v_re[entry] = entry_v_re;
     assign v_im[entry] = entry_v_im;
   end
