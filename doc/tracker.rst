@@ -824,8 +824,8 @@ the slot time. The slot time from the first offer of the slot's last pilot
 word adds to the bench's slot time the cycles that this word waited, the
 intake time of the slot less the 2,603 cycles of a slot offered at full rate.
 The full-slot run (``scripts/run_slot.sh``, ``+test=slot``) gives the same
-211,072 cycles now for both of its slots (211,710 before the builder's own
-datapath).
+211,070 and 211,069 cycles now for its two slots (211,710 before the
+builder's own datapath).
 
 .. list-table::
    :header-rows: 1
@@ -853,11 +853,11 @@ datapath).
    * - slot time from the last pilot word taken
      - 211,711
      - 211,710
-     - 211,072
+     - 211,070
    * - slot time from the first offer of the last pilot word
      - 276,626
      - 275,324
-     - 235,633
+     - 235,631
    * - ``first_result_cycles``, from the last pilot word taken
      - 1,569
      - 1,568
@@ -1162,6 +1162,15 @@ is not exercised, and it runs in two-state Verilator only.
    * - fast, 10% gaps
      - 2 slots at theta 0.363, beta 0
      - 28 sets and 434 covariance words match
+   * - noise31000, no gaps
+     - 1 slot, theta 0.2, beta 0.5, ``cfg_wiener_noise`` 31,000
+     - 14 sets match, -78.3 dB against the floating-point solve
+   * - noise40000, 20% gaps
+     - 1 slot, theta 0.1, beta -0.8, ``cfg_wiener_noise`` 40,000
+     - 14 sets match, -77.5 dB
+   * - noise65535, no gaps
+     - 1 slot, theta 0.3, beta 0.8, ``cfg_wiener_noise`` 65,535
+     - 14 sets match, -75.5 dB
    * - clipped64, no gaps
      - 1 slot, regularization 64, residuals of ``2**10.5`` to ``2**11.5``
        with parts clipped to 2,047
@@ -1190,8 +1199,7 @@ seen to fail with the store of ``u`` at ``s = 5`` taken one bit low in the
 RTL (block 2 of strong64 differs from the model).
 
 Not covered by this testbench: a reset in the middle of a slot, configuration
-changes while a unit is busy, ``cfg_wiener_noise`` other than 164, residuals
-that share one direction, and a layer with ``re rho4`` at or below 0
+changes while a unit is busy, residuals that share one direction, and a layer with ``re rho4`` at or below 0
 (candidate 63 without a search), which none of the stimuli is known to reach.
 The builder and the solver share the engine's multipliers and the reciprocal
 only around the end of each slot, when the solver starts while the builder

@@ -429,9 +429,9 @@ Figures
      - ``test=workload``
      - lane 0's groups of symbol 1 on ``dmp``: cycles from group 0 to group 650, divided by 164
    * - ``first_result_cycles``
-     - 25,491
+     - 25,488
      - ``test=workload``
-     - slot's last pilot word due at full rate to its first result word (930 from the word taken)
+     - slot's last pilot word due at full rate to its first result word (927 from the word taken)
    * - ``symbol_change_cycles``
      - 0
      - ``test=workload``
@@ -441,13 +441,13 @@ Figures
      - ``test=workload``
      - slot's first to last pilot word taken (DMRS index 0 and 1 take 650 cycles each, index 2 25,862)
    * - ``slot_cycles``
-     - 235,633
+     - 235,631
      - ``scripts/run_slot.sh``, ``test=workload``
      - slot's last pilot word due at full rate to its last result word (both slots of the full-slot run; the workload prints it without ``FIGURE``)
 
-The slot goal gives 25,491 + 2,309 x 91 + 13 x 0 = 235,610 cycles against
-245,760, and the full-slot run measures 235,633 and 235,621 in its two
-slots (commit 4db363c). The last pilot word is due at cycle 2,638
+The slot goal gives 25,488 + 2,309 x 91 + 13 x 0 = 235,607 cycles against
+245,760, and the full-slot run measures 235,631 and 235,618 in its two
+slots (commit b09fe34). The last pilot word is due at cycle 2,638
 of the workload run and taken at cycle 27,199, because the covariance
 builder takes DMRS index 2 at about 40 cycles a word (119.2 a block).
 Before the builder had its own datapath the goal read 275,301 and the

@@ -57,16 +57,27 @@ selects its preload a stage earlier (the routed lane's -22.0 ps at the CMAC
 output register), and the tracker's correlator products, builder
 accumulator and builder staging take an added register stage or a shorter
 path, bit-exact and without a change of any cycle figure (a6e0e2d). The slot time, now counted from the cycle in which the
-slot's last pilot word is due at full rate, meets its limit.
+slot's last pilot word is due at full rate, meets its limit. Since then the solver keeps the adjugate at
+2**(20 - E) with E = floor(log2 q), so every `WIENER_NOISE` value solves
+within the solver's accuracy (b09fe34); the builder keeps each element of
+u = B e' with an exponent of its own, so residual parts up to the 16-bit
+range no longer saturate it (6725fda); and the core-register access and the
+pin registers of `pilot_ready` and `data_req_valid` take a `clk` copy of the
+core-up flag, so a read performed as `rst_n` falls returns one cycle's count
+(b826aa5). These three changes reach the tracker and the top level, whose
+routed databases and sign-off figures below are of the RTL before them; the
+lane's RTL is unchanged.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | cycles per group-symbol, busiest lane | 104 | 91 | workload run, 4db363c |
-| slot time from the last pilot word due at full rate (goal) | 245,760 | 235,610 (275,301 before T1's fix) | workload run, 4db363c |
-| slot time, full-slot run | 245,760 | 235,633 / 235,621 (275,325 before) | `scripts/run_slot.sh`, 4db363c |
-| first result after the last pilot word due (plan's restated budget, 29ed7ef) | 26,000 | 25,491 (930 after the word is taken) | workload run, 4db363c; unchanged at a6e0e2d |
+| slot time from the last pilot word due at full rate (goal) | 245,760 | 235,607 (235,610 before the solver's scale, 275,301 before T1's fix) | workload run, b09fe34 |
+| slot time, full-slot run | 245,760 | 235,631 / 235,618 (235,633 / 235,621 at 4db363c, 275,325 before T1's fix) | `scripts/run_slot.sh`, b09fe34 |
+| first result after the last pilot word due (plan's restated budget, 29ed7ef) | 26,000 | 25,488 (927 after the word is taken; 25,491 before the solver's scale) | workload run, b09fe34 |
 | symbol change gap | 20 | 0 | workload run, 4db363c |
 | merge latency without contention | 4 cycles | 2 | merge unit bench, 4ffaaba |
+| Wiener sets against a floating-point solve at `WIENER_NOISE` 31,000 / 40,000 / 65,535 | solver's accuracy | -78.3 / -77.5 / -75.5 dB (-40.1 / -12.2 / -0.8 dB before the solver's scale) | tracker unit bench, b09fe34 |
+| covariance words against a floating-point inverse, worst | 1.75 LSB (Tracker chapter before 6725fda) | 4.59 (base), 3.60 (freeze), 2.92 (parts clipped to 2,047 at d 64), 3.70 / 2.69 (parts to 16 bits at d 64 / 128; 30,052 / 13,305 before); aligned residuals up to about 38,000 in the model (open) | tracker unit bench and model, 6725fda |
 | register stages, broadcast / merge, final netlists | 4 | 3 / 3 | `make stage-count`, `birjand_eq_route5` databases, 73cf592 |
 | die area | 200,000 um2 | 217,275 routed; 194,240 placed on the committed packing (open until routed) | `birjand_eq_route5`, 1b55769; `second_pass_partitions`, bc1f65f |
 | top level setup / hold at placement, committed packing | 0 ps | +26.6 / +11.4 ps, ideal clocks, tracker view an estimate | `second_pass_partitions`, bc1f65f |
@@ -97,7 +108,7 @@ slot's last pilot word is due at full rate, meets its limit.
 ### Closed
 
 - Specification, interface and integration notes (`doc/`, integration notes and interface gaps at 60f158d), design review with findings R1 to R11, S1 to S3 and T1 to T9.
-- Bit-accurate model (`model/`, last changed at b7b6290 without a change of arithmetic), vector generator and committed cases (`tests/cases/`).
+- Bit-accurate model (`model/`, arithmetic last changed at 6725fda), vector generator and committed cases (`tests/cases/`).
 - RTL of all three levels; covariance builder on a datapath of its own (T1, `runs/tracker_builder.rst`, b7b6290), correlator at full rate (T2, 03d8530), checks armed after five reset cycles (random starts 360 of 360 at 24d425b, `runs/birjand_eq_gatesim.rst`, and the three new reset runs 36 of 36 at 1ffe291); bench 16 of 16 at the top level (`signoff --only design,bench`, 1ffe291) and on the builder's datapath 13 of 13 top level, 9 of 9 tracker (b7b6290).
 - Bench at every level, with the slot time counted from the last pilot word due at full rate, reset runs from a random start (each reset alone, both together, in each cycle of a transfer between clocks) and a unit bench of the merge (`runs/bench_slot_time.rst`, 1c293bb).
 - A bench of the lane at its own pins (`tb/eq_lane_tb.sv`), checked word for word against the lane model, in place of the top-level bench and the lane's extra bench (`runs/bench_mutants.rst`, `signoff_lane_bench`, fde2257).
@@ -110,9 +121,14 @@ slot's last pilot word is due at full rate, meets its limit.
 - Lane of the second pass routed with no violation and no antenna violation in 1 h 10 min at 8 threads, after hold repair at global route took the reconvergence credit (e4929ab) and the memories' clock links took paths that cross no macro (`second_pass_partitions`, a308022; picture `runs/pictures/eq_lane_route4.png`).
 - Lane's routed repair stage ends with no router or antenna violation, every net routed again from the global routes after its changes (1 h 07 min at 8 threads), and the lane's IR drop is within its 0.3% share (0.187% / 0.196%) with the clock buffers moved off a memory's side (`second_pass_partitions`, `signoff_eq_lane_fix_full`, 9a01d5b; picture `runs/pictures/eq_lane_fix_full.png`).
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
+- Wiener solve for every `WIENER_NOISE` value (adjugate at 2**(20 - E), b09fe34) and builder stores for residual parts to the 16-bit range (u with its own exponent, 6725fda), model, generated ROM and RTL bit-exact in every unit-bench run; the bench judges sets and covariance words against floating-point references (six runs at the registers' and residuals' extremes, each seen failing on the earlier arithmetic).
+- A core-register read performed as `rst_n` falls: `acknowledge`, `core_rdata` and the pin registers take a `clk` copy of the core-up flag (b826aa5); the register-access unit bench (`tb/unit/config/run.sh`) fails every seed on the earlier RTL and passes on this one, and the top-level bench passes 16 of 16.
+- The top level's layout check reads the keep-out and the clock pin's place from the floorplan file (b826aa5), with cases in `tests/cases/check_layout/` that the earlier check got wrong.
 
 ### Open
 
+- Covariance builder accuracy: the unit bench holds each word to the 1.75 LSB that the Tracker chapter stated, which five runs exceed by up to 4.59 LSB (listed misses in `tb/unit/eq_tracker/run.sh`), and where a block's residuals share one direction (an interferer) the 24-bit B and the 16-bit 1/alpha lose the small eigenvalue, up to about 38,000 LSB in the model (Tracker chapter, Covariance builder, Accuracy; `tracker_covariance_accuracy`). A builder on a factored or wider B is needed.
+- The tracker and the top level have not been laid out with the RTL of b09fe34, 6725fda and b826aa5; their routed figures are of the RTL before.
 - Lane: the rework stage (`13_rework`) repairs hold and slew on the repaired database's extraction (hold -73.84 to +5.01 ps, slew violations 68 to 2 before routing). Routing only the changed nets left an M2 spacing 13 nm from a pilot memory's side in every round, each time on another of the slew repair's long nets under the memories (12, 1 and 4 violations with the committed 20 passes; two trial cures not kept). Since 207cea5 the lane's rework routes every signal net again with the unchanged clock nets held, and ends clean in two rounds; this gave the lane its first final database of the present flow. Its whole sign-off run (`signoff_eq_lane_rework_full`, 207cea5) passes 24 checks, slack and clocks among them (setup +5.6 ps, hold +1.27 ps). Electrical stays open: 30 pins over 320 ps at SS, worst 350.2 ps, because the rework repaired slew to the limit itself and routing every net again moved the parasitics; a slew margin is the next change. Routing and drc fail on the clock nets: the held clock nets' wires came back in another form in the saved database (clk: 112 wire opcodes before, 20 after; 5,941 Min_Area on M2 and 1,746 V1.M2.EN.2). The cause is the rework's extraction in the session that saved the database: `extract_parasitics` rewrites every net's wire and partly writes a non-default rule's segments at the default width. The rework now extracts in a session of its own; that has not yet been run through (`second_pass_partitions`; picture `runs/pictures/eq_lane_rework_full.png`). The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
 - Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (flow of 4ebaea4, session of 12-26, recorded in `second_pass_partitions` at 96e0eda) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
 - Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. Not routed.
