@@ -147,15 +147,16 @@ make ci
 ```
 
 `make ci` (run by `.ci/run`) runs `signoff run --only lock,design,bench,coverage`
-at every level (with the mutants at the top level), the four-state run,
-synthesizes every level, takes `eq_lane` through global placement with the
-flow's checks, runs `signoff run --early` on every level and holds the placed
-lane and the flow's settings to the floorplan and scan targets
-(`scripts/check_layout.py`). It ends with a line `N passed, N failed`.
-A clean clone with an empty HOME passed all 10 steps at 96e0eda and at
-f8ab210, in about 23 and 22 minutes; the commits after f8ab210 change only the rework
-stage and its make target, which CI does not run (the makefile was read
-back with `make -n` at e4cd930), and the records.
+at every level (with the mutants at the top level), the four-state run, the
+register-access and tracker unit benches (`tb/unit/config/run.sh`,
+`tb/unit/eq_tracker/run.sh`, whose listed misses print FAIL without failing
+the step), the layout check's cases, synthesizes every level, takes
+`eq_lane` through global placement with the flow's checks, runs `signoff run
+--early` on every level and holds the placed lane and the flow's settings to
+the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
+line `N passed, N failed`. A clean clone with an empty HOME passed 12 of its
+13 steps at 6725fda in 22 minutes; the tracker's bench failed on test cases
+that the builder's change had made stale, regenerated at 61e630c.
 
 ## Building
 
