@@ -234,8 +234,8 @@ and ``+cases=DIR`` reads the vectors from another folder. The tracker's
 design file lists the workload, the range run and the whole Doppler sweep
 in four runs, so that its own tables are covered (see Coverage). The times
 are processor seconds of the Verilator build on a shared machine. All twelve
-runs of the top level took 38.1 s together in sign-off's bench check (two at
-a time, figure ``rtl_simulation_s``), close to the 40 s that the check
+runs of the top level took 17.5 s together in sign-off's bench check (three
+at a time, figure ``rtl_simulation_s``), against the 40 s that the check
 allows. Those of the tracker take 28 to 31 s.
 
 .. list-table::
@@ -245,8 +245,8 @@ allows. Those of the tracker take 28 to 31 s.
      - stimulus
      - checks
    * - ``test=workload``
-     - one slot of pilots at full rate, no stalls, response latency 4 (279,624 cycles, 6.8 s)
-     - the whole slot (18,228 words) against the model, no word after it, ``SLOT_COUNT`` = 1, and the figures of the slot time, which the locked slot goal judges
+     - slot 0 of pilots at full rate, no stalls, response latency 4, and slot 1 offered once slot 0's symbol 1 is out, so that its DMRS index 1 waits for slot 0's ``sts_slot_done`` (267,998 cycles, 6.0 s)
+     - the whole of slot 0 (18,228 words) against the model, ``SLOT_COUNT`` = 1 and the figures of the slot time, which the locked slot goal judges; the first 200 words of slot 1, processed on the pilot stores 3, 0 and 1 and on the tracker's state after slot 0
    * - ``test=gaps``
      - ``pilot_valid`` low in 40% of cycles and pauses of 10 to 60 cycles, inside and between resource blocks
      - the first 600 words of symbol 0, which depend on every coefficient set and inverse
@@ -285,6 +285,17 @@ allows. Those of the tracker take 28 to 31 s.
      - the write completes and the register reads either 128 or the sent value, never a mix, and the same again; with ``rst_n`` alone in the first 6 cycles, the sent value; after ``reg_ack`` has risen, and with both resets, 128; a fall in every cycle of the write
 
 A run that fails stands in ``signoff/pending`` with its cause until it passes.
+
+The top level's mutant draw catches 28 of 30 and 18 of 20 with these runs.
+Slot 1 of the workload run catches two of them, a pilot store that reads
+slot 0's stores for slot 1 and a solver that issues in the cycle after the
+symbol count is cleared, before the lag table follows. Of the four
+survivors, a lane's credit pulse during reset and the final stage's start
+without ``!issuing`` change no output. The status block's slot-done count
+without reset needs core resets at the ends of three slots in a row and then
+a fourth slot, and lane 0's input buffer entry 3 written with every word
+needs two whole slots with a third behind them, nearly twice the workload
+run.
 
 The reset cases of the requirements are covered as follows. The minimum
 lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for
@@ -489,8 +500,9 @@ Not checked
 - ``dmp_data``, ``dmp_symbol``, ``dmp_last`` and ``reg_rdata`` are not
   judged while their valid signal is low, since the specification gives no
   value for them.
-- Words of a second slot in sequence are compared only in the full-slot run,
-  and the stalls run checks slot 1 only by the count of words taken. The
+- Words of a second slot in sequence are compared in full only in the
+  full-slot run. The workload compares the first 200 words of its second
+  slot, and the stalls run checks slot 1 only by the count of words taken. The
   Doppler sweep reaches each slot through a core reset.
 - ``TRACK_CONTROL`` is compared only in sweep slot 12, freezing the estimate
   left by a reset, which only the tracker's run list holds. Freezing the

@@ -216,3 +216,99 @@ and the record check, for which the lane no longer prints
 bench checks still pass (``signoff run signoff/birjand_eq.toml --only
 design,bench``, run ``signoff_top_bench``, bench 16 of 16 items). The
 tracker's bench group was not run, since none of its files changed.
+
+Survivors of the draw at 6725fda
+--------------------------------
+
+The top level's draw in CI at 6725fda caught 28 of 30 and 16 of 20 and left
+six survivors. The workload run now offers slot 1 once slot 0's symbol 1 has
+left the design and compares slot 1's first 200 words with
+``expect_slot1.hex``. Slot 1's DMRS index 1 waits in the lanes' input buffers
+until slot 0's ``sts_slot_done``, and slot 1 is processed on the pilot stores
+3, 0 and 1 and on the tracker's state after slot 0. The run grows from
+238,628 to 267,998 cycles (6.0 processor seconds in the bench check below),
+and its four figures and the slot time of 235,630 cycles are unchanged.
+
+Each survivor was run on sign-off's mutated netlist of that draw, built in a
+scratch folder with the new bench, in the workload run as the mutant check
+starts it (``+verilator+seed+1 +verilator+rand+reset+1``). The netlist with
+no mutant passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - place and change
+     - workload run
+   * - 103 (control)
+     - ``eq_pilot_store`` ``slot_release`` held at 0 in ``process_base``, lane 0
+     - caught at slot 1's word 0 (54 errors), since slot 1 reads stores 0, 1 and 2
+   * - 106 (control)
+     - ``eq_trk_engine`` ``op == OP_CTL`` inverted in ``count_changed``
+     - caught at slot 1's word 0 (200 errors)
+   * - 27
+     - ``eq_lane`` ``pil_credit`` not blocked in reset, lane 2
+     - passes, no input reaches it
+   * - 30
+     - ``eq_top_status`` lane 1's slot-done count not cleared by reset
+     - passes, no short run reaches it
+   * - 92 (control)
+     - ``eq_final_stage`` start without ``!issuing``, lane 2
+     - passes, no input reaches it
+   * - 97 (control)
+     - ``eq_pilot_store`` clock gate of input buffer entry 3 always open, lane 0
+     - passes, needs two whole slots with a third behind them
+
+Mutant 106 removes the one-cycle hold after a solver instruction that changes
+the symbol count. The count clear before a slot's coefficient sets is not
+followed by a jump, so the first product of the set for symbol 0 issues in
+the next cycle and reads the lag table of the previous count. After a reset
+that count is 0 and nothing changes, but after slot 0 it is 14.
+
+Mutant 27 makes ``pil_credit`` follow a word that the pilot store takes in
+the first cycle of the lane's reset, since the input buffer is cleared only
+at the following edge and no word enters it during reset. The lane's reset
+follows the top level's by two cycles at both edges, so the extra pulse
+reaches the intake while its credit counters are held in reset, which lasts
+at least 16 cycles. No output changes.
+
+Mutant 92 is equivalent. ``issuing`` rises only together with ``word_busy``
+and falls when the beat's sixteenth product is granted, while ``word_busy``
+falls only when the result word leaves, after the element-3 result of the
+last product. Both are cleared by reset, so ``issuing`` implies ``word_busy``
+and ``!issuing`` adds nothing to ``start``.
+
+Mutant 30 keeps lane 1's count across a core reset. The counts are nonzero
+only between the first and the last lane's ``sts_slot_done`` of a slot, and
+lane 0, which holds resource block 216 and takes the last data requests,
+signals last (in the workload run lanes 1, 2, 3 and 0 signal at cycles
+237,749, 237,770, 237,791 and 238,172). A count left in lane 1 therefore does
+not move the tracker's ``sts_slot_done``, unless it wraps. That needs three
+core resets, each in that window of about 400 cycles at the end of a slot,
+and then a fourth slot. From the all-ones start the counts have begun to
+drain when the reset arrives, so lane 1's count is left below 3 and stays at
+that value without effect.
+
+Mutant 97 lets every word written to lane 0's input buffer overwrite entry 3
+as well. Lane 0 takes 495 words a slot and 165 in DMRS index 0, so the first
+DMRS index 1 word of slot ``k`` lands in entry ``(3k + 1) mod 4``. Only there
+does a word wait for its store. After a wait the four held words leave in
+four consecutive cycles and the next word arrives five cycles after the first
+leaves, so a held word is overwritten only when it lies in entry 3 itself,
+which is the case in slot 2 and every fourth slot after it. It is then
+replaced by the next word, loses its new-symbol flag and leaves at once, so
+slot 2's DMRS index 1 is written to the busy store 3 at addresses that
+continue from DMRS index 0. Store 3 holds slot 1's DMRS index 0, and once
+lanes 1 to 3 have released slot 1 the intake runs on, so lane 0's last groups
+of slot 1's symbol 13 read overwritten pilots. A scratch run with three slots
+offered at once fails on that mutant at cycle 475,613, at result 18,224 of
+slot 1 (symbol 13, group 649), and 102 of slot 2's first 400 words differ
+from the unmutated netlist. Such a run takes about 476,000 cycles, nearly
+twice the workload run, so no short run reaches it.
+
+``signoff run signoff/birjand_eq.toml --only design,bench,mutants -j 3``
+passes with the new bench (design 14 of 14, bench 16 of 16,
+``rtl_simulation_s`` 17.5 s, mutants in 1,057 s). The draw catches 28 of 30
+and 18 of 20, 103 and 106 in the workload run, and leaves 27, 30, 92 and 97.
+With one bit of slot 1's word 150 changed in a copy of ``expect_slot1.hex``
+(``+cases=``), the workload run ends with ``BENCH FAIL`` on that word.

@@ -10,6 +10,7 @@ module birjand_eq_tb;
   localparam int SLOT_RESULTS = SYMBOLS * SYMBOL_RESULTS;
   localparam int LANE0_GROUPS = 165;
   localparam int SLOT_LIMIT_CYCLES = 245760;
+  localparam int NEXT_SLOT_WORDS = 200;
 
   localparam real REG_PERIOD_NS = 4.069;
   localparam int CORE_RESET_CYCLES = 16;
@@ -552,11 +553,21 @@ module birjand_eq_tb;
     real group_cycles;
     real change_cycles;
     longint slot_cycles;
-    watchdog = 300000;
+    watchdog = 320000;
     push_slot(0, 1'b0);
     expect_results(SOURCE_SLOT0, 0, SLOT_RESULTS);
+    expect_results(SOURCE_SLOT1, 0, NEXT_SLOT_WORDS);
     power_up(1'b0);
-    wait_results();
+
+    // Slot 1 is offered once slot 0's symbol 1 is out, so that it cannot move
+    // the figures. Its DMRS index 1 then waits for slot 0's sts_slot_done.
+    while (words_checked < 2 * SYMBOL_RESULTS) begin
+      @(posedge clk);
+    end
+    push_slot(1, 1'b0);
+    while (segment_end_cycle.size() == 0) begin
+      @(posedge clk);
+    end
 
     // The locked slot goal judges the slot from this run's figures. Failing
     // the run here as well would stop the mutant and gate-level checks.
@@ -589,6 +600,10 @@ module birjand_eq_tb;
     $display("FIGURE group_symbol_cycles %0.2f", group_cycles);
     $display("FIGURE first_result_cycles %0d", word_cycle[0] - slot_end_due_cycle[0]);
     $display("FIGURE symbol_change_cycles %0.2f", change_cycles);
+
+    // slot 1 on stores 3, 0 and 1, whose words reuse word_cycle long after the figures
+    wait_results();
+    $display("slot 1: first result word %0d cycles after slot 0's last", word_cycle[0] - segment_end_cycle[0]);
   endtask
 
   task automatic run_gaps();
