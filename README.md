@@ -100,7 +100,7 @@ lane's RTL is unchanged.
 | SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
 | tracker logic cells, sign-off's size check | 84,000 | 81,449 | `signoff --only size`, a6e0e2d (runs/tracker_pipeline.rst) |
 | coverage, lines / branches, top level | 90% / 90% | 96.9% / 92.9% | `signoff --only coverage` in CI, 6725fda |
-| mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 28 / 16 | `signoff --only mutants` in CI, 6725fda |
+| mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 28 / 18 with the workload's second slot (28 / 16 in CI at 6725fda) | `signoff --only mutants`, bench of 200b644 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench (again 26 / 19 in the whole run of 9a01d5b) | `signoff_lane_bench`, fde2257; `signoff_eq_lane_fix_full`, 9a01d5b |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
 | whole sign-off run, lane / tracker | SIGNOFF PASS | lane: FAIL, 24 checks pass, slack, clocks and IR among them; open electrical (30 pins over 320 ps at SS, worst 350.2 ps); failed routing and drc on the clock nets that the rework held (see Open) / tracker: SIGNOFF PASS on the flow of 276e0f6 | `signoff_eq_lane_rework_full`, 207cea5; `signoff_eq_tracker_route2`, 276e0f6 |
