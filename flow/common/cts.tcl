@@ -479,13 +479,10 @@ proc clear_corner {sx sy x y} {
   return {}
 }
 
-# A source farther than the reach feeds the memory's buffer through
-# repeaters spaced at most the reach apart along its clear path. Returns
-# the repeaters.
-proc link_source {link source x y} {
+# A source feeds the memory's buffer through COUNT repeaters spaced evenly
+# along its clear path. Returns the repeaters.
+proc link_source {link source x y count} {
   lassign [$source getLocation] sx sy
-  set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($::dbu)}]
-  set count [expr {max(0, int(ceil($distance / $::reach)) - 1)}]
   set net [[$source findITerm Y] getNet]
   set repeaters {}
   set corner [clear_corner $sx $sy $x $y]
@@ -528,7 +525,11 @@ proc remove_buffers {insts} {
   }
 }
 
-# every memory linked to its nearest source, and each drive strength timed
+# every memory linked to its nearest source, and each drive strength timed;
+# each source is also offered with one more repeater than its distance
+# needs, as a delay, since on the tracker the ungated tree's
+# leaf buffers lead its correlator memory by about 58 ps at SS and its pads
+# by 0 to 13 ps, both outside the aim
 set links {}
 set index 0
 foreach inst $memories {
@@ -543,7 +544,8 @@ foreach inst $memories {
     lassign [$buffer_inst getLocation] bx by
     set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
     if {$distance <= 3 * $reach && [llength [clear_corner $bx $by [expr {$x + $side * $dbu}] $y]] > 0} {
-      lappend sources [list $buffer_inst [expr {max(0, int(ceil($distance / $reach)) - 1)}]]
+      set count [expr {max(0, int(ceil($distance / $reach)) - 1)}]
+      lappend sources [list $buffer_inst $count] [list $buffer_inst [expr {$count + 1}]]
     }
     if {$distance < $nearest_distance} {
       set nearest_distance $distance
@@ -557,7 +559,7 @@ foreach inst $memories {
     [expr {$x + $side * $dbu}] $y]
   $clock_pin connect [[$link findITerm Y] getNet]
   dict set links $inst [dict create link $link sources $sources repeaters {} tried {} \
-    corrections {} stages {} done 0]
+    corrections {} measured {} miss 0.0 stages {} done 0]
   incr index
 }
 foreach master $link_masters {
@@ -578,7 +580,12 @@ dict for {inst entry} $links {
 
 # Each attempt predicts every untried source and drive strength from the
 # timed stages, builds the best, measures, and corrects later predictions
-# with the same number of repeaters by the error. A memory that misses the
+# with the same number of repeaters by the error. A source and drive
+# strength once measured predict their other repeater counts from that
+# measurement, one repeater's delay apart, and a prediction from the
+# timed stages alone costs a tenth of the worst miss of such predictions
+# so far. On the tracker the shared correction swung between the tree's
+# leaf buffers and its pads for all eight attempts. A memory that misses the
 # aim at either corner after eight attempts stops the stage.
 puts $report [format "memory leads against the mean of the flops that drive them, aim %.0f to %.0f ps at SS and %.0f to %.0f ps at FF" \
   {*}[dict get $lead_aims late] {*}[dict get $lead_aims early]]
@@ -597,35 +604,47 @@ for {set attempt 1} {$attempt <= 8} {incr attempt} {
       lassign $item source repeaters
       set times [list [clock_arrival [sta::find_pin [$source getName]/Y]] [early_arrival [sta::find_pin [$source getName]/Y]]]
       foreach master $link_masters {
-        if {[list $source $master] in [dict get $entry tried]} {
+        if {[list $source $master $repeaters] in [dict get $entry tried]} {
           continue
         }
         set cost [expr {0.5 * $repeaters}]
         set leads {}
+        set key [list [$source getName] $master]
+        set known [expr {[dict exists $entry measured $key] ? [dict get $entry measured $key] : {}}]
         foreach corner {late early} drivers [list $drivers_late $drivers_early] arrival $times \
           stage [dict get $entry stages $master] repeater $repeater_delay \
           offset [expr {[dict exists $entry corrections $repeaters] ? [dict get $entry corrections $repeaters] : {0.0 0.0}}] {
           lassign [dict get $lead_aims $corner] low high
-          set lead [expr {$drivers - $arrival - $stage - $repeaters * $repeater - $offset}]
+          if {$known ne ""} {
+            lassign $known measured_late measured_early measured_repeaters
+            set measured [expr {$corner eq "late" ? $measured_late : $measured_early}]
+            set lead [expr {$measured - ($repeaters - $measured_repeaters) * $repeater}]
+          } else {
+            set lead [expr {$drivers - $arrival - $stage - $repeaters * $repeater - $offset}]
+          }
           set cost [expr {$cost + max(0.0, $low - $lead, $lead - $high) + 0.01 * abs($lead - ($low + $high) / 2)}]
           lappend leads $lead
         }
+        if {$known eq ""} {
+          set cost [expr {$cost + 0.1 * [dict get $entry miss]}]
+        }
         if {$cost < $best_cost} {
           set best_cost $cost
-          set best [list $source $master $leads $repeaters]
+          set best [list $source $master $leads $repeaters [expr {$known eq ""}]]
         }
       }
     }
-    lassign $best source master predicted repeaters
-    dict lappend links $inst tried [list $source $master]
+    lassign $best source master predicted repeaters from_stages
+    dict set links $inst tried [linsert [dict get $links $inst tried] end [list $source $master $repeaters]]
     remove_buffers [dict get $entry repeaters]
     lassign [[dict get $entry link] getLocation] x y
-    dict set links $inst repeaters [link_source [dict get $entry link] $source $x $y]
+    dict set links $inst repeaters [link_source [dict get $entry link] $source $x $y $repeaters]
     [dict get $entry link] swapMaster [[ord::get_db] findMaster $master]
     dict set links $inst predicted $predicted
     dict set links $inst repeater_count $repeaters
     dict set links $inst source [$source getName]
     dict set links $inst master $master
+    dict set links $inst from_stages $from_stages
   }
   if {$open == 0} {
     break
@@ -650,6 +669,12 @@ for {set attempt 1} {$attempt <= 8} {incr attempt} {
       && $lead_early >= $early_low && $lead_early <= $early_high}]
     dict set links $inst done $hit
     dict set links $inst leads [list $lead_late $lead_early]
+    dict set links $inst measured [list [dict get $entry source] [dict get $entry master]] \
+      [list $lead_late $lead_early $repeaters]
+    if {[dict get $entry from_stages]} {
+      dict set links $inst miss [expr {max([dict get $entry miss], abs($predicted_late - $lead_late), \
+        abs($predicted_early - $lead_early))}]
+    }
     puts $report [format "%-40s %-28s %d repeaters, %-20s SS lead %5.1f ps, FF lead %5.1f ps, %d drivers%s" \
       [$inst getName] [dict get $entry source] [llength [dict get $links $inst repeaters]] [dict get $entry master] \
       $lead_late $lead_early $count [expr {$hit ? "" : ", outside the aim"}]]
