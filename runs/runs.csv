@@ -92,3 +92,6 @@ second_pass_partitions,2026-12-26,eq_lane,rework round 4 with obstruction strips
 second_pass_partitions,2026-12-26,eq_lane,rework with every signal net routed again and clock nets held (two rounds),5.6,,1.27,,0,8677.1,,207cea5
 second_pass_top,2026-12-26,birjand_eq,placement E1 (signal estimate on M6 and M7; placer's buffers dropped; not kept),,,,,,,,4ebaea4
 second_pass_top,2026-12-26,birjand_eq,global route E2 (broadcast second stage in an east and a west copy; 10 rounds; not kept),-678.7,,,17398,,,,4ebaea4
+second_pass_partitions,2026-12-26,eq_tracker,detailed placement (RTL of 6725fda),-5.6,-36.3,-11.6,,,12057.1,87150,6725fda
+second_pass_partitions,2026-12-26,eq_tracker,clock stage (memory links of 4ce0dfc),3.3,0.0,4.5,,,13268.5,99304,4ce0dfc
+second_pass_partitions,2026-12-26,eq_tracker,global route against its routes,-6.4,-16.2,-2.2,0,,13289.9,99455,4ce0dfc

@@ -916,3 +916,78 @@ Detailed routing of the rebuilt lane to the end, its repair, extraction
 and sign-off; the top level's global route with repair and everything
 after it. The committed top-level packing was derived from the lane's early
 view and the tracker's power-grid LEF of this run.
+
+Tracker of the accuracy changes to global route (4ce0dfc)
+---------------------------------------------------------
+
+The tracker was built from synthesis with the RTL of 6725fda (the solver's
+adjugate scale and the builder's exponent of ``u``; ``runs/tracker_accuracy.rst``)
+at 4 threads. Synthesis gave 88,700 cells (87,631 before), detailed
+placement -5.6 ps setup (TNS -36.3 ps) on the builder's staging path from
+``t_re`` and -11.6 ps hold, 87,150 cells. The new exponent logic of ``u`` is
+not among the worst paths.
+
+The clock stage then stopped in the memory links:
+
+::
+
+    u_correlator/u_state/u_ram  clock_leaf_pad_539  0 repeaters, BUFx4_ASAP7_75t_L  SS lead   0.2 ps, FF lead   2.8 ps, 327 drivers, outside the aim
+    u_correlator/u_state/u_ram  clkbuf_leaf_7_clk   0 repeaters, BUFx4_ASAP7_75t_L  SS lead  58.2 ps, FF lead  33.7 ps, 327 drivers, outside the aim
+    u_correlator/u_state/u_ram  clock_leaf_pad_319  0 repeaters, BUFx12_ASAP7_75t_L SS lead   8.4 ps, FF lead   3.8 ps, 327 drivers, outside the aim
+    u_correlator/u_state/u_ram  clkbuf_leaf_7_clk   0 repeaters, BUFx4_ASAP7_75t_L  SS lead  58.2 ps, FF lead  33.7 ps, 327 drivers, outside the aim
+    ...
+    Error: cts.tcl, 669 memory lead outside its aim at SS or FF after eight attempts: u_correlator/u_state/u_ram
+
+The search repeated two candidates. ``dict lappend links $inst tried ...``
+appended the key ``tried`` and the pair to the memory's entry instead of to
+its ``tried`` list, so a later ``dict get`` saw only the last pair as a
+two-element list and no candidate was ever found tried (the lane's search
+of 4246731 repeated candidates in the same way, and still hit its aims). With the
+list mended the search tried eight different candidates and still missed:
+the prediction from the timed stages shares one correction among all
+sources with the same repeater count, and that correction swung between
+the tree's leaf buffers (58 ps early) and its pads (0 to 13 ps). Now a
+source and drive strength once measured predict their other repeater
+counts from that measurement, one repeater's delay apart, each source is
+also offered with one more repeater than its distance needs, and a
+prediction from the timed stages alone costs a tenth of the worst miss of
+such predictions so far. The third attempt hit the aim:
+
+::
+
+    u_correlator/u_state/u_ram  clkbuf_leaf_7_clk  1 repeaters, BUFx4_ASAP7_75t_L  SS lead  34.7 ps, FF lead  21.1 ps, 327 drivers
+
+The clock stage and global route were run again from the same placement
+in a separate checkout at 4 threads (the folder's other files as at
+5ef6830, which 4ce0dfc changes only in ``flow/common/cts.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - cells
+     - note
+   * - clock stage
+     - +3.3 ps
+     - +4.5 ps
+     - 99,304
+     - 7,269 hold buffers, from -47.8 ps on scan-in pins; spread 56.1 / 34.2 ps at SS / FF after repair
+   * - global route, estimates
+     - +9.0 ps
+     - +5.0 ps
+     - 99,455
+     - 39 hold buffers, no overflow (M2 54.5%)
+   * - against the global routes
+     - -6.4 ps (TNS -16.2)
+     - -2.2 ps
+     -
+     -
+
+The global route holds 99,455 cells, 3,822 more than the rebuilt tracker
+of a308022 at the same stage, of which synthesis accounts for 1,069. The
+clock stage's hold repair started from -47.8 ps at ``rst_n_pin`` and ended
+on scan-in pins; whether it took more buffers than a308022's clock stage was
+not read before this record. Detailed routing needs the machine without
+the lane's router (25 to 30 GB) and did not run.
