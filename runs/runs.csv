@@ -95,3 +95,5 @@ second_pass_top,2026-12-26,birjand_eq,global route E2 (broadcast second stage in
 second_pass_partitions,2026-12-26,eq_tracker,detailed placement (RTL of 6725fda),-5.6,-36.3,-11.6,,,12057.1,87150,6725fda
 second_pass_partitions,2026-12-26,eq_tracker,clock stage (memory links of 4ce0dfc),3.3,0.0,4.5,,,13268.5,99304,4ce0dfc
 second_pass_partitions,2026-12-26,eq_tracker,global route against its routes,-6.4,-16.2,-2.2,0,,13289.9,99455,4ce0dfc
+second_pass_partitions,2026-12-26,eq_lane,rework with a 15% slew margin round 2 (every signal net routed again; extracted apart),-12.9,,-8.94,,2,,,4246731
+second_pass_partitions,2026-12-26,eq_lane,rework round 3 (176 nets; stopped at pass 13),,,,,10,,,4246731
