@@ -161,9 +161,11 @@ the step), the layout check's cases, synthesizes every level, takes
 `eq_lane` through global placement with the flow's checks, runs `signoff run
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
-line `N passed, N failed`. A clean clone with an empty HOME passed 12 of its
-13 steps at 6725fda in 22 minutes; the tracker's bench failed on test cases
-that the builder's change had made stale, regenerated at 61e630c.
+line `N passed, N failed`. A clean clone with an empty HOME passed all 13
+steps at 4ce0dfc in 24 minutes (at 6725fda the tracker's bench had failed on
+test cases that the builder's change made stale, regenerated at 61e630c);
+the commits after 4ce0dfc change only records, the README and the pending
+list.
 
 ## Building
 
