@@ -161,6 +161,10 @@ counted) the ceiling gives:
      - 222.48 x 114.48
      - 457.056 x 424.980, 194,240 um2
 
+With the RTL of 6725fda (88,700 synthesized cells) the floorplan gives the
+tracker a core of 221.184 x 112.860 um and a die of 223.344 x 115.020 um,
+and the packing of the top level a die of 457.056 x 425.520 um, 194,487 um2.
+
 At the ceiling the band grows by 5.4 um, the tracker's height beyond the
 108 um that the keep-out allows, and the die stays 3.6% under its limit of
 200,000 um2. The die reaches the limit with a tracker die 129.0 um tall,

@@ -1,7 +1,7 @@
 Top-level implementation
 ========================
 
-The top level ``birjand_eq`` is a die of 457.056 x 424.980 um that holds the
+The top level ``birjand_eq`` is a die of 457.056 x 425.520 um that holds the
 four lanes in a 2 x 2 array, all in R0, above a south band with the tracker,
 the keep-out and the top level's own logic. The partitions are placed as
 macros from their placed abstracts, and the top level's 15,300 cells fill the
@@ -21,24 +21,24 @@ extraction and GDS follow as ``6_cts``, ``7_grt``, ``8_route``, ``final`` and
      - size (um)
    * - lane
      - ``u_lane0``
-     - 5.616, 132.300
+     - 5.616, 132.840
      - 216.432 x 137.160
    * - lane
      - ``u_lane1``
-     - 233.712, 132.300
+     - 233.712, 132.840
      - 216.432 x 137.160
    * - lane
      - ``u_lane2``
-     - 5.616, 281.340
+     - 5.616, 281.880
      - 216.432 x 137.160
    * - lane
      - ``u_lane3``
-     - 233.712, 281.340
+     - 233.712, 281.880
      - 216.432 x 137.160
    * - tracker
      - ``u_tracker``
      - 177.984, 6.480
-     - 222.480 x 114.480
+     - 223.344 x 115.020
    * - keep-out
      -
      - 132.352, 80.000
@@ -205,9 +205,8 @@ grid.
    * - die
      - 456.192 x 417.420 um, 190,424 um2, aspect 1.093, placed in run
        ``birjand_eq_outline``; the committed packing for the tracker of the
-       covariance builder's own datapath (222.48 x 114.48 um) and the lane
-       of the second pass is 457.056 x 424.980 um, 194,240 um2, not yet
-       placed
+       RTL of 6725fda (223.344 x 115.020 um) and the lane of the second
+       pass is 457.056 x 425.520 um, 194,487 um2
    * - core
      - inset 1.08 um from the die edge
    * - partitions
