@@ -97,3 +97,4 @@ second_pass_partitions,2026-12-26,eq_tracker,clock stage (memory links of 4ce0df
 second_pass_partitions,2026-12-26,eq_tracker,global route against its routes,-6.4,-16.2,-2.2,0,,13289.9,99455,4ce0dfc
 second_pass_partitions,2026-12-26,eq_lane,rework with a 15% slew margin round 2 (every signal net routed again; extracted apart),-12.9,,-8.94,,2,,,4246731
 second_pass_partitions,2026-12-26,eq_lane,rework round 3 (176 nets; stopped at pass 13),,,,,10,,,4246731
+second_pass_partitions,2026-12-26,birjand_eq,placement on the packing for the tracker of 6725fda (clock-stage views),15.0,0.0,10.7,,,3054.8,15510,64ab820

@@ -180,7 +180,7 @@ $(BUILD_DIR)/%.odb:
 
 check: $(BUILD_DIR)/5_place.odb flow/birjand_eq/check.tcl
 	$(OPENROAD) flow/birjand_eq/check.tcl 2>&1 | tee $(LOGS)/check.log
-	$(PYTHON_EXE) scripts/check_layout.py birjand_eq --def $(BUILD_DIR)/5_place.def
+	$(PYTHON_EXE) scripts/check_layout.py birjand_eq --def $(BUILD_DIR)/5_place.def --lefs $(PARTITION_LEFS)
 
 # any script in the level's environment, for inspection
 .PHONY: run
