@@ -165,8 +165,8 @@ the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
 steps at 4ce0dfc in 24 minutes (at 6725fda the tracker's bench had failed on
 test cases that the builder's change made stale, regenerated at 61e630c);
-the commits after 4ce0dfc change only records, the README and the pending
-list.
+the commits after 4ce0dfc change records, documents, the pending list, the
+top level's packing and its check target.
 
 ## Building
 
