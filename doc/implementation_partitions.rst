@@ -537,11 +537,15 @@ buffer beside its source and left a 150 um wire to the memory, which at FF
 clocked the memory 100 ps after its drivers (run ``eq_lane_route``). The
 lead loop times three drive strengths (``BUFx12`` and ``BUFx4`` in LVT,
 ``BUFx2`` in RVT) on every link, then for each memory predicts the lead at
-SS and FF of every source within 180 um with every drive strength, builds
-the best, measures it, and corrects later predictions by the error. A
-memory whose lead is outside the aim at either corner after eight attempts
-stops the stage with an error, and the report holds a line for every
-attempt.
+SS and FF of every source within 180 um with every drive strength, with the
+repeaters its distance needs and with one more as a delay, builds the best,
+measures it, and corrects later predictions by the error. A source and
+drive strength once measured predict their other repeater counts from that
+measurement, one repeater's delay (20 ps at SS, 10 ps at FF) apart, and a
+prediction from the timed stages alone is charged a tenth of the worst miss
+of such predictions so far. No candidate is built twice. A memory whose
+lead is outside the aim at either corner after eight attempts stops the
+stage with an error, and the report holds a line for every attempt.
 
 Timing is then repaired against the built tree with the SDC read again
 (``clock_tree_built`` set, so that port budgets count from the mean register
