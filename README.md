@@ -52,8 +52,10 @@ and 10 router violations at the pilot memories' sides; the run was stopped
 in its third round, so the lane has no final database of the present flow
 (`second_pass_partitions`). The top level is not routed: its
 global route overflows in the 11.3 um channel over the tracker, where 1,543
-repeaters of the band's buses stand (`second_pass_top`). The top level's
-sign-off figures below are still the first pass's.
+repeaters of the band's buses stand (`second_pass_top`); with the RTL of
+b826aa5 and the tracker of 6725fda it is placed on its new packing and
+passes its layout check (cb22e2a). The top level's sign-off figures below
+are still the first pass's.
 
 RTL changes after the freeze at d10e441, each with its reason: the
 covariance builder has a datapath of its own and takes DMRS index 2 at
@@ -68,7 +70,8 @@ slot's last pilot word is due at full rate, meets its limit. Since then the solv
 2**(20 - E) with E = floor(log2 q), so every `WIENER_NOISE` value solves
 within the solver's accuracy (b09fe34); the builder keeps each element of
 u = B e' with an exponent of its own, so residual parts up to the 16-bit
-range no longer saturate it (6725fda); and the core-register access and the
+range no longer saturate it, while residuals that share one direction still
+lose precision (6725fda, see Open); and the core-register access and the
 pin registers of `pilot_ready` and `data_req_valid` take a `clk` copy of the
 core-up flag, so a read performed as `rst_n` falls returns one cycle's count
 (b826aa5). These three changes reach the tracker and the top level, whose
