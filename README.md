@@ -166,10 +166,8 @@ the step), the layout check's cases, synthesizes every level, takes
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
-steps at 4ce0dfc in 24 minutes (at 6725fda the tracker's bench had failed on
-test cases that the builder's change made stale, regenerated at 61e630c);
-the commits after 4ce0dfc change records, documents, the pending list, the
-top level's packing and its check target.
+steps at 4ce0dfc (24 minutes) and at 310e653 (19 minutes); the commits after
+310e653 change only the README, a document and the text of pending rows.
 
 ## Building
 
