@@ -166,8 +166,8 @@ the step), the layout check's cases, synthesizes every level, takes
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
-steps at 4ce0dfc (24 minutes) and at 310e653 (19 minutes); the commits after
-310e653 change only the README, a document and the text of pending rows.
+steps at 4ce0dfc (24 minutes), 310e653 (19 minutes) and 2a64f32 (21
+minutes); the commit after 2a64f32 changes only this sentence.
 
 ## Building
 
