@@ -52,6 +52,25 @@ if {$channel < 2 * $pilot_channel} {
   error "middle channel of [format %.1f $channel] um between the memories, [expr {2 * $pilot_channel}] needed"
 }
 
+# The first M1 and M3 track outside a memory's pin side must be either too
+# close to its edge for a wire or far enough for a via. At 27 to 29 nm, as
+# the site grid put every pilot store, a wire fits but a via's M2 end stands
+# 13 to 15 nm from the memory, and the router left that spacing violation
+# at one pilot store or another in every routed repair
+# (runs/second_pass_partitions.rst). Each memory moves one site where that
+# puts the track under half a pitch from its pin side.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+proc pin_side_track_gap {x width orient} {
+  global dbu track_origin track_step
+  set edge [expr {round(($orient eq "MY" ? $x + $width : $x) * $dbu) - $track_origin}]
+  set offset [expr {$edge % $track_step}]
+  if {$orient eq "MY"} {
+    return [expr {($track_step - $offset) % $track_step}]
+  }
+  return $offset
+}
+
 set x $core_left
 foreach {item orient} $row_order {
   if {$item eq "channel"} {
@@ -68,6 +87,13 @@ foreach {item orient} $row_order {
   set y [expr {$pitch * floor(($core_top - $height) / $pitch)}]
   if {$item eq [lindex $covariance 0]} {
     set x [expr {$core_left + $site * floor(($core_width - $width) / $site)}]
+  }
+  if {[pin_side_track_gap $x $width $orient] >= $track_step / 2} {
+    set x [expr {$item eq [lindex $covariance 0] ? $x - $site : $x + $site}]
+  }
+  set gap [pin_side_track_gap $x $width $orient]
+  if {$gap >= $track_step / 2} {
+    error "$item: first track [expr {$gap / double($dbu)}] um outside its pin side"
   }
   place_macro -macro_name $item -location [list $x $y] -orientation $orient -exact
   set x [expr {$core_left + $site * ceil(($x + $width - $core_left) / $site)}]
