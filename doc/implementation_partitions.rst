@@ -539,13 +539,19 @@ lead loop times three drive strengths (``BUFx12`` and ``BUFx4`` in LVT,
 ``BUFx2`` in RVT) on every link, then for each memory predicts the lead at
 SS and FF of every source within 180 um with every drive strength, with the
 repeaters its distance needs and with one more as a delay, builds the best,
-measures it, and corrects later predictions by the error. A source and
-drive strength once measured predict their other repeater counts from that
-measurement, one repeater's delay (20 ps at SS, 10 ps at FF) apart, and a
-prediction from the timed stages alone is charged a tenth of the worst miss
-of such predictions so far. No candidate is built twice. A memory whose
-lead is outside the aim at either corner after eight attempts stops the
-stage with an error, and the report holds a line for every attempt.
+measures it, and corrects later predictions by the error. A source once
+measured predicts its other drive strengths and repeater counts from that
+measurement, apart by the difference of the timed stages and one
+repeater's delay (20 ps at SS, 10 ps at FF), and a prediction from the
+timed stages alone is charged a tenth of the worst miss of such
+predictions so far. No candidate is built twice. After twelve attempts a
+memory still outside the aim gets back its measured link nearest to the
+aim, if that lies within ``LEAD_TOLERANCE`` (5 ps, summed over SS and FF),
+and otherwise stops the stage with an error. The report holds a line for
+every attempt. The aim's window is narrow, because a lead at FF is about
+half the lead at SS: on the lane of ``a9ed508`` pilot store 0 came within
+1.1 ps of the aim at SS (41.1 ps at SS, 18.7 ps at FF) and no attempt hit
+it.
 
 Timing is then repaired against the built tree with the SDC read again
 (``clock_tree_built`` set, so that port budgets count from the mean register

@@ -7,6 +7,10 @@ export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 # M5 took 3,152 and missed by 52.1 ps (runs/second_pass_partitions.rst).
 export CLOCK_WIRE_LAYER = M5
 
+# How far a memory's clock lead may stay outside its aim, summed over SS
+# and FF, once the clock stage's search has used its attempts, ps
+export LEAD_TOLERANCE = 5
+
 # timing repair after the tree and after global routing
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5

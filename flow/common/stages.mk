@@ -112,7 +112,7 @@ $$(BUILD_DIR)/$(1)_settings.txt: FORCE
 	@echo "$(foreach name,$(2),$(name)=$$($(name)))" | cmp -s - $$@ \
 	  || echo "$(foreach name,$(2),$(name)=$$($(name)))" > $$@
 endef
-$(eval $(call settings_file,cts,CTS_BUFFER CLOCK_PAD_BUFFER CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call settings_file,cts,CTS_BUFFER CLOCK_PAD_BUFFER CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN LEAD_TOLERANCE))
 $(eval $(call settings_file,grt,ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN GRT_TIMING_REPAIR))
 $(eval $(call settings_file,route,ROUTE_ITERATIONS))
 $(eval $(call settings_file,fix,FIX_CLOCK_SLEW FIX_ROUTE ROUTE_ITERATIONS))
