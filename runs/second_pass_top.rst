@@ -200,3 +200,53 @@ lanes' edge (the root channel, x = 222 to 234 um, or the row channel), and
 the nets must then be held on M6 and M7 by the router, for which the flow
 has no per-net layer setting yet; or the buses that cross the band must
 carry fewer bits.
+
+Global route on the packing of 64ab820
+--------------------------------------
+
+The top level of b826aa5's RTL, placed on the packing of 64ab820 (die
+457.056 x 425.520 um, channel over the tracker 11.34 um) with the
+partitions' clock-stage views, was taken through its clock stage and first
+global route (10 congestion rounds) on the flow of a9ed508, at four
+threads (session of 12-27). The clock stage added 2,944 hold buffers. The
+first global route left overflow in 5,398 gcells (6,027 horizontal,
+525 vertical), 2,372 of the horizontal overflow in gcells of capacity 0 over
+the tracker. Against those routes setup read -266.2 ps (TNS -681.7 ps) and
+hold -100.0 ps. The run was stopped during the repair that follows, since
+the second route would start from the same congestion.
+
+.. code-block:: text
+
+   horizontal overflow by 20 um row and 50 um column (x from 0)
+   y 100   0 0 0 39 115 102 100 1344  86 0
+   y 120   0 0 0 34 810 396 376 1749 207 0
+   y 140   0 0 0  6 162  37  86  243   0 0
+
+The nets in the most overflowed gcells are the second broadcast stage's
+outputs (``lane_cov_data`` in 4,498 gcells, ``lane_bc_coef`` in 3,108), the
+first stage's ``first_coef`` (1,739) and ``lane_res_data`` (979). The worst
+column, x = 350 to 400 um, is where the broadcast region (x = 407 to
+434 um, against the tracker's east edge, which holds its ``bc_*`` and
+``cov_*`` pins) meets lane 1's broadcast pins (x = 342 to 450 um on the
+channel's north side). Each of the second stage's 453 registers drives the
+same pin of all four lanes, so every one of those nets leaves the region
+twice, once up into lane 1's pins and once west along the channel towards
+lanes 0 and 2, and the westward bundle passes over lane 1's pin access.
+
+Demand across a cut at x = 300 um, counted from the RTL and the lanes'
+pin groups: 448 broadcast and covariance bits westward, 256 result bits of
+lanes 0 and 2 eastward to the merge, and 672 pilot and data bits of lanes 1
+and 3 eastward from the intake, about 1,380 nets. The channel's
+horizontal capacity there is about 440 tracks (20 gcell rows of 18 to 26),
+the tracker's is 0 and a lane's about 3 a gcell row on M6, about 720 over
+a lane's height. The cut therefore fits only if most of the crossing buses
+run over the lanes on M6 and M7, which global route does not choose for a
+net whose pins all lie at or below the lanes' edge. The earlier finding
+stands: the broadcast's receiving registers and the crossing buses must
+be planned above the lanes' edge, or fewer bits must cross the band. Two
+ways were counted but not built: a covariance bus of 64 bits in four beats
+(it has no latency requirement and one write in about 1,000 cycles) would
+take the westward bundle from 448 to 256 bits, and the tracker's
+``bc_*`` and ``cov_*`` pins on its north edge near the root channel with
+both broadcast stages beside them would take the broadcast from the
+channel's east end, but leave lane 1's 448-bit branch eastward.
