@@ -749,6 +749,157 @@ if {[llength $misses] > 0} {
 }
 report_clock_classes $report "memories joined"
 
+# Scan order along the tree. Stitched by location before the tree exists,
+# chain neighbours mostly sit on different leaves, often behind different
+# clock gates, and the derates over their unshared clock paths outweigh a
+# shift path's clock-to-output: the tracker's shift paths then took 6,452
+# of its 7,269 hold buffers, and 76 of 989 in this order. Each chain keeps
+# its flops and both ends, so the chain report stands, and the flops
+# between follow the tree depth first, each branch in the mean of its
+# flops' old places, so that neighbours share a leaf or the buffer above.
+
+# buffers and clock gates from the clock port to the driver of a pin's net
+proc clock_nodes {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return {}
+  }
+  set key [$net getName]
+  if {![info exists ::clock_node_lists($key)]} {
+    set node [[$net getFirstOutput] getInst]
+    set above {}
+    if {[is_buffer $node]} {
+      set above [clock_nodes [$node findITerm A]]
+    } elseif {[string match ICG* [[$node getMaster] getName]]} {
+      set above [clock_nodes [$node findITerm CLK]]
+    }
+    set ::clock_node_lists($key) [linsert $above end [$node getName]]
+  }
+  return $::clock_node_lists($key)
+}
+
+# flops of a chain in shift order, through the port's input buffer
+proc chain_flops {chain} {
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set first 1
+  while {$net ne "NULL"} {
+    set next NULL
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_flop $inst]} {
+        set next $inst
+        break
+      }
+      if {[is_buffer $inst]} {
+        set buffer $inst
+      }
+    }
+    if {$next ne "NULL"} {
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    } elseif {$first && $buffer ne "NULL"} {
+      set net [[$buffer findITerm Y] getNet]
+    } else {
+      break
+    }
+    set first 0
+  }
+  return $flops
+}
+
+proc visit_branch {node} {
+  if {[info exists ::branch_flop($node)]} {
+    lappend ::scan_order $::branch_flop($node)
+    return
+  }
+  set ranked {}
+  foreach child [lsort [dict keys $::branch_children($node)]] {
+    lappend ranked [list [expr {$::branch_sum($child) / $::branch_count($child)}] $child]
+  }
+  foreach entry [lsort -real -index 0 $ranked] {
+    visit_branch [lindex $entry 1]
+  }
+}
+
+proc hop_figures {flops} {
+  set length 0.0
+  set shared 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    set length [expr {$length + abs($ax - $bx) + abs($ay - $by)}]
+    if {[lindex [clock_nodes [$a findITerm CLK]] end] eq [lindex [clock_nodes [$b findITerm CLK]] end]} {
+      incr shared
+    }
+  }
+  return [list $length $shared]
+}
+
+set stitched {0.0 0}
+set ordered {0.0 0}
+set hops 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set flops [chain_flops $chain]
+  if {[llength $flops] < 3} {
+    error "chain $chain holds [llength $flops] flops"
+  }
+  array unset branch_sum
+  array unset branch_count
+  array unset branch_children
+  array unset branch_flop
+  set position 0
+  foreach inst [lrange $flops 1 end-1] {
+    set terminal flop:[$inst getName]
+    set branch_flop($terminal) $inst
+    set parent ""
+    foreach node [concat [list ""] [clock_nodes [$inst findITerm CLK]] [list $terminal]] {
+      if {![info exists branch_count($node)]} {
+        set branch_sum($node) 0.0
+        set branch_count($node) 0
+        set branch_children($node) {}
+      }
+      set branch_sum($node) [expr {$branch_sum($node) + $position}]
+      incr branch_count($node)
+      if {$node ne ""} {
+        dict set branch_children($parent) $node 1
+      }
+      set parent $node
+    }
+    incr position
+  }
+  set scan_order [list [lindex $flops 0]]
+  visit_branch ""
+  lappend scan_order [lindex $flops end]
+  if {[llength $scan_order] != [llength $flops]} {
+    error "chain $chain reordered to [llength $scan_order] of [llength $flops] flops"
+  }
+
+  # stitch: each SI from the QN of the flop before
+  foreach previous [lrange $scan_order 0 end-1] inst [lrange $scan_order 1 end] {
+    set input [$inst findITerm SI]
+    set net [[$previous findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      error "[$previous getName]/QN is unconnected"
+    }
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+  }
+  set stitched [lmap sum $stitched value [hop_figures $flops] {expr {$sum + $value}}]
+  set ordered [lmap sum $ordered value [hop_figures $scan_order] {expr {$sum + $value}}]
+  incr hops [expr {[llength $flops] - 1}]
+}
+puts $report [format "scan order along the tree: mean hop %.1f to %.1f um, neighbours on one leaf %d to %d of %d" \
+  [expr {[lindex $stitched 0] / $dbu / $hops}] [expr {[lindex $ordered 0] / $dbu / $hops}] \
+  [lindex $stitched 1] [lindex $ordered 1] $hops]
+flush $report
+
 # legalise the tree
 detailed_placement
 
@@ -769,9 +920,8 @@ repair_design
 set sta_crpr_enabled 0
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 set sta_crpr_enabled 1
-# Scan paths between neighbours on different branches of the tree take most
-# of the hold buffers. Their count is bounded by the share of the cell area
-# that the hold-buffer target allows, not by the tool's count of 10%.
+# Hold buffers are bounded by the share of the cell area that the
+# hold-buffer target allows, not by the tool's count of 10%.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 
 detailed_placement
