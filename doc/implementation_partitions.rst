@@ -290,6 +290,19 @@ last flop that is not one is moved to the end. In ``eq_lane_place`` the lane's
 chains hold 2,003 to 2,004 flops, with a mean distance of 1.8 um between
 neighbours.
 
+Once the clock tree is built and the memories have joined it, the clock
+stage orders each chain again along the tree. A chain keeps its flops and
+both ends, and the flops between follow the tree depth first, each branch
+placed by the mean of its flops' old positions, so that neighbours share a
+leaf or the buffer above it. Stitched by location alone, most neighbours
+sat on different leaves, often behind different clock gates, whose clock
+paths part at the clock port: the 5% derates over about 230 ps of clock at
+FF then cost a shift path 20 to 30 ps against a clock-to-output of about
+30 ps. On the tracker of 6725fda's RTL the order along the tree put 10,081
+of 11,259 hops within one leaf (3,521 before) at a mean hop of 4.8 um
+(1.7 um before), and the clock stage's hold buffers fell from 7,269 to 989
+(``second_pass_partitions``).
+
 The functional SDC leaves ``scan_en`` and ``test_mode`` free in the flow, so
 the shift paths are timed and get hold repair. Sign-off holds both by case
 analysis in each mode. The flow bounds the paths from ``scan_en`` by
@@ -560,8 +573,8 @@ margin and hold repair with a 5 ps margin, at SS and FF together.
 ``test_mode`` is held at 0 during repair, as both of sign-off's modes hold
 it, so that repair does not chase the paths to the clock gates' test
 enables. ``scan_en`` stays free, so the shift paths keep their hold repair.
-Hold repair may insert buffers up to 25% of the cell count, since most of
-them sit on short scan paths between neighbours on different branches.
+Hold repair may insert buffers up to 25% of the cell count, the share of
+the cell area that the hold-buffer target allows.
 
 The stage's report (``8_cts_clock.txt``) gives each sink class at SS and
 FF after each step: all flops, the core flops, the input and output
