@@ -7,11 +7,12 @@ with covariance(rb).  The integer arithmetic here is the definition that the
 RTL matches bit for bit.
 
 Two programs do the arithmetic: the coefficient solver and the covariance
-builder.  Each is a short list of multiply-accumulate instructions
-(SOLVER_PROGRAM, BUILDER_PROGRAM below) on a complex register file.  The RTL
-runs the solver program on an engine and the builder program's operations on
-a datapath of the builder's own, and the model executes each list in order,
-so the program text is the algorithm.
+builder.  The solver's is a short list of multiply-accumulate instructions
+(SOLVER_PROGRAM below) on a complex register file, which the RTL runs on an
+engine.  The builder's is a list of complex products in block floating point
+(REGULARIZATION_PROGRAM and BLOCK_PROGRAM), which the RTL issues on a
+datapath of the builder's own.  The model executes each list in order, so the
+program text is the algorithm.
 
 Run `python3 model/tracker.py --selftest` for the accuracy checks and
 `python3 model/tracker.py --write-rtl` to regenerate the program and table
@@ -160,7 +161,7 @@ class Instr:
 
     __slots__ = ('op', 'shape', 'signs', 'acc', 'a', 'b', 'write', 'dst', 'shift',
                  'var', 'shreg', 'satw', 'real', 'est', 'wait', 'event', 'drain',
-                 'tclr', 'loop', 'jump', 'target', 'label', 'exponent')
+                 'tclr', 'loop', 'jump', 'target', 'label')
 
     def __init__(self, **fields):
         self.op = 'ctl'
@@ -185,7 +186,6 @@ class Instr:
         self.jump = False
         self.target = 0
         self.label = None
-        self.exponent = None
         for key, value in fields.items():
             setattr(self, key, value)
 
@@ -217,10 +217,10 @@ class Assembler:
         self.labels[name] = len(self.code)
 
     def mac(self, mode, a, b, acc='set', dst=None, shift=0, var=None, satw=24,
-            real=False, est=False, rcp=None, exponent=None):
+            real=False, est=False, rcp=None):
         shape, signs = MODES[mode]
         instr = Instr(op='mac', shape=shape, signs=signs, acc=acc, a=a, b=b,
-                      satw=satw, real=real, est=est, exponent=exponent)
+                      satw=satw, real=real, est=est)
         self._write(instr, dst, shift, var, rcp)
         self.code.append(instr)
 
@@ -273,22 +273,6 @@ def store_value(acc, shift, satw):
     return sat(value, satw)
 
 
-EXPONENT_LIMIT = 6
-
-
-def normalized_store(acc, shift):
-    """Store with the smallest exponent s from 0 to EXPONENT_LIMIT for which
-    both parts fit 24 bits after a further right shift by s.  Only 2**(shift-1)
-    is added for rounding, so the further s bits are truncated.  Returns the
-    value and s."""
-    rounded = [part + (1 << (shift - 1)) for part in acc]
-    for exponent in range(EXPONENT_LIMIT + 1):
-        value = [part >> (shift + exponent) for part in rounded]
-        if all(sat(part, 24) == part for part in value):
-            break
-    return (sat(value[0], 24), sat(value[1], 24)), exponent
-
-
 def reciprocal_of(value):
     """Normalized reciprocal of a positive accumulator value.
 
@@ -305,8 +289,6 @@ def reciprocal_of(value):
 LAG_OPERAND = 96
 SOLVER_WAIT_SLOT, SOLVER_WAIT_ROOM = 1, 2
 SOLVER_EVENT_RELEASE, SOLVER_EVENT_SET = 1, 2
-BUILDER_WAIT_RESIDUAL, BUILDER_WAIT_COVARIANCE = 1, 2
-BUILDER_EVENT_CONSUME, BUILDER_EVENT_COVARIANCE = 1, 2
 
 
 class Sequencer:
@@ -326,7 +308,6 @@ class Sequencer:
         self.pc = 0
         self.frozen = False
         self.outputs = {}
-        self.exponent = [0] * registers
 
     def operand(self, source):
         """Returns ((re, im), conj) for a source index."""
@@ -388,9 +369,6 @@ class Sequencer:
                 product = (signs[0] * a[0] * b[1], signs[1] * a[1] * b[0])
             else:
                 product = (a[0] + signs[1] * b[0], a[1] + signs[1] * b[1])
-            if instr.exponent == 'align':
-                scale = 1 << self.exponent[instr.a]
-                product = (product[0] * scale, product[1] * scale)
         if instr.acc == 'set':
             acc = product
         elif instr.acc == 'add':
@@ -406,19 +384,10 @@ class Sequencer:
             if instr.est and self.frozen:
                 return
             shift = instr.shift - (self.shreg[instr.shreg] if instr.var else 0)
-            exponent = 0
-            if instr.exponent == 'remove':
-                shift -= self.exponent[instr.a] + self.exponent[instr.b]
-            elif instr.exponent == 'inherit':
-                exponent = self.exponent[instr.a]
-            if instr.exponent == 'normalize':
-                value, exponent = normalized_store(self.acc, shift)
-            else:
-                value = (store_value(self.acc[0], shift, instr.satw),
-                         0 if instr.real else store_value(self.acc[1], shift, instr.satw))
+            value = (store_value(self.acc[0], shift, instr.satw),
+                     0 if instr.real else store_value(self.acc[1], shift, instr.satw))
             if instr.dst < 64:
                 self.reg[instr.dst] = value
-                self.exponent[instr.dst] = exponent
             else:
                 self.outputs[instr.dst] = value
 
@@ -572,110 +541,384 @@ def build_solver():
     return asm.resolve()
 
 
-# covariance builder program
+# covariance builder
 
-B_ONE20 = 64        # (2**20, 0)
-B_ZERO = 65
-B_REGULARIZATION = 66
-B_RESIDUAL = 68     # antenna a at 68 + a
-BUILDER_OUT = 64    # diagonal at 64 + i, upper elements at 68 + m
+# The builder forms B = (I - E' G**-1 E'**H) / d, the Woodbury form of the
+# inverse of R = d I + (1/4) sum of e e**H, with E' = E / 2 and
+# G = d I + E'**H E'.  Scaled by 4 throughout, G = D I + E**H E with D = 4 d
+# and the residual parts as integers.  G is factored by Gram-Schmidt on the
+# columns of [E; sqrt(D) I], so that every pivot g is a squared length:
+#
+#   g1 = D + |e1|**2, l2 = e1**H e2 / g1, l3 = e1**H e3 / g1,
+#   q2 = e2 - l2 e1, a3 = e3 - l3 e1, g2 = |q2|**2 + D (1 + |l2|**2),
+#   l32 = (q2**H a3 + D conj(l2) l3) / g2, q3 = a3 - l32 q2,
+#   y = l32 l2 - l3, g3 = |q3|**2 + D (1 + |l32|**2 + |y|**2),
+#
+# and with q1 = e1 and h = 2**21 / (d g) the output is
+# 2**21 B = (2**21 / d) I - sum over k of (q_k h_k) q_k**H.
+#
+# Every value is held as a complex mantissa m with one exponent x for both
+# parts, m 2**x.  A product of two operands is exact and enters the
+# accumulator shifted by the operands' exponents less the group's anchor,
+# truncated below the anchor.  A store rounds the accumulator to a 32-bit
+# mantissa and keeps it as a rounded 24-bit upper part h and a signed 8-bit
+# lower part l, so that an operand is either h, or l at 8 bits below it.
 
-B_DIAG = 0          # B[i][i] at i
-B_UPPER = 4         # B[i][j], i < j, at 4 + m in the order of the format
-B_U = 10
-B_V = 14
-B_T = 18            # four correction registers, used in turn
-B_INIT = 22
-B_MINV = 23
-BUILDER_REGISTERS = 24
+BUILDER_ACC_BITS = 60
+SHIFT_LEFT_LIMIT = 15
+EXPONENT_BITS = 8
+WFIX_BITS = 27
+
+# registers
+(R_G, R_R0, R_V, R_W, R_X2, R_X3, R_L2, R_L3, R_N, R_H1, R_H2, R_H3) = range(12)
+R_Q2 = 12           # q2, antenna i at 12 + i
+R_Q3 = 16           # a3, then q3 in place
+R_DL = 20           # D l2, then D l32
+R_DY = 21
+R_Y = 22
+R_S = 23            # s_k of a row, bank b at 23 + 3b + k - 1
+BUILDER_REGISTERS = 29
+# registers that keep the lower part l
+WIDE_REGISTERS = (R_G, R_V, R_W, R_X2, R_X3, R_L2, R_L3, R_N)
+
+# other operand sources: residual k of the block, antenna i, then D and one
+S_RESIDUAL = 32
+S_D = 44
+S_ONE = 45
+
+FORMS = ('ab', 'cab', 'acb', 'dot')     # a b, conj(a) b, a conj(b), re(a conj(b))
+
+# group start values, each at a fixed anchor
+PRESETS = ('zero', 'regularization', 'pivot', 'two', 'residual', 'diagonal', 'round')
+PRESET_ANCHOR = {'regularization': 0, 'pivot': -25, 'two': -46, 'residual': -30,
+                 'diagonal': -10, 'round': -10}
+STORES = ('register', 'reciprocal', 'diagonal', 'output')
+
+ANCHOR_PIVOT = -25
+ANCHOR_COEFFICIENT = 0
+ANCHOR_NEWTON = -46
+ANCHOR_PROJECTION = -30
+ANCHOR_Y = -40
+ANCHOR_OUTPUT = -10
+
+
+class Slot:
+    """One complex product of the builder.  A group's first slot sets the
+    anchor and the start value, its last slot stores the group."""
+
+    __slots__ = ('a', 'a_low', 'b', 'b_low', 'form', 'negate', 'first', 'relative',
+                 'anchor', 'preset', 'preset_index', 'last', 'store', 'dst', 'bias')
+
+    def __init__(self, a, b, form='ab', negate=False, a_low=False, b_low=False):
+        self.a = a
+        self.b = b
+        self.form = form
+        self.negate = negate
+        self.a_low = a_low
+        self.b_low = b_low
+        self.first = False
+        self.relative = False
+        self.anchor = 0
+        self.preset = 'zero'
+        self.preset_index = 0
+        self.last = False
+        self.store = 'register'
+        self.dst = 0
+        self.bias = 0
+
+
+def _residual(k, i):
+    return S_RESIDUAL + 4 * k + i
+
+
+def _full(a, b, form='ab', negate=False):
+    """a b with both operands at 32 bits, less the product of the lower parts."""
+    return [Slot(a, b, form, negate), Slot(a, b, form, negate, b_low=True),
+            Slot(a, b, form, negate, a_low=True)]
+
+
+def _half(a, b, form='ab', negate=False):
+    """a b with a at 32 bits and b at 24."""
+    return [Slot(a, b, form, negate), Slot(a, b, form, negate, a_low=True)]
+
+
+class BuilderAssembler:
+    def __init__(self):
+        self.code = []
+
+    def group(self, slots, store='register', dst=0, anchor=None, relative=None,
+              preset='zero', preset_index=0, bias=0):
+        first = slots[0]
+        first.first = True
+        if relative is not None:
+            first.relative = True
+            first.anchor = relative
+        else:
+            first.anchor = anchor
+            assert preset == 'zero' or PRESET_ANCHOR[preset] == anchor
+        first.preset = preset
+        first.preset_index = preset_index
+        last = slots[-1]
+        last.last = True
+        last.store = store
+        last.dst = dst
+        last.bias = bias
+        self.code += slots
+
+    def newton(self, pivot):
+        """v = 2 - g r0, with r0 the reciprocal's 16-bit mantissa."""
+        self.group(_half(pivot, R_R0, negate=True), dst=R_V, anchor=ANCHOR_NEWTON,
+                   preset='two')
+
+
+def build_regularization():
+    """2**21 / d from D = 4 d, once for each value of cfg_regularization:
+    W as a 32-bit mantissa for the scales h, and the diagonal's start value
+    W 2**10 as an integer."""
+    asm = BuilderAssembler()
+    asm.group([Slot(S_D, S_ONE)], store='reciprocal', dst=R_G, anchor=ANCHOR_COEFFICIENT)
+    asm.newton(R_G)
+    asm.group(_half(R_V, R_R0), dst=R_W, relative=-8, bias=23)
+    asm.group(_half(R_W, S_ONE), store='diagonal', anchor=ANCHOR_OUTPUT)
+    return asm.code
+
+
+def build_block():
+    asm = BuilderAssembler()
+    e = lambda k, i: _residual(k, i)
+
+    # g1 and its reciprocal, c2 = e1**H e2 and c3 = e1**H e3
+    asm.group([Slot(e(0, i), e(0, i), 'dot') for i in range(4)], store='reciprocal', dst=R_G,
+              anchor=ANCHOR_COEFFICIENT, preset='regularization')
+    for k, dst in ((1, R_X2), (2, R_X3)):
+        asm.group([Slot(e(0, i), e(k, i), 'cab') for i in range(4)], dst=dst,
+                  anchor=ANCHOR_COEFFICIENT)
+
+    # l2 and l3 as (c r0) v, h1 as (W r0) v
+    asm.newton(R_G)
+    asm.group(_half(R_X2, R_R0), dst=R_X2, relative=-8)
+    asm.group(_half(R_X3, R_R0), dst=R_X3, relative=-8)
+    asm.group([Slot(R_W, R_R0)], dst=R_H1, relative=0)
+    asm.group(_full(R_X2, R_V), dst=R_L2, relative=-8)
+    asm.group(_full(R_X3, R_V), dst=R_L3, relative=-8)
+    asm.group([Slot(R_H1, R_V)], dst=R_H1, relative=0)
+
+    # q2 = e2 - l2 e1 and a3 = e3 - l3 e1
+    for k, coefficient, dst in ((1, R_L2, R_Q2), (2, R_L3, R_Q3)):
+        for i in range(4):
+            asm.group(_half(coefficient, e(0, i), negate=True), dst=dst + i,
+                      anchor=ANCHOR_PROJECTION, preset='residual', preset_index=4 * k + i)
+        if k == 1:
+            asm.group([Slot(S_D, R_L2)], dst=R_DL, relative=0)
+
+    # g2 and its reciprocal, the numerator of l32
+    asm.group([Slot(R_Q2 + i, R_Q2 + i, 'dot') for i in range(4)] + [Slot(R_DL, R_L2, 'dot')],
+              store='reciprocal', dst=R_G, anchor=ANCHOR_PIVOT, preset='pivot')
+    asm.group([Slot(R_Q2 + i, R_Q3 + i, 'cab') for i in range(4)] + [Slot(R_DL, R_L3, 'cab')],
+              dst=R_N, anchor=ANCHOR_PIVOT)
+
+    # s1 of rows 0 and 1
+    for row in range(2):
+        asm.group([Slot(e(0, row), R_H1)], dst=R_S + 3 * row, relative=0)
+
+    # l32 as (n r0) v, h2 as (W r0) v
+    asm.newton(R_G)
+    asm.group(_half(R_N, R_R0), dst=R_N, relative=-8)
+    asm.group([Slot(R_W, R_R0)], dst=R_H2, relative=0)
+    asm.group(_full(R_N, R_V), dst=R_N, relative=-8)
+
+    # q3 = a3 - l32 q2 in place of a3, y = l32 l2 - l3
+    for i in range(4):
+        asm.group([Slot(R_Q3 + i, S_ONE)] + _half(R_N, R_Q2 + i, negate=True), dst=R_Q3 + i,
+                  anchor=ANCHOR_PROJECTION)
+        if i == 0:
+            asm.group(_half(R_N, R_L2) + _half(R_L3, S_ONE, negate=True), dst=R_Y,
+                      anchor=ANCHOR_Y)
+    asm.group([Slot(S_D, R_N)], dst=R_DL, relative=0)
+    asm.group([Slot(S_D, R_Y)], dst=R_DY, relative=0)
+
+    # g3 and its reciprocal
+    asm.group([Slot(R_Q3 + i, R_Q3 + i, 'dot') for i in range(4)]
+              + [Slot(R_DL, R_N, 'dot'), Slot(R_DY, R_Y, 'dot')],
+              store='reciprocal', dst=R_G, anchor=ANCHOR_PIVOT, preset='pivot')
+    asm.group([Slot(R_H2, R_V)], dst=R_H2, relative=0)
+    for row in range(2):
+        asm.group([Slot(R_Q2 + row, R_H2)], dst=R_S + 3 * row + 1, relative=0)
+
+    # h3 as (W r0) v
+    asm.newton(R_G)
+    asm.group([Slot(R_W, R_R0)], dst=R_H3, relative=0)
+    asm.group([Slot(R_H3, R_V)], dst=R_H3, relative=0)
+
+    # rows of the output, the s_k of a row formed a row ahead
+    q = lambda k, j: e(0, j) if k == 0 else (R_Q2 if k == 1 else R_Q3) + j
+    for row in range(2):
+        asm.group([Slot(q(2, row), R_H3)], dst=R_S + 3 * row + 2, relative=0)
+    for row in range(4):
+        bank = R_S + 3 * (row % 2)
+        for column in range(row, 4):
+            diagonal = column == row
+            index = row if diagonal else 4 + PAIRS.index((row, column))
+            asm.group([Slot(bank + k, q(k, column), 'dot' if diagonal else 'acb', negate=True)
+                       for k in range(3)], store='output', dst=index, anchor=ANCHOR_OUTPUT,
+                      preset='diagonal' if diagonal else 'round')
+        if row < 2:
+            for k, scale in enumerate((R_H1, R_H2, R_H3)):
+                asm.group([Slot(q(k, row + 2), scale)], dst=bank + k, relative=0)
+    return asm.code
+
 
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
-
-def _b_reg(i, j):
-    if i == j:
-        return B_DIAG + i
-    return B_UPPER + PAIRS.index((min(i, j), max(i, j)))
+REGULARIZATION_PROGRAM = build_regularization()
+BLOCK_PROGRAM = build_block()
 
 
-def build_builder():
-    asm = Assembler()
-    asm.label('block')
-    for step in range(3):
-        asm.ctl(wait=BUILDER_WAIT_RESIDUAL)
+def _product(form, a, b):
+    ar, ai = a
+    br, bi = b
+    if form == 'ab':
+        return ar * br - ai * bi, ar * bi + ai * br
+    if form == 'cab':
+        return ar * br + ai * bi, ar * bi - ai * br
+    if form == 'acb':
+        return ar * br + ai * bi, ai * br - ar * bi
+    return ar * br + ai * bi, 0
 
-        # B0 = I / d at 2**29 per unit squared
-        if step == 0:
-            asm.mac('add', B_REGULARIZATION, B_ZERO, dst=B_MINV, rcp=3)
-            asm.mac('add', B_MINV, B_ZERO, dst=B_INIT, shift=42, var=3)
 
-        # u = B e', each element at 2**(19 - s) with its own exponent s
-        for i in range(4):
-            if step == 0:
-                asm.mac('areal', B_RESIDUAL + i, B_INIT, dst=B_U + i, shift=11,
-                        exponent='normalize')
-                continue
-            for j in range(4):
-                last = j == 3
-                kwargs = dict(acc='set' if j == 0 else 'add',
-                              dst=B_U + i if last else None, shift=11,
-                              exponent='normalize' if last else None)
-                if i == j:
-                    asm.mac('areal', B_RESIDUAL + j, _b_reg(i, i), **kwargs)
-                elif i < j:
-                    asm.mac('ab', _b_reg(i, j), B_RESIDUAL + j, **kwargs)
-                else:
-                    asm.mac('acb', _b_reg(i, j), B_RESIDUAL + j, **kwargs)
+def _fits(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
 
-        # alpha = 1 + e'^H u at 2**20, each product scaled up by the exponent
-        # of its u, then its reciprocal
-        asm.mac('add', B_ONE20, B_ZERO)
-        for j in range(4):
-            asm.mac('dot', B_U + j, B_RESIDUAL + j, acc='add', exponent='align',
-                    dst=B_MINV if j == 3 else None, rcp=0 if j == 3 else None)
-        asm.ctl(event=BUILDER_EVENT_CONSUME)
 
-        # v' = u m / 2**16, a block-floating copy of u / alpha with the
-        # exponent of u
-        for i in range(4):
-            asm.mac('areal', B_U + i, B_MINV, dst=B_V + i, shift=16, exponent='inherit')
+def builder_store(acc, anchor):
+    """Normalizes both parts to one 32-bit mantissa m, rounded half up, that
+    has the larger part's leading bit at bit 30, and splits it into
+    h = round(m / 2**8) and l = m - h 2**8.  Returns ((h re, h im),
+    (l re, l im), exponent of h)."""
+    length = max((part if part >= 0 else ~part).bit_length() for part in acc)
+    shift = length - 31
+    parts = []
+    for part in acc:
+        if shift > 0:
+            part = (part + (1 << (shift - 1))) >> shift
+        else:
+            part <<= -shift
+        # an upper part of 2**23 would not fit 24 bits
+        part = min(part, (1 << 31) - 129)
+        high = (part + 128) >> 8
+        parts.append((high, part - (high << 8)))
+    return (parts[0][0], parts[1][0]), (parts[0][1], parts[1][1]), anchor + shift + 8
 
-        # B <- B - v u^H, the correction scaled back by the exponents of
-        # alpha, v and u; each correction is taken four instructions after it
-        # is formed
-        final = step == 2
-        elements = [(i, j) for i in range(4) for j in range(i, 4)]
 
-        def correction(n):
-            i, j = elements[n]
-            asm.mac('dot' if i == j else 'abc', B_V + i, B_U + j, dst=B_T + n % 4,
-                    shift=44, var=0, real=i == j, exponent='remove')
+class CovarianceBuilder:
+    """Executes the regularization and block programs in order.  The RTL's
+    scoreboard makes its timing invisible, so in-order execution gives the
+    same values."""
 
-        def update(n):
-            i, j = elements[n]
-            diagonal = i == j
-            old = B_INIT if (step == 0 and diagonal) else (
-                B_ZERO if step == 0 else _b_reg(i, j))
-            if final:
-                out = BUILDER_OUT + i if diagonal else BUILDER_OUT + 4 + PAIRS.index((i, j))
-                asm.mac('sub', old, B_T + n % 4, dst=out, shift=8, satw=16, real=diagonal)
-            else:
-                asm.mac('sub', old, B_T + n % 4, dst=_b_reg(i, j), real=diagonal)
+    def __init__(self):
+        self.high = [(0, 0)] * BUILDER_REGISTERS
+        self.low = [(0, 0)] * BUILDER_REGISTERS
+        self.exponent = [0] * BUILDER_REGISTERS
+        self.wfix = 0
+        self.regularization = None
+        self.residuals = None
+        self.outputs = {}
 
-        for n in range(4):
-            correction(n)
-        for n in range(len(elements)):
-            update(n)
-            if n + 4 < len(elements):
-                correction(n + 4)
+    def operand(self, source, low):
+        if source < BUILDER_REGISTERS:
+            if low:
+                assert source in WIDE_REGISTERS
+                return self.low[source], self.exponent[source] - 8
+            return self.high[source], self.exponent[source]
+        assert not low
+        if source == S_D:
+            return (4 * self.regularization, 0), 0
+        if source == S_ONE:
+            return (1 << 22, 0), -22
+        k, i = divmod(source - S_RESIDUAL, 4)
+        re, im = self.residuals[k][i]
+        return (re << 8, im << 8), -8
 
-    asm.ctl(wait=BUILDER_WAIT_COVARIANCE, event=BUILDER_EVENT_COVARIANCE, drain=True)
-    asm.ctl(jump='block')
-    return asm.resolve()
+    def preset(self, slot):
+        if slot.preset == 'regularization':
+            return 4 * self.regularization, 0
+        if slot.preset == 'pivot':
+            return (4 * self.regularization) << 25, 0
+        if slot.preset == 'two':
+            return 1 << 47, 0
+        if slot.preset == 'residual':
+            k, i = divmod(slot.preset_index, 4)
+            return self.residuals[k][i][0] << 30, self.residuals[k][i][1] << 30
+        if slot.preset == 'diagonal':
+            return self.wfix + 512, 0
+        if slot.preset == 'round':
+            return 512, 512
+        return 0, 0
+
+    def run(self, program):
+        acc = (0, 0)
+        anchor = 0
+        for slot in program:
+            a, a_exponent = self.operand(slot.a, slot.a_low)
+            b, b_exponent = self.operand(slot.b, slot.b_low)
+            product = _product(slot.form, a, b)
+            exponent = a_exponent + b_exponent
+            if slot.first:
+                anchor = exponent + slot.anchor if slot.relative else slot.anchor
+                acc = self.preset(slot)
+            shift = exponent - anchor
+            assert shift <= SHIFT_LEFT_LIMIT
+            terms = [part << shift if shift >= 0 else part >> -shift for part in product]
+            if slot.negate:
+                terms = [-term for term in terms]
+            acc = (acc[0] + terms[0], acc[1] + terms[1])
+            assert all(_fits(part, BUILDER_ACC_BITS) for part in acc)
+            if slot.last:
+                self.write(slot, acc, anchor)
+
+    def write(self, slot, acc, anchor):
+        if slot.store == 'output':
+            parts = [sat(part >> -anchor, 16) for part in acc]
+            self.outputs[slot.dst] = (parts[0], 0 if slot.dst < 4 else parts[1])
+            return
+        if slot.store == 'diagonal':
+            assert _fits(acc[0], WFIX_BITS)
+            self.wfix = acc[0]
+            return
+        high, low, exponent = builder_store(acc, anchor + slot.bias)
+        if slot.store == 'reciprocal':
+            high, low = (high[0], 0), (low[0], 0)
+        # a value below the exponent's range, zero included, is flushed to zero
+        assert exponent < 1 << (EXPONENT_BITS - 1)
+        if exponent < -(1 << (EXPONENT_BITS - 1)):
+            high, low, exponent = (0, 0), (0, 0), -(1 << (EXPONENT_BITS - 1))
+        self.high[slot.dst] = high
+        self.low[slot.dst] = low if slot.dst in WIDE_REGISTERS else (0, 0)
+        self.exponent[slot.dst] = exponent
+        if slot.store == 'reciprocal':
+            # 1/X is close to m 2**(z - 79) for X at 2**0 with z leading zeros in
+            # the accumulator's 60 bits, sent as its top 32 bits
+            value = acc[0]
+            assert value > 0
+            zeros = BUILDER_ACC_BITS - value.bit_length()
+            mantissa, _ = recip((value << zeros) >> (BUILDER_ACC_BITS - 32))
+            self.high[R_R0] = (mantissa, 0)
+            self.exponent[R_R0] = zeros - anchor - 75
+            assert _fits(self.exponent[R_R0], EXPONENT_BITS)
+
+    def block(self, regularization, residuals):
+        """The covariance outputs of a block from its three residuals, each a
+        list of four (re, im) parts."""
+        if regularization != self.regularization:
+            self.regularization = regularization
+            self.run(REGULARIZATION_PROGRAM)
+        self.residuals = residuals
+        self.outputs = {}
+        self.run(BLOCK_PROGRAM)
+        return dict(self.outputs)
 
 
 SOLVER_PROGRAM = build_solver()
-BUILDER_PROGRAM = build_builder()
 
 
 # partition model
@@ -691,9 +934,9 @@ def pack_coefficients(outputs):
 def pack_covariance(outputs):
     word = 0
     for i in range(4):
-        word |= (outputs[BUILDER_OUT + i][0] & 0xFFFF) << (16 * i)
+        word |= (outputs[i][0] & 0xFFFF) << (16 * i)
     for m in range(6):
-        re, im = outputs[BUILDER_OUT + 4 + m]
+        re, im = outputs[4 + m]
         word |= ((re & 0xFFFF) | ((im & 0xFFFF) << 16)) << (64 + 32 * m)
     return word
 
@@ -728,9 +971,9 @@ class Tracker:
         self.snapshot = None
         self.solver = Sequencer(SOLVER_PROGRAM, 2 * SOLVER_BANK, self._solver_special, self._solver_wide,
                                 (0, SOLVER_BANK))
-        self.builder = Sequencer(BUILDER_PROGRAM, BUILDER_REGISTERS, self._builder_special)
+        self.builder = CovarianceBuilder()
+        self.last_covariance = None
         self.solver.run(self._solver_handler)
-        self.builder.run(self._builder_handler)
 
     # specials
 
@@ -755,17 +998,6 @@ class Tracker:
             return (self.snapshot[1][layer][0], 0)
         return (self.snapshot[1][layer][1], 0)
 
-    def _builder_special(self, sequencer, source):
-        if source == B_ONE20:
-            return (1 << 20, 0)
-        if source == B_ZERO:
-            return (0, 0)
-        if source == B_REGULARIZATION:
-            return (self.regularization, 0)
-        if B_RESIDUAL <= source < B_RESIDUAL + 4:
-            return self.residuals[0][source - B_RESIDUAL]
-        raise ValueError(source)
-
     def _solver_handler(self, kind, code):
         if kind == 'wait':
             if code == SOLVER_WAIT_SLOT:
@@ -782,23 +1014,6 @@ class Tracker:
                 self.sets = self.pending_sets
         return True
 
-    def _builder_handler(self, kind, code):
-        if kind == 'wait':
-            if code == BUILDER_WAIT_RESIDUAL:
-                return bool(self.residuals)
-            return True
-        if code == BUILDER_EVENT_CONSUME:
-            self.residuals.pop(0)
-        elif code == BUILDER_EVENT_COVARIANCE:
-            self.last_covariance = pack_covariance(self.builder.outputs)
-            self.pending_covariances[self.block] = self.last_covariance
-            self.block += 1
-            if self.block == BLOCKS:
-                self.block = 0
-                self.covariances = self.pending_covariances
-                self.pending_covariances = {}
-        return True
-
     # pilot intake
 
     def feed(self, word):
@@ -806,9 +1021,21 @@ class Tracker:
         kind, dmrs, group, exponent, payload = word_fields(word)
         if kind == 1:
             self.residuals.append(residual_elements(payload))
-            self.builder.run(self._builder_handler)
+            if len(self.residuals) == 3:
+                self._build()
             return
         self._correlate(dmrs, group, exponent, payload)
+
+    def _build(self):
+        outputs = self.builder.block(self.regularization, self.residuals)
+        self.residuals = []
+        self.last_covariance = pack_covariance(outputs)
+        self.pending_covariances[self.block] = self.last_covariance
+        self.block += 1
+        if self.block == BLOCKS:
+            self.block = 0
+            self.covariances = self.pending_covariances
+            self.pending_covariances = {}
 
     def _correlate(self, dmrs, group, exponent, payload):
         block, member = divmod(group, 3)
@@ -1063,39 +1290,66 @@ def covariance_error(word, residual_words, regularization):
     for residual in residual_words:
         e = np.array([complex(re, im) for re, im in residual_elements(residual & ((1 << 128) - 1))])
         exact += np.outer(e, e.conj()) / 4
-    expected = np.linalg.inv(exact) * (1 << 21)
+    expected = np.clip(np.linalg.inv(exact) * (1 << 21), -32768, 32767)
     result = unpack_covariance(word)
     return max(np.max(np.abs(result.real - expected.real)),
                np.max(np.abs(result.imag - expected.imag)))
+
+
+RESIDUAL_KINDS = ('independent', 'aligned', 'two interferers', 'full scale')
+
+
+def residual_block(kind, rng):
+    """A block's three residual vectors in sample units.  Independent ones
+    have amplitudes of 2**0 to 2**16.5.  Aligned ones share an interferer of
+    2**6 to 2**16 with a phase of their own, and two interferers combine two
+    such vectors at random, each with noise of 2**0 to 2**7.  Full-scale parts
+    are -32768, 32767, 0 or +-1."""
+    import numpy as np
+
+    def gauss(size=4):
+        return (rng.normal(size=size) + 1j * rng.normal(size=size)) / math.sqrt(2)
+
+    if kind == 'independent':
+        return [2 ** rng.uniform(0, 16.5) * gauss() for _ in range(3)]
+    if kind == 'full scale':
+        parts = (-32768, 32767, 0, 1, -1)
+        return [rng.choice(parts, size=4) + 1j * rng.choice(parts, size=4) for _ in range(3)]
+    directions = [gauss() * 2 ** rng.uniform(6, 16) for _ in range(2)]
+    noise = 2 ** rng.uniform(0, 7)
+    if kind == 'aligned':
+        return [directions[0] * np.exp(2j * math.pi * rng.uniform()) + noise * gauss()
+                for _ in range(3)]
+    return [directions[0] * gauss(1)[0] + directions[1] * gauss(1)[0] + noise * gauss()
+            for _ in range(3)]
+
+
+COVARIANCE_ERROR_LSB = 1.75
 
 
 def selftest():
     import numpy as np
     failures = 0
 
-    # covariance inverse against a floating-point inverse, on independent
-    # random residuals; parts beyond 16 bits saturate in the residual word
+    # covariance inverse against a floating-point inverse; parts beyond 16
+    # bits saturate in the residual word
     rng = np.random.default_rng(7)
-    for regularization, levels, cases, bound in ((128, (4, 10), 300, 2),
-                                                 (64, (4, 15.5), 150, 8),
-                                                 (128, (4, 15.5), 150, 8)):
-        tracker = Tracker(regularization=regularization)
-        worst = 0
-        for case in range(cases):
-            vectors = []
-            for member in range(3):
-                scale = 2 ** rng.uniform(*levels)
-                vectors.append(scale * (rng.normal(size=4) + 1j * rng.normal(size=4)) / math.sqrt(2))
-            words = [make_residual_word(member, list(v)) for member, v in enumerate(vectors)]
-            for word in words:
-                tracker.feed(word)
-            worst = max(worst, covariance_error(tracker.last_covariance, words, regularization))
-        print(f'covariance: {cases} blocks, REGULARIZATION {regularization}, residuals '
-              f'2**{levels[0]} to 2**{levels[1]}, worst error {worst:.2f} LSB '
-              f'against a floating-point inverse')
-        if worst > bound:
-            print(f'FAIL covariance error above {bound} LSB')
-            failures += 1
+    for kind in RESIDUAL_KINDS:
+        for regularization in (64, 128, 1000, 65535):
+            tracker = Tracker(regularization=regularization)
+            cases = 300 if regularization <= 128 else 100
+            worst = 0
+            for case in range(cases):
+                words = [make_residual_word(member, list(vector))
+                         for member, vector in enumerate(residual_block(kind, rng))]
+                for word in words:
+                    tracker.feed(word)
+                worst = max(worst, covariance_error(tracker.last_covariance, words, regularization))
+            print(f'covariance: {cases} blocks, {kind} residuals, REGULARIZATION '
+                  f'{regularization}, worst error {worst:.2f} LSB against a floating-point inverse')
+            if worst > COVARIANCE_ERROR_LSB:
+                print(f'FAIL covariance error above {COVARIANCE_ERROR_LSB} LSB')
+                failures += 1
 
     # doppler estimate and coefficients on a two-path channel
     for theta, beta in ((0.30, 0.4), (0.12, -0.7), (0.02, 0.0)):
