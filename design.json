@@ -38,6 +38,7 @@
     "rtl/eq_trk_sequencer.sv",
     "rtl/eq_trk_rotation_rom.sv",
     "rtl/eq_trk_solver_program.sv",
+    "rtl/eq_trk_builder_program.sv",
     "rtl/eq_trk_theta_table.sv",
     "rtl/eq_trk_solver.sv",
     "rtl/eq_tracker.sv",

@@ -607,7 +607,8 @@ class Slot:
     anchor and the start value, its last slot stores the group."""
 
     __slots__ = ('a', 'a_low', 'b', 'b_low', 'form', 'negate', 'first', 'relative',
-                 'anchor', 'preset', 'preset_index', 'last', 'store', 'dst', 'bias')
+                 'anchor', 'preset', 'preset_index', 'last', 'store', 'dst', 'bias',
+                 'claim', 'final')
 
     def __init__(self, a, b, form='ab', negate=False, a_low=False, b_low=False):
         self.a = a
@@ -625,6 +626,8 @@ class Slot:
         self.store = 'register'
         self.dst = 0
         self.bias = 0
+        self.claim = False
+        self.final = False
 
 
 def _residual(k, i):
@@ -754,6 +757,7 @@ def build_block():
     q = lambda k, j: e(0, j) if k == 0 else (R_Q2 if k == 1 else R_Q3) + j
     for row in range(2):
         asm.group([Slot(q(2, row), R_H3)], dst=R_S + 3 * row + 2, relative=0)
+    claim = len(asm.code)
     for row in range(4):
         bank = R_S + 3 * (row % 2)
         for column in range(row, 4):
@@ -765,6 +769,10 @@ def build_block():
         if row < 2:
             for k, scale in enumerate((R_H1, R_H2, R_H3)):
                 asm.group([Slot(q(k, row + 2), scale)], dst=bank + k, relative=0)
+
+    # the first output waits for the covariance staging, and the last ends the block
+    asm.code[claim].claim = True
+    asm.code[-1].final = True
     return asm.code
 
 
@@ -1148,6 +1156,43 @@ def _rom_module(name, address_bits, data_bits, words, note):
     return '\n'.join(lines)
 
 
+BUILDER_FIELDS = (
+    ('a', 6), ('a_low', 1), ('b', 6), ('b_low', 1), ('form', 2), ('negate', 1),
+    ('first', 1), ('relative', 1), ('anchor', 7), ('preset', 3), ('preset_index', 4),
+    ('last', 1), ('store', 2), ('dst', 5), ('bias', 5), ('claim', 1), ('final', 1),
+)
+BUILDER_SLOT_BITS = sum(width for _, width in BUILDER_FIELDS)
+
+
+def encode_slot(slot):
+    """Slot word, fields from bit 0 in the order of BUILDER_FIELDS."""
+    codes = {'form': FORMS.index, 'preset': PRESETS.index, 'store': STORES.index}
+    word = 0
+    low = 0
+    for name, width in BUILDER_FIELDS:
+        value = getattr(slot, name)
+        value = codes[name](value) if name in codes else int(value)
+        if name == 'anchor':
+            assert -(1 << (width - 1)) <= value < (1 << (width - 1))
+            value &= (1 << width) - 1
+        assert 0 <= value < (1 << width), (name, value)
+        word |= value << low
+        low += width
+    return word
+
+
+def _builder_program_module():
+    """The regularization program followed by the block program, and the
+    block program's first address."""
+    words = [encode_slot(slot) for slot in REGULARIZATION_PROGRAM + BLOCK_PROGRAM]
+    text = _rom_module('eq_trk_builder_program', 8, BUILDER_SLOT_BITS, words,
+                       'covariance builder programs')
+    start = len(REGULARIZATION_PROGRAM)
+    return text.replace("  output logic [{}:0] data\n);".format(BUILDER_SLOT_BITS - 1),
+                        "  output logic [{}:0] data,\n  output logic [7:0] block_start\n);\n\n"
+                        "  assign block_start = 8'd{};".format(BUILDER_SLOT_BITS - 1, start))
+
+
 def write_rtl(directory):
     """Writes the program and table modules that the RTL instantiates."""
     modules = {
@@ -1162,6 +1207,8 @@ def write_rtl(directory):
     for name, (address_bits, data_bits, words, note) in modules.items():
         with open(os.path.join(directory, name + '.sv'), 'w') as handle:
             handle.write(_rom_module(name, address_bits, data_bits, words, note))
+    with open(os.path.join(directory, 'eq_trk_builder_program.sv'), 'w') as handle:
+        handle.write(_builder_program_module())
 
 
 # synthetic pilots for the self-test and the unit testbench
