@@ -569,22 +569,33 @@ SHIFT_LEFT_LIMIT = 15
 EXPONENT_BITS = 8
 WFIX_BITS = 27
 
-# registers
-(R_G, R_R0, R_V, R_W, R_X2, R_X3, R_L2, R_L3, R_N, R_H1, R_H2, R_H3) = range(12)
-R_Q2 = 12           # q2, antenna i at 12 + i
-R_Q3 = 16           # a3, then q3 in place
-R_DL = 20           # D l2, then D l32
-R_DY = 21
-R_Y = 22
-R_S = 23            # s_k of a row, bank b at 23 + 3b + k - 1
-BUILDER_REGISTERS = 29
+# registers; the coefficients l2 and l3 and the numerator of l32 are formed in
+# place, from e1**H e2, e1**H e3 and q2**H a3 + D conj(l2) l3
+(R_G, R_R0, R_V, R_W, R_L2, R_L3, R_N, R_H1, R_H2, R_H3) = range(10)
+R_Q2 = 10           # q2, antenna i at 10 + i
+R_Q3 = 14           # a3, then q3 in place
+R_DL = 18           # D l2, then D l32
+R_DY = 19
+R_Y = 20
+R_S = 21            # s_k of a row, bank b at 21 + 3b + k - 1
+BUILDER_REGISTERS = 27
 # registers that keep the lower part l
-WIDE_REGISTERS = (R_G, R_V, R_W, R_X2, R_X3, R_L2, R_L3, R_N)
+WIDE_REGISTERS = (R_G, R_V, R_W, R_L2, R_L3, R_N)
 
 # other operand sources: residual k of the block, antenna i, then D and one
 S_RESIDUAL = 32
 S_D = 44
 S_ONE = 45
+
+# sources of each operand, lower parts read, so that each read multiplexer
+# takes only these
+A_SOURCES = ((R_G, R_V, R_W, R_L2, R_L3, R_N, R_H1, R_H2, R_H3, R_DL, R_DY)
+             + tuple(range(R_Q3, R_Q3 + 4)) + tuple(range(R_S, R_S + 6))
+             + tuple(range(S_RESIDUAL, S_RESIDUAL + 4)) + (S_D, S_ONE))
+A_LOW = (R_G, R_V, R_W, R_L2, R_L3, R_N)
+B_SOURCES = ((R_R0, R_V, R_L2, R_L3, R_N, R_Y) + tuple(range(R_Q2, R_Q2 + 8))
+             + tuple(range(S_RESIDUAL, S_RESIDUAL + 12)) + (S_ONE,))
+B_LOW = (R_V,)
 
 FORMS = ('ab', 'cab', 'acb', 'dot')     # a b, conj(a) b, a conj(b), re(a conj(b))
 
@@ -606,9 +617,9 @@ class Slot:
     """One complex product of the builder.  A group's first slot sets the
     anchor and the start value, its last slot stores the group."""
 
-    __slots__ = ('a', 'a_low', 'b', 'b_low', 'form', 'negate', 'first', 'relative',
-                 'anchor', 'preset', 'preset_index', 'last', 'store', 'dst', 'bias',
-                 'claim', 'final')
+    __slots__ = ('a', 'a_low', 'b', 'b_low', 'square', 'form', 'negate', 'first',
+                 'relative', 'anchor', 'preset', 'preset_index', 'last', 'store', 'dst',
+                 'bias', 'claim', 'final')
 
     def __init__(self, a, b, form='ab', negate=False, a_low=False, b_low=False):
         self.a = a
@@ -617,6 +628,8 @@ class Slot:
         self.negate = negate
         self.a_low = a_low
         self.b_low = b_low
+        # a square takes operand a from b's read
+        self.square = False
         self.first = False
         self.relative = False
         self.anchor = 0
@@ -643,6 +656,12 @@ def _full(a, b, form='ab', negate=False):
 def _half(a, b, form='ab', negate=False):
     """a b with a at 32 bits and b at 24."""
     return [Slot(a, b, form, negate), Slot(a, b, form, negate, a_low=True)]
+
+
+def _square(source):
+    slot = Slot(source, source, 'dot')
+    slot.square = True
+    return slot
 
 
 class BuilderAssembler:
@@ -691,19 +710,19 @@ def build_block():
     e = lambda k, i: _residual(k, i)
 
     # g1 and its reciprocal, c2 = e1**H e2 and c3 = e1**H e3
-    asm.group([Slot(e(0, i), e(0, i), 'dot') for i in range(4)], store='reciprocal', dst=R_G,
+    asm.group([_square(e(0, i)) for i in range(4)], store='reciprocal', dst=R_G,
               anchor=ANCHOR_COEFFICIENT, preset='regularization')
-    for k, dst in ((1, R_X2), (2, R_X3)):
+    for k, dst in ((1, R_L2), (2, R_L3)):
         asm.group([Slot(e(0, i), e(k, i), 'cab') for i in range(4)], dst=dst,
                   anchor=ANCHOR_COEFFICIENT)
 
     # l2 and l3 as (c r0) v, h1 as (W r0) v
     asm.newton(R_G)
-    asm.group(_half(R_X2, R_R0), dst=R_X2, relative=-8)
-    asm.group(_half(R_X3, R_R0), dst=R_X3, relative=-8)
+    asm.group(_half(R_L2, R_R0), dst=R_L2, relative=-8)
+    asm.group(_half(R_L3, R_R0), dst=R_L3, relative=-8)
     asm.group([Slot(R_W, R_R0)], dst=R_H1, relative=0)
-    asm.group(_full(R_X2, R_V), dst=R_L2, relative=-8)
-    asm.group(_full(R_X3, R_V), dst=R_L3, relative=-8)
+    asm.group(_full(R_L2, R_V), dst=R_L2, relative=-8)
+    asm.group(_full(R_L3, R_V), dst=R_L3, relative=-8)
     asm.group([Slot(R_H1, R_V)], dst=R_H1, relative=0)
 
     # q2 = e2 - l2 e1 and a3 = e3 - l3 e1
@@ -715,14 +734,14 @@ def build_block():
             asm.group([Slot(S_D, R_L2)], dst=R_DL, relative=0)
 
     # g2 and its reciprocal, the numerator of l32
-    asm.group([Slot(R_Q2 + i, R_Q2 + i, 'dot') for i in range(4)] + [Slot(R_DL, R_L2, 'dot')],
+    asm.group([_square(R_Q2 + i) for i in range(4)] + [Slot(R_DL, R_L2, 'dot')],
               store='reciprocal', dst=R_G, anchor=ANCHOR_PIVOT, preset='pivot')
-    asm.group([Slot(R_Q2 + i, R_Q3 + i, 'cab') for i in range(4)] + [Slot(R_DL, R_L3, 'cab')],
+    asm.group([Slot(R_Q3 + i, R_Q2 + i, 'acb') for i in range(4)] + [Slot(R_DL, R_L3, 'cab')],
               dst=R_N, anchor=ANCHOR_PIVOT)
 
     # s1 of rows 0 and 1
     for row in range(2):
-        asm.group([Slot(e(0, row), R_H1)], dst=R_S + 3 * row, relative=0)
+        asm.group([Slot(R_H1, e(0, row))], dst=R_S + 3 * row, relative=0)
 
     # l32 as (n r0) v, h2 as (W r0) v
     asm.newton(R_G)
@@ -732,7 +751,7 @@ def build_block():
 
     # q3 = a3 - l32 q2 in place of a3, y = l32 l2 - l3
     for i in range(4):
-        asm.group([Slot(R_Q3 + i, S_ONE)] + _half(R_N, R_Q2 + i, negate=True), dst=R_Q3 + i,
+        asm.group([Slot(S_ONE, R_Q3 + i)] + _half(R_N, R_Q2 + i, negate=True), dst=R_Q3 + i,
                   anchor=ANCHOR_PROJECTION)
         if i == 0:
             asm.group(_half(R_N, R_L2) + _half(R_L3, S_ONE, negate=True), dst=R_Y,
@@ -741,12 +760,12 @@ def build_block():
     asm.group([Slot(S_D, R_Y)], dst=R_DY, relative=0)
 
     # g3 and its reciprocal
-    asm.group([Slot(R_Q3 + i, R_Q3 + i, 'dot') for i in range(4)]
+    asm.group([_square(R_Q3 + i) for i in range(4)]
               + [Slot(R_DL, R_N, 'dot'), Slot(R_DY, R_Y, 'dot')],
               store='reciprocal', dst=R_G, anchor=ANCHOR_PIVOT, preset='pivot')
     asm.group([Slot(R_H2, R_V)], dst=R_H2, relative=0)
     for row in range(2):
-        asm.group([Slot(R_Q2 + row, R_H2)], dst=R_S + 3 * row + 1, relative=0)
+        asm.group([Slot(R_H2, R_Q2 + row)], dst=R_S + 3 * row + 1, relative=0)
 
     # h3 as (W r0) v
     asm.newton(R_G)
@@ -756,7 +775,7 @@ def build_block():
     # rows of the output, the s_k of a row formed a row ahead
     q = lambda k, j: e(0, j) if k == 0 else (R_Q2 if k == 1 else R_Q3) + j
     for row in range(2):
-        asm.group([Slot(q(2, row), R_H3)], dst=R_S + 3 * row + 2, relative=0)
+        asm.group([Slot(R_H3, q(2, row))], dst=R_S + 3 * row + 2, relative=0)
     claim = len(asm.code)
     for row in range(4):
         bank = R_S + 3 * (row % 2)
@@ -768,7 +787,7 @@ def build_block():
                       preset='diagonal' if diagonal else 'round')
         if row < 2:
             for k, scale in enumerate((R_H1, R_H2, R_H3)):
-                asm.group([Slot(q(k, row + 2), scale)], dst=bank + k, relative=0)
+                asm.group([Slot(scale, q(k, row + 2))], dst=bank + k, relative=0)
 
     # the first output waits for the covariance staging, and the last ends the block
     asm.code[claim].claim = True
@@ -776,10 +795,20 @@ def build_block():
     return asm.code
 
 
+def _check_sources(program):
+    for slot in program:
+        if slot.square:
+            assert slot.a == slot.b and not (slot.a_low or slot.b_low)
+        else:
+            assert slot.a in A_SOURCES and (not slot.a_low or slot.a in A_LOW), slot.a
+        assert slot.b in B_SOURCES and (not slot.b_low or slot.b in B_LOW), slot.b
+    return program
+
+
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
-REGULARIZATION_PROGRAM = build_regularization()
-BLOCK_PROGRAM = build_block()
+REGULARIZATION_PROGRAM = _check_sources(build_regularization())
+BLOCK_PROGRAM = _check_sources(build_block())
 
 
 def _product(form, a, b):
@@ -1157,7 +1186,7 @@ def _rom_module(name, address_bits, data_bits, words, note):
 
 
 BUILDER_FIELDS = (
-    ('a', 6), ('a_low', 1), ('b', 6), ('b_low', 1), ('form', 2), ('negate', 1),
+    ('a', 6), ('a_low', 1), ('b', 6), ('b_low', 1), ('square', 1), ('form', 2), ('negate', 1),
     ('first', 1), ('relative', 1), ('anchor', 7), ('preset', 3), ('preset_index', 4),
     ('last', 1), ('store', 2), ('dst', 5), ('bias', 5), ('claim', 1), ('final', 1),
 )
@@ -1182,15 +1211,33 @@ def encode_slot(slot):
 
 
 def _builder_program_module():
-    """The regularization program followed by the block program, and the
-    block program's first address."""
+    """The regularization program followed by the block program, with the
+    block program's first address and the first two words of each program,
+    which the builder loads when it starts a block."""
     words = [encode_slot(slot) for slot in REGULARIZATION_PROGRAM + BLOCK_PROGRAM]
-    text = _rom_module('eq_trk_builder_program', 8, BUILDER_SLOT_BITS, words,
-                       'covariance builder programs')
     start = len(REGULARIZATION_PROGRAM)
-    return text.replace("  output logic [{}:0] data\n);".format(BUILDER_SLOT_BITS - 1),
-                        "  output logic [{}:0] data,\n  output logic [7:0] block_start\n);\n\n"
-                        "  assign block_start = 8'd{};".format(BUILDER_SLOT_BITS - 1, start))
+    bits = BUILDER_SLOT_BITS
+    digits = (bits + 3) // 4
+    lines = ['// generated by model/tracker.py --write-rtl (covariance builder programs); do not edit',
+             'module eq_trk_builder_program (',
+             '  input  logic [7:0] address,',
+             f'  output logic [{bits - 1}:0] data,',
+             '  output logic [7:0] block_start,',
+             f'  output logic [{bits - 1}:0] regularization_first,',
+             f'  output logic [{bits - 1}:0] regularization_second,',
+             f'  output logic [{bits - 1}:0] block_first,',
+             f'  output logic [{bits - 1}:0] block_second',
+             ');', '',
+             f"  assign block_start = 8'd{start};",
+             f"  assign regularization_first = {bits}'h{words[0]:0{digits}x};",
+             f"  assign regularization_second = {bits}'h{words[1]:0{digits}x};",
+             f"  assign block_first = {bits}'h{words[start]:0{digits}x};",
+             f"  assign block_second = {bits}'h{words[start + 1]:0{digits}x};",
+             '', '  always_comb begin', '    case (address)']
+    for index, value in enumerate(words):
+        lines.append(f"      8'd{index}: data = {bits}'h{value:0{digits}x};")
+    lines += [f"      default: data = {bits}'h0;", '    endcase', '  end', '', 'endmodule', '']
+    return '\n'.join(lines)
 
 
 def write_rtl(directory):

@@ -45,10 +45,19 @@ module eq_trk_builder (
 
   // registers, as numbered by the model; G, R0, V, W and the scales H are
   // real, and G, V, W, the coefficients and N keep a lower part
-  localparam int REGISTERS = 29;
-  localparam logic [REGISTERS-1:0] COMPLEX = 29'h1fff_f1f0;
-  localparam logic [REGISTERS-1:0] WIDE = 29'h0000_01fd;
+  localparam int REGISTERS = 27;
+  localparam logic [REGISTERS-1:0] COMPLEX = 27'h7ff_fc70;
+  localparam logic [REGISTERS-1:0] WIDE = 27'h000_007d;
   localparam int R_R0 = 1;
+
+  // registers, lower parts and residuals that each operand reads, as the
+  // model's A_SOURCES and B_SOURCES
+  localparam logic [REGISTERS-1:0] A_REGISTERS = 27'h7ef_c3fd;
+  localparam logic [REGISTERS-1:0] A_LOW = 27'h000_007d;
+  localparam logic [2:0] A_RESIDUALS = 3'b001;
+  localparam logic [REGISTERS-1:0] B_REGISTERS = 27'h013_fc76;
+  localparam logic [REGISTERS-1:0] B_LOW = 27'h000_0004;
+  localparam logic [2:0] B_RESIDUALS = 3'b111;
 
   localparam logic [5:0] SOURCE_RESIDUAL = 6'd32;
   localparam logic [5:0] SOURCE_D = 6'd44;
@@ -58,47 +67,23 @@ module eq_trk_builder (
   // program lookup starts from a register
   logic        running;
   logic [7:0]  pc;
-  logic [47:0] instr;
-  logic [47:0] following;
-  logic [47:0] rom_next;
-  logic [47:0] rom_zero;
-  logic [47:0] rom_one;
-  logic [47:0] rom_block;
-  logic [47:0] rom_block_next;
+  logic [48:0] instr;
+  logic [48:0] following;
+  logic [48:0] rom_next;
   logic [7:0]  block_start;
-  logic [7:0]  block_start_unused;
-  logic [7:0]  block_start_next_unused;
-  logic [7:0]  zero_unused;
-  logic [7:0]  one_unused;
+  logic [48:0] regularization_first;
+  logic [48:0] regularization_second;
+  logic [48:0] block_first;
+  logic [48:0] block_second;
 
-  eq_trk_builder_program u_rom_next (
-    .address     (pc + 8'd2),
-    .data        (rom_next),
-    .block_start (block_start)
-  );
-
-  eq_trk_builder_program u_rom_zero (
-    .address     (8'd0),
-    .data        (rom_zero),
-    .block_start (zero_unused)
-  );
-
-  eq_trk_builder_program u_rom_one (
-    .address     (8'd1),
-    .data        (rom_one),
-    .block_start (one_unused)
-  );
-
-  eq_trk_builder_program u_rom_block (
-    .address     (block_start),
-    .data        (rom_block),
-    .block_start (block_start_unused)
-  );
-
-  eq_trk_builder_program u_rom_block_next (
-    .address     (block_start + 8'd1),
-    .data        (rom_block_next),
-    .block_start (block_start_next_unused)
+  eq_trk_builder_program u_program (
+    .address               (pc + 8'd2),
+    .data                  (rom_next),
+    .block_start           (block_start),
+    .regularization_first  (regularization_first),
+    .regularization_second (regularization_second),
+    .block_first           (block_first),
+    .block_second          (block_second)
   );
 
   // slot fields
@@ -106,6 +91,7 @@ module eq_trk_builder (
   logic       slot_a_low;
   logic [5:0] slot_b;
   logic       slot_b_low;
+  logic       slot_square;
   logic [1:0] slot_form;
   logic       slot_negate;
   logic       slot_first;
@@ -124,19 +110,20 @@ module eq_trk_builder (
   assign slot_a_low = instr[6];
   assign slot_b = instr[12:7];
   assign slot_b_low = instr[13];
-  assign slot_form = instr[15:14];
-  assign slot_negate = instr[16];
-  assign slot_first = instr[17];
-  assign slot_relative = instr[18];
-  assign slot_anchor = instr[25:19];
-  assign slot_preset = instr[28:26];
-  assign slot_preset_index = instr[32:29];
-  assign slot_last = instr[33];
-  assign slot_store = instr[35:34];
-  assign slot_dst = instr[40:36];
-  assign slot_bias = instr[45:41];
-  assign slot_claim = instr[46];
-  assign slot_final = instr[47];
+  assign slot_square = instr[14];
+  assign slot_form = instr[16:15];
+  assign slot_negate = instr[17];
+  assign slot_first = instr[18];
+  assign slot_relative = instr[19];
+  assign slot_anchor = instr[26:20];
+  assign slot_preset = instr[29:27];
+  assign slot_preset_index = instr[33:30];
+  assign slot_last = instr[34];
+  assign slot_store = instr[36:35];
+  assign slot_dst = instr[41:37];
+  assign slot_bias = instr[46:42];
+  assign slot_claim = instr[47];
+  assign slot_final = instr[48];
 
   // the block's residuals, loaded in order and kept until the block's last
   // slot has issued
@@ -204,45 +191,59 @@ module eq_trk_builder (
   logic [7:0]  exponent [REGISTERS];
   logic [REGISTERS-1:0] pending;
 
-  // operands
+  // operands: exponent, imaginary and real part; a source outside the
+  // operand's set reads 0, so that its multiplexer leaves it out
   function automatic logic [55:0] operand(input logic [5:0] source, input logic low,
+                                          input logic [REGISTERS-1:0] registers,
+                                          input logic [REGISTERS-1:0] low_registers,
+                                          input logic [2:0] residuals, input logic d_allowed,
                                           input logic [23:0] reg_high_re, input logic [23:0] reg_high_im,
                                           input logic [7:0] reg_low_re, input logic [7:0] reg_low_im,
-                                          input logic [7:0] reg_exponent, input logic [127:0] element_word,
+                                          input logic [7:0] reg_exponent, input logic [383:0] words,
                                           input logic [17:0] d_value);
+    logic [1:0]  word;
     logic [31:0] element;
-    element = element_word[32*source[1:0] +: 32];
+    word = 2'((source - SOURCE_RESIDUAL) >> 2);
+    element = words[128*word + 32*source[1:0] +: 32];
     if (source < 6'(REGISTERS)) begin
-      if (low) begin
+      if (!registers[source[4:0]]) begin
+        return 56'd0;
+      end
+      if (low && low_registers[source[4:0]]) begin
         return {reg_exponent - 8'd8, {16{reg_low_im[7]}}, reg_low_im, {16{reg_low_re[7]}}, reg_low_re};
       end
       return {reg_exponent, reg_high_im, reg_high_re};
     end
     if (source == SOURCE_D) begin
-      return {8'd0, 24'd0, 6'd0, d_value};
+      return d_allowed ? {8'd0, 24'd0, 6'd0, d_value} : 56'd0;
     end
     if (source == SOURCE_ONE) begin
       return {8'hea, 24'd0, 24'h40_0000};
     end
+    if (word > 2'd2 || !residuals[word]) begin
+      return 56'd0;
+    end
     return {8'hf8, element[31:16], 8'd0, element[15:0], 8'd0};
   endfunction
 
-  logic [55:0] a_operand;
-  logic [55:0] b_operand;
-  logic [4:0]  a_index;
-  logic [4:0]  b_index;
-  logic [1:0]  a_residual;
-  logic [1:0]  b_residual;
+  logic [383:0] residual_words;
+  logic [55:0]  a_read;
+  logic [55:0]  a_operand;
+  logic [55:0]  b_operand;
+  logic [4:0]   a_index;
+  logic [4:0]   b_index;
 
+  assign residual_words = {residual[2], residual[1], residual[0]};
   assign a_index = slot_a[4:0];
   assign b_index = slot_b[4:0];
-  assign a_residual = 2'((slot_a - SOURCE_RESIDUAL) >> 2);
-  assign b_residual = 2'((slot_b - SOURCE_RESIDUAL) >> 2);
 
-  assign a_operand = operand(slot_a, slot_a_low, high_re[a_index], high_im[a_index], low_re[a_index],
-                             low_im[a_index], exponent[a_index], residual[a_residual], pivot_base);
-  assign b_operand = operand(slot_b, slot_b_low, high_re[b_index], high_im[b_index], low_re[b_index],
-                             low_im[b_index], exponent[b_index], residual[b_residual], pivot_base);
+  assign a_read = operand(slot_a, slot_a_low, A_REGISTERS, A_LOW, A_RESIDUALS, 1'b1, high_re[a_index],
+                          high_im[a_index], low_re[a_index], low_im[a_index], exponent[a_index],
+                          residual_words, pivot_base);
+  assign b_operand = operand(slot_b, slot_b_low, B_REGISTERS, B_LOW, B_RESIDUALS, 1'b0, high_re[b_index],
+                             high_im[b_index], low_re[b_index], low_im[b_index], exponent[b_index],
+                             residual_words, pivot_base);
+  assign a_operand = slot_square ? b_operand : a_read;
 
   logic [23:0] a_re;
   logic [23:0] a_im;
@@ -298,8 +299,8 @@ module eq_trk_builder (
       regularization <= cfg_regularization;
     end
     if (start) begin
-      instr <= restart ? rom_zero : rom_block;
-      following <= restart ? rom_one : rom_block_next;
+      instr <= restart ? regularization_first : block_first;
+      following <= restart ? regularization_second : block_second;
     end else if (issue) begin
       instr <= following;
       following <= rom_next;
@@ -546,18 +547,54 @@ module eq_trk_builder (
     product_im = im_4[49:0] + im_4[99:50] + 50'(correction_im);
   end
 
+  logic        s3_valid;
+  logic [49:0] s3_re;
+  logic [49:0] s3_im;
+  logic [2:0]  s3_preset;
+  logic [3:0]  s3_preset_index;
+  logic [6:0]  s3_distance;
+  logic [9:0]  s3_anchor;
+  logic        s3_negate;
+  logic        s3_first;
+  logic        s3_last;
+  logic [1:0]  s3_store;
+  logic [4:0]  s3_dst;
+  logic [4:0]  s3_bias;
+  logic        s3_final;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+    s3_re <= product_re;
+    s3_im <= product_im;
+    s3_preset <= s2_preset;
+    s3_preset_index <= s2_preset_index;
+    s3_distance <= s2_distance;
+    s3_anchor <= s2_anchor;
+    s3_negate <= s2_negate;
+    s3_first <= s2_first;
+    s3_last <= s2_last;
+    s3_store <= s2_store;
+    s3_dst <= s2_dst;
+    s3_bias <= s2_bias;
+    s3_final <= s2_final;
+  end
+
   // start values of a group at its anchor
   logic [59:0] preset_re;
   logic [59:0] preset_im;
   logic [31:0] preset_element;
   logic [26:0] diagonal_start;
 
-  assign preset_element = residual[s2_preset_index[3:2]][32*s2_preset_index[1:0] +: 32];
+  assign preset_element = residual[s3_preset_index[3:2]][32*s3_preset_index[1:0] +: 32];
 
   always_comb begin
     preset_re = 60'd0;
     preset_im = 60'd0;
-    case (s2_preset)
+    case (s3_preset)
       PRESET_REGULARIZATION: begin
         preset_re = 60'(pivot_base);
       end
@@ -583,42 +620,6 @@ module eq_trk_builder (
     endcase
   end
 
-  logic        s3_valid;
-  logic [49:0] s3_re;
-  logic [49:0] s3_im;
-  logic [59:0] s3_preset_re;
-  logic [59:0] s3_preset_im;
-  logic [6:0]  s3_distance;
-  logic [9:0]  s3_anchor;
-  logic        s3_negate;
-  logic        s3_first;
-  logic        s3_last;
-  logic [1:0]  s3_store;
-  logic [4:0]  s3_dst;
-  logic [4:0]  s3_bias;
-  logic        s3_final;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-    end
-    s3_re <= product_re;
-    s3_im <= product_im;
-    s3_preset_re <= preset_re;
-    s3_preset_im <= preset_im;
-    s3_distance <= s2_distance;
-    s3_anchor <= s2_anchor;
-    s3_negate <= s2_negate;
-    s3_first <= s2_first;
-    s3_last <= s2_last;
-    s3_store <= s2_store;
-    s3_dst <= s2_dst;
-    s3_bias <= s2_bias;
-    s3_final <= s2_final;
-  end
-
   // stage 3: the product shifted to the anchor, truncated, and accumulated
   // the product is placed 15 bits up and shifted right, so that one shifter
   // takes the left shifts of up to 15 and every right shift
@@ -641,8 +642,8 @@ module eq_trk_builder (
   always_comb begin
     term_re = align(s3_re, s3_distance) ^ {60{s3_negate}};
     term_im = align(s3_im, s3_distance) ^ {60{s3_negate}};
-    base_re = s3_first ? s3_preset_re : acc_re;
-    base_im = s3_first ? s3_preset_im : acc_im;
+    base_re = s3_first ? preset_re : acc_re;
+    base_im = s3_first ? preset_im : acc_im;
     sum_re = base_re + term_re + 60'(s3_negate);
     sum_im = base_im + term_im + 60'(s3_negate);
   end
