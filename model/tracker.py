@@ -591,10 +591,10 @@ S_ONE = 45
 # takes only these
 A_SOURCES = ((R_G, R_V, R_W, R_L2, R_L3, R_N, R_H1, R_H2, R_H3, R_DL, R_DY)
              + tuple(range(R_Q3, R_Q3 + 4)) + tuple(range(R_S, R_S + 6))
-             + tuple(range(S_RESIDUAL, S_RESIDUAL + 4)) + (S_D, S_ONE))
+             + tuple(range(S_RESIDUAL + 4, S_RESIDUAL + 12)) + (S_D, S_ONE))
 A_LOW = (R_G, R_V, R_W, R_L2, R_L3, R_N)
 B_SOURCES = ((R_R0, R_V, R_L2, R_L3, R_N, R_Y) + tuple(range(R_Q2, R_Q2 + 8))
-             + tuple(range(S_RESIDUAL, S_RESIDUAL + 12)) + (S_ONE,))
+             + tuple(range(S_RESIDUAL, S_RESIDUAL + 4)) + (S_ONE,))
 B_LOW = (R_V,)
 
 FORMS = ('ab', 'cab', 'acb', 'dot')     # a b, conj(a) b, a conj(b), re(a conj(b))
@@ -713,7 +713,7 @@ def build_block():
     asm.group([_square(e(0, i)) for i in range(4)], store='reciprocal', dst=R_G,
               anchor=ANCHOR_COEFFICIENT, preset='regularization')
     for k, dst in ((1, R_L2), (2, R_L3)):
-        asm.group([Slot(e(0, i), e(k, i), 'cab') for i in range(4)], dst=dst,
+        asm.group([Slot(e(k, i), e(0, i), 'acb') for i in range(4)], dst=dst,
                   anchor=ANCHOR_COEFFICIENT)
 
     # l2 and l3 as (c r0) v, h1 as (W r0) v

@@ -54,10 +54,10 @@ module eq_trk_builder (
   // model's A_SOURCES and B_SOURCES
   localparam logic [REGISTERS-1:0] A_REGISTERS = 27'h7ef_c3fd;
   localparam logic [REGISTERS-1:0] A_LOW = 27'h000_007d;
-  localparam logic [2:0] A_RESIDUALS = 3'b001;
+  localparam logic [2:0] A_RESIDUALS = 3'b110;
   localparam logic [REGISTERS-1:0] B_REGISTERS = 27'h013_fc76;
   localparam logic [REGISTERS-1:0] B_LOW = 27'h000_0004;
-  localparam logic [2:0] B_RESIDUALS = 3'b111;
+  localparam logic [2:0] B_RESIDUALS = 3'b001;
 
   localparam logic [5:0] SOURCE_RESIDUAL = 6'd32;
   localparam logic [5:0] SOURCE_D = 6'd44;
@@ -226,23 +226,55 @@ module eq_trk_builder (
     return {8'hf8, element[31:16], 8'd0, element[15:0], 8'd0};
   endfunction
 
-  logic [383:0] residual_words;
+  logic [383:0] a_words;
+  logic [383:0] b_words;
   logic [55:0]  a_read;
   logic [55:0]  a_operand;
   logic [55:0]  b_operand;
   logic [4:0]   a_index;
   logic [4:0]   b_index;
 
-  assign residual_words = {residual[2], residual[1], residual[0]};
   assign a_index = slot_a[4:0];
   assign b_index = slot_b[4:0];
 
-  assign a_read = operand(slot_a, slot_a_low, A_REGISTERS, A_LOW, A_RESIDUALS, 1'b1, high_re[a_index],
-                          high_im[a_index], low_re[a_index], low_im[a_index], exponent[a_index],
-                          residual_words, pivot_base);
-  assign b_operand = operand(slot_b, slot_b_low, B_REGISTERS, B_LOW, B_RESIDUALS, 1'b0, high_re[b_index],
-                             high_im[b_index], low_re[b_index], low_im[b_index], exponent[b_index],
-                             residual_words, pivot_base);
+  // the registers and residuals outside an operand's set are zero at its
+  // multiplexer's inputs, so that they drop out of it
+  logic [23:0] a_high_re [REGISTERS];
+  logic [23:0] a_high_im [REGISTERS];
+  logic [7:0]  a_low_re [REGISTERS];
+  logic [7:0]  a_low_im [REGISTERS];
+  logic [7:0]  a_exponent [REGISTERS];
+  logic [23:0] b_high_re [REGISTERS];
+  logic [23:0] b_high_im [REGISTERS];
+  logic [7:0]  b_low_re [REGISTERS];
+  logic [7:0]  b_low_im [REGISTERS];
+  logic [7:0]  b_exponent [REGISTERS];
+
+  always_comb begin
+    for (int entry = 0; entry < REGISTERS; entry++) begin
+      a_high_re[entry] = A_REGISTERS[entry] ? high_re[entry] : 24'd0;
+      a_high_im[entry] = A_REGISTERS[entry] ? high_im[entry] : 24'd0;
+      a_low_re[entry] = A_LOW[entry] ? low_re[entry] : 8'd0;
+      a_low_im[entry] = A_LOW[entry] ? low_im[entry] : 8'd0;
+      a_exponent[entry] = A_REGISTERS[entry] ? exponent[entry] : 8'd0;
+      b_high_re[entry] = B_REGISTERS[entry] ? high_re[entry] : 24'd0;
+      b_high_im[entry] = B_REGISTERS[entry] ? high_im[entry] : 24'd0;
+      b_low_re[entry] = B_LOW[entry] ? low_re[entry] : 8'd0;
+      b_low_im[entry] = B_LOW[entry] ? low_im[entry] : 8'd0;
+      b_exponent[entry] = B_REGISTERS[entry] ? exponent[entry] : 8'd0;
+    end
+    for (int word = 0; word < 3; word++) begin
+      a_words[128*word +: 128] = A_RESIDUALS[word] ? residual[word] : 128'd0;
+      b_words[128*word +: 128] = B_RESIDUALS[word] ? residual[word] : 128'd0;
+    end
+  end
+
+  assign a_read = operand(slot_a, slot_a_low, A_REGISTERS, A_LOW, A_RESIDUALS, 1'b1, a_high_re[a_index],
+                          a_high_im[a_index], a_low_re[a_index], a_low_im[a_index], a_exponent[a_index],
+                          a_words, pivot_base);
+  assign b_operand = operand(slot_b, slot_b_low, B_REGISTERS, B_LOW, B_RESIDUALS, 1'b0, b_high_re[b_index],
+                             b_high_im[b_index], b_low_re[b_index], b_low_im[b_index], b_exponent[b_index],
+                             b_words, pivot_base);
   assign a_operand = slot_square ? b_operand : a_read;
 
   logic [23:0] a_re;
@@ -393,26 +425,45 @@ module eq_trk_builder (
     end
   end
 
-  // P3 as a sum and a carry word, modulo 2**50, from the rows of the modified
-  // Baugh-Wooley form of a 25 x 25 signed product (constant 2**25 - 2**49)
+  // P3 as a sum and a carry word, modulo 2**50, from the 13 rows of the
+  // radix-4 Booth recoding of a 25 x 25 signed product; a negated row is
+  // inverted and its 1 added in a row of its own
   function automatic logic [99:0] carry_save_product(input logic [24:0] x, input logic [24:0] y);
-    logic [49:0] level [26];
-    logic [49:0] reduced [26];
+    logic [49:0] level [14];
+    logic [49:0] reduced [14];
+    logic [49:0] single;
+    logic [49:0] twice;
+    logic [49:0] ones;
+    logic [2:0]  digit;
+    logic [25:0] extended;
     int rows;
     int next;
-    for (int row = 0; row < 24; row++) begin
-      level[row] = 50'({~(x[24] & y[row]), x[23:0] & {24{y[row]}}}) << row;
+    single = 50'($signed(x));
+    twice = single << 1;
+    ones = 50'd0;
+    extended = {y[24], y};
+    for (int row = 0; row < 13; row++) begin
+      digit = {extended[2*row + 1], extended[2*row], row == 0 ? 1'b0 : extended[2*row - 1]};
+      case (digit)
+        3'b001, 3'b010: level[row] = single << (2 * row);
+        3'b011: level[row] = twice << (2 * row);
+        3'b100: level[row] = ~twice << (2 * row);
+        3'b101, 3'b110: level[row] = ~single << (2 * row);
+        default: level[row] = 50'd0;
+      endcase
+      if (digit[2] && digit != 3'b111) begin
+        ones[2 * row] = 1'b1;
+      end
     end
-    level[24] = 50'({x[24] & y[24], ~(x[23:0] & {24{y[24]}})}) << 24;
-    level[25] = 50'h2_0000_0200_0000;
-    rows = 26;
-    for (int stage = 0; stage < 8; stage++) begin
+    level[13] = ones;
+    rows = 14;
+    for (int stage = 0; stage < 6; stage++) begin
       if (rows > 2) begin
         next = 0;
-        for (int row = 0; row < 26; row++) begin
+        for (int row = 0; row < 14; row++) begin
           reduced[row] = 50'd0;
         end
-        for (int group = 0; group < 8; group++) begin
+        for (int group = 0; group < 5; group++) begin
           if (3 * group + 2 < rows) begin
             reduced[next] = level[3*group] ^ level[3*group + 1] ^ level[3*group + 2];
             reduced[next + 1] = ((level[3*group] & level[3*group + 1]) | (level[3*group] & level[3*group + 2])
@@ -420,7 +471,7 @@ module eq_trk_builder (
             next = next + 2;
           end
         end
-        for (int row = 0; row < 26; row++) begin
+        for (int row = 0; row < 14; row++) begin
           if (row >= rows - rows % 3 && row < rows) begin
             reduced[next] = level[row];
             next = next + 1;
