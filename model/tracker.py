@@ -823,10 +823,6 @@ def _product(form, a, b):
     return ar * br + ai * bi, 0
 
 
-def _fits(value, bits):
-    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
-
-
 def builder_store(acc, anchor):
     """Normalizes both parts to one 32-bit mantissa m, rounded half up, that
     has the larger part's leading bit at bit 30, and splits it into
@@ -903,13 +899,14 @@ class CovarianceBuilder:
             if slot.first:
                 anchor = exponent + slot.anchor if slot.relative else slot.anchor
                 acc = self.preset(slot)
-            shift = exponent - anchor
-            assert shift <= SHIFT_LEFT_LIMIT
+            # with REGULARIZATION of 64 and up no left shift passes the limit and
+            # no sum leaves the accumulator, and below it the RTL's limit and
+            # wrap-around are kept
+            shift = min(exponent - anchor, SHIFT_LEFT_LIMIT)
             terms = [part << shift if shift >= 0 else part >> -shift for part in product]
             if slot.negate:
                 terms = [-term for term in terms]
-            acc = (acc[0] + terms[0], acc[1] + terms[1])
-            assert all(_fits(part, BUILDER_ACC_BITS) for part in acc)
+            acc = (wrap(acc[0] + terms[0], BUILDER_ACC_BITS), wrap(acc[1] + terms[1], BUILDER_ACC_BITS))
             if slot.last:
                 self.write(slot, acc, anchor)
 
@@ -919,29 +916,28 @@ class CovarianceBuilder:
             self.outputs[slot.dst] = (parts[0], 0 if slot.dst < 4 else parts[1])
             return
         if slot.store == 'diagonal':
-            assert _fits(acc[0], WFIX_BITS)
-            self.wfix = acc[0]
+            self.wfix = wrap(acc[0], WFIX_BITS)
             return
         high, low, exponent = builder_store(acc, anchor + slot.bias)
         if slot.store == 'reciprocal':
             high, low = (high[0], 0), (low[0], 0)
-        # a value below the exponent's range, zero included, is flushed to zero
-        assert exponent < 1 << (EXPONENT_BITS - 1)
+        # a value below the exponent's range, zero included, is flushed to zero;
+        # with REGULARIZATION below 64 an exponent above it wraps, as in the RTL
         if exponent < -(1 << (EXPONENT_BITS - 1)):
             high, low, exponent = (0, 0), (0, 0), -(1 << (EXPONENT_BITS - 1))
         self.high[slot.dst] = high
         self.low[slot.dst] = low if slot.dst in WIDE_REGISTERS else (0, 0)
-        self.exponent[slot.dst] = exponent
+        self.exponent[slot.dst] = wrap(exponent, EXPONENT_BITS)
         if slot.store == 'reciprocal':
-            # 1/X is close to m 2**(z - 79) for X at 2**0 with z leading zeros in
-            # the accumulator's 60 bits, sent as its top 32 bits
+            # the pivot X at 2**0 with its leading bit at bit 58 of the
+            # accumulator's 60 goes to the reciprocal as bits 58 to 27, so that
+            # 1/X is close to m 2**(-15 - length - anchor)
             value = acc[0]
-            assert value > 0
-            zeros = BUILDER_ACC_BITS - value.bit_length()
-            mantissa, _ = recip((value << zeros) >> (BUILDER_ACC_BITS - 32))
+            length = (value if value >= 0 else ~value).bit_length()
+            aligned = wrap(value << (BUILDER_ACC_BITS - 1 - length), BUILDER_ACC_BITS)
+            mantissa, _ = recip((aligned >> 27) & 0xFFFFFFFF)
             self.high[R_R0] = (mantissa, 0)
-            self.exponent[R_R0] = zeros - anchor - 75
-            assert _fits(self.exponent[R_R0], EXPONENT_BITS)
+            self.exponent[R_R0] = wrap(-15 - length - anchor, EXPONENT_BITS)
 
     def block(self, regularization, residuals):
         """The covariance outputs of a block from its three residuals, each a

@@ -193,7 +193,7 @@ module eq_trk_builder (
 
   // operands: exponent, imaginary and real part; a source outside the
   // operand's set reads 0, so that its multiplexer leaves it out
-  function automatic logic [55:0] operand(input logic [5:0] source, input logic low,
+  function automatic logic [57:0] operand(input logic [5:0] source, input logic low,
                                           input logic [REGISTERS-1:0] registers,
                                           input logic [REGISTERS-1:0] low_registers,
                                           input logic [2:0] residuals, input logic d_allowed,
@@ -207,30 +207,31 @@ module eq_trk_builder (
     element = words[128*word + 32*source[1:0] +: 32];
     if (source < 6'(REGISTERS)) begin
       if (!registers[source[4:0]]) begin
-        return 56'd0;
+        return 58'd0;
       end
       if (low && low_registers[source[4:0]]) begin
-        return {reg_exponent - 8'd8, {16{reg_low_im[7]}}, reg_low_im, {16{reg_low_re[7]}}, reg_low_re};
+        return {10'($signed(reg_exponent)) - 10'd8, {16{reg_low_im[7]}}, reg_low_im, {16{reg_low_re[7]}},
+                reg_low_re};
       end
-      return {reg_exponent, reg_high_im, reg_high_re};
+      return {10'($signed(reg_exponent)), reg_high_im, reg_high_re};
     end
     if (source == SOURCE_D) begin
-      return d_allowed ? {8'd0, 24'd0, 6'd0, d_value} : 56'd0;
+      return d_allowed ? {10'd0, 24'd0, 6'd0, d_value} : 58'd0;
     end
     if (source == SOURCE_ONE) begin
-      return {8'hea, 24'd0, 24'h40_0000};
+      return {10'h3ea, 24'd0, 24'h40_0000};
     end
     if (word > 2'd2 || !residuals[word]) begin
-      return 56'd0;
+      return 58'd0;
     end
-    return {8'hf8, element[31:16], 8'd0, element[15:0], 8'd0};
+    return {10'h3f8, element[31:16], 8'd0, element[15:0], 8'd0};
   endfunction
 
   logic [383:0] a_words;
   logic [383:0] b_words;
-  logic [55:0]  a_read;
-  logic [55:0]  a_operand;
-  logic [55:0]  b_operand;
+  logic [57:0]  a_read;
+  logic [57:0]  a_operand;
+  logic [57:0]  b_operand;
   logic [4:0]   a_index;
   logic [4:0]   b_index;
 
@@ -287,7 +288,7 @@ module eq_trk_builder (
   assign a_im = a_operand[47:24];
   assign b_re = b_operand[23:0];
   assign b_im = b_operand[47:24];
-  assign exponent_sum = 10'($signed(a_operand[55:48])) + 10'($signed(b_operand[55:48]));
+  assign exponent_sum = a_operand[57:48] + b_operand[57:48];
 
   // issue when the engine leaves its multipliers free and every source is
   // written: a register by the scoreboard, a residual once loaded, and the
