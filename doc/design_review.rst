@@ -149,17 +149,16 @@ yet and stand in ``signoff/pending``.
        that word was first offered, 29,500 over 245,760. Counted from the
        last word taken, the bench did not show it.
      - high
-     - Fixed. The builder has a datapath of its own that issues the
-       program's operations in a fixed slot order, one complex product a
-       cycle from three real products, two of them on the solver engine's
-       multipliers in the cycles the solver leaves free, with ``B - T`` and
-       the output rounding as stages behind each correction. One block in
-       flight is enough at 120 cycles a block. DMRS index 2 is taken in
-       25,862 cycles (119.2 a block, 299.2 before), and the slot ends 235,633
-       cycles after its last pilot word is due at full rate (275,325 before).
-       The tracker is 88,656 cells at the flow's synthesis (82,060
-       before) and 82,269 logic cells at sign-off's size check (75,951
-       before), within 84,000 (Tracker chapter, Builder throughput).
+     - Fixed. The builder has a datapath of its own that issues its
+       program in order, one complex product a cycle from three real
+       products, two of them on the solver engine's multipliers in the
+       cycles the solver leaves free, at 166 cycles a block with one block
+       in flight. DMRS index 2 is taken in 35,194 cycles (162.2 a block,
+       299.2 before), and the slot ends 245,186 cycles after its last pilot
+       word is due at full rate (275,325 before). The tracker is 94,508
+       cells at the flow's synthesis (82,060 before) and 87,167 logic cells
+       at sign-off's size check (75,951 before), over 84,000 (Tracker
+       chapter, Builder throughput, Synthesis and timing).
      - ``test=workload``: intake time of DMRS index 2 and ``pilot_cycles``
        with the slot time (tracker's and top level's bench items); unit bench
        ``tb/unit/eq_tracker/run.sh`` (four runs) and ``+test=slot``, compared
@@ -182,15 +181,17 @@ yet and stand in ``signoff/pending``.
        tracker's first coefficient, so even an instant tracker misses the
        plan's 300 cycles.
      - low
-     - Fixed by a restated budget. With the builder's own datapath the
-       first result comes 930 cycles after the last pilot word is taken
-       (1,568 before), of which the unit bench puts 613 before the
-       tracker's first set. Counted from the cycle in which the last pilot
-       word is due at full rate, as the slot time now is, the 24,561 cycles
-       that the word waits while the builder takes DMRS index 2 come first
-       (25,491 in all). The plan's revision restates the split as 26,000
-       cycles to the first result and 94 a group-symbol, 243,306 of the
-       245,760 cycles; the workload run reads 235,610.
+     - Fixed by a restated budget, whose first part the first result now
+       exceeds. With the builder's own datapath the first result comes
+       1,151 cycles after the last pilot word is taken (1,568 before), of
+       which the unit bench puts 671 before the tracker's first set.
+       Counted from the cycle in which the last pilot word is due at full
+       rate, as the slot time now is, the 33,893 cycles that the word waits
+       while the builder takes DMRS index 2 come first (35,044 in all). The
+       plan's revision restates the split as 26,000 cycles to the first
+       result and 94 a group-symbol, 243,306 of the 245,760 cycles; the
+       workload run reads 245,163, inside 245,760 at 91 cycles a
+       group-symbol.
      - ``test=workload`` figures
    * - T4
      - With each memory's buffer placed beside its source, a 150 um wire

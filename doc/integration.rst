@@ -406,10 +406,10 @@ These stand in ``signoff/pending`` and the README's status as of commit
      - 9 of 9 runs fail (bench checks armed by a power-up reset pulse); 9 of 9 on the final netlist pass
      - all pass
    * - last pilot word due at full rate to the first result
-     - 25,488 cycles (workload run, b09fe34)
+     - 35,044 cycles (workload run, 300c318)
      - 26,000 (Design plan, Revision after the first full pass)
    * - slot time from the last pilot word due at full rate
-     - 235,607 cycles (workload run), 235,631 and 235,618 (``scripts/run_slot.sh``), at b09fe34
+     - 245,163 cycles (workload run), 245,186 and 245,161 (``scripts/run_slot.sh``), at 300c318
      - 245,760
    * - ``scan_en`` setup in ``shift``
      - -3051.9 ps flat at SS; alone, -834.3 ps in the lane and -1267.1 ps in the tracker, on the first pass's final databases (``make budgets``, 73cf592)

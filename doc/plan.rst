@@ -292,15 +292,17 @@ requirements changes; three locked limits follow the measurements.
 - Slot time. The slot time counts from the first offer of the slot's last
   pilot word, with pilots offered at full rate, so that pacing inside the
   tracker shows in ``first_result_cycles`` and in the slot goal.
-- Slot budget. Counted that way, the first result comes 25,491 cycles after
-  the last pilot word is due, because that word waits 24,561 cycles while
-  the covariance builder takes DMRS index 2, and the result follows 930
-  cycles after the word is taken (613 of them before the tracker's first
+- Slot budget. Counted that way, the first result comes 35,044 cycles after
+  the last pilot word is due, because that word waits 33,893 cycles while
+  the covariance builder takes DMRS index 2, and the result follows 1,151
+  cycles after the word is taken (671 of them before the tracker's first
   coefficient set). The 300 cycles of the first budget cannot hold, so the
   split is restated below. With the first result inside 26,000 cycles, a
   group-symbol must take at most 94 cycles for the slot to fit, which is
   tighter than the goal of 104 cycles. The workload run measures 91 cycles
-  and no cycles at a symbol change, 235,610 cycles a slot.
+  and no cycles at a symbol change, 245,163 cycles a slot. That is inside
+  245,760 but over the split's 243,306, because the first result takes more
+  than its 26,000 cycles.
 
   .. list-table::
      :header-rows: 1
@@ -310,7 +312,7 @@ requirements changes; three locked limits follow the measurements.
        - measured
      * - last pilot word due to the first result
        - 26,000
-       - 25,491
+       - 35,044
      * - cycles per group-symbol, busiest lane
        - 94
        - 91
@@ -319,4 +321,4 @@ requirements changes; three locked limits follow the measurements.
        - 0
      * - slot, ``first + 2309 x group + 13 x change``
        - 243,306 of 245,760
-       - 235,610
+       - 245,163

@@ -34,9 +34,9 @@ Structure
      - solver program, special operands, theta search, set staging
    * - covariance builder
      - ``eq_trk_builder``
-     - residual holding register, the block's state, slot sequence and
-       scoreboard, one complex product a cycle with the engine's two
-       multipliers, store and update path, covariance staging
+     - the block's three residuals, program fetch and scoreboard, 27
+       block-floating registers, one complex product a cycle with the
+       engine's two multipliers, normalizing store, covariance staging
    * - engine
      - ``eq_trk_engine``
      - one complex multiply-accumulate pipeline with a scoreboard, running
@@ -49,8 +49,8 @@ Structure
      - ``eq_trk_sequencer``
      - set queue, coefficient credits, slot and covariance ordering
    * - generated tables
-     - ``eq_trk_solver_program``, ``eq_trk_rotation_rom``,
-       ``eq_trk_theta_table``
+     - ``eq_trk_solver_program``, ``eq_trk_builder_program``,
+       ``eq_trk_rotation_rom``, ``eq_trk_theta_table``
      - written by ``python3 model/tracker.py --write-rtl``
 
 ``rst_n`` is registered at the pin and once more for fan-out, so the partition
@@ -59,10 +59,10 @@ is captured in a register next to its pin and every output leaves from one.
 All outputs are low during reset. ``scan_out`` is tied low, since the chains
 are stitched after placement.
 
-The partition has 86 clock gates (``eq_clock_gate``), one on each entry of the
-engine's register file (48) and of the input buffer (8), and 30 in the
-builder (its ``B``, ``u`` and ``v`` registers, covariance staging, residual
-register and accumulator), in place of a write enable on every flop. Each gate is opened by its entry's write, by the
+The partition has 97 clock gates (``eq_clock_gate``), one on each entry of the
+engine's register file (48) and of the input buffer (8), and 41 in the
+builder (its 27 registers, three residual registers, covariance staging and
+accumulator), in place of a write enable on every flop. Each gate is opened by its entry's write, by the
 partition's reset and by ``test_mode``, so a gated entry is clocked in every
 reset cycle and in scan. The entries themselves have no reset, so they load
 whatever is on their write data during reset and are undefined after it, as
@@ -72,7 +72,7 @@ Pilot interface
 ---------------
 
 The input buffer holds 8 words. The head word goes to the correlator when it
-is an estimate and to the builder's holding register when it is a residual,
+is an estimate and to the builder's residual registers when it is a residual,
 so words leave in arrival order and one pulse of ``pil_credit`` is returned
 per word taken out of the buffer. A word waits at the head while its unit
 cannot take it. The top level holds 8 credits, so the buffer never
@@ -194,9 +194,11 @@ Solver engine
 The solver runs a fixed program on ``eq_trk_engine``. The program is the
 arithmetic: ``model/tracker.py`` builds it (``build_solver``), executes it in
 order, and writes it into the ROM module. The builder's arithmetic is also
-written as a program in the model (``build_builder``), which the model
-executes in order. The RTL carries it out on a datapath of the builder's own
-(Covariance builder), which borrows the engine's two multipliers.
+written as programs in the model (``build_regularization``,
+``build_block``), which the model executes in order and writes into
+``eq_trk_builder_program``. The RTL issues them on a datapath of the
+builder's own (Covariance builder), which borrows the engine's two
+multipliers.
 
 Datapath
 ~~~~~~~~
@@ -468,87 +470,199 @@ precision as the matrix nears singularity. Below a noise term of about 0.005
 Covariance builder
 ------------------
 
-For each resource block the builder starts from ``B = I / d`` with
-``d = cfg_regularization`` and applies one Sherman-Morrison step per residual
-``e' = e / 2``:
-
-``B <- B - (B e')(B e')**H / (1 + e'**H B e')``,
-
-so that after three steps ``B`` is the inverse of
-``R = d I + (1/4) sum of e e**H``. The builder program keeps ``B`` at
-``2**29`` per unit squared (24 bits, enough for ``d`` of 64 and more; smaller
-values saturate in the 16-bit output anyway). Each element ``u[i]`` of
-``B e'`` is kept at ``2**(19 - s[i])`` with an exponent ``s[i]`` of its own,
-the smallest from 0 to 6 at which both parts fit 24 bits. Elements of
-``B e'`` below 16 have ``s = 0``. With 16-bit residual parts ``|B e'|`` stays
-below ``2**9.5`` at ``d`` of 64, so 6 is enough. ``v`` is no larger than
-``u``, and ``T`` no larger than ``B`` as long as ``alpha`` is accurate, so on
-independent residuals no 24-bit store of the program saturates at ``d`` of 64
-and more (aligned residuals, under Accuracy, are the exception).
+For each resource block the builder forms the inverse ``B`` of
+``R = d I + (1/4) sum of e e**H`` over the block's three residuals, with
+``d = cfg_regularization``, in the Woodbury form
+``B = (I - E' G**-1 E'**H) / d``, where ``E' = E / 2`` holds the residuals as
+columns and ``G = d I + E'**H E'``. Scaled by 4, ``G = D I + E**H E`` with
+``D = 4 d`` and the residual parts as integers. ``G`` is factored by
+Gram-Schmidt on the columns of ``[E; sqrt(D) I]``, so that every pivot is a
+squared length, a sum of terms that are not negative:
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - operation
-     - scale and store
-   * - start
-     - reciprocal of ``d``, ``B0 = m`` with ``k = 42 - z``
-     - ``2**29``
-   * - 1
-     - ``u = B e`` (residual parts as they arrive)
-     - ``2**(19 - s)``, ``k = 11 + s``
-   * - 2
-     - ``alpha = 1 + re(u . conj(e 2**s))`` in the accumulator, reciprocal
-     - ``2**20``
-   * - 3
-     - ``v = u m`` with ``k = 16``, a block-floating copy of ``u / alpha``
-     - ``2**(54 - z - s)``
-   * - 4
-     - ``T = v conj(u)`` with ``k = 44 - z - s[i] - s[j]``, then ``B = B - T``
-     - ``2**29``
+     - quantities
+   * - first residual
+     - ``g1 = D + |e1|**2``, ``l2 = e1**H e2 / g1``, ``l3 = e1**H e3 / g1``
+   * - second residual
+     - ``q2 = e2 - l2 e1``, ``a3 = e3 - l3 e1``,
+       ``g2 = |q2|**2 + D (1 + |l2|**2)``,
+       ``l32 = (q2**H a3 + D conj(l2) l3) / g2``
+   * - third residual
+     - ``q3 = a3 - l32 q2``, ``y = l32 l2 - l3``,
+       ``g3 = |q3|**2 + D (1 + |l32|**2 + |y|**2)``
    * - output
-     - the last step's ``B - T`` with ``k = 8``, 16 bits, rounded
-     - ``2**21``
+     - ``2**21 B = (2**21 / d) I - sum over k of s_k q_k**H`` with
+       ``q1 = e1``, ``s_k = h_k q_k`` and ``h_k = 2**21 / (d g_k)``
 
-Diagonal elements are stored real. The block's inverse is sent once the
-previous slot's ``sts_slot_done`` allows it. The block number on ``cov_rb``
-counts from 0 to 216 and wraps.
+``B`` is thus ``I / d`` less three rank-one corrections, one for each
+residual of the block after it has been made orthogonal to the earlier ones.
+The projections ``q2``, ``a3`` and ``q3`` subtract nearly equal vectors when
+the residuals share a direction, so the coefficients ``l2``, ``l3`` and
+``l32`` are kept at 32 bits.
 
-Datapath
-~~~~~~~~
+Number format
+~~~~~~~~~~~~~
 
-The builder holds one block's state: ``B`` (four real diagonal and six
-complex upper elements), ``u`` with a 3-bit exponent per element, ``v``,
-``B0``, and the mantissa ``m`` and leading-zero count ``z`` of the last
-reciprocal, with 24-bit parts. Each register of ``B``, ``u`` and ``v`` is
-written through its own clock gate. The program's operations are issued as
-slots, one complex product a cycle, in a fixed order for each step:
+Every value is a complex mantissa ``m`` with one exponent ``x`` for both
+parts, worth ``m 2**x``. A store rounds the accumulator half up to a 32-bit
+mantissa whose larger part has its leading bit at bit 30, and keeps it as
+the upper part ``h = round(m / 2**8)`` (24 bits) and the lower part
+``l = m - 2**8 h`` (signed, 8 bits). ``h`` alone is the value rounded to 24
+bits. An operand is ``h`` at exponent ``x + 8`` or ``l`` at ``x``, so a
+value kept at 32 bits takes two slots as one factor of a product and three
+(without the product of the two lower parts) as both. A stored exponent
+below -128 flushes the value to zero, which in the self-test's blocks happens
+only to zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - residual part ``e``
+     - as received, an operand ``e 2**8`` at exponent -8
+   * - ``D``, one
+     - ``4 d`` at exponent 0, ``2**22`` at exponent -22
+   * - pivots ``g``, ``v = 2 - g r0``, ``W = 2**21 / d``, ``e1**H e2`` and
+       ``e1**H e3`` and their products with ``r0``, ``l2``, ``l3``,
+       ``q2**H a3 + D conj(l2) l3``, ``l32``
+     - 32 bits
+   * - ``q2``, ``a3`` and ``q3``, ``D l2``, ``D l32``, ``y``, ``D y``,
+       ``h_k``, ``s_k``
+     - 24 bits
+   * - ``r0``
+     - the 16-bit mantissa of the shared reciprocal
+   * - ``W 2**10``, the diagonal's start value
+     - 27-bit integer
+
+A product is exact. It enters the accumulator (60 bits per part) shifted by
+the exponents of its operands less the group's anchor, and is truncated below
+the anchor. A group of products has either a fixed anchor or one 8 bits or 0
+below the exponent of its first product, and a start value at its anchor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - anchor
+     - start value
+   * - ``g1``, ``e1**H e2``, ``e1**H e3``, ``D`` for ``1/D``
+     - 0
+     - ``D`` for ``g1``
+   * - ``g2``, ``g3``, ``q2**H a3 + D conj(l2) l3``
+     - -25
+     - ``D`` for a pivot
+   * - ``v = 2 - g r0``
+     - -46
+     - 2
+   * - ``q2``, ``a3``, ``q3``
+     - -30
+     - ``e2`` or ``e3`` for ``q2`` and ``a3``
+   * - ``y``
+     - -40
+     - 0
+   * - outputs and ``W 2**10``
+     - -10
+     - ``W 2**10 + 2**9`` on the diagonal, ``2**9`` in both parts elsewhere
+   * - every other product
+     - 8 or 0 below the first product
+     - 0
+
+An output part is the accumulator shifted down by 10 and saturated to 16
+bits, so it is rounded once. A pivot's store also sends the top 32 bits of
+the accumulator's real part, normalized, to ``eq_reciprocal``, and its
+16-bit mantissa returns to ``r0``. Each use of ``1/g`` is refined by one
+Newton step, ``v = 2 - g r0`` with ``g`` at 32 bits, taken as a second
+factor: ``l2 = (c2 r0) v`` with ``c2 = e1**H e2``, and ``h_k = (W r0) v``.
+``W = 2**21 / d`` is formed in the same way from ``D`` by the regularization
+program, which runs before a block whose ``cfg_regularization`` differs from
+the value ``W`` was formed from.
+
+Program
+~~~~~~~
+
+The model (``model/tracker.py``) writes the arithmetic as two programs of
+slots, ``REGULARIZATION_PROGRAM`` (7 slots) and ``BLOCK_PROGRAM`` (132
+slots), and executes them in order. Each slot is one complex product. Its
+word gives both operands and their parts, the form (``a b``, ``conj(a) b``,
+``a conj(b)`` or ``re(a conj(b))``), the sign, the group's anchor and start
+value for a group's first slot, and the store and its destination for a
+group's last. ``python3 model/tracker.py --write-rtl`` writes both programs
+into ``eq_trk_builder_program`` (49-bit words, the block program from address
+7, and the first two words of each program as constants for a block's start),
+which the RTL issues in order. A block takes these slots:
 
 .. list-table::
    :header-rows: 1
 
    * - slots
-     - operation
-     - product form
-   * - 0 to 15, ``4i + j``
-     - ``u[i]``: sum over ``j`` of ``B[i][j] e[j]``, stored after ``j = 3``
-       (for a block's first residual ``B0 e[i]``, in slots 0, 5, 10 and 15
-       only)
-     - ``a b``, or ``conj(a) b`` below the diagonal
-   * - 16 to 19
-     - ``alpha``: ``2**20`` plus ``re(u[j] conj(e[j] 2**s[j]))``, then the
-       reciprocal
-     - dot
-   * - 20 to 23
-     - ``v[i] = u[i] m``
-     - ``a b``
-   * - 24 to 33
-     - ``T`` of the ten elements in row order, then ``B - T``
-     - ``a conj(b)``, dot on the diagonal
-   * - 34, 35
-     - at a block's start, reciprocal of ``d`` and ``B0``
-     - dot
+     - groups, in program order
+   * - 12
+     - ``g1`` and its reciprocal, ``e1**H e2``, ``e1**H e3``
+   * - 14
+     - ``v``, ``c r0`` for both coefficients, ``W r0``, ``l2``, ``l3``, ``h1``
+   * - 17
+     - ``q2`` with ``D l2`` after it, ``a3``
+   * - 10
+     - ``g2`` and its reciprocal, ``q2**H a3 + D conj(l2) l3``
+   * - 2
+     - ``s1`` of rows 0 and 1
+   * - 8
+     - ``v``, ``n r0``, ``W r0``, ``l32``
+   * - 18
+     - ``q3`` in place of ``a3``, ``y`` after the first, ``D l32``, ``D y``
+   * - 9
+     - ``g3`` and its reciprocal, ``h2``, ``s2`` of rows 0 and 1
+   * - 4
+     - ``v``, ``W r0``, ``h3``
+   * - 2
+     - ``s3`` of rows 0 and 1
+   * - 36
+     - the 10 outputs by rows, 3 slots each, and after rows 0 and 1 the
+       ``s_k`` of rows 2 and 3
+
+The ``s_k`` of a row are formed a row ahead into two banks of three
+registers. The block's first output slot waits for the covariance staging
+and its last slot ends the block.
+
+Datapath
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - contents
+   * - 0 to 3
+     - ``g`` (real), ``r0`` (real, 16 bits), ``v`` (real), ``W`` (real)
+   * - 4 to 6
+     - ``e1**H e2`` then ``c2 r0`` then ``l2``, the same for ``l3``, and
+       ``q2**H a3 + D conj(l2) l3`` then ``n r0`` then ``l32``, each in place
+   * - 7 to 9
+     - ``h1``, ``h2``, ``h3`` (real)
+   * - 10 to 17
+     - ``q2``, then ``a3`` and ``q3`` in its place
+   * - 18 to 20
+     - ``D l2`` then ``D l32``, ``D y``, ``y``
+   * - 21 to 26
+     - ``s_k`` of a row, two banks
+
+Registers 0 and 2 to 6 keep the lower part, and the others only ``h``. Each
+operand has a read multiplexer over the sources that the programs read
+through it (``A_SOURCES`` and ``B_SOURCES`` in the model, which checks the
+programs against them). The operands of commutative products are ordered to
+keep the two sets small (``e1**H e2`` is formed as the sum of
+``e2 conj(e1)``, for instance), and a square ``|q|**2`` takes operand ``a``
+from ``b``'s read. The builder's own multiplier uses radix-4 Booth recoding.
+The
+builder also holds the block's three residuals, which are loaded in order and
+kept until the block's last slot has issued, ``W 2**10``, and the
+``cfg_regularization`` that ``W`` was formed from, which is sampled as a
+block's first residual is held. Each register and residual is written
+through its own clock gate.
 
 A complex product is formed from three real products, ``P1 = re a re b`` and
 ``P2 = im a im b`` on the engine's two 24 x 24-bit multipliers and
@@ -574,17 +688,11 @@ multiplier:
      - ``re a - im a``
      - ``P1 + P2``
      - ``P1 - P2 - P3``
-   * - dot
+   * - ``re(a conj(b))``
      - (unused)
      - ``P1 + P2``
      - 0
 
-The sums are exact integers, so the result equals the model's sum of four
-products. The three products stay in carry-save form, modulo ``2**50``, until
-one carry-propagate adder per part adds them to the accumulator, and every
-value that the program forms fits in 50 bits (``T`` at most ``2**47``,
-``alpha`` at most ``2**45`` at ``d`` of 64 and more, and the rounding
-constant below at most ``2**43``), so the modular sum is exact.
 A slot passes these stages:
 
 .. list-table::
@@ -593,139 +701,90 @@ A slot passes these stages:
    * - stage
      - work
    * - issue
-     - scoreboard check, operand reads, sums for ``P3``, the residual of a
-       dot product of ``alpha`` shifted left by ``s[j]`` after its sum
+     - scoreboard check, operand reads and parts, sum of the exponents, the
+       engine's multiplier operands and the sums for ``P3``
    * - 1
      - ``P1`` and ``P2`` in the engine's stage 1, ``P3`` here, each reduced to
-       a sum and a carry word; the exponents ``s[i] + s[j]`` of a ``T`` taken
-       off its shift
+       a sum and a carry word; the group's anchor and the product's shift
    * - 2
-     - combination by form into a sum and a carry word per part, with the
-       group's starting value (``2**(k-1)`` for a stored group, ``2**20`` for
-       ``alpha``)
+     - combination by form and one carry-propagate adder per part, exact
+       modulo ``2**50``; the group's start value
    * - 3
-     - accumulation, into the accumulator and into a copy of it that is the
-       next slot's base, cleared at a group's end
+     - shift to the anchor, truncation and accumulation
    * - 4
-     - store shift, saturation to 24 bits, write of ``v`` or ``B0``, choice
-       of the exponent and write of ``u``, or the normalization of a
-       reciprocal request; read of the old entry of ``B`` for a ``T``
+     - leading bit of the larger part and both parts aligned to it; output
+       rounding and saturation into the covariance staging, ``W 2**10``, or
+       the reciprocal request
    * - 5
-     - ``B - T`` saturated to 24 bits, or in the block's last step rounded by
-       ``2**8`` and saturated to 16 bits into the covariance staging
+     - rounding to 32 bits, the split into ``h`` and ``l``, the exponent, and
+       the register write
 
-The store is ``sat(round(acc / 2**k))`` as in the engine, with ``k`` from -13
-to 44 (``42 - z`` for ``B0`` and ``44 - z - s[i] - s[j]`` for ``T``). The
-store of ``u[i]`` adds only the rounding constant of ``k = 11``, so the
-further ``s[i]`` bits are truncated. The rounding constant enters with the
-group's first product, so the shift gives
-``floor(x/2**k)+x[k-1]`` without an increment, and saturating that sum gives
-the same value as saturating before the increment. In the same way the old
-entry of a final correction is read with the output's rounding constant 128
-already added. A scoreboard holds a slot while a register that it reads is
-still being written, so a dependent slot issues five cycles after its producer
-(six after a ``T``) and ``v`` nine cycles after the last dot product, since
-the slot that uses a reciprocal takes the result in the cycle in which it
-arrives. The old entry of ``B`` is read a stage before its correction. The
-next write of that entry comes from the next step's correction, after the next
-step's first slots have read the entry, so the read never meets a write of its
-own entry, which an assertion checks. The builder issues only in the cycles in
-which the engine's multipliers are free. Every register receives the same
-operations in the same order as in the model's program, so the builder gives
-the model's values.
+The prefetched program word and the one after it are held in registers, so
+that the lookup starts from the program counter. A scoreboard holds a slot
+while a register that it reads is pending, from the issue of the slot that
+ends the group writing it until the write. A dependent slot therefore issues
+6 cycles after its producer's last slot, and a user of ``r0`` 10 cycles after
+its pivot's. A slot that reads a residual waits until it is loaded. The
+builder issues only in the cycles in which the engine's multipliers are free.
+Every register receives the same operations in the same order as in the
+model's programs, so the builder gives the model's values.
 
-The residual is released to the input buffer as the step's last dot product
-issues, so the next residual is held before the step's corrections end. The
-next step's first slots wait only for the row of ``B`` that they read. The
-three steps of a block take about 32, 44 and 44 cycles.
-``B0`` depends only on ``cfg_regularization``, so it is formed again (slots 34
-and 35) only when that value differs from the one it was formed from, which
-gives the model's ``B0`` of every block.
-
-The covariance staging is taken by a block's first final correction and freed
-when the block is sent. While the previous slot's ``sts_slot_done`` is
-awaited, the builder goes on with the next block up to that block's final
-corrections and then holds its residual register full.
-
-With the slot order above the builder takes about 120 cycles a block (Cycle
-counts, Builder throughput).
+The block's first output is held while the staging still holds the previous
+block, and the staging is sent once the previous slot's ``sts_slot_done``
+allows it. The block number on ``cov_rb`` counts from 0 to 216 and wraps.
+The builder takes 166 cycles a block (Cycle counts, Builder throughput): 132
+slots, about 32 cycles in which a slot waits for its operands, and 2 cycles
+from a block's last slot to the next block's first.
 
 Accuracy
 ~~~~~~~~
 
 The error of each output part is taken against a floating-point inverse of
-the same ``R`` scaled by ``2**21``, in LSB of the output. On independent
-residuals (complex Gaussian vectors whose amplitude is drawn log-uniformly
-over the range given, each part saturated to 16 bits in the residual word)
-the model gives:
+the same ``R`` scaled by ``2**21`` and saturated to 16 bits, in LSB of the
+output, and a block's error is the largest of its 16 parts. The self-test
+(``python3 model/tracker.py --selftest``) builds four kinds of blocks, from
+residual vectors that are rounded and saturated to 16 bits in the residual
+word. Independent ones have amplitudes drawn log-uniformly from ``2**0`` to
+``2**16.5``. Aligned ones share an interferer of ``2**6`` to ``2**16``, with a
+phase of their own and noise of ``2**0`` to ``2**7``. Two interferers are
+combined at random in each residual with the same noise. Full-scale parts are
+-32,768, 32,767, 0 or +-1. The self-test holds each set to 1.75 LSB, the
+tracker bench's bound, and gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - residual amplitude, sample units
-     - ``d``
-     - blocks
-     - 99% of blocks within, LSB
-     - 99.9% within, LSB
-     - worst, LSB
-   * - ``2**4`` to ``2**10``
-     - 128
-     - 20,000
-     - 1.08
-     - 2.29
-     - 6.57
-   * - ``2**4`` to ``2**10``
-     - 64
-     - 20,000
-     - 2.09
-     - 4.51
-     - 33.9
-   * - ``2**4`` to ``2**15.5``
-     - 128
-     - 20,000
-     - 1.42
-     - 3.39
-     - 50.6
-   * - ``2**4`` to ``2**15.5``
-     - 64
-     - 20,000
-     - 2.61
-     - 7.55
-     - 31.2
-   * - ``2**12`` to ``2**15.5``
-     - 128
-     - 20,000
-     - 1.81
-     - 4.93
-     - 29.6
-   * - ``2**12`` to ``2**15.5``
-     - 64
-     - 20,000
-     - 3.52
-     - 11.4
-     - 55.1
+   * - residuals
+     - ``d`` 64
+     - ``d`` 128
+     - ``d`` 1,000
+     - ``d`` 65,535
+   * - independent
+     - 0.50
+     - 0.50
+     - 0.50
+     - 0.50
+   * - aligned
+     - 0.58
+     - 0.54
+     - 0.50
+     - 0.50
+   * - two interferers
+     - 0.79
+     - 0.67
+     - 0.50
+     - 0.50
+   * - full scale
+     - 0.81
+     - 0.50
+     - 0.50
+     - 0.49
 
-The few large errors are in blocks with strong residuals that are partly
-aligned, a milder form of the case below. Of the twelve worst blocks of
-``2**4`` to ``2**15.5`` at ``d`` of 128, seven have two residuals with a
-correlation coefficient of 0.83 to 0.99, where the median over all blocks is
-0.64.
-
-Where the residuals of a block share one direction (an interferer, the case
-that IRC is for), the correction's denominator ``alpha = 1 + e'**H B e'``
-carries an error of about ``|e'|**2`` times the LSB of ``B``. Once ``B`` has
-lost the interferer's direction, that error is not small against ``alpha``,
-and the 16-bit mantissa of ``1 / alpha`` adds to it. On 200 blocks of one interferer direction with a random phase per residual
-and independent residuals of ``2**2`` to ``2**7`` added, the worst error is
-224 LSB at ``d`` of 64 and 34 LSB at 128 for an interferer of ``2**8`` to
-``2**9``, and 38,100 and 32,500 LSB for an interferer of ``2**8`` to
-``2**16``. In that case ``T`` can also exceed 24 bits. The builder states no
-bound for aligned residuals.
-
-The self-test (``python3 model/tracker.py --selftest``) builds 300 blocks of
-independent residuals of ``2**4`` to ``2**10`` at ``d`` of 128 and holds
-them to 2 LSB, and 150 blocks of ``2**4`` to ``2**15.5`` at each of ``d``
-64 and 128 and holds them to 8 LSB. Its blocks give 1.75, 3.48 and 1.48 LSB.
+The sets at ``d`` of 64 and 128 have 300 blocks each, the others 100. The
+largest errors are at ``d`` of 64 with two interferers, where ``q3`` is the
+small remainder of two large vectors. Below a ``d`` of 64, ``W 2**10``, the
+accumulator and the exponents can wrap, as the model keeps them, so the
+output is not specified there, and every block still completes.
 
 Configuration sampling
 ----------------------
@@ -760,8 +819,8 @@ cycle, and each later set goes out as soon as a credit returns.
 
 Covariance writes need the same condition on open slots, so the writes of a
 slot wait for the previous slot's ``sts_slot_done`` (none after reset). While
-the builder waits, it keeps its holding register full and the residual at the
-head of the input buffer stops the intake, so no credit returns. Coefficient
+the builder waits, its three residual registers stay full and the residual at
+the head of the input buffer stops the intake, so no credit returns. Coefficient
 sets of the current slot keep going out. The solver of the next slot starts
 only after the current slot's last set has been queued, so each slot's
 Doppler parameters are kept until its sets are done.
@@ -770,9 +829,9 @@ Cycle counts
 ------------
 
 Measured by ``tb/unit/eq_tracker/run.sh`` (``FIGURE`` lines, the same in every
-slot of the base run without gaps, and within three cycles in the other runs
-but for the frozen slot, whose sets are queued up to 12 cycles sooner and
-whose last covariance inverse comes 40 cycles sooner).
+slot of the base run without gaps, and within four cycles in the other runs
+but for the frozen slot, whose sets are queued up to 11 cycles sooner and
+whose first set comes up to 12 cycles later).
 The first column is the RTL with two engines, four multipliers each and a
 correlator that took each word whole, the second the shared engine running
 both programs with the correlator taking one word every two cycles, the third
@@ -791,32 +850,32 @@ described here, on the same bench and stimulus.
      - 186
      - 305
      - 305
-     - 122
+     - 166
    * - slot's last estimate word at the pin to set 0 queued
      - 409
      - 871
      - 861
-     - 477
+     - 521
    * - slot's last estimate word at the pin to set 1 queued
      - 441
      - 980
      - 970
-     - 534
+     - 578
    * - last residual out of the input buffer to the last covariance inverse
      - 98
      - 267
      - 259
-     - 113
+     - 168
    * - slot's last pilot word at the pin to ``bc_valid`` of symbol 0
      - 413
      - 1,014
      - 1,012
-     - 610
+     - 671
    * - slot's last estimate word at the pin to ``bc_valid`` of symbol 0
      - 470
      - 1,113
      - 1,111
-     - 653
+     - 833
 
 The top-level testbench (``+test=workload``, pilots offered whenever the
 intake has a credit, no gaps) gives the intake time of each DMRS symbol and
@@ -824,8 +883,8 @@ the slot time. The slot time from the first offer of the slot's last pilot
 word adds to the bench's slot time the cycles that this word waited, the
 intake time of the slot less the 2,603 cycles of a slot offered at full rate.
 The full-slot run (``scripts/run_slot.sh``, ``+test=slot``) gives the same
-211,070 and 211,069 cycles now for its two slots (211,710 before the
-builder's own datapath).
+211,293 cycles now for both its slots (211,710 before the builder's own
+datapath).
 
 .. list-table::
    :header-rows: 1
@@ -845,23 +904,23 @@ builder's own datapath).
    * - DMRS index 2 taken in, cycles
      - 64,934
      - 64,915
-     - 25,862
+     - 35,194
    * - DMRS index 2, cycles per resource block
      - 299.2
      - 299.2
-     - 119.2
+     - 162.2
    * - slot time from the last pilot word taken
      - 211,711
      - 211,710
-     - 211,070
+     - 211,293
    * - slot time from the first offer of the last pilot word
      - 276,626
      - 275,324
-     - 235,631
+     - 245,186
    * - ``first_result_cycles``, from the last pilot word taken
      - 1,569
      - 1,568
-     - 930
+     - 1,151
 
 On the shared engine the builder set the pace of DMRS index 2 and of the
 slot's end. It needed about 100 cycles per residual, so the 8-word input
@@ -871,38 +930,31 @@ the first offer of its last word, over the 245,760 of the slot. The slot time
 from the last word taken left 34,050 cycles, so DMRS index 2 had to be taken
 within about 35,350 cycles, at most 162 cycles a block.
 
-With the builder's own datapath DMRS index 2 is taken in 25,862 cycles (119.2
-a block), and the slot ends 235,633 cycles after the first offer of its last
-word, 10,127 cycles inside the slot. The input buffer no longer stays full,
-so a residual waits at most for the step before it.
+With the builder's own datapath DMRS index 2 is taken in 35,194 cycles (162.2
+a block), and the slot ends 245,186 cycles after the first offer of its last
+word, 574 cycles inside the slot. The builder still sets the pace of DMRS
+index 2, so the input buffer stays full and a block's residuals wait while
+the block before it is built.
 
 Builder throughput
 ~~~~~~~~~~~~~~~~~~
 
-The builder program runs 132 instructions (and a jump) and 264 real products
-of up to 24 x 24 bits per block. On the shared engine, which issues one
-instruction every two cycles, it cannot go below 257 cycles a block. An issue
-model of the program on an engine of its own with four multipliers, one
-instruction a cycle, eight cycles to a dependent instruction and nineteen to
-a reciprocal's user gave 256 cycles with one block in flight and 157 with
-two, so an engine with four multipliers and two register banks was
-estimated at about 16,000 cells more than the shared engine, beyond the
-ceiling of 84,000.
+The block program has 132 slots of one complex product each, and the builder
+issues at most one a cycle. With a dependent slot 6 cycles after its
+producer's last slot and a user of ``r0`` 10 cycles after its pivot's, the
+slots of a block wait about 32 cycles for their operands in program order.
+Nearly all of the waiting is on the chain of the three pivots, since each
+pivot's reciprocal, Newton step and coefficient come before the next
+projections, and the outputs need the last pivot's scale. With 2 cycles from
+a block's last slot to the next block's first, a block takes 166 cycles. The
+slot time from the last word taken leaves 34,467 cycles, so DMRS index 2 must
+be taken within about 35,770 cycles, at most about 164.8 cycles a block, and
+it is taken at 162.2. Four choices keep the builder within that:
 
-The datapath described under Covariance builder reaches 120 cycles a block
-with one block in flight and one complex product a cycle. Four choices make
-it fit:
-
-- The program is hardwired as a fixed slot order, so there is no instruction
-  ROM, decoder or general register file. The subtraction ``B - T`` and the
-  output rounding are a stage behind each correction, and the ``2**20`` that
-  starts ``alpha`` is an accumulator preset, so a block's second or third
-  step takes 34 slots in place of 45 instructions of two issue cycles each.
-  A dependent slot issues five cycles after its producer and ``v`` nine
-  cycles after the last dot product, so such a step takes 34 slots and
-  about 10 cycles of waiting. Its 44 cycles are within the 54 that a
-  residual may take at 162 cycles a block, so one block in flight is
-  enough.
+- The programs are issued in order from a ROM of slot words whose fields
+  drive the datapath directly, so there is no instruction decoder. A group's
+  start value is a preset at its anchor, so ``D``, the 2 of a Newton step,
+  the residual of a projection and the diagonal's ``W`` take no slot.
 - Each complex product is formed from three real products instead of four.
 - Two of the three are formed on the solver engine's multipliers. The
   solver is idle while DMRS index 2 is built: its slot starts only after the
@@ -913,15 +965,13 @@ it fit:
   17 x 7-bit multipliers were not used. They are busy two cycles of every
   block of DMRS index 2, and a 24 x 24-bit product would need several of
   them with alignment adders in front of the correlator's pipeline.
-- B0 is formed again only when ``cfg_regularization`` has changed, which
-  takes the reciprocal of ``d`` out of the block's chain.
+- The Newton step is the second factor of each use of ``1/g`` (``(c r0) v``),
+  so the product with ``r0`` and the step run side by side, and ``W`` is
+  formed again only when ``cfg_regularization`` has changed.
 
-A narrower multiplier was also weighed. The products of the residual and of
-the mantissa need only 16-bit operands, but ``T = v conj(u)`` needs both
-operands at 24 bits, since the model keeps ``v`` and ``u`` at 24 bits. Splitting
-``u`` into two 16-bit halves would make the multipliers 24 x 17 bits and save
-about 2,800 cells, but every ``T`` would take two slots, and a step 44 slots
-(about 165 cycles a block), so the operands stay at 24 bits.
+The waits could be filled with the next block's first groups, which need
+only its residuals, at the cost of a second set of residual registers and of
+the first pivot's registers.
 
 Synthesis and timing
 --------------------
@@ -1010,22 +1060,27 @@ every cell, buffers included, against the ceiling of 84,000 (1.5 x 56,000).
      - two-beat correlator
      - full-rate correlator
      - builder's own datapath
+     - Gram-Schmidt builder
    * - partition
      - 73,865
      - 82,060
      - 88,656
+     - 94,508
    * - Doppler correlator
      - 24,223
      - 31,816
      - 31,503
+     - 30,461
    * - engine
      - 27,033
      - 27,638
      - 21,632
+     - 21,770
    * - covariance builder
      -
      -
      - 16,273
+     - 21,800
 
 The full-rate correlator costs 7,593 cells, most of them in its sixteen
 17 x 7-bit products, which replace sixteen 8 x 7-bit ones. Forming each
@@ -1042,14 +1097,27 @@ covariance output register and write enables in place of the clock gates on
 the staging, residual and accumulator registers read 84,384 and failed that
 check.
 
-The same static timing check (below) of the partition with the builder's own
-datapath gives +111.9 ps in the builder, from the engine's product registers
-through the combination of the three products into the accumulator, and
-+148.7 ps in the engine. The worst path of the partition is the
+The Gram-Schmidt builder has 21,800 cells, its program ROM's 968 included,
+and sign-off's size check counts 87,167 logic cells for the partition, 3,167
+over the ceiling of 84,000. In a generic mapping of the builder alone its
+two read multiplexers take nearly a third of its gates, the 25 x 25-bit
+multiplier of ``P3`` a sixth, and the two shifters, the two carry-propagate
+adders of stage 2 and the accumulators most of the rest. Its 2,896
+flip-flops hold the 27 registers, the three residuals, the covariance
+staging, the program words and the pipeline. With the program ROM
+instantiated five times, for the program counter and for the fixed words of
+a block's start, both read multiplexers taking every source and a
+Baugh-Wooley multiplier for ``P3``, the check read 92,682.
+
+The same static timing check (below) of the partition with the Sherman-Morrison
+builder that came before gave +111.9 ps in the builder, from the engine's
+product registers through the combination of the three products into the
+accumulator, and +148.7 ps in the engine. The worst path of the partition is the
 correlator's, at -17.3 ps from the registered beat operands through the
 products into stage 3, with unchanged RTL (+27.6 ps in the mapping of the
 full-rate correlator's run), so the spread of the mapping alone moves that
-path by some 45 ps. These are estimates without wires or a clock tree.
+path by some 45 ps. These are estimates without wires or a clock tree, and
+the check has not been repeated for the Gram-Schmidt builder.
 
 The correlator was not placed in this revision. A static timing check of the
 synthesized netlist without wires (OpenSTA, the LVT, RVT and SLVT SS
@@ -1174,29 +1242,27 @@ is not exercised, and it runs in two-state Verilator only.
    * - clipped64, no gaps
      - 1 slot, regularization 64, residuals of ``2**10.5`` to ``2**11.5``
        with parts clipped to 2,047
-     - 217 covariance words match, worst error 2.92 LSB
+     - 217 covariance words match, worst error 0.50 LSB
    * - strong64, 20% gaps
      - 1 slot, regularization 64, residuals of ``2**10.5`` to ``2**15.5``
-     - 217 covariance words match, worst error 3.70 LSB
+     - 217 covariance words match, worst error 0.50 LSB
    * - strong128, no gaps
      - 1 slot, regularization 128, residuals of ``2**10.5`` to ``2**15.5``
-     - 217 covariance words match, worst error 2.69 LSB
+     - 217 covariance words match, worst error 0.50 LSB
 
 The ``FIGURE`` lines of the cycle counts above come from the same runs, two of
-them from the partition's internal set and residual strobes. With the
-builder's own datapath all four runs match, and the tracker's and the top
-level's sign-off bench items (``signoff run ... --only bench``, 9 and 13
-items) and the full-slot run pass. The runs were seen to fail with the
-builder's output rounding constant changed from 128 to 127 (block 6 of the
-first slot differs in one element by one LSB).
+them from the partition's internal set and residual strobes. All ten runs
+match, and the tracker's and the top level's sign-off bench items
+(``signoff run ... --only bench``, 9 and 16 items) and the full-slot run
+pass. The runs were seen to fail with the builder's upper part ``h`` stored
+without its rounding bit (block 85 of the base run's first slot differs from
+the model). With the rounding bit of the 32-bit mantissa dropped instead, the
+base run's first slot still matched, since that bit seldom reaches a 16-bit
+output.
 
 The worst errors are taken against a floating-point inverse (Covariance
-builder, Accuracy). The bench holds each covariance word to 1.75 LSB, which
-base (4.59 LSB in its first slot), freeze (3.60 LSB in its second slot, at
-regularization 64), clipped64, strong64 and strong128 exceed in 1 to 14
-blocks of a slot, within the error distribution of that table. The runs were
-seen to fail with the store of ``u`` at ``s = 5`` taken one bit low in the
-RTL (block 2 of strong64 differs from the model).
+builder, Accuracy). The bench holds each covariance word to 1.75 LSB, and
+every slot of every run is within 0.50 LSB.
 
 Not covered by this testbench: a reset in the middle of a slot, configuration
 changes while a unit is busy, residuals that share one direction, and a layer with ``re rho4`` at or below 0
