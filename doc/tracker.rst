@@ -1257,8 +1257,9 @@ match, and the tracker's and the top level's sign-off bench items
 pass. The runs were seen to fail with the builder's upper part ``h`` stored
 without its rounding bit (block 85 of the base run's first slot differs from
 the model). With the rounding bit of the 32-bit mantissa dropped instead, the
-base run's first slot still matched, since that bit seldom reaches a 16-bit
-output.
+base and strong64 runs still matched in all 868 blocks, since that bit
+seldom reaches a 16-bit output, so the bench does not cover the lowest bits
+of the builder's registers.
 
 The worst errors are taken against a floating-point inverse (Covariance
 builder, Accuracy). The bench holds each covariance word to 1.75 LSB, and
