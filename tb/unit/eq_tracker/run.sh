@@ -28,11 +28,10 @@ python3 "$bench/generate.py" "$build/strong64" --slots 1 --seed 25 --theta 0.15 
 python3 "$bench/generate.py" "$build/strong128" --slots 1 --seed 26 --theta 0.3 --beta -0.7 \
   --regularization 128 --residual-levels 10.5,15.5
 
-# Runs that fail the covariance accuracy bound with today's builder, each a
-# listed miss (tracker_covariance_accuracy in signoff/pending). Such a run
-# still prints FAIL and its figures; a listed run that passes fails the
-# script, so that the list is kept true.
-misses="base freeze clipped64 strong64 strong128"
+# Runs that fail a bound with today's RTL, each a listed miss in
+# signoff/pending. Such a run still prints FAIL and its figures; a listed
+# run that passes fails the script, so that the list is kept true.
+misses=""
 
 # cases with the same sizes share one build
 status=0
