@@ -383,3 +383,37 @@ once per stored value. Form 10 was not run with a limited exponent range,
 and forms 2 to 4 and 6 to 8 were run only on the four sets of the first
 table. The present self-test, the tracker bench and the documents were not
 changed.
+
+The built builder (2482e5e to 687b442)
+--------------------------------------
+
+Form 10 was then built in the model, as a generated slot program and in the
+RTL. Every value is a 32-bit mantissa, kept as a rounded 24-bit upper part
+and a signed 8-bit lower part with an 8-bit exponent, the accumulator has
+60 bits, and the Newton step enters as a second factor ``(c r0) v`` to
+shorten the pivot chain; ``q2``, ``a3`` and ``q3`` stay at 24 bits. A block
+takes 132 slots and 166 cycles (122 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - model self-test, 16 sets at ``d`` of 64, 128, 1,000 and 65,535
+     - pass, worst 0.81 LSB (fails on the earlier builder in 11 sets, up
+       to 33,677 LSB)
+   * - model, 30,000 blocks of each kind at ``d`` of 64 and 128 (scratch)
+     - worst 1.71 LSB (two interferers at 64)
+   * - tracker unit bench, 10 runs
+     - all pass, bit-exact, covariance worst 0.50 LSB in every slot
+   * - top-level bench (``signoff --only bench``)
+     - 16 of 16; slot 245,186 cycles of 245,760, first result 35,044
+   * - sign-off size check
+     - 87,167 logic cells against the ceiling of 84,000 (82,246 before)
+
+Synthesis puts the builder at 21,800 cells (16,273 before) of the tracker's
+94,508. The margin of the bound is thin on the model (1.71 against 1.75
+LSB), and the unit bench does not see the lowest bits of the builder's
+registers: with the 32-bit mantissa's rounding bit dropped the base and
+strong64 runs still passed. The tracker over its ceiling is a listed miss
+(``eq_tracker:size``).
