@@ -88,10 +88,7 @@ module eq_trk_builder (
 
   // slot fields
   logic [5:0] slot_a;
-  logic       slot_a_low;
   logic [5:0] slot_b;
-  logic       slot_b_low;
-  logic       slot_square;
   logic [1:0] slot_form;
   logic       slot_negate;
   logic       slot_first;
@@ -107,10 +104,7 @@ module eq_trk_builder (
   logic       slot_final;
 
   assign slot_a = instr[5:0];
-  assign slot_a_low = instr[6];
   assign slot_b = instr[12:7];
-  assign slot_b_low = instr[13];
-  assign slot_square = instr[14];
   assign slot_form = instr[16:15];
   assign slot_negate = instr[17];
   assign slot_first = instr[18];
@@ -191,92 +185,99 @@ module eq_trk_builder (
   logic [7:0]  exponent [REGISTERS];
   logic [REGISTERS-1:0] pending;
 
-  // operands: exponent, imaginary and real part; a source outside the
-  // operand's set reads 0, so that its multiplexer leaves it out
-  function automatic logic [57:0] operand(input logic [5:0] source, input logic low,
-                                          input logic [REGISTERS-1:0] registers,
-                                          input logic [REGISTERS-1:0] low_registers,
-                                          input logic [2:0] residuals, input logic d_allowed,
-                                          input logic [23:0] reg_high_re, input logic [23:0] reg_high_im,
-                                          input logic [7:0] reg_low_re, input logic [7:0] reg_low_im,
-                                          input logic [7:0] reg_exponent, input logic [383:0] words,
-                                          input logic [17:0] d_value);
-    logic [1:0]  word;
-    logic [31:0] element;
+  // operands: exponent, imaginary and real part, each an OR of the values
+  // that one-hot picks select. The picks are decoded as a word enters instr,
+  // so that each read multiplexer is a single AND-OR level; a source outside
+  // the operand's set picks nothing and reads 0.
+  localparam int P_LOW = REGISTERS;
+  localparam int P_RESIDUAL = 2 * REGISTERS;
+  localparam int P_D = 2 * REGISTERS + 12;
+  localparam int P_ONE = 2 * REGISTERS + 13;
+  localparam int PICKS = 2 * REGISTERS + 14;
+  localparam logic [PICKS-1:0] A_PICKS = {2'b11, {4{A_RESIDUALS[2]}}, {4{A_RESIDUALS[1]}}, {4{A_RESIDUALS[0]}},
+                                          A_LOW & A_REGISTERS, A_REGISTERS};
+  localparam logic [PICKS-1:0] B_PICKS = {2'b10, {4{B_RESIDUALS[2]}}, {4{B_RESIDUALS[1]}}, {4{B_RESIDUALS[0]}},
+                                          B_LOW & B_REGISTERS, B_REGISTERS};
+
+  function automatic logic [PICKS-1:0] pick_of(input logic [5:0] source, input logic low,
+                                               input logic [REGISTERS-1:0] registers,
+                                               input logic [REGISTERS-1:0] low_registers,
+                                               input logic [2:0] residuals, input logic d_allowed);
+    logic [PICKS-1:0] pick;
+    logic [1:0]       word;
+    pick = '0;
     word = 2'((source - SOURCE_RESIDUAL) >> 2);
-    element = words[128*word + 32*source[1:0] +: 32];
     if (source < 6'(REGISTERS)) begin
-      if (!registers[source[4:0]]) begin
-        return 58'd0;
+      if (registers[source[4:0]]) begin
+        if (low && low_registers[source[4:0]]) begin
+          pick[P_LOW + 32'(source[4:0])] = 1'b1;
+        end else begin
+          pick[32'(source[4:0])] = 1'b1;
+        end
       end
-      if (low && low_registers[source[4:0]]) begin
-        return {10'($signed(reg_exponent)) - 10'd8, {16{reg_low_im[7]}}, reg_low_im, {16{reg_low_re[7]}},
-                reg_low_re};
-      end
-      return {10'($signed(reg_exponent)), reg_high_im, reg_high_re};
+    end else if (source == SOURCE_D) begin
+      pick[P_D] = d_allowed;
+    end else if (source == SOURCE_ONE) begin
+      pick[P_ONE] = 1'b1;
+    end else if (word <= 2'd2 && residuals[word]) begin
+      pick[P_RESIDUAL + 4 * 32'(word) + 32'(source[1:0])] = 1'b1;
     end
-    if (source == SOURCE_D) begin
-      return d_allowed ? {10'd0, 24'd0, 6'd0, d_value} : 58'd0;
-    end
-    if (source == SOURCE_ONE) begin
-      return {10'h3ea, 24'd0, 24'h40_0000};
-    end
-    if (word > 2'd2 || !residuals[word]) begin
-      return 58'd0;
-    end
-    return {10'h3f8, element[31:16], 8'd0, element[15:0], 8'd0};
+    return pick;
   endfunction
 
-  logic [383:0] a_words;
-  logic [383:0] b_words;
-  logic [57:0]  a_read;
-  logic [57:0]  a_operand;
-  logic [57:0]  b_operand;
-  logic [4:0]   a_index;
-  logic [4:0]   b_index;
+  // a squaring slot reads operand b for both
+  function automatic logic [PICKS:0] a_pick_of(input logic [48:0] word);
+    if (word[14]) begin
+      return {1'b1, PICKS'(0)};
+    end
+    return {1'b0, pick_of(word[5:0], word[6], A_REGISTERS, A_LOW, A_RESIDUALS, 1'b1)};
+  endfunction
 
-  assign a_index = slot_a[4:0];
-  assign b_index = slot_b[4:0];
+  function automatic logic [PICKS-1:0] b_pick_of(input logic [48:0] word);
+    return pick_of(word[12:7], word[13], B_REGISTERS, B_LOW, B_RESIDUALS, 1'b0);
+  endfunction
 
-  // the registers and residuals outside an operand's set are zero at its
-  // multiplexer's inputs, so that they drop out of it
-  logic [23:0] a_high_re [REGISTERS];
-  logic [23:0] a_high_im [REGISTERS];
-  logic [7:0]  a_low_re [REGISTERS];
-  logic [7:0]  a_low_im [REGISTERS];
-  logic [7:0]  a_exponent [REGISTERS];
-  logic [23:0] b_high_re [REGISTERS];
-  logic [23:0] b_high_im [REGISTERS];
-  logic [7:0]  b_low_re [REGISTERS];
-  logic [7:0]  b_low_im [REGISTERS];
-  logic [7:0]  b_exponent [REGISTERS];
+  logic [PICKS:0]   a_pick;
+  logic [PICKS-1:0] b_pick;
 
-  always_comb begin
+  function automatic logic [57:0] read(input logic [PICKS-1:0] pick, input logic [23:0] reg_high_re [REGISTERS],
+                                       input logic [23:0] reg_high_im [REGISTERS],
+                                       input logic [7:0] reg_low_re [REGISTERS],
+                                       input logic [7:0] reg_low_im [REGISTERS],
+                                       input logic [7:0] reg_exponent [REGISTERS],
+                                       input logic [127:0] words [3], input logic [17:0] d_value);
+    logic [47:0] mantissa;
+    logic [9:0]  register_exponent;
+    logic        low;
+    logic        residual_pick;
+    logic [31:0] element;
+    mantissa = '0;
+    register_exponent = '0;
+    low = |pick[P_LOW +: REGISTERS];
+    residual_pick = |pick[P_RESIDUAL +: 12];
     for (int entry = 0; entry < REGISTERS; entry++) begin
-      a_high_re[entry] = A_REGISTERS[entry] ? high_re[entry] : 24'd0;
-      a_high_im[entry] = A_REGISTERS[entry] ? high_im[entry] : 24'd0;
-      a_low_re[entry] = A_LOW[entry] ? low_re[entry] : 8'd0;
-      a_low_im[entry] = A_LOW[entry] ? low_im[entry] : 8'd0;
-      a_exponent[entry] = A_REGISTERS[entry] ? exponent[entry] : 8'd0;
-      b_high_re[entry] = B_REGISTERS[entry] ? high_re[entry] : 24'd0;
-      b_high_im[entry] = B_REGISTERS[entry] ? high_im[entry] : 24'd0;
-      b_low_re[entry] = B_LOW[entry] ? low_re[entry] : 8'd0;
-      b_low_im[entry] = B_LOW[entry] ? low_im[entry] : 8'd0;
-      b_exponent[entry] = B_REGISTERS[entry] ? exponent[entry] : 8'd0;
+      mantissa |= {48{pick[entry]}} & {reg_high_im[entry], reg_high_re[entry]};
+      mantissa |= {48{pick[P_LOW + entry]}} & {{16{reg_low_im[entry][7]}}, reg_low_im[entry],
+                                                {16{reg_low_re[entry][7]}}, reg_low_re[entry]};
+      register_exponent |= {10{pick[entry] | pick[P_LOW + entry]}} & 10'($signed(reg_exponent[entry]));
     end
-    for (int word = 0; word < 3; word++) begin
-      a_words[128*word +: 128] = A_RESIDUALS[word] ? residual[word] : 128'd0;
-      b_words[128*word +: 128] = B_RESIDUALS[word] ? residual[word] : 128'd0;
+    for (int index = 0; index < 12; index++) begin
+      element = words[index / 4][32 * (index % 4) +: 32];
+      mantissa |= {48{pick[P_RESIDUAL + index]}} & {element[31:16], 8'd0, element[15:0], 8'd0};
     end
-  end
+    mantissa |= {48{pick[P_D]}} & {24'd0, 6'd0, d_value};
+    mantissa |= {48{pick[P_ONE]}} & {24'd0, 24'h40_0000};
+    return {(register_exponent - (low ? 10'd8 : 10'd0)) | (residual_pick ? 10'h3f8 : 10'd0)
+            | (pick[P_ONE] ? 10'h3ea : 10'd0), mantissa};
+  endfunction
 
-  assign a_read = operand(slot_a, slot_a_low, A_REGISTERS, A_LOW, A_RESIDUALS, 1'b1, a_high_re[a_index],
-                          a_high_im[a_index], a_low_re[a_index], a_low_im[a_index], a_exponent[a_index],
-                          a_words, pivot_base);
-  assign b_operand = operand(slot_b, slot_b_low, B_REGISTERS, B_LOW, B_RESIDUALS, 1'b0, b_high_re[b_index],
-                             b_high_im[b_index], b_low_re[b_index], b_low_im[b_index], b_exponent[b_index],
-                             b_words, pivot_base);
-  assign a_operand = slot_square ? b_operand : a_read;
+  logic [57:0] a_read;
+  logic [57:0] a_operand;
+  logic [57:0] b_operand;
+
+  assign a_read = read(a_pick[PICKS-1:0] & A_PICKS, high_re, high_im, low_re, low_im, exponent, residual, pivot_base);
+  assign b_operand = read(b_pick & B_PICKS, high_re, high_im, low_re, low_im, exponent, residual, pivot_base);
+  assign a_operand = a_read | ({58{a_pick[PICKS]}} & b_operand);
 
   logic [23:0] a_re;
   logic [23:0] a_im;
@@ -337,6 +338,16 @@ module eq_trk_builder (
     end else if (issue) begin
       instr <= following;
       following <= rom_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      a_pick <= restart ? a_pick_of(regularization_first) : a_pick_of(block_first);
+      b_pick <= restart ? b_pick_of(regularization_first) : b_pick_of(block_first);
+    end else if (issue) begin
+      a_pick <= a_pick_of(following);
+      b_pick <= b_pick_of(following);
     end
   end
 
