@@ -439,30 +439,36 @@ module eq_trk_builder (
 
   // P3 as a sum and a carry word, modulo 2**50, from the 13 rows of the
   // radix-4 Booth recoding of a 25 x 25 signed product; a negated row is
-  // inverted and its 1 added in a row of its own
+  // inverted and its 1 added in a row of its own. Each row is 26 bits with
+  // its sign bit inverted, and the row of ones starts from the constant
+  // -(2**25 + 2**27 + ... + 2**49) that this needs, so that no row is
+  // sign-extended.
   function automatic logic [99:0] carry_save_product(input logic [24:0] x, input logic [24:0] y);
     logic [49:0] level [14];
     logic [49:0] reduced [14];
-    logic [49:0] single;
-    logic [49:0] twice;
+    logic [25:0] single;
+    logic [25:0] twice;
+    logic [25:0] row_value;
     logic [49:0] ones;
     logic [2:0]  digit;
     logic [25:0] extended;
     int rows;
     int next;
-    single = 50'($signed(x));
-    twice = single << 1;
-    ones = 50'd0;
+    single = 26'($signed(x));
+    twice = {x, 1'b0};
+    ones = 50'h1_5555_5600_0000;
     extended = {y[24], y};
     for (int row = 0; row < 13; row++) begin
       digit = {extended[2*row + 1], extended[2*row], row == 0 ? 1'b0 : extended[2*row - 1]};
       case (digit)
-        3'b001, 3'b010: level[row] = single << (2 * row);
-        3'b011: level[row] = twice << (2 * row);
-        3'b100: level[row] = ~twice << (2 * row);
-        3'b101, 3'b110: level[row] = ~single << (2 * row);
-        default: level[row] = 50'd0;
+        3'b001, 3'b010: row_value = single;
+        3'b011: row_value = twice;
+        3'b100: row_value = ~twice;
+        3'b101, 3'b110: row_value = ~single;
+        default: row_value = 26'd0;
       endcase
+      row_value[25] = !row_value[25];
+      level[row] = 50'(row_value) << (2 * row);
       if (digit[2] && digit != 3'b111) begin
         ones[2 * row] = 1'b1;
       end
