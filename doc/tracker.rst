@@ -44,7 +44,8 @@ Structure
        cycles that the solver leaves free
    * - reciprocal
      - ``eq_trk_recip_share``
-     - one ``eq_reciprocal``, shared by the engine and the builder
+     - one reciprocal, shared by the engine and the builder, whose mantissa
+       equals that of ``eq_reciprocal``
    * - slot sequencer
      - ``eq_trk_sequencer``
      - set queue, coefficient credits, slot and covariance ordering
@@ -262,7 +263,7 @@ variable store. Rounding adds ``2**(k-1)`` before the floor shift, ``k`` below
 0 shifts left, and the result saturates to 24, 21 or 16 bits. A real store
 clears the imaginary part. A reciprocal instruction takes the accumulator's
 real part ``X``, counts its leading zeros ``z`` in 56 bits, and sends the top
-32 bits of ``X << z`` to ``eq_reciprocal``. The mantissa ``m`` returns to the
+32 bits of ``X << z`` to the reciprocal. The mantissa ``m`` returns to the
 destination register and ``z`` to ``SH[n]``, so that ``1/X`` is close to
 ``m * 2**(z - 71)``. A value ``X`` of 0 or below returns ``m = 0`` and ``z = 0``.
 
@@ -573,7 +574,7 @@ below the exponent of its first product, and a start value at its anchor:
 
 An output part is the accumulator shifted down by 10 and saturated to 16
 bits, so it is rounded once. A pivot's store also sends the top 32 bits of
-the accumulator's real part, normalized, to ``eq_reciprocal``, and its
+the accumulator's real part, normalized, to the reciprocal, and its
 16-bit mantissa returns to ``r0``. Each use of ``1/g`` is refined by one
 Newton step, ``v = 2 - g r0`` with ``g`` at 32 bits, taken as a second
 factor: ``l2 = (c2 r0) v`` with ``c2 = e1**H e2``, and ``h_k = (W r0) v``.
