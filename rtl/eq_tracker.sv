@@ -291,25 +291,33 @@ module eq_tracker (
     .bc_coef             (set_coef_out)
   );
 
-  // output pins
+  // output pins; the registers of the two wide words hold their complement,
+  // because the kit's flip-flops have only an inverted output, and the pins
+  // then need no inverter
+  logic [191:0] bc_coef_inverted;
+  logic [255:0] cov_data_inverted;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pil_credit <= 1'b0;
       bc_valid <= 1'b0;
       bc_symbol <= 4'd0;
-      bc_coef <= '0;
+      bc_coef_inverted <= '1;
       cov_valid <= 1'b0;
       cov_rb <= 8'd0;
-      cov_data <= '0;
+      cov_data_inverted <= '1;
     end else begin
       pil_credit <= credit;
       bc_valid <= set_valid;
       bc_symbol <= set_symbol_out;
-      bc_coef <= set_coef_out;
+      bc_coef_inverted <= ~set_coef_out;
       cov_valid <= covariance_valid;
       cov_rb <= covariance_rb;
-      cov_data <= covariance_data;
+      cov_data_inverted <= ~covariance_data;
     end
   end
+
+  assign bc_coef = ~bc_coef_inverted;
+  assign cov_data = ~cov_data_inverted;
 
 endmodule

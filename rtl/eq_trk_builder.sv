@@ -967,7 +967,9 @@ module eq_trk_builder (
     end
   end
 
-  // covariance staging: diagonal at 0 to 3, upper elements at 4 to 9
+  // covariance staging: diagonal at 0 to 3, upper elements at 4 to 9. Each
+  // entry holds the complement of its word, because the kit's flip-flops
+  // have only an inverted output, and the port then needs no inverter.
   logic [31:0] staging [10];
   logic        staging_write;
   logic        staging_full;
@@ -987,10 +989,10 @@ module eq_trk_builder (
     );
 
     always_ff @(posedge staging_clk) begin
-      staging_entry <= {output_im, output_re};
+      staging_entry <= ~{output_im, output_re};
     end
 
-    assign staging[entry] = staging_entry;
+    assign staging[entry] = ~staging_entry;
   end
 
   // the staging stays unchanged from the block's send until the next block's

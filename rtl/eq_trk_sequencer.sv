@@ -29,6 +29,11 @@ module eq_trk_sequencer (
   assign set_room = stored != 2'd2;
   assign next_set = sets[read_slot];
 
+  // the coefficient register holds the complement of the port, because the
+  // kit's flip-flops have only an inverted output and the port then needs no
+  // inverter
+  logic [191:0] bc_coef_inverted;
+
   // lane credits for coefficient sets and slots not yet done
   logic [1:0] credit;
   logic [1:0] open_slots;
@@ -87,8 +92,10 @@ module eq_trk_sequencer (
     end
     if (send) begin
       bc_symbol <= next_set[195:192];
-      bc_coef <= next_set[191:0];
+      bc_coef_inverted <= ~next_set[191:0];
     end
   end
+
+  assign bc_coef = ~bc_coef_inverted;
 
 endmodule

@@ -147,17 +147,19 @@ module eq_trk_solver (
     endcase
   end
 
-  // coefficient staging
+  // coefficient staging, each entry holding the complement of its word,
+  // because the kit's flip-flops have only an inverted output and the port
+  // then needs no inverter
   logic [31:0] staging [6];
 
   always_ff @(posedge clk) begin
     if (out_write && out_index < 4'd6) begin
-      staging[out_index[2:0]] <= {out_im[15:0], out_re[15:0]};
+      staging[out_index[2:0]] <= ~{out_im[15:0], out_re[15:0]};
     end
   end
 
   assign set_push = event_pulse[2];
   assign set_symbol = count;
-  assign set_coef = {staging[5], staging[4], staging[3], staging[2], staging[1], staging[0]};
+  assign set_coef = ~{staging[5], staging[4], staging[3], staging[2], staging[1], staging[0]};
 
 endmodule
