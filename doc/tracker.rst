@@ -60,10 +60,13 @@ is captured in a register next to its pin and every output leaves from one.
 All outputs are low during reset. ``scan_out`` is tied low, since the chains
 are stitched after placement.
 
-The partition has 97 clock gates (``eq_clock_gate``), one on each entry of the
-engine's register file (48) and of the input buffer (8), and 41 in the
+The partition has 116 clock gates (``eq_clock_gate``), one on each entry of
+the engine's register file (48) and of the input buffer (8), 41 in the
 builder (its 27 registers, three residual registers, covariance staging and
-accumulator), in place of a write enable on every flop. Each gate is opened by its entry's write, by the
+accumulator), 10 in the correlator (block sums, kept beat, and the four
+correlation and four power accumulators), 6 on the solver's coefficient
+staging and 3 in the slot sequencer (its two sets and its output register),
+in place of a write enable on every flop. Each gate is opened by its entry's write, by the
 partition's reset and by ``test_mode``, so a gated entry is clocked in every
 reset cycle and in scan. The entries themselves have no reset, so they load
 whatever is on their write data during reset and are undefined after it, as

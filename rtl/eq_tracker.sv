@@ -101,6 +101,7 @@ module eq_tracker (
   eq_trk_correlator u_correlator (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .word_valid     (estimate_valid),
     .word_ready     (estimate_ready),
     .word           (head),
@@ -153,6 +154,7 @@ module eq_tracker (
   eq_trk_solver u_solver (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .cfg_wiener_noise (wiener_noise_pin),
     .slot_ready       (slot_ready),
     .slot_release     (slot_release),
@@ -277,6 +279,7 @@ module eq_tracker (
   eq_trk_sequencer u_sequencer (
     .clk                 (clk),
     .rst                 (rst),
+    .test_mode           (test_mode),
     .set_push            (set_push),
     .set_symbol          (set_symbol),
     .set_coef            (set_coef),

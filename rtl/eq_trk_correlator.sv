@@ -1,6 +1,7 @@
 module eq_trk_correlator (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_mode,
 
   input  logic          word_valid,
   output logic          word_ready,
@@ -124,11 +125,18 @@ module eq_trk_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
-      sum_re <= next_re;
-      sum_im <= next_im;
-    end
+  logic sum_clk;
+
+  eq_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (valid_1 | rst),
+    .test_enable (test_mode),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_re <= next_re;
+    sum_im <= next_im;
   end
 
   assign enter = valid_1 && member_1 == 2'd2;
@@ -162,11 +170,8 @@ module eq_trk_correlator (
     if (enter) begin
       beat_sum_re <= next_re[0];
       beat_sum_im <= next_im[0];
-      kept_re <= next_re[1];
-      kept_im <= next_im[1];
       reference_2 <= sram_read_data[63:0];
       power_reference_2 <= sram_read_data[55:0];
-      kept_reference <= sram_read_data[127:64];
       dmrs_2 <= dmrs_1;
       block_2 <= block_1;
       referenced_2 <= reference_valid;
@@ -176,6 +181,21 @@ module eq_trk_correlator (
       reference_2 <= kept_reference;
       power_reference_2 <= kept_reference[55:0];
     end
+  end
+
+  logic kept_clk;
+
+  eq_clock_gate u_kept_gate (
+    .clk         (clk),
+    .enable      (enter | rst),
+    .test_enable (test_mode),
+    .gated_clk   (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept_re <= next_re[1];
+    kept_im <= next_im[1];
+    kept_reference <= sram_read_data[127:64];
   end
 
   // products of the sums with the held reference
@@ -341,6 +361,9 @@ module eq_trk_correlator (
     end
   end
 
+  // The correlation and power accumulators hold their complement, because
+  // the kit's flip-flops have only an inverted output, and the ports then
+  // need no inverter.
   logic signed [47:0] correlation_re_acc [2][2];
   logic signed [47:0] correlation_im_acc [2][2];
   logic [16:0]        new_power_4 [2];
@@ -390,24 +413,42 @@ module eq_trk_correlator (
   always_ff @(posedge clk) begin
     term_re_5 <= 48'(sum_product_re) <<< reference_shift_4;
     term_im_5 <= 48'(sum_product_im) <<< reference_shift_4;
-    correlation_re_5 <= correlation_re_acc[layer_4][lag4_4];
-    correlation_im_5 <= correlation_im_acc[layer_4][lag4_4];
+    correlation_re_5 <= ~correlation_re_acc[layer_4][lag4_4];
+    correlation_im_5 <= ~correlation_im_acc[layer_4][lag4_4];
   end
 
   // stage 5: accumulate correlations
   // the accumulators are cleared by the slot's first word, which enters
   // stage 1 with the pipeline otherwise empty
-  always_ff @(posedge clk) begin
-    if (valid_1 && start_1) begin
-      for (int layer = 0; layer < 2; layer++) begin
-        for (int lag = 0; lag < 2; lag++) begin
-          correlation_re_acc[layer][lag] <= 48'sd0;
-          correlation_im_acc[layer][lag] <= 48'sd0;
+  logic clear;
+
+  assign clear = valid_1 && start_1;
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_correlation_layer
+    for (genvar lag = 0; lag < 2; lag++) begin : g_correlation_lag
+      logic               acc_clk;
+      logic signed [47:0] acc_re;
+      logic signed [47:0] acc_im;
+
+      eq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear || (valid_5 && accumulate_5 && layer_5 == 1'(layer) && lag4_5 == 1'(lag)) || rst),
+        .test_enable (test_mode),
+        .gated_clk   (acc_clk)
+      );
+
+      always_ff @(posedge acc_clk) begin
+        if (clear) begin
+          acc_re <= '1;
+          acc_im <= '1;
+        end else begin
+          acc_re <= ~(correlation_re_5 + term_re_5);
+          acc_im <= ~(correlation_im_5 + term_im_5);
         end
       end
-    end else if (valid_5 && accumulate_5) begin
-      correlation_re_acc[layer_5][lag4_5] <= correlation_re_5 + term_re_5;
-      correlation_im_acc[layer_5][lag4_5] <= correlation_im_5 + term_im_5;
+
+      assign correlation_re_acc[layer][lag] = acc_re;
+      assign correlation_im_acc[layer][lag] = acc_im;
     end
   end
 
@@ -437,22 +478,34 @@ module eq_trk_correlator (
     lag4_5 <= lag4_4;
     last_5 <= valid_4 && last_4;
     block_power_6 <= new_power_5 + reference_power_5;
-    power_6 <= power_acc[layer_5][lag4_5];
+    power_6 <= ~power_acc[layer_5][lag4_5];
     layer_6 <= layer_5;
     accumulate_6 <= valid_5 && accumulate_5;
     lag4_6 <= lag4_5;
     last_6 <= valid_5 && last_5;
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_1 && start_1) begin
-      for (int layer = 0; layer < 2; layer++) begin
-        for (int lag = 0; lag < 2; lag++) begin
-          power_acc[layer][lag] <= 48'd0;
+  for (genvar layer = 0; layer < 2; layer++) begin : g_power_layer
+    for (genvar lag = 0; lag < 2; lag++) begin : g_power_lag
+      logic        acc_clk;
+      logic [47:0] acc;
+
+      eq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear || (valid_6 && accumulate_6 && layer_6 == 1'(layer) && lag4_6 == 1'(lag)) || rst),
+        .test_enable (test_mode),
+        .gated_clk   (acc_clk)
+      );
+
+      always_ff @(posedge acc_clk) begin
+        if (clear) begin
+          acc <= '1;
+        end else begin
+          acc <= ~(power_6 + block_power_6);
         end
       end
-    end else if (valid_6 && accumulate_6) begin
-      power_acc[layer_6][lag4_6] <= power_6 + block_power_6;
+
+      assign power_acc[layer][lag] = acc;
     end
   end
 
@@ -472,9 +525,9 @@ module eq_trk_correlator (
   always_comb begin
     for (int layer = 0; layer < 2; layer++) begin
       for (int lag = 0; lag < 2; lag++) begin
-        correlation_re[layer][lag] = correlation_re_acc[layer][lag];
-        correlation_im[layer][lag] = correlation_im_acc[layer][lag];
-        power[layer][lag] = power_acc[layer][lag];
+        correlation_re[layer][lag] = ~correlation_re_acc[layer][lag];
+        correlation_im[layer][lag] = ~correlation_im_acc[layer][lag];
+        power[layer][lag] = ~power_acc[layer][lag];
       end
     end
   end

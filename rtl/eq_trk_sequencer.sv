@@ -1,6 +1,7 @@
 module eq_trk_sequencer (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_mode,
 
   input  logic          set_push,
   input  logic [3:0]    set_symbol,
@@ -87,13 +88,39 @@ module eq_trk_sequencer (
       end
       bc_valid <= send;
     end
-    if (set_push) begin
-      sets[write_slot] <= {set_symbol, set_coef};
+  end
+
+  // each set and the output register through its own clock gate
+  for (genvar slot = 0; slot < 2; slot++) begin : g_set
+    logic         set_clk;
+    logic [195:0] set_entry;
+
+    eq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((set_push && write_slot == 1'(slot)) | rst),
+      .test_enable (test_mode),
+      .gated_clk   (set_clk)
+    );
+
+    always_ff @(posedge set_clk) begin
+      set_entry <= {set_symbol, set_coef};
     end
-    if (send) begin
-      bc_symbol <= next_set[195:192];
-      bc_coef_inverted <= ~next_set[191:0];
-    end
+
+    assign sets[slot] = set_entry;
+  end
+
+  logic output_clk;
+
+  eq_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (send | rst),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    bc_symbol <= next_set[195:192];
+    bc_coef_inverted <= ~next_set[191:0];
   end
 
   assign bc_coef = ~bc_coef_inverted;

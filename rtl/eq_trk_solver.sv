@@ -1,6 +1,7 @@
 module eq_trk_solver (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_mode,
   input  logic [15:0]   cfg_wiener_noise,
 
   input  logic          slot_ready,
@@ -147,15 +148,27 @@ module eq_trk_solver (
     endcase
   end
 
-  // coefficient staging, each entry holding the complement of its word,
-  // because the kit's flip-flops have only an inverted output and the port
-  // then needs no inverter
+  // coefficient staging, each entry through its own clock gate and holding
+  // the complement of its word, because the kit's flip-flops have only an
+  // inverted output and the port then needs no inverter
   logic [31:0] staging [6];
 
-  always_ff @(posedge clk) begin
-    if (out_write && out_index < 4'd6) begin
-      staging[out_index[2:0]] <= ~{out_im[15:0], out_re[15:0]};
+  for (genvar entry = 0; entry < 6; entry++) begin : g_staging
+    logic        staging_clk;
+    logic [31:0] staging_entry;
+
+    eq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((out_write && out_index == 4'(entry)) | rst),
+      .test_enable (test_mode),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      staging_entry <= ~{out_im[15:0], out_re[15:0]};
     end
+
+    assign staging[entry] = staging_entry;
   end
 
   assign set_push = event_pulse[2];
