@@ -657,10 +657,14 @@ Datapath
 Registers 0 and 2 to 6 keep the lower part, and the others only ``h``. Each
 operand has a read multiplexer over the sources that the programs read
 through it (``A_SOURCES`` and ``B_SOURCES`` in the model, which checks the
-programs against them). The operands of commutative products are ordered to
+programs against them). Each multiplexer is one AND-OR level over one-hot
+picks, which are decoded from the program word as it enters the instruction
+register. The operands of commutative products are ordered to
 keep the two sets small (``e1**H e2`` is formed as the sum of
 ``e2 conj(e1)``, for instance), and a square ``|q|**2`` takes operand ``a``
-from ``b``'s read. The builder's own multiplier uses radix-4 Booth recoding.
+from ``b``'s read. The builder's own multiplier uses radix-4 Booth recoding,
+with 26-bit rows whose sign bits are inverted and a constant in the row of
+ones in place of sign extension.
 The
 builder also holds the block's three residuals, which are loaded in order and
 kept until the block's last slot has issued, ``W 2**10``, and the
@@ -1065,26 +1069,31 @@ every cell, buffers included, against the ceiling of 84,000 (1.5 x 56,000).
      - full-rate correlator
      - builder's own datapath
      - Gram-Schmidt builder
+     - area steps
    * - partition
      - 73,865
      - 82,060
      - 88,656
      - 94,508
+     - 85,923
    * - Doppler correlator
      - 24,223
      - 31,816
      - 31,503
      - 30,461
+     - 27,262
    * - engine
      - 27,033
      - 27,638
      - 21,632
      - 21,770
+     - 21,972
    * - covariance builder
      -
      -
      - 16,273
      - 21,800
+     - 20,967
 
 The full-rate correlator costs 7,593 cells, most of them in its sixteen
 17 x 7-bit products, which replace sixteen 8 x 7-bit ones. Forming each
@@ -1112,6 +1121,17 @@ staging, the program words and the pipeline. With the program ROM
 instantiated five times, for the program counter and for the fixed words of
 a block's start, both read multiplexers taking every source and a
 Baugh-Wooley multiplier for ``P3``, the check read 92,682.
+
+The area steps bring the flow's synthesis to 85,923 cells and sign-off's size
+check to 79,545 logic cells, 4,455 under the ceiling. They are the builder's
+one-hot read picks, its ``P3`` rows without sign extension, a reciprocal whose
+table holds the seed alone (4,844 cells against 5,764), 19 more clock gates in
+place of write enables (the sequencer falls from 2,651 to 1,132 cells), and
+port registers that hold the complement of their port, since the kit's
+flip-flops have only an inverted output. Every result is unchanged. In an
+unplaced timing of the synthesized netlist the reciprocal's stages 3 and 4
+have the least slack of the partition, about 100 ps, and in a timing of the
+reciprocal alone they end about 10 ps later than before.
 
 The same static timing check (below) of the partition with the Sherman-Morrison
 builder that came before gave +111.9 ps in the builder, from the engine's
