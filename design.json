@@ -30,6 +30,7 @@
     "rtl/eq_reset_sync.sv",
     "rtl/eq_top_reset.sv",
     "rtl/eq_top_status.sv",
+    "rtl/eq_trk_builder_program.sv",
     "rtl/eq_trk_builder.sv",
     "rtl/eq_trk_correlator.sv",
     "rtl/eq_trk_engine.sv",
@@ -38,7 +39,6 @@
     "rtl/eq_trk_sequencer.sv",
     "rtl/eq_trk_rotation_rom.sv",
     "rtl/eq_trk_solver_program.sv",
-    "rtl/eq_trk_builder_program.sv",
     "rtl/eq_trk_theta_table.sv",
     "rtl/eq_trk_solver.sv",
     "rtl/eq_tracker.sv",

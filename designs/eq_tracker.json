@@ -1,18 +1,17 @@
 {
   "top": "eq_tracker",
   "files": [
+    "rtl/eq_clock_gate.sv",
+    "rtl/eq_trk_builder_program.sv",
     "rtl/eq_trk_builder.sv",
     "rtl/eq_sram_256x128.sv",
     "rtl/eq_trk_correlator.sv",
-    "rtl/eq_clock_gate.sv",
     "rtl/eq_trk_engine.sv",
     "rtl/eq_trk_pilot_buffer.sv",
-    "rtl/eq_reciprocal.sv",
     "rtl/eq_trk_recip_share.sv",
     "rtl/eq_trk_sequencer.sv",
     "rtl/eq_trk_rotation_rom.sv",
     "rtl/eq_trk_solver_program.sv",
-    "rtl/eq_trk_builder_program.sv",
     "rtl/eq_trk_theta_table.sv",
     "rtl/eq_trk_solver.sv",
     "rtl/eq_tracker.sv"
@@ -40,6 +39,7 @@
       "rtl/eq_lane_control.sv",
       "rtl/eq_cmac.sv",
       "rtl/eq_final_stage.sv",
+      "rtl/eq_reciprocal.sv",
       "rtl/eq_ue_program.sv",
       "rtl/eq_ue_writeback.sv",
       "rtl/eq_update_engine.sv",
