@@ -417,3 +417,51 @@ LSB), and the unit bench does not see the lowest bits of the builder's
 registers: with the 32-bit mantissa's rounding bit dropped the base and
 strong64 runs still passed. The tracker over its ceiling is a listed miss
 (``eq_tracker:size``).
+
+Area after the builder (9100b0b to b2784f0)
+-------------------------------------------
+
+With the Gram-Schmidt builder the tracker read 87,167 logic cells in
+sign-off's size check, over its ceiling of 84,000. Five changes, each
+bit-exact (the tracker unit bench passes with every figure equal to
+5a27959's), brought it under. Figures are logic cells (buffers and ties
+aside) from ORFS synthesis of each unit alone, except the last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - cells
+   * - 9100b0b
+     - builder read multiplexers driven by one-hot select registers loaded
+       with the instruction, one AND-OR level an operand
+     - builder 20,939 to 19,849
+   * - a48a02b
+     - builder P3 Booth rows 26 bits wide with an inverted sign bit and a
+       constant instead of sign extension to 50 bits
+     - builder 19,849 to 19,502
+   * - 1c3c574
+     - the tracker's reciprocal written in ``eq_trk_recip_share``: seed
+       table only, the Newton step as Booth rows in carry-save form, same
+       four stages
+     - reciprocal 5,354 to 4,321
+   * - da37172
+     - registers that drive a port hold the complement, since the kit's
+       flops have only an inverted output
+     - builder to 19,140, sequencer to 2,256, solver to 3,765
+   * - b2784f0
+     - 19 clock gates in place of write enables (correlator block sums,
+       kept beat and accumulators, solver staging, sequencer sets)
+     - correlator 27,820 to 25,182, sequencer to 1,088, solver to 3,468
+   * - b2784f0, whole tracker
+     - ``make eq_tracker-synth``, sign-off's size check
+     - 85,923 cells, 79,545 logic cells (pass, at most 84,000)
+
+The top-level bench passes 16 of 16 with unchanged figures, and the
+four-state run passes. The tracker's reciprocal was compared with
+``eq_reciprocal`` over all 32,768 normalized inputs and about 230,000
+others in a scratch bench that is not committed. Without placement, the
+reciprocal's third and fourth stages end about 10 ps later than before
+(852 against 840 ps at SS), the least slack in the partition at about
+104 ps; placement has not yet been run on this RTL.
