@@ -139,7 +139,7 @@ lane's RTL is unchanged.
 ### Open
 
 - Tracker cycles: the Gram-Schmidt builder takes 166 cycles a block instead of 122, so the first result comes 35,044 cycles after the last pilot word is due, over the plan's restated 26,000, while the slot stays inside its goal at 245,163 of 245,760 cycles (597 to spare).
-- The tracker and the top level have not been routed with the RTL of b09fe34, 6725fda and b826aa5; their routed figures are of the RTL before. The tracker of that RTL reaches global route at 4ce0dfc with -6.4 ps setup and -2.2 ps hold against its routes and no overflow (99,455 cells; 88,700 at synthesis against 87,631), after the clock stage's memory-link search was mended: it had repeated candidates and missed the correlator memory's aim in all eight attempts (`second_pass_partitions`, 079e6b9). Its clock stage took 7,269 hold buffers, most on scan-in pins, not yet explained (`tracker_cts_hold`).
+- The tracker and the top level have not been routed with the RTL of b09fe34, 6725fda and b826aa5; their routed figures are of the RTL before. The tracker of that RTL reaches global route at 4ce0dfc with -6.4 ps setup and -2.2 ps hold against its routes and no overflow (99,455 cells; 88,700 at synthesis against 87,631), after the clock stage's memory-link search was mended: it had repeated candidates and missed the correlator memory's aim in all eight attempts (`second_pass_partitions`, 079e6b9). Its clock stage took 7,269 hold buffers, 6,452 of them on shift paths between flops on different clock leaves that the location-stitched chains joined; with the chains ordered along the built tree the same placement took 989 (`second_pass_partitions`, aa017ec).
 - Lane: built again from an empty folder (flow of 4246731, rework slew 15% under the limit), its rework's rounds left 2, 2 and 10 router violations, M2 spacings of 13 nm to the sides of pilot memories `g_store[1]` and `g_store[2]`, and the third round was stopped. Its second round's database, extracted in a session that saved nothing, reads 13 pins over 320 ps (worst 382.8 ps, in the pilot store) and -12.93 / -8.94 ps setup and hold in the flow's view (`second_pass_partitions`, 4246731, recorded at ced77df and 84cf8ed). Both the spacings and the worst slews are on nets that cross the 33.5 um wall of the two abutting pilot memories `g_store[1]` and `g_store[2]`, with the pilot store's logic on both sides; a channel between them or each memory's logic kept on its side is the change this points to. The lane's databases also predate 4ce0dfc's clock stage (`lane_flow_change`).
 - Lane: the rework stage (`13_rework`) repairs hold and slew on the repaired database's extraction (hold -73.84 to +5.01 ps, slew violations 68 to 2 before routing). Routing only the changed nets left an M2 spacing 13 nm from a pilot memory's side in every round, each time on another of the slew repair's long nets under the memories (12, 1 and 4 violations with the committed 20 passes; two trial cures not kept). Since 207cea5 the lane's rework routes every signal net again with the unchanged clock nets held, and ends clean in two rounds; this gave the lane its first final database of the present flow. Its whole sign-off run (`signoff_eq_lane_rework_full`, 207cea5) passes 24 checks, slack and clocks among them (setup +5.6 ps, hold +1.27 ps). Electrical stays open: 30 pins over 320 ps at SS, worst 350.2 ps, because the rework repaired slew to the limit itself and routing every net again moved the parasitics; a slew margin is the next change. Routing and drc fail on the clock nets: the held clock nets' wires came back in another form in the saved database (clk: 112 wire opcodes before, 20 after; 5,941 Min_Area on M2 and 1,746 V1.M2.EN.2). The cause is the rework's extraction in the session that saved the database: `extract_parasitics` rewrites every net's wire and partly writes a non-default rule's segments at the default width. The rework now extracts in a session of its own; that has not yet been run through (`second_pass_partitions`; picture `runs/pictures/eq_lane_rework_full.png`). The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
 - Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (flow of 4ebaea4, session of 12-26, recorded in `second_pass_partitions` at 96e0eda) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
