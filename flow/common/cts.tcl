@@ -778,36 +778,42 @@ proc clock_nodes {iterm} {
   return $::clock_node_lists($key)
 }
 
-# flops of a chain in shift order, through the port's input buffer
+# the flop whose scan input a net reaches, directly or through the
+# buffers that repair put on a long hop or on the port
+proc next_scan_flop {net} {
+  set pending [list $net]
+  set visited 0
+  while {[llength $pending] > 0 && $visited < 16} {
+    set pending [lassign $pending current]
+    incr visited
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [is_flop [$iterm getInst]]} {
+        return [$iterm getInst]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# flops of a chain in shift order
 proc chain_flops {chain} {
   set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
-  set first 1
   while {$net ne "NULL"} {
-    set next NULL
-    set buffer NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" && [is_flop $inst]} {
-        set next $inst
-        break
-      }
-      if {[is_buffer $inst]} {
-        set buffer $inst
-      }
-    }
-    if {$next ne "NULL"} {
-      lappend flops $next
-      set net [[$next findITerm QN] getNet]
-    } elseif {$first && $buffer ne "NULL"} {
-      set net [[$buffer findITerm Y] getNet]
-    } else {
+    set next [next_scan_flop $net]
+    if {$next eq "NULL" || $next in $flops} {
       break
     }
-    set first 0
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
   }
   return $flops
 }
@@ -842,6 +848,7 @@ proc hop_figures {flops} {
 
 set stitched {0.0 0}
 set ordered {0.0 0}
+set removed_buffers 0
 set hops 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set flops [chain_flops $chain]
@@ -879,7 +886,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     error "chain $chain reordered to [llength $scan_order] of [llength $flops] flops"
   }
 
-  # stitch: each SI from the QN of the flop before
+  # stitch: each SI from the QN of the flop before; a buffer that fed a
+  # scan input and is left without loads goes
+  set scan_buffers {}
+  foreach inst [lrange $scan_order 1 end] {
+    set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      lappend scan_buffers [$driver getInst]
+    }
+  }
   foreach previous [lrange $scan_order 0 end-1] inst [lrange $scan_order 1 end] {
     set input [$inst findITerm SI]
     set net [[$previous findITerm QN] getNet]
@@ -891,13 +906,30 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       $input connect $net
     }
   }
+  while {[llength $scan_buffers] > 0} {
+    set scan_buffers [lassign $scan_buffers buffer]
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getBTerms]] > 0
+        || [llength [lsearch -all -inline -not [lmap iterm [$output getITerms] {$iterm isInputSignal}] 0]] > 0)} {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    if {$input ne "NULL" && [$input getFirstOutput] ne "NULL" && [is_buffer [[$input getFirstOutput] getInst]]} {
+      lappend scan_buffers [[$input getFirstOutput] getInst]
+    }
+    incr removed_buffers
+  }
   set stitched [lmap sum $stitched value [hop_figures $flops] {expr {$sum + $value}}]
   set ordered [lmap sum $ordered value [hop_figures $scan_order] {expr {$sum + $value}}]
   incr hops [expr {[llength $flops] - 1}]
 }
-puts $report [format "scan order along the tree: mean hop %.1f to %.1f um, neighbours on one leaf %d to %d of %d" \
+puts $report [format "scan order along the tree: mean hop %.1f to %.1f um, neighbours on one leaf %d to %d of %d, %d scan buffers removed" \
   [expr {[lindex $stitched 0] / $dbu / $hops}] [expr {[lindex $ordered 0] / $dbu / $hops}] \
-  [lindex $stitched 1] [lindex $ordered 1] $hops]
+  [lindex $stitched 1] [lindex $ordered 1] $hops $removed_buffers]
 flush $report
 
 # legalise the tree
