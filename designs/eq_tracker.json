@@ -8,6 +8,7 @@
     "rtl/eq_trk_correlator.sv",
     "rtl/eq_trk_engine.sv",
     "rtl/eq_trk_pilot_buffer.sv",
+    "rtl/eq_reciprocal.sv",
     "rtl/eq_trk_recip_share.sv",
     "rtl/eq_trk_sequencer.sv",
     "rtl/eq_trk_rotation_rom.sv",
@@ -39,7 +40,6 @@
       "rtl/eq_lane_control.sv",
       "rtl/eq_cmac.sv",
       "rtl/eq_final_stage.sv",
-      "rtl/eq_reciprocal.sv",
       "rtl/eq_ue_program.sv",
       "rtl/eq_ue_writeback.sv",
       "rtl/eq_update_engine.sv",

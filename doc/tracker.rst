@@ -44,8 +44,7 @@ Structure
        cycles that the solver leaves free
    * - reciprocal
      - ``eq_trk_recip_share``
-     - one reciprocal, shared by the engine and the builder, whose mantissa
-       equals that of ``eq_reciprocal``
+     - one ``eq_reciprocal``, shared by the engine and the builder
    * - slot sequencer
      - ``eq_trk_sequencer``
      - set queue, coefficient credits, slot and covariance ordering
@@ -266,7 +265,7 @@ variable store. Rounding adds ``2**(k-1)`` before the floor shift, ``k`` below
 0 shifts left, and the result saturates to 24, 21 or 16 bits. A real store
 clears the imaginary part. A reciprocal instruction takes the accumulator's
 real part ``X``, counts its leading zeros ``z`` in 56 bits, and sends the top
-32 bits of ``X << z`` to the reciprocal. The mantissa ``m`` returns to the
+32 bits of ``X << z`` to ``eq_reciprocal``. The mantissa ``m`` returns to the
 destination register and ``z`` to ``SH[n]``, so that ``1/X`` is close to
 ``m * 2**(z - 71)``. A value ``X`` of 0 or below returns ``m = 0`` and ``z = 0``.
 
@@ -577,7 +576,7 @@ below the exponent of its first product, and a start value at its anchor:
 
 An output part is the accumulator shifted down by 10 and saturated to 16
 bits, so it is rounded once. A pivot's store also sends the top 32 bits of
-the accumulator's real part, normalized, to the reciprocal, and its
+the accumulator's real part, normalized, to ``eq_reciprocal``, and its
 16-bit mantissa returns to ``r0``. Each use of ``1/g`` is refined by one
 Newton step, ``v = 2 - g r0`` with ``g`` at 32 bits, taken as a second
 factor: ``l2 = (c2 r0) v`` with ``c2 = e1**H e2``, and ``h_k = (W r0) v``.
@@ -1122,16 +1121,13 @@ instantiated five times, for the program counter and for the fixed words of
 a block's start, both read multiplexers taking every source and a
 Baugh-Wooley multiplier for ``P3``, the check read 92,682.
 
-The area steps bring the flow's synthesis to 85,923 cells and sign-off's size
-check to 79,545 logic cells, 4,455 under the ceiling. They are the builder's
-one-hot read picks, its ``P3`` rows without sign extension, a reciprocal whose
-table holds the seed alone (4,844 cells against 5,764), 19 more clock gates in
-place of write enables (the sequencer falls from 2,651 to 1,132 cells), and
-port registers that hold the complement of their port, since the kit's
-flip-flops have only an inverted output. Every result is unchanged. In an
-unplaced timing of the synthesized netlist the reciprocal's stages 3 and 4
-have the least slack of the partition, about 100 ps, and in a timing of the
-reciprocal alone they end about 10 ps later than before.
+The area steps are the builder's one-hot read picks, its ``P3`` rows without
+sign extension, 19 more clock gates in place of write enables (the sequencer
+falls from 2,651 to 1,132 cells), and port registers that hold the complement
+of their port, since the kit's flip-flops have only an inverted output.
+Every result is unchanged. A reciprocal whose table holds the seed alone
+saved a further 1,023 logic cells, but after the clock tree its fourth stage
+missed setup by 46.3 ps at SS, so the tracker keeps ``eq_reciprocal``.
 
 The same static timing check (below) of the partition with the Sherman-Morrison
 builder that came before gave +111.9 ps in the builder, from the engine's

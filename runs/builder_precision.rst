@@ -457,6 +457,9 @@ aside) from ORFS synthesis of each unit alone, except the last row.
    * - b2784f0, whole tracker
      - ``make eq_tracker-synth``, sign-off's size check
      - 85,923 cells, 79,545 logic cells (pass, at most 84,000)
+   * - 1c3c574 taken back, whole tracker
+     - flow synthesis, sign-off's size check
+     - 86,991 cells, 80,545 logic cells (pass)
 
 The top-level bench passes 16 of 16 with unchanged figures, and the
 four-state run passes. The tracker's reciprocal was compared with
@@ -464,4 +467,8 @@ four-state run passes. The tracker's reciprocal was compared with
 others in a scratch bench that is not committed. Without placement, the
 reciprocal's third and fourth stages end about 10 ps later than before
 (852 against 840 ps at SS), the least slack in the partition at about
-104 ps; placement has not yet been run on this RTL.
+104 ps. On the clock stage's database (flow of aa017ec at four threads) the
+tracker's setup repair ended at -46.3 ps on 16 endpoints, the worst at
+``u_recip_share/result_mantissa[11]``, so the seed-only reciprocal was taken
+back and the tracker uses ``eq_reciprocal`` again: 80,545 logic cells, unit
+bench UNIT PASS.

@@ -108,7 +108,7 @@ lane's RTL is unchanged.
 | static IR drop inside a partition | 0.3% | tracker 0.19% (pipelined RTL, routed); lane 0.187% VDD / 0.196% VSS after the repair stage moved clock buffers off a memory's side (0.479% VSS before) | `signoff_eq_tracker_route2`, 276e0f6; `signoff_eq_lane_fix_full`, 9a01d5b |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
-| tracker logic cells, sign-off's size check | 84,000 | 79,545 with the Gram-Schmidt builder after the area steps (87,167 before them, 82,246 at 6725fda) | `signoff --only size`, b2784f0 (300c318, 6725fda before) |
+| tracker logic cells, sign-off's size check | 84,000 | 80,545 with the Gram-Schmidt builder after the area steps (87,167 before them, 82,246 at 6725fda) | `signoff --only size`, commit after 7bd1a25 (300c318, 6725fda before) |
 | coverage, lines / branches, top level | 90% / 90% | 96.9% / 92.9% | `signoff --only coverage` in CI, 6725fda |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 28 / 18 with the workload's second slot (28 / 16 in CI at 6725fda) | `signoff --only mutants`, bench of 200b644 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench (again 26 / 19 in the whole run of 9a01d5b) | `signoff_lane_bench`, fde2257; `signoff_eq_lane_fix_full`, 9a01d5b |
@@ -131,7 +131,7 @@ lane's RTL is unchanged.
 - Lane of the second pass routed with no violation and no antenna violation in 1 h 10 min at 8 threads, after hold repair at global route took the reconvergence credit (e4929ab) and the memories' clock links took paths that cross no macro (`second_pass_partitions`, a308022; picture `runs/pictures/eq_lane_route4.png`).
 - Lane's routed repair stage ends with no router or antenna violation, every net routed again from the global routes after its changes (1 h 07 min at 8 threads), and the lane's IR drop is within its 0.3% share (0.187% / 0.196%) with the clock buffers moved off a memory's side (`second_pass_partitions`, `signoff_eq_lane_fix_full`, 9a01d5b; picture `runs/pictures/eq_lane_fix_full.png`).
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
-- Covariance builder by Gram-Schmidt in the Woodbury form (B = I/d less three rank-one corrections by the orthogonalized residuals, 32-bit mantissas): every covariance word of the unit bench within 0.50 LSB of a floating-point inverse in all 10 runs, the model's self-test within 0.81 LSB over 16 sets of aligned, two-interferer, full-scale and independent residuals, top-level bench 16 of 16 (`builder_precision`, 2482e5e to 687b442). Its growth from 16,273 to 21,800 cells took the tracker over its ceiling (87,167 logic cells); one-hot operand selects in the builder, a narrower Booth multiplier, the tracker's own reciprocal with a seed-only table, port registers that hold the complement and 19 clock gates in place of write enables bring it to 79,545 of 84,000, every result bit-exact (unit bench figures unchanged, top-level bench 16 of 16, b2784f0).
+- Covariance builder by Gram-Schmidt in the Woodbury form (B = I/d less three rank-one corrections by the orthogonalized residuals, 32-bit mantissas): every covariance word of the unit bench within 0.50 LSB of a floating-point inverse in all 10 runs, the model's self-test within 0.81 LSB over 16 sets of aligned, two-interferer, full-scale and independent residuals, top-level bench 16 of 16 (`builder_precision`, 2482e5e to 687b442). Its growth from 16,273 to 21,800 cells took the tracker over its ceiling (87,167 logic cells); one-hot operand selects in the builder, a narrower Booth multiplier, port registers that hold the complement and 19 clock gates in place of write enables bring it to 80,545 of 84,000, every result bit-exact (unit bench figures unchanged, top-level bench 16 of 16 at b2784f0). A seed-only reciprocal that saved 1,000 more cells missed setup by 46.3 ps at the clock stage and was taken back.
 - Wiener solve for every `WIENER_NOISE` value (`tracker_accuracy`; adjugate at 2**(20 - E), b09fe34) and builder stores for residual parts to the 16-bit range (u with its own exponent, 6725fda), model, generated ROM and RTL bit-exact in every unit-bench run; the bench judges sets and covariance words against floating-point references (six runs at the registers' and residuals' extremes, each seen failing on the earlier arithmetic).
 - A core-register read performed as `rst_n` falls: `acknowledge`, `core_rdata` and the pin registers take a `clk` copy of the core-up flag (`tracker_accuracy`, b826aa5); the register-access unit bench (`tb/unit/config/run.sh`) fails every seed on the earlier RTL and passes on this one, and the top-level bench passes 16 of 16.
 - The top level's layout check reads the keep-out and the clock pin's place from the floorplan file (`tracker_accuracy`, b826aa5), with cases in `tests/cases/check_layout/` that the earlier check got wrong; on the top level placed on its new packing it passes (`second_pass_partitions`, cb22e2a).
