@@ -108,7 +108,7 @@ lane's RTL is unchanged.
 | static IR drop inside a partition | 0.3% | tracker 0.19% (pipelined RTL, routed); lane 0.187% VDD / 0.196% VSS after the repair stage moved clock buffers off a memory's side (0.479% VSS before) | `signoff_eq_tracker_route2`, 276e0f6; `signoff_eq_lane_fix_full`, 9a01d5b |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
-| tracker logic cells, sign-off's size check | 84,000 | 80,545 with the Gram-Schmidt builder after the area steps (87,167 before them, 82,246 at 6725fda) | `signoff --only size`, commit after 7bd1a25 (300c318, 6725fda before) |
+| tracker logic cells, sign-off's size check | 84,000 | 80,545 with the Gram-Schmidt builder after the area steps (87,167 before them, 82,246 at 6725fda) | `signoff --only size`, 3429c00 (300c318, 6725fda before) |
 | coverage, lines / branches, top level | 90% / 90% | 96.9% / 92.9% | `signoff --only coverage` in CI, 6725fda |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 28 / 18 with the workload's second slot (28 / 16 in CI at 6725fda) | `signoff --only mutants`, bench of 200b644 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench (again 26 / 19 in the whole run of 9a01d5b) | `signoff_lane_bench`, fde2257; `signoff_eq_lane_fix_full`, 9a01d5b |
