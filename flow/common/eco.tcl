@@ -398,15 +398,23 @@ proc split_slow_clock_pins {limit prefix} {
 }
 
 # nets with a pin over the slew limit
+# Clock nets are left out: a data net's repair put two BUFx2 on the lane's
+# branch to a lone flop's clock buffer and clocked it 180 ps late, -32.4 ps
+# of hold in its final database (runs/second_pass_partitions.rst).
 proc slew_nets {} {
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set nets {}
   foreach line [split $text \n] {
     if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        dict set nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+      if {$pin eq ""} {
+        continue
       }
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set nets [get_full_name $net] $net
     }
   }
   return [dict values $nets]
