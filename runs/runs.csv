@@ -98,3 +98,10 @@ second_pass_partitions,2026-12-26,eq_tracker,global route against its routes,-6.
 second_pass_partitions,2026-12-26,eq_lane,rework with a 15% slew margin round 2 (every signal net routed again; extracted apart),-12.9,,-8.94,,2,,,4246731
 second_pass_partitions,2026-12-26,eq_lane,rework round 3 (176 nets; stopped at pass 13),,,,,10,,,4246731
 second_pass_partitions,2026-12-26,birjand_eq,placement on the packing for the tracker of 6725fda (clock-stage views),15.0,0.0,10.7,,,3054.8,15510,64ab820
+second_pass_top,2026-12-27,birjand_eq,first global route on the packing of 64ab820 (stopped during its repair),-266.2,-681.7,-100.0,5398,,,,a9ed508
+second_pass_partitions,2026-12-27,eq_tracker,clock stage with the scan order along the tree (RTL of 6725fda),2.5,,4.9,,,,93034,aa017ec
+second_pass_partitions,2026-12-27,eq_tracker,global route against its routes (scan order along the tree),0.4,,0.9,0,,,,aa017ec
+second_pass_partitions,2026-12-27,eq_lane,global route after repair (moved memories; scan order along the tree),28.6,0.0,5.0,,,8232.1,58878,aa017ec
+second_pass_partitions,2026-12-27,eq_lane,detailed route (47 min at 10 threads),,,,,0,,,aa017ec
+second_pass_partitions,2026-12-27,eq_lane,rework round 1 (every signal net routed again),10.6,0.0,5.02,,0,,,aa017ec
+second_pass_partitions,2026-12-27,eq_lane,final extracted (flow view; setup on scan_en's bound),-18.0,-72.8,-32.4,,0,,,aa017ec
