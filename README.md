@@ -34,28 +34,22 @@ The design is not signed off. After the first full pass (every level routed
 to GDS with a whole sign-off run, `runs/history.md`) the locked limits
 changed (die at most 200,000 um2, IR split 2.7% top and 0.3% per partition,
 tracker ceiling 56,000 cells), and the second pass has changed the RTL, the
-outline, the clock trees and the flow. In the second pass the tracker of
-the pipelined RTL is routed, and its whole sign-off run in both modes ends
-SIGNOFF PASS (`signoff_eq_tracker_route2`, 276e0f6); the flow has changed
-since, and the tracker is not yet routed on the present flow. The lane of
-the second pass is routed with no violation (`second_pass_partitions`,
-a308022), its routed repair stage now routes every net again and ends clean
-(9a01d5b), and its rework stage, which repairs hold and slew on that database's
-extraction and routes every signal net again, gives the lane its first
-final database of the present flow: its whole sign-off run passes slack
-and clocks, leaves slew open and fails routing and drc on the clock nets
-that the stage held (`signoff_eq_lane_rework_full`, 207cea5). Built again
-from an empty build folder with the rework's slew repaired 15% under the
-limit and its extraction in a session of its own (4246731), the lane
-repeated every earlier figure up to the rework, whose rounds then left 2, 2
-and 10 router violations at the pilot memories' sides; the run was stopped
-in its third round, so the lane has no final database of the present flow
-(`second_pass_partitions`). The top level is not routed: its
-global route overflows in the 11.3 um channel over the tracker, where 1,543
-repeaters of the band's buses stand (`second_pass_top`); with the RTL of
-b826aa5 and the tracker of 6725fda it is placed on its new packing and
-passes its layout check (cb22e2a). The top level's sign-off figures below
-are still the first pass's.
+outline, the clock trees and the flow. The tracker of the pipelined RTL was
+signed off (SIGNOFF PASS, `signoff_eq_tracker_route2`, 276e0f6), but its RTL
+has changed since: the covariance builder is now Gram-Schmidt in the
+Woodbury form, within 0.50 LSB of a floating-point inverse in every unit
+bench run, and the tracker is within its cell ceiling at 80,545 logic cells
+(3429c00); it is not yet laid out on that RTL. The lane, with its memories
+moved off the via-only track and its scan chains ordered along the clock
+tree, reached a final database with no router violation in any round for
+the first time (`second_pass_partitions`, aa017ec), with one flop clocked
+180 ps late by a slew repair that the flow has since taken off clock nets
+(bc2b118); its whole sign-off run is recorded below. The top level is not
+routed: on its packing for the tracker of 6725fda its first global route
+overflows in 5,398 gcells at the broadcast's launch, because about 1,380
+bus nets cross the band against some 440 channel tracks (`second_pass_top`,
+a9ed508). The top level's sign-off figures below are still the first
+pass's.
 
 RTL changes after the freeze at d10e441, each with its reason: the
 covariance builder has a datapath of its own and takes DMRS index 2 at
@@ -68,15 +62,16 @@ accumulator and builder staging take an added register stage or a shorter
 path, bit-exact and without a change of any cycle figure (a6e0e2d). The slot time, now counted from the cycle in which the
 slot's last pilot word is due at full rate, meets its limit. Since then the solver keeps the adjugate at
 2**(20 - E) with E = floor(log2 q), so every `WIENER_NOISE` value solves
-within the solver's accuracy (b09fe34); the builder keeps each element of
-u = B e' with an exponent of its own, so residual parts up to the 16-bit
-range no longer saturate it, while residuals that share one direction still
-lose precision (6725fda, see Open); and the core-register access and the
-pin registers of `pilot_ready` and `data_req_valid` take a `clk` copy of the
+within the solver's accuracy (b09fe34); the covariance builder forms B by
+Gram-Schmidt in the Woodbury form with 32-bit mantissas, so residual parts
+up to the 16-bit range and residuals that share one direction stay within
+its accuracy (2482e5e to 687b442), and the tracker's area steps keep it
+within its ceiling (3429c00); and the core-register access and the pin
+registers of `pilot_ready` and `data_req_valid` take a `clk` copy of the
 core-up flag, so a read performed as `rst_n` falls returns one cycle's count
-(b826aa5). These three changes reach the tracker and the top level, whose
-routed databases and sign-off figures below are of the RTL before them; the
-lane's RTL is unchanged.
+(b826aa5). These changes reach the tracker and the top level, whose routed
+databases and sign-off figures below are of the RTL before them; the lane's
+RTL is unchanged.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -96,8 +91,8 @@ lane's RTL is unchanged.
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 49.9 / 35.5 ps after balancing, 82.1 / 59.1 ps after repair, clock-stage estimates (99.3 / 58.2 at 7e0f562) | `second_pass_partitions`, a308022 |
-| lane setup / hold against the global routes after repair | 0 ps | -56.1 / -18.2 ps, no overflow, 1,766 hold buffers at global route (11,372 without the reconvergence credit at 736fdc3); every setup miss is on `scan_en`'s flow bound of 2400 ps, which sign-off's modes replace | `second_pass_partitions`, a308022 |
-| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | +5.6 ps setup / +1.27 ps hold, met in both modes at SS, TT and FF, on clock wires that the rework stage held and put back changed (open, see Open); +9.5 / -73.8 ps at 9a01d5b | `signoff_eq_lane_rework_full`, 207cea5; `signoff_eq_lane_fix_full`, 9a01d5b |
+| lane setup / hold against the global routes after repair | 0 ps | +28.6 / +5.0 ps with the scan chains along the tree, 83 hold buffers at global route, 58,878 cells (-19.5 / +4.9 ps, 608 and 63,553 without; -56.1 / -18.2 at a308022) | `second_pass_partitions`, aa017ec |
+| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | setup +21.0 ps (SS), met in both modes at every corner; hold -32.4 ps at FF at one flop clocked 180 ps late (open; +1.27 ps at 207cea5 on clock wires that came back changed) | `signoff_eq_lane_track_grid`, aa017ec |
 | tracker setup / hold at the clock stage | 0 ps | +4.9 / +4.7 ps on the pipelined RTL (-53.8 / +4.1 before) | `second_pass_partitions`, a6e0e2d and 8122abb (c11af44 before) |
 | tracker setup / hold against the global routes after repair | 0 ps | -32.8 / -0.0 ps, no overflow, on the pipelined RTL (-67.6 / +4.5 before) | `second_pass_partitions`, 90db13b (c11af44 before) |
 | tracker setup / hold, routed, extracted, sign-off | 0 ps | +7.2 ps setup (func, SS) / +0.03 ps hold (FF), met in both modes at SS, TT and FF after 39 threshold swaps; detailed routing clean in 2 h 25 min at 8 threads; tracker skew 49.1 ps, clock slew 28.7 ps | `signoff_eq_tracker_route2`, 276e0f6 |
@@ -113,7 +108,7 @@ lane's RTL is unchanged.
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 28 / 18 with the workload's second slot (28 / 16 in CI at 6725fda) | `signoff --only mutants`, bench of 200b644 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench (again 26 / 19 in the whole run of 9a01d5b) | `signoff_lane_bench`, fde2257; `signoff_eq_lane_fix_full`, 9a01d5b |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
-| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: FAIL, 24 checks pass, slack, clocks and IR among them; open electrical (30 pins over 320 ps at SS, worst 350.2 ps); failed routing and drc on the clock nets that the rework held (see Open) / tracker: SIGNOFF PASS on the flow of 276e0f6 | `signoff_eq_lane_rework_full`, 207cea5; `signoff_eq_tracker_route2`, 276e0f6 |
+| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: FAIL, 23 checks pass, electrical, clocks, IR, power, gatesim, equivalence and LVS among them; failed slack (one flop's hold) and record (figures moved, now recorded); open routing and drc (held clock nets against signal nets) / tracker: SIGNOFF PASS on the flow and RTL of 276e0f6 | `signoff_eq_lane_track_grid`, aa017ec; `signoff_eq_tracker_route2`, 276e0f6 |
 
 ### Closed
 
@@ -139,12 +134,11 @@ lane's RTL is unchanged.
 ### Open
 
 - Tracker cycles: the Gram-Schmidt builder takes 166 cycles a block instead of 122, so the first result comes 35,044 cycles after the last pilot word is due, over the plan's restated 26,000, while the slot stays inside its goal at 245,163 of 245,760 cycles (597 to spare).
-- The tracker and the top level have not been routed with the RTL of b09fe34, 6725fda and b826aa5; their routed figures are of the RTL before. The tracker of that RTL reaches global route at 4ce0dfc with -6.4 ps setup and -2.2 ps hold against its routes and no overflow (99,455 cells; 88,700 at synthesis against 87,631), after the clock stage's memory-link search was mended: it had repeated candidates and missed the correlator memory's aim in all eight attempts (`second_pass_partitions`, 079e6b9). Its clock stage took 7,269 hold buffers, 6,452 of them on shift paths between flops on different clock leaves that the location-stitched chains joined; with the chains ordered along the built tree the same placement took 989 (`second_pass_partitions`, aa017ec).
-- Lane: built again from an empty folder (flow of 4246731, rework slew 15% under the limit), its rework's rounds left 2, 2 and 10 router violations, M2 spacings of 13 nm to the sides of pilot memories `g_store[1]` and `g_store[2]`, and the third round was stopped. Its second round's database, extracted in a session that saved nothing, reads 13 pins over 320 ps (worst 382.8 ps, in the pilot store) and -12.93 / -8.94 ps setup and hold in the flow's view (`second_pass_partitions`, 4246731, recorded at ced77df and 84cf8ed). Both the spacings and the worst slews are on nets that cross the 33.5 um wall of the two abutting pilot memories `g_store[1]` and `g_store[2]`, with the pilot store's logic on both sides; a channel between them or each memory's logic kept on its side is the change this points to. The lane's databases also predate 4ce0dfc's clock stage (`lane_flow_change`).
-- Lane: the rework stage (`13_rework`) repairs hold and slew on the repaired database's extraction (hold -73.84 to +5.01 ps, slew violations 68 to 2 before routing). Routing only the changed nets left an M2 spacing 13 nm from a pilot memory's side in every round, each time on another of the slew repair's long nets under the memories (12, 1 and 4 violations with the committed 20 passes; two trial cures not kept). Since 207cea5 the lane's rework routes every signal net again with the unchanged clock nets held, and ends clean in two rounds; this gave the lane its first final database of the present flow. Its whole sign-off run (`signoff_eq_lane_rework_full`, 207cea5) passes 24 checks, slack and clocks among them (setup +5.6 ps, hold +1.27 ps). Electrical stays open: 30 pins over 320 ps at SS, worst 350.2 ps, because the rework repaired slew to the limit itself and routing every net again moved the parasitics; a slew margin is the next change. Routing and drc fail on the clock nets: the held clock nets' wires came back in another form in the saved database (clk: 112 wire opcodes before, 20 after; 5,941 Min_Area on M2 and 1,746 V1.M2.EN.2). The cause is the rework's extraction in the session that saved the database: `extract_parasitics` rewrites every net's wire and partly writes a non-default rule's segments at the default width. The rework now extracts in a session of its own; that has not yet been run through (`second_pass_partitions`; picture `runs/pictures/eq_lane_rework_full.png`). The lane's tree spreads 82.1 / 59.1 ps after repair against 50 / 35 (T5; `second_pass_partitions`, a308022).
+- The tracker and the top level have not been laid out on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 6725fda's RTL reached global route at 4ce0dfc with -6.4 / -2.2 ps against its routes and no overflow, and with the scan chains ordered along the built tree its clock stage took 989 hold buffers instead of 7,269, 6,452 of which had been on shift paths between flops on different clock leaves (`second_pass_partitions`, aa017ec). On the present RTL its outline grows to 224.640 x 115.560 um (223.344 x 115.020 before), so the top level must be packed again.
+- Lane (flow of aa017ec, session of 12-27): with its memories off the via-only track (a9ed508) and its chains ordered along the tree, it routed clean, and its rework's first round, which routes every signal net again with the unchanged clock nets held, ended with no router violation, so the lane has a final database of the present flow. Its whole sign-off run (`signoff_eq_lane_track_grid`) ends SIGNOFF FAIL with 23 checks passed, electrical, clocks, IR (0.155%), power, gatesim, equivalence and LVS among them, and setup met in both modes at every corner (+21.0 ps at SS); the record check failed on figures that moved (cell area 8,677 to 8,253 um2, hold, wire length), now recorded in `runs/signoff.csv`. Open: hold at one flop, `u_pilot_store/pilot0[75]`, -32.4 ps at FF, clocked 180 ps late through two BUFx2 that the rework's per-net slew repair put on its clock branch (that repair skips clock nets since bc2b118, not yet run); routing and drc, 246 router markers and 43 deck markers (corner and end-of-line spacing), all between the clock nets that the rework held as special wires and the signal nets beside them, which the router's own check in that stage does not see. The electrical row is gone from the pending list, since nothing fails under it. The clock stage's chain walk (d1f25cc) and bc2b118 postdate the run, so make builds the lane again from its clock stage (`lane_flow_change`).
 - Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (flow of 4ebaea4, session of 12-26, recorded in `second_pass_partitions` at 96e0eda) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
-- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. Not routed.
-- The top level of the second pass is not routed and the lane has no final database of the present flow: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
+- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. On the packing of 64ab820 the first global route still overflows in 5,398 gcells, worst at the broadcast's launch east of the tracker, where every second-stage register drives the same pin of all four lanes; about 1,380 bus nets cross the band at x = 300 um against some 440 channel tracks (`second_pass_top`, a9ed508). Not routed.
+- The top level of the second pass is not routed: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO. The partitions' rework stage now runs each routing round in a session of its own (`second_pass_partitions`).
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
 - Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 2 of the repaired lane's 8,095 register clock pins, worst 142.2 ps (`signoff_eq_lane_fix_full`, 9a01d5b; 7 at a308022, 81 in the first pass).
