@@ -126,6 +126,7 @@ RTL is unchanged.
 - Lane of the second pass routed with no violation and no antenna violation in 1 h 10 min at 8 threads, after hold repair at global route took the reconvergence credit (e4929ab) and the memories' clock links took paths that cross no macro (`second_pass_partitions`, a308022; picture `runs/pictures/eq_lane_route4.png`).
 - Lane's routed repair stage ends with no router or antenna violation, every net routed again from the global routes after its changes (1 h 07 min at 8 threads), and the lane's IR drop is within its 0.3% share (0.187% / 0.196%) with the clock buffers moved off a memory's side (`second_pass_partitions`, `signoff_eq_lane_fix_full`, 9a01d5b; picture `runs/pictures/eq_lane_fix_full.png`).
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
+- Lane routing at the memories: every memory's pin side now clears the via-only M1/M3 track (a9ed508), where every rework round had left an M2 spacing at a pilot memory's side; the lane of aa017ec routed, repaired and reworked with no router violation in any round (`second_pass_partitions`). The clock stage orders each scan chain along the built tree, which took the tracker's clock-stage hold buffers from 7,269 to 989 and the lane's at global route from 608 to 83 (aa017ec).
 - Covariance builder by Gram-Schmidt in the Woodbury form (B = I/d less three rank-one corrections by the orthogonalized residuals, 32-bit mantissas): every covariance word of the unit bench within 0.50 LSB of a floating-point inverse in all 10 runs, the model's self-test within 0.81 LSB over 16 sets of aligned, two-interferer, full-scale and independent residuals, top-level bench 16 of 16 (`builder_precision`, 2482e5e to 687b442). Its growth from 16,273 to 21,800 cells took the tracker over its ceiling (87,167 logic cells); one-hot operand selects in the builder, a narrower Booth multiplier, port registers that hold the complement and 19 clock gates in place of write enables bring it to 80,545 of 84,000, every result bit-exact (unit bench figures unchanged, top-level bench 16 of 16 at b2784f0). A seed-only reciprocal that saved 1,000 more cells missed setup by 46.3 ps at the clock stage and was taken back.
 - Wiener solve for every `WIENER_NOISE` value (`tracker_accuracy`; adjugate at 2**(20 - E), b09fe34) and builder stores for residual parts to the 16-bit range (u with its own exponent, 6725fda), model, generated ROM and RTL bit-exact in every unit-bench run; the bench judges sets and covariance words against floating-point references (six runs at the registers' and residuals' extremes, each seen failing on the earlier arithmetic).
 - A core-register read performed as `rst_n` falls: `acknowledge`, `core_rdata` and the pin registers take a `clk` copy of the core-up flag (`tracker_accuracy`, b826aa5); the register-access unit bench (`tb/unit/config/run.sh`) fails every seed on the earlier RTL and passes on this one, and the top-level bench passes 16 of 16.
@@ -160,8 +161,9 @@ register-access and tracker unit benches (`tb/unit/config/run.sh`,
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
-steps at 4ce0dfc (24 minutes), 310e653 (19 minutes) and 2a64f32 (21
-minutes); the commit after 2a64f32 changes only this sentence.
+steps at 2a64f32 (21 minutes) and at a2a6925 (about 25 minutes, beside a
+layout run); the commits after a2a6925 change the routed repair's slew
+repair, which CI does not run, and records and documents.
 
 ## Building
 
