@@ -472,3 +472,37 @@ tracker's setup repair ended at -46.3 ps on 16 endpoints, the worst at
 ``u_recip_share/result_mantissa[11]``, so the seed-only reciprocal was taken
 back and the tracker uses ``eq_reciprocal`` again: 80,545 logic cells, unit
 bench UNIT PASS.
+
+The tracker of 3429c00 to global route
+--------------------------------------
+
+The tracker of 3429c00 (Gram-Schmidt builder, ``eq_reciprocal`` kept) was
+built from synthesis to global route on the flow of d1f25cc at four
+threads (session of 12-27). Its outline is 224.640 x 115.560 um (223.344 x
+115.020 um at 6725fda).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 86,991 cells, 80,545 logic cells in sign-off's size check
+   * - clock stage
+     - setup +5.8 ps, hold +5.0 ps, 1,238 hold buffers (+0.6% area),
+       91,261 cells; chains along the tree, 10,723 of 12,074 hops within
+       one leaf; spread 66.1 / 36.1 ps at SS / FF
+   * - global route, repair against the first routes
+     - setup repair ended at -52.9 ps on 159 endpoints, the worst
+       ``u_builder/acc_im[59]`` (RSZ-0062), hold +5.0 ps with 252 buffers
+   * - global route, after repair
+     - no overflow, 775,413 um of wire; -13.6 ps setup on placement
+       estimates (four of the builder's accumulator bits), -424.9 ps
+       (TNS -91,558 ps) and hold -115.6 ps read against the final routes
+
+The builder's accumulator, where the three real products are combined and
+added into the 60-bit sum, is the new critical path, as the builder's
+synthesis had warned. The figure against the final routes is far from the
+repair's own -52.9 ps against the first routes and was not read path by
+path, so it is not taken as the tracker's timing until it is. The tracker
+was not routed.

@@ -135,7 +135,7 @@ RTL is unchanged.
 ### Open
 
 - Tracker cycles: the Gram-Schmidt builder takes 166 cycles a block instead of 122, so the first result comes 35,044 cycles after the last pilot word is due, over the plan's restated 26,000, while the slot stays inside its goal at 245,163 of 245,760 cycles (597 to spare).
-- The tracker and the top level have not been laid out on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 6725fda's RTL reached global route at 4ce0dfc with -6.4 / -2.2 ps against its routes and no overflow, and with the scan chains ordered along the built tree its clock stage took 989 hold buffers instead of 7,269, 6,452 of which had been on shift paths between flops on different clock leaves (`second_pass_partitions`, aa017ec). On the present RTL its outline grows to 224.640 x 115.560 um (223.344 x 115.020 before), so the top level must be packed again.
+- The tracker and the top level have not been laid out on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 6725fda's RTL reached global route at 4ce0dfc with -6.4 / -2.2 ps against its routes and no overflow, and with the scan chains ordered along the built tree its clock stage took 989 hold buffers instead of 7,269, 6,452 of which had been on shift paths between flops on different clock leaves (`second_pass_partitions`, aa017ec). On the present RTL its outline grows to 224.640 x 115.560 um (223.344 x 115.020 before), so the top level must be packed again, and at global route the Gram-Schmidt builder's accumulator misses setup (repair ended at -52.9 ps against the first routes; `tracker_builder_timing`, `builder_precision`, d1f25cc).
 - Lane (flow of aa017ec, session of 12-27): with its memories off the via-only track (a9ed508) and its chains ordered along the tree, it routed clean, and its rework's first round, which routes every signal net again with the unchanged clock nets held, ended with no router violation, so the lane has a final database of the present flow. Its whole sign-off run (`signoff_eq_lane_track_grid`) ends SIGNOFF FAIL with 23 checks passed, electrical, clocks, IR (0.155%), power, gatesim, equivalence and LVS among them, and setup met in both modes at every corner (+21.0 ps at SS); the record check failed on figures that moved (cell area 8,677 to 8,253 um2, hold, wire length), now recorded in `runs/signoff.csv`. Open: hold at one flop, `u_pilot_store/pilot0[75]`, -32.4 ps at FF, clocked 180 ps late through two BUFx2 that the rework's per-net slew repair put on its clock branch (that repair skips clock nets since bc2b118, not yet run); routing and drc, 246 router markers and 43 deck markers (corner and end-of-line spacing), all between the clock nets that the rework held as special wires and the signal nets beside them, which the router's own check in that stage does not see. The electrical row is gone from the pending list, since nothing fails under it. The clock stage's chain walk (d1f25cc) and bc2b118 postdate the run, so make builds the lane again from its clock stage (`lane_flow_change`).
 - Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (flow of 4ebaea4, session of 12-26, recorded in `second_pass_partitions` at 96e0eda) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
 - Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. On the packing of 64ab820 the first global route still overflows in 5,398 gcells, worst at the broadcast's launch east of the tracker, where every second-stage register drives the same pin of all four lanes; about 1,380 bus nets cross the band at x = 300 um against some 440 channel tracks (`second_pass_top`, a9ed508). Not routed.
