@@ -39,10 +39,12 @@ signed off (SIGNOFF PASS, `signoff_eq_tracker_route2`, 276e0f6), but its RTL
 has changed since: the covariance builder is now Gram-Schmidt in the
 Woodbury form, within 0.50 LSB of a floating-point inverse in every unit
 bench run, and the tracker is within its cell ceiling at 80,545 logic cells
-(3429c00); it is not yet laid out on that RTL. The lane, with its memories
+(3429c00); on that RTL it reaches global route, where the builder's
+accumulator misses setup (`builder_precision`), and it is not routed. The
+lane, with its memories
 moved off the via-only track and its scan chains ordered along the clock
-tree, reached a final database with no router violation in any round for
-the first time (`second_pass_partitions`, aa017ec), with one flop clocked
+tree, reached a final database with no violation in the router's own
+check in any round for the first time (`second_pass_partitions`, aa017ec), with one flop clocked
 180 ps late by a slew repair that the flow has since taken off clock nets
 (bc2b118); its whole sign-off run is recorded below. The top level is not
 routed: on its packing for the tracker of 6725fda its first global route
