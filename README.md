@@ -136,7 +136,7 @@ RTL is unchanged.
 
 ### Open
 
-- Tracker cycles: the Gram-Schmidt builder takes 166 cycles a block instead of 122, so the first result comes 35,044 cycles after the last pilot word is due, over the plan's restated 26,000, while the slot stays inside its goal at 245,163 of 245,760 cycles (597 to spare).
+- Tracker cycles: the Gram-Schmidt builder takes 166 cycles a block instead of 122, so the first result comes 35,044 cycles after the last pilot word is due, over the plan's restated 26,000, while the slot stays inside its goal at 245,163 of 245,760 cycles (597 to spare; workload run, 300c318, and the top-level bench again in CI at a2a6925).
 - The tracker and the top level have not been laid out on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 6725fda's RTL reached global route at 4ce0dfc with -6.4 / -2.2 ps against its routes and no overflow, and with the scan chains ordered along the built tree its clock stage took 989 hold buffers instead of 7,269, 6,452 of which had been on shift paths between flops on different clock leaves (`second_pass_partitions`, aa017ec). On the present RTL its outline grows to 224.640 x 115.560 um (223.344 x 115.020 before), so the top level must be packed again, and at global route the Gram-Schmidt builder's accumulator misses setup (repair ended at -52.9 ps against the first routes; `tracker_builder_timing`, `builder_precision`, d1f25cc).
 - Lane (flow of aa017ec, session of 12-27): with its memories off the via-only track (a9ed508) and its chains ordered along the tree, it routed clean, and its rework's first round, which routes every signal net again with the unchanged clock nets held, ended with no router violation, so the lane has a final database of the present flow. Its whole sign-off run (`signoff_eq_lane_track_grid`) ends SIGNOFF FAIL with 23 checks passed, electrical, clocks, IR (0.155%), power, gatesim, equivalence and LVS among them, and setup met in both modes at every corner (+21.0 ps at SS); the record check failed on figures that moved (cell area 8,677 to 8,253 um2, hold, wire length), now recorded in `runs/signoff.csv`. Open: hold at one flop, `u_pilot_store/pilot0[75]`, -32.4 ps at FF, clocked 180 ps late through two BUFx2 that the rework's per-net slew repair put on its clock branch (that repair skips clock nets since bc2b118, not yet run); routing and drc, 246 router markers and 43 deck markers (corner and end-of-line spacing), all between the clock nets that the rework held as special wires and the signal nets beside them, which the router's own check in that stage does not see. The electrical row is gone from the pending list, since nothing fails under it. The clock stage's chain walk (d1f25cc) and bc2b118 postdate the run, so make builds the lane again from its clock stage (`lane_flow_change`).
 - Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (flow of 4ebaea4, session of 12-26, recorded in `second_pass_partitions` at 96e0eda) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
