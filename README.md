@@ -163,9 +163,9 @@ register-access and tracker unit benches (`tb/unit/config/run.sh`,
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
-steps at 2a64f32 (21 minutes) and at a2a6925 (about 25 minutes, beside a
-layout run); the commits after a2a6925 change the routed repair's slew
-repair, which CI does not run, and records and documents.
+steps at a2a6925 (beside a layout run) and at 2bb4b3a (23 minutes, the
+machine otherwise idle); the commit after 2bb4b3a changes only this
+sentence.
 
 ## Building
 
