@@ -503,6 +503,32 @@ threads (session of 12-27). Its outline is 224.640 x 115.560 um (223.344 x
 The builder's accumulator, where the three real products are combined and
 added into the 60-bit sum, is the new critical path, as the builder's
 synthesis had warned. The figure against the final routes is far from the
-repair's own -52.9 ps against the first routes and was not read path by
-path, so it is not taken as the tracker's timing until it is. The tracker
-was not routed.
+repair's own -52.9 ps against the first routes. The tracker was not
+routed.
+
+The figure against the final routes was read path by path afterwards, on
+the saved ``9_grt.odb`` with the routes' parasitics (OpenROAD, SS and FF
+loaded as in the stage, session of 12-27; the reload reads -453.2 ps where
+the stage wrote -424.9):
+
+- The worst setup endpoints are the correlator's ``SE`` pins on scan_en's
+  flow bound of 2400 ps, which is not a sign-off mode. Its buffer chain
+  ends in a wire of 726 ps slew.
+- Between registers the worst is -362.6 ps, in the correlator's product
+  stage (``u_correlator/reference_2[25]`` to ``product_re_3[142]``). Its
+  nets are routed on M1 to M3 only, and the last one runs 36 um from
+  ``_46030_`` at (126, 91) um to its register at (162, 91) um with 6.6 fF
+  of wire.
+- Hold is -88.0 ps at FF on the engine's stage-0 registers. Against the
+  routes the registers' clock arrivals spread from 197.4 to 357.6 ps at FF
+  and from 358.2 to 590.9 ps at SS (181.7 to 213.4 and 340.4 to 400.0 ps
+  on placement estimates), because the routes put clock nets on other
+  layers than the estimate's.
+- The builder's accumulator reads no worse against the routes than on
+  estimates (its clock arrives at 358.7 ps against 340.8 ps).
+
+The stage's second global route, after the repair, therefore leaves long
+data nets on the lowest layers and moves the clock arrivals, and the
+repair against the first routes does not see either. Detailed routing has
+not been run on this database, so which of the two estimates it follows is
+not known.
