@@ -2,8 +2,7 @@
 # Full-slot run of the top-level testbench, outside the signoff runs.
 # Usage, from the repository root: scripts/run_slot.sh [plusargs...]
 # With no arguments it runs +test=slot: two whole slots compared with the
-# model, and the slot time from the first offer of each slot's last pilot
-# word to the slot's last result word.
+# model, and each slot's first and last result word against the slot budget.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -9,8 +9,11 @@ module birjand_eq_tb;
   localparam int SYMBOL_RESULTS = 2 * GROUPS;
   localparam int SLOT_RESULTS = SYMBOLS * SYMBOL_RESULTS;
   localparam int LANE0_GROUPS = 165;
-  localparam int SLOT_LIMIT_CYCLES = 245760;
   localparam int NEXT_SLOT_WORDS = 200;
+
+  // slot budget, from the cycle in which the last pilot word is due at full rate
+  localparam int FIRST_RESULT_LIMIT_CYCLES = 26000;
+  localparam int SLOT_LIMIT_CYCLES = 245760;
 
   localparam real REG_PERIOD_NS = 4.069;
   localparam int CORE_RESET_CYCLES = 16;
@@ -364,6 +367,7 @@ module birjand_eq_tb;
   // result checker
   segment_t segments [$];
   int segment_index = 0;
+  longint segment_first_cycle [$];
   longint segment_end_cycle [$];
   longint words_checked = 0;
   longint word_cycle [0:SLOT_RESULTS-1];
@@ -405,6 +409,9 @@ module birjand_eq_tb;
                          index, symbol, group, index % 2, dmp_data, dmp_symbol, dmp_last, expected, symbol, last));
         end
         word_cycle[index] = cycle;
+        if (segment_index == 0) begin
+          segment_first_cycle.push_back(cycle);
+        end
         words_checked++;
         segment_index++;
         if (segment_index == segments[0].count) begin
@@ -423,6 +430,24 @@ module birjand_eq_tb;
 
   task automatic expect_results(input int source, input int first, input int count);
     segments.push_back('{source, first, count, first + count < SLOT_RESULTS});
+  endtask
+
+  task automatic check_slot_budget(input int slot);
+    longint first_result_cycles;
+    longint slot_cycles;
+    first_result_cycles = segment_first_cycle[slot] - slot_end_due_cycle[slot];
+    slot_cycles = segment_end_cycle[slot] - slot_end_due_cycle[slot];
+    $display("slot %0d: last pilot word due at cycle %0d, first offered at cycle %0d, taken at cycle %0d, first result word at cycle %0d, last at cycle %0d",
+             slot, slot_end_due_cycle[slot], slot_end_offer_cycle[slot], slot_end_cycle[slot], segment_first_cycle[slot],
+             segment_end_cycle[slot]);
+    $display("slot %0d: first result %0d cycles after the last pilot word is due, limit %0d; last result %0d cycles after it, limit %0d",
+             slot, first_result_cycles, FIRST_RESULT_LIMIT_CYCLES, slot_cycles, SLOT_LIMIT_CYCLES);
+    if (first_result_cycles > FIRST_RESULT_LIMIT_CYCLES) begin
+      fail($sformatf("slot %0d: first_result_cycles %0d over its limit of %0d", slot, first_result_cycles, FIRST_RESULT_LIMIT_CYCLES));
+    end
+    if (slot_cycles > SLOT_LIMIT_CYCLES) begin
+      fail($sformatf("slot %0d: slot_cycles %0d over its limit of %0d", slot, slot_cycles, SLOT_LIMIT_CYCLES));
+    end
   endtask
 
   task automatic wait_results();
@@ -552,7 +577,6 @@ module birjand_eq_tb;
     longint change;
     real group_cycles;
     real change_cycles;
-    longint slot_cycles;
     watchdog = 320000;
     push_slot(0, 1'b0);
     expect_results(SOURCE_SLOT0, 0, SLOT_RESULTS);
@@ -569,13 +593,9 @@ module birjand_eq_tb;
       @(posedge clk);
     end
 
-    // The locked slot goal judges the slot from this run's figures. Failing
-    // the run here as well would stop the mutant and gate-level checks.
-    slot_cycles = segment_end_cycle[0] - slot_end_due_cycle[0];
-    $display("slot: %0d cycles from the last pilot word at full rate to the last result word, limit %0d",
-             slot_cycles, SLOT_LIMIT_CYCLES);
-    $display("slot: last pilot word due at cycle %0d, first offered at cycle %0d, taken at cycle %0d, last result word at cycle %0d",
-             slot_end_due_cycle[0], slot_end_offer_cycle[0], slot_end_cycle[0], segment_end_cycle[0]);
+    // A slot over its budget fails this run. The coverage, mutant and
+    // gate-level checks then fail too, and sign-off gets none of its figures.
+    check_slot_budget(0);
     repeat (300) @(posedge clk);
     expect_register(ADDRESS_SLOT_COUNT, 32'd1, "SLOT_COUNT after the slot");
 
@@ -598,7 +618,7 @@ module birjand_eq_tb;
              pilot_cycle[SLOT_WORDS - 1] - pilot_cycle[2 * GROUPS]);
     $display("FIGURE pilot_cycles %0d", pilot_cycle[SLOT_WORDS - 1] - pilot_cycle[0]);
     $display("FIGURE group_symbol_cycles %0.2f", group_cycles);
-    $display("FIGURE first_result_cycles %0d", word_cycle[0] - slot_end_due_cycle[0]);
+    $display("FIGURE first_result_cycles %0d", segment_first_cycle[0] - slot_end_due_cycle[0]);
     $display("FIGURE symbol_change_cycles %0.2f", change_cycles);
 
     // slot 1 on stores 3, 0 and 1, whose words reuse word_cycle long after the figures
@@ -1125,7 +1145,6 @@ module birjand_eq_tb;
 
   // two whole slots, outside the signoff runs
   task automatic run_slot();
-    longint slot_cycles [2];
     watchdog = 900000;
     push_slot(0, 1'b0);
     push_slot(1, 1'b0);
@@ -1141,14 +1160,9 @@ module birjand_eq_tb;
     repeat (300) @(posedge clk);
     expect_register(ADDRESS_SLOT_COUNT, 32'd2, "SLOT_COUNT after slot 1");
     for (int slot = 0; slot < 2; slot++) begin
-      slot_cycles[slot] = segment_end_cycle[slot] - slot_end_due_cycle[slot];
-      $display("slot %0d: last pilot word due at cycle %0d, first offered at cycle %0d, taken at cycle %0d, last result at cycle %0d, %0d cycles",
-               slot, slot_end_due_cycle[slot], slot_end_offer_cycle[slot], slot_end_cycle[slot], segment_end_cycle[slot], slot_cycles[slot]);
-      if (slot_cycles[slot] > SLOT_LIMIT_CYCLES) begin
-        fail($sformatf("slot %0d took %0d cycles, limit %0d", slot, slot_cycles[slot], SLOT_LIMIT_CYCLES));
-      end
+      check_slot_budget(slot);
     end
-    $display("FIGURE slot_cycles %0d", slot_cycles[0]);
+    $display("FIGURE slot_cycles %0d", segment_end_cycle[0] - slot_end_due_cycle[0]);
   endtask
 
   // watchdog
