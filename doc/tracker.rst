@@ -165,8 +165,9 @@ after the block sums are:
      - correlation
      - power and reference
    * - 2
-     - each antenna's two products per part, reduced to a sum and a carry
-       word modulo ``2**24``
+     - each antenna's two products per part, from the four rows of each
+       product's radix-4 Booth recoding and one row of constants, reduced to
+       a sum and a carry word modulo ``2**24``
      - square sums of the old reference, from a copy of its register that
        feeds nothing else; quantization of the new reference
    * - 3

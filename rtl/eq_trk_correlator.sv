@@ -201,16 +201,59 @@ module eq_trk_correlator (
   // products of the sums with the held reference
   // over a block, sum of (x << e) conj(ref) equals (sum of x << e) conj(ref)
   // each part of a complex product is the sum of two 17 x 7 signed products,
-  // kept modulo 2**24 as a sum and a carry word from the rows of the modified
-  // Baugh-Wooley form (constant 2**16 + 2**6 - 2**23 for each product)
-  localparam logic [23:0] PAIR_CONSTANT = 24'h02_0080;
+  // kept modulo 2**24 as a sum and a carry word from the rows of their
+  // radix-4 Booth recoding
+  // A row is 18 bits with its sign bit inverted, and the row of constants
+  // holds -(2**18 + 2**20 + 2**22), which this needs for the two products, so
+  // that no row is sign-extended. A negated row is inverted and its 1 is
+  // placed below the next row of its product, the last row's in the row of
+  // constants.
+  localparam logic [23:0] PAIR_CONSTANT = 24'hac_0000;
 
-  function automatic logic [6:0][23:0] product_rows(input logic [16:0] x, input logic [6:0] y);
-    logic [6:0][23:0] rows;
-    for (int row = 0; row < 6; row++) begin
-      rows[row] = 24'({~(x[16] & y[row]), x[15:0] & {16{y[row]}}}) << row;
+  function automatic logic [4:0][23:0] booth_rows(input logic [16:0] x, input logic [6:0] y, input logic negate);
+    logic [4:0][23:0] rows;
+    logic [7:0]  extended;
+    logic [17:0] single;
+    logic [17:0] twice;
+    logic [17:0] value;
+    logic [2:0]  digit;
+    logic [3:0]  minus;
+    extended = {y[6], y};
+    single = 18'($signed(x));
+    twice = {x, 1'b0};
+    for (int row = 0; row < 4; row++) begin
+      digit = {extended[2*row + 1], extended[2*row], row == 0 ? 1'b0 : extended[2*row - 1]};
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: value = single;
+        3'b011, 3'b100: value = twice;
+        default: value = 18'd0;
+      endcase
+      minus[row] = (digit[2] ^ negate) && digit != 3'b000 && digit != 3'b111;
+      if (minus[row]) begin
+        value = ~value;
+      end
+      value[17] = !value[17];
+      rows[row] = 24'(value) << (2 * row);
+      if (row > 0) begin
+        rows[row][2*row - 2] = minus[row - 1];
+      end
     end
-    rows[6] = 24'({x[16] & y[6], ~(x[15:0] & {16{y[6]}})}) << 6;
+    rows[4] = 24'(minus[3]) << 6;
+    return rows;
+  endfunction
+
+  function automatic logic [15:0][23:0] pair_rows(input logic [16:0] first_x, input logic [6:0] first_y,
+                                                  input logic [16:0] second_x, input logic [6:0] second_y,
+                                                  input logic negate_second);
+    logic [15:0][23:0] rows;
+    logic [4:0][23:0]  first;
+    logic [4:0][23:0]  second;
+    first = booth_rows(first_x, first_y, 1'b0);
+    second = booth_rows(second_x, second_y, negate_second);
+    rows = '0;
+    rows[3:0] = first[3:0];
+    rows[7:4] = second[3:0];
+    rows[8] = PAIR_CONSTANT | 24'({first[4][6] & second[4][6], first[4][6] ^ second[4][6], 6'd0});
     return rows;
   endfunction
 
@@ -263,23 +306,17 @@ module eq_trk_correlator (
   logic [47:0]        product_im [4];
   logic [14:0]        reference_power [4];
 
-  // the imaginary part subtracts re(S) im(ref) as ~re(S) im(ref) + im(ref)
   always_comb begin
     reference_shift = reference_2[56 +: 4];
     for (int antenna = 0; antenna < 4; antenna++) begin
       reference_re[antenna] = reference_2[14*antenna +: 7];
       reference_im[antenna] = reference_2[14*antenna + 7 +: 7];
-      rows_re[antenna] = '0;
-      rows_re[antenna][6:0] = product_rows(beat_sum_re[antenna], reference_re[antenna]);
-      rows_re[antenna][13:7] = product_rows(beat_sum_im[antenna], reference_im[antenna]);
-      rows_re[antenna][14] = PAIR_CONSTANT;
-      rows_im[antenna] = '0;
-      rows_im[antenna][6:0] = product_rows(beat_sum_im[antenna], reference_re[antenna]);
-      rows_im[antenna][13:7] = product_rows(~beat_sum_re[antenna], reference_im[antenna]);
-      rows_im[antenna][14] = 24'($signed(reference_im[antenna]));
-      rows_im[antenna][15] = PAIR_CONSTANT;
-      product_re[antenna] = carry_save(rows_re[antenna], 15);
-      product_im[antenna] = carry_save(rows_im[antenna], 16);
+      rows_re[antenna] = pair_rows(beat_sum_re[antenna], reference_re[antenna], beat_sum_im[antenna],
+                                   reference_im[antenna], 1'b0);
+      rows_im[antenna] = pair_rows(beat_sum_im[antenna], reference_re[antenna], beat_sum_re[antenna],
+                                   reference_im[antenna], 1'b1);
+      product_re[antenna] = carry_save(rows_re[antenna], 9);
+      product_im[antenna] = carry_save(rows_im[antenna], 9);
       reference_power[antenna] = magnitude(power_reference_2[14*antenna +: 7],
                                            power_reference_2[14*antenna + 7 +: 7]);
     end
