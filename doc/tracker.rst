@@ -59,11 +59,11 @@ is captured in a register next to its pin and every output leaves from one.
 All outputs are low during reset. ``scan_out`` is tied low, since the chains
 are stitched after placement.
 
-The partition has 116 clock gates (``eq_clock_gate``), one on each entry of
+The partition has 117 clock gates (``eq_clock_gate``), one on each entry of
 the engine's register file (48) and of the input buffer (8), 41 in the
 builder (its 27 registers, three residual registers, covariance staging and
-accumulator), 10 in the correlator (block sums, kept beat, and the four
-correlation and four power accumulators), 6 on the solver's coefficient
+accumulator), 11 in the correlator (block sums, beat operands, kept reference,
+and the four correlation and four power accumulators), 6 on the solver's coefficient
 staging and 3 in the slot sequencer (its two sets and its output register),
 in place of a write enable on every flop. Each gate is opened by its entry's write, by the
 partition's reset and by ``test_mode``, so a gated entry is clocked in every
@@ -155,8 +155,10 @@ overlap. The correlation of the block is formed from its sums,
 which equals the sum of the three words' terms above, since each word's
 ``x << e`` enters ``S`` without rounding and the accumulators wrap modulo
 ``2**48`` either way. One set of sixteen 17 x 7-bit products, sixteen
-squares and one accumulator adder per kind serves both beats. The stages
-after the block sums are:
+squares and one accumulator adder per kind serves both beats. The second
+beat reads layer 1's sums from the block sums, which still hold them in the
+cycle after the third word, and its old reference from a register loaded with
+the state word. The stages after the block sums are:
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +174,8 @@ after the block sums are:
        feeds nothing else; quantization of the new reference
    * - 3
      - sum and carry word added
-     - write of the new reference after the second beat; block power of each
-       reference
+     - write of the new reference with the second beat, layer 0's from the
+       beat before; block power of each reference
    * - 4
      - sum over the antennas, alignment by ``E[l]``
      - both block powers scaled by ``2**(2E)``

@@ -141,12 +141,12 @@ module eq_trk_correlator (
 
   assign enter = valid_1 && member_1 == 2'd2;
 
-  // stage 2: one beat per layer with the block's sums and its old reference,
-  // layer 1's kept for the second beat
+  // stage 2: one beat per layer with the block's sums and its old reference
+  // the second beat takes layer 1's sums from the block sums, which hold
+  // them for the cycle after the block's third word, and its reference from
+  // the kept half of the state word
   logic signed [16:0] beat_sum_re [4];
   logic signed [16:0] beat_sum_im [4];
-  logic signed [16:0] kept_re [4];
-  logic signed [16:0] kept_im [4];
   logic [63:0]  reference_2;
   logic [63:0]  kept_reference;
   // the old reference's power reads a copy of the reference, which keeps
@@ -168,16 +168,30 @@ module eq_trk_correlator (
     end
     layer_2 <= !enter;
     if (enter) begin
+      dmrs_2 <= dmrs_1;
+      block_2 <= block_1;
+      referenced_2 <= reference_valid;
+    end
+  end
+
+  logic beat_clk;
+
+  eq_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (enter | (valid_2 & !layer_2) | rst),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (enter) begin
       beat_sum_re <= next_re[0];
       beat_sum_im <= next_im[0];
       reference_2 <= sram_read_data[63:0];
       power_reference_2 <= sram_read_data[55:0];
-      dmrs_2 <= dmrs_1;
-      block_2 <= block_1;
-      referenced_2 <= reference_valid;
-    end else if (valid_2 && !layer_2) begin
-      beat_sum_re <= kept_re;
-      beat_sum_im <= kept_im;
+    end else begin
+      beat_sum_re <= sum_re[1];
+      beat_sum_im <= sum_im[1];
       reference_2 <= kept_reference;
       power_reference_2 <= kept_reference[55:0];
     end
@@ -193,8 +207,6 @@ module eq_trk_correlator (
   );
 
   always_ff @(posedge kept_clk) begin
-    kept_re <= next_re[1];
-    kept_im <= next_im[1];
     kept_reference <= sram_read_data[127:64];
   end
 
@@ -345,11 +357,12 @@ module eq_trk_correlator (
   logic [47:0]        product_im_3 [4];
   logic [3:0]         reference_shift_3;
   logic [14:0]        reference_power_3 [4];
-  logic signed [6:0]  new_re [2][4];
-  logic signed [6:0]  new_im [2][4];
   logic signed [6:0]  beat_re [4];
   logic signed [6:0]  beat_im [4];
-  logic [3:0]         new_shift_3 [2];
+  logic [3:0]         beat_shift;
+  logic signed [6:0]  earlier_re [4];
+  logic signed [6:0]  earlier_im [4];
+  logic [3:0]         earlier_shift;
   logic [1:0]         dmrs_3;
   logic               referenced_3;
 
@@ -364,33 +377,35 @@ module eq_trk_correlator (
     reference_shift_3 <= reference_shift;
     reference_power_3 <= reference_power;
     for (int antenna = 0; antenna < 4; antenna++) begin
-      new_re[layer_2][antenna] <= 7'(beat_sum_re[antenna] >>> new_shift);
-      new_im[layer_2][antenna] <= 7'(beat_sum_im[antenna] >>> new_shift);
       beat_re[antenna] <= 7'(beat_sum_re[antenna] >>> new_shift);
       beat_im[antenna] <= 7'(beat_sum_im[antenna] >>> new_shift);
     end
-    new_shift_3[layer_2] <= new_shift;
+    beat_shift <= new_shift;
+    earlier_re <= beat_re;
+    earlier_im <= beat_im;
+    earlier_shift <= beat_shift;
     layer_3 <= layer_2;
     dmrs_3 <= dmrs_2;
     block_3 <= block_2;
     referenced_3 <= referenced_2;
   end
 
-  // stage 3: write the new reference after the second beat, and add the
-  // sum and carry words of each product
+  // stage 3: write the new reference with the second beat, layer 0's from
+  // the beat before, and add the sum and carry words of each product
   logic signed [23:0] product_re_4 [4];
   logic signed [23:0] product_im_4 [4];
   logic [16:0]        new_power [2];
 
   always_comb begin
     reference_word_3 = '0;
-    for (int layer = 0; layer < 2; layer++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        reference_word_3[64*layer + 14*antenna +: 7] = new_re[layer][antenna];
-        reference_word_3[64*layer + 14*antenna + 7 +: 7] = new_im[layer][antenna];
-      end
-      reference_word_3[64*layer + 56 +: 4] = new_shift_3[layer];
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      reference_word_3[14*antenna +: 7] = earlier_re[antenna];
+      reference_word_3[14*antenna + 7 +: 7] = earlier_im[antenna];
+      reference_word_3[64 + 14*antenna +: 7] = beat_re[antenna];
+      reference_word_3[64 + 14*antenna + 7 +: 7] = beat_im[antenna];
     end
+    reference_word_3[56 +: 4] = earlier_shift;
+    reference_word_3[120 +: 4] = beat_shift;
     new_power[0] = 17'd0;
     new_power[1] = 17'd0;
     for (int antenna = 0; antenna < 4; antenna++) begin
@@ -424,7 +439,7 @@ module eq_trk_correlator (
     new_power_4 <= new_power;
     reference_power_4 <= 17'(reference_power_3[0]) + 17'(reference_power_3[1]) + 17'(reference_power_3[2])
                          + 17'(reference_power_3[3]);
-    new_shift_4 <= new_shift_3[layer_3];
+    new_shift_4 <= beat_shift;
     reference_shift_4 <= reference_shift_3;
     layer_4 <= layer_3;
     lag4_4 <= dmrs_3 == 2'd2;
