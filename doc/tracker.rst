@@ -362,7 +362,9 @@ so no row is sign-extended. A negated product adds the inverted sum and carry
 words and 2. The store shifts
 ``acc * 2**24`` right by ``24 + k`` and keeps the last bit shifted out, because
 ``floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]``, so the rounding
-add is a 24-bit increment after the saturation test.
+add is a 24-bit increment after the saturation test. The saturation test
+compares every bit of ``acc`` above the kept ones with its sign, through a mask
+set from the shift, so only the kept bits pass the shifter.
 
 A dependent instruction can issue eight cycles after its producer, and a
 reciprocal result about eleven cycles after its request. A scoreboard holds an instruction while one of its registers, its
@@ -382,7 +384,9 @@ waits one cycle in a holding register. Stores and results each come at least
 two cycles apart, so the holding register is free again before the next
 result.
 
-The theta search takes one boundary a cycle (six cycles). A theta
+The theta search takes one boundary a cycle (six cycles). It reads
+``re a`` and ``re b`` from the first multiplier's operands, so a theta
+instruction takes the complex shape whatever its shape field holds. A theta
 instruction waits while another search runs, and a rotation operand waits
 until the search of its layer has finished.
 

@@ -417,6 +417,8 @@ module eq_trk_engine (
   // four real multiplications chosen by the shape, the first two for the
   // real part and the last two for the imaginary part one cycle later
   // the add shape multiplies both operands by one
+  // a theta instruction takes the complex shape, so that the first
+  // multiplier's operands are re a and re b, which the theta search reads
   logic [23:0] multiplicand [4];
   logic [23:0] multiplier [4];
   logic [1:0]  term_sign [4];
@@ -425,7 +427,7 @@ module eq_trk_engine (
   assign add_sign = s0_sign[1] == 2'd3 ? 2'd3 : 2'd1;
 
   always_comb begin
-    case (s0_shape)
+    case (s0_op == OP_THETA ? SHAPE_COMPLEX : s0_shape)
       SHAPE_COMPLEX: begin
         multiplicand[0] = s0_a_value[23:0];
         multiplier[0] = b_value[23:0];
@@ -519,8 +521,6 @@ module eq_trk_engine (
   logic [1:0]  s1_shift_register;
   logic [23:0] s1_multiplicand [2];
   logic [23:0] s1_multiplier [2];
-  logic [23:0] s1_a_re;
-  logic [23:0] s1_b_re;
   logic [2:0]  s1_wide;
 
   always_ff @(posedge clk) begin
@@ -548,8 +548,6 @@ module eq_trk_engine (
       s1_multiplicand[1] <= multiplicand[1];
       s1_multiplier[0] <= multiplier[0];
       s1_multiplier[1] <= multiplier[1];
-      s1_a_re <= s0_a_value[23:0];
-      s1_b_re <= b_value[23:0];
       s1_wide <= s0_wide;
     end else if (half_valid) begin
       s1_sign <= half_sign;
@@ -568,8 +566,8 @@ module eq_trk_engine (
 
   assign theta_valid = s1_valid && !s1_half && s1_op == OP_THETA && !s1_suppress;
   assign theta_layer = s1_dst[0];
-  assign theta_ratio = s1_a_re;
-  assign theta_real = s1_b_re;
+  assign theta_ratio = s1_multiplicand[0];
+  assign theta_real = s1_multiplier[0];
 
   // stage 2: each product reduced to a sum and a carry word, modulo 2**50,
   // from the 12 rows of the radix-4 Booth recoding of a 24 x 24 signed
@@ -779,19 +777,29 @@ module eq_trk_engine (
   // stage 5: shift acc * 2**24 right
   // the bit shifted out last is the rounding bit, because
   // floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]
+  // The saturation test needs no shifted copy of the upper bits: the value
+  // fits when every bit of acc * 2**25 from bit right + width + 1 up equals
+  // the sign.
   function automatic logic [26:0] shift_store(input logic signed [55:0] acc, input logic [6:0] right,
                                               input logic [1:0] width);
-    logic signed [80:0] shifted;
-    logic [79:0] value;
-    logic fits;
-    shifted = $signed({acc, 25'd0}) >>> right;
-    value = shifted[80:1];
+    logic [80:0] shifted;
+    logic [80:0] spread;
+    logic [80:0] outside;
+    logic [7:0]  first;
+    shifted = {acc, 25'd0};
+    for (int step = 6; step >= 0; step--) begin
+      if (right[step]) begin
+        shifted = 81'($signed(shifted) >>> (1 << step));
+      end
+    end
     case (width)
-      2'd1: fits = &value[79:20] || !(|value[79:20]);
-      2'd2: fits = &value[79:15] || !(|value[79:15]);
-      default: fits = &value[79:23] || !(|value[79:23]);
+      2'd1: first = 8'(right) + 8'd21;
+      2'd2: first = 8'(right) + 8'd16;
+      default: first = 8'(right) + 8'd24;
     endcase
-    return {fits, shifted[80], shifted[24:0]};
+    spread = {acc, 25'd0} ^ {81{acc[55]}};
+    outside = ~81'd0 << first;
+    return {!(|(spread & outside)), acc[55], shifted[24:0]};
   endfunction
 
   logic [26:0] s5_store;
@@ -846,10 +854,10 @@ module eq_trk_engine (
 
   assign rounded = saturate(s5_store, s5_width);
 
+  // the real half always passes stage 5 in the cycle before its imaginary
+  // half, so the real part needs no enable
   always_ff @(posedge clk) begin
-    if (s5_valid && !s5_half) begin
-      store_re <= rounded;
-    end
+    store_re <= rounded;
   end
 
   assign store_im = s5_real ? 24'd0 : rounded;
