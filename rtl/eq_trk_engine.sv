@@ -1000,26 +1000,66 @@ module eq_trk_engine (
   assign write_re = file_write ? store_re : rcp_write_value;
   assign write_im = file_write ? store_im : 24'd0;
 
+  // Entries keep only what the solver program reads back. Nothing reads 23
+  // (written for its shift register alone) or 47. Entries 0 and 24 hold
+  // r(0) = 1.0, which the program writes once after reset and never
+  // changes. Entries 14, 19, 38 and 43 take only real stores and reciprocal
+  // mantissas, and 19 and 43 only mantissas. A program that uses these
+  // entries otherwise needs this list changed with it.
+  localparam logic [REGISTERS-1:0] UNREAD_ENTRIES = 48'h8000_0080_0000;
+  localparam logic [REGISTERS-1:0] UNIT_ENTRIES = 48'h0000_0100_0001;
+  localparam logic [REGISTERS-1:0] REAL_ENTRIES = 48'h0840_0008_4000;
+  localparam logic [REGISTERS-1:0] MANTISSA_ENTRIES = 48'h0800_0008_0000;
+
   // one clock gate per entry in place of a write enable on every flop
   for (genvar entry = 0; entry < REGISTERS; entry++) begin : g_entry
-    logic        entry_clk;
-    logic [23:0] entry_re;
-    logic [23:0] entry_im;
+    if (UNREAD_ENTRIES[entry]) begin : g_unread
+      assign file_re[entry] = 24'd0;
+      assign file_im[entry] = 24'd0;
+    end else if (UNIT_ENTRIES[entry]) begin : g_unit
+      assign file_re[entry] = 24'h100000;
+      assign file_im[entry] = 24'd0;
+    end else begin : g_kept
+      logic entry_clk;
 
-    eq_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (((file_write || rcp_write) && write_address == 7'(entry)) | rst),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
+      eq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (((file_write || rcp_write) && write_address == 7'(entry)) | rst),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
 
-    always_ff @(posedge entry_clk) begin
-      entry_re <= write_re;
-      entry_im <= write_im;
+      if (MANTISSA_ENTRIES[entry]) begin : g_mantissa
+        logic [15:0] entry_re;
+
+        always_ff @(posedge entry_clk) begin
+          entry_re <= write_re[15:0];
+        end
+
+        assign file_re[entry] = {8'd0, entry_re};
+        assign file_im[entry] = 24'd0;
+      end else if (REAL_ENTRIES[entry]) begin : g_real
+        logic [23:0] entry_re;
+
+        always_ff @(posedge entry_clk) begin
+          entry_re <= write_re;
+        end
+
+        assign file_re[entry] = entry_re;
+        assign file_im[entry] = 24'd0;
+      end else begin : g_complex
+        logic [23:0] entry_re;
+        logic [23:0] entry_im;
+
+        always_ff @(posedge entry_clk) begin
+          entry_re <= write_re;
+          entry_im <= write_im;
+        end
+
+        assign file_re[entry] = entry_re;
+        assign file_im[entry] = entry_im;
+      end
     end
-
-    assign file_re[entry] = entry_re;
-    assign file_im[entry] = entry_im;
   end
 
   always_ff @(posedge clk) begin
