@@ -358,12 +358,9 @@ so stage 0 drives the port straight from flops. The lag table cannot change
 between issue and stage 0, because the solver's issue stops for one cycle
 after a count change.
 
-Each product is formed from the 12 rows of its radix-4 Booth recoding and a
-row of ones by a carry-save tree, modulo ``2**50``. A row is 25 bits with its
-sign bit inverted, and the row of ones holds the 1 of each negated row and the
-constant ``-(2**24 + 2**26 + ... + 2**46)`` that the inverted sign bits need,
-so no row is sign-extended. A negated product adds the inverted sum and carry
-words and 2. The store shifts
+Each product is formed from the 25 rows of the modified Baugh-Wooley form
+(constant ``2**24 - 2**47``) by a carry-save tree, modulo ``2**50``. A negated
+product adds the inverted sum and carry words and 2. The store shifts
 ``acc * 2**24`` right by ``24 + k`` and keeps the last bit shifted out, because
 ``floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]``, so the rounding
 add is a 24-bit increment after the saturation test. The saturation test

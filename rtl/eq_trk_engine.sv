@@ -569,49 +569,27 @@ module eq_trk_engine (
   assign theta_ratio = s1_multiplicand[0];
   assign theta_real = s1_multiplier[0];
 
-  // stage 2: each product reduced to a sum and a carry word, modulo 2**50,
-  // from the 12 rows of the radix-4 Booth recoding of a 24 x 24 signed
-  // product; a negated row is inverted and its 1 added in the row of ones.
-  // Each row is 25 bits with its sign bit inverted, and the row of ones
-  // starts from the constant -(2**24 + 2**26 + ... + 2**46) that this needs,
-  // so that no row is sign-extended.
+  // stage 2: each product reduced to a sum and a carry word, modulo 2**50
+  // the rows are the modified Baugh-Wooley form of a 24 x 24 signed product,
+  // whose constant is 2**24 - 2**47
   function automatic logic [99:0] carry_save_product(input logic [23:0] x, input logic [23:0] y);
-    logic [49:0] level [13];
-    logic [49:0] reduced [13];
-    logic [24:0] single;
-    logic [24:0] twice;
-    logic [24:0] row_value;
-    logic [49:0] ones;
-    logic [2:0]  digit;
+    logic [49:0] level [25];
+    logic [49:0] reduced [25];
     int rows;
     int next;
-    single = 25'($signed(x));
-    twice = {x, 1'b0};
-    ones = 50'h3_aaaa_ab00_0000;
-    for (int row = 0; row < 12; row++) begin
-      digit = {y[2*row + 1], y[2*row], row == 0 ? 1'b0 : y[2*row - 1]};
-      case (digit)
-        3'b001, 3'b010: row_value = single;
-        3'b011: row_value = twice;
-        3'b100: row_value = ~twice;
-        3'b101, 3'b110: row_value = ~single;
-        default: row_value = 25'd0;
-      endcase
-      row_value[24] = !row_value[24];
-      level[row] = 50'(row_value) << (2 * row);
-      if (digit[2] && digit != 3'b111) begin
-        ones[2 * row] = 1'b1;
-      end
+    for (int row = 0; row < 23; row++) begin
+      level[row] = 50'({~(x[23] & y[row]), x[22:0] & {23{y[row]}}}) << row;
     end
-    level[12] = ones;
-    rows = 13;
-    for (int stage = 0; stage < 5; stage++) begin
+    level[23] = 50'({x[23] & y[23], ~(x[22:0] & {23{y[23]}})}) << 23;
+    level[24] = 50'h3_8000_0100_0000;
+    rows = 25;
+    for (int step = 0; step < 8; step++) begin
       if (rows > 2) begin
         next = 0;
-        for (int row = 0; row < 13; row++) begin
+        for (int row = 0; row < 25; row++) begin
           reduced[row] = 50'd0;
         end
-        for (int group = 0; group < 4; group++) begin
+        for (int group = 0; group < 8; group++) begin
           if (3 * group + 2 < rows) begin
             reduced[next] = level[3*group] ^ level[3*group + 1] ^ level[3*group + 2];
             reduced[next + 1] = ((level[3*group] & level[3*group + 1]) | (level[3*group] & level[3*group + 2])
@@ -619,7 +597,7 @@ module eq_trk_engine (
             next = next + 2;
           end
         end
-        for (int row = 0; row < 13; row++) begin
+        for (int row = 0; row < 25; row++) begin
           if (row >= rows - rows % 3 && row < rows) begin
             reduced[next] = level[row];
             next = next + 1;
