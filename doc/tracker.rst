@@ -59,13 +59,13 @@ is captured in a register next to its pin and every output leaves from one.
 All outputs are low during reset. ``scan_out`` is tied low, since the chains
 are stitched after placement.
 
-The partition has 113 clock gates (``eq_clock_gate``), one on each kept entry of
-the engine's register file (44) and on each entry of the input buffer (8), 41 in the
-builder (its 27 registers, three residual registers, covariance staging and
-accumulator), 11 in the correlator (block sums, beat operands, kept reference,
-and the four correlation and four power accumulators), 6 on the solver's coefficient
-staging and 3 in the slot sequencer (its two sets and its output register),
-in place of a write enable on every flop. Each gate is opened by its entry's write, by the
+The partition has 113 clock gates (``eq_clock_gate``), one on each kept entry
+of the engine's register file (44) and on each entry of the input buffer (8),
+41 in the builder (its 27 registers, three residual registers, covariance
+staging and accumulator), 11 in the correlator (block sums, beat operands,
+kept reference, and the four correlation and four power accumulators), 6 on
+the solver's coefficient staging and 3 in the slot sequencer (its two sets and
+its output register), in place of a write enable on every flop. Each gate is opened by its entry's write, by the
 partition's reset and by ``test_mode``, so a gated entry is clocked in every
 reset cycle and in scan. The entries themselves have no reset, so they load
 whatever is on their write data during reset and are undefined after it, as
@@ -210,14 +210,10 @@ Datapath
 ~~~~~~~~
 
 The register file holds complex values with 24-bit two's complement parts. It
-has 48 entries, one read port and one write port, and each entry is written
-through its own clock gate. The registers form two banks of 24, one per layer
-(layer ``l`` at ``24 l + n``). An entry keeps only what the solver program
-reads back from it: 23 and 47 keep nothing, 0 and 24 read as ``r(0) = 1``,
-which the program writes once after reset, 14 and 38 keep no imaginary part,
-and 19 and 43 keep a 16-bit mantissa alone. A program that uses these entries
-otherwise needs this list in ``eq_trk_engine`` changed with it. Operands 64 to 95 are special values
-(constants, configuration, rotation table), and operands 96 and up address
+has 48 entries, one read port and one write port, and each entry that holds a
+value is written through its own clock gate. The registers form two banks of
+24, one per layer (layer ``l`` at ``24 l + n``). Operands 64 to 95 are special
+values (constants, configuration, rotation table), and operands 96 and up address
 ``r(|t - s_k|)`` of a layer for the current symbol ``t`` and flip the sign of
 the imaginary part of the operand for a negative lag. The accumulator has two
 56-bit parts.
@@ -239,6 +235,12 @@ the imaginary part of the operand for a negative lag. The accumulator has two
    * - 23
      - ``1/q``, of which only the leading-zero count in ``SH[1]`` is used,
        to set the scale of the adjugate (layer 0 bank only)
+
+An entry keeps only what the solver program reads back from it. Entries 23
+and 47 keep nothing, 0 and 24 read as ``r(0) = 1``, which the program writes
+once after reset, 14 and 38 keep no imaginary part, and 19 and 43 keep a
+16-bit mantissa alone. A program that uses these entries otherwise needs the
+list in ``eq_trk_engine`` changed with it.
 
 An instruction forms four products ``P1 = re a re b``, ``P2 = im a im b``,
 ``P3 = re a im b``, ``P4 = im a re b`` and combines them by shape:
