@@ -82,7 +82,9 @@ cannot take it. The top level holds 8 credits, so the buffer never
 overflows. The resource block and the member of a word's group (``g div 3``,
 ``g mod 3``) are worked out as the word is written and kept with it, to keep
 the division off the path from the buffer head to the Doppler state address.
-Each of the 8 entries is written through its own clock gate.
+Each of the 8 entries is written through its own clock gate and holds the
+complement of its word, as the pin register gives it, because the kit's
+flip-flops have only an inverted output.
 
 Doppler correlator
 ------------------

@@ -75,20 +75,20 @@ module eq_tracker (
   logic         last_residual;
 
   eq_trk_pilot_buffer u_pilot_buffer (
-    .clk            (clk),
-    .rst            (rst),
-    .test_mode      (test_mode),
-    .in_valid       (pil_valid_pin),
-    .in_data        (pil_data_pin),
-    .credit         (credit),
-    .estimate_valid (estimate_valid),
-    .estimate_ready (estimate_ready),
-    .residual_valid (residual_valid),
-    .residual_ready (residual_ready),
-    .head           (head),
-    .head_block     (head_block),
-    .head_member    (head_member),
-    .last_residual  (last_residual)
+    .clk              (clk),
+    .rst              (rst),
+    .test_mode        (test_mode),
+    .in_valid         (pil_valid_pin),
+    .in_data_inverted (~pil_data_pin),
+    .credit           (credit),
+    .estimate_valid   (estimate_valid),
+    .estimate_ready   (estimate_ready),
+    .residual_valid   (residual_valid),
+    .residual_ready   (residual_ready),
+    .head             (head),
+    .head_block       (head_block),
+    .head_member      (head_member),
+    .last_residual    (last_residual)
   );
 
   // doppler correlator

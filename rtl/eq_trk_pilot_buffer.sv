@@ -3,7 +3,7 @@ module eq_trk_pilot_buffer (
   input  logic          rst,
   input  logic          test_mode,
   input  logic          in_valid,
-  input  logic [143:0]  in_data,
+  input  logic [143:0]  in_data_inverted,
   output logic          credit,
 
   output logic          estimate_valid,
@@ -16,6 +16,11 @@ module eq_trk_pilot_buffer (
   output logic          last_residual
 );
 
+  // The entries hold the complement of the word, as the partition's pin
+  // register gives it, because the kit's flip-flops have only an inverted
+  // output, and neither the pin register nor the read multiplexer then needs
+  // an inverter.
+  logic [143:0] in_data;
   logic [143:0] entries [8];
   logic [7:0]   blocks [8];
   logic [1:0]   members [8];
@@ -28,7 +33,8 @@ module eq_trk_pilot_buffer (
   logic         head_valid;
 
   assign head_valid = fill != 4'd0;
-  assign head = entries[read_pointer];
+  assign in_data = ~in_data_inverted;
+  assign head = ~entries[read_pointer];
   assign head_block = blocks[read_pointer];
   assign head_member = members[read_pointer];
 
@@ -75,7 +81,7 @@ module eq_trk_pilot_buffer (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= in_data;
+      entry_data <= in_data_inverted;
       entry_block <= in_block;
       entry_member <= in_member;
     end
