@@ -84,7 +84,8 @@ overflows. The resource block and the member of a word's group (``g div 3``,
 the division off the path from the buffer head to the Doppler state address.
 Each of the 8 entries is written through its own clock gate and holds the
 complement of its word, as the pin register gives it, because the kit's
-flip-flops have only an inverted output.
+flip-flops have only an inverted output. The head is read through a one-hot
+select that rotates with each word taken out.
 
 Doppler correlator
 ------------------

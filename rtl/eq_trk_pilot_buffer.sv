@@ -26,7 +26,10 @@ module eq_trk_pilot_buffer (
   logic [1:0]   members [8];
   logic [7:0]   in_block;
   logic [1:0]   in_member;
-  logic [2:0]   read_pointer;
+  logic [7:0]   read_select;
+  logic [143:0] head_word;
+  logic [7:0]   head_block_word;
+  logic [1:0]   head_member_word;
   logic [2:0]   write_pointer;
   logic [3:0]   fill;
   logic         pop;
@@ -34,9 +37,22 @@ module eq_trk_pilot_buffer (
 
   assign head_valid = fill != 4'd0;
   assign in_data = ~in_data_inverted;
-  assign head = ~entries[read_pointer];
-  assign head_block = blocks[read_pointer];
-  assign head_member = members[read_pointer];
+
+  // head read through a one-hot select, one AND-OR level over the entries
+  always_comb begin
+    head_word = '0;
+    head_block_word = '0;
+    head_member_word = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      head_word = head_word | (~entries[entry] & {144{read_select[entry]}});
+      head_block_word = head_block_word | (blocks[entry] & {8{read_select[entry]}});
+      head_member_word = head_member_word | (members[entry] & {2{read_select[entry]}});
+    end
+  end
+
+  assign head = head_word;
+  assign head_block = head_block_word;
+  assign head_member = head_member_word;
 
   // resource block and member of the group, taken as the word is written
   assign in_block = 8'((in_data[140:131] * 20'd683) >> 11);
@@ -48,7 +64,7 @@ module eq_trk_pilot_buffer (
   // the sender holds 8 credits, so a word never arrives to a full buffer
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer <= 3'd0;
+      read_select <= 8'd1;
       write_pointer <= 3'd0;
       fill <= 4'd0;
       credit <= 1'b0;
@@ -58,7 +74,7 @@ module eq_trk_pilot_buffer (
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_select <= {read_select[6:0], read_select[7]};
       end
       fill <= fill + 4'(in_valid) - 4'(pop);
       credit <= pop;
