@@ -243,7 +243,8 @@ An entry keeps only what the solver program reads back from it. Entries 23
 and 47 keep nothing, 0 and 24 read as ``r(0) = 1``, which the program writes
 once after reset, 14 and 38 keep no imaginary part, and 19 and 43 keep a
 16-bit mantissa alone. A program that uses these entries otherwise needs the
-list in ``eq_trk_engine`` changed with it.
+list in ``eq_trk_engine`` changed with it. The read port decodes its address
+and takes one AND-OR level over the entries.
 
 An instruction forms four products ``P1 = re a re b``, ``P2 = im a im b``,
 ``P3 = re a im b``, ``P4 = im a re b`` and combines them by shape:

@@ -209,7 +209,18 @@ module eq_trk_engine (
   // wide fan-out of s0_valid off the read port, and the lag table cannot
   // move in between because a count change holds issue for a cycle
   assign read_address = read_b ? s0_b_address : a_address;
-  assign read_value = {file_im[read_address[5:0]], file_re[read_address[5:0]]};
+
+  // read port as one AND-OR level over the entries, picked by a decoded address
+  logic [REGISTERS-1:0] read_select;
+
+  always_comb begin
+    read_select = '0;
+    read_select[read_address[5:0]] = 1'b1;
+    read_value = '0;
+    for (int entry = 0; entry < REGISTERS; entry++) begin
+      read_value = read_value | ({file_im[entry], file_re[entry]} & {48{read_select[entry]}});
+    end
+  end
   assign a_value = a_is_register ? read_value : special_a_value;
   assign b_value = s0_b_is_register ? read_value : special_b_value;
 
