@@ -1093,28 +1093,28 @@ every cell, buffers included, against the ceiling of 84,000 (1.5 x 56,000).
      - 88,656
      - 94,508
      - 85,923
-     - 82,445
+     - 79,385
    * - Doppler correlator
      - 24,223
      - 31,816
      - 31,503
      - 30,461
      - 27,262
-     - 24,491
+     - 25,348
    * - engine
      - 27,033
      - 27,638
      - 21,632
      - 21,770
      - 21,972
-     - 20,454
+     - 18,390
    * - covariance builder
      -
      -
      - 16,273
      - 21,800
      - 20,967
-     - 19,684
+     - 19,711
 
 The full-rate correlator costs 7,593 cells, most of them in its sixteen
 17 x 7-bit products, which replace sixteen 8 x 7-bit ones. Forming each
@@ -1154,27 +1154,31 @@ missed setup by 46.3 ps at SS, so the tracker keeps ``eq_reciprocal``.
 The steps outside the builder are the radix-4 Booth recoding of the
 correlator's sixteen products, the second beat's sums read from the block sums
 instead of a kept copy, the new reference written from the beat and the beat
-before it, and a register file that keeps only what the solver program reads
-back (Solver engine, Datapath). In the engine the theta search also reads the
-first multiplier's operands, the real half of a store is held without an
-enable and the saturation test uses a mask. Every result and cycle count is
-unchanged. From 870e48f the flow's synthesis falls from 86,990 to 82,445
-cells and sign-off's size check from 80,545 to 76,039 logic cells, of which
-the correlator gives 2,834 and the engine 1,390. The builder's RTL is
-unchanged, and its 262 fewer logic cells are the spread of the mapping. The
-Booth recoding of the engine's two multipliers saved a further 1,143 logic
-cells in the engine alone, but it changes the sum and carry words on the
-builder's product port, though not their sum, so the engine keeps the
-Baugh-Wooley rows.
+before it, an engine register file that keeps only what the solver program
+reads back and is read through a decoded address (Solver engine, Datapath),
+and an input buffer that holds the complement of each word and reads its head
+through a one-hot select. In the engine the theta search also reads the first
+multiplier's operands, the real half of a store is held without an enable and
+the saturation test uses a mask. Every result and cycle count is unchanged.
+From 870e48f the flow's synthesis falls from 86,990 to 79,385 cells and
+sign-off's size check from 80,545 to 73,207 logic cells. In logic cells the
+engine falls by 3,226, the correlator by 2,057, the input buffer by 1,556 and
+the partition top by 144. The builder's RTL is unchanged, and its 251 fewer
+logic cells are the spread of the mapping, which also gave the correlator
+22,818 and 23,595 logic cells in two runs with the same correlator RTL. The Booth
+recoding of the engine's two multipliers saved a further 1,143 logic cells in
+the engine alone, but it changes the sum and carry words on the builder's
+product port, though not their sum, so the engine keeps the Baugh-Wooley rows.
 
 In a timing of the synthesized partition without wires (OpenSTA, the LVT, RVT
 and SLVT SS libraries, an ideal clock, 30 ps setup uncertainty and a 5% late
-derate) the worst register-to-register slack moves from 270.1 to 279.3 ps in
-the correlator and from 160.1 to 317.5 ps in the engine. The builder's stage
-from the engine's product registers to ``s3_re`` and ``s3_im`` reads 121.8 ps
-against 193.6 ps before, with its RTL and its operands unchanged. That is the
-spread of the mapping, in the combination of the three products that feeds the
-builder's accumulator, its critical path at global route.
+derate) the worst register-to-register slack moves from 270.1 to 301.0 ps in
+the correlator, from 160.1 to 333.5 ps in the engine and from 258.7 to
+310.0 ps in the input buffer. The builder's stage from the engine's product
+registers to ``s3_re`` and ``s3_im`` reads 121.0 ps against 193.6 ps before,
+with its RTL and its operands unchanged. That is the spread of the mapping, in
+the combination of the three products that feeds the builder's accumulator,
+its critical path at global route.
 
 The same static timing check (below) of the partition with the Sherman-Morrison
 builder that came before gave +111.9 ps in the builder, from the engine's
