@@ -59,13 +59,13 @@ is captured in a register next to its pin and every output leaves from one.
 All outputs are low during reset. ``scan_out`` is tied low, since the chains
 are stitched after placement.
 
-The partition has 116 clock gates (``eq_clock_gate``), one on each entry of
-the engine's register file (48) and of the input buffer (8), 41 in the
-builder (its 27 registers, three residual registers, covariance staging and
-accumulator), 10 in the correlator (block sums, kept beat, and the four
-correlation and four power accumulators), 6 on the solver's coefficient
-staging and 3 in the slot sequencer (its two sets and its output register),
-in place of a write enable on every flop. Each gate is opened by its entry's write, by the
+The partition has 113 clock gates (``eq_clock_gate``), one on each kept entry
+of the engine's register file (44) and on each entry of the input buffer (8),
+41 in the builder (its 27 registers, three residual registers, covariance
+staging and accumulator), 11 in the correlator (block sums, beat operands,
+kept reference, and the four correlation and four power accumulators), 6 on
+the solver's coefficient staging and 3 in the slot sequencer (its two sets and
+its output register), in place of a write enable on every flop. Each gate is opened by its entry's write, by the
 partition's reset and by ``test_mode``, so a gated entry is clocked in every
 reset cycle and in scan. The entries themselves have no reset, so they load
 whatever is on their write data during reset and are undefined after it, as
@@ -82,7 +82,10 @@ cannot take it. The top level holds 8 credits, so the buffer never
 overflows. The resource block and the member of a word's group (``g div 3``,
 ``g mod 3``) are worked out as the word is written and kept with it, to keep
 the division off the path from the buffer head to the Doppler state address.
-Each of the 8 entries is written through its own clock gate.
+Each of the 8 entries is written through its own clock gate and holds the
+complement of its word, as the pin register gives it, because the kit's
+flip-flops have only an inverted output. The head is read through a one-hot
+select that rotates with each word taken out.
 
 Doppler correlator
 ------------------
@@ -155,8 +158,10 @@ overlap. The correlation of the block is formed from its sums,
 which equals the sum of the three words' terms above, since each word's
 ``x << e`` enters ``S`` without rounding and the accumulators wrap modulo
 ``2**48`` either way. One set of sixteen 17 x 7-bit products, sixteen
-squares and one accumulator adder per kind serves both beats. The stages
-after the block sums are:
+squares and one accumulator adder per kind serves both beats. The second
+beat reads layer 1's sums from the block sums, which still hold them in the
+cycle after the third word, and its old reference from a register loaded with
+the state word. The stages after the block sums are:
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +170,15 @@ after the block sums are:
      - correlation
      - power and reference
    * - 2
-     - each antenna's two products per part, reduced to a sum and a carry
-       word modulo ``2**24``
+     - each antenna's two products per part, from the four rows of each
+       product's radix-4 Booth recoding and one row of constants, reduced to
+       a sum and a carry word modulo ``2**24``
      - square sums of the old reference, from a copy of its register that
        feeds nothing else; quantization of the new reference
    * - 3
      - sum and carry word added
-     - write of the new reference after the second beat; block power of each
-       reference
+     - write of the new reference with the second beat, layer 0's from the
+       beat before; block power of each reference
    * - 4
      - sum over the antennas, alignment by ``E[l]``
      - both block powers scaled by ``2**(2E)``
@@ -207,10 +213,10 @@ Datapath
 ~~~~~~~~
 
 The register file holds complex values with 24-bit two's complement parts. It
-has 48 entries, one read port and one write port, and each entry is written
-through its own clock gate. The registers form two banks of 24, one per layer
-(layer ``l`` at ``24 l + n``). Operands 64 to 95 are special values
-(constants, configuration, rotation table), and operands 96 and up address
+has 48 entries, one read port and one write port, and each entry that holds a
+value is written through its own clock gate. The registers form two banks of
+24, one per layer (layer ``l`` at ``24 l + n``). Operands 64 to 95 are special
+values (constants, configuration, rotation table), and operands 96 and up address
 ``r(|t - s_k|)`` of a layer for the current symbol ``t`` and flip the sign of
 the imaginary part of the operand for a negative lag. The accumulator has two
 56-bit parts.
@@ -230,8 +236,15 @@ the imaginary part of the operand for a negative lag. The accumulator has two
    * - 20 to 22
      - partial sums of the symbol loop, and temporaries before it
    * - 23
-     - mantissa of ``1/q``, whose leading-zero count sets the scale of the
-       adjugate (layer 0 bank only)
+     - ``1/q``, of which only the leading-zero count in ``SH[1]`` is used,
+       to set the scale of the adjugate (layer 0 bank only)
+
+An entry keeps only what the solver program reads back from it. Entries 23
+and 47 keep nothing, 0 and 24 read as ``r(0) = 1``, which the program writes
+once after reset, 14 and 38 keep no imaginary part, and 19 and 43 keep a
+16-bit mantissa alone. A program that uses these entries otherwise needs the
+list in ``eq_trk_engine`` changed with it. The read port decodes its address
+and takes one AND-OR level over the entries.
 
 An instruction forms four products ``P1 = re a re b``, ``P2 = im a im b``,
 ``P3 = re a im b``, ``P4 = im a re b`` and combines them by shape:
@@ -356,7 +369,9 @@ Each product is formed from the 25 rows of the modified Baugh-Wooley form
 product adds the inverted sum and carry words and 2. The store shifts
 ``acc * 2**24`` right by ``24 + k`` and keeps the last bit shifted out, because
 ``floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]``, so the rounding
-add is a 24-bit increment after the saturation test.
+add is a 24-bit increment after the saturation test. The saturation test
+compares every bit of ``acc`` above the kept ones with its sign, through a mask
+set from the shift, so only the kept bits pass the shifter.
 
 A dependent instruction can issue eight cycles after its producer, and a
 reciprocal result about eleven cycles after its request. A scoreboard holds an instruction while one of its registers, its
@@ -376,7 +391,9 @@ waits one cycle in a holding register. Stores and results each come at least
 two cycles apart, so the holding register is free again before the next
 result.
 
-The theta search takes one boundary a cycle (six cycles). A theta
+The theta search takes one boundary a cycle (six cycles). It reads
+``re a`` and ``re b`` from the first multiplier's operands, so a theta
+instruction takes the complex shape whatever its shape field holds. A theta
 instruction waits while another search runs, and a rotation operand waits
 until the search of its layer has finished.
 
@@ -1069,30 +1086,35 @@ every cell, buffers included, against the ceiling of 84,000 (1.5 x 56,000).
      - builder's own datapath
      - Gram-Schmidt builder
      - area steps
+     - steps outside the builder
    * - partition
      - 73,865
      - 82,060
      - 88,656
      - 94,508
      - 85,923
+     - 79,385
    * - Doppler correlator
      - 24,223
      - 31,816
      - 31,503
      - 30,461
      - 27,262
+     - 25,348
    * - engine
      - 27,033
      - 27,638
      - 21,632
      - 21,770
      - 21,972
+     - 18,390
    * - covariance builder
      -
      -
      - 16,273
      - 21,800
      - 20,967
+     - 19,711
 
 The full-rate correlator costs 7,593 cells, most of them in its sixteen
 17 x 7-bit products, which replace sixteen 8 x 7-bit ones. Forming each
@@ -1128,6 +1150,35 @@ of their port, since the kit's flip-flops have only an inverted output.
 Every result is unchanged. A reciprocal whose table holds the seed alone
 saved a further 1,023 logic cells, but after the clock tree its fourth stage
 missed setup by 46.3 ps at SS, so the tracker keeps ``eq_reciprocal``.
+
+The steps outside the builder are the radix-4 Booth recoding of the
+correlator's sixteen products, the second beat's sums read from the block sums
+instead of a kept copy, the new reference written from the beat and the beat
+before it, an engine register file that keeps only what the solver program
+reads back and is read through a decoded address (Solver engine, Datapath),
+and an input buffer that holds the complement of each word and reads its head
+through a one-hot select. In the engine the theta search also reads the first
+multiplier's operands, the real half of a store is held without an enable and
+the saturation test uses a mask. Every result and cycle count is unchanged.
+From 870e48f the flow's synthesis falls from 86,990 to 79,385 cells and
+sign-off's size check from 80,545 to 73,207 logic cells. In logic cells the
+engine falls by 3,226, the correlator by 2,057, the input buffer by 1,556 and
+the partition top by 144. The builder's RTL is unchanged, and its 251 fewer
+logic cells are the spread of the mapping, which also gave the correlator
+22,818 and 23,595 logic cells in two runs with the same correlator RTL. The Booth
+recoding of the engine's two multipliers saved a further 1,143 logic cells in
+the engine alone, but it changes the sum and carry words on the builder's
+product port, though not their sum, so the engine keeps the Baugh-Wooley rows.
+
+In a timing of the synthesized partition without wires (OpenSTA, the LVT, RVT
+and SLVT SS libraries, an ideal clock, 30 ps setup uncertainty and a 5% late
+derate) the worst register-to-register slack moves from 270.1 to 301.0 ps in
+the correlator, from 160.1 to 333.5 ps in the engine and from 258.7 to
+310.0 ps in the input buffer. The builder's stage from the engine's product
+registers to ``s3_re`` and ``s3_im`` reads 121.0 ps against 193.6 ps before,
+with its RTL and its operands unchanged. That is the spread of the mapping, in
+the combination of the three products that feeds the builder's accumulator,
+its critical path at global route.
 
 The same static timing check (below) of the partition with the Sherman-Morrison
 builder that came before gave +111.9 ps in the builder, from the engine's

@@ -141,12 +141,12 @@ module eq_trk_correlator (
 
   assign enter = valid_1 && member_1 == 2'd2;
 
-  // stage 2: one beat per layer with the block's sums and its old reference,
-  // layer 1's kept for the second beat
+  // stage 2: one beat per layer with the block's sums and its old reference
+  // the second beat takes layer 1's sums from the block sums, which hold
+  // them for the cycle after the block's third word, and its reference from
+  // the kept half of the state word
   logic signed [16:0] beat_sum_re [4];
   logic signed [16:0] beat_sum_im [4];
-  logic signed [16:0] kept_re [4];
-  logic signed [16:0] kept_im [4];
   logic [63:0]  reference_2;
   logic [63:0]  kept_reference;
   // the old reference's power reads a copy of the reference, which keeps
@@ -168,16 +168,30 @@ module eq_trk_correlator (
     end
     layer_2 <= !enter;
     if (enter) begin
+      dmrs_2 <= dmrs_1;
+      block_2 <= block_1;
+      referenced_2 <= reference_valid;
+    end
+  end
+
+  logic beat_clk;
+
+  eq_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (enter | (valid_2 & !layer_2) | rst),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (enter) begin
       beat_sum_re <= next_re[0];
       beat_sum_im <= next_im[0];
       reference_2 <= sram_read_data[63:0];
       power_reference_2 <= sram_read_data[55:0];
-      dmrs_2 <= dmrs_1;
-      block_2 <= block_1;
-      referenced_2 <= reference_valid;
-    end else if (valid_2 && !layer_2) begin
-      beat_sum_re <= kept_re;
-      beat_sum_im <= kept_im;
+    end else begin
+      beat_sum_re <= sum_re[1];
+      beat_sum_im <= sum_im[1];
       reference_2 <= kept_reference;
       power_reference_2 <= kept_reference[55:0];
     end
@@ -193,24 +207,65 @@ module eq_trk_correlator (
   );
 
   always_ff @(posedge kept_clk) begin
-    kept_re <= next_re[1];
-    kept_im <= next_im[1];
     kept_reference <= sram_read_data[127:64];
   end
 
   // products of the sums with the held reference
   // over a block, sum of (x << e) conj(ref) equals (sum of x << e) conj(ref)
   // each part of a complex product is the sum of two 17 x 7 signed products,
-  // kept modulo 2**24 as a sum and a carry word from the rows of the modified
-  // Baugh-Wooley form (constant 2**16 + 2**6 - 2**23 for each product)
-  localparam logic [23:0] PAIR_CONSTANT = 24'h02_0080;
+  // kept modulo 2**24 as a sum and a carry word from the rows of their
+  // radix-4 Booth recoding
+  // A row is 18 bits with its sign bit inverted, and the row of constants
+  // holds -(2**18 + 2**20 + 2**22), which this needs for the two products, so
+  // that no row is sign-extended. A negated row is inverted and its 1 is
+  // placed below the next row of its product, the last row's in the row of
+  // constants.
+  localparam logic [23:0] PAIR_CONSTANT = 24'hac_0000;
 
-  function automatic logic [6:0][23:0] product_rows(input logic [16:0] x, input logic [6:0] y);
-    logic [6:0][23:0] rows;
-    for (int row = 0; row < 6; row++) begin
-      rows[row] = 24'({~(x[16] & y[row]), x[15:0] & {16{y[row]}}}) << row;
+  function automatic logic [4:0][23:0] booth_rows(input logic [16:0] x, input logic [6:0] y, input logic negate);
+    logic [4:0][23:0] rows;
+    logic [7:0]  extended;
+    logic [17:0] single;
+    logic [17:0] twice;
+    logic [17:0] value;
+    logic [2:0]  digit;
+    logic [3:0]  minus;
+    extended = {y[6], y};
+    single = 18'($signed(x));
+    twice = {x, 1'b0};
+    for (int row = 0; row < 4; row++) begin
+      digit = {extended[2*row + 1], extended[2*row], row == 0 ? 1'b0 : extended[2*row - 1]};
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: value = single;
+        3'b011, 3'b100: value = twice;
+        default: value = 18'd0;
+      endcase
+      minus[row] = (digit[2] ^ negate) && digit != 3'b000 && digit != 3'b111;
+      if (minus[row]) begin
+        value = ~value;
+      end
+      value[17] = !value[17];
+      rows[row] = 24'(value) << (2 * row);
+      if (row > 0) begin
+        rows[row][2*row - 2] = minus[row - 1];
+      end
     end
-    rows[6] = 24'({x[16] & y[6], ~(x[15:0] & {16{y[6]}})}) << 6;
+    rows[4] = 24'(minus[3]) << 6;
+    return rows;
+  endfunction
+
+  function automatic logic [15:0][23:0] pair_rows(input logic [16:0] first_x, input logic [6:0] first_y,
+                                                  input logic [16:0] second_x, input logic [6:0] second_y,
+                                                  input logic negate_second);
+    logic [15:0][23:0] rows;
+    logic [4:0][23:0]  first;
+    logic [4:0][23:0]  second;
+    first = booth_rows(first_x, first_y, 1'b0);
+    second = booth_rows(second_x, second_y, negate_second);
+    rows = '0;
+    rows[3:0] = first[3:0];
+    rows[7:4] = second[3:0];
+    rows[8] = PAIR_CONSTANT | 24'({first[4][6] & second[4][6], first[4][6] ^ second[4][6], 6'd0});
     return rows;
   endfunction
 
@@ -263,23 +318,17 @@ module eq_trk_correlator (
   logic [47:0]        product_im [4];
   logic [14:0]        reference_power [4];
 
-  // the imaginary part subtracts re(S) im(ref) as ~re(S) im(ref) + im(ref)
   always_comb begin
     reference_shift = reference_2[56 +: 4];
     for (int antenna = 0; antenna < 4; antenna++) begin
       reference_re[antenna] = reference_2[14*antenna +: 7];
       reference_im[antenna] = reference_2[14*antenna + 7 +: 7];
-      rows_re[antenna] = '0;
-      rows_re[antenna][6:0] = product_rows(beat_sum_re[antenna], reference_re[antenna]);
-      rows_re[antenna][13:7] = product_rows(beat_sum_im[antenna], reference_im[antenna]);
-      rows_re[antenna][14] = PAIR_CONSTANT;
-      rows_im[antenna] = '0;
-      rows_im[antenna][6:0] = product_rows(beat_sum_im[antenna], reference_re[antenna]);
-      rows_im[antenna][13:7] = product_rows(~beat_sum_re[antenna], reference_im[antenna]);
-      rows_im[antenna][14] = 24'($signed(reference_im[antenna]));
-      rows_im[antenna][15] = PAIR_CONSTANT;
-      product_re[antenna] = carry_save(rows_re[antenna], 15);
-      product_im[antenna] = carry_save(rows_im[antenna], 16);
+      rows_re[antenna] = pair_rows(beat_sum_re[antenna], reference_re[antenna], beat_sum_im[antenna],
+                                   reference_im[antenna], 1'b0);
+      rows_im[antenna] = pair_rows(beat_sum_im[antenna], reference_re[antenna], beat_sum_re[antenna],
+                                   reference_im[antenna], 1'b1);
+      product_re[antenna] = carry_save(rows_re[antenna], 9);
+      product_im[antenna] = carry_save(rows_im[antenna], 9);
       reference_power[antenna] = magnitude(power_reference_2[14*antenna +: 7],
                                            power_reference_2[14*antenna + 7 +: 7]);
     end
@@ -308,11 +357,12 @@ module eq_trk_correlator (
   logic [47:0]        product_im_3 [4];
   logic [3:0]         reference_shift_3;
   logic [14:0]        reference_power_3 [4];
-  logic signed [6:0]  new_re [2][4];
-  logic signed [6:0]  new_im [2][4];
   logic signed [6:0]  beat_re [4];
   logic signed [6:0]  beat_im [4];
-  logic [3:0]         new_shift_3 [2];
+  logic [3:0]         beat_shift;
+  logic signed [6:0]  earlier_re [4];
+  logic signed [6:0]  earlier_im [4];
+  logic [3:0]         earlier_shift;
   logic [1:0]         dmrs_3;
   logic               referenced_3;
 
@@ -327,33 +377,35 @@ module eq_trk_correlator (
     reference_shift_3 <= reference_shift;
     reference_power_3 <= reference_power;
     for (int antenna = 0; antenna < 4; antenna++) begin
-      new_re[layer_2][antenna] <= 7'(beat_sum_re[antenna] >>> new_shift);
-      new_im[layer_2][antenna] <= 7'(beat_sum_im[antenna] >>> new_shift);
       beat_re[antenna] <= 7'(beat_sum_re[antenna] >>> new_shift);
       beat_im[antenna] <= 7'(beat_sum_im[antenna] >>> new_shift);
     end
-    new_shift_3[layer_2] <= new_shift;
+    beat_shift <= new_shift;
+    earlier_re <= beat_re;
+    earlier_im <= beat_im;
+    earlier_shift <= beat_shift;
     layer_3 <= layer_2;
     dmrs_3 <= dmrs_2;
     block_3 <= block_2;
     referenced_3 <= referenced_2;
   end
 
-  // stage 3: write the new reference after the second beat, and add the
-  // sum and carry words of each product
+  // stage 3: write the new reference with the second beat, layer 0's from
+  // the beat before, and add the sum and carry words of each product
   logic signed [23:0] product_re_4 [4];
   logic signed [23:0] product_im_4 [4];
   logic [16:0]        new_power [2];
 
   always_comb begin
     reference_word_3 = '0;
-    for (int layer = 0; layer < 2; layer++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        reference_word_3[64*layer + 14*antenna +: 7] = new_re[layer][antenna];
-        reference_word_3[64*layer + 14*antenna + 7 +: 7] = new_im[layer][antenna];
-      end
-      reference_word_3[64*layer + 56 +: 4] = new_shift_3[layer];
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      reference_word_3[14*antenna +: 7] = earlier_re[antenna];
+      reference_word_3[14*antenna + 7 +: 7] = earlier_im[antenna];
+      reference_word_3[64 + 14*antenna +: 7] = beat_re[antenna];
+      reference_word_3[64 + 14*antenna + 7 +: 7] = beat_im[antenna];
     end
+    reference_word_3[56 +: 4] = earlier_shift;
+    reference_word_3[120 +: 4] = beat_shift;
     new_power[0] = 17'd0;
     new_power[1] = 17'd0;
     for (int antenna = 0; antenna < 4; antenna++) begin
@@ -387,7 +439,7 @@ module eq_trk_correlator (
     new_power_4 <= new_power;
     reference_power_4 <= 17'(reference_power_3[0]) + 17'(reference_power_3[1]) + 17'(reference_power_3[2])
                          + 17'(reference_power_3[3]);
-    new_shift_4 <= new_shift_3[layer_3];
+    new_shift_4 <= beat_shift;
     reference_shift_4 <= reference_shift_3;
     layer_4 <= layer_3;
     lag4_4 <= dmrs_3 == 2'd2;

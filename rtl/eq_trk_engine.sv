@@ -209,7 +209,18 @@ module eq_trk_engine (
   // wide fan-out of s0_valid off the read port, and the lag table cannot
   // move in between because a count change holds issue for a cycle
   assign read_address = read_b ? s0_b_address : a_address;
-  assign read_value = {file_im[read_address[5:0]], file_re[read_address[5:0]]};
+
+  // read port as one AND-OR level over the entries, picked by a decoded address
+  logic [REGISTERS-1:0] read_select;
+
+  always_comb begin
+    read_select = '0;
+    read_select[read_address[5:0]] = 1'b1;
+    read_value = '0;
+    for (int entry = 0; entry < REGISTERS; entry++) begin
+      read_value = read_value | ({file_im[entry], file_re[entry]} & {48{read_select[entry]}});
+    end
+  end
   assign a_value = a_is_register ? read_value : special_a_value;
   assign b_value = s0_b_is_register ? read_value : special_b_value;
 
@@ -417,6 +428,8 @@ module eq_trk_engine (
   // four real multiplications chosen by the shape, the first two for the
   // real part and the last two for the imaginary part one cycle later
   // the add shape multiplies both operands by one
+  // a theta instruction takes the complex shape, so that the first
+  // multiplier's operands are re a and re b, which the theta search reads
   logic [23:0] multiplicand [4];
   logic [23:0] multiplier [4];
   logic [1:0]  term_sign [4];
@@ -425,7 +438,7 @@ module eq_trk_engine (
   assign add_sign = s0_sign[1] == 2'd3 ? 2'd3 : 2'd1;
 
   always_comb begin
-    case (s0_shape)
+    case (s0_op == OP_THETA ? SHAPE_COMPLEX : s0_shape)
       SHAPE_COMPLEX: begin
         multiplicand[0] = s0_a_value[23:0];
         multiplier[0] = b_value[23:0];
@@ -519,8 +532,6 @@ module eq_trk_engine (
   logic [1:0]  s1_shift_register;
   logic [23:0] s1_multiplicand [2];
   logic [23:0] s1_multiplier [2];
-  logic [23:0] s1_a_re;
-  logic [23:0] s1_b_re;
   logic [2:0]  s1_wide;
 
   always_ff @(posedge clk) begin
@@ -548,8 +559,6 @@ module eq_trk_engine (
       s1_multiplicand[1] <= multiplicand[1];
       s1_multiplier[0] <= multiplier[0];
       s1_multiplier[1] <= multiplier[1];
-      s1_a_re <= s0_a_value[23:0];
-      s1_b_re <= b_value[23:0];
       s1_wide <= s0_wide;
     end else if (half_valid) begin
       s1_sign <= half_sign;
@@ -568,8 +577,8 @@ module eq_trk_engine (
 
   assign theta_valid = s1_valid && !s1_half && s1_op == OP_THETA && !s1_suppress;
   assign theta_layer = s1_dst[0];
-  assign theta_ratio = s1_a_re;
-  assign theta_real = s1_b_re;
+  assign theta_ratio = s1_multiplicand[0];
+  assign theta_real = s1_multiplier[0];
 
   // stage 2: each product reduced to a sum and a carry word, modulo 2**50
   // the rows are the modified Baugh-Wooley form of a 24 x 24 signed product,
@@ -757,19 +766,29 @@ module eq_trk_engine (
   // stage 5: shift acc * 2**24 right
   // the bit shifted out last is the rounding bit, because
   // floor((x + 2**(k-1)) / 2**k) = floor(x / 2**k) + x[k-1]
+  // The saturation test needs no shifted copy of the upper bits: the value
+  // fits when every bit of acc * 2**25 from bit right + width + 1 up equals
+  // the sign.
   function automatic logic [26:0] shift_store(input logic signed [55:0] acc, input logic [6:0] right,
                                               input logic [1:0] width);
-    logic signed [80:0] shifted;
-    logic [79:0] value;
-    logic fits;
-    shifted = $signed({acc, 25'd0}) >>> right;
-    value = shifted[80:1];
+    logic [80:0] shifted;
+    logic [80:0] spread;
+    logic [80:0] outside;
+    logic [7:0]  first;
+    shifted = {acc, 25'd0};
+    for (int step = 6; step >= 0; step--) begin
+      if (right[step]) begin
+        shifted = 81'($signed(shifted) >>> (1 << step));
+      end
+    end
     case (width)
-      2'd1: fits = &value[79:20] || !(|value[79:20]);
-      2'd2: fits = &value[79:15] || !(|value[79:15]);
-      default: fits = &value[79:23] || !(|value[79:23]);
+      2'd1: first = 8'(right) + 8'd21;
+      2'd2: first = 8'(right) + 8'd16;
+      default: first = 8'(right) + 8'd24;
     endcase
-    return {fits, shifted[80], shifted[24:0]};
+    spread = {acc, 25'd0} ^ {81{acc[55]}};
+    outside = ~81'd0 << first;
+    return {!(|(spread & outside)), acc[55], shifted[24:0]};
   endfunction
 
   logic [26:0] s5_store;
@@ -824,10 +843,10 @@ module eq_trk_engine (
 
   assign rounded = saturate(s5_store, s5_width);
 
+  // the real half always passes stage 5 in the cycle before its imaginary
+  // half, so the real part needs no enable
   always_ff @(posedge clk) begin
-    if (s5_valid && !s5_half) begin
-      store_re <= rounded;
-    end
+    store_re <= rounded;
   end
 
   assign store_im = s5_real ? 24'd0 : rounded;
@@ -970,26 +989,66 @@ module eq_trk_engine (
   assign write_re = file_write ? store_re : rcp_write_value;
   assign write_im = file_write ? store_im : 24'd0;
 
+  // Entries keep only what the solver program reads back. Nothing reads 23
+  // (written for its shift register alone) or 47. Entries 0 and 24 hold
+  // r(0) = 1.0, which the program writes once after reset and never
+  // changes. Entries 14, 19, 38 and 43 take only real stores and reciprocal
+  // mantissas, and 19 and 43 only mantissas. A program that uses these
+  // entries otherwise needs this list changed with it.
+  localparam logic [REGISTERS-1:0] UNREAD_ENTRIES = 48'h8000_0080_0000;
+  localparam logic [REGISTERS-1:0] UNIT_ENTRIES = 48'h0000_0100_0001;
+  localparam logic [REGISTERS-1:0] REAL_ENTRIES = 48'h0840_0008_4000;
+  localparam logic [REGISTERS-1:0] MANTISSA_ENTRIES = 48'h0800_0008_0000;
+
   // one clock gate per entry in place of a write enable on every flop
   for (genvar entry = 0; entry < REGISTERS; entry++) begin : g_entry
-    logic        entry_clk;
-    logic [23:0] entry_re;
-    logic [23:0] entry_im;
+    if (UNREAD_ENTRIES[entry]) begin : g_unread
+      assign file_re[entry] = 24'd0;
+      assign file_im[entry] = 24'd0;
+    end else if (UNIT_ENTRIES[entry]) begin : g_unit
+      assign file_re[entry] = 24'h100000;
+      assign file_im[entry] = 24'd0;
+    end else begin : g_kept
+      logic entry_clk;
 
-    eq_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (((file_write || rcp_write) && write_address == 7'(entry)) | rst),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
+      eq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (((file_write || rcp_write) && write_address == 7'(entry)) | rst),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
 
-    always_ff @(posedge entry_clk) begin
-      entry_re <= write_re;
-      entry_im <= write_im;
+      if (MANTISSA_ENTRIES[entry]) begin : g_mantissa
+        logic [15:0] entry_re;
+
+        always_ff @(posedge entry_clk) begin
+          entry_re <= write_re[15:0];
+        end
+
+        assign file_re[entry] = {8'd0, entry_re};
+        assign file_im[entry] = 24'd0;
+      end else if (REAL_ENTRIES[entry]) begin : g_real
+        logic [23:0] entry_re;
+
+        always_ff @(posedge entry_clk) begin
+          entry_re <= write_re;
+        end
+
+        assign file_re[entry] = entry_re;
+        assign file_im[entry] = 24'd0;
+      end else begin : g_complex
+        logic [23:0] entry_re;
+        logic [23:0] entry_im;
+
+        always_ff @(posedge entry_clk) begin
+          entry_re <= write_re;
+          entry_im <= write_im;
+        end
+
+        assign file_re[entry] = entry_re;
+        assign file_im[entry] = entry_im;
+      end
     end
-
-    assign file_re[entry] = entry_re;
-    assign file_im[entry] = entry_im;
   end
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@ module eq_trk_pilot_buffer (
   input  logic          rst,
   input  logic          test_mode,
   input  logic          in_valid,
-  input  logic [143:0]  in_data,
+  input  logic [143:0]  in_data_inverted,
   output logic          credit,
 
   output logic          estimate_valid,
@@ -16,21 +16,43 @@ module eq_trk_pilot_buffer (
   output logic          last_residual
 );
 
+  // The entries hold the complement of the word, as the partition's pin
+  // register gives it, because the kit's flip-flops have only an inverted
+  // output, and neither the pin register nor the read multiplexer then needs
+  // an inverter.
+  logic [143:0] in_data;
   logic [143:0] entries [8];
   logic [7:0]   blocks [8];
   logic [1:0]   members [8];
   logic [7:0]   in_block;
   logic [1:0]   in_member;
-  logic [2:0]   read_pointer;
+  logic [7:0]   read_select;
+  logic [143:0] head_word;
+  logic [7:0]   head_block_word;
+  logic [1:0]   head_member_word;
   logic [2:0]   write_pointer;
   logic [3:0]   fill;
   logic         pop;
   logic         head_valid;
 
   assign head_valid = fill != 4'd0;
-  assign head = entries[read_pointer];
-  assign head_block = blocks[read_pointer];
-  assign head_member = members[read_pointer];
+  assign in_data = ~in_data_inverted;
+
+  // head read through a one-hot select, one AND-OR level over the entries
+  always_comb begin
+    head_word = '0;
+    head_block_word = '0;
+    head_member_word = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      head_word = head_word | (~entries[entry] & {144{read_select[entry]}});
+      head_block_word = head_block_word | (blocks[entry] & {8{read_select[entry]}});
+      head_member_word = head_member_word | (members[entry] & {2{read_select[entry]}});
+    end
+  end
+
+  assign head = head_word;
+  assign head_block = head_block_word;
+  assign head_member = head_member_word;
 
   // resource block and member of the group, taken as the word is written
   assign in_block = 8'((in_data[140:131] * 20'd683) >> 11);
@@ -42,7 +64,7 @@ module eq_trk_pilot_buffer (
   // the sender holds 8 credits, so a word never arrives to a full buffer
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer <= 3'd0;
+      read_select <= 8'd1;
       write_pointer <= 3'd0;
       fill <= 4'd0;
       credit <= 1'b0;
@@ -52,7 +74,7 @@ module eq_trk_pilot_buffer (
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_select <= {read_select[6:0], read_select[7]};
       end
       fill <= fill + 4'(in_valid) - 4'(pop);
       credit <= pop;
@@ -75,7 +97,7 @@ module eq_trk_pilot_buffer (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= in_data;
+      entry_data <= in_data_inverted;
       entry_block <= in_block;
       entry_member <= in_member;
     end
