@@ -11,7 +11,8 @@ builder.  The solver's is a short list of multiply-accumulate instructions
 (SOLVER_PROGRAM below) on a complex register file, which the RTL runs on an
 engine.  The builder's is a list of complex products in block floating point
 (REGULARIZATION_PROGRAM and BLOCK_PROGRAM), which the RTL issues on a
-datapath of the builder's own.  The model executes each list in order, so the
+datapath of the builder's own, the block program's two phases interleaved
+across blocks (BODY_PROGRAM).  The model executes each list in order, so the
 program text is the algorithm.
 
 Run `python3 model/tracker.py --selftest` for the accuracy checks and
@@ -558,14 +559,24 @@ def build_solver():
 # 2**21 B = (2**21 / d) I - sum over k of (q_k h_k) q_k**H.
 #
 # Every value is held as a complex mantissa m with one exponent x for both
-# parts, m 2**x.  A product of two operands is exact and enters the
-# accumulator shifted by the operands' exponents less the group's anchor,
-# truncated below the anchor.  A store rounds the accumulator to a 32-bit
-# mantissa and keeps it as a rounded 24-bit upper part h and a signed 8-bit
-# lower part l, so that an operand is either h, or l at 8 bits below it.
+# parts, m 2**x.  A store rounds the accumulator to a 32-bit mantissa and
+# keeps it as a rounded 24-bit upper part h and a signed 8-bit lower part l.
+# Operand a of a product is read at 32 bits, h 2**8 + l at x - 8, with l taken
+# as 0 unless the slot reads it (a_wide).  Operand b is h at x or, in a slot of
+# its own, l at x - 8.  A product is exact and enters the accumulator shifted
+# by its exponent less the group's anchor, truncated below the anchor.
+#
+# A block runs in two phases.  Phase A forms the pivots, the coefficients,
+# q2, q3 and the scales h, and phase B the s_k and the outputs.  The builder
+# repeats one body in which phase B of a block is interleaved with phase A of
+# the next.  The values that phase A leaves for phase B (q2, q3 and h) are
+# kept in two banks, phase A of a block writing the bank of the block's
+# parity, and phase B reads the first residual from a copy taken as phase A
+# ends, so that the next block's residuals can load.
 
 BUILDER_ACC_BITS = 60
-SHIFT_LEFT_LIMIT = 15
+PRODUCT_BITS = 58
+SHIFT_LEFT_LIMIT = 7
 EXPONENT_BITS = 8
 WFIX_BITS = 27
 
@@ -581,20 +592,34 @@ R_S = 21            # s_k of a row, bank b at 21 + 3b + k - 1
 BUILDER_REGISTERS = 27
 # registers that keep the lower part l
 WIDE_REGISTERS = (R_G, R_V, R_W, R_L2, R_L3, R_N)
+# registers that phase A writes and phase B reads; their second bank follows
+# the other registers, in this order
+BANKED_REGISTERS = (R_H1, R_H2, R_H3) + tuple(range(R_Q2, R_Q2 + 8))
+PHYSICAL_REGISTERS = BUILDER_REGISTERS + len(BANKED_REGISTERS)
 
-# other operand sources: residual k of the block, antenna i, then D and one
+
+def physical(register, bank):
+    if bank and register in BANKED_REGISTERS:
+        return BUILDER_REGISTERS + BANKED_REGISTERS.index(register)
+    return register
+
+
+# other operand sources: residual k of the block, antenna i, then D and one,
+# and the copy of the first residual that phase B reads
 S_RESIDUAL = 32
 S_D = 44
 S_ONE = 45
+S_FIRST = 46
 
-# sources of each operand, lower parts read, so that each read multiplexer
-# takes only these
+# sources of each operand, and those read at 32 bits or by their lower part,
+# so that each read multiplexer takes only these
 A_SOURCES = ((R_G, R_V, R_W, R_L2, R_L3, R_N, R_H1, R_H2, R_H3, R_DL, R_DY)
              + tuple(range(R_Q3, R_Q3 + 4)) + tuple(range(R_S, R_S + 6))
              + tuple(range(S_RESIDUAL + 4, S_RESIDUAL + 12)) + (S_D, S_ONE))
-A_LOW = (R_G, R_V, R_W, R_L2, R_L3, R_N)
+A_WIDE = WIDE_REGISTERS
 B_SOURCES = ((R_R0, R_V, R_L2, R_L3, R_N, R_Y) + tuple(range(R_Q2, R_Q2 + 8))
-             + tuple(range(S_RESIDUAL, S_RESIDUAL + 4)) + (S_ONE,))
+             + tuple(range(S_RESIDUAL, S_RESIDUAL + 4)) + (S_ONE,)
+             + tuple(range(S_FIRST, S_FIRST + 4)))
 B_LOW = (R_V,)
 
 FORMS = ('ab', 'cab', 'acb', 'dot')     # a b, conj(a) b, a conj(b), re(a conj(b))
@@ -612,21 +637,28 @@ ANCHOR_PROJECTION = -30
 ANCHOR_Y = -40
 ANCHOR_OUTPUT = -10
 
+# cycles from the issue of a group's last slot to the issue of a slot that
+# reads its register, or r0 after a reciprocal store
+ISSUE_LATENCY = 6
+RECIPROCAL_LATENCY = 10
+# cycles from a body's last slot to the next body's first
+BODY_GAP = 2
+
 
 class Slot:
     """One complex product of the builder.  A group's first slot sets the
     anchor and the start value, its last slot stores the group."""
 
-    __slots__ = ('a', 'a_low', 'b', 'b_low', 'square', 'form', 'negate', 'first',
+    __slots__ = ('a', 'a_wide', 'b', 'b_low', 'square', 'form', 'negate', 'first',
                  'relative', 'anchor', 'preset', 'preset_index', 'last', 'store', 'dst',
-                 'bias', 'claim', 'final')
+                 'bias', 'claim', 'complete', 'final', 'phase')
 
-    def __init__(self, a, b, form='ab', negate=False, a_low=False, b_low=False):
+    def __init__(self, a, b, form='ab', negate=False, a_wide=False, b_low=False):
         self.a = a
         self.b = b
         self.form = form
         self.negate = negate
-        self.a_low = a_low
+        self.a_wide = a_wide
         self.b_low = b_low
         # a square takes operand a from b's read
         self.square = False
@@ -640,7 +672,9 @@ class Slot:
         self.dst = 0
         self.bias = 0
         self.claim = False
+        self.complete = False
         self.final = False
+        self.phase = 0
 
 
 def _residual(k, i):
@@ -649,13 +683,12 @@ def _residual(k, i):
 
 def _full(a, b, form='ab', negate=False):
     """a b with both operands at 32 bits, less the product of the lower parts."""
-    return [Slot(a, b, form, negate), Slot(a, b, form, negate, b_low=True),
-            Slot(a, b, form, negate, a_low=True)]
+    return [Slot(a, b, form, negate, a_wide=True), Slot(a, b, form, negate, b_low=True)]
 
 
 def _half(a, b, form='ab', negate=False):
     """a b with a at 32 bits and b at 24."""
-    return [Slot(a, b, form, negate), Slot(a, b, form, negate, a_low=True)]
+    return [Slot(a, b, form, negate, a_wide=True)]
 
 
 def _square(source):
@@ -665,8 +698,13 @@ def _square(source):
 
 
 class BuilderAssembler:
-    def __init__(self):
-        self.code = []
+    def __init__(self, phase=0):
+        self.phase = phase
+        self.groups = []
+
+    @property
+    def code(self):
+        return [slot for group in self.groups for slot in group]
 
     def group(self, slots, store='register', dst=0, anchor=None, relative=None,
               preset='zero', preset_index=0, bias=0):
@@ -685,7 +723,9 @@ class BuilderAssembler:
         last.store = store
         last.dst = dst
         last.bias = bias
-        self.code += slots
+        for slot in slots:
+            slot.phase = self.phase
+        self.groups.append(slots)
 
     def newton(self, pivot):
         """v = 2 - g r0, with r0 the reciprocal's 16-bit mantissa."""
@@ -700,13 +740,14 @@ def build_regularization():
     asm = BuilderAssembler()
     asm.group([Slot(S_D, S_ONE)], store='reciprocal', dst=R_G, anchor=ANCHOR_COEFFICIENT)
     asm.newton(R_G)
-    asm.group(_half(R_V, R_R0), dst=R_W, relative=-8, bias=23)
+    asm.group(_half(R_V, R_R0), dst=R_W, relative=0, bias=23)
     asm.group(_half(R_W, S_ONE), store='diagonal', anchor=ANCHOR_OUTPUT)
     return asm.code
 
 
-def build_block():
-    asm = BuilderAssembler()
+def build_phases():
+    """The groups of phase A and of phase B, each in program order."""
+    asm = BuilderAssembler(0)
     e = lambda k, i: _residual(k, i)
 
     # g1 and its reciprocal, c2 = e1**H e2 and c3 = e1**H e3
@@ -718,12 +759,12 @@ def build_block():
 
     # l2 and l3 as (c r0) v, h1 as (W r0) v
     asm.newton(R_G)
-    asm.group(_half(R_L2, R_R0), dst=R_L2, relative=-8)
-    asm.group(_half(R_L3, R_R0), dst=R_L3, relative=-8)
-    asm.group([Slot(R_W, R_R0)], dst=R_H1, relative=0)
-    asm.group(_full(R_L2, R_V), dst=R_L2, relative=-8)
-    asm.group(_full(R_L3, R_V), dst=R_L3, relative=-8)
-    asm.group([Slot(R_H1, R_V)], dst=R_H1, relative=0)
+    asm.group(_half(R_L2, R_R0), dst=R_L2, relative=0)
+    asm.group(_half(R_L3, R_R0), dst=R_L3, relative=0)
+    asm.group([Slot(R_W, R_R0)], dst=R_H1, relative=8)
+    asm.group(_full(R_L2, R_V), dst=R_L2, relative=0)
+    asm.group(_full(R_L3, R_V), dst=R_L3, relative=0)
+    asm.group([Slot(R_H1, R_V)], dst=R_H1, relative=8)
 
     # q2 = e2 - l2 e1 and a3 = e3 - l3 e1
     for k, coefficient, dst in ((1, R_L2, R_Q2), (2, R_L3, R_Q3)):
@@ -731,7 +772,7 @@ def build_block():
             asm.group(_half(coefficient, e(0, i), negate=True), dst=dst + i,
                       anchor=ANCHOR_PROJECTION, preset='residual', preset_index=4 * k + i)
         if k == 1:
-            asm.group([Slot(S_D, R_L2)], dst=R_DL, relative=0)
+            asm.group([Slot(S_D, R_L2)], dst=R_DL, relative=8)
 
     # g2 and its reciprocal, the numerator of l32
     asm.group([_square(R_Q2 + i) for i in range(4)] + [Slot(R_DL, R_L2, 'dot')],
@@ -739,15 +780,11 @@ def build_block():
     asm.group([Slot(R_Q3 + i, R_Q2 + i, 'acb') for i in range(4)] + [Slot(R_DL, R_L3, 'cab')],
               dst=R_N, anchor=ANCHOR_PIVOT)
 
-    # s1 of rows 0 and 1
-    for row in range(2):
-        asm.group([Slot(R_H1, e(0, row))], dst=R_S + 3 * row, relative=0)
-
     # l32 as (n r0) v, h2 as (W r0) v
     asm.newton(R_G)
-    asm.group(_half(R_N, R_R0), dst=R_N, relative=-8)
-    asm.group([Slot(R_W, R_R0)], dst=R_H2, relative=0)
-    asm.group(_full(R_N, R_V), dst=R_N, relative=-8)
+    asm.group(_half(R_N, R_R0), dst=R_N, relative=0)
+    asm.group([Slot(R_W, R_R0)], dst=R_H2, relative=8)
+    asm.group(_full(R_N, R_V), dst=R_N, relative=0)
 
     # q3 = a3 - l32 q2 in place of a3, y = l32 l2 - l3
     for i in range(4):
@@ -756,27 +793,28 @@ def build_block():
         if i == 0:
             asm.group(_half(R_N, R_L2) + _half(R_L3, S_ONE, negate=True), dst=R_Y,
                       anchor=ANCHOR_Y)
-    asm.group([Slot(S_D, R_N)], dst=R_DL, relative=0)
-    asm.group([Slot(S_D, R_Y)], dst=R_DY, relative=0)
+    asm.group([Slot(S_D, R_N)], dst=R_DL, relative=8)
+    asm.group([Slot(S_D, R_Y)], dst=R_DY, relative=8)
 
     # g3 and its reciprocal
     asm.group([_square(R_Q3 + i) for i in range(4)]
               + [Slot(R_DL, R_N, 'dot'), Slot(R_DY, R_Y, 'dot')],
               store='reciprocal', dst=R_G, anchor=ANCHOR_PIVOT, preset='pivot')
-    asm.group([Slot(R_H2, R_V)], dst=R_H2, relative=0)
-    for row in range(2):
-        asm.group([Slot(R_H2, R_Q2 + row)], dst=R_S + 3 * row + 1, relative=0)
+    asm.group([Slot(R_H2, R_V)], dst=R_H2, relative=8)
 
     # h3 as (W r0) v
     asm.newton(R_G)
-    asm.group([Slot(R_W, R_R0)], dst=R_H3, relative=0)
-    asm.group([Slot(R_H3, R_V)], dst=R_H3, relative=0)
+    asm.group([Slot(R_W, R_R0)], dst=R_H3, relative=8)
+    asm.group([Slot(R_H3, R_V)], dst=R_H3, relative=8)
+    phase_a = asm.groups
 
-    # rows of the output, the s_k of a row formed a row ahead
-    q = lambda k, j: e(0, j) if k == 0 else (R_Q2 if k == 1 else R_Q3) + j
+    # phase B: the rows of the output, the s_k of a row formed a row ahead
+    asm = BuilderAssembler(1)
+    q = lambda k, j: S_FIRST + j if k == 0 else (R_Q2 if k == 1 else R_Q3) + j
+    scales = (R_H1, R_H2, R_H3)
     for row in range(2):
-        asm.group([Slot(R_H3, q(2, row))], dst=R_S + 3 * row + 2, relative=0)
-    claim = len(asm.code)
+        for k in range(3):
+            asm.group([Slot(scales[k], q(k, row))], dst=R_S + 3 * row + k, relative=8)
     for row in range(4):
         bank = R_S + 3 * (row % 2)
         for column in range(row, 4):
@@ -786,29 +824,212 @@ def build_block():
                        for k in range(3)], store='output', dst=index, anchor=ANCHOR_OUTPUT,
                       preset='diagonal' if diagonal else 'round')
         if row < 2:
-            for k, scale in enumerate((R_H1, R_H2, R_H3)):
-                asm.group([Slot(scale, q(k, row + 2))], dst=bank + k, relative=0)
+            for k in range(3):
+                asm.group([Slot(scales[k], q(k, row + 2))], dst=bank + k, relative=8)
+    return phase_a, asm.groups
 
-    # the first output waits for the covariance staging, and the last ends the block
-    asm.code[claim].claim = True
-    asm.code[-1].final = True
-    return asm.code
+
+def _mark_ends(groups):
+    """The first output group's first slot waits for the covariance staging,
+    the last output slot fills it, and the program's last slot ends it."""
+    outputs = [group for group in groups if group[-1].store == 'output']
+    outputs[0][0].claim = True
+    outputs[-1][-1].complete = True
+    groups[-1][-1].final = True
+    return [slot for group in groups for slot in group]
+
+
+def _group_effects(group):
+    """Registers that a group reads, each with the offset of its first
+    reading slot, and the registers that it writes."""
+    reads = {}
+    for offset, slot in enumerate(group):
+        for source in (slot.a, slot.b):
+            if source < BUILDER_REGISTERS:
+                reads.setdefault(source, offset)
+    writes = set()
+    last = group[-1]
+    if last.store in ('register', 'reciprocal'):
+        writes.add(last.dst)
+        if last.store == 'reciprocal':
+            writes.add(R_R0)
+    return reads, writes
+
+
+def _latency(register):
+    return RECIPROCAL_LATENCY if register == R_R0 else ISSUE_LATENCY
+
+
+def _constraints(groups):
+    """Pairs (earlier, later, distance) within one phase's program order: the
+    later group's first slot issues at least distance cycles after the
+    earlier group's last.  Writes stay in order after the reads and writes
+    before them, and reads wait for the writes before them."""
+    effects = [_group_effects(group) for group in groups]
+    pairs = []
+    for later in range(len(groups)):
+        reads, writes = effects[later]
+        size = len(groups[later])
+        for earlier in range(later):
+            earlier_reads, earlier_writes = effects[earlier]
+            distance = None
+            for register in earlier_writes & set(reads):
+                distance = max(distance or -99, _latency(register) - reads[register])
+            for register in earlier_writes & writes:
+                distance = max(distance or -99, _latency(register) - (size - 1))
+            if writes & set(earlier_reads) or distance is not None:
+                distance = max(distance if distance is not None else 1, 1)
+                pairs.append((earlier, later, distance))
+    return pairs
+
+
+def _crossing(earlier_groups, later_groups):
+    """Pairs (earlier, later, distance) from one body's groups to the next
+    body's: reads of the registers written before, and writes again."""
+    pairs = []
+    for later, group in enumerate(later_groups):
+        reads, writes = _group_effects(group)
+        for earlier, other in enumerate(earlier_groups):
+            _, earlier_writes = _group_effects(other)
+            distance = None
+            for register in earlier_writes & set(reads):
+                distance = max(distance or -99, _latency(register) - reads[register])
+            for register in earlier_writes & writes:
+                distance = max(distance or -99, _latency(register) - (len(group) - 1))
+            if distance is not None:
+                pairs.append((earlier, later, distance))
+    return pairs
+
+
+def schedule_body(phase_a, phase_b, weight=1.0):
+    """List scheduling of one body: the groups of phase A of a block and of
+    phase B of the block before it.  Each step places the group that can
+    start soonest, and of those the one with the longest path to the end of
+    its phase.  The distances from the previous body's groups depend on the
+    body's period, so the schedule is repeated until the period settles."""
+    groups = list(phase_a) + list(phase_b)
+    count_a = len(phase_a)
+    sizes = [len(group) for group in groups]
+    inner = _constraints(phase_a) + [(i + count_a, j + count_a, d)
+                                     for i, j, d in _constraints(phase_b)]
+    crossing = (_crossing(phase_a, phase_a) + [(i, j + count_a, d) for i, j, d in _crossing(phase_a, phase_b)]
+                + [(i + count_a, j + count_a, d) for i, j, d in _crossing(phase_b, phase_b)])
+    before = {j: [] for j in range(len(groups))}
+    after = {i: [] for i in range(len(groups))}
+    for i, j, d in inner:
+        before[j].append((i, d))
+        after[i].append((j, d))
+
+    # longest path to the end of the phase, B weighted against A
+    path = [0] * len(groups)
+    for i in reversed(range(len(groups))):
+        path[i] = sizes[i] + max([d - 1 + path[j] for j, d in after[i]] + [0])
+    priority = [path[i] * (1.0 if i < count_a else weight) for i in range(len(groups))]
+
+    period = None
+    previous_end = None
+    order = None
+    for _ in range(8):
+        end = {}
+        time = 0
+        order = []
+        while len(order) < len(groups):
+            best = None
+            for j in range(len(groups)):
+                if j in end or any(i not in end for i, _ in before[j]):
+                    continue
+                earliest = max([end[i] + d for i, d in before[j]] + [time])
+                if previous_end is not None:
+                    earliest = max([earliest] + [previous_end[i] + d - period
+                                                 for i, jj, d in crossing if jj == j])
+                key = (earliest, -priority[j], j)
+                if best is None or key < best[0]:
+                    best = (key, j)
+            (earliest, _, _), j = best
+            end[j] = earliest + sizes[j] - 1
+            time = end[j] + 1
+            order.append(j)
+        measured = body_period([slot for j in order for slot in groups[j]])
+        if measured == period:
+            break
+        period = measured
+        previous_end = end
+    return [groups[j] for j in order]
+
+
+def body_period(body, bodies=8):
+    """Cycles from one body's first issue to the next body's, in a run of
+    bodies of both phases with every residual at hand, as the RTL issues
+    them: in order, a slot waiting until the registers that it reads are
+    written and the residual that it reads is loaded."""
+    ready = {}
+    time = 0
+    starts = []
+    for number in range(bodies):
+        starts.append(time)
+        loaded = [time + k for k in range(3)]
+        for slot in body:
+            bank = (number if slot.phase == 0 else number - 1) & 1
+            need = time
+            for source in (slot.a, slot.b):
+                if source < BUILDER_REGISTERS:
+                    need = max(need, ready.get(physical(source, bank), 0))
+                elif S_RESIDUAL <= source < S_D:
+                    need = max(need, loaded[(source - S_RESIDUAL) // 4])
+            if slot.first and slot.preset == 'residual':
+                need = max(need, loaded[slot.preset_index // 4])
+            time = need
+            if slot.last and slot.store in ('register', 'reciprocal'):
+                target = physical(slot.dst, bank)
+                assert ready.get(target, 0) <= time + 1, 'register written again before its write'
+                ready[target] = time + ISSUE_LATENCY
+                if slot.store == 'reciprocal':
+                    assert ready.get(R_R0, 0) <= time + 1
+                    ready[R_R0] = time + RECIPROCAL_LATENCY
+            time += 1
+        time += BODY_GAP - 1
+    return (starts[-1] - starts[2]) / (bodies - 3)
+
+
+def _build_body():
+    """The steady body: the best of a few weightings of phase B's priority."""
+    best = None
+    for weight in (0.0, 0.5, 1.0, 2.0):
+        phase_a, phase_b = build_phases()
+        groups = schedule_body(phase_a, phase_b, weight)
+        period = body_period([slot for group in groups for slot in group])
+        if best is None or period < best[0]:
+            best = (period, groups)
+    return _mark_ends(best[1])
+
+
+def _build_block():
+    """Phase A then phase B of one block, the order in which the model runs
+    a block alone."""
+    phase_a, phase_b = build_phases()
+    return _mark_ends(phase_a + phase_b)
 
 
 def _check_sources(program):
     for slot in program:
         if slot.square:
-            assert slot.a == slot.b and not (slot.a_low or slot.b_low)
+            assert slot.a == slot.b and not (slot.a_wide or slot.b_low)
         else:
-            assert slot.a in A_SOURCES and (not slot.a_low or slot.a in A_LOW), slot.a
+            assert slot.a in A_SOURCES and (not slot.a_wide or slot.a in A_WIDE), slot.a
         assert slot.b in B_SOURCES and (not slot.b_low or slot.b in B_LOW), slot.b
+        if slot.phase == 1:
+            assert S_RESIDUAL > slot.a or slot.a >= S_D
+            assert S_RESIDUAL > slot.b or slot.b >= S_D
+        else:
+            assert slot.a < S_FIRST and slot.b < S_FIRST
     return program
 
 
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
 REGULARIZATION_PROGRAM = _check_sources(build_regularization())
-BLOCK_PROGRAM = _check_sources(build_block())
+BLOCK_PROGRAM = _check_sources(_build_block())
+BODY_PROGRAM = _check_sources(_build_body())
 
 
 def _product(form, a, b):
@@ -844,33 +1065,51 @@ def builder_store(acc, anchor):
 
 
 class CovarianceBuilder:
-    """Executes the regularization and block programs in order.  The RTL's
-    scoreboard makes its timing invisible, so in-order execution gives the
-    same values."""
+    """Executes the regularization program and the phases of each block.
+    The RTL's scoreboard makes its timing invisible, so any order of the
+    groups that keeps each register's reads and writes in order gives the
+    same values: block() runs phase A and then phase B of one block, and
+    body() one body of the RTL's interleaved order."""
 
     def __init__(self):
-        self.high = [(0, 0)] * BUILDER_REGISTERS
-        self.low = [(0, 0)] * BUILDER_REGISTERS
-        self.exponent = [0] * BUILDER_REGISTERS
+        self.high = [(0, 0)] * PHYSICAL_REGISTERS
+        self.low = [(0, 0)] * PHYSICAL_REGISTERS
+        self.exponent = [0] * PHYSICAL_REGISTERS
         self.wfix = 0
         self.regularization = None
         self.residuals = None
+        self.first = None
+        self.bank = 0
         self.outputs = {}
+        # with REGULARIZATION of 64 and up no left shift passes the limit and
+        # no sum leaves the accumulator; check_range asserts it
+        self.check_range = False
 
-    def operand(self, source, low):
+    def operand(self, source, part, bank):
+        """Mantissa and exponent of a source: part 'wide' for operand a at 32
+        bits, 'high' for h and 'low' for l."""
         if source < BUILDER_REGISTERS:
-            if low:
+            index = physical(source, bank)
+            high, exponent = self.high[index], self.exponent[index]
+            if part == 'low':
                 assert source in WIDE_REGISTERS
-                return self.low[source], self.exponent[source] - 8
-            return self.high[source], self.exponent[source]
-        assert not low
+                return self.low[index], exponent - 8
+            if part == 'wide':
+                return (high[0] * 256 + self.low[index][0], high[1] * 256 + self.low[index][1]), exponent - 8
+            return high, exponent
         if source == S_D:
-            return (4 * self.regularization, 0), 0
-        if source == S_ONE:
-            return (1 << 22, 0), -22
-        k, i = divmod(source - S_RESIDUAL, 4)
-        re, im = self.residuals[k][i]
-        return (re << 8, im << 8), -8
+            value, exponent = (4 * self.regularization, 0), 0
+        elif source == S_ONE:
+            value, exponent = (1 << 22, 0), -22
+        else:
+            if source >= S_FIRST:
+                re, im = self.first[source - S_FIRST]
+            else:
+                re, im = self.residuals[(source - S_RESIDUAL) // 4][(source - S_RESIDUAL) % 4]
+            value, exponent = (re << 8, im << 8), -8
+        if part == 'wide':
+            return (value[0] << 8, value[1] << 8), exponent - 8
+        return value, exponent
 
     def preset(self, slot):
         if slot.preset == 'regularization':
@@ -888,29 +1127,41 @@ class CovarianceBuilder:
             return 512, 512
         return 0, 0
 
-    def run(self, program):
+    def run(self, program, phases=(0, 1)):
+        """Runs the slots of the given phases, phase A on the bank of the
+        block's parity and phase B on the other."""
         acc = (0, 0)
         anchor = 0
         for slot in program:
-            a, a_exponent = self.operand(slot.a, slot.a_low)
-            b, b_exponent = self.operand(slot.b, slot.b_low)
+            if slot.phase not in phases:
+                continue
+            bank = self.bank ^ slot.phase
+            # operand a is read at 32 bits; a square takes it from b's read
+            a, a_exponent = self.operand(slot.a, 'wide' if slot.a_wide else 'a', bank)
+            if not slot.a_wide:
+                a, a_exponent = (a[0] << 8, a[1] << 8), a_exponent - 8
+            b, b_exponent = self.operand(slot.b, 'low' if slot.b_low else 'high', bank)
             product = _product(slot.form, a, b)
             exponent = a_exponent + b_exponent
             if slot.first:
                 anchor = exponent + slot.anchor if slot.relative else slot.anchor
                 acc = self.preset(slot)
-            # with REGULARIZATION of 64 and up no left shift passes the limit and
-            # no sum leaves the accumulator, and below it the RTL's limit and
-            # wrap-around are kept
+            # below a REGULARIZATION of 64 the RTL's limit and wrap-around are kept
             shift = min(exponent - anchor, SHIFT_LEFT_LIMIT)
             terms = [part << shift if shift >= 0 else part >> -shift for part in product]
             if slot.negate:
                 terms = [-term for term in terms]
+            if self.check_range:
+                assert exponent - anchor <= SHIFT_LEFT_LIMIT
+                assert all(-(1 << (PRODUCT_BITS - 1)) <= part < (1 << (PRODUCT_BITS - 1))
+                           for part in product)
+                assert all(-(1 << (BUILDER_ACC_BITS - 1)) <= acc[k] + terms[k] < (1 << (BUILDER_ACC_BITS - 1))
+                           for k in range(2))
             acc = (wrap(acc[0] + terms[0], BUILDER_ACC_BITS), wrap(acc[1] + terms[1], BUILDER_ACC_BITS))
             if slot.last:
-                self.write(slot, acc, anchor)
+                self.write(slot, acc, anchor, bank)
 
-    def write(self, slot, acc, anchor):
+    def write(self, slot, acc, anchor, bank):
         if slot.store == 'output':
             parts = [sat(part >> -anchor, 16) for part in acc]
             self.outputs[slot.dst] = (parts[0], 0 if slot.dst < 4 else parts[1])
@@ -925,9 +1176,10 @@ class CovarianceBuilder:
         # with REGULARIZATION below 64 an exponent above it wraps, as in the RTL
         if exponent < -(1 << (EXPONENT_BITS - 1)):
             high, low, exponent = (0, 0), (0, 0), -(1 << (EXPONENT_BITS - 1))
-        self.high[slot.dst] = high
-        self.low[slot.dst] = low if slot.dst in WIDE_REGISTERS else (0, 0)
-        self.exponent[slot.dst] = wrap(exponent, EXPONENT_BITS)
+        index = physical(slot.dst, bank)
+        self.high[index] = high
+        self.low[index] = low if slot.dst in WIDE_REGISTERS else (0, 0)
+        self.exponent[index] = wrap(exponent, EXPONENT_BITS)
         if slot.store == 'reciprocal':
             # the pivot X at 2**0 with its leading bit at bit 58 of the
             # accumulator's 60 goes to the reciprocal as bits 58 to 27, so that
@@ -939,16 +1191,57 @@ class CovarianceBuilder:
             self.high[R_R0] = (mantissa, 0)
             self.exponent[R_R0] = wrap(-15 - length - anchor, EXPONENT_BITS)
 
-    def block(self, regularization, residuals):
-        """The covariance outputs of a block from its three residuals, each a
-        list of four (re, im) parts."""
+    def _regularize(self, regularization):
         if regularization != self.regularization:
             self.regularization = regularization
             self.run(REGULARIZATION_PROGRAM)
+
+    def block(self, regularization, residuals):
+        """The covariance outputs of a block from its three residuals, each a
+        list of four (re, im) parts."""
+        self._regularize(regularization)
         self.residuals = residuals
         self.outputs = {}
-        self.run(BLOCK_PROGRAM)
+        self.run(BLOCK_PROGRAM, (0,))
+        self.first = residuals[0]
+        self.bank ^= 1
+        self.run(BLOCK_PROGRAM, (1,))
         return dict(self.outputs)
+
+    def body(self, residuals, previous):
+        """One body of the RTL's order: phase A of a block from its residuals
+        (None for a body that only drains) and phase B of the block before
+        it when previous is set.  Returns the outputs of phase B."""
+        self.residuals = residuals
+        self.outputs = {}
+        phases = ((0,) if residuals is not None else ()) + ((1,) if previous else ())
+        self.run(BODY_PROGRAM, phases)
+        if residuals is not None:
+            self.first = residuals[0]
+            self.bank ^= 1
+        return dict(self.outputs)
+
+
+def interleaved_outputs(blocks):
+    """Outputs of a sequence of blocks, each (regularization, residuals), in
+    the RTL's order of bodies: phase B of a block runs with phase A of the
+    next, the first block after none runs phase A alone, and the last block,
+    or one before a change of REGULARIZATION, is drained by phase B alone."""
+    builder = CovarianceBuilder()
+    results = []
+    previous = False
+    for regularization, residuals in blocks:
+        if previous and regularization != builder.regularization:
+            results.append(builder.body(None, True))
+            previous = False
+        builder._regularize(regularization)
+        outputs = builder.body(residuals, previous)
+        if previous:
+            results.append(outputs)
+        previous = True
+    if previous:
+        results.append(builder.body(None, True))
+    return results
 
 
 SOLVER_PROGRAM = build_solver()
@@ -1182,9 +1475,10 @@ def _rom_module(name, address_bits, data_bits, words, note):
 
 
 BUILDER_FIELDS = (
-    ('a', 6), ('a_low', 1), ('b', 6), ('b_low', 1), ('square', 1), ('form', 2), ('negate', 1),
+    ('a', 6), ('a_wide', 1), ('b', 6), ('b_low', 1), ('square', 1), ('form', 2), ('negate', 1),
     ('first', 1), ('relative', 1), ('anchor', 7), ('preset', 3), ('preset_index', 4),
     ('last', 1), ('store', 2), ('dst', 5), ('bias', 5), ('claim', 1), ('final', 1),
+    ('complete', 1), ('phase', 1),
 )
 BUILDER_SLOT_BITS = sum(width for _, width in BUILDER_FIELDS)
 
@@ -1207,10 +1501,10 @@ def encode_slot(slot):
 
 
 def _builder_program_module():
-    """The regularization program followed by the block program, with the
-    block program's first address and the first two words of each program,
-    which the builder loads when it starts a block."""
-    words = [encode_slot(slot) for slot in REGULARIZATION_PROGRAM + BLOCK_PROGRAM]
+    """The regularization program followed by the body, with the body's
+    first address and the first two words of each, which the builder loads
+    when it starts a body."""
+    words = [encode_slot(slot) for slot in REGULARIZATION_PROGRAM + BODY_PROGRAM]
     start = len(REGULARIZATION_PROGRAM)
     bits = BUILDER_SLOT_BITS
     digits = (bits + 3) // 4
@@ -1218,17 +1512,17 @@ def _builder_program_module():
              'module eq_trk_builder_program (',
              '  input  logic [7:0] address,',
              f'  output logic [{bits - 1}:0] data,',
-             '  output logic [7:0] block_start,',
+             '  output logic [7:0] body_start,',
              f'  output logic [{bits - 1}:0] regularization_first,',
              f'  output logic [{bits - 1}:0] regularization_second,',
-             f'  output logic [{bits - 1}:0] block_first,',
-             f'  output logic [{bits - 1}:0] block_second',
+             f'  output logic [{bits - 1}:0] body_first,',
+             f'  output logic [{bits - 1}:0] body_second',
              ');', '',
-             f"  assign block_start = 8'd{start};",
+             f"  assign body_start = 8'd{start};",
              f"  assign regularization_first = {bits}'h{words[0]:0{digits}x};",
              f"  assign regularization_second = {bits}'h{words[1]:0{digits}x};",
-             f"  assign block_first = {bits}'h{words[start]:0{digits}x};",
-             f"  assign block_second = {bits}'h{words[start + 1]:0{digits}x};",
+             f"  assign body_first = {bits}'h{words[start]:0{digits}x};",
+             f"  assign body_second = {bits}'h{words[start + 1]:0{digits}x};",
              '', '  always_comb begin', '    case (address)']
     for index, value in enumerate(words):
         lines.append(f"      8'd{index}: data = {bits}'h{value:0{digits}x};")
@@ -1424,9 +1718,12 @@ def selftest():
     # covariance inverse against a floating-point inverse; parts beyond 16
     # bits saturate in the residual word
     rng = np.random.default_rng(7)
+    blocks = []
+    expected = []
     for kind in RESIDUAL_KINDS:
         for regularization in (64, 128, 1000, 65535):
             tracker = Tracker(regularization=regularization)
+            tracker.builder.check_range = True
             cases = 300 if regularization <= 128 else 100
             worst = 0
             for case in range(cases):
@@ -1435,11 +1732,24 @@ def selftest():
                 for word in words:
                     tracker.feed(word)
                 worst = max(worst, covariance_error(tracker.last_covariance, words, regularization))
+                blocks.append((regularization, [residual_elements(word & ((1 << 128) - 1))
+                                                for word in words]))
+                expected.append(tracker.last_covariance)
             print(f'covariance: {cases} blocks, {kind} residuals, REGULARIZATION '
                   f'{regularization}, worst error {worst:.2f} LSB against a floating-point inverse')
             if worst > COVARIANCE_ERROR_LSB:
                 print(f'FAIL covariance error above {COVARIANCE_ERROR_LSB} LSB')
                 failures += 1
+
+    # the same blocks in the RTL's interleaved order, with both banks
+    results = [pack_covariance(outputs) for outputs in interleaved_outputs(blocks)]
+    differing = sum(result != word for result, word in zip(results, expected))
+    differing += abs(len(results) - len(expected))
+    print(f'covariance: {len(blocks)} blocks in bodies of {len(BODY_PROGRAM)} slots, '
+          f'{differing} differ from the blocks run alone')
+    if differing:
+        print('FAIL interleaved order changes the covariance')
+        failures += 1
 
     # doppler estimate and coefficients on a two-path channel
     for theta, beta in ((0.30, 0.4), (0.12, -0.7), (0.02, 0.0)):
