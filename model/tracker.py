@@ -651,7 +651,7 @@ class Slot:
 
     __slots__ = ('a', 'a_wide', 'b', 'b_low', 'square', 'form', 'negate', 'first',
                  'relative', 'anchor', 'preset', 'preset_index', 'last', 'store', 'dst',
-                 'bias', 'claim', 'complete', 'final', 'phase')
+                 'bias', 'claim', 'last_output', 'final', 'phase')
 
     def __init__(self, a, b, form='ab', negate=False, a_wide=False, b_low=False):
         self.a = a
@@ -672,7 +672,7 @@ class Slot:
         self.dst = 0
         self.bias = 0
         self.claim = False
-        self.complete = False
+        self.last_output = False
         self.final = False
         self.phase = 0
 
@@ -834,7 +834,7 @@ def _mark_ends(groups):
     the last output slot fills it, and the program's last slot ends it."""
     outputs = [group for group in groups if group[-1].store == 'output']
     outputs[0][0].claim = True
-    outputs[-1][-1].complete = True
+    outputs[-1][-1].last_output = True
     groups[-1][-1].final = True
     return [slot for group in groups for slot in group]
 
@@ -992,7 +992,10 @@ def body_period(body, bodies=8):
 
 
 def _build_body():
-    """The steady body: the best of a few weightings of phase B's priority."""
+    """The steady body: the best of a few weightings of phase B's priority.
+    A residual's start value is read three cycles after its slot issues, so
+    the last one comes at least four slots before the body's end, after which
+    the next block's residuals can load."""
     best = None
     for weight in (0.0, 0.5, 1.0, 2.0):
         phase_a, phase_b = build_phases()
@@ -1000,7 +1003,9 @@ def _build_body():
         period = body_period([slot for group in groups for slot in group])
         if best is None or period < best[0]:
             best = (period, groups)
-    return _mark_ends(best[1])
+    body = _mark_ends(best[1])
+    assert all(slot.preset != 'residual' for slot in body[-4:])
+    return body
 
 
 def _build_block():
@@ -1478,7 +1483,7 @@ BUILDER_FIELDS = (
     ('a', 6), ('a_wide', 1), ('b', 6), ('b_low', 1), ('square', 1), ('form', 2), ('negate', 1),
     ('first', 1), ('relative', 1), ('anchor', 7), ('preset', 3), ('preset_index', 4),
     ('last', 1), ('store', 2), ('dst', 5), ('bias', 5), ('claim', 1), ('final', 1),
-    ('complete', 1), ('phase', 1),
+    ('last_output', 1), ('phase', 1),
 )
 BUILDER_SLOT_BITS = sum(width for _, width in BUILDER_FIELDS)
 

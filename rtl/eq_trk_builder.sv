@@ -43,52 +43,57 @@ module eq_trk_builder (
   localparam logic [1:0] STORE_DIAGONAL = 2'd2;
   localparam logic [1:0] STORE_OUTPUT = 2'd3;
 
-  // registers, as numbered by the model; G, R0, V, W and the scales H are
-  // real, and G, V, W, the coefficients and N keep a lower part
-  localparam int REGISTERS = 27;
-  localparam logic [REGISTERS-1:0] COMPLEX = 27'h7ff_fc70;
-  localparam logic [REGISTERS-1:0] WIDE = 27'h000_007d;
+  // registers, as numbered by the model, then the second bank of H1 to H3,
+  // q2 and q3 at 27 to 37; G, R0, V, W and the scales H are real, and G, V,
+  // W, the coefficients and N keep a lower part
+  localparam int REGISTERS = 38;
+  localparam logic [REGISTERS-1:0] COMPLEX = 38'h3f_c7ff_fc70;
+  localparam logic [REGISTERS-1:0] WIDE = 38'h00_0000_007d;
   localparam int R_R0 = 1;
+  localparam int R_BANKED = 7;
+  localparam int R_SECOND = 27;
 
   // registers, lower parts and residuals that each operand reads, as the
-  // model's A_SOURCES and B_SOURCES
-  localparam logic [REGISTERS-1:0] A_REGISTERS = 27'h7ef_c3fd;
-  localparam logic [REGISTERS-1:0] A_LOW = 27'h000_007d;
+  // model's A_SOURCES and B_SOURCES with both banks
+  localparam logic [REGISTERS-1:0] A_REGISTERS = 38'h3c_3fef_c3fd;
+  localparam logic [REGISTERS-1:0] A_WIDE = 38'h00_0000_007d;
   localparam logic [2:0] A_RESIDUALS = 3'b110;
-  localparam logic [REGISTERS-1:0] B_REGISTERS = 27'h013_fc76;
-  localparam logic [REGISTERS-1:0] B_LOW = 27'h000_0004;
+  localparam logic [REGISTERS-1:0] B_REGISTERS = 38'h3f_c013_fc76;
+  localparam logic [REGISTERS-1:0] B_LOW = 38'h00_0000_0004;
   localparam logic [2:0] B_RESIDUALS = 3'b001;
 
   localparam logic [5:0] SOURCE_RESIDUAL = 6'd32;
   localparam logic [5:0] SOURCE_D = 6'd44;
   localparam logic [5:0] SOURCE_ONE = 6'd45;
+  localparam logic [5:0] SOURCE_FIRST = 6'd46;
 
   // fetch: the word at pc and the word after it are held, so that the
   // program lookup starts from a register
   logic        running;
   logic [7:0]  pc;
-  logic [48:0] instr;
-  logic [48:0] following;
-  logic [48:0] rom_next;
-  logic [7:0]  block_start;
-  logic [48:0] regularization_first;
-  logic [48:0] regularization_second;
-  logic [48:0] block_first;
-  logic [48:0] block_second;
+  logic [50:0] instr;
+  logic [50:0] following;
+  logic [50:0] rom_next;
+  logic [7:0]  body_start;
+  logic [50:0] regularization_first;
+  logic [50:0] regularization_second;
+  logic [50:0] body_first;
+  logic [50:0] body_second;
 
   eq_trk_builder_program u_program (
     .address               (pc + 8'd2),
     .data                  (rom_next),
-    .block_start           (block_start),
+    .body_start            (body_start),
     .regularization_first  (regularization_first),
     .regularization_second (regularization_second),
-    .block_first           (block_first),
-    .block_second          (block_second)
+    .body_first            (body_first),
+    .body_second           (body_second)
   );
 
   // slot fields
   logic [5:0] slot_a;
   logic [5:0] slot_b;
+  logic       slot_a_wide;
   logic [1:0] slot_form;
   logic       slot_negate;
   logic       slot_first;
@@ -98,12 +103,13 @@ module eq_trk_builder (
   logic [3:0] slot_preset_index;
   logic       slot_last;
   logic [1:0] slot_store;
-  logic [4:0] slot_dst;
-  logic [4:0] slot_bias;
   logic       slot_claim;
   logic       slot_final;
+  logic       slot_last_output;
+  logic       slot_phase;
 
   assign slot_a = instr[5:0];
+  assign slot_a_wide = instr[6];
   assign slot_b = instr[12:7];
   assign slot_form = instr[16:15];
   assign slot_negate = instr[17];
@@ -114,17 +120,20 @@ module eq_trk_builder (
   assign slot_preset_index = instr[33:30];
   assign slot_last = instr[34];
   assign slot_store = instr[36:35];
-  assign slot_dst = instr[41:37];
-  assign slot_bias = instr[46:42];
   assign slot_claim = instr[47];
   assign slot_final = instr[48];
+  assign slot_last_output = instr[49];
+  assign slot_phase = instr[50];
 
-  // the block's residuals, loaded in order and kept until the block's last
-  // slot has issued
+  // the block's residuals, loaded in order and kept until the body that
+  // runs its phase A ends; the first residual is then copied for phase B
   logic [2:0]   loaded;
   logic [127:0] residual [3];
+  logic [127:0] first_copy;
   logic         residual_take;
-  logic         final_issue;
+  logic         body_end;
+  logic         mode_a;
+  logic         mode_b;
 
   assign residual_ready = !loaded[2];
   assign residual_take = residual_valid && !loaded[2];
@@ -132,7 +141,7 @@ module eq_trk_builder (
   always_ff @(posedge clk) begin
     if (rst) begin
       loaded <= 3'd0;
-    end else if (final_issue) begin
+    end else if (body_end && mode_a) begin
       loaded <= 3'd0;
     end else if (residual_take) begin
       loaded <= {loaded[1:0], 1'b1};
@@ -164,18 +173,44 @@ module eq_trk_builder (
     assign residual[index] = residual_entry;
   end
 
+  logic first_clk;
+
+  eq_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      ((body_end && mode_a) | rst),
+    .test_enable (test_mode),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_copy <= residual[0];
+  end
+
   // the regularization is sampled as a block's first residual is held, and
   // the regularization program runs first when it differs from the value
   // that W was formed from
   logic        formed;
   logic [15:0] regularization;
-  logic        start;
   logic        restart;
   logic [17:0] pivot_base;
 
-  assign start = !running && (loaded[0] || residual_take);
   assign restart = !formed || cfg_regularization != regularization;
   assign pivot_base = {regularization, 2'b00};
+
+  // A body runs phase A of the block in the residual registers and phase B
+  // of the block before it (previous). The first block after none runs
+  // phase A alone. A block with no next block at hand, or before a change
+  // of the regularization, is drained by a body of phase B alone. The slots
+  // of a phase that does not run are skipped, a cycle each.
+  logic previous;
+  logic bank;
+  logic next_block;
+  logic drain;
+  logic start;
+
+  assign next_block = loaded[0] || residual_take;
+  assign drain = previous && (restart || !next_block);
+  assign start = !running && (drain || next_block);
 
   // register file
   logic [23:0] high_re [REGISTERS];
@@ -185,119 +220,154 @@ module eq_trk_builder (
   logic [7:0]  exponent [REGISTERS];
   logic [REGISTERS-1:0] pending;
 
+  // physical register of a register read or written in a bank
+  function automatic logic [5:0] physical(input logic [4:0] register, input logic in_bank);
+    if (in_bank && register >= 5'(R_BANKED) && register < 5'(R_BANKED + REGISTERS - R_SECOND)) begin
+      return 6'(register) + 6'(R_SECOND - R_BANKED);
+    end
+    return 6'(register);
+  endfunction
+
   // operands: exponent, imaginary and real part, each an OR of the values
   // that one-hot picks select. The picks are decoded as a word enters instr,
   // so that each read multiplexer is a single AND-OR level; a source outside
   // the operand's set picks nothing and reads 0.
   localparam int P_LOW = REGISTERS;
   localparam int P_RESIDUAL = 2 * REGISTERS;
-  localparam int P_D = 2 * REGISTERS + 12;
-  localparam int P_ONE = 2 * REGISTERS + 13;
-  localparam int PICKS = 2 * REGISTERS + 14;
-  localparam logic [PICKS-1:0] A_PICKS = {2'b11, {4{A_RESIDUALS[2]}}, {4{A_RESIDUALS[1]}}, {4{A_RESIDUALS[0]}},
-                                          A_LOW & A_REGISTERS, A_REGISTERS};
-  localparam logic [PICKS-1:0] B_PICKS = {2'b10, {4{B_RESIDUALS[2]}}, {4{B_RESIDUALS[1]}}, {4{B_RESIDUALS[0]}},
-                                          B_LOW & B_REGISTERS, B_REGISTERS};
+  localparam int P_FIRST = 2 * REGISTERS + 12;
+  localparam int P_D = 2 * REGISTERS + 16;
+  localparam int P_ONE = 2 * REGISTERS + 17;
+  localparam int PICKS = 2 * REGISTERS + 18;
+  localparam logic [PICKS-1:0] A_PICKS = {2'b11, 4'b0000, {4{A_RESIDUALS[2]}}, {4{A_RESIDUALS[1]}},
+                                          {4{A_RESIDUALS[0]}}, A_WIDE & A_REGISTERS, A_REGISTERS};
+  localparam logic [PICKS-1:0] B_PICKS = {2'b10, 4'b1111, {4{B_RESIDUALS[2]}}, {4{B_RESIDUALS[1]}},
+                                          {4{B_RESIDUALS[0]}}, B_LOW & B_REGISTERS, B_REGISTERS};
 
-  function automatic logic [PICKS-1:0] pick_of(input logic [5:0] source, input logic low,
-                                               input logic [REGISTERS-1:0] registers,
-                                               input logic [REGISTERS-1:0] low_registers,
-                                               input logic [2:0] residuals, input logic d_allowed);
+  // a wide read picks both parts of a register, a low read only the lower
+  function automatic logic [PICKS-1:0] pick_of(input logic [5:0] source, input logic wide, input logic low,
+                                               input logic in_bank, input logic [PICKS-1:0] allowed);
     logic [PICKS-1:0] pick;
     logic [1:0]       word;
+    logic [5:0]       entry;
     pick = '0;
     word = 2'((source - SOURCE_RESIDUAL) >> 2);
-    if (source < 6'(REGISTERS)) begin
-      if (registers[source[4:0]]) begin
-        if (low && low_registers[source[4:0]]) begin
-          pick[P_LOW + 32'(source[4:0])] = 1'b1;
-        end else begin
-          pick[32'(source[4:0])] = 1'b1;
-        end
-      end
+    entry = physical(source[4:0], in_bank);
+    if (source < 6'd27) begin
+      pick[P_LOW + 32'(entry)] = wide || low;
+      pick[32'(entry)] = !low;
     end else if (source == SOURCE_D) begin
-      pick[P_D] = d_allowed;
+      pick[P_D] = 1'b1;
     end else if (source == SOURCE_ONE) begin
       pick[P_ONE] = 1'b1;
-    end else if (word <= 2'd2 && residuals[word]) begin
+    end else if (source >= SOURCE_FIRST && source < SOURCE_FIRST + 6'd4) begin
+      pick[P_FIRST + 32'(2'(source - SOURCE_FIRST))] = 1'b1;
+    end else if (source >= SOURCE_RESIDUAL && word <= 2'd2) begin
       pick[P_RESIDUAL + 4 * 32'(word) + 32'(source[1:0])] = 1'b1;
     end
-    return pick;
+    return pick & allowed;
   endfunction
 
   // a squaring slot reads operand b for both
-  function automatic logic [PICKS:0] a_pick_of(input logic [48:0] word);
+  function automatic logic [PICKS:0] a_pick_of(input logic [50:0] word, input logic bank_now);
     if (word[14]) begin
       return {1'b1, PICKS'(0)};
     end
-    return {1'b0, pick_of(word[5:0], word[6], A_REGISTERS, A_LOW, A_RESIDUALS, 1'b1)};
+    return {1'b0, pick_of(word[5:0], word[6], 1'b0, bank_now ^ word[50], A_PICKS)};
   endfunction
 
-  function automatic logic [PICKS-1:0] b_pick_of(input logic [48:0] word);
-    return pick_of(word[12:7], word[13], B_REGISTERS, B_LOW, B_RESIDUALS, 1'b0);
+  function automatic logic [PICKS-1:0] b_pick_of(input logic [50:0] word, input logic bank_now);
+    return pick_of(word[12:7], 1'b0, word[13], bank_now ^ word[50], B_PICKS);
+  endfunction
+
+  // physical registers that a slot reads (63 for none) and writes
+  function automatic logic [5:0] source_of(input logic [5:0] source, input logic in_bank);
+    return source < 6'd27 ? physical(source[4:0], in_bank) : 6'd63;
   endfunction
 
   logic [PICKS:0]   a_pick;
   logic [PICKS-1:0] b_pick;
+  logic [5:0]       a_register;
+  logic [5:0]       b_register;
+  logic [5:0]       dst_register;
 
-  function automatic logic [57:0] read(input logic [PICKS-1:0] pick, input logic [23:0] reg_high_re [REGISTERS],
+  // {exponent of the upper part, upper parts im and re, lower parts im and re}
+  function automatic logic [73:0] read(input logic [PICKS-1:0] pick, input logic [23:0] reg_high_re [REGISTERS],
                                        input logic [23:0] reg_high_im [REGISTERS],
                                        input logic [7:0] reg_low_re [REGISTERS],
                                        input logic [7:0] reg_low_im [REGISTERS],
                                        input logic [7:0] reg_exponent [REGISTERS],
-                                       input logic [127:0] words [3], input logic [17:0] d_value);
-    logic [47:0] mantissa;
+                                       input logic [127:0] words [3], input logic [127:0] first,
+                                       input logic [17:0] d_value);
+    logic [47:0] high;
+    logic [15:0] low;
     logic [9:0]  register_exponent;
-    logic        low;
-    logic        residual_pick;
+    logic        element_pick;
     logic [31:0] element;
-    mantissa = '0;
+    high = '0;
+    low = '0;
     register_exponent = '0;
-    low = |pick[P_LOW +: REGISTERS];
-    residual_pick = |pick[P_RESIDUAL +: 12];
+    element_pick = |pick[P_RESIDUAL +: 16];
     for (int entry = 0; entry < REGISTERS; entry++) begin
-      mantissa |= {48{pick[entry]}} & {reg_high_im[entry], reg_high_re[entry]};
-      mantissa |= {48{pick[P_LOW + entry]}} & {{16{reg_low_im[entry][7]}}, reg_low_im[entry],
-                                                {16{reg_low_re[entry][7]}}, reg_low_re[entry]};
+      high |= {48{pick[entry]}} & {reg_high_im[entry], reg_high_re[entry]};
+      low |= {16{pick[P_LOW + entry]}} & {reg_low_im[entry], reg_low_re[entry]};
       register_exponent |= {10{pick[entry] | pick[P_LOW + entry]}} & 10'($signed(reg_exponent[entry]));
     end
     for (int index = 0; index < 12; index++) begin
       element = words[index / 4][32 * (index % 4) +: 32];
-      mantissa |= {48{pick[P_RESIDUAL + index]}} & {element[31:16], 8'd0, element[15:0], 8'd0};
+      high |= {48{pick[P_RESIDUAL + index]}} & {element[31:16], 8'd0, element[15:0], 8'd0};
     end
-    mantissa |= {48{pick[P_D]}} & {24'd0, 6'd0, d_value};
-    mantissa |= {48{pick[P_ONE]}} & {24'd0, 24'h40_0000};
-    return {(register_exponent - (low ? 10'd8 : 10'd0)) | (residual_pick ? 10'h3f8 : 10'd0)
-            | (pick[P_ONE] ? 10'h3ea : 10'd0), mantissa};
+    for (int index = 0; index < 4; index++) begin
+      element = first[32 * index +: 32];
+      high |= {48{pick[P_FIRST + index]}} & {element[31:16], 8'd0, element[15:0], 8'd0};
+    end
+    high |= {48{pick[P_D]}} & {24'd0, 6'd0, d_value};
+    high |= {48{pick[P_ONE]}} & {24'd0, 24'h40_0000};
+    return {register_exponent | (element_pick ? 10'h3f8 : 10'd0) | (pick[P_ONE] ? 10'h3ea : 10'd0),
+            high, low};
   endfunction
 
-  logic [57:0] a_read;
-  logic [57:0] a_operand;
-  logic [57:0] b_operand;
-
-  assign a_read = read(a_pick[PICKS-1:0] & A_PICKS, high_re, high_im, low_re, low_im, exponent, residual, pivot_base);
-  assign b_operand = read(b_pick & B_PICKS, high_re, high_im, low_re, low_im, exponent, residual, pivot_base);
-  assign a_operand = a_read | ({58{a_pick[PICKS]}} & b_operand);
-
-  logic [23:0] a_re;
-  logic [23:0] a_im;
+  logic [73:0] a_read;
+  logic [73:0] b_read;
+  logic        b_low;
+  logic [31:0] a_re;
+  logic [31:0] a_im;
   logic [23:0] b_re;
   logic [23:0] b_im;
+  logic [9:0]  a_exponent;
+  logic [9:0]  b_exponent;
   logic [9:0]  exponent_sum;
 
-  assign a_re = a_operand[23:0];
-  assign a_im = a_operand[47:24];
-  assign b_re = b_operand[23:0];
-  assign b_im = b_operand[47:24];
-  assign exponent_sum = a_operand[57:48] + b_operand[57:48];
+  // operand a at 32 bits, its upper part 8 bits above the exponent; a low
+  // read of b gives the signed lower part at 8 bits below
+  assign a_read = read(a_pick[PICKS-1:0], high_re, high_im, low_re, low_im, exponent, residual, first_copy,
+                       pivot_base);
+  assign b_read = read(b_pick, high_re, high_im, low_re, low_im, exponent, residual, first_copy, pivot_base);
+  assign b_low = |b_pick[P_LOW +: REGISTERS];
+
+  always_comb begin
+    if (a_pick[PICKS]) begin
+      a_re = {b_read[39:16], 8'd0};
+      a_im = {b_read[63:40], 8'd0};
+      a_exponent = b_read[73:64] - 10'd8;
+    end else begin
+      a_re = {a_read[39:16], a_read[7:0]};
+      a_im = {a_read[63:40], a_read[15:8]};
+      a_exponent = a_read[73:64] - 10'd8;
+    end
+    b_re = b_read[39:16] | {{16{b_read[7]}}, b_read[7:0]};
+    b_im = b_read[63:40] | {{16{b_read[15]}}, b_read[15:8]};
+    b_exponent = b_read[73:64] - (b_low ? 10'd8 : 10'd0);
+  end
+
+  assign exponent_sum = a_exponent + b_exponent;
 
   // issue when the engine leaves its multipliers free and every source is
   // written: a register by the scoreboard, a residual once loaded, and the
   // covariance staging once the previous block has been sent
-  function automatic logic source_ready(input logic [5:0] source, input logic [REGISTERS-1:0] busy,
-                                        input logic [2:0] held);
-    if (source < 6'(REGISTERS)) begin
-      return !busy[source[4:0]];
+  function automatic logic source_ready(input logic [5:0] source, input logic [5:0] entry,
+                                        input logic [REGISTERS-1:0] busy, input logic [2:0] held);
+    if (source < 6'd27) begin
+      return !busy[entry];
     end
     if (source >= SOURCE_RESIDUAL && source < SOURCE_D) begin
       return held[2'((source - SOURCE_RESIDUAL) >> 2)];
@@ -306,69 +376,100 @@ module eq_trk_builder (
   endfunction
 
   logic staging_busy;
+  logic enabled;
   logic issue;
+  logic skip;
   logic preset_ready;
 
   assign preset_ready = !(slot_first && slot_preset == PRESET_RESIDUAL) || loaded[slot_preset_index[3:2]];
+  assign enabled = slot_phase ? mode_b : mode_a;
 
-  assign issue = running && product_free && source_ready(slot_a, pending, loaded)
-                 && source_ready(slot_b, pending, loaded) && preset_ready && !(slot_claim && staging_busy);
-  assign final_issue = issue && slot_final;
+  assign issue = running && enabled && product_free && source_ready(slot_a, a_register, pending, loaded)
+                 && source_ready(slot_b, b_register, pending, loaded) && preset_ready
+                 && !(slot_claim && staging_busy);
+  assign skip = running && !enabled;
+  assign body_end = (issue || skip) && slot_final;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       formed <= 1'b0;
+      previous <= 1'b0;
+      bank <= 1'b0;
+      mode_a <= 1'b0;
+      mode_b <= 1'b0;
       pc <= 8'd0;
     end else if (start) begin
       running <= 1'b1;
-      formed <= 1'b1;
-      pc <= restart ? 8'd0 : block_start;
-    end else if (final_issue) begin
+      formed <= formed || !drain;
+      mode_a <= !drain;
+      mode_b <= previous;
+      pc <= restart && !drain ? 8'd0 : body_start;
+    end else if (body_end) begin
       running <= 1'b0;
-    end else if (issue) begin
+      previous <= mode_a;
+      bank <= bank ^ mode_a;
+    end else if (issue || skip) begin
       pc <= pc + 8'd1;
     end
-    if (start && restart) begin
+    if (start && restart && !drain) begin
       regularization <= cfg_regularization;
     end
     if (start) begin
-      instr <= restart ? regularization_first : block_first;
-      following <= restart ? regularization_second : block_second;
-    end else if (issue) begin
+      instr <= restart && !drain ? regularization_first : body_first;
+      following <= restart && !drain ? regularization_second : body_second;
+    end else if (issue || skip) begin
       instr <= following;
       following <= rom_next;
     end
   end
 
+  // picks and physical registers of the word entering instr; the bank
+  // changes only between bodies
+  logic [50:0] entering;
+
+  assign entering = start ? (restart && !drain ? regularization_first : body_first) : following;
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      a_pick <= restart ? a_pick_of(regularization_first) : a_pick_of(block_first);
-      b_pick <= restart ? b_pick_of(regularization_first) : b_pick_of(block_first);
-    end else if (issue) begin
-      a_pick <= a_pick_of(following);
-      b_pick <= b_pick_of(following);
+    if (start || issue || skip) begin
+      a_pick <= a_pick_of(entering, bank);
+      b_pick <= b_pick_of(entering, bank);
+      a_register <= entering[14] ? source_of(entering[12:7], bank ^ entering[50])
+                                 : source_of(entering[5:0], bank ^ entering[50]);
+      b_register <= source_of(entering[12:7], bank ^ entering[50]);
+      dst_register <= entering[36] ? 6'(entering[41:37]) : physical(entering[41:37], bank ^ entering[50]);
     end
   end
 
-  // issue: the two products of the real parts go to the solver's multipliers,
-  // and the sums for P3 to this unit's own multiplier
-  logic [24:0] sum_a;
+  // issue: the products of the upper parts of a and b's real and imaginary
+  // parts go to the solver's multipliers, and the sums for P3 and the lower
+  // parts to this unit's own multipliers
+  logic [32:0] sum_a;
   logic [24:0] sum_b;
+  logic [8:0]  sum_low;
 
-  assign sum_a = slot_form == FORM_AB ? 25'($signed(a_re)) + 25'($signed(a_im))
-                                      : 25'($signed(a_re)) - 25'($signed(a_im));
+  // operand a's value is h 2**8 + l with l signed, while a_re and a_im carry
+  // l as its 8 bits; the lower parts are therefore summed apart
+  assign sum_low = slot_form == FORM_AB ? 9'($signed(a_re[7:0])) + 9'($signed(a_im[7:0]))
+                                        : 9'($signed(a_re[7:0])) - 9'($signed(a_im[7:0]));
+  assign sum_a = (slot_form == FORM_AB ? 33'($signed({a_re[31:8], 8'd0})) + 33'($signed({a_im[31:8], 8'd0}))
+                                       : 33'($signed({a_re[31:8], 8'd0})) - 33'($signed({a_im[31:8], 8'd0})))
+                 + 33'($signed(sum_low));
   assign sum_b = 25'($signed(b_re)) + 25'($signed(b_im));
 
-  assign product_multiplicand[0] = a_re;
+  assign product_multiplicand[0] = a_re[31:8];
   assign product_multiplier[0] = b_re;
-  assign product_multiplicand[1] = a_im;
+  assign product_multiplicand[1] = a_im[31:8];
   assign product_multiplier[1] = b_im;
 
   // stage 1: anchor of the group and the product's shift
   logic        s1_valid;
-  logic [24:0] s1_sum_a;
+  logic [32:0] s1_sum_a;
   logic [24:0] s1_sum_b;
+  logic [7:0]  s1_low_re;
+  logic [7:0]  s1_low_im;
+  logic [23:0] s1_b_re;
+  logic [23:0] s1_b_im;
   logic [9:0]  s1_exponent_sum;
   logic [1:0]  s1_form;
   logic        s1_negate;
@@ -379,9 +480,9 @@ module eq_trk_builder (
   logic [3:0]  s1_preset_index;
   logic        s1_last;
   logic [1:0]  s1_store;
-  logic [4:0]  s1_dst;
+  logic [5:0]  s1_dst;
   logic [4:0]  s1_bias;
-  logic        s1_final;
+  logic        s1_last_output;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -391,6 +492,10 @@ module eq_trk_builder (
     end
     s1_sum_a <= sum_a;
     s1_sum_b <= sum_b;
+    s1_low_re <= a_re[7:0];
+    s1_low_im <= a_im[7:0];
+    s1_b_re <= b_re;
+    s1_b_im <= b_im;
     s1_exponent_sum <= exponent_sum;
     s1_form <= slot_form;
     s1_negate <= slot_negate;
@@ -401,11 +506,13 @@ module eq_trk_builder (
     s1_preset_index <= slot_preset_index;
     s1_last <= slot_last;
     s1_store <= slot_store;
-    s1_dst <= slot_dst;
-    s1_bias <= slot_bias;
-    s1_final <= slot_final;
+    s1_dst <= dst_register;
+    s1_bias <= instr[46:42];
+    s1_last_output <= slot_last_output;
   end
 
+  // the product (h 2**8 + l) b sits at exponent_sum; the group's anchor is
+  // fixed or relative to its first product
   logic [9:0]  group_anchor;
   logic [9:0]  anchor_now;
   logic [10:0] shift;
@@ -421,7 +528,7 @@ module eq_trk_builder (
       anchor_now = 10'($signed(s1_anchor));
     end
     shift = 11'($signed(s1_exponent_sum)) - 11'($signed(anchor_now));
-    distance_wide = 11'd15 - shift;
+    distance_wide = 11'd7 - shift;
     if ($signed(distance_wide) < 0) begin
       distance = 7'd0;
     end else if (distance_wide > 11'd66) begin
@@ -437,26 +544,26 @@ module eq_trk_builder (
     end
   end
 
-  // P3 as a sum and a carry word, modulo 2**50, from the 13 rows of the
-  // radix-4 Booth recoding of a 25 x 25 signed product; a negated row is
-  // inverted and its 1 added in a row of its own. Each row is 26 bits with
+  // P3 as a sum and a carry word, modulo 2**58, from the 13 rows of the
+  // radix-4 Booth recoding of a 33 x 25 signed product; a negated row is
+  // inverted and its 1 added in a row of its own. Each row is 34 bits with
   // its sign bit inverted, and the row of ones starts from the constant
-  // -(2**25 + 2**27 + ... + 2**49) that this needs, so that no row is
+  // -(2**33 + 2**35 + ... + 2**57) that this needs, so that no row is
   // sign-extended.
-  function automatic logic [99:0] carry_save_product(input logic [24:0] x, input logic [24:0] y);
-    logic [49:0] level [14];
-    logic [49:0] reduced [14];
-    logic [25:0] single;
-    logic [25:0] twice;
-    logic [25:0] row_value;
-    logic [49:0] ones;
+  function automatic logic [115:0] carry_save_product(input logic [32:0] x, input logic [24:0] y);
+    logic [57:0] level [14];
+    logic [57:0] reduced [14];
+    logic [33:0] single;
+    logic [33:0] twice;
+    logic [33:0] row_value;
+    logic [57:0] ones;
     logic [2:0]  digit;
     logic [25:0] extended;
     int rows;
     int next;
-    single = 26'($signed(x));
+    single = 34'($signed(x));
     twice = {x, 1'b0};
-    ones = 50'h1_5555_5600_0000;
+    ones = 58'h155_5556_0000_0000;
     extended = {y[24], y};
     for (int row = 0; row < 13; row++) begin
       digit = {extended[2*row + 1], extended[2*row], row == 0 ? 1'b0 : extended[2*row - 1]};
@@ -465,10 +572,10 @@ module eq_trk_builder (
         3'b011: row_value = twice;
         3'b100: row_value = ~twice;
         3'b101, 3'b110: row_value = ~single;
-        default: row_value = 26'd0;
+        default: row_value = 34'd0;
       endcase
-      row_value[25] = !row_value[25];
-      level[row] = 50'(row_value) << (2 * row);
+      row_value[33] = !row_value[33];
+      level[row] = 58'(row_value) << (2 * row);
       if (digit[2] && digit != 3'b111) begin
         ones[2 * row] = 1'b1;
       end
@@ -479,7 +586,7 @@ module eq_trk_builder (
       if (rows > 2) begin
         next = 0;
         for (int row = 0; row < 14; row++) begin
-          reduced[row] = 50'd0;
+          reduced[row] = 58'd0;
         end
         for (int group = 0; group < 5; group++) begin
           if (3 * group + 2 < rows) begin
@@ -503,7 +610,9 @@ module eq_trk_builder (
   endfunction
 
   logic        s2_valid;
-  logic [99:0] s2_sum_product;
+  logic [115:0] s2_sum_product;
+  logic [31:0] s2_low_re;
+  logic [31:0] s2_low_im;
   logic [1:0]  s2_form;
   logic [6:0]  s2_distance;
   logic [9:0]  s2_anchor;
@@ -513,10 +622,11 @@ module eq_trk_builder (
   logic [3:0]  s2_preset_index;
   logic        s2_last;
   logic [1:0]  s2_store;
-  logic [4:0]  s2_dst;
+  logic [5:0]  s2_dst;
   logic [4:0]  s2_bias;
-  logic        s2_final;
+  logic        s2_last_output;
 
+  // the lower parts of a times b's parts, the rest of P1 and P2
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -524,6 +634,8 @@ module eq_trk_builder (
       s2_valid <= s1_valid;
     end
     s2_sum_product <= carry_save_product(s1_sum_a, s1_sum_b);
+    s2_low_re <= 32'($signed(s1_low_re)) * 32'($signed(s1_b_re));
+    s2_low_im <= 32'($signed(s1_low_im)) * 32'($signed(s1_b_im));
     s2_form <= s1_form;
     s2_distance <= distance;
     s2_anchor <= anchor_now;
@@ -535,35 +647,42 @@ module eq_trk_builder (
     s2_store <= s1_store;
     s2_dst <= s1_dst;
     s2_bias <= s1_bias;
-    s2_final <= s1_final;
+    s2_last_output <= s1_last_output;
   end
 
-  // stage 2: the three products combined by form and resolved
-  // a negated product adds its inverted sum and carry words and 2
-  function automatic logic [99:0] compress(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
+  // stage 2: the three products combined by form and resolved, P1 and P2
+  // each as the engine's sum and carry words 8 bits up and the lower part's
+  // product; a negated word is inverted and its 1 added to the sum
+  function automatic logic [115:0] compress(input logic [57:0] x, input logic [57:0] y, input logic [57:0] z);
     return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
   endfunction
 
-  function automatic logic [49:0] term(input logic [49:0] word, input logic [1:0] code);
+  function automatic logic [57:0] term(input logic [57:0] word, input logic [1:0] code);
     case (code)
       2'd1: return word;
       2'd3: return ~word;
-      default: return 50'd0;
+      default: return 58'd0;
     endcase
   endfunction
 
-  logic [1:0]  sign_re [2];
-  logic [1:0]  sign_im [3];
-  logic [2:0]  correction_re;
-  logic [2:0]  correction_im;
-  logic [99:0] re_1;
-  logic [99:0] re_2;
-  logic [99:0] im_1;
-  logic [99:0] im_2;
-  logic [99:0] im_3;
-  logic [99:0] im_4;
-  logic [49:0] product_re;
-  logic [49:0] product_im;
+  logic [1:0]   sign_re [2];
+  logic [1:0]   sign_im [3];
+  logic [3:0]   correction_re;
+  logic [3:0]   correction_im;
+  logic [57:0]  p1 [3];
+  logic [57:0]  p2 [3];
+  logic [115:0] re_1;
+  logic [115:0] re_2;
+  logic [115:0] re_3;
+  logic [115:0] re_4;
+  logic [115:0] im_1;
+  logic [115:0] im_2;
+  logic [115:0] im_3;
+  logic [115:0] im_4;
+  logic [115:0] im_5;
+  logic [115:0] im_6;
+  logic [57:0]  product_re;
+  logic [57:0]  product_im;
 
   // signs of P1 and P2 in the real part, and of P3, P1 and P2 in the imaginary part
   always_comb begin
@@ -600,56 +719,80 @@ module eq_trk_builder (
   end
 
   always_comb begin
-    correction_re = {1'b0, sign_re[1] == 2'd3, 1'b0};
-    correction_im = 3'({sign_im[0] == 2'd3, 1'b0}) + 3'({sign_im[1] == 2'd3, 1'b0})
-                    + 3'({sign_im[2] == 2'd3, 1'b0});
-    re_1 = compress(term(product[0][49:0], sign_re[0]), term(product[0][99:50], sign_re[0]),
-                    term(product[1][49:0], sign_re[1]));
-    re_2 = compress(re_1[49:0], re_1[99:50], term(product[1][99:50], sign_re[1]));
-    im_1 = compress(term(s2_sum_product[49:0], sign_im[0]), term(s2_sum_product[99:50], sign_im[0]),
-                    term(product[0][49:0], sign_im[1]));
-    im_2 = compress(term(product[0][99:50], sign_im[1]), term(product[1][49:0], sign_im[2]),
-                    term(product[1][99:50], sign_im[2]));
-    im_3 = compress(im_1[49:0], im_1[99:50], im_2[49:0]);
-    im_4 = compress(im_3[49:0], im_3[99:50], im_2[99:50]);
-    product_re = re_2[49:0] + re_2[99:50] + 50'(correction_re);
-    product_im = im_4[49:0] + im_4[99:50] + 50'(correction_im);
+    for (int index = 0; index < 2; index++) begin
+      p1[index] = {product[0][50*index +: 50], 8'd0};
+      p2[index] = {product[1][50*index +: 50], 8'd0};
+    end
+    p1[2] = 58'($signed(s2_low_re));
+    p2[2] = 58'($signed(s2_low_im));
+    correction_re = sign_re[1] == 2'd3 ? 4'd3 : 4'd0;
+    correction_im = (sign_im[0] == 2'd3 ? 4'd2 : 4'd0) + (sign_im[1] == 2'd3 ? 4'd3 : 4'd0)
+                    + (sign_im[2] == 2'd3 ? 4'd3 : 4'd0);
+    re_1 = compress(term(p1[0], sign_re[0]), term(p1[1], sign_re[0]), term(p1[2], sign_re[0]));
+    re_2 = compress(term(p2[0], sign_re[1]), term(p2[1], sign_re[1]), term(p2[2], sign_re[1]));
+    re_3 = compress(re_1[57:0], re_1[115:58], re_2[57:0]);
+    re_4 = compress(re_3[57:0], re_3[115:58], re_2[115:58]);
+    im_1 = compress(term(s2_sum_product[57:0], sign_im[0]), term(s2_sum_product[115:58], sign_im[0]),
+                    term(p1[0], sign_im[1]));
+    im_2 = compress(term(p1[1], sign_im[1]), term(p1[2], sign_im[1]), term(p2[0], sign_im[2]));
+    im_3 = compress(im_1[57:0], im_1[115:58], im_2[57:0]);
+    im_4 = compress(im_2[115:58], term(p2[1], sign_im[2]), term(p2[2], sign_im[2]));
+    im_5 = compress(im_3[57:0], im_3[115:58], im_4[57:0]);
+    im_6 = compress(im_5[57:0], im_5[115:58], im_4[115:58]);
+    product_re = re_4[57:0] + re_4[115:58] + 58'(correction_re);
+    product_im = im_6[57:0] + im_6[115:58] + 58'(correction_im);
   end
 
+  // the shift to the anchor as one-hot selects of its fine (0 to 7) and
+  // coarse (multiples of 8) steps, decoded here so that stage 3 starts from
+  // registers; the selects of a stage that holds no slot are 0, so that the
+  // accumulator adds nothing and needs no enable
   logic        s3_valid;
-  logic [49:0] s3_re;
-  logic [49:0] s3_im;
+  logic [57:0] s3_re;
+  logic [57:0] s3_im;
   logic [2:0]  s3_preset;
   logic [3:0]  s3_preset_index;
-  logic [6:0]  s3_distance;
+  logic [7:0]  s3_fine_re;
+  logic [7:0]  s3_fine_im;
+  logic [8:0]  s3_coarse_re;
+  logic [8:0]  s3_coarse_im;
   logic [9:0]  s3_anchor;
   logic        s3_negate;
   logic        s3_first;
   logic        s3_last;
   logic [1:0]  s3_store;
-  logic [4:0]  s3_dst;
+  logic [5:0]  s3_dst;
   logic [4:0]  s3_bias;
-  logic        s3_final;
+  logic        s3_last_output;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
+      s3_fine_re <= 8'd0;
+      s3_fine_im <= 8'd0;
+      s3_coarse_re <= 9'd0;
+      s3_coarse_im <= 9'd0;
+      s3_negate <= 1'b0;
+      s3_first <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
+      s3_fine_re <= s2_valid ? 8'd1 << s2_distance[2:0] : 8'd0;
+      s3_fine_im <= s2_valid ? 8'd1 << s2_distance[2:0] : 8'd0;
+      s3_coarse_re <= s2_valid ? 9'd1 << s2_distance[6:3] : 9'd0;
+      s3_coarse_im <= s2_valid ? 9'd1 << s2_distance[6:3] : 9'd0;
+      s3_negate <= s2_valid && s2_negate;
+      s3_first <= s2_valid && s2_first;
     end
     s3_re <= product_re;
     s3_im <= product_im;
     s3_preset <= s2_preset;
     s3_preset_index <= s2_preset_index;
-    s3_distance <= s2_distance;
     s3_anchor <= s2_anchor;
-    s3_negate <= s2_negate;
-    s3_first <= s2_first;
     s3_last <= s2_last;
     s3_store <= s2_store;
     s3_dst <= s2_dst;
     s3_bias <= s2_bias;
-    s3_final <= s2_final;
+    s3_last_output <= s2_last_output;
   end
 
   // start values of a group at its anchor
@@ -690,12 +833,25 @@ module eq_trk_builder (
   end
 
   // stage 3: the product shifted to the anchor, truncated, and accumulated
-  // the product is placed 15 bits up and shifted right, so that one shifter
-  // takes the left shifts of up to 15 and every right shift
-  function automatic logic [59:0] align(input logic [49:0] value, input logic [6:0] right);
+  // the product is placed 7 bits up and shifted right, so that one shifter
+  // takes the left shifts of up to 7 and every right shift
+  function automatic logic [59:0] align(input logic [57:0] value, input logic [7:0] fine, input logic [8:0] coarse);
     logic signed [65:0] placed;
-    placed = $signed({{16{value[49]}}, value}) <<< 15;
-    return 60'(placed >>> right);
+    logic signed [65:0] shifted;
+    logic signed [65:0] stepped;
+    logic [65:0]        result;
+    placed = $signed({{8{value[57]}}, value}) <<< 7;
+    stepped = '0;
+    for (int step = 0; step < 8; step++) begin
+      shifted = placed >>> step;
+      stepped |= {66{fine[step]}} & shifted;
+    end
+    result = '0;
+    for (int step = 0; step < 9; step++) begin
+      shifted = stepped >>> (8 * step);
+      result |= {66{coarse[step]}} & shifted;
+    end
+    return result[59:0];
   endfunction
 
   logic [59:0] acc_re;
@@ -706,25 +862,17 @@ module eq_trk_builder (
   logic [59:0] base_im;
   logic [59:0] sum_re;
   logic [59:0] sum_im;
-  logic        acc_clk;
 
   always_comb begin
-    term_re = align(s3_re, s3_distance) ^ {60{s3_negate}};
-    term_im = align(s3_im, s3_distance) ^ {60{s3_negate}};
+    term_re = align(s3_re, s3_fine_re, s3_coarse_re) ^ {60{s3_negate}};
+    term_im = align(s3_im, s3_fine_im, s3_coarse_im) ^ {60{s3_negate}};
     base_re = s3_first ? preset_re : acc_re;
     base_im = s3_first ? preset_im : acc_im;
     sum_re = base_re + term_re + 60'(s3_negate);
     sum_im = base_im + term_im + 60'(s3_negate);
   end
 
-  eq_clock_gate u_acc_gate (
-    .clk         (clk),
-    .enable      (s3_valid | rst),
-    .test_enable (test_mode),
-    .gated_clk   (acc_clk)
-  );
-
-  always_ff @(posedge acc_clk) begin
+  always_ff @(posedge clk) begin
     acc_re <= sum_re;
     acc_im <= sum_im;
   end
@@ -732,9 +880,9 @@ module eq_trk_builder (
   logic        s4_valid;
   logic [9:0]  s4_anchor;
   logic [1:0]  s4_store;
-  logic [4:0]  s4_dst;
+  logic [5:0]  s4_dst;
   logic [4:0]  s4_bias;
-  logic        s4_final;
+  logic        s4_last_output;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -746,7 +894,7 @@ module eq_trk_builder (
     s4_store <= s3_store;
     s4_dst <= s3_dst;
     s4_bias <= s3_bias;
-    s4_final <= s3_final;
+    s4_last_output <= s3_last_output;
   end
 
   // stage 4: leading bit of the larger part, both parts aligned so that it
@@ -784,14 +932,14 @@ module eq_trk_builder (
   logic [15:0] output_im;
 
   assign output_re = output_part(acc_re);
-  assign output_im = s4_dst < 5'd4 ? 16'd0 : output_part(acc_im);
+  assign output_im = s4_dst < 6'd4 ? 16'd0 : output_part(acc_im);
 
   logic        s5_valid;
   logic [32:0] s5_aligned_re;
   logic [32:0] s5_aligned_im;
   logic [9:0]  s5_exponent;
   logic [1:0]  s5_store;
-  logic [4:0]  s5_dst;
+  logic [5:0]  s5_dst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -875,7 +1023,7 @@ module eq_trk_builder (
     if (entry == R_R0) begin : g_reciprocal
       assign entry_write = rcp_result_valid;
     end else begin : g_store
-      assign entry_write = store_write && s5_dst == 5'(entry);
+      assign entry_write = store_write && s5_dst == 6'(entry);
     end
 
     eq_clock_gate u_gate (
@@ -946,7 +1094,7 @@ module eq_trk_builder (
     pending_set = '0;
     pending_clear = '0;
     if (issue && slot_last && (slot_store == STORE_REGISTER || slot_store == STORE_RECIPROCAL)) begin
-      pending_set[slot_dst] = 1'b1;
+      pending_set[dst_register] = 1'b1;
     end
     if (issue && slot_last && slot_store == STORE_RECIPROCAL) begin
       pending_set[R_R0] = 1'b1;
@@ -983,7 +1131,7 @@ module eq_trk_builder (
 
     eq_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((staging_write && s4_dst == 5'(entry)) | rst),
+      .enable      ((staging_write && s4_dst == 6'(entry)) | rst),
       .test_enable (test_mode),
       .gated_clk   (staging_clk)
     );
@@ -1021,7 +1169,7 @@ module eq_trk_builder (
       end else if (covariance_event) begin
         staging_busy <= 1'b0;
       end
-      if (staging_write && s4_final) begin
+      if (staging_write && s4_last_output) begin
         staging_full <= 1'b1;
       end else if (covariance_event) begin
         staging_full <= 1'b0;
@@ -1050,8 +1198,48 @@ module eq_trk_builder (
     end
   end
 
+  // banks of H1 to H3, q2 and q3 that phase A writes and phase B reads in
+  // one body, which must differ
+  bit [1:0] banks_written;
+  bit [1:0] banks_read;
+  bit [1:0] written_now;
+  bit [1:0] read_now;
+
+  function automatic bit [1:0] bank_bit(input logic [5:0] entry);
+    if (entry >= 6'(R_BANKED) && entry < 6'(R_BANKED + REGISTERS - R_SECOND)) begin
+      return 2'b01;
+    end
+    if (entry >= 6'(R_SECOND) && entry < 6'(REGISTERS)) begin
+      return 2'b10;
+    end
+    return 2'b00;
+  endfunction
+
+  always_comb begin
+    written_now = banks_written;
+    read_now = banks_read;
+    if (issue && !slot_phase && slot_last && slot_store == STORE_REGISTER) begin
+      written_now |= bank_bit(dst_register);
+    end
+    if (issue && slot_phase) begin
+      read_now |= bank_bit(a_register) | bank_bit(b_register);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start || rst) begin
+      banks_written <= 2'b00;
+      banks_read <= 2'b00;
+    end else begin
+      banks_written <= written_now;
+      banks_read <= read_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && !rst) begin
+      assert (!(body_end && |(written_now & read_now)))
+        else $error("phase B read a bank that phase A of the same body writes");
       assert (!(|(pending_set & pending & ~pending_clear)))
         else $error("register written again before its previous write");
       assert (!(s5_valid && $signed(s5_exponent) > $signed(10'sd127)))
