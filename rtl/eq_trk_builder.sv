@@ -544,15 +544,73 @@ module eq_trk_builder (
     end
   end
 
-  // P3 as a sum and a carry word, modulo 2**58, from the 13 rows of the
+  // rows of the radix-4 Booth recoding of l b, l a signed lower part of 8
+  // bits and b a 24-bit part, or of -l b when negated: four 25-bit rows with
+  // their sign bits inverted, whose constant -(2**24 + 2**26 + 2**28 + 2**30)
+  // the caller adds, and a word with the 1s of the inverted rows
+  function automatic logic [289:0] low_rows(input logic [7:0] l, input logic [23:0] b, input logic negated);
+    logic [57:0] rows [5];
+    logic [24:0] single;
+    logic [24:0] twice;
+    logic [24:0] row_value;
+    logic [2:0]  digit;
+    logic [1:0]  magnitude;
+    logic        minus;
+    single = 25'($signed(b));
+    twice = {b, 1'b0};
+    rows[4] = '0;
+    for (int row = 0; row < 4; row++) begin
+      digit = {l[2*row + 1], l[2*row], row == 0 ? 1'b0 : l[2*row - 1]};
+      case (digit)
+        3'b001, 3'b010: begin
+          magnitude = 2'd1;
+          minus = 1'b0;
+        end
+        3'b011: begin
+          magnitude = 2'd2;
+          minus = 1'b0;
+        end
+        3'b100: begin
+          magnitude = 2'd2;
+          minus = 1'b1;
+        end
+        3'b101, 3'b110: begin
+          magnitude = 2'd1;
+          minus = 1'b1;
+        end
+        default: begin
+          magnitude = 2'd0;
+          minus = 1'b0;
+        end
+      endcase
+      minus = minus ^ (negated && magnitude != 2'd0);
+      case (magnitude)
+        2'd1: row_value = single;
+        2'd2: row_value = twice;
+        default: row_value = 25'd0;
+      endcase
+      if (minus) begin
+        row_value = ~row_value;
+        rows[4][2 * row] = 1'b1;
+      end
+      row_value[24] = !row_value[24];
+      rows[row] = 58'(row_value) << (2 * row);
+    end
+    return {rows[4], rows[3], rows[2], rows[1], rows[0]};
+  endfunction
+
+  // P3 with the lower parts' share of the imaginary part, signed as P3 is
+  // there, as a sum and a carry word modulo 2**58. P3 has the 13 rows of the
   // radix-4 Booth recoding of a 33 x 25 signed product; a negated row is
-  // inverted and its 1 added in a row of its own. Each row is 34 bits with
+  // inverted and its 1 added in the row of ones. Each row is 34 bits with
   // its sign bit inverted, and the row of ones starts from the constant
-  // -(2**33 + 2**35 + ... + 2**57) that this needs, so that no row is
-  // sign-extended.
-  function automatic logic [115:0] carry_save_product(input logic [32:0] x, input logic [24:0] y);
-    logic [57:0] level [14];
-    logic [57:0] reduced [14];
+  // -(2**33 + 2**35 + ... + 2**57) that this needs, less those of the lower
+  // rows, so that no row is sign-extended.
+  function automatic logic [115:0] carry_save_product(input logic [32:0] x, input logic [24:0] y,
+                                                      input logic [289:0] lower_first,
+                                                      input logic [289:0] lower_second);
+    logic [57:0] level [24];
+    logic [57:0] reduced [24];
     logic [33:0] single;
     logic [33:0] twice;
     logic [33:0] row_value;
@@ -563,7 +621,7 @@ module eq_trk_builder (
     int next;
     single = 34'($signed(x));
     twice = {x, 1'b0};
-    ones = 58'h155_5556_0000_0000;
+    ones = 58'h155_5555_5600_0000;
     extended = {y[24], y};
     for (int row = 0; row < 13; row++) begin
       digit = {extended[2*row + 1], extended[2*row], row == 0 ? 1'b0 : extended[2*row - 1]};
@@ -581,14 +639,18 @@ module eq_trk_builder (
       end
     end
     level[13] = ones;
-    rows = 14;
-    for (int stage = 0; stage < 6; stage++) begin
+    for (int row = 0; row < 5; row++) begin
+      level[14 + row] = lower_first[58*row +: 58];
+      level[19 + row] = lower_second[58*row +: 58];
+    end
+    rows = 24;
+    for (int stage = 0; stage < 7; stage++) begin
       if (rows > 2) begin
         next = 0;
-        for (int row = 0; row < 14; row++) begin
+        for (int row = 0; row < 24; row++) begin
           reduced[row] = 58'd0;
         end
-        for (int group = 0; group < 5; group++) begin
+        for (int group = 0; group < 8; group++) begin
           if (3 * group + 2 < rows) begin
             reduced[next] = level[3*group] ^ level[3*group + 1] ^ level[3*group + 2];
             reduced[next + 1] = ((level[3*group] & level[3*group + 1]) | (level[3*group] & level[3*group + 2])
@@ -596,7 +658,7 @@ module eq_trk_builder (
             next = next + 2;
           end
         end
-        for (int row = 0; row < 14; row++) begin
+        for (int row = 0; row < 24; row++) begin
           if (row >= rows - rows % 3 && row < rows) begin
             reduced[next] = level[row];
             next = next + 1;
@@ -609,10 +671,61 @@ module eq_trk_builder (
     return {level[1], level[0]};
   endfunction
 
+  // the lower parts' share of the real part, re(l) re(b) -+ im(l) im(b),
+  // from the same rows, resolved here
+  function automatic logic [32:0] low_real(input logic [289:0] lower_first, input logic [289:0] lower_second);
+    logic [32:0] level [11];
+    logic [32:0] reduced [11];
+    int rows;
+    int next;
+    for (int row = 0; row < 5; row++) begin
+      level[row] = lower_first[58*row +: 33];
+      level[5 + row] = lower_second[58*row +: 33];
+    end
+    level[10] = 33'h1_5600_0000;
+    rows = 11;
+    for (int stage = 0; stage < 5; stage++) begin
+      if (rows > 2) begin
+        next = 0;
+        for (int row = 0; row < 11; row++) begin
+          reduced[row] = 33'd0;
+        end
+        for (int group = 0; group < 3; group++) begin
+          if (3 * group + 2 < rows) begin
+            reduced[next] = level[3*group] ^ level[3*group + 1] ^ level[3*group + 2];
+            reduced[next + 1] = ((level[3*group] & level[3*group + 1]) | (level[3*group] & level[3*group + 2])
+                                 | (level[3*group + 1] & level[3*group + 2])) << 1;
+            next = next + 2;
+          end
+        end
+        for (int row = 0; row < 11; row++) begin
+          if (row >= rows - rows % 3 && row < rows) begin
+            reduced[next] = level[row];
+            next = next + 1;
+          end
+        end
+        level = reduced;
+        rows = next;
+      end
+    end
+    return level[0] + level[1];
+  endfunction
+
+  // the lower parts' rows: re(l) re(b), negated for the imaginary part, and
+  // im(l) im(b), negated for both parts of a b
+  logic [289:0] lower_re;
+  logic [289:0] lower_re_negated;
+  logic [289:0] lower_im;
+  logic [32:0]  low_share_re;
+
+  assign lower_re = low_rows(s1_low_re, s1_b_re, 1'b0);
+  assign lower_re_negated = low_rows(s1_low_re, s1_b_re, 1'b1);
+  assign lower_im = low_rows(s1_low_im, s1_b_im, s1_form == FORM_AB);
+  assign low_share_re = low_real(lower_re, lower_im);
+
   logic        s2_valid;
   logic [115:0] s2_sum_product;
-  logic [31:0] s2_low_re;
-  logic [31:0] s2_low_im;
+  logic [32:0] s2_low_re;
   logic [1:0]  s2_form;
   logic [6:0]  s2_distance;
   logic [9:0]  s2_anchor;
@@ -626,16 +739,14 @@ module eq_trk_builder (
   logic [4:0]  s2_bias;
   logic        s2_last_output;
 
-  // the lower parts of a times b's parts, the rest of P1 and P2
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
     end
-    s2_sum_product <= carry_save_product(s1_sum_a, s1_sum_b);
-    s2_low_re <= 32'($signed(s1_low_re)) * 32'($signed(s1_b_re));
-    s2_low_im <= 32'($signed(s1_low_im)) * 32'($signed(s1_b_im));
+    s2_sum_product <= carry_save_product(s1_sum_a, s1_sum_b, lower_re_negated, lower_im);
+    s2_low_re <= low_share_re;
     s2_form <= s1_form;
     s2_distance <= distance;
     s2_anchor <= anchor_now;
@@ -651,8 +762,9 @@ module eq_trk_builder (
   end
 
   // stage 2: the three products combined by form and resolved, P1 and P2
-  // each as the engine's sum and carry words 8 bits up and the lower part's
-  // product; a negated word is inverted and its 1 added to the sum
+  // as the engine's sum and carry words 8 bits up, and the lower parts'
+  // share of the real part; a negated word is inverted and its 1 added to
+  // the sum
   function automatic logic [115:0] compress(input logic [57:0] x, input logic [57:0] y, input logic [57:0] z);
     return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
   endfunction
@@ -669,18 +781,15 @@ module eq_trk_builder (
   logic [1:0]   sign_im [3];
   logic [3:0]   correction_re;
   logic [3:0]   correction_im;
-  logic [57:0]  p1 [3];
-  logic [57:0]  p2 [3];
+  logic [57:0]  p1 [2];
+  logic [57:0]  p2 [2];
   logic [115:0] re_1;
   logic [115:0] re_2;
   logic [115:0] re_3;
-  logic [115:0] re_4;
   logic [115:0] im_1;
   logic [115:0] im_2;
   logic [115:0] im_3;
   logic [115:0] im_4;
-  logic [115:0] im_5;
-  logic [115:0] im_6;
   logic [57:0]  product_re;
   logic [57:0]  product_im;
 
@@ -723,24 +832,19 @@ module eq_trk_builder (
       p1[index] = {product[0][50*index +: 50], 8'd0};
       p2[index] = {product[1][50*index +: 50], 8'd0};
     end
-    p1[2] = 58'($signed(s2_low_re));
-    p2[2] = 58'($signed(s2_low_im));
-    correction_re = sign_re[1] == 2'd3 ? 4'd3 : 4'd0;
-    correction_im = (sign_im[0] == 2'd3 ? 4'd2 : 4'd0) + (sign_im[1] == 2'd3 ? 4'd3 : 4'd0)
-                    + (sign_im[2] == 2'd3 ? 4'd3 : 4'd0);
-    re_1 = compress(term(p1[0], sign_re[0]), term(p1[1], sign_re[0]), term(p1[2], sign_re[0]));
-    re_2 = compress(term(p2[0], sign_re[1]), term(p2[1], sign_re[1]), term(p2[2], sign_re[1]));
-    re_3 = compress(re_1[57:0], re_1[115:58], re_2[57:0]);
-    re_4 = compress(re_3[57:0], re_3[115:58], re_2[115:58]);
+    correction_re = sign_re[1] == 2'd3 ? 4'd2 : 4'd0;
+    correction_im = (sign_im[0] == 2'd3 ? 4'd2 : 4'd0) + (sign_im[1] == 2'd3 ? 4'd2 : 4'd0)
+                    + (sign_im[2] == 2'd3 ? 4'd2 : 4'd0);
+    re_1 = compress(term(p1[0], sign_re[0]), term(p1[1], sign_re[0]), term(p2[0], sign_re[1]));
+    re_2 = compress(re_1[57:0], re_1[115:58], term(p2[1], sign_re[1]));
+    re_3 = compress(re_2[57:0], re_2[115:58], 58'($signed(s2_low_re)));
     im_1 = compress(term(s2_sum_product[57:0], sign_im[0]), term(s2_sum_product[115:58], sign_im[0]),
                     term(p1[0], sign_im[1]));
-    im_2 = compress(term(p1[1], sign_im[1]), term(p1[2], sign_im[1]), term(p2[0], sign_im[2]));
+    im_2 = compress(term(p1[1], sign_im[1]), term(p2[0], sign_im[2]), term(p2[1], sign_im[2]));
     im_3 = compress(im_1[57:0], im_1[115:58], im_2[57:0]);
-    im_4 = compress(im_2[115:58], term(p2[1], sign_im[2]), term(p2[2], sign_im[2]));
-    im_5 = compress(im_3[57:0], im_3[115:58], im_4[57:0]);
-    im_6 = compress(im_5[57:0], im_5[115:58], im_4[115:58]);
-    product_re = re_4[57:0] + re_4[115:58] + 58'(correction_re);
-    product_im = im_6[57:0] + im_6[115:58] + 58'(correction_im);
+    im_4 = compress(im_3[57:0], im_3[115:58], im_2[115:58]);
+    product_re = re_3[57:0] + re_3[115:58] + 58'(correction_re);
+    product_im = im_4[57:0] + im_4[115:58] + 58'(correction_im);
   end
 
   // the shift to the anchor as one-hot selects of its fine (0 to 7) and
