@@ -152,13 +152,14 @@ yet and stand in ``signoff/pending``.
      - Fixed. The builder has a datapath of its own that issues its
        program in order, one complex product a cycle from three real
        products, two of them on the solver engine's multipliers in the
-       cycles the solver leaves free, at 166 cycles a block with one block
-       in flight. DMRS index 2 is taken in 35,194 cycles (162.2 a block,
-       299.2 before), and the slot ends 245,186 cycles after its last pilot
-       word is due at full rate (275,325 before). The tracker is 94,508
-       cells at the flow's synthesis (82,060 before) and 87,167 logic cells
-       at sign-off's size check (75,951 before), over 84,000 (Tracker
-       chapter, Builder throughput, Synthesis and timing).
+       cycles the solver leaves free, at 110 cycles a block, with the
+       outputs of one block beside the pivots of the next. DMRS index 2 is
+       taken in 23,476 cycles (108.2 a block, 299.2 before), and the slot
+       ends 233,379 cycles after its last pilot word is due at full rate
+       (275,325 before). The tracker is 91,791 cells at the flow's synthesis
+       (82,060 before) and 84,916 logic cells at sign-off's size check
+       (75,951 before), over 84,000 (Tracker chapter, Builder throughput,
+       Synthesis and timing).
      - ``test=workload``: intake time of DMRS index 2 and ``pilot_cycles``
        with the slot time (tracker's and top level's bench items); unit bench
        ``tb/unit/eq_tracker/run.sh`` (four runs) and ``+test=slot``, compared
@@ -182,15 +183,15 @@ yet and stand in ``signoff/pending``.
        plan's 300 cycles.
      - low
      - Fixed by a restated budget, whose first part the first result now
-       exceeds. With the builder's own datapath the first result comes
-       1,151 cycles after the last pilot word is taken (1,568 before), of
-       which the unit bench puts 671 before the tracker's first set.
+       meets. With the builder's own datapath the first result comes
+       1,062 cycles after the last pilot word is taken (1,568 before), of
+       which the unit bench puts 692 before the tracker's first set.
        Counted from the cycle in which the last pilot word is due at full
-       rate, as the slot time now is, the 33,893 cycles that the word waits
-       while the builder takes DMRS index 2 come first (35,044 in all). The
+       rate, as the slot time now is, the 22,175 cycles that the word waits
+       while the builder takes DMRS index 2 come first (23,237 in all). The
        plan's revision restates the split as 26,000 cycles to the first
        result and 94 a group-symbol, 243,306 of the 245,760 cycles; the
-       workload run reads 245,163, inside 245,760 at 91 cycles a
+       workload run reads 233,356, inside 243,306 at 91 cycles a
        group-symbol.
      - ``test=workload`` figures
    * - T4

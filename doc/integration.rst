@@ -405,12 +405,6 @@ These stand in ``signoff/pending`` and the README's status as of commit
    * - gate-level simulation of the synthesized netlist
      - 9 of 9 runs fail (bench checks armed by a power-up reset pulse); 9 of 9 on the final netlist pass
      - all pass
-   * - last pilot word due at full rate to the first result
-     - 35,044 cycles (workload run, 300c318)
-     - 26,000 (Design plan, Revision after the first full pass)
-   * - slot time from the last pilot word due at full rate
-     - 245,163 cycles (workload run), 245,186 and 245,161 (``scripts/run_slot.sh``), at 300c318
-     - 245,760
    * - ``scan_en`` setup in ``shift``
      - -3051.9 ps flat at SS; alone, -834.3 ps in the lane and -1267.1 ps in the tracker, on the first pass's final databases (``make budgets``, 73cf592)
      - 0 ps

@@ -292,17 +292,16 @@ requirements changes; three locked limits follow the measurements.
 - Slot time. The slot time counts from the first offer of the slot's last
   pilot word, with pilots offered at full rate, so that pacing inside the
   tracker shows in ``first_result_cycles`` and in the slot goal.
-- Slot budget. Counted that way, the first result comes 35,044 cycles after
-  the last pilot word is due, because that word waits 33,893 cycles while
-  the covariance builder takes DMRS index 2, and the result follows 1,151
-  cycles after the word is taken (671 of them before the tracker's first
+- Slot budget. Counted that way, the first result comes 23,237 cycles after
+  the last pilot word is due, because that word waits 22,175 cycles while
+  the covariance builder takes DMRS index 2, and the result follows 1,062
+  cycles after the word is taken (692 of them before the tracker's first
   coefficient set). The 300 cycles of the first budget cannot hold, so the
   split is restated below. With the first result inside 26,000 cycles, a
   group-symbol must take at most 94 cycles for the slot to fit, which is
   tighter than the goal of 104 cycles. The workload run measures 91 cycles
-  and no cycles at a symbol change, 245,163 cycles a slot. That is inside
-  245,760 but over the split's 243,306, because the first result takes more
-  than its 26,000 cycles.
+  and no cycles at a symbol change, 233,356 cycles a slot, inside the
+  split's 243,306.
 
   .. list-table::
      :header-rows: 1
@@ -312,7 +311,7 @@ requirements changes; three locked limits follow the measurements.
        - measured
      * - last pilot word due to the first result
        - 26,000
-       - 35,044
+       - 23,237
      * - cycles per group-symbol, busiest lane
        - 94
        - 91
@@ -321,4 +320,4 @@ requirements changes; three locked limits follow the measurements.
        - 0
      * - slot, ``first + 2309 x group + 13 x change``
        - 243,306 of 245,760
-       - 245,163
+       - 233,356

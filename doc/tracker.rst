@@ -514,11 +514,12 @@ parts, worth ``m 2**x``. A store rounds the accumulator half up to a 32-bit
 mantissa whose larger part has its leading bit at bit 30, and keeps it as
 the upper part ``h = round(m / 2**8)`` (24 bits) and the lower part
 ``l = m - 2**8 h`` (signed, 8 bits). ``h`` alone is the value rounded to 24
-bits. An operand is ``h`` at exponent ``x + 8`` or ``l`` at ``x``, so a
-value kept at 32 bits takes two slots as one factor of a product and three
-(without the product of the two lower parts) as both. A stored exponent
-below -128 flushes the value to zero, which in the self-test's blocks happens
-only to zeros.
+bits. Operand ``a`` of a product is read at 32 bits, as ``m`` at ``x`` if the
+slot's ``a_wide`` bit is set and as ``2**8 h`` at ``x`` otherwise. Operand
+``b`` is ``h`` at ``x + 8`` or ``l`` at ``x``. A value kept at 32 bits thus
+takes one slot as operand ``a`` and two (without the product of the two lower
+parts) as both factors. A stored exponent below -128 flushes the value to
+zero, which in the self-test's blocks happens only to zeros.
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +542,11 @@ only to zeros.
    * - ``W 2**10``, the diagonal's start value
      - 27-bit integer
 
-A product is exact. It enters the accumulator (60 bits per part) shifted by
-the exponents of its operands less the group's anchor, and is truncated below
-the anchor. A group of products has either a fixed anchor or one 8 bits or 0
-below the exponent of its first product, and a start value at its anchor:
+A product is exact and 58 bits wide. It enters the accumulator (60 bits per
+part) shifted by the exponents of its operands less the group's anchor, at
+most 7 bits to the left, and is truncated below the anchor. A group of
+products has either a fixed anchor or one 0 or 8 bits above the exponent of
+its first product, and a start value at its anchor:
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +573,7 @@ below the exponent of its first product, and a start value at its anchor:
      - -10
      - ``W 2**10 + 2**9`` on the diagonal, ``2**9`` in both parts elsewhere
    * - every other product
-     - 8 or 0 below the first product
+     - 0 or 8 above the first product
      - 0
 
 An output part is the accumulator shifted down by 10 and saturated to 16
@@ -588,48 +590,76 @@ Program
 ~~~~~~~
 
 The model (``model/tracker.py``) writes the arithmetic as two programs of
-slots, ``REGULARIZATION_PROGRAM`` (7 slots) and ``BLOCK_PROGRAM`` (132
-slots), and executes them in order. Each slot is one complex product. Its
-word gives both operands and their parts, the form (``a b``, ``conj(a) b``,
-``a conj(b)`` or ``re(a conj(b))``), the sign, the group's anchor and start
-value for a group's first slot, and the store and its destination for a
-group's last. ``python3 model/tracker.py --write-rtl`` writes both programs
-into ``eq_trk_builder_program`` (49-bit words, the block program from address
-7, and the first two words of each program as constants for a block's start),
-which the RTL issues in order. A block takes these slots:
+slots, ``REGULARIZATION_PROGRAM`` (4 slots) and ``BLOCK_PROGRAM`` (109
+slots). Each slot is one complex product. Its word gives both operands and
+their parts, the form (``a b``, ``conj(a) b``, ``a conj(b)`` or
+``re(a conj(b))``), the sign, the group's anchor and start value for a
+group's first slot, the store and its destination for a group's last, and the
+slot's phase. A block's slots form two phases, in program order:
 
 .. list-table::
    :header-rows: 1
 
-   * - slots
+   * - phase
+     - slots
      - groups, in program order
-   * - 12
+   * - A
+     - 12
      - ``g1`` and its reciprocal, ``e1**H e2``, ``e1**H e3``
-   * - 14
+   * - A
+     - 9
      - ``v``, ``c r0`` for both coefficients, ``W r0``, ``l2``, ``l3``, ``h1``
-   * - 17
+   * - A
+     - 9
      - ``q2`` with ``D l2`` after it, ``a3``
-   * - 10
+   * - A
+     - 10
      - ``g2`` and its reciprocal, ``q2**H a3 + D conj(l2) l3``
-   * - 2
-     - ``s1`` of rows 0 and 1
-   * - 8
+   * - A
+     - 5
      - ``v``, ``n r0``, ``W r0``, ``l32``
-   * - 18
+   * - A
+     - 12
      - ``q3`` in place of ``a3``, ``y`` after the first, ``D l32``, ``D y``
-   * - 9
-     - ``g3`` and its reciprocal, ``h2``, ``s2`` of rows 0 and 1
-   * - 4
+   * - A
+     - 7
+     - ``g3`` and its reciprocal, ``h2``
+   * - A
+     - 3
      - ``v``, ``W r0``, ``h3``
-   * - 2
-     - ``s3`` of rows 0 and 1
-   * - 36
+   * - B
+     - 6
+     - ``s_k`` of rows 0 and 1
+   * - B
+     - 36
      - the 10 outputs by rows, 3 slots each, and after rows 0 and 1 the
        ``s_k`` of rows 2 and 3
 
 The ``s_k`` of a row are formed a row ahead into two banks of three
-registers. The block's first output slot waits for the covariance staging
-and its last slot ends the block.
+registers. The builder runs one body of 109 slots (``BODY_PROGRAM``), in
+which phase B of a block is interleaved with phase A of the next. Its order
+comes from a list scheduler in the model. Each step places the group that can
+start soonest and, of those, the one with the longest path to the end of its
+phase, a dependent slot counting 6 cycles after its producer's last slot and
+a user of ``r0`` 10 cycles after its pivot's. The distances from the previous
+body's groups are counted against the body's period, so the schedule is
+repeated until the period settles.
+
+The values that phase A leaves for phase B (``h1`` to ``h3``, ``q2`` and
+``q3``) are kept in two banks. Phase A of a block writes the bank of the
+block's parity, and phase B of the block reads that bank while phase A of the
+next block writes the other. Phase B reads ``q1 = e1`` from a
+copy of the first residual, taken as the body that ran the block's phase A
+ends, so that the next block's residuals can load. Phase B's own ``s_k`` need
+no second bank. The model runs a block alone as phase A and then phase B,
+which gives the same values as the bodies, and the self-test checks this on
+every block of its accuracy sets.
+
+``python3 model/tracker.py --write-rtl`` writes the regularization program and
+the body into ``eq_trk_builder_program`` (51-bit words, the body from address
+4, and the first two words of each as constants for a body's start), which
+the RTL issues in order. The body's first output slot waits for the
+covariance staging, and phase B's last output slot fills it.
 
 Datapath
 ~~~~~~~~
@@ -652,6 +682,8 @@ Datapath
      - ``D l2`` then ``D l32``, ``D y``, ``y``
    * - 21 to 26
      - ``s_k`` of a row, two banks
+   * - 27 to 37
+     - the second bank of registers 7 to 17
 
 Registers 0 and 2 to 6 keep the lower part, and the others only ``h``. Each
 operand has a read multiplexer over the sources that the programs read
@@ -661,20 +693,23 @@ picks, which are decoded from the program word as it enters the instruction
 register. The operands of commutative products are ordered to
 keep the two sets small (``e1**H e2`` is formed as the sum of
 ``e2 conj(e1)``, for instance), and a square ``|q|**2`` takes operand ``a``
-from ``b``'s read. The builder's own multiplier uses radix-4 Booth recoding,
-with 26-bit rows whose sign bits are inverted and a constant in the row of
-ones in place of sign extension.
-The
+from ``b``'s read. A register of two banks is picked by the block's parity
+and the slot's phase as the word enters the instruction register. The
 builder also holds the block's three residuals, which are loaded in order and
-kept until the block's last slot has issued, ``W 2**10``, and the
-``cfg_regularization`` that ``W`` was formed from, which is sampled as a
-block's first residual is held. Each register and residual is written
-through its own clock gate.
+kept until the body that runs the block's phase A ends, the copy of the first
+residual, ``W 2**10``, and the ``cfg_regularization`` that ``W`` was formed
+from, which is sampled as a block's first residual is held. Each register and
+residual is written through its own clock gate.
 
-A complex product is formed from three real products, ``P1 = re a re b`` and
-``P2 = im a im b`` on the engine's two 24 x 24-bit multipliers and
-``P3 = (re a +- im a)(re b + im b)`` on the builder's own 25 x 25-bit
-multiplier:
+A complex product is formed from three real products, ``P1 = re a re b``,
+``P2 = im a im b`` and ``P3 = (re a +- im a)(re b + im b)``. The engine's two
+24 x 24-bit multipliers take the upper parts of ``re a`` and ``im a`` for
+``P1`` and ``P2``. ``P3`` is formed on the builder's own 33 x 25-bit
+multiplier, which uses radix-4 Booth recoding, with rows whose sign bits are
+inverted and a constant in the row of ones in place of sign extension. The
+products of ``a``'s lower parts with ``b``'s parts are Booth rows of the same
+kind: their share of the imaginary part joins the rows of ``P3``, and their
+share of the real part is summed in a tree of its own:
 
 .. list-table::
    :header-rows: 1
@@ -711,13 +746,17 @@ A slot passes these stages:
      - scoreboard check, operand reads and parts, sum of the exponents, the
        engine's multiplier operands and the sums for ``P3``
    * - 1
-     - ``P1`` and ``P2`` in the engine's stage 1, ``P3`` here, each reduced to
-       a sum and a carry word; the group's anchor and the product's shift
+     - ``P1`` and ``P2`` in the engine's stage 1, ``P3`` with the lower
+       parts' share of the imaginary part here, each reduced to a sum and a
+       carry word, and the lower parts' share of the real part; the group's
+       anchor and the product's shift
    * - 2
      - combination by form and one carry-propagate adder per part, exact
-       modulo ``2**50``; the group's start value
+       modulo ``2**58``; the shift decoded into one-hot selects of its
+       1-bit and 8-bit steps
    * - 3
-     - shift to the anchor, truncation and accumulation
+     - the group's start value, shift to the anchor, truncation and
+       accumulation
    * - 4
      - leading bit of the larger part and both parts aligned to it; output
        rounding and saturation into the covariance staging, ``W 2**10``, or
@@ -729,19 +768,31 @@ A slot passes these stages:
 The prefetched program word and the one after it are held in registers, so
 that the lookup starts from the program counter. A scoreboard holds a slot
 while a register that it reads is pending, from the issue of the slot that
-ends the group writing it until the write. A dependent slot therefore issues
-6 cycles after its producer's last slot, and a user of ``r0`` 10 cycles after
-its pivot's. A slot that reads a residual waits until it is loaded. The
-builder issues only in the cycles in which the engine's multipliers are free.
-Every register receives the same operations in the same order as in the
-model's programs, so the builder gives the model's values.
+ends the group writing it until the write. It keeps one bit for each of the
+38 registers of both banks. A dependent slot therefore issues 6 cycles after
+its producer's last slot, and a user of ``r0`` 10 cycles after its pivot's. A
+slot that reads a residual waits until it is loaded. The builder issues only
+in the cycles in which the engine's multipliers are free. The accumulator is
+clocked in every cycle, without a clock gate, and the shift selects of a
+stage without a slot are 0, so that it adds nothing. Every register receives
+the same operations in the same order as in the model's programs, so the
+builder gives the model's values.
+
+A body runs phase A of the block in the residual registers together with
+phase B of the block before it. The first block after none runs phase A
+alone. A block with no next block at hand when its body ends (the slot's last
+block, or a pause in the input), or before a change of ``cfg_regularization``,
+is drained by a body of phase B alone, and the regularization program runs
+after the drain. The slots of a phase that does not run are skipped, a cycle
+each.
 
 The block's first output is held while the staging still holds the previous
 block, and the staging is sent once the previous slot's ``sts_slot_done``
 allows it. The block number on ``cov_rb`` counts from 0 to 216 and wraps.
-The builder takes 166 cycles a block (Cycle counts, Builder throughput): 132
-slots, about 32 cycles in which a slot waits for its operands, and 2 cycles
-from a block's last slot to the next block's first.
+In a run of blocks the builder takes 110 cycles a block (Cycle counts,
+Builder throughput): the body's 109 slots, which issue without waiting for
+their operands, and 1 cycle from a body's last slot to the next body's
+first.
 
 Accuracy
 ~~~~~~~~
@@ -789,9 +840,12 @@ tracker bench's bound, and gives:
 
 The sets at ``d`` of 64 and 128 have 300 blocks each, the others 100. The
 largest errors are at ``d`` of 64 with two interferers, where ``q3`` is the
-small remainder of two large vectors. Below a ``d`` of 64, ``W 2**10``, the
-accumulator and the exponents can wrap, as the model keeps them, so the
-output is not specified there, and every block still completes.
+small remainder of two large vectors. On these sets the self-test also checks
+that every product fits 58 bits, that no product is shifted more than 7 bits
+to the left and that no sum leaves the 60-bit accumulator. Below a ``d`` of
+64, ``W 2**10``, the accumulator and the exponents can wrap, as the model
+keeps them, so the output is not specified there, and every block still
+completes.
 
 Configuration sampling
 ----------------------
@@ -838,7 +892,7 @@ Cycle counts
 Measured by ``tb/unit/eq_tracker/run.sh`` (``FIGURE`` lines, the same in every
 slot of the base run without gaps, and within four cycles in the other runs
 but for the frozen slot, whose sets are queued up to 11 cycles sooner and
-whose first set comes up to 12 cycles later).
+whose last covariance inverse comes 48 cycles sooner).
 The first column is the RTL with two engines, four multipliers each and a
 correlator that took each word whole, the second the shared engine running
 both programs with the correlator taking one word every two cycles, the third
@@ -857,32 +911,32 @@ described here, on the same bench and stimulus.
      - 186
      - 305
      - 305
-     - 166
+     - 111
    * - slot's last estimate word at the pin to set 0 queued
      - 409
      - 871
      - 861
-     - 521
+     - 466
    * - slot's last estimate word at the pin to set 1 queued
      - 441
      - 980
      - 970
-     - 578
+     - 523
    * - last residual out of the input buffer to the last covariance inverse
      - 98
      - 267
      - 259
-     - 168
+     - 271
    * - slot's last pilot word at the pin to ``bc_valid`` of symbol 0
      - 413
      - 1,014
      - 1,012
-     - 671
+     - 692
    * - slot's last estimate word at the pin to ``bc_valid`` of symbol 0
      - 470
      - 1,113
      - 1,111
-     - 833
+     - 799
 
 The top-level testbench (``+test=workload``, pilots offered whenever the
 intake has a credit, no gaps) gives the intake time of each DMRS symbol and
@@ -890,7 +944,7 @@ the slot time. The slot time from the first offer of the slot's last pilot
 word adds to the bench's slot time the cycles that this word waited, the
 intake time of the slot less the 2,603 cycles of a slot offered at full rate.
 The full-slot run (``scripts/run_slot.sh``, ``+test=slot``) gives the same
-211,293 cycles now for both its slots (211,710 before the builder's own
+211,204 cycles now for both its slots (211,710 before the builder's own
 datapath).
 
 .. list-table::
@@ -911,23 +965,23 @@ datapath).
    * - DMRS index 2 taken in, cycles
      - 64,934
      - 64,915
-     - 35,194
+     - 23,476
    * - DMRS index 2, cycles per resource block
      - 299.2
      - 299.2
-     - 162.2
+     - 108.2
    * - slot time from the last pilot word taken
      - 211,711
      - 211,710
-     - 211,293
+     - 211,204
    * - slot time from the first offer of the last pilot word
      - 276,626
      - 275,324
-     - 245,186
+     - 233,379
    * - ``first_result_cycles``, from the last pilot word taken
      - 1,569
      - 1,568
-     - 1,151
+     - 1,062
 
 On the shared engine the builder set the pace of DMRS index 2 and of the
 slot's end. It needed about 100 cycles per residual, so the 8-word input
@@ -937,26 +991,29 @@ the first offer of its last word, over the 245,760 of the slot. The slot time
 from the last word taken left 34,050 cycles, so DMRS index 2 had to be taken
 within about 35,350 cycles, at most 162 cycles a block.
 
-With the builder's own datapath DMRS index 2 is taken in 35,194 cycles (162.2
-a block), and the slot ends 245,186 cycles after the first offer of its last
-word, 574 cycles inside the slot. The builder still sets the pace of DMRS
-index 2, so the input buffer stays full and a block's residuals wait while
-the block before it is built.
+DMRS index 2 is now taken in 23,476 cycles (108.2 a block), and the slot ends
+233,379 cycles after the first offer of its last word, 12,381 cycles inside
+the slot. The first result comes 23,237 cycles after the slot's last pilot
+word is due at full rate, within the 26,000 of the slot budget. The builder
+still sets the pace of DMRS index 2, so the input buffer stays full and a
+block's residuals wait while the block before it is built.
 
 Builder throughput
 ~~~~~~~~~~~~~~~~~~
 
-The block program has 132 slots of one complex product each, and the builder
-issues at most one a cycle. With a dependent slot 6 cycles after its
-producer's last slot and a user of ``r0`` 10 cycles after its pivot's, the
-slots of a block wait about 32 cycles for their operands in program order.
-Nearly all of the waiting is on the chain of the three pivots, since each
-pivot's reciprocal, Newton step and coefficient come before the next
-projections, and the outputs need the last pivot's scale. With 2 cycles from
-a block's last slot to the next block's first, a block takes 166 cycles. The
-slot time from the last word taken leaves 34,467 cycles, so DMRS index 2 must
-be taken within about 35,770 cycles, at most about 164.8 cycles a block, and
-it is taken at 162.2. Four choices keep the builder within that:
+A block has 109 slots of one complex product each, and the builder issues at
+most one a cycle. With a dependent slot 6 cycles after its producer's last
+slot and a user of ``r0`` 10 cycles after its pivot's, a block issued alone in
+program order would take about 140 cycles. Nearly all of the waiting is on the
+chain of the three pivots, since each pivot's reciprocal, Newton step and
+coefficient come before the next projections, and the outputs need the last
+pivot's scale. Phase B of the previous block fills these waits, so the body's
+109 slots issue without a wait, and with 1 cycle between bodies a block takes
+110 cycles. The builder sets the pace of DMRS index 2, and the tracker sends a
+slot's first set only after its last covariance inverse, so the first result
+comes about 217 block times after the start of DMRS index 2. Five choices keep
+the builder within the 26,000 cycles from the slot's last pilot word due to
+its first result:
 
 - The programs are issued in order from a ROM of slot words whose fields
   drive the datapath directly, so there is no instruction decoder. A group's
@@ -975,10 +1032,11 @@ it is taken at 162.2. Four choices keep the builder within that:
 - The Newton step is the second factor of each use of ``1/g`` (``(c r0) v``),
   so the product with ``r0`` and the step run side by side, and ``W`` is
   formed again only when ``cfg_regularization`` has changed.
-
-The waits could be filled with the next block's first groups, which need
-only its residuals, at the cost of a second set of residual registers and of
-the first pivot's registers.
+- Operand ``a`` is read at 32 bits, so a product with a 32-bit coefficient
+  takes one slot, and phase B of a block runs in the waits of phase A of the
+  next. The second bank of the values that pass from phase A to phase B and
+  the copy of the first residual cost about 670 flip-flops, and no second set
+  of residual registers is needed.
 
 Synthesis and timing
 --------------------
@@ -1136,8 +1194,16 @@ accumulator, and +148.7 ps in the engine. The worst path of the partition is the
 correlator's, at -17.3 ps from the registered beat operands through the
 products into stage 3, with unchanged RTL (+27.6 ps in the mapping of the
 full-rate correlator's run), so the spread of the mapping alone moves that
-path by some 45 ps. These are estimates without wires or a clock tree, and
-the check has not been repeated for the Gram-Schmidt builder.
+path by some 45 ps. These are estimates without wires or a clock tree.
+
+The builder with its two phases and operand ``a`` at 32 bits has 25,813
+cells at the flow's synthesis, its program ROM's 931 included, and
+sign-off's size check counts 84,916 logic cells for the partition, 916 over
+the ceiling of 84,000. Of its 3,823 flip-flops, 672 hold the second bank and
+the copy of the first residual. The same static timing check with the flow's
+SDC and the LVT, RVT and SLVT SS libraries gives +40.7 ps as the worst slack
+of a path into the builder, from the engine's product registers through the
+combination of stage 2, and no failing endpoint in the partition.
 
 The correlator was not placed in this revision. A static timing check of the
 synthesized netlist without wires (OpenSTA, the LVT, RVT and SLVT SS

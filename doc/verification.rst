@@ -440,27 +440,27 @@ Figures
      - ``test=workload``
      - lane 0's groups of symbol 1 on ``dmp``: cycles from group 0 to group 650, divided by 164
    * - ``first_result_cycles``
-     - 35,044
+     - 23,237
      - ``test=workload``
-     - slot's last pilot word due at full rate to its first result word (1,151 from the word taken)
+     - slot's last pilot word due at full rate to its first result word (1,062 from the word taken)
    * - ``symbol_change_cycles``
      - 0
      - ``test=workload``
      - gap from group 650 of symbol 0 to group 0 of symbol 1, less ``group_symbol_cycles``, not below 0
    * - ``pilot_cycles``
-     - 36,496
+     - 24,778
      - ``test=workload``
-     - slot's first to last pilot word taken (DMRS index 0 and 1 take 650 cycles each, index 2 35,194)
+     - slot's first to last pilot word taken (DMRS index 0 and 1 take 650 cycles each, index 2 23,476)
    * - ``slot_cycles``
-     - 245,186
+     - 233,379
      - ``scripts/run_slot.sh``, ``test=workload``
      - slot's last pilot word due at full rate to its last result word (both slots of the full-slot run; the workload prints it without ``FIGURE``)
 
-The slot goal gives 35,044 + 2,309 x 91 + 13 x 0 = 245,163 cycles against
-245,760, and the full-slot run measures 245,186 and 245,161 in its two
-slots (commit 300c318). The last pilot word is due at cycle 2,638
-of the workload run and taken at cycle 36,531, because the covariance
-builder takes DMRS index 2 at about 54 cycles a word (162.2 a block).
+The slot goal gives 23,237 + 2,309 x 91 + 13 x 0 = 233,356 cycles against
+245,760, and the full-slot run measures 233,379 and 233,357 in its two
+slots (commit 02058d8). The last pilot word is due at cycle 2,638
+of the workload run and taken at cycle 24,813, because the covariance
+builder takes DMRS index 2 at about 36 cycles a word (108.2 a block).
 Before the builder had its own datapath the goal read 275,301 and the
 full-slot run 275,325, both failing.
 
