@@ -1196,11 +1196,11 @@ products into stage 3, with unchanged RTL (+27.6 ps in the mapping of the
 full-rate correlator's run), so the spread of the mapping alone moves that
 path by some 45 ps. These are estimates without wires or a clock tree.
 
-The builder with its two phases and operand ``a`` at 32 bits has 25,813
-cells at the flow's synthesis, its program ROM's 931 included, and
-sign-off's size check counts 84,916 logic cells for the partition, 916 over
-the ceiling of 84,000. Of its 3,823 flip-flops, 672 hold the second bank and
-the copy of the first residual. The same static timing check with the flow's
+The builder with its two phases and operand ``a`` at 32 bits has 24,882
+cells at the flow's synthesis and its program ROM 931, and sign-off's size
+check counts 84,916 logic cells for the partition, 916 over the ceiling of
+84,000. Of its 3,823 flip-flops, 672 hold the second bank and the copy of the
+first residual. The same static timing check with the flow's
 SDC and the LVT, RVT and SLVT SS libraries gives +40.7 ps as the worst slack
 of a path into the builder, from the engine's product registers through the
 combination of stage 2, and no failing endpoint in the partition.

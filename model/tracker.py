@@ -641,7 +641,7 @@ ANCHOR_OUTPUT = -10
 # reads its register, or r0 after a reciprocal store
 ISSUE_LATENCY = 6
 RECIPROCAL_LATENCY = 10
-# cycles from a body's last slot to the next body's first
+# cycles from the issue of a body's last slot to the issue of the next body's first
 BODY_GAP = 2
 
 

@@ -197,7 +197,7 @@ module eq_trk_builder (
   assign restart = !formed || cfg_regularization != regularization;
   assign pivot_base = {regularization, 2'b00};
 
-  // A body runs phase A of the block in the residual registers and phase B
+  // a body runs phase A of the block in the residual registers and phase B
   // of the block before it (previous). The first block after none runs
   // phase A alone. A block with no next block at hand, or before a change
   // of the regularization, is drained by a body of phase B alone. The slots
