@@ -38,9 +38,10 @@ outline, the clock trees and the flow. The tracker of the pipelined RTL was
 signed off (SIGNOFF PASS, `signoff_eq_tracker_route2`, 276e0f6), but its RTL
 has changed since: the covariance builder is now Gram-Schmidt in the
 Woodbury form, within 0.50 LSB of a floating-point inverse in every unit
-bench run, and the tracker is within its cell ceiling at 80,545 logic cells
-(3429c00); on that RTL it reaches global route, where the builder's
-accumulator misses setup (`builder_precision`), and it is not routed. The
+bench run, and takes 111 cycles a block (166 before), so the first result
+comes 23,237 cycles after the last pilot word is due, within 26,000; the
+tracker reads 77,855 logic cells against its ceiling of 84,000 (2c454ec).
+It is not routed on this RTL. The
 lane, with its memories
 moved off the via-only track and its scan chains ordered along the clock
 tree, reached a final database with no violation in the router's own
@@ -71,16 +72,21 @@ its accuracy (2482e5e to 687b442), and the tracker's area steps keep it
 within its ceiling (3429c00); and the core-register access and the pin
 registers of `pilot_ready` and `data_req_valid` take a `clk` copy of the
 core-up flag, so a read performed as `rst_n` falls returns one cycle's count
-(b826aa5). These changes reach the tracker and the top level, whose routed
+(b826aa5); the builder reads a 32-bit operand in one slot and runs the
+outputs of a block interleaved with the pivots of the next in two register
+banks, 111 cycles a block instead of 166, so the first result is within the
+plan's 26,000 cycles again (f6b44dd to 48ef645); and area steps in the
+engine, correlator and input buffer, every result and cycle count
+unchanged, make room for it (b796b0a to e7e01b1). These changes reach the tracker and the top level, whose routed
 databases and sign-off figures below are of the RTL before them; the lane's
 RTL is unchanged.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | cycles per group-symbol, busiest lane | 104 | 91 | workload run, 4db363c |
-| slot time from the last pilot word due at full rate (goal) | 245,760 | 245,163 with the Gram-Schmidt builder (235,607 before it, 275,301 before T1's fix) | workload run, 300c318 (b09fe34 before) |
-| slot time, full-slot run | 245,760 | 245,186 / 245,161 with the Gram-Schmidt builder (235,631 / 235,618 before it) | `scripts/run_slot.sh`, 300c318 (b09fe34 before) |
-| first result after the last pilot word due (plan's restated budget, 29ed7ef) | 26,000 | 35,044 with the Gram-Schmidt builder, 166 cycles a block (open; 25,488 before it) | workload run, 300c318 (b09fe34 before) |
+| slot time from the last pilot word due at full rate (goal) | 245,760 | 233,379, checked by the workload run (245,186 with the Gram-Schmidt builder at 166 cycles a block, 235,607 before it, 275,301 before T1's fix) | workload run, 2c454ec (300c318, b09fe34 before) |
+| slot time, full-slot run | 245,760 | 233,379 / 233,357, first results 23,237 / 23,215 of 26,000 (245,186 / 245,161 at 166 cycles a block, 235,631 / 235,618 before the Gram-Schmidt builder) | `scripts/run_slot.sh`, 2c454ec (300c318, b09fe34 before) |
+| first result after the last pilot word due (plan's restated budget, 29ed7ef) | 26,000 | 23,237, checked by the workload run, 111 cycles a block (35,044 at 166 cycles a block, 25,488 before the Gram-Schmidt builder) | workload run, 2c454ec (300c318, b09fe34 before) |
 | symbol change gap | 20 | 0 | workload run, 4db363c |
 | merge latency without contention | 4 cycles | 2 | merge unit bench, 4ffaaba |
 | Wiener sets against a floating-point solve at `WIENER_NOISE` 31,000 / 40,000 / 65,535 | solver's accuracy | -78.3 / -77.5 / -75.5 dB (-40.1 / -12.2 / -0.8 dB before the solver's scale) | tracker unit bench (`tracker_accuracy`), b09fe34 |
@@ -105,7 +111,7 @@ RTL is unchanged.
 | static IR drop inside a partition | 0.3% | tracker 0.19% (pipelined RTL, routed); lane 0.187% VDD / 0.196% VSS after the repair stage moved clock buffers off a memory's side (0.479% VSS before) | `signoff_eq_tracker_route2`, 276e0f6; `signoff_eq_lane_fix_full`, 9a01d5b |
 | hold buffers, share of cell area, flat | 10% | 5.37% | `make shares`, 1b55769 |
 | SLVT cells, flat | 35% | 15.59% | `make shares`, 1b55769 |
-| tracker logic cells, sign-off's size check | 84,000 | 80,545 with the Gram-Schmidt builder after the area steps (87,167 before them, 82,246 at 6725fda) | `signoff --only size`, 3429c00 (300c318, 6725fda before) |
+| tracker logic cells, sign-off's size check | 84,000 | 77,855 with the builder at 111 cycles a block and the area steps outside it (73,207 with the area steps alone, 80,545 at 3429c00, 87,167 before the builder's area steps) | `signoff --only size`, 2c454ec (7d1df08, 3429c00, 300c318 before) |
 | coverage, lines / branches, top level | 90% / 90% | 96.9% / 92.9% | `signoff --only coverage` in CI, 6725fda |
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 28 / 18 with the workload's second slot (28 / 16 in CI at 6725fda) | `signoff --only mutants`, bench of 200b644 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench (again 26 / 19 in the whole run of 9a01d5b) | `signoff_lane_bench`, fde2257; `signoff_eq_lane_fix_full`, 9a01d5b |
@@ -130,13 +136,13 @@ RTL is unchanged.
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
 - Lane routing at the memories: every memory's pin side now clears the via-only M1/M3 track (a9ed508), where every rework round had left an M2 spacing at a pilot memory's side; the lane of aa017ec routed, repaired and reworked with no router violation in any round (`second_pass_partitions`). The clock stage orders each scan chain along the built tree, which took the tracker's clock-stage hold buffers from 7,269 to 989 and the lane's at global route from 608 to 83 (aa017ec).
 - Covariance builder by Gram-Schmidt in the Woodbury form (B = I/d less three rank-one corrections by the orthogonalized residuals, 32-bit mantissas): every covariance word of the unit bench within 0.50 LSB of a floating-point inverse in all 10 runs, the model's self-test within 0.81 LSB over 16 sets of aligned, two-interferer, full-scale and independent residuals, top-level bench 16 of 16 (`builder_precision`, 2482e5e to 687b442). Its growth from 16,273 to 21,800 cells took the tracker over its ceiling (87,167 logic cells); one-hot operand selects in the builder, a narrower Booth multiplier, port registers that hold the complement and 19 clock gates in place of write enables bring it to 80,545 of 84,000, every result bit-exact (unit bench figures unchanged, top-level bench 16 of 16 at b2784f0). A seed-only reciprocal that saved 1,000 more cells missed setup by 46.3 ps at the clock stage and was taken back.
+- Covariance builder throughput: operand a at 32 bits in one slot (the 33 x 25 multiplier and the lower parts' Booth rows), and the ten outputs of a block run interleaved with the pivots and projections of the next, in two banks of the registers that both read; 111 cycles a block instead of 166, so the first result comes 23,237 cycles after the last pilot word is due (limit 26,000) and the slot 233,379 (limit 245,760), both now checked by the workload and full-slot runs, which fail on the RTL before it (35,044); the model's self-test runs 3,200 blocks in bodies against the blocks run alone, no value differing, and stays within 0.81 LSB; unit bench UNIT PASS, top-level bench 16 of 16 (f6b44dd to 48ef645, merged at 2c454ec). Area steps in the engine, correlator and input buffer (b796b0a to e7e01b1) take the tracker to 77,855 logic cells with it.
 - Wiener solve for every `WIENER_NOISE` value (`tracker_accuracy`; adjugate at 2**(20 - E), b09fe34) and builder stores for residual parts to the 16-bit range (u with its own exponent, 6725fda), model, generated ROM and RTL bit-exact in every unit-bench run; the bench judges sets and covariance words against floating-point references (six runs at the registers' and residuals' extremes, each seen failing on the earlier arithmetic).
 - A core-register read performed as `rst_n` falls: `acknowledge`, `core_rdata` and the pin registers take a `clk` copy of the core-up flag (`tracker_accuracy`, b826aa5); the register-access unit bench (`tb/unit/config/run.sh`) fails every seed on the earlier RTL and passes on this one, and the top-level bench passes 16 of 16.
 - The top level's layout check reads the keep-out and the clock pin's place from the floorplan file (`tracker_accuracy`, b826aa5), with cases in `tests/cases/check_layout/` that the earlier check got wrong; on the top level placed on its new packing it passes (`second_pass_partitions`, cb22e2a).
 
 ### Open
 
-- Tracker cycles: the Gram-Schmidt builder takes 166 cycles a block instead of 122, so the first result comes 35,044 cycles after the last pilot word is due, over the plan's restated 26,000, while the slot stays inside its goal at 245,163 of 245,760 cycles (597 to spare; workload run, 300c318, and the top-level bench again in CI at a2a6925).
 - The tracker and the top level have not been laid out on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 6725fda's RTL reached global route at 4ce0dfc with -6.4 / -2.2 ps against its routes and no overflow, and with the scan chains ordered along the built tree its clock stage took 989 hold buffers instead of 7,269, 6,452 of which had been on shift paths between flops on different clock leaves (`second_pass_partitions`, aa017ec). On the present RTL its outline grows to 224.640 x 115.560 um (223.344 x 115.020 before), so the top level must be packed again, and at global route the Gram-Schmidt builder's accumulator misses setup (repair ended at -52.9 ps against the first routes; `tracker_builder_timing`, `builder_precision`, d1f25cc).
 - Lane (flow of aa017ec, session of 12-27): with its memories off the via-only track (a9ed508) and its chains ordered along the tree, it routed clean, and its rework's first round, which routes every signal net again with the unchanged clock nets held, ended with no router violation, so the lane has a final database of the present flow. Its whole sign-off run (`signoff_eq_lane_track_grid`) ends SIGNOFF FAIL with 23 checks passed, electrical, clocks, IR (0.155%), power, gatesim, equivalence and LVS among them, and setup met in both modes at every corner (+21.0 ps at SS); the record check failed on figures that moved (cell area 8,677 to 8,253 um2, hold, wire length), now recorded in `runs/signoff.csv`. Open: hold at one flop, `u_pilot_store/pilot0[75]`, -32.4 ps at FF, clocked 180 ps late through two BUFx2 that the rework's per-net slew repair put on its clock branch (that repair skips clock nets since bc2b118, not yet run); routing and drc, 246 router markers and 43 deck markers (corner and end-of-line spacing), all between the clock nets that the rework held as special wires and the signal nets beside them, which the router's own check in that stage does not see. The electrical row is gone from the pending list, since nothing fails under it. The clock stage's chain walk (d1f25cc) and bc2b118 postdate the run, so make builds the lane again from its clock stage (`lane_flow_change`).
 - Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (flow of 4ebaea4, session of 12-26, recorded in `second_pass_partitions` at 96e0eda) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
