@@ -1,0 +1,80 @@
+Covariance builder throughput
+=============================
+
+The Gram-Schmidt builder of 687b442 took 166 cycles a block: 132 slots of
+one complex product, 32 cycles in which slots waited on the chain of the
+three pivots, and 2 between blocks. It paces DMRS index 2, so the first
+result of a slot came 35,044 cycles after its last pilot word was due,
+against the plan's 26,000, and the slot 245,186 of its 245,760 cycles.
+
+Issue model
+-----------
+
+A scratch model of the scoreboard (in-order issue, a register readable 6
+cycles after the issue of its group's last slot, a reciprocal after 10)
+gave back the 164 cycles of the program. Its further figures decided the
+structure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles a block
+   * - program of 687b442, in order
+     - 164
+   * - every 32-bit operand a in one slot (109 slots), in order
+     - 143
+   * - the same, dependency chain alone
+     - 117
+   * - outputs of block n interleaved with the pivots of block n+1, 132 slots
+     - 132
+   * - interleaved, 109 slots, latency 6
+     - 110
+   * - interleaved, 109 slots, latency 7
+     - 117
+
+No order inside one block reaches the budget, and neither change alone is
+enough. The first result is about 217 times the cycles a block less 378,
+so a block may take at most about 121 cycles.
+
+Result
+------
+
+The builder of f6b44dd to 48ef645 (merged at 2c454ec) reads operand a at
+32 bits in one slot, forms the outputs of a block (phase B, 42 slots)
+interleaved with phase A of the next (67 slots) in two banks of h1 to h3,
+q2 and q3, and keeps the latency at 6 cycles with the shift's selects
+decoded a stage early. Figures of the session of 12-27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - model self-test
+     - SELFTEST PASS; 3,200 blocks in bodies, none differs from the blocks
+       run alone; covariance worst 0.81 LSB (unchanged); a scratch run of
+       10,000 blocks a kind at REGULARIZATION 64 and 128, 1.21 LSB worst
+   * - tracker unit bench
+     - UNIT PASS, covariance_block_cycles 111 (166 before), covariance
+       worst 0.50 LSB in every run
+   * - top-level bench, workload run
+     - 16 of 16; first result 23,237 cycles (limit 26,000), slot 233,379
+       (limit 245,760), DMRS index 2 taken in 23,476 cycles, 91 cycles a
+       group-symbol
+   * - full-slot run
+     - slots 233,379 and 233,357, first results 23,237 and 23,215
+   * - sign-off's size check
+     - 84,916 logic cells with the builder alone (80,545 before), 77,855
+       with the area steps outside the builder (b796b0a to e7e01b1)
+   * - synthesized netlist, ideal clocks, SS
+     - worst path into the builder +40.7 ps (engine product through the
+       stage-2 combine), accumulator +68.6 ps
+
+The workload and full-slot runs of the top-level bench now fail when the
+first result comes more than 26,000 cycles after the last pilot word is
+due or the slot takes more than 245,760 (ceea8fe); on the RTL before the
+builder's change the workload run fails at 35,044.
+
+The mutant run on 48ef645's RTL left two survivors in the builder, listed
+under ``mutant_survivors`` in the pending list.
