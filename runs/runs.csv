@@ -107,4 +107,4 @@ second_pass_partitions,2026-12-27,eq_lane,rework round 1 (every signal net route
 second_pass_partitions,2026-12-27,eq_lane,final extracted (flow view; setup on scan_en's bound),-18.0,-72.8,-32.4,,0,,,aa017ec
 builder_precision,2026-12-27,eq_tracker,clock stage (Gram-Schmidt builder; eq_reciprocal kept),5.8,0.0,5.0,,,13070.2,91261,3429c00
 builder_precision,2026-12-27,eq_tracker,global route after repair (placement estimates; -424.9 ps against the final routes),-13.6,-39.2,4.9,0,,13113.2,91635,3429c00
-builder_throughput,2026-12-27,eq_tracker,synthesis (builder at 111 cycles a block; area steps outside it),,,,,,12878.6,84479,2c454ec
+builder_throughput,2026-12-27,eq_tracker,synthesis (builder at 111 cycles a block; area steps outside it),,,,,,12909.2,84479,2c454ec
