@@ -60,6 +60,7 @@ module eq_tracker_tb;
   logic [387:0] set_reference [SETS];
   logic [519:0] covariance_reference [COVARIANCES];
   int           gap_percent;
+  int           latency_max;
   int           errors = 0;
   int           cov_seen = 0;
   longint       cycle = 0;
@@ -73,6 +74,10 @@ module eq_tracker_tb;
     end
     if (!$value$plusargs("gaps=%d", gap_percent)) begin
       gap_percent = 0;
+    end
+    // 0 for no bound
+    if (!$value$plusargs("latency_max=%d", latency_max)) begin
+      latency_max = 0;
     end
     $readmemh({folder, "/words.hex"}, words);
     $readmemh({folder, "/sets.hex"}, sets);
@@ -348,6 +353,11 @@ module eq_tracker_tb;
                set1_queued_cycle[slot] - last_estimate_cycle[slot]);
       $display("FIGURE slot%0d_last_covariance_after_last_residual_out_cycles %0d", slot,
                last_covariance_cycle[slot] - last_residual_out_cycle[slot]);
+      if (latency_max > 0 && first_set_cycle[slot] - last_residual_cycle[slot] > latency_max) begin
+        $display("LATENCY slot %0d symbol 0 %0d cycles after the last pilot word, above %0d", slot,
+                 first_set_cycle[slot] - last_residual_cycle[slot], latency_max);
+        errors++;
+      end
     end
     $display("FIGURE covariance_block_cycles %0d", cov_gap_total / cov_gaps);
     if (errors == 0) begin

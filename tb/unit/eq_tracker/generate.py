@@ -4,10 +4,12 @@ floating-point reference of the same results.
 
 Usage: generate.py OUTPUT_FOLDER [--slots N] [--theta T] [--beta B] [--seed S]
                    [--freeze-slot K] [--regularization D,D,...] [--wiener-noise N]
-                   [--residual-levels LOW,HIGH] [--residual-clip P]
+                   [--residual-levels LOW,HIGH] [--residual-clip P] [--residual-kind KIND]
 
 Residual vectors have amplitudes drawn log-uniformly from 2**LOW to 2**HIGH
 sample units, and each part is clipped to +-P (without it, to 16 bits).
+With KIND, a block's three residuals are drawn instead as in the model's
+self-test (independent, aligned, two interferers or full scale).
 """
 
 import argparse
@@ -34,6 +36,20 @@ def clip_residuals(words, limit):
             word = tracker.make_residual_word(group, parts)
         clipped.append(word)
     return clipped
+
+
+def draw_residuals(words, kind, seed):
+    rng = np.random.default_rng(seed)
+    drawn = []
+    vectors = None
+    for word in words:
+        word_kind, _, group, _, _ = tracker.word_fields(word)
+        if word_kind == 1:
+            if group % 3 == 0:
+                vectors = tracker.residual_block(kind, rng)
+            word = tracker.make_residual_word(group, list(vectors[group % 3]))
+        drawn.append(word)
+    return drawn
 
 
 def reference_word(values):
@@ -91,6 +107,7 @@ def main():
     parser.add_argument('--wiener-noise', type=int, default=164)
     parser.add_argument('--residual-levels', default='4,10')
     parser.add_argument('--residual-clip', type=int)
+    parser.add_argument('--residual-kind', choices=tracker.RESIDUAL_KINDS)
     arguments = parser.parse_args()
     os.makedirs(arguments.output, exist_ok=True)
 
@@ -98,6 +115,8 @@ def main():
     low, high = (float(v) for v in arguments.residual_levels.split(','))
     words = tracker.synthetic_slots(arguments.slots, arguments.theta, arguments.beta,
                                     seed=arguments.seed, residual_levels=(2 ** low, 2 ** high))
+    if arguments.residual_kind is not None:
+        words = draw_residuals(words, arguments.residual_kind, arguments.seed)
     if arguments.residual_clip is not None:
         words = clip_residuals(words, arguments.residual_clip)
     per_slot = len(words) // arguments.slots

@@ -28,18 +28,26 @@ python3 "$bench/generate.py" "$build/strong64" --slots 1 --seed 25 --theta 0.15 
 python3 "$bench/generate.py" "$build/strong128" --slots 1 --seed 26 --theta 0.3 --beta -0.7 \
   --regularization 128 --residual-levels 10.5,15.5
 
+# the residuals of a block share one interferer, so that the projections
+# cancel and the coefficients' lower parts move the result
+python3 "$bench/generate.py" "$build/aligned64" --slots 1 --seed 27 --theta 0.2 --beta -0.4 \
+  --regularization 64 --residual-kind aligned
+
 # Runs that fail a bound with today's RTL, each a listed miss in
 # signoff/pending. Such a run still prints FAIL and its figures; a listed
 # run that passes fails the script, so that the list is kept true.
 misses=""
 
-# cases with the same sizes share one build
+# cases with the same sizes share one build; base without gaps also holds
+# symbol 0 to 692 cycles after the slot's last pilot word
 status=0
 built=""
-for case in base:0 base:40 freeze:25 fast:10 noise31000:0 noise40000:20 noise65535:0 \
-    clipped64:0 strong64:20 strong128:0; do
+for case in base:0:692 base:40 freeze:25 fast:10 noise31000:0 noise40000:20 noise65535:0 \
+    clipped64:0 strong64:20 strong128:0 aligned64:0; do
   name=${case%%:*}
-  gaps=${case##*:}
+  gaps=${case#*:}
+  latency=0
+  case $gaps in *:*) latency=${gaps#*:}; gaps=${gaps%%:*} ;; esac
   sizes=$(cksum < "$build/$name/sizes.vh" | cut -d' ' -f1)
   out=$build/obj_$sizes
   case " $built " in
@@ -55,13 +63,13 @@ for case in base:0 base:40 freeze:25 fast:10 noise31000:0 noise40000:20 noise655
       ;;
   esac
   log=$build/$name.gaps$gaps.log
-  "$out/Veq_tracker_tb" +cases="$build/$name" +gaps="$gaps" > "$log" 2>&1 || true
-  grep -E "FIGURE|ACCURACY|BENCH" "$log" | sed "s/^/$name gaps $gaps: /"
+  "$out/Veq_tracker_tb" +cases="$build/$name" +gaps="$gaps" +latency_max="$latency" > "$log" 2>&1 || true
+  grep -E "FIGURE|ACCURACY|LATENCY|BENCH" "$log" | sed "s/^/$name gaps $gaps: /"
   listed=0
   case " $misses " in *" $name "*) listed=1 ;; esac
   if ! grep -q "^BENCH PASS" "$log" || grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
     if [ $listed -eq 1 ] && grep -q "blocks off by more than" "$log" \
-        && ! grep -q -e "%Error" -e "against the floating-point solve" -e "watchdog" "$log"; then
+        && ! grep -q -e "%Error" -e "against the floating-point solve" -e "watchdog" -e "^LATENCY" "$log"; then
       echo "FAIL $name gaps $gaps, a listed miss (see $log)"
     else
       echo "FAIL $name gaps $gaps (see $log)"
