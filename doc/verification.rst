@@ -612,7 +612,7 @@ bounds are the worst errors that the Tracker chapter gives for the solver
 and the builder. Each slot's set error, its worst covariance error and the
 number of its blocks beyond the bound are printed as ``FIGURE`` lines.
 
-Six further runs of one slot each take the registers and the residual
+Seven further runs of one slot each take the registers and the residual
 format to their extremes. The registers are written before the slot's first
 pilot word, and those not listed keep their reset values. Each residual
 vector's elements have an rms drawn log-uniformly from the range given.
@@ -649,6 +649,15 @@ vector's elements have an rms drawn log-uniformly from the range given.
      - theta 0.3, beta -0.7
      - ``REGULARIZATION`` = 128
      - ``2**10.5`` to ``2**15.5``, parts saturated to 16 bits
+   * - ``aligned64``, no gaps
+     - theta 0.2, beta -0.4
+     - ``REGULARIZATION`` = 64
+     - the block's three residuals share an interferer of ``2**6`` to
+       ``2**16``, each with its own phase and noise of ``2**0`` to ``2**7``,
+       parts saturated to 16 bits
+
+In the base run without gaps a slot also fails when its symbol-0 set leaves
+more than 692 cycles after the slot's last pilot word.
 
 Merge unit bench
 ----------------
