@@ -78,3 +78,36 @@ builder's change the workload run fails at 35,044.
 
 The mutant run on 48ef645's RTL left two survivors in the builder, listed
 under ``mutant_survivors`` in the pending list.
+
+The tracker of 2c454ec to global route
+--------------------------------------
+
+The tracker of 2c454ec (builder at 111 cycles a block, the area steps
+outside it) was built from synthesis to global route on the flow of
+d1f25cc at four threads (session of 12-27). Its outline is 226.368 x
+116.640 um (224.640 x 115.560 um at 3429c00).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 84,479 cells, 77,855 logic cells in sign-off's size check
+   * - placement
+     - setup -139.6 ps at global placement, 0.0 ps after repair, hold
+       +17.0 ps, 85,649 cells
+   * - clock stage
+     - setup -8.6 ps (the builder's accumulator, ``acc_im[58]``, its clock
+       49 ps ahead of the launching ``s3_im``), hold +5.0 ps, 1,507 hold
+       buffers, 90,572 cells; spread over flops and memories 70.0 / 42.2 ps
+       at SS / FF before the leaves are balanced
+   * - global route, repair against the first routes
+     - -71.5 ps on 603 endpoints before, -33.1 ps on 15 after, all in the
+       builder's stage-2 combine and accumulator; 3 hold buffers
+   * - global route, after repair
+     - no overflow, 771,383 um of wire; +5.2 ps setup and +5.0 ps hold on
+       placement estimates, -33.7 ps setup (TNS -247.7 ps) and -3.1 ps hold
+       against the final routes (-424.9 and -115.6 ps at 3429c00)
+
+Detailed routing was started on this database at eight threads.

@@ -108,3 +108,5 @@ second_pass_partitions,2026-12-27,eq_lane,final extracted (flow view; setup on s
 builder_precision,2026-12-27,eq_tracker,clock stage (Gram-Schmidt builder; eq_reciprocal kept),5.8,0.0,5.0,,,13070.2,91261,3429c00
 builder_precision,2026-12-27,eq_tracker,global route after repair (placement estimates; -424.9 ps against the final routes),-13.6,-39.2,4.9,0,,13113.2,91635,3429c00
 builder_throughput,2026-12-27,eq_tracker,synthesis (builder at 111 cycles a block; area steps outside it),,,,,,12909.2,84479,2c454ec
+builder_throughput,2026-12-27,eq_tracker,clock stage (builder at 111 cycles a block),-8.6,-13.5,5.0,,,13295.6,90572,2c454ec
+builder_throughput,2026-12-27,eq_tracker,global route after repair (placement estimates; -33.7 ps against the final routes),5.2,0.0,5.0,0,,13332.2,90747,2c454ec
