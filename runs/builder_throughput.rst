@@ -83,8 +83,8 @@ The tracker of 2c454ec to global route
 --------------------------------------
 
 The tracker of 2c454ec (builder at 111 cycles a block, the area steps
-outside it) was built from synthesis to global route on the flow of
-d1f25cc at four threads (session of 12-27). Its outline is 226.368 x
+outside it) was built from synthesis to global route on its own commit's
+flow at four threads (session of 12-27). Its outline is 226.368 x
 116.640 um (224.640 x 115.560 um at 3429c00).
 
 .. list-table::
