@@ -250,3 +250,17 @@ take the westward bundle from 448 to 256 bits, and the tracker's
 ``bc_*`` and ``cov_*`` pins on its north edge near the root channel with
 both broadcast stages beside them would take the broadcast from the
 channel's east end, but leave lane 1's 448-bit branch eastward.
+
+Packing for the tracker of 2c454ec
+----------------------------------
+
+The tracker of 2c454ec is 226.368 x 116.640 um. ``scripts/pack_floorplan.py``
+on its clock-stage view and the lane's of aa017ec gives a die of 457.056 x
+427.140 um, 195,227 um2 (at most 200,000), with the keep-out unchanged at
+x 132.352 to 172.352 and y 80 to 120 um, and the band 134.460 um tall, set
+by the tracker. The top level of the same commit, placed on those views
+with ideal clocks at four threads (session of 12-27), reads setup +23.0 ps
+and hold +10.4 ps, 15,546 cells, and passes the layout check (keep-out,
+pins, memories, scan). It was not taken further: the packing moves the
+blocks by at most 1.6 um, so the band's crossing demand and its first
+global route's overflow stand as above.
