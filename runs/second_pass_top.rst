@@ -262,5 +262,5 @@ by the tracker. The top level of the same commit, placed on those views
 with ideal clocks at four threads (session of 12-27), reads setup +23.0 ps
 and hold +10.4 ps, 15,546 cells, and passes the layout check (keep-out,
 pins, memories, scan). It was not taken further: the packing moves the
-blocks by at most 1.6 um, so the band's crossing demand and its first
+blocks by 1.6 to 3.1 um, so the band's crossing demand and its first
 global route's overflow stand as above.
