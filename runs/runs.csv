@@ -110,4 +110,4 @@ builder_precision,2026-12-27,eq_tracker,global route after repair (placement est
 builder_throughput,2026-12-27,eq_tracker,synthesis (builder at 111 cycles a block; area steps outside it),,,,,,12909.2,84479,2c454ec
 builder_throughput,2026-12-27,eq_tracker,clock stage (builder at 111 cycles a block),-8.6,-13.5,5.0,,,13295.6,90572,2c454ec
 builder_throughput,2026-12-27,eq_tracker,global route after repair (placement estimates; -33.7 ps against the final routes),5.2,0.0,5.0,0,,13332.2,90747,2c454ec
-second_pass_top,2026-12-27,birjand_eq,placement on the packing for the tracker of 2c454ec (clock-stage views; ideal clocks),23.0,0.0,10.4,,,3080.0,15546,e0714ce
+second_pass_top,2026-12-27,birjand_eq,placement on the packing for the tracker of 2c454ec (clock-stage views; ideal clocks),23.0,0.0,10.4,,,3080.0,15546,63d7743

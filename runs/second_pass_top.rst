@@ -258,7 +258,7 @@ The tracker of 2c454ec is 226.368 x 116.640 um. ``scripts/pack_floorplan.py``
 on its clock-stage view and the lane's of aa017ec gives a die of 457.056 x
 427.140 um, 195,227 um2 (at most 200,000), with the keep-out unchanged at
 x 132.352 to 172.352 and y 80 to 120 um, and the band 134.460 um tall, set
-by the tracker. The top level of the same commit, placed on those views
+by the tracker. The top level of that packing (63d7743), placed on those views
 with ideal clocks at four threads (session of 12-27), reads setup +23.0 ps
 and hold +10.4 ps, 15,546 cells, and passes the layout check (keep-out,
 pins, memories, scan). It was not taken further: the packing moves the
