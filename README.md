@@ -11,15 +11,15 @@ It is built in ASAP7 at 983.04 MHz as a top level (`birjand_eq`) over four
 copies of the lane partition (`eq_lane`) and one tracker partition
 (`eq_tracker`), with 25 SRAMs.
 
-![birjand_eq placed on its committed packing of 457 x 426 um: four lanes in a 2 x 2 array above a south band that holds the keep-out, the top level's logic and the tracker](runs/pictures/birjand_eq_pack3.png)
+![birjand_eq placed on its committed packing of 457 x 427 um: four lanes in a 2 x 2 array above a south band that holds the keep-out, the top level's logic and the tracker](runs/pictures/birjand_eq_pack4.png)
 
-*`birjand_eq` placed on its committed packing, 457.056 x 425.520 um (run
-`second_pass_partitions`, commit 64ab820, partitions as their clock-stage
-views: the tracker of 6725fda's RTL, 223.344 x 115.020 um, and the lane of
-4246731), east of the hatched keep-out under 11.88 um channels; setup
-+15.0 ps and hold +10.7 ps with ideal clocks, and the layout check passes.
-The last routed top level (`birjand_eq_route5`, 1b55769) had the first
-pass's outline of 456 x 476 um (`runs/pictures/birjand_eq_route5.png`).*
+*`birjand_eq` placed on its committed packing, 457.056 x 427.140 um (run
+`second_pass_top`, commit 63d7743, partitions as their clock-stage views:
+the tracker of 2c454ec's RTL, 226.368 x 116.640 um, and the lane of
+aa017ec), east of the hatched keep-out; setup +23.0 ps and hold +10.4 ps
+with ideal clocks, and the layout check passes. The last routed top level
+(`birjand_eq_route5`, 1b55769) had the first pass's outline of 456 x 476 um
+(`runs/pictures/birjand_eq_route5.png`).*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the
 plan with its floorplan and clocking, `doc/interface.rst` gives every port
@@ -92,8 +92,8 @@ RTL is unchanged.
 | Wiener sets against a floating-point solve at `WIENER_NOISE` 31,000 / 40,000 / 65,535 | solver's accuracy | -78.3 / -77.5 / -75.5 dB (-40.1 / -12.2 / -0.8 dB before the solver's scale) | tracker unit bench (`tracker_accuracy`), b09fe34 |
 | covariance words against a floating-point inverse, worst | 1.75 LSB (Tracker chapter) | 0.50 in all 10 unit-bench runs; model self-test 0.81 over 16 sets, aligned and two-interferer residuals among them (4.59 and about 38,000 before the Gram-Schmidt builder) | tracker unit bench and model (`builder_precision`), 687b442 (6725fda before) |
 | register stages, broadcast / merge, final netlists | 4 | 3 / 3 | `make stage-count`, `birjand_eq_route5` databases, 73cf592 |
-| die area | 200,000 um2 | 217,275 routed; 194,487 placed on the packing for the tracker of 6725fda's RTL (194,240 on the packing of bc1f65f; open until routed) | `birjand_eq_route5`, 1b55769; `second_pass_partitions`, bc1f65f and 64ab820 |
-| top level setup / hold at placement, committed packing | 0 ps | +15.0 / +10.7 ps, ideal clocks, partitions' clock-stage views (estimates); +26.6 / +11.4 ps on the packing of bc1f65f | `second_pass_partitions`, 64ab820 |
+| die area | 200,000 um2 | 217,275 routed; 195,227 placed on the packing for the tracker of 2c454ec's RTL (194,487 for 6725fda's, 194,240 on the packing of bc1f65f; open until routed) | `birjand_eq_route5`, 1b55769; `second_pass_top`, 63d7743 (`second_pass_partitions`, 64ab820 and bc1f65f before) |
+| top level setup / hold at placement, committed packing | 0 ps | +23.0 / +10.4 ps, ideal clocks, partitions' clock-stage views (estimates); +15.0 / +10.7 ps on the packing of 64ab820 | `second_pass_top`, 63d7743 (`second_pass_partitions`, 64ab820 before) |
 | setup / hold, flat, routed, extracted | 0 ps | -87.4 ps (top level's merge) / -25.0 ps at FF (lane scan paths) | `make flat-timing`, `birjand_eq_route5`, 1b55769 |
 | partition budgets in the flat design | every port bit | 1,770 bits outside (open) | `make budgets`, `birjand_eq_route5`, 73cf592 |
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
