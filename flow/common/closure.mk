@@ -97,9 +97,9 @@ export SLEW_LIMIT = 320
 export REWORK_SLEW_MARGIN = 15
 export REWORK_ROUNDS = 4
 # Which nets the rework routes: the changed ones with the others held
-# (changed), or every signal net with only the unchanged clock nets held
-# (full), since on the lane every round of the first way left a spacing
-# violation at a pilot memory's side (runs/second_pass_partitions.rst).
+# (changed), or every net, the clock nets included (full), since on the lane
+# every round of the first way left a spacing violation at a pilot memory's
+# side (runs/second_pass_partitions.rst).
 ifeq ($(LEVEL),eq_lane)
 export REWORK_ROUTE = full
 else

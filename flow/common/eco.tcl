@@ -501,7 +501,10 @@ proc special_copy {net} {
 # which the router does not read. Guides of held nets are removed for the
 # call, as the router rejects guides of special nets, and the access points
 # of the first routing are cleared, as the router crashed writing access
-# points over them.
+# points over them. The router checks no corner or end-of-line spacing
+# between the nets it routes and a held net's special copy, so violations
+# of those rules next to held nets show only in a check of the whole
+# database.
 proc hold_nets {held} {
   set block [ord::get_db_block]
   foreach point [$block getAccessPoints] {

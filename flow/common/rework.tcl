@@ -225,22 +225,18 @@ global_route -end_incremental -congestion_report_file $build/reports/13_rework_c
 # the lane 869,303 violations at a third of the router's first pass with
 # the other nets held, and 1,869,884 at nine tenths with them free.
 #
-# With REWORK_ROUTE full, every signal net is routed again from its global
-# route, and only the clock nets that the stage did not change are held.
-# Routing the changed nets alone left an M2 spacing violation 13 nm from a
-# pilot memory's side in every round on the lane, each time on another of
-# the slew repair's long nets under the memories, while routing every net
-# from the global routes had ended clean in the repair stage
-# (runs/second_pass_partitions.rst). The clock nets keep their wires, so
-# that the clock pins' slew and arrival stay those that the repair read.
+# With REWORK_ROUTE full, every net is routed again from its global route
+# and none is held. Routing the changed nets alone left an M2 spacing
+# violation 13 nm from a pilot memory's side in every round on the lane,
+# while routing every net from the global routes had ended clean in the
+# repair stage (runs/second_pass_partitions.rst). The clock nets are routed
+# too, though their arrivals then move by a few ps from those that the
+# repair read: held, they left 246 corner and end-of-line spacing markers
+# against signal nets on the lane, which sign-off found and the router's
+# own check did not.
 if {$::env(REWORK_ROUTE) eq "full"} {
-  set clocks 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clocks
       continue
     }
     # a net without a global route has nothing to route (one pin)
@@ -252,7 +248,7 @@ if {$::env(REWORK_ROUTE) eq "full"} {
     }
     dict set nets [$net getName] $net
   }
-  puts "rework: every signal net routed again, [dict size $nets] nets, $clocks clock nets held"
+  puts "rework: every net routed again, [dict size $nets] nets"
 } elseif {$::env(REWORK_ROUTE) ne "changed"} {
   error "rework: REWORK_ROUTE is $::env(REWORK_ROUTE), not full or changed"
 }
