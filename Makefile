@@ -11,7 +11,7 @@ export FLOW_HOME PYTHON_EXE NUM_CORES
 RESTAMP := $(shell python3 scripts/restamp.py)
 
 PARTITIONS = eq_lane eq_tracker
-STAGES = synth floorplan pdn scan place repair detail cts grt route eco fix rework final gds check abstract abstract-early
+STAGES = synth floorplan pdn scan place repair detail cts grt route eco fix rework swap final gds check abstract abstract-early
 LEVEL ?= eq_lane
 
 .DEFAULT_GOAL := partitions

@@ -3,9 +3,13 @@ source $::env(FLOW_COMMON)/clocked.tcl
 # The stage runs in roles: without ECO_CHECK it repairs, with ECO_CHECK set
 # to extract it extracts the repaired database, and with MODE_CORNER (such as
 # func_ss) it checks one mode at one corner in a session of its own.
+# ECO_SOURCE and ECO_STAGE name the routed database and the stage, by
+# default the routing and 11_eco.
 set role [expr {[info exists ::env(ECO_CHECK)] ? $::env(ECO_CHECK) : "repair"}]
-set spef $build/11_eco.spef
-set edit_file $build/11_eco_edits.txt
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "10_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "11_eco"}]
+set spef $build/$eco_stage.spef
+set edit_file $build/${eco_stage}_edits.txt
 
 # endpoints below zero are repaired until they reach this slack, ps
 set guard 2.0
@@ -711,13 +715,13 @@ if {[info exists eco_procedures_only]} {
 }
 
 if {$role eq "repair"} {
-  require_file $build/10_route.odb "routed database"
-  open_clocked_stage 10_route
+  require_file $build/$eco_source.odb "routed database"
+  open_clocked_stage $eco_source
 
   # parasitics as in the final stage
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef $build/10_route.spef
+  set spef $build/$eco_source.spef
   write_spef $spef
   read_parasitics {ss ff}
   check_parasitics
@@ -738,7 +742,7 @@ if {$role eq "repair"} {
   close $file
 
   # edit report
-  set file [open $build/reports/11_eco.txt w]
+  set file [open $build/reports/$eco_stage.txt w]
   puts $file "Vt swaps on the routed database, flow constraints, SS and FF loaded, extracted parasitics"
   puts $file [format "%-12s %10s %10s %10s %10s" "" setup_wns setup_tns hold_wns hold_tns]
   puts $file [format "%-12s %10.1f %10.1f %10.2f %10.2f" before {*}$start]
@@ -758,12 +762,12 @@ if {$role eq "repair"} {
   puts [format "eco: %d swaps, setup %.1f -> %.1f ps, hold %.2f -> %.2f ps" [llength $edits] \
     [lindex $start 0] [lindex $finish 0] [lindex $start 2] [lindex $finish 2]]
 
-  file delete $build/10_route.spef
+  file delete $build/$eco_source.spef
 } elseif {$role eq "apply"} {
   # Extraction drops the router's patches, so the swaps found on the
   # extracted database go onto the routed one as it was written.
-  require_file $build/10_route.odb "routed database"
-  open_clocked_stage 10_route
+  require_file $build/$eco_source.odb "routed database"
+  open_clocked_stage $eco_source
   set edits [read_edits]
   set wanted {}
   foreach edit $edits {
@@ -791,18 +795,18 @@ if {$role eq "repair"} {
       error "eco: $name did not take $new"
     }
   }
-  save_stage 11_eco
+  save_stage $eco_stage
 } elseif {$role eq "extract"} {
-  require_file $build/11_eco.odb "repaired database"
-  read_db $build/11_eco.odb
+  require_file $build/$eco_stage.odb "repaired database"
+  read_db $build/$eco_stage.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 } elseif {[regexp {^(func|shift)_(ss|ff)$} $role -> mode corner]} {
-  require_file $build/11_eco.odb "repaired database"
+  require_file $build/$eco_stage.odb "repaired database"
   set check [dict get {ss max ff min} $corner]
   read_libraries $corner
-  read_db $build/11_eco.odb
+  read_db $build/$eco_stage.odb
   read_parasitics $corner
   check_parasitics
 
@@ -856,7 +860,7 @@ if {$role eq "repair"} {
   set below_before [count_below [dict values $before]]
   set below_after [count_below [dict values $after]]
 
-  set file [open $build/reports/11_eco_${mode}_$corner.txt w]
+  set file [open $build/reports/${eco_stage}_${mode}_$corner.txt w]
   puts $file "[dict get {max setup min hold} $check] at [string toupper $corner], $mode mode, [dict size $after] endpoints, [llength $edits] swaps"
   puts $file [format "worst slack before %.2f ps, after %.2f ps" $worst_before $worst_after]
   puts $file "endpoints below zero before $below_before, after $below_after"

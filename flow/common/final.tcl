@@ -1,5 +1,5 @@
 source $::env(FLOW_COMMON)/clocked.tcl
-open_clocked_stage 13_rework
+open_clocked_stage 14_swap
 
 filler_placement $::env(FILL_CELLS)
 global_connect

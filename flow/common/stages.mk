@@ -76,8 +76,18 @@ $(BUILD_DIR)/13_rework.odb: $(BUILD_DIR)/12_fix.odb flow/common/rework.tcl flow/
 	done
 	test -f $@
 
+# Threshold swaps for the endpoints that the rework leaves, found on its own
+# extraction and checked like the first ECO. A swap keeps every pin and
+# obstruction, so no net is routed again.
+$(BUILD_DIR)/14_swap.odb: $(BUILD_DIR)/13_rework.odb flow/common/eco.tcl
+	mkdir -p $(LOGS)
+	for role in repair apply extract func_ss shift_ss func_ff shift_ff; do \
+	  ECO_SOURCE=13_rework ECO_STAGE=14_swap ECO_CHECK=$$role $(OPENROAD) flow/common/eco.tcl 2>&1 \
+	    | tee $(LOGS)/14_swap_$$role.log || exit 1; \
+	done
+
 # extraction, fill and the hand-off netlist
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/13_rework.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/14_swap.odb flow/common/final.tcl $(BUILD_DIR)/final_settings.txt
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/final.tcl 2>&1 | tee $(LOGS)/final.log
 
@@ -128,7 +138,7 @@ $(BUILD_DIR)/%.odb:
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/common/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(LOGS)/$*.log
 
-.PHONY: synth floorplan pdn scan place repair detail cts grt route eco fix rework final gds check abstract abstract-early
+.PHONY: synth floorplan pdn scan place repair detail cts grt route eco fix rework swap final gds check abstract abstract-early
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -142,6 +152,7 @@ route: $(BUILD_DIR)/10_route.odb
 eco: $(BUILD_DIR)/11_eco.odb
 fix: $(BUILD_DIR)/12_fix.odb
 rework: $(BUILD_DIR)/13_rework.odb
+swap: $(BUILD_DIR)/14_swap.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
