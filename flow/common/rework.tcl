@@ -181,6 +181,91 @@ proc figures {} {
   return $result
 }
 
+# Clock pins over the slew limit move to the nearest buffer at the same
+# depth of the same tree, and the nets of both buffers are routed again. On
+# the lane the routed repair's buffer for one pilot flop hung on a leaf on
+# the far side of the pilot memories, whose wire round them read 450 ps at
+# SS at that buffer's input, while a leaf of the same clock gate stood
+# 10 um away. A clock net is repaired so rather than buffered, since the
+# slew repair's BUFx2 pair clocked that flop 180 ps late.
+proc clock_root {inst} {
+  set depth 0
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    incr depth
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $depth]
+    }
+    set inst [$driver getInst]
+  }
+  return [list [$inst getName] $depth]
+}
+
+proc move_far_clock_pins {limit} {
+  set block [ord::get_db_block]
+  set far {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isSpecial] || [$db_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set slew [get_property $pin slew_max_rise]
+      if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]
+          && [string is double -strict $slew] && $slew > $limit} {
+        lappend far $iterm
+      }
+    }
+  }
+  set trees {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+        || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict lappend trees [clock_root $inst] $inst
+  }
+  set touched {}
+  foreach iterm $far {
+    set old [[$iterm getNet] getFirstOutput]
+    set source [$old getInst]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    lassign [$source getLocation] sx sy
+    set old_distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    set best_distance $old_distance
+    foreach other [dict get $trees [clock_root $source]] {
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance < 0.5 * $old_distance && $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "rework: clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over the limit, no nearer buffer in its tree"
+      continue
+    }
+    set net [[$best findITerm Y] getNet]
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    dict set touched [$net getName] $net
+    $iterm disconnect
+    $iterm connect $net
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "rework: clock pin %s/%s moved from %s (%.1f um) to %s (%.1f um)" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$source getName] \
+      [expr {double($old_distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+  return $touched
+}
+
 set before [figures]
 puts [format "rework: before, setup %.1f ps (TNS %.1f), hold %.2f ps (TNS %.2f), %d slew violations" {*}$before]
 
@@ -191,6 +276,7 @@ global_route -start_incremental
 
 # register clock pins over the limit, as in the repair stage
 split_slow_clock_pins $::env(FIX_CLOCK_SLEW) clock_rework
+set clock_nets [move_far_clock_pins [expr {(1.0 - $::env(REWORK_SLEW_MARGIN) / 100.0) * $::env(SLEW_LIMIT)}]]
 
 # repair_design reads a routed net's slew from its extraction but plans
 # buffers on its own estimate, so each net still over the limit is repaired
@@ -213,7 +299,7 @@ set after [figures]
 puts [format "rework: hold repaired, setup %.1f ps (TNS %.1f), hold %.2f ps (TNS %.2f), %d slew violations" {*}$after]
 
 set changed [place_changed $states detailed_placement]
-set nets [nets_of $changed]
+set nets [dict merge [nets_of $changed] $clock_nets]
 puts "rework: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/13_rework_congestion.rpt
 
