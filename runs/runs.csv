@@ -107,3 +107,9 @@ second_pass_partitions,2026-12-27,eq_lane,rework round 1 (every signal net route
 second_pass_partitions,2026-12-27,eq_lane,final extracted (flow view; setup on scan_en's bound),-18.0,-72.8,-32.4,,0,,,aa017ec
 builder_precision,2026-12-27,eq_tracker,clock stage (Gram-Schmidt builder; eq_reciprocal kept),5.8,0.0,5.0,,,13070.2,91261,3429c00
 builder_precision,2026-12-27,eq_tracker,global route after repair (placement estimates; -424.9 ps against the final routes),-13.6,-39.2,4.9,0,,13113.2,91635,3429c00
+second_pass_partitions,2026-12-27,eq_lane,clock stage again (equal to aa017ec's),20.4,0.0,-17.3,,,8113.6,58363,870e48f
+second_pass_partitions,2026-12-27,eq_lane,global route after repair again (equal to aa017ec's),28.6,0.0,5.0,,,8232.1,58878,870e48f
+second_pass_partitions,2026-12-27,eq_lane,rework round 1 (every net routed again with the clock nets; far clock pin moved),10.6,0.0,5.02,,0,,,ac9d62d
+second_pass_partitions,2026-12-27,eq_lane,swap stage (two setup swaps on scan_en's flow bound),13.1,0.0,3.49,,,,,ac9d62d
+second_pass_partitions,2026-12-27,eq_lane,final extracted (flow view),13.1,0.0,3.5,,0,,,ac9d62d
+second_pass_partitions,2026-12-27,eq_lane,whole sign-off (SS setup / FF hold),19.1,,3.3,,0,8253,,ac9d62d
