@@ -111,3 +111,9 @@ builder_throughput,2026-12-27,eq_tracker,synthesis (builder at 111 cycles a bloc
 builder_throughput,2026-12-27,eq_tracker,clock stage (builder at 111 cycles a block),-8.6,-13.5,5.0,,,13295.6,90572,2c454ec
 builder_throughput,2026-12-27,eq_tracker,global route after repair (placement estimates; -33.7 ps against the final routes),5.2,0.0,5.0,0,,13332.2,90747,2c454ec
 second_pass_top,2026-12-27,birjand_eq,placement on the packing for the tracker of 2c454ec (clock-stage views; ideal clocks),23.0,0.0,10.4,,,3080.0,15546,63d7743
+second_pass_partitions,2026-12-27,eq_lane,clock stage again (equal to aa017ec's),20.4,0.0,-17.3,,,8113.6,58363,870e48f
+second_pass_partitions,2026-12-27,eq_lane,global route after repair again (equal to aa017ec's),28.6,0.0,5.0,,,8232.1,58878,870e48f
+second_pass_partitions,2026-12-27,eq_lane,rework round 1 (every net routed again with the clock nets; far clock pin moved),10.6,0.0,5.02,,0,,,ac9d62d
+second_pass_partitions,2026-12-27,eq_lane,swap stage (two setup swaps on scan_en's flow bound),13.1,0.0,3.49,,,,,ac9d62d
+second_pass_partitions,2026-12-27,eq_lane,final extracted (flow view),13.1,0.0,3.5,,0,,,ac9d62d
+second_pass_partitions,2026-12-27,eq_lane,whole sign-off (SS setup / FF hold),19.1,,3.3,,0,8253,,ac9d62d
