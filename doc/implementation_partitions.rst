@@ -45,6 +45,38 @@ when its input database, script or settings changed.
      - ``detail.tcl``
      - ``7_detail``
      - legalization, grid check, timing at SS and FF
+   * - clock tree
+     - ``cts.tcl``
+     - ``8_cts``
+     - tree, leaf balancing, memory links, chains ordered along the tree, repair
+   * - global route
+     - ``grt.tcl``
+     - ``9_grt``
+     - routes, then setup and hold repair against them
+   * - detailed route
+     - ``route.tcl``
+     - ``10_route``
+     - detailed routing, antenna check
+   * - ECO
+     - ``eco.tcl``
+     - ``11_eco``
+     - threshold swaps on the routed database's extraction
+   * - routed repair
+     - ``fix.tcl``
+     - ``12_fix``
+     - slew, setup and hold repair, every net routed again
+   * - rework
+     - ``rework.tcl``
+     - ``13_rework``
+     - repair on the routed repair's extraction, nets routed again in rounds
+   * - swap
+     - ``eco.tcl``
+     - ``14_swap``
+     - threshold swaps on the rework's extraction
+   * - final
+     - ``final.tcl``
+     - ``final``
+     - fill and decap, extraction, final views
    * - abstract
      - ``abstract.tcl``
      - ``abstract/``
@@ -686,6 +718,17 @@ detours through the memory channels (run ``eq_lane_route``). On the second
 floorplan above, the lane routes globally at a reserve of 0.15, with timing
 repair against the routes, and takes at most ten detailed-routing iterations
 (``flow/common/closure.mk``).
+
+After detailed routing, three stages repair on extracted parasitics and
+route what they change. The routed repair plans on estimates and routes
+every net again, so the rework extracts its result and repairs slew, clock
+pin slew and hold against that. A clock pin over the slew limit moves to
+the nearest clock buffer at the same depth of its tree. In its full mode
+the rework routes every net again, the clock nets with them. The router
+checks no corner, end-of-line or side spacing against nets held as special
+wires, and on the lane of aa017ec that left 246 such markers between held
+clock nets and signal nets, which only sign-off found. The swap stage then
+takes threshold swaps on the rework's extraction without routing.
 
 Abstracts
 ---------
