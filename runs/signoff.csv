@@ -19,18 +19,18 @@ birjand_eq,timed_endpoints,22956
 birjand_eq,wire_length_um,777266
 eq_lane,bench_group_symbol_cycles,91
 eq_lane,bench_symbol_change_cycles,0
-eq_lane,cell_area_um2,8253.29
+eq_lane,cell_area_um2,8252.99
 eq_lane,core_area_um2,28926.7
 eq_lane,die_area_um2,29685.8
 eq_lane,excepted_endpoints,0
 eq_lane,exceptions,3
-eq_lane,hold_slack_ns,-0.032379
+eq_lane,hold_slack_ns,0.003293
 eq_lane,period_ns,1.01725
-eq_lane,power_mw,52.814
-eq_lane,setup_slack_ns,0.020959
+eq_lane,power_mw,52.8337
+eq_lane,setup_slack_ns,0.019149
 eq_lane,synth_cells,54456
 eq_lane,timed_endpoints,42435
-eq_lane,wire_length_um,412257
+eq_lane,wire_length_um,412295
 eq_tracker,bench_first_result_cycles,25491
 eq_tracker,bench_group_symbol_cycles,91
 eq_tracker,bench_pilot_cycles,27164
