@@ -42,12 +42,11 @@ bench run, and takes 111 cycles a block (166 before), so the first result
 comes 23,237 cycles after the last pilot word is due, within 26,000; the
 tracker reads 77,855 logic cells against its ceiling of 84,000 (2c454ec).
 It is not routed on this RTL. The
-lane, with its memories
-moved off the via-only track and its scan chains ordered along the clock
-tree, reached a final database with no violation in the router's own
-check in any round for the first time (`second_pass_partitions`, aa017ec), with one flop clocked
-180 ps late by a slew repair that the flow has since taken off clock nets
-(bc2b118); its whole sign-off run is recorded below. The top level is not
+lane is signed off: with its memories off the via-only track, its scan
+chains ordered along the clock tree, its rework routing the clock nets with
+the signal nets and a swap stage on the rework's extraction, its whole
+sign-off run ends SIGNOFF PASS (`signoff_eq_lane_close`, ac9d62d's database,
+run at 4bf81ed; picture `runs/pictures/eq_lane_close.png`). The top level is not
 routed: on its packing for the tracker of 6725fda its first global route
 overflows in 5,398 gcells at the broadcast's launch, because about 1,380
 bus nets cross the band against some 440 channel tracks (`second_pass_top`,
@@ -100,7 +99,7 @@ RTL is unchanged.
 | clock skew, flat, SS / FF | 100 ps | 204.4 / 151.7 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
 | lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 49.9 / 35.5 ps after balancing, 82.1 / 59.1 ps after repair, clock-stage estimates (99.3 / 58.2 at 7e0f562) | `second_pass_partitions`, a308022 |
 | lane setup / hold against the global routes after repair | 0 ps | +28.6 / +5.0 ps with the scan chains along the tree, 83 hold buffers at global route, 58,878 cells (-19.5 / +4.9 ps, 608 and 63,553 without; -56.1 / -18.2 at a308022) | `second_pass_partitions`, aa017ec |
-| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | setup +21.0 ps (SS), met in both modes at every corner; hold -32.4 ps at FF at one flop clocked 180 ps late (open; +1.27 ps at 207cea5 on clock wires that came back changed) | `signoff_eq_lane_track_grid`, aa017ec |
+| lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | setup +19.1 ps (SS), hold +3.3 ps (FF), met in both modes at every corner (hold -32.4 ps at aa017ec, one flop clocked 180 ps late) | `signoff_eq_lane_close`, ac9d62d's database, run at 4bf81ed (`signoff_eq_lane_track_grid`, aa017ec, before) |
 | tracker setup / hold at the clock stage | 0 ps | +4.9 / +4.7 ps on the pipelined RTL (-53.8 / +4.1 before) | `second_pass_partitions`, a6e0e2d and 8122abb (c11af44 before) |
 | tracker setup / hold against the global routes after repair | 0 ps | -32.8 / -0.0 ps, no overflow, on the pipelined RTL (-67.6 / +4.5 before) | `second_pass_partitions`, 90db13b (c11af44 before) |
 | tracker setup / hold, routed, extracted, sign-off | 0 ps | +7.2 ps setup (func, SS) / +0.03 ps hold (FF), met in both modes at SS, TT and FF after 39 threshold swaps; detailed routing clean in 2 h 25 min at 8 threads; tracker skew 49.1 ps, clock slew 28.7 ps | `signoff_eq_tracker_route2`, 276e0f6 |
@@ -116,7 +115,7 @@ RTL is unchanged.
 | mutants, all modules / control, top level | 26 of 30 / 14 of 20 | 28 / 18 with the workload's second slot (28 / 16 in CI at 6725fda) | `signoff --only mutants`, bench of 200b644 |
 | mutants, all modules / control, lane on its own bench | 26 of 30 / 14 of 20 | 26 / 19, no extra bench (again 26 / 19 in the whole run of 9a01d5b) | `signoff_lane_bench`, fde2257; `signoff_eq_lane_fix_full`, 9a01d5b |
 | whole sign-off run, top level | SIGNOFF PASS | OPEN, 22 checks pass; open drc, levels, slack, clocks, electrical, ir, gatesim | `signoff_birjand_eq`, 1b55769 |
-| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: FAIL, 23 checks pass, electrical, clocks, IR, power, gatesim, equivalence and LVS among them; failed slack (one flop's hold) and record (figures moved, now recorded); open routing and drc (held clock nets against signal nets) / tracker: SIGNOFF PASS on the flow and RTL of 276e0f6 | `signoff_eq_lane_track_grid`, aa017ec; `signoff_eq_tracker_route2`, 276e0f6 |
+| whole sign-off run, lane / tracker | SIGNOFF PASS | lane: SIGNOFF PASS, 27 checks pass, routing and drc among them, five mutant survivors listed / tracker: SIGNOFF PASS on the flow and RTL of 276e0f6, not yet routed on the present RTL | `signoff_eq_lane_close`, run at 4bf81ed on ac9d62d's database; `signoff_eq_tracker_route2`, 276e0f6 |
 
 ### Closed
 
@@ -136,6 +135,7 @@ RTL is unchanged.
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
 - Lane routing at the memories: every memory's pin side now clears the via-only M1/M3 track (a9ed508), where every rework round had left an M2 spacing at a pilot memory's side; the lane of aa017ec routed, repaired and reworked with no router violation in any round (`second_pass_partitions`). The clock stage orders each scan chain along the built tree, which took the tracker's clock-stage hold buffers from 7,269 to 989 and the lane's at global route from 608 to 83 (aa017ec).
 - Covariance builder by Gram-Schmidt in the Woodbury form (B = I/d less three rank-one corrections by the orthogonalized residuals, 32-bit mantissas): every covariance word of the unit bench within 0.50 LSB of a floating-point inverse in all 10 runs, the model's self-test within 0.81 LSB over 16 sets of aligned, two-interferer, full-scale and independent residuals, top-level bench 16 of 16 (`builder_precision`, 2482e5e to 687b442). Its growth from 16,273 to 21,800 cells took the tracker over its ceiling (87,167 logic cells); one-hot operand selects in the builder, a narrower Booth multiplier, port registers that hold the complement and 19 clock gates in place of write enables bring it to 80,545 of 84,000, every result bit-exact (unit bench figures unchanged, top-level bench 16 of 16 at b2784f0). A seed-only reciprocal that saved 1,000 more cells missed setup by 46.3 ps at the clock stage and was taken back.
+- Lane signed off: SIGNOFF PASS with 27 checks passed, routing and drc among them, setup +19.1 ps at SS and hold +3.3 ps at FF in both modes (`signoff_eq_lane_close`, run at 4bf81ed on ac9d62d's database, figures recorded in `runs/signoff.csv`). The rework now routes every net with the clock nets (eb9ea8e), since the router checks no corner, end-of-line or side spacing against nets held as special wires, which had left 246 routing and 43 drc markers; a clock pin over the slew limit moves to the nearest buffer at the same depth (ac9d62d), which took the lone pilot-store flop's clock from 449.7 ps of slew at SS onto a leaf 3.4 um away; and a swap stage on the rework's extraction (1d72fba) ends the flow (`second_pass_partitions`). Its detailed route, first ECO and routed repair were kept from aa017ec (`lane_flow_change`), and five mutant survivors have no test yet (`lane_mutant_survivors`).
 - Covariance builder throughput: operand a at 32 bits in one slot (the 33 x 25 multiplier and the lower parts' Booth rows), and the ten outputs of a block run interleaved with the pivots and projections of the next, in two banks of the registers that both read; 111 cycles a block instead of 166, so the first result comes 23,237 cycles after the last pilot word is due (limit 26,000) and the slot 233,379 (limit 245,760), both now checked by the workload and full-slot runs, which fail on the RTL before it (35,044); the model's self-test runs 3,200 blocks in bodies against the blocks run alone, no value differing, and stays within 0.81 LSB; unit bench UNIT PASS, top-level bench 16 of 16 (f6b44dd to 48ef645, merged at 2c454ec). Area steps in the engine, correlator and input buffer (b796b0a to e7e01b1) take the tracker to 77,855 logic cells with it.
 - Wiener solve for every `WIENER_NOISE` value (`tracker_accuracy`; adjugate at 2**(20 - E), b09fe34) and builder stores for residual parts to the 16-bit range (u with its own exponent, 6725fda), model, generated ROM and RTL bit-exact in every unit-bench run; the bench judges sets and covariance words against floating-point references (six runs at the registers' and residuals' extremes, each seen failing on the earlier arithmetic).
 - A core-register read performed as `rst_n` falls: `acknowledge`, `core_rdata` and the pin registers take a `clk` copy of the core-up flag (`tracker_accuracy`, b826aa5); the register-access unit bench (`tb/unit/config/run.sh`) fails every seed on the earlier RTL and passes on this one, and the top-level bench passes 16 of 16.
@@ -144,7 +144,6 @@ RTL is unchanged.
 ### Open
 
 - The tracker and the top level have not been laid out on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 6725fda's RTL reached global route at 4ce0dfc with -6.4 / -2.2 ps against its routes and no overflow, and with the scan chains ordered along the built tree its clock stage took 989 hold buffers instead of 7,269, 6,452 of which had been on shift paths between flops on different clock leaves (`second_pass_partitions`, aa017ec). On the present RTL its outline grows to 224.640 x 115.560 um (223.344 x 115.020 before), so the top level must be packed again, and at global route the Gram-Schmidt builder's accumulator misses setup (repair ended at -52.9 ps against the first routes; `tracker_builder_timing`, `builder_precision`, d1f25cc).
-- Lane (flow of aa017ec, session of 12-27): with its memories off the via-only track (a9ed508) and its chains ordered along the tree, it routed clean, and its rework's first round, which routes every signal net again with the unchanged clock nets held, ended with no router violation, so the lane has a final database of the present flow. Its whole sign-off run (`signoff_eq_lane_track_grid`) ends SIGNOFF FAIL with 23 checks passed, electrical, clocks, IR (0.155%), power, gatesim, equivalence and LVS among them, and setup met in both modes at every corner (+21.0 ps at SS); the record check failed on figures that moved (cell area 8,677 to 8,253 um2, hold, wire length), now recorded in `runs/signoff.csv`. Open: hold at one flop, `u_pilot_store/pilot0[75]`, -32.4 ps at FF, clocked 180 ps late through two BUFx2 that the rework's per-net slew repair put on its clock branch (that repair skips clock nets since bc2b118, not yet run); routing and drc, 246 router markers and 43 deck markers (corner and end-of-line spacing), all between the clock nets that the rework held as special wires and the signal nets beside them, which the router's own check in that stage does not see. The electrical row is gone from the pending list, since nothing fails under it. The clock stage's chain walk (d1f25cc) and bc2b118 postdate the run, so make builds the lane again from its clock stage (`lane_flow_change`).
 - Tracker: its signed-off databases (`signoff_eq_tracker_route2`, 276e0f6) predate this pass's flow changes; rebuilt, its global route takes 17 hold buffers instead of 10,396 (a308022), but its detailed routing was stopped twice by the kernel for memory beside the lane's routing (26 GB and, this session, during its first pass), so it has no routed database of the present flow; a third start (flow of 4ebaea4, session of 12-26, recorded in `second_pass_partitions` at 96e0eda) reached 25.5 GB in its first pass and was stopped after 28 minutes so that the lane's rework could route, since the two do not fit in 47 GB together. Routing the tracker on M1 to M5 to free M6 over it for the top level left its own global route congested after 30 rounds (`second_pass_top`, 9a01d5b).
 - Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. On the packing of 64ab820 the first global route still overflows in 5,398 gcells, worst at the broadcast's launch east of the tracker, where every second-stage register drives the same pin of all four lanes; about 1,380 bus nets cross the band at x = 300 um against some 440 channel tracks (`second_pass_top`, a9ed508). Not routed.
 - The top level of the second pass is not routed: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
