@@ -100,8 +100,8 @@ RTL is unchanged.
 | lane leaf spread, flops and memories, SS / FF | 50 / 35 ps (budget) | 49.9 / 35.5 ps after balancing, 82.1 / 59.1 ps after repair, clock-stage estimates (99.3 / 58.2 at 7e0f562) | `second_pass_partitions`, a308022 |
 | lane setup / hold against the global routes after repair | 0 ps | +28.6 / +5.0 ps with the scan chains along the tree, 83 hold buffers at global route, 58,878 cells (-19.5 / +4.9 ps, 608 and 63,553 without; -56.1 / -18.2 at a308022) | `second_pass_partitions`, aa017ec |
 | lane setup / hold, routed, extracted, sign-off (second pass) | 0 ps | setup +19.1 ps (SS), hold +3.3 ps (FF), met in both modes at every corner (hold -32.4 ps at aa017ec, one flop clocked 180 ps late) | `signoff_eq_lane_close`, ac9d62d's database, run at 4bf81ed (`signoff_eq_lane_track_grid`, aa017ec, before) |
-| tracker setup / hold at the clock stage | 0 ps | +4.9 / +4.7 ps on the pipelined RTL (-53.8 / +4.1 before) | `second_pass_partitions`, a6e0e2d and 8122abb (c11af44 before) |
-| tracker setup / hold against the global routes after repair | 0 ps | -32.8 / -0.0 ps, no overflow, on the pipelined RTL (-67.6 / +4.5 before) | `second_pass_partitions`, 90db13b (c11af44 before) |
+| tracker setup / hold at the clock stage | 0 ps | -8.6 / +5.0 ps with the builder at 111 cycles a block, 1,507 hold buffers (+4.9 / +4.7 ps on the pipelined RTL, -53.8 / +4.1 before it) | `builder_throughput`, 2c454ec (`second_pass_partitions`, a6e0e2d and 8122abb, c11af44 before) |
+| tracker setup / hold against the global routes after repair | 0 ps | -33.7 / -3.1 ps, no overflow, +5.2 / +5.0 ps on placement estimates, with the builder at 111 cycles a block (-424.9 / -115.6 at 3429c00; -32.8 / -0.0 ps on the pipelined RTL) | `builder_throughput`, 2c454ec (`builder_precision`, 3429c00; `second_pass_partitions`, 90db13b before) |
 | tracker setup / hold, routed, extracted, sign-off | 0 ps | +7.2 ps setup (func, SS) / +0.03 ps hold (FF), met in both modes at SS, TT and FF after 39 threshold swaps; detailed routing clean in 2 h 25 min at 8 threads; tracker skew 49.1 ps, clock slew 28.7 ps | `signoff_eq_tracker_route2`, 276e0f6 |
 | tracker's pipelined paths, synthesized netlist, ideal clocks | 0 ps | +145.2 to +232.2 ps (+7.2 to +90.4 before), not yet placed | `tracker_pipeline`, a6e0e2d |
 | top level insertion at its clock stage, SS (partitions' clock-stage views) | 595 ps | 625.5 ps, flat skew 142.4 / 113.9 ps at SS / FF, hold met with 2,565 buffers (about 695 ps, hold -167.3 ps at FF and 4,043 buffers at the limit at c11af44); global routing still overflows 7,288 times, 4,060 of them at x 350 to 400 um, y 100 to 150 um (probe, not repaired) | `second_pass_partitions`, e77a1a5 |
