@@ -110,4 +110,9 @@ flow at four threads (session of 12-27). Its outline is 226.368 x
        placement estimates, -33.7 ps setup (TNS -247.7 ps) and -3.1 ps hold
        against the final routes (-424.9 and -115.6 ps at 3429c00)
 
-Detailed routing was started on this database at eight threads.
+Detailed routing of this database at eight threads, beside the lane's
+whole sign-off run and a CI run, left 38,252 violations after its first
+iteration (44 min 33 s) and 7,087 after its second (57 min 45 s), with a
+peak of 32.6 GB. It was stopped eight minutes into the third, since it
+could not end within the session, so the tracker has no routed database
+of this RTL.
