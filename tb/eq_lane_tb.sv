@@ -11,13 +11,14 @@ module eq_lane_tb;
   localparam int CREDITS = 4;
   localparam int EXPECT_LIMIT = 8192;
 
-  // tracker slots of lane_sets.hex and lane_inverses.hex, in the order that
+  // slots of lane_sets.hex and lane_inverses.hex, in the order that
   // tests/cases/generate_lane.py writes them
   localparam int SOURCE_SLOT0 = 0;
   localparam int SOURCE_SLOT1 = 1;
   localparam int SOURCE_RANGE = 2;
   localparam int SOURCE_LOADED = 3;
-  localparam int SOURCES = 4;
+  localparam int SOURCE_ALIGNED = 4;
+  localparam int SOURCES = 5;
 
   string test = "workload";
   string cases = "tests/cases";
@@ -576,9 +577,10 @@ module eq_lane_tb;
     $display("FIGURE symbol_change_cycles %0.2f", change_cycles > 0.0 ? change_cycles : 0.0);
   endtask
 
-  // symbol 0 of the range slot, pilot words with gaps; the loaded run takes
-  // the inverses that REGULARIZATION = 32768 gives, so that weak channels
-  // meet small inverses
+  // symbol 0 of the range slot, pilot words with gaps; the range run takes
+  // inverses of which one brings a group's alpha1 to -1, and the loaded run
+  // those that REGULARIZATION = 32768 gives, so that weak channels meet small
+  // inverses
   task automatic run_range(input int source, input int lane_id);
     lane = lane_id;
     lane_groups = lane_id == 0 ? 165 : 162;
@@ -741,7 +743,7 @@ module eq_lane_tb;
     idle_inverses();
     case (test)
       "workload": run_workload();
-      "range": run_range(SOURCE_RANGE, 1);
+      "range": run_range(SOURCE_ALIGNED, 1);
       "loaded": run_range(SOURCE_LOADED, 0);
       "stalls": run_stalls();
       "reset": run_reset();
