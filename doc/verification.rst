@@ -352,9 +352,9 @@ the carrier files, and ``--check`` reports a file that is out of date.
    * - file
      - contents
    * - ``lane_sets.hex``
-     - the tracker model's 14 coefficient sets of slot 0, slot 1, the range slot and the range slot again with ``REGULARIZATION`` = 32768
+     - the tracker model's 14 coefficient sets of slot 0, slot 1, the range slot, the range slot with ``REGULARIZATION`` = 32768 and the range slot a third time
    * - ``lane_inverses.hex``
-     - the tracker model's 217 covariance inverses of the same four slots, by resource block
+     - the tracker model's 217 covariance inverses of the same five slots, by resource block; in the fifth, the inverse of resource block 13 is replaced by one that is nearly singular along layer 0 of group 39's channel (eigenvalues of -2 and about 24,000), so that the update engine's rounding leaves that group's ``alpha1`` at -1
    * - ``lane_expect_RUN.hex``
      - the lane model's result words of each run, in the lane's output order
 
@@ -371,8 +371,8 @@ the carrier files, and ``--check`` reports a file that is out of date.
      - all 5,280 words; exactly 660 ``pil_credit`` pulses up to ``sts_slot_done`` (slot 0 and slot 1's DMRS index 0); ``sts_slot_done`` with the 14th ``sts_coef_free``; ``group_symbol_cycles`` and ``symbol_change_cycles`` over symbols 0 and 1
    * - ``test=range``
      - 1
-     - symbol 0 of the range slot, pilot words with 30% gaps and inverses with 50% gaps (15,968 cycles, 0.2 s)
-     - all 324 words, 652 of whose parts saturate
+     - symbol 0 of the range slot with the fifth slot's inverses, pilot words with 30% gaps and inverses with 50% gaps (15,968 cycles, 0.2 s)
+     - all 324 words, 653 of whose parts saturate; group 39's reciprocal input is 0, from an ``alpha1`` of -1
    * - ``test=loaded``
      - 0
      - as the range run, with the inverses that ``REGULARIZATION`` = 32768 gives, so that 79 groups have a layer too weak (channel exponent 8 or more) for the full headroom of their small inverse (16,241 cycles, 0.1 s)
@@ -390,9 +390,10 @@ Every run also fails on a result word with none expected, a status pulse
 longer than one cycle, or a credit pulse with no word or group in the lane.
 Its last word is followed by 400 cycles in which no word may come out, every
 credit must be back and the ``sts_coef_free`` and ``sts_slot_done`` pulses
-must have their expected count. The five runs took 1.73 s together in
-sign-off's bench check (``rtl_simulation_s``), and the times above are
-each run's wall time in that check (run ``signoff_lane_bench``).
+must have their expected count. The five runs took 1.85 s together in
+sign-off's bench check (``rtl_simulation_s``, ``signoff --only mutants`` at
+30f6d27), and the times above are each run's wall time in that check (run
+``signoff_lane_bench``).
 
 The lane bench does not cover these cases:
 

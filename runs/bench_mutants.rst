@@ -185,9 +185,6 @@ for any of them.
    * - default 5
      - ``eq_reciprocal`` partial product bit 1 inverted
      - all 32,768 normalized inputs give the same reciprocal (``runs/bench_partition_mutants.rst``)
-   * - default 25
-     - ``eq_ue_writeback`` reciprocal input compare ``acc_re < 0`` read as ``acc_re < 1``
-     - at ``acc_re`` = 0 both arms give an input of 0
    * - default 30
      - ``eq_lane_datapath`` final stage's result valid stuck at 1, leaving the tag alone
      - the multiplier's tag stages have no reset, so only a lane reset shorter than those five stages, falling as the final stage issues the last product of a word, leaves a final-stage tag without a product behind it. The top level's reset lasts at least 16 cycles, which flushes the tags.
@@ -312,3 +309,37 @@ passes with the new bench (design 14 of 14, bench 16 of 16,
 and 18 of 20, 103 and 106 in the workload run, and leaves 27, 30, 92 and 97.
 With one bit of slot 1's word 150 changed in a copy of ``expect_slot1.hex``
 (``+cases=``), the workload run ends with ``BENCH FAIL`` on that word.
+
+Lane draw of the sign-off run at 4bf81ed (session of 12-27)
+-----------------------------------------------------------
+
+The whole sign-off run of the lane (``signoff_eq_lane_close``) passed its
+draw with five survivors. Each was made by hand in a scratch copy of the
+RTL and run through the lane bench's five runs as the draw runs them; each
+passed 5 of 5 there.
+
+- ``eq_ue_writeback.sv:97``, the constant of ``acc_re < 0`` with bit 0
+  inverted. Yosys holds the 0 as a one-bit signed constant, so the mutant
+  reads ``acc_re < -1`` (not ``acc_re < 1`` as listed before), and an
+  ``alpha1`` of exactly -1 sends 0xffffffff to the reciprocal instead of 0
+  (a SAT check of the module gives ``acc_re`` = -1 as the counterexample).
+  The range run now carries a fifth slot's inverses, one of them nearly
+  singular along group 39's layer-0 channel so that its ``alpha1`` is -1
+  (``tests/cases/generate_lane.py``), and fails on the mutant at words 18
+  and 19. ``signoff --only mutants`` then caught 27 of 30 in the default
+  draw (26 before) and 19 of 20 in control logic, 392 s; the five runs took
+  1.85 s against 1.73 s, branch coverage 356 of 357 (355 before).
+- ``eq_ue_writeback.sv:41``, bit 0 of a length constant: only ``length >
+  15`` is read, and 14 and 15 both give a shift of 0; a SAT miter shows the
+  module's outputs equal (the same miter fails with bit 15's 16 turned to
+  17).
+- ``eq_reciprocal.sv:99``, bit 1 of ``square_2 * normal_2[15:8]``: the
+  stored normal always has bit 15 set, and a simulation over all 32,768
+  normalized values and 265,000 others gives no difference (bit 9 gives 38).
+- ``eq_lane_datapath.sv:129``, ``result_valid`` stuck at 1: only a lane
+  reset of five cycles or fewer leaves a stale tag (a scratch sweep failed 3
+  of 150 seeds at 4 cycles and 3 of 300 at 5, none of 300 at 6); the
+  interface's shortest reset is 16 cycles, so no test was added.
+- ``eq_update_engine.sv:44``, the setup register without its reset: setup
+  only loads the exponents, which every launch loads again before use (400
+  seeds of the reset run at 16 and 4 cycles pass).
