@@ -86,7 +86,9 @@
       "tests/cases/doppler_pilots.hex",
       "tests/cases/doppler_data.hex",
       "tests/cases/doppler_expect.hex",
-      "tests/cases/doppler_settings.hex"
+      "tests/cases/doppler_settings.hex",
+      "tests/cases/aligned_pilots.hex",
+      "tests/cases/aligned_expect.hex"
     ],
     "plusargs": [
       "+test=workload",
@@ -97,7 +99,7 @@
       "+test=register_reset +seed=5",
       "+test=intake +seed=6",
       "+test=backpressure +seed=7",
-      "+test=doppler +first=0 +slots=3 +seed=9",
+      "+test=doppler +first=0 +slots=3 +seed=9 +aligned=1",
       "+test=random_register_first +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
       "+test=random_core_first +seed=15 +verilator+rand+reset+2 +verilator+seed+15",
       "+test=crossing_resets +seed=16 +verilator+rand+reset+2 +verilator+seed+16"

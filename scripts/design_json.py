@@ -29,6 +29,10 @@ BENCH_DATA = [
     "tests/cases/doppler_expect.hex",
     "tests/cases/doppler_settings.hex",
 ]
+ALIGNED_DATA = [
+    "tests/cases/aligned_pilots.hex",
+    "tests/cases/aligned_expect.hex",
+]
 RANGE_DATA = [
     "tests/cases/range_pilots.hex",
     "tests/cases/range_data.hex",
@@ -49,7 +53,7 @@ RUNS = [
     "+test=register_reset +seed=5",
     "+test=intake +seed=6",
     "+test=backpressure +seed=7",
-    SWEEP_RUNS[0],
+    SWEEP_RUNS[0] + " +aligned=1",
     "+test=random_register_first +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
     "+test=random_core_first +seed=15 +verilator+rand+reset+2 +verilator+seed+15",
     "+test=crossing_resets +seed=16 +verilator+rand+reset+2 +verilator+seed+16",
@@ -142,7 +146,7 @@ def design(found):
             "top": "birjand_eq_tb",
             "files": BENCH_FILES,
             "inc": [],
-            "data": BENCH_DATA,
+            "data": BENCH_DATA + ALIGNED_DATA,
             "plusargs": RUNS,
         },
         "spec": "doc/interface.rst",

@@ -15,6 +15,12 @@ module birjand_eq_tb;
   localparam int FIRST_RESULT_LIMIT_CYCLES = 26000;
   localparam int SLOT_LIMIT_CYCLES = 245760;
 
+  // The covariance builder paces DMRS index 2 at 110 cycles a block. The
+  // first blocks fill the input buffer, and in slot 0 the first body also
+  // runs the regularization program, so the pace is judged from block 6.
+  localparam int BLOCK_LIMIT_CYCLES = 110;
+  localparam int PACED_FIRST_BLOCK = 6;
+
   localparam real REG_PERIOD_NS = 4.069;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 8;
@@ -42,11 +48,15 @@ module birjand_eq_tb;
   localparam int SWEEP_SLOTS = 13;
   localparam int SWEEP_RESULTS = 120;
 
+  // must equal REGULARIZATION in tests/cases/generate_aligned.py
+  localparam logic [31:0] ALIGNED_REGULARIZATION = 32'd64;
+
   localparam int SOURCE_SLOT0 = 0;
   localparam int SOURCE_SLOT1 = 1;
   localparam int SOURCE_REGULARIZATION = 2;
   localparam int SOURCE_SWEEP = 3;
   localparam int SOURCE_RANGE = 4;
+  localparam int SOURCE_ALIGNED = 5;
 
   typedef struct packed {
     logic [143:0] word;
@@ -277,6 +287,24 @@ module birjand_eq_tb;
     end
   endtask
 
+  // aligned-residual vectors, read only by the doppler run with +aligned
+  logic [143:0] aligned_pilots [0:SLOT_WORDS-1];
+  logic [127:0] aligned_expect [0:SYMBOL_RESULTS-1];
+
+  task automatic load_aligned();
+    for (int index = 0; index < SLOT_WORDS; index++) begin
+      aligned_pilots[index] = '1;
+    end
+    for (int index = 0; index < SYMBOL_RESULTS; index++) begin
+      aligned_expect[index] = '1;
+    end
+    $readmemh({cases, "/aligned_pilots.hex"}, aligned_pilots);
+    $readmemh({cases, "/aligned_expect.hex"}, aligned_expect);
+    if (aligned_pilots[SLOT_WORDS-1][143:131] != {1'b1, 2'd2, 10'd650} || aligned_expect[SYMBOL_RESULTS-1] === '1) begin
+      fail($sformatf("an aligned file in %s is missing or short", cases));
+    end
+  endtask
+
   // pilot source
   pilot_entry_t pilot_queue [$];
   int pilot_gap_percent = 0;
@@ -381,6 +409,7 @@ module birjand_eq_tb;
       SOURCE_SLOT1: return expect_slot1[index];
       SOURCE_SWEEP: return sweep_expect[sweep_slot * SWEEP_RESULTS + index];
       SOURCE_RANGE: return range_expect[index];
+      SOURCE_ALIGNED: return aligned_expect[index];
       default: return expect_regularization[index];
     endcase
   endfunction
@@ -447,6 +476,31 @@ module birjand_eq_tb;
     end
     if (slot_cycles > SLOT_LIMIT_CYCLES) begin
       fail($sformatf("slot %0d: slot_cycles %0d over its limit of %0d", slot, slot_cycles, SLOT_LIMIT_CYCLES));
+    end
+  endtask
+
+  // A block of DMRS index 2 taken late at full rate shows a builder body that
+  // waited, although the body's slots issue without waiting.
+  task automatic check_block_pacing(input int slot);
+    longint first;
+    longint gap;
+    longint worst;
+    int worst_block;
+    worst = 0;
+    worst_block = 0;
+    first = longint'(slot) * SLOT_WORDS + 2 * GROUPS;
+    for (int block = PACED_FIRST_BLOCK; block < GROUPS / 3; block++) begin
+      gap = pilot_cycle[first + 6 * block] - pilot_cycle[first + 6 * block - 6];
+      if (gap > worst) begin
+        worst = gap;
+        worst_block = block;
+      end
+    end
+    $display("slot %0d: DMRS index 2 blocks %0d to %0d taken at most %0d cycles apart (block %0d), limit %0d",
+             slot, PACED_FIRST_BLOCK, GROUPS / 3 - 1, worst, worst_block, BLOCK_LIMIT_CYCLES);
+    if (worst > BLOCK_LIMIT_CYCLES) begin
+      fail($sformatf("slot %0d: block %0d of DMRS index 2 taken %0d cycles after the block before, over %0d",
+                     slot, worst_block, worst, BLOCK_LIMIT_CYCLES));
     end
   endtask
 
@@ -596,6 +650,7 @@ module birjand_eq_tb;
     // A slot over its budget fails this run. The coverage, mutant and
     // gate-level checks then fail too, and sign-off gets none of its figures.
     check_slot_budget(0);
+    check_block_pacing(0);
     repeat (300) @(posedge clk);
     expect_register(ADDRESS_SLOT_COUNT, 32'd1, "SLOT_COUNT after the slot");
 
@@ -624,6 +679,7 @@ module birjand_eq_tb;
     // slot 1 on stores 3, 0 and 1, whose words reuse word_cycle long after the figures
     wait_results();
     $display("slot 1: first result word %0d cycles after slot 0's last", word_cycle[0] - segment_end_cycle[0]);
+    check_block_pacing(1);
   endtask
 
   task automatic run_gaps();
@@ -891,17 +947,23 @@ module birjand_eq_tb;
     int slots;
     int pause;
     int words;
+    int aligned;
     logic [47:0] settings;
     first = 0;
     slots = SWEEP_SLOTS;
+    aligned = 0;
     void'($value$plusargs("first=%d", first));
     void'($value$plusargs("slots=%d", slots));
+    void'($value$plusargs("aligned=%d", aligned));
     if (first < 0 || slots < 1 || first + slots > SWEEP_SLOTS) begin
       fail($sformatf("+first=%0d +slots=%0d is outside the %0d sweep slots", first, slots, SWEEP_SLOTS));
       return;
     end
-    watchdog = 80000 * slots;
+    watchdog = 80000 * slots + (aligned != 0 ? 60000 : 0);
     load_sweep();
+    if (aligned != 0) begin
+      load_aligned();
+    end
     if (total_errors() > 0) begin
       return;
     end
@@ -949,6 +1011,26 @@ module birjand_eq_tb;
       expect_register(ADDRESS_DROP_COUNT, 32'(drops_since_reset), "DROP_COUNT after the words cut by the reset");
       $display("cycle %0d: sweep slot %0d checked, %0d pilot words dropped after the core reset", cycle, slot, drops_since_reset);
     end
+    if (aligned != 0) begin
+      aligned_slot();
+    end
+  endtask
+
+  // Slot 0's estimates with residuals that share one interferer, at
+  // REGULARIZATION 64, where the builder's projections cancel and the lower
+  // parts of its coefficients move the inverses. Symbol 0 is compared whole.
+  task automatic aligned_slot();
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_up();
+    u_host.write_register(ADDRESS_REGULARIZATION, ALIGNED_REGULARIZATION);
+    u_buffer.load({cases, "/data.hex"});
+    $display("cycle %0d: aligned slot", cycle);
+    for (int index = 0; index < SLOT_WORDS; index++) begin
+      pilot_queue.push_back('{aligned_pilots[index], index == SLOT_WORDS - 1, 1'b0});
+    end
+    expect_results(SOURCE_ALIGNED, 0, check_words > 0 ? check_words : SYMBOL_RESULTS);
+    wait_results();
+    $display("cycle %0d: aligned slot checked", cycle);
   endtask
 
   // one slot whose layers span every gain from one LSB to beyond full scale,
