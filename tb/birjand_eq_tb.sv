@@ -315,9 +315,9 @@ module birjand_eq_tb;
   longint slot_end_cycle [$];
   longint slot_end_offer_cycle [$];
   longint slot_end_due_cycle [$];
-  longint symbol_offer_cycle = 0;
+  longint slot_offer_cycle = 0;
   bit slot_end_offered = 1'b0;
-  bit symbol_offered = 1'b0;
+  bit slot_offered = 1'b0;
   longint pilot_cycle [0:FILE_SLOTS*SLOT_WORDS-1];
   int drops_since_reset = 0;
   logic pilot_valid_next = 1'b0;
@@ -330,13 +330,15 @@ module birjand_eq_tb;
       fail("pilot_ready high while rst_n is low");
     end
 
-    // The estimator is taken to have DMRS index 2 one word a cycle from the
-    // first offer of its first word. A word held behind its predecessors is
-    // offered late, so the slot time counts from when the last word is due.
-    if (pilot_valid && pilot_queue.size() > 0) begin
-      if (pilot_queue[0].word[143:131] == {1'b0, 2'd2, 10'd0} && !symbol_offered) begin
-        symbol_offer_cycle = cycle;
-        symbol_offered = 1'b1;
+    // The slot's last word is due 2,603 cycles after the first offer of its
+    // first word, as with pilot_valid high from then on. A word held behind
+    // its predecessors is offered late, so the slot time counts from when the
+    // last word is due. An offer in a core reset counts from the first cycle
+    // after it, since no word can be taken during the reset.
+    if (pilot_valid && rst_n && pilot_queue.size() > 0) begin
+      if (pilot_queue[0].word[143:131] == {1'b0, 2'd0, 10'd0} && !slot_offered) begin
+        slot_offer_cycle = cycle;
+        slot_offered = 1'b1;
       end
       if (pilot_queue[0].slot_end && !slot_end_offered) begin
         slot_end_offer_cycle.push_back(cycle);
@@ -352,12 +354,12 @@ module birjand_eq_tb;
       end
       pilots_taken++;
       last_pilot_cycle = cycle;
-      if (entry.word[143:131] == {1'b0, 2'd2, 10'd0}) begin
-        symbol_offered = 1'b0;
+      if (entry.word[143:131] == {1'b0, 2'd0, 10'd0}) begin
+        slot_offered = 1'b0;
       end
       if (entry.slot_end) begin
         slot_end_cycle.push_back(cycle);
-        slot_end_due_cycle.push_back(symbol_offer_cycle + SLOT_WORDS - 2 * GROUPS - 1);
+        slot_end_due_cycle.push_back(slot_offer_cycle + SLOT_WORDS - 1);
         slot_end_offered = 1'b0;
       end
       if (entry.droppable) begin
@@ -1225,17 +1227,19 @@ module birjand_eq_tb;
     expect_register(ADDRESS_STATUS, 32'd0, "STATUS after the resets");
   endtask
 
-  // two whole slots, outside the signoff runs
+  // Two whole slots, outside the signoff runs. Slot 1 is offered once slot
+  // 0's last result word is out, so that its stores are free and it can be
+  // taken at full rate from its first offer.
   task automatic run_slot();
     watchdog = 900000;
     push_slot(0, 1'b0);
-    push_slot(1, 1'b0);
     expect_results(SOURCE_SLOT0, 0, SLOT_RESULTS);
     expect_results(SOURCE_SLOT1, 0, check_words > 0 ? check_words : SLOT_RESULTS);
     power_up(1'b0);
     while (segment_end_cycle.size() == 0) begin
       @(posedge clk);
     end
+    push_slot(1, 1'b0);
     repeat (300) @(posedge clk);
     expect_register(ADDRESS_SLOT_COUNT, 32'd1, "SLOT_COUNT after slot 0");
     wait_results();
