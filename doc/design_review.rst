@@ -155,11 +155,11 @@ yet and stand in ``signoff/pending``.
        cycles the solver leaves free, at 110 cycles a block, with the
        outputs of one block beside the pivots of the next. DMRS index 2 is
        taken in 23,476 cycles (108.2 a block, 299.2 before), and the slot
-       ends 233,379 cycles after its last pilot word is due at full rate
-       (275,325 before). The tracker is 91,791 cells at the flow's synthesis
-       (82,060 before) and 84,916 logic cells at sign-off's size check
-       (75,951 before), over 84,000 (Tracker chapter, Builder throughput,
-       Synthesis and timing).
+       ends 233,390 cycles after its last pilot word is due at full rate
+       (workload run, commit 1433300; 275,325 before). The tracker is
+       91,791 cells at the flow's synthesis (82,060 before) and 84,916
+       logic cells at sign-off's size check (75,951 before), over 84,000
+       (Tracker chapter, Builder throughput, Synthesis and timing).
      - ``test=workload``: intake time of DMRS index 2 and ``pilot_cycles``
        with the slot time (tracker's and top level's bench items); unit bench
        ``tb/unit/eq_tracker/run.sh`` (four runs) and ``+test=slot``, compared
@@ -187,12 +187,12 @@ yet and stand in ``signoff/pending``.
        1,062 cycles after the last pilot word is taken (1,568 before), of
        which the unit bench puts 692 before the tracker's first set.
        Counted from the cycle in which the last pilot word is due at full
-       rate, as the slot time now is, the 22,175 cycles that the word waits
-       while the builder takes DMRS index 2 come first (23,237 in all). The
-       plan's revision restates the split as 26,000 cycles to the first
-       result and 94 a group-symbol, 243,306 of the 245,760 cycles; the
-       workload run reads 233,356, inside 243,306 at 91 cycles a
-       group-symbol.
+       rate, as the slot time now is, the 22,186 cycles that the word waits
+       while the builder takes DMRS index 2 come first (23,248 in all,
+       workload run, commit 1433300). The plan's revision restates the split
+       as 26,000 cycles to the first result and 94 a group-symbol, 243,306
+       of the 245,760 cycles; with the workload run's figures the split
+       gives 233,367, inside 243,306 at 91 cycles a group-symbol.
      - ``test=workload`` figures
    * - T4
      - With each memory's buffer placed beside its source, a 150 um wire

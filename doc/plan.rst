@@ -289,19 +289,21 @@ requirements changes; three locked limits follow the measurements.
   from the tracker's broadcast outputs to each lane's inputs and from each
   lane's result outputs to the ``dmp_*`` pins, on the final netlist, and a
   unit bench of the merge without contention.
-- Slot time. The slot time counts from the first offer of the slot's last
-  pilot word, with pilots offered at full rate, so that pacing inside the
-  tracker shows in ``first_result_cycles`` and in the slot goal.
-- Slot budget. Counted that way, the first result comes 23,237 cycles after
-  the last pilot word is due, because that word waits 22,175 cycles while
-  the covariance builder takes DMRS index 2, and the result follows 1,062
-  cycles after the word is taken (692 of them before the tracker's first
-  coefficient set). The 300 cycles of the first budget cannot hold, so the
-  split is restated below. With the first result inside 26,000 cycles, a
-  group-symbol must take at most 94 cycles for the slot to fit, which is
-  tighter than the goal of 104 cycles. The workload run measures 91 cycles
-  and no cycles at a symbol change, 233,356 cycles a slot, inside the
-  split's 243,306.
+- Slot time. The slot time counts from the cycle in which the slot's last
+  pilot word is due with pilots offered at full rate, 2,603 cycles after the
+  first offer of its first word, so that pacing inside the tracker shows in
+  ``first_result_cycles`` and in the slot goal.
+- Slot budget. Counted that way, the first result comes 23,248 cycles after
+  the last pilot word is due (workload run, commit 1433300), because that
+  word waits 22,186 cycles while the covariance builder takes DMRS index 2,
+  and the result follows 1,062 cycles after the word is taken (692 of them
+  before the tracker's first coefficient set). The 300 cycles of the first
+  budget cannot hold, so the split is restated below. With the first result
+  inside 26,000 cycles, a group-symbol must take at most 94 cycles for the
+  slot to fit, which is tighter than the goal of 104 cycles. The workload
+  run measures 91 cycles and no cycles at a symbol change, so the split
+  gives 233,367 cycles a slot, inside its 243,306, and the run's own slot
+  time reads 233,390.
 
   .. list-table::
      :header-rows: 1
@@ -311,7 +313,7 @@ requirements changes; three locked limits follow the measurements.
        - measured
      * - last pilot word due to the first result
        - 26,000
-       - 23,237
+       - 23,248
      * - cycles per group-symbol, busiest lane
        - 94
        - 91
@@ -320,4 +322,4 @@ requirements changes; three locked limits follow the measurements.
        - 0
      * - slot, ``first + 2309 x group + 13 x change``
        - 243,306 of 245,760
-       - 233,356
+       - 233,367

@@ -957,12 +957,14 @@ described here, on the same bench and stimulus.
 
 The top-level testbench (``+test=workload``, pilots offered whenever the
 intake has a credit, no gaps) gives the intake time of each DMRS symbol and
-the slot time. The slot time from the first offer of the slot's last pilot
-word adds to the bench's slot time the cycles that this word waited, the
-intake time of the slot less the 2,603 cycles of a slot offered at full rate.
-The full-slot run (``scripts/run_slot.sh``, ``+test=slot``) gives the same
-211,204 cycles now for both its slots (211,710 before the builder's own
-datapath).
+the slot time. The bench counts the slot time from the cycle in which the
+slot's last pilot word is due, 2,603 cycles after the first offer of its
+first word (commit 1433300). That adds to the slot time from the last word
+taken the cycles that this word waited: the intake time of the slot less
+2,603 cycles, and the 11 cycles from the first offer after reset to the
+design's first take. The first three columns leave those 11 cycles out.
+The full-slot run (``scripts/run_slot.sh``, ``+test=slot``)
+reads 233,390 and 233,356 cycles in its two slots.
 
 .. list-table::
    :header-rows: 1
@@ -991,10 +993,10 @@ datapath).
      - 211,711
      - 211,710
      - 211,204
-   * - slot time from the first offer of the last pilot word
+   * - slot time from the last pilot word due at full rate
      - 276,626
      - 275,324
-     - 233,379
+     - 233,390
    * - ``first_result_cycles``, from the last pilot word taken
      - 1,569
      - 1,568
@@ -1008,10 +1010,10 @@ the first offer of its last word, over the 245,760 of the slot. The slot time
 from the last word taken left 34,050 cycles, so DMRS index 2 had to be taken
 within about 35,350 cycles, at most 162 cycles a block.
 
-DMRS index 2 is now taken in 23,476 cycles (108.2 a block), and the slot ends
-233,379 cycles after the first offer of its last word, 12,381 cycles inside
-the slot. The first result comes 23,237 cycles after the slot's last pilot
-word is due at full rate, within the 26,000 of the slot budget. The builder
+DMRS index 2 is now taken in 23,476 cycles (108.2 a block), and in the
+workload run the slot ends 233,390 cycles after its last pilot word is due
+at full rate, 12,370 cycles inside the slot. The first result comes 23,248
+cycles after that word is due, within the 26,000 of the slot budget. The builder
 still sets the pace of DMRS index 2, so the input buffer stays full and a
 block's residuals wait while the block before it is built.
 

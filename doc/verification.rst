@@ -225,6 +225,22 @@ runs may take.
    * - ``doppler.txt``
      - the slots' settings and the model's candidates, ``beta`` and EVM, for information
 
+Aligned-residual slot
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/generate_aligned.py`` keeps slot 0's estimate words of
+``pilots.hex`` and draws each resource block's three residuals as the
+aligned kind of the tracker model's self-test: one interferer of 2**6 to
+2**16 sample units, seen by each residual with a phase of its own, and noise
+of 2**0 to 2**7. At ``REGULARIZATION`` 64 the builder's projections then
+cancel, so the lower parts of its 32-bit coefficients move the covariance
+words. It writes the slot to ``aligned_pilots.hex`` and the 1,302 result
+words of its symbol 0, with the symbol buffer of ``data.hex``, to
+``aligned_expect.hex``. The two files derive from ``pilots.hex``,
+``data.hex`` and the models, so they must be generated again whenever any
+of these changes. ``--check`` reports a file that is out of date, but no
+run, CI step or sign-off check calls it.
+
 Runs
 ----
 
@@ -234,9 +250,9 @@ and ``+cases=DIR`` reads the vectors from another folder. The tracker's
 design file lists the workload, the range run and the whole Doppler sweep
 in four runs, so that its own tables are covered (see Coverage). The times
 are processor seconds of the Verilator build on a shared machine. All twelve
-runs of the top level took 17.5 s together in sign-off's bench check (three
-at a time, figure ``rtl_simulation_s``), against the 40 s that the check
-allows. Those of the tracker take 28 to 31 s.
+runs of the top level took 19.36 s together in sign-off's bench check
+(``rtl_simulation_s``, ``signoff --only mutants`` at 560a011), against the
+40 s that the check allows. Those of the tracker take 28 to 31 s.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +262,7 @@ allows. Those of the tracker take 28 to 31 s.
      - checks
    * - ``test=workload``
      - slot 0 of pilots at full rate, no stalls, response latency 4, and slot 1 offered once slot 0's symbol 1 is out, so that its DMRS index 1 waits for slot 0's ``sts_slot_done`` (267,998 cycles, 6.0 s)
-     - the whole of slot 0 (18,228 words) against the model, ``SLOT_COUNT`` = 1 and the figures of the slot time, which the locked slot goal judges; the first 200 words of slot 1, processed on the pilot stores 3, 0 and 1 and on the tracker's state after slot 0
+     - the whole of slot 0 (18,228 words) against the model, ``SLOT_COUNT`` = 1 and the figures of the slot time, which the locked slot goal judges; the first 200 words of slot 1, processed on the pilot stores 3, 0 and 1 and on the tracker's state after slot 0; in both slots, each block of DMRS index 2 from block 6 on taken at most 110 cycles after the block before it, the builder's 109 slots and one cycle between bodies
    * - ``test=gaps``
      - ``pilot_valid`` low in 40% of cycles and pauses of 10 to 60 cycles, inside and between resource blocks
      - the first 600 words of symbol 0, which depend on every coefficient set and inverse
@@ -268,9 +284,9 @@ allows. Those of the tracker take 28 to 31 s.
    * - ``test=backpressure``
      - ``data_req_ready`` high 35% of the time with stalls up to 250 cycles, latency 20 to 30 with idle cycles between beats up to the bound, register accesses throughout
      - 400 result words; reset values of every register, unused bits and addresses read 0, writes to read-only registers and unused addresses have no effect
-   * - ``test=doppler``, ``+first=F +slots=N``
-     - sweep slots F to F+N-1; before each slot after the first, 200 to 600 of its words stream in at full rate and a core reset of 16 cycles cuts them, the rest are dropped after it, and the slot follows whole; registers written once the core is up; the first of the last block's three residuals held 0 to 1,000 cycles and the others 0 to 400, which moves the builder's last steps against the solver's start, when the two share the engine's multipliers (3 slots: about 212,600 cycles, 4.8 to 5.1 s; 4 slots: 283,758 cycles, 7.5 s)
-     - ``WIENER_NOISE`` reads back; each slot's first 120 words against the model; no word from a slot after the reset that ends it; ``DROP_COUNT`` equals the words dropped
+   * - ``test=doppler``, ``+first=F +slots=N``, ``+aligned=1``
+     - sweep slots F to F+N-1; before each slot after the first, 200 to 600 of its words stream in at full rate and a core reset of 16 cycles cuts them, the rest are dropped after it, and the slot follows whole; registers written once the core is up; the first of the last block's three residuals held 0 to 1,000 cycles and the others 0 to 400, which moves the builder's last steps against the solver's start, when the two share the engine's multipliers (3 slots: about 212,600 cycles, 4.8 to 5.1 s; 4 slots: 283,758 cycles, 7.5 s). With ``+aligned=1``, as sign-off runs it, a core reset and one more slot follow at ``REGULARIZATION`` 64, with slot 0's estimates and residuals from ``aligned_pilots.hex`` in which each block's three residuals share one interferer (about 41,000 cycles more)
+     - ``WIENER_NOISE`` reads back; each slot's first 120 words against the model; no word from a slot after the reset that ends it; ``DROP_COUNT`` equals the words dropped; all 1,302 words of the aligned slot's symbol 0 against ``aligned_expect.hex``, bit for bit
    * - ``test=range``
      - one slot from ``tests/cases/range_*.hex``, in which each layer of each group has its own gain, from about one LSB to beyond full scale; each layer sees the paths from one direction of the track only
      - all 1,302 words of symbol 0 against the model; the vectors cover channel exponents 0 to 12 on both layers, 247 saturations of the interpolated channel and a saturated ``beta`` on layer 0
@@ -296,6 +312,15 @@ without reset needs core resets at the ends of three slots in a row and then
 a fourth slot, and lane 0's input buffer entry 3 written with every word
 needs two whole slots with a third behind them, nearly twice the workload
 run.
+
+On the present RTL the draw again catches 28 of 30 and 18 of 20 and leaves
+the same four (560a011). Its two mutants in the covariance builder are
+caught by the doppler run's aligned slot (a stuck bit of operand b's lower
+part) and by the workload run's pace of DMRS index 2 (operand b's
+scoreboard index loaded on the inverted enable, which changes no result
+word). The pace check has no margin. The RTL reads exactly 110 cycles in
+both slots and that mutant 111 in slot 1, so a change of the builder's pace
+needs ``BLOCK_LIMIT_CYCLES`` and ``PACED_FIRST_BLOCK`` set again.
 
 The reset cases of the requirements are covered as follows. The minimum
 lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for
@@ -414,17 +439,23 @@ Full slot
 ``scripts/run_slot.sh`` builds the same bench with Verilator (three threads,
 or ``THREADS``) and runs ``+test=slot``: two whole slots of pilots at full
 rate, every result word of both slots compared with the model, and
-``SLOT_COUNT`` read after each slot. It prints the slot time of each slot
+``SLOT_COUNT`` read after each slot. Slot 1 is offered once slot 0's last
+result word is out. Offered right behind slot 0, its DMRS index 1 would wait
+about 210,000 cycles for free pilot stores, and the count from its first
+offer would judge that wait. It prints the slot time of each slot
 and fails above 245,760 cycles. Other plusargs run another test with the
 same build.
 
 The slot time counts from the cycle in which the slot's last pilot word is
-due at full rate. The bench takes the estimator to have DMRS index 2 one
-word a cycle from the first offer of its first word, so the last word is due
-1,301 cycles later. The pilot source offers the words in order and holds
-each until it is taken, so a word that the intake paces is offered late.
-Counted from its first offer or from its handshake, the last word follows
-its predecessor by one cycle and the pacing of DMRS index 2 does not show.
+due at full rate. The bench takes the estimator to offer the slot one word a
+cycle from the first offer of its first word (estimate, DMRS index 0, group
+0), so the last word is due 2,603 cycles later. An offer made during a core
+reset counts from the first cycle after the reset, since no word can be
+taken before. The pilot source offers the words in order and holds each
+until it is taken, so a word that the intake paces is offered late. Counted
+from its first offer or from its handshake, the last word follows its
+predecessor by one cycle, and a slow intake of any DMRS index would not
+show.
 
 Figures
 -------
@@ -441,7 +472,7 @@ Figures
      - ``test=workload``
      - lane 0's groups of symbol 1 on ``dmp``: cycles from group 0 to group 650, divided by 164
    * - ``first_result_cycles``
-     - 23,237
+     - 23,248
      - ``test=workload``
      - slot's last pilot word due at full rate to its first result word (1,062 from the word taken)
    * - ``symbol_change_cycles``
@@ -453,13 +484,15 @@ Figures
      - ``test=workload``
      - slot's first to last pilot word taken (DMRS index 0 and 1 take 650 cycles each, index 2 23,476)
    * - ``slot_cycles``
-     - 233,379
+     - 233,390
      - ``scripts/run_slot.sh``, ``test=workload``
      - slot's last pilot word due at full rate to its last result word (both slots of the full-slot run; the workload prints it without ``FIGURE``)
 
-The slot goal gives 23,237 + 2,309 x 91 + 13 x 0 = 233,356 cycles against
-245,760, and the full-slot run measures 233,379 and 233,357 in its two
-slots (commit 02058d8). The last pilot word is due at cycle 2,638
+With the workload run's figures the slot goal gives 23,248 + 2,309 x 91 +
+13 x 0 = 233,367 cycles against 245,760. The full-slot run measures 233,390
+and 233,356 cycles in its two slots, first results 23,248 and 23,214 cycles
+(commit 1433300). Slot 0 counts from the first offer after reset, 11 cycles
+before the design's first take. The last pilot word is due at cycle 2,627
 of the workload run and taken at cycle 24,813, because the covariance
 builder takes DMRS index 2 at about 36 cycles a word (108.2 a block).
 Before the builder had its own datapath the goal read 275,301 and the
@@ -490,7 +523,7 @@ Where the Interface chapter gives no number, the bench uses these.
    * - when a core register write cut by ``rst_n`` alone must be performed
      - when ``rst_n`` falls within 6 cycles of the first ``clk`` edge that sees ``reg_req``, before ``request`` can rise (R2 is at least 10 ns after ``reg_req``)
    * - when the last pilot word of a slot is due
-     - 1,301 cycles after the first offer of the first word of DMRS index 2
+     - 2,603 cycles after the first offer of the slot's first word, or of the first cycle after a core reset if that offer falls in one
 
 Not checked
 -----------

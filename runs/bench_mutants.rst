@@ -343,3 +343,56 @@ passed 5 of 5 there.
 - ``eq_update_engine.sv:44``, the setup register without its reset: setup
   only loads the exponents, which every launch loads again before use (400
   seeds of the reset run at 16 and 4 cycles pass).
+
+Builder checks and the budget count (560a011, 1433300)
+------------------------------------------------------
+
+With the builder at 111 cycles a block (``signoff --only mutants`` on
+48ef645's RTL) the top level's draw left two survivors in the covariance
+builder, besides lane 2's credit pulse in reset, lane 2's final-stage start
+without ``!issuing``, the slot-done count without reset and lane 0's input
+buffer gate. The bench of 560a011 adds a test for each of the two, and
+``signoff --only mutants`` on the present RTL with it catches 28 of 30 and
+18 of 20, leaving only the four older survivors (``rtl_simulation_s``
+19.36 s, 17.5 s before). ``signoff --only design,bench`` passes 16 of 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - place and change
+     - caught by
+   * - 6
+     - operand b's read of V's lower part, one bit stuck
+     - the doppler run with ``+aligned=1``
+   * - 95 (control)
+     - operand b's scoreboard index loaded on the inverted enable
+     - the workload run's pace of DMRS index 2, by one cycle in slot 1
+
+The doppler run with ``+aligned=1`` ends with a core reset and one slot of
+slot 0's estimates whose three residuals in each block share one
+interferer, at ``REGULARIZATION`` 64 (``tests/cases/generate_aligned.py``),
+and compares all 1,302 words of its symbol 0 with the model in about 41,000
+cycles. With bit 4 of operand b's read of V's lower part stuck at 0 in a
+scratch copy of the RTL the run fails with 48 errors (blocks 0, 1, 22, 29 and 44 among the first 30),
+while all twelve runs of the earlier bench pass on the copy.
+
+The workload run fails when a block of DMRS index 2, from block 6 on, is
+taken more than 110 cycles after the block before it, in slot 0 and in
+slot 1. A scratch copy with the index loaded on the inverted enable (RTL
+assertions off, an index of 63 read as not pending) takes block 7 of slot 1
+at 111 cycles and fails, and the earlier bench passes all twelve runs on it.
+No result word changes, because a body never waits on operand b. The
+builder's reciprocal request leaves five cycles after its issue and the
+engine's six cycles after its own, and the builder cannot issue in the cycle
+after an engine issue, so the two requests never meet and ``r0`` always
+returns in time. The check has no
+margin, since the RTL reads exactly 110 in both slots, so a change of the
+builder's pace needs its limit of 110 and its first block of 6 set again.
+
+The budget count of 1433300 starts at the first offer of the slot's first
+pilot word, 2,603 cycles before its last word is due. A scratch copy of the
+RTL whose intake holds ``pilot_ready`` low for 3,000 cycles after that word
+(DMRS index 0 taken in 3,651 cycles) passed the earlier count, which
+started at DMRS index 2, at 23,237 cycles. With the new count it fails at
+26,249 cycles over the limit of 26,000 (``first_result_cycles``).
