@@ -117,3 +117,8 @@ second_pass_partitions,2026-12-27,eq_lane,rework round 1 (every net routed again
 second_pass_partitions,2026-12-27,eq_lane,swap stage (two setup swaps on scan_en's flow bound),13.1,0.0,3.49,,,,,ac9d62d
 second_pass_partitions,2026-12-27,eq_lane,final extracted (flow view),13.1,0.0,3.5,,0,,,ac9d62d
 second_pass_partitions,2026-12-27,eq_lane,whole sign-off (SS setup / FF hold),19.1,,3.3,,0,8253,,ac9d62d
+top_hub,2026-12-27,birjand_eq,global route probe P0 (main's placement; no tree),-68.7,,11.2,5048,,,,63d7743
+top_hub,2026-12-27,birjand_eq,global route probe P1 (hub; kept placement buffers),-168.8,,11.6,10024,,,,24f87ac+runs/top_hub/hub.patch
+top_hub,2026-12-27,birjand_eq,global route probe P2 (hub; long nets unbuffered),-502.6,,10.3,2285,,,,24f87ac+runs/top_hub/hub.patch
+top_hub,2026-12-27,birjand_eq,global route probe P3 (P2 and east copies),-2950.6,,22.4,32467,,,,24f87ac+runs/top_hub/east_copies.patch
+top_hub,2026-12-27,birjand_eq,global route probe P4 (P2; long nets of at most 3 loads),-502.1,,10.3,2241,,,,24f87ac+runs/top_hub/hub.patch
