@@ -107,13 +107,70 @@ Findings
   routing then overflowed (about 6,000 at y 260 to 290 um), and nets to the
   pilot and data copy crossed the tracker.
 
+M6 over the lanes
+-----------------
+
+``runs/top_hub/m6_capacity.tcl`` places one lane's abstract in an empty die
+with two nets and prints global route's resources. M6 has about 942,000
+track-gcells there without any obstruction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane view
+     - M6 resource
+   * - the abstract as written (M1 to M5 obstructed, M6 supply straps)
+     - 432,056
+   * - without its M6 supply shapes
+     - 501,232
+   * - without its M5 obstruction
+     - 942,278
+   * - with its supply shapes and without its M5 obstruction
+     - 843,024
+   * - the same, with an obstruction of the top level on M5 over the lane
+     - 843,024
+   * - M5 obstruction over the lower half of the lane only
+     - 720,816
+
+So global route takes about half of M6 away wherever a partition's own
+obstruction covers M5, and nothing for an obstruction of the top level on
+the same area; splitting the partition's obstruction into ten pieces
+changes nothing, and removing it from the master in a loaded database does
+not take effect (probe P5, stopped). The detailed router has no such loss.
+
+The top level now reads the lane through a view without its M5 obstruction
+(``scripts/routing_view.py``, written by ``flow/birjand_eq/rules.mk``) and
+blocks M5 over each lane from the top of its pins with an obstruction of
+its own (``flow/birjand_eq/floorplan.tcl``). M6's resource over the die
+rises from 2.34 to 3.94 million track-gcells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - placement
+     - overflow
+     - setup against the routes
+   * - P6
+     - the hub (P4) with the lanes' routing view
+     - 70
+     - -216.8 ps
+   * - P7
+     - main's placement with the lanes' routing view
+     - 162
+     - -117.3 ps
+
+The same probe on the placement that the flow makes with the committed
+view and obstruction (P8) gives the same 162 gcells and -117.3 ps, and the
+layout check passes on it. P7's overflow lies at the east end (x 350 to 450 um, y 120 to 140 um), and
+its setup misses are the merge's ``dmp_data`` registers behind the
+``order_lane`` select, with ideal clocks.
+
 What follows
 ------------
 
-The hub is not taken into the flow: it halves the overflow but leaves the
-east end and adds setup misses on detoured nets. The east end needs the
-tracker's ``bc_*`` and ``cov_*`` pins on its north edge under lane 1's
-pins (tracker x 165 to 226 um), with the first stage and the east copy
-above them, which lays the tracker out again; the over-lane capacity of M6
-needs its cause read from the router. ``top_channel_congestion`` in
-signoff/pending stays open.
+The hub is not taken into the flow: with the routing view, main's
+placement routes nearly as well and with better timing. The east end's
+remaining overflow would go with the tracker's ``bc_*`` and ``cov_*`` pins
+on its north edge under lane 1's pins (tracker x 165 to 226 um), which
+lays the tracker out again.

@@ -19,7 +19,13 @@ export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/birjand_eq/synth_blackboxes.tcl
 # top's stages with PARTITION_VIEWS=abstract_8_cts on the command line.
 PARTITIONS = eq_lane eq_tracker
 PARTITION_VIEWS = abstract
-PARTITION_LEFS = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name).lef)
+# Global route halves M6's capacity over a partition's obstruction on M5,
+# but not over an obstruction of the top level (runs/top_hub.rst). The top
+# level therefore reads the lane through a view without its M5 obstruction
+# and blocks M5 over each lane itself (floorplan.tcl).
+export LANE_OBSTRUCTION_LAYER = M5
+LANE_ROUTING_VIEW = build/birjand_eq/views/$(PARTITION_VIEWS)/eq_lane.lef
+PARTITION_LEFS = $(LANE_ROUTING_VIEW) build/eq_tracker/$(PARTITION_VIEWS)/eq_tracker.lef
 export PARTITION_LIBS_SS = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name)_ss.lib)
 export PARTITION_LIBS_FF = $(foreach name,$(PARTITIONS),build/$(name)/$(PARTITION_VIEWS)/$(name)_ff.lib)
 ROUTED_LIBS_SS = $(foreach name,$(PARTITIONS),build/$(name)/abstract/$(name)_ss.lib)

@@ -51,6 +51,30 @@ foreach inst [concat $lanes $trackers] {
   $inst setPlacementStatus FIRM
 }
 
+# The lanes' routing view has no obstruction on LANE_OBSTRUCTION_LAYER
+# (config.mk), so each lane gets one of the top level's above its pins.
+set lane_layer [[ord::get_db_tech] findLayer $::env(LANE_OBSTRUCTION_LAYER)]
+foreach inst $lanes {
+  set pin_top 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $lane_layer} {
+          set pin_top [expr {max($pin_top, [$box yMax])}]
+        }
+      }
+    }
+  }
+  if {$pin_top == 0 || $pin_top > [micron 1]} {
+    error "[$inst getName]: signal pins on $::env(LANE_OBSTRUCTION_LAYER) reach [expr {$pin_top / double($dbu)}] um into the lane"
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $lane_layer [$box xMin] [expr {[$box yMin] + $pin_top}] [$box xMax] [$box yMax]
+}
+
 # Keep-out for the thermal sensor and process monitor: no cells and no
 # wiring on M1 to M7.
 lassign $keep_out x0 y0 x1 y1

@@ -97,6 +97,10 @@ pack:
 	  --out flow/birjand_eq/floorplan_blocks.tcl \
 	  --bumps flow/birjand_eq/bumps.toml 2>&1 | tee $(LOGS)/pack.log
 
+$(LANE_ROUTING_VIEW): build/eq_lane/$(PARTITION_VIEWS)/eq_lane.lef scripts/routing_view.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/routing_view.py $< $@ --layer $(LANE_OBSTRUCTION_LAYER)
+
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(FLOORPLAN_BLOCKS) flow/birjand_eq/floorplan.tcl $(SETTINGS) \
   $(PARTITION_LEFS) $(PARTITION_LIBS_SS)
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/birjand_eq/pdn.tcl
