@@ -124,4 +124,4 @@ top_hub,2026-12-27,birjand_eq,global route probe P3 (P2 and east copies),-2950.6
 top_hub,2026-12-27,birjand_eq,global route probe P4 (P2; long nets of at most 3 loads),-502.1,,10.3,2241,,,,24f87ac+runs/top_hub/hub.patch
 top_hub,2026-12-27,birjand_eq,global route probe P6 (hub; lanes' routing view without M5 obstruction),-216.8,,10.3,70,,,,24f87ac+runs/top_hub/hub.patch
 top_hub,2026-12-27,birjand_eq,global route probe P7 (main's placement; lanes' routing view),-117.3,,11.2,162,,,,24f87ac+routing view
-top_hub,2026-12-27,birjand_eq,global route probe P8 (the committed routing view; same placement),-117.3,,11.2,162,,,,the commit of the routing view
+top_hub,2026-12-27,birjand_eq,global route probe P8 (the committed routing view; same placement),-117.3,,11.2,162,,,,988e37f

@@ -48,10 +48,14 @@ chains ordered along the clock tree, its rework routing the clock nets with
 the signal nets and a swap stage on the rework's extraction, its whole
 sign-off run ends SIGNOFF PASS (`signoff_eq_lane_close`, ac9d62d's database,
 run at 4bf81ed; picture `runs/pictures/eq_lane_close.png`). The top level is not
-routed: on its packing for the tracker of 6725fda its first global route
-overflows in 5,398 gcells at the broadcast's launch, because about 1,380
-bus nets cross the band against some 440 channel tracks (`second_pass_top`,
-a9ed508). The top level's sign-off figures below are still the first
+routed. Its global route had read a lane's M6 at about half its capacity,
+because the router takes half of a layer away over a partition's own
+obstruction of the layer below; the top level now reads the lane through a
+view without its M5 obstruction and blocks M5 over each lane itself, and
+its first global route on the packing of 63d7743, with the clock tree on
+the clock-stage views, overflows in 394 gcells instead of 5,398, at
+-119.7 ps setup and -36.2 ps hold against those routes (`top_hub`,
+988e37f). The top level's sign-off figures below are still the first
 pass's.
 
 RTL changes after the freeze at d10e441, each with its reason: the
@@ -136,7 +140,7 @@ RTL is unchanged.
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
 - Lane routing at the memories: every memory's pin side now clears the via-only M1/M3 track (a9ed508), where every rework round had left an M2 spacing at a pilot memory's side; the lane of aa017ec routed, repaired and reworked with no router violation in any round (`second_pass_partitions`). The clock stage orders each scan chain along the built tree, which took the tracker's clock-stage hold buffers from 7,269 to 989 and the lane's at global route from 608 to 83 (aa017ec).
 - Covariance builder by Gram-Schmidt in the Woodbury form (B = I/d less three rank-one corrections by the orthogonalized residuals, 32-bit mantissas): every covariance word of the unit bench within 0.50 LSB of a floating-point inverse in all 10 runs, the model's self-test within 0.81 LSB over 16 sets of aligned, two-interferer, full-scale and independent residuals, top-level bench 16 of 16 (`builder_precision`, 2482e5e to 687b442). Its growth from 16,273 to 21,800 cells took the tracker over its ceiling (87,167 logic cells); one-hot operand selects in the builder, a narrower Booth multiplier, port registers that hold the complement and 19 clock gates in place of write enables bring it to 80,545 of 84,000, every result bit-exact (unit bench figures unchanged, top-level bench 16 of 16 at b2784f0). A seed-only reciprocal that saved 1,000 more cells missed setup by 46.3 ps at the clock stage and was taken back.
-- Lane signed off: SIGNOFF PASS with 27 checks passed, routing and drc among them, setup +19.1 ps at SS and hold +3.3 ps at FF in both modes (`signoff_eq_lane_close`, run at 4bf81ed on ac9d62d's database, figures recorded in `runs/signoff.csv`). The rework now routes every net with the clock nets (eb9ea8e), since the router checks no corner, end-of-line or side spacing against nets held as special wires, which had left 246 routing and 43 drc markers; a clock pin over the slew limit moves to the nearest buffer at the same depth (ac9d62d), which took the lone pilot-store flop's clock from 449.7 ps of slew at SS onto a leaf 3.4 um away; and a swap stage on the rework's extraction (1d72fba) ends the flow (`second_pass_partitions`). Its detailed route, first ECO and routed repair were kept from aa017ec (`lane_flow_change`), and five mutant survivors have no test yet (`lane_mutant_survivors`).
+- Lane signed off: SIGNOFF PASS with 27 checks passed, routing and drc among them, setup +19.1 ps at SS and hold +3.3 ps at FF in both modes (`signoff_eq_lane_close`, run at 4bf81ed on ac9d62d's database, figures recorded in `runs/signoff.csv`). The rework now routes every net with the clock nets (eb9ea8e), since the router checks no corner, end-of-line or side spacing against nets held as special wires, which had left 246 routing and 43 drc markers; a clock pin over the slew limit moves to the nearest buffer at the same depth (ac9d62d), which took the lone pilot-store flop's clock from 449.7 ps of slew at SS onto a leaf 3.4 um away; and a swap stage on the rework's extraction (1d72fba) ends the flow (`second_pass_partitions`). Its detailed route, first ECO and routed repair were kept from aa017ec (`lane_flow_change`). Of the five mutants that survived its draw, the write-back compare (`acc_re < 0` read as `acc_re < -1`) is caught by the range run's fifth-slot inverses (27 of 30, 19 of 20, 30f6d27), and the other four are argued to change no output the interface allows (`runs/bench_mutants.rst`, `lane_mutant_survivors`); the lane's whole sign-off run has not been repeated with that bench.
 - Covariance builder throughput: operand a at 32 bits in one slot (the 33 x 25 multiplier and the lower parts' Booth rows), and the ten outputs of a block run interleaved with the pivots and projections of the next, in two banks of the registers that both read; 111 cycles a block instead of 166, so the first result comes 23,248 cycles after the last pilot word is due (limit 26,000) and the slot 233,390 (limit 245,760) in the workload run with the count of 1433300, both checked by the workload and full-slot runs, which fail on the RTL before it (35,044); the model's self-test runs 3,200 blocks in bodies against the blocks run alone, no value differing, and stays within 0.81 LSB; unit bench UNIT PASS, top-level bench 16 of 16 (`builder_throughput`, f6b44dd to 48ef645, merged at 2c454ec; `scripts/run_slot.sh` for the full-slot figures). The builder's two survivors of the top-level draw are killed by the workload run's pace check of DMRS index 2 (at most 110 cycles a block from block 6) and the doppler run's aligned-residual slot at `REGULARIZATION` 64 (28 of 30 and 18 of 20, `runs/bench_mutants.rst`, 560a011). Area steps in the engine, correlator and input buffer (b796b0a to e7e01b1) take the tracker to 77,855 logic cells with it (`signoff --only size`, 2c454ec).
 - Wiener solve for every `WIENER_NOISE` value (`tracker_accuracy`; adjugate at 2**(20 - E), b09fe34) and builder stores for residual parts to the 16-bit range (u with its own exponent, 6725fda), model, generated ROM and RTL bit-exact in every unit-bench run; the bench judges sets and covariance words against floating-point references (six runs at the registers' and residuals' extremes, each seen failing on the earlier arithmetic).
 - A core-register read performed as `rst_n` falls: `acknowledge`, `core_rdata` and the pin registers take a `clk` copy of the core-up flag (`tracker_accuracy`, b826aa5); the register-access unit bench (`tb/unit/config/run.sh`) fails every seed on the earlier RTL and passes on this one, and the top-level bench passes 16 of 16.
@@ -145,7 +149,8 @@ RTL is unchanged.
 ### Open
 
 - The tracker and the top level have not been laid out to a final database on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 2c454ec (226.368 x 116.640 um) reaches global route with no overflow, +5.2 / +5.0 ps on placement estimates after repair and -33.7 / -3.1 ps against its final routes (-424.9 / -115.6 at 3429c00), the builder's stage-2 combine and accumulator the last setup endpoints; its clock stage took 1,507 hold buffers (`builder_throughput`, 2c454ec). Its detailed routing at eight threads left 7,087 violations after two iterations (1 h 42 min, peak 32.6 GB) and was stopped in its third, since it could not end within the session. Read path by path, the -424.9 ps of 3429c00 against its routes was scan_en's flow bound and long correlator nets left on M1 to M3 by the stage's second global route, and the hold figure came from clock arrivals that the routes spread (`builder_precision`).
-- Top level: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. On the packing of 64ab820 the first global route still overflows in 5,398 gcells, worst at the broadcast's launch east of the tracker, where every second-stage register drives the same pin of all four lanes; about 1,380 bus nets cross the band at x = 300 um against some 440 channel tracks (`second_pass_top`, a9ed508). Not routed.
+- Top level, routing view (`top_hub`, 988e37f): global route takes about half of M6 away over a partition's own M5 obstruction and nothing over one of the top level (one lane in an empty die: 432,056 against 843,024 track-gcells). With the lanes read through a view without that obstruction and an M5 obstruction of the top level over each lane, the first global route on the packing of 63d7743 overflows in 394 gcells with the clock tree (2,844 hold buffers at the clock stage, +10.0 / +3.7 ps there), most of it at the east end where the tracker's east-edge `bc_*` and `cov_*` pins feed lane 1's pins along the band, and reads -119.7 ps setup (the merge's `dmp_data` behind `order_lane`) and -36.2 ps hold against those routes. Five probes of a hub for the buses in the channel between the lower lanes were not taken into the flow (patches under `runs/top_hub/`). Not detail-routed.
+- Top level, before the routing view: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. On the packing of 64ab820 the first global route still overflows in 5,398 gcells, worst at the broadcast's launch east of the tracker, where every second-stage register drives the same pin of all four lanes; about 1,380 bus nets cross the band at x = 300 um against some 440 channel tracks (`second_pass_top`, a9ed508). Not routed.
 - The top level of the second pass is not routed: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO. The partitions' rework stage now runs each routing round in a session of its own (`second_pass_partitions`).
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
