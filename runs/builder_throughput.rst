@@ -114,5 +114,18 @@ Detailed routing of this database at eight threads, beside the lane's
 whole sign-off run and a CI run, left 38,252 violations after its first
 iteration (44 min 33 s) and 7,087 after its second (57 min 45 s), with a
 peak of 32.6 GB. It was stopped eight minutes into the third, since it
-could not end within the session, so the tracker has no routed database
-of this RTL.
+could not end within the session.
+
+In the next session the same database was routed again at eight threads,
+with only the top level's probes and benches beside it (4 threads or
+fewer). The first two iterations repeated the counts above exactly. The
+router ended after its fourteenth iteration with no violation and no
+antenna violation, in 4 h 13 min (22 h of CPU), at a peak of 33.7 GB:
+
+.. code-block:: text
+
+   iteration   0      1     2    3    4    5    6   7   8   9  10  11  12  13
+   violations  38,252 7,087 5,240 526  184  148  108 76  41  21  3   1   1   0
+   minutes     39.5   48.5  37.2 25.3 11.7 10.4 10.0 9.0 17.3 17.5 10.7 3.0 1.7 11.6
+
+A picture of the routed tracker is ``runs/pictures/eq_tracker_route3.png``.

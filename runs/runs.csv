@@ -125,3 +125,6 @@ top_hub,2026-12-27,birjand_eq,global route probe P4 (P2; long nets of at most 3 
 top_hub,2026-12-27,birjand_eq,global route probe P6 (hub; lanes' routing view without M5 obstruction),-216.8,,10.3,70,,,,24f87ac+runs/top_hub/hub.patch
 top_hub,2026-12-27,birjand_eq,global route probe P7 (main's placement; lanes' routing view),-117.3,,11.2,162,,,,24f87ac+routing view
 top_hub,2026-12-27,birjand_eq,global route probe P8 (the committed routing view; same placement),-117.3,,11.2,162,,,,988e37f
+builder_throughput,2026-12-27,eq_tracker,detailed route (8 threads; 14 iterations to 0 violations),,,,,0,,,2c454ec
+top_hub,2026-12-27,birjand_eq,global route after the clock stage (lanes' routing view; first routes),-119.7,-601.0,-36.2,394,,,,988e37f
+top_hub,2026-12-27,birjand_eq,global route after repair (against the final global routes),-74.6,-262.5,-25.8,375,,3452.2,19702,988e37f

@@ -166,6 +166,20 @@ layout check passes on it. P7's overflow lies at the east end (x 350 to 450 um, 
 its setup misses are the merge's ``dmp_data`` registers behind the
 ``order_lane`` select, with ideal clocks.
 
+The flow's stages
+-----------------
+
+With the routing view committed (988e37f), the top level of that packing
+was taken through its clock stage and global route on the partitions'
+clock-stage views at four threads. The clock stage took 2,844 hold buffers
+and read +10.0 ps setup and +3.7 ps hold. The first global route overflowed
+in 394 gcells and read -119.7 ps setup (TNS -601.0 ps) and -36.2 ps hold
+against its routes; after repair the second overflowed in 375, at
++6.2 / +3.6 ps on placement estimates and -74.6 ps setup (TNS -262.5 ps)
+and -25.8 ps hold against the final global routes, 19,702 cells. The
+overflow stays at the east end (x 350 to 450 um, y 120 to 140 um). Picture:
+``runs/pictures/birjand_eq_grt4.png``. It was not detail-routed.
+
 What follows
 ------------
 
