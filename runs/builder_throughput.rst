@@ -129,3 +129,33 @@ antenna violation, in 4 h 13 min (22 h of CPU), at a peak of 33.7 GB:
    minutes     39.5   48.5  37.2 25.3 11.7 10.4 10.0 9.0 17.3 17.5 10.7 3.0 1.7 11.6
 
 A picture of the routed tracker is ``runs/pictures/eq_tracker_route3.png``.
+
+The first ECO (threshold swaps on the routed database's own extraction,
+``flow/common/eco.tcl``) made 60 swaps. Its checks, one mode and corner a
+session, with 640 of 90,488 drivers unannotated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - func, SS setup
+     - -35.21 ps (10 endpoints below zero)
+     - -6.71 ps (4)
+   * - func, FF hold
+     - -6.98 ps (73)
+     - -0.54 ps (1)
+   * - shift, SS setup
+     - +844.19 ps
+     - +844.19 ps
+   * - shift, FF hold
+     - -8.06 ps (73)
+     - -8.06 ps (1)
+
+The routed repair stage (``flow/common/fix.tcl``) then stopped in its
+setup repair with RSZ-0074: rebuffering builds its tree from the global
+routes, and net ``u_builder/_23493_``'s routes reached 1 of its 5 pins.
+The stage now repairs setup by sizing alone on the partitions other than
+the lane (``FIX_SETUP_BUFFERING``), since the routed database does not
+hold a global route for every net.

@@ -128,3 +128,5 @@ top_hub,2026-12-27,birjand_eq,global route probe P8 (the committed routing view;
 builder_throughput,2026-12-27,eq_tracker,detailed route (8 threads; 14 iterations to 0 violations),,,,,0,,,2c454ec
 top_hub,2026-12-27,birjand_eq,global route after the clock stage (lanes' routing view; first routes),-119.7,-601.0,-36.2,394,,,,988e37f
 top_hub,2026-12-27,birjand_eq,global route after repair (against the final global routes),-74.6,-262.5,-25.8,375,,3452.2,19702,988e37f
+builder_throughput,2026-12-27,eq_tracker,first ECO on the routed database (func SS setup / func FF hold after 60 swaps),-6.71,,-0.54,,0,,,2c454ec
+builder_throughput,2026-12-27,eq_tracker,routed repair stopped in setup repair (RSZ-0074),,,,,,,,2c454ec

@@ -78,8 +78,10 @@ export FIX_CLOCK_SLEW = 55
 # (runs/second_pass_partitions.rst).
 ifeq ($(LEVEL),eq_lane)
 export FIX_ROUTE = full
+export FIX_SETUP_BUFFERING = 1
 else
 export FIX_ROUTE = incremental
+export FIX_SETUP_BUFFERING = 0
 endif
 export ECO_ROUTE_PASSES = 5
 export ECO_ROUTE_ROUNDS = 3

@@ -97,8 +97,16 @@ foreach inst [$block getInsts] {
 }
 puts "fix: $moved clock buffers moved away from a macro's side"
 repair_design -slew_margin 0 -cap_margin 0
+# Rebuffering builds its tree from the global routes, which the routed
+# database does not hold for every net: on the tracker it stopped with
+# RSZ-0074 (a net's routes reached 1 of its 5 pins), so there setup is
+# repaired by sizing alone (FIX_SETUP_BUFFERING).
+set buffering {}
+if {!$::env(FIX_SETUP_BUFFERING)} {
+  set buffering -skip_buffering
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
-  -skip_buffer_removal -max_passes $::env(ECO_SETUP_PASSES)
+  -skip_buffer_removal -max_passes $::env(ECO_SETUP_PASSES) {*}$buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_buffer_percent 1
 set after [figures]
