@@ -290,9 +290,8 @@ gives. The demapper pins stand beside the merge region, from its lower
 edge to the band's top. The spans are the regions given to the pin placer,
 which puts the pins nearest their logic. The north span
 is centred on the channel between the upper lanes, which leads down to the
-band. The top level's signals route on M2 to M7. The lanes' abstracts
-obstruct M1 to M6 and the tracker's M1 to M7, so buses to the upper lanes
-cross the lower lanes on M7 only.
+band. The top level's signals route on M2 to M7. They cross a lane on M6,
+between its supply straps, and on M7, and the tracker on M7 only.
 
 Power grid
 ----------
@@ -574,7 +573,14 @@ reorders the routed wires and drops the router's patches.
 
 The partitions' abstracts obstruct every layer below their supply pin
 layer, M1 to M5 over a lane and M1 to M6 over the tracker, so the top level
-crosses a lane on M6 and M7 and the tracker on M7 only. The obstructions are
+crosses a lane on M6 and M7 and the tracker on M7 only. Global route takes
+about half of a layer's capacity away over a partition's own obstruction
+of the layer below, and none over an obstruction of the top level
+(``runs/top_hub.rst``), so the top level reads the lane through a routing
+view that ``scripts/routing_view.py`` writes without its M5 obstruction
+(``build/birjand_eq/views/``) and the floorplan stage puts an M5
+obstruction of its own over each lane, from the top of its pins to its
+north edge. The hand-off abstract keeps its obstruction. The obstructions are
 clipped to the die: ``write_abstract_lef`` draws them over the bounding box,
 which the clock pin's 0.2 um overhang extends, and they then covered the
 edge pins on that side (DRT-0073 on ``u_tracker/cfg_freeze``).
