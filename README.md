@@ -174,8 +174,8 @@ register-access and tracker unit benches (`tb/unit/config/run.sh`,
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
-steps at e903401 (25.6 minutes, the tracker's routing beside its first eight); the commits after it
-change only the README, the pending list and the run records.
+steps at 705d630 (19 minutes, the tracker's routed repair beside it); the
+commits after it change only documents and the pending list.
 
 ## Building
 
