@@ -11,15 +11,16 @@ It is built in ASAP7 at 983.04 MHz as a top level (`birjand_eq`) over four
 copies of the lane partition (`eq_lane`) and one tracker partition
 (`eq_tracker`), with 25 SRAMs.
 
-![birjand_eq placed on its committed packing of 457 x 427 um: four lanes in a 2 x 2 array above a south band that holds the keep-out, the top level's logic and the tracker](runs/pictures/birjand_eq_pack4.png)
+![birjand_eq at global route on its committed packing of 457 x 427 um: four lanes in a 2 x 2 array above a south band that holds the keep-out, the top level's logic and the tracker](runs/pictures/birjand_eq_grt4.png)
 
-*`birjand_eq` placed on its committed packing, 457.056 x 427.140 um (run
-`second_pass_top`, commit 63d7743, partitions as their clock-stage views:
-the tracker of 2c454ec's RTL, 226.368 x 116.640 um, and the lane of
-aa017ec), east of the hatched keep-out; setup +23.0 ps and hold +10.4 ps
-with ideal clocks, and the layout check passes. The last routed top level
-(`birjand_eq_route5`, 1b55769) had the first pass's outline of 456 x 476 um
-(`runs/pictures/birjand_eq_route5.png`).*
+*`birjand_eq` after its clock stage and global route on its committed
+packing, 457.056 x 427.140 um (run `top_hub`, commit 988e37f, partitions as
+their clock-stage views: the tracker of 2c454ec's RTL, 226.368 x
+116.640 um, and the lane of aa017ec read through its routing view), east
+of the hatched keep-out; 375 gcells of overflow and -74.6 ps setup and
+-25.8 ps hold against the global routes, 19,702 cells. The last routed top
+level (`birjand_eq_route5`, 1b55769) had the first pass's outline of
+456 x 476 um (`runs/pictures/birjand_eq_route5.png`).*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the
 plan with its floorplan and clocking, `doc/interface.rst` gives every port
