@@ -158,4 +158,13 @@ setup repair with RSZ-0074: rebuffering builds its tree from the global
 routes, and net ``u_builder/_23493_``'s routes reached 1 of its 5 pins.
 The stage now repairs setup by sizing alone on the partitions other than
 the lane (``FIX_SETUP_BUFFERING``), since the routed database does not
-hold a global route for every net.
+hold a global route for every net. With it the stage's repair read -6.4 ps
+setup (from -6.7, 18 cells resized) and +5.00 ps hold on estimates, with
+144 cells added, resized or moved and 1,029 nets to route again
+(``FIX_ROUTE`` incremental). Its routing then stopped 21 minutes into the
+router's first pass with DRT-1231, a pin without an access point
+(``u_pilot_buffer/g_entry[4].entry_data[39]$_DFF_P_/SE``, on a net the
+repair did not touch), as the lane's incremental routing did twice before
+it went to ``FIX_ROUTE`` full. There is no 12_fix database. The stage
+needs to destroy the wires of such pins' nets and route again, or to route
+every net from its guides as the lane does.

@@ -130,3 +130,4 @@ top_hub,2026-12-27,birjand_eq,global route after the clock stage (lanes' routing
 top_hub,2026-12-27,birjand_eq,global route after repair (against the final global routes),-74.6,-262.5,-25.8,375,,3452.2,19702,988e37f
 builder_throughput,2026-12-27,eq_tracker,first ECO on the routed database (func SS setup / func FF hold after 60 swaps),-6.71,,-0.54,,0,,,2c454ec
 builder_throughput,2026-12-27,eq_tracker,routed repair stopped in setup repair (RSZ-0074),,,,,,,,2c454ec
+builder_throughput,2026-12-27,eq_tracker,routed repair with sizing-only setup; routing stopped (DRT-1231),-6.4,-18.1,5.0,,,,,2c454ec

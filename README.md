@@ -150,7 +150,7 @@ RTL is unchanged.
 
 ### Open
 
-- The tracker and the top level have not been laid out to a final database on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 2c454ec (226.368 x 116.640 um) reaches global route with no overflow, +5.2 / +5.0 ps on placement estimates after repair and -33.7 / -3.1 ps against its final routes (-424.9 / -115.6 at 3429c00), the builder's stage-2 combine and accumulator the last setup endpoints; its clock stage took 1,507 hold buffers (`builder_throughput`, 2c454ec). Its detailed routing at eight threads ends with no violation and no antenna violation after 14 iterations (4 h 13 min, peak 33.7 GB; `builder_throughput`, picture `runs/pictures/eq_tracker_route3.png`); its first ECO on its own extraction (60 threshold swaps) reads -6.71 ps setup at SS and -0.54 ps hold at FF in the functional mode and -8.06 ps hold at FF in shift mode on one endpoint; the routed repair stage, which stopped with RSZ-0074 until its setup repair went to sizing alone outside the lane, its rework, swap and final stages and a sign-off run are still to come (`builder_throughput`). Read path by path, the -424.9 ps of 3429c00 against its routes was scan_en's flow bound and long correlator nets left on M1 to M3 by the stage's second global route, and the hold figure came from clock arrivals that the routes spread (`builder_precision`).
+- The tracker and the top level have not been laid out to a final database on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 2c454ec (226.368 x 116.640 um) reaches global route with no overflow, +5.2 / +5.0 ps on placement estimates after repair and -33.7 / -3.1 ps against its final routes (-424.9 / -115.6 at 3429c00), the builder's stage-2 combine and accumulator the last setup endpoints; its clock stage took 1,507 hold buffers (`builder_throughput`, 2c454ec). Its detailed routing at eight threads ends with no violation and no antenna violation after 14 iterations (4 h 13 min, peak 33.7 GB; `builder_throughput`, picture `runs/pictures/eq_tracker_route3.png`); its first ECO on its own extraction (60 threshold swaps) reads -6.71 ps setup at SS and -0.54 ps hold at FF in the functional mode and -8.06 ps hold at FF in shift mode on one endpoint; the routed repair stage stopped with RSZ-0074 until its setup repair went to sizing alone outside the lane, and then in its incremental routing with DRT-1231 (a pin without an access point on an untouched net, as on the lane before it went to full routing), so there is no repaired, reworked or final database and no sign-off run (`builder_throughput`). Read path by path, the -424.9 ps of 3429c00 against its routes was scan_en's flow bound and long correlator nets left on M1 to M3 by the stage's second global route, and the hold figure came from clock arrivals that the routes spread (`builder_precision`).
 - Top level, routing view (`top_hub`, 988e37f): global route takes about half of M6 away over a partition's own M5 obstruction and nothing over one of the top level (one lane in an empty die: 432,056 against 843,024 track-gcells). With the lanes read through a view without that obstruction and an M5 obstruction of the top level over each lane, the first global route on the packing of 63d7743 overflows in 394 gcells with the clock tree (2,844 hold buffers at the clock stage, +10.0 / +3.7 ps there), most of it at the east end where the tracker's east-edge `bc_*` and `cov_*` pins feed lane 1's pins along the band, and reads -119.7 ps setup (the merge's `dmp_data` behind `order_lane`) and -36.2 ps hold against those routes; after repair the second overflows in 375 and reads -74.6 ps setup and -25.8 ps hold against its routes, +6.2 / +3.6 ps on placement estimates, 19,702 cells. Five probes of a hub for the buses in the channel between the lower lanes were not taken into the flow (patches under `runs/top_hub/`). Not detail-routed.
 - Top level, before the routing view: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. On the packing of 64ab820 the first global route still overflows in 5,398 gcells, worst at the broadcast's launch east of the tracker, where every second-stage register drives the same pin of all four lanes; about 1,380 bus nets cross the band at x = 300 um against some 440 channel tracks (`second_pass_top`, a9ed508). Not routed.
 - The top level of the second pass is not routed: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
