@@ -131,3 +131,4 @@ top_hub,2026-12-27,birjand_eq,global route after repair (against the final globa
 builder_throughput,2026-12-27,eq_tracker,first ECO on the routed database (func SS setup / func FF hold after 60 swaps),-6.71,,-0.54,,0,,,2c454ec
 builder_throughput,2026-12-27,eq_tracker,routed repair stopped in setup repair (RSZ-0074),,,,,,,,2c454ec
 builder_throughput,2026-12-27,eq_tracker,routed repair with sizing-only setup; routing stopped (DRT-1231),-6.4,-18.1,5.0,,,,,2c454ec
+signoff_eq_lane_bench,2026-12-27,eq_lane,whole sign-off with the lane bench of 30f6d27 (SS setup / FF hold),19.1,,3.3,,0,8253,,8d63834 (ac9d62d's database)

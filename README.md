@@ -142,7 +142,7 @@ RTL is unchanged.
 - Clock budget written; partitions balance their own leaves, memory leads are bounded at both corners and a miss fails the stage, partitions are no longer padded to a common target (`clock_budget`, 963ea74; SS lead aim 20 ps at c0fc99a). The lane's seven late leaves came from pads ahead of a buffer that also drove buffers; such flops now get a leaf of their own, and the tracker's setup repair after the tree ends in minutes (`second_pass_partitions`, c11af44). The top level's trunk, branch and pad nets are clock nets on M6 and M7 (as signal nets they took the signal resistance and any layer), and the merge's registers beside the lower lanes join the band's trees (`second_pass_partitions`, e77a1a5).
 - Lane routing at the memories: every memory's pin side now clears the via-only M1/M3 track (a9ed508), where every rework round had left an M2 spacing at a pilot memory's side; the lane of aa017ec routed, repaired and reworked with no router violation in any round (`second_pass_partitions`). The clock stage orders each scan chain along the built tree, which took the tracker's clock-stage hold buffers from 7,269 to 989 and the lane's at global route from 608 to 83 (aa017ec).
 - Covariance builder by Gram-Schmidt in the Woodbury form (B = I/d less three rank-one corrections by the orthogonalized residuals, 32-bit mantissas): every covariance word of the unit bench within 0.50 LSB of a floating-point inverse in all 10 runs, the model's self-test within 0.81 LSB over 16 sets of aligned, two-interferer, full-scale and independent residuals, top-level bench 16 of 16 (`builder_precision`, 2482e5e to 687b442). Its growth from 16,273 to 21,800 cells took the tracker over its ceiling (87,167 logic cells); one-hot operand selects in the builder, a narrower Booth multiplier, port registers that hold the complement and 19 clock gates in place of write enables bring it to 80,545 of 84,000, every result bit-exact (unit bench figures unchanged, top-level bench 16 of 16 at b2784f0). A seed-only reciprocal that saved 1,000 more cells missed setup by 46.3 ps at the clock stage and was taken back.
-- Lane signed off: SIGNOFF PASS with 27 checks passed, routing and drc among them, setup +19.1 ps at SS and hold +3.3 ps at FF in both modes (`signoff_eq_lane_close`, run at 4bf81ed on ac9d62d's database, figures recorded in `runs/signoff.csv`). The rework now routes every net with the clock nets (eb9ea8e), since the router checks no corner, end-of-line or side spacing against nets held as special wires, which had left 246 routing and 43 drc markers; a clock pin over the slew limit moves to the nearest buffer at the same depth (ac9d62d), which took the lone pilot-store flop's clock from 449.7 ps of slew at SS onto a leaf 3.4 um away; and a swap stage on the rework's extraction (1d72fba) ends the flow (`second_pass_partitions`). Its detailed route, first ECO and routed repair were kept from aa017ec (`lane_flow_change`). Of the five mutants that survived its draw, the write-back compare (`acc_re < 0` read as `acc_re < -1`) is caught by the range run's fifth-slot inverses (27 of 30, 19 of 20, 30f6d27), and the other four are argued to change no output the interface allows (`runs/bench_mutants.rst`, `lane_mutant_survivors`); with that bench the lane's whole sign-off run on the same database ends SIGNOFF PASS again, 27 checks, setup +19.1 ps and hold +3.3 ps (`runs/signoff_eq_lane_bench.txt`, run at the commit that records it).
+- Lane signed off: SIGNOFF PASS with 27 checks passed, routing and drc among them, setup +19.1 ps at SS and hold +3.3 ps at FF in both modes (`signoff_eq_lane_close`, run at 4bf81ed on ac9d62d's database, figures recorded in `runs/signoff.csv`). The rework now routes every net with the clock nets (eb9ea8e), since the router checks no corner, end-of-line or side spacing against nets held as special wires, which had left 246 routing and 43 drc markers; a clock pin over the slew limit moves to the nearest buffer at the same depth (ac9d62d), which took the lone pilot-store flop's clock from 449.7 ps of slew at SS onto a leaf 3.4 um away; and a swap stage on the rework's extraction (1d72fba) ends the flow (`second_pass_partitions`). Its detailed route, first ECO and routed repair were kept from aa017ec (`lane_flow_change`). Of the five mutants that survived its draw, the write-back compare (`acc_re < 0` read as `acc_re < -1`) is caught by the range run's fifth-slot inverses (27 of 30, 19 of 20, 30f6d27), and the other four are argued to change no output the interface allows (`runs/bench_mutants.rst`, `lane_mutant_survivors`); with that bench the lane's whole sign-off run on the same database ends SIGNOFF PASS again, 27 checks, setup +19.1 ps and hold +3.3 ps (`runs/signoff_eq_lane_bench.txt`, run at 8d63834 on ac9d62d's database, figures recorded).
 - Covariance builder throughput: operand a at 32 bits in one slot (the 33 x 25 multiplier and the lower parts' Booth rows), and the ten outputs of a block run interleaved with the pivots and projections of the next, in two banks of the registers that both read; 111 cycles a block instead of 166, so the first result comes 23,248 cycles after the last pilot word is due (limit 26,000) and the slot 233,390 (limit 245,760) in the workload run with the count of 1433300, both checked by the workload and full-slot runs, which fail on the RTL before it (35,044); the model's self-test runs 3,200 blocks in bodies against the blocks run alone, no value differing, and stays within 0.81 LSB; unit bench UNIT PASS, top-level bench 16 of 16 (`builder_throughput`, f6b44dd to 48ef645, merged at 2c454ec; `scripts/run_slot.sh` for the full-slot figures). The builder's two survivors of the top-level draw are killed by the workload run's pace check of DMRS index 2 (at most 110 cycles a block from block 6) and the doppler run's aligned-residual slot at `REGULARIZATION` 64 (28 of 30 and 18 of 20, `runs/bench_mutants.rst`, 560a011). Area steps in the engine, correlator and input buffer (b796b0a to e7e01b1) take the tracker to 77,855 logic cells with it (`signoff --only size`, 2c454ec).
 - Wiener solve for every `WIENER_NOISE` value (`tracker_accuracy`; adjugate at 2**(20 - E), b09fe34) and builder stores for residual parts to the 16-bit range (u with its own exponent, 6725fda), model, generated ROM and RTL bit-exact in every unit-bench run; the bench judges sets and covariance words against floating-point references (six runs at the registers' and residuals' extremes, each seen failing on the earlier arithmetic).
 - A core-register read performed as `rst_n` falls: `acknowledge`, `core_rdata` and the pin registers take a `clk` copy of the core-up flag (`tracker_accuracy`, b826aa5); the register-access unit bench (`tb/unit/config/run.sh`) fails every seed on the earlier RTL and passes on this one, and the top-level bench passes 16 of 16.
