@@ -44,7 +44,7 @@ comes 23,248 cycles after the last pilot word is due, within 26,000
 (workload run, 1433300); the tracker reads 77,855 logic cells against its
 ceiling of 84,000 (`signoff --only size`, `builder_throughput`, 2c454ec).
 On this RTL it is detail-routed with no violation and has had its first
-ECO (`builder_throughput`), but has no final database or sign-off run. The
+ECO (`builder_throughput`, 2c454ec), but has no final database or sign-off run. The
 lane is signed off: with its memories off the via-only track, its scan
 chains ordered along the clock tree, its rework routing the clock nets with
 the signal nets and a swap stage on the rework's extraction, its whole
