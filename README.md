@@ -175,8 +175,8 @@ register-access and tracker unit benches (`tb/unit/config/run.sh`,
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
-steps at 705d630 (19 minutes, the tracker's routed repair beside it); the
-commits after it change only documents and the pending list.
+steps at b1e808b (18 minutes, nothing beside it); the commit after it
+changes only this line.
 
 ## Building
 
