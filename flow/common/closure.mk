@@ -83,6 +83,8 @@ else
 export FIX_ROUTE = incremental
 export FIX_SETUP_BUFFERING = 0
 endif
+# Routing rounds of the routed repair, each after a DRT-1231 stop
+export FIX_ROUNDS = 4
 export ECO_ROUTE_PASSES = 5
 export ECO_ROUTE_ROUNDS = 3
 export ECO_THREADS = 4

@@ -446,6 +446,35 @@ proc repair_slew_nets {} {
   }
 }
 
+# The nets of pins that the router names in DRT-1231 ("Pin INST/TERM does
+# not have access point"). The router writes the instance name as the
+# database holds it, which may keep its brackets escaped, so the plain name
+# is tried as well. A pin that names no connected terminal is an error.
+proc access_pin_nets {pins} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin $pins {
+    set cut [string last / $pin]
+    set inst NULL
+    if {$cut > 0} {
+      set name [string range $pin 0 [expr {$cut - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\\[ \[ \\\] \]} $name]]
+      }
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin of DRT-1231"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no connected pin $pin of DRT-1231"
+    }
+    lappend nets [$iterm getNet]
+  }
+  return $nets
+}
+
 proc clear_wires {nets} {
   dict for {name net} $nets {
     set wire [$net getWire]

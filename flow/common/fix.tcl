@@ -6,6 +6,68 @@ source $::env(FLOW_COMMON)/eco.tcl
 # on scan-in pins whose launch and capture sit on leaves far apart, and a
 # scan-out path of 200 um in the functional mode. Repair inserts and sizes
 # on the routed database and routes the changed nets again.
+# The routing runs in rounds, each in a session of its own (a second call
+# of the router in one session rejects the freed nets' guides, DRT-0218).
+# Round 1 repairs, saves the database with the planned nets' wires removed
+# (12_fix_routing) and routes. The router can stop in a later pass on a pin
+# of an untouched net that it ripped up and finds without an access point
+# (DRT-1231; on the tracker at a scan-enable pin, 21 minutes in); the stage
+# then reads each such pin from the round's log into
+# reports/12_fix_access.txt, and the next round opens 12_fix_routing,
+# removes those pins' nets' wires as well and routes again, up to
+# FIX_ROUNDS rounds.
+set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+proc route_round {round nets} {
+  global build
+  set drc $build/reports/12_fix_drc.rpt
+  file delete $drc
+  detailed_route -output_drc $drc -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set violations [count_violations $drc]
+  set antennas [check_antennas -report_file $build/reports/12_fix_antennas.txt]
+  set file [open $build/reports/12_fix.txt a]
+  puts $file "round $round: nets routed again [dict size $nets] ($::env(FIX_ROUTE)), router violations $violations, antenna violations $antennas"
+  close $file
+  if {$violations > 0 || $antennas > 0} {
+    error "fix: $violations router and $antennas antenna violations after routing"
+  }
+  save_stage 12_fix
+}
+if {$round > 1} {
+  if {![file exists $build/12_fix_routing.odb]} {
+    error "fix: round $round without the database 12_fix_routing.odb of round 1"
+  }
+  read_db $build/12_fix_routing.odb
+  set block [ord::get_db_block]
+  set handle [open $build/reports/12_fix_nets.txt]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "fix: net $name of round 1 is not in the database"
+    }
+    dict set nets $name $net
+  }
+  set handle [open $build/reports/12_fix_access.txt]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[llength $pins] == 0} {
+    error "fix: round $round without a pin from an earlier round's DRT-1231"
+  }
+  set added 0
+  foreach net [access_pin_nets $pins] {
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr added
+    }
+  }
+  clear_wires $nets
+  puts "fix: round $round routes [dict size $nets] nets, $added of them on the pins of DRT-1231"
+  route_round $round $nets
+  exit
+}
+
 open_clocked_stage 11_eco
 set spef $build/11_eco.spef
 read_parasitics {ss ff}
@@ -160,24 +222,18 @@ if {$::env(FIX_ROUTE) eq "full"} {
 }
 clear_wires $nets
 
-set drc $build/reports/12_fix_drc.rpt
-file delete $drc
-detailed_route -output_drc $drc -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-set violations [count_violations $drc]
-set antennas [check_antennas -report_file $build/reports/12_fix_antennas.txt]
-
 set file [open $build/reports/12_fix.txt w]
 puts $file "repair of the routed database, flow constraints, SS and FF, extracted parasitics before, estimates on new nets"
 puts $file [format "%-10s %10s %10s %10s %10s" "" setup_wns setup_tns hold_wns hold_tns]
 puts $file [format "%-10s %10.1f %10.1f %10.2f %10.2f" before {*}$before]
 puts $file [format "%-10s %10.1f %10.1f %10.2f %10.2f" after {*}$after]
 puts $file "cells changed [llength $changed], cells beside them [dict size $neighbours], nets routed again [dict size $nets] ($::env(FIX_ROUTE))"
-puts $file "router violations $violations, antenna violations $antennas"
 foreach inst $changed {
   puts $file "  [$inst getName] [[$inst getMaster] getName]"
 }
 close $file
-if {$violations > 0 || $antennas > 0} {
-  error "fix: $violations router and $antennas antenna violations after routing"
-}
-save_stage 12_fix
+set file [open $build/reports/12_fix_nets.txt w]
+puts $file [join [dict keys $nets] "\n"]
+close $file
+write_db $build/12_fix_routing.odb
+route_round 1 $nets

@@ -62,7 +62,20 @@ $(BUILD_DIR)/11_eco.odb: $(BUILD_DIR)/10_route.odb flow/common/eco.tcl
 	done
 
 # buffers and sizing where swaps fall short, routed again
+# Each routing round is a session of its own; a round that stops on
+# DRT-1231 (a pin without an access point) gives its pins to the next,
+# which routes their nets again as well (flow/common/fix.tcl).
 $(BUILD_DIR)/12_fix.odb: $(BUILD_DIR)/11_eco.odb flow/common/fix.tcl flow/common/eco.tcl $(BUILD_DIR)/fix_settings.txt
+	mkdir -p $(LOGS)
+	rm -f $@ $(BUILD_DIR)/12_fix_routing.odb $(BUILD_DIR)/reports/12_fix_access.txt $(BUILD_DIR)/reports/12_fix.txt
+	touch $(BUILD_DIR)/reports/12_fix_access.txt
+	for round in $$(seq 1 $(FIX_ROUNDS)); do \
+	  if FIX_ROUND=$$round $(OPENROAD) flow/common/fix.tcl 2>&1 | tee $(LOGS)/12_fix_$$round.log; then break; fi; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/12_fix_$$round.log); \
+	  if [ -z "$$pins" ]; then echo "fix: round $$round failed without DRT-1231"; exit 1; fi; \
+	  echo "$$pins" >> $(BUILD_DIR)/reports/12_fix_access.txt; \
+	done
+	test -f $@
 
 # slew and hold against the repaired database's own extraction, the
 # changed nets routed again
@@ -125,7 +138,7 @@ endef
 $(eval $(call settings_file,cts,CTS_BUFFER CLOCK_PAD_BUFFER CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN LEAD_TOLERANCE))
 $(eval $(call settings_file,grt,ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN GRT_TIMING_REPAIR))
 $(eval $(call settings_file,route,ROUTE_ITERATIONS))
-$(eval $(call settings_file,fix,FIX_CLOCK_SLEW FIX_ROUTE FIX_SETUP_BUFFERING ROUTE_ITERATIONS))
+$(eval $(call settings_file,fix,FIX_CLOCK_SLEW FIX_ROUTE FIX_SETUP_BUFFERING FIX_ROUNDS ROUTE_ITERATIONS))
 $(eval $(call settings_file,rework,FIX_CLOCK_SLEW HOLD_MARGIN SETUP_MARGIN REWORK_ROUTE_PASSES REWORK_ROUNDS REWORK_ROUTE SLEW_LIMIT REWORK_SLEW_MARGIN))
 $(eval $(call settings_file,final,FILL_CELLS))
 
