@@ -161,9 +161,11 @@ Result merge
 Each lane's ``res_valid`` and ``res_data`` are captured at the merge. The
 merge keeps the position of the next word (symbol, group, word within the
 group) and the lane that owns it, and takes that word when the lane's captured
-word is valid and not stale. A taken word goes to the output registers
-(``dmp_valid``, ``dmp_data``, ``dmp_symbol``, ``dmp_last``) in the next
-cycle, and the lane receives a one-cycle ``res_pop``.
+word is valid and not stale. A taken word goes to a select register in the
+next cycle and to the output registers (``dmp_valid``, ``dmp_data``,
+``dmp_symbol``, ``dmp_last``) in the cycle after, and the lane receives a
+one-cycle ``res_pop``. The select register splits the path from the lanes'
+capture registers across the die to the demapper pins.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +177,9 @@ cycle, and the lane receives a one-cycle ``res_pop``.
    * - n + 1
      - word in the merge capture register, merge takes it
    * - n + 2
-     - word on ``dmp_data``, ``res_pop`` at the lane pin
+     - word in the select register, ``res_pop`` at the lane pin
+   * - n + 3
+     - word on ``dmp_data``
    * - n + 4
      - lane shows its next word
    * - n + 5
@@ -184,7 +188,7 @@ cycle, and the lane receives a one-cycle ``res_pop``.
 After a pop the lane's captured word is stale for three cycles, so the merge
 blocks that lane for three cycles, pops each lane at most once in four cycles,
 and never pops it twice in two cycles. A result that is next in group order
-and present in its lane's output register reaches ``dmp_data`` 2 cycles later
+and present in its lane's output register reaches ``dmp_data`` 3 cycles later
 when the lane is not blocked. A group's second word follows its first word by
 4 cycles, and a resource block's six words take 24 cycles. A symbol therefore
 leaves the merge in at most 5,208 cycles, about a third of the time lane 0

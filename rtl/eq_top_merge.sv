@@ -98,26 +98,41 @@ module eq_top_merge (
     end
   end
 
-  // output registers
-  logic dmp_valid_q;
+  // output registers, in two stages: the selected word is registered once
+  // on its way from the lanes' capture registers across the die, and again
+  // at the demapper pins
+  logic         select_valid;
+  logic [127:0] select_data;
+  logic [3:0]   select_symbol;
+  logic         select_last;
+  logic         select_slot_end;
+  logic         dmp_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_last <= 1'b0;
+      select_slot_end <= 1'b0;
       dmp_valid_q <= 1'b0;
       dmp_last <= 1'b0;
       slot_count <= 16'd0;
     end else begin
-      dmp_valid_q <= take;
-      dmp_last <= take & order_word & order_last_group;
-      if (take & order_word & order_last_group & (order_symbol == LAST_SYMBOL)) begin
+      select_valid <= take;
+      select_last <= take & order_word & order_last_group;
+      select_slot_end <= take & order_word & order_last_group & (order_symbol == LAST_SYMBOL);
+      dmp_valid_q <= select_valid;
+      dmp_last <= select_last;
+      if (select_slot_end) begin
         slot_count <= slot_count + 16'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    dmp_data <= result_data[order_lane];
-    dmp_symbol <= order_symbol;
+    select_data <= result_data[order_lane];
+    select_symbol <= order_symbol;
+    dmp_data <= select_data;
+    dmp_symbol <= select_symbol;
   end
 
   assign dmp_valid = dmp_valid_q & core_up;
