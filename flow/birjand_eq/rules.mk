@@ -110,6 +110,11 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/3_pdn.odb flow/birjand_eq/place.tcl
 CLOCKING = flow/birjand_eq/clocking.tcl $(PARTITION_LIBS_SS) $(PARTITION_LIBS_FF)
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/birjand_eq/cts.tcl $(CLOCKING)
 $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/6_cts.odb flow/birjand_eq/grt.tcl
+	mkdir -p $(LOGS)
+	rm -f $@ $(BUILD_DIR)/7_grt_repaired.odb
+	GRT_SESSION=repair $(OPENROAD) flow/birjand_eq/grt.tcl 2>&1 | tee $(LOGS)/7_grt.log
+	GRT_SESSION=route $(OPENROAD) flow/birjand_eq/grt.tcl 2>&1 | tee $(LOGS)/7_grt_route.log
+	test -f $@
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_grt.odb flow/birjand_eq/route.tcl
 
 # Repair of the routed database: slew and capacitance, setup by sizing and
