@@ -132,3 +132,14 @@ builder_throughput,2026-12-27,eq_tracker,first ECO on the routed database (func 
 builder_throughput,2026-12-27,eq_tracker,routed repair stopped in setup repair (RSZ-0074),,,,,,,,2c454ec
 builder_throughput,2026-12-27,eq_tracker,routed repair with sizing-only setup; routing stopped (DRT-1231),-6.4,-18.1,5.0,,,,,2c454ec
 signoff_eq_lane_bench,2026-12-27,eq_lane,whole sign-off with the lane bench of 30f6d27 (SS setup / FF hold),19.1,,3.3,,0,8253,,8d63834 (ac9d62d's database)
+present_rtl_rebuild,2026-12-28,eq_lane,clock stage (rebuilt from an empty build; equal to aa017ec's),20.4,0.0,-17.3,,,8113.6,58363,c502ca7
+present_rtl_rebuild,2026-12-28,eq_lane,global route after repair (rebuilt; equal to aa017ec's),28.6,0.0,5.0,0,,8232.1,58878,c502ca7
+present_rtl_rebuild,2026-12-28,eq_tracker,clock stage (rebuilt; equal to 2c454ec's),-8.6,-13.5,5.0,,,13295.6,90572,c502ca7
+present_rtl_rebuild,2026-12-28,eq_tracker,global route after repair (rebuilt; placement estimates; equal to 2c454ec's),5.2,0.0,5.0,0,,13332.2,90747,c502ca7
+present_rtl_rebuild,2026-12-28,birjand_eq,placement with the merge's select register (clock-stage views; ideal clocks),23.1,0.0,11.1,,,3091.2,15748,b55e289
+present_rtl_rebuild,2026-12-28,birjand_eq,clock stage (2142 hold buffers),9.8,0.0,4.8,,,3371.8,18563,b55e289
+present_rtl_rebuild,2026-12-28,birjand_eq,first global route (against its routes),-69.3,-69.3,-48.9,391,,,,b55e289
+present_rtl_rebuild,2026-12-28,birjand_eq,second global route in the session of the first (against its routes),-274.2,-532.3,-25.0,1317,,3422.6,19256,b55e289
+present_rtl_rebuild,2026-12-28,birjand_eq,the same database routed in a session of its own (probe; overflow of the report),-27.3,,,233,,,,b55e289
+present_rtl_rebuild,2026-12-28,birjand_eq,global route after repair in a session of its own (against its routes),-169.9,-341.0,-79.1,340,,3422.6,19256,918f57f
+present_rtl_rebuild,2026-12-28,birjand_eq,the same with 30 congestion rounds (probe),-411.7,,-50.4,232,,,,918f57f
