@@ -51,6 +51,32 @@ puts "swapped $swapped flops for scan flops"
 
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
+# The merge's captured valids and pop registers stand with its order
+# registers. A pop depends on the captured valid of the lane that the order
+# selects; with each valid and pop register placed by its own lane's pins,
+# the path from a valid of lane 2 or 3 through the order's select to lane
+# 2's pop register crossed the band twice in one cycle (-169.9 ps against
+# the global routes, runs/present_rtl_rebuild.rst). Together, the crossing
+# moves into the paths from the lanes' result pins and to their pop pins,
+# each a register-to-register path of its own.
+set anchor [$block findInst {u_merge/order_lane\[0\]$_SDFFE_PN0P_}]
+if {$anchor eq "NULL"} {
+  error "no order register u_merge/order_lane\[0\]"
+}
+lassign [$anchor getLocation] anchor_x anchor_y
+set gathered 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_merge/lane_res_pop*} $name] || [string match {u_merge/result_valid*} $name]} {
+    $inst setLocation $anchor_x $anchor_y
+    incr gathered
+  }
+}
+if {$gathered != 8} {
+  error "gathered $gathered of the merge's 8 valid and pop registers"
+}
+puts "place: the merge's $gathered valid and pop registers moved to its order register at [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}] um"
+
 # Position along a Hilbert curve over an n x n grid, so that a chain walks
 # through neighbouring flops.
 proc hilbert {n x y} {
