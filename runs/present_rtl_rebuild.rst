@@ -48,8 +48,12 @@ Runs at a fixed thread count repeat. The lane's clock stage read +20.4 /
 and 870e48f; the tracker's synthesis gave 12,909.2 um2, its clock stage
 -8.6 / -13.5 / +5.0 ps (setup WNS / TNS, hold) and its global route +5.2 ps
 after repair with no overflow, as in ``builder_throughput``; its detailed
-routing at eight threads counted 38,252 violations after the first
-iteration and 7,087 after the second, the same counts again.
+routing at eight threads counted the same violations after each of its
+14 iterations (38,252, 7,087, 5,240, 526, 184, 148, 108, 76, 41, 21, 3, 1,
+1, 0) and ended with no violation and no antenna violation, in 4 h 01 min
+(19 h 38 min of CPU) at a peak of 33.9 GB (picture
+``runs/pictures/eq_tracker_route4.png``; the databases of the two runs were
+not compared).
 
 Routed repair in rounds
 -----------------------
@@ -139,3 +143,52 @@ order register at (341, 130) um selects the captured valid of lane 2 or 3
 at y 278 um and the pop register stands by lane 2's pins at (229, 278) um,
 so the path crosses the band twice. The worst hold endpoints are the
 broadcast's first and second stages (-79.1 ps at ``first_coef[8]``).
+
+Two placement probes on the same packing tried to clear the corner of
+cells, in a scratch worktree outside the flow. A fence of the broadcast's
+3,235 cells in the strip east of the tracker (x 406.5 to 437.1 um, y 6.5
+to 123.1 um) stopped the global placer with GPL-0301 (a utilization of
+32,320%, which was not followed further), and a placement blockage over
+the band's east end (x 340 um to the die's edge, y 123.1 to 134.5 um) left
+31 cells, broadcast registers and placement buffers among them, without a
+legal site (DPL-0036). The band's east end holds cells that have no other
+place near the tracker's pins, so the corner is for the next layout of the
+tracker to relieve.
+
+Merge's pop path
+----------------
+
+The pop registers depend on the captured valid of the lane that the order
+selects. After global placement the merge's four captured valids and four
+pop registers now move to its order register (337.7, 129.8 um) and are
+legalized with the rest (``flow/birjand_eq/place.tcl``, dd010b2). Built
+in a scratch worktree on the same partition views and copied into the
+build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - overflow (GRT-0096)
+     - setup / hold
+   * - placement
+     - 
+     - +27.0 / +11.1 ps (estimates)
+   * - clock stage, 2,130 hold buffers
+     - 
+     - +22.7 / +4.8 ps (estimates)
+   * - first global route
+     - 545
+     - -66.5 / -82.7 ps against the routes
+   * - after repair, second route in a session of its own
+     - 583
+     - +23.1 / -25.1 ps against the routes (hold TNS -3,099.9 ps);
+       +18.6 / +0.9 ps on estimates
+
+Setup is met against the final routes, the worst endpoints a select
+register's input (+23.1 ps) and ``dmp_valid`` (+34.4 ps); the worst hold
+endpoints are the intake's ``lane_credit_return[1]`` (-25.1 ps) and a
+capture register of the merge (-17.5 ps). The overflow stays in the same
+corner (x 350 to 450 um, y 100 to 140 um, and x 200 to 300 um along the
+band); whether the move or the placement's other changes raised it from
+340 to 583 was not separated.

@@ -143,3 +143,8 @@ present_rtl_rebuild,2026-12-28,birjand_eq,second global route in the session of 
 present_rtl_rebuild,2026-12-28,birjand_eq,the same database routed in a session of its own (probe; overflow of the report),-27.3,,,233,,,,b55e289
 present_rtl_rebuild,2026-12-28,birjand_eq,global route after repair in a session of its own (against its routes),-169.9,-341.0,-79.1,340,,3422.6,19256,918f57f
 present_rtl_rebuild,2026-12-28,birjand_eq,the same with 30 congestion rounds (probe),-411.7,,-50.4,232,,,,918f57f
+present_rtl_rebuild,2026-12-28,birjand_eq,placement with the merge's valid and pop registers at its order register,27.0,0.0,11.1,,,3093.6,15753,dd010b2
+present_rtl_rebuild,2026-12-28,birjand_eq,clock stage (2130 hold buffers),22.7,0.0,4.8,,,,,dd010b2
+present_rtl_rebuild,2026-12-28,birjand_eq,first global route (against its routes),-66.5,-108.4,-82.7,545,,,,dd010b2
+present_rtl_rebuild,2026-12-28,birjand_eq,global route after repair in a session of its own (against its routes),23.1,0.0,-25.1,583,,3440.0,19469,dd010b2
+present_rtl_rebuild,2026-12-28,eq_tracker,detailed route (rebuilt; 8 threads; the same 14 iterations to 0 violations; 4 h 01 min),,,,,0,,,b55e289

@@ -11,16 +11,16 @@ It is built in ASAP7 at 983.04 MHz as a top level (`birjand_eq`) over four
 copies of the lane partition (`eq_lane`) and one tracker partition
 (`eq_tracker`), with 25 SRAMs.
 
-![birjand_eq at global route on its committed packing of 457 x 427 um: four lanes in a 2 x 2 array above a south band that holds the keep-out, the top level's logic and the tracker](runs/pictures/birjand_eq_grt4.png)
+![birjand_eq at global route on its committed packing of 457 x 427 um: four lanes in a 2 x 2 array above a south band that holds the keep-out, the top level's logic and the tracker](runs/pictures/birjand_eq_grt5.png)
 
 *`birjand_eq` after its clock stage and global route on its committed
-packing, 457.056 x 427.140 um (run `top_hub`, commit 988e37f, partitions as
-their clock-stage views: the tracker of 2c454ec's RTL, 226.368 x
-116.640 um, and the lane of aa017ec read through its routing view), east
-of the hatched keep-out; 375 gcells of overflow and -74.6 ps setup and
--25.8 ps hold against the global routes, 19,702 cells. The last routed top
-level (`birjand_eq_route5`, 1b55769) had the first pass's outline of
-456 x 476 um (`runs/pictures/birjand_eq_route5.png`).*
+packing, 457.056 x 427.140 um (run `present_rtl_rebuild`, commit dd010b2,
+partitions as their clock-stage views of that run: the tracker of
+2c454ec's RTL, 226.368 x 116.640 um, and the lane of aa017ec read through
+its routing view), east of the hatched keep-out; 583 gcells of overflow
+and +23.1 ps setup and -25.1 ps hold against the global routes. The last
+routed top level (`birjand_eq_route5`, 1b55769) had the first pass's
+outline of 456 x 476 um (`runs/pictures/birjand_eq_route5.png`).*
 
 The specification is in `doc/` (reStructuredText): `doc/plan.rst` is the
 plan with its floorplan and clocking, `doc/interface.rst` gives every port
@@ -40,25 +40,48 @@ signed off (SIGNOFF PASS, `signoff_eq_tracker_route2`, 276e0f6), but its RTL
 has changed since: the covariance builder is now Gram-Schmidt in the
 Woodbury form, within 0.50 LSB of a floating-point inverse in every unit
 bench run, and takes 111 cycles a block (166 before), so the first result
-comes 23,248 cycles after the last pilot word is due, within 26,000
-(workload run, 1433300); the tracker reads 77,855 logic cells against its
+comes 23,249 cycles after the last pilot word is due, within 26,000
+(workload run, db10192); the tracker reads 77,855 logic cells against its
 ceiling of 84,000 (`signoff --only size`, `builder_throughput`, 2c454ec).
-On this RTL it is detail-routed with no violation and has had its first
-ECO (`builder_throughput`, 2c454ec), but has no final database or sign-off run. The
+On this RTL it was detail-routed with no violation and had its first ECO
+(`builder_throughput`, 2c454ec); the build was then rebuilt from the
+committed files, every stage repeating its figures at the same thread
+count, its detailed routing again clean after the same 14 iterations
+(4 h 01 min at eight threads, peak 33.9 GB; `present_rtl_rebuild`,
+picture `runs/pictures/eq_tracker_route4.png`). Its
+first ECO and its routed repair, which now routes in rounds past a pin
+without an access point (a98420e), had not finished on this build when
+this status was written. It has no final database or sign-off run. The
 lane is signed off: with its memories off the via-only track, its scan
 chains ordered along the clock tree, its rework routing the clock nets with
 the signal nets and a swap stage on the rework's extraction, its whole
 sign-off run ends SIGNOFF PASS (`signoff_eq_lane_close`, ac9d62d's database,
-run at 4bf81ed; picture `runs/pictures/eq_lane_close.png`). The top level is not
+run at 4bf81ed; picture `runs/pictures/eq_lane_close.png`); the present
+build holds the lane to its global route only. The top level is not
 routed. Its global route had read a lane's M6 at about half its capacity,
 because the router takes half of a layer away over a partition's own
-obstruction of the layer below; the top level now reads the lane through a
-view without its M5 obstruction and blocks M5 over each lane itself, and
-its global route on the packing of 63d7743, with the clock tree on the
-clock-stage views, overflows in 375 gcells after repair instead of 5,398,
-at -74.6 ps setup and -25.8 ps hold against those routes (`top_hub`,
-988e37f, picture `runs/pictures/birjand_eq_grt4.png`). The top level's sign-off figures below are still the first
-pass's.
+obstruction of the layer below; the top level reads the lane through a
+view without its M5 obstruction and blocks M5 over each lane itself
+(`top_hub`, 988e37f). Its global-route stage now routes the repaired
+database in a session of its own, since a second route in the session of
+the first overflowed five times as much (918f57f), and the merge's
+captured valids and pop registers stand with its order registers, whose
+pop path crossed the band twice (dd010b2). On the packing of 63d7743 with
+the clock tree on the clock-stage views it reads +23.1 ps setup and
+-25.1 ps hold against its final global routes (-169.9 / -79.1 ps before
+the move), +18.6 / +0.9 ps on placement estimates, and overflows in 583
+gcells (340 before the move), at the tracker's north-east corner where
+the broadcast's buses turn (`present_rtl_rebuild`, dd010b2, picture
+`runs/pictures/birjand_eq_grt5.png`). The top level's
+sign-off figures below are still the first pass's.
+
+Last finished layout of each level, each built from the RTL of its own
+commit: the lane ac9d62d (signed off; the lane's RTL has not changed
+since), the tracker 276e0f6 (signed off, on the RTL before b09fe34 and
+every tracker change after it), and the top level 1b55769
+(`birjand_eq_route5`, the first pass's RTL, before those changes, the
+register port's mend of b826aa5 and the merge's select register of
+db10192).
 
 RTL changes after the freeze at d10e441, each with its reason: the
 covariance builder has a datapath of its own and takes DMRS index 2 at
@@ -83,23 +106,26 @@ outputs of a block interleaved with the pivots of the next in two register
 banks, 111 cycles a block instead of 166, so the first result is within the
 plan's 26,000 cycles again (f6b44dd to 48ef645); and area steps in the
 engine, correlator and input buffer, every result and cycle count
-unchanged, make room for it (b796b0a to e7e01b1). These changes reach the tracker and the top level, whose routed
+unchanged, make room for it (b796b0a to e7e01b1); and the result merge
+registers the selected word once more on its way across the die to the
+demapper pins, so a result reaches `dmp_data` 3 cycles after its lane shows
+it instead of 2, within the 4 of the plan (db10192). These changes reach the tracker and the top level, whose routed
 databases and sign-off figures below are of the RTL before them; the lane's
 RTL is unchanged.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | cycles per group-symbol, busiest lane | 104 | 91 | workload run, 4db363c |
-| slot time from the last pilot word due at full rate (goal) | 245,760 | 233,390, checked by the workload run, the last word due 2,603 cycles after the first offer of the slot's first word (233,379 when due 1,301 cycles after DMRS index 2's first offer; 245,186 with the Gram-Schmidt builder at 166 cycles a block, 235,607 before it, 275,301 before T1's fix) | workload run, 1433300 (2c454ec, 300c318, b09fe34 before) |
-| slot time, full-slot run | 245,760 | 233,390 / 233,356, first results 23,248 / 23,214 of 26,000, slot 1 offered once slot 0's last result word is out (233,379 / 233,357 and 23,237 / 23,215 with the earlier count; 245,186 / 245,161 at 166 cycles a block, 235,631 / 235,618 before the Gram-Schmidt builder) | `scripts/run_slot.sh`, 1433300 (2c454ec, 300c318, b09fe34 before) |
-| first result after the last pilot word due (plan's restated budget, 29ed7ef) | 26,000 | 23,248, checked by the workload run, 111 cycles a block (23,237 with the earlier count; 35,044 at 166 cycles a block, 25,488 before the Gram-Schmidt builder) | workload run, 1433300 (2c454ec, 300c318, b09fe34 before) |
+| slot time from the last pilot word due at full rate (goal) | 245,760 | 233,391 with the merge's select register, checked by the workload run, the last word due 2,603 cycles after the first offer of the slot's first word (233,390 before the select register; 233,379 when due 1,301 cycles after DMRS index 2's first offer; 245,186 with the Gram-Schmidt builder at 166 cycles a block, 235,607 before it, 275,301 before T1's fix) | workload run, db10192 (1433300, 2c454ec, 300c318, b09fe34 before) |
+| slot time, full-slot run | 245,760 | 233,391 / 233,357, first results 23,249 / 23,215 of 26,000, slot 1 offered once slot 0's last result word is out (233,390 / 233,356 and 23,248 / 23,214 before the select register; 233,379 / 233,357 and 23,237 / 23,215 with the earlier count; 245,186 / 245,161 at 166 cycles a block, 235,631 / 235,618 before the Gram-Schmidt builder) | `scripts/run_slot.sh`, b55e289 (1433300, 2c454ec, 300c318, b09fe34 before) |
+| first result after the last pilot word due (plan's restated budget, 29ed7ef) | 26,000 | 23,249, checked by the workload run, 111 cycles a block (23,248 before the select register; 23,237 with the earlier count; 35,044 at 166 cycles a block, 25,488 before the Gram-Schmidt builder) | workload run, db10192 (1433300, 2c454ec, 300c318, b09fe34 before) |
 | symbol change gap | 20 | 0 | workload run, 4db363c |
-| merge latency without contention | 4 cycles | 2 | merge unit bench, 4ffaaba |
+| merge latency without contention | 4 cycles | 3 with the select register (2 before) | merge unit bench, db10192 (4ffaaba before) |
 | Wiener sets against a floating-point solve at `WIENER_NOISE` 31,000 / 40,000 / 65,535 | solver's accuracy | -78.3 / -77.5 / -75.5 dB (-40.1 / -12.2 / -0.8 dB before the solver's scale) | tracker unit bench (`tracker_accuracy`), b09fe34 |
 | covariance words against a floating-point inverse, worst | 1.75 LSB (Tracker chapter) | 0.50 in all 10 unit-bench runs; model self-test 0.81 over 16 sets, aligned and two-interferer residuals among them (4.59 and about 38,000 before the Gram-Schmidt builder) | tracker unit bench and model (`builder_precision`), 687b442 (6725fda before) |
-| register stages, broadcast / merge, final netlists | 4 | 3 / 3 | `make stage-count`, `birjand_eq_route5` databases, 73cf592 |
+| register stages, broadcast / merge | 4 | 3 / 4 on the synthesized netlists with the select register (3 / 3 on the final netlists of `birjand_eq_route5`) | `make stage-count`, b55e289 (73cf592 before) |
 | die area | 200,000 um2 | 217,275 routed; 195,227 placed on the packing for the tracker of 2c454ec's RTL (194,487 for 6725fda's, 194,240 on the packing of bc1f65f; open until routed) | `birjand_eq_route5`, 1b55769; `second_pass_top`, 63d7743 (`second_pass_partitions`, 64ab820 and bc1f65f before) |
-| top level setup / hold at placement, committed packing | 0 ps | +23.0 / +10.4 ps, ideal clocks, partitions' clock-stage views (estimates); +15.0 / +10.7 ps on the packing of 64ab820 | `second_pass_top`, 63d7743 (`second_pass_partitions`, 64ab820 before) |
+| top level setup / hold at placement, committed packing | 0 ps | +23.1 / +11.1 ps, ideal clocks, partitions' clock-stage views (estimates; +23.0 / +10.4 ps at 63d7743); +15.0 / +10.7 ps on the packing of 64ab820 | `present_rtl_rebuild`, b55e289 (`second_pass_top`, 63d7743; `second_pass_partitions`, 64ab820 before) |
 | setup / hold, flat, routed, extracted | 0 ps | -87.4 ps (top level's merge) / -25.0 ps at FF (lane scan paths) | `make flat-timing`, `birjand_eq_route5`, 1b55769 |
 | partition budgets in the flat design | every port bit | 1,770 bits outside (open) | `make budgets`, `birjand_eq_route5`, 73cf592 |
 | clock insertion, flat, SS | 595 ps | 667.1 ps (open) | `make clock-report`, `birjand_eq_route5`, 1b55769 |
@@ -152,13 +178,14 @@ RTL is unchanged.
 
 - The tracker and the top level have not been laid out to a final database on the present RTL; their routed figures are of the RTL before b09fe34. The tracker of 2c454ec (226.368 x 116.640 um) reaches global route with no overflow, +5.2 / +5.0 ps on placement estimates after repair and -33.7 / -3.1 ps against its final routes (-424.9 / -115.6 at 3429c00), the builder's stage-2 combine and accumulator the last setup endpoints; its clock stage took 1,507 hold buffers (`builder_throughput`, 2c454ec). Its detailed routing at eight threads ends with no violation and no antenna violation after 14 iterations (4 h 13 min, peak 33.7 GB; `builder_throughput`, picture `runs/pictures/eq_tracker_route3.png`); its first ECO on its own extraction (60 threshold swaps) reads -6.71 ps setup at SS and -0.54 ps hold at FF in the functional mode and -8.06 ps hold at FF in shift mode on one endpoint; the routed repair stage stopped with RSZ-0074 until its setup repair went to sizing alone outside the lane, and then in its incremental routing with DRT-1231 (a pin without an access point on an untouched net, as on the lane before it went to full routing), so there is no repaired, reworked or final database and no sign-off run (`builder_throughput`). Read path by path, the -424.9 ps of 3429c00 against its routes was scan_en's flow bound and long correlator nets left on M1 to M3 by the stage's second global route, and the hold figure came from clock arrivals that the routes spread (`builder_precision`).
 - Top level, routing view (`top_hub`, 988e37f): global route takes about half of M6 away over a partition's own M5 obstruction and nothing over one of the top level (one lane in an empty die: 432,056 against 843,024 track-gcells). With the lanes read through a view without that obstruction and an M5 obstruction of the top level over each lane, the first global route on the packing of 63d7743 overflows in 394 gcells with the clock tree (2,844 hold buffers at the clock stage, +10.0 / +3.7 ps there), most of it at the east end where the tracker's east-edge `bc_*` and `cov_*` pins feed lane 1's pins along the band, and reads -119.7 ps setup (the merge's `dmp_data` behind `order_lane`) and -36.2 ps hold against those routes; after repair the second overflows in 375 and reads -74.6 ps setup and -25.8 ps hold against its routes, +6.2 / +3.6 ps on placement estimates, 19,702 cells. Five probes of a hub for the buses in the channel between the lower lanes were not taken into the flow (patches under `runs/top_hub/`). Not detail-routed.
+- Top level at global route (`present_rtl_rebuild`, 918f57f and dd010b2): with the merge's select register and the clock-stage views of the rebuilt partitions, the clock stage reads +9.8 / +4.8 ps with 2,142 hold buffers and the first global route 391 gcells and -69.3 / -48.9 ps against its routes. The second route, now in a session of its own after repair (323 hold buffers), overflows in 340 gcells, at x 350 to 450 um and y 120 to 140 um where the tracker's east-edge `bc_*` and `cov_*` pins and the broadcast's two stages (x 347 to 414 um) turn the buses west and north, and reads -169.9 ps setup at the merge's `lane_res_pop[2]` (the order register in the band selects the captured valid of lane 2 or 3 at y 278 um, and the pop register stood by lane 2's pins, so the path crossed the band twice) and -79.1 ps hold at the broadcast's first and second stages against those routes. With the valid and pop registers moved to the order register after global placement (dd010b2) it reads +23.1 ps setup and -25.1 ps hold (TNS -3,099.9 ps) against its final routes, and overflows in 583 gcells (545 at its first route), in the same corner; whether the move or the placement's other changes raised the overflow was not separated. Thirty congestion rounds on the same database took 57 minutes and left 232 gcells, with -411.7 ps setup on detoured nets, so more rounds are no way to zero overflow. The placer put the select registers at the east end beside the output registers, so the die crossing stays in the capture-to-select path (+99.0 ps there against the routes). The buses' turn would go with the tracker's `bc_*` and `cov_*` pins on its north edge under lane 1's pins (tracker x 165 to 226 um), in the next layout of the tracker. Not detail-routed.
 - Top level, before the routing view: at its clock stage on the partitions' clock-stage views, insertion 625.5 ps against 595 and flat skew 142.4 / 113.9 ps at SS / FF against 100 (e77a1a5). Global routing overflows by 7,390 gcells in the 11.3 um channel over the tracker, which holds 1,543 repeaters of the band's buses, so 720 nets with every pin at or below the lanes' edge cross it against some 525 horizontal tracks; more rounds, M6 opened over the tracker, the tracker on M1 to M5 and a channel without rows each failed (`second_pass_top`, probes on 9a01d5b). Read by gcell, a row over a lane carries 0 to 3 horizontal tracks against 15 to 26 in the channel. Two further placements were not kept (`second_pass_top`, runs on 4ebaea4 with trial settings that were set back, recorded at 96e0eda): the signal estimate on M6 and M7 without the placer's kept buffers left about 1,450 of the buses' cells in the channel, and the broadcast's second stage split into an east copy and a west copy below lane 0 emptied the channel's middle, but the first stage's 460 two-pin nets to the west copy stayed in the channel: 17,398 gcells of overflow and -678.7 ps of setup at global route. Registers that receive a crossing bus must stand at or above the lanes' edge with their nets held on M6 and M7, or fewer bus bits must cross the tracker. On the packing of 64ab820 the first global route still overflows in 5,398 gcells, worst at the broadcast's launch east of the tracker, where every second-stage register drives the same pin of all four lanes; about 1,380 bus nets cross the band at x = 300 um against some 440 channel tracks (`second_pass_top`, a9ed508). Not routed.
 - The top level of the second pass is not routed: die area, flat timing, flat clock insertion and skew, the top level's IR and its whole sign-off run carry first-pass figures (`birjand_eq_route5`, `signoff_birjand_eq`, 1b55769).
 - Routed repair (`routed_repair`, 9b2e92a): the top level's stage repairs hold, slew and setup (on the route5 copy +12.9 ps setup and +6.7 / +5.0 ps hold before routing, with the 30 long nets that `repair_design` missed repaired one at a time) and routes the 395 changed nets against the other nets' wires in rounds. Round 1 left 39 shorts against held nets after 34 minutes, and round 2, which routes the 33 held nets in them as well, stopped in the router's set-up (DRT-0218), so the stage fails loudly and the final database has no ECO. The partitions' rework stage now runs each routing round in a session of its own (`second_pass_partitions`).
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
 - Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 2 of the repaired lane's 8,095 register clock pins, worst 142.2 ps (`signoff_eq_lane_fix_full`, 9a01d5b; 7 at a308022, 81 in the first pass).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
-- Build time of a clean rebuild and sign-off of all three levels has not been measured.
+- Build time of a clean rebuild and sign-off of all three levels has not been measured in full. From an empty build folder at four threads: the lane to its clock stage and views in 15 minutes and its global route in 8 more; the tracker to its clock stage in 36 minutes and its global route in about 25 more (`present_rtl_rebuild`); the top level's floorplan to clock stage in 6 minutes and its global-route stage in 34.
 - Every item with its figure, the bench's own gaps among them, is in `signoff/pending`; there is no `tb/pending`, because sign-off reads one pending list and refuses a second.
 
 ## Test command
@@ -175,8 +202,9 @@ register-access and tracker unit benches (`tb/unit/config/run.sh`,
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
-steps at b1e808b (18 minutes, nothing beside it); the commit after it
-changes only this line.
+steps at 918f57f (21 minutes, beside the tracker's detailed routing); the
+commits after it change the top level's placement script, which no CI
+step runs, and documents.
 
 ## Building
 
