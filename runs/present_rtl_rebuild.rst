@@ -53,7 +53,10 @@ routing at eight threads counted the same violations after each of its
 1, 0) and ended with no violation and no antenna violation, in 4 h 01 min
 (19 h 38 min of CPU) at a peak of 33.9 GB (picture
 ``runs/pictures/eq_tracker_route4.png``; the databases of the two runs were
-not compared).
+not compared). Its first ECO on its own extraction again read -35.21 ->
+-6.71 ps setup at SS and -6.98 -> -0.54 ps hold at FF in the functional
+mode and -8.06 ps hold at FF in shift mode on one endpoint, as in
+``builder_throughput``; the routed repair's first round then started.
 
 Routed repair in rounds
 -----------------------
@@ -192,3 +195,10 @@ capture register of the merge (-17.5 ps). The overflow stays in the same
 corner (x 350 to 450 um, y 100 to 140 um, and x 200 to 300 um along the
 band); whether the move or the placement's other changes raised it from
 340 to 583 was not separated.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone with an empty HOME passed all 13 steps at
+918f57f (about 21 minutes, beside the tracker's detailed routing) and at
+0f34d09 (about 23 minutes, beside its first ECO and routed repair).

@@ -148,3 +148,4 @@ present_rtl_rebuild,2026-12-28,birjand_eq,clock stage (2130 hold buffers),22.7,0
 present_rtl_rebuild,2026-12-28,birjand_eq,first global route (against its routes),-66.5,-108.4,-82.7,545,,,,dd010b2
 present_rtl_rebuild,2026-12-28,birjand_eq,global route after repair in a session of its own (against its routes),23.1,0.0,-25.1,583,,3440.0,19469,dd010b2
 present_rtl_rebuild,2026-12-28,eq_tracker,detailed route (rebuilt; 8 threads; the same 14 iterations to 0 violations; 4 h 01 min),,,,,0,,,b55e289
+present_rtl_rebuild,2026-12-28,eq_tracker,first ECO on the routed database (func SS setup / func FF hold after 60 swaps; equal to 2c454ec's),-6.71,,-0.54,,0,,,b55e289

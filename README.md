@@ -202,9 +202,8 @@ register-access and tracker unit benches (`tb/unit/config/run.sh`,
 --early` on every level and holds the placed lane and the flow's settings to
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
-steps at 918f57f (21 minutes, beside the tracker's detailed routing); the
-commits after it change the top level's placement script, which no CI
-step runs, and documents.
+steps at 0f34d09 (23 minutes, beside the tracker's routed repair; 21
+minutes at 918f57f); the commits after it change only documents.
 
 ## Building
 
