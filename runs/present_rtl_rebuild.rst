@@ -56,7 +56,13 @@ routing at eight threads counted the same violations after each of its
 not compared). Its first ECO on its own extraction again read -35.21 ->
 -6.71 ps setup at SS and -6.98 -> -0.54 ps hold at FF in the functional
 mode and -8.06 ps hold at FF in shift mode on one endpoint, as in
-``builder_throughput``; the routed repair's first round then started.
+``builder_throughput``. The routed repair's first round repeated its
+repair (-6.4 / +5.0 ps on estimates, 144 cells, 1,029 nets) and stopped in
+its routing's first iteration with DRT-1231 on the same pin as before
+(``u_pilot_buffer/g_entry\[4\].entry_data\[39\]$_DFF_P_/SE``); the
+second round took that pin from the log, routed 1,030 nets and went past
+the stop: 4,793 violations after its first iteration, 1,811 at nine
+tenths of its second at 05:23, still routing when this was written.
 
 Routed repair in rounds
 -----------------------
