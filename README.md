@@ -187,7 +187,7 @@ RTL is unchanged.
 - `scan_en` is now timed in shift mode and misses its budget on the first pass's databases (lane -834 ps, tracker -1267 ps alone; `make budgets`, 73cf592); the partitions' flow bound is tightened to 1750 ps inside (9b0eff6), and on the lane's first global-route trial of this pass it was the worst setup path against the routes (-65.7 ps, after hold buffers went onto the pin; `second_pass_partitions`, 3731eaf).
 - Clock: the lane's output registers are not yet late (T6, `clock_budget`, 963ea74); clock slew over 60 ps at TT on 2 of the repaired lane's 8,095 register clock pins, worst 142.2 ps (`signoff_eq_lane_fix_full`, 9a01d5b; 7 at a308022, 81 in the first pass).
 - Partition budgets: 1,770 port bits outside on the first pass's databases (`make budgets`, 73cf592).
-- Build time of a clean rebuild and sign-off of all three levels has not been measured in full. From an empty build folder at four threads: the lane to its clock stage and views in 15 minutes and its global route in 8 more; the tracker to its clock stage in 36 minutes and its global route in about 25 more (`present_rtl_rebuild`); the top level's floorplan to clock stage in 6 minutes and its global-route stage in 34.
+- Build time of a clean rebuild and sign-off of all three levels has not been measured in full. From an empty build folder at four threads: the lane to its clock stage and views in 15 minutes and its global route in 8 more; the tracker to its clock stage in 36 minutes and its global route in about 25 more (`present_rtl_rebuild`, c502ca7); the top level's floorplan to clock stage in 6 minutes and its global-route stage in 34 (`present_rtl_rebuild`, b55e289).
 - Every item with its figure, the bench's own gaps among them, is in `signoff/pending`; there is no `tb/pending`, because sign-off reads one pending list and refuses a second.
 
 ## Test command
