@@ -205,7 +205,7 @@ register-access and tracker unit benches (`tb/unit/config/run.sh`,
 the floorplan and scan targets (`scripts/check_layout.py`). It ends with a
 line `N passed, N failed`. A clean clone with an empty HOME passed all 13
 steps at 0f34d09 (23 minutes, beside the tracker's routed repair; 21
-minutes at 918f57f); the commits after it change only documents.
+minutes at 918f57f); the commits after it change only documents and a row of `signoff/pending`, which `signoff run --only lock,design` reads without complaint at 089e936.
 
 ## Building
 
