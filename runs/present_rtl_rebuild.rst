@@ -62,7 +62,8 @@ its routing's first iteration with DRT-1231 on the same pin as before
 (``u_pilot_buffer/g_entry\[4\].entry_data\[39\]$_DFF_P_/SE``); the
 second round took that pin from the log, routed 1,030 nets and went past
 the stop: 4,793 violations after its first iteration, 1,811 at nine
-tenths of its second at 05:23, still routing when this was written.
+tenths of its second at 05:23, and was stopped, still routing, at the end
+of the session.
 
 Routed repair in rounds
 -----------------------

@@ -53,7 +53,7 @@ first ECO and its routed repair, which now routes in rounds past a pin
 without an access point (a98420e), had not finished on this build when
 this status was written: the ECO repeated its figures, the repair's first
 round stopped on the same pin as before, and its second round, with that
-pin's net routed too, went past it and was still routing. It has no final database or sign-off run. The
+pin's net routed too, went past it and was stopped, still routing, at the end of the session. It has no final database or sign-off run. The
 lane is signed off: with its memories off the via-only track, its scan
 chains ordered along the clock tree, its rework routing the clock nets with
 the signal nets and a swap stage on the rework's extraction, its whole
